@@ -1,0 +1,101 @@
+// ============================================================================
+// async_fifo.sv : dual-clock FIFO with Gray pointers, first word fall through
+// ============================================================================
+
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int ADDR  = 4              // depth 2**ADDR
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  output logic [ADDR:0]    wr_level,   // entries as seen from the write side
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,      // pop rd_data when rd_valid
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_valid,
+  output logic [ADDR:0]    rd_level    // entries not yet read from the RAM
+);
+
+  localparam int DEPTH = 1 << ADDR;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  function automatic logic [ADDR:0] bin2gray(input logic [ADDR:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [ADDR:0] gray2bin(input logic [ADDR:0] g);
+    logic [ADDR:0] b;
+    b[ADDR] = g[ADDR];
+    for (int i = ADDR - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+  logic [ADDR:0] wptr;
+  logic [ADDR:0] wptr_gray;
+  logic [ADDR:0] rptr_gray_w;
+  logic [ADDR:0] rptr_w;
+
+  cdc_sync #(.WIDTH(ADDR+1)) u_rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
+
+  assign rptr_w   = gray2bin(rptr_gray_w);
+  assign wr_level = wptr - rptr_w;
+  assign wr_full  = wr_level[ADDR];
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wptr      <= '0;
+      wptr_gray <= '0;
+    end else if (wr_en && !wr_full) begin
+      wptr      <= wptr + 1'b1;
+      wptr_gray <= bin2gray(wptr + 1'b1);
+    end
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+  logic [ADDR:0] rptr;
+  logic [ADDR:0] rptr_gray;
+  logic [ADDR:0] wptr_gray_r;
+  logic [ADDR:0] wptr_r;
+  logic          fetch;
+
+  cdc_sync #(.WIDTH(ADDR+1)) u_wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_gray_r));
+
+  assign wptr_r   = gray2bin(wptr_gray_r);
+  assign rd_level = wptr_r - rptr;
+  assign fetch    = (rd_level != '0) && (!rd_valid || rd_en);
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rptr[ADDR-1:0]];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rptr      <= '0;
+      rptr_gray <= '0;
+      rd_valid  <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rptr      <= rptr + 1'b1;
+        rptr_gray <= bin2gray(rptr + 1'b1);
+      end
+      if (fetch)      rd_valid <= 1'b1;
+      else if (rd_en) rd_valid <= 1'b0;
+    end
+  end
+
+endmodule
