@@ -36,13 +36,19 @@ module async_fifo #(
     return b;
   endfunction
 
-  // ==========================================================================
-  // Write side
-  // ==========================================================================
   logic [ADDR:0] wptr;
   logic [ADDR:0] wptr_gray;
   logic [ADDR:0] rptr_gray_w;
   logic [ADDR:0] rptr_w;
+  logic [ADDR:0] rptr;
+  logic [ADDR:0] rptr_gray;
+  logic [ADDR:0] wptr_gray_r;
+  logic [ADDR:0] wptr_r;
+  logic          fetch;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
 
   cdc_sync #(.WIDTH(ADDR+1)) u_rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
 
@@ -67,11 +73,6 @@ module async_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic [ADDR:0] rptr;
-  logic [ADDR:0] rptr_gray;
-  logic [ADDR:0] wptr_gray_r;
-  logic [ADDR:0] wptr_r;
-  logic          fetch;
 
   cdc_sync #(.WIDTH(ADDR+1)) u_wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_gray_r));
 
