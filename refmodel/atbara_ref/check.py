@@ -1,0 +1,112 @@
+# ============================================================================
+# check.py : compare a testbench run with the model's expectations
+# ============================================================================
+
+import os
+import sys
+from .formats import *
+
+
+def read_records(path):
+    records = []
+    with open(path) as f:
+        for line in f:
+            if line.strip():
+                records.append([int(x, 16) for x in line.split()])
+    return records
+
+
+def completion_fields(words):
+    w0 = words[0]
+    port = (w0 >> 26) & 0x3
+    status = (w0 >> 22) & 0xF
+    write_id = w0 & 0xFFFF
+    key = words[2] & 0xFFFFFF
+    va = (words[3] << 32) | words[4]
+    return (port, status, write_id, key, va, words[5], words[6]), words[1], words[7]
+
+
+def check(folder, out=sys.stdout):
+    errors = []
+
+    def fail(message):
+        errors.append(message)
+
+    # completions
+    expected = {p: [] for p in range(PORTS)}
+    with open(os.path.join(folder, "expect_cpl.txt")) as f:
+        for line in f:
+            v = line.split()
+            expected[int(v[0])].append((int(v[0]), int(v[1], 16), int(v[2], 16), int(v[3], 16),
+                                        int(v[4], 16), int(v[5], 16), int(v[6], 16)))
+    got = {p: [] for p in range(PORTS)}
+    sequences = []
+    cpl_path = os.path.join(folder, "cpl.txt")
+    if not os.path.exists(cpl_path):
+        fail("no completion file from the testbench")
+    else:
+        for words in read_records(cpl_path):
+            if len(words) != 8 or (words[0] >> 28) != REC_COMPLETION:
+                fail(f"malformed completion record {words}")
+                continue
+            fields, seq, _ = completion_fields(words)
+            got[fields[0]].append(fields)
+            sequences.append(seq)
+    if sequences and sequences != list(range(sequences[0], sequences[0] + len(sequences))):
+        fail(f"completion sequence numbers not consecutive: {sequences[:16]}")
+    names = ("port", "status", "write_id", "key", "va", "length", "placed")
+    for port in range(PORTS):
+        e, g = expected[port], got[port]
+        for i in range(max(len(e), len(g))):
+            if i >= len(g):
+                fail(f"port {port}: completion {i} missing, expected {e[i]}")
+            elif i >= len(e):
+                fail(f"port {port}: unexpected completion {g[i]}")
+            elif e[i] != g[i]:
+                diff = [f"{n} {a:#x}!={b:#x}" for n, a, b in zip(names, g[i], e[i]) if a != b]
+                fail(f"port {port}: completion {i} write {e[i][2]:#x}: " + ", ".join(diff))
+
+    # memory
+    mem_path = os.path.join(folder, "mem.txt")
+    got_mem = {}
+    if not os.path.exists(mem_path):
+        fail("no memory dump from the testbench")
+    else:
+        with open(mem_path) as f:
+            for line in f:
+                pa, value = line.split()
+                got_mem[int(pa, 16)] = int(value, 16)
+    bad_words = 0
+    with open(os.path.join(folder, "expect_mem.txt")) as f:
+        for line in f:
+            pa, value = (int(x, 16) for x in line.split())
+            if got_mem.get(pa) != value:
+                bad_words += 1
+                if bad_words <= 8:
+                    g = got_mem.get(pa)
+                    fail(f"memory at {pa:#09x}: got {'missing' if g is None else f'{g:#018x}'}, expected {value:#018x}")
+    if bad_words > 8:
+        fail(f"memory: {bad_words} words differ in all")
+
+    # acknowledgements
+    misc = {}
+    with open(os.path.join(folder, "expect_misc.txt")) as f:
+        for line in f:
+            k, *v = line.split()
+            misc[k] = v
+    acks_path = os.path.join(folder, "acks.txt")
+    acks = len(read_records(acks_path)) if os.path.exists(acks_path) else None
+    if acks is None:
+        fail("no acknowledgement file from the testbench")
+    elif acks != int(misc["acks"][0]):
+        fail(f"command acknowledgements: got {acks}, expected {misc['acks'][0]}")
+
+    for message in errors:
+        print("FAIL " + message, file=out)
+    total = sum(len(v) for v in expected.values())
+    print(f"{folder}: {total} completions, {len(got_mem)} words compared, {len(errors)} errors", file=out)
+    return not errors
+
+
+if __name__ == "__main__":
+    sys.exit(0 if all(check(f) for f in sys.argv[1:]) else 1)
