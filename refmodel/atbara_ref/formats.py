@@ -47,8 +47,7 @@ def cache_index(region, rpn):
 
 
 def pa_channel(pa):
-    bits = ((pa >> 8) & 0xF) | (((pa >> 12) & 0xF) << 4)
-    return bin(bits).count("1") & 1
+    return bin((pa >> 8) & 0x7FFFF).count("1") & 1
 
 
 def pa_sdram(pa):

@@ -19,6 +19,8 @@ package atb_pkg;
   localparam int FENCE_LIST     = 8;            // writes awaiting both channels
   localparam int RING_RECORDS   = 65536;
   localparam logic [15:0] TRANSPORT_UDP_PORT = 16'hAB00;
+  localparam logic [15:0] DEFAULT_BACKLOG    = 16'd2944;   // bytes
+  localparam logic [3:0]  DEFAULT_WALK_LIMIT = 4'd2;       // pages ahead
 
   // ==========================================================================
   // Transport header, 32 bytes after UDP, big endian on the wire
@@ -125,13 +127,14 @@ package atb_pkg;
   // ==========================================================================
   // PA[26:12] = PPN, PA[11:0] = page offset. A page's 16 stripes of 256 bytes
   // are split between the channels by parity, eight each, so each channel
-  // holds a 2 KB half of every page in one SDRAM row.
-  //   channel = ^{PA[11:8], PPN[3:0]}
+  // holds a 2 KB half of every page in one SDRAM row. Every PPN bit takes
+  // part, so power-of-two page strides still alternate channels.
+  //   channel = ^PA[26:8]
   //   bank    = PPN[1:0]
   //   row     = PPN[14:2]
   //   column  = {PA[11:9], PA[7:2]} in 32-bit columns, 512 per row
   function automatic logic pa_channel(input logic [26:0] pa);
-    return ^{pa[11:8], pa[15:12]};
+    return ^pa[26:8];
   endfunction
 
   typedef struct packed {

@@ -1,0 +1,196 @@
+#############
+Design review
+#############
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults they could
+show with a failing case. Twenty faults remained after merging duplicates
+(DR-1 to DR-20). A second review of the revised plan found five more (DR-21
+to DR-25). Every fix is part of the specification, and the section that
+carries it is named in the table.
+
+The findings are listed below. No test exists yet, so each test column entry
+is the planned case of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test
+   * - DR-1
+     - A host reading in bursts at 400 MB/s leaves 346.7 MB/s for 468.1 MB/s
+       of placement, and the buffers fill in about 0.5 ms.
+     - high
+     - Walker reads first, writes second, drain last, with a metered drain
+       share of 100 MB/s (section 6.4).
+     - ``tb_top: drain_burst_full_rate``, planned
+   * - DR-2
+     - Channel select by PA bit 8, which equals VA bit 8. 256-byte writes at
+       a 512-byte stride put 411.6 MB/s on one channel of 373.3 MB/s.
+     - high
+     - Channel from a hash of PA[11:8] and PPN[3:0] (section 4). Strides of
+       64 KB and more on contiguous pages still load one channel, and this
+       is open.
+     - ``tb_top: stride_sweep``, planned
+   * - DR-3
+     - A frame commit moved a Gray pointer by a whole frame in one cycle, so
+       the core could sample a pointer 508 bytes off.
+     - high
+     - Frames commit as one descriptor, and freed space returns one word per
+       cycle (section 2.3).
+     - ``tb_top: cdc_random_delay``, planned, and a CDC check of Gray
+       sources
+   * - DR-4
+     - A 1% check over 1 µs cannot be resolved by counting edges, so healthy
+       ports were declared lost.
+     - high
+     - Dead clock after 1 µs, frequency within 2% over 16 µs (section 7.3).
+     - ``tb_top: rx_clock_faults``, planned
+   * - DR-5
+     - An invalidate could overtake the page-table write it depends on, and a
+       walk then refilled the old PPN.
+     - high
+     - One ordered command stream. Commits and invalidates wait for a host
+       fence behind earlier page-table writes (section 6.6).
+     - ``tb_top: pte_write_then_invalidate``, planned
+   * - DR-6
+     - An unaligned region of nearly 2^30 bytes has a last page number of
+       2^18, which wraps and overwrites its first page.
+     - high
+     - Such a descriptor is refused at commit (section 3.4).
+     - ``tb_top: descriptor_extent_overflow``, planned
+   * - DR-7
+     - A reset of one domain left the other side's FIFO pointers, so an
+       SDRAM reset lost walker reads and an RX reset replayed stale
+       descriptors.
+     - high
+     - Flush from the side that stays up, retire on response, replay after
+       an SDRAM reset (section 7.4).
+     - ``tb_top: reset_each_domain``, planned
+   * - DR-8
+     - A scrub write 44 ns after its read restored a revoke or invalidate
+       written in between.
+     - high
+     - The scrub is cancelled when another write to the entry was issued
+       since the read (section 6.7).
+     - ``tb_top: scrub_vs_revoke``, planned
+   * - DR-9
+     - Hit writes behind a miss that filled the buffer waited 54 µs for
+       15 KB of backlog.
+     - medium
+     - Backlog limit, now 2,944 bytes together with the walk limit of DR-22
+       (section 8.4).
+     - ``tb_top: backlog_latency``, planned
+   * - DR-10
+     - Four links lost together needed four serial MDIO reads, and the last
+       abort ended near 119 µs.
+     - medium
+     - One MDIO per PHY, abort started by PHY_INT_N (section 7.3).
+     - ``tb_top: four_links_down``, planned
+   * - DR-11
+     - A full buffer of small writes held about 412 open writes, and their
+       aborts took 132 µs for four ports.
+     - medium
+     - At most 32 open writes per port, aborted records below others
+       (sections 6.1 and 8.5).
+     - ``tb_top: abort_small_writes``, planned
+   * - DR-12
+     - Records kept on chip for a bridge reset covered only 318 µs, less
+       than a host acknowledgement round trip.
+     - medium
+     - Sequence numbers and a 65,536-record ring in the pool (section 6.5).
+     - ``tb_top: ring_recovery``, planned
+   * - DR-13
+     - Ports interleaved word by word in one bank needed a row change per
+       word, about 20% efficiency.
+     - high
+     - Runs of one stripe granted whole. Worst case 72.8% (section 8.2).
+     - ``tb_top: one_bank_lockstep``, planned
+   * - DR-14
+     - A prefetch past a region end found an invalid entry and failed the
+       write.
+     - medium
+     - Prefetch only inside the region, and a prefetch fault is dropped
+       (section 6.3).
+     - ``tb_top: prefetch_region_end``, planned
+   * - DR-15
+     - Walker reads queued behind data writes, each read waiting about
+       12.7 µs.
+     - medium
+     - Priority lane served at a word boundary. Walk bound 0.90 µs, four
+       ports 4.49 µs (section 8.3).
+     - ``tb_top: recovery_walk_bound``, planned
+   * - DR-16
+     - A port waiting for each fence dropped to about 35 MB/s during a
+       neighbour's recovery.
+     - medium
+     - Fences do not block, and eight writes wait in each fence list
+       (section 6.5).
+     - ``tb_top: fence_nonblocking``, planned
+   * - DR-17
+     - With small frames the descriptor FIFO overflowed before the buffer
+       filled.
+     - medium
+     - Admission needs a free slot of 64 (section 6.1).
+     - ``tb_top: tiny_packets_backlog``, planned
+   * - DR-18
+     - A drain read without reserved space stalled its channel when the
+       host paused.
+     - medium
+     - Drain reads issued only with reserved FIFO space (section 6.4).
+     - ``tb_top: host_read_pause``, planned
+   * - DR-19
+     - A descriptor or page-table entry written in parts could be read torn,
+       and a read could pass a queued write.
+     - medium
+     - Staging and one commit, whole 64-bit entries, reads behind queued
+       writes (sections 6.4 and 6.6).
+     - ``tb_top: torn_update_sweep``, planned
+   * - DR-20
+     - An XOR cache hash collided sequential pages of neighbouring regions,
+       a PPN could name a page past the pool, and the return path had no
+       answer opcodes.
+     - low
+     - Added hash, PPN limit, ACK, NAK and RNR opcodes (sections 3.2, 3.5
+       and 3.6).
+     - ``tb_top: hash_lockstep_regions``, planned
+   * - DR-21
+     - The key tag repeats after 4,096 registrations of an index, so a
+       translation cached for the old region could serve the new one.
+     - high
+     - Every commit and invalidate sweeps all 8,192 entries and is
+       acknowledged after the sweep and the old placements (section 7.2).
+     - ``tb_top: key_tag_reuse``, planned
+   * - DR-22
+     - The backlog limit counted bytes but not walks, and with limits of
+       3.6 KB and 3 pages a hit write could take 26.6 µs.
+     - medium
+     - Admission also limits pages ahead. Defaults are 2 pages and 2,944
+       bytes, not 3 pages (section 8.4).
+     - ``tb_top: walk_limit_latency``, planned
+   * - DR-23
+     - A revoke waiting for placements blocked a consumer-index write queued
+       behind it, while the placements waited for ring space.
+     - high
+     - Consumer-index writes bypass the command stream, and a full ring
+       stalls without overwriting (section 6.5).
+     - ``tb_top: ring_full_revoke``, planned
+   * - DR-24
+     - An SDRAM reset could lose or repeat a fence acknowledgement or a
+       walker read response.
+     - high
+     - Retire only after the response is taken, discard repeats by tag
+       (sections 6.4 and 7.4).
+     - ``tb_top: sdram_reset_replay``, planned
+   * - DR-25
+     - A core reset silently lost writes that had been acknowledged to the
+       sender.
+     - high
+     - Ports accept only SYNC after a core reset, and EV_CORE_RESET is
+       posted per port (section 7.4).
+     - ``tb_top: core_reset_sync``, planned

@@ -1,0 +1,1049 @@
+##########################
+Receive card specification
+##########################
+
+1 Design
+========
+
+The card terminates four gigabit Ethernet ports and places the payload of
+remote writes into registered regions of a 128 MB SDRAM pool. The writes use
+the card's transport over UDP. Each port has an RGMII MAC, a transport
+receiver, a receive buffer and a placement engine. The four placement engines
+share one region table, one translation cache with its page-table walker, one
+64-bit write path and two 32-bit SDR SDRAM channels. A host reaches the card
+through a USB bridge in 245 synchronous FIFO mode, which carries register
+accesses, page-table writes, drain reads of the pool and the completion and
+event records.
+
+A write is sent as one or more packets. The MAC checks the FCS and the IPv4
+and UDP headers, and the transport receiver checks the packet sequence number
+(PSN) and the admission limits. An admitted frame is committed to the port's
+receive buffer and acknowledged to the sender. In the core clock domain the
+placement engine looks up the region descriptor named by the packet's key and
+checks the key tag, the write permission and the bounds. It then splits the
+payload at 4 KB virtual page boundaries, translates each piece through the
+cache, rotates the bytes to their physical alignment and writes them as
+masked 64-bit words. When all bytes of the write are in the SDRAM array, a
+completion record is sent to the host and copied to a completion ring in the
+pool.
+
+The host registers a region by writing its descriptor through staging
+registers, and writes the region's two-level page table into pool pages that
+it sets aside for the purpose. Host commands are executed in the order in
+which they arrive. The device is the LFE5U-85F, speed grade 8, in the
+CABGA554 package. The unit list and its resources are given in section 8.7.
+
+2 Clocks, pins and crossings
+============================
+
+2.1 Clocks
+----------
+
+The card runs in the clock domains listed below. The domains are mutually
+asynchronous.
+
+============  ==================  =====================  =============================================
+clock         frequency           source                 logic
+============  ==================  =====================  =============================================
+ref_clk       25 MHz              oscillator             PLL references
+tx_clk        125 MHz             PLL UL                 four transmitters, TXC forwarding
+rx_clk[n]     125 MHz, 100 ppm    PHY RXC of port n      MAC receiver, transport receiver, buffer write
+core_clk      90 MHz              PLL UR                 placement, region table, cache, walker,
+                                                         host unit, completions, link supervision
+sdram_clk     133.33 MHz          PLL LL, 25 x 16 / 3    both SDRAM controllers
+bridge_clk    100 MHz             bridge CLK, PLL LR     bridge bus, framing, record and drain FIFOs
+============  ==================  =====================  =============================================
+
+No VCO frequency between 400 and 800 MHz is a common multiple of any two of
+125, 90 and 133.33 MHz, so each needs a separate PLL and all four PLLs are
+used.
+
+2.2 Pins
+--------
+
+The CABGA554 bonds 259 I/O. Their distribution over the die edges, read from
+the Trellis database of the part, is shown below.
+
+========  ===============  =====  ===========================================
+side      banks (I/O)      I/O    interfaces
+========  ===============  =====  ===========================================
+top       0 (32), 1 (40)   72     four RGMII ports, PHY management, 2 clock
+                                  references (63 pins, 2.5 V)
+left      7 (32), 6 (48)   80     SDRAM channel A, 1 clock reference, upper
+                                  bridge data (76 pins, 3.3 V)
+right     2 (32), 3 (48)   80     SDRAM channel B, bridge clock, lower bridge
+                                  data (74 pins, 3.3 V)
+bottom    8 (13), 4 (14)   27     bank 4 only, bridge strobes and control,
+                                  board reset (13 pins, 3.3 V)
+========  ===============  =====  ===========================================
+
+The requirements give the bridge the last side alone, which the package
+figures do not allow. The bridge needs 47 pins (32 data, 4 byte enables, the clock, five
+FIFO strobes and flags, and five reset, wake and GPIO pins), and the board
+reset adds one. The bottom edge bonds only 27 I/O, and 13 of them are bank 8,
+which holds the configuration interface, so it offers 14 of the 48 pins
+needed. The package figure, being external, is kept. The bridge takes bank 4 and the free
+lower ends of banks 6 and 3, which run at 3.3 V for the SDRAM channels
+anyway. The card uses 63 + 76 + 74 + 13 = 226 of the 259 I/O, which
+agrees with the requirements' estimate of about 220. Ball assignments are
+given in the pin and bank plan.
+
+2.3 Clock crossings
+-------------------
+
+Each crossing uses one of three structures: a dual-clock FIFO with
+Gray-coded pointers, a request and acknowledge handshake with the data held
+stable, or a two-flop synchronizer on a level or toggle. The crossings are
+listed below.
+
+===========  ===========  ======================================  ==========================================
+from         to           content                                 structure
+===========  ===========  ======================================  ==========================================
+rx_clk[n]    core_clk     frame payload                           receive buffer EBR, read only behind a
+                                                                  committed descriptor
+rx_clk[n]    core_clk     frame descriptors, which commit frames  LUT-RAM FIFO, 64 entries
+core_clk     rx_clk[n]    freed buffer words, frames done,        Gray counters, one step per core cycle
+                          writes closed
+core_clk     rx_clk[n]    port enable, backlog and walk limits    level and handshake
+rx_clk[n]    tx_clk       ACK, NAK and RNR requests               LUT-RAM FIFO
+rx_clk[n]    core_clk     clock activity, in-band status,         toggle, level, snapshot handshake
+                          counters
+core_clk     sdram_clk    main queue and priority lane commands   FIFO per queue and channel, entries freed
+                                                                  on retirement
+sdram_clk    core_clk     walker read data, fence                 FIFO per channel
+                          acknowledgements
+sdram_clk    bridge_clk   drain data                              EBR FIFO per channel
+bridge_clk   core_clk     host commands in order                  FIFO, read data returned as records
+bridge_clk   core_clk     ring consumer index                     handshake, outside the command FIFO
+core_clk     bridge_clk   completion, event, read-data and        EBR FIFO
+                          acknowledgement records
+===========  ===========  ======================================  ==========================================
+
+A Gray-coded pointer moves by at most one step per source cycle. A frame is
+therefore committed as one descriptor, and freed space returns one word per
+cycle.
+
+3 Formats
+=========
+
+Multi-byte fields on the wire are big endian. Inside the card the byte at the
+lowest address occupies the most significant lane of a word, which is bits
+[31:24] of a 32-bit word and bits [63:56] of a 64-bit word. The same order
+holds for pool data, bridge words and receive buffer words.
+
+3.1 Transport header
+--------------------
+
+The transport header follows the UDP header (destination port 0xAB00) and is
+32 bytes long. Its fields are given in the following table.
+
+========  ===============  ==========================================================
+bytes     field            contents
+========  ===============  ==========================================================
+0         opcode           0x01 ONLY, 0x02 FIRST, 0x03 MIDDLE, 0x04 LAST, 0x11 ACK,
+                           0x12 NAK, 0x13 RNR
+1         flags            bit 7 SYNC, bits 6 to 0 zero
+2-3       write id         echoed in the completion record
+4         reserved         zero
+5-7       PSN              24-bit packet sequence number
+8         reserved         zero
+9-11      key              key[23:12] region index, key[11:0] key tag
+12-19     VA               virtual address of this packet's first payload byte
+20-23     total length     length of the whole write in bytes
+24-25     payload length   payload bytes in this packet, 1 to 1,440
+26-31     reserved         zero
+========  ===============  ==========================================================
+
+Reserved bits are sent as zero and ignored on receipt. All packets of a write
+carry the same write id, key and total length. An ONLY packet carries the
+whole write, and a write of several packets is sent as FIRST, MIDDLE packets
+and LAST in consecutive PSNs. The largest data frame is 1,518 bytes, which
+holds 1,440 payload bytes after 74 bytes of Ethernet, IPv4, UDP and transport
+headers and before the 4-byte FCS. A packet of 1,440 bytes or less crosses at
+most one 4 KB page boundary.
+
+3.2 Answer frames
+-----------------
+
+The card answers with ACK, NAK and RNR frames on the port that received the
+data. Each is a 78-byte frame made of the Ethernet, IPv4 and UDP headers,
+a transport header and the FCS, with no payload. The transport header fields
+are used as follows.
+
+=======  ======================================  ==========================
+opcode   PSN field                               flags
+=======  ======================================  ==========================
+ACK      last accepted PSN, cumulative           zero
+NAK      expected PSN, or the received PSN       SYNC set when the port
+         when the port waits for a SYNC packet   waits for a SYNC packet
+RNR      PSN of the frame that was not admitted  zero
+=======  ======================================  ==========================
+
+All other header fields of an answer frame are zero. A NAK with the SYNC flag
+set tells the sender to restart its stream with a SYNC packet.
+
+3.3 Frame descriptor
+--------------------
+
+The transport receiver parses the header in the receive domain, stores only
+the payload in the buffer and commits the frame by pushing one 168-bit
+descriptor into the port's descriptor FIFO. The descriptor fields are listed
+below.
+
+===========  ==========  ==========================================================
+bits         field       contents
+===========  ==========  ==========================================================
+[167:160]    opcode      header opcode
+[159]        sync        header SYNC flag
+[158:143]    write_id    write id
+[142:119]    key         region index and key tag
+[118:55]     va          VA of the first payload byte
+[54:23]      total_len   total write length in bytes
+[22:12]      pay_len     payload length in bytes
+[11:0]       start       buffer word of the first payload byte
+===========  ==========  ==========================================================
+
+A receive buffer word holds 36 bits. Bits [31:0] carry four payload bytes and
+bits [35:32] flag which of the lanes [31:24], [23:16], [15:8] and [7:0] are
+valid. The first payload byte of a frame is placed in lane [31:24] of the word
+named by start.
+
+3.4 Region descriptor
+---------------------
+
+A region descriptor has 128 data bits, kept as two (72,64) SECDED words in a
+4,096 x 144-bit table indexed by the key's region index. Word 1 holds bits
+[127:64] and word 0 holds bits [63:0]. The fields are listed below.
+
+==========  ========  ====================================================
+bits        field     contents
+==========  ========  ====================================================
+[127]       valid     descriptor in use
+[126]       writable  remote writes permitted
+[125:114]   tag       key tag that packets must carry
+[113:98]    root      PPN of the region's directory page
+[97:68]     length    region length in bytes
+[67:4]      base      VA of the region's first byte
+[3:0]       zero      reserved
+==========  ========  ====================================================
+
+A region spans at most 2^18 pages of 4 KB. A descriptor whose
+(base mod 4096) + length exceeds 2^30, or whose root is 32,768 or more, is
+refused when it is committed, because its last region page number would not
+fit in 18 bits or its directory would lie outside the pool.
+
+3.5 Page table
+--------------
+
+A region's page table has two levels of 512 eight-byte entries. The region
+page number is rpn = (VA >> 12) - (base >> 12). The directory entry sits at
+pool address {root, rpn[17:9], 3'b000} and names the leaf page. The leaf entry
+sits at {directory PPN, rpn[8:0], 3'b000} and names the data page. Both levels
+use the entry format below.
+
+=========  =====  =======================================
+bits       field  contents
+=========  =====  =======================================
+[63]       valid  entry in use
+[62:16]    zero   reserved
+[15:0]     ppn    physical page number
+=========  =====  =======================================
+
+An entry that is not valid, has a nonzero reserved bit or holds a PPN of
+32,768 or more is a translation fault. The physical address of a byte is
+{PPN, VA[11:0]}.
+
+3.6 Translation cache entry
+---------------------------
+
+The translation cache is direct mapped with 8,192 entries of 72 bits, one
+(72,64) SECDED word each, and it holds leaf translations only. The entry
+fields are listed below.
+
+=========  ======  ==============================================
+bits       field   contents
+=========  ======  ==============================================
+[63]       valid   entry in use
+[62:51]    index   region index
+[50:39]    tag     key tag of the region when the entry was filled
+[38:21]    rpn     region page number
+[20:5]     ppn     physical page number
+[4:0]      zero    reserved
+=========  ======  ==============================================
+
+A lookup hits when the entry is valid and its index, tag and rpn all equal
+those of the request. The entry is selected by
+
+   cache index = (rpn[12:0] + (region index x 0x0A5B)[12:0]) mod 8,192
+
+The region term is an odd multiple, added and not XORed, so the sequential
+pages of neighbouring regions land 2,651 entries apart instead of one.
+
+3.7 SECDED words
+----------------
+
+Each protected 64-bit word is stored with eight check bits of an extended
+Hamming code in bits [71:64]. An all-zero word has all-zero check bits, so the
+tables are valid and empty after configuration.
+
+3.8 Host commands
+-----------------
+
+Host commands are sequences of 32-bit words on the bridge. Their formats are
+listed below.
+
+=====  ===================  ========================================  ==================================
+code   command              words                                     answer
+=====  ===================  ========================================  ==================================
+0x01   register write       w0 {0x01, 8'b0, addr[15:0]}, w1 data      acknowledgement for a descriptor
+                                                                      commit or invalidate, else none
+0x02   register read        w0 {0x02, 8'b0, addr[15:0]}               register read data
+0x03   page-table write     w0 {0x03, PA[26:3]}, w1 data[31:0],       none
+                            w2 data[63:32]
+0x04   drain                w0 {0x04, PA[26:3]}, w1 length in bytes   drain data records
+0x05   barrier              w0 {0x05, 8'b0, tag[15:0]}                acknowledgement
+=====  ===================  ========================================  ==================================
+
+A page-table write stores one whole 64-bit word at an 8-byte aligned pool
+address. A drain returns the whole 32-bit words that cover [PA, PA + length)
+in address order.
+
+3.9 Upstream records
+--------------------
+
+The card sends records to the host as sequences of 32-bit words. Bits [31:28]
+of the first word give the record type, as listed below.
+
+=====  ===================  ======  ==============================================================
+type   record               words   layout
+=====  ===================  ======  ==============================================================
+0x1    completion           8       w0 {0x1, port[1:0], status[3:0], 6'b0, write_id[15:0]},
+                                    w1 sequence number, w2 {8'b0, key[23:0]}, w3 VA[63:32],
+                                    w4 VA[31:0], w5 total length, w6 bytes placed,
+                                    w7 timestamp
+0x2    event                8       w0 {0x2, source[3:0], code[7:0], info[15:0]},
+                                    w1 sequence number, w2 to w6 by code, w7 timestamp
+0x3    register read data   2       w0 {0x3, 12'b0, addr[15:0]}, w1 data
+0x4    drain data           2 + n   w0 {0x4, 4'b0, n[7:0], 16'b0}, w1 {5'b0, PA[26:0]},
+                                    then n data words, n from 1 to 64
+0x5    acknowledgement      2       w0 {0x5, 4'b0, opcode[7:0], 16'b0}, w1 tag
+=====  ===================  ======  ==============================================================
+
+The VA of a completion is that of the write's first byte. The timestamp is the
+value of the free-running core-cycle counter (R_TIMESTAMP) when the record was
+posted. Completions and events share one 32-bit sequence number, which
+starts at zero after a core reset and grows by one per record. An
+acknowledgement carries opcode 0x01 and the tag from bits [31:16] of the
+written value for a commit or an invalidate, and opcode 0x05 and the
+command's tag for a barrier.
+
+The completion status codes are listed below.
+
+======  ==============  ==================================================
+status  name            cause
+======  ==============  ==================================================
+0x0     ST_OK           every byte placed
+0x1     ST_BAD_KEY      descriptor not valid or key tag different
+0x2     ST_READ_ONLY    region not writable
+0x3     ST_BOUNDS       write extent outside the region
+0x4     ST_XLATE_FAULT  page-table entry invalid, reserved bit set or PPN
+                        outside the pool
+0x5     ST_ECC          double-bit error in the descriptor or translation
+0x6     ST_ABORTED      port lost, port reset or SYNC with the write open
+0x7     ST_PROTOCOL     packet out of sequence within the write
+======  ==============  ==================================================
+
+Event sources are 0 to 3 for the ports, 4 for the region table, 5 for the
+translation cache and 6 for the host unit. The event codes and the contents
+of their words are listed below.
+
+======  ================  =======  ====================  ==========================================
+code    name              source   info                  w2 to w6
+======  ================  =======  ====================  ==========================================
+0x01    EV_ECC_DOUBLE     4, 5     entry index           w2 {8'b0, key} of the failed write, or
+                                                         0xFFFFFFFF for a sweep read, w3 port
+0x02    EV_DESC_REFUSED   6        region index          w2 acknowledgement tag, w3 reason (1
+                                                         extent past 2^30, 2 root outside pool)
+0x03    EV_PORT_LOST      port     cause bits            w2 number of writes aborted
+0x04    EV_PORT_UP        port     zero                  zero
+0x05    EV_CORE_RESET     port     zero                  zero
+0x06    EV_BAD_COMMAND    6        reason                w2 first word of the command
+======  ================  =======  ====================  ==========================================
+
+The cause bits of EV_PORT_LOST are bit 0 for a stopped clock, bit 1 for a
+clock out of frequency, bit 2 for in-band link down or a speed other than
+1000 Mb/s, and bit 3 for the PHY interrupt. The reasons of EV_BAD_COMMAND
+are 1 for an unknown opcode, 2 for an unmapped register, 3 for a write to a
+read-only register, 4 for a drain of zero length or past the pool, 5 for a
+consumer index out of range and 6 for a word with byte enables other than
+0xF. Words w2 to w6 that are not listed are zero.
+
+4 Physical address map
+======================
+
+A physical address has 27 bits. PA[26:12] is the PPN and PA[11:0] the offset
+in the 4 KB page. Each channel holds 64 MB in two 256 Mb x16 parts side by
+side, with four banks of 8,192 rows of 512 32-bit columns, so a row holds
+2 KB. The mapping is given below.
+
+=========  ===============================  =========================================
+item       bits                             note
+=========  ===============================  =========================================
+channel    XOR of PA[11:8] and PPN[3:0]     stripe of 256 bytes, PA[26:8] constant
+bank       PPN[1:0]                         PA[13:12]
+row        PPN[14:2]                        PA[26:14]
+column     {PA[11:9], PA[7:2]}              32-bit column, PA[8] follows from channel
+=========  ===============================  =========================================
+
+Within a page, PA[8] flips the channel, so the 16 stripes of a page are split
+eight and eight, and each channel holds a 2 KB half of each page in one row.
+Plain PA[8] is not used as the channel select, because it equals VA bit 8,
+which the sender controls. With pages allocated contiguously, 256-byte writes
+at any power-of-two stride from 256 bytes to 32 KB are split evenly between
+the channels. At a
+stride of 64 KB or more PPN[3:0] stays fixed, and such a stream loads one
+channel only.
+
+The completion ring occupies 512 pages (65,536 records of 32 bytes) from the
+PPN in R_RING_BASE. The record with sequence number s is written at
+PA = R_RING_BASE x 4,096 + 32 x (s mod 65,536). The pool has no fixed
+reserved area. The host sets aside the pages that hold page tables and the
+ring, and maps no region page onto them.
+
+5 Register map
+==============
+
+Registers are 32 bits wide at 16-bit word addresses. Access types, reset
+values and the effect of each access are given in the interface
+specification, section 5. The map is shown below.
+
+========================  ================  ====================================================
+address                   name              contents
+========================  ================  ====================================================
+0x0000                    R_ID              0x41544252
+0x0001                    R_VERSION         design release
+0x0002                    R_CONTROL         [3:0] port enable, bit n for port n
+0x0003                    R_STATUS          [3:0] port up
+0x0004                    R_BACKLOG_LIMIT   [15:0] backlog limit in bytes
+0x0005                    R_WALK_LIMIT      [3:0] walk limit in pages
+0x0006                    R_RING_BASE       [31] ring enable, [14:0] first PPN of the ring
+0x0007                    R_RING_CONSUMER   sequence number of the oldest record not yet
+                                            consumed
+0x0008                    R_RING_PRODUCER   sequence number of the next record
+0x0009                    R_TIMESTAMP       core-cycle counter
+0x0010                    R_DESC_STAGE0     base[31:0]
+0x0011                    R_DESC_STAGE1     base[63:32]
+0x0012                    R_DESC_STAGE2     {2'b0, length[29:0]}
+0x0013                    R_DESC_STAGE3     {valid, writable, 2'b0, tag[11:0], root[15:0]}
+0x0014                    R_DESC_COMMIT     {ack tag[15:0], 4'b0, region index[11:0]}
+0x0015                    R_INVALIDATE      {ack tag[15:0], 4'b0, region index[11:0]}
+0x0018                    R_ECC_CORRECTED   [15:0] region table, [31:16] translation cache
+0x0019                    R_ECC_DOUBLE      [15:0] region table, [31:16] translation cache
+0x001A                    R_WALKS           walks finished, demand and prefetch
+0x0100 + 0x20 n + 0x00    RP_FRAMES_OK      frames admitted on port n
+0x0100 + 0x20 n + 0x01    RP_FCS_ERRORS     frames dropped for a bad FCS
+0x0100 + 0x20 n + 0x02    RP_HDR_ERRORS     frames dropped for a header error
+0x0100 + 0x20 n + 0x03    RP_DUPLICATES     duplicate frames dropped
+0x0100 + 0x20 n + 0x04    RP_SEQ_NAKS       frames dropped out of sequence
+0x0100 + 0x20 n + 0x05    RP_RNR_NAKS       frames not admitted
+0x0100 + 0x20 n + 0x06    RP_BYTES          payload bytes admitted
+0x0100 + 0x20 n + 0x07    RP_COMPLETIONS    completions posted
+0x0100 + 0x20 n + 0x08    RP_LOSSES         port losses
+0x0100 + 0x20 n + 0x09    RP_MISS_STALLS    demand misses that stalled the engine
+========================  ================  ====================================================
+
+6 Operation
+===========
+
+6.1 Receive and admission
+-------------------------
+
+Each port carries one connection and accepts only the expected PSN, so no
+reordering is needed. A data frame is admitted when its transport header has
+been parsed and all of the following hold:
+
+1. The PSN equals the expected PSN, or the SYNC flag is set.
+2. The receive buffer has at least 360 free words, room for the largest
+   payload.
+3. The backlog, which is the payload bytes committed and not yet freed by the
+   placement engine, is below R_BACKLOG_LIMIT (default 2,944 bytes).
+4. The pages ahead are below R_WALK_LIMIT (default 2).
+5. For a FIRST or ONLY packet, the port has fewer than 32 open writes. A
+   write is open from the admission of its first packet until its completion
+   is posted.
+6. A descriptor FIFO slot is free (64 slots).
+
+The pages ahead are counted over the frames waiting in the buffer. For each
+waiting frame, the 4 KB pages that its payload touches are counted when they
+differ from the page of the last byte of the frame before it, where a page is
+named by region index and VA[63:12]. Each counted page is a possible walk that
+stalls the engine before a newly admitted frame is placed. The two limits are
+derived in section 8.4.
+
+A frame that passes admission is written to the buffer and committed when its
+FCS is good. A frame with a bad FCS or header is dropped and counted, and its
+buffer words are released. A frame that fails rule 1 or rules 2 to 6 is
+dropped and answered as given in the interface specification, section 2.3.
+Dropped frames are counted, and the sender learns of them by a NAK, an RNR
+or a missing ACK, after which it replays from the PSN it was given
+(go-back-N). A SYNC packet is accepted at any PSN and sets the expected PSN to
+its PSN plus one. After a reset of the port's receive domain or of the core,
+the port accepts only a SYNC packet.
+
+6.2 Check and split
+-------------------
+
+The placement engine takes its port's descriptors in order. For a FIRST or
+ONLY packet it looks up the region and checks that the descriptor is valid
+with an equal key tag, that it is writable, and that the write extent
+[VA, VA + total length) lies inside [base, base + length). The bounds are
+compared with 65-bit arithmetic. A MIDDLE or LAST packet must continue where
+the write's previous packet ended, with the same write id, key and total
+length, and the region is looked up again for each packet, so a change of the
+descriptor takes effect at the next packet. A LAST packet must end at the
+write's last byte, and an ONLY packet must carry the whole write.
+
+The payload is split into pieces at each 4 KB VA boundary, and each piece is
+translated with rpn = (VA >> 12) - (base >> 12). A translation miss stalls the
+engine at the missing piece, and the port's later frames wait in the buffer.
+The other ports keep placing. The bytes of a piece are rotated to the physical
+alignment and formed into 64-bit words with byte masks. The words are staged
+up to the next 256-byte stripe boundary, so a run stays within its stripe and
+therefore its channel. A full stripe or the end of a piece releases the run.
+
+6.3 Translation and walks
+-------------------------
+
+The four engines share the translation cache through round-robin arbitration,
+and hits are answered in a pipeline. A miss goes to the walker, which performs
+one walk at a time. Demand walks are served in arrival order ahead of
+prefetches. Each engine has at most one demand walk outstanding, so the walker
+holds four demand requests and one prefetch. When a lookup for a piece hits or
+fills and the next page lies inside the region, the walker prefetches the
+translation of rpn + 1 unless it is cached. A demand miss on the page being prefetched waits for
+that prefetch.
+
+A walk reads the directory entry and then the leaf entry through the priority
+lane of the channel that holds each entry. A valid leaf is written to the
+cache and returned to the engine. A fault on a demand walk fails the write
+with ST_XLATE_FAULT and fills nothing. A fault on a prefetch is dropped with no
+fill and no status. The walk time is bounded in section 8.3.
+
+6.4 Write path and channels
+---------------------------
+
+One 64-bit path carries one word per core cycle from five requesters, the four
+engines and the ring writer, to the channels. It is granted round robin for
+whole runs, and the words of a run pass on consecutive cycles.
+
+Each channel has a main queue and a priority lane of two entries. The main
+queue carries placement and ring writes, fences and drain stripe reads in
+order. The priority lane carries host page-table writes, walker reads and
+host fences in order. The host unit sends a page-table write or a host fence
+only into an empty lane, so a walker read finds at most one page-table write
+ahead of it. The controller serves the following, in order of precedence:
+
+1. a refresh that has fallen due, at the next run boundary,
+2. the priority lane, at the next 64-bit word boundary, interrupting a run or
+   a drain stripe read, which then resumes with a new activation,
+3. a drain stripe read, when the drain token bucket holds a full stripe,
+4. writes and fences of the main queue,
+5. other drain stripe reads.
+
+The drain token bucket fills at 50 MB/s per channel up to 256 bytes, and each
+drain stripe read takes 256 tokens whatever its length, down to zero. Drain
+reads therefore have a guaranteed 100 MB/s in total and use spare bandwidth
+beyond it, but cannot take more than that from placement. A drain stripe read
+is not served before an earlier write to any of its bytes. Consecutive
+writes to an open row are issued without a new activation. Refresh issues
+8,192 auto refreshes per 64 ms, one every 7.8125 µs.
+
+A write is retired when its data is in the array, with tWR met. A fence is
+acknowledged when all earlier writes of its queue are retired. A fence or read
+is retired only after the core has taken its response. Each response carries
+the tag of its command. A port's fence tag is {port, slot}, where the slot is
+the write's place in the port's fence list. A walker read's tag is
+{SRC_WALK, sequence}, where the 5-bit sequence grows by one per read, and host
+fences carry {SRC_HOST, sequence} in the same way. Each requester expects the
+responses of its commands on a channel in the order it issued them, and a
+response with any other tag is discarded (section 7.4).
+
+A drain read is issued only when the bridge's drain FIFO has room reserved
+for its whole stripe, so a host that stops reading cannot stall a channel.
+The drain engine merges the two channels' stripes back into address order.
+
+6.5 Completions and the ring
+----------------------------
+
+When the LAST or ONLY packet of a write has been issued, or the write has
+failed, the engine sends a fence to each channel and enters the write in its
+fence list of eight writes. Fences do not block placement of later packets
+until the list is full. A write's completion is posted, in the order of the
+port's writes, once both fence acknowledgements have arrived. A drain read
+issued after the host has received a completion therefore returns the new
+bytes.
+
+The completion queue takes completions from the four ports, events and host
+answers in round robin. Aborted completions of a lost port are taken only when
+no other record waits. Sequence numbers are assigned as records leave the
+queue, so the record stream is in sequence order. Each completion and event
+record goes to the bridge and, when the ring is enabled, is written to the
+ring through the write path. R_RING_PRODUCER advances when the record's ring
+write has entered its channel queue, so a drain of the ring issued after
+reading R_RING_PRODUCER returns all records below it.
+
+The ring is full when R_RING_PRODUCER minus R_RING_CONSUMER equals 65,536.
+A full ring stalls posting, and no record is overwritten. The engines
+then stop when their fence lists are full, and the ports back up and answer
+with RNR. The host returns its consumer index by writing R_RING_CONSUMER.
+That write bypasses the ordered command stream and reaches the completion
+queue through a separate handshake. A ring-full stall therefore cannot deadlock
+with a command, such as a revoke that waits for placements, that is queued
+ahead of the consumer write.
+
+At the bridge, completion, event, read-data and acknowledgement records leave
+in queue order, ahead of drain data. The bridge switches between the two only
+at record boundaries.
+
+6.6 Host commands
+-----------------
+
+The host unit executes commands in arrival order. A page-table write goes to
+the priority lane of the channel given by its PA. A descriptor is written
+through the four staging registers and takes effect on one commit, which
+copies the staging registers as it executes and writes both SECDED words in
+one access. No lookup can see a partly written descriptor or page-table
+entry.
+
+A commit (a write to R_DESC_COMMIT) proceeds in these steps:
+
+1. A host fence is sent through the priority lane of each channel, and the
+   commit waits for both acknowledgements, so all earlier page-table
+   writes are retired.
+2. The descriptor is checked as in section 3.4. A refused descriptor leaves
+   the table unchanged, and EV_DESC_REFUSED is posted in place of the
+   acknowledgement.
+3. The descriptor is written to the region table. Lookups after this cycle
+   use it.
+4. The cache sweep for the region index starts (section 7.2).
+5. The acknowledgement is posted once the sweep has finished and every
+   placement that used the old state has finished.
+
+An invalidate (a write to R_INVALIDATE) performs steps 1, 4 and 5. A
+placement has used the old state when its packet was looked up before step 3,
+or when it used a translation of the region obtained before step 4. It has
+finished when its words are retired in both channels. Commands after a commit
+or invalidate are executed without waiting for its acknowledgement, except the
+next commit or invalidate, which waits for the sweep in progress. A barrier
+is acknowledged after all earlier commands have taken effect and their
+answers have been posted.
+
+A drain is split into stripe reads, each issued with its FIFO space reserved,
+and its data are returned as drain records of at most one stripe each. The
+drain engine holds up to four drain commands, and a fifth waits in the
+command stream.
+
+6.7 ECC
+-------
+
+Region descriptors and cache entries are checked on each read. A single-bit
+error is corrected, counted in R_ECC_CORRECTED and scrubbed back. The scrub
+write is cancelled when any other write to the same entry has been issued
+since the read, so a scrub cannot restore a revoked descriptor or an
+invalidated translation. A double-bit error fails the write with ST_ECC, is
+counted in R_ECC_DOUBLE and raises EV_ECC_DOUBLE. A cache entry with a
+double-bit error is invalidated. A descriptor with one stays in the table and
+fails its lookups until the host commits it again.
+
+7 Special cases
+===============
+
+7.1 Failed writes
+-----------------
+
+A write whose packet fails a check gets a completion with that check's status
+and the bytes placed before the failing packet. The rest of its packets are
+discarded, and their buffer words are freed. The completion is fenced and
+posted in order like any other.
+
+7.2 Revoke and reuse of a key
+-----------------------------
+
+A region is revoked by committing its descriptor with valid clear. The key
+tag has 12 bits, so the tags of one region index repeat after 4,096
+registrations. A translation cached for an old registration could then match
+a packet of the new one. Each commit and invalidate therefore sweeps all
+8,192 cache entries and clears the translations of that region index,
+one entry per core cycle. A walk in progress for that index when the sweep
+starts is void, so its result serves only the engine that asked for it and is
+not filled. Until the acknowledgement, lookups for that index are served as
+misses and their walks fill nothing. The acknowledgement follows the sweep
+and the end of every placement that used the old state (section 6.6). After
+it, no translation of the old state is cached and no placement under the old
+state remains.
+
+A packet that arrives with the new key before the acknowledgement is checked
+against the new descriptor and may be slower, but it is placed correctly. The
+host must not reuse the pages of a revoked region before the acknowledgement.
+A completion with the old key can still follow the acknowledgement. It
+reports the bytes placed before the revoke took effect, and no byte is placed
+under the old state after the acknowledgement.
+
+A host that changes or clears a valid page-table entry must then invalidate
+the region. The invalidate is applied only after the page-table write is
+retired, so no walk after it can return the old PPN.
+
+7.3 Port loss and abort
+-----------------------
+
+A port is lost when any of the following occurs:
+
+1. no edge of its RX clock is seen for 1 µs,
+2. its RX clock frequency is more than 2% away from 125 MHz over a 16 µs
+   window,
+3. the RGMII in-band status reports link down or a speed other than
+   1000 Mb/s,
+4. its PHY interrupt asserts while the port is up. The PHY's interrupt mask
+   is set to link changes, and the status read over MDIO follows only for the
+   record.
+
+The port's receive domain is then held in reset, and its placement engine
+stops at the next piece boundary. A walk for that port finishes and is
+discarded. The buffer and descriptor FIFO are flushed, and fences are sent
+for the pieces placed. The port's open writes (at most 32) then get
+ST_ABORTED completions with their bytes placed, after EV_PORT_LOST. The
+other ports are not stalled, because the aborted records go upstream only
+when no other record waits. When the clock and link return, the port leaves
+reset, posts EV_PORT_UP and waits for a SYNC packet. A SYNC packet that
+arrives while the port has open writes also closes them with ST_ABORTED
+before it is placed.
+
+7.4 Resets
+----------
+
+Each clock domain has a separate reset, asserted asynchronously and released
+synchronously after its PLL locks or its clock is seen running. The governing
+rule is that no port accepts a transfer while the logic behind it is in
+reset. Each crossing FIFO is flushed by a handshake driven from the side
+that stays up. Both pointers are cleared while both sides are held, and the
+reset domain is released only after the flush. The effect of resetting each
+domain alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - domain
+     - while held
+     - after release
+   * - rx_clk[n]
+     - Port n is lost (section 7.3). Its frames are dropped without an
+       answer. The other ports and the host are not affected.
+     - EV_PORT_UP is posted. The port accepts only a SYNC packet and answers
+       other data packets with a NAK carrying the SYNC flag.
+   * - tx_clk
+     - No frame is sent on any port. The receivers keep admitting frames,
+       and answers requested meanwhile are discarded.
+     - Each port sends its current answer, which is an ACK of its last
+       accepted PSN or the NAK of an open gap. A sender whose RNR was lost
+       recovers by its retransmit timeout.
+   * - core_clk
+     - All ports drop frames without an answer, and their buffers are
+       flushed. The bridge reads no command and sends no record after the one in
+       progress. The SDRAM controllers discard their queues and keep
+       refreshing.
+     - Registers return to their reset values. The region table and the
+       cache are cleared in 8,192 core cycles (91 µs), during which the ports
+       stay closed. EV_CORE_RESET is posted once per port, and each port
+       accepts only a SYNC packet.
+   * - sdram_clk
+     - The core holds new memory requests. The ports back up and answer with
+       RNR. Walks, completions, drains and page-table writes wait, and host
+       commands stop at the first one that needs memory.
+     - The controller initializes the parts, issues eight refreshes, and
+       replays each queue from its oldest unretired entry. Repeated responses
+       are discarded.
+   * - bridge_clk
+     - The card drives no bus cycle. Commands not yet executed are
+       discarded. Records, drain data and answers for the host are discarded,
+       and completions and events still go to the ring.
+     - The host reads R_RING_PRODUCER, recovers the records it missed from
+       the ring by sequence number, and repeats the commands it got no
+       answer for.
+
+An SDRAM reset must neither lose nor repeat a fence acknowledgement or walker
+read data. A fence or read is retired only after the core has taken its
+response, so a response lost in the flush is produced again by the replay.
+A response that the core took before the controller learned of it is also
+produced again. It then carries a tag that its requester no longer expects,
+and it is discarded. The core takes only a few responses in the time the
+controller needs to learn of them, fewer than the eight slots of a fence list
+or the 32 values of a read sequence, so a repeated tag cannot be the expected
+one. Writes are replayed in their original order, and a repeated write leaves
+the same data. A drain stripe is retired only when all its words are in the
+drain FIFO, and an incomplete stripe is discarded and read again. Refresh stops while sdram_clk is held, so pool data survive only
+as long as the parts' retention allows.
+
+A core reset loses frames that were already acknowledged to the sender and
+writes that were partly placed, and their completions can no longer be
+produced. The card therefore posts EV_CORE_RESET for each port after the
+reset, which tells the host that all writes of that port without a
+completion were aborted. Each port accepts only a SYNC packet after a core
+reset, so the sender must restart its stream and cannot continue it on state
+the card no longer has. The ring is disabled by the reset, and the host must
+register its regions and set up the ring again.
+
+8 Budgets
+=========
+
+8.1 Bandwidth
+-------------
+
+The wire cost of a frame is its payload plus 98 bytes (preamble and gap 20,
+Ethernet 14, IPv4 20, UDP 8, transport header 32, FCS 4). The demand at line
+rate on all four ports, with the host draining 100 MB/s, is given below for
+the smallest and the largest writes of requirement 2.
+
+====================================  ================  =================
+item                                  256-byte writes   1,440-byte writes
+====================================  ================  =================
+frames per port                       353,107 /s        81,274 /s
+payload per port                      90.4 MB/s         117.0 MB/s
+payload, four ports                   361.6 MB/s        468.1 MB/s
+completion ring writes                45.2 MB/s         10.4 MB/s
+host drain                            100.0 MB/s        100.0 MB/s
+SDRAM demand                          506.8 MB/s        578.5 MB/s
+demand per channel                    253.4 MB/s        289.3 MB/s
+capacity per channel at 70%           373.3 MB/s        373.3 MB/s
+write path words                      55.1 M/s of 90    60.8 M/s of 90
+bridge upstream                       148.3 MB/s        113.5 MB/s
+====================================  ================  =================
+
+The demand of 578.5 MB/s against 746.7 MB/s for both channels at 70% agrees
+with the requirements' "about 570 against roughly 745". The write path words
+include one extra word per unaligned write, two fences and four ring words
+per write. The bridge figure adds 8 header bytes per 256-byte drain record to
+the drain and the records. The per-channel figures assume the split of
+section 4. Each port reads its buffer at 32 bits per core cycle, or
+360 MB/s.
+
+A port that has stalled, while the other three run at 1,440-byte line rate
+and the drain takes its share, places at
+
+   R = 746.7 - 3 x 117.0 - 100.0 - 10.4 = 285.2 MB/s
+
+and catches up at 285.2 - 117.0 = 168.1 MB/s.
+
+8.2 SDRAM efficiency
+--------------------
+
+The SDRAM figures assumed until the parts are chosen are those of a
+133 MHz, CAS latency 3 grade of 256 Mb x16 SDR SDRAM. They are listed below,
+rounded up to whole 7.5 ns cycles.
+
+=========  =======  ======
+parameter  value    cycles
+=========  =======  ======
+tCK        7.5 ns   1
+CL                  3
+tRCD       20 ns    3
+tRP        20 ns    3
+tRAS       44 ns    6
+tRC        66 ns    9
+tWR        15 ns    2
+tRFC       66 ns    9
+tREFI      7.8 µs   1,041
+=========  =======  ======
+
+The worst case puts all four ports, the ring and the drain in one bank on
+different rows, so each run opens a row and no bank overlap hides the cost.
+After the last data cycle of a run, PRECHARGE follows tWR later, ACTIVE tRP
+later and the first WRITE tRCD later, which leaves 7 idle cycles before the
+next run. tRAS and tRC are met by any run of one word or more. A 64-bit word
+takes two data cycles. A refresh is charged tWR + tRP + tRFC + tRCD = 17
+cycles. A walker read costs 12 cycles and splits a run, which costs 7 more.
+Each drain stripe read opens a row and takes 64 data cycles.
+
+Among writes of 256 bytes and more, the size with the most runs per byte is
+258 bytes starting one byte before a stripe boundary, which makes runs of 1, 32 and 1 words. The load of
+both channels together is given below in millions of cycles per second,
+against 266.7 available.
+
+===================  =========  =========  ==========
+item                 256 bytes  258 bytes  1,440 bytes
+===================  =========  =========  ==========
+runs per write       2          3          7
+words per write      33         34         181
+placement writes     113.0      125.0      133.6
+ring writes          21.2       21.1       4.9
+drain reads          27.7       27.7       27.7
+walker reads         3.4        3.4        4.3
+refresh              4.4        4.4        4.4
+total                169.6      181.5      174.9
+busy                 63.6%      68.1%      65.6%
+efficiency           76.6%      72.8%      83.3%
+===================  =========  =========  ==========
+
+The efficiency is the share of busy cycles that carry data. Its worst case is
+72.8%, which meets the 70% of requirement 2.
+
+8.3 Walk time
+-------------
+
+A walker read waits for the word in progress, a refresh that has fallen due
+and at most one page-table write, because the host unit writes only into an
+empty priority lane (section 6.4). The bound for one read is built up below.
+
+=========================================  ==========  ========
+step                                       cycles      time
+=========================================  ==========  ========
+word in progress                           2 sdram     15.0 ns
+refresh                                    17 sdram    127.5 ns
+page-table write ahead                     9 sdram     67.5 ns
+the read (row 7, data 2, CL 3)             12 sdram    90.0 ns
+crossing to the channel                    1 core,     41.1 ns
+                                           4 sdram
+response crossing                          1 sdram,    51.9 ns
+                                           4 core
+walker step                                2 core      22.2 ns
+one read                                                415.3 ns
+=========================================  ==========  ========
+
+A walk is two reads plus three core cycles to detect the miss and three to
+fill and replay the lookup, 897 ns, so the bound is 0.90 µs. A demand walk
+waits at most for the walk in progress, which may be a prefetch, and for one
+demand walk of each other port, so it ends within 5 x 0.90 = 4.49 µs. This is
+the four-port walk time.
+
+The priority lane is served at a word boundary because a read that waited for
+a whole run (71 cycles) would take 1.93 µs per walk and 9.66 µs for four
+ports, which leaves too little of the latency budget for the backlog
+(section 8.4). A prefetch waits only for demand walks. While the other ports
+stream sequentially on hits, as in requirement 2, no demand walk waits, and
+a prefetch finishes within 0.90 µs. A stream needs at least 11.4 µs to cross
+a 4 KB page, even at the 360 MB/s buffer read rate, so it meets no demand
+miss while the prefetch finds a valid entry.
+
+8.4 Completion latency and admission limits
+-------------------------------------------
+
+The latency of requirement 4 runs from the last FCS byte at the RGMII pins to
+the last word of the completion record at the bridge pins, while the bridge
+accepts data. Its fixed terms are listed below.
+
+============================================  =========  ===============================================
+term                                          time       basis
+============================================  =========  ===============================================
+receive and commit                            0.11 µs    8 rx_clk and 4 core_clk cycles
+check and translation                         0.18 µs    16 core_clk cycles
+channel behind drain reads and a refresh      1.19 µs    two stripe reads of 71 cycles, one refresh
+last run and fences                           0.13 µs    crossings, tWR, posting
+bridge                                        3.36 µs    crossing, one 66-word drain record, 31
+                                                         completions and one event ahead, its 8 words
+fixed total F                                 4.97 µs
+============================================  =========  ===============================================
+
+Two drain reads are counted because one may have started in idle time and the
+bucket may hold a second. The 31 completions are those that the four fence
+lists can release at once.
+
+When four 1,440-byte frames on hits end together, their 4 x 1,448 bytes of
+words and 128 bytes of records are written at 746.7 - 100 = 646.7 MB/s in
+9.15 µs, for a latency of 14.1 µs.
+
+A hit write of L bytes admitted behind a backlog of b bytes and p pages ahead
+has a latency of at most
+
+   F + L / R + max(0, b / R + p x 4.49 µs - t_frame)
+
+where t_frame is the time from its header to its last byte, during which the
+backlog is placed. The worst case is the smallest write, for which L / R and
+t_frame vanish, so b / R + p x 4.49 µs must stay within 20 - 4.97 = 15.0 µs.
+Admission gives p <= R_WALK_LIMIT - 1 and b < R_BACKLOG_LIMIT. The choices are
+listed below.
+
+===========  ===========  =========================  ====================
+walk limit   walks ahead  time left for the backlog  largest backlog limit
+===========  ===========  =========================  ====================
+1            0 µs         15.04 µs                   4,289 bytes
+2            4.49 µs      10.55 µs                   3,010 bytes
+3            8.97 µs      6.07 µs                    1,730 bytes
+===========  ===========  =========================  ====================
+
+A walk limit of 1 refuses each frame behind a waiting frame that enters a new
+page, which is about one frame in three of a 1,440-byte stream, so line rate
+would be lost to RNR replays. A walk limit of 3 allows a backlog of only
+1,730 bytes. At line rate one 1,440-byte frame is always waiting when the next
+header arrives, which leaves a stall of 2.5 µs before an RNR, less than one
+four-port walk. The defaults are therefore a walk limit of 2 and a backlog
+limit of 2,944 bytes. They give a worst latency of 19.8 µs, and a stall of
+(2,944 - 1,440) / 117.0 MB/s = 12.9 µs at line rate before an RNR, which
+covers almost three four-port walks. The terms above are each a worst case,
+so no further margin is kept.
+
+Earlier figures of 3.6 KB and 3 pages were based on a stalled rate of
+295.6 MB/s that left out the ring writes, on 3.9 µs of fixed terms that left
+out the drain share and the record queue, and on no walks ahead of the frame.
+With those limits the bound above gives 26.6 µs, which misses requirement 4.
+Raising either limit by register trades latency for fewer RNR replays.
+
+8.5 Abort time
+--------------
+
+The abort time of requirement 3 runs from the first indication at the card's
+pins to the last aborted record at the bridge pins. Its terms are listed
+below for the slowest detection, a clock out of frequency, which needs up to
+two 16 µs windows.
+
+=====================================  ==========  ===========  ============================
+term                                   one port    four ports   basis
+=====================================  ==========  ===========  ============================
+detection                              32.0 µs     32.0 µs      two windows and synchronizer
+piece in flight                        5.08 µs     8.96 µs      1,448 bytes at R, or four
+                                                                pieces at 646.7 MB/s
+fences                                 0.13 µs     0.13 µs      as in section 8.4
+EV_PORT_LOST and 32 aborted records    2.88 µs     10.56 µs     264 words per port, other
+                                                                ports' records first
+drain record and crossing              0.72 µs     0.72 µs      66 words and crossing
+total                                  40.8 µs     52.4 µs
+=====================================  ==========  ===========  ============================
+
+A stopped clock or a PHY interrupt is detected within 1.05 µs, which gives
+9.8 µs for one port and 21.4 µs for four. All cases are within 100 µs. The
+figures assume that the ring has room for the aborted records.
+
+8.6 Commit and invalidate time
+------------------------------
+
+The sweep visits 8,192 entries at one per core cycle, and its pipeline adds
+8 cycles, so it takes 8,200 cycles or 91.1 µs. The placements that used the
+old state finish within the latency bound of section 8.4, while the sweep
+runs. The acknowledgement of a commit or invalidate therefore follows its
+execution by 91.1 µs plus the host fence of step 1, and the card executes up
+to 10,975 commits and invalidates per second.
+
+8.7 Resources
+-------------
+
+The units and their resources, which are the requirements' estimates, are
+listed below. They guide the floorplan and are neither padded nor cut.
+
+=================================================  =====  =======  ====  =============================
+unit                                               count  LUTs     EBRs  mapping of RAMs
+=================================================  =====  =======  ====  =============================
+RGMII MAC, FIFOs and counters                      4      8,000    0
+transport receiver, CRC, ACK and NAK               4      6,000    0
+placement engine: check, split, byte rotator       4      14,000   0
+region table, 4,096 x 144                          1      2,000    32    1,024 x 18, 4 deep, 8 wide
+translation cache, 8,192 x 72, and walker          1      5,000    32    2,048 x 9, 4 deep, 8 wide
+SDRAM controller with write combining              2      5,000    8     4 per channel
+receive buffer, 4,096 x 36                         4      2,400    32    2,048 x 9, 2 deep, 4 wide
+bridge, register bus, completion queue, drain      1      4,500    8     record, drain and command
+                                                                         FIFOs
+clocks, resets, link supervision, statistics       1      1,500    0
+total                                                     48,400   112
+=================================================  =====  =======  ====  =============================
+
+The LUT and EBR figures are totals over the instances. The device has
+83,640 LUTs and 208 EBRs, so the design fills 57.9% of the LUTs and 53.8% of
+the EBRs.
