@@ -13,6 +13,7 @@ const
   -- planted faults, 0 for the design as specified
   --   1  a scrub write is not cancelled by a later write to its index
   --   2  an invalidate or revoke does not void the walk in progress
+  --   3  an invalidate or revoke leaves queued misses and words in flight alone
   BUG      : 0;
 
 type
@@ -298,13 +299,13 @@ begin
       cover "walk voided" true;
       walk_void := true;
     endif;
-    if walk_count > 0 & port_region(walk_queue[0]) = sweep_target then
+    if BUG != 3 & walk_count > 0 & port_region(walk_queue[0]) = sweep_target then
       cover "queued miss voided" true;
     endif;
     kept := 0;
     for k := 0 to PORTS-1 do
       if k < walk_count then
-        if port_region(walk_queue[k]) = sweep_target then
+        if BUG != 3 & port_region(walk_queue[k]) = sweep_target then
           ports[walk_queue[k]].state := PortRequest;
         else
           walk_queue[kept] := walk_queue[k];
@@ -318,10 +319,10 @@ begin
       endif;
     end;
     walk_count := kept;
-    if stage1.kind = SlotPort & stage1.region = sweep_target then
+    if BUG != 3 & stage1.kind = SlotPort & stage1.region = sweep_target then
       stage1.voided := true;
     endif;
-    if stage2.kind = SlotPort & stage2.region = sweep_target then
+    if BUG != 3 & stage2.kind = SlotPort & stage2.region = sweep_target then
       stage2.voided := true;
     endif;
   endif;
@@ -492,7 +493,7 @@ begin
       next1.stale[v] := gone_before[next1.region][next1.page][v];
     end;
     next1.revoked := revoked[next1.region] & !(region_write & region_windex = next1.region);
-    next1.voided := sweep_start & next1.kind = SlotPort & next1.region = sweep_target;
+    next1.voided := BUG != 3 & sweep_start & next1.kind = SlotPort & next1.region = sweep_target;
     if cache_write & cache_windex = next1.index then
       next1.cache_written := true;
       if collide then

@@ -139,11 +139,6 @@ begin
   return p % PAGES;
 end;
 
-function min_psn(a: psn_t; b: psn_t): psn_t;
-begin
-  if a < b then return a; else return b; endif;
-end;
-
 function max_psn(a: psn_t; b: psn_t): psn_t;
 begin
   if a > b then return a; else return b; endif;
@@ -819,7 +814,7 @@ invariant "ownership: committed slots are exactly the occupied ring"
 invariant "data: every acknowledged write has a completion"
   finished() -> forall p: 0..PACKETS-1 do completed[p] end;
 
-invariant "data: open writes within the limit"
+invariant "open writes counted exactly"
   open_writes = buf_count + fence_count + (abort_end - abort_next);
 
 invariant "order: receiver never ahead of the completions it owes"
