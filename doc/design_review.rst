@@ -33,9 +33,8 @@ is the planned case of the top-level testbench.
      - Channel select by PA bit 8, which equals VA bit 8. 256-byte writes at
        a 512-byte stride put 411.6 MB/s on one channel of 373.3 MB/s.
      - high
-     - Channel from a hash of PA[11:8] and PPN[3:0] (section 4). Strides of
-       64 KB and more on contiguous pages still load one channel, and this
-       is open.
+     - Channel from the parity of PA[26:8] (section 4), so every PPN bit
+       takes part and strides of 64 KB and more alternate as well.
      - ``tb_top: stride_sweep``, planned
    * - DR-3
      - A frame commit moved a Gray pointer by a whole frame in one cycle, so

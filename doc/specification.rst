@@ -126,10 +126,13 @@ cycle.
 3 Formats
 =========
 
-Multi-byte fields on the wire are big endian. Inside the card the byte at the
-lowest address occupies the most significant lane of a word, which is bits
-[31:24] of a 32-bit word and bits [63:56] of a 64-bit word. The same order
-holds for pool data, bridge words and receive buffer words.
+Multi-byte fields on the wire are big endian, and receive buffer words keep
+the wire order, with the byte at the lowest address in bits [31:24]. The pool
+is little endian. In a 64-bit pool word the byte at the lowest address is in
+bits [7:0] and is written under mask bit 0, and bits [31:0] are held in the
+even 32-bit column. Page-table entries, drain data words and completion ring
+records follow the pool order. A page-table write carries bits [31:0] of the
+entry in its first data word.
 
 3.1 Transport header
 --------------------
@@ -389,7 +392,7 @@ side, with four banks of 8,192 rows of 512 32-bit columns, so a row holds
 =========  ===============================  =========================================
 item       bits                             note
 =========  ===============================  =========================================
-channel    XOR of PA[11:8] and PPN[3:0]     stripe of 256 bytes, PA[26:8] constant
+channel    XOR of PA[26:8]                  stripe of 256 bytes, PA[26:8] constant
 bank       PPN[1:0]                         PA[13:12]
 row        PPN[14:2]                        PA[26:14]
 column     {PA[11:9], PA[7:2]}              32-bit column, PA[8] follows from channel
@@ -398,11 +401,9 @@ column     {PA[11:9], PA[7:2]}              32-bit column, PA[8] follows from ch
 Within a page, PA[8] flips the channel, so the 16 stripes of a page are split
 eight and eight, and each channel holds a 2 KB half of each page in one row.
 Plain PA[8] is not used as the channel select, because it equals VA bit 8,
-which the sender controls. With pages allocated contiguously, 256-byte writes
-at any power-of-two stride from 256 bytes to 32 KB are split evenly between
-the channels. At a
-stride of 64 KB or more PPN[3:0] stays fixed, and such a stream loads one
-channel only.
+which the sender controls. Every PPN bit takes part, so with pages allocated
+contiguously, 256-byte writes at any power-of-two stride of 256 bytes or more
+are split evenly between the channels.
 
 The completion ring occupies 512 pages (65,536 records of 32 bytes) from the
 PPN in R_RING_BASE. The record with sequence number s is written at

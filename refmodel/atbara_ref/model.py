@@ -97,7 +97,10 @@ class Card:
     def commit(self, index, region):
         """descriptor commit, False when refused"""
         if region.valid and (region.base % PAGE) + region.length > (1 << 30):
-            self.events.append(("desc_refused", index))
+            self.events.append(("desc_refused", index, 1))
+            return False
+        if region.valid and region.root >= POOL_PAGES:
+            self.events.append(("desc_refused", index, 2))
             return False
         self.regions[index] = region
         return True

@@ -1,0 +1,10 @@
+# ============================================================================
+# conftest.py : import path of the reference model
+# ============================================================================
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+sys.path.insert(0, HERE)
