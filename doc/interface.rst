@@ -100,14 +100,15 @@ received frame                                  answer                          
 ==============================================  ====================================  ==============
 bad FCS                                         none                                  RP_FCS_ERRORS
 header error (section 2.2)                      none                                  RP_HDR_ERRORS
-expected PSN or SYNC, admitted and committed    ACK, coalesced                        RP_FRAMES_OK,
+expected PSN, or SYNC while waiting for SYNC,   ACK, coalesced                        RP_FRAMES_OK,
+admitted and committed
                                                                                       RP_BYTES
 expected PSN, not admitted or port disabled     RNR with this PSN                     RP_RNR_NAKS
 duplicate                                       ACK of the last admitted PSN at once  RP_DUPLICATES
 first gap of an episode                         NAK with the expected PSN             RP_SEQ_NAKS
 any other frame during an episode               none                                  RP_SEQ_NAKS
-data packet without SYNC while the port         NAK with the received PSN and         RP_SEQ_NAKS
-waits for SYNC                                  the SYNC flag
+data packet without SYNC while the port         none                                  RP_SEQ_NAKS
+waits for SYNC
 ==============================================  ====================================  ==============
 
 An episode starts with the first frame that is not admitted or is out of
@@ -384,8 +385,8 @@ domain is held, and in the first cycle after its release, is given below.
      - Port n sends no answer to its frames. EV_PORT_LOST and its aborted
        completions are posted. Other ports are not affected.
      - Commands and records continue.
-     - Port n accepts only a SYNC packet and answers other data packets with
-       a NAK carrying the SYNC flag.
+     - Port n accepts only a SYNC packet and drops other data packets
+       without an answer.
    * - tx_clk
      - No frame is sent. Frames are still admitted and counted.
      - Commands and records continue.

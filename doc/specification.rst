@@ -177,13 +177,13 @@ are used as follows.
 opcode   PSN field                               flags
 =======  ======================================  ==========================
 ACK      last accepted PSN, cumulative           zero
-NAK      expected PSN, or the received PSN       SYNC set when the port
-         when the port waits for a SYNC packet   waits for a SYNC packet
+NAK      expected PSN                            zero
 RNR      PSN of the frame that was not admitted  zero
 =======  ======================================  ==========================
 
-All other header fields of an answer frame are zero. A NAK with the SYNC flag
-set tells the sender to restart its stream with a SYNC packet.
+All other header fields of an answer frame are zero. A port that waits for a
+SYNC packet sends no answer, so the sender recovers by its retransmit timer
+and restarts its stream with a SYNC packet.
 
 3.3 Frame descriptor
 --------------------
@@ -463,7 +463,8 @@ Each port carries one connection and accepts only the expected PSN, so no
 reordering is needed. A data frame is admitted when its transport header has
 been parsed and all of the following hold:
 
-1. The PSN equals the expected PSN, or the SYNC flag is set.
+1. The PSN equals the expected PSN, or the port waits for a SYNC packet and
+   the SYNC flag is set.
 2. The receive buffer has at least 360 free words, room for the largest
    payload.
 3. The backlog, which is the payload bytes committed and not yet freed by the
@@ -487,9 +488,12 @@ buffer words are released. A frame that fails rule 1 or rules 2 to 6 is
 dropped and answered as given in the interface specification, section 2.3.
 Dropped frames are counted, and the sender learns of them by a NAK, an RNR
 or a missing ACK, after which it replays from the PSN it was given
-(go-back-N). A SYNC packet is accepted at any PSN and sets the expected PSN to
-its PSN plus one. After a reset of the port's receive domain or of the core,
-the port accepts only a SYNC packet.
+(go-back-N). After a reset of the port's receive domain or of the core, the
+port waits for a SYNC packet. It drops every other data frame without an
+answer and counts it, and it takes the PSN of the SYNC packet as the expected
+PSN. Once synchronised, a frame with the SYNC flag follows the ordinary PSN
+rules, so a SYNC frame resent after a lost ACK is dropped as a duplicate and
+never placed twice.
 
 6.2 Check and split
 -------------------
@@ -740,8 +744,8 @@ domain alone is given below.
    * - rx_clk[n]
      - Port n is lost (section 7.3). Its frames are dropped without an
        answer. The other ports and the host are not affected.
-     - EV_PORT_UP is posted. The port accepts only a SYNC packet and answers
-       other data packets with a NAK carrying the SYNC flag.
+     - EV_PORT_UP is posted. The port accepts only a SYNC packet and drops
+       other data packets without an answer.
    * - tx_clk
      - No frame is sent on any port. The receivers keep admitting frames,
        and answers requested meanwhile are discarded.
