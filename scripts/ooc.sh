@@ -29,11 +29,11 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
   --report "$out/report.json" -l "$out/pnr.log" -q || status=$?
 
 # figures
-grep -E "^Info: (Logic utilisation|\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):)" "$out/pnr.log" | head -8 || true
+grep -a -E "^Info: (Logic utilisation|\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):)" "$out/pnr.log" | head -8 || true
 fail=0
 for pair in $clocks; do
   net=${pair%%=*}; want=${pair##*=}
-  line=$(grep -E "Max frequency for clock +'[^']*$net[^']*'" "$out/pnr.log" | tail -1 || true)
+  line=$(grep -a -E "Max frequency for clock +'[^']*$net[^']*'" "$out/pnr.log" | tail -1 || true)
   if [ -z "$line" ]; then
     echo "ooc: no figure for clock $net"; fail=1; continue
   fi

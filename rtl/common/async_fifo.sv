@@ -29,10 +29,10 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // each bit as its own reduction, so the XOR trees stay shallow
   function automatic logic [ADDR:0] gray2bin(input logic [ADDR:0] g);
     logic [ADDR:0] b;
-    b[ADDR] = g[ADDR];
-    for (int i = ADDR - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= ADDR; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -52,9 +52,15 @@ module async_fifo #(
 
   cdc_sync #(.WIDTH(ADDR+1)) u_rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
 
-  assign rptr_w   = gray2bin(rptr_gray_w);
+  // Gray to binary in its own stage, and full by equality, to keep the
+  // write enable off the subtractor.
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) rptr_w <= '0;
+    else        rptr_w <= gray2bin(rptr_gray_w);
+  end
+
   assign wr_level = wptr - rptr_w;
-  assign wr_full  = wr_level[ADDR];
+  assign wr_full  = wptr == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
 
   always_ff @(posedge wr_clk) begin
     if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
@@ -76,9 +82,13 @@ module async_fifo #(
 
   cdc_sync #(.WIDTH(ADDR+1)) u_wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_gray_r));
 
-  assign wptr_r   = gray2bin(wptr_gray_r);
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) wptr_r <= '0;
+    else        wptr_r <= gray2bin(wptr_gray_r);
+  end
+
   assign rd_level = wptr_r - rptr;
-  assign fetch    = (rd_level != '0) && (!rd_valid || rd_en);
+  assign fetch    = (wptr_r != rptr) && (!rd_valid || rd_en);
 
   always_ff @(posedge rd_clk) begin
     if (fetch) rd_data <= mem[rptr[ADDR-1:0]];

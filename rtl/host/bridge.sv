@@ -1,0 +1,487 @@
+// ============================================================================
+// bridge.sv : USB FIFO bridge, 245 synchronous mode, and host crossings
+// ============================================================================
+
+module bridge
+  import atb_pkg::*;
+(
+  input  logic             bridge_clk,
+  input  logic             bridge_rst,
+
+  // bridge chip, through bridge_io
+  output logic [31:0]      data_out,
+  output logic [3:0]       be_out,
+  output logic             data_oe,
+  input  logic [31:0]      data_in,
+  input  logic [3:0]       be_in,
+  input  logic             txe_n,
+  input  logic             rxf_n,
+  output logic             wr_n,
+  output logic             rd_n,
+  output logic             oe_n,
+  output logic             chip_reset_n,
+  output logic             siwu_n,
+  output logic             wakeup_n,
+  output logic [1:0]       gpio,
+  output logic             tx_order_error,
+
+  // core side
+  input  logic             core_clk,
+  input  logic             core_rst,
+  output logic             cmd_valid,
+  output logic [96:0]      cmd_data,
+  input  logic             cmd_pop,
+  output logic             consumer_valid,
+  output logic [31:0]      consumer_index,
+  input  logic             rec_write,
+  input  logic [32:0]      rec_word,
+  output logic             rec_full,
+  input  logic             ticket_write,
+  input  logic [19:0]      ticket,
+  output logic             ticket_full,
+  output logic [1:0][15:0] drain_read,
+
+  // SDRAM side
+  input  logic             sdram_clk,
+  input  logic             sdram_rst,
+  input  logic [1:0]       drain_valid,
+  input  logic [1:0][31:0] drain_data
+);
+
+  localparam logic [31:0] DRAIN_HEAD = {REC_DRAIN, 4'b0, 8'd64, 16'b0};
+  localparam int          BURST      = 64;
+  localparam int          STARVE     = 128;
+
+  // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+  logic [31:0] din_q;
+  logic        whole_q;
+  logic        txe_q;
+  logic        rxf_q;
+
+  always_ff @(posedge bridge_clk) begin
+    din_q   <= data_in;
+    whole_q <= be_in == 4'hF;
+    if (bridge_rst) begin
+      txe_q <= 1'b1;
+      rxf_q <= 1'b1;
+    end else begin
+      txe_q <= txe_n;
+      rxf_q <= rxf_n;
+    end
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    chip_reset_n <= 1'b1;
+    siwu_n       <= 1'b1;
+    wakeup_n     <= 1'b1;
+    gpio         <= 2'b00;
+  end
+
+  // ==========================================================================
+  // Host to card
+  // ==========================================================================
+  logic        rd_d;
+  logic        oe_d;
+  logic        rx_take;
+  logic        rx_pop;
+  logic [31:0] rx_word;
+  logic        rx_whole;
+  logic        rx_valid;
+  logic [4:0]  rx_level;
+  logic        rx_room;
+  logic        rx_full_unused;
+
+  // a word is on DATA when RD_N, OE_N and RXF_N were all low
+  assign rx_take = rd_d && oe_d && !rxf_q;
+
+  // Four words can be in flight between the registered level and the FIFO
+  // write, so reads stop with five places left.
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) rx_room <= 1'b0;
+    else            rx_room <= rx_level <= 5'd11;
+  end
+
+  sync_fifo #(.WIDTH(33), .ADDR(4)) u_rx (
+    .clk(bridge_clk), .rst(bridge_rst),
+    .wr_en(rx_take), .wr_data({whole_q, din_q}), .full(rx_full_unused),
+    .rd_en(rx_pop), .rd_data({rx_whole, rx_word}), .rd_valid(rx_valid), .level(rx_level)
+  );
+
+  // ==========================================================================
+  // Command assembly
+  // ==========================================================================
+  logic [1:0]  part;
+  logic [31:0] word0;
+  logic [31:0] word1;
+  logic [7:0]  opcode;
+  logic [1:0]  length;
+  logic        final_word;
+  logic        bypass;
+  logic [96:0] entry;
+  logic        partial;
+  logic        cmd_full;
+  logic        cmd_push;
+  logic [4:0]  cmd_wr_unused;
+  logic [4:0]  cmd_rd_unused;
+
+  assign opcode = (part == 2'd0) ? rx_word[31:24] : word0[31:24];
+
+  always_comb begin
+    case (opcode)
+      HC_REG_WRITE: length = 2'd2;
+      HC_PTE_WRITE: length = 2'd3;
+      HC_DRAIN:     length = 2'd2;
+      default:      length = 2'd1;
+    endcase
+  end
+
+  assign final_word = (part + 2'd1 == length);
+  assign bypass     = opcode == HC_REG_WRITE && word0[15:0] == R_RING_CONSUMER && !partial && rx_whole;
+
+  always_comb begin
+    case (length)
+      2'd1:    entry = {!rx_whole, rx_word, 64'b0};
+      2'd2:    entry = {partial || !rx_whole, word0, 32'b0, rx_word};
+      default: entry = {partial || !rx_whole, word0, rx_word, word1};
+    endcase
+  end
+
+  assign rx_pop   = rx_valid && !(final_word && !bypass && cmd_full);
+  assign cmd_push = rx_pop && final_word && !bypass;
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      part <= 2'd0;
+    end else if (rx_pop) begin
+      part <= final_word ? 2'd0 : part + 2'd1;
+    end
+    if (rx_pop && part == 2'd0) word0   <= rx_word;
+    if (rx_pop && part == 2'd0) partial <= !rx_whole;
+    if (rx_pop && part != 2'd0) partial <= partial || !rx_whole;
+    if (rx_pop && part == 2'd1) word1 <= rx_word;
+  end
+
+  async_fifo #(.WIDTH(97), .ADDR(4)) u_cmd (
+    .wr_clk(bridge_clk), .wr_rst(bridge_rst), .wr_en(cmd_push), .wr_data(entry),
+    .wr_full(cmd_full), .wr_level(cmd_wr_unused),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(cmd_pop), .rd_data(cmd_data),
+    .rd_valid(cmd_valid), .rd_level(cmd_rd_unused)
+  );
+
+  // ==========================================================================
+  // Consumer index bypass
+  // ==========================================================================
+  // Only the newest value matters, so a write that arrives while the previous
+  // one is still crossing replaces it.
+  logic        consumer_pending;
+  logic [31:0] consumer_hold;
+  logic        consumer_ready;
+  logic        consumer_new;
+
+  assign consumer_new = rx_pop && final_word && bypass;
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      consumer_pending <= 1'b0;
+    end else begin
+      if (consumer_pending && consumer_ready) consumer_pending <= 1'b0;
+      if (consumer_new)                       consumer_pending <= 1'b1;
+    end
+    if (consumer_new) consumer_hold <= rx_word;
+  end
+
+  cdc_handshake #(.WIDTH(32)) u_consumer (
+    .src_clk(bridge_clk), .src_rst(bridge_rst),
+    .src_valid(consumer_pending), .src_data(consumer_hold), .src_ready(consumer_ready),
+    .dst_clk(core_clk), .dst_rst(core_rst),
+    .dst_valid(consumer_valid), .dst_data(consumer_index)
+  );
+
+  // ==========================================================================
+  // Upstream sources
+  // ==========================================================================
+  logic        rec_valid;
+  logic [32:0] rec_head;
+  logic        rec_pop;
+  logic [9:0]  rec_wr_unused;
+  logic [9:0]  rec_rd_unused;
+
+  async_fifo #(.WIDTH(33), .ADDR(9)) u_rec (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(rec_write), .wr_data(rec_word),
+    .wr_full(rec_full), .wr_level(rec_wr_unused),
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(rec_pop), .rd_data(rec_head),
+    .rd_valid(rec_valid), .rd_level(rec_rd_unused)
+  );
+
+  logic        ticket_valid;
+  logic [19:0] ticket_head;
+  logic        ticket_pop;
+  logic [5:0]  ticket_wr_unused;
+  logic [5:0]  ticket_rd_unused;
+
+  async_fifo #(.WIDTH(20), .ADDR(5)) u_ticket (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(ticket_write), .wr_data(ticket),
+    .wr_full(ticket_full), .wr_level(ticket_wr_unused),
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(ticket_pop), .rd_data(ticket_head),
+    .rd_valid(ticket_valid), .rd_level(ticket_rd_unused)
+  );
+
+  // drain data, one FIFO per channel
+  logic [1:0]       drain_pop;
+  logic [1:0][31:0] drain_head;
+  logic [1:0]       drain_head_valid;
+  logic [1:0][10:0] drain_level;
+  logic [1:0]       stripe_ready;
+  logic [1:0]       drain_full_unused;
+  logic [1:0][10:0] drain_wr_unused;
+  logic [1:0][15:0] drain_count_unused;
+
+  for (genvar c = 0; c < 2; c++) begin : g_drain
+    async_fifo #(.WIDTH(32), .ADDR(10)) u_fifo (
+      .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_en(drain_valid[c]), .wr_data(drain_data[c]),
+      .wr_full(drain_full_unused[c]), .wr_level(drain_wr_unused[c]),
+      .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(drain_pop[c]), .rd_data(drain_head[c]),
+      .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c])
+    );
+
+    always_ff @(posedge bridge_clk) begin
+      stripe_ready[c] <= drain_level[c] + {10'b0, drain_head_valid[c]} >= 11'd64;
+    end
+
+    cdc_count #(.WIDTH(16)) u_read_count (
+      .src_clk(bridge_clk), .src_rst(bridge_rst), .src_step(drain_pop[c]), .src_count(drain_count_unused[c]),
+      .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(drain_read[c])
+    );
+  end
+
+  // ==========================================================================
+  // Upstream framing
+  // ==========================================================================
+  // Records go first. A waiting stripe is sent after at most STARVE record
+  // words, and a record or stripe is never interrupted. The stripe levels
+  // are registered, so the next ticket is not judged until two cycles after
+  // a stripe ends.
+  typedef enum logic [2:0] {T_IDLE, T_RECORD, T_HEAD0, T_HEAD1, T_STRIPE} frame_state_t;
+
+  frame_state_t frame_state;
+  logic         ticket_channel;
+  logic [5:0]   stripe_count;
+  logic [7:0]   starve;
+  logic [1:0]   settle;
+  logic         drain_waiting;
+  logic         ring_space;
+  logic         ring_push;
+  logic [31:0]  ring_word;
+
+  assign ticket_channel = ticket_head[19];
+  assign drain_waiting  = ticket_valid && stripe_ready[ticket_channel] && settle == 2'd0;
+
+  always_comb begin
+    ring_push  = 1'b0;
+    ring_word  = rec_head[31:0];
+    rec_pop    = 1'b0;
+    drain_pop  = 2'b00;
+    ticket_pop = 1'b0;
+    case (frame_state)
+      T_RECORD: begin
+        ring_push = ring_space && rec_valid;
+        rec_pop   = ring_push;
+      end
+      T_HEAD0: begin
+        ring_push = ring_space;
+        ring_word = DRAIN_HEAD;
+      end
+      T_HEAD1: begin
+        ring_push = ring_space;
+        ring_word = {5'b0, ticket_head[18:0], 8'b0};
+      end
+      T_STRIPE: begin
+        ring_push = ring_space && drain_head_valid[ticket_channel];
+        ring_word = drain_head[ticket_channel];
+        drain_pop[ticket_channel] = ring_push;
+        ticket_pop = ring_push && stripe_count == 6'd63;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      frame_state  <= T_IDLE;
+      stripe_count <= '0;
+      starve       <= '0;
+      settle       <= '0;
+    end else begin
+      if (settle != 2'd0) settle <= settle - 2'd1;
+      case (frame_state)
+        T_IDLE: begin
+          if (drain_waiting && (!rec_valid || starve >= 8'(STARVE))) begin
+            frame_state <= T_HEAD0;
+            starve      <= '0;
+          end else if (rec_valid) begin
+            frame_state <= T_RECORD;
+          end
+        end
+        T_RECORD: begin
+          if (rec_pop && drain_waiting && starve != 8'hFF) starve <= starve + 8'd1;
+          if (rec_pop && rec_head[32]) frame_state <= T_IDLE;
+        end
+        T_HEAD0: if (ring_push) frame_state <= T_HEAD1;
+        T_HEAD1: begin
+          if (ring_push) begin
+            frame_state  <= T_STRIPE;
+            stripe_count <= '0;
+          end
+        end
+        T_STRIPE: begin
+          if (ring_push) begin
+            stripe_count <= stripe_count + 6'd1;
+            if (stripe_count == 6'd63) begin
+              frame_state <= T_IDLE;
+              settle      <= 2'd2;
+            end
+          end
+        end
+        default: frame_state <= T_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Replay ring
+  // ==========================================================================
+  // Words stay in the ring until TXE_N shows they were taken. With both pin
+  // directions registered, a word is known taken two cycles after it left.
+  logic [31:0] ring [8];
+  logic [3:0]  ring_fill;
+  logic [3:0]  ring_send;
+  logic [3:0]  ring_ack;
+  logic        attempt_d;
+  logic        ignore_q;
+  logic        confirm;
+  logic        reject;
+  logic        send;
+
+  assign ring_space = (ring_fill - ring_ack) != 4'd8;
+  assign confirm    = attempt_d && !txe_q && !ignore_q;
+  assign reject     = attempt_d &&  txe_q && !ignore_q;
+
+  always_ff @(posedge bridge_clk) begin
+    if (ring_push) ring[ring_fill[2:0]] <= ring_word;
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      ring_fill      <= '0;
+      ring_send      <= '0;
+      ring_ack       <= '0;
+      attempt_d      <= 1'b0;
+      ignore_q       <= 1'b0;
+      tx_order_error <= 1'b0;
+    end else begin
+      if (ring_push) ring_fill <= ring_fill + 4'd1;
+      if (reject)    ring_send <= ring_ack;
+      else if (send) ring_send <= ring_send + 4'd1;
+      if (confirm)   ring_ack  <= ring_ack + 4'd1;
+      attempt_d <= !wr_n;
+
+      // A rejected word is resent, so the word behind it on the pins must
+      // be rejected too. TXE_N is assumed to stay high for two cycles.
+      ignore_q <= reject && !wr_n;
+      if (ignore_q && attempt_d && !txe_q) tx_order_error <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Pin sequencer
+  // ==========================================================================
+  typedef enum logic [2:0] {P_IDLE, P_WRITE, P_WRITE_END, P_READ_OE, P_READ, P_READ_END} pin_state_t;
+
+  pin_state_t pin_state;
+  logic [5:0] burst;
+  logic       last_write;
+  logic       want_write;
+  logic       want_read;
+  logic       stop_write;
+  logic       stop_read;
+
+  assign want_write = (ring_send != ring_fill) && !txe_q;
+  assign want_read  = !rxf_q && rx_room;
+  assign stop_write = (ring_send == ring_fill) || (want_read && (txe_q || burst == 6'(BURST - 1)));
+  assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
+  assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
+
+  always_ff @(posedge bridge_clk) begin
+    if (send) data_out <= ring[ring_send[2:0]];
+    be_out <= 4'hF;
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      pin_state  <= P_IDLE;
+      data_oe    <= 1'b0;
+      wr_n       <= 1'b1;
+      rd_n       <= 1'b1;
+      oe_n       <= 1'b1;
+      rd_d       <= 1'b0;
+      oe_d       <= 1'b0;
+      burst      <= '0;
+      last_write <= 1'b0;
+    end else begin
+      rd_d  <= !rd_n;
+      oe_d  <= !oe_n;
+      wr_n  <= !send;
+      burst <= burst + 6'd1;
+
+      case (pin_state)
+        P_IDLE: begin
+          burst <= '0;
+          if (want_write && !(want_read && last_write)) begin
+            pin_state  <= P_WRITE;
+            data_oe    <= 1'b1;
+            last_write <= 1'b1;
+          end else if (want_read) begin
+            pin_state  <= P_READ_OE;
+            oe_n       <= 1'b0;
+            last_write <= 1'b0;
+          end
+        end
+
+        P_WRITE: if (stop_write) pin_state <= P_WRITE_END;
+
+        // wait for the verdict on every word sent before releasing DATA
+        P_WRITE_END: begin
+          if (!attempt_d && wr_n) begin
+            pin_state <= P_IDLE;
+            data_oe   <= 1'b0;
+          end
+        end
+
+        P_READ_OE: begin
+          if (want_read) begin
+            pin_state <= P_READ;
+            rd_n      <= 1'b0;
+          end else begin
+            pin_state <= P_READ_END;
+            oe_n      <= 1'b1;
+          end
+        end
+
+        P_READ: begin
+          if (stop_read) begin
+            pin_state <= P_READ_END;
+            rd_n      <= 1'b1;
+            oe_n      <= 1'b1;
+          end
+        end
+
+        P_READ_END: pin_state <= P_IDLE;
+
+        default: pin_state <= P_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,830 @@
+// ============================================================================
+// host_unit.sv : register bus, host commands, drain and completion queue
+// ============================================================================
+
+module host_unit
+  import atb_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // bridge, core side
+  input  logic                    cmd_valid,
+  input  logic [96:0]             cmd_data,
+  output logic                    cmd_pop,
+  input  logic                    consumer_valid,
+  input  logic [31:0]             consumer_index,
+  output logic                    rec_write,
+  output logic [32:0]             rec_word,
+  input  logic                    rec_full,
+  output logic                    ticket_write,
+  output logic [19:0]             ticket,
+  input  logic                    ticket_full,
+  input  logic [1:0][15:0]        drain_read,
+
+  // settings
+  output logic [3:0]              port_enable,
+  output logic [15:0]             backlog_limit,
+  output logic [3:0]              walk_limit,
+
+  // status and counters
+  input  logic [3:0]              port_up,
+  input  logic [3:0][9:0][31:0]   port_counters,
+  input  logic [31:0]             ecc_corrected,
+  input  logic [31:0]             ecc_double,
+  input  logic [31:0]             walk_count,
+
+  // events from the region table (0) and the translation cache (1)
+  input  logic [1:0]              ev_valid,
+  input  logic [1:0][7:0]         ev_code,
+  input  logic [1:0][15:0]        ev_info,
+  input  logic [1:0][63:0]        ev_detail,        // {w2, w3}
+  output logic [1:0]              ev_ready,
+
+  // region table write
+  output logic                    hw_valid,
+  output logic [11:0]             hw_index,
+  output region_t                 hw_data,
+  input  logic                    hw_ready,
+
+  // cache sweep
+  output logic                    inv_valid,
+  output logic                    inv_all,
+  output logic [11:0]             inv_index,
+  input  logic                    inv_ready,
+  input  logic                    inv_done,
+
+  // placement quiesce
+  output logic                    quiesce_req,
+  input  logic [3:0]              quiesce_ack,
+
+  // walker reads, merged into the priority lanes
+  input  logic                    walk_valid,
+  input  logic                    walk_chan,
+  input  chan_cmd_t               walk_cmd,
+  output logic                    walk_ready,
+
+  // SDRAM channels
+  output logic [1:0]              prio_valid,
+  output chan_cmd_t [1:0]         prio_cmd,
+  input  logic [1:0]              prio_ready,
+  input  logic [1:0]              resp_valid,
+  input  chan_resp_t [1:0]        resp,
+
+  // write path, ring writes and drain reads
+  output logic                    wr_valid,
+  output logic                    wr_chan,
+  output chan_cmd_t               wr_cmd,
+  output logic                    wr_last,
+  input  logic                    wr_ready,
+
+  // completions from the placement engines
+  input  logic [3:0]              cpl_valid,
+  input  completion_t [3:0]       cpl,
+  output logic [3:0]              cpl_ready
+);
+
+  localparam logic [31:0] CARD_ID         = 32'h4154_4252;
+  localparam logic [31:0] CARD_VERSION    = 32'h0000_0001;
+  localparam logic [3:0]  EV_SRC_TABLE    = 4'h4;       // translation cache is 5
+  localparam logic [3:0]  EV_SRC_HOST     = 4'h6;
+  localparam logic [15:0] DRAIN_LIMIT     = 16'd960;    // 1,024 words less one stripe
+  localparam logic [31:0] RING_SIZE       = 32'd65536;
+
+  // ==========================================================================
+  // Timestamp
+  // ==========================================================================
+  logic [31:0] now;
+
+  always_ff @(posedge clk) begin
+    if (rst) now <= '0;
+    else     now <= now + 32'd1;
+  end
+
+  // ==========================================================================
+  // Settings and staging registers
+  // ==========================================================================
+  logic [31:0] stage0;
+  logic [31:0] stage1;
+  logic [31:0] stage2;
+  logic [31:0] stage3;
+  logic [14:0] ring_base;
+  logic        ring_enable;
+  logic [31:0] consumer;
+  logic [31:0] next_seq;
+
+  region_t staged;
+
+  always_comb begin
+    staged.valid    = stage3[31];
+    staged.writable = stage3[30];
+    staged.tag      = stage3[27:16];
+    staged.root     = stage3[15:0];
+    staged.length   = stage2[29:0];
+    staged.base     = {stage1, stage0};
+    staged.zero     = 4'b0;
+  end
+
+  // ==========================================================================
+  // Command processor
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    C_IDLE, C_EXEC, C_READ, C_PTE_WRITE, C_PTE_FENCE, C_DRAIN, C_BARRIER,
+    C_FENCE_WAIT, C_REGION, C_INVALIDATE, C_SWEEP, C_QUIESCE, C_RELEASE,
+    C_RESPOND, C_EVENT
+  } cmd_state_t;
+
+  cmd_state_t  cmd_state;
+  logic [7:0]  cmd_op;
+  logic [23:0] cmd_field;
+  logic [63:0] cmd_arg;
+  logic [15:0] cmd_addr;
+  logic [26:0] cmd_pa;
+  logic        commit;
+  logic        refuse;
+  logic [1:0]  refuse_reason;
+  logic [2:0]  bad_reason;
+  logic        bad_enables;
+  logic        unmapped;
+  logic        read_only;
+  logic        drain_bad;
+  logic [32:0] drain_end;
+  logic [30:0] region_end;
+
+  logic [31:0] resp_word0;
+  logic [31:0] resp_word1;
+  logic        resp_taken;
+  logic [7:0]  host_ev_code;
+  logic [15:0] host_ev_info;
+  logic [4:0][31:0] host_ev_words;
+  logic        host_ev_taken;
+
+  logic [1:0][7:0] fences_open;
+  logic        fences_idle;
+  logic [4:0]  pte_seq;
+  logic        pte_valid;
+  logic        pte_chan;
+  chan_cmd_t   pte_cmd;
+  logic        pte_ready;
+
+  logic        drain_busy;
+  logic        drain_start;
+  logic        ring_done;
+  logic        sweep_done;
+  logic [31:0] read_value;
+
+  assign cmd_addr    = cmd_field[15:0];
+  assign unmapped    = !register_mapped(cmd_addr);
+  assign read_only   = cmd_addr <= R_VERSION || cmd_addr == R_STATUS || cmd_addr == R_RING_PRODUCER
+                       || cmd_addr == R_TIMESTAMP || cmd_addr >= R_ECC_CORRECTED;
+  assign cmd_pa      = {cmd_field, 3'b000};
+  assign cmd_pop     = cmd_state == C_IDLE && cmd_valid;
+  assign fences_idle = fences_open[0] == 8'd0 && fences_open[1] == 8'd0;
+
+  // a descriptor whose last page number would not fit in 18 bits
+  assign region_end = {19'b0, stage0[11:0]} + {1'b0, stage2[29:0]};
+  assign refuse_reason = {staged.root[15], region_end > 31'h4000_0000};
+  assign refuse        = staged.valid && refuse_reason != 2'b00;
+
+  // drain requests are whole stripes inside the pool
+  assign drain_end = {6'b0, cmd_pa} + {1'b0, cmd_arg[31:0]};
+  assign drain_bad = cmd_pa[7:0] != 8'd0 || cmd_arg[7:0] != 8'd0 || cmd_arg[31:0] == 32'd0
+                     || drain_end > 33'h0800_0000;
+
+  assign drain_start = cmd_state == C_DRAIN && !drain_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_state     <= C_IDLE;
+      commit        <= 1'b0;
+      port_enable   <= 4'h0;
+      backlog_limit <= DEFAULT_BACKLOG;
+      walk_limit    <= DEFAULT_WALK_LIMIT;
+      ring_base     <= '0;
+      ring_enable   <= 1'b0;
+      stage0        <= '0;
+      stage1        <= '0;
+      stage2        <= '0;
+      stage3        <= '0;
+      pte_seq       <= '0;
+    end else begin
+      case (cmd_state)
+        C_IDLE: begin
+          if (cmd_valid) begin
+            bad_enables <= cmd_data[96];
+            cmd_op    <= cmd_data[95:88];
+            cmd_field <= cmd_data[87:64];
+            cmd_arg   <= cmd_data[63:0];
+            cmd_state <= C_EXEC;
+          end
+        end
+
+        C_EXEC: begin
+          cmd_state <= C_IDLE;
+          if (bad_enables) begin
+            bad_reason <= 3'd6;
+            cmd_state  <= C_EVENT;
+          end else case (cmd_op)
+            HC_REG_WRITE: begin
+              if (unmapped || read_only) begin
+                bad_reason <= unmapped ? 3'd2 : 3'd3;
+                cmd_state  <= C_EVENT;
+              end else case (cmd_addr)
+                R_CONTROL:       port_enable   <= cmd_arg[3:0];
+                R_BACKLOG_LIMIT: backlog_limit <= cmd_arg[15:0];
+                R_WALK_LIMIT:    walk_limit    <= cmd_arg[3:0];
+                R_RING_BASE: begin
+                  ring_base   <= cmd_arg[14:0];
+                  ring_enable <= cmd_arg[31];
+                end
+                R_DESC_STAGE0:   stage0        <= cmd_arg[31:0];
+                R_DESC_STAGE1:   stage1        <= cmd_arg[31:0];
+                R_DESC_STAGE2:   stage2        <= cmd_arg[31:0];
+                R_DESC_STAGE3:   stage3        <= cmd_arg[31:0];
+                R_DESC_COMMIT: begin
+                  commit    <= 1'b1;
+                  if (refuse) cmd_state <= C_EVENT;
+                  else        cmd_state <= C_FENCE_WAIT;
+                end
+                R_INVALIDATE: begin
+                  commit    <= 1'b0;
+                  cmd_state <= C_FENCE_WAIT;
+                end
+                default: ;
+              endcase
+            end
+            HC_REG_READ:  cmd_state <= C_READ;
+            HC_PTE_WRITE: cmd_state <= C_PTE_WRITE;
+            HC_DRAIN: begin
+              bad_reason <= 3'd4;
+              if (drain_bad) cmd_state <= C_EVENT;
+              else           cmd_state <= C_DRAIN;
+            end
+            HC_BARRIER:   cmd_state <= C_BARRIER;
+            default: begin
+              bad_reason <= 3'd1;
+              cmd_state  <= C_EVENT;
+            end
+          endcase
+        end
+
+        C_READ: cmd_state <= C_RESPOND;
+
+        C_PTE_WRITE: if (pte_ready) cmd_state <= C_PTE_FENCE;
+
+        C_PTE_FENCE: begin
+          if (pte_ready) begin
+            pte_seq   <= pte_seq + 5'd1;
+            cmd_state <= C_IDLE;
+          end
+        end
+
+        C_DRAIN: if (!drain_busy) cmd_state <= C_IDLE;
+
+        C_BARRIER: if (fences_idle && !drain_busy) cmd_state <= C_RESPOND;
+
+        // every earlier page-table write retired before the change
+        C_FENCE_WAIT: begin
+          if (fences_idle && commit)  cmd_state <= C_REGION;
+          if (fences_idle && !commit) cmd_state <= C_INVALIDATE;
+        end
+
+        C_REGION:     if (hw_ready)  cmd_state <= C_INVALIDATE;
+        C_INVALIDATE: if (inv_ready) cmd_state <= C_SWEEP;
+        C_SWEEP:      if (sweep_done) cmd_state <= C_QUIESCE;
+        C_QUIESCE:    if (&quiesce_ack) cmd_state <= C_RELEASE;
+        C_RELEASE:    if (quiesce_ack == 4'h0) cmd_state <= C_RESPOND;
+
+        // an unmapped read answers zero and then raises the event
+        C_RESPOND: begin
+          bad_reason <= 3'd2;
+          if (resp_taken) begin
+            if (cmd_op == HC_REG_READ && unmapped) cmd_state <= C_EVENT;
+            else                                   cmd_state <= C_IDLE;
+          end
+        end
+        C_EVENT:   if (host_ev_taken) cmd_state <= C_IDLE;
+
+        default: cmd_state <= C_IDLE;
+      endcase
+    end
+  end
+
+  // port counters as one list, port major
+  logic [31:0] counter_list [40];
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_counters
+    for (genvar k = 0; k < 10; k++) begin : g_counter
+      assign counter_list[10 * p + k] = port_counters[p][k];
+    end
+  end
+
+  // Register read in two stages, through C_EXEC and C_READ, so the value is
+  // ready when C_RESPOND starts.
+  logic [31:0] read_counter;
+  logic [31:0] read_other;
+  logic        read_port;
+
+  always_ff @(posedge clk) begin
+    read_counter <= counter_value(cmd_addr[6:0]);
+    read_other   <= register_value(cmd_addr);
+    read_port    <= cmd_addr[15:7] == R_PORT_BASE[15:7];
+    read_value   <= read_port ? read_counter : read_other;
+  end
+
+  function automatic logic [31:0] counter_value(input logic [6:0] addr);
+    logic [31:0] value;
+    value = 32'd0;
+    for (int k = 0; k < 40; k++)
+      if (addr[6:5] == 2'(k / 10) && addr[4:0] == 5'(k % 10)) value = value | counter_list[k];
+    return value;
+  endfunction
+
+  function automatic logic register_mapped(input logic [15:0] addr);
+    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd10;
+    return addr <= R_TIMESTAMP || (addr >= R_DESC_STAGE0 && addr <= R_INVALIDATE)
+           || (addr >= R_ECC_CORRECTED && addr <= R_WALKS);
+  endfunction
+
+  function automatic logic [31:0] register_value(input logic [15:0] addr);
+    logic [31:0] value;
+    value = 32'd0;
+    case (addr)
+      R_ID:            value = CARD_ID;
+      R_VERSION:       value = CARD_VERSION;
+      R_CONTROL:       value = {28'b0, port_enable};
+      R_STATUS:        value = {28'b0, port_up};
+      R_BACKLOG_LIMIT: value = {16'b0, backlog_limit};
+      R_WALK_LIMIT:    value = {28'b0, walk_limit};
+      R_RING_BASE:     value = {ring_enable, 16'b0, ring_base};
+      R_RING_CONSUMER: value = consumer;
+      R_RING_PRODUCER: value = next_seq;
+      R_TIMESTAMP:     value = now;
+      R_DESC_STAGE0:   value = stage0;
+      R_DESC_STAGE1:   value = stage1;
+      R_DESC_STAGE2:   value = stage2;
+      R_DESC_STAGE3:   value = stage3;
+      R_ECC_CORRECTED: value = ecc_corrected;
+      R_ECC_DOUBLE:    value = ecc_double;
+      R_WALKS:         value = walk_count;
+      default: ;
+    endcase
+    return value;
+  endfunction
+
+  // responses
+  always_comb begin
+    if (cmd_op == HC_REG_READ) begin
+      resp_word0 = {REC_READ_DATA, 12'b0, cmd_addr};
+      resp_word1 = read_value;
+    end else if (cmd_op == HC_BARRIER) begin
+      resp_word0 = {REC_CMD_ACK, 4'b0, HC_BARRIER, 16'b0};
+      resp_word1 = {16'b0, cmd_field[15:0]};
+    end else begin
+      resp_word0 = {REC_CMD_ACK, 4'b0, HC_REG_WRITE, 16'b0};
+      resp_word1 = {cmd_addr, cmd_arg[31:16]};
+    end
+  end
+
+  // host events
+  always_comb begin
+    if (cmd_op == HC_REG_WRITE && cmd_addr == R_DESC_COMMIT && !bad_enables) begin
+      host_ev_code  = EV_DESC_REFUSED;
+      host_ev_info  = {4'b0, cmd_arg[11:0]};
+      host_ev_words = {32'b0, 32'b0, 32'b0, {30'b0, refuse_reason[1] ? 2'd2 : 2'd1}, {16'b0, cmd_arg[31:16]}};
+    end else begin
+      host_ev_code  = EV_BAD_COMMAND;
+      host_ev_info  = {13'b0, bad_reason};
+      host_ev_words = {32'b0, 32'b0, 32'b0, 32'b0, {cmd_op, cmd_field}};
+    end
+  end
+
+  // ==========================================================================
+  // Region write and sweep
+  // ==========================================================================
+  assign hw_valid  = cmd_state == C_REGION;
+  assign hw_index  = cmd_arg[11:0];
+  assign hw_data   = staged;
+  assign inv_valid = cmd_state == C_INVALIDATE;
+  assign inv_all   = 1'b0;
+  assign inv_index = cmd_arg[11:0];
+
+  // inv_done is expected at least one cycle after the sweep was accepted
+  always_ff @(posedge clk) begin
+    if (rst)                          sweep_done <= 1'b0;
+    else if (inv_valid && inv_ready)  sweep_done <= 1'b0;
+    else if (inv_done)                sweep_done <= 1'b1;
+  end
+
+  // Placement engines answer once the packet they held at the request has
+  // left for the write path, and drop the answer when the request falls.
+  assign quiesce_req = cmd_state == C_QUIESCE;
+
+  // ==========================================================================
+  // Page-table writes
+  // ==========================================================================
+  assign pte_valid = (cmd_state == C_PTE_WRITE && fences_open[pte_chan] != 8'hFF)
+                     || cmd_state == C_PTE_FENCE;
+
+  // settled during C_EXEC, before the first page-table state
+  always_ff @(posedge clk) pte_chan <= pa_channel(cmd_pa);
+
+  always_comb begin
+    pte_cmd.kind = (cmd_state == C_PTE_FENCE) ? CMD_FENCE : CMD_WRITE;
+    pte_cmd.addr = pa_sdram(cmd_pa);
+    pte_cmd.mask = (cmd_state == C_PTE_FENCE) ? 8'h00 : 8'hFF;
+    pte_cmd.data = cmd_arg;
+    pte_cmd.tag  = {SRC_HOST, pte_seq};
+  end
+
+  // a fence per page-table write, counted until its channel acknowledges
+  for (genvar c = 0; c < 2; c++) begin : g_fence
+    logic opened;
+    logic closed;
+
+    assign opened = cmd_state == C_PTE_FENCE && pte_ready && pte_chan == c;
+    assign closed = resp_valid[c] && resp[c].kind == CMD_FENCE && resp[c].tag[7:5] == SRC_HOST;
+
+    always_ff @(posedge clk) begin
+      if (rst) fences_open[c] <= '0;
+      else     fences_open[c] <= fences_open[c] + {7'b0, opened} - {7'b0, closed};
+    end
+  end
+
+  // ==========================================================================
+  // Priority lane merge
+  // ==========================================================================
+  logic [1:0] walk_turn;
+  logic [1:0] host_req;
+  logic [1:0] walk_req;
+  logic [1:0] walk_grant;
+
+  for (genvar c = 0; c < 2; c++) begin : g_prio
+    assign host_req[c]   = pte_valid && pte_chan == c;
+    assign walk_req[c]   = walk_valid && walk_chan == c;
+    assign walk_grant[c] = walk_req[c] && (!host_req[c] || walk_turn[c]);
+    assign prio_valid[c] = host_req[c] || walk_req[c];
+    assign prio_cmd[c]   = walk_grant[c] ? walk_cmd : pte_cmd;
+
+    always_ff @(posedge clk) begin
+      if (rst)                                walk_turn[c] <= 1'b0;
+      else if (prio_valid[c] && prio_ready[c]) walk_turn[c] <= !walk_grant[c];
+    end
+  end
+
+  assign walk_ready = prio_ready[walk_chan] && walk_grant[walk_chan];
+  assign pte_ready  = pte_valid && prio_ready[pte_chan] && !walk_grant[pte_chan];
+
+  // ==========================================================================
+  // Drain engine
+  // ==========================================================================
+  logic [18:0]      drain_stripe;      // PA[26:8]
+  logic [19:0]      drain_left;
+  logic             drain_chan;
+  logic [1:0][15:0] drain_issued;      // words reserved per channel
+  logic [1:0]       drain_room;
+  logic [1:0]       drain_settle;
+  logic             drain_ready;
+  logic             drain_request;
+  logic             drain_issue;
+
+  // The channel, the room and the request are registered in turn, so a new
+  // stripe is not judged until two cycles after the previous one left.
+  assign drain_request = drain_ready && drain_settle == 2'd0;
+  assign ticket_write  = drain_issue;
+  assign ticket        = {drain_chan, drain_stripe};
+
+  always_ff @(posedge clk) begin
+    drain_chan    <= pa_channel({drain_stripe, 8'b0});
+    drain_room[0] <= drain_issued[0] - drain_read[0] <= DRAIN_LIMIT;
+    drain_room[1] <= drain_issued[1] - drain_read[1] <= DRAIN_LIMIT;
+    drain_ready   <= drain_busy && drain_room[drain_chan] && !ticket_full;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_busy   <= 1'b0;
+      drain_issued <= '0;
+      drain_settle <= '0;
+    end else begin
+      if (drain_settle != 2'd0) drain_settle <= drain_settle - 2'd1;
+      if (drain_start) begin
+        drain_busy   <= 1'b1;
+        drain_settle <= 2'd3;
+        drain_stripe <= cmd_pa[26:8];
+        drain_left   <= cmd_arg[27:8];
+      end
+      if (drain_issue) begin
+        drain_issued[drain_chan] <= drain_issued[drain_chan] + 16'd64;
+        drain_settle             <= 2'd3;
+        drain_stripe             <= drain_stripe + 19'd1;
+        drain_left               <= drain_left - 20'd1;
+        if (drain_left == 20'd1) drain_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Completion queue
+  // ==========================================================================
+  // Aborted completions are taken only when no other engine has a normal
+  // one waiting.
+  completion_t cq;
+  logic [31:0] cq_time;
+  logic        cq_up;
+  logic [1:0]  cq_last;
+  logic [3:0]  normal;
+  logic [3:0]  eligible;
+  logic [1:0]  pick;
+  logic        cq_accept;
+
+  for (genvar p = 0; p < 4; p++) begin : g_normal
+    assign normal[p] = cpl_valid[p] && cpl[p].status != ST_ABORTED;
+  end
+
+  assign eligible  = (normal != 4'h0) ? normal : cpl_valid;
+  assign cq_accept = !cq_up && eligible != 4'h0;
+
+  always_comb begin
+    pick = cq_last;
+    for (int k = 4; k >= 1; k--) begin
+      if (eligible[2'(cq_last + 2'(k))]) pick = 2'(cq_last + 2'(k));
+    end
+  end
+
+  always_comb begin
+    cpl_ready = 4'h0;
+    if (cq_accept) cpl_ready[pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) cq_last <= 2'd3;
+    else if (cq_accept) cq_last <= pick;
+    if (cq_accept) begin
+      cq      <= cpl[pick];
+      cq_time <= now;
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  localparam int EV_WIDTH = 4 + 8 + 16 + 64;
+
+  logic                ev_push;
+  logic [EV_WIDTH-1:0] ev_entry;
+  logic                ev_full;
+  logic                ev_pop;
+  logic [EV_WIDTH-1:0] ev_head;
+  logic                ev_head_valid;
+  logic [3:0]          port_known;
+  logic [3:0]          port_change;
+  logic [1:0]          port_pick;
+  logic [3:0]          hello_pending;
+  logic [1:0]          hello_pick;
+  logic [3:0]          ev_level_unused;
+  logic                consumer_bad;
+  logic                consumer_pending;
+  logic [31:0]         consumer_value;
+
+  assign port_change = port_up ^ port_known;
+
+  always_comb begin
+    port_pick  = 2'd0;
+    hello_pick = 2'd0;
+    for (int p = 3; p >= 0; p--) if (port_change[p])   port_pick  = 2'(p);
+    for (int p = 3; p >= 0; p--) if (hello_pending[p]) hello_pick = 2'(p);
+  end
+
+  // A consumer index must lie in [producer - 65,536, producer], else it is
+  // ignored and reported.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consumer         <= '0;
+      consumer_pending <= 1'b0;
+      consumer_bad     <= 1'b0;
+    end else begin
+      if (consumer_valid) begin
+        consumer_value   <= consumer_index;
+        consumer_pending <= 1'b1;
+      end else if (consumer_pending) begin
+        consumer_pending <= 1'b0;
+        if (next_seq - consumer_value <= RING_SIZE) consumer <= consumer_value;
+        else                                        consumer_bad <= 1'b1;
+      end
+      if (ev_push && !ev_valid[0] && !ev_valid[1] && consumer_bad) consumer_bad <= 1'b0;
+    end
+  end
+
+  // One push per cycle: region table, cache, consumer index, ports, reset
+  // notices. Host command events skip the queue and are sent from the
+  // command registers.
+  always_comb begin
+    ev_push  = 1'b0;
+    ev_entry = '0;
+    ev_ready = 2'b00;
+    if (!ev_full) begin
+      if (ev_valid[0]) begin
+        ev_push     = 1'b1;
+        ev_ready[0] = 1'b1;
+        ev_entry    = {EV_SRC_TABLE, ev_code[0], ev_info[0], ev_detail[0]};
+      end else if (ev_valid[1]) begin
+        ev_push     = 1'b1;
+        ev_ready[1] = 1'b1;
+        ev_entry    = {EV_SRC_TABLE + 4'd1, ev_code[1], ev_info[1], ev_detail[1]};
+      end else if (consumer_bad) begin
+        ev_push  = 1'b1;
+        ev_entry = {EV_SRC_HOST, EV_BAD_COMMAND, 16'd5, {HC_REG_WRITE, 8'b0, R_RING_CONSUMER}, 32'b0};
+      end else if (port_change != 4'h0) begin
+        ev_push  = 1'b1;
+        ev_entry = {2'b00, port_pick, port_up[port_pick] ? EV_PORT_UP : EV_PORT_LOST, 16'b0, 64'b0};
+      end else if (hello_pending != 4'h0) begin
+        ev_push  = 1'b1;
+        ev_entry = {2'b00, hello_pick, EV_CORE_RESET, 16'b0, 64'b0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_known    <= 4'h0;
+      hello_pending <= 4'hF;
+    end else if (ev_push && ev_valid == 2'b00 && !consumer_bad) begin
+      if (port_change != 4'h0) port_known[port_pick] <= port_up[port_pick];
+      else                     hello_pending[hello_pick] <= 1'b0;
+    end
+  end
+
+  sync_fifo #(.WIDTH(EV_WIDTH), .ADDR(3)) u_events (
+    .clk(clk), .rst(rst),
+    .wr_en(ev_push), .wr_data(ev_entry), .full(ev_full),
+    .rd_en(ev_pop), .rd_data(ev_head), .rd_valid(ev_head_valid), .level(ev_level_unused)
+  );
+
+  // ==========================================================================
+  // Upstream records and ring copies
+  // ==========================================================================
+  // Completions and events take the next sequence number when they start,
+  // and with the ring enabled they wait while the ring is full. A record is
+  // latched whole so that its ring copy is written from the same words.
+  // Events go first, then completions, then read data and acknowledgements.
+  typedef enum logic [1:0] {E_IDLE, E_RECORD, E_RESPONSE} emit_state_t;
+
+  emit_state_t      emit_state;
+  logic [2:0]       emit_index;
+  logic [31:0]      emit_word;
+  logic             emit_last;
+  logic [7:0][31:0] record;          // word 0 in [0]
+  logic [26:0]      ring_slot;
+  logic             ring_pending;
+  logic             ring_full;
+  logic             may_post;
+  logic             respond;
+
+  // registered, so it lags one record, and a record takes nine cycles
+  always_ff @(posedge clk) ring_full <= next_seq - consumer >= RING_SIZE;
+
+  assign may_post   = !ring_pending && !(ring_enable && ring_full);
+  assign respond    = cmd_state == C_RESPOND;
+  assign emit_word  = (emit_state == E_RECORD) ? record[emit_index]
+                                               : (emit_index[0] ? resp_word1 : resp_word0);
+  assign emit_last  = (emit_state == E_RECORD) ? emit_index == 3'd7 : emit_index[0];
+  assign rec_write  = emit_state != E_IDLE && !rec_full;
+  assign rec_word   = {emit_last, emit_word};
+  assign resp_taken = rec_write && emit_last && emit_state == E_RESPONSE;
+
+  logic start_host;
+  logic start_event;
+  logic start_completion;
+  logic start_response;
+
+  always_comb begin
+    start_host       = 1'b0;
+    start_event      = 1'b0;
+    start_completion = 1'b0;
+    start_response   = 1'b0;
+    if (emit_state == E_IDLE) begin
+      if (may_post && cmd_state == C_EVENT) start_host = 1'b1;
+      else if (may_post && ev_head_valid)   start_event = 1'b1;
+      else if (may_post && cq_up)           start_completion = 1'b1;
+      else if (respond)                     start_response = 1'b1;
+    end
+  end
+
+  assign host_ev_taken = start_host;
+  assign ev_pop        = start_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emit_state   <= E_IDLE;
+      emit_index   <= '0;
+      next_seq     <= '0;
+      cq_up        <= 1'b0;
+      ring_pending <= 1'b0;
+    end else begin
+      if (cq_accept) cq_up <= 1'b1;
+      if (start_host || start_event || start_completion) begin
+        emit_state   <= E_RECORD;
+        next_seq     <= next_seq + 32'd1;
+        ring_pending <= ring_enable;
+        if (start_completion) cq_up <= 1'b0;
+      end
+      if (start_response) emit_state <= E_RESPONSE;
+      if (emit_state == E_IDLE) emit_index <= '0;
+      if (rec_write) begin
+        emit_index <= emit_index + 3'd1;
+        if (emit_last) emit_state <= E_IDLE;
+      end
+      if (ring_done) ring_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_host || start_event || start_completion) begin
+      ring_slot <= {ring_base, 12'b0} + {6'b0, next_seq[15:0], 5'b0};
+      record[1] <= next_seq;
+      record[7] <= start_completion ? cq_time : now;
+    end
+    if (start_host) begin
+      record[0]   <= {REC_EVENT, EV_SRC_HOST, host_ev_code, host_ev_info};
+      record[6:2] <= host_ev_words;
+    end
+    if (start_event) begin
+      record[0]   <= {REC_EVENT, ev_head[91:64]};
+      record[2]   <= ev_head[63:32];
+      record[3]   <= ev_head[31:0];
+      record[6:4] <= '0;
+    end
+    if (start_completion) begin
+      record[0] <= {REC_COMPLETION, cq.port, cq.status, 6'b0, cq.write_id};
+      record[2] <= {8'b0, cq.key};
+      record[3] <= cq.va[63:32];
+      record[4] <= cq.va[31:0];
+      record[5] <= cq.length;
+      record[6] <= cq.placed;
+    end
+  end
+
+  // ==========================================================================
+  // Write path requests
+  // ==========================================================================
+  // A ring record is one run of four words inside one stripe. Ring writes go
+  // ahead of drain reads.
+  typedef enum logic [1:0] {W_IDLE, W_RING, W_DRAIN} wr_state_t;
+
+  wr_state_t  wr_state;
+  logic [1:0] ring_word;
+  logic       ring_chan;
+  logic       ring_settled;
+
+  assign ring_done   = wr_state == W_RING && wr_ready && ring_word == 2'd3;
+  assign drain_issue = wr_state == W_DRAIN && wr_ready;
+  assign wr_valid    = wr_state != W_IDLE;
+  assign wr_last     = wr_state == W_DRAIN || ring_word == 2'd3;
+
+  always_comb begin
+    if (wr_state == W_DRAIN) begin
+      wr_chan      = drain_chan;
+      wr_cmd.kind  = CMD_DRAIN;
+      wr_cmd.addr  = pa_sdram({drain_stripe, 8'b0});
+      wr_cmd.mask  = 8'h00;
+      wr_cmd.data  = 64'd0;
+      wr_cmd.tag   = {SRC_HOST, 5'd0};
+    end else begin
+      wr_chan      = ring_chan;
+      wr_cmd.kind  = CMD_WRITE;
+      wr_cmd.addr  = pa_sdram({ring_slot[26:5], ring_word, 3'b000});
+      wr_cmd.mask  = 8'hFF;
+      wr_cmd.data  = {record[{ring_word, 1'b0}], record[{ring_word, 1'b1}]};
+      wr_cmd.tag   = {SRC_RING, 5'd0};
+    end
+  end
+
+  // the slot's channel settles one cycle before W_IDLE can start the run
+  always_ff @(posedge clk) begin
+    ring_chan    <= pa_channel(ring_slot);
+    ring_settled <= ring_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_state  <= W_IDLE;
+      ring_word <= '0;
+    end else begin
+      case (wr_state)
+        W_IDLE: begin
+          ring_word <= '0;
+          if (ring_settled && ring_pending) wr_state <= W_RING;
+          else if (drain_request)           wr_state <= W_DRAIN;
+        end
+        W_RING: begin
+          if (wr_ready) ring_word <= ring_word + 2'd1;
+          if (ring_done) wr_state <= W_IDLE;
+        end
+        W_DRAIN: if (wr_ready) wr_state <= W_IDLE;
+        default: wr_state <= W_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,977 @@
+// ============================================================================
+// tb_host.sv : self-checking testbench of the bridge and host unit
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_host;
+  import atb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic bridge_clk = 1'b0;
+  logic core_clk   = 1'b0;
+  logic sdram_clk  = 1'b0;
+  logic bridge_rst = 1'b1;
+  logic core_rst   = 1'b1;
+  logic sdram_rst  = 1'b1;
+
+  always #5.0   bridge_clk = ~bridge_clk;
+  always #5.556 core_clk   = ~core_clk;
+  always #3.75  sdram_clk  = ~sdram_clk;
+
+  string fault = "";
+  int    errors = 0;
+  longint core_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  function automatic bit faulty(input string name);
+    return fault == name;
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    $display("%0t ERROR: %s", $time, text);
+  endtask
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic [31:0]           data_out;
+  logic [3:0]            be_out;
+  logic                  data_oe;
+  logic [31:0]           data_in;
+  logic [3:0]            be_in;
+  logic                  txe_n, rxf_n, wr_n, rd_n, oe_n;
+  logic                  chip_reset_n, siwu_n, wakeup_n;
+  logic [1:0]            gpio;
+  logic                  tx_order_error;
+  logic [1:0]            drain_valid;
+  logic [1:0][31:0]      drain_data;
+  logic [3:0]            port_enable;
+  logic [15:0]           backlog_limit;
+  logic [3:0]            walk_limit;
+  logic [3:0]            port_up = 4'h0;
+  logic [3:0][9:0][31:0] port_counters;
+  logic [31:0]           ecc_corrected = 32'h0003_0007;
+  logic [31:0]           ecc_double    = 32'h0000_0002;
+  logic [31:0]           walk_count    = 32'h0001_2345;
+  logic [1:0]            ev_valid = '0;
+  logic [1:0][7:0]       ev_code  = '0;
+  logic [1:0][15:0]      ev_info  = '0;
+  logic [1:0][63:0]      ev_detail = '0;
+  logic [1:0]            ev_ready;
+  logic                  hw_valid;
+  logic [11:0]           hw_index;
+  region_t               hw_data;
+  logic                  hw_ready = 1'b0;
+  logic                  inv_valid, inv_all;
+  logic [11:0]           inv_index;
+  logic                  inv_ready = 1'b0;
+  logic                  inv_done  = 1'b0;
+  logic                  quiesce_req;
+  logic [3:0]            quiesce_ack = '0;
+  logic                  walk_valid = 1'b0;
+  logic                  walk_chan  = 1'b0;
+  chan_cmd_t             walk_cmd   = '0;
+  logic                  walk_ready;
+  logic [1:0]            prio_valid;
+  chan_cmd_t [1:0]       prio_cmd;
+  logic [1:0]            prio_ready = '0;
+  logic [1:0]            resp_valid = '0;
+  chan_resp_t [1:0]      resp       = '0;
+  logic                  wr_valid, wr_chan, wr_last;
+  chan_cmd_t             wr_cmd;
+  logic                  wr_ready = 1'b0;
+  logic [3:0]            cpl_valid = '0;
+  completion_t [3:0]     cpl       = '0;
+  logic [3:0]            cpl_ready;
+
+  host_block dut (.*);
+
+  // ==========================================================================
+  // Bridge chip
+  // ==========================================================================
+  chip_model chip (
+    .clk(bridge_clk), .card_data(data_out), .card_be(be_out), .card_oe(data_oe),
+    .chip_data(data_in), .chip_be(be_in), .txe_n, .rxf_n, .wr_n, .rd_n, .oe_n
+  );
+
+  // ==========================================================================
+  // Counters and status
+  // ==========================================================================
+  function automatic logic [31:0] counter_value(input int p, input int k);
+    return {8'hC0 + 8'(p), 8'(k), 16'h1000 + 16'(p * 16 + k)};
+  endfunction
+
+
+  // ==========================================================================
+  // Memory of both channels, keyed by channel and SDRAM address
+  // ==========================================================================
+  logic [63:0] mem [int];
+
+  function automatic int mem_key(input logic chan, input sd_addr_t addr);
+    return int'({chan, addr});
+  endfunction
+
+  function automatic int pa_key(input logic [26:0] pa);
+    return mem_key(pa_channel(pa), pa_sdram(pa));
+  endfunction
+
+  function automatic logic [63:0] mem_read(input int key);
+    if (mem.exists(key)) return mem[key];
+    return {32'(key) * 32'h9E37_79B1, ~32'(key) * 32'h85EB_CA6B};
+  endfunction
+
+  // ==========================================================================
+  // Region table and cache sweep
+  // ==========================================================================
+  typedef struct packed {
+    logic [11:0] index;
+    region_t     data;
+    logic [63:0] cycle;
+  } region_write_t;
+
+  region_write_t region_writes [$];
+  int            sweep_index [$];
+  longint        sweep_start_cycle;
+  longint        sweep_done_cycle;
+  int            sweep_length = 200;
+
+  always @(posedge core_clk) begin
+    hw_ready <= $urandom_range(3) != 0;
+    if (hw_valid && hw_ready) begin
+      region_write_t w;
+      w.index = hw_index;
+      w.data  = hw_data;
+      w.cycle = core_cycle;
+      region_writes.push_back(w);
+    end
+  end
+
+  int sweep_timer = 0;
+
+  always @(posedge core_clk) begin
+    inv_done <= 1'b0;
+    if (sweep_timer > 0) begin
+      sweep_timer <= sweep_timer - 1;
+      if (sweep_timer == 1) begin
+        inv_done         <= 1'b1;
+        sweep_done_cycle <= core_cycle;
+      end
+    end else if (inv_valid && inv_ready) begin
+      if (inv_all) fail("sweep of every index requested");
+      sweep_index.push_back(int'(inv_index));
+      sweep_start_cycle <= core_cycle;
+      sweep_timer       <= sweep_length;
+    end
+    inv_ready <= sweep_timer == 0 && !(inv_valid && inv_ready) && $urandom_range(1) != 0;
+  end
+
+  // ==========================================================================
+  // Placement engines: completions and quiesce answers
+  // ==========================================================================
+  completion_t engine_queue [4][$];
+  int          engine_hold [4];        // cycles to finish the packet held at a request
+  bit          engine_drain_first [4]; // answer only once every completion is posted
+  longint      engine_free_cycle [4];
+  longint      quiesce_rise_cycle;
+  completion_t accepted [$];
+  longint      accept_cycle [$];
+  bit          req_seen = 1'b0;
+
+  initial for (int p = 0; p < 4; p++) begin
+    engine_hold[p] = 0;
+    engine_drain_first[p] = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    // completions handed over on this edge
+    for (int p = 0; p < 4; p++) begin
+      if (cpl_valid[p] && cpl_ready[p]) begin
+        bit aborted;
+        aborted = (cpl[p].status == ST_ABORTED) ^ faulty("aborted");
+        if (aborted)
+          for (int q = 0; q < 4; q++)
+            if (q != p && cpl_valid[q] && cpl[q].status != ST_ABORTED)
+              fail($sformatf("aborted completion of port %0d taken ahead of port %0d", p, q));
+        accepted.push_back(engine_queue[p][0]);
+        accept_cycle.push_back(core_cycle);
+        void'(engine_queue[p].pop_front());
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      cpl_valid[p] <= engine_queue[p].size() != 0;
+      if (engine_queue[p].size() != 0) begin
+        completion_t c;
+        c = engine_queue[p][0];
+        if (faulty("cpl") && p == 3 && c.write_id == 16'd7) c.write_id = 16'hFFFF;
+        cpl[p] <= c;
+      end
+    end
+
+    // quiesce: four-phase request and answer
+    if (quiesce_req && !req_seen) begin
+      quiesce_rise_cycle = core_cycle;
+      for (int p = 0; p < 4; p++) engine_free_cycle[p] = core_cycle + longint'(engine_hold[p]);
+    end
+    req_seen <= quiesce_req;
+    for (int p = 0; p < 4; p++) begin
+      if (!quiesce_req)
+        quiesce_ack[p] <= 1'b0;
+      else if (faulty("quiesce") && p == 2)
+        quiesce_ack[p] <= 1'b1;
+      else if (core_cycle >= engine_free_cycle[p] && !(engine_drain_first[p] && (engine_queue[p].size() != 0 || cpl_valid[p])))
+        quiesce_ack[p] <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Priority lanes and responses
+  // ==========================================================================
+  chan_cmd_t prio_queue [2][$];
+  bit        prio_hold [2];
+  int        write_delay = 40;
+  logic [63:0] walk_data;
+  bit          walk_data_valid = 1'b0;
+  int          pte_seen = 0;
+
+  initial begin
+    prio_hold[0] = 1'b0;
+    prio_hold[1] = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (prio_valid[c] && prio_ready[c]) begin
+        prio_queue[c].push_back(prio_cmd[c]);
+        if (prio_cmd[c].tag[7:5] == SRC_HOST && prio_cmd[c].kind == CMD_WRITE) begin
+          pte_seen++;
+          if (prio_cmd[c].mask != 8'hFF) fail("page-table write not a whole word");
+        end
+      end
+      prio_ready[c] <= !prio_hold[c] && $urandom_range(3) != 0;
+    end
+  end
+
+  task automatic respond(input int c, input logic [1:0] kind, input logic [7:0] tag, input logic [63:0] data);
+    resp_valid[c]   <= 1'b1;
+    resp[c].kind    <= kind;
+    resp[c].tag     <= tag;
+    resp[c].data    <= data;
+    @(posedge core_clk);
+    resp_valid[c] <= 1'b0;
+  endtask
+
+  task automatic channel_service(input int c);
+    chan_cmd_t cmd;
+    forever begin
+      @(posedge core_clk);
+      if (prio_queue[c].size() != 0) begin
+        cmd = prio_queue[c].pop_front();
+        case (cmd.kind)
+          CMD_WRITE: begin
+            // the faulty channel retires the write behind later commands
+            if (faulty("early_fence")) begin
+              fork
+                begin
+                  chan_cmd_t late;
+                  late = cmd;
+                  repeat (write_delay) @(posedge core_clk);
+                  mem[mem_key(1'(c), late.addr)] = late.data;
+                end
+              join_none
+            end else begin
+              repeat (write_delay) @(posedge core_clk);
+              mem[mem_key(1'(c), cmd.addr)] = cmd.data;
+            end
+          end
+          CMD_FENCE: respond(c, CMD_FENCE, cmd.tag, 64'd0);
+          CMD_READ: begin
+            repeat (12) @(posedge core_clk);
+            respond(c, CMD_READ, cmd.tag, mem_read(mem_key(1'(c), cmd.addr)));
+          end
+          default: fail("drain read in a priority lane");
+        endcase
+      end
+    end
+  endtask
+
+  initial fork
+    channel_service(0);
+    channel_service(1);
+  join_none
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < 2; c++)
+      if (resp_valid[c] && resp[c].kind == CMD_READ && resp[c].tag[7:5] == SRC_WALK) begin
+        walk_data       <= resp[c].data;
+        walk_data_valid <= 1'b1;
+      end
+  end
+
+  bit          walk_request = 1'b0;
+  logic [26:0] walk_pa;
+
+  always @(posedge core_clk) begin
+    if (walk_valid && walk_ready) begin
+      walk_valid   <= 1'b0;
+      walk_request <= 1'b0;
+    end else if (walk_request && !walk_valid) begin
+      walk_valid    <= 1'b1;
+      walk_chan     <= pa_channel(walk_pa);
+      walk_cmd.kind <= CMD_READ;
+      walk_cmd.addr <= pa_sdram(walk_pa);
+      walk_cmd.mask <= 8'h00;
+      walk_cmd.data <= 64'd0;
+      walk_cmd.tag  <= {SRC_WALK, 5'd0};
+    end
+  end
+
+  task automatic walk_read(input logic [26:0] pa, output logic [63:0] data);
+    walk_data_valid <= 1'b0;
+    walk_pa         <= pa;
+    walk_request    <= 1'b1;
+    @(posedge core_clk);
+    do @(posedge core_clk); while (walk_request || !walk_data_valid);
+    data = walk_data;
+  endtask
+
+  always @(posedge core_clk) begin
+    for (int i = 0; i < 2; i++) if (ev_valid[i] && ev_ready[i]) ev_valid[i] <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Write path: ring records and drain reads
+  // ==========================================================================
+  typedef struct packed {
+    logic            chan;
+    sd_addr_t        addr;
+    logic [3:0][63:0] data;
+  } ring_run_t;
+
+  ring_run_t ring_runs [$];
+  int        ring_writes = 0;
+  chan_cmd_t run_words [$];
+  logic      run_chan;
+  sd_addr_t  drain_jobs [2][$];
+  bit        write_path_stall = 1'b0;
+
+  always @(posedge core_clk) begin
+    wr_ready <= !write_path_stall && $urandom_range(3) != 0;
+    if (wr_valid && wr_ready) begin
+      if (run_words.size() != 0 && wr_chan != run_chan) fail("channel changed inside a run");
+      run_chan = wr_chan;
+      run_words.push_back(wr_cmd);
+      if (wr_last) begin
+        if (run_words[0].kind == CMD_DRAIN) begin
+          if (run_words.size() != 1) fail("drain read run longer than one word");
+          drain_jobs[wr_chan].push_back(run_words[0].addr);
+        end else begin
+          ring_run_t r;
+          if (run_words.size() != 4) fail($sformatf("ring run of %0d words", run_words.size()));
+          r.chan = wr_chan;
+          r.addr = run_words[0].addr;
+          for (int i = 0; i < 4 && i < run_words.size(); i++) begin
+            if (run_words[i].kind != CMD_WRITE || run_words[i].mask != 8'hFF || run_words[i].tag[7:5] != SRC_RING)
+              fail("ring word with a wrong kind, mask or tag");
+            r.data[i] = run_words[i].data;
+            if (faulty("ring") && ring_runs.size() == 3 && i == 2) r.data[i] ^= 64'h100;
+            mem[mem_key(wr_chan, run_words[i].addr)] = r.data[i];
+          end
+          if (r.data[0][63:60] == REC_COMPLETION) ring_runs.push_back(r);
+          ring_writes++;
+        end
+        run_words.delete();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SDRAM drain output, no back-pressure
+  // ==========================================================================
+  int drain_overflows = 0;
+
+  for (genvar c = 0; c < 2; c++) begin : g_sdram
+    logic        valid = 1'b0;
+    logic [31:0] data  = '0;
+
+    assign drain_valid[c] = valid;
+    assign drain_data[c]  = data;
+
+    initial begin
+      sd_addr_t    start;
+      logic [63:0] word;
+      int          count;
+      int          stripes = 0;
+      forever begin
+        @(posedge sdram_clk);
+        if (drain_jobs[c].size() != 0) begin
+          start = drain_jobs[c].pop_front();
+          repeat ($urandom_range(4, 30)) @(posedge sdram_clk);
+          count = faulty("overflow") ? 66 : 64;
+          for (int j = 0; j < count; j++) begin
+            sd_addr_t a;
+            a = start;
+            a.col = start.col + 8'(j / 2);
+            word = mem_read(mem_key(1'(c), a));
+            valid <= 1'b1;
+            data  <= (j % 2 == 0) ? word[63:32] : word[31:0];
+            if (faulty("drain_data") && c == 1 && stripes == 5 && j == 17) data <= word[31:0] ^ 32'h4;
+            @(posedge sdram_clk);
+            valid <= 1'b0;
+            if ($urandom_range(3) == 0) @(posedge sdram_clk);
+          end
+          stripes++;
+        end
+      end
+    end
+
+    always @(posedge sdram_clk) begin
+      if (drain_valid[c] && dut.u_bridge.g_drain[c].u_fifo.wr_full) begin
+        drain_overflows++;
+        fail($sformatf("drain FIFO %0d written while full", c));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Host: commands
+  // ==========================================================================
+  task automatic send(input logic [31:0] word);
+    chip.h2c.push_back({4'hF, word});
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] value);
+    send({HC_REG_WRITE, 8'h00, addr});
+    send(value);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr);
+    send({HC_REG_READ, 8'h00, addr});
+  endtask
+
+  task automatic pte_write(input logic [26:0] pa, input logic [63:0] value);
+    send({HC_PTE_WRITE, pa[26:3]});
+    send(value[31:0]);
+    send(value[63:32]);
+  endtask
+
+  task automatic drain(input logic [26:0] pa, input logic [31:0] length);
+    send({HC_DRAIN, pa[26:3]});
+    send(length);
+  endtask
+
+  task automatic stage(input region_t r);
+    reg_write(R_DESC_STAGE0, r.base[31:0]);
+    reg_write(R_DESC_STAGE1, r.base[63:32]);
+    reg_write(R_DESC_STAGE2, {2'b0, r.length});
+    reg_write(R_DESC_STAGE3, {r.valid, r.writable, 2'b0, r.tag, r.root});
+  endtask
+
+  // ==========================================================================
+  // Host: upstream records
+  // ==========================================================================
+  logic [255:0] up_completions [$];
+  logic [255:0] up_events [$];
+  logic [47:0]  up_reads [$];
+  logic [63:0]  up_acks [$];
+  logic [26:0]  up_drain_pa [$];
+  longint       ack_cycle [$];
+  logic [31:0]  record [$];
+  int           record_need = 0;
+  int           drained_words = 0;
+
+  always @(posedge bridge_clk) begin
+    while (chip.c2h.size() != 0) begin
+      logic [31:0] w;
+      w = chip.c2h.pop_front();
+      if (record.size() == 0) begin
+        case (w[31:28])
+          REC_COMPLETION, REC_EVENT: record_need = 8;
+          REC_READ_DATA, REC_CMD_ACK: record_need = 2;
+          REC_DRAIN: record_need = 2 + int'(w[23:16]);
+          default: begin
+            fail($sformatf("unknown upstream word %08x", w));
+            record_need = 1;
+          end
+        endcase
+      end
+      record.push_back(w);
+      if (record.size() == record_need) begin
+        take_record();
+        record.delete();
+      end
+    end
+  end
+
+  function automatic logic [255:0] pack8();
+    logic [255:0] r;
+    for (int i = 0; i < 8; i++) r[255 - 32 * i -: 32] = record[i];
+    return r;
+  endfunction
+
+  int arrival_seq = 0;
+
+  task automatic take_record();
+    if (record[0][31:28] == REC_COMPLETION || record[0][31:28] == REC_EVENT) begin
+      if (record[1] != 32'(arrival_seq))
+        fail($sformatf("record sequence %0d, expected %0d", record[1], arrival_seq));
+      arrival_seq = int'(record[1]) + 1;
+    end
+    case (record[0][31:28])
+      REC_COMPLETION: up_completions.push_back(pack8());
+      REC_EVENT:      up_events.push_back(pack8());
+      REC_READ_DATA:  up_reads.push_back({record[0][15:0], record[1]});
+      REC_CMD_ACK: begin
+        up_acks.push_back({record[0], record[1]});
+        ack_cycle.push_back(core_cycle);
+      end
+      REC_DRAIN: begin
+        logic [26:0] pa;
+        pa = record[1][26:0];
+        if (record[0][23:16] != 8'd64) fail("drain record not one stripe");
+        up_drain_pa.push_back(pa);
+        for (int j = 0; j < 64; j++) begin
+          logic [63:0] word;
+          logic [31:0] expect_word;
+          word = mem_read(pa_key(pa + 27'(8 * (j / 2))));
+          expect_word = (j % 2 == 0) ? word[63:32] : word[31:0];
+          if (record[2 + j] != expect_word)
+            fail($sformatf("drain PA %07x word %0d is %08x, expected %08x", pa, j, record[2 + j], expect_word));
+          drained_words++;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Waits and checks
+  // ==========================================================================
+  task automatic settle(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] value);
+    int t;
+    t = 0;
+    while (up_reads.size() == 0 && t < 20000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    if (up_reads.size() == 0) begin
+      fail($sformatf("no read data for register %04x", addr));
+      return;
+    end
+    begin
+      logic [47:0] r;
+      r = up_reads.pop_front();
+      if (r[47:32] != addr || r[31:0] != value)
+        fail($sformatf("read %04x = %08x, expected %04x = %08x", r[47:32], r[31:0], addr, value));
+    end
+  endtask
+
+
+  task automatic expect_event(input logic [3:0] source, input logic [7:0] code, input logic [15:0] info,
+                              output logic [255:0] rec);
+    int t;
+    t = 0;
+    rec = '0;
+    while (up_events.size() == 0 && t < 20000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    if (up_events.size() == 0) begin
+      fail($sformatf("no event %02x", code));
+      return;
+    end
+    rec = up_events.pop_front();
+    if (rec[255:224] != {REC_EVENT, source, code, info})
+      fail($sformatf("event %08x, expected %08x", rec[255:224], {REC_EVENT, source, code, info}));
+  endtask
+
+  task automatic expect_ack(input logic [7:0] opcode, input logic [31:0] tag, input int limit);
+    int t;
+    t = 0;
+    while (up_acks.size() == 0 && t < limit) begin
+      @(posedge core_clk);
+      t++;
+    end
+    if (up_acks.size() == 0) begin
+      fail($sformatf("no acknowledgement for tag %08x", tag));
+      return;
+    end
+    begin
+      logic [63:0] a;
+      a = up_acks.pop_front();
+      void'(ack_cycle.pop_front());
+      if (a != {REC_CMD_ACK, 4'b0, opcode, 16'b0, tag})
+        fail($sformatf("acknowledgement %016x, expected opcode %02x tag %08x", a, opcode, tag));
+    end
+  endtask
+
+  task automatic expect_no_upstream(input int cycles);
+    settle(cycles);
+    if (up_acks.size() != 0)   fail("unexpected acknowledgement");
+    if (up_events.size() != 0) fail("unexpected event");
+  endtask
+
+  // ==========================================================================
+  // Completions: upstream against accepted, ring against upstream
+  // ==========================================================================
+  logic [31:0] last_stamp = 0;
+  int          ring_checked = 0;
+  logic [14:0] ring_ppn = 15'h7E00;
+
+  task automatic check_completions(input int count, input int limit);
+    int t;
+    t = 0;
+    while ((up_completions.size() < count || ring_runs.size() < count) && t < limit) begin
+      @(posedge core_clk);
+      t++;
+    end
+    if (up_completions.size() < count || ring_runs.size() < count) begin
+      fail($sformatf("%0d completions upstream and %0d ring records, expected %0d",
+                     up_completions.size(), ring_runs.size(), count));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      logic [255:0] rec;
+      completion_t  c;
+      ring_run_t    r;
+      logic [26:0]  slot;
+      rec = up_completions.pop_front();
+      r   = ring_runs.pop_front();
+      c   = accepted.pop_front();
+      void'(accept_cycle.pop_front());
+      if (rec[255:224] != {REC_COMPLETION, c.port, c.status, 6'b0, c.write_id}
+          || rec[191:160] != {8'b0, c.key} || rec[159:96] != c.va
+          || rec[95:64] != c.length || rec[63:32] != c.placed)
+        fail($sformatf("completion %0d fields differ from port %0d write %04x", i, c.port, c.write_id));
+      if (rec[31:0] < last_stamp) fail("timestamp went backwards");
+      last_stamp = rec[31:0];
+      slot = {ring_ppn, 12'b0} + {6'b0, rec[207:192], 5'b0};
+      if (r.chan != pa_channel(slot) || r.addr != pa_sdram(slot))
+        fail($sformatf("ring record %0d at the wrong place", rec[223:192]));
+      for (int k = 0; k < 4; k++)
+        if (r.data[k] != rec[255 - 64 * k -: 64])
+          fail($sformatf("ring record %0d word %0d is %016x, upstream %016x",
+                         rec[223:192], k, r.data[k], rec[255 - 64 * k -: 64]));
+      ring_checked++;
+    end
+  endtask
+
+  function automatic completion_t make_completion(input int port, input int id, input logic [3:0] status);
+    completion_t c;
+    c.port     = 2'(port);
+    c.status   = status;
+    c.write_id = 16'(id);
+    c.key      = 24'(id * 4099 + port);
+    c.va       = {32'h0000_1000 + 32'(port), 32'(id) * 32'h0000_0100};
+    c.length   = 32'(256 + id);
+    c.placed   = (status == ST_ABORTED) ? 32'(id) : 32'(256 + id);
+    return c;
+  endfunction
+
+  // ==========================================================================
+  // Test sequence
+  // ==========================================================================
+  logic [255:0] ev;
+  logic [63:0]  walk_value;
+  region_t      region;
+  int           count;
+
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    if (fault != "") $display("fault injected: %s", fault);
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 10; k++)
+        port_counters[p][k] = counter_value(p, k) + ((faulty("reg") && p == 1 && k == 3) ? 32'd1 : 32'd0);
+    chip.jitter = 3;
+    chip.short_txe = faulty("txe");
+
+    repeat (20) @(posedge core_clk);
+    core_rst   <= 1'b0;
+    @(posedge bridge_clk) bridge_rst <= 1'b0;
+    @(posedge sdram_clk)  sdram_rst  <= 1'b0;
+    settle(20);
+    chip.armed = 1'b1;
+
+    // ------------------------------------------------------------------------
+    $display("case: reset notice and register access");
+    for (int p = 0; p < 4; p++) expect_event(4'(p), EV_CORE_RESET, 16'h0, ev);
+    reg_read(R_ID);
+    reg_read(R_VERSION);
+    reg_read(R_CONTROL);
+    reg_read(R_BACKLOG_LIMIT);
+    reg_read(R_WALK_LIMIT);
+    reg_read(R_RING_BASE);
+    expect_read(R_ID, 32'h4154_4252);
+    expect_read(R_VERSION, 32'h0000_0001);
+    expect_read(R_CONTROL, 32'h0);
+    expect_read(R_BACKLOG_LIMIT, {16'b0, DEFAULT_BACKLOG});
+    expect_read(R_WALK_LIMIT, {28'b0, DEFAULT_WALK_LIMIT});
+    expect_read(R_RING_BASE, 32'h0);
+
+    reg_write(R_CONTROL, 32'h0000_000A);
+    reg_write(R_BACKLOG_LIMIT, 32'd5000);
+    reg_write(R_WALK_LIMIT, 32'd5);
+    reg_write(R_RING_BASE, 32'h8000_0200);
+    reg_write(R_DESC_STAGE0, 32'h1111_2222);
+    reg_write(R_DESC_STAGE1, 32'h3333_4444);
+    reg_write(R_DESC_STAGE2, 32'h0555_6666);
+    reg_write(R_DESC_STAGE3, 32'hC777_8888);
+    ring_ppn = 15'h0200;
+    for (int a = 16'h0002; a <= 16'h0006; a++) reg_read(16'(a));
+    for (int a = 16'h0010; a <= 16'h0013; a++) reg_read(16'(a));
+    expect_read(R_CONTROL, 32'hA);
+    expect_read(R_STATUS, 32'h0);
+    expect_read(R_BACKLOG_LIMIT, 32'd5000);
+    expect_read(R_WALK_LIMIT, 32'd5);
+    expect_read(R_RING_BASE, 32'h8000_0200);
+    expect_read(R_DESC_STAGE0, 32'h1111_2222);
+    expect_read(R_DESC_STAGE1, 32'h3333_4444);
+    expect_read(R_DESC_STAGE2, 32'h0555_6666);
+    expect_read(R_DESC_STAGE3, 32'hC777_8888);
+    if (port_enable != 4'hA || backlog_limit != 16'd5000 || walk_limit != 4'd5)
+      fail("settings outputs do not follow the registers");
+
+    port_up <= 4'b0101;
+    settle(10);
+    expect_event(4'h0, EV_PORT_UP, 16'h0, ev);
+    expect_event(4'h2, EV_PORT_UP, 16'h0, ev);
+    reg_read(R_STATUS);
+    expect_read(R_STATUS, 32'h5);
+    port_up <= 4'b0001;
+    expect_event(4'h2, EV_PORT_LOST, 16'h0, ev);
+
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 11; k++) reg_read(R_PORT_BASE + 16'(32 * p + k));
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 11; k++)
+        expect_read(R_PORT_BASE + 16'(32 * p + k), k < 10 ? counter_value(p, k) : 32'h0);
+    for (int p = 0; p < 4; p++) expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
+    reg_read(R_ECC_CORRECTED);
+    reg_read(R_ECC_DOUBLE);
+    reg_read(R_WALKS);
+    reg_read(16'h0C00);
+    expect_read(R_ECC_CORRECTED, 32'h0003_0007);
+    expect_read(R_ECC_DOUBLE, 32'h2);
+    expect_read(R_WALKS, 32'h0001_2345);
+    expect_read(16'h0C00, 32'h0);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
+    reg_write(R_ID, 32'h1234_5678);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd3, ev);
+    if (ev[191:160] != {HC_REG_WRITE, 8'h00, R_ID}) fail("read-only write event words wrong");
+    chip.h2c.push_back({4'hF, HC_REG_WRITE, 8'h00, R_CONTROL});
+    chip.h2c.push_back({4'h7, 32'h0000_0003});
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd6, ev);
+    reg_read(R_CONTROL);
+    expect_read(R_CONTROL, 32'hA);
+
+    ev_valid[1] <= 1'b1;
+    ev_code[1]  <= EV_ECC_DOUBLE;
+    ev_info[1]  <= 16'h0ABC;
+    ev_detail[1] <= {32'h0012_3456, 32'h0000_0002};
+    expect_event(4'h5, EV_ECC_DOUBLE, 16'h0ABC, ev);
+    if (ev[191:128] != {32'h0012_3456, 32'h0000_0002}) fail("ECC event words wrong");
+
+    send({HC_BARRIER, 8'h00, 16'hBEEF});
+    expect_ack(HC_BARRIER, 32'h0000_BEEF, 20000);
+
+    // ------------------------------------------------------------------------
+    $display("case: descriptor commit and quiesce");
+    region.valid    = 1'b1;
+    region.writable = 1'b1;
+    region.tag      = 12'h5A5;
+    region.root     = 16'h0123;
+    region.length   = 30'h0001_2000;
+    region.base     = 64'h0000_7F00_1234_5000;
+    region.zero     = 4'b0;
+    engine_hold[2] = 300;
+    stage(region);
+    reg_write(R_DESC_COMMIT, {16'h55AA, 4'b0, 12'h123});
+    expect_ack(HC_REG_WRITE, {R_DESC_COMMIT, 16'h55AA}, 40000);
+    if (region_writes.size() != 1) fail($sformatf("%0d region writes, expected 1", region_writes.size()));
+    else begin
+      region_write_t w;
+      w = region_writes.pop_front();
+      if (w.index != 12'h123 || w.data != region) fail("region write index or data wrong");
+      if (sweep_index.size() != 1 || sweep_index[0] != 'h123) fail("sweep index wrong");
+      if (sweep_start_cycle < w.cycle) fail("sweep started before the region write");
+    end
+    sweep_index.delete();
+    if (quiesce_rise_cycle < sweep_done_cycle) fail("quiesce requested before the sweep finished");
+    if (core_cycle - quiesce_rise_cycle < 300)
+      fail("acknowledged before every engine finished its packet");
+    engine_hold[2] = 0;
+
+    $display("case: descriptor refused, last page number beyond 18 bits");
+    region.base   = 64'h0000_0000_0040_0FFF;
+    region.length = 30'h3FFF_F002;
+    stage(region);
+    reg_write(R_DESC_COMMIT, {16'h0666, 4'b0, 12'h045});
+    expect_event(4'h6, EV_DESC_REFUSED, 16'h0045, ev);
+    if (ev[191:160] != 32'h0666 || ev[159:128] != 32'd1) fail("refusal event words wrong");
+    expect_no_upstream(2000);
+    if (region_writes.size() != 0 || sweep_index.size() != 0) fail("refused descriptor was written");
+
+    $display("case: descriptor at the limit accepted");
+    region.length = faulty("dr6") ? 30'h3FFF_F002 : 30'h3FFF_F001;
+    stage(region);
+    reg_write(R_DESC_COMMIT, {16'h0667, 4'b0, 12'h046});
+    expect_ack(HC_REG_WRITE, {R_DESC_COMMIT, 16'h0667}, 40000);
+    if (region_writes.size() != 1) fail("descriptor at the limit not written");
+    region_writes.delete();
+    sweep_index.delete();
+
+    // ------------------------------------------------------------------------
+    $display("case: page-table write retired before the invalidate");
+    begin
+      logic [26:0] pte_pa;
+      logic [26:0] other_pa;
+      int          chan;
+      pte_pa   = 27'h012_3458;
+      other_pa = 27'h012_3558;
+      chan     = pa_channel(pte_pa);
+      if (pa_channel(other_pa) == pa_channel(pte_pa)) other_pa = 27'h012_3658;
+      mem[pa_key(pte_pa)] = 64'h8000_0000_0000_0011;
+      prio_hold[chan] = 1'b1;
+      write_delay     = 150;
+      pte_seen        = 0;
+      pte_write(other_pa, 64'h8000_0000_0000_0077);
+      pte_write(pte_pa, 64'h8000_0000_0000_0022);
+      reg_write(R_INVALIDATE, {16'h0777, 4'b0, 12'h007});
+      settle(400);
+      if (sweep_index.size() != 0) fail("sweep started while the page-table write was held");
+      prio_hold[chan] = 1'b0;
+      do @(posedge core_clk); while (sweep_index.size() == 0);
+      if (mem_read(pa_key(pte_pa)) != 64'h8000_0000_0000_0022)
+        fail("sweep started before the page-table write was in the array");
+      if (mem_read(pa_key(other_pa)) != 64'h8000_0000_0000_0077)
+        fail("sweep started before the other channel's page-table write");
+      if (sweep_index[0] != 7) fail("invalidate index wrong");
+      do @(posedge core_clk); while (sweep_timer != 0 || inv_done);
+      walk_read(pte_pa, walk_value);
+      if (walk_value != 64'h8000_0000_0000_0022) fail($sformatf("walk after the sweep read %016x", walk_value));
+      expect_ack(HC_REG_WRITE, {R_INVALIDATE, 16'h0777}, 40000);
+      if (pte_seen != 2) fail($sformatf("%0d page-table writes seen, expected 2", pte_seen));
+      if (region_writes.size() != 0) fail("invalidate wrote the region table");
+      sweep_index.delete();
+      write_delay = 40;
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: drain across both channels with the host paused");
+    drain(27'h000_4080, 32'd100);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
+    drain(27'h000_4040, 32'd256);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
+    drain(27'h7FF_FF00, 32'd512);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
+    send({8'h77, 24'h123456});
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd1, ev);
+    if (ev[191:160] != 32'h7712_3456) fail("bad command word not reported");
+
+    drained_words = 0;
+    chip.pause = 1'b1;
+    drain(27'h004_0000, 32'd48 * 256);
+    reg_read(R_ID);
+    repeat (20000) @(posedge bridge_clk);
+    if (up_reads.size() != 0) fail("upstream moved while the host was paused");
+    chip.pause = 1'b0;
+    expect_read(R_ID, 32'h4154_4252);
+    count = 0;
+    while (up_drain_pa.size() < 48 && count < 100000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (up_drain_pa.size() != 48) fail($sformatf("%0d stripes drained, expected 48", up_drain_pa.size()));
+    for (int i = 0; i < 48 && up_drain_pa.size() != 0; i++) begin
+      logic [26:0] pa;
+      pa = up_drain_pa.pop_front();
+      if (pa != 27'h004_0000 + 27'(256 * i)) fail($sformatf("stripe %0d at %07x out of order", i, pa));
+    end
+    if (drained_words != 48 * 64) fail($sformatf("%0d drained words", drained_words));
+    begin
+      int per_channel [2];
+      per_channel[0] = 0;
+      per_channel[1] = 0;
+      for (int i = 0; i < 48; i++) per_channel[pa_channel(27'h004_0000 + 27'(256 * i))]++;
+      $display("  stripes per channel: %0d and %0d", per_channel[0], per_channel[1]);
+      if (per_channel[0] <= 16 || per_channel[1] <= 16) fail("drain did not exceed one channel's reservation");
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: completions to the host and to the ring");
+    for (int i = 0; i < 60; i++) begin
+      int p;
+      p = i % 4;
+      engine_queue[p].push_back(make_completion(p, i, (i % 7 == 3) ? ST_ABORTED : ST_OK));
+    end
+    check_completions(60, 100000);
+    settle(50);
+    reg_read(R_RING_PRODUCER);
+    expect_read(R_RING_PRODUCER, 32'(arrival_seq));
+
+    // ------------------------------------------------------------------------
+    $display("case: full ring stalls posting, consumer bypass releases a queued revoke");
+    begin
+      logic [31:0] base_consumer;
+      int          posted;
+      reg_write(R_RING_CONSUMER, 32'(arrival_seq) + 32'd1);
+      expect_event(4'h6, EV_BAD_COMMAND, 16'd5, ev);
+      reg_read(R_RING_PRODUCER);
+      while (up_reads.size() == 0) @(posedge core_clk);
+      base_consumer = up_reads[0][31:0] - 32'd65536 + 32'd16;
+      expect_read(R_RING_PRODUCER, up_reads[0][31:0]);
+      reg_write(R_RING_CONSUMER, base_consumer);
+      settle(200);
+      for (int i = 0; i < 24; i++) engine_queue[i % 2].push_back(make_completion(i % 2, 100 + i, ST_OK));
+      engine_drain_first[1] = 1'b1;
+      settle(3000);
+      posted = up_completions.size();
+      if (posted != 16) fail($sformatf("%0d completions posted into a ring with 16 free slots", posted));
+      check_completions(16, 20000);
+      settle(2000);
+      if (accepted.size() > 1 || up_completions.size() != 0 || ring_runs.size() != 0)
+        fail("posting continued on a full ring");
+
+      region.valid = 1'b0;
+      stage(region);
+      reg_write(R_DESC_COMMIT, {16'h0999, 4'b0, 12'h009});
+      settle(3000);
+      if (up_acks.size() != 0) fail("revoke acknowledged while an engine still held completions");
+      if (!quiesce_req) fail("revoke did not reach the quiesce step");
+      reg_write(R_RING_CONSUMER, base_consumer + (faulty("ring_full") ? 32'd7 : 32'd8));
+      check_completions(8, 40000);
+      expect_ack(HC_REG_WRITE, {R_DESC_COMMIT, 16'h0999}, 40000);
+      engine_drain_first[1] = 1'b0;
+      region_writes.delete();
+      sweep_index.delete();
+    end
+
+    // ------------------------------------------------------------------------
+    settle(500);
+    if (tx_order_error) fail("bridge reports a TXE_N order error");
+    if (chip.errors != 0) fail($sformatf("%0d bus errors at the chip", chip.errors));
+    if (up_completions.size() != 0 || up_events.size() != 0 || up_reads.size() != 0)
+      fail("records left over");
+    $display("write attempts refused by TXE_N: %0d", chip.refused);
+    if (chip.refused == 0) fail("TXE_N never refused a word, replay not exercised");
+    if (errors == 0) $display("PASS tb_host");
+    else             $display("FAIL tb_host: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #20ms;
+    $display("FAIL tb_host: time-out");
+    $finish;
+  end
+
+endmodule

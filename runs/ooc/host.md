@@ -1,0 +1,69 @@
+# Host unit out of context
+
+The run times `host_block` (bridge, host unit and their crossing FIFOs) alone
+with `scripts/ooc.sh host_block build/host/ooc "bridge_clk=133 core_clk=120
+sdram_clk=178"` over `rtl/pkg`, `rtl/common` and `rtl/host`. The sdram_clk
+figure covers only the write sides of the two drain FIFOs.
+
+## Result
+
+The final run meets every target. Its figures are listed below.
+
+| clock      | target   | Fmax       |
+|------------|----------|------------|
+| bridge_clk | 133 MHz  | 136.93 MHz |
+| core_clk   | 120 MHz  | 123.64 MHz |
+| sdram_clk  | 178 MHz  | 195.81 MHz |
+
+The resources are compared with the specification's budget below.
+
+| resource            | used  | budget |
+|---------------------|-------|--------|
+| LUT4                | 3,926 | 4,500  |
+| CCU2C (carry pairs) | 321   |        |
+| TRELLIS_DPR16X4     | 75    |        |
+| TRELLIS_COMB        | 5,212 |        |
+| TRELLIS_FF          | 2,253 |        |
+| DP16KD              | 5     | 8      |
+
+The LUT4 count is within the budget. Counted as nextpnr's TRELLIS_COMB, which
+adds both halves of every carry cell and the LUTs of the distributed RAM, the
+unit takes 5,212 cells and exceeds it. The five EBRs are the record FIFO
+(512 x 33) and the two drain FIFOs (1,024 x 32 each).
+
+## Runs
+
+The first run missed all three clocks.
+
+```
+ERROR: Max frequency for clock 'bridge_clk': 99.68 MHz (FAIL at 133.01 MHz)
+ERROR: Max frequency for clock  'sdram_clk': 112.51 MHz (FAIL at 178.03 MHz)
+ERROR: Max frequency for clock   'core_clk': 96.53 MHz (FAIL at 120.00 MHz)
+```
+
+The sdram_clk and bridge_clk paths ran inside `async_fifo`, from the
+synchronized Gray pointer through the Gray-to-binary chain and the level
+subtractor into the RAM enable and the pointer increment. The binary pointer
+is now registered after the synchronizer, empty and full are found by
+equality instead of by the subtractor, and each binary bit is its own XOR
+reduction. The core_clk path ran from the drain stripe through the channel
+parity and the reservation compare into the write-path request. The channel,
+the room per channel and the request are now registered in turn, with a
+settling count after each stripe.
+
+Later runs moved the limit to the receive-room compare feeding the pin
+sequencer (registered, with one more word of margin), the PTE channel
+parity feeding the fence counters (registered during decode) and the
+register read mux (split into a counter stage and a final select).
+
+| run | bridge_clk | core_clk   | sdram_clk  | TRELLIS_COMB |
+|-----|------------|------------|------------|--------------|
+| 1   | 99.68 MHz  | 96.53 MHz  | 112.51 MHz | 5,523        |
+| 2   | 108.79 MHz | 119.69 MHz | 196.89 MHz | 5,611        |
+| 3   | 134.61 MHz | 118.48 MHz | 187.86 MHz | 5,086        |
+| 4   | 142.88 MHz | 128.22 MHz | 176.71 MHz | 5,191        |
+| 5   | 136.93 MHz | 123.64 MHz | 195.81 MHz | 5,212        |
+
+Run 4 missed sdram_clk on the linear Gray-to-binary chain, which run 5
+replaces with per-bit reductions. Only the committed seed was routed, and
+the bridge pins were not part of the run, so no I/O timing is covered.
