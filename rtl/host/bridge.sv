@@ -53,24 +53,17 @@ module bridge
   localparam int          STARVE     = 128;
 
   // ==========================================================================
-  // Pin registers
+  // Pin inputs, registered in the I/O cells of bridge_io
   // ==========================================================================
   logic [31:0] din_q;
   logic        whole_q;
   logic        txe_q;
   logic        rxf_q;
 
-  always_ff @(posedge bridge_clk) begin
-    din_q   <= data_in;
-    whole_q <= be_in == 4'hF;
-    if (bridge_rst) begin
-      txe_q <= 1'b1;
-      rxf_q <= 1'b1;
-    end else begin
-      txe_q <= txe_n;
-      rxf_q <= rxf_n;
-    end
-  end
+  assign din_q   = data_in;
+  assign whole_q = be_in == 4'hF;
+  assign txe_q   = txe_n;
+  assign rxf_q   = rxf_n;
 
   always_ff @(posedge bridge_clk) begin
     chip_reset_n <= 1'b1;

@@ -40,26 +40,21 @@ module bridge_io (
   // ==========================================================================
   // Data and byte enables
   // ==========================================================================
-  // Each bit has output, tristate and input registers in its I/O cell. The
-  // tristate registers power up set, so the FPGA starts off the bus.
   logic [35:0] bus_out;
   logic [35:0] bus_in;
 
   assign bus_out = {be_out, data_out};
   assign {be_in, data_in} = bus_in;
 
+  // The output and tristate registers are the last stage of bridge, so the
+  // pads are driven from the fabric and only the inputs are registered here.
   for (genvar i = 0; i < 36; i++) begin : g_bus
-    logic out_q;
-    logic tri_q;
     logic pin_in;
 
-    OFS1P3DX u_out (.SCLK(bridge_clk), .SP(1'b1), .CD(1'b0), .D(bus_out[i]), .Q(out_q));
-    OFS1P3BX u_tri (.SCLK(bridge_clk), .SP(1'b1), .PD(1'b0), .D(!data_oe),   .Q(tri_q));
-
     if (i < 32) begin : g_data
-      BB u_pad (.I(out_q), .T(tri_q), .O(pin_in), .B(ft_data[i]));
+      BB u_pad (.I(bus_out[i]), .T(!data_oe), .O(pin_in), .B(ft_data[i]));
     end else begin : g_be
-      BB u_pad (.I(out_q), .T(tri_q), .O(pin_in), .B(ft_be[i-32]));
+      BB u_pad (.I(bus_out[i]), .T(!data_oe), .O(pin_in), .B(ft_be[i-32]));
     end
 
     IFS1P3DX u_in (.SCLK(bridge_clk), .SP(1'b1), .CD(1'b0), .D(pin_in), .Q(bus_in[i]));
@@ -71,9 +66,9 @@ module bridge_io (
   IFS1P3BX u_txe_n (.SCLK(bridge_clk), .SP(1'b1), .PD(1'b0), .D(ft_txe_n), .Q(txe_n));
   IFS1P3BX u_rxf_n (.SCLK(bridge_clk), .SP(1'b1), .PD(1'b0), .D(ft_rxf_n), .Q(rxf_n));
 
-  OFS1P3BX u_wr_n (.SCLK(bridge_clk), .SP(1'b1), .PD(1'b0), .D(wr_n), .Q(ft_wr_n));
-  OFS1P3BX u_rd_n (.SCLK(bridge_clk), .SP(1'b1), .PD(1'b0), .D(rd_n), .Q(ft_rd_n));
-  OFS1P3BX u_oe_n (.SCLK(bridge_clk), .SP(1'b1), .PD(1'b0), .D(oe_n), .Q(ft_oe_n));
+  assign ft_wr_n = wr_n;
+  assign ft_rd_n = rd_n;
+  assign ft_oe_n = oe_n;
 
   // ==========================================================================
   // Slow controls

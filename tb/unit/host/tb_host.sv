@@ -94,10 +94,23 @@ module tb_host;
   // ==========================================================================
   // Bridge chip
   // ==========================================================================
+  logic [31:0] pin_data;
+  logic [3:0]  pin_be;
+  logic        pin_txe_n, pin_rxf_n;
+
   chip_model chip (
     .clk(bridge_clk), .card_data(data_out), .card_be(be_out), .card_oe(data_oe),
-    .chip_data(data_in), .chip_be(be_in), .txe_n, .rxf_n, .wr_n, .rd_n, .oe_n
+    .chip_data(pin_data), .chip_be(pin_be), .txe_n(pin_txe_n), .rxf_n(pin_rxf_n),
+    .wr_n, .rd_n, .oe_n
   );
+
+  // input registers of the I/O cells
+  always_ff @(posedge bridge_clk) begin
+    data_in <= pin_data;
+    be_in   <= pin_be;
+    txe_n   <= pin_txe_n;
+    rxf_n   <= pin_rxf_n;
+  end
 
   // ==========================================================================
   // Counters and status
