@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : build and run the SDRAM channel unit tests
+# ============================================================================
+# usage: tb/unit/sdram/run.sh [test ...]     default: every test
+#        tb/unit/sdram/run.sh faults          each check on a bad input
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/sdram/sim
+mkdir -p "$out"
+
+sources=(
+  "$root/rtl/pkg/atb_pkg.sv"
+  "$root/rtl/common/cdc_sync.sv"
+  "$root/rtl/common/reset_sync.sv"
+  "$root/rtl/sdram/sdram_head.sv"
+  "$root/rtl/sdram/sdram_queue.sv"
+  "$root/rtl/sdram/sdram_resp_fifo.sv"
+  "$root/rtl/sdram/sdram_hold.sv"
+  "$root/rtl/sdram/sdram_engine.sv"
+  "$root/rtl/sdram/sdram_channel.sv"
+  "$root/tb/unit/sdram/sdram_model_x16.sv"
+  "$root/tb/unit/sdram/tb_sdram_channel.sv"
+)
+
+build() {
+  local name=$1; shift
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    -I"$root/tb/unit/sdram" --top-module tb_sdram_channel \
+    --Mdir "$out/$name" -o sim "$@" "${sources[@]}" > "$out/$name.build.log" 2>&1 \
+    || { echo "build $name failed, see $out/$name.build.log"; return 1; }
+}
+
+# run one case, expect PASS (good) or FAIL (bad)
+run() {
+  local name=$1 expect=$2; shift 2
+  local log=$out/$name.log
+  "$out/$1/sim" "${@:2}" > "$log" 2>&1
+  local verdict
+  verdict=$(grep -E "^(PASS|FAIL)" "$log" | tail -1)
+  grep -E "^(random|fence|priority|drain|refresh|streams|reset|verified):" "$log" | sed "s/^/  /"
+  if [ "$expect" = good ] && [[ "$verdict" == PASS* ]]; then echo "ok    $name: $verdict"; return 0; fi
+  if [ "$expect" = bad ] && [[ "$verdict" == FAIL* ]]; then
+    echo "ok    $name: caught ($(grep -m1 -E "ERROR" "$log" | sed 's/^[0-9]* //' | cut -c1-90))"; return 0
+  fi
+  echo "WRONG $name: ${verdict:-no verdict}, see $log"; return 1
+}
+
+status=0
+if [ "${1:-}" = faults ]; then
+  build main || exit 1
+  build trcd -GT_RCD=2 && run trcd bad trcd +test=random +seed=3 || status=1
+  build trp  -GT_RP=2  && run trp  bad trp  +test=random +seed=3 || status=1
+  build tras -GT_RAS=4 && run tras bad tras +test=random +seed=3 || status=1
+  build twr  -GT_WR=1  && run twr  bad twr  +test=random +seed=3 || status=1
+  build trfc -GT_RFC=8 && run trfc bad trfc +test=refresh || status=1
+  build refi -GREFI=1100 && run refi bad refi +test=refresh || status=1
+  build token -GTOKEN_RATE=2 && run token bad token +test=drain || status=1
+  run read_closed bad main +test=inject +inject=read_closed || status=1
+  run act_open    bad main +test=inject +inject=act_open || status=1
+  run flip        bad main +test=random +inject=flip || status=1
+  run nobarrier   bad main +test=priority +inject=nobarrier || status=1
+  run early_fence bad main +test=fence +inject=early_fence || status=1
+  run hazard      bad main +test=priority +inject=hazard || status=1
+  run short_runs  bad main +test=streams +run_words=1 || status=1
+  run norewind    bad main +test=reset +inject=norewind || status=1
+  exit $status
+fi
+
+tests=("$@")
+[ ${#tests[@]} -eq 0 ] && tests=(random fence priority drain refresh streams reset inject)
+build main || exit 1
+for t in "${tests[@]}"; do
+  run "$t" good main +test="$t" +seed=1 || status=1
+done
+exit $status
