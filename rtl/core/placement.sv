@@ -1,0 +1,605 @@
+// ============================================================================
+// placement.sv : per-port placement engine
+// ============================================================================
+
+module placement
+  import atb_pkg::*;
+#(
+  parameter logic [1:0] PORT = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // port, core side
+  input  logic        desc_valid,
+  input  frame_desc_t desc,
+  output logic        desc_pop,
+  output logic        buf_rd,
+  output logic [11:0] buf_addr,
+  input  buf_word_t   buf_data,
+  output logic        word_freed,
+  output logic        frame_done,
+  output logic        write_closed,
+  output logic        stray_packet,
+  input  logic        port_lost,
+
+  // region lookup
+  output logic        rgn_req,
+  output logic [11:0] rgn_index,
+  input  logic        rgn_gnt,
+  input  logic        rgn_valid,
+  input  region_t     rgn_data,
+  input  logic [1:0]  rgn_ecc,
+
+  // translation
+  output logic        xl_req,
+  output logic [11:0] xl_index,
+  output logic [11:0] xl_tag,
+  output logic [17:0] xl_rpn,
+  output logic [15:0] xl_root,
+  output logic        xl_next_inside,
+  input  logic        xl_gnt,
+  input  logic        xl_valid,
+  input  logic [1:0]  xl_status,
+  input  logic [15:0] xl_ppn,
+
+  // write path
+  output logic        wr_valid,
+  output logic        wr_chan,
+  output chan_cmd_t   wr_cmd,
+  output logic        wr_last,
+  input  logic        wr_ready,
+
+  // fence acknowledgements from both channels
+  input  logic [1:0]  fence_ack,
+  input  logic [7:0]  fence_tag0,
+  input  logic [7:0]  fence_tag1,
+
+  // completion
+  output logic        cpl_valid,
+  output completion_t cpl,
+  input  logic        cpl_ready
+);
+
+  localparam logic [1:0] PIECE_PLACE = 2'd0;
+  localparam logic [1:0] PIECE_DROP  = 2'd1;
+  localparam logic [1:0] PIECE_FENCE = 2'd2;
+
+  localparam logic [2:0] SOURCE = SRC_PORT0 + 3'(PORT);
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_SEQ0,
+    S_SEQ1,
+    S_SEQ2,
+    S_DROP,
+    S_RGN_REQ,
+    S_RGN_WAIT,
+    S_CHK0,
+    S_CHK1,
+    S_CHK2,
+    S_PKT,
+    S_PIECE,
+    S_XL_REQ,
+    S_XL_WAIT,
+    S_PUSH,
+    S_CLOSE,
+    S_DISPOSE,
+    S_ABORT
+  } state_t;
+
+  typedef enum logic [1:0] {
+    RET_DISPOSE,
+    RET_SEQ,
+    RET_ABORT
+  } close_ret_t;
+
+  state_t      state;
+  close_ret_t  close_ret;
+
+  // ==========================================================================
+  // Packet and write state
+  // ==========================================================================
+  // the opcode is decoded at the pop, and the region's zero field and
+  // PPN bit 15 are not used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  frame_desc_t pkt;
+  region_t     region;
+  logic [15:0] xlate_ppn;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        pkt_first;
+  logic        pkt_last;
+  logic        pkt_pushed;
+  logic        has_pkt;
+  logic [9:0]  pkt_words;
+
+  logic        wr_open;
+  logic        wr_discard;
+  logic [15:0] wr_id;
+  logic [23:0] wr_key;
+  logic [63:0] wr_va;
+  logic [31:0] wr_total;
+  logic [64:0] wr_end;
+  logic [63:0] wr_next;
+  logic [31:0] wr_placed;
+  logic [3:0]  cpl_status;
+
+  assign pkt_words = 10'((12'(pkt.pay_len) + 12'd3) >> 2);
+
+  // ==========================================================================
+  // Sequence check, one register stage per carry chain
+  // ==========================================================================
+  logic [64:0] pkt_end;
+  logic [64:0] end_ref;
+  logic        va_match;
+  logic        id_match;
+  logic        ext_le;
+  logic        ext_eq;
+  logic        ext_ok;
+
+  always_ff @(posedge clk) begin
+    pkt_end  <= {1'b0, pkt.va} + 65'(pkt.pay_len);
+    end_ref  <= pkt_first ? {1'b0, pkt.va} + 65'(pkt.total_len) : wr_end;
+    va_match <= pkt.va == wr_next;
+    id_match <= pkt.write_id == wr_id && pkt.key == wr_key && pkt.total_len == wr_total;
+    ext_le   <= pkt_end <= end_ref;
+    ext_eq   <= pkt_end == end_ref;
+  end
+
+  assign ext_ok = ext_le && (!pkt_last || ext_eq);
+
+  // ==========================================================================
+  // Region check, registered right after the table's ECC decode
+  // ==========================================================================
+  logic [1:0]  region_ecc;
+  logic [64:0] region_end;
+  logic        lower_ok;
+  logic        upper_ok;
+  logic        key_ok;
+  logic        write_ok;
+  logic [18:0] last_rpn;
+  logic [18:0] region_span;
+
+  assign region_span = 19'((31'(region.base[11:0]) + 31'(region.length) - 31'd1) >> 12);
+
+  always_ff @(posedge clk) begin
+    region_end <= {1'b0, region.base} + 65'(region.length);
+    lower_ok   <= wr_va >= region.base;
+    key_ok     <= region.valid && region.tag == wr_key[11:0];
+    write_ok   <= region.writable;
+    last_rpn   <= region_span;
+    upper_ok   <= wr_end <= region_end;
+  end
+
+  // ==========================================================================
+  // Pieces
+  // ==========================================================================
+  logic [17:0] piece_rpn;
+  logic [11:0] piece_off;
+  logic [10:0] piece_remain;
+  logic [12:0] piece_len;
+  logic [12:0] page_left;
+  logic        piece_next;
+  logic [1:0]  xlate_status;
+
+  assign page_left = 13'd4096 - 13'(piece_off);
+
+  // ==========================================================================
+  // Completion list
+  // ==========================================================================
+  // Writes wait here in order for both channels' fence acknowledgements.
+  // A write that placed nothing needs no fence and enters already acknowledged.
+  localparam int LIST = FENCE_LIST;
+  localparam int LW   = $clog2(LIST);
+
+  completion_t list_rec [LIST];
+  logic [LIST-1:0] acked0;
+  logic [LIST-1:0] acked1;
+  logic [LW:0]     list_head;
+  logic [LW:0]     list_tail;
+  logic [LW:0]     ack_next0;
+  logic [LW:0]     ack_next1;
+  logic            take_ack0;
+  logic            take_ack1;
+  logic [LW:0]     list_used;
+  logic            list_room;
+  logic            list_alloc;
+  logic            head_done;
+  logic            cpl_load;
+  completion_t     rec_new;
+
+  assign list_used = list_tail - list_head;
+  assign list_room = !list_used[LW];
+  assign head_done = list_used != '0 && acked0[list_head[LW-1:0]] && acked1[list_head[LW-1:0]];
+  assign cpl_load  = head_done && (!cpl_valid || cpl_ready);
+
+  // Each channel acknowledges this port's fences in issue order, so only the
+  // tag of the oldest unacknowledged entry is taken. A repeated answer after
+  // an SDRAM reset carries an older slot and is dropped.
+  assign take_ack0 = fence_ack[0] && fence_tag0[7:3] == {SOURCE, 2'd0}
+                     && ack_next0 != list_tail && fence_tag0[LW-1:0] == ack_next0[LW-1:0];
+  assign take_ack1 = fence_ack[1] && fence_tag1[7:3] == {SOURCE, 2'd0}
+                     && ack_next1 != list_tail && fence_tag1[LW-1:0] == ack_next1[LW-1:0];
+
+  always_comb begin
+    rec_new          = '0;
+    rec_new.port     = PORT;
+    rec_new.status   = cpl_status;
+    rec_new.write_id = wr_id;
+    rec_new.key      = wr_key;
+    rec_new.va       = wr_va;
+    rec_new.length   = wr_total;
+    rec_new.placed   = wr_placed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_alloc) list_rec[list_tail[LW-1:0]] <= rec_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_head <= '0;
+      list_tail <= '0;
+      ack_next0 <= '0;
+      ack_next1 <= '0;
+      acked0    <= '0;
+      acked1    <= '0;
+      cpl_valid <= 1'b0;
+    end else begin
+      // entries without fences are stepped over one per cycle
+      if (take_ack0) acked0[ack_next0[LW-1:0]] <= 1'b1;
+      if (take_ack1) acked1[ack_next1[LW-1:0]] <= 1'b1;
+      if (take_ack0 || (ack_next0 != list_tail && acked0[ack_next0[LW-1:0]]))
+        ack_next0 <= ack_next0 + 1'b1;
+      if (take_ack1 || (ack_next1 != list_tail && acked1[ack_next1[LW-1:0]]))
+        ack_next1 <= ack_next1 + 1'b1;
+
+      if (list_alloc) begin
+        acked0[list_tail[LW-1:0]] <= wr_placed == '0;
+        acked1[list_tail[LW-1:0]] <= wr_placed == '0;
+        list_tail <= list_tail + 1'b1;
+      end
+
+      if (cpl_ready) cpl_valid <= 1'b0;
+      if (cpl_load) begin
+        cpl_valid <= 1'b1;
+        list_head <= list_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cpl_load) cpl <= list_rec[list_head[LW-1:0]];
+  end
+
+  always_ff @(posedge clk) write_closed <= !rst && cpl_valid && cpl_ready;
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+  logic        pkt_push;
+  logic        pkt_skip;
+  logic        pkt_full;
+  logic        flush_push;
+  logic        flush_busy;
+  logic        rec_push;
+  logic [1:0]  rec_kind;
+  logic [14:0] rec_ppn;
+  logic [8:0]  rec_woff;
+  logic        rec_full;
+
+  always_comb begin
+    desc_pop   = 1'b0;
+    pkt_push   = 1'b0;
+    pkt_skip   = 1'b0;
+    flush_push = 1'b0;
+    rec_push   = 1'b0;
+    rec_kind   = PIECE_PLACE;
+    rec_ppn    = xlate_ppn[14:0];
+    rec_woff   = piece_off[11:3];
+    list_alloc = 1'b0;
+
+    case (state)
+      S_IDLE:  desc_pop = !port_lost && desc_valid && !flush_busy;
+      S_ABORT: begin
+        desc_pop   = port_lost && desc_valid;
+        flush_push = desc_pop;
+      end
+      S_DROP: begin
+        pkt_push = !pkt_full;
+        pkt_skip = 1'b1;
+      end
+      S_PKT:   pkt_push = !pkt_full;
+      S_PUSH:  rec_push = xlate_status == 2'd0 && !rec_full;
+      S_CLOSE: begin
+        list_alloc = list_room && (wr_placed == '0 || !rec_full);
+        rec_push   = list_alloc && wr_placed != '0;
+        rec_kind   = PIECE_FENCE;
+      end
+      S_DISPOSE: begin
+        if (has_pkt && !pkt_pushed) begin
+          pkt_push = !pkt_full;
+          pkt_skip = 1'b1;
+        end else if (has_pkt && piece_remain != '0) begin
+          rec_push = !rec_full;
+          rec_kind = PIECE_DROP;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  assign rgn_req        = state == S_RGN_REQ;
+  assign rgn_index      = wr_key[23:12];
+  assign xl_req         = state == S_XL_REQ;
+  assign xl_index       = wr_key[23:12];
+  assign xl_tag         = wr_key[11:0];
+  assign xl_rpn         = piece_rpn;
+  assign xl_root        = region.root;
+  assign xl_next_inside = piece_next;
+
+  always_ff @(posedge clk) begin
+    stray_packet <= 1'b0;
+
+    if (rst) begin
+      state      <= S_IDLE;
+      wr_open    <= 1'b0;
+      wr_discard <= 1'b0;
+      has_pkt    <= 1'b0;
+      pkt_pushed <= 1'b0;
+    end else begin
+      case (state)
+        // next descriptor
+        S_IDLE: begin
+          if (port_lost) begin
+            has_pkt <= 1'b0;
+            if (wr_open) begin
+              cpl_status <= ST_ABORTED;
+              close_ret  <= RET_ABORT;
+              state      <= S_CLOSE;
+            end else begin
+              state <= S_ABORT;
+            end
+          end else if (desc_pop) begin
+            pkt        <= desc;
+            pkt_first  <= op_is_first(desc.opcode);
+            pkt_last   <= op_is_last(desc.opcode);
+            has_pkt    <= 1'b1;
+            pkt_pushed <= 1'b0;
+            state      <= S_SEQ0;
+          end
+        end
+
+        S_SEQ0: state <= S_SEQ1;
+        S_SEQ1: state <= S_SEQ2;
+
+        // packet against the open write
+        S_SEQ2: begin
+          if (pkt.sync && wr_open) begin
+            cpl_status <= ST_ABORTED;
+            close_ret  <= RET_SEQ;
+            state      <= S_CLOSE;
+          end else if (pkt.sync && wr_discard) begin
+            wr_discard <= 1'b0;
+          end else if (pkt_first && wr_open) begin
+            cpl_status <= ST_PROTOCOL;
+            close_ret  <= RET_SEQ;
+            state      <= S_CLOSE;
+          end else if (pkt_first) begin
+            wr_open    <= 1'b1;
+            wr_discard <= 1'b0;
+            wr_id      <= pkt.write_id;
+            wr_key     <= pkt.key;
+            wr_va      <= pkt.va;
+            wr_total   <= pkt.total_len;
+            wr_end     <= end_ref;
+            wr_next    <= pkt_end[63:0];
+            wr_placed  <= '0;
+            if (ext_ok) begin
+              state <= S_RGN_REQ;
+            end else begin
+              cpl_status <= ST_PROTOCOL;
+              close_ret  <= RET_DISPOSE;
+              state      <= S_CLOSE;
+            end
+          end else if (wr_discard || !wr_open) begin
+            stray_packet <= !wr_discard;
+            if (pkt_last) wr_discard <= 1'b0;
+            state <= S_DROP;
+          end else if (!(ext_ok && va_match && id_match)) begin
+            cpl_status <= ST_PROTOCOL;
+            close_ret  <= RET_DISPOSE;
+            state      <= S_CLOSE;
+          end else begin
+            wr_next <= pkt_end[63:0];
+            state   <= S_RGN_REQ;
+          end
+        end
+
+        S_DROP: if (!pkt_full) state <= S_IDLE;
+
+        // region lookup
+        S_RGN_REQ: if (rgn_gnt) state <= S_RGN_WAIT;
+
+        S_RGN_WAIT: begin
+          if (rgn_valid) begin
+            region     <= rgn_data;
+            region_ecc <= rgn_ecc;
+            state      <= S_CHK0;
+          end
+        end
+
+        S_CHK0: state <= S_CHK1;
+
+        S_CHK1: begin
+          piece_rpn    <= pkt.va[29:12] - region.base[29:12];
+          piece_off    <= pkt.va[11:0];
+          piece_remain <= pkt.pay_len;
+          state        <= S_CHK2;
+        end
+
+        S_CHK2: begin
+          close_ret <= RET_DISPOSE;
+          state     <= S_CLOSE;
+          if (region_ecc == 2'd2)          cpl_status <= ST_ECC;
+          else if (!key_ok)                cpl_status <= ST_BAD_KEY;
+          else if (!write_ok)              cpl_status <= ST_READ_ONLY;
+          else if (!lower_ok || !upper_ok) cpl_status <= ST_BOUNDS;
+          else if (port_lost)              cpl_status <= ST_ABORTED;
+          else                             state      <= S_PKT;
+        end
+
+        S_PKT: begin
+          if (!pkt_full) begin
+            pkt_pushed <= 1'b1;
+            state      <= S_PIECE;
+          end
+        end
+
+        // split at each page
+        S_PIECE: begin
+          piece_len  <= 13'(piece_remain) < page_left ? 13'(piece_remain) : page_left;
+          piece_next <= piece_rpn < last_rpn[17:0] || last_rpn[18];
+          if (piece_remain == '0) begin
+            if (pkt_last) begin
+              cpl_status <= ST_OK;
+              close_ret  <= RET_DISPOSE;
+              state      <= S_CLOSE;
+            end else begin
+              state <= S_IDLE;
+            end
+          end else if (port_lost) begin
+            cpl_status <= ST_ABORTED;
+            close_ret  <= RET_DISPOSE;
+            state      <= S_CLOSE;
+          end else begin
+            state <= S_XL_REQ;
+          end
+        end
+
+        S_XL_REQ: if (xl_gnt) state <= S_XL_WAIT;
+
+        S_XL_WAIT: begin
+          if (xl_valid) begin
+            xlate_status <= xl_status;
+            xlate_ppn    <= xl_ppn;
+            state        <= S_PUSH;
+          end
+        end
+
+        S_PUSH: begin
+          if (xlate_status != 2'd0) begin
+            cpl_status <= xlate_status == 2'd1 ? ST_XLATE_FAULT : ST_ECC;
+            close_ret  <= RET_DISPOSE;
+            state      <= S_CLOSE;
+          end else if (!rec_full) begin
+            wr_placed    <= wr_placed + 32'(piece_len);
+            piece_remain <= piece_remain - piece_len[10:0];
+            piece_rpn    <= piece_rpn + 18'd1;
+            piece_off    <= '0;
+            state        <= S_PIECE;
+          end
+        end
+
+        // completion entry and fences
+        S_CLOSE: begin
+          if (list_alloc) begin
+            wr_open <= 1'b0;
+            case (close_ret)
+              RET_SEQ:   state <= S_SEQ2;
+              RET_ABORT: state <= S_ABORT;
+              default:   state <= S_DISPOSE;
+            endcase
+          end
+        end
+
+        // rest of a failed packet
+        S_DISPOSE: begin
+          if (!(has_pkt && !pkt_pushed && pkt_full)
+              && !(has_pkt && pkt_pushed && piece_remain != '0 && rec_full)) begin
+            wr_discard <= has_pkt && !pkt_last;
+            if (port_lost) state <= S_ABORT;
+            else           state <= S_IDLE;
+          end
+        end
+
+        // port lost: flush descriptors, abort every write they open
+        S_ABORT: begin
+          if (!port_lost) begin
+            wr_discard <= 1'b0;
+            state      <= S_IDLE;
+          end else if (desc_valid) begin
+            if (op_is_first(desc.opcode)) begin
+              wr_id      <= desc.write_id;
+              wr_key     <= desc.key;
+              wr_va      <= desc.va;
+              wr_total   <= desc.total_len;
+              wr_placed  <= '0;
+              cpl_status <= ST_ABORTED;
+              close_ret  <= RET_ABORT;
+              state      <= S_CLOSE;
+            end
+          end
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Datapath
+  // ==========================================================================
+  logic        dw_valid;
+  logic [63:0] dw_data;
+  logic [7:0]  dw_mask;
+  logic        dw_last;
+  logic        dw_ready;
+
+  placement_reader u_reader (
+    .clk         (clk),
+    .rst         (rst),
+    .pkt_push    (pkt_push),
+    .pkt_skip    (pkt_skip),
+    .pkt_start   (pkt.start),
+    .pkt_words   (pkt_words),
+    .pkt_rot     (pkt.va[2:0]),
+    .pkt_tail    (pkt.pay_len[1:0]),
+    .pkt_full    (pkt_full),
+    .flush_push  (flush_push),
+    .flush_words (10'((12'(desc.pay_len) + 12'd3) >> 2)),
+    .flush_busy  (flush_busy),
+    .buf_rd      (buf_rd),
+    .buf_addr    (buf_addr),
+    .buf_data    (buf_data),
+    .word_freed  (word_freed),
+    .frame_done  (frame_done),
+    .dw_valid    (dw_valid),
+    .dw_data     (dw_data),
+    .dw_mask     (dw_mask),
+    .dw_last     (dw_last),
+    .dw_ready    (dw_ready)
+  );
+
+  placement_stage #(.PORT(PORT)) u_stage (
+    .clk      (clk),
+    .rst      (rst),
+    .rec_push (rec_push),
+    .rec_kind (rec_kind),
+    .rec_ppn  (rec_ppn),
+    .rec_woff (rec_woff),
+    .rec_slot (list_tail[2:0]),
+    .rec_full (rec_full),
+    .dw_valid (dw_valid),
+    .dw_data  (dw_data),
+    .dw_mask  (dw_mask),
+    .dw_last  (dw_last),
+    .dw_ready (dw_ready),
+    .wr_valid (wr_valid),
+    .wr_chan  (wr_chan),
+    .wr_cmd   (wr_cmd),
+    .wr_last  (wr_last),
+    .wr_ready (wr_ready)
+  );
+
+endmodule
