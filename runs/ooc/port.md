@@ -1,0 +1,60 @@
+# Out-of-context timing of the port units
+
+Each port unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context` against 167 MHz for the receive and transmit clocks and 120 MHz for the core clock. The single units ran through `scripts/ooc.sh` with the static placer. The whole receive path (`port_rx`) did not finish with the static placer, so its figure comes from the heap placer (section 3). Only the default seed was run, except for one second seed of `port_rx`.
+
+## 1. Results
+
+The final figures are listed below. Cell counts are nextpnr's figures before packing, so TRELLIS_COMB includes both halves of every carry cell and the LUTs of the distributed RAM.
+
+| unit | placer | clock | Fmax | target | TRELLIS_COMB | TRELLIS_FF | RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| mac_rx | static | rx_clk | 210.93 MHz | 167 MHz | 453 | 441 | 0 | 0 |
+| transport_rx | static | rx_clk | 193.39 MHz | 167 MHz | 915 | 921 | 16 | 0 |
+| port_tx | static | tx_clk | 206.61 MHz | 167 MHz | 508 | 394 | 0 | 0 |
+| link_monitor | static | rx_clk / core_clk | 759.30 / 306.18 MHz | 167 / 120 MHz | 114 | 63 | 0 | 0 |
+| rx_buffer | static | core_clk (read) | 181.55 MHz | 120 MHz | 40 | 37 | 0 | 8 |
+| phy_mgmt, four PHYs | static | core_clk | 161.50 MHz | 120 MHz | 789 | 469 | 0 | 0 |
+| port_rx, whole path | heap | rx_clk | 174.92 MHz | 167 MHz | 2,388 | 3,174 | 67 | 13 |
+| | | core_clk | 164.53 MHz | 120 MHz | | | | |
+| | | tx_clk | 193.99 MHz | 167 MHz | | | | |
+
+```
+port_rx  Info: Max frequency for clock   'tx_clk': 193.99 MHz (PASS at 167.00 MHz)
+port_rx  Info: Max frequency for clock 'core_clk': 164.53 MHz (PASS at 120.00 MHz)
+port_rx  Info: Max frequency for clock   'rx_clk': 174.92 MHz (PASS at 167.00 MHz)
+```
+
+The same netlist with `--seed 2` gave rx_clk 184.03 MHz, core_clk 161.16 MHz and tx_clk 237.98 MHz. The rx_clk critical path of the default-seed run starts at the payload length register of the transport receiver and ends on the enable of the previous-page register (5.72 ns).
+
+The rx_buffer write port has no register-to-register path of its own (its inputs go straight into the EBR), so `scripts/ooc.sh` reports no wr_clk figure for it and exits nonzero. In `port_rx` the write address and data are registered in `transport_rx` and are covered by the rx_clk figure.
+
+One port (`port_rx` with `port_tx`) takes about 2,900 TRELLIS_COMB cells against the specification's 3,500 LUTs for a port's MAC, FIFOs, counters and transport receiver. The 13 EBRs are the receive buffer (8) and the 64-entry descriptor FIFO (5, see section 4).
+
+## 2. Receive path runs
+
+The first `port_rx` run with the heap placer missed rx_clk at 166.89 MHz. The buffer write enable compared the payload index (`position - 32`) with the last payload index, so a mux, a subtractor and an 11-bit compare sat in one cycle. The write now keys on `count` with the last position and a base address precomputed during the header. The next run missed at 166.64 MHz on the walk-limit status, where the distributed-RAM read of the per-frame page sums fed an 8-bit subtractor. The read is now registered first. The third run reached 170.27 MHz after the frame end (`pkt_end` into the reply and ACK-coalescing logic) was registered once. The last change moved the admission stage strobes from the muxed position onto `count`.
+
+| run | change | rx_clk Fmax |
+|---|---|---|
+| 1 | first full path | 166.89 MHz |
+| 2 | buffer write on count, base precomputed | 166.64 MHz |
+| 3 | page-sum read registered, frame end registered | 170.27 MHz |
+| 4 | header stage strobes on count | 172.74 MHz |
+| 5 | enum assignments rewritten for Icarus (same logic) | 164.80 MHz |
+| 6 | MAC header checks on a one-hot byte marker | 174.92 MHz |
+
+Run 5 shows the placement spread of the heap placer on equivalent logic, about 8 MHz. Its critical path was the MAC header check, where an 11-bit index decode and two 16-bit compares fed the enable of `header_ok`. A one-hot byte marker and registered compares now feed it.
+
+Before these runs `mac_rx` alone reached 168.86 MHz, limited by the IPv4 length subtractor and compares feeding the header check, and `port_tx` reached 171.73 MHz through a 74-way byte select behind a subtractor. The MAC now registers the length-derived limits two bytes after the length field and tracks the transport bytes with a window flag (196.85 MHz, 210.93 MHz after the run 6 change). The transmitter selects a 64-bit group of the header first and its byte one cycle later (206.23 MHz).
+
+## 3. Static placer on the whole path
+
+Three `port_rx` runs with `--placer static` did not finish. Two runs with the descriptor FIFO in EBR stayed at `overlap: ... RAM=30.8%` (4 of 13 EBRs) through thousands of placer iterations and were stopped after about 9 and 13 minutes. A run with the descriptor FIFO in distributed RAM stayed at `RAM=50.0%` (4 of 8) and was stopped after about 5 minutes. The receive buffer alone places with the static placer in seconds. The cause was not found. The figures in section 1 for `port_rx` are therefore from the heap placer and are not the flow that the other units use.
+
+## 4. Descriptor FIFO mapping
+
+The shared `async_fifo` has a synchronous read, so yosys maps the 64 x 168-bit descriptor FIFO to five DP16KD blocks. The specification places this FIFO in distributed RAM and budgets no block RAM for the MAC. A copy of `async_fifo` with `ram_style = "distributed"` on its memory, synthesized alone at this size, took 168 TRELLIS_DPR16X4 and 549 LUT4 instead of five EBRs. The shared primitive was left unchanged, and the choice is open.
+
+## 5. Not checked
+
+Only the default seed was routed, except for one second seed of the final `port_rx` netlist. Paths from input ports and to output ports, and the crossing paths between clocks, were not examined. `port_rx` was not run with the static placer to completion.
