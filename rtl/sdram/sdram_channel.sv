@@ -310,7 +310,7 @@ module sdram_channel
     .T_RRD(T_RRD), .T_WR(T_WR), .T_RFC(T_RFC), .T_MRD(T_MRD), .REFI(REFI),
     .READ_DELAY(READ_DELAY), .SETTLE(SETTLE),
     .TOKEN_RATE(TOKEN_RATE), .TOKEN_COST(TOKEN_COST), .TOKEN_MAX(TOKEN_MAX),
-    .RESP_DEPTH(1 << RESP_ADDR), .PW(PW), .RW(RW)
+    .RESP_DEPTH(1 << RESP_ADDR), .PW(PW), .RW(RW), .WRITE_ADDR(WRITE_ADDR), .PRIO_ADDR(PRIO_ADDR)
   ) u_engine (
     .clk(sdram_clk), .rst(sdram_rst), .warm(warm_seen),
     .rewind(rewind), .rewind_write(rewind_write), .rewind_prio(rewind_prio),

@@ -22,7 +22,9 @@ module sdram_engine
   parameter int TOKEN_MAX  = 4096,
   parameter int RESP_DEPTH = 16,
   parameter int PW         = 12,
-  parameter int RW         = 8
+  parameter int RW         = 8,
+  parameter int WRITE_ADDR = 9,          // queue address bits
+  parameter int PRIO_ADDR  = 4
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -39,17 +41,21 @@ module sdram_engine
   input  chan_cmd_t     wq_cmd,
   input  logic [PW-1:0] wq_pos,
   output logic          wq_take,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PW-1:0] wq_retired,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic          wq_retire,
 
-  // priority queue: page-table writes and walker reads
+  // priority queue: page-table writes, walker reads and host fences
   input  logic          pq_valid,
   input  chan_cmd_t     pq_cmd,
   input  logic          pq_bar_valid,
   input  logic [PW-1:0] pq_bar,
   input  logic [PW-1:0] pq_pos,
   output logic          pq_take,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PW-1:0] pq_retired,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic          pq_retire,
 
   // drain queue: stripe reads
@@ -132,12 +138,15 @@ module sdram_engine
   logic [PW-1:0] d_write_bar;
   logic [PW-1:0] d_prio_bar;
 
-  sdram_head #(.WIDTH(WB + PW)) u_write_head (
-    .clk(clk), .rst(rst),
-    .in_valid(wq_valid), .in_data({wq_pos, wq_cmd}), .in_take(wq_take),
-    .out_valid(w_valid), .out_data({w_pos, w_cmd}), .pop(w_pop));
+  // mask, data and tag are read only when the operation is loaded
+  localparam int CMD_LATE = WB - 2 - $bits(sd_addr_t);
 
-  sdram_head #(.WIDTH(WB + 2*PW + 1)) u_prio_head (
+  sdram_head #(.WIDTH(WB + PW), .LATE(CMD_LATE + PW)) u_write_head (
+    .clk(clk), .rst(rst),
+    .in_valid(wq_valid), .in_data({wq_cmd, wq_pos}), .in_take(wq_take),
+    .out_valid(w_valid), .out_data({w_cmd, w_pos}), .pop(w_pop));
+
+  sdram_head #(.WIDTH(WB + 2*PW + 1), .LATE(CMD_LATE)) u_prio_head (
     .clk(clk), .rst(rst),
     .in_valid(pq_valid), .in_data({pq_pos, pq_bar_valid, pq_bar, pq_cmd}), .in_take(pq_take),
     .out_valid(p_valid), .out_data({p_pos, p_bar_valid, p_bar, p_cmd}), .pop(p_pop));
@@ -155,11 +164,12 @@ module sdram_engine
   logic [1:0]    init_refs;
   logic [3:0]    open;
   logic [12:0]   open_row [4];
-  logic          bank_moved;
 
   logic [2:0]    t_rp, t_rcd, t_rrd, t_wr, t_mrd, t_rtw;
   logic [3:0]    t_rfc;
   logic [2:0]    t_ras [4];
+  logic          rp_done, rrd_done, wr_done, rfc_done;
+  logic [3:0]    ras_done;
 
   logic [1:0]    cur_src;
   logic          cur_write;
@@ -200,38 +210,48 @@ module sdram_engine
   logic          hw_full, hp_full;
   logic [3:0]    hp_waiting;
   logic          hw_head_valid;
-  logic [PW-1:0] hw_head_pos;
+  logic [WRITE_ADDR:0] hw_head_pos;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]    hw_waiting;
   logic          hp_head_valid;
-  logic [PW-1:0] hp_head_pos;
+  logic [PRIO_ADDR:0] hp_head_pos;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]    hw_head_tag, hp_head_tag;
   logic          fence_respond, read_respond;
+  logic          lane_pop, lane_respond;
+  logic          lane_wait;
+  logic          p_busy;
+  logic          p_fence;
+  logic [PW-1:0] lane_gap;
 
-  sdram_hold #(.PW(PW), .RW(RW), .IW(3)) u_fence_hold (
+  sdram_hold #(.CW(WRITE_ADDR + 1), .RW(RW), .IW(3)) u_fence_hold (
     .clk(clk), .rst(rst),
-    .push(fence_pop), .push_pos(w_pos), .push_tag(w_cmd.tag),
+    .push(fence_pop), .push_pos(w_pos[WRITE_ADDR:0]), .push_tag(w_cmd.tag),
     .full(hw_full), .waiting(hw_waiting),
     .head_valid(hw_head_valid), .head_pos(hw_head_pos), .head_tag(hw_head_tag),
     .respond(fence_respond), .respond_seq(resp_count),
-    .retired(wq_retired), .settled(settled_write[SETTLE-1]), .taken(resp_taken),
+    .retired(wq_retired[WRITE_ADDR:0]), .settled(settled_write[SETTLE-1][WRITE_ADDR:0]),
+    .taken(resp_taken),
     .retire(wq_retire));
 
-  sdram_hold #(.PW(PW), .RW(RW), .IW(3)) u_read_hold (
+  // A host fence enters the read hold only when no read is in flight, so
+  // the hold answers the lane in order.
+  sdram_hold #(.CW(PRIO_ADDR + 1), .RW(RW), .IW(3)) u_read_hold (
     .clk(clk), .rst(rst),
-    .push(read_done), .push_pos(cur_pos), .push_tag(cur_tag),
+    .push(read_done || lane_pop), .push_pos(read_done ? cur_pos[PRIO_ADDR:0] : p_pos[PRIO_ADDR:0]),
+    .push_tag(read_done ? cur_tag : p_cmd.tag),
     .full(hp_full), .waiting(hp_waiting),
     .head_valid(hp_head_valid), .head_pos(hp_head_pos), .head_tag(hp_head_tag),
-    .respond(read_respond), .respond_seq(resp_count),
-    .retired(pq_retired), .settled(settled_prio[SETTLE-1]), .taken(resp_taken),
+    .respond(read_respond || lane_respond), .respond_seq(resp_count),
+    .retired(pq_retired[PRIO_ADDR:0]), .settled(settled_prio[SETTLE-1][PRIO_ADDR:0]),
+    .taken(resp_taken),
     .retire(pq_retire));
 
   // ==========================================================================
   // Candidate flags, one cycle behind the heads
   // ==========================================================================
-  // A flag is cleared for the cycle after its head is popped or a bank
-  // changes, so every decision sees the state it acts on.
+  // A flag is cleared for the cycle after its head is popped, so every
+  // decision sees the head it acts on.
   logic          p_ok, w_ok, d_ok;
   logic          p_hit, w_hit, d_hit;
   logic          p_shut, w_shut, d_shut;
@@ -254,7 +274,7 @@ module sdram_engine
     read_room  <= (resp_used + RW'(6)) < RW'(RESP_DEPTH) && !hp_full;
     fence_room <= (resp_used + RW'(4)) < RW'(RESP_DEPTH);
 
-    p_ok   <= p_valid && !p_pop && (!p_bar_valid || !p_write_gap[PW-1])
+    p_ok   <= p_valid && !p_pop && !lane_wait && (!p_bar_valid || !p_write_gap[PW-1])
               && (p_cmd.kind == CMD_WRITE || (p_cmd.kind == CMD_READ && read_room));
     w_ok   <= w_valid && !w_pop && w_cmd.kind == CMD_WRITE;
     d_ok   <= d_valid && !d_pop && !d_write_gap[PW-1] && !d_prio_gap[PW-1];
@@ -299,9 +319,12 @@ module sdram_engine
   logic rcd_ok, rtw_ok;
 
   assign col_go = rcd_ok && (!cur_write || rtw_ok);
-  assign decide   = !bank_moved && (state == ST_IDLE || (state == ST_COL && col_go && col_last));
+  // The last column always has its gate open, because the first column met
+  // tRCD and the read-to-write turn. PRECHARGE and ACTIVE are never followed
+  // by a decision in the next cycle, so the row flags have caught up by then.
+  assign decide   = state == ST_IDLE || (state == ST_COL && col_last);
 
-  assign p_pop = decide && take_p;
+  assign p_pop = (decide && take_p) || lane_pop;
   assign d_pop = decide && take_d;
 
   // A fence leaves the queue only while no earlier write is half issued.
@@ -322,10 +345,34 @@ module sdram_engine
   assign read_done = state == ST_COL && col_go && col_last && cur_src == SRC_P && !cur_write;
 
   // ==========================================================================
+  // Host fence in the priority lane
+  // ==========================================================================
+  // The fence leaves the lane once every earlier lane entry has settled and
+  // every earlier read is answered, and the lane then waits for its answer.
+  assign lane_gap = settled_prio[SETTLE-1] - p_pos;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_busy    <= 1'b0;
+      p_fence   <= 1'b0;
+      lane_wait <= 1'b0;
+    end else begin
+      if (decide)                                     p_busy <= take_p;
+      else if (state == ST_COL && col_go && col_last) p_busy <= 1'b0;
+      p_fence <= p_valid && !lane_pop && p_cmd.kind == CMD_FENCE && !p_busy && !lane_wait
+                 && !lane_gap[PW-1] && hp_waiting == 4'd0 && !hp_full;
+      if (lane_pop)          lane_wait <= 1'b1;
+      else if (lane_respond) lane_wait <= 1'b0;
+    end
+  end
+
+  assign lane_pop = p_fence;
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
-  logic any_ras;
-  assign any_ras = (t_ras[0] != 3'd0) || (t_ras[1] != 3'd0) || (t_ras[2] != 3'd0) || (t_ras[3] != 3'd0);
+  // Each timer has a done flag, registered one cycle ahead like the column
+  // gates, so no counter compare sits in front of the command register.
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -334,7 +381,6 @@ module sdram_engine
       init_refs   <= 2'd0;
       init_done   <= 1'b0;
       open        <= 4'b0;
-      bank_moved  <= 1'b0;
       t_rp        <= '0;
       t_rcd       <= '0;
       t_rrd       <= '0;
@@ -345,6 +391,11 @@ module sdram_engine
       rcd_ok      <= 1'b1;
       rtw_ok      <= 1'b1;
       for (int b = 0; b < 4; b++) t_ras[b] <= '0;
+      rp_done     <= 1'b1;
+      rrd_done    <= 1'b1;
+      wr_done     <= 1'b1;
+      rfc_done    <= 1'b1;
+      ras_done    <= 4'hF;
       col_index   <= '0;
       col_last    <= 1'b0;
       ref_timer   <= 11'(REFI - 1);
@@ -359,11 +410,15 @@ module sdram_engine
       c_cmd      <= C_NOP;
       c_oe       <= 1'b0;
       c_dqm      <= 4'h0;
-      bank_moved <= 1'b0;
 
       // timers, with the column gates one cycle ahead
-      rcd_ok <= t_rcd <= 3'd1;
-      rtw_ok <= t_rtw <= 3'd1;
+      rcd_ok   <= t_rcd <= 3'd1;
+      rtw_ok   <= t_rtw <= 3'd1;
+      rp_done  <= t_rp  <= 3'd1;
+      rrd_done <= t_rrd <= 3'd1;
+      wr_done  <= t_wr  <= 3'd1;
+      rfc_done <= t_rfc <= 4'd1;
+      for (int b = 0; b < 4; b++) ras_done[b] <= t_ras[b] <= 3'd1;
       if (t_rp  != 0) t_rp  <= t_rp  - 1'b1;
       if (t_rcd != 0) t_rcd <= t_rcd - 1'b1;
       if (t_rrd != 0) t_rrd <= t_rrd - 1'b1;
@@ -378,8 +433,8 @@ module sdram_engine
         if (ref_timer == 0) ref_timer <= 11'(REFI - 1);
         else                ref_timer <= ref_timer - 1'b1;
       end
-      if (init_done && ref_timer == 0 && !(state == ST_REF && t_rp == 0 && t_rfc == 0)) ref_pending <= ref_pending + 1'b1;
-      if (!(init_done && ref_timer == 0) && state == ST_REF && t_rp == 0 && t_rfc == 0) ref_pending <= ref_pending - 1'b1;
+      if (init_done && ref_timer == 0 && !(state == ST_REF && rp_done && rfc_done)) ref_pending <= ref_pending + 1'b1;
+      if (!(init_done && ref_timer == 0) && state == ST_REF && rp_done && rfc_done) ref_pending <= ref_pending - 1'b1;
 
       case (state)
         // power-up wait with NOP, then precharge all, two refreshes, mode
@@ -395,17 +450,19 @@ module sdram_engine
           c_a       <= 13'h0400;
           c_dqm     <= 4'hF;
           t_rp      <= 3'(T_RP - 1);
+          rp_done   <= T_RP <= 1;
           init_refs <= 2'd2;
           state     <= ST_INIT_REF;
         end
         ST_INIT_REF: begin
           c_dqm <= 4'hF;
-          if (t_rp == 0 && t_rfc == 0) begin
+          if (rp_done && rfc_done) begin
             if (init_refs == 0) begin
               state <= ST_INIT_MRS;
             end else begin
               c_cmd     <= C_REF;
               t_rfc     <= 4'(T_RFC - 1);
+              rfc_done  <= T_RFC <= 1;
               init_refs <= init_refs - 1'b1;
             end
           end
@@ -426,28 +483,29 @@ module sdram_engine
         end
 
         ST_PRE: begin
-          if (t_ras[cur_bank] == 0 && t_wr == 0) begin
+          if (ras_done[cur_bank] && wr_done) begin
             c_cmd          <= C_PRE;
             c_ba           <= cur_bank;
             c_a            <= 13'h0000;
             open[cur_bank] <= 1'b0;
-            bank_moved     <= 1'b1;
             t_rp           <= 3'(T_RP - 1);
+            rp_done        <= T_RP <= 1;
             state          <= ST_ACT;
           end
         end
         ST_ACT: begin
-          if (t_rp == 0 && t_rrd == 0 && t_rfc == 0) begin
+          if (rp_done && rrd_done && rfc_done) begin
             c_cmd              <= C_ACT;
             c_ba               <= cur_bank;
             c_a                <= cur_row;
             open[cur_bank]     <= 1'b1;
             open_row[cur_bank] <= cur_row;
-            bank_moved         <= 1'b1;
             t_rcd              <= 3'(T_RCD - 1);
             rcd_ok             <= T_RCD <= 1;
             t_ras[cur_bank]    <= 3'(T_RAS - 1);
+            ras_done[cur_bank] <= T_RAS <= 1;
             t_rrd              <= 3'(T_RRD - 1);
+            rrd_done           <= T_RRD <= 1;
             state              <= ST_COL;
           end
         end
@@ -462,7 +520,8 @@ module sdram_engine
               c_oe  <= 1'b1;
               c_dq  <= col_index[0] ? cur_data[63:32] : cur_data[31:0];
               c_dqm <= ~(col_index[0] ? cur_mask[7:4] : cur_mask[3:0]);
-              t_wr  <= 3'(T_WR - 1);
+              t_wr    <= 3'(T_WR - 1);
+              wr_done <= T_WR <= 1;
             end else begin
               t_rtw  <= 3'(CAS + 1);
               rtw_ok <= 1'b0;
@@ -473,20 +532,21 @@ module sdram_engine
         ST_REF_PRE: begin
           if (open == 4'b0) begin
             state <= ST_REF;
-          end else if (!any_ras && t_wr == 0) begin
+          end else if (&ras_done && wr_done) begin
             c_cmd      <= C_PRE;
             c_a        <= 13'h0400;
             open       <= 4'b0;
-            bank_moved <= 1'b1;
             t_rp       <= 3'(T_RP - 1);
+            rp_done    <= T_RP <= 1;
             state      <= ST_REF;
           end
         end
         ST_REF: begin
-          if (t_rp == 0 && t_rfc == 0) begin
+          if (rp_done && rfc_done) begin
             c_cmd <= C_REF;
-            t_rfc <= 4'(T_RFC - 1);
-            state <= ST_IDLE;
+            t_rfc    <= 4'(T_RFC - 1);
+            rfc_done <= T_RFC <= 1;
+            state    <= ST_IDLE;
           end
         end
         default: state <= ST_IDLE;
@@ -508,35 +568,18 @@ module sdram_engine
 
   // operation register, loaded with every decision
   always_ff @(posedge clk) begin
-    if (decide && take_p) begin
-      cur_src   <= SRC_P;
-      cur_write <= p_cmd.kind == CMD_WRITE;
-      cur_bank  <= p_cmd.addr.bank;
-      cur_row   <= p_cmd.addr.row;
-      cur_col   <= {p_cmd.addr.col, 1'b0};
-      cur_last  <= 6'd1;
-      cur_data  <= p_cmd.data;
-      cur_mask  <= p_cmd.mask;
-      cur_tag   <= p_cmd.tag;
-      cur_pos   <= p_pos;
-    end else if (decide && take_w) begin
-      cur_src   <= SRC_W;
-      cur_write <= 1'b1;
-      cur_bank  <= w_cmd.addr.bank;
-      cur_row   <= w_cmd.addr.row;
-      cur_col   <= {w_cmd.addr.col, 1'b0};
-      cur_last  <= 6'd1;
-      cur_data  <= w_cmd.data;
-      cur_mask  <= w_cmd.mask;
-      cur_tag   <= w_cmd.tag;
-      cur_pos   <= w_pos;
-    end else if (decide) begin
-      cur_src   <= SRC_D;
-      cur_write <= 1'b0;
-      cur_bank  <= d_addr.bank;
-      cur_row   <= d_addr.row;
-      cur_col   <= {d_addr.col[7:5], 6'b000000};
-      cur_last  <= 6'd63;
+    if (decide) begin
+      cur_src   <= take_p ? SRC_P : take_w ? SRC_W : SRC_D;
+      cur_write <= take_p ? p_cmd.kind == CMD_WRITE : take_w;
+      cur_bank  <= take_p ? p_cmd.addr.bank : take_w ? w_cmd.addr.bank : d_addr.bank;
+      cur_row   <= take_p ? p_cmd.addr.row  : take_w ? w_cmd.addr.row  : d_addr.row;
+      cur_col   <= take_p ? {p_cmd.addr.col, 1'b0} : take_w ? {w_cmd.addr.col, 1'b0}
+                                                     : {d_addr.col[7:5], 6'b000000};
+      cur_last  <= (take_p || take_w) ? 6'd1 : 6'd63;
+      cur_data  <= take_p ? p_cmd.data : w_cmd.data;
+      cur_mask  <= take_p ? p_cmd.mask : w_cmd.mask;
+      cur_tag   <= take_p ? p_cmd.tag  : w_cmd.tag;
+      cur_pos   <= take_p ? p_pos      : w_pos;
     end
   end
 
@@ -554,6 +597,7 @@ module sdram_engine
       if (state == ST_COL && col_go && col_last && cur_src == SRC_W) issued_write <= cur_pos + 1'b1;
       if (fence_pop)                                                   issued_write <= w_pos + 1'b1;
       if (state == ST_COL && col_go && col_last && cur_src == SRC_P) issued_prio  <= cur_pos + 1'b1;
+      if (lane_pop)                                                    issued_prio  <= p_pos + 1'b1;
     end
   end
 
@@ -573,7 +617,7 @@ module sdram_engine
     end
   end
 
-  assign ref_due_next = !rst && ref_pending != 0 && !(state == ST_REF && t_rp == 0 && t_rfc == 0);
+  assign ref_due_next = !rst && ref_pending != 0 && !(state == ST_REF && rp_done && rfc_done);
 
   // ==========================================================================
   // Drain share
@@ -610,7 +654,7 @@ module sdram_engine
   mark_t       mark_out;
   logic [31:0] read_low;
   logic        settled_fence;
-  logic [PW-1:0] fence_gap;
+  logic [WRITE_ADDR:0] fence_gap;
 
   always_comb begin
     mark_in.valid = state == ST_COL && col_go && !cur_write;
@@ -629,14 +673,15 @@ module sdram_engine
   end
 
   assign mark_out      = marks[MARKS-1];
-  assign fence_gap     = settled_write[SETTLE-1] - hw_head_pos - 1'b1;
+  assign fence_gap     = settled_write[SETTLE-1][WRITE_ADDR:0] - hw_head_pos - 1'b1;
   assign read_respond  = mark_out.valid && !mark_out.drain && mark_out.high;
-  assign fence_respond = settled_fence && fence_room && !read_respond;
+  assign lane_respond  = lane_wait && fence_room && !read_respond;
+  assign fence_respond = settled_fence && fence_room && !read_respond && !lane_respond;
 
   // one cycle behind the fence head, dropped when that head is answered
   always_ff @(posedge clk) begin
     if (rst) settled_fence <= 1'b0;
-    else     settled_fence <= hw_head_valid && !fence_gap[PW-1] && !fence_respond;
+    else     settled_fence <= hw_head_valid && !fence_gap[WRITE_ADDR] && !fence_respond;
   end
 
   always_ff @(posedge clk) begin
@@ -645,7 +690,7 @@ module sdram_engine
       drain_valid <= 1'b0;
       dq_retire   <= 1'b0;
     end else begin
-      resp_push   <= read_respond || fence_respond;
+      resp_push   <= read_respond || fence_respond || lane_respond;
       drain_valid <= mark_out.valid && mark_out.drain;
       dq_retire   <= mark_out.valid && mark_out.drain && mark_out.last;
     end
@@ -655,6 +700,10 @@ module sdram_engine
       resp_data.kind <= CMD_READ;
       resp_data.tag  <= hp_head_tag;
       resp_data.data <= {sd_dq_in, read_low};
+    end else if (lane_respond) begin
+      resp_data.kind <= CMD_FENCE;
+      resp_data.tag  <= hp_head_tag;
+      resp_data.data <= '0;
     end else begin
       resp_data.kind <= CMD_FENCE;
       resp_data.tag  <= hw_head_tag;
@@ -665,7 +714,7 @@ module sdram_engine
   always_ff @(posedge clk) begin
     if (rst)                                 resp_count <= '0;
     else if (rewind)                         resp_count <= rewind_resp;
-    else if (read_respond || fence_respond)  resp_count <= resp_count + 1'b1;
+    else if (read_respond || fence_respond || lane_respond) resp_count <= resp_count + 1'b1;
   end
 
   // ==========================================================================

@@ -6,9 +6,15 @@
 // the queue drives nothing but its D inputs. The take depends on registers
 // only, which keeps the queue's read enable off the scheduler's path. A word
 // popped every second cycle streams without a gap once the spare is full.
+//
+// The low LATE bits follow the rest one cycle later, which takes them off the
+// pop's fanout. The spare holds still in that cycle, and no head is popped
+// or decided on in the first cycle after it loads, so the user must read them
+// no earlier than the second cycle.
 
 module sdram_head #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int LATE  = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -38,9 +44,22 @@ module sdram_head #(
     end
   end
 
+  logic load;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic load_late;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign load = !out_valid || pop;
+
+  always_ff @(posedge clk) load_late <= load;
+
   always_ff @(posedge clk) begin
-    if (!out_valid || pop) out_data <= spare;
-    if (in_take)           spare    <= in_data;
+    if (load)    out_data[WIDTH-1:LATE] <= spare[WIDTH-1:LATE];
+    if (in_take) spare                  <= in_data;
+  end
+
+  if (LATE > 0) begin : g_late
+    always_ff @(posedge clk) if (load_late) out_data[LATE-1:0] <= spare[LATE-1:0];
   end
 
 endmodule

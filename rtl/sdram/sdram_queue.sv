@@ -90,17 +90,27 @@ module sdram_queue #(
   // SDRAM side
   // ==========================================================================
   logic [PW-1:0] wptr_sync;
-  logic [PW-1:0] written;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PW-1:0] wptr_bin;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ADDR:0] written;
   logic [PW-1:0] rptr;
   logic [PW-1:0] retp;
   logic          live;
   logic          fetch;
+  logic          stocked;
+  logic [ADDR:0] stock;
 
   cdc_sync #(.WIDTH(PW)) u_wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_sync));
 
-  always_ff @(posedge rd_clk) written <= gray2bin(wptr_sync);
+  assign wptr_bin = gray2bin(wptr_sync);
 
-  assign fetch = live && (written != rptr) && (!rd_valid || rd_en);
+  always_ff @(posedge rd_clk) written <= wptr_bin[ADDR:0];
+
+  // Registered, and one entry short after a fetch, so a write is seen a
+  // cycle late at worst.
+  assign stock = written - rptr[ADDR:0];
+  assign fetch = live && stocked && (!rd_valid || rd_en);
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
@@ -109,13 +119,16 @@ module sdram_queue #(
       ret_gray <= '0;
       rd_valid <= 1'b0;
       live     <= 1'b0;
+      stocked  <= 1'b0;
     end else if (rd_rewind) begin
       rptr     <= rd_rewind_ptr;
       retp     <= rd_rewind_ptr;
       ret_gray <= bin2gray(rd_rewind_ptr);
       rd_valid <= 1'b0;
       live     <= 1'b1;
+      stocked  <= 1'b0;
     end else begin
+      stocked <= fetch ? stock > (ADDR+1)'(1) : stock != '0;
       if (fetch) rptr <= rptr + 1'b1;
       if (fetch)      rd_valid <= 1'b1;
       else if (rd_en) rd_valid <= 1'b0;

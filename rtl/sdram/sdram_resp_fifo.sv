@@ -49,8 +49,10 @@ module sdram_resp_fifo #(
   // ==========================================================================
   logic [PW-1:0] wptr;
   logic [PW-1:0] wptr_gray;
-  logic [PW-1:0] rptr_gray;
   logic [PW-1:0] rptr_sync;
+  /* verilator lint_off PROCASSINIT */
+  logic [PW-1:0] rptr_gray = '0;           // core side, never reset
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge wr_clk) begin
     if (wr_en) mem[wptr[ADDR-1:0]] <= wr_data;
@@ -85,7 +87,6 @@ module sdram_resp_fifo #(
   logic [PW-1:0] wptr_lag [LAG];
   logic          pop;
 
-  assign rptr_gray = rptr ^ (rptr >> 1);
   assign rptr_next = rptr + 1'b1;
 
   cdc_sync #(.WIDTH(PW)) u_wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_sync));
@@ -102,8 +103,9 @@ module sdram_resp_fifo #(
   always_ff @(posedge rd_clk) begin
     rd_valid <= pop;
     if (pop) begin
-      rd_data <= mem[rptr[ADDR-1:0]];
-      rptr    <= rptr_next;
+      rd_data   <= mem[rptr[ADDR-1:0]];
+      rptr      <= rptr_next;
+      rptr_gray <= bin2gray(rptr_next);
     end
   end
 

@@ -201,6 +201,18 @@ module tb_sdram_channel;
   int          repeats = 0;
   int          main_sent = 0;
 
+  // priority lane writes ahead of each host fence, and the lane's answer order
+  typedef struct {
+    sd_addr_t addr;
+    int       version;
+  } lane_write_t;
+  lane_write_t lane_writes [$];
+  lane_write_t host_fence_writes [int][$];
+  logic [7:0]  lane_order [$];
+  bit          lane_check = 1'b0;
+  realtime     fence_sent [int];
+  realtime     host_fence_worst = 0.0;
+
   always @(posedge core_clk) begin
     if (main_valid && main_ready) begin
       chan_cmd_t c;
@@ -231,7 +243,18 @@ module tb_sdram_channel;
       chan_cmd_t c;
       c = prio_q.pop_front();
       if (c.kind == CMD_WRITE) begin
+        lane_write_t lw;
         apply_write(c);
+        lw.addr    = c.addr;
+        lw.version = version(waddr(c.addr));
+        lane_writes.push_back(lw);
+      end else if (c.kind == CMD_FENCE) begin
+        host_fence_writes[c.tag] = lane_writes;
+        lane_writes.delete();
+        fence_acks[c.tag] = 0;
+        fence_pushes[c.tag] = 0;
+        fence_sent[c.tag] = $realtime;
+        lane_order.push_back(c.tag);
       end else begin
         read_t r;
         r.w     = waddr(c.addr);
@@ -239,6 +262,7 @@ module tb_sdram_channel;
         r.sent  = $realtime;
         reads[c.tag] = r;
         read_done[c.tag] = 0;
+        lane_order.push_back(c.tag);
       end
     end
     main_valid <= main_q.size() != 0;
@@ -259,6 +283,40 @@ module tb_sdram_channel;
   // ==========================================================================
   // Monitors
   // ==========================================================================
+  // Version held by the array, the older of the two 32-bit columns, because a
+  // later write to the word can be half issued when the answer is checked.
+  function automatic int array_version(input sd_addr_t a);
+    waddr_t      w;
+    logic [63:0] v;
+    int          low, high;
+    w = waddr(a);
+    v = array_word(a);
+    low = 0;
+    high = 0;
+    for (int i = version(w); i > 0 && low == 0; i--) if (history[w][i-1][31:0] == v[31:0]) low = i;
+    for (int i = version(w); i > 0 && high == 0; i--) if (history[w][i-1][63:32] == v[63:32]) high = i;
+    return low < high ? low : high;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (resp_valid && lane_check && (resp.kind == CMD_READ || resp.tag[7:5] == SRC_HOST)) begin
+      if (lane_order.size() == 0) begin
+        check(0, $sformatf("priority lane answer %0h with none expected", resp.tag));
+      end else begin
+        check(lane_order[0] == resp.tag,
+              $sformatf("priority lane answered %0h ahead of %0h", resp.tag, lane_order[0]));
+        void'(lane_order.pop_front());
+      end
+    end
+    if (resp_valid && resp.kind == CMD_FENCE && host_fence_writes.exists(resp.tag)) begin
+      if (fence_acks.exists(resp.tag) && fence_acks[resp.tag] == 0 && $realtime - fence_sent[resp.tag] > host_fence_worst)
+        host_fence_worst = $realtime - fence_sent[resp.tag];
+      foreach (host_fence_writes[resp.tag][i])
+        check(array_version(host_fence_writes[resp.tag][i].addr) >= host_fence_writes[resp.tag][i].version,
+              $sformatf("host fence %0h taken by the core before its writes are in the array", resp.tag));
+    end
+  end
+
   always @(posedge core_clk) begin
     if (resp_valid) begin
       if (resp.kind == CMD_READ) begin
@@ -297,7 +355,21 @@ module tb_sdram_channel;
       // the push happened on the previous edge
       pushed = $realtime - 2.0 * SDRAM_HALF;
       t = dut.u_engine.resp_data.tag;
-      if (fence_writes.exists(t)) begin
+      if (host_fence_writes.exists(t)) begin
+        foreach (host_fence_writes[t][i]) begin
+          lane_write_t lw;
+          int          seen;
+          lw   = host_fence_writes[t][i];
+          seen = array_version(lw.addr);
+          check(seen >= lw.version,
+                $sformatf("host fence %0h acknowledged before word %h is in the array", t, waddr(lw.addr)));
+          if (seen == lw.version)
+            check(pushed - array_time(lw.addr) >= T_WR_NS - 0.01,
+                  $sformatf("host fence %0h acknowledged %0.1f ns after its last write", t,
+                            pushed - array_time(lw.addr)));
+        end
+        fence_pushes[t]++;
+      end else if (fence_writes.exists(t)) begin
         if (test == "fence") begin
           foreach (fence_writes[t][i]) begin
             sd_addr_t a;
@@ -311,6 +383,12 @@ module tb_sdram_channel;
         fence_pushes[t]++;
       end
     end
+  end
+
+  // the decision takes the last column's gate as open (state 8 is ST_COL)
+  always @(posedge sdram_clk) begin
+    if (dut.u_engine.state == 4'd8 && dut.u_engine.col_last)
+      check(dut.u_engine.col_go, "last column waiting on its gate");
   end
 
   always @(posedge sdram_clk) begin
@@ -483,6 +561,7 @@ module tb_sdram_channel;
       "streams":  test_streams();
       "reset":    test_reset();
       "inject":   test_inject();
+      "host":     test_host();
       default:    check(0, {"unknown test ", test});
     endcase
     core_cycles(200);

@@ -363,3 +363,132 @@
     core_cycles(100);
     verify_all();
   endtask
+
+  // ==========================================================================
+  // Host fences in the priority lane, with walker reads and main traffic
+  // ==========================================================================
+  logic [4:0] host_seq = '0;
+  logic [4:0] walk_seq = '0;
+  logic [6:0] slot_seq = '0;
+  bit         traffic_done;
+
+  function automatic chan_cmd_t host_fence_cmd(input sd_addr_t a);
+    chan_cmd_t c;
+    c = '0;
+    c.kind = CMD_FENCE;
+    c.addr = a;
+    c.tag  = {SRC_HOST, host_seq};
+    return c;
+  endfunction
+
+  // a tag is issued again only after its last use was answered
+  task automatic host_group(input sd_addr_t table_words [$], input int writes, input bit wait_ack);
+    sd_addr_t  a;
+    chan_cmd_t f;
+    a = table_words[$urandom % table_words.size()];
+    for (int i = 0; i < writes; i++) begin
+      chan_cmd_t w;
+      a = table_words[$urandom % table_words.size()];
+      w = write_cmd(a, random64(), 8'hFF);
+      w.tag = {SRC_HOST, host_seq};
+      prio_q.push_back(w);
+    end
+    while (fence_acks.exists({SRC_HOST, host_seq}) && fence_acks[{SRC_HOST, host_seq}] == 0) core_cycles(1);
+    if (lane_check && fence_acks.exists({SRC_HOST, host_seq}))
+      check(fence_acks[{SRC_HOST, host_seq}] == 1, $sformatf("host fence %0h acknowledged %0d times",
+            {SRC_HOST, host_seq}, fence_acks[{SRC_HOST, host_seq}]));
+    f = host_fence_cmd(a);
+    prio_q.push_back(f);
+    host_seq++;
+    if (wait_ack) begin
+      realtime start;
+      start = $realtime;
+      while (!(fence_acks.exists(f.tag) && fence_acks[f.tag] > 0) && $realtime - start < 100us) core_cycles(1);
+      check($realtime - start < 100us, $sformatf("host fence %0h not acknowledged", f.tag));
+    end
+  endtask
+
+  task automatic walker_read(input sd_addr_t a);
+    chan_cmd_t r;
+    r = '0;
+    r.kind = CMD_READ;
+    r.addr = a;
+    r.tag  = {SRC_WALK, walk_seq};
+    while (read_done.exists(r.tag) && read_done[r.tag] == 0) core_cycles(1);
+    prio_q.push_back(r);
+    walk_seq++;
+  endtask
+
+  task automatic main_fence();
+    chan_cmd_t f;
+    f = '0;
+    f.kind = CMD_FENCE;
+    f.tag  = {1'b0, slot_seq};
+    while (fence_acks.exists(f.tag) && fence_acks[f.tag] == 0) core_cycles(1);
+    main_q.push_back(f);
+    slot_seq++;
+  endtask
+
+  task automatic host_traffic(input sd_addr_t table_words [$], input int count);
+    for (int n = 0; n < count; n++) begin
+      int r;
+      r = $urandom % 100;
+      if (r < 30)      host_group(table_words, 1, $urandom % 2);
+      else if (r < 40) host_group(table_words, 1 + $urandom % 3, 1'b0);
+      else if (r < 45) host_group(table_words, 0, 1'b0);
+      else if (r < 65) walker_read(table_words[$urandom % table_words.size()]);
+      else if (r < 75) walker_read(make_addr($urandom % 3, 500 + $urandom % 4, $urandom % 256));
+      else if (r < 80) main_fence();
+      else
+        for (int i = 0; i < 1 + $urandom % 12; i++)
+          main_q.push_back(write_cmd(make_addr($urandom % 4, 500 + $urandom % 4, $urandom % 256),
+                                     random64(), 8'($urandom) | 8'h01));
+      if ($urandom % 4 == 0) core_cycles($urandom % 16);
+      while (main_q.size() > 32 || prio_q.size() > 4) core_cycles(1);
+    end
+  endtask
+
+  task automatic test_host();
+    sd_addr_t table_words [$];
+    int       host_fences;
+
+    if (inject == "early_lane") force dut.u_engine.lane_gap = '0;
+    for (int i = 0; i < 12; i++) table_words.push_back(make_addr(3, 7000 + i % 3, $urandom % 256));
+
+    // in order, each answered once
+    lane_check = 1'b1;
+    host_traffic(table_words, 1500);
+    wait_idle(2ms);
+    check(lane_order.size() == 0, $sformatf("%0d priority lane answers missing", lane_order.size()));
+    host_fences = 0;
+    foreach (host_fence_writes[t]) begin
+      check(fence_acks[t] == 1, $sformatf("host fence %0h acknowledged %0d times", t, fence_acks[t]));
+      host_fences++;
+    end
+    $display("host: fences in the priority lane answered in order, worst %0.0f ns, %0d walker reads",
+             host_fence_worst, read_latency.size());
+
+    // SDRAM reset in mid-traffic, repeated answers allowed
+    lane_check = 1'b0;
+    traffic_done = 1'b0;
+    fork
+      begin
+        host_traffic(table_words, 3000);
+        traffic_done = 1'b1;
+      end
+    join_none
+    #15us;
+    @(negedge sdram_clk);
+    sdram_rst_in = 1'b1;
+    $display("%0t SDRAM reset asserted with %0d priority entries queued", $realtime, dut.prio_level);
+    #1us;
+    sdram_rst_in = 1'b0;
+    wait (sdram_ready === 1'b1);
+    wait (traffic_done);
+    wait_idle(2ms);
+    fence_and_wait(200us);
+    foreach (fence_acks[t]) check(fence_acks[t] >= 1, $sformatf("fence %0h never acknowledged", t));
+    foreach (read_done[t]) check(read_done[t] >= 1, $sformatf("read %0h never answered", t));
+    $display("host: %0d repeated answers discarded by tag after the reset", repeats);
+    verify_all();
+  endtask
