@@ -52,6 +52,15 @@ module bridge
   localparam int          BURST      = 64;
   localparam int          STARVE     = 128;
 
+  // The strobes leave the FPGA from these registers, so they power up
+  // inactive rather than waiting for bridge_clk to run the reset.
+  initial begin
+    wr_n    = 1'b1;
+    rd_n    = 1'b1;
+    oe_n    = 1'b1;
+    data_oe = 1'b0;
+  end
+
   // ==========================================================================
   // Pin inputs, registered in the I/O cells of bridge_io
   // ==========================================================================

@@ -1,0 +1,76 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets
+# ============================================================================
+
+SHELL  := bash
+PYTHON ?= python3
+export TMPDIR := /tmp
+
+RTL = $(shell scripts/rtl_files.sh)
+
+.PHONY: ci lint lpf flow-check refmodel-test mutants-test unit top smoke synth pack mutants \
+        pnr ooc model full icarus coverage netlist release clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration, about 20 minutes
+# ----------------------------------------------------------------------------
+ci: lint lpf flow-check refmodel-test mutants-test unit smoke synth pack mutants
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps -Itb/prim \
+	  --top-module atbara_top $(RTL) tb/prim/ecp5_prims.sv
+	@echo "lint: passed"
+
+lpf:
+	$(PYTHON) scripts/check_lpf.py constraints/atbara.lpf
+	bash scripts/test_check_lpf.sh
+
+flow-check:
+	$(PYTHON) scripts/check_flow.py
+
+mutants-test:
+	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py
+
+refmodel-test:
+	cd refmodel && $(PYTHON) -m pytest -q tests
+
+unit:
+	bash scripts/unit_tests.sh
+
+smoke:
+	scripts/sim_top.sh -s verilator smoke
+
+synth:
+	scripts/synth.sh
+
+pack: synth
+	scripts/pack.sh
+
+mutants:
+	$(PYTHON) scripts/mutants.py run --jobs 2
+
+# ----------------------------------------------------------------------------
+# Sign-off runs, outside CI
+# ----------------------------------------------------------------------------
+top:
+	scripts/sim_top.sh -s verilator $(notdir $(basename $(wildcard tests/cases/top/[a-z]*.py)))
+
+full:
+	scripts/sim_top.sh -s verilator -t 20000 $(notdir $(basename $(wildcard tests/cases/full/*.py)))
+
+icarus:
+	scripts/sim_top.sh -s icarus smoke
+
+pnr: synth
+	scripts/pnr.sh
+
+ooc:
+	bash scripts/ooc_all.sh
+
+model:
+	$(MAKE) -C model model
+
+release: ci top full icarus pnr ooc model
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# ============================================================================
+# sim_top.sh : build the top-level testbench and run cases against the model
+# ============================================================================
+# usage: scripts/sim_top.sh [-s verilator|icarus] [-t TIMEOUT_US] CASE...
+#   CASE is a file under tests/cases/top/ (name with or without .py)
+# Prints one line per case and "N passed, N failed".
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+sim=verilator
+timeout_us=3000
+while getopts "s:t:" opt; do
+  case $opt in
+    s) sim=$OPTARG ;;
+    t) timeout_us=$OPTARG ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+[ $# -gt 0 ] || { echo "sim_top: no case given" >&2; exit 2; }
+
+rtl=$(scripts/rtl_files.sh)
+tb="tb/prim/*.sv tb/top/tb_pattern.svh tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_top.sv"
+tb_files=$(ls $tb)
+key=$(scripts/key.sh $rtl $tb_files scripts/sim_top.sh)
+work=build/sim/$sim-$key
+mkdir -p "$work"
+
+# build
+if [ ! -f "$work/done" ]; then
+  sources="$rtl $(ls tb/prim/*.sv) tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_top.sv"
+  case $sim in
+    verilator)
+      verilator --binary --timing -O2 --x-assign unique --x-initial unique \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+        --timescale 1ns/1ps --top-module tb_top -Itb/top -Itb/prim \
+        --Mdir "$work/obj" --build-jobs 8 -o tb_top $sources > "$work/build.log" 2>&1 \
+        || { tail -30 "$work/build.log"; echo "sim_top: verilator build failed"; exit 1; }
+      ;;
+    icarus)
+      iverilog -g2012 -o "$work/tb_top.vvp" -s tb_top -Itb/top -Itb/prim $sources > "$work/build.log" 2>&1 \
+        || { tail -30 "$work/build.log"; echo "sim_top: icarus build failed"; exit 1; }
+      ;;
+    *) echo "sim_top: unknown simulator $sim" >&2; exit 2 ;;
+  esac
+  touch "$work/done"
+fi
+
+# run
+passed=0; failed=0
+for case in "$@"; do
+  name=$(basename "${case%.py}")
+  file=tests/cases/top/$name.py
+  run=build/top/$sim/$name
+  rm -rf "$run"; mkdir -p "$run"
+  python3 refmodel/gen.py "$file" "$run" > "$run/gen.txt"
+  case $sim in
+    verilator) cmd=("$work/obj/tb_top" "+case=$run" "+timeout_us=$timeout_us") ;;
+    icarus)    cmd=(vvp -n "$work/tb_top.vvp" "+case=$run" "+timeout_us=$timeout_us") ;;
+  esac
+  start=$(date +%s)
+  if ! "${cmd[@]}" > "$run/sim.log" 2>&1; then
+    echo "sim_top: simulator exited with an error" >> "$run/sim.log"
+  fi
+  secs=$(( $(date +%s) - start ))
+  ok=1
+  grep -q "^failures 0$" "$run/tb_status.txt" 2>/dev/null || ok=0
+  PYTHONPATH=refmodel python3 -m atbara_ref.check "$run" > "$run/check.txt" 2>&1 || ok=0
+  if [ $ok -eq 1 ]; then
+    passed=$((passed + 1)); echo "PASS $name ($secs s) $(tail -1 "$run/check.txt")"
+  else
+    failed=$((failed + 1)); echo "FAIL $name ($secs s)"
+    grep -h "tb_top:\|SDRAM\|FT:" "$run/sim.log" | head -10 || true
+    head -12 "$run/check.txt"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
