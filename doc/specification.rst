@@ -450,7 +450,9 @@ address                   name              contents
 0x0100 + 0x20 n + 0x06    RP_BYTES          payload bytes admitted
 0x0100 + 0x20 n + 0x07    RP_COMPLETIONS    completions posted
 0x0100 + 0x20 n + 0x08    RP_LOSSES         port losses
-0x0100 + 0x20 n + 0x09    RP_MISS_STALLS    demand misses that stalled the engine
+0x0100 + 0x20 n + 0x09    RP_MISS_STALLS    translations waited on for 20 or more core cycles
+0x0100 + 0x20 n + 0x0A    RP_SYNC_DROPS     frames dropped while waiting for SYNC or disabled
+0x0100 + 0x20 n + 0x0B    RP_REPLY_DROPS    answers dropped with the answer FIFO full
 ========================  ================  ====================================================
 
 6 Operation

@@ -4,7 +4,8 @@
 
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int ADDR  = 4              // depth 2**ADDR
+  parameter int ADDR  = 4,             // depth 2**ADDR
+  parameter bit LUTRAM = 1'b0          // keep the storage out of block RAM
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -23,7 +24,7 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDR;
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  logic [WIDTH-1:0] mem_read;
 
   function automatic logic [ADDR:0] bin2gray(input logic [ADDR:0] b);
     return b ^ (b >> 1);
@@ -62,8 +63,22 @@ module async_fifo #(
   assign wr_level = wptr - rptr_w;
   assign wr_full  = wptr == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+  if (LUTRAM) begin : g_lutram
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+    end
+
+    assign mem_read = mem[rptr[ADDR-1:0]];
+  end else begin : g_ram
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+    end
+
+    assign mem_read = mem[rptr[ADDR-1:0]];
   end
 
   always_ff @(posedge wr_clk) begin
@@ -91,7 +106,7 @@ module async_fifo #(
   assign fetch    = (wptr_r != rptr) && (!rd_valid || rd_en);
 
   always_ff @(posedge rd_clk) begin
-    if (fetch) rd_data <= mem[rptr[ADDR-1:0]];
+    if (fetch) rd_data <= mem_read;
   end
 
   always_ff @(posedge rd_clk) begin

@@ -5,7 +5,8 @@
 module placement
   import atb_pkg::*;
 #(
-  parameter logic [1:0] PORT = 2'd0
+  parameter logic [1:0] PORT        = 2'd0,
+  parameter int         MISS_CYCLES = 20
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -58,7 +59,14 @@ module placement
   // completion
   output logic        cpl_valid,
   output completion_t cpl,
-  input  logic        cpl_ready
+  input  logic        cpl_ready,
+
+  // quiesce handshake with the host unit
+  input  logic        quiesce_req,
+  output logic        quiesce_ack,
+
+  // statistics
+  output logic        miss_stall
 );
 
   localparam logic [1:0] PIECE_PLACE = 2'd0;
@@ -66,6 +74,10 @@ module placement
   localparam logic [1:0] PIECE_FENCE = 2'd2;
 
   localparam logic [2:0] SOURCE = SRC_PORT0 + 3'(PORT);
+
+  localparam logic [1:0] XL_OK    = 2'd0;
+  localparam logic [1:0] XL_FAULT = 2'd1;
+  localparam logic [1:0] XL_RETRY = 2'd3;
 
   typedef enum logic [4:0] {
     S_IDLE,
@@ -175,6 +187,8 @@ module placement
   // Pieces
   // ==========================================================================
   logic [17:0] piece_rpn;
+  logic [17:0] piece_page;
+  logic        piece_retry;
   logic [11:0] piece_off;
   logic [10:0] piece_remain;
   logic [12:0] piece_len;
@@ -310,7 +324,7 @@ module placement
         pkt_skip = 1'b1;
       end
       S_PKT:   pkt_push = !pkt_full;
-      S_PUSH:  rec_push = xlate_status == 2'd0 && !rec_full;
+      S_PUSH:  rec_push = xlate_status == XL_OK && !rec_full;
       S_CLOSE: begin
         list_alloc = list_room && (wr_placed == '0 || !rec_full);
         rec_push   = list_alloc && wr_placed != '0;
@@ -342,11 +356,12 @@ module placement
     stray_packet <= 1'b0;
 
     if (rst) begin
-      state      <= S_IDLE;
-      wr_open    <= 1'b0;
-      wr_discard <= 1'b0;
-      has_pkt    <= 1'b0;
-      pkt_pushed <= 1'b0;
+      state       <= S_IDLE;
+      wr_open     <= 1'b0;
+      wr_discard  <= 1'b0;
+      has_pkt     <= 1'b0;
+      pkt_pushed  <= 1'b0;
+      piece_retry <= 1'b0;
     end else begin
       case (state)
         // next descriptor
@@ -431,21 +446,30 @@ module placement
 
         S_CHK0: state <= S_CHK1;
 
+        // A retried piece keeps its place in the packet and takes its page
+        // number from the descriptor just read, which may have moved.
         S_CHK1: begin
-          piece_rpn    <= pkt.va[29:12] - region.base[29:12];
-          piece_off    <= pkt.va[11:0];
-          piece_remain <= pkt.pay_len;
-          state        <= S_CHK2;
+          if (piece_retry) begin
+            piece_rpn <= piece_page - region.base[29:12];
+          end else begin
+            piece_rpn    <= pkt.va[29:12] - region.base[29:12];
+            piece_page   <= pkt.va[29:12];
+            piece_off    <= pkt.va[11:0];
+            piece_remain <= pkt.pay_len;
+          end
+          state <= S_CHK2;
         end
 
         S_CHK2: begin
-          close_ret <= RET_DISPOSE;
-          state     <= S_CLOSE;
+          close_ret   <= RET_DISPOSE;
+          state       <= S_CLOSE;
+          piece_retry <= 1'b0;
           if (region_ecc == 2'd2)          cpl_status <= ST_ECC;
           else if (!key_ok)                cpl_status <= ST_BAD_KEY;
           else if (!write_ok)              cpl_status <= ST_READ_ONLY;
           else if (!lower_ok || !upper_ok) cpl_status <= ST_BOUNDS;
           else if (port_lost)              cpl_status <= ST_ABORTED;
+          else if (piece_retry)            state      <= S_PIECE;
           else                             state      <= S_PKT;
         end
 
@@ -487,15 +511,21 @@ module placement
           end
         end
 
+        // A sweep voided the miss, so the region is checked again before
+        // the same piece is translated again.
         S_PUSH: begin
-          if (xlate_status != 2'd0) begin
-            cpl_status <= xlate_status == 2'd1 ? ST_XLATE_FAULT : ST_ECC;
+          if (xlate_status == XL_RETRY) begin
+            piece_retry <= 1'b1;
+            state       <= S_RGN_REQ;
+          end else if (xlate_status != XL_OK) begin
+            cpl_status <= xlate_status == XL_FAULT ? ST_XLATE_FAULT : ST_ECC;
             close_ret  <= RET_DISPOSE;
             state      <= S_CLOSE;
           end else if (!rec_full) begin
             wr_placed    <= wr_placed + 32'(piece_len);
             piece_remain <= piece_remain - piece_len[10:0];
             piece_rpn    <= piece_rpn + 18'd1;
+            piece_page   <= piece_page + 18'd1;
             piece_off    <= '0;
             state        <= S_PIECE;
           end
@@ -545,6 +575,69 @@ module placement
         default: state <= S_IDLE;
       endcase
     end
+  end
+
+  // ==========================================================================
+  // Quiesce
+  // ==========================================================================
+  // Words of placed pieces not yet taken by the write path are counted. The
+  // answer waits until the packet held at the request has pushed its last
+  // placed piece, and then for the words owed at that moment. Fences and
+  // completions are not waited for.
+  logic [9:0]  piece_words;
+  logic [11:0] owed;
+  logic        word_taken;
+  logic        pieces_done;
+  logic        quiesce_seen;
+  logic        quiesce_wait;
+  logic [11:0] quiesce_left;
+
+  assign word_taken  = wr_valid && wr_ready && wr_cmd.kind == CMD_WRITE;
+  assign pieces_done = state == S_IDLE || state == S_ABORT || state == S_DROP
+                       || state == S_DISPOSE || (state == S_CLOSE && close_ret != RET_SEQ);
+
+  always_ff @(posedge clk) piece_words <= 10'((13'(piece_off[2:0]) + piece_len + 13'd7) >> 3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed         <= '0;
+      quiesce_seen <= 1'b0;
+      quiesce_wait <= 1'b0;
+      quiesce_left <= '0;
+      quiesce_ack  <= 1'b0;
+    end else begin
+      owed <= owed + ((rec_push && rec_kind == PIECE_PLACE) ? 12'(piece_words) : 12'd0)
+                   - 12'(word_taken);
+
+      quiesce_seen <= quiesce_req;
+      if (!quiesce_req) begin
+        quiesce_wait <= 1'b0;
+      end else if (!quiesce_seen || quiesce_wait) begin
+        quiesce_wait <= !pieces_done;
+        quiesce_left <= owed - 12'(word_taken);
+      end else if (word_taken && quiesce_left != '0) begin
+        quiesce_left <= quiesce_left - 12'd1;
+      end
+
+      quiesce_ack <= quiesce_req && (quiesce_ack || port_lost
+                                     || (quiesce_seen && !quiesce_wait && quiesce_left == '0));
+    end
+  end
+
+  // ==========================================================================
+  // Miss stalls
+  // ==========================================================================
+  // A hit is answered within 14 cycles of the grant, and a walk with its two
+  // SDRAM reads takes more than 30, so a longer wait marks a miss.
+  logic [4:0] xl_wait_cycles;
+
+  always_ff @(posedge clk) begin
+    if (state != S_XL_WAIT)       xl_wait_cycles <= '0;
+    else if (xl_wait_cycles != '1) xl_wait_cycles <= xl_wait_cycles + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    miss_stall <= !rst && state == S_XL_WAIT && xl_valid && 32'(xl_wait_cycles) >= MISS_CYCLES;
   end
 
   // ==========================================================================

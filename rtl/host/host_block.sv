@@ -37,7 +37,7 @@ module host_block
   output logic [15:0]             backlog_limit,
   output logic [3:0]              walk_limit,
   input  logic [3:0]              port_up,
-  input  logic [3:0][9:0][31:0]   port_counters,
+  input  logic [3:0][11:0][31:0]   port_counters,
   input  logic [31:0]             ecc_corrected,
   input  logic [31:0]             ecc_double,
   input  logic [31:0]             walk_count,

@@ -29,7 +29,7 @@ module host_unit
 
   // status and counters
   input  logic [3:0]              port_up,
-  input  logic [3:0][9:0][31:0]   port_counters,
+  input  logic [3:0][11:0][31:0]   port_counters,
   input  logic [31:0]             ecc_corrected,
   input  logic [31:0]             ecc_double,
   input  logic [31:0]             walk_count,
@@ -311,11 +311,11 @@ module host_unit
   end
 
   // port counters as one list, port major
-  logic [31:0] counter_list [40];
+  logic [31:0] counter_list [48];
 
   for (genvar p = 0; p < 4; p++) begin : g_port_counters
-    for (genvar k = 0; k < 10; k++) begin : g_counter
-      assign counter_list[10 * p + k] = port_counters[p][k];
+    for (genvar k = 0; k < 12; k++) begin : g_counter
+      assign counter_list[12 * p + k] = port_counters[p][k];
     end
   end
 
@@ -335,13 +335,13 @@ module host_unit
   function automatic logic [31:0] counter_value(input logic [6:0] addr);
     logic [31:0] value;
     value = 32'd0;
-    for (int k = 0; k < 40; k++)
-      if (addr[6:5] == 2'(k / 10) && addr[4:0] == 5'(k % 10)) value = value | counter_list[k];
+    for (int k = 0; k < 48; k++)
+      if (addr[6:5] == 2'(k / 12) && addr[4:0] == 5'(k % 12)) value = value | counter_list[k];
     return value;
   endfunction
 
   function automatic logic register_mapped(input logic [15:0] addr);
-    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd10;
+    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd12;
     return addr <= R_TIMESTAMP || (addr >= R_DESC_STAGE0 && addr <= R_INVALIDATE)
            || (addr >= R_ECC_CORRECTED && addr <= R_WALKS);
   endfunction

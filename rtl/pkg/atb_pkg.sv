@@ -286,5 +286,7 @@ package atb_pkg;
   localparam logic [4:0]  RP_COMPLETIONS  = 5'h07;
   localparam logic [4:0]  RP_LOSSES       = 5'h08;
   localparam logic [4:0]  RP_MISS_STALLS  = 5'h09;
+  localparam logic [4:0]  RP_SYNC_DROPS   = 5'h0A;
+  localparam logic [4:0]  RP_REPLY_DROPS  = 5'h0B;
 
 endpackage

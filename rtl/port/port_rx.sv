@@ -256,7 +256,7 @@ module port_rx
     .rd_data (buf_data)
   );
 
-  async_fifo #(.WIDTH($bits(frame_desc_t)), .ADDR(6)) u_desc_fifo (
+  async_fifo #(.WIDTH($bits(frame_desc_t)), .ADDR(6), .LUTRAM(1'b1)) u_desc_fifo (
     .wr_clk   (rx_clk),
     .wr_rst   (rx_reset),
     .wr_en    (desc_push),

@@ -166,7 +166,7 @@ module atbara_top
   logic [3:0]                walk_limit;
   logic [3:0]                port_up;
   logic [3:0]                port_lost;
-  logic [3:0][9:0][31:0]     port_counters;
+  logic [3:0][11:0][31:0]     port_counters;
   logic [3:0]                quiesce_ack;
   logic                      quiesce_req;
 
@@ -188,7 +188,7 @@ module atbara_top
     logic        buf_rd;
     logic [11:0] buf_addr;
     buf_word_t   buf_data;
-    logic        word_freed, frame_done, write_closed, stray_packet;
+    logic        word_freed, frame_done, write_closed, stray_packet, miss_stall;
 
     logic        reply_valid, reply_pop;
     port_pkg::reply_t reply;
@@ -236,8 +236,6 @@ module atbara_top
       .need_sync     (need_sync),
       .counters      (rx_counters)
     );
-
-    assign port_counters[p] = {32'd0, rx_counters};
 
     port_tx u_tx (
       .clk         (tx_clk),
@@ -302,7 +300,10 @@ module atbara_top
       .fence_tag1     (resp[1].tag),
       .cpl_valid      (cpl_valid[p]),
       .cpl            (cpl[p]),
-      .cpl_ready      (cpl_ready[p])
+      .cpl_ready      (cpl_ready[p]),
+      .quiesce_req    (quiesce_req),
+      .quiesce_ack    (quiesce_ack[p]),
+      .miss_stall     (miss_stall)
     );
 
     // fence acknowledgements tagged for this engine
@@ -311,9 +312,22 @@ module atbara_top
                                resp[c].tag[7:5] == 3'(SRC_PORT0 + 3'(p));
     end
 
-    // An engine holds no translation across packets, so its current packet
-    // is the only user of old state when a quiesce is requested.
-    assign quiesce_ack[p] = quiesce_req;
+    // core-side counters
+    logic [31:0] completions, losses, miss_stalls;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        completions <= '0;
+        losses      <= '0;
+        miss_stalls <= '0;
+      end else begin
+        completions <= completions + 32'(write_closed);
+        losses      <= losses + 32'(port_lost[p]);
+        miss_stalls <= miss_stalls + 32'(miss_stall);
+      end
+    end
+
+    assign port_counters[p] = {rx_counters[8:7], miss_stalls, losses, completions, rx_counters[6:0]};
   end
 
   // ==========================================================================

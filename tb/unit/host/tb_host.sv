@@ -54,7 +54,7 @@ module tb_host;
   logic [15:0]           backlog_limit;
   logic [3:0]            walk_limit;
   logic [3:0]            port_up = 4'h0;
-  logic [3:0][9:0][31:0] port_counters;
+  logic [3:0][11:0][31:0] port_counters;
   logic [31:0]           ecc_corrected = 32'h0003_0007;
   logic [31:0]           ecc_double    = 32'h0000_0002;
   logic [31:0]           walk_count    = 32'h0001_2345;
@@ -701,7 +701,7 @@ module tb_host;
     void'($value$plusargs("fault=%s", fault));
     if (fault != "") $display("fault injected: %s", fault);
     for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 10; k++)
+      for (int k = 0; k < 12; k++)
         port_counters[p][k] = counter_value(p, k) + ((faulty("reg") && p == 1 && k == 3) ? 32'd1 : 32'd0);
     chip.jitter = 3;
     chip.short_txe = faulty("txe");
@@ -762,10 +762,10 @@ module tb_host;
     expect_event(4'h2, EV_PORT_LOST, 16'h0, ev);
 
     for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 11; k++) reg_read(R_PORT_BASE + 16'(32 * p + k));
+      for (int k = 0; k < 13; k++) reg_read(R_PORT_BASE + 16'(32 * p + k));
     for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 11; k++)
-        expect_read(R_PORT_BASE + 16'(32 * p + k), k < 10 ? counter_value(p, k) : 32'h0);
+      for (int k = 0; k < 13; k++)
+        expect_read(R_PORT_BASE + 16'(32 * p + k), k < 12 ? counter_value(p, k) : 32'h0);
     for (int p = 0; p < 4; p++) expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
     reg_read(R_ECC_CORRECTED);
     reg_read(R_ECC_DOUBLE);

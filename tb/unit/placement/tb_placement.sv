@@ -27,6 +27,8 @@ module tb_placement;
   int    ring_pct    = 2;
   int    load_gap    = 0;
   int    dup_pct     = 5;
+  int    q_gap       = 700;
+  int    retry_on    = 1;
   int    errors      = 0;
   longint cycle      = 0;
 
@@ -75,6 +77,11 @@ module tb_placement;
   logic [1:0]             fence_ack;
   logic [7:0]             fence_tag0;
   logic [7:0]             fence_tag1;
+  logic                   quiesce_req = 1'b0;
+  logic                   quiesce_ack [NP];
+  logic                   miss_stall [NP];
+
+  localparam int MISS_CYCLES = 20;
 
   logic      [NP:0]       wr_valid;
   logic      [NP:0]       wr_chan;
@@ -86,7 +93,7 @@ module tb_placement;
   logic      [1:0]        main_ready;
 
   for (genvar p = 0; p < NP; p++) begin : g_engine
-    placement #(.PORT(2'(p))) u_engine (
+    placement #(.PORT(2'(p)), .MISS_CYCLES(MISS_CYCLES)) u_engine (
       .clk            (clk),
       .rst            (rst),
       .desc_valid     (desc_valid[p]),
@@ -126,7 +133,10 @@ module tb_placement;
       .fence_tag1     (fence_tag1),
       .cpl_valid      (cpl_valid[p]),
       .cpl            (cpl[p]),
-      .cpl_ready      (cpl_ready[p])
+      .cpl_ready      (cpl_ready[p]),
+      .quiesce_req    (quiesce_req),
+      .quiesce_ack    (quiesce_ack[p]),
+      .miss_stall     (miss_stall[p])
     );
 
     assign wr_valid[p] = e_wr_valid[p];
@@ -167,6 +177,11 @@ module tb_placement;
   int      ptab [longint];       // {index, rpn} -> PPN
   int      pbad [longint];       // 1 translation fault, 2 ECC double
   bit      pmiss [longint];      // first lookup is slow
+  int      pretry [longint];     // lookups answered with retry first
+  bit      prevoke [longint];    // retry that comes with a revoke of the region
+  bit      m_revoked [REGIONS];
+  int      m_write_words [NP];
+  int      cum_words [NP][$];    // write words of the model after each descriptor
   int      ppn_next = 1;
 
   function automatic longint page_key(input int idx, input int rpn);
@@ -316,6 +331,7 @@ module tb_placement;
         end
       end
       exp_words[p].push_back(w);
+      m_write_words[p]++;
     end
     exp_piece_pa[p].push_back(int'({15'(ppn), 12'(off)}));
     exp_piece_len[p].push_back(len);
@@ -369,6 +385,7 @@ module tb_placement;
     // region
     idx   = int'(m_first[p].key[23:12]);
     r     = rtab[idx];
+    if (m_revoked[idx]) r.valid = 1'b0;
     w_end = m_end[p];
     st    = ST_OK;
     if (recc[idx] == 2)                                  st = ST_ECC;
@@ -391,6 +408,13 @@ module tb_placement;
       plen = (remain < 4096 - off) ? remain : 4096 - off;
       rpn  = int'(18'(cur[29:12] - r.base[29:12]));
       void'(ppn_of(idx, rpn));
+      // a revoke answered with retry, then the region check fails
+      if (prevoke.exists(page_key(idx, rpn))) begin
+        m_revoked[idx] = 1'b1;
+        model_close(p, ST_BAD_KEY);
+        m_discard[p] = !last;
+        return;
+      end
       bad  = pbad.exists(page_key(idx, rpn)) ? pbad[page_key(idx, rpn)] : 0;
       if (bad != 0) begin
         model_close(p, bad == 1 ? ST_XLATE_FAULT : ST_ECC);
@@ -465,6 +489,7 @@ module tb_placement;
         stim_words[p] += (q.len + 3) / 4;
         if (m_flush[p]) model_lost(p, d, 1'b0);
         else            model_packet(p, d, base);
+        cum_words[p].push_back(m_write_words[p]);
       end
     end
   endtask
@@ -531,7 +556,45 @@ module tb_placement;
     longint     due;
     logic [1:0] status;
     int         ppn;
+    int         index;
+    int         rpn;
+    int         lat;
   } xl_resp_t;
+
+  bit retry_wait   [NP];
+  bit retry_looked [NP];
+  int retry_index  [NP];
+  int retry_rpn    [NP];
+  int retries      = 0;
+  int revokes      = 0;
+  int stalls_expected [NP];
+  int stalls_seen     [NP];
+
+  // ==========================================================================
+  // Quiesce requests, made as the host unit makes them
+  // ==========================================================================
+  typedef enum {Q_IDLE, Q_REQ, Q_RELEASE} q_state_t;
+
+  q_state_t q_state        = Q_IDLE;
+  longint   q_next         = 300;
+  longint   q_rise         = 0;
+  longint   q_fall         = 0;
+  bit       q_marked       = 1'b0;
+  bit       q_final        = 1'b0;
+  bit       q_final_done   = 1'b0;
+  bit       q_answered     [NP];
+  bit       q_late         [NP];
+  bit       q_lost_at_rise [NP];
+  bit       q_lost_seen    [NP];
+  bit       q_busy         [NP];
+  int       q_need         [NP];
+  int       q_requests     = 0;
+  int       q_busy_waits   = 0;
+  int       q_idle_answers = 0;
+  longint   q_longest      = 0;
+  int       pops           [NP];
+  int       words_taken    [NP];
+  int       idle_port      = -1;
 
   rgn_resp_t rq [NP][$];
   xl_resp_t  xq [NP][$];
@@ -580,11 +643,82 @@ module tb_placement;
 
     cycle++;
     if (!rst) begin
+      // -------------------------------------------------------------- quiesce
+      // The engines see a request first at the edge after it is driven, so
+      // the packets held then are those popped before that edge.
+      case (q_state)
+        Q_IDLE: begin
+          for (p = 0; p < NP; p++)
+            if (quiesce_ack[p]) fail($sformatf("port %0d answers with no quiesce request", p));
+          if (q_gap > 0 && cycle >= q_next && (!quiet || (!q_final_done && cycle - last_progress > 50))) begin
+            quiesce_req <= 1'b1;
+            q_state      = Q_REQ;
+            q_marked     = 1'b0;
+            q_final      = quiet;
+          end
+        end
+        Q_REQ: begin
+          if (!q_marked) begin
+            q_marked = 1'b1;
+            q_rise   = cycle;
+            q_requests++;
+            for (p = 0; p < NP; p++) begin
+              q_answered[p]     = 1'b0;
+              q_late[p]         = 1'b0;
+              q_lost_at_rise[p] = port_lost[p];
+              q_lost_seen[p]    = port_lost[p];
+              q_need[p]         = pops[p] == 0 ? 0 : cum_words[p][pops[p] - 1];
+              q_busy[p]         = words_taken[p] < q_need[p];
+            end
+          end else begin
+            automatic bit all_answered = 1'b1;
+            for (p = 0; p < NP; p++) begin
+              if (port_lost[p]) q_lost_seen[p] = 1'b1;
+              if (q_answered[p] && !quiesce_ack[p])
+                fail($sformatf("port %0d withdraws its quiesce answer while the request is held", p));
+              if (!q_answered[p] && quiesce_ack[p]) begin
+                q_answered[p] = 1'b1;
+                if (cycle - q_rise > q_longest) q_longest = cycle - q_rise;
+                if (!q_lost_seen[p] && words_taken[p] < q_need[p])
+                  fail($sformatf("port %0d answers the quiesce request with %0d words of its held packets not taken",
+                                 p, q_need[p] - words_taken[p]));
+                if (q_busy[p] && !q_lost_seen[p]) q_busy_waits++;
+                if (q_final || p == idle_port) q_idle_answers++;
+              end
+              if (!q_answered[p] && !q_late[p] && cycle - q_rise > 4
+                  && (q_lost_at_rise[p] || q_final || p == idle_port)) begin
+                q_late[p] = 1'b1;
+                fail($sformatf("port %0d, %s, does not answer the quiesce request within 4 cycles",
+                               p, q_lost_at_rise[p] ? "lost" : "idle"));
+              end
+              all_answered &= q_answered[p];
+            end
+            if (all_answered || cycle - q_rise > 20000) begin
+              if (!all_answered) fail("quiesce request not answered in 20000 cycles");
+              quiesce_req <= 1'b0;
+              q_state      = Q_RELEASE;
+              q_fall       = cycle;
+            end
+          end
+        end
+        Q_RELEASE: begin
+          automatic bit any_ack = 1'b0;
+          for (p = 0; p < NP; p++) any_ack |= quiesce_ack[p];
+          if (!any_ack || cycle - q_fall > 4) begin
+            if (any_ack) fail("quiesce answer held after the request fell");
+            if (q_final) q_final_done = 1'b1;
+            q_state = Q_IDLE;
+            q_next  = cycle + longint'($urandom_range(q_gap, 1));
+          end
+        end
+      endcase
+
       // ---------------------------------------------------------------- ports
       for (p = 0; p < NP; p++) begin
         if (desc_pop[p]) begin
           if (dq[p].size() == 0) fail($sformatf("port %0d pops an empty descriptor FIFO", p));
           else void'(dq[p].pop_front());
+          pops[p]++;
           last_progress = cycle;
         end
         if (buf_rd[p]) begin
@@ -635,6 +769,10 @@ module tb_placement;
         // ------------------------------------------------------- region table
         if (rgn_req[p] && rgn_gnt[p]) begin
           rgn_resp_t rr;
+          if (retry_wait[p]) begin
+            retry_looked[p] = 1'b1;
+            if (!rtab[rgn_index[p]].valid) retry_wait[p] = 1'b0;
+          end
           rr.due  = cycle + longint'(rgn_lat);
           rr.data = rtab[rgn_index[p]];
           rr.ecc  = recc[rgn_index[p]];
@@ -658,8 +796,18 @@ module tb_placement;
           if (xl_tag[p] != r.tag)   fail($sformatf("port %0d translation tag %h", p, xl_tag[p]));
           if (xl_next[p] != (int'(xl_rpn[p]) < region_last_rpn(r)))
             fail($sformatf("port %0d next_inside %0d for rpn %0d", p, xl_next[p], xl_rpn[p]));
+          if (retry_wait[p]) begin
+            if (!retry_looked[p])
+              fail($sformatf("port %0d repeats a translation without a region lookup", p));
+            if (int'(xl_rpn[p]) != retry_rpn[p] || int'(xl_index[p]) != retry_index[p])
+              fail($sformatf("port %0d retries page %0d of region %0d, the answer was for page %0d of region %0d",
+                             p, xl_rpn[p], xl_index[p], retry_rpn[p], retry_index[p]));
+            retry_wait[p] = 1'b0;
+          end
           xr.status = 2'd0;
           xr.ppn    = 0;
+          xr.index  = int'(xl_index[p]);
+          xr.rpn    = int'(xl_rpn[p]);
           if (!ptab.exists(k)) begin
             fail($sformatf("port %0d translates page %0d of region %0d, not in the model", p, xl_rpn[p], xl_index[p]));
             xr.status = 2'd1;
@@ -667,13 +815,34 @@ module tb_placement;
             xr.ppn = ptab[k];
             if (pbad.exists(k)) xr.status = 2'(pbad[k]);
           end
-          xr.due = cycle + longint'(pmiss.exists(k) ? miss_lat : hit_lat);
+          xr.lat = pmiss.exists(k) ? miss_lat : hit_lat;
+          xr.due = cycle + longint'(xr.lat);
+          if (xr.lat > MISS_CYCLES / 2 && xr.lat < 2 * MISS_CYCLES)
+            fail($sformatf("translation latency %0d is neither a hit nor a miss", xr.lat));
           if (pmiss.exists(k)) pmiss.delete(k);
+          if (pretry.exists(k) && pretry[k] > 0) begin
+            xr.status = 2'd3;
+            pretry[k]--;
+          end else if (prevoke.exists(k) && prevoke[k]) begin
+            xr.status = 2'd3;
+            prevoke[k] = 1'b0;
+            rtab[xl_index[p]].valid = 1'b0;
+            revokes++;
+          end
           xq[p].push_back(xr);
         end
         xl_gnt[p]   <= ($urandom % 100) < gnt_pct;
         xl_valid[p] <= 1'b0;
+        if (miss_stall[p]) stalls_seen[p]++;
         if (xq[p].size() != 0 && xq[p][0].due <= cycle) begin
+          if (xq[p][0].status == 2'd3) begin
+            retries++;
+            retry_wait[p]   = 1'b1;
+            retry_looked[p] = 1'b0;
+            retry_index[p]  = xq[p][0].index;
+            retry_rpn[p]    = xq[p][0].rpn;
+          end
+          if (xq[p][0].lat >= 2 * MISS_CYCLES) stalls_expected[p]++;
           xl_valid[p]  <= 1'b1;
           xl_status[p] <= xq[p][0].status;
           xl_ppn[p]    <= 16'(xq[p][0].ppn);
@@ -684,6 +853,7 @@ module tb_placement;
         if (wr_valid[p] && wr_ready[p]) begin
           last_progress = cycle;
           c = wr_cmd[p];
+          if (c.kind == CMD_WRITE) words_taken[p]++;
           if (exp_words[p].size() == 0) begin
             fail($sformatf("port %0d issues an unexpected word kind %0d", p, c.kind));
           end else begin
@@ -1006,6 +1176,8 @@ module tb_placement;
     miss_lat  = 3000;
     lost_from = 400;
     lost_until = 400 + 3000 + 2000;
+    // first quiesce request while the lost port still waits on its walk
+    q_next = lost_from + 100;
     for (int p = 0; p < NP; p++) begin
       // the first write stalls on a slow walk with the rest queued behind it
       v = fresh_va(16 + p, 0, 9000);
@@ -1028,6 +1200,61 @@ module tb_placement;
         add_write(p, key(16 + p), fresh_va(16 + p, int'($urandom % 8), len), len, 1440);
       end
     end
+  endtask
+
+  // retries from the pipeline and from voided walks, and revokes that they report
+  task automatic case_retry();
+    logic [63:0] v;
+    logic [63:0] base;
+    int          first_rpn;
+    int          len;
+    regions_basic();
+    miss_lat = 400;
+    for (int p = 0; p < NP; p++) begin
+      for (int i = 0; i < 12; i++) begin
+        len = (i % 4 == 1) ? 4200 + int'($urandom % 2000) : 100 + int'($urandom % 5000);
+        v = fresh_va(16 + p, int'($urandom % 8), len);
+        first_rpn = int'(18'(v[29:12] - rtab[16 + p].base[29:12]));
+        if (retry_on != 0) begin
+          case (i % 4)
+            0: pretry[page_key(16 + p, first_rpn)] = 1;
+            1: begin
+              pretry[page_key(16 + p, first_rpn + 1)] = 1;
+              pmiss[page_key(16 + p, first_rpn + 1)]  = 1'b1;
+            end
+            2: pretry[page_key(16 + p, first_rpn)] = 2;
+            default: ;
+          endcase
+        end
+        add_write(p, key(16 + p), v, len, 1440);
+      end
+
+      // revoke on the first piece (odd ports) or inside the second packet
+      base = 64'h0000_0030_0000_0010 + 64'(p) * 64'h1000_0000;
+      set_region(24 + p, 12'h200 + p, base, 30'h0010_0000, 1'b1, 1'b1);
+      v = base + 64'h0A00 + 64'(p * 9);
+      if (retry_on != 0) prevoke[page_key(24 + p, p % 2 == 1 ? 0 : 1)] = 1'b1;
+      add_write(p, key(24 + p), v, 5000, 1440);
+      add_write(p, key(24 + p), v + 64'd8000, 300, 1440);
+      add_write(p, key(16 + p), fresh_va(16 + p, 3, 700), 700, 1440);
+    end
+  endtask
+
+  // quiesce requests while packets wait on slow misses, one port idle
+  task automatic case_quiesce();
+    logic [63:0] v;
+    int          len;
+    regions_basic();
+    miss_lat  = 400;
+    q_gap     = 150;
+    idle_port = NP - 1;
+    for (int p = 0; p < NP - 1; p++)
+      for (int i = 0; i < 25; i++) begin
+        len = 1 + int'($urandom % 3000);
+        v = fresh_va(16 + p, int'($urandom % 8), len);
+        if (i % 2 == 0) pmiss[page_key(16 + p, int'(18'(v[29:12] - rtab[16 + p].base[29:12])))] = 1'b1;
+        add_write(p, key(16 + p), v, len, 1440);
+      end
   endtask
 
   task automatic case_random();
@@ -1056,6 +1283,7 @@ module tb_placement;
     void'($value$plusargs("cpl_pct=%d", cpl_pct));
     void'($value$plusargs("load_gap=%d", load_gap));
     void'($value$plusargs("dup_pct=%d", dup_pct));
+    void'($value$plusargs("retry_on=%d", retry_on));
 
     exp_img   = new[PA_BYTES];
     img       = new[PA_BYTES];
@@ -1091,12 +1319,15 @@ module tb_placement;
       "fences":   case_fences();
       "random":   case_random();
       "lost":     case_lost();
+      "retry":    case_retry();
+      "quiesce":  case_quiesce();
       default: begin
         $display("ERROR: unknown case %s", case_name);
         $finish;
       end
     endcase
 
+    void'($value$plusargs("q_gap=%d", q_gap));
     feed_packets();
     expected_total = 0;
     for (int p = 0; p < NP; p++) expected_total += exp_cpl[p].size();
@@ -1134,11 +1365,25 @@ module tb_placement;
       if (strays[p] != exp_strays[p])
         fail($sformatf("port %0d: %0d stray packets, %0d expected", p, strays[p], exp_strays[p]));
     end
+    for (int p = 0; p < NP; p++)
+      if (stalls_seen[p] != stalls_expected[p])
+        fail($sformatf("port %0d: %0d miss stalls, %0d slow translations", p, stalls_seen[p], stalls_expected[p]));
+    if (q_state != Q_IDLE) fail("quiesce handshake not finished");
+    if (q_gap > 0 && !q_final_done) fail("no quiesce request made while the engines were idle");
+    if (case_name == "quiesce" && q_busy_waits < 3)
+      fail($sformatf("only %0d quiesce answers waited for a held packet", q_busy_waits));
+    if (case_name == "quiesce" && q_idle_answers < 3)
+      fail($sformatf("only %0d quiesce answers from an idle engine", q_idle_answers));
+    if (case_name == "retry" && (retries < 4 * NP || revokes != NP))
+      fail($sformatf("%0d retries and %0d revokes answered", retries, revokes));
     for (int ch = 0; ch < 2; ch++)
       if (path_q[ch].size() != 0) fail($sformatf("channel %0d: %0d words still in the path", ch, path_q[ch].size()));
 
     $display("case %s: %0d cycles, %0d channel words, %0d cycles with a full completion list, fences acknowledged first by channel 0 %0d and channel 1 %0d times",
              case_name, cycle, words_seen, list_full_cycles, ack_first[0], ack_first[1]);
+    $display("case %s: %0d quiesce requests, %0d answers after a held packet, %0d idle answers, longest %0d cycles, %0d retries, %0d revokes, miss stalls %0d %0d %0d %0d",
+             case_name, q_requests, q_busy_waits, q_idle_answers, q_longest, retries, revokes,
+             stalls_seen[0], stalls_seen[1], stalls_seen[2], stalls_seen[3]);
     if (errors == 0) $display("PASS %s", case_name);
     else             $display("FAIL %s (%0d errors)", case_name, errors);
     $finish;

@@ -21,7 +21,7 @@ module tb_placement_reset;
   logic        cpl_ready = 1'b1;
 
   logic        desc_pop, buf_rd, word_freed, frame_done, write_closed, stray_packet;
-  logic        rgn_req, xl_req, xl_next_inside, cpl_valid;
+  logic        rgn_req, xl_req, xl_next_inside, cpl_valid, quiesce_ack, miss_stall;
   logic [11:0] buf_addr, rgn_index, xl_index, xl_tag;
   logic [17:0] xl_rpn;
   logic [15:0] xl_root;
@@ -80,7 +80,10 @@ module tb_placement_reset;
     .fence_tag1     (8'd0),
     .cpl_valid      (cpl_valid),
     .cpl            (cpl),
-    .cpl_ready      (cpl_ready)
+    .cpl_ready      (cpl_ready),
+    .quiesce_req    (1'b0),
+    .quiesce_ack    (quiesce_ack),
+    .miss_stall     (miss_stall)
   );
 
   write_path #(.REQUESTERS(5)) u_path (
@@ -97,8 +100,9 @@ module tb_placement_reset;
   );
 
   // control outputs, one bit each
-  wire [13:0] control = {desc_pop, buf_rd, word_freed, frame_done, write_closed, stray_packet,
-                         rgn_req, xl_req, wr_valid[0], cpl_valid, wr_ready, main_valid};
+  wire [18:0] control = {desc_pop, buf_rd, word_freed, frame_done, write_closed, stray_packet,
+                         rgn_req, xl_req, wr_valid[0], cpl_valid, wr_ready, main_valid,
+                         quiesce_ack, miss_stall};
 
   initial begin
     no_reset = $test$plusargs("no_reset");
