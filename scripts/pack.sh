@@ -9,5 +9,5 @@ json=build/synth/current/atbara_top.json
 mkdir -p build/pack
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
   --lpf constraints/atbara.lpf --pack-only -l build/pack/pack.log -q
-grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO|TRELLIS_RAMW|DCCA)" build/pack/pack.log | head -12
+grep -aE "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO|TRELLIS_RAMW|DCCA):" build/pack/pack.log | head -12
 echo "pack: passed"
