@@ -16,8 +16,14 @@ RTL = $(shell scripts/rtl_files.sh)
 # ----------------------------------------------------------------------------
 ci: lint lpf flow-check refmodel-test mutants-test unit smoke synth pack mutants
 
+# Waived lint classes: unused parameters and signals (package constants and
+# status outputs left open at the top), pins left empty on purpose, loop
+# variables hiding outer ones, and file names that hold a package.
+LINT_WAIVERS = -Wno-DECLFILENAME -Wno-MULTITOP -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM \
+               -Wno-UNUSEDSIGNAL -Wno-VARHIDDEN
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps -Itb/prim \
+	verilator --lint-only -Wall $(LINT_WAIVERS) --timescale 1ns/1ps -Itb/prim \
 	  --top-module atbara_top $(RTL) tb/prim/ecp5_prims.sv
 	@echo "lint: passed"
 
@@ -38,7 +44,7 @@ unit:
 	bash scripts/unit_tests.sh
 
 smoke:
-	scripts/sim_top.sh -s verilator smoke
+	scripts/sim_top.sh -s verilator smoke tag_reuse walks_ahead
 
 synth:
 	scripts/synth.sh

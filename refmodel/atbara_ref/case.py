@@ -34,6 +34,8 @@ class Case:
         self.dump = []
         self.next_id = [1] * PORTS
         self.refused = []
+        self.latency_us = None
+        self.hits = []
 
     # ------------------------------------------------------------------------
     # host commands
@@ -78,8 +80,10 @@ class Case:
     # ------------------------------------------------------------------------
     # traffic and waits
     # ------------------------------------------------------------------------
-    def write(self, port, key, va, length, seg=MAX_PAYLOAD):
+    def write(self, port, key, va, length, seg=MAX_PAYLOAD, hit=False):
         write_id = self.next_id[port]
+        if hit:
+            self.hits.append((port, write_id))
         self.next_id[port] = (write_id + 1) & 0xFFFF
         w = Write(port, write_id, key, va, length, seg)
         self.expected[port].append(self.card.place(w))
@@ -120,3 +124,7 @@ class Case:
                     f.write(f"{pa:07x} {self.card.read_word(pa >> 3):016x}\n")
         with open(os.path.join(folder, "expect_misc.txt"), "w") as f:
             f.write(f"acks {self.acks}\nrefused {' '.join(map(str, self.refused))}\n")
+            if self.latency_us is not None:
+                f.write(f"latency_us {self.latency_us}\n")
+            if self.hits:
+                f.write("hits " + " ".join(f"{p}:{w:04x}" for p, w in self.hits) + "\n")

@@ -101,10 +101,38 @@ def check(folder, out=sys.stdout):
     elif acks != int(misc["acks"][0]):
         fail(f"command acknowledgements: got {acks}, expected {misc['acks'][0]}")
 
+    # completion latency, last FCS byte at the PHY to the record at the host
+    ends = {}
+    latency_max = None
+    hits = None
+    if "hits" in misc:
+        hits = {(int(h.split(":")[0]), int(h.split(":")[1], 16)) for h in misc["hits"]}
+    end_path = os.path.join(folder, "write_end.txt")
+    time_path = os.path.join(folder, "cpl_time.txt")
+    if os.path.exists(end_path) and os.path.exists(time_path):
+        with open(end_path) as f:
+            for line in f:
+                port, write_id, t = line.split()
+                ends[(int(port), int(write_id, 16))] = float(t)
+        with open(time_path) as f:
+            for line in f:
+                port, write_id, t = line.split()
+                key = (int(port), int(write_id, 16))
+                if key in ends and (hits is None or key in hits):
+                    latency = (float(t) - ends[key]) / 1e6
+                    latency_max = latency if latency_max is None else max(latency_max, latency)
+    if "latency_us" in misc:
+        limit = float(misc["latency_us"][0])
+        if latency_max is None:
+            fail("no completion latency could be measured")
+        elif latency_max > limit:
+            fail(f"completion latency {latency_max:.2f} us exceeds {limit} us")
+
     for message in errors:
         print("FAIL " + message, file=out)
     total = sum(len(v) for v in expected.values())
-    print(f"{folder}: {total} completions, {len(got_mem)} words compared, {len(errors)} errors", file=out)
+    lat = "" if latency_max is None else f", latency max {latency_max:.2f} us"
+    print(f"{folder}: {total} completions, {len(got_mem)} words compared{lat}, {len(errors)} errors", file=out)
     return not errors
 
 

@@ -91,6 +91,14 @@ module tb_rgmii_port #(
     n_writes++;
   endtask
 
+  // end of each write's last transmitted frame, for completion latency
+  task automatic dump_ends(input int fd);
+    realtime last [MAX_WRITES];
+    for (int w = 0; w < n_writes; w++) last[w] = 0;
+    for (int i = 0; i < n_packets; i++) if (p_end[i] > last[p_write[i]]) last[p_write[i]] = p_end[i];
+    for (int w = 0; w < n_writes; w++) $fwrite(fd, "%0d %04x %0t\n", PORT, w_id[w], last[w]);
+  endtask
+
   function automatic bit idle();
     return acked == n_packets;
   endfunction
