@@ -8,8 +8,8 @@ export TMPDIR := /tmp
 
 RTL = $(shell scripts/rtl_files.sh)
 
-.PHONY: ci lint lpf flow-check refmodel-test mutants-test unit top smoke synth pack mutants \
-        pnr ooc model full icarus coverage netlist release clean
+.PHONY: ci lint lpf flow-check refmodel-test mutants-test unit unit-mutants top smoke synth pack mutants \
+        pnr ooc model icarus release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration, about 20 minutes
@@ -58,11 +58,13 @@ mutants:
 # ----------------------------------------------------------------------------
 # Sign-off runs, outside CI
 # ----------------------------------------------------------------------------
-top:
-	scripts/sim_top.sh -s verilator $(notdir $(basename $(wildcard tests/cases/top/[a-z]*.py)))
+TOP_CASES = $(filter-out common,$(notdir $(basename $(wildcard tests/cases/top/*.py))))
 
-full:
-	scripts/sim_top.sh -s verilator -t 20000 $(notdir $(basename $(wildcard tests/cases/full/*.py)))
+top:
+	scripts/sim_top.sh -s verilator $(TOP_CASES)
+
+unit-mutants:
+	$(PYTHON) tb/unit/placement/mutants.py
 
 icarus:
 	scripts/sim_top.sh -s icarus smoke
@@ -76,7 +78,7 @@ ooc:
 model:
 	$(MAKE) -C model model
 
-release: ci top full icarus pnr ooc model
+release: ci top icarus pnr ooc model unit-mutants
 
 clean:
 	rm -rf build/*

@@ -1,3 +1,7 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
 #############
 Design review
 #############
@@ -10,12 +14,21 @@ show with a failing case. Twenty faults remained after merging duplicates
 to DR-25). Every fix is part of the specification, and the section that
 carries it is named in the table.
 
-The findings are listed below. No test exists yet, so each test column entry
-is the planned case of the top-level testbench.
+The protocol models found four further faults that no review row already
+holds (M-1, M-2, M-5 and M-6 of the protocol models, section 5). They are
+listed after the review rows. M-3 is the fault of DR-5 and M-4 the fault of
+DR-8, so their planted forms are named in those rows.
+
+The test column names the tests that exist and check the failing case or a
+part of it. Where a top-level case is still planned, the tests named before it
+cover only part of the failing case, and the planned case covers the rest.
+Top-level cases are named ``tb_top: case``, unit testbench cases
+``tb/unit/bench: case``, and planted faults by their name in the bench. The
+verification plan gives the content of every test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 33 20
+   :widths: 6 30 7 25 32
 
    * - id
      - failing case
@@ -28,41 +41,51 @@ is the planned case of the top-level testbench.
      - high
      - Walker reads first, writes second, drain last, with a metered drain
        share of 100 MB/s (section 6.4).
-     - ``tb_top: drain_burst_full_rate``, planned
+     - Drain share per channel under full write load in
+       ``tb/unit/sdram: drain`` (fault ``token``). Planned:
+       ``tb_top: drain_burst_full_rate``.
    * - DR-2
      - Channel select by PA bit 8, which equals VA bit 8. 256-byte writes at
        a 512-byte stride put 411.6 MB/s on one channel of 373.3 MB/s.
      - high
      - Channel from the parity of PA[26:8] (section 4), so every PPN bit
        takes part and strides of 64 KB and more alternate as well.
-     - ``tb_top: stride_sweep``, planned
+     - Strides of 256 bytes to 64 KB balanced in the reference model
+       (``test_strided_stream_is_balanced``). Planned:
+       ``tb_top: stride_sweep``.
    * - DR-3
      - A frame commit moved a Gray pointer by a whole frame in one cycle, so
        the core could sample a pointer 508 bytes off.
      - high
      - Frames commit as one descriptor, and freed space returns one word per
        cycle (section 2.3).
-     - ``tb_top: cdc_random_delay``, planned, and a CDC check of Gray
-       sources
+     - Descriptors and buffer words across the crossing in
+       ``tb/unit/port: tb_port``. Planned: ``tb_top: cdc_random_delay`` and
+       a CDC check of Gray sources.
    * - DR-4
      - A 1% check over 1 µs cannot be resolved by counting edges, so healthy
        ports were declared lost.
      - high
      - Dead clock after 1 µs, frequency within 2% over 16 µs (section 7.3).
-     - ``tb_top: rx_clock_faults``, planned
+     - ``tb/unit/port: tb_link_monitor`` (±100 ppm with jitter for 5 ms
+       each, stop, 25 MHz, ±3%). Planned: ``tb_top: rx_clock_faults``.
    * - DR-5
      - An invalidate could overtake the page-table write it depends on, and a
        walk then refilled the old PPN.
      - high
      - One ordered command stream. Commits and invalidates wait for a host
        fence behind earlier page-table writes (section 6.6).
-     - ``tb_top: pte_write_then_invalidate``, planned
+     - ``tb/unit/host`` (fault ``early_fence``), ``tb/unit/sdram: host``
+       (fault ``early_lane``), ``transport.m`` BUG 1 (M-3). Planned:
+       ``tb_top: pte_write_then_invalidate_then_miss``.
    * - DR-6
      - An unaligned region of nearly 2^30 bytes has a last page number of
        2^18, which wraps and overwrites its first page.
      - high
      - Such a descriptor is refused at commit (section 3.4).
-     - ``tb_top: descriptor_extent_overflow``, planned
+     - ``tb/unit/host`` refusal and limit (fault ``dr6``), reference model
+       ``test_extent_limit``. Planned:
+       ``tb_top: descriptor_extent_overflow``.
    * - DR-7
      - A reset of one domain left the other side's FIFO pointers, so an
        SDRAM reset lost walker reads and an RX reset replayed stale
@@ -70,86 +93,103 @@ is the planned case of the top-level testbench.
      - high
      - Flush from the side that stays up, retire on response, replay after
        an SDRAM reset (section 7.4).
-     - ``tb_top: reset_each_domain``, planned
+     - ``tb/unit/sdram: reset`` (fault ``norewind``), RX clock loss
+       in ``tb/unit/port: tb_port``. Planned: ``tb_top: reset_each_domain``.
    * - DR-8
      - A scrub write 44 ns after its read restored a revoke or invalidate
        written in between.
      - high
      - The scrub is cancelled when another write to the entry was issued
        since the read (section 6.7).
-     - ``tb_top: scrub_vs_revoke``, planned
+     - Offset sweeps in ``tb/unit/lookup: region_table`` and
+       ``xlate_cache`` with their mutants, ``lookup.m`` BUG 1 (M-4).
+       Planned: ``tb_top: scrub_after_invalidate_same_index``.
    * - DR-9
      - Hit writes behind a miss that filled the buffer waited 54 µs for
        15 KB of backlog.
      - medium
      - Backlog limit, now 2,944 bytes together with the walk limit of DR-22
        (section 8.4).
-     - ``tb_top: backlog_latency``, planned
+     - Hit latency at the default limits in ``tb_top: walks_ahead``, RNR at
+       the limit in ``tb/unit/port: tb_port``. Planned:
+       ``tb_top: backlog_latency`` at the largest limit.
    * - DR-10
      - Four links lost together needed four serial MDIO reads, and the last
        abort ended near 119 µs.
      - medium
      - One MDIO per PHY, abort started by PHY_INT_N (section 7.3).
-     - ``tb_top: four_links_down``, planned
+     - ``tb/unit/port: tb_phy_mgmt``, INT_N in
+       ``tb_link_monitor``. Planned: ``tb_top: four_links_down``.
    * - DR-11
      - A full buffer of small writes held about 412 open writes, and their
        aborts took 132 µs for four ports.
      - medium
      - At most 32 open writes per port, aborted records below others
        (sections 6.1 and 8.5).
-     - ``tb_top: abort_small_writes``, planned
+     - 33rd open write in ``tb/unit/port: tb_port``,
+       ``tb/unit/placement: lost``, ``tb/unit/host`` (fault ``aborted``).
+       Planned: ``tb_top: abort_small_writes``.
    * - DR-12
      - Records kept on chip for a bridge reset covered only 318 µs, less
        than a host acknowledgement round trip.
      - medium
      - Sequence numbers and a 65,536-record ring in the pool (section 6.5).
-     - ``tb_top: ring_recovery``, planned
+     - ring records against upstream records in ``tb/unit/host``
+       (faults ``ring``, ``cpl``). Planned: ``tb_top: ring_recovery``.
    * - DR-13
      - Ports interleaved word by word in one bank needed a row change per
        word, about 20% efficiency.
      - high
      - Runs of one stripe granted whole. Worst case 72.8% (section 8.2).
-     - ``tb_top: one_bank_lockstep``, planned
+     - ``tb/unit/sdram: streams`` (fault ``short_runs``). Planned:
+       ``tb_top: one_bank_lockstep``.
    * - DR-14
      - A prefetch past a region end found an invalid entry and failed the
        write.
      - medium
      - Prefetch only inside the region, and a prefetch fault is dropped
        (section 6.3).
-     - ``tb_top: prefetch_region_end``, planned
+     - Prefetch onto an invalid entry in ``tb/unit/lookup: xlate_cache``.
+       Planned: ``tb_top: prefetch_region_end``.
    * - DR-15
      - Walker reads queued behind data writes, each read waiting about
        12.7 µs.
      - medium
      - Priority lane served at a word boundary. Walk bound 0.90 µs, four
        ports 4.49 µs (section 8.3).
-     - ``tb_top: recovery_walk_bound``, planned
+     - Walker reads within 1 µs with at least 100 writes queued in
+       ``tb/unit/sdram: priority``. Planned: ``tb_top: recovery_walk_bound``.
    * - DR-16
      - A port waiting for each fence dropped to about 35 MB/s during a
        neighbour's recovery.
      - medium
      - Fences do not block, and eight writes wait in each fence list
        (section 6.5).
-     - ``tb_top: fence_nonblocking``, planned
+     - ``tb/unit/placement: fences`` and its fence mutants. Planned:
+       ``tb_top: fence_nonblocking``.
    * - DR-17
      - With small frames the descriptor FIFO overflowed before the buffer
        filled.
      - medium
      - Admission needs a free slot of 64 (section 6.1).
-     - ``tb_top: tiny_packets_backlog``, planned
+     - 65 one-byte frames in ``tb/unit/port: tb_port`` (broken input
+       ``desc``). Planned: ``tb_top: tiny_packets_backlog``.
    * - DR-18
      - A drain read without reserved space stalled its channel when the
        host paused.
      - medium
      - Drain reads issued only with reserved FIFO space (section 6.4).
-     - ``tb_top: host_read_pause``, planned
+     - Drain with the host paused in ``tb/unit/host`` (faults
+       ``overflow``, ``drain_data``). Planned: ``tb_top: host_read_pause``.
    * - DR-19
      - A descriptor or page-table entry written in parts could be read torn,
        and a read could pass a queued write.
      - medium
      - Staging and one commit, whole 64-bit entries, reads behind queued
        writes (sections 6.4 and 6.6).
-     - ``tb_top: torn_update_sweep``, planned
+     - ``tb/unit/sdram: priority`` (faults ``nobarrier``,
+       ``hazard``), whole-word entries in ``tb/unit/host``. Planned:
+       ``tb_top: torn_update_sweep``.
    * - DR-20
      - An XOR cache hash collided sequential pages of neighbouring regions,
        a PPN could name a page past the pool, and the return path had no
@@ -157,39 +197,77 @@ is the planned case of the top-level testbench.
      - low
      - Added hash, PPN limit, ACK, NAK and RNR opcodes (sections 3.2, 3.5
        and 3.6).
-     - ``tb_top: hash_lockstep_regions``, planned
+     - Reference model hash and pool tests, pool faults in
+       ``tb/unit/lookup: xlate_cache``, answers in ``tb/unit/port:
+       tb_port``. Planned: ``tb_top: hash_lockstep_regions``.
    * - DR-21
      - The key tag repeats after 4,096 registrations of an index, so a
        translation cached for the old region could serve the new one.
      - high
      - Every commit and invalidate sweeps all 8,192 entries and is
        acknowledged after the sweep and the old placements (section 7.2).
-     - ``tb_top: key_tag_reuse``, planned
+     - ``tb_top: tag_reuse``, sweeps in ``tb/unit/lookup: xlate_cache``,
+       ``tb/unit/host`` (fault ``quiesce``).
    * - DR-22
      - The backlog limit counted bytes but not walks, and with limits of
        3.6 KB and 3 pages a hit write could take 26.6 µs.
      - medium
      - Admission also limits pages ahead. Defaults are 2 pages and 2,944
        bytes, not 3 pages (section 8.4).
-     - ``tb_top: walk_limit_latency``, planned
+     - ``tb_top: walks_ahead``, walk limit in ``tb/unit/port: tb_port``
+       (broken input ``walk``).
    * - DR-23
      - A revoke waiting for placements blocked a consumer-index write queued
        behind it, while the placements waited for ring space.
      - high
      - Consumer-index writes bypass the command stream, and a full ring
        stalls without overwriting (section 6.5).
-     - ``tb_top: ring_full_revoke``, planned
+     - ``tb/unit/host`` full ring (fault ``ring_full``). Planned:
+       ``tb_top: ring_full_revoke``.
    * - DR-24
      - An SDRAM reset could lose or repeat a fence acknowledgement or a
        walker read response.
      - high
      - Retire only after the response is taken, discard repeats by tag
        (sections 6.4 and 7.4).
-     - ``tb_top: sdram_reset_replay``, planned
+     - ``tb/unit/sdram: reset`` and ``host``, repeated fence answers
+       in ``tb/unit/placement``. Planned: ``tb_top: sdram_reset_replay``.
    * - DR-25
      - A core reset silently lost writes that had been acknowledged to the
        sender.
      - high
      - Ports accept only SYNC after a core reset, and EV_CORE_RESET is
        posted per port (section 7.4).
-     - ``tb_top: core_reset_sync``, planned
+     - EV_CORE_RESET in ``tb/unit/host``, SYNC wait in
+       ``tb/unit/port: tb_port``. Planned: ``tb_top: core_reset_sync``.
+   * - M-1
+     - A revoke lands while a miss waits for the walker. The walk then reads
+       the revoked region's table and places with it.
+     - high
+     - The sweep sends queued misses back to repeat their region check
+       (protocol models, section 4).
+     - ``transport.m`` BUG 3, engine retry in
+       ``tb/unit/placement: retry``. Planned:
+       ``tb_top: revoke_while_miss_queued``.
+   * - M-2
+     - A SYNC frame resent after its ACK was lost is accepted again as a new
+       write, which gets two completions.
+     - high
+     - SYNC resynchronises only while the port waits for it (section 6.1).
+     - Replayed SYNC in ``tb/unit/port: tb_port``, ``transport.m`` BUG 2.
+       Planned: ``tb_top: sync_retransmit_after_ack_loss``.
+   * - M-5
+     - A miss reaches the tag compare in the cycle a revoke of its region is
+       accepted, joins the queue after the walk was voided and fills a
+       revoked translation.
+     - high
+     - The sweep start voids the words in flight and the queued misses of
+       its region (protocol models, section 4).
+     - ``lookup.m`` BUG 3. Planned: ``tb_top: revoke_at_miss_compare``.
+   * - M-6
+     - A walk in progress when the invalidate starts fills the old PPN after
+       the sweep has passed its index.
+     - high
+     - The walk in progress is voided (section 7.2).
+     - ``tb/unit/lookup: xlate_cache`` walk during invalidate (mutant 2),
+       ``lookup.m`` BUG 2. Planned: ``tb_top: invalidate_during_walk_fill``.

@@ -681,10 +681,13 @@ tag has 12 bits, so the tags of one region index repeat after 4,096
 registrations. A translation cached for an old registration could then match
 a packet of the new one. Each commit and invalidate therefore sweeps all
 8,192 cache entries and clears the translations of that region index,
-one entry per core cycle. A walk in progress for that index when the sweep
-starts is void, so its result serves only the engine that asked for it and is
-not filled. Until the acknowledgement, lookups for that index are served as
-misses and their walks fill nothing. The acknowledgement follows the sweep
+one entry per core cycle. When the sweep starts, every request of that index
+already in the translation path is void: the walk in progress, the misses
+queued for the walker and the lookups in the pipeline. A void walk fills
+nothing, and each engine whose request was void is answered with retry, so
+it looks up the descriptor again and repeats the translation of that piece.
+A hit already in the pipeline is returned and counts as a placement that
+used the old state. The acknowledgement follows the sweep
 and the end of every placement that used the old state (section 6.6). After
 it, no translation of the old state is cached and no placement under the old
 state remains.

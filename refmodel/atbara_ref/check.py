@@ -101,6 +101,17 @@ def check(folder, out=sys.stdout):
     elif acks != int(misc["acks"][0]):
         fail(f"command acknowledgements: got {acks}, expected {misc['acks'][0]}")
 
+    # refused descriptors, one EV_DESC_REFUSED event each
+    events_path = os.path.join(folder, "events.txt")
+    refused = len(misc.get("refused", []))
+    if os.path.exists(events_path):
+        events = read_records(events_path)
+        got_refused = sum(1 for e in events if (e[0] >> 16) & 0xFF == 0x02)
+        if got_refused != refused:
+            fail(f"descriptor refusals: {got_refused} events, expected {refused}")
+    else:
+        fail("no event file from the testbench")
+
     # completion latency, last FCS byte at the PHY to the record at the host
     ends = {}
     latency_max = None

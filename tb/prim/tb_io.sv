@@ -241,9 +241,6 @@ module tb_io;
     assign sd_released[i] = u_sdram.g_dq[i].tri_q;
   end
 
-  for (genvar i = 0; i < 36; i++) begin : g_br_tri
-    assign br_released[i] = u_bridge.g_bus[i].tri_q;
-  end
 
   task automatic check_sdram();
     @(negedge sdram_clk);
@@ -334,6 +331,9 @@ module tb_io;
     .ft_wakeup_n  (ft_wakeup_n),
     .ft_gpio      (ft_gpio)
   );
+
+  // The bridge pads take their enable straight from bridge's own register.
+  assign br_released = {36{!br_oe}};
 
   task automatic check_bridge();
     @(negedge bridge_clk);

@@ -18,6 +18,8 @@ def build(case):
         case.region(40 + port, base, 11 * PAGE, 0x200 + port, root, writable=False)
         case.region(50 + port, base, 11 * PAGE, 0x300 + port, root)
         case.revoke(50 + port)
+        # refused at commit: the last page number would not fit in 18 bits
+        case.region(60 + port, base, (1 << 30) - 1, 0x400 + port, root)
 
     for port in range(PORTS):
         base = ((port + 1) << 32) + 0x800
@@ -32,6 +34,7 @@ def build(case):
         case.write(port, key, base + 11 * PAGE - 100, 101)               # out of bounds
         case.write(port, key, base + 8 * PAGE, 3000, 1000)               # fault in third packet
         case.write(port, key, base + 0x9, 1)                             # one byte
+        case.write(port, ((60 + port) << 12) | (0x400 + port), base, 16)  # refused region
     case.wait_idle()
 
     for port in range(PORTS):

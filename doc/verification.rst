@@ -1,0 +1,513 @@
+.. ============================================================================
+.. verification.rst : verification plan and status
+.. ============================================================================
+
+#################
+Verification plan
+#################
+
+1 Top-level testbench
+=====================
+
+The top-level testbench (``tb/top/tb_top.sv``) drives ``atbara_top`` at its
+pins. Behavioral models stand for the four PHYs with their senders, the two
+SDRAM channels and the USB FIFO bridge. A case is a Python script that builds
+a command script for the testbench and, through the bit-exact reference model
+of check, walk and split, the completions and memory contents that the card
+must produce. After the run a checker compares the two. The same testbench
+builds in Verilator and in Icarus.
+
+1.1 Models at the pins
+----------------------
+
+The models are listed in the following table.
+
+====================  ==================  ====================================================
+model                 file                behaviour
+====================  ==================  ====================================================
+PHY and sender (4)    tb_rgmii_port.sv    Drives RXC at 125 MHz with data centred between the
+                                          edges, each port at its own phase. The clock can be
+                                          offset in ppm, given per-edge jitter, scaled or
+                                          stopped, and the in-band status can report link
+                                          down. The sender builds Ethernet, IPv4, UDP and
+                                          transport headers with a correct FCS, splits each
+                                          write into packets and runs go-back-N with a window
+                                          of 32 packets. A NAK or RNR rewinds it to the PSN
+                                          given, an RNR also holds it for 2 µs, and 200 µs
+                                          without progress rewinds it to the oldest
+                                          unacknowledged packet. The first packet carries
+                                          SYNC. Frames from the card are checked for preamble,
+                                          FCS and opcode.
+SDRAM channel (2)     tb_sdram.sv         A 32-bit SDR channel of two 256 Mb x16 parts. It
+                                          checks tRCD, tRP, tRAS (minimum and maximum), tRC,
+                                          tRRD, tWR, tRFC and tMRD, the initialization
+                                          sequence, CAS latency 2 or 3, commands to open or
+                                          closed banks, and the refresh rate with eight
+                                          refreshes postponed. Read data change tOH after the
+                                          edge and are valid tAC after it, with a board delay
+                                          of 4.0 ns added to both. The inverted word is driven
+                                          in between, so a read captured too early fails.
+                                          Unwritten words read as a background pattern.
+Bridge and host       tb_ft_host.sv       A 245 synchronous FIFO at 100 MHz with 3.0 ns clock
+                                          to output. It feeds the host-to-card stream from the
+                                          script, parses every upstream record and flags a
+                                          partial word or an unknown record. Each completion is
+                                          logged with its arrival time.
+====================  ==================  ====================================================
+
+The board delay of 4.0 ns lies inside the 3.0 to 5.0 ns assumed in the clock
+and reset plan, section 3.3. The SDRAM model maps its array back to physical
+addresses with the same channel function as the card, so a page dump reads the
+bytes where the card must have placed them.
+
+1.2 Case scripts
+----------------
+
+A case file in ``tests/cases/top/`` defines ``build(case)`` and calls the
+builder of ``refmodel/atbara_ref/case.py``. The builder writes the script as
+32-bit words, each operation being ``{op[7:0], arg[23:0]}`` followed by its
+operands, as listed in the following table.
+
+====  ==========  =========================================================
+op    name        effect
+====  ==========  =========================================================
+0x00  END         dump the listed pages and write the result files
+0x01  HOST n      the next n words go to the host-to-card stream
+0x02  WRITE port  the next 6 words (write id, key, VA high and low, total
+                  length, bytes per packet) are queued on the port's sender
+0x03  WAIT_IDLE   every queued write sent, acknowledged and completed
+0x04  WAIT_ACKS   the given number of command acknowledgements received
+0x05  DELAY n     n bridge clock cycles
+0x06  DUMP ppn    page added to the end-of-run dump
+0x07  READS n     the given number of register read records received
+====  ==========  =========================================================
+
+The builder offers register writes, page-table writes, two-level page tables,
+descriptor commits and revokes (each waiting for its acknowledgement by
+default), writes, waits, delays and page dumps. A descriptor that the model
+refuses is listed instead of waited for. A write can be marked as a hit, and a
+case can set a completion latency limit for its hits. Payload bytes and the
+background of unwritten memory come from one pattern shared by the testbench
+and the model (``tb/top/tb_pattern.svh``).
+
+1.3 Checks
+----------
+
+A case passes only when every check in the following table passes.
+
+=====================  =============================================================
+check                  fails when
+=====================  =============================================================
+testbench status       an SDRAM timing or protocol violation, a bridge bus error, a
+                       malformed frame from the card, a bad script word, or the
+                       time-out (3,000 µs by default)
+completions            a port's completions differ from the model's in number, order
+                       or any field (status, write id, key, VA, length, bytes placed)
+sequence numbers       the completion sequence numbers are not consecutive
+memory                 any 64-bit word of a dumped page differs from the model
+acknowledgements       the number of command acknowledgements differs
+latency                a hit write's completion arrives later than the case's limit
+                       after the last FCS byte of its last frame
+=====================  =============================================================
+
+Event records, register read data and the refused descriptors are written to
+the run folder but not compared yet.
+
+1.4 Running
+-----------
+
+``scripts/sim_top.sh`` builds the testbench once per content key of its
+sources and runs each case named on its command line. Runs go to
+``build/top/<simulator>/<case>/``. The make targets are listed below.
+
+===============  ==========  ==================================================
+target           in CI       cases
+===============  ==========  ==================================================
+``make smoke``   yes         smoke, tag_reuse and walks_ahead in Verilator
+``make top``     no          every file of ``tests/cases/top/``
+``make full``    no          every file of ``tests/cases/full/``, 20,000 µs
+                             time-out
+``make icarus``  no          smoke in Icarus
+===============  ==========  ==================================================
+
+2 Top-level cases
+=================
+
+The cases that exist are listed in the following table.
+
+===========  ================================================================  ==========================
+case         stimulus                                                          covers
+===========  ================================================================  ==========================
+smoke        Four ports, ten writes each, on an unaligned region of 11         main write path, failed
+             pages with one page unmapped: within one page, across one page    writes
+             boundary (600 bytes), over three pages (10,000 bytes), two hits
+             after the fill, a revoked key, a read-only region, one byte
+             past the region end, a translation fault in the third packet
+             and a one-byte write. All 48 data pages are dumped.
+tag_reuse    Each port fills the cache with two pages of a region, the         DR-21
+             region is revoked and registered again with the same index and
+             tag on a new page table, and two more writes follow. Old and new
+             pages are dumped, so a stale translation shows as bytes on an
+             old page.
+walks_ahead  After page 0 is cached, 24 rounds per port of a miss two pages    DR-9, DR-22,
+             ahead (out of prefetch reach) followed by a hit on page 0, at     requirement 4 (short)
+             the default admission limits. Hit completions must arrive within
+             20 µs.
+===========  ================================================================  ==========================
+
+The last run of the three cases in Verilator gave the following figures.
+
+===========  ===========  =============  ===========  ==============  ==============  ==========
+case         completions  words checked  simulated    largest         NAK per port    wall time
+                                                      latency
+===========  ===========  =============  ===========  ==============  ==============  ==========
+smoke        40           24,576         1.81 ms      9.53 µs         0 0 0 0         20 s
+tag_reuse    16           8,192          1.33 ms      5.85 µs         0 0 0 0         14 s
+walks_ahead  196          12,288         0.76 ms      3.60 µs         0 0 1 1         10 s
+===========  ===========  =============  ===========  ==============  ==============  ==========
+
+The latency limit applies only in walks_ahead. Its ports 2 and 3 each drew one
+RNR and one NAK. Note that walks_ahead dumps only pages 0 to 5 of each port's
+50, so the bytes of 22 of the 24 miss writes per port are not compared. Their
+completions are.
+
+3 Unit testbenches
+==================
+
+Every unit testbench is self-checking. All but the placement and pin cell
+benches also run a set of planted faults in the same script, each of which
+must make the bench fail. ``make unit`` runs the benches side by side through
+``scripts/unit_tests.sh`` and fails if any clean run fails or any planted
+fault is missed.
+
+3.1 Host unit
+-------------
+
+``tb/unit/host`` drives the bridge and host unit with a model of the bridge
+chip, channel models and placement engine stubs, all in Verilator. One run
+steps through the cases of the following table.
+
+===================================  ================================================================
+case                                 checks
+===================================  ================================================================
+reset notice and register access     EV_CORE_RESET once per port, register reset values, writes and
+                                     read-back, port counters, bad-command events, ECC event words,
+                                     barrier acknowledgement
+descriptor commit and quiesce        one region write per commit, sweep after the write, quiesce after
+                                     the sweep, acknowledgement only after every engine finished
+descriptor refused                   extent beyond 2^30 refused with EV_DESC_REFUSED, nothing written
+descriptor at the limit              the largest legal extent accepted
+page-table write before invalidate   sweep held until both channels retired the page-table writes, a
+                                     walk after the sweep reads the new entry
+drain with the host paused           bad drains refused, nothing upstream while paused, 48 stripes in
+                                     address order, drain FIFO never written while full
+completions and ring                 60 completions upstream and in the ring, equal field by field,
+                                     producer index
+full ring and consumer bypass        posting stops once the 16 free slots are used, a revoke waits for
+                                     the engines, the consumer write releases it
+===================================  ================================================================
+
+The run also requires that TXE_N refused at least one word. The planted faults
+are given in the following table.
+
+==============  ===============================================================
+fault           change
+==============  ===============================================================
+reg             one expected counter value is off by one
+dr6             the descriptor at the limit is one byte longer
+quiesce         engine 2 answers the quiesce request at once
+early_fence     the channel model retires page-table writes after later commands
+drain_data      one drained word is corrupted in the channel model
+overflow        the channel model sends 66 words for a 64-word stripe
+cpl             one completion's write id is altered
+aborted         the order check treats every completion as aborted
+ring            one ring word is altered
+ring_full       the consumer write frees 7 slots instead of 8
+txe             the bridge chip model breaks the two-cycle TXE_N rule
+==============  ===============================================================
+
+3.2 Lookup
+----------
+
+``tb/unit/lookup`` holds three benches, each run in Verilator and Icarus. Their
+planted faults spoil one expected value, which shows that the check can fail,
+and their mutants edit a copy of the RTL.
+
+============  =====================================================  ======================================  ======================================
+bench         cases                                                  planted faults                          mutants
+============  =====================================================  ======================================  ======================================
+secded        every single-bit error, every pair of one word and     plant_single, plant_double              none
+              random pairs of the others
+region_table  64 descriptors, four ports colliding (800 lookups      data, ecc, rate, scrub, count, event,   scrub not cancelled by a write in
+              in at most 824 cycles), single-bit errors corrected    race                                    flight, scrub not cancelled by a
+              and scrubbed, double-bit errors counted with one                                               colliding host write
+              event, a revoke raced against a corrected lookup at
+              17 cycle offsets
+xlate_cache   clear after reset, miss, fill and hit, tag change,     hit, walk, fault, prefetch, void,       scrub not cancelled, walk in progress
+              directory crossing, five walk faults, prefetch and     sweep, scrub, double, race, order,      not voided
+              joined miss, prefetch onto an invalid entry, four      count
+              ports colliding, sweeps, a walk voided by an
+              invalidate and retried, ECC, the sweep raced against
+              a corrected lookup at 21 cycle offsets
+============  =====================================================  ======================================  ======================================
+
+3.3 Placement
+-------------
+
+``tb/unit/placement`` runs the four placement engines and the write path
+against models of the buffer, region table, cache and channels. Every case
+runs with seeds 1 and 2. The channel model answers 5% of fences twice, so the
+engines must discard repeated acknowledgements in every case. The cases are
+listed below.
+
+========  =================================================================
+case      stimulus
+========  =================================================================
+page      writes inside one page, random offsets and lengths
+straddle  writes across one page boundary
+multi     writes of 4,000 to 18,000 bytes in packets of 256 to 1,440 bytes
+sweep     every length from 1 to 1,440 bytes at each byte offset in a word
+miss      slow translations on the first or second page, short writes behind
+errors    bad key, tag, read-only, bounds below and above, exact fit, region
+          ECC, 65-bit extents at the top of the VA space, faults and ECC on
+          later pages, protocol errors, SYNC inside an open write
+fences    slow fence acknowledgements with full fence lists
+lost      a port lost while stalled on a slow walk, then resumed
+retry     retry answers from the cache, and revokes reported by them
+quiesce   quiesce requests while packets wait on slow misses
+random    mixed lengths, packet sizes and misses
+========  =================================================================
+
+An Icarus run (``tb_placement_reset.sv``) checks that no control output is
+unknown after reset. ``tb/unit/placement/mutants.py`` holds 40 RTL mutants,
+each with the case that must catch it, but no make target runs it.
+
+3.4 Port
+--------
+
+``tb/unit/port`` holds three benches. Each broken input changes one stimulus
+or expectation so that its check fails.
+
+===============  ==============================================================  ==========================================
+bench            checks                                                          broken inputs
+===============  ==============================================================  ==========================================
+tb_port          port up and waiting for SYNC after reset, frame before SYNC     sync, ack, eight, fcs, ipsum, udp, rxer,
+                 dropped, ACK coalescing by timer and by count, bad FCS, IP      dup, gap, buffer, backlog, walk, open,
+                 checksum, UDP port and RX_ER, duplicates and a replayed SYNC    desc, loss, start, data, txfcs
+                 frame, gap NAK and re-arm, RNR on a nearly full buffer, a
+                 3,600-byte backlog, 3 pages ahead, the 33rd open write and a
+                 full descriptor FIFO (65 one-byte frames), port disable, loss
+                 of RX clock mid-frame within 1.1 µs and SYNC after return
+tb_link_monitor  no loss at ±100 ppm with 40 ps jitter for 5 ms each or at       ppm, stop, slow, fast, link, int
+                 +1.5%, loss on a stopped clock (1.1 µs), 25 MHz and ±3%
+                 (32 µs), in-band link down and PHY_INT_N
+tb_phy_mgmt      PHY reset timing and host reset request, MDIO write and read,   reset, write, int
+                 status reads after PHY_INT_N, no contention, MDC at most
+                 2.5 MHz
+===============  ==============================================================  ==========================================
+
+3.5 SDRAM channel
+-----------------
+
+``tb/unit/sdram`` runs one channel controller against a model of two x16
+parts. Its tests are listed below.
+
+========  ===================================================================
+test      checks
+========  ===================================================================
+random    masked writes, page-table writes and walker reads, read back
+fence     150 fences, each acknowledged once and only after its writes
+priority  walker reads within 1 µs with at least 100 writes queued, and a read
+          behind a queued write to its word
+drain     drain share of 49 to 52.5 MB/s under full write load, at least
+          300 MB/s alone
+refresh   refresh rate under load
+streams   four streams in one bank on different rows at 70% efficiency or more
+reset     SDRAM reset in mid-traffic, every fence and walker read answered,
+          data verified
+inject    commands slipped onto the pins, for the part model's own checks
+host      host fences in the priority lane in order, then an SDRAM reset
+========  ===================================================================
+
+The fault runs rebuild the controller with short tRCD, tRP, tRAS, tWR or tRFC,
+a long refresh interval or a high drain token rate, force an early fence, an
+early lane answer, no read barrier or no rewind after reset, send reads onto
+queued writes, shorten runs to one word, and slip a read to a closed bank, an
+activate to an open bank and a flipped bit into the part model. Each of the 16
+runs must fail.
+
+3.6 Pin cells
+-------------
+
+``tb/prim/tb_io.sv`` runs the I/O cells and PLLs in Icarus and Verilator. It
+checks the power-up state of the SDRAM and bridge pins,
+reset release after lock, every clock period and the 2.0 ns transmit clock
+shift, SDRAM and bridge pins driven, released and captured, RGMII loopback,
+loss of the bridge clock and a board reset in mid-run. It has no planted faults.
+
+4 Reference model tests
+=======================
+
+``make refmodel-test`` runs the pytest suite of ``refmodel/tests`` on the
+reference model itself. The test functions of each file are listed below,
+and several of them are parametrized.
+
+===================  ======  ===============================================================
+file                 tests   subject
+===================  ======  ===============================================================
+test_address_map     10      channel stripes, strided streams balanced over strides of 256
+                             bytes to 64 KB, channel not PA bit 8, SDRAM fields, one row per
+                             channel per page half, cache index and neighbouring regions
+test_alignment       1       byte lanes of every offset and length
+test_checks          17      key, tag, read-only, bounds, 65-bit extent, check order,
+                             descriptor extent and root limits, refused commits
+test_memory          6       background pattern, page-table entry encoding
+test_placement       13      packet split, page crossings, leaf crossings, top of VA space,
+                             largest region
+test_translation     11      walk, invalid and out-of-pool entries, reserved bits, faults
+                             in later packets and pieces
+===================  ======  ===============================================================
+
+5 Protocol models
+=================
+
+``make model`` checks the message model (``model/transport.m``) and the
+pipeline model (``model/lookup.m``) with rumur, outside CI. Each model also
+runs with three planted faults selected by its constant ``BUG``, and the target
+fails unless each planted fault gives its expected violation. The protocol
+models document gives their contents, what they leave out and the last run.
+Each counterexample is kept as a planted fault and has a planned top-level
+case (section 8).
+
+6 Planted-fault check
+=====================
+
+``make mutants`` runs ``scripts/mutants.py`` on the rows of
+``tests/mutants.tsv``. A row is drawn by the script from a fixed list of
+operators on one line of RTL, constraints or a flow script, with a recorded
+seed, and names the check that must catch it. The run copies the committed
+tree once per row, checks first that each check passes on the unmutated copy,
+then applies the row and requires the check to fail. The table must be
+committed before the run, and rows are only ever added. A row whose line is
+gone or that does not build is marked and stays in the table. The run fails
+with fewer than three active rows or with none in the constraints or flow.
+``make mutants-test`` runs the script's own tests (``tests/test_mutants.py``)
+and those of the flow-settings check.
+
+The rows of the table are listed below.
+
+====  ===========  ============================  ===============  ===========================  =========
+id    kind         file                          operator         check                        status
+====  ===========  ============================  ===============  ===========================  =========
+M001  rtl          rtl/sdram/sdram_engine.sv     invert_cond      make lint smoke              line gone
+M002  rtl          rtl/core/region_table.sv      drop_term        make lint smoke              active
+M003  constraints  constraints/atbara.lpf        drop_locate      scripts/check_lpf.py         active
+M004  constraints  constraints/atbara.lpf        io_type_swap     scripts/check_lpf.py         active
+M005  flow         scripts/pack.sh               device_size      scripts/check_flow.py        active
+M006  flow         scripts/pnr.sh                drop_lpf         scripts/check_flow.py        active
+M007  rtl          rtl/common/async_fifo.sv      invert_cond      make lint smoke              active
+====  ===========  ============================  ===============  ===========================  =========
+
+7 Acceptance status
+===================
+
+The acceptance items of the requirements are marked in the following table.
+An item is covered only when a test that exists checks it.
+
+=================================================  =========  =================================================
+item                                               status     test
+=================================================  =========  =================================================
+write straddling one page                          covered    tb_top: smoke, tb/unit/placement: straddle
+write over several pages                           covered    tb_top: smoke (three pages),
+                                                              tb/unit/placement: multi
+revoked key                                        covered    tb_top: smoke and tag_reuse
+read-only region                                   covered    tb_top: smoke
+out-of-bounds length                               covered    tb_top: smoke (one byte past the end),
+                                                              tb/unit/placement: errors
+double-bit error                                   open       unit only (lookup, placement: errors). The
+                                                              script cannot flip a stored bit, and the model
+                                                              has no ECC status.
+single-bit error corrected and counted             open       unit only (lookup)
+misses backing a port up to a full buffer          open       tb_top: walks_ahead backs ports up only to the
+                                                              default admission limits
+right bytes and right completion in every case     open       every tb_top case checks its completions and
+                                                              dumped pages, but walks_ahead dumps 6 of 50
+                                                              pages per port
+reset of each domain alone in mid-traffic, access  open       unit only (sdram: reset and host, RX clock loss
+in the first cycle after                                      in port: tb_port). The script has no reset
+                                                              control.
+requirement 2 on a full-length run                 open       no full-length case exists
+requirement 3 on a full-length run                 open       detection times in tb/unit/port:
+                                                              tb_link_monitor only
+requirement 4 on a full-length run                 open       checked on short runs in tb_top: walks_ahead
+90% line coverage                                  open       ``make coverage`` has no recipe
+smoke test on the synthesized netlist              open       ``make netlist`` has no recipe
+four-state run with no unknown control output      open       ``make icarus`` runs smoke in Icarus without an
+after reset                                                   output check. Unit level in placement and pin
+                                                              cells.
+=================================================  =========  =================================================
+
+8 Planned cases
+===============
+
+The top-level cases still planned are listed below with their source. Where
+the last column names a facility, the testbench, the script or the checker
+needs that addition first.
+
+=====================================  ===========  ====================================================
+case                                   source       needs
+=====================================  ===========  ====================================================
+drain_burst_full_rate                  DR-1         full length, host read pattern from the script
+stride_sweep                           DR-2         full length, per-channel counters read back
+cdc_random_delay                       DR-3         random synchronizer delays in simulation
+rx_clock_faults                        DR-4         PHY clock controls from the script
+pte_write_then_invalidate_then_miss    DR-5, M-3    none
+descriptor_extent_overflow             DR-6         event records in the checker
+reset_each_domain                      DR-7         per-domain reset control
+scrub_after_invalidate_same_index      DR-8, M-4    stored bit flips, ECC in the model
+backlog_latency                        DR-9         none, the limit is a register
+four_links_down                        DR-10        PHY_INT_N and link status controls, aborts in model
+abort_small_writes                     DR-11        link loss control, aborts in model
+ring_recovery                          DR-12        bridge reset control, ring drain check
+one_bank_lockstep                      DR-13        full length
+prefetch_region_end                    DR-14        none
+recovery_walk_bound                    DR-15        walk time measurement
+fence_nonblocking                      DR-16        full length
+tiny_packets_backlog                   DR-17        none
+host_read_pause                        DR-18        host read control from the script
+torn_update_sweep                      DR-19        lookups timed against the rewrite
+hash_lockstep_regions                  DR-20        walk counter read back
+ring_full_revoke                       DR-23        consumer index control
+sdram_reset_replay                     DR-24        SDRAM reset control
+core_reset_sync                        DR-25        core reset control, event records in the checker
+revoke_while_miss_queued               M-1          revoke timed against a queued miss
+sync_retransmit_after_ack_loss         M-2          ACK drop in the PHY model
+revoke_at_miss_compare                 M-5          revoke timed against a miss compare
+invalidate_during_walk_fill            M-6          invalidate timed against a walk
+=====================================  ===========  ====================================================
+
+Of the five cases of the second review, DR-21 and DR-22 have top-level cases
+(tag_reuse and walks_ahead). DR-23, DR-24 and DR-25 have none yet.
+
+9 Flow status
+=============
+
+The following table records the state of the verification targets as read
+from the repository.
+
+========================  =============================================================
+target                    state
+========================  =============================================================
+``make unit``             The pin cell bench no longer elaborates, because it reads
+                          ``u_bridge.g_bus[i].tri_q``, which the bridge I/O cells no
+                          longer have (72 errors in Icarus). The two SDRAM entries
+                          build into one folder at the same time, and the last run
+                          failed in that build.
+``make top``              Includes ``tests/cases/top/common.py``, which has no
+                          ``build()``, so the run stops at that file.
+``make full``             ``tests/cases/full/`` does not exist, so the run fails with
+                          no case.
+``make coverage``         No recipe, so it succeeds without running anything.
+``make netlist``          No recipe, so it succeeds without running anything.
+``make ooc``              Calls ``scripts/ooc_all.sh``, which does not exist.
+========================  =============================================================
