@@ -160,8 +160,9 @@ module host_unit
   logic        host_ev_taken;
 
   logic [1:0][7:0] fences_open;
+  logic [1:0][4:0] fence_sequence;
+  logic [1:0][4:0] fence_expected;
   logic        fences_idle;
-  logic [4:0]  pte_seq;
   logic        pte_valid;
   logic        pte_chan;
   chan_cmd_t   pte_cmd;
@@ -206,7 +207,6 @@ module host_unit
       stage1        <= '0;
       stage2        <= '0;
       stage3        <= '0;
-      pte_seq       <= '0;
     end else begin
       case (cmd_state)
         C_IDLE: begin
@@ -272,12 +272,7 @@ module host_unit
 
         C_PTE_WRITE: if (pte_ready) cmd_state <= C_PTE_FENCE;
 
-        C_PTE_FENCE: begin
-          if (pte_ready) begin
-            pte_seq   <= pte_seq + 5'd1;
-            cmd_state <= C_IDLE;
-          end
-        end
+        C_PTE_FENCE: if (pte_ready) cmd_state <= C_IDLE;
 
         C_DRAIN: if (!drain_busy) cmd_state <= C_IDLE;
 
@@ -434,20 +429,33 @@ module host_unit
     pte_cmd.addr = pa_sdram(cmd_pa);
     pte_cmd.mask = (cmd_state == C_PTE_FENCE) ? 8'h00 : 8'hFF;
     pte_cmd.data = cmd_arg;
-    pte_cmd.tag  = {SRC_HOST, pte_seq};
+    pte_cmd.tag  = {SRC_HOST, fence_sequence[pte_chan]};
   end
 
   // a fence per page-table write, counted until its channel acknowledges
   for (genvar c = 0; c < 2; c++) begin : g_fence
     logic opened;
+    logic answered;
     logic closed;
 
-    assign opened = cmd_state == C_PTE_FENCE && pte_ready && pte_chan == c;
-    assign closed = resp_valid[c] && resp[c].kind == CMD_FENCE && resp[c].tag[7:5] == SRC_HOST;
+    assign opened   = cmd_state == C_PTE_FENCE && pte_ready && pte_chan == c;
+    assign answered = resp_valid[c] && resp[c].kind == CMD_FENCE && resp[c].tag[7:5] == SRC_HOST;
+
+    // A channel can repeat an acknowledgement after an SDRAM reset. Only the
+    // sequence of the oldest open fence closes one, and any other is dropped,
+    // because a repeat would otherwise release a commit early or wrap the count.
+    assign closed   = answered && fences_open[c] != 8'd0 && resp[c].tag[4:0] == fence_expected[c];
 
     always_ff @(posedge clk) begin
-      if (rst) fences_open[c] <= '0;
-      else     fences_open[c] <= fences_open[c] + {7'b0, opened} - {7'b0, closed};
+      if (rst) begin
+        fences_open[c]    <= '0;
+        fence_sequence[c] <= '0;
+        fence_expected[c] <= '0;
+      end else begin
+        fences_open[c] <= fences_open[c] + {7'b0, opened} - {7'b0, closed};
+        if (opened) fence_sequence[c] <= fence_sequence[c] + 5'd1;
+        if (closed) fence_expected[c] <= fence_expected[c] + 5'd1;
+      end
     end
   end
 

@@ -244,16 +244,22 @@ module tb_host;
   // ==========================================================================
   // Priority lanes and responses
   // ==========================================================================
-  chan_cmd_t prio_queue [2][$];
-  bit        prio_hold [2];
-  int        write_delay = 40;
+  chan_cmd_t   prio_queue [2][$];
+  bit          prio_hold [2];
+  bit          fence_hold [2];         // fence answer held back
+  logic [7:0]  replay [2][$];          // acknowledgements repeated by the channel
+  logic [7:0]  host_fence_tag [2];     // last host fence sent
+  logic [4:0]  host_sequence [2];
+  int          write_delay = 40;
   logic [63:0] walk_data;
   bit          walk_data_valid = 1'b0;
   int          pte_seen = 0;
 
-  initial begin
-    prio_hold[0] = 1'b0;
-    prio_hold[1] = 1'b0;
+  initial for (int c = 0; c < 2; c++) begin
+    prio_hold[c]      = 1'b0;
+    fence_hold[c]     = 1'b0;
+    host_fence_tag[c] = '0;
+    host_sequence[c]  = '0;
   end
 
   always @(posedge core_clk) begin
@@ -263,6 +269,17 @@ module tb_host;
         if (prio_cmd[c].tag[7:5] == SRC_HOST && prio_cmd[c].kind == CMD_WRITE) begin
           pte_seen++;
           if (prio_cmd[c].mask != 8'hFF) fail("page-table write not a whole word");
+        end
+
+        // host sequence grows by one per fence on each channel
+        if (prio_cmd[c].tag[7:5] == SRC_HOST) begin
+          if (prio_cmd[c].tag[4:0] != host_sequence[c])
+            fail($sformatf("host tag %02x on channel %0d, expected sequence %0d",
+                           prio_cmd[c].tag, c, host_sequence[c]));
+          if (prio_cmd[c].kind == CMD_FENCE) begin
+            host_fence_tag[c] = prio_cmd[c].tag;
+            host_sequence[c]  = prio_cmd[c].tag[4:0] + 5'd1;
+          end
         end
       end
       prio_ready[c] <= !prio_hold[c] && $urandom_range(3) != 0;
@@ -282,7 +299,9 @@ module tb_host;
     chan_cmd_t cmd;
     forever begin
       @(posedge core_clk);
-      if (prio_queue[c].size() != 0) begin
+      if (replay[c].size() != 0) begin
+        respond(c, CMD_FENCE, replay[c].pop_front(), 64'd0);
+      end else if (prio_queue[c].size() != 0) begin
         cmd = prio_queue[c].pop_front();
         case (cmd.kind)
           CMD_WRITE: begin
@@ -301,7 +320,13 @@ module tb_host;
               mem[mem_key(1'(c), cmd.addr)] = cmd.data;
             end
           end
-          CMD_FENCE: respond(c, CMD_FENCE, cmd.tag, 64'd0);
+          CMD_FENCE: begin
+            while (fence_hold[c] || replay[c].size() != 0) begin
+              if (replay[c].size() != 0) respond(c, CMD_FENCE, replay[c].pop_front(), 64'd0);
+              else @(posedge core_clk);
+            end
+            respond(c, CMD_FENCE, cmd.tag, 64'd0);
+          end
           CMD_READ: begin
             repeat (12) @(posedge core_clk);
             respond(c, CMD_READ, cmd.tag, mem_read(mem_key(1'(c), cmd.addr)));
@@ -875,6 +900,77 @@ module tb_host;
       if (region_writes.size() != 0) fail("invalidate wrote the region table");
       sweep_index.delete();
       write_delay = 40;
+    end
+
+    // ------------------------------------------------------------------------
+    // A channel repeats acknowledgements after an SDRAM reset. The repeats
+    // below are the last one answered, an older sequence, and a sequence that
+    // belongs to the other channel.
+    $display("case: repeated and stale host fence acknowledgements");
+    begin
+      logic [26:0] pte_pa;
+      logic [7:0]  answered;
+      logic [7:0]  open_tag;
+      int          chan;
+      int          t;
+      pte_pa = 27'h012_3468;
+      chan   = pa_channel(pte_pa);
+
+      pte_write(pte_pa, 64'h8000_0000_0000_0031);
+      send({HC_BARRIER, 8'h00, 16'hB001});
+      expect_ack(HC_BARRIER, 32'h0000_B001, 20000);
+
+      // repeats while a commit waits for its fence
+      region.valid    = 1'b1;
+      region.writable = 1'b0;
+      region.tag      = 12'h3C3;
+      region.root     = 16'h0456;
+      region.length   = 30'h0000_4000;
+      region.base     = 64'h0000_0000_0800_0000;
+      stage(region);
+      fence_hold[chan] = 1'b1;
+      answered = host_fence_tag[chan];
+      pte_write(pte_pa, 64'h8000_0000_0000_0032);
+      reg_write(R_DESC_COMMIT, {16'h0AAA, 4'b0, 12'h0AB});
+      t = 0;
+      while (host_fence_tag[chan] == answered && t < 20000) begin
+        @(posedge core_clk);
+        t++;
+      end
+      if (host_fence_tag[chan] == answered) fail("page-table fence never sent");
+      open_tag = host_fence_tag[chan];
+      for (int step = 0; step < 2; step++) begin
+        if (step == 0) begin
+          replay[chan].push_back(answered);
+        end else begin
+          replay[chan].push_back({SRC_HOST, open_tag[4:0] - 5'd4});
+          replay[1 - chan].push_back(open_tag);
+        end
+        settle(400);
+        if (replay[0].size() != 0 || replay[1].size() != 0) fail("repeated acknowledgements not sent");
+        if (region_writes.size() != 0 || sweep_index.size() != 0)
+          fail("commit went ahead while its page-table fence was open");
+        if (up_acks.size() != 0) fail("commit acknowledged while its page-table fence was open");
+      end
+      fence_hold[chan] = 1'b0;
+      expect_ack(HC_REG_WRITE, {R_DESC_COMMIT, 16'h0AAA}, 40000);
+      if (region_writes.size() != 1 || region_writes[0].index != 12'h0AB || region_writes[0].data != region)
+        fail("commit after repeated acknowledgements not written");
+      if (mem_read(pa_key(pte_pa)) != 64'h8000_0000_0000_0032) fail("page-table write lost");
+      region_writes.delete();
+      sweep_index.delete();
+
+      // repeats while no fence is open
+      answered = host_fence_tag[chan];
+      replay[chan].push_back(answered);
+      replay[chan].push_back({SRC_HOST, answered[4:0] - 5'd3});
+      replay[1 - chan].push_back({SRC_HOST, host_sequence[1 - chan]});
+      settle(50);
+      pte_write(pte_pa, 64'h8000_0000_0000_0033);
+      send({HC_BARRIER, 8'h00, 16'hB002});
+      expect_ack(HC_BARRIER, 32'h0000_B002, 20000);
+      if (mem_read(pa_key(pte_pa)) != 64'h8000_0000_0000_0033)
+        fail("barrier acknowledged before the page-table write was in the array");
     end
 
     // ------------------------------------------------------------------------
