@@ -67,7 +67,7 @@ unit-mutants:
 	$(PYTHON) tb/unit/placement/mutants.py
 
 icarus:
-	scripts/sim_top.sh -s icarus smoke
+	scripts/sim_top.sh -s icarus -x 300 smoke
 
 pnr: synth
 	scripts/pnr.sh

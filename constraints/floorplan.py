@@ -1,15 +1,54 @@
 # ============================================================================
-# floorplan.py : pre-place hook for nextpnr-ecp5
+# floorplan.py : pre-place hook for nextpnr-ecp5, unit regions
 # ============================================================================
-# Counts the cells of each unit so the placement report can be read per unit.
-# No region is constrained in this revision; see runs/pnr for the reasons.
+# The device grid is 126 x 95 tiles with block RAM rows at y = 22, 46, 70
+# and 82. Ports sit under their pins on the top edge with their buffers in
+# row 22, the SDRAM channels beside their pins on the left and right edges,
+# the host logic at the bottom with row 82, and the core between them with
+# the region table and the cache in rows 46 and 70.
 
 from collections import Counter
 
-units = Counter()
-for name, cell in ctx.cells:
-    top = name.split(".")[0]
-    units[top] += 1
+regions = {
+    "ports_left":  (2, 1, 63, 30),
+    "ports_right": (64, 1, 124, 30),
+    "sdram_a":     (1, 8, 30, 84),
+    "sdram_b":     (96, 8, 125, 84),
+    "host":        (16, 74, 110, 94),
+    "core":        (22, 28, 104, 78),
+}
 
-for unit, count in sorted(units.items(), key=lambda item: -item[1])[:16]:
-    print(f"floorplan: {unit:40s} {count:7d} cells")
+owners = [
+    ("g_port[0].u_rx.", "ports_left"),
+    ("g_port[0].u_tx.", "ports_left"),
+    ("g_port[1].u_rx.", "ports_left"),
+    ("g_port[1].u_tx.", "ports_left"),
+    ("g_port[2].u_rx.", "ports_right"),
+    ("g_port[2].u_tx.", "ports_right"),
+    ("g_port[3].u_rx.", "ports_right"),
+    ("g_port[3].u_tx.", "ports_right"),
+    ("g_chan[0].u_sdram.", "sdram_a"),
+    ("g_chan[1].u_sdram.", "sdram_b"),
+    ("u_host.", "host"),
+    ("g_port[0].u_place.", "core"),
+    ("g_port[1].u_place.", "core"),
+    ("g_port[2].u_place.", "core"),
+    ("g_port[3].u_place.", "core"),
+    ("u_regions.", "core"),
+    ("u_cache.", "core"),
+    ("u_wpath.", "core"),
+]
+
+for name, (x0, y0, x1, y1) in regions.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+placed = Counter()
+for cell_name, cell in ctx.cells:
+    for prefix, region in owners:
+        if cell_name.startswith(prefix):
+            ctx.constrainCellToRegion(cell_name, region)
+            placed[region] += 1
+            break
+
+for region, count in sorted(placed.items()):
+    print(f"floorplan: {region:12s} {count:7d} cells")

@@ -14,7 +14,7 @@ seeds=${*:-"$committed_seed 2 3 4"}
 json=build/synth/current/atbara_top.json
 [ -f "$json" ] || { echo "pnr: no netlist, run synthesis first" >&2; exit 1; }
 synth_key=$(readlink build/synth/current)
-key=$(scripts/key.sh "$json" constraints/atbara.lpf constraints/floorplan.py scripts/pnr.sh)
+key=$(scripts/key.sh "$json" constraints/atbara.lpf constraints/floorplan.py scripts/pnr.sh scripts/dump_placement.py)
 out=build/pnr/$key
 mkdir -p "$out"
 ln -sfn "$key" build/pnr/current
@@ -24,8 +24,10 @@ run_seed() {
   mkdir -p "$dir"
   [ -f "$dir/done" ] && return 0
   local status=0
+  PLACEMENT_OUT=$dir/placement.txt \
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
     --lpf constraints/atbara.lpf --pre-place constraints/floorplan.py \
+    --post-route scripts/dump_placement.py \
     --placer static --seed "$seed" --report "$dir/report.json" \
     --textcfg "$dir/atbara.config" -l "$dir/pnr.log" -q > /dev/null 2>&1 || status=$?
   echo "$status" > "$dir/status"
@@ -44,6 +46,7 @@ for seed in $seeds; do
   fails=$(grep -c "FAIL at" <<<"$clocks" || true)
   echo "seed $seed: nextpnr exit $status"
   sed 's/^/  /' <<<"$clocks"
+  [ -f "$dir/placement.txt" ] && scripts/placement_png.py "$dir/placement.txt" "$dir/placement.png"
   if [ "$status" = 0 ] && [ -n "$clocks" ] && [ "$fails" = 0 ]; then
     if [ "$seed" = "$committed_seed" ]; then pass_committed=1; else pass_other=1; fi
   fi

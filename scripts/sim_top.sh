@@ -2,18 +2,22 @@
 # ============================================================================
 # sim_top.sh : build the top-level testbench and run cases against the model
 # ============================================================================
-# usage: scripts/sim_top.sh [-s verilator|icarus] [-t TIMEOUT_US] CASE...
+# usage: scripts/sim_top.sh [-s verilator|icarus] [-t TIMEOUT_US] [-x US] CASE...
 #   CASE is a file under tests/cases/top/ (name with or without .py)
+#   -x US  four-state run: the case runs until US microseconds and passes when
+#          no control output is unknown after reset; the model is not compared
 # Prints one line per case and "N passed, N failed".
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 sim=verilator
 timeout_us=3000
-while getopts "s:t:" opt; do
+xcheck_us=
+while getopts "s:t:x:" opt; do
   case $opt in
     s) sim=$OPTARG ;;
     t) timeout_us=$OPTARG ;;
+    x) xcheck_us=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -59,6 +63,8 @@ for case in "$@"; do
     verilator) cmd=("$work/obj/tb_top" "+case=$run" "+timeout_us=$timeout_us") ;;
     icarus)    cmd=(vvp -n "$work/tb_top.vvp" "+case=$run" "+timeout_us=$timeout_us") ;;
   esac
+  [ -n "$xcheck_us" ] && cmd+=("+xcheck_us=$xcheck_us")
+  [ -n "${XCHECK_PLANT:-}" ] && cmd+=("+xcheck_plant")
   start=$(date +%s)
   if ! "${cmd[@]}" > "$run/sim.log" 2>&1; then
     echo "sim_top: simulator exited with an error" >> "$run/sim.log"
@@ -66,7 +72,11 @@ for case in "$@"; do
   secs=$(( $(date +%s) - start ))
   ok=1
   grep -q "^failures 0$" "$run/tb_status.txt" 2>/dev/null || ok=0
-  PYTHONPATH=refmodel python3 -m atbara_ref.check "$run" > "$run/check.txt" 2>&1 || ok=0
+  if [ -n "$xcheck_us" ]; then
+    grep "four-state check" "$run/sim.log" > "$run/check.txt" || { ok=0; echo "no four-state result" > "$run/check.txt"; }
+  else
+    PYTHONPATH=refmodel python3 -m atbara_ref.check "$run" > "$run/check.txt" 2>&1 || ok=0
+  fi
   if [ $ok -eq 1 ]; then
     passed=$((passed + 1)); echo "PASS $name ($secs s) $(tail -1 "$run/check.txt")"
   else

@@ -114,6 +114,32 @@ module atbara_top
   );
 
   // ==========================================================================
+  // Local reset copies, one per unit
+  // ==========================================================================
+  logic [PORTS-1:0] core_rst_port, core_rst_place, tx_rst_port;
+  logic [1:0]       core_rst_chan, sdram_rst_chan;
+  logic             core_rst_regions, core_rst_cache, core_rst_wpath, core_rst_host;
+  logic             core_rst_glue, sdram_rst_host;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_rst
+    reset_copy u_core_port  (.clk(core_clk), .rst_in(core_rst), .rst_out(core_rst_port[p]));
+    reset_copy u_core_place (.clk(core_clk), .rst_in(core_rst), .rst_out(core_rst_place[p]));
+    reset_copy u_tx_port    (.clk(tx_clk),   .rst_in(tx_rst),   .rst_out(tx_rst_port[p]));
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_chan_rst
+    reset_copy u_core_chan  (.clk(core_clk),  .rst_in(core_rst),  .rst_out(core_rst_chan[c]));
+    reset_copy u_sdram_chan (.clk(sdram_clk), .rst_in(sdram_rst), .rst_out(sdram_rst_chan[c]));
+  end
+
+  reset_copy u_core_regions (.clk(core_clk),  .rst_in(core_rst),  .rst_out(core_rst_regions));
+  reset_copy u_core_cache   (.clk(core_clk),  .rst_in(core_rst),  .rst_out(core_rst_cache));
+  reset_copy u_core_wpath   (.clk(core_clk),  .rst_in(core_rst),  .rst_out(core_rst_wpath));
+  reset_copy u_core_host    (.clk(core_clk),  .rst_in(core_rst),  .rst_out(core_rst_host));
+  reset_copy u_core_glue    (.clk(core_clk),  .rst_in(core_rst),  .rst_out(core_rst_glue));
+  reset_copy u_sdram_host   (.clk(sdram_clk), .rst_in(sdram_rst), .rst_out(sdram_rst_host));
+
+  // ==========================================================================
   // Pin groups as arrays
   // ==========================================================================
   logic [3:0]       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
@@ -210,12 +236,12 @@ module atbara_top
       .gmii_rx_er    (gmii_rx_er),
       .gmii_rxd      (gmii_rxd),
       .tx_clk        (tx_clk),
-      .tx_rst        (tx_rst),
+      .tx_rst        (tx_rst_port[p]),
       .reply_valid   (reply_valid),
       .reply         (reply),
       .reply_pop     (reply_pop),
       .core_clk      (core_clk),
-      .core_rst      (core_rst),
+      .core_rst      (core_rst_port[p]),
       .desc_valid    (desc_valid),
       .desc          (desc),
       .desc_pop      (desc_pop),
@@ -239,7 +265,7 @@ module atbara_top
 
     port_tx u_tx (
       .clk         (tx_clk),
-      .rst         (tx_rst),
+      .rst         (tx_rst_port[p]),
       .enable      (port_enable[p]),
       .reply_valid (reply_valid),
       .reply       (reply),
@@ -262,7 +288,7 @@ module atbara_top
 
     placement #(.PORT(2'(p))) u_place (
       .clk            (core_clk),
-      .rst            (core_rst),
+      .rst            (core_rst_place[p]),
       .desc_valid     (desc_valid),
       .desc           (desc),
       .desc_pop       (desc_pop),
@@ -316,7 +342,7 @@ module atbara_top
     logic [31:0] completions, losses, miss_stalls;
 
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (core_rst_place[p]) begin
         completions <= '0;
         losses      <= '0;
         miss_stalls <= '0;
@@ -350,7 +376,7 @@ module atbara_top
 
   region_table u_regions (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst_regions),
     .rgn_req         (rgn_req),
     .rgn_index       (rgn_index),
     .rgn_gnt         (rgn_gnt),
@@ -369,7 +395,7 @@ module atbara_top
 
   xlate_cache u_cache (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst_cache),
     .xl_req          (xl_req),
     .xl_index        (xl_index),
     .xl_tag          (xl_tag),
@@ -412,7 +438,7 @@ module atbara_top
   logic [1:0][63:0] ev_detail;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_glue) begin
       ev_valid <= '0;
     end else begin
       if (ev_ready[0]) ev_valid[0] <= 1'b0;
@@ -436,7 +462,7 @@ module atbara_top
   // ==========================================================================
   write_path #(.REQUESTERS(PORTS + 1)) u_wpath (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (core_rst_wpath),
     .wr_valid   (wr_valid),
     .wr_chan    (wr_chan),
     .wr_cmd     (wr_cmd),
@@ -457,20 +483,31 @@ module atbara_top
   logic [1:0][31:0]  sd_dq_out, sd_dq_in;
   logic [1:0][3:0][31:0] sdram_stats;
 
+  // Responses are registered once before they fan out to the engines, the
+  // walker and the host unit, which sit far from the channels.
+  logic       [1:0] chan_resp_valid;
+  chan_resp_t [1:0] chan_resp;
+
+  always_ff @(posedge core_clk) begin
+    resp <= chan_resp;
+    if (core_rst_glue) resp_valid <= '0;
+    else               resp_valid <= chan_resp_valid;
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_chan
     sdram_channel u_sdram (
       .core_clk         (core_clk),
-      .core_rst         (core_rst),
+      .core_rst         (core_rst_chan[c]),
       .main_valid       (main_valid[c]),
       .main_cmd         (main_cmd[c]),
       .main_ready       (main_ready[c]),
       .prio_valid       (prio_valid[c]),
       .prio_cmd         (prio_cmd[c]),
       .prio_ready       (prio_ready[c]),
-      .resp_valid       (resp_valid[c]),
-      .resp             (resp[c]),
+      .resp_valid       (chan_resp_valid[c]),
+      .resp             (chan_resp[c]),
       .sdram_clk        (sdram_clk),
-      .sdram_rst        (sdram_rst),
+      .sdram_rst        (sdram_rst_chan[c]),
       .drain_valid      (drain_valid[c]),
       .drain_data       (drain_data[c]),
       .sd_cke           (sd_cke[c]),
@@ -604,11 +641,11 @@ module atbara_top
     .gpio           (chip_gpio),
     .tx_order_error (tx_order_error),
     .sdram_clk      (sdram_clk),
-    .sdram_rst      (sdram_rst),
+    .sdram_rst      (sdram_rst_host),
     .drain_valid    (drain_valid),
     .drain_data     (drain_data),
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (core_rst_host),
     .port_enable    (port_enable),
     .backlog_limit  (backlog_limit),
     .walk_limit     (walk_limit),
@@ -663,7 +700,7 @@ module atbara_top
 
   phy_mgmt u_mgmt (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst_glue),
     .cmd_valid     (1'b0),
     .cmd_phy       (2'd0),
     .cmd_write     (1'b0),

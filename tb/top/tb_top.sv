@@ -260,6 +260,49 @@ module tb_top;
   end
 
   // ==========================================================================
+  // Four-state check of the control outputs once every domain is out of reset
+  // ==========================================================================
+  int          xcheck_us = 0;
+  int          unknowns = 0;
+
+  // bit n set when output group n is unknown
+  function automatic logic [7:0] unknown_outputs();
+    logic [7:0] groups;
+    groups[0] = $isunknown(txc) || $isunknown(tx_ctl);
+    groups[1] = $isunknown(txd[0]) || $isunknown(txd[1]) || $isunknown(txd[2]) || $isunknown(txd[3]);
+    groups[2] = $isunknown(phy_mdc) || $isunknown(phy_reset_n);
+    groups[3] = $isunknown(sd_a[0]) || $isunknown(sd_ba[0]) || $isunknown(sd_dqm[0]);
+    groups[4] = $isunknown({sd_cs_n[0], sd_ras_n[0], sd_cas_n[0], sd_we_n[0], sd_cke[0], sd_clk[0]});
+    groups[5] = $isunknown(sd_a[1]) || $isunknown(sd_ba[1]) || $isunknown(sd_dqm[1]);
+    groups[6] = $isunknown({sd_cs_n[1], sd_ras_n[1], sd_cas_n[1], sd_we_n[1], sd_cke[1], sd_clk[1]});
+    groups[7] = $isunknown({ft_wr_n, ft_rd_n, ft_oe_n, ft_reset_n, ft_siwu_n});
+    return groups;
+  endfunction
+
+  initial begin
+    if ($value$plusargs("xcheck_us=%d", xcheck_us)) begin
+      wait (board_reset_n === 1'b1);
+      wait (dut.tx_rst === 1'b0 && dut.core_rst === 1'b0 && dut.sdram_rst === 1'b0 &&
+            dut.bridge_rst === 1'b0);
+      $display("tb_top: every domain out of reset at %0t", $time);
+      repeat (4) @(posedge dut.core_clk);
+      // a planted unknown shows the check can fail
+      if ($test$plusargs("xcheck_plant")) force ft_siwu_n = 1'bx;
+      while ($time < 64'(xcheck_us) * 1000) begin
+        @(posedge ref_clk or negedge ref_clk);
+        if (unknown_outputs() != 8'h00) begin
+          unknowns++;
+          if (unknowns <= 10)
+            $display("%0t tb_top: unknown control outputs, groups %b", $time, unknown_outputs());
+        end
+      end
+      failures += unknowns;
+      $display("tb_top: four-state check to %0d us, %0d samples with unknown outputs", xcheck_us, unknowns);
+      finish();
+    end
+  end
+
+  // ==========================================================================
   // Time-out
   // ==========================================================================
   initial begin

@@ -1,0 +1,53 @@
+# Place and route of the whole image
+
+Each run places and routes `build/synth/current/atbara_top.json` with
+`scripts/pnr.sh` (nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 8
+--placer static`, the committed LPF, every clock constrained, no allow-fail
+option). nextpnr-ecp5 reports setup slack only; it does not analyse hold, so
+hold is judged by the I/O-cell registers on every external interface and by
+the synchronizers on every crossing (see the clock plan).
+
+## Run 1: no floorplan (commit 4f58c77 netlist)
+
+Four seeds were started side by side. Seed 3 finished routing in 840 s of
+router time; seeds 1, 2 and 4 were stopped in routing after about 35 minutes,
+still congested. Seed 3 reported the following figures.
+
+| clock | target | Fmax | result |
+|---|---|---|---|
+| core_clk | 90.00 MHz | 76.61 MHz | fail |
+| sdram_clk | 133.33 MHz | 123.75 MHz | fail |
+| rgmii1 rx | 125.02 MHz | 112.35 MHz | fail |
+| rgmii0, 2, 3 rx | 125.02 MHz | 132.38, 143.53, 135.34 MHz | pass |
+| tx_clk | 125.00 MHz | 175.25 MHz | pass |
+| bridge_clk | 100.00 MHz | 110.62 MHz | pass |
+
+Utilisation: 47,639 of 83,640 LUT cells (56%), 35,177 flip-flops, 109 of
+208 EBRs, 4 of 4 PLLs, 9 global clocks (DCCA), 226 I/O.
+
+The three failing paths were mostly routing (10.76 of 13.05 ns on core_clk,
+7.15 of 8.08 ns on sdram_clk, 7.61 of 8.90 ns on rgmii1):
+
+    core_clk  g_chan[1].u_sdram.u_rst_seen.sync -> link_up (10,71) -> (106,50)
+              -> prio_room (106,50) -> (47,49) -> resp_fifo rd_valid
+              -> u_host.u_host.fences_open        2.29 ns logic, 10.76 ns routing
+    sdram_clk g_chan[0].u_sdram.sdram_rst (10,72) -> (122,51)
+              -> g_chan[1] engine state           0.94 ns logic, 7.15 ns routing
+    rgmii1    g_port[1].u_rx.u_transport count (44,45) -> (73,67) -> (103,67)
+              -> last_page CE                     1.29 ns logic, 7.61 ns routing
+
+Causes found in the netlist:
+- Synthesis merged identical flops of the two channels (the synchronizers of
+  one reset, fed by the same signal), so one channel's control logic ran
+  through a flop placed beside the other channel, across the die.
+- One reset flop per domain fed every unit of that domain in one cycle.
+- The channel responses fed the host unit's fence counter combinationally.
+- Without regions the static placer spread a port's receive logic over half
+  the die.
+
+Fixes for run 2: each unit takes its reset from its own registered copy
+(`reset_copy`); synthesis marks the copies and every synchronizer flop keep,
+so they are not merged; the channel responses are registered once at the top
+before they fan out; `constraints/floorplan.py` puts each unit in a region
+(ports under their pins with row 22, channels at the left and right edges,
+host at the bottom with row 82, core in the middle with rows 46 and 70).
