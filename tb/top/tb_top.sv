@@ -211,6 +211,15 @@ module tb_top;
     if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 3000;
     for (int i = 0; i < 4; i++) writes[i] = 0;
     phy_int_n = 4'hF;
+    // receive clocks at the edges of their tolerance, with jitter
+    u_phy0.ppm = 100.0;
+    u_phy1.ppm = -100.0;
+    u_phy2.ppm = 60.0;
+    u_phy3.ppm = -35.0;
+    u_phy0.jitter_ns = 0.1;
+    u_phy1.jitter_ns = 0.1;
+    u_phy2.jitter_ns = 0.1;
+    u_phy3.jitter_ns = 0.1;
     $readmemh({folder, "/script.hex"}, script);
     u_host.open_files(folder);
 
