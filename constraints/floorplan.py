@@ -4,8 +4,9 @@
 # The device grid is 126 x 95 tiles with block RAM rows at y = 22, 46, 70
 # and 82. Ports sit under their pins on the top edge with their buffers in
 # row 22, the SDRAM channels beside their pins on the left and right edges,
-# the host logic at the bottom with row 82, and the core between them with
-# the region table and the cache in rows 46 and 70.
+# the host logic in the lower half with row 82, and the core between them
+# with the region table and the cache in rows 46 and 70. The host and core
+# regions overlap, so the host unit's core-side logic can sit by the core.
 
 from collections import Counter
 
@@ -14,8 +15,8 @@ regions = {
     "ports_right": (64, 1, 124, 30),
     "sdram_a":     (1, 8, 30, 84),
     "sdram_b":     (96, 8, 125, 84),
-    "host":        (16, 74, 110, 94),
-    "core":        (22, 28, 104, 78),
+    "host":        (16, 56, 110, 94),
+    "core":        (22, 28, 104, 80),
 }
 
 owners = [

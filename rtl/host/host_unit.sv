@@ -129,7 +129,7 @@ module host_unit
   // Command processor
   // ==========================================================================
   typedef enum logic [3:0] {
-    C_IDLE, C_EXEC, C_READ, C_PTE_WRITE, C_PTE_FENCE, C_DRAIN, C_BARRIER,
+    C_IDLE, C_DECODE, C_EXEC, C_READ, C_PTE_WRITE, C_PTE_FENCE, C_DRAIN, C_BARRIER,
     C_FENCE_WAIT, C_REGION, C_INVALIDATE, C_SWEEP, C_QUIESCE, C_RELEASE,
     C_RESPOND, C_EVENT
   } cmd_state_t;
@@ -148,6 +148,10 @@ module host_unit
   logic        unmapped;
   logic        read_only;
   logic        drain_bad;
+  logic        unmapped_q;
+  logic        read_only_q;
+  logic        refuse_q;
+  logic        drain_bad_q;
   logic [32:0] drain_end;
   logic [30:0] region_end;
 
@@ -215,8 +219,18 @@ module host_unit
             cmd_op    <= cmd_data[95:88];
             cmd_field <= cmd_data[87:64];
             cmd_arg   <= cmd_data[63:0];
-            cmd_state <= C_EXEC;
+            cmd_state <= C_DECODE;
           end
+        end
+
+        // The address decode, the extent check and the drain check take a
+        // cycle of their own, so the execute step starts from registers.
+        C_DECODE: begin
+          unmapped_q  <= unmapped;
+          read_only_q <= read_only;
+          refuse_q    <= refuse;
+          drain_bad_q <= drain_bad;
+          cmd_state   <= C_EXEC;
         end
 
         C_EXEC: begin
@@ -226,8 +240,8 @@ module host_unit
             cmd_state  <= C_EVENT;
           end else case (cmd_op)
             HC_REG_WRITE: begin
-              if (unmapped || read_only) begin
-                bad_reason <= unmapped ? 3'd2 : 3'd3;
+              if (unmapped_q || read_only_q) begin
+                bad_reason <= unmapped_q ? 3'd2 : 3'd3;
                 cmd_state  <= C_EVENT;
               end else case (cmd_addr)
                 R_CONTROL:       port_enable   <= cmd_arg[3:0];
@@ -243,7 +257,7 @@ module host_unit
                 R_DESC_STAGE3:   stage3        <= cmd_arg[31:0];
                 R_DESC_COMMIT: begin
                   commit    <= 1'b1;
-                  if (refuse) cmd_state <= C_EVENT;
+                  if (refuse_q) cmd_state <= C_EVENT;
                   else        cmd_state <= C_FENCE_WAIT;
                 end
                 R_INVALIDATE: begin
@@ -257,7 +271,7 @@ module host_unit
             HC_PTE_WRITE: cmd_state <= C_PTE_WRITE;
             HC_DRAIN: begin
               bad_reason <= 3'd4;
-              if (drain_bad) cmd_state <= C_EVENT;
+              if (drain_bad_q) cmd_state <= C_EVENT;
               else           cmd_state <= C_DRAIN;
             end
             HC_BARRIER:   cmd_state <= C_BARRIER;

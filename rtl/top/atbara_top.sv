@@ -187,14 +187,33 @@ module atbara_top
   completion_t [PORTS-1:0]   cpl;
 
   // settings and status
-  logic [3:0]                port_enable;
-  logic [15:0]               backlog_limit;
-  logic [3:0]                walk_limit;
-  logic [3:0]                port_up;
+  logic [3:0]                port_enable, host_port_enable;
+  logic [15:0]               backlog_limit, host_backlog_limit;
+  logic [3:0]                walk_limit, host_walk_limit;
+  logic [3:0]                port_up, host_port_up;
+  logic [3:0][11:0][31:0]    host_port_counters;
   logic [3:0]                port_lost;
   logic [3:0][11:0][31:0]     port_counters;
   logic [3:0]                quiesce_ack;
   logic                      quiesce_req;
+
+  // ==========================================================================
+  // Settings and status between the host unit and the ports
+  // ==========================================================================
+  // The host unit sits at the bottom edge and the ports at the top, so these
+  // quasi-static values cross the die through one register each way.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_glue) begin
+      port_enable   <= '0;
+      host_port_up  <= '0;
+    end else begin
+      port_enable   <= host_port_enable;
+      host_port_up  <= port_up;
+    end
+    backlog_limit      <= host_backlog_limit;
+    walk_limit         <= host_walk_limit;
+    host_port_counters <= port_counters;
+  end
 
   // ==========================================================================
   // Ports
@@ -646,11 +665,11 @@ module atbara_top
     .drain_data     (drain_data),
     .core_clk       (core_clk),
     .core_rst       (core_rst_host),
-    .port_enable    (port_enable),
-    .backlog_limit  (backlog_limit),
-    .walk_limit     (walk_limit),
-    .port_up        (port_up),
-    .port_counters  (port_counters),
+    .port_enable    (host_port_enable),
+    .backlog_limit  (host_backlog_limit),
+    .walk_limit     (host_walk_limit),
+    .port_up        (host_port_up),
+    .port_counters  (host_port_counters),
     .ecc_corrected  ({xl_corrected, rgn_corrected}),
     .ecc_double     ({xl_double, rgn_double}),
     .walk_count     (walk_count),
