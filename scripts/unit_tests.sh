@@ -8,7 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/unit
 
-benches="prim:tb/prim/run.sh lookup:tb/unit/lookup/run.sh placement:tb/unit/placement/run.sh
+benches="common:tb/unit/common/run.sh prim:tb/prim/run.sh lookup:tb/unit/lookup/run.sh placement:tb/unit/placement/run.sh
 port:tb/unit/port/run.sh sdram:tb/unit/sdram/run.sh host:tb/unit/host/run.sh"
 
 for entry in $benches; do

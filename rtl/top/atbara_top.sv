@@ -172,9 +172,11 @@ module atbara_top
   logic      [PORTS:0]       wr_valid, wr_chan, wr_last, wr_ready;
   chan_cmd_t [PORTS:0]       wr_cmd;
 
-  // channels
+  // channels, each lane through a pipe stage beside its channel
   logic       [1:0]          main_valid, main_ready, prio_valid, prio_ready, resp_valid;
   chan_cmd_t  [1:0]          main_cmd, prio_cmd;
+  logic       [1:0]          lane_main_valid, lane_main_ready, lane_prio_valid, lane_prio_ready;
+  chan_cmd_t  [1:0]          lane_main_cmd, lane_prio_cmd;
   chan_resp_t [1:0]          resp;
   logic       [1:0]          drain_valid;
   logic       [1:0][31:0]    drain_data;
@@ -514,15 +516,39 @@ module atbara_top
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_chan
+    // The write path sits in the core and the host unit at the bottom, so
+    // both lanes reach the channel through a registered stage.
+    pipe_stage #(.WIDTH($bits(chan_cmd_t))) u_main_stage (
+      .clk       (core_clk),
+      .rst       (core_rst_chan[c]),
+      .in_valid  (main_valid[c]),
+      .in_data   (main_cmd[c]),
+      .in_ready  (main_ready[c]),
+      .out_valid (lane_main_valid[c]),
+      .out_data  (lane_main_cmd[c]),
+      .out_ready (lane_main_ready[c])
+    );
+
+    pipe_stage #(.WIDTH($bits(chan_cmd_t))) u_prio_stage (
+      .clk       (core_clk),
+      .rst       (core_rst_chan[c]),
+      .in_valid  (prio_valid[c]),
+      .in_data   (prio_cmd[c]),
+      .in_ready  (prio_ready[c]),
+      .out_valid (lane_prio_valid[c]),
+      .out_data  (lane_prio_cmd[c]),
+      .out_ready (lane_prio_ready[c])
+    );
+
     sdram_channel u_sdram (
       .core_clk         (core_clk),
       .core_rst         (core_rst_chan[c]),
-      .main_valid       (main_valid[c]),
-      .main_cmd         (main_cmd[c]),
-      .main_ready       (main_ready[c]),
-      .prio_valid       (prio_valid[c]),
-      .prio_cmd         (prio_cmd[c]),
-      .prio_ready       (prio_ready[c]),
+      .main_valid       (lane_main_valid[c]),
+      .main_cmd         (lane_main_cmd[c]),
+      .main_ready       (lane_main_ready[c]),
+      .prio_valid       (lane_prio_valid[c]),
+      .prio_cmd         (lane_prio_cmd[c]),
+      .prio_ready       (lane_prio_ready[c]),
       .resp_valid       (chan_resp_valid[c]),
       .resp             (chan_resp[c]),
       .sdram_clk        (sdram_clk),
