@@ -51,3 +51,32 @@ so they are not merged; the channel responses are registered once at the top
 before they fan out; `constraints/floorplan.py` puts each unit in a region
 (ports under their pins with row 22, channels at the left and right edges,
 host at the bottom with row 82, core in the middle with rows 46 and 70).
+
+## Run 2: local resets, registered responses, floorplan (commit c4a672d)
+
+All four seeds routed. Every clock but core_clk met its constraint on every
+seed, as the following table shows (MHz).
+
+| seed | core_clk (90) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | bridge_clk (100) |
+|---|---|---|---|---|---|
+| 1 | 69.80 fail | 145.20 | 135.15 / 137.99 / 150.42 / 132.96 | 190.91 | 129.99 |
+| 2 | 62.89 fail | 145.35 | 139.28 / 158.55 / 159.36 / 150.53 | 190.48 | 120.58 |
+| 3 | 69.71 fail | 135.69 | 154.56 / 141.10 / 155.18 / 141.48 | 191.24 | 133.64 |
+| 4 | 65.67 fail | 134.83 | 149.12 / 148.61 / 154.75 / 147.60 | 169.38 | 122.44 |
+
+Two core_clk paths remained, again mostly routing:
+
+    seeds 2, 4  u_host.u_host.cmd_field -> register decode and descriptor
+                extent check -> CONTROL write enable -> port_enable flop,
+                named after the port net and placed in the port region
+                                                  2.02 ns logic, 13.89 ns routing
+    seeds 1, 3  u_host.u_host.pte_chan -> channel B lane room (99,84)
+                -> channel A lane command (30,69) -> host state (52,83)
+                                                  1.65 ns logic, 12.69 ns routing
+
+Fixes for run 3: the host unit decodes a command in a state of its own
+before it executes it; the settings and status between the host unit and
+the ports cross through one register each way; each channel's main and
+priority lane enters through a registered valid and ready stage
+(`pipe_stage`) placed beside the channel; the host region reaches up beside
+the core.
