@@ -37,12 +37,14 @@ nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
 
 ## Build and test
 
-The test command is `make ci` (run by `.ci/run`, which installs pytest and
-docutils and checks that the tools are present). It lints the whole design,
-checks the LPF and the flow settings, runs the reference model tests, every
-unit testbench with its planted faults, the top-level cases `smoke`,
-`tag_reuse` and `walks_ahead` against the model, synthesizes the whole design,
-packs it for the device, and runs the planted-bug check of `tests/mutants.tsv`.
+The test command is `make ci`. `.ci/run` installs pytest and docutils,
+checks that the tools are present and runs the targets of `make ci` side by
+side, which took 8 min 17 s on a clean checkout of commit a3f74af with an
+empty HOME. The targets lint the whole design, check the LPF and the flow
+settings, run the reference model tests, every unit testbench with its
+planted faults and the top-level cases `smoke`, `tag_reuse` and
+`walks_ahead` against the model, synthesize the whole design, pack it for
+the device, and run the planted-bug check of `tests/mutants.tsv`.
 
 Runs outside CI:
 
@@ -52,7 +54,8 @@ Runs outside CI:
 | `make ooc` | each unit out of context at a third above its clock |
 | `make model` | both Murphi models and their planted faults (rumur) |
 | `make top` | every top-level case |
-| `make icarus` | the smoke case in Icarus |
+| `make icarus` | four-state run of the smoke case in Icarus to 300 µs |
+| `make unit-mutants` | the placement bench against its 40 planted faults |
 | `make release` | all of the above from a clean checkout |
 
 `build/` holds every output and is keyed on the content of each stage's
@@ -60,33 +63,44 @@ inputs, so a stage whose inputs did not change is reused.
 
 ## Status
 
-Figures below name their run and commit in `runs/`.
+Each figure below names the run record in `runs/` that holds it.
 
 Met:
-- Both protocol models pass and each of their planted faults is caught.
+- Both protocol models pass and each of their planted faults is caught
+  (`runs/model/README.md`).
 - The LPF places all 226 signals with their I/O standards and passes the
-  package-database check.
+  package-database check; nextpnr accepts it with every clock derived.
 - The whole design synthesizes and packs: 47,639 LUT cells (56%), 35,177
-  flip-flops, 109 EBRs, 4 PLLs (`runs/synth/README.md`).
-- Every unit closes out of context at a third above its clock except as
-  listed under known issues (`runs/ooc/`).
-- The top-level cases pass against the reference model on all four ports:
-  writes within a page, straddling a page, over several pages, misses then
-  hits, revoked key, read-only region, out-of-bounds length, translation
-  fault mid-write, a re-registered key tag, and hits queued behind walks on
-  every port (worst hit completion latency 3.60 µs).
+  flip-flops, 109 EBRs, 4 PLLs (`runs/synth/README.md`, commit 4f58c77).
+- Every unit closes out of context at a third above its clock
+  (`runs/ooc/`), except `port_rx` as listed below.
+- The top-level cases pass against the reference model on all four ports
+  with the receive clocks at up to 100 ppm and jitter: writes within a page,
+  straddling a page, over several pages, misses then hits, revoked key,
+  read-only region, out-of-bounds length, translation fault mid-write,
+  refused descriptors, a re-registered key tag, and hits queued behind walks
+  on every port, worst hit completion latency 3.60 µs (`runs/sim/README.md`,
+  commit eb70078).
+- No control output is unknown after reset in a 300 µs four-state Icarus run
+  (`runs/sim/README.md`).
+- Place and route run 2 met sdram_clk, all four receive clocks, tx_clk and
+  bridge_clk on all four seeds (`runs/pnr/README.md`).
 
-Open: see known issues.
+Open:
+- core_clk is not met on the full device (run 2: 62.9 to 69.8 MHz against
+  90 MHz; run 3 in `runs/pnr/README.md`).
+- The items under known issues.
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| Full-device timing | see `runs/pnr/README.md` for the first place and route |
-| Double-bit ECC, full-buffer miss, per-domain reset and link-loss cases at the top level | not written yet; the unit benches cover ECC, abort and SDRAM replay at unit level |
+| core_clk on the full device | long routes between the host unit, the channels and the ports; each run's cause and fix is in `runs/pnr/README.md` |
+| Double-bit ECC, full-buffer miss, per-domain reset, link-loss and SDRAM-reset cases at the top level | not written yet; the testbench has no stored-bit injection or per-domain reset control. ECC, abort and SDRAM replay are covered by unit benches only |
 | Requirements 2 to 4 on full-length runs | not run yet |
-| Line coverage, netlist smoke test, four-state Icarus run of the top | not run yet |
-| Byte and violation counters for the first 256 regions | not built (later step of the requirements) |
+| Line coverage and the netlist smoke test | not run yet |
+| Byte and violation counters for the first 256 regions | not built (a later step of the requirements) |
+| Walker read tag | the walker tags every read alike, so a read repeated after an SDRAM reset could be taken as the answer to its next read |
 | PHY management registers | `phy_mgmt` is built and unit-tested, but no host register reaches it, so the PHY interrupt mask is not set at start-up |
 | Clock-crossing check | no script yet checks that Gray sources change one bit per cycle or bounds the routed crossing delays |
 | SDRAM channel LUTs | 2,830 against the specification's 2,500 per channel |
@@ -94,4 +108,5 @@ Open: see known issues.
 | `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it |
 | Bridge outputs | leave from fabric registers, not I/O-cell registers; the bridge budget in `doc/clocks.rst` rests on assumed figures |
 | Quiesce answer | means the words were taken by the write path, not yet written to SDRAM |
-| External timing | nextpnr does not time I/O paths; every interface budget uses assumed figures |
+| External timing | nextpnr does not time I/O paths or hold; every interface budget uses assumed figures |
+| Top-level cases dump few pages | walks_ahead compares 6 of its 50 pages per port; the rest are checked by completion only |
