@@ -324,7 +324,7 @@ drain     drain share of 49 to 52.5 MB/s under full write load, at least
 refresh   refresh rate under load
 streams   four streams in one bank on different rows at 70% efficiency or more
 reset     SDRAM reset in mid-traffic, every fence and walker read answered,
-          data verified
+          array compared with the reference memory
 inject    commands slipped onto the pins, for the part model's own checks
 host      host fences in the priority lane in order, then an SDRAM reset
 ========  ===================================================================
