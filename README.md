@@ -88,7 +88,8 @@ Met:
 
 Open:
 - core_clk is not met on the full device (run 2: 62.9 to 69.8 MHz against
-  90 MHz; run 3 in `runs/pnr/README.md`).
+  90 MHz). Run 3, with the fixes for run 2's paths, was stopped in a
+  congested routing and gave no routed figure (`runs/pnr/README.md`).
 - The items under known issues.
 
 ## Known issues

@@ -80,3 +80,28 @@ the ports cross through one register each way; each channel's main and
 priority lane enters through a registered valid and ready stage
 (`pipe_stage`) placed beside the channel; the host region reaches up beside
 the core.
+
+## Run 3: host decode stage, host-port registers, lane pipe stages (commit a3f74af)
+
+Placement finished on all four seeds with core_clk estimated at 58.1 to
+59.8 MHz, against 44.1 to 47.1 MHz estimated in run 2, whose routed figures
+came out 63 to 70 MHz. Routing was far more congested than in run 2: after
+about 75 minutes of router time seed 4 still had 10,232 overused wires at
+415,000 arcs (run 2's seed 2 finished at 285,000 arcs), and the other seeds
+had 40,000 to 66,000. The run was stopped there, so it gives no routed
+figure. Its last post-placement estimates were the following.
+
+| clock | seed 4 estimate | target |
+|---|---|---|
+| core_clk | 59.83 MHz | 90.00 MHz |
+| sdram_clk | 111.17 MHz | 133.33 MHz |
+| rx 0 / 1 / 2 / 3 | 115.06 / 110.34 / 133.42 / 100.01 MHz | 125.02 MHz |
+| tx_clk | 194.14 MHz | 125.00 MHz |
+| bridge_clk | 114.73 MHz | 100.00 MHz |
+
+The likely cause of the congestion, not yet confirmed by a run, is the host
+region widened to overlap the core region, which let the host unit's logic
+spread into the core's routing, and the 1,536 status flops added at the top
+level without a region. The next run should keep the host region at the
+bottom edge as in run 2 and keep the new registers and stages, which remove
+the run 2 paths by construction.
