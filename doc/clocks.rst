@@ -205,8 +205,8 @@ domain, because ft_clk runs only while the bridge is out of reset.
 5 Clock crossings
 =================
 
-Every crossing uses one of the shared primitives of ``rtl/common``, as listed
-in the following table. ``async_fifo`` has Gray-coded pointers that move by at
+Every crossing uses one of the shared primitives of ``rtl/common`` or one of
+the SDRAM unit's dual-clock FIFOs, as listed in the following table. ``async_fifo`` has Gray-coded pointers that move by at
 most one step per source cycle, ``cdc_count`` carries a Gray event count that
 steps at most once per source cycle, ``cdc_handshake`` holds its data stable
 from request to acknowledgement, and ``cdc_sync`` is a two-flop synchronizer
@@ -220,14 +220,17 @@ rx_clk[n]   core_clk    frame data                                          dual
                                                                             behind a committed descriptor
 core_clk    rx_clk[n]   freed buffer words, frames done, writes closed      ``cdc_count``, one step per core cycle each
 core_clk    rx_clk[n]   port enable                                         ``cdc_sync``, level
+core_clk    tx_clk      port enable                                         ``cdc_sync``, level
 core_clk    rx_clk[n]   backlog limit, walk limit                           ``cdc_handshake``
 rx_clk[n]   tx_clk      ACK, NAK and receiver-not-ready requests            ``async_fifo``
 rx_clk[n]   core_clk    clock activity                                      ``cdc_sync``, toggle
 rx_clk[n]   core_clk    in-band link status                                 ``cdc_sync``, level
 rx_clk[n]   core_clk    port counters                                       ``cdc_handshake``, snapshot
-core_clk    sdram_clk   write, read and fence commands with data, per       ``async_fifo`` per lane, entries freed only
-                        channel, main and priority lanes                    when retired
-sdram_clk   core_clk    walker read data, fence acknowledgements            ``async_fifo`` per channel
+core_clk    sdram_clk   write, read and fence commands with data, per       ``sdram_queue`` per lane, a dual-clock FIFO
+                        channel, main and priority lanes                    with Gray pointers through ``cdc_sync``,
+                                                                            entries freed only when retired
+sdram_clk   core_clk    walker read data, fence acknowledgements            ``sdram_resp_fifo`` per channel, a dual-clock
+                                                                            FIFO with Gray pointers through ``cdc_sync``
 sdram_clk   bridge_clk  drain data                                          ``async_fifo`` in EBR, one per channel
 bridge_clk  core_clk    host commands in order                              ``async_fifo``
 bridge_clk  core_clk    completion ring consumer index                      ``cdc_handshake``, bypasses the command order

@@ -2,19 +2,34 @@
 # ============================================================================
 # pnr.sh : place and route the whole image on several seeds
 # ============================================================================
-# usage: scripts/pnr.sh [SEED...]   (default: the committed seed and three others)
-# Every seed runs side by side, each on one core. A seed passes when routing
-# ends and every clock meets its constraint; the run fails unless the
-# committed seed and at least one other seed pass.
+# usage: scripts/pnr.sh [--router router1|router2] [SEED...]
+# Seeds default to the committed seed and three others, and the router to
+# PNR_ROUTER or router1. Every seed runs side by side, each on one core. A
+# seed passes when routing ends, every clock meets setup and the tool flags
+# no hold violation; the run fails unless the committed seed and at least
+# one other seed pass.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+router=${PNR_ROUTER:-router1}
+if [ "${1:-}" = --router ]; then
+  router=${2:?--router needs router1 or router2}
+  shift 2
+fi
+case $router in
+  router1|router2) ;;
+  *) echo "pnr: unknown router $router" >&2; exit 1 ;;
+esac
 
 committed_seed=$(cat constraints/seed)
 seeds=${*:-"$committed_seed 2 3 4"}
 json=build/synth/current/atbara_top.json
 [ -f "$json" ] || { echo "pnr: no netlist, run synthesis first" >&2; exit 1; }
 synth_key=$(readlink build/synth/current)
-key=$(scripts/key.sh "$json" constraints/atbara.lpf constraints/floorplan.py scripts/pnr.sh scripts/dump_placement.py)
+
+# run key, router included
+key=$( { scripts/key.sh "$json" constraints/atbara.lpf constraints/floorplan.py scripts/pnr.sh \
+           scripts/dump_placement.py; echo "router $router"; } | sha256sum | cut -c1-16)
 out=build/pnr/$key
 mkdir -p "$out"
 ln -sfn "$key" build/pnr/current
@@ -28,7 +43,8 @@ run_seed() {
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
     --lpf constraints/atbara.lpf --pre-place constraints/floorplan.py \
     --post-route scripts/dump_placement.py \
-    --placer static --seed "$seed" --report "$dir/report.json" \
+    --placer static --router "$router" --seed "$seed" \
+    --report "$dir/report.json" --detailed-timing-report \
     --textcfg "$dir/atbara.config" -l "$dir/pnr.log" -q > /dev/null 2>&1 || status=$?
   echo "$status" > "$dir/status"
   touch "$dir/done"
@@ -37,21 +53,24 @@ run_seed() {
 for seed in $seeds; do run_seed "$seed" & done
 wait
 
-# figures
+# figures per seed
 pass_committed=0; pass_other=0
 for seed in $seeds; do
   dir=$out/seed$seed
   status=$(cat "$dir/status")
-  clocks=$(grep -E "Max frequency for clock" "$dir/pnr.log" | tail -n 12 || true)
-  fails=$(grep -c "FAIL at" <<<"$clocks" || true)
   echo "seed $seed: nextpnr exit $status"
-  sed 's/^/  /' <<<"$clocks"
+  report=()
+  [ -f "$dir/report.json" ] && report=(--report "$dir/report.json")
   [ -f "$dir/placement.txt" ] && scripts/placement_png.py "$dir/placement.txt" "$dir/placement.png"
-  if [ "$status" = 0 ] && [ -n "$clocks" ] && [ "$fails" = 0 ]; then
+  if scripts/pnr_report.py "$dir/pnr.log" --status "$status" "${report[@]}" > "$dir/figures.txt"; then
     if [ "$seed" = "$committed_seed" ]; then pass_committed=1; else pass_other=1; fi
   fi
+  cat "$dir/figures.txt"
+  scripts/check_cdc.py "$dir/pnr.log" --netlist "$json" > "$dir/crossings.txt" || true
+  sed -n -e 's/^  fail: /  crossing fault: /p' -e 's/^  result: /  crossings: /p' "$dir/crossings.txt"
 done
-echo "pnr: synth $synth_key, pnr $key"
+
+echo "pnr: synth $synth_key, pnr $key, $router"
 if [ $pass_committed -eq 1 ] && [ $pass_other -eq 1 ]; then
   echo "pnr: passed"
 else

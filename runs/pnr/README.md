@@ -3,9 +3,119 @@
 Each run places and routes `build/synth/current/atbara_top.json` with
 `scripts/pnr.sh` (nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 8
 --placer static`, the committed LPF, every clock constrained, no allow-fail
-option). nextpnr-ecp5 reports setup slack only; it does not analyse hold, so
-hold is judged by the I/O-cell registers on every external interface and by
-the synchronizers on every crossing (see the clock plan).
+option). The router is router1 unless `--router router2` or `PNR_ROUTER` is
+given, and the router is part of the run key. For every seed,
+`scripts/pnr_report.py` writes `figures.txt` (setup and hold per clock) and
+`scripts/check_cdc.py` writes `crossings.txt` (routed delay of every clock
+crossing and the synchronizer check on the netlist). A seed passes only when
+routing finished, every clock meets its setup constraint and the tool flags no
+hold violation. A log without the routed timing report, or with a line the
+parser does not know, fails the seed.
+
+## Hold analysis of nextpnr-ecp5 0.11.1
+
+nextpnr-ecp5 0.11.1 runs a hold (minimum delay) check in its last timing
+analysis after routing. It was read in the nextpnr source (timing analyser,
+functions `get_min_delay_violations`, `walk_forward` and
+`build_critical_path_report`, the context's `getNetinfoRouteDelay`, and the
+ECP5 `getPortClockingInfo`) and tried on small designs placed on the
+LFE5U-85F, speed 8, CABGA554. The check works as follows.
+
+* Only register inputs are endpoints (slice DI, M, CE and LSR, distributed
+  RAM write pins, block RAM inputs and I/O register inputs).
+* A path is checked only when its launch and capture clock are the same net
+  and edge, or are related, that is derived from one net through
+  combinational cells. Paths from pins, paths to pins, paths between
+  unrelated clocks and paths between the two edges of one clock are never
+  checked.
+* The arrival uses the minimum clock-to-Q and cell delays but the same routed
+  delay as setup, which is the sum of the maximum pip delays.
+* The hold times come from the speed 8 cell data (0.232 ns for slice DI and
+  M, 0.116 ns for CE, 0.323 ns at most for a DP16KD input). I/O registers are
+  given zero hold.
+* Clock skew is the routed delay of the clock net to each register, but the
+  delay of a global clock net is taken as zero, so every path on a global
+  clock is analysed without skew.
+* Between related clocks the tool adds the delay of the cells that derive one
+  clock from the other (routing excluded) with the opposite sign to the
+  physical one. It flags the path whose launch clock is late and credits the
+  path whose capture clock is late, which is the one at risk.
+* The log lists violations only (`N Hold/min time violations`, then up to ten
+  paths, each as an error naming the clock or the pair), and any violation
+  makes the exit status 1 unless `--timing-allow-fail` is given. The
+  `--report` file has no hold figure. With `--detailed-timing-report` it has
+  the minimum and maximum arrival at every endpoint.
+
+The small designs gave the following results (scratch builds, not kept in the
+repository).
+
+| design | result |
+|---|---|
+| 64-flop shift register, clock on a global | exit 0, no hold line, earliest arrival 0.645 ns (0.328 ns clock-to-Q and 0.317 ns routing; the latest is 0.711 ns with the same 0.317 ns of routing) |
+| same, `--no-promote-globals`, stages split between two far regions | setup path shows `clk-skew 4.62`, no hold line (its data route of 5.34 ns is longer than the skew) |
+| flop pair, one clock derived from the other through one LUT4 | every clock passes setup, one hold violation, exit 1, `0 warnings, 1 error` |
+| same through eight LUT4 cells | `Clock to clock delay ... 1.44 ns` (8 x 0.18 ns), `Max frequency for posedge c[8] -> posedge clk: -694.44 MHz (FAIL ...)` |
+
+The hold violation of the one-LUT design reads:
+
+    ERROR: Hold/min time violation for path 'posedge c[1]' -> 'posedge clk$TRELLIS_IO_IN':
+    Info: clk-to-clk -0.18 -0.18 Net  (57,2) -> (56,2)
+    Info:   clk-skew -0.55 -0.73 Net  (57,2) -> (56,2)
+    Info:   clk-to-q  0.33 -0.40 Source b_TRELLIS_FF_Q.Q
+    Info:    routing  0.52  0.12 Net b (57,2) -> (56,2)
+    Info:       hold -0.23 -0.11 Source e_TRELLIS_FF_Q.M
+
+Every clock of this design is promoted to a global net (the logs of runs 1
+and 2 name all nine as `$glbnet$`), and none is derived from another in
+fabric. The tool's check therefore covers every same-clock register path, but
+without skew, and with no skew it cannot fail, because the smallest slice
+clock-to-Q (0.328 ns) already exceeds the largest hold time (0.323 ns). No run
+has printed a hold line. Hold is therefore reported and judged as in the
+following table.
+
+| paths | figure in `figures.txt` | how hold is judged |
+|---|---|---|
+| within one global clock | violations flagged by the tool, and the earliest arrival from the detailed report less 0.323 ns | the tool's check, plus the printed margin, which is what is left for the skew of the global clock tree; the tool gives no skew figure for it |
+| between clocks | none | not a hold question, because every crossing is resynchronized, and the routed delays are bounded in `crossings.txt` |
+| I/O | none, the tool never analyses them | the interface budgets of the clock plan, section 3, whose assumed figures are marked |
+| tx_clk_90 | no paths within the clock | its only load is the TXC output register, covered by the RGMII transmit budget |
+
+A design with related clocks fails `pnr_report.py`, because the tool's
+setup and hold figures for that pair cannot be used. A clock that is not on a
+global net also fails it.
+
+## Clock crossings in run 2
+
+`check_cdc.py` takes the crossings of section 5 of the clock plan, adds the
+return direction of every `async_fifo` and `cdc_handshake`, and compares each
+with the `Max delay` lines of the routed log. The bound is the plan's, one
+period of the destination clock. A crossing without a report, a delay at or
+above the bound, or a routed clock pair that the plan does not list fails.
+The routed delay is a bound on the skew between the bits of a Gray pointer,
+because every bit's delay lies between zero and the maximum. Pin inputs are
+listed with their delay but have no bound in the plan.
+
+On the four logs of run 2 every listed crossing is well inside its bound (the
+largest is sdram_clk to core_clk, 4.62 ns against 11.11 ns, a reset-seen
+synchronizer). One routed pair is missing from the plan: core_clk to tx_clk,
+the port enable into each transmitter (`g_port[n].u_tx.u_enable`, a
+`cdc_sync`). The plan needs that row.
+
+With `--netlist`, the check also follows every register and RAM input of the
+synthesized netlist back through LUTs and carry cells to its launching
+registers, and requires each input that another clock launches to belong to
+an instance of `cdc_sync`, `async_fifo`, `cdc_count`, `cdc_handshake` or
+`reset_sync`. Instances are matched by name against the RTL, because the
+flattened netlist keeps no module names. On the current netlist (synthesis
+key 334d9fadb2c0ee48) it finds 492 inputs outside that library: the SDRAM lane
+queues (`sdram_queue`, 344 inputs into sdram_clk) and response FIFOs
+(`sdram_resp_fifo`, 148 inputs into core_clk) are dual-clock FIFOs of the
+SDRAM unit, with `cdc_sync` on their pointers, where the plan names
+`async_fifo`. It also finds the core_clk to tx_clk crossing above. The check
+does not look at pin inputs, at paths through block RAM contents, or at what
+a synchronizer's output drives, and it does not prove the FIFOs' pointer
+coding. Neither the crossing faults nor this netlist result stop a seed from
+passing in `pnr.sh`; they are printed with each seed.
 
 ## Run 1: no floorplan (commit 4f58c77 netlist)
 
