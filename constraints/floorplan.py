@@ -4,9 +4,9 @@
 # The device grid is 126 x 95 tiles with block RAM rows at y = 22, 46, 70
 # and 82. Ports sit under their pins on the top edge with their buffers in
 # row 22, the SDRAM channels beside their pins on the left and right edges,
-# the host logic in the lower half with row 82, and the core between them
-# with the region table and the cache in rows 46 and 70. The host and core
-# regions overlap, so the host unit's core-side logic can sit by the core.
+# the host logic along the bottom edge with row 82, and the core between
+# them with the region table and the cache in rows 46 and 70. Each registered
+# boundary stage sits in the region of the unit it serves.
 
 from collections import Counter
 
@@ -15,7 +15,7 @@ regions = {
     "ports_right": (64, 1, 124, 30),
     "sdram_a":     (1, 8, 30, 84),
     "sdram_b":     (96, 8, 125, 84),
-    "host":        (16, 56, 110, 94),
+    "host":        (16, 74, 110, 94),
     "core":        (22, 28, 104, 80),
 }
 
@@ -34,7 +34,18 @@ owners = [
     ("g_chan[0].u_prio_stage.", "sdram_a"),
     ("g_chan[1].u_main_stage.", "sdram_b"),
     ("g_chan[1].u_prio_stage.", "sdram_b"),
+    ("g_port[0].u_stats.", "ports_left"),
+    ("g_port[1].u_stats.", "ports_left"),
+    ("g_port[2].u_stats.", "ports_right"),
+    ("g_port[3].u_stats.", "ports_right"),
+    ("u_phy.", "ports_left"),
+    ("g_chan[0].u_resp_reg.", "sdram_a"),
+    ("g_chan[1].u_resp_reg.", "sdram_b"),
     ("u_host.", "host"),
+    ("u_host_edge.", "host"),
+    ("u_bus_core.", "core"),
+    ("u_bus_ports.", "core"),
+    ("u_core_stats.", "core"),
     ("g_port[0].u_place.", "core"),
     ("g_port[1].u_place.", "core"),
     ("g_port[2].u_place.", "core"),

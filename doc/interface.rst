@@ -276,9 +276,25 @@ address          name              access  reset         effect
 0x0018           R_ECC_CORRECTED   RO      0x00000000    halves saturate at 0xFFFF
 0x0019           R_ECC_DOUBLE      RO      0x00000000    halves saturate at 0xFFFF
 0x001A           R_WALKS           RO      0x00000000    wraps
-0x0100 + 0x20 n  RP_* of port n    RO      0x00000000    offsets 0x00 to 0x09, 32-bit counts that
+0x0020           R_PHY_CONTROL     RW      0x00000000    bit n set holds PHY n in reset
+0x0021           R_MDIO_COMMAND    RW      0x00000000    a write starts an MDIO frame and is
+                                                         executed once the PHY's MDIO engine is
+                                                         free, so it holds later commands for up
+                                                         to one frame (29 µs)
+0x0024 + n       R_MDIO_RESULT n   RO      0x00000000    last frame finished on PHY n
+0x0100 + 0x20 n  RP_* of port n    RO      0x00000000    offsets 0x00 to 0x0B, 32-bit counts that
                                                          wrap
 ===============  ================  ======  ============  ==========================================
+
+An MDIO write frame sends the command's data to the register, and a read
+frame returns the register's value in R_MDIO_RESULT of that PHY. The result
+sequence field grows by one for each finished frame, so the host can tell a
+new result from the previous one. A PHY interrupt starts a read of the PHY's
+interrupt status register (register 19), whose result is marked by bit 30.
+The interrupt mask of each PHY is set by the host with an MDIO write after
+start-up, to link changes only. A PHY leaves its power-up reset 10 ms after
+configuration, and a core reset clears R_PHY_CONTROL without taking the PHYs
+through reset.
 
 A read of an unmapped address returns zero. A read or write of an unmapped
 address also raises EV_BAD_COMMAND with reason 2, and a write to a read-only

@@ -441,6 +441,12 @@ address                   name              contents
 0x0018                    R_ECC_CORRECTED   [15:0] region table, [31:16] translation cache
 0x0019                    R_ECC_DOUBLE      [15:0] region table, [31:16] translation cache
 0x001A                    R_WALKS           walks finished, demand and prefetch
+0x0020                    R_PHY_CONTROL     [3:0] PHY reset request, bit n for PHY n
+0x0021                    R_MDIO_COMMAND    [31] write, [30] busy (read only), [25:24] PHY,
+                                            [20:16] register, [15:0] write data
+0x0024 + n                R_MDIO_RESULT     [31] valid, [30] read started by the PHY interrupt,
+                                            [29] write, [28:25] result sequence, [20:16] register,
+                                            [15:0] read data
 0x0100 + 0x20 n + 0x00    RP_FRAMES_OK      frames admitted on port n
 0x0100 + 0x20 n + 0x01    RP_FCS_ERRORS     frames dropped for a bad FCS
 0x0100 + 0x20 n + 0x02    RP_HDR_ERRORS     frames dropped for a header error
@@ -644,6 +650,14 @@ or invalidate are executed without waiting for its acknowledgement, except the
 next commit or invalidate, which waits for the sweep in progress. A barrier
 is acknowledged after all earlier commands have taken effect and their
 answers have been posted.
+
+Registers held outside the host unit (the ECC and walk counters, the PHY
+registers and the port counters) are reached over a register bus with two
+registered hops, one in the core and one below the ports. The host unit
+sends one access at a time and waits for its answer, which comes after a
+variable number of cycles, so register accesses keep command order. A target
+that takes several cycles, such as a counter held in block RAM, fits the same
+bus.
 
 A drain is split into stripe reads, each issued with its FIFO space reserved,
 and its data are returned as drain records of at most one stripe each. The

@@ -8,7 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 pkg=rtl/pkg/atb_pkg.sv
-common="rtl/common/cdc_sync.sv rtl/common/cdc_count.sv rtl/common/cdc_handshake.sv rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/reset_sync.sv"
+common="rtl/common/pipe_stage.sv rtl/common/pipe_reg.sv rtl/common/cdc_sync.sv rtl/common/cdc_count.sv rtl/common/cdc_handshake.sv rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/common/reset_sync.sv"
 port="rtl/port/port_pkg.sv"
 
 declare -A files clocks
@@ -26,8 +26,12 @@ files[transport_rx]="$pkg $port $common rtl/port/transport_rx.sv"
 clocks[transport_rx]="clk=167"
 files[port_tx]="$pkg $port $common rtl/port/port_tx.sv"
 clocks[port_tx]="clk=167"
-files[phy_mgmt]="rtl/port/phy_mgmt.sv"
-clocks[phy_mgmt]="clk=120"
+files[phy_regs]="$pkg rtl/port/phy_mgmt.sv rtl/port/phy_regs.sv"
+clocks[phy_regs]="clk=120"
+files[port_stats]="$pkg rtl/top/port_stats.sv"
+clocks[port_stats]="clk=120"
+files[core_stats]="$pkg rtl/top/core_stats.sv"
+clocks[core_stats]="clk=120"
 files[sdram_channel]="$pkg $common $(ls rtl/sdram/*.sv)"
 clocks[sdram_channel]="core_clk=120 sdram_clk=178"
 files[host_block]="$pkg $common $(ls rtl/host/*.sv)"

@@ -27,12 +27,12 @@ module host_unit
   output logic [15:0]             backlog_limit,
   output logic [3:0]              walk_limit,
 
-  // status and counters
+  // status
   input  logic [3:0]              port_up,
-  input  logic [3:0][11:0][31:0]   port_counters,
-  input  logic [31:0]             ecc_corrected,
-  input  logic [31:0]             ecc_double,
-  input  logic [31:0]             walk_count,
+
+  // register bus to the targets outside the host unit
+  output reg_req_t                bus_req,
+  input  reg_resp_t               bus_resp,
 
   // events from the region table (0) and the translation cache (1)
   input  logic [1:0]              ev_valid,
@@ -128,8 +128,8 @@ module host_unit
   // ==========================================================================
   // Command processor
   // ==========================================================================
-  typedef enum logic [3:0] {
-    C_IDLE, C_DECODE, C_EXEC, C_READ, C_PTE_WRITE, C_PTE_FENCE, C_DRAIN, C_BARRIER,
+  typedef enum logic [4:0] {
+    C_IDLE, C_DECODE, C_EXEC, C_READ, C_BUS, C_PTE_WRITE, C_PTE_FENCE, C_DRAIN, C_BARRIER,
     C_FENCE_WAIT, C_REGION, C_INVALIDATE, C_SWEEP, C_QUIESCE, C_RELEASE,
     C_RESPOND, C_EVENT
   } cmd_state_t;
@@ -147,6 +147,13 @@ module host_unit
   logic        bad_enables;
   logic        unmapped;
   logic        read_only;
+  logic        external;
+  logic        external_q;
+  logic        bus_valid;
+  logic        bus_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [31:0] bus_data;
   logic        drain_bad;
   logic        unmapped_q;
   logic        read_only_q;
@@ -181,7 +188,11 @@ module host_unit
   assign cmd_addr    = cmd_field[15:0];
   assign unmapped    = !register_mapped(cmd_addr);
   assign read_only   = cmd_addr <= R_VERSION || cmd_addr == R_STATUS || cmd_addr == R_RING_PRODUCER
-                       || cmd_addr == R_TIMESTAMP || cmd_addr >= R_ECC_CORRECTED;
+                       || cmd_addr == R_TIMESTAMP || (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS)
+                       || cmd_addr[15:2] == R_MDIO_RESULT[15:2] || cmd_addr >= R_PORT_BASE;
+  assign external    = (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS) || cmd_addr == R_PHY_CONTROL
+                       || cmd_addr == R_MDIO_COMMAND || cmd_addr[15:2] == R_MDIO_RESULT[15:2]
+                       || cmd_addr[15:7] == R_PORT_BASE[15:7];
   assign cmd_pa      = {cmd_field, 3'b000};
   assign cmd_pop     = cmd_state == C_IDLE && cmd_valid;
   assign fences_idle = fences_open[0] == 8'd0 && fences_open[1] == 8'd0;
@@ -211,7 +222,9 @@ module host_unit
       stage1        <= '0;
       stage2        <= '0;
       stage3        <= '0;
+      bus_valid <= 1'b0;
     end else begin
+      bus_valid <= 1'b0;
       case (cmd_state)
         C_IDLE: begin
           if (cmd_valid) begin
@@ -228,6 +241,7 @@ module host_unit
         C_DECODE: begin
           unmapped_q  <= unmapped;
           read_only_q <= read_only;
+          external_q  <= external && !unmapped;
           refuse_q    <= refuse;
           drain_bad_q <= drain_bad;
           cmd_state   <= C_EXEC;
@@ -243,6 +257,9 @@ module host_unit
               if (unmapped_q || read_only_q) begin
                 bad_reason <= unmapped_q ? 3'd2 : 3'd3;
                 cmd_state  <= C_EVENT;
+              end else if (external_q) begin
+                bus_valid <= 1'b1;
+                cmd_state     <= C_BUS;
               end else case (cmd_addr)
                 R_CONTROL:       port_enable   <= cmd_arg[3:0];
                 R_BACKLOG_LIMIT: backlog_limit <= cmd_arg[15:0];
@@ -267,7 +284,10 @@ module host_unit
                 default: ;
               endcase
             end
-            HC_REG_READ:  cmd_state <= C_READ;
+            HC_REG_READ: begin
+              bus_valid <= external_q;
+              cmd_state     <= external_q ? C_BUS : C_READ;
+            end
             HC_PTE_WRITE: cmd_state <= C_PTE_WRITE;
             HC_DRAIN: begin
               bad_reason <= 3'd4;
@@ -283,6 +303,14 @@ module host_unit
         end
 
         C_READ: cmd_state <= C_RESPOND;
+
+        // a target outside the host unit answers after any number of cycles
+        C_BUS: begin
+          if (bus_resp.valid) begin
+            bus_data  <= bus_resp.data;
+            cmd_state <= (cmd_op == HC_REG_READ) ? C_RESPOND : C_IDLE;
+          end
+        end
 
         C_PTE_WRITE: if (pte_ready) cmd_state <= C_PTE_FENCE;
 
@@ -319,40 +347,23 @@ module host_unit
     end
   end
 
-  // port counters as one list, port major
-  logic [31:0] counter_list [48];
-
-  for (genvar p = 0; p < 4; p++) begin : g_port_counters
-    for (genvar k = 0; k < 12; k++) begin : g_counter
-      assign counter_list[12 * p + k] = port_counters[p][k];
-    end
-  end
-
-  // Register read in two stages, through C_EXEC and C_READ, so the value is
-  // ready when C_RESPOND starts.
-  logic [31:0] read_counter;
-  logic [31:0] read_other;
-  logic        read_port;
-
+  // register bus request, valid set by the command processor
   always_ff @(posedge clk) begin
-    read_counter <= counter_value(cmd_addr[6:0]);
-    read_other   <= register_value(cmd_addr);
-    read_port    <= cmd_addr[15:7] == R_PORT_BASE[15:7];
-    read_value   <= read_port ? read_counter : read_other;
+    bus_write <= cmd_op == HC_REG_WRITE;
+    bus_addr  <= cmd_addr;
+    bus_wdata <= cmd_arg[31:0];
   end
 
-  function automatic logic [31:0] counter_value(input logic [6:0] addr);
-    logic [31:0] value;
-    value = 32'd0;
-    for (int k = 0; k < 48; k++)
-      if (addr[6:5] == 2'(k / 12) && addr[4:0] == 5'(k % 12)) value = value | counter_list[k];
-    return value;
-  endfunction
+  assign bus_req = '{valid: bus_valid, write: bus_write, addr: bus_addr, data: bus_wdata};
+
+  // local registers, read through C_EXEC and C_READ
+  always_ff @(posedge clk) read_value <= register_value(cmd_addr);
 
   function automatic logic register_mapped(input logic [15:0] addr);
     if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd12;
     return addr <= R_TIMESTAMP || (addr >= R_DESC_STAGE0 && addr <= R_INVALIDATE)
-           || (addr >= R_ECC_CORRECTED && addr <= R_WALKS);
+           || (addr >= R_ECC_CORRECTED && addr <= R_WALKS) || addr == R_PHY_CONTROL
+           || addr == R_MDIO_COMMAND || addr[15:2] == R_MDIO_RESULT[15:2];
   endfunction
 
   function automatic logic [31:0] register_value(input logic [15:0] addr);
@@ -373,9 +384,6 @@ module host_unit
       R_DESC_STAGE1:   value = stage1;
       R_DESC_STAGE2:   value = stage2;
       R_DESC_STAGE3:   value = stage3;
-      R_ECC_CORRECTED: value = ecc_corrected;
-      R_ECC_DOUBLE:    value = ecc_double;
-      R_WALKS:         value = walk_count;
       default: ;
     endcase
     return value;
@@ -385,7 +393,7 @@ module host_unit
   always_comb begin
     if (cmd_op == HC_REG_READ) begin
       resp_word0 = {REC_READ_DATA, 12'b0, cmd_addr};
-      resp_word1 = read_value;
+      resp_word1 = external_q ? bus_data : read_value;
     end else if (cmd_op == HC_BARRIER) begin
       resp_word0 = {REC_CMD_ACK, 4'b0, HC_BARRIER, 16'b0};
       resp_word1 = {16'b0, cmd_field[15:0]};

@@ -274,6 +274,9 @@ package atb_pkg;
   localparam logic [15:0] R_ECC_CORRECTED = 16'h0018;  // [15:0] region, [31:16] cache
   localparam logic [15:0] R_ECC_DOUBLE    = 16'h0019;
   localparam logic [15:0] R_WALKS         = 16'h001A;
+  localparam logic [15:0] R_PHY_CONTROL   = 16'h0020;  // [3:0] PHY reset request
+  localparam logic [15:0] R_MDIO_COMMAND  = 16'h0021;  // {write, busy, 4'b0, phy[1:0], 3'b0, reg[4:0], data[15:0]}
+  localparam logic [15:0] R_MDIO_RESULT   = 16'h0024;  // PHY n at 0x0024 + n
   localparam logic [15:0] R_PORT_BASE     = 16'h0100;  // port n at 0x0100 + 0x20 n
   // port registers, offsets from the port base
   localparam logic [4:0]  RP_FRAMES_OK    = 5'h00;
@@ -288,5 +291,22 @@ package atb_pkg;
   localparam logic [4:0]  RP_MISS_STALLS  = 5'h09;
   localparam logic [4:0]  RP_SYNC_DROPS   = 5'h0A;
   localparam logic [4:0]  RP_REPLY_DROPS  = 5'h0B;
+
+  // ==========================================================================
+  // Register bus, host unit to the register targets
+  // ==========================================================================
+  // One access at a time. Exactly one target answers each request, after
+  // any number of cycles, with read data or zero for a write.
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } reg_req_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [31:0] data;
+  } reg_resp_t;
 
 endpackage

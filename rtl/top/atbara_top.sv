@@ -193,9 +193,7 @@ module atbara_top
   logic [15:0]               backlog_limit, host_backlog_limit;
   logic [3:0]                walk_limit, host_walk_limit;
   logic [3:0]                port_up, host_port_up;
-  logic [3:0][11:0][31:0]    host_port_counters;
   logic [3:0]                port_lost;
-  logic [3:0][11:0][31:0]     port_counters;
   logic [3:0]                quiesce_ack;
   logic                      quiesce_req;
 
@@ -214,8 +212,34 @@ module atbara_top
     end
     backlog_limit      <= host_backlog_limit;
     walk_limit         <= host_walk_limit;
-    host_port_counters <= port_counters;
   end
+
+  // ==========================================================================
+  // Register bus
+  // ==========================================================================
+  // The host unit reaches the counters and the PHY registers through two
+  // registered hops, one in the core and one below the ports.
+  reg_req_t                  bus_req, bus_core_req, bus_port_req;
+  reg_resp_t                 bus_resp, bus_port_resp, core_stats_resp, phy_resp;
+  reg_resp_t [PORTS-1:0]     port_stats_resp;
+
+  reg_hop #(.TARGETS(2)) u_bus_core (
+    .clk      (core_clk),
+    .rst      (core_rst_glue),
+    .req_in   (bus_req),
+    .req_out  (bus_core_req),
+    .resp_in  ({bus_port_resp, core_stats_resp}),
+    .resp_out (bus_resp)
+  );
+
+  reg_hop #(.TARGETS(PORTS + 1)) u_bus_ports (
+    .clk      (core_clk),
+    .rst      (core_rst_glue),
+    .req_in   (bus_core_req),
+    .req_out  (bus_port_req),
+    .resp_in  ({phy_resp, port_stats_resp}),
+    .resp_out (bus_port_resp)
+  );
 
   // ==========================================================================
   // Ports
@@ -359,22 +383,16 @@ module atbara_top
                                resp[c].tag[7:5] == 3'(SRC_PORT0 + 3'(p));
     end
 
-    // core-side counters
-    logic [31:0] completions, losses, miss_stalls;
-
-    always_ff @(posedge core_clk) begin
-      if (core_rst_place[p]) begin
-        completions <= '0;
-        losses      <= '0;
-        miss_stalls <= '0;
-      end else begin
-        completions <= completions + 32'(write_closed);
-        losses      <= losses + 32'(port_lost[p]);
-        miss_stalls <= miss_stalls + 32'(miss_stall);
-      end
-    end
-
-    assign port_counters[p] = {rx_counters[8:7], miss_stalls, losses, completions, rx_counters[6:0]};
+    port_stats #(.PORT(2'(p))) u_stats (
+      .clk          (core_clk),
+      .rst          (core_rst_port[p]),
+      .write_closed (write_closed),
+      .port_lost    (port_lost[p]),
+      .miss_stall   (miss_stall),
+      .rx_counters  (rx_counters),
+      .req          (bus_port_req),
+      .resp         (port_stats_resp[p])
+    );
   end
 
   // ==========================================================================
@@ -450,33 +468,17 @@ module atbara_top
                            (resp_valid[1] && resp[1].kind == CMD_READ && resp[1].tag[7:5] == SRC_WALK);
   assign walk_resp_data  = (resp_valid[1] && resp[1].kind == CMD_READ) ? resp[1].data : resp[0].data;
 
-  // ==========================================================================
-  // ECC events, held until the host unit takes them
-  // ==========================================================================
-  logic [1:0]       ev_valid, ev_ready;
-  logic [1:0][15:0] ev_info;
-  logic [1:0][7:0]  ev_code;
-  logic [1:0][63:0] ev_detail;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst_glue) begin
-      ev_valid <= '0;
-    end else begin
-      if (ev_ready[0]) ev_valid[0] <= 1'b0;
-      if (ev_ready[1]) ev_valid[1] <= 1'b0;
-      if (rgn_event && !ev_valid[0]) begin
-        ev_valid[0] <= 1'b1;
-        ev_info[0]  <= {4'h0, rgn_event_index};
-      end
-      if (xl_event && !ev_valid[1]) begin
-        ev_valid[1] <= 1'b1;
-        ev_info[1]  <= {3'h0, xl_event_index};
-      end
-    end
-  end
-
-  assign ev_code   = {EV_ECC_DOUBLE, EV_ECC_DOUBLE};
-  assign ev_detail = '0;
+  core_stats u_core_stats (
+    .clk           (core_clk),
+    .rst           (core_rst_glue),
+    .rgn_corrected (rgn_corrected),
+    .rgn_double    (rgn_double),
+    .xl_corrected  (xl_corrected),
+    .xl_double     (xl_double),
+    .walk_count    (walk_count),
+    .req           (bus_core_req),
+    .resp          (core_stats_resp)
+  );
 
   // ==========================================================================
   // Write path
@@ -509,13 +511,16 @@ module atbara_top
   logic       [1:0] chan_resp_valid;
   chan_resp_t [1:0] chan_resp;
 
-  always_ff @(posedge core_clk) begin
-    resp <= chan_resp;
-    if (core_rst_glue) resp_valid <= '0;
-    else               resp_valid <= chan_resp_valid;
-  end
-
   for (genvar c = 0; c < 2; c++) begin : g_chan
+    pipe_reg #(.WIDTH($bits(chan_resp_t))) u_resp_reg (
+      .clk       (core_clk),
+      .rst       (core_rst_chan[c]),
+      .in_valid  (chan_resp_valid[c]),
+      .in_data   (chan_resp[c]),
+      .out_valid (resp_valid[c]),
+      .out_data  (resp[c])
+    );
+
     // The write path sits in the core and the host unit at the bottom, so
     // both lanes reach the channel through a registered stage.
     pipe_stage #(.WIDTH($bits(chan_cmd_t))) u_main_stage (
@@ -667,6 +672,49 @@ module atbara_top
     .ft_gpio      (ft_gpio)
   );
 
+  // ==========================================================================
+  // Host unit and its registered boundary
+  // ==========================================================================
+  logic [1:0]              ev_valid, ev_ready;
+  logic [1:0][7:0]         ev_code;
+  logic [1:0][15:0]        ev_info;
+  logic [1:0][63:0]        ev_detail;
+  logic [3:0]              host_quiesce_ack;
+  logic                    host_walk_valid, host_walk_chan, host_walk_ready;
+  chan_cmd_t               host_walk_cmd;
+  logic [PORTS-1:0]        host_cpl_valid, host_cpl_ready;
+  completion_t [PORTS-1:0] host_cpl;
+
+  host_edge u_host_edge (
+    .clk             (core_clk),
+    .rst             (core_rst_host),
+    .cpl_in_valid    (cpl_valid),
+    .cpl_in          (cpl),
+    .cpl_in_ready    (cpl_ready),
+    .cpl_out_valid   (host_cpl_valid),
+    .cpl_out         (host_cpl),
+    .cpl_out_ready   (host_cpl_ready),
+    .walk_in_valid   (walk_valid),
+    .walk_in_chan    (walk_chan),
+    .walk_in_cmd     (walk_cmd),
+    .walk_in_ready   (walk_ready),
+    .walk_out_valid  (host_walk_valid),
+    .walk_out_chan   (host_walk_chan),
+    .walk_out_cmd    (host_walk_cmd),
+    .walk_out_ready  (host_walk_ready),
+    .quiesce_ack_in  (quiesce_ack),
+    .quiesce_ack_out (host_quiesce_ack),
+    .rgn_event       (rgn_event),
+    .rgn_event_index (rgn_event_index),
+    .xl_event        (xl_event),
+    .xl_event_index  (xl_event_index),
+    .ev_valid        (ev_valid),
+    .ev_code         (ev_code),
+    .ev_info         (ev_info),
+    .ev_detail       (ev_detail),
+    .ev_ready        (ev_ready)
+  );
+
   host_block u_host (
     .bridge_clk     (bridge_clk),
     .bridge_rst     (bridge_rst),
@@ -695,10 +743,8 @@ module atbara_top
     .backlog_limit  (host_backlog_limit),
     .walk_limit     (host_walk_limit),
     .port_up        (host_port_up),
-    .port_counters  (host_port_counters),
-    .ecc_corrected  ({xl_corrected, rgn_corrected}),
-    .ecc_double     ({xl_double, rgn_double}),
-    .walk_count     (walk_count),
+    .bus_req        (bus_req),
+    .bus_resp       (bus_resp),
     .ev_valid       (ev_valid),
     .ev_code        (ev_code),
     .ev_info        (ev_info),
@@ -714,11 +760,11 @@ module atbara_top
     .inv_ready      (inv_ready),
     .inv_done       (inv_done),
     .quiesce_req    (quiesce_req),
-    .quiesce_ack    (quiesce_ack),
-    .walk_valid     (walk_valid),
-    .walk_chan      (walk_chan),
-    .walk_cmd       (walk_cmd),
-    .walk_ready     (walk_ready),
+    .quiesce_ack    (host_quiesce_ack),
+    .walk_valid     (host_walk_valid),
+    .walk_chan      (host_walk_chan),
+    .walk_cmd       (host_walk_cmd),
+    .walk_ready     (host_walk_ready),
     .prio_valid     (prio_valid),
     .prio_cmd       (prio_cmd),
     .prio_ready     (prio_ready),
@@ -729,42 +775,27 @@ module atbara_top
     .wr_cmd         (wr_cmd[PORTS]),
     .wr_last        (wr_last[PORTS]),
     .wr_ready       (wr_ready[PORTS]),
-    .cpl_valid      (cpl_valid),
-    .cpl            (cpl),
-    .cpl_ready      (cpl_ready)
+    .cpl_valid      (host_cpl_valid),
+    .cpl            (host_cpl),
+    .cpl_ready      (host_cpl_ready)
   );
 
   // ==========================================================================
   // PHY management
   // ==========================================================================
   logic [3:0] mdio_o, mdio_oe, mdio_i;
-  logic       mgmt_cmd_ready, mgmt_rsp_valid, mgmt_rsp_status, mgmt_rsp_write;
-  logic [1:0] mgmt_rsp_phy;
-  logic [4:0] mgmt_rsp_reg;
-  logic [15:0] mgmt_rsp_data;
 
-  phy_mgmt u_mgmt (
-    .clk           (core_clk),
-    .rst           (core_rst_glue),
-    .cmd_valid     (1'b0),
-    .cmd_phy       (2'd0),
-    .cmd_write     (1'b0),
-    .cmd_reg       (5'd0),
-    .cmd_data      (16'd0),
-    .cmd_ready     (mgmt_cmd_ready),
-    .rsp_valid     (mgmt_rsp_valid),
-    .rsp_phy       (mgmt_rsp_phy),
-    .rsp_status    (mgmt_rsp_status),
-    .rsp_write     (mgmt_rsp_write),
-    .rsp_reg       (mgmt_rsp_reg),
-    .rsp_data      (mgmt_rsp_data),
-    .phy_reset_req (4'h0),
-    .phy_reset_n   (phy_reset_n),
-    .phy_int_n     (phy_int_n),
-    .mdc           (phy_mdc),
-    .mdio_o        (mdio_o),
-    .mdio_oe       (mdio_oe),
-    .mdio_i        (mdio_i)
+  phy_regs u_phy (
+    .clk         (core_clk),
+    .rst         (core_rst_glue),
+    .req         (bus_port_req),
+    .resp        (phy_resp),
+    .phy_reset_n (phy_reset_n),
+    .phy_int_n   (phy_int_n),
+    .mdc         (phy_mdc),
+    .mdio_o      (mdio_o),
+    .mdio_oe     (mdio_oe),
+    .mdio_i      (mdio_i)
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : g_mdio
