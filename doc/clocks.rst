@@ -151,25 +151,70 @@ READ command in the I/O cells (CAS latency plus two).
 3.4 Bridge
 ----------
 
-==================================================  ==============
-item                                                value
-==================================================  ==============
-bridge output valid after CLK, min to max           1.0 to 7.0 ns (a)
-flight time                                         0.3 ns (a)
-FPGA setup margin before the next edge              2.7 ns less register setup
-FPGA hold margin                                    1.3 ns less register hold
-FPGA output delay, I/O register to ball             2.5 to 4.5 ns (a)
-bridge setup and hold requirement                   1.0 ns, 0 ns (a)
-setup margin at the bridge                          4.2 ns
-hold margin at the bridge                           2.8 ns
-==================================================  ==============
+Every timed bridge signal passes through a register in the I/O cell of its
+ball, clocked by bridge_clk, so both directions rest on the cell's figures and
+not on fabric routing. DATA and BE use an output, a tristate and an input
+register in one cell, WR_N, RD_N, OE_N and SIWU_N an output register, and
+TXE_N and RXF_N an input register. The bridge logic presents each output one
+cycle ahead, at the D input of its register. The budget is taken from the
+bridge's CLK pin, and the FPGA's edge follows it by the clock flight time,
+because PLL LR puts bridge_clk in phase with ft_clk at the FPGA ball. The
+figures and the margins derived from them are listed in the following table.
+
+=======================================================  ===============
+item                                                     value
+=======================================================  ===============
+bridge output valid after CLK, min to max                1.0 to 7.0 ns (a)
+bridge output disable after CLK, max                     7.0 ns (a)
+bridge setup and hold requirement                        1.0 ns, 0 ns (a)
+flight time of CLK and of each signal                    0.3 ns (a)
+I/O output and tristate register, clock to ball          2.5 to 4.5 ns (a)
+FPGA input setup margin, before the cell's setup         3.0 ns
+FPGA input hold margin, before the cell's hold           1.0 ns
+setup margin at the bridge                               3.9 ns
+hold margin at the bridge                                3.1 ns
+turnaround, FPGA release to bridge drive                 8.0 ns
+turnaround, bridge release to FPGA drive                 5.5 ns
+=======================================================  ===============
+
+Input data launched at a CLK edge reach the FPGA ball 1.3 to 7.3 ns later,
+and the capturing edge comes one period after the FPGA's edge, at 10.3 ns.
+An output launched at the FPGA's edge (0.3 ns) reaches the bridge 3.1 to
+5.1 ns after the CLK edge, which leaves 10 - 5.1 - 1.0 = 3.9 ns of setup and
+3.1 ns of hold. The input register's own setup and hold with the
+PLL-compensated clock come from the part data (a). If its hold exceeds 1.0 ns,
+a DELAYG on the inputs moves margin from setup to hold.
+
+The bus changes direction with a cycle to spare each way, and each gap is
+taken at the ball of the new driver. The tristate register releases DATA at
+one edge, and the FPGA's drivers are off at the bridge 5.1 ns after that CLK
+edge. OE_N falls from the next edge and reaches the bridge 13.1 ns after the
+first CLK edge at the earliest, so even a bridge that drives as soon as OE_N
+falls leaves a gap of 8.0 ns. After a read, OE_N rises at one edge, and the
+bridge samples it at the next and has released DATA at the FPGA ball 7.3 ns
+after that CLK edge. The tristate register drives again from the following
+edge, 12.8 ns after the same CLK edge at the earliest, a gap of 5.5 ns.
+
+Every bridge I/O register is set or cleared by bridge_rst as soon as it is
+asserted, so the strobes go high and DATA is released even while bridge_clk
+is stopped. Note that a board reset holds PLL LR in reset while the bridge's
+CLK keeps running, and a strobe frozen low would otherwise be taken as a
+transfer at every CLK edge. The release is synchronous, and at the releasing
+edge the D input of every strobe and tristate register already holds its
+reset value.
+
+Three bridge outputs have no register. RESET_N is held high by a constant,
+because ft_clk runs only while the bridge is out of reset and a register on
+bridge_clk could never release it. WAKEUP_N, GPIO0 and GPIO1 are released at
+all times and carry no timed transfer, and their inputs pass through
+``cdc_sync``.
 
 4 Resets
 ========
 
 Every clock domain has its own active-high reset, asserted asynchronously and
 released synchronously by ``reset_sync`` (three flip-flops). Logic uses the
-released reset synchronously. A domain leaves reset only when its clock is
+released reset synchronously, except the bridge I/O registers (section 3.4). A domain leaves reset only when its clock is
 known to run, as listed in the following table.
 
 ==========  =======================================  =================================================
@@ -197,8 +242,8 @@ on top of these resets, in the domain that stays up, before the domain in
 reset is released. No interface accepts a transfer while the logic behind it
 is in reset.
 
-The bridge's RESET_N is driven from the core domain, never from the bridge
-domain, because ft_clk runs only while the bridge is out of reset.
+The bridge's RESET_N is never driven from the bridge domain, because ft_clk
+runs only while the bridge is out of reset (section 3.4).
 ``board_reset_n`` is asynchronous and enters every domain only through
 ``reset_sync``.
 

@@ -204,9 +204,10 @@ bad command        EV_BAD_COMMAND, and the command has no other effect
 Commands are executed in the order received, except writes to
 R_RING_CONSUMER, which take effect at once. An unknown opcode makes the card
 skip that word and take the next word as a new command. Answers of register
-reads leave in execution order. Drain data and the acknowledgements of
-commits and invalidates can follow the answers of later commands. A host
-that needs an order waits for a barrier.
+reads leave in execution order. Drain data can follow the answers of later
+commands, and a host that needs an order waits for a barrier. The
+acknowledgement of a commit or invalidate precedes the answers of all later
+commands (section 3.5).
 
 3.3 Records
 -----------
@@ -232,6 +233,50 @@ after reading it returns all records below it. The host writes the sequence
 number of its oldest unconsumed record to R_RING_CONSUMER. When
 R_RING_PRODUCER - R_RING_CONSUMER equals 65,536, posting stalls until the
 host writes a new consumer index. No record is overwritten.
+
+3.5 Commit and invalidate acknowledgements
+------------------------------------------
+
+A commit or invalidate is acknowledged when the cache sweep of its region
+index has finished and the last word of every placement that used the old
+state has been taken by the write path. A placement used the old state when
+its packet was checked before the table write, or when it used a translation
+cached before the sweep. Its words can then still wait in the channel
+queues, and the completion of its write can follow the acknowledgement. The
+card executes no later command until the acknowledgement has been posted,
+apart from writes to R_RING_CONSUMER. After the acknowledgement a host may
+rely on the outcomes listed below.
+
+=============================  ==========================================================
+later request                  outcome
+=============================  ==========================================================
+packet with the old key        Checked against the new descriptor. After a revoke, or a
+                               commit with a new tag, it fails with ST_BAD_KEY and places
+                               nothing.
+write to a region committed    Every word placed under the old state enters its channel
+later on the same pages        queue ahead of any word of the new region, and a channel
+                               writes its queue in order, so each byte ends with the
+                               value of the new region's write.
+page-table write to those      Issued after every queued write to the same bytes, so it
+pages                          is never overwritten by a word of the old state.
+drain of those pages           Every stripe read enters its channel queue behind the words
+                               of the old state and is served after every write queued
+                               ahead of it. Each byte returns the value placed under the
+                               old state or that of a later write.
+completion of a write under    Can follow the acknowledgement. It is posted only after
+the old state                  the write's bytes are in the SDRAM array, and reports the
+                               bytes placed before the command took effect.
+=============================  ==========================================================
+
+Each outcome rests on the order within one channel, because every byte
+belongs to one channel, and survives an SDRAM reset, which replays each queue
+in its original order. The outcomes do not hold for a port
+that is lost while the command waits. The acknowledgement does not wait for
+such a port, and words of its placements under the old state can enter the
+write path after the acknowledgement, behind words of a new region. A host
+that reuses or drains the pages of a region after such a loss must first
+receive the completions of that port's writes under the old key, each of
+which follows the write's last byte into the SDRAM array.
 
 4 SDRAM channels
 ================
@@ -323,8 +368,9 @@ below. Where the order is free, each outcome listed can occur.
    * - commit on region index i and a packet check on index i
      - The packet uses the old or the new descriptor, never a mix. Its
        lookup either precedes the table write of the commit or follows it.
-       The acknowledgement follows the end of every placement that used the
-       old descriptor. The next packet of the same write is checked again.
+       The acknowledgement follows the entry of the last word of every
+       placement that used the old descriptor into the write path (section
+       3.5). The next packet of the same write is checked again.
    * - commit or invalidate on index i and a walk for index i
      - A walk in progress is void. Its result serves only the engine that
        asked and is not cached. Until the acknowledgement, lookups for index

@@ -172,10 +172,10 @@ sdram_io     CS_N, RAS_N, CAS_N, WE_N  OFS1P3BX                                 
 sdram_io     DQ                        OFS1P3DX, OFS1P3BX (tristate), IFS1P3DX, BB  sdram_clk
 sdram_io     CLK                       ODDRX1F with constant 0, 1                   sdram_clk
 bridge_io    DATA, BE                  OFS1P3DX, OFS1P3BX (tristate), IFS1P3DX, BB  bridge_clk
-bridge_io    WR_N, RD_N, OE_N          OFS1P3BX                                     bridge_clk
+bridge_io    WR_N, RD_N, OE_N, SIWU_N  OFS1P3BX                                     bridge_clk
 bridge_io    TXE_N, RXF_N              IFS1P3BX                                     bridge_clk
 bridge_io    WAKEUP_N, GPIO            BB, then cdc_sync                            bridge_clk
-bridge_io    RESET_N, SIWU_N           none (output buffer only)
+bridge_io    RESET_N                   none (output buffer only)
 ===========  ========================  ===========================================  ==========
 
 synth_ecp5 maps each IFS1P3DX, IFS1P3BX, OFS1P3DX and OFS1P3BX to a TRELLIS_FF
@@ -185,10 +185,12 @@ register with the same attribute is packed in the same way, but a register
 without it stays in the fabric even when it drives a ball directly. The
 output, tristate and input registers of one DQ or DATA ball share one IOLOGIC,
 so they must use the same clock, clock enable and reset. All of them run
-free, with SP tied high and no reset, and take their power-up value from the
-global set and reset at configuration. The SDRAM command strobes and the
-bridge strobes therefore come up inactive, CKE comes up low, and both buses
-come up released.
+free, with SP tied high, and take their power-up value from the global set
+and reset at configuration. The SDRAM command strobes and the bridge strobes
+therefore come up inactive, CKE comes up low, and both buses come up
+released. The SDRAM registers have no reset. The bridge registers take
+bridge_rst on their set or reset input, which returns them to the same
+values while the bridge domain is in reset.
 
 The core side of each module is timed as follows.
 
@@ -204,9 +206,9 @@ The core side of each module is timed as follows.
 * ``rgmii_tx_io`` sends ``gmii_txd[3:0]`` after the rising edge and
   ``gmii_txd[7:4]`` after the falling edge of the tx_clk cycle in which they
   are taken.
-* ``bridge_io`` leaves ``ft_reset_n`` and ``ft_siwu_n`` unregistered. The
-  bridge's RESET_N must be driven from the core domain, because ft_clk runs
-  only while the bridge is out of reset.
+* ``bridge_io`` leaves ``ft_reset_n`` unregistered. The bridge's RESET_N
+  must never be driven from the bridge domain, because ft_clk runs only while
+  the bridge is out of reset.
 
 8 Checks
 ========

@@ -639,11 +639,14 @@ A commit (a write to R_DESC_COMMIT) proceeds in these steps:
 An invalidate (a write to R_INVALIDATE) performs steps 1, 4 and 5. A
 placement has used the old state when its packet was looked up before step 3,
 or when it used a translation of the region obtained before step 4. It has
-finished when its words are retired in both channels. Commands after a commit
-or invalidate are executed without waiting for its acknowledgement, except the
-next commit or invalidate, which waits for the sweep in progress. A barrier
-is acknowledged after all earlier commands have taken effect and their
-answers have been posted.
+finished when the write path has taken its last word. Its words need not be
+in the SDRAM array yet, and its fences and completion are not waited for.
+Each engine answers the quiesce request of step 5 once the packet it holds
+has passed its last placed piece and the words it owed at that moment have
+been taken. A lost port answers at once. Commands after a commit or
+invalidate, other than writes to R_RING_CONSUMER, are executed only after its
+acknowledgement has been posted. A barrier is acknowledged after all earlier
+commands have taken effect and their answers have been posted.
 
 A drain is split into stripe reads, each issued with its FIFO space reserved,
 and its data are returned as drain records of at most one stripe each. The
@@ -696,8 +699,14 @@ A packet that arrives with the new key before the acknowledgement is checked
 against the new descriptor and may be slower, but it is placed correctly. The
 host must not reuse the pages of a revoked region before the acknowledgement.
 A completion with the old key can still follow the acknowledgement. It
-reports the bytes placed before the revoke took effect, and no byte is placed
-under the old state after the acknowledgement.
+reports the bytes placed before the revoke took effect. After the
+acknowledgement every word placed under the old state is in the write path
+or a channel queue, and each channel keeps it ahead of every later write and
+drain read of the same bytes. A new region on the same pages therefore
+overwrites the old bytes, and a drain of them returns the placed bytes. The
+exception is a port lost while the revoke waits, whose late words are covered
+only by the completions of its writes. The interface specification, section
+3.5, lists what a host may rely on.
 
 A host that changes or clears a valid page-table entry must then invalidate
 the region. The invalidate is applied only after the page-table write is

@@ -39,8 +39,8 @@ module walker
   output logic                 walk_chan,
   output chan_cmd_t            walk_cmd,
   input  logic                 walk_ready,
-  input  logic                 walk_resp_valid,
-  input  logic [63:0]          walk_resp_data,
+  input  logic [1:0]           walk_resp_valid,
+  input  chan_resp_t [1:0]     walk_resp,
 
   output logic [31:0]          walks
 );
@@ -179,6 +179,11 @@ module walker
   logic        root_bad;
   logic [1:0]  demand_next;
   logic [1:0]  prefetch_next;
+  logic [4:0]  read_sequence;
+  logic [7:0]  read_tag;
+  logic        read_channel;
+  logic        reply_valid;
+  logic [63:0] reply_data;
   logic        use_demand;
   logic        use_prefetch;
 
@@ -230,8 +235,8 @@ module walker
         end else if (walk_ready) begin
           state <= DIR_WAIT;
         end
-        DIR_WAIT:  if (walk_resp_valid) begin
-          if (!pte_good(walk_resp_data)) begin
+        DIR_WAIT:  if (reply_valid) begin
+          if (!pte_good(reply_data)) begin
             fault <= 1'b1;
             state <= FINISH;
           end else begin
@@ -239,8 +244,8 @@ module walker
           end
         end
         LEAF_READ: if (walk_ready) state <= LEAF_WAIT;
-        LEAF_WAIT: if (walk_resp_valid) begin
-          fault <= !pte_good(walk_resp_data);
+        LEAF_WAIT: if (reply_valid) begin
+          fault <= !pte_good(reply_data);
           state <= ENCODE;
         end
         ENCODE:    state <= FINISH;
@@ -265,10 +270,10 @@ module walker
                         3'b000};
       end
     end
-    if (state == DIR_WAIT && walk_resp_valid)
-      address <= {walk_resp_data[14:0], active.rpn[8:0], 3'b000};
-    if (state == LEAF_WAIT && walk_resp_valid)
-      ppn <= walk_resp_data[15:0];
+    if (state == DIR_WAIT && reply_valid)
+      address <= {reply_data[14:0], active.rpn[8:0], 3'b000};
+    if (state == LEAF_WAIT && reply_valid)
+      ppn <= reply_data[15:0];
     if (state == ENCODE)
       fill_word <= secded_encode({1'b1, active.index, active.tag, active.rpn, ppn, 5'b0});
   end
@@ -284,7 +289,26 @@ module walker
   assign walk_cmd.addr      = pa_sdram(address);
   assign walk_cmd.mask      = 8'hFF;
   assign walk_cmd.data      = '0;
-  assign walk_cmd.tag       = {SRC_WALK, 5'd0};
+  assign walk_cmd.tag       = {SRC_WALK, read_sequence};
+
+  // ==========================================================================
+  // Read sequence
+  // ==========================================================================
+  // An SDRAM reset replays every read whose response the channel had not yet
+  // seen taken, so an answer can arrive twice. Only the tag of the read in
+  // flight, on its own channel, is accepted, and a repeat is dropped.
+  always_ff @(posedge clk) begin
+    if (rst)                           read_sequence <= '0;
+    else if (walk_valid && walk_ready) read_sequence <= read_sequence + 5'd1;
+    if (walk_valid && walk_ready) begin
+      read_tag     <= walk_cmd.tag;
+      read_channel <= walk_chan;
+    end
+  end
+
+  assign reply_valid = walk_resp_valid[read_channel] && walk_resp[read_channel].kind == CMD_READ &&
+                       walk_resp[read_channel].tag == read_tag;
+  assign reply_data  = walk_resp[read_channel].data;
 
   // ==========================================================================
   // Demand bookkeeping

@@ -25,8 +25,8 @@ module xlate_cache
   output logic                      walk_chan,
   output chan_cmd_t                 walk_cmd,
   input  logic                      walk_ready,
-  input  logic                      walk_resp_valid,
-  input  logic [63:0]               walk_resp_data,
+  input  logic [1:0]                walk_resp_valid,
+  input  chan_resp_t [1:0]          walk_resp,
 
   // invalidate
   input  logic                      inv_valid,
@@ -411,7 +411,7 @@ module xlate_cache
     .walk_cmd        (walk_cmd),
     .walk_ready      (walk_ready),
     .walk_resp_valid (walk_resp_valid),
-    .walk_resp_data  (walk_resp_data),
+    .walk_resp       (walk_resp),
     .walks           (walks)
   );
 

@@ -52,15 +52,6 @@ module bridge
   localparam int          BURST      = 64;
   localparam int          STARVE     = 128;
 
-  // The strobes leave the FPGA from these registers, so they power up
-  // inactive rather than waiting for bridge_clk to run the reset.
-  initial begin
-    wr_n    = 1'b1;
-    rd_n    = 1'b1;
-    oe_n    = 1'b1;
-    data_oe = 1'b0;
-  end
-
   // ==========================================================================
   // Pin inputs, registered in the I/O cells of bridge_io
   // ==========================================================================
@@ -74,12 +65,30 @@ module bridge
   assign txe_q   = txe_n;
   assign rxf_q   = rxf_n;
 
-  always_ff @(posedge bridge_clk) begin
-    chip_reset_n <= 1'b1;
-    siwu_n       <= 1'b1;
-    wakeup_n     <= 1'b1;
-    gpio         <= 2'b00;
+  // ==========================================================================
+  // Pin outputs, registered in the I/O cells of bridge_io
+  // ==========================================================================
+  // Each output port carries the value for the next edge. The fabric copies
+  // hold what the pins show, for the logic that watches the pins, and come
+  // up inactive like the I/O cells.
+  logic        wr_q;
+  logic        rd_q;
+  logic        oe_q;
+  logic        drive_q;
+  logic [31:0] data_q;
+
+  initial begin
+    wr_q    = 1'b1;
+    rd_q    = 1'b1;
+    oe_q    = 1'b1;
+    drive_q = 1'b0;
   end
+
+  // static controls
+  assign chip_reset_n = 1'b1;
+  assign siwu_n       = 1'b1;
+  assign wakeup_n     = 1'b1;
+  assign gpio         = 2'b00;
 
   // ==========================================================================
   // Host to card
@@ -387,11 +396,11 @@ module bridge
       if (reject)    ring_send <= ring_ack;
       else if (send) ring_send <= ring_send + 4'd1;
       if (confirm)   ring_ack  <= ring_ack + 4'd1;
-      attempt_d <= !wr_n;
+      attempt_d <= !wr_q;
 
       // A rejected word is resent, so the word behind it on the pins must
       // be rejected too. TXE_N is assumed to stay high for two cycles.
-      ignore_q <= reject && !wr_n;
+      ignore_q <= reject && !wr_q;
       if (ignore_q && attempt_d && !txe_q) tx_order_error <= 1'b1;
     end
   end
@@ -401,13 +410,14 @@ module bridge
   // ==========================================================================
   typedef enum logic [2:0] {P_IDLE, P_WRITE, P_WRITE_END, P_READ_OE, P_READ, P_READ_END} pin_state_t;
 
-  pin_state_t pin_state;
-  logic [5:0] burst;
-  logic       last_write;
-  logic       want_write;
-  logic       want_read;
-  logic       stop_write;
-  logic       stop_read;
+  pin_state_t  pin_state;
+  pin_state_t  pin_next;
+  logic [5:0]  burst;
+  logic        last_write;
+  logic        want_write;
+  logic        want_read;
+  logic        stop_write;
+  logic        stop_read;
 
   assign want_write = (ring_send != ring_fill) && !txe_q;
   assign want_read  = !rxf_q && rx_room;
@@ -415,74 +425,90 @@ module bridge
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
 
-  always_ff @(posedge bridge_clk) begin
-    if (send) data_out <= ring[ring_send[2:0]];
-    be_out <= 4'hF;
+  // next state and pin values
+  always_comb begin
+    pin_next = pin_state;
+    data_oe  = drive_q;
+    wr_n     = !send;
+    rd_n     = rd_q;
+    oe_n     = oe_q;
+
+    case (pin_state)
+      P_IDLE: begin
+        if (want_write && !(want_read && last_write)) begin
+          pin_next = P_WRITE;
+          data_oe  = 1'b1;
+        end else if (want_read) begin
+          pin_next = P_READ_OE;
+          oe_n     = 1'b0;
+        end
+      end
+
+      P_WRITE: if (stop_write) pin_next = P_WRITE_END;
+
+      // wait for the verdict on every word sent before releasing DATA
+      P_WRITE_END: begin
+        if (!attempt_d && wr_q) begin
+          pin_next = P_IDLE;
+          data_oe  = 1'b0;
+        end
+      end
+
+      P_READ_OE: begin
+        if (want_read) begin
+          pin_next = P_READ;
+          rd_n     = 1'b0;
+        end else begin
+          pin_next = P_READ_END;
+          oe_n     = 1'b1;
+        end
+      end
+
+      P_READ: begin
+        if (stop_read) begin
+          pin_next = P_READ_END;
+          rd_n     = 1'b1;
+          oe_n     = 1'b1;
+        end
+      end
+
+      P_READ_END: pin_next = P_IDLE;
+
+      default: pin_next = P_IDLE;
+    endcase
+
+    if (bridge_rst) begin
+      pin_next = P_IDLE;
+      data_oe  = 1'b0;
+      wr_n     = 1'b1;
+      rd_n     = 1'b1;
+      oe_n     = 1'b1;
+    end
   end
 
+  // DATA keeps the last word sent, and BE is always 0xF
+  assign data_out = send ? ring[ring_send[2:0]] : data_q;
+  assign be_out   = 4'hF;
+
   always_ff @(posedge bridge_clk) begin
+    pin_state <= pin_next;
+    data_q    <= data_out;
+    drive_q   <= data_oe;
+    wr_q      <= wr_n;
+    rd_q      <= rd_n;
+    oe_q      <= oe_n;
+    burst     <= (pin_state == P_IDLE) ? 6'd0 : burst + 6'd1;
+
     if (bridge_rst) begin
-      pin_state  <= P_IDLE;
-      data_oe    <= 1'b0;
-      wr_n       <= 1'b1;
-      rd_n       <= 1'b1;
-      oe_n       <= 1'b1;
       rd_d       <= 1'b0;
       oe_d       <= 1'b0;
       burst      <= '0;
       last_write <= 1'b0;
     end else begin
-      rd_d  <= !rd_n;
-      oe_d  <= !oe_n;
-      wr_n  <= !send;
-      burst <= burst + 6'd1;
-
-      case (pin_state)
-        P_IDLE: begin
-          burst <= '0;
-          if (want_write && !(want_read && last_write)) begin
-            pin_state  <= P_WRITE;
-            data_oe    <= 1'b1;
-            last_write <= 1'b1;
-          end else if (want_read) begin
-            pin_state  <= P_READ_OE;
-            oe_n       <= 1'b0;
-            last_write <= 1'b0;
-          end
-        end
-
-        P_WRITE: if (stop_write) pin_state <= P_WRITE_END;
-
-        // wait for the verdict on every word sent before releasing DATA
-        P_WRITE_END: begin
-          if (!attempt_d && wr_n) begin
-            pin_state <= P_IDLE;
-            data_oe   <= 1'b0;
-          end
-        end
-
-        P_READ_OE: begin
-          if (want_read) begin
-            pin_state <= P_READ;
-            rd_n      <= 1'b0;
-          end else begin
-            pin_state <= P_READ_END;
-            oe_n      <= 1'b1;
-          end
-        end
-
-        P_READ: begin
-          if (stop_read) begin
-            pin_state <= P_READ_END;
-            rd_n      <= 1'b1;
-            oe_n      <= 1'b1;
-          end
-        end
-
-        P_READ_END: pin_state <= P_IDLE;
-
-        default: pin_state <= P_IDLE;
-      endcase
+      rd_d <= !rd_q;
+      oe_d <= !oe_q;
+      if (pin_state == P_IDLE && want_write && !(want_read && last_write)) last_write <= 1'b1;
+      else if (pin_state == P_IDLE && want_read)                           last_write <= 1'b0;
     end
   end
 

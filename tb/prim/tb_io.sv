@@ -302,6 +302,7 @@ module tb_io;
 
   bridge_io u_bridge (
     .bridge_clk   (bridge_clk),
+    .bridge_rst   (bridge_rst),
     .data_in      (br_in),
     .be_in        (br_be_in),
     .data_out     (br_out),
@@ -332,8 +333,9 @@ module tb_io;
     .ft_gpio      (ft_gpio)
   );
 
-  // The bridge pads take their enable straight from bridge's own register.
-  assign br_released = {36{!br_oe}};
+  for (genvar i = 0; i < 36; i++) begin : g_br_tri
+    assign br_released[i] = u_bridge.g_bus[i].tri_q;
+  end
 
   task automatic check_bridge();
     @(negedge bridge_clk);
@@ -439,12 +441,23 @@ module tb_io;
     repeat (5) @(posedge bridge_clk);
     check(!bridge_rst, "bridge reset not released after relock");
 
-    // board reset in mid-run
+    // board reset in mid-run, with the bridge in the middle of a write
+    @(negedge bridge_clk);
+    br_oe   = 1'b1;
+    br_wr_n = 1'b0;
+    br_oe_n = 1'b1;
+    @(posedge bridge_clk);
+    #1.0;
+    check(ft_wr_n === 1'b0 && !(&br_released), "bridge write not on the pins before board reset");
     #50.0;
     board_rst = 1'b1;
     #1.0;
     check(!tx_lock && !core_lock && !sdram_lock && !bridge_lock, "PLLs still locked under board reset");
     check(tx_rst && core_rst && sdram_rst && bridge_rst, "domain resets not asserted at once by board reset");
+    check(ft_wr_n === 1'b1 && ft_rd_n === 1'b1 && ft_oe_n === 1'b1 && (&br_released),
+          "bridge strobes or bus held active under board reset");
+    br_oe   = 1'b0;
+    br_wr_n = 1'b1;
     #100.0;
     board_rst = 1'b0;
     wait (tx_lock && core_lock && sdram_lock && bridge_lock);

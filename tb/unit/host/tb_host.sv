@@ -97,14 +97,27 @@ module tb_host;
   logic [31:0] pin_data;
   logic [3:0]  pin_be;
   logic        pin_txe_n, pin_rxf_n;
+  logic [31:0] card_data;
+  logic [3:0]  card_be;
+  logic        card_oe = 1'b0;
+  logic        pin_wr_n = 1'b1, pin_rd_n = 1'b1, pin_oe_n = 1'b1;
 
   chip_model chip (
-    .clk(bridge_clk), .card_data(data_out), .card_be(be_out), .card_oe(data_oe),
+    .clk(bridge_clk), .card_data, .card_be, .card_oe,
     .chip_data(pin_data), .chip_be(pin_be), .txe_n(pin_txe_n), .rxf_n(pin_rxf_n),
-    .wr_n, .rd_n, .oe_n
+    .wr_n(pin_wr_n), .rd_n(pin_rd_n), .oe_n(pin_oe_n)
   );
 
-  // input registers of the I/O cells
+  // output and input registers of the I/O cells
+  always_ff @(posedge bridge_clk) begin
+    card_data <= data_out;
+    card_be   <= be_out;
+    card_oe   <= data_oe;
+    pin_wr_n  <= wr_n;
+    pin_rd_n  <= rd_n;
+    pin_oe_n  <= oe_n;
+  end
+
   always_ff @(posedge bridge_clk) begin
     data_in <= pin_data;
     be_in   <= pin_be;

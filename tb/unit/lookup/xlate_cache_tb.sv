@@ -25,8 +25,8 @@ module xlate_cache_tb;
   logic                   walk_chan;
   chan_cmd_t              walk_cmd;
   logic                   walk_ready = 1'b0;
-  logic                   walk_resp_valid = 1'b0;
-  logic [63:0]            walk_resp_data = '0;
+  logic [1:0]             walk_resp_valid = '0;
+  chan_resp_t [1:0]       walk_resp = '0;
   logic                   inv_valid = 1'b0;
   logic                   inv_all = 1'b0;
   logic [11:0]            inv_index = '0;
@@ -121,26 +121,50 @@ module xlate_cache_tb;
   logic        pending = 1'b0;
   int          due;
   logic [26:0] pending_pa;
+  logic        pending_chan;
+  logic [7:0]  pending_tag;
   int          cycle = 0;
+  int          repeats = 0;
+
+  // Each answer is sent again a random number of cycles later on its own
+  // channel, as an SDRAM reset's replay would, and must be dropped.
+  logic        repeat_armed = 1'b0;
+  int          repeat_due;
+  chan_resp_t  repeat_resp;
+  logic        repeat_chan;
 
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(negedge clk) walk_ready = stall ? $urandom_range(3) == 0 : 1'b1;
 
   always @(posedge clk) begin
-    walk_resp_valid <= 1'b0;
+    walk_resp_valid <= '0;
     if (walk_valid && walk_ready) begin
       check(!pending, "second walker read outstanding");
-      check(walk_cmd.kind == CMD_READ && walk_cmd.tag == {SRC_WALK, 5'd0}, "walker command");
-      pending    <= 1'b1;
-      pending_pa <= pa_of(walk_chan, walk_cmd.addr);
-      due        <= cycle + latency;
-      reads      <= reads + 1;
+      check(walk_cmd.kind == CMD_READ && walk_cmd.tag == {SRC_WALK, 5'(reads)}, "walker command");
+      pending      <= 1'b1;
+      pending_pa   <= pa_of(walk_chan, walk_cmd.addr);
+      pending_chan <= walk_chan;
+      pending_tag  <= walk_cmd.tag;
+      due          <= cycle + latency;
+      reads        <= reads + 1;
+    end
+    if (repeat_armed && cycle >= repeat_due && !(pending && cycle >= due && pending_chan == repeat_chan)) begin
+      repeat_armed                 <= 1'b0;
+      repeats                      <= repeats + 1;
+      walk_resp_valid[repeat_chan] <= 1'b1;
+      walk_resp[repeat_chan]       <= repeat_resp;
     end
     if (pending && cycle >= due) begin
-      pending         <= 1'b0;
-      walk_resp_valid <= 1'b1;
-      walk_resp_data  <= read_pte(pending_pa);
+      pending                       <= 1'b0;
+      walk_resp_valid[pending_chan] <= 1'b1;
+      walk_resp[pending_chan]       <= {CMD_READ, pending_tag, read_pte(pending_pa)};
+      if (!repeat_armed) begin
+        repeat_armed <= 1'b1;
+        repeat_due   <= cycle + 1 + $urandom_range(latency + 4);
+        repeat_chan  <= pending_chan;
+        repeat_resp  <= {CMD_READ, pending_tag, read_pte(pending_pa)};
+      end
     end
   end
 
@@ -512,6 +536,8 @@ module xlate_cache_tb;
             !(offset == 0 && spoil("race")),
             $sformatf("offset %0d: invalidated entry restored %h", offset, word));
     end
+
+    check(repeats > 20, $sformatf("only %0d repeated answers sent", repeats));
 
     if (plant != "" && !planted) begin
       errors++;
