@@ -182,9 +182,8 @@ sdram_clk   board reset, PLL LL out of lock          PLL LL locked, three sdram_
 bridge_clk  board reset, PLL LR out of lock,         PLL LR locked, three bridge_clk edges, then the
             loss of ft_clk                           bridge FIFOs flushed
 rx_clk[n]   board reset, port loss (no RXC edge in   RXC seen running and in range, abort and flush
-            1 us, frequency off by 2% over 16 us,    of the port finished, port enabled
-            link down, PHY interrupt), port
-            disabled
+            1 us, frequency off by 2% over 16 us,    of the port finished
+            link down, PHY interrupt)
 ==========  =======================================  =================================================
 
 ``clock_gen`` makes the first stage of the four PLL domains:

@@ -103,13 +103,17 @@ header error (section 2.2)                      none                            
 expected PSN, or SYNC while waiting for SYNC,   ACK, coalesced                        RP_FRAMES_OK,
 admitted and committed
                                                                                       RP_BYTES
-expected PSN, not admitted or port disabled     RNR with this PSN                     RP_RNR_NAKS
+expected PSN, not admitted                      RNR with this PSN                     RP_RNR_NAKS
 duplicate                                       ACK of the last admitted PSN at once  RP_DUPLICATES
 first gap of an episode                         NAK with the expected PSN             RP_SEQ_NAKS
 any other frame during an episode               none                                  RP_SEQ_NAKS
-data packet without SYNC while the port         none                                  RP_SEQ_NAKS
-waits for SYNC
+data packet without SYNC while the port         none                                  RP_SYNC_DROPS
+waits for SYNC, any frame while the port is
+disabled
 ==============================================  ====================================  ==============
+
+An answer that finds the port's answer FIFO full is dropped and counted in
+RP_REPLY_DROPS. The sender then recovers by its retransmit timeout.
 
 An episode starts with the first frame that is not admitted or is out of
 sequence and ends when the expected PSN is admitted. An ACK is sent after
@@ -160,11 +164,13 @@ in the specification, section 7.3. R_STATUS bit n is clear while port n is
 not up. When its clock and link return, the port posts EV_PORT_UP and waits
 for a SYNC packet.
 
-MDC runs at 2.5 MHz and carries IEEE 802.3 clause 22 frames. After each reset
-of its receive domain the card writes the PHY's interrupt mask so that only
-link changes assert PHY_INT_N, and after PHY_INT_N it reads the PHY status for
-the record. The PHY register numbers depend on the PHY part. PHY_RESET_N is
-low while BOARD_RESET_N is low.
+MDC runs at 2.25 MHz and carries IEEE 802.3 clause 22 frames. The host sets
+each PHY's interrupt mask by an MDIO write (section 5) so that only link
+changes assert PHY_INT_N, and again after it takes a PHY through reset by
+R_PHY_CONTROL. After PHY_INT_N the card reads the PHY's interrupt status
+register, which clears the interrupt in the PHY. The register numbers depend
+on the PHY part, so the status register number is set in R_PHY_CONTROL.
+PHY_RESET_N is low while BOARD_RESET_N is low.
 
 3 Host bridge
 =============
@@ -257,10 +263,11 @@ address          name              access  reset         effect
 ===============  ================  ======  ============  ==========================================
 0x0000           R_ID              RO      0x41544252    none
 0x0001           R_VERSION         RO      0x00000001    none
-0x0002           R_CONTROL         RW      0x00000000    a disabled port answers data frames
-                                                         with RNR, and its open writes continue
+0x0002           R_CONTROL         RW      0x00000000    a disabled port drops every frame
+                                                         without an answer and, once enabled
+                                                         again, accepts only a SYNC packet
 0x0003           R_STATUS          RO      0x00000000    live port state
-0x0004           R_BACKLOG_LIMIT   RW      0x00000B80    2,944 bytes, values above 16,384 act as
+0x0004           R_BACKLOG_LIMIT   RW      0x00000900    2,304 bytes, values above 16,384 act as
                                                          16,384, zero refuses all frames
 0x0005           R_WALK_LIMIT      RW      0x00000002    zero refuses all frames
 0x0006           R_RING_BASE       RW      0x00000000    bit 31 enables the ring copy and the
@@ -276,25 +283,44 @@ address          name              access  reset         effect
 0x0018           R_ECC_CORRECTED   RO      0x00000000    halves saturate at 0xFFFF
 0x0019           R_ECC_DOUBLE      RO      0x00000000    halves saturate at 0xFFFF
 0x001A           R_WALKS           RO      0x00000000    wraps
-0x0020           R_PHY_CONTROL     RW      0x00000000    bit n set holds PHY n in reset
+0x0020           R_PHY_CONTROL     RW      0x00001300    bit n set holds PHY n in reset, status
+                                                         register 19 and MDIO address 0
 0x0021           R_MDIO_COMMAND    RW      0x00000000    a write starts an MDIO frame and is
                                                          executed once the PHY's MDIO engine is
                                                          free, so it holds later commands for up
                                                          to one frame (29 µs)
-0x0024 + n       R_MDIO_RESULT n   RO      0x00000000    last frame finished on PHY n
+0x0024 + n       R_MDIO_RESULT n   RO      0x00000000    last host frame finished on PHY n
+0x0028 + n       R_PHY_INT_STATUS  RO      0x00000000    last status read after PHY_INT_N of
+                 n                                       PHY n
 0x0100 + 0x20 n  RP_* of port n    RO      0x00000000    offsets 0x00 to 0x0B, 32-bit counts that
                                                          wrap
 ===============  ================  ======  ============  ==========================================
 
 An MDIO write frame sends the command's data to the register, and a read
-frame returns the register's value in R_MDIO_RESULT of that PHY. The result
-sequence field grows by one for each finished frame, so the host can tell a
-new result from the previous one. A PHY interrupt starts a read of the PHY's
-interrupt status register (register 19), whose result is marked by bit 30.
-The interrupt mask of each PHY is set by the host with an MDIO write after
-start-up, to link changes only. A PHY leaves its power-up reset 10 ms after
-configuration, and a core reset clears R_PHY_CONTROL without taking the PHYs
-through reset.
+frame returns the register's value in R_MDIO_RESULT of that PHY. A PHY
+interrupt starts a read of the PHY's interrupt status register, whose number
+is set in R_PHY_CONTROL, and its result goes to R_PHY_INT_STATUS, so a host
+result is never overwritten by an interrupt read. The sequence field of each
+result register grows by one for each frame it records, so the host can tell
+a new result from the previous one. The absent bit is set when no PHY drove
+the second turnaround bit of a read, and the data are then 0xFFFF. The busy
+bit of R_MDIO_COMMAND refers to the PHY of the last command.
+
+Every PHY has an MDIO line of its own, and the card addresses it with the
+MDIO address in R_PHY_CONTROL (0 after reset), so each PHY's address straps
+must match that value. A PHY leaves its power-up reset 10 ms after
+configuration, and a core reset returns R_PHY_CONTROL to its reset value
+without taking the PHYs through reset. A host command waits for the frame in
+progress on its PHY, at most one frame, and goes ahead of an interrupt read
+that falls due in the same cycle.
+
+The receive-side port counters (offsets 0x00 to 0x06, 0x0A and 0x0B) count
+from configuration and survive port and core resets. They are copied into
+the core domain continuously, so a read never waits for a port's clock. While
+a port's RX clock is stopped the copy keeps its last value, and after a core
+reset it reads zero until the next copy, within 1 µs of the reset if the
+port's clock runs. RP_COMPLETIONS, RP_LOSSES and RP_MISS_STALLS are held in
+the core domain and cleared by a core reset.
 
 A read of an unmapped address returns zero. A read or write of an unmapped
 address also raises EV_BAD_COMMAND with reason 2, and a write to a read-only
@@ -363,7 +389,7 @@ below. Where the order is free, each outcome listed can occur.
      - A drain issued after reading R_RING_PRODUCER returns all records
        below the value read. Records above it may be old or new.
    * - completion records and a full ring or a host that stops reading
-     - Posting stalls. The engines continue until each has eight completed
+     - Posting stalls. The engines continue until each has ten completed
        writes waiting, then stop, and the ports answer with RNR. No record is
        dropped or overwritten.
    * - R_RING_CONSUMER write and earlier commands
@@ -376,8 +402,21 @@ below. Where the order is free, each outcome listed can occur.
      - The commit uses the staging values written before it in command
        order.
    * - port disable and frames in flight
-     - Frames whose header is parsed after the disable reaches the port get
-       RNR. Admitted frames are placed and completed.
+     - Frames whose header is parsed after the disable reaches the port are
+       dropped without an answer. Admitted frames are placed and completed.
+       The port's other open writes stay open until a SYNC packet, accepted
+       after the port is enabled again, closes them with ST_ABORTED.
+   * - MDIO command write and a PHY interrupt on the same PHY
+     - The frame in progress finishes first. A command and an interrupt read
+       falling due in the same cycle are served command first. Each result
+       goes to its own register.
+   * - R_PHY_CONTROL write and an MDIO frame in progress
+     - The frame continues on the wire. A PHY held in reset does not answer,
+       so a read finished meanwhile has its absent bit set.
+   * - port counter read and a reset of the port or the core
+     - The read returns a copy that the register held at some cycle between
+       the execution of the read and the sending of its answer, as for every
+       register.
    * - limit change and frames in flight
      - Frames whose header is parsed after the new value reaches the port
        are judged by it.

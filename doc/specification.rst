@@ -441,12 +441,14 @@ address                   name              contents
 0x0018                    R_ECC_CORRECTED   [15:0] region table, [31:16] translation cache
 0x0019                    R_ECC_DOUBLE      [15:0] region table, [31:16] translation cache
 0x001A                    R_WALKS           walks finished, demand and prefetch
-0x0020                    R_PHY_CONTROL     [3:0] PHY reset request, bit n for PHY n
+0x0020                    R_PHY_CONTROL     [20:16] MDIO address, [12:8] interrupt status register,
+                                            [3:0] PHY reset request, bit n for PHY n
 0x0021                    R_MDIO_COMMAND    [31] write, [30] busy (read only), [25:24] PHY,
                                             [20:16] register, [15:0] write data
-0x0024 + n                R_MDIO_RESULT     [31] valid, [30] read started by the PHY interrupt,
-                                            [29] write, [28:25] result sequence, [20:16] register,
-                                            [15:0] read data
+0x0024 + n                R_MDIO_RESULT     [31] valid, [29] write, [28:25] result sequence,
+                                            [24] absent, [20:16] register, [15:0] read data
+0x0028 + n                R_PHY_INT_STATUS  [31] valid, [28:25] result sequence, [24] absent,
+                                            [20:16] register, [15:0] read data
 0x0100 + 0x20 n + 0x00    RP_FRAMES_OK      frames admitted on port n
 0x0100 + 0x20 n + 0x01    RP_FCS_ERRORS     frames dropped for a bad FCS
 0x0100 + 0x20 n + 0x02    RP_HDR_ERRORS     frames dropped for a header error
@@ -476,7 +478,7 @@ been parsed and all of the following hold:
 2. The receive buffer has at least 360 free words, room for the largest
    payload.
 3. The backlog, which is the payload bytes committed and not yet freed by the
-   placement engine, is below R_BACKLOG_LIMIT (default 2,944 bytes).
+   placement engine, is below R_BACKLOG_LIMIT (default 2,304 bytes).
 4. The pages ahead are below R_WALK_LIMIT (default 2).
 5. For a FIRST or ONLY packet, the port has fewer than 32 open writes. A
    write is open from the admission of its first packet until its completion
@@ -925,18 +927,18 @@ word in progress                           2 sdram     15.0 ns
 refresh                                    17 sdram    127.5 ns
 page-table write ahead                     9 sdram     67.5 ns
 the read (row 7, data 2, CL 3)             12 sdram    90.0 ns
-crossing to the channel                    1 core,     41.1 ns
+crossing to the channel                    2 core,     52.2 ns
                                            4 sdram
 response crossing                          1 sdram,    51.9 ns
                                            4 core
 walker step                                2 core      22.2 ns
-one read                                                415.3 ns
+one read                                                426.4 ns
 =========================================  ==========  ========
 
 A walk is two reads plus three core cycles to detect the miss and three to
-fill and replay the lookup, 897 ns, so the bound is 0.90 µs. A demand walk
+fill and replay the lookup, 920 ns, so the bound is 0.92 µs. A demand walk
 waits at most for the walk in progress, which may be a prefetch, and for one
-demand walk of each other port, so it ends within 5 x 0.90 = 4.49 µs. This is
+demand walk of each other port, so it ends within 5 x 0.92 = 4.60 µs. This is
 the four-port walk time.
 
 The priority lane is served at a word boundary because a read that waited for
@@ -944,7 +946,7 @@ a whole run (71 cycles) would take 1.93 µs per walk and 9.66 µs for four
 ports, which leaves too little of the latency budget for the backlog
 (section 8.4). A prefetch waits only for demand walks. While the other ports
 stream sequentially on hits, as in requirement 2, no demand walk waits, and
-a prefetch finishes within 0.90 µs. A stream needs at least 11.4 µs to cross
+a prefetch finishes within 0.92 µs. A stream needs at least 11.4 µs to cross
 a 4 KB page, even at the 360 MB/s buffer read rate, so it meets no demand
 miss while the prefetch finds a valid entry.
 
@@ -962,48 +964,60 @@ receive and commit                            0.11 µs    8 rx_clk and 4 core_cl
 check and translation                         0.18 µs    16 core_clk cycles
 channel behind drain reads and a refresh      1.19 µs    two stripe reads of 71 cycles, one refresh
 last run and fences                           0.13 µs    crossings, tWR, posting
-bridge                                        3.36 µs    crossing, one 66-word drain record, 31
-                                                         completions and one event ahead, its 8 words
-fixed total F                                 4.97 µs
+completion stage                              0.02 µs    the registered stage before the queue
+bridge                                        5.48 µs    crossing, one 66-word drain record, 39
+                                                         completions, 11 events and its own 8 words
+                                                         (474 words), and one turn of 68 cycles
+                                                         toward the host
+fixed total F                                 7.11 µs
 ============================================  =========  ===============================================
 
 Two drain reads are counted because one may have started in idle time and the
-bucket may hold a second. The 31 completions are those that the four fence
-lists can release at once.
+bucket may hold a second. Each engine can hold ten completed writes, eight in
+its fence list, one in its completion register and one in the stage before
+the queue, so 39 can be ahead of the last one. Events are posted ahead of
+completions, and at most eleven can wait (eight in the event queue, one from
+each table and one host event). The bridge turns toward the host at most once
+per 512 words sent, so a host that sends commands without pause delays the
+474 words by one 64-word burst and its turnarounds.
 
 When four 1,440-byte frames on hits end together, their 4 x 1,448 bytes of
 words and 128 bytes of records are written at 746.7 - 100 = 646.7 MB/s in
-9.15 µs, for a latency of 14.1 µs.
+9.15 µs, for a latency of 16.3 µs.
 
 A hit write of L bytes admitted behind a backlog of b bytes and p pages ahead
 has a latency of at most
 
-   F + L / R + max(0, b / R + p x 4.49 µs - t_frame)
+   F + L / R + max(0, b / R + p x 4.60 µs - t_frame)
 
 where t_frame is the time from its header to its last byte, during which the
 backlog is placed. The worst case is the smallest write, for which L / R and
-t_frame vanish, so b / R + p x 4.49 µs must stay within 20 - 4.97 = 15.0 µs.
+t_frame vanish, so b / R + p x 4.60 µs must stay within 20 - 7.11 = 12.9 µs.
 Admission gives p <= R_WALK_LIMIT - 1 and b < R_BACKLOG_LIMIT. The choices are
 listed below.
 
 ===========  ===========  =========================  ====================
 walk limit   walks ahead  time left for the backlog  largest backlog limit
 ===========  ===========  =========================  ====================
-1            0 µs         15.04 µs                   4,289 bytes
-2            4.49 µs      10.55 µs                   3,010 bytes
-3            8.97 µs      6.07 µs                    1,730 bytes
+1            0 µs         12.89 µs                   3,676 bytes
+2            4.60 µs      8.29 µs                    2,364 bytes
+3            9.20 µs      3.69 µs                    1,052 bytes
 ===========  ===========  =========================  ====================
 
 A walk limit of 1 refuses each frame behind a waiting frame that enters a new
 page, which is about one frame in three of a 1,440-byte stream, so line rate
 would be lost to RNR replays. A walk limit of 3 allows a backlog of only
-1,730 bytes. At line rate one 1,440-byte frame is always waiting when the next
-header arrives, which leaves a stall of 2.5 µs before an RNR, less than one
-four-port walk. The defaults are therefore a walk limit of 2 and a backlog
-limit of 2,944 bytes. They give a worst latency of 19.8 µs, and a stall of
-(2,944 - 1,440) / 117.0 MB/s = 12.9 µs at line rate before an RNR, which
-covers almost three four-port walks. The terms above are each a worst case,
-so no further margin is kept.
+1,052 bytes, less than one full frame. The defaults are therefore a walk
+limit of 2 and a backlog limit of 2,304 bytes. They give a worst latency of
+19.8 µs, and a stall of (2,304 - 1,440) / 117.0 MB/s = 7.4 µs at line rate
+before an RNR, which covers one four-port walk and a half. The terms above
+are each a worst case, so no further margin is kept.
+
+The defaults were 2,944 bytes and 2 pages until the registered stages between
+the core and the host unit were added, which made the walk and completion
+paths a cycle longer and let each engine hold one completed write more, and
+until the bound counted the events and the host's command bursts that can go
+ahead of a completion record. With those terms the old defaults give 22.0 µs.
 
 Earlier figures of 3.6 KB and 3 pages were based on a stalled rate of
 295.6 MB/s that left out the ring writes, on 3.9 µs of fixed terms that left

@@ -3,10 +3,12 @@
 // ============================================================================
 
 // Both the forward path and the ready path leave from registers, so a stage
-// can be placed between two units that sit far apart. Order is kept.
+// can be placed between two units that sit far apart. Order is kept. Without
+// the skid entry the stage holds one item and passes one every other cycle.
 
 module pipe_stage #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit SKID  = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -21,12 +23,19 @@ module pipe_stage #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
 
-  assign in_ready = !skid_valid;
+  assign in_ready = SKID ? !skid_valid : !out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
+    end else if (!SKID) begin
+      if (!out_valid) begin
+        out_valid <= in_valid;
+        out_data  <= in_data;
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
+      end
     end else begin
       if (!out_valid || out_ready) begin
         // output register free: the skid entry goes first
@@ -38,7 +47,7 @@ module pipe_stage #(
           out_valid <= in_valid;
           out_data  <= in_data;
         end
-      end else if (in_valid && !skid_valid) begin
+      end else if (SKID && in_valid && !skid_valid) begin
         skid_valid <= 1'b1;
         skid_data  <= in_data;
       end

@@ -48,8 +48,11 @@ module host_edge
   // ==========================================================================
   // Completion stages
   // ==========================================================================
+  // One entry each, so an engine holds at most one completed write beyond its
+  // fence list, which the latency bound counts. The queue takes a record
+  // every nine cycles at most, so half rate is enough.
   for (genvar p = 0; p < 4; p++) begin : g_cpl
-    pipe_stage #(.WIDTH($bits(completion_t))) u_stage (
+    pipe_stage #(.WIDTH($bits(completion_t)), .SKID(1'b0)) u_stage (
       .clk       (clk),
       .rst       (rst),
       .in_valid  (cpl_in_valid[p]),

@@ -189,10 +189,11 @@ module host_unit
   assign unmapped    = !register_mapped(cmd_addr);
   assign read_only   = cmd_addr <= R_VERSION || cmd_addr == R_STATUS || cmd_addr == R_RING_PRODUCER
                        || cmd_addr == R_TIMESTAMP || (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS)
-                       || cmd_addr[15:2] == R_MDIO_RESULT[15:2] || cmd_addr >= R_PORT_BASE;
+                       || cmd_addr[15:2] == R_MDIO_RESULT[15:2] || cmd_addr[15:2] == R_PHY_INT_STATUS[15:2]
+                       || cmd_addr >= R_PORT_BASE;
   assign external    = (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS) || cmd_addr == R_PHY_CONTROL
                        || cmd_addr == R_MDIO_COMMAND || cmd_addr[15:2] == R_MDIO_RESULT[15:2]
-                       || cmd_addr[15:7] == R_PORT_BASE[15:7];
+                       || cmd_addr[15:2] == R_PHY_INT_STATUS[15:2] || cmd_addr[15:7] == R_PORT_BASE[15:7];
   assign cmd_pa      = {cmd_field, 3'b000};
   assign cmd_pop     = cmd_state == C_IDLE && cmd_valid;
   assign fences_idle = fences_open[0] == 8'd0 && fences_open[1] == 8'd0;
@@ -363,7 +364,8 @@ module host_unit
     if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd12;
     return addr <= R_TIMESTAMP || (addr >= R_DESC_STAGE0 && addr <= R_INVALIDATE)
            || (addr >= R_ECC_CORRECTED && addr <= R_WALKS) || addr == R_PHY_CONTROL
-           || addr == R_MDIO_COMMAND || addr[15:2] == R_MDIO_RESULT[15:2];
+           || addr == R_MDIO_COMMAND || addr[15:2] == R_MDIO_RESULT[15:2]
+           || addr[15:2] == R_PHY_INT_STATUS[15:2];
   endfunction
 
   function automatic logic [31:0] register_value(input logic [15:0] addr);

@@ -19,7 +19,7 @@ package atb_pkg;
   localparam int FENCE_LIST     = 8;            // writes awaiting both channels
   localparam int RING_RECORDS   = 65536;
   localparam logic [15:0] TRANSPORT_UDP_PORT = 16'hAB00;
-  localparam logic [15:0] DEFAULT_BACKLOG    = 16'd2944;   // bytes
+  localparam logic [15:0] DEFAULT_BACKLOG    = 16'd2304;   // bytes
   localparam logic [3:0]  DEFAULT_WALK_LIMIT = 4'd2;       // pages ahead
 
   // ==========================================================================
@@ -274,9 +274,10 @@ package atb_pkg;
   localparam logic [15:0] R_ECC_CORRECTED = 16'h0018;  // [15:0] region, [31:16] cache
   localparam logic [15:0] R_ECC_DOUBLE    = 16'h0019;
   localparam logic [15:0] R_WALKS         = 16'h001A;
-  localparam logic [15:0] R_PHY_CONTROL   = 16'h0020;  // [3:0] PHY reset request
+  localparam logic [15:0] R_PHY_CONTROL   = 16'h0020;  // {address[4:0], status reg[4:0], reset[3:0]}
   localparam logic [15:0] R_MDIO_COMMAND  = 16'h0021;  // {write, busy, 4'b0, phy[1:0], 3'b0, reg[4:0], data[15:0]}
-  localparam logic [15:0] R_MDIO_RESULT   = 16'h0024;  // PHY n at 0x0024 + n
+  localparam logic [15:0] R_MDIO_RESULT   = 16'h0024;  // PHY n at 0x0024 + n, host frames
+  localparam logic [15:0] R_PHY_INT_STATUS = 16'h0028; // PHY n at 0x0028 + n, interrupt reads
   localparam logic [15:0] R_PORT_BASE     = 16'h0100;  // port n at 0x0100 + 0x20 n
   // port registers, offsets from the port base
   localparam logic [4:0]  RP_FRAMES_OK    = 5'h00;

@@ -5,12 +5,13 @@
 module phy_mgmt #(
   parameter int         PHYS         = 4,
   parameter int         MDC_HALF     = 20,        // core cycles, 2.25 MHz at 90 MHz
-  parameter int         RESET_CYCLES = 900_000,   // 10 ms at power-up
-  parameter logic [4:0] PHY_ADDR     = 5'd0,
-  parameter logic [4:0] STATUS_REG   = 5'd19      // interrupt status, clears INT_N
+  parameter int         RESET_CYCLES = 900_000    // 10 ms at power-up
 ) (
   input  logic             clk,
   input  logic             rst,
+
+  input  logic [4:0]       phy_addr,
+  input  logic [4:0]       status_reg,            // interrupt status, clears INT_N
 
   input  logic             cmd_valid,
   input  logic [1:0]       cmd_phy,
@@ -25,6 +26,7 @@ module phy_mgmt #(
   output logic             rsp_write,
   output logic [4:0]       rsp_reg,
   output logic [15:0]      rsp_data,
+  output logic             rsp_absent,            // read turnaround not driven
 
   input  logic [PHYS-1:0]  phy_reset_req,         // host level
   output logic [PHYS-1:0]  phy_reset_n,
@@ -91,6 +93,7 @@ module phy_mgmt #(
   logic [PHYS-1:0] is_write;
   logic [4:0]      reg_addr [PHYS];
   logic [15:0]     read_data [PHYS];
+  logic [PHYS-1:0] turn_high;
 
   cdc_sync #(.WIDTH(PHYS)) u_int  (.clk(clk), .d(~phy_int_n), .q(int_sync));
   cdc_sync #(.WIDTH(PHYS)) u_mdio (.clk(clk), .d(mdio_i), .q(mdio_sync));
@@ -124,10 +127,10 @@ module phy_mgmt #(
           armed        <= 1'b1;
           is_status[p] <= status_start;
           is_write[p]  <= host_start && cmd_write;
-          reg_addr[p]  <= host_start ? cmd_reg : STATUS_REG;
+          reg_addr[p]  <= host_start ? cmd_reg : status_reg;
           shift        <= {32'hFFFF_FFFF, 2'b01,
                            (host_start && cmd_write) ? 2'b01 : 2'b10,
-                           PHY_ADDR, host_start ? cmd_reg : STATUS_REG,
+                           phy_addr, host_start ? cmd_reg : status_reg,
                            2'b10, host_start ? cmd_data : 16'h0000};
         end
 
@@ -154,6 +157,9 @@ module phy_mgmt #(
         end
 
         if (tick_rise && busy && count >= 7'd48) read_data[p] <= {read_data[p][14:0], mdio_sync[p]};
+
+        // a PHY that answers drives the second turnaround bit low
+        if (tick_rise && busy && count == 7'd47) turn_high[p] <= mdio_sync[p];
       end
     end
   end
@@ -175,6 +181,7 @@ module phy_mgmt #(
         rsp_write  <= is_write[p];
         rsp_reg    <= reg_addr[p];
         rsp_data   <= is_write[p] ? 16'h0000 : read_data[p];
+        rsp_absent <= !is_write[p] && turn_high[p];
       end
     end
   end

@@ -28,6 +28,8 @@ module phy_regs
   logic [4:0]  cmd_reg;
   logic [15:0] cmd_data;
   logic [3:0]  reset_req;
+  logic [4:0]  status_reg;
+  logic [4:0]  phy_addr;
   logic [3:0]  frames_open;
 
   logic        rsp_valid;
@@ -36,13 +38,18 @@ module phy_regs
   logic        rsp_write;
   logic [4:0]  rsp_reg;
   logic [15:0] rsp_data;
+  logic        rsp_absent;
 
-  // result n: {valid, status read, write, sequence[3:0], 4'b0, reg[4:0], data[15:0]}
+  // host frame n: {valid, 1'b0, write, sequence[3:0], absent, 3'b0, reg[4:0], data[15:0]}
+  // status read n: {valid, 2'b0, sequence[3:0], absent, 3'b0, reg[4:0], data[15:0]}
   logic [3:0][31:0] result;
+  logic [3:0][31:0] int_status;
 
   phy_mgmt #(.RESET_CYCLES(RESET_CYCLES)) u_mgmt (
     .clk           (clk),
     .rst           (rst),
+    .phy_addr      (phy_addr),
+    .status_reg    (status_reg),
     .cmd_valid     (cmd_valid),
     .cmd_phy       (cmd_phy),
     .cmd_write     (cmd_write),
@@ -55,6 +62,7 @@ module phy_regs
     .rsp_write     (rsp_write),
     .rsp_reg       (rsp_reg),
     .rsp_data      (rsp_data),
+    .rsp_absent    (rsp_absent),
     .phy_reset_req (reset_req),
     .phy_reset_n   (phy_reset_n),
     .phy_int_n     (phy_int_n),
@@ -75,21 +83,26 @@ module phy_regs
   logic [31:0] value;
 
   assign hit       = req.valid && (req.addr == R_PHY_CONTROL || req.addr == R_MDIO_COMMAND ||
-                                   req.addr[15:2] == R_MDIO_RESULT[15:2]);
+                                   req.addr[15:2] == R_MDIO_RESULT[15:2] ||
+                                   req.addr[15:2] == R_PHY_INT_STATUS[15:2]);
   assign hit_write = hit && req.write;
 
   always_comb begin
     if (req.addr == R_PHY_CONTROL)
-      value = {28'b0, reset_req};
+      value = {11'b0, phy_addr, 3'b0, status_reg, 4'b0, reset_req};
     else if (req.addr == R_MDIO_COMMAND)
-      value = {cmd_write, frames_open != 4'h0, 4'b0, cmd_phy, 3'b0, cmd_reg, cmd_data};
-    else
+      value = {cmd_write, frames_open[cmd_phy], 4'b0, cmd_phy, 3'b0, cmd_reg, cmd_data};
+    else if (req.addr[15:2] == R_MDIO_RESULT[15:2])
       value = result[req.addr[1:0]];
+    else
+      value = int_status[req.addr[1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_req  <= '0;
+      status_reg <= 5'd19;
+      phy_addr   <= 5'd0;
       cmd_valid  <= 1'b0;
       cmd_wait   <= 1'b0;
       cmd_write  <= 1'b0;
@@ -102,7 +115,11 @@ module phy_regs
       if (hit && !(hit_write && req.addr == R_MDIO_COMMAND)) begin
         resp.valid <= 1'b1;
         resp.data  <= hit_write ? 32'd0 : value;
-        if (hit_write && req.addr == R_PHY_CONTROL) reset_req <= req.data[3:0];
+        if (hit_write && req.addr == R_PHY_CONTROL) begin
+          reset_req  <= req.data[3:0];
+          status_reg <= req.data[12:8];
+          phy_addr   <= req.data[20:16];
+        end
       end
       if (hit_write && req.addr == R_MDIO_COMMAND) begin
         cmd_valid <= 1'b1;
@@ -125,19 +142,27 @@ module phy_regs
   // Results
   // ==========================================================================
   for (genvar p = 0; p < 4; p++) begin : g_result
-    logic [3:0] sequence_number;
+    logic [3:0] host_sequence;
+    logic [3:0] status_sequence;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         frames_open[p]  <= 1'b0;
-        sequence_number <= '0;
+        host_sequence   <= '0;
+        status_sequence <= '0;
         result[p]       <= '0;
+        int_status[p]   <= '0;
       end else begin
         if (cmd_valid && cmd_ready && cmd_phy == 2'(p)) frames_open[p] <= 1'b1;
-        if (rsp_valid && rsp_phy == 2'(p)) begin
-          if (!rsp_status) frames_open[p] <= 1'b0;
-          sequence_number <= sequence_number + 4'd1;
-          result[p]       <= {1'b1, rsp_status, rsp_write, sequence_number + 4'd1, 4'b0,
+        if (rsp_valid && rsp_phy == 2'(p) && !rsp_status) begin
+          frames_open[p] <= 1'b0;
+          host_sequence  <= host_sequence + 4'd1;
+          result[p]      <= {1'b1, 1'b0, rsp_write, host_sequence + 4'd1, rsp_absent, 3'b0,
+                             rsp_reg, rsp_data};
+        end
+        if (rsp_valid && rsp_phy == 2'(p) && rsp_status) begin
+          status_sequence <= status_sequence + 4'd1;
+          int_status[p]   <= {1'b1, 2'b0, status_sequence + 4'd1, rsp_absent, 3'b0,
                               rsp_reg, rsp_data};
         end
       end

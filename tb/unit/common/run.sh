@@ -6,10 +6,15 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/common
 mkdir -p "$out"
-iverilog -g2012 -o "$out/tb_pipe_stage.vvp" rtl/common/pipe_stage.sv tb/unit/common/tb_pipe_stage.sv || exit 1
-vvp -n "$out/tb_pipe_stage.vvp" > "$out/clean.log" 2>&1
-vvp -n "$out/tb_pipe_stage.vvp" +plant=1 > "$out/plant.log" 2>&1
 status=0
-grep -q "^PASS tb_pipe_stage" "$out/clean.log" && echo "clean: PASS" || { echo "clean: FAIL"; status=1; }
-grep -q "^FAIL tb_pipe_stage" "$out/plant.log" && echo "planted: caught" || { echo "planted: MISSED"; status=1; }
+for skid in 1 0; do
+  iverilog -g2012 -Ptb_pipe_stage.SKID=$skid -o "$out/tb_pipe_stage_$skid.vvp" \
+    rtl/common/pipe_stage.sv tb/unit/common/tb_pipe_stage.sv || exit 1
+  vvp -n "$out/tb_pipe_stage_$skid.vvp" > "$out/clean_$skid.log" 2>&1
+  vvp -n "$out/tb_pipe_stage_$skid.vvp" +plant=1 > "$out/plant_$skid.log" 2>&1
+  grep -q "^PASS tb_pipe_stage" "$out/clean_$skid.log" && echo "skid $skid clean: PASS" \
+    || { echo "skid $skid clean: FAIL"; status=1; }
+  grep -q "^FAIL tb_pipe_stage" "$out/plant_$skid.log" && echo "skid $skid planted: caught" \
+    || { echo "skid $skid planted: MISSED"; status=1; }
+done
 exit $status

@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module tb_pipe_stage;
+module tb_pipe_stage #(
+  parameter bit SKID = 1'b1
+);
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -15,7 +17,7 @@ module tb_pipe_stage;
 
   always #5 clk = ~clk;
 
-  pipe_stage #(.WIDTH(16)) dut (.*);
+  pipe_stage #(.WIDTH(16), .SKID(SKID)) dut (.*);
 
   // source: a counting sequence
   always @(posedge clk) begin
@@ -47,7 +49,7 @@ module tb_pipe_stage;
     repeat (4) @(posedge clk);
     rst = 1'b0;
     repeat (20000) @(posedge clk);
-    if (received < 5000) errors++;
+    if (received < (SKID ? 5000 : 3000)) errors++;
     if (sent - received > 2 || sent < received) errors++;
     $display("tb_pipe_stage: %0d sent, %0d received, %0d errors", sent, received, errors);
     if (errors == 0) $display("PASS tb_pipe_stage");

@@ -38,12 +38,15 @@ module tb_phy_mgmt;
   logic [3:0]  mdio_oe;
   logic [3:0]  mdio_i;
 
-  phy_mgmt #(.RESET_CYCLES(RESET_CYCLES), .STATUS_REG(STATUS_REG)) dut (
+  logic        rsp_absent;
+
+  phy_mgmt #(.RESET_CYCLES(RESET_CYCLES)) dut (
     .clk (clk), .rst (rst),
+    .phy_addr (5'd0), .status_reg (5'(STATUS_REG)),
     .cmd_valid (cmd_valid), .cmd_phy (cmd_phy), .cmd_write (cmd_write),
     .cmd_reg (cmd_reg), .cmd_data (cmd_data), .cmd_ready (cmd_ready),
     .rsp_valid (rsp_valid), .rsp_phy (rsp_phy), .rsp_status (rsp_status),
-    .rsp_write (rsp_write), .rsp_reg (rsp_reg), .rsp_data (rsp_data),
+    .rsp_write (rsp_write), .rsp_reg (rsp_reg), .rsp_data (rsp_data), .rsp_absent (rsp_absent),
     .phy_reset_req (reset_req), .phy_reset_n (reset_n), .phy_int_n (int_n),
     .mdc (mdc), .mdio_o (mdio_o), .mdio_oe (mdio_oe), .mdio_i (mdio_i)
   );
