@@ -14,6 +14,10 @@ show with a failing case. Twenty faults remained after merging duplicates
 to DR-25). Every fix is part of the specification, and the section that
 carries it is named in the table.
 
+The registered stages between the core and the host unit and the register
+bus, added to close the core clock on the full device, were reviewed in the
+same way, and nine faults were found (DR-26 to DR-34).
+
 The protocol models found four further faults that no review row already
 holds (M-1, M-2, M-5 and M-6 of the protocol models, section 5). They are
 listed after the review rows. M-3 is the fault of DR-5 and M-4 the fault of
@@ -271,3 +275,75 @@ verification plan gives the content of every test.
      - The walk in progress is voided (section 7.2).
      - ``tb/unit/lookup: xlate_cache`` walk during invalidate (mutant 2),
        ``lookup.m`` BUG 2. Planned: ``tb_top: invalidate_during_walk_fill``.
+   * - DR-26
+     - The new stages were in no budget. Each walker read gains a cycle and
+       each engine can hold two completed writes more, so the bound of
+       requirement 4 reaches 20.7 µs with the old defaults.
+     - high
+     - Stages costed in sections 8.3 and 8.4, completion stage cut to one
+       entry, default backlog limit 2,304 bytes (worst latency 19.8 µs).
+     - ``tb/unit/common`` pipe stage without skid. Planned: the
+       requirement 4 full-length run.
+   * - DR-27
+     - The bound counted only upstream words. A host loading a page table
+       (a 66-word command burst), events from a region with a double-bit
+       error and host register reads each push a completion past 20 µs.
+     - high
+     - The bridge turns toward the host at most once per 512 words sent,
+       and F counts that turn, eleven events and 39 completions
+       (section 8.4).
+     - Planned: the requirement 4 full-length run with the host sending
+       commands.
+   * - DR-28
+     - During a commit sweep every frame of the swept region walks, but
+       admission counts only page changes. Four ports streaming 64-byte
+       writes into the region being committed delay a hit on another region
+       by 28.7 µs.
+     - high
+     - Open. Counting each frame of a region under sweep as a page ahead, or
+       letting walks begun after the sweep start fill the cache, would bound
+       it.
+     - None yet.
+   * - DR-29
+     - A register read of a lost port's counters could wait for that port's
+       clock and stop the command stream.
+     - high
+     - Counters are copied into the core domain continuously, so no read
+       waits for a port clock. Their reset behaviour is stated (interface,
+       section 5).
+     - ``tb/unit/regbus`` port counter target.
+   * - DR-30
+     - Port disable had three different outcomes in three documents.
+     - medium
+     - The documents follow the design: frames are dropped unanswered and
+       counted in RP_SYNC_DROPS, and SYNC is needed after the port is
+       enabled again.
+     - Planned: a top-level case disabling a port with a write open.
+   * - DR-31
+     - RP_SYNC_DROPS and RP_REPLY_DROPS matched no row of the answer table.
+     - medium
+     - Each answer row names its counter (interface, section 2.3).
+     - Planned: top-level counter reads against the model.
+   * - DR-32
+     - An interrupt status read and a host MDIO result shared one register,
+       so one could overwrite the other, and the hold of a command had no
+       stated order.
+     - medium
+     - Interrupt reads go to R_PHY_INT_STATUS, host commands go first, busy
+       refers to the commanded PHY.
+     - ``tb/unit/regbus`` PHY registers.
+   * - DR-33
+     - The owner of the PHY interrupt mask and the interrupt status register
+       number were contradictory, and a KSZ9031-type PHY keeps its status
+       elsewhere.
+     - medium
+     - The host writes the mask, and the status register number is set in
+       R_PHY_CONTROL.
+     - ``tb/unit/port: tb_phy_mgmt`` status reads.
+   * - DR-34
+     - The MDIO address sent was unstated, so a PHY strapped elsewhere reads
+       as valid 0xFFFF.
+     - low
+     - The address is set in R_PHY_CONTROL (0 after reset), and a read that
+       no PHY answered is marked absent.
+     - ``tb/unit/regbus`` PHY registers.

@@ -659,7 +659,14 @@ registered hops, one in the core and one below the ports. The host unit
 sends one access at a time and waits for its answer, which comes after a
 variable number of cycles, so register accesses keep command order. A target
 that takes several cycles, such as a counter held in block RAM, fits the same
-bus.
+bus. The priority-lane merge keeps serving walker reads while the host unit
+waits for an answer.
+
+Each handshake between the core and the host unit crosses a registered stage
+in the host region: the completions of each engine (one entry), the walker's
+reads (two entries), the quiesce answers and the ECC events (one register
+each). The channel responses are registered beside their channel before they
+reach the engines, the walker and the host unit.
 
 A drain is split into stripe reads, each issued with its FIFO space reserved,
 and its data are returned as drain records of at most one stripe each. The

@@ -53,6 +53,16 @@ Bridge and host       tb_ft_host.sv       A 245 synchronous FIFO at 100 MHz with
                                           script, parses every upstream record and flags a
                                           partial word or an unknown record. Each completion is
                                           logged with its arrival time.
+PHY management (4)    tb_mdio.sv          Answers clause 22 frames at PHY address 0 on each
+                                          MDIO line and drives read data 100 ns after the MDC
+                                          rising edge. Each PHY holds 32 registers, among them
+                                          fixed identifiers in registers 2 (0x0193) and 3
+                                          (0xDC40 ORed with the PHY number), an interrupt mask
+                                          in register 18 and an interrupt status in register
+                                          19 that clears when read. A PHY ignores frames while
+                                          its PHY_RESET_N is low. Contention on MDIO, a
+                                          malformed frame or unknown write data counts as a
+                                          testbench failure.
 ====================  ==================  ====================================================
 
 The board delay of 4.0 ns lies inside the 3.0 to 5.0 ns assumed in the clock
@@ -84,9 +94,11 @@ op    name        effect
 
 The builder offers register writes, page-table writes, two-level page tables,
 descriptor commits and revokes (each waiting for its acknowledgement by
-default), writes, waits, delays and page dumps. A descriptor that the model
+default), register reads with an expected value under a mask, writes, waits,
+delays and page dumps. A descriptor that the model
 refuses is listed instead of waited for. A write can be marked as a hit, and a
-case can set a completion latency limit for its hits. Payload bytes and the
+case can set a completion latency limit for its hits, and a time-out longer than
+the one given to the run. Payload bytes and the
 background of unwritten memory come from one pattern shared by the testbench
 and the model (``tb/top/tb_pattern.svh``).
 
@@ -99,8 +111,9 @@ A case passes only when every check in the following table passes.
 check                  fails when
 =====================  =============================================================
 testbench status       an SDRAM timing or protocol violation, a bridge bus error, a
-                       malformed frame from the card, a bad script word, or the
-                       time-out (3,000 µs by default)
+                       malformed frame from the card, an MDIO error at a PHY model,
+                       a bad script word, or the time-out (3,000 µs by default, or
+                       the case's own when longer)
 completions            a port's completions differ from the model's in number, order
                        or any field (status, write id, key, VA, length, bytes placed)
 sequence numbers       the completion sequence numbers are not consecutive
@@ -108,10 +121,12 @@ memory                 any 64-bit word of a dumped page differs from the model
 acknowledgements       the number of command acknowledgements differs
 latency                a hit write's completion arrives later than the case's limit
                        after the last FCS byte of its last frame
+register reads         a read with an expected value is missing, has another
+                       address or differs under its mask
 =====================  =============================================================
 
-Event records, register read data and the refused descriptors are written to
-the run folder but not compared yet.
+Event records, register read data without an expected value and the refused
+descriptors are written to the run folder but not compared yet.
 
 1.4 Running
 -----------
@@ -153,6 +168,14 @@ walks_ahead  After page 0 is cached, 24 rounds per port of a miss two pages    D
              ahead (out of prefetch reach) followed by a hit on page 0, at     requirement 4 (short)
              the default admission limits. Hit completions must arrive within
              20 µs.
+phy_         After the PHYs' 10 ms power-up reset, four rounds of MDIO frames  PHY management
+registers    on all four PHYs through R_MDIO_COMMAND: the interrupt mask
+             written to link changes, both identifiers read, the mask read
+             back. Each round's R_MDIO_RESULT is read after 35 µs and
+             compared with its sequence number, register and data, then
+             R_MDIO_COMMAND and the reset bits of R_PHY_CONTROL. It runs
+             11 ms of simulated time (138 s in Verilator), so it is left
+             out of ``make smoke``.
 ===========  ================================================================  ==========================
 
 The last run of the three cases in Verilator gave the following figures.
@@ -184,8 +207,14 @@ fault is missed.
 -------------
 
 ``tb/unit/host`` drives the bridge and host unit with a model of the bridge
-chip, channel models and placement engine stubs, all in Verilator. One run
-steps through the cases of the following table.
+chip, channel models, placement engine stubs and a model of the register
+targets outside the host unit, all in Verilator. The target model holds the
+port counters, R_ECC_CORRECTED, R_ECC_DOUBLE, R_WALKS and the PHY registers,
+answers each access after 0 to 20 cycles (0 within the request cycle) and
+drives random data while it does not answer. It fails the run on a second
+request before the answer and on any access to an address that no target
+holds or a write to a read-only one. One run steps through the cases of the
+following table.
 
 ===================================  ================================================================
 case                                 checks
@@ -193,6 +222,13 @@ case                                 checks
 reset notice and register access     EV_CORE_RESET once per port, register reset values, writes and
                                      read-back, port counters, bad-command events, ECC event words,
                                      barrier acknowledgement
+registers outside the host unit      PHY register reads and writes reach the bus with their address
+                                     and data, unmapped and read-only accesses give EV_BAD_COMMAND
+                                     reasons 2 and 3 and never reach the bus
+command stream and register bus      with the answer held for 400 cycles, a later R_CONTROL write
+                                     takes effect only after the answer, and read records keep
+                                     their order
+register bus with random delays      120 random reads and writes of the outside registers
 descriptor commit and quiesce        one region write per commit, sweep after the write, quiesce after
                                      the sweep, acknowledgement only after every engine finished
 descriptor refused                   extent beyond 2^30 refused with EV_DESC_REFUSED, nothing written
@@ -224,6 +260,10 @@ aborted         the order check treats every completion as aborted
 ring            one ring word is altered
 ring_full       the consumer write frees 7 slots instead of 8
 txe             the bridge chip model breaks the two-cycle TXE_N rule
+bus_data        the target model returns one R_MDIO_RESULT with bit 0 flipped
+bus_write       the target model stores written data with bit 8 flipped
+bus_wait        a spurious answer follows each access held for 400 cycles
+bus_ro          the host unit's read-only decode is forced low
 ==============  ===============================================================
 
 3.2 Lookup
@@ -344,6 +384,56 @@ checks the power-up state of the SDRAM and bridge pins,
 reset release after lock, every clock period and the 2.0 ns transmit clock
 shift, SDRAM and bridge pins driven, released and captured, RGMII loopback,
 loss of the bridge clock and a board reset in mid-run. It has no planted faults.
+
+3.7 Register bus and host boundary
+----------------------------------
+
+``tb/unit/regbus`` holds four Verilator benches of the register targets, the
+register hop and the registered stages in front of the host unit. Stimulus
+changes at the falling clock edge and results are taken at the rising edge.
+Each bench runs clean, then once per planted fault, and every fault run must
+fail. The benches are listed below.
+
+============  ============================================================  ==========================
+bench         checks                                                        planted faults
+============  ============================================================  ==========================
+tb_phy_regs   phy_regs with four clause 22 PHY models (tb_mdio.sv) and a    reset, write, id, held,
+              power-up reset of 200 cycles: PHY_RESET_N low until then,     sequence, status, int,
+              R_PHY_CONTROL reset bits, an MDIO write and reads through     probe, core_reset
+              the bus, busy while the frame runs, a command to a busy PHY
+              held until its frame ended and answered within 29 µs, a
+              command to another PHY taken at once, the result sequence
+              wrapping with valid set, a status read of register 19 after
+              PHY_INT_N, no answer for 11 other addresses, a core reset
+              that clears the registers without pulsing PHY_RESET_N and an
+              access in its first cycle after
+tb_stats      four port_stats and core_stats on one bus: every counter      counter, pulse, ecc, other
+              address answered by one target, random pulses counted,
+              reads during counting within the values held, no answer for
+              11 other addresses, counters cleared by reset and a read in
+              the first cycle after it
+tb_reg_hop    20,000 cycles of random requests and answers from three       mask, valid, reset
+              targets: request and answer one cycle late, answers ORed,
+              data of idle targets ignored, nothing passed in reset
+tb_host_edge  five lanes (four completion stages and the walker stage)      order, stall, quiesce,
+              under random valid and ready: every item once and in order,   event
+              output held while stalled, one item per cycle at full rate,
+              reset in mid-traffic, no output that follows an input within
+              the cycle, quiesce answers one cycle late, ECC events held
+              until taken
+============  ============================================================  ==========================
+
+The planted faults of tb_phy_regs, tb_stats and tb_host_edge change one
+stimulus or expected value, force one internal signal of the design, or skip
+one expected item. Those of tb_reg_hop force the hop's answer mask, answer
+valid or reset. Two further clean cases fail on the present design and stay
+in the run. ``unmapped_offsets`` of tb_stats reads offsets 0x0C to 0x1F of
+every port block, and each port_stats answers them with zero. The host unit
+never sends those addresses, so the card's behaviour is not affected.
+``event_burst`` of tb_host_edge sends ECC event pulses one to three cycles
+apart, and the one-entry event latch drops a pulse that arrives while it
+holds an event or in the cycle its event is taken. The specification requires
+an EV_ECC_DOUBLE for each double-bit error.
 
 4 Reference model tests
 =======================
