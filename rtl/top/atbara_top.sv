@@ -87,7 +87,11 @@ module atbara_top
   // ==========================================================================
   logic tx_clk, tx_clk_90, core_clk, sdram_clk, bridge_clk;
   logic tx_lock, core_lock, sdram_lock, bridge_lock;
-  logic tx_rst, core_rst, sdram_rst, bridge_rst;
+  logic tx_rst, core_rst, sdram_rst;
+  // bridge_rst also clears the bridge I/O registers asynchronously
+  /* verilator lint_off SYNCASYNCNET */
+  logic bridge_rst;
+  /* verilator lint_on SYNCASYNCNET */
   logic board_rst;
 
   assign board_rst = !board_reset_n;
@@ -405,8 +409,6 @@ module atbara_top
   logic [11:0] inv_index;
   logic        walk_valid, walk_chan, walk_ready;
   chan_cmd_t   walk_cmd;
-  logic        walk_resp_valid;
-  logic [63:0] walk_resp_data;
   logic [15:0] rgn_corrected, rgn_double, xl_corrected, xl_double;
   logic [31:0] walk_count;
   logic        rgn_event, xl_event;
@@ -449,8 +451,8 @@ module atbara_top
     .walk_chan       (walk_chan),
     .walk_cmd        (walk_cmd),
     .walk_ready      (walk_ready),
-    .walk_resp_valid (walk_resp_valid),
-    .walk_resp_data  (walk_resp_data),
+    .walk_resp_valid (resp_valid),
+    .walk_resp       (resp),
     .inv_valid       (inv_valid),
     .inv_all         (inv_all),
     .inv_index       (inv_index),
@@ -462,11 +464,6 @@ module atbara_top
     .ecc_event       (xl_event),
     .ecc_event_index (xl_event_index)
   );
-
-  // walker read data, one read outstanding
-  assign walk_resp_valid = (resp_valid[0] && resp[0].kind == CMD_READ && resp[0].tag[7:5] == SRC_WALK) ||
-                           (resp_valid[1] && resp[1].kind == CMD_READ && resp[1].tag[7:5] == SRC_WALK);
-  assign walk_resp_data  = (resp_valid[1] && resp[1].kind == CMD_READ) ? resp[1].data : resp[0].data;
 
   core_stats u_core_stats (
     .clk           (core_clk),
@@ -642,6 +639,7 @@ module atbara_top
 
   bridge_io u_bridge_io (
     .bridge_clk   (bridge_clk),
+    .bridge_rst   (bridge_rst),
     .data_in      (ft_data_in),
     .be_in        (ft_be_in),
     .data_out     (ft_data_out),
