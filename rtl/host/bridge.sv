@@ -413,7 +413,8 @@ module bridge
   pin_state_t  pin_state;
   pin_state_t  pin_next;
   logic [5:0]  burst;
-  logic        last_write;
+  logic [9:0]  sent;
+  logic        may_read;
   logic        want_write;
   logic        want_read;
   logic        stop_write;
@@ -421,7 +422,11 @@ module bridge
 
   assign want_write = (ring_send != ring_fill) && !txe_q;
   assign want_read  = !rxf_q && rx_room;
-  assign stop_write = (ring_send == ring_fill) || (want_read && (txe_q || burst == 6'(BURST - 1)));
+  // Records go ahead of host commands, which get a burst once per 512 words
+  // sent or whenever nothing waits to go up. This bounds how long a command
+  // burst can hold a completion record.
+  assign may_read   = sent[9] || !want_write;
+  assign stop_write = (ring_send == ring_fill) || (want_read && (txe_q || (may_read && burst == 6'(BURST - 1))));
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
 
@@ -435,7 +440,7 @@ module bridge
 
     case (pin_state)
       P_IDLE: begin
-        if (want_write && !(want_read && last_write)) begin
+        if (want_write && !(want_read && may_read)) begin
           pin_next = P_WRITE;
           data_oe  = 1'b1;
         end else if (want_read) begin
@@ -503,12 +508,12 @@ module bridge
       rd_d       <= 1'b0;
       oe_d       <= 1'b0;
       burst      <= '0;
-      last_write <= 1'b0;
+      sent       <= 10'd512;
     end else begin
       rd_d <= !rd_q;
       oe_d <= !oe_q;
-      if (pin_state == P_IDLE && want_write && !(want_read && last_write)) last_write <= 1'b1;
-      else if (pin_state == P_IDLE && want_read)                           last_write <= 1'b0;
+      if (pin_state == P_IDLE && pin_next == P_READ_OE) sent <= '0;
+      else if (send && !sent[9])                        sent <= sent + 10'd1;
     end
   end
 
