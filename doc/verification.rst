@@ -59,8 +59,10 @@ PHY management (4)    tb_mdio.sv          Answers clause 22 frames at PHY addres
                                           fixed identifiers in registers 2 (0x0193) and 3
                                           (0xDC40 ORed with the PHY number), an interrupt mask
                                           in register 18 and an interrupt status in register
-                                          19 that clears when read. A PHY ignores frames while
-                                          its PHY_RESET_N is low. Contention on MDIO, a
+                                          19 that clears when read. A unit bench can change a
+                                          PHY's address and status register. A PHY ignores
+                                          frames while its PHY_RESET_N is low or when they
+                                          carry another address. Contention on MDIO, a
                                           malformed frame or unknown write data counts as a
                                           testbench failure.
 ====================  ==================  ====================================================
@@ -150,33 +152,33 @@ target           in CI       cases
 
 The cases that exist are listed in the following table.
 
-===========  ================================================================  ==========================
-case         stimulus                                                          covers
-===========  ================================================================  ==========================
-smoke        Four ports, ten writes each, on an unaligned region of 11         main write path, failed
-             pages with one page unmapped: within one page, across one page    writes
-             boundary (600 bytes), over three pages (10,000 bytes), two hits
-             after the fill, a revoked key, a read-only region, one byte
-             past the region end, a translation fault in the third packet
-             and a one-byte write. All 48 data pages are dumped.
-tag_reuse    Each port fills the cache with two pages of a region, the         DR-21
-             region is revoked and registered again with the same index and
-             tag on a new page table, and two more writes follow. Old and new
-             pages are dumped, so a stale translation shows as bytes on an
-             old page.
-walks_ahead  After page 0 is cached, 24 rounds per port of a miss two pages    DR-9, DR-22,
-             ahead (out of prefetch reach) followed by a hit on page 0, at     requirement 4 (short)
-             the default admission limits. Hit completions must arrive within
-             20 µs.
-phy_         After the PHYs' 10 ms power-up reset, four rounds of MDIO frames  PHY management
-registers    on all four PHYs through R_MDIO_COMMAND: the interrupt mask
-             written to link changes, both identifiers read, the mask read
-             back. Each round's R_MDIO_RESULT is read after 35 µs and
-             compared with its sequence number, register and data, then
-             R_MDIO_COMMAND and the reset bits of R_PHY_CONTROL. It runs
-             11 ms of simulated time (138 s in Verilator), so it is left
-             out of ``make smoke``.
-===========  ================================================================  ==========================
+=============  ================================================================  ==========================
+case           stimulus                                                          covers
+=============  ================================================================  ==========================
+smoke          Four ports, ten writes each, on an unaligned region of 11         main write path, failed
+               pages with one page unmapped: within one page, across one page    writes
+               boundary (600 bytes), over three pages (10,000 bytes), two hits
+               after the fill, a revoked key, a read-only region, one byte
+               past the region end, a translation fault in the third packet
+               and a one-byte write. All 48 data pages are dumped.
+tag_reuse      Each port fills the cache with two pages of a region, the         DR-21
+               region is revoked and registered again with the same index and
+               tag on a new page table, and two more writes follow. Old and new
+               pages are dumped, so a stale translation shows as bytes on an
+               old page.
+walks_ahead    After page 0 is cached, 24 rounds per port of a miss two pages    DR-9, DR-22,
+               ahead (out of prefetch reach) followed by a hit on page 0, at     requirement 4 (short)
+               the default admission limits. Hit completions must arrive within
+               20 µs.
+phy_registers  After the PHYs' 10 ms power-up reset, four rounds of MDIO frames  PHY management
+               on all four PHYs through R_MDIO_COMMAND: the interrupt mask
+               written to link changes, both identifiers read, the mask read
+               back. Each round's R_MDIO_RESULT is read after 35 µs and
+               compared with its sequence number, register and data, then
+               R_PHY_INT_STATUS (empty), R_MDIO_COMMAND and R_PHY_CONTROL.
+               It runs 10.6 ms of simulated time (138 s in Verilator), so it
+               is left out of ``make smoke``.
+=============  ================================================================  ==========================
 
 The last run of the three cases in Verilator gave the following figures.
 
@@ -209,7 +211,8 @@ fault is missed.
 ``tb/unit/host`` drives the bridge and host unit with a model of the bridge
 chip, channel models, placement engine stubs and a model of the register
 targets outside the host unit, all in Verilator. The target model holds the
-port counters, R_ECC_CORRECTED, R_ECC_DOUBLE, R_WALKS and the PHY registers,
+port counters, R_ECC_CORRECTED, R_ECC_DOUBLE, R_WALKS and the PHY registers
+(R_PHY_CONTROL, R_MDIO_COMMAND, R_MDIO_RESULT and R_PHY_INT_STATUS),
 answers each access after 0 to 20 cycles (0 within the request cycle) and
 drives random data while it does not answer. It fails the run on a second
 request before the answer and on any access to an address that no target
@@ -397,16 +400,22 @@ fail. The benches are listed below.
 ============  ============================================================  ==========================
 bench         checks                                                        planted faults
 ============  ============================================================  ==========================
-tb_phy_regs   phy_regs with four clause 22 PHY models (tb_mdio.sv) and a    reset, write, id, held,
+tb_phy_regs   phy_regs with the four PHY models of tb_mdio.sv and a         reset, write, id, held,
               power-up reset of 200 cycles: PHY_RESET_N low until then,     sequence, status, int,
-              R_PHY_CONTROL reset bits, an MDIO write and reads through     probe, core_reset
+              R_PHY_CONTROL reset value and reset bits, a read of a PHY     address, race, probe,
+              held in reset marked absent, an MDIO write and reads through  core_reset
               the bus, busy while the frame runs, a command to a busy PHY
               held until its frame ended and answered within 29 µs, a
               command to another PHY taken at once, the result sequence
-              wrapping with valid set, a status read of register 19 after
-              PHY_INT_N, no answer for 11 other addresses, a core reset
-              that clears the registers without pulsing PHY_RESET_N and an
-              access in its first cycle after
+              wrapping with valid set, status reads after PHY_INT_N in
+              R_PHY_INT_STATUS with the host result kept, the status
+              register number and the MDIO address taken from
+              R_PHY_CONTROL, a command and an interrupt on one PHY at 17
+              cycle offsets (both frames done, each result in its own
+              register, the order switching once to command first), no
+              answer for 13 other addresses, a core reset that restores
+              R_PHY_CONTROL and clears the results without pulsing
+              PHY_RESET_N, and an access in its first cycle after
 tb_stats      four port_stats and core_stats on one bus: every counter      counter, pulse, ecc, other
               address answered by one target, random pulses counted,
               reads during counting within the values held, no answer for
@@ -415,25 +424,27 @@ tb_stats      four port_stats and core_stats on one bus: every counter      coun
 tb_reg_hop    20,000 cycles of random requests and answers from three       mask, valid, reset
               targets: request and answer one cycle late, answers ORed,
               data of idle targets ignored, nothing passed in reset
-tb_host_edge  five lanes (four completion stages and the walker stage)      order, stall, quiesce,
-              under random valid and ready: every item once and in order,   event
-              output held while stalled, one item per cycle at full rate,
+tb_host_edge  five lanes (four completion stages and the walker stage)      order, stall, depth,
+              under random valid and ready: every item once and in order,   quiesce, event
+              output held while stalled, at most one item in a completion
+              stage and two in the walker stage, one completion every
+              other cycle and one walker read every cycle at full rate,
               reset in mid-traffic, no output that follows an input within
               the cycle, quiesce answers one cycle late, ECC events held
               until taken
 ============  ============================================================  ==========================
 
-The planted faults of tb_phy_regs, tb_stats and tb_host_edge change one
-stimulus or expected value, force one internal signal of the design, or skip
-one expected item. Those of tb_reg_hop force the hop's answer mask, answer
-valid or reset. Two further clean cases fail on the present design and stay
-in the run. ``unmapped_offsets`` of tb_stats reads offsets 0x0C to 0x1F of
-every port block, and each port_stats answers them with zero. The host unit
-never sends those addresses, so the card's behaviour is not affected.
+The planted faults change one stimulus or expected value, skip one expected
+item, or force one signal of the design (the hop's answer mask, answer valid
+or reset, a stage's ready or skid entry, the MDIO response valid or status
+flag). Two further clean cases fail on the present design and stay in the
+run. ``unmapped_offsets`` of tb_stats reads offsets 0x0C to 0x1F of every
+port block, and each port_stats answers them with zero. The host unit never
+sends those addresses, so the card's behaviour is not affected.
 ``event_burst`` of tb_host_edge sends ECC event pulses one to three cycles
-apart, and the one-entry event latch drops a pulse that arrives while it
-holds an event or in the cycle its event is taken. The specification requires
-an EV_ECC_DOUBLE for each double-bit error.
+apart. The event register holds one event, and a pulse that arrives while it
+is full or in the cycle its event is taken is lost, whereas section 6.7 of
+the specification raises EV_ECC_DOUBLE for each double-bit error.
 
 4 Reference model tests
 =======================
@@ -592,7 +603,8 @@ target                    state
                           ``u_bridge.g_bus[i].tri_q``, which the bridge I/O cells no
                           longer have (72 errors in Icarus). The two SDRAM entries
                           build into one folder at the same time, and the last run
-                          failed in that build.
+                          failed in that build. The register bus entry fails on its
+                          two known misses (section 3.7).
 ``make top``              Includes ``tests/cases/top/common.py``, which has no
                           ``build()``, so the run stops at that file.
 ``make full``             ``tests/cases/full/`` does not exist, so the run fails with

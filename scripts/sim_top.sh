@@ -25,7 +25,7 @@ shift $((OPTIND - 1))
 [ $# -gt 0 ] || { echo "sim_top: no case given" >&2; exit 2; }
 
 rtl=$(scripts/rtl_files.sh)
-tb="tb/prim/*.sv tb/top/tb_pattern.svh tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_top.sv"
+tb="tb/prim/*.sv tb/top/tb_pattern.svh tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_top.sv"
 tb_files=$(ls $tb)
 key=$(scripts/key.sh $rtl $tb_files scripts/sim_top.sh)
 work=build/sim/$sim-$key
@@ -33,7 +33,7 @@ mkdir -p "$work"
 
 # build
 if [ ! -f "$work/done" ]; then
-  sources="$rtl $(ls tb/prim/*.sv) tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_top.sv"
+  sources="$rtl $(ls tb/prim/*.sv) tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_top.sv"
   case $sim in
     verilator)
       verilator --binary --timing -O2 --x-assign unique --x-initial unique \
@@ -59,9 +59,12 @@ for case in "$@"; do
   run=build/top/$sim/$name
   rm -rf "$run"; mkdir -p "$run"
   python3 refmodel/gen.py "$file" "$run" > "$run/gen.txt"
+  # a case may ask for a longer time-out than the one given
+  case_timeout_us=$(awk '$1 == "timeout_us" {print $2}' "$run/expect_misc.txt")
+  run_timeout_us=$(( ${case_timeout_us:-0} > timeout_us ? ${case_timeout_us:-0} : timeout_us ))
   case $sim in
-    verilator) cmd=("$work/obj/tb_top" "+case=$run" "+timeout_us=$timeout_us") ;;
-    icarus)    cmd=(vvp -n "$work/tb_top.vvp" "+case=$run" "+timeout_us=$timeout_us") ;;
+    verilator) cmd=("$work/obj/tb_top" "+case=$run" "+timeout_us=$run_timeout_us") ;;
+    icarus)    cmd=(vvp -n "$work/tb_top.vvp" "+case=$run" "+timeout_us=$run_timeout_us") ;;
   esac
   [ -n "$xcheck_us" ] && cmd+=("+xcheck_us=$xcheck_us")
   [ -n "${XCHECK_PLANT:-}" ] && cmd+=("+xcheck_plant")

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/unit
 
 benches="common:tb/unit/common/run.sh prim:tb/prim/run.sh lookup:tb/unit/lookup/run.sh placement:tb/unit/placement/run.sh
-port:tb/unit/port/run.sh sdram:tb/unit/sdram/run.sh host:tb/unit/host/run.sh"
+port:tb/unit/port/run.sh sdram:tb/unit/sdram/run.sh host:tb/unit/host/run.sh regbus:tb/unit/regbus/run.sh"
 
 for entry in $benches; do
   name=${entry%%:*}; cmd=${entry#*:}; cmd=${cmd/\#/ }

@@ -36,6 +36,8 @@ class Case:
         self.refused = []
         self.latency_us = None
         self.hits = []
+        self.expected_reads = []
+        self.timeout_us = None
 
     # ------------------------------------------------------------------------
     # host commands
@@ -46,6 +48,13 @@ class Case:
 
     def reg_write(self, addr, data):
         self.host([(HC_REG_WRITE << 24) | addr, data])
+
+    def reg_read(self, addr, expect=None, mask=0xFFFFFFFF):
+        """register read; the record's data is compared where expect is given"""
+        self.host([(HC_REG_READ << 24) | addr])
+        if expect is not None:
+            self.expected_reads.append((self.reads, addr, expect & mask, mask))
+        self.reads += 1
 
     def pte_write(self, pa, value):
         self.card.pte_write(pa, value)
@@ -97,6 +106,9 @@ class Case:
     def wait_acks(self):
         self.script.append((OP_WAIT_ACKS << 24) | self.acks)
 
+    def wait_reads(self):
+        self.script.append((OP_READS << 24) | self.reads)
+
     def delay(self, cycles):
         self.script.append((OP_DELAY << 24) | cycles)
 
@@ -128,3 +140,9 @@ class Case:
                 f.write(f"latency_us {self.latency_us}\n")
             if self.hits:
                 f.write("hits " + " ".join(f"{p}:{w:04x}" for p, w in self.hits) + "\n")
+            if self.timeout_us is not None:
+                f.write(f"timeout_us {self.timeout_us}\n")
+        if self.expected_reads:
+            with open(os.path.join(folder, "expect_reads.txt"), "w") as f:
+                for index, addr, value, mask in self.expected_reads:
+                    f.write(f"{index} {addr:04x} {value:08x} {mask:08x}\n")

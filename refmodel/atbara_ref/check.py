@@ -112,6 +112,28 @@ def check(folder, out=sys.stdout):
     else:
         fail("no event file from the testbench")
 
+    # register read data, by position in the read records
+    expect_reads_path = os.path.join(folder, "expect_reads.txt")
+    reads_compared = 0
+    if os.path.exists(expect_reads_path):
+        reads_path = os.path.join(folder, "reads.txt")
+        got_reads = []
+        if not os.path.exists(reads_path):
+            fail("no register read file from the testbench")
+        else:
+            with open(reads_path) as f:
+                got_reads = [tuple(int(x, 16) for x in line.split()) for line in f if line.strip()]
+        with open(expect_reads_path) as f:
+            for line in f:
+                index, addr, value, mask = line.split()
+                index, addr, value, mask = int(index), int(addr, 16), int(value, 16), int(mask, 16)
+                reads_compared += 1
+                if index >= len(got_reads):
+                    fail(f"register read {index} of {addr:#06x} missing")
+                elif got_reads[index][0] != addr or got_reads[index][1] & mask != value:
+                    fail(f"register read {index}: {got_reads[index][0]:#06x} = {got_reads[index][1]:#010x}, "
+                         f"expected {addr:#06x} = {value:#010x} under mask {mask:#010x}")
+
     # completion latency, last FCS byte at the PHY to the record at the host
     ends = {}
     latency_max = None
@@ -143,7 +165,9 @@ def check(folder, out=sys.stdout):
         print("FAIL " + message, file=out)
     total = sum(len(v) for v in expected.values())
     lat = "" if latency_max is None else f", latency max {latency_max:.2f} us"
-    print(f"{folder}: {total} completions, {len(got_mem)} words compared{lat}, {len(errors)} errors", file=out)
+    reads = f", {reads_compared} register reads compared" if reads_compared else ""
+    print(f"{folder}: {total} completions, {len(got_mem)} words compared{reads}{lat}, {len(errors)} errors",
+          file=out)
     return not errors
 
 

@@ -115,6 +115,8 @@ module tb_top;
   tb_ft_host u_host (.ft_clk(ft_clk), .ft_data(ft_data), .ft_be(ft_be), .ft_txe_n(ft_txe_n),
                      .ft_rxf_n(ft_rxf_n), .ft_wr_n(ft_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n));
 
+  tb_mdio u_mdio (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n), .interrupt());
+
   // ==========================================================================
   // Script
   // ==========================================================================
@@ -186,6 +188,7 @@ module tb_top;
     $fclose(f);
     failures += u_sdram0.errors + u_sdram1.errors + u_host.errors;
     failures += u_phy0.bad_tx_frames + u_phy1.bad_tx_frames + u_phy2.bad_tx_frames + u_phy3.bad_tx_frames;
+    failures += u_mdio.errors;
     f = $fopen({folder, "/tb_status.txt"}, "w");
     $fwrite(f, "sdram_errors %0d %0d\n", u_sdram0.errors, u_sdram1.errors);
     $fwrite(f, "host_errors %0d\n", u_host.errors);
@@ -197,6 +200,7 @@ module tb_top;
             u_phy3.naks_seen);
     $fwrite(f, "rnrs %0d %0d %0d %0d\n", u_phy0.rnrs_seen, u_phy1.rnrs_seen, u_phy2.rnrs_seen,
             u_phy3.rnrs_seen);
+    $fwrite(f, "mdio_errors %0d, frames in PHY reset %0d\n", u_mdio.errors, u_mdio.frames_in_reset);
     $fwrite(f, "end_time_ns %0t\n", $time);
     $fwrite(f, "failures %0d\n", failures);
     $fclose(f);

@@ -54,10 +54,8 @@ module tb_host;
   logic [15:0]           backlog_limit;
   logic [3:0]            walk_limit;
   logic [3:0]            port_up = 4'h0;
-  logic [3:0][11:0][31:0] port_counters;
-  logic [31:0]           ecc_corrected = 32'h0003_0007;
-  logic [31:0]           ecc_double    = 32'h0000_0002;
-  logic [31:0]           walk_count    = 32'h0001_2345;
+  reg_req_t              bus_req;
+  reg_resp_t             bus_resp;
   logic [1:0]            ev_valid = '0;
   logic [1:0][7:0]       ev_code  = '0;
   logic [1:0][15:0]      ev_info  = '0;
@@ -113,12 +111,121 @@ module tb_host;
   end
 
   // ==========================================================================
-  // Counters and status
+  // Register targets outside the host unit
   // ==========================================================================
+  // One access at a time, answered after 0 to 20 cycles (or bus_hold cycles
+  // when that is set). A delay of 0 answers within the request cycle.
+  typedef struct packed {
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } bus_access_t;
+
+  logic [31:0] phy_control  = '0;
+  logic [31:0] mdio_command = '0;
+  logic [31:0] mdio_result [4];
+  logic [31:0] int_status [4];
+  bus_access_t bus_log [$];
+  int          bus_hold = -1;
+  int          bus_delay = 0;
+  int          bus_remaining = 0;
+  bit          bus_busy = 1'b0;
+  longint      bus_answer_cycle = 0;
+  int          bus_accesses = 0;
+  int          bus_immediate = 0;
+  int          bus_slowest = 0;
+  reg_resp_t   late_resp = '0;
+  logic [31:0] bus_noise = '0;
+  logic        glitch = 1'b0;
+
   function automatic logic [31:0] counter_value(input int p, input int k);
     return {8'hC0 + 8'(p), 8'(k), 16'h1000 + 16'(p * 16 + k)};
   endfunction
 
+  function automatic bit target_readable(input logic [15:0] addr);
+    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd12;
+    return (addr >= R_ECC_CORRECTED && addr <= R_WALKS) || addr == R_PHY_CONTROL || addr == R_MDIO_COMMAND
+           || (addr >= R_MDIO_RESULT && addr <= R_MDIO_RESULT + 16'd3)
+           || (addr >= R_PHY_INT_STATUS && addr <= R_PHY_INT_STATUS + 16'd3);
+  endfunction
+
+  function automatic logic [31:0] target_value(input logic [15:0] addr);
+    if (addr[15:7] == R_PORT_BASE[15:7]) begin
+      int p, k;
+      p = int'(addr[6:5]);
+      k = int'(addr[4:0]);
+      return counter_value(p, k) + ((faulty("reg") && p == 1 && k == 3) ? 32'd1 : 32'd0);
+    end
+    case (addr)
+      R_ECC_CORRECTED: return 32'h0003_0007;
+      R_ECC_DOUBLE:    return 32'h0000_0002;
+      R_WALKS:         return 32'h0001_2345;
+      R_PHY_CONTROL:   return phy_control;
+      R_MDIO_COMMAND:  return mdio_command;
+      default: begin
+        if (addr[15:2] == R_PHY_INT_STATUS[15:2]) return int_status[addr[1:0]];
+        return mdio_result[addr[1:0]] ^ ((faulty("bus_data") && addr[1:0] == 2'd2) ? 32'h1 : 32'h0);
+      end
+    endcase
+  endfunction
+
+  function automatic int draw_delay();
+    return bus_hold >= 0 ? bus_hold : $urandom_range(20);
+  endfunction
+
+  initial for (int n = 0; n < 4; n++) begin
+    mdio_result[n] = {1'b1, 2'b00, 4'(n + 1), 4'b0, 5'(n + 2), 16'hD00D + 16'(n)};
+    int_status[n]  = {1'b1, 2'b00, 4'(n + 9), 4'b0, 5'd19, 16'h0400 + 16'(n)};
+  end
+
+  assign bus_resp.valid = late_resp.valid || (bus_req.valid && bus_delay == 0) || glitch;
+  assign bus_resp.data  = late_resp.valid ? late_resp.data
+                        : (bus_req.valid && bus_delay == 0) ? (bus_req.write ? 32'h0 : target_value(bus_req.addr))
+                        : bus_noise;
+
+  always @(posedge core_clk) begin
+    bus_noise       <= $urandom;
+    late_resp.valid <= 1'b0;
+    glitch          <= 1'b0;
+
+    if (bus_req.valid) begin
+      bus_access_t a;
+      bus_accesses++;
+      if (bus_busy) fail($sformatf("register request for %04x while one is outstanding", bus_req.addr));
+      if (!target_readable(bus_req.addr))
+        fail($sformatf("request for %04x, which no target holds, reached the bus", bus_req.addr));
+      else if (bus_req.write && bus_req.addr != R_PHY_CONTROL && bus_req.addr != R_MDIO_COMMAND)
+        fail($sformatf("write to read-only register %04x reached the bus", bus_req.addr));
+
+      a.write = bus_req.write;
+      a.addr  = bus_req.addr;
+      a.data  = bus_req.data ^ (faulty("bus_write") ? 32'h100 : 32'h0);
+      bus_log.push_back(a);
+      if (bus_req.write && bus_req.addr == R_PHY_CONTROL)  phy_control  = a.data;
+      if (bus_req.write && bus_req.addr == R_MDIO_COMMAND) mdio_command = a.data;
+
+      if (bus_delay == 0) begin
+        bus_immediate++;
+        bus_answer_cycle = core_cycle;
+      end else begin
+        bus_busy       = 1'b1;
+        bus_remaining  = bus_delay;
+        late_resp.data <= bus_req.write ? 32'h0 : target_value(bus_req.addr);
+        if (bus_delay > bus_slowest) bus_slowest = bus_delay;
+        if (faulty("bus_wait") && bus_delay > 100) glitch <= 1'b1;
+      end
+    end
+    bus_delay <= draw_delay();
+
+    if (bus_remaining > 0) begin
+      bus_remaining--;
+      if (bus_remaining == 0) begin
+        late_resp.valid  <= 1'b1;
+        bus_busy         = 1'b0;
+        bus_answer_cycle = core_cycle + 1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Memory of both channels, keyed by channel and SDRAM address
@@ -613,6 +720,19 @@ module tb_host;
   endtask
 
 
+  // the oldest access on the bus since the log was cleared, or the one at index
+  task automatic expect_bus(input bit write, input logic [15:0] addr, input logic [31:0] data, input int index);
+    bus_access_t a;
+    if (index >= bus_log.size()) begin
+      fail($sformatf("register access %0d to %04x missing on the bus", index, addr));
+      return;
+    end
+    a = bus_log[index];
+    if (a.write != write || a.addr != addr || a.data != data)
+      fail($sformatf("bus access %0d: write %b %04x %08x, expected write %b %04x %08x", index, a.write, a.addr,
+                     a.data, write, addr, data));
+  endtask
+
   task automatic expect_event(input logic [3:0] source, input logic [7:0] code, input logic [15:0] info,
                               output logic [255:0] rec);
     int t;
@@ -725,9 +845,7 @@ module tb_host;
   initial begin
     void'($value$plusargs("fault=%s", fault));
     if (fault != "") $display("fault injected: %s", fault);
-    for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 12; k++)
-        port_counters[p][k] = counter_value(p, k) + ((faulty("reg") && p == 1 && k == 3) ? 32'd1 : 32'd0);
+    if (faulty("bus_ro")) force dut.u_host.read_only = 1'b0;
     chip.jitter = 3;
     chip.short_txe = faulty("txe");
 
@@ -819,6 +937,103 @@ module tb_host;
 
     send({HC_BARRIER, 8'h00, 16'hBEEF});
     expect_ack(HC_BARRIER, 32'h0000_BEEF, 20000);
+
+    // ------------------------------------------------------------------------
+    $display("case: registers outside the host unit");
+    bus_log.delete();
+    for (int n = 0; n < 4; n++) reg_read(R_MDIO_RESULT + 16'(n));
+    for (int n = 0; n < 4; n++) reg_read(R_PHY_INT_STATUS + 16'(n));
+    reg_read(R_PHY_CONTROL);
+    for (int n = 0; n < 4; n++) expect_read(R_MDIO_RESULT + 16'(n), mdio_result[n]);
+    for (int n = 0; n < 4; n++) expect_read(R_PHY_INT_STATUS + 16'(n), int_status[n]);
+    expect_read(R_PHY_CONTROL, 32'h0);
+
+    reg_write(R_PHY_CONTROL, 32'h0000_0005);
+    reg_write(R_MDIO_COMMAND, 32'h8213_1234);
+    reg_read(R_PHY_CONTROL);
+    reg_read(R_MDIO_COMMAND);
+    expect_read(R_PHY_CONTROL, 32'h0000_0005);
+    expect_read(R_MDIO_COMMAND, 32'h8213_1234);
+    expect_bus(1'b1, R_PHY_CONTROL, 32'h0000_0005, 9);
+    expect_bus(1'b1, R_MDIO_COMMAND, 32'h8213_1234, 10);
+
+    // unmapped and read-only accesses stay off the bus
+    bus_log.delete();
+    reg_read(16'h0022);
+    expect_read(16'h0022, 32'h0);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
+    reg_write(16'h0023, 32'h1111_2222);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
+    reg_read(16'h002C);
+    expect_read(16'h002C, 32'h0);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
+    reg_write(R_MDIO_RESULT + 16'd1, 32'h3333_4444);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd3, ev);
+    if (ev[191:160] != {HC_REG_WRITE, 8'h00, R_MDIO_RESULT + 16'd1}) fail("read-only write event words wrong");
+    reg_write(R_PHY_INT_STATUS + 16'd2, 32'h5555_6666);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd3, ev);
+    reg_write(R_ECC_DOUBLE, 32'h5555_6666);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd3, ev);
+    reg_write(R_PORT_BASE + 16'h0021, 32'h7777_8888);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd3, ev);
+    settle(100);
+    if (bus_log.size() != 0) fail($sformatf("%0d unmapped or read-only accesses reached the bus", bus_log.size()));
+
+    // a slow answer holds the command stream
+    $display("case: command stream waits for the register bus");
+    bus_hold = 400;
+    settle(30);
+    reg_write(R_PHY_CONTROL, 32'h0000_0003);
+    reg_write(R_CONTROL, 32'h0000_0006);
+    reg_read(R_MDIO_RESULT + 16'd3);
+    reg_read(R_ID);
+    begin
+      int t;
+      logic [3:0] enable_before;
+      enable_before = port_enable;
+      t = 0;
+      while (port_enable == enable_before && t < 5000) begin
+        @(posedge core_clk);
+        t++;
+      end
+      if (port_enable != 4'h6) fail("write after a held register access never executed");
+      else if (core_cycle - 1 <= bus_answer_cycle || bus_busy)
+        fail("write executed before the register bus answered the access ahead of it");
+    end
+    expect_read(R_MDIO_RESULT + 16'd3, mdio_result[3]);
+    expect_read(R_ID, 32'h4154_4252);
+    bus_hold = -1;
+    reg_write(R_CONTROL, 32'h0000_000A);
+
+    // random delays, 0 to 20 cycles
+    $display("case: register bus with random answer delays");
+    for (int n = 0; n < 120; n++) begin
+      logic [15:0] addr;
+      logic [31:0] data;
+      bus_log.delete();
+      case ($urandom_range(6))
+        0:       addr = R_PHY_CONTROL;
+        1:       addr = R_MDIO_COMMAND;
+        2:       addr = R_MDIO_RESULT + 16'($urandom_range(3));
+        3:       addr = R_ECC_CORRECTED + 16'($urandom_range(2));
+        4:       addr = R_PHY_INT_STATUS + 16'($urandom_range(3));
+        default: addr = R_PORT_BASE + 16'(32 * $urandom_range(3) + $urandom_range(11));
+      endcase
+      data = $urandom;
+      if ((addr == R_PHY_CONTROL || addr == R_MDIO_COMMAND) && $urandom_range(1) == 0) begin
+        reg_write(addr, data);
+        reg_read(addr);
+        expect_read(addr, data);
+        expect_bus(1'b1, addr, data, 0);
+      end else begin
+        reg_read(addr);
+        expect_read(addr, target_value(addr));
+      end
+    end
+    $display("  %0d register bus accesses, %0d answered in the request cycle, slowest %0d cycles",
+             bus_accesses, bus_immediate, bus_slowest);
+    if (bus_immediate == 0 || bus_slowest < 20) fail("answer delays not spread over 0 to 20 cycles");
+    reg_write(R_PHY_CONTROL, 32'h0);
 
     // ------------------------------------------------------------------------
     $display("case: descriptor commit and quiesce");

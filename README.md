@@ -111,3 +111,5 @@ Open:
 | Quiesce answer | means the words were taken by the write path, not yet written to SDRAM |
 | External timing | nextpnr does not time I/O paths or hold; every interface budget uses assumed figures |
 | Top-level cases dump few pages | walks_ahead compares 6 of its 50 pages per port; the rest are checked by completion only |
+| ECC event register | holds one event, so a double-bit error reported while it is full, or in the cycle its event is taken, raises no EV_ECC_DOUBLE (`tb/unit/regbus` case event_burst fails) |
+| Port counter block offsets 0x0C to 0x1F | each `port_stats` answers them with zero; the host unit never sends them (`tb/unit/regbus` case unmapped_offsets fails) |
