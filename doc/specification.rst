@@ -363,8 +363,8 @@ of their words are listed below.
 ======  ================  =======  ====================  ==========================================
 code    name              source   info                  w2 to w6
 ======  ================  =======  ====================  ==========================================
-0x01    EV_ECC_DOUBLE     4, 5     entry index           w2 {8'b0, key} of the failed write, or
-                                                         0xFFFFFFFF for a sweep read, w3 port
+0x01    EV_ECC_DOUBLE     4, 5     entry index           w2 further errors of the same table
+                                                         merged into this event, w3 zero
 0x02    EV_DESC_REFUSED   6        region index          w2 acknowledgement tag, w3 reason (1
                                                          extent past 2^30, 2 root outside pool)
 0x03    EV_PORT_LOST      port     cause bits            w2 number of writes aborted
@@ -667,8 +667,8 @@ waits for an answer.
 
 Each handshake between the core and the host unit crosses a registered stage
 in the host region: the completions of each engine (one entry), the walker's
-reads (two entries), the quiesce answers and the ECC events (one register
-each). The channel responses are registered beside their channel before they
+reads (two entries), the quiesce answers (one register) and the ECC events
+(one waiting event per table, section 6.7). The channel responses are registered beside their channel before they
 reach the engines, the walker and the host unit.
 
 A drain is split into stripe reads, each issued with its FIFO space reserved,
@@ -684,7 +684,11 @@ error is corrected, counted in R_ECC_CORRECTED and scrubbed back. The scrub
 write is cancelled when any other write to the same entry has been issued
 since the read, so a scrub cannot restore a revoked descriptor or an
 invalidated translation. A double-bit error fails the write with ST_ECC, is
-counted in R_ECC_DOUBLE and raises EV_ECC_DOUBLE. A cache entry with a
+counted in R_ECC_DOUBLE and raises EV_ECC_DOUBLE. One event per table waits
+to be posted at a time, and errors of that table that arrive meanwhile are
+merged into it and counted in its word 2, so no error goes unreported and
+the events ahead of a completion stay bounded. The completion of the failed
+write carries its key and port. A cache entry with a
 double-bit error is invalidated. A descriptor with one stays in the table and
 fails its lookups until the host commits it again.
 

@@ -34,6 +34,8 @@ module xlate_cache
   input  logic [11:0]               inv_index,
   output logic                      inv_ready,
   output logic                      inv_done,
+  output logic                      sweep_busy,       // region sweep for admission
+  output logic [11:0]               sweep_index,
 
   // counters and events
   output logic [15:0]               ecc_corrected,
@@ -99,6 +101,9 @@ module xlate_cache
   logic        sweep_start;
   logic        sweep_all;
   logic [11:0] sweep_region;
+
+  assign sweep_busy  = sweep_active && !sweep_all;
+  assign sweep_index = sweep_region;
   logic [12:0] sweep_issue;
   logic        sweep_issued;     // every index granted
   logic [12:0] sweep_finish;

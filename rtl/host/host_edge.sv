@@ -86,24 +86,34 @@ module host_edge
   // ==========================================================================
   // ECC events
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ev_valid <= '0;
-    end else begin
-      if (ev_ready[0]) ev_valid[0] <= 1'b0;
-      if (ev_ready[1]) ev_valid[1] <= 1'b0;
-      if (rgn_event && !ev_valid[0]) begin
-        ev_valid[0] <= 1'b1;
-        ev_info[0]  <= {4'h0, rgn_event_index};
-      end
-      if (xl_event && !ev_valid[1]) begin
-        ev_valid[1] <= 1'b1;
-        ev_info[1]  <= {3'h0, xl_event_index};
+  // One event per table waits at a time. Errors of that table that arrive
+  // while it waits are merged into it and counted in its word 2, so the
+  // events ahead of a completion stay bounded. R_ECC_DOUBLE counts them all.
+  logic [1:0]       event_in;
+  logic [1:0][15:0] event_index;
+  logic [1:0][15:0] merged;
+
+  assign event_in    = {xl_event, rgn_event};
+  assign event_index = {{3'h0, xl_event_index}, {4'h0, rgn_event_index}};
+
+  for (genvar t = 0; t < 2; t++) begin : g_event
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ev_valid[t] <= 1'b0;
+        merged[t]   <= '0;
+      end else if (event_in[t] && (!ev_valid[t] || ev_ready[t])) begin
+        ev_valid[t] <= 1'b1;
+        ev_info[t]  <= event_index[t];
+        merged[t]   <= '0;
+      end else begin
+        if (ev_ready[t]) ev_valid[t] <= 1'b0;
+        if (event_in[t] && merged[t] != 16'hFFFF) merged[t] <= merged[t] + 16'd1;
       end
     end
+
+    assign ev_detail[t] = {16'b0, merged[t], 32'b0};     // w2, w3
   end
 
-  assign ev_code   = {EV_ECC_DOUBLE, EV_ECC_DOUBLE};
-  assign ev_detail = '0;
+  assign ev_code = {EV_ECC_DOUBLE, EV_ECC_DOUBLE};
 
 endmodule

@@ -287,7 +287,8 @@ module host_unit
             end
             HC_REG_READ: begin
               bus_valid <= external_q;
-              cmd_state     <= external_q ? C_BUS : C_READ;
+              if (external_q) cmd_state <= C_BUS;
+              else            cmd_state <= C_READ;
             end
             HC_PTE_WRITE: cmd_state <= C_PTE_WRITE;
             HC_DRAIN: begin
@@ -309,7 +310,8 @@ module host_unit
         C_BUS: begin
           if (bus_resp.valid) begin
             bus_data  <= bus_resp.data;
-            cmd_state <= (cmd_op == HC_REG_READ) ? C_RESPOND : C_IDLE;
+            if (cmd_op == HC_REG_READ) cmd_state <= C_RESPOND;
+            else                       cmd_state <= C_IDLE;
           end
         end
 
@@ -355,7 +357,10 @@ module host_unit
     bus_wdata <= cmd_arg[31:0];
   end
 
-  assign bus_req = '{valid: bus_valid, write: bus_write, addr: bus_addr, data: bus_wdata};
+  assign bus_req.valid = bus_valid;
+  assign bus_req.write = bus_write;
+  assign bus_req.addr  = bus_addr;
+  assign bus_req.data  = bus_wdata;
 
   // local registers, read through C_EXEC and C_READ
   always_ff @(posedge clk) read_value <= register_value(cmd_addr);

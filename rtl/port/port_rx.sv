@@ -39,6 +39,8 @@ module port_rx
   input  logic                port_enable,
   input  logic [15:0]         backlog_limit,
   input  logic [3:0]          walk_limit,
+  input  logic                sweep_busy,
+  input  logic [11:0]         sweep_index,
   input  logic                phy_int_n,
   input  logic                hold_request,
   output logic                port_up,
@@ -140,6 +142,13 @@ module port_rx
   logic [7:0]  done_rx;
   logic [6:0]  closed_rx;
 
+  // The index is stable for the whole sweep, so a skew between its bits and
+  // the busy flag only misjudges a frame at the edge of a sweep.
+  logic        sweep_busy_rx;
+  logic [11:0] sweep_index_rx;
+
+  cdc_sync #(.WIDTH(13)) u_sweep (.clk(rx_clk), .d({sweep_busy, sweep_index}), .q({sweep_busy_rx, sweep_index_rx}));
+
   cdc_sync u_enable (.clk(rx_clk), .d(port_enable), .q(enable_rx));
 
   cdc_handshake #(.WIDTH(20)) u_limits (
@@ -206,6 +215,8 @@ module port_rx
     .enable        (enable_rx),
     .backlog_limit (backlog_rx),
     .walk_limit    (walk_rx),
+    .sweep_busy    (sweep_busy_rx),
+    .sweep_index   (sweep_index_rx),
     .freed_words   (freed_rx),
     .frames_done   (done_rx),
     .writes_closed (closed_rx),

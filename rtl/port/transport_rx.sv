@@ -16,6 +16,8 @@ module transport_rx
   // limits, quasi-static
   input  logic [15:0] backlog_limit,
   input  logic [3:0]  walk_limit,
+  input  logic        sweep_busy,
+  input  logic [11:0] sweep_index,
 
   // returns from the core, event counts
   input  logic [12:0] freed_words,
@@ -181,7 +183,10 @@ module transport_rx
 
     if (pkt_valid && !pkt_start && count == 11'd27) begin
       last_page      <= va[63:12] + {51'd0, crosses};
-      new_first_page <= !prev_valid || va[63:12] != prev_last_page;
+      // A frame of a region under sweep walks even on the page before it,
+      // so admission counts it as a page of its own.
+      new_first_page <= !prev_valid || va[63:12] != prev_last_page
+                        || (sweep_busy && key[23:12] == sweep_index);
     end
 
     if (pkt_valid && !pkt_start && count == 11'd28) begin

@@ -197,6 +197,8 @@ module atbara_top
   logic [15:0]               backlog_limit, host_backlog_limit;
   logic [3:0]                walk_limit, host_walk_limit;
   logic [3:0]                port_up, host_port_up;
+  logic                      sweep_busy;
+  logic [11:0]               sweep_index;
   logic [3:0]                port_lost;
   logic [3:0]                quiesce_ack;
   logic                      quiesce_req;
@@ -303,6 +305,8 @@ module atbara_top
       .port_enable   (port_enable[p]),
       .backlog_limit (backlog_limit),
       .walk_limit    (walk_limit),
+      .sweep_busy    (sweep_busy),
+      .sweep_index   (sweep_index),
       .phy_int_n     (phy_int_n[p]),
       .hold_request  (1'b0),
       .port_up       (port_up[p]),
@@ -458,6 +462,8 @@ module atbara_top
     .inv_index       (inv_index),
     .inv_ready       (inv_ready),
     .inv_done        (inv_done),
+    .sweep_busy      (sweep_busy),
+    .sweep_index     (sweep_index),
     .ecc_corrected   (xl_corrected),
     .ecc_double      (xl_double),
     .walks           (walk_count),

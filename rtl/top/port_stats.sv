@@ -50,7 +50,8 @@ module port_stats
   logic [31:0] value;
   logic        hit;
 
-  assign hit = req.valid && !req.write && req.addr[15:7] == R_PORT_BASE[15:7] && req.addr[6:5] == PORT;
+  assign hit = req.valid && !req.write && req.addr[15:7] == R_PORT_BASE[15:7] && req.addr[6:5] == PORT
+               && req.addr[4:0] < 5'd12;
 
   always_comb begin
     case (req.addr[4:0])

@@ -40,6 +40,9 @@ module xlate_cache_tb;
 
   always #5 clk = !clk;
 
+  logic                   sweep_busy;
+  logic [11:0]            sweep_index;
+
   xlate_cache dut (.*);
 
   // ==========================================================================

@@ -58,6 +58,8 @@ module tb_port;
   logic        port_enable = 1'b1;
   logic [15:0] backlog_limit = 16'd3600;
   logic [3:0]  walk_limit = 4'd3;
+  logic        sweep_busy = 1'b0;
+  logic [11:0] sweep_index = '0;
   logic        phy_int_n = 1'b1;
   logic        hold_request = 1'b0;
   logic        port_up;
@@ -79,6 +81,7 @@ module tb_port;
     .buf_rd (buf_rd), .buf_addr (buf_addr), .buf_data (buf_data),
     .word_freed (word_freed), .frame_done (frame_done), .write_closed (write_closed),
     .port_enable (port_enable), .backlog_limit (backlog_limit), .walk_limit (walk_limit),
+    .sweep_busy (sweep_busy), .sweep_index (sweep_index),
     .phy_int_n (phy_int_n), .hold_request (hold_request),
     .port_up (port_up), .port_lost (port_lost), .rx_running (rx_running_core),
     .need_sync (need_sync), .counters (counters)
