@@ -415,9 +415,12 @@ below. Where the order is free, each outcome listed can occur.
        3.5). The next packet of the same write is checked again.
    * - commit or invalidate on index i and a walk for index i
      - A walk in progress is void. Its result serves only the engine that
-       asked and is not cached. Until the acknowledgement, lookups for index
-       i miss and fill nothing. After it, the cached translations of index i
-       come from a walk that began after the command.
+       asked and is not cached. Until the acknowledgement, a lookup for index
+       i that misses fills nothing, and an entry of index i that the sweep
+       has not reached yet can still hit, which is allowed because every
+       placement that used the old state finishes before the
+       acknowledgement. After it, the cached translations of index i come
+       from a walk that began after the command.
    * - page-table write and a walk reading the same entry
      - A walk whose read enters the channel after the write reads the new
        entry, and an earlier one reads the old entry. Cached translations

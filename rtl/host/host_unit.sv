@@ -832,7 +832,7 @@ module host_unit
       wr_cmd.kind  = CMD_WRITE;
       wr_cmd.addr  = pa_sdram({ring_slot[26:5], ring_word, 3'b000});
       wr_cmd.mask  = 8'hFF;
-      wr_cmd.data  = {record[{ring_word, 1'b0}], record[{ring_word, 1'b1}]};
+      wr_cmd.data  = {record[{ring_word, 1'b1}], record[{ring_word, 1'b0}]};
       wr_cmd.tag   = {SRC_RING, 5'd0};
     end
   end

@@ -151,6 +151,7 @@ module transport_rx
   logic        nak_sent;
   logic        prev_valid;
   logic [51:0] prev_last_page;
+  logic [11:0] prev_region;
 
   logic        header_ok;
   logic        psn_equal;
@@ -185,7 +186,7 @@ module transport_rx
       last_page      <= va[63:12] + {51'd0, crosses};
       // A frame of a region under sweep walks even on the page before it,
       // so admission counts it as a page of its own.
-      new_first_page <= !prev_valid || va[63:12] != prev_last_page
+      new_first_page <= !prev_valid || va[63:12] != prev_last_page || key[23:12] != prev_region
                         || (sweep_busy && key[23:12] == sweep_index);
     end
 
@@ -305,6 +306,7 @@ module transport_rx
           if (pay_len != 16'd0) begin
             prev_valid     <= 1'b1;
             prev_last_page <= last_page;
+            prev_region    <= key[23:12];
           end
         end
         A_GAP: if (!reply_full) nak_sent <= 1'b1;
