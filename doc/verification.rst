@@ -92,7 +92,20 @@ op    name        effect
 0x05  DELAY n     n bridge clock cycles
 0x06  DUMP ppn    page added to the end-of-run dump
 0x07  READS n     the given number of register read records received
+0x20  FLIP        one or two bits of a stored descriptor or cached
+                  translation are inverted (operand word: bit numbers)
+0x21  STUCK       one bit of a stored word reads as one until UNSTUCK
+0x22  UNSTUCK     the stuck bit is released
 ====  ==========  =========================================================
+
+The card has no error-injection register, so FLIP and STUCK deposit the error
+into the inferred arrays of ``region_table`` and ``xlate_cache``, which stand
+for their EBRs in simulation. The deposit is made at a falling core clock
+edge. The model follows FLIP (a corrected read is counted and scrubbed, an
+uncorrectable one fails the write, is counted and raises EV_ECC_DOUBLE, and
+a cache entry is invalidated while a descriptor keeps failing until it is
+committed again). It does not follow STUCK, for which a case gives ranges.
+Every script ends with reads of R_ECC_CORRECTED and R_ECC_DOUBLE.
 
 The builder offers register writes, page-table writes, two-level page tables,
 descriptor commits and revokes (each waiting for its acknowledgement by
@@ -118,8 +131,23 @@ testbench status       an SDRAM timing or protocol violation, a bridge bus error
                        the case's own when longer)
 completions            a port's completions differ from the model's in number, order
                        or any field (status, write id, key, VA, length, bytes placed)
-sequence numbers       the completion sequence numbers are not consecutive
+sequence numbers       the completion and event records together do not carry the
+                       sequence numbers 0 to n - 1, or a port's completions do not
+                       carry increasing ones
 memory                 any 64-bit word of a dumped page differs from the model
+pool                   a byte written anywhere in the pool differs from the model,
+                       a byte the model writes is not written, or a byte outside
+                       the model's set is written. Ring words must equal the
+                       host's copy of the record with that sequence number. A
+                       write racing a page move must lie whole on exactly one of
+                       its pages.
+events                 the event records of a source differ from the model's in
+                       number, order, code, info or words w2 to w6
+register reads         an answer is missing, is for another address, or holds a
+                       value other than the model's (or outside the case's range)
+scrub race             a case with a stuck bit reached the scrub window fewer
+                       times than it asks, or a lookup returned the translation
+                       that the sweep had invalidated
 acknowledgements       the number of command acknowledgements differs
 latency                a hit write's completion arrives later than the case's limit
                        after the last FCS byte of its last frame
@@ -127,8 +155,13 @@ register reads         a read with an expected value is missing, has another
                        address or differs under its mask
 =====================  =============================================================
 
-Event records, register read data without an expected value and the refused
-descriptors are written to the run folder but not compared yet.
+The SDRAM models record every byte lane written by a WRITE with its DQM bit
+low, so the pool check covers the whole 128 MB and not only dumped pages. A
+case can name pages whose bytes it cannot predict, and the check lists them.
+Each check of the pool, events and register reads fails on the faults planted
+by ``CHECK_PLANT`` (pool_value, pool_missing, pool_stray, event_missing,
+read_value, ecc_count), which ``refmodel/tests/test_run_checks.py`` runs on a
+made-up run.
 
 1.4 Running
 -----------

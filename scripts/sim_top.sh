@@ -24,26 +24,29 @@ done
 shift $((OPTIND - 1))
 [ $# -gt 0 ] || { echo "sim_top: no case given" >&2; exit 2; }
 
-rtl=$(scripts/rtl_files.sh)
-tb="tb/prim/*.sv tb/top/tb_pattern.svh tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_top.sv"
+rtl=${SIM_DESIGN:-$(scripts/rtl_files.sh)}
+tb="tb/prim/*.sv tb/top/tb_pattern.svh tb/top/tb_full.svh tb/top/tb_controls.svh tb/top/tb_ecc.svh tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_race_probe.sv tb/top/tb_top.sv"
+[ -z "${SIM_TB:-}" ] || tb=${tb//tb\/top\//$SIM_TB\/}
 tb_files=$(ls $tb)
 key=$(scripts/key.sh $rtl $tb_files scripts/sim_top.sh)
+[ -z "${SIM_FLAGS:-}" ] || key=$(echo "$key $SIM_FLAGS" | sha256sum | cut -c1-16)
 work=build/sim/$sim-$key
 mkdir -p "$work"
 
 # build
 if [ ! -f "$work/done" ]; then
-  sources="$rtl $(ls tb/prim/*.sv) tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_top.sv"
+  sources="$rtl $(ls tb/prim/*.sv) tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_race_probe.sv tb/top/tb_top.sv"
+  [ -z "${SIM_TB:-}" ] || sources=${sources//tb\/top\//$SIM_TB\/}
   case $sim in
     verilator)
       verilator --binary --timing -O2 --x-assign unique --x-initial unique \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-        --timescale 1ns/1ps --top-module tb_top -Itb/top -Itb/prim \
-        --Mdir "$work/obj" --build-jobs 8 -o tb_top $sources > "$work/build.log" 2>&1 \
+        --timescale 1ns/1ps --top-module tb_top -I${SIM_TB:-tb/top} -Itb/prim ${SIM_FLAGS:-} \
+        --Mdir "$work/obj" --build-jobs ${SIM_JOBS:-8} -o tb_top $sources > "$work/build.log" 2>&1 \
         || { tail -30 "$work/build.log"; echo "sim_top: verilator build failed"; exit 1; }
       ;;
     icarus)
-      iverilog -g2012 -o "$work/tb_top.vvp" -s tb_top -Itb/top -Itb/prim $sources > "$work/build.log" 2>&1 \
+      iverilog -g2012 -o "$work/tb_top.vvp" -s tb_top -I${SIM_TB:-tb/top} -Itb/prim $sources > "$work/build.log" 2>&1 \
         || { tail -30 "$work/build.log"; echo "sim_top: icarus build failed"; exit 1; }
       ;;
     *) echo "sim_top: unknown simulator $sim" >&2; exit 2 ;;
@@ -56,14 +59,14 @@ passed=0; failed=0
 for case in "$@"; do
   name=$(basename "${case%.py}")
   file=tests/cases/top/$name.py
-  run=build/top/$sim/$name
+  run=${SIM_RUNS:-build/top}/$sim/$name
   rm -rf "$run"; mkdir -p "$run"
   python3 refmodel/gen.py "$file" "$run" > "$run/gen.txt"
   # a case may ask for a longer time-out than the one given
   case_timeout_us=$(awk '$1 == "timeout_us" {print $2}' "$run/expect_misc.txt")
   run_timeout_us=$(( ${case_timeout_us:-0} > timeout_us ? ${case_timeout_us:-0} : timeout_us ))
   case $sim in
-    verilator) cmd=("$work/obj/tb_top" "+case=$run" "+timeout_us=$run_timeout_us") ;;
+    verilator) cmd=("$work/obj/tb_top" "+case=$run" "+timeout_us=$run_timeout_us" "+verilator+coverage+file+$run/coverage.dat") ;;
     icarus)    cmd=(vvp -n "$work/tb_top.vvp" "+case=$run" "+timeout_us=$run_timeout_us") ;;
   esac
   [ -n "$xcheck_us" ] && cmd+=("+xcheck_us=$xcheck_us")

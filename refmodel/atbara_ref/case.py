@@ -19,11 +19,12 @@
 import os
 from .formats import *
 from .model import Card, Region, Write
+from .case_checks import CaseChecks
 
 OP_END, OP_HOST, OP_WRITE, OP_WAIT_IDLE, OP_WAIT_ACKS, OP_DELAY, OP_DUMP, OP_READS = range(8)
 
 
-class Case:
+class Case(CaseChecks):
     def __init__(self, name):
         self.name = name
         self.card = Card()
@@ -38,6 +39,7 @@ class Case:
         self.hits = []
         self.expected_reads = []
         self.timeout_us = None
+        self._checks_init()
 
     # ------------------------------------------------------------------------
     # host commands
@@ -48,13 +50,6 @@ class Case:
 
     def reg_write(self, addr, data):
         self.host([(HC_REG_WRITE << 24) | addr, data])
-
-    def reg_read(self, addr, expect=None, mask=0xFFFFFFFF):
-        """register read; the record's data is compared where expect is given"""
-        self.host([(HC_REG_READ << 24) | addr])
-        if expect is not None:
-            self.expected_reads.append((self.reads, addr, expect & mask, mask))
-        self.reads += 1
 
     def pte_write(self, pa, value):
         self.card.pte_write(pa, value)
@@ -68,7 +63,7 @@ class Case:
                    (HC_REG_WRITE << 24) | (R_DESC_STAGE0 + 2), length & 0x3FFFFFFF,
                    (HC_REG_WRITE << 24) | (R_DESC_STAGE0 + 3), stage3,
                    (HC_REG_WRITE << 24) | R_DESC_COMMIT, (self.acks << 16) | index])
-        if self.card.commit(index, region):
+        if self.card.commit(index, region, self.acks):
             self.acks += 1
             if wait:
                 self.wait_acks()
@@ -122,6 +117,8 @@ class Case:
     # ------------------------------------------------------------------------
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
+        self.finish_script()
+        self.write_check_files(folder)
         script = self.script + [OP_END << 24]
         with open(os.path.join(folder, "script.hex"), "w") as f:
             f.write("".join(f"{w:08x}\n" for w in script))

@@ -5,6 +5,9 @@
 import os
 import sys
 from .formats import *
+from . import outcome_check
+from . import abort_check
+from . import pool_check, records_check
 
 
 def read_records(path):
@@ -52,8 +55,11 @@ def check(folder, out=sys.stdout):
             fields, seq, _ = completion_fields(words)
             got[fields[0]].append(fields)
             sequences.append(seq)
-    if sequences and sequences != list(range(sequences[0], sequences[0] + len(sequences))):
-        fail(f"completion sequence numbers not consecutive: {sequences[:16]}")
+    exempt = abort_check.reconcile(folder, expected, got, sequences, fail)
+    # events take numbers in between, and records_check sees that none is missed
+    if any(later <= earlier for earlier, later in zip(sequences, sequences[1:])):
+        fail(f"completion sequence numbers not increasing: {sequences[:16]}")
+    outcome_check.resolve(folder, expected, got)
     names = ("port", "status", "write_id", "key", "va", "length", "placed")
     for port in range(PORTS):
         e, g = expected[port], got[port]
@@ -80,6 +86,8 @@ def check(folder, out=sys.stdout):
     with open(os.path.join(folder, "expect_mem.txt")) as f:
         for line in f:
             pa, value = (int(x, 16) for x in line.split())
+            if pa in exempt:
+                continue
             if got_mem.get(pa) != value:
                 bad_words += 1
                 if bad_words <= 8:
@@ -161,13 +169,18 @@ def check(folder, out=sys.stdout):
         elif latency_max > limit:
             fail(f"completion latency {latency_max:.2f} us exceeds {limit} us")
 
+    outcome_check.check(folder, fail, out)
+    pool_words = pool_check.check(folder, fail, out)
+    records_check.check(folder, fail, out)
+    abort_check.check(folder, fail, got_mem, out)
+
     for message in errors:
         print("FAIL " + message, file=out)
     total = sum(len(v) for v in expected.values())
     lat = "" if latency_max is None else f", latency max {latency_max:.2f} us"
     reads = f", {reads_compared} register reads compared" if reads_compared else ""
-    print(f"{folder}: {total} completions, {len(got_mem)} words compared{reads}{lat}, {len(errors)} errors",
-          file=out)
+    print(f"{folder}: {total} completions, {len(got_mem)} dumped and {pool_words} written words compared{reads}{lat}, "
+          f"{len(errors)} errors", file=out)
     return not errors
 
 

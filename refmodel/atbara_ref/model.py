@@ -4,6 +4,7 @@
 
 from dataclasses import dataclass, field
 from .formats import *
+from .ecc import EccModel, Event, EV_CORE_RESET, EV_PORT_UP, EV_DESC_REFUSED, SOURCE_HOST
 
 
 @dataclass
@@ -70,6 +71,10 @@ class Card:
         self.regions = [Region() for _ in range(REGIONS)]
         self.mem = {}                 # 64-bit word address -> value
         self.events = []
+        self.written = {}             # 64-bit word address -> byte lanes written
+        self.records = [Event(p, EV_CORE_RESET) for p in range(PORTS)]
+        self.records += [Event(p, EV_PORT_UP) for p in range(PORTS)]
+        self.ecc = EccModel(self.records)
 
     # ------------------------------------------------------------------------
     # memory
@@ -84,9 +89,11 @@ class Card:
             lane = addr & 7
             old = self.read_word(word)
             self.mem[word] = (old & ~(0xFF << (8 * lane)) & MASK64) | (b << (8 * lane))
+            self.written[word] = self.written.get(word, 0) | (1 << lane)
 
     def pte_write(self, pa, value):
         self.mem[pa >> 3] = value & MASK64
+        self.written[pa >> 3] = 0xFF
 
     def read_bytes(self, pa, n):
         return bytes((self.read_word((pa + i) >> 3) >> (8 * ((pa + i) & 7))) & 0xFF for i in range(n))
@@ -94,16 +101,23 @@ class Card:
     # ------------------------------------------------------------------------
     # host
     # ------------------------------------------------------------------------
-    def commit(self, index, region):
+    def commit(self, index, region, tag=0):
         """descriptor commit, False when refused"""
         if region.valid and (region.base % PAGE) + region.length > (1 << 30):
             self.events.append(("desc_refused", index, 1))
+            self.records.append(Event(SOURCE_HOST, EV_DESC_REFUSED, index, (tag, 1)))
             return False
         if region.valid and region.root >= POOL_PAGES:
             self.events.append(("desc_refused", index, 2))
+            self.records.append(Event(SOURCE_HOST, EV_DESC_REFUSED, index, (tag, 2)))
             return False
         self.regions[index] = region
+        self.ecc.region_written(index)
+        self.ecc.sweep()
         return True
+
+    def invalidate(self, index):
+        self.ecc.sweep()
 
     # ------------------------------------------------------------------------
     # walk
@@ -126,8 +140,10 @@ class Card:
     # ------------------------------------------------------------------------
     # placement of one write, packet by packet
     # ------------------------------------------------------------------------
-    def check(self, key, va, length):
+    def check(self, key, va, length, port=0):
         region = self.regions[(key >> 12) & 0xFFF]
+        if self.ecc.region_lookup((key >> 12) & 0xFFF, key, port):
+            return ST_ECC, region
         if not region.valid or region.tag != (key & 0xFFF):
             return ST_BAD_KEY, region
         if not region.writable:
@@ -145,9 +161,9 @@ class Card:
         offset = 0
         for number, packet in enumerate(packets):
             if number == 0:
-                status, region = self.check(write.key, write.va, write.total_len)
+                status, region = self.check(write.key, write.va, write.total_len, write.port)
             else:
-                status, region = self.check(write.key, packet.va, packet.pay_len)
+                status, region = self.check(write.key, packet.va, packet.pay_len, write.port)
             if status != ST_OK:
                 break
             # split at 4 KB
@@ -156,6 +172,9 @@ class Card:
             while remaining:
                 piece = min(remaining, PAGE - (va % PAGE))
                 rpn = (va >> 12) - (region.base >> 12)
+                if self.ecc.cache_lookup(cache_index((write.key >> 12) & 0xFFF, rpn), write.key, write.port):
+                    status = ST_ECC
+                    break
                 ppn = self.translate(region, rpn)
                 if ppn is None:
                     status = ST_XLATE_FAULT

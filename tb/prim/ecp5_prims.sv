@@ -20,8 +20,10 @@
 // the device's PFD and VCO ranges and, after LOCK_CYCLES reference edges,
 // starts every enabled output. The feedback output is aligned to CLKI (the
 // feedback path removes the clock tree delay), and each other output is
-// offset by its CPHASE and FPHASE difference in VCO periods. LOCK drops on
-// RST (when PLLRST_ENA is set) and when CLKI stops for three periods.
+// offset by its CPHASE and FPHASE difference in VCO periods. RST (when
+// PLLRST_ENA is set) drops LOCK and stops the outputs. When CLKI stops for
+// three periods, LOCK drops but the outputs run on at their last frequency,
+// as a free-running VCO does, and a returning CLKI relocks with a new phase.
 module EHXPLLL #(
   parameter CLKI_DIV         = 1,
   parameter CLKFB_DIV        = 1,
@@ -95,6 +97,7 @@ module EHXPLLL #(
 
   logic    held;
   logic    run;
+  logic    locked;
   int      edges;
   int      generation;
   realtime last_edge;
@@ -103,12 +106,13 @@ module EHXPLLL #(
   realtime epoch;
 
   assign held    = RST && (PLLRST_ENA == "ENABLED");
-  assign LOCK    = run;
-  assign INTLOCK = run;
+  assign LOCK    = locked;
+  assign INTLOCK = locked;
   assign REFCLK  = CLKI;
 
   initial begin
     run        = 1'b0;
+    locked     = 1'b0;
     edges      = 0;
     last_edge  = 0.0;
     ref_period = 0.0;
@@ -120,8 +124,9 @@ module EHXPLLL #(
   // reference measurement and lock
   always @(posedge CLKI or posedge held) begin
     if (held) begin
-      run   = 1'b0;
-      edges = 0;
+      run    = 1'b0;
+      locked = 1'b0;
+      edges  = 0;
     end else begin
       if (edges > 0) ref_period = $realtime - last_edge;
       last_edge = $realtime;
@@ -136,6 +141,7 @@ module EHXPLLL #(
           generation = generation + 1;
           epoch      = $realtime;
           run        = 1'b1;
+          locked     = 1'b1;
         end
       end
     end
@@ -143,11 +149,11 @@ module EHXPLLL #(
 
   // loss of reference
   always begin
-    wait (run);
+    wait (locked);
     #(ref_period);
     if ($realtime - last_edge > 3.0 * ref_period) begin
-      run   = 1'b0;
-      edges = 0;
+      locked = 1'b0;
+      edges  = 0;
     end
   end
 
@@ -276,7 +282,9 @@ endmodule
 // ============================================================================
 // Q0 holds the value sampled at one rising edge and Q1 the value of the
 // following falling edge. Both are presented at the next rising edge.
-module IDDRX1F (
+module IDDRX1F #(
+  parameter GSR = "ENABLED"
+) (
   input  logic D,
   input  logic SCLK,
   input  logic RST,
@@ -311,7 +319,9 @@ endmodule
 // ============================================================================
 // D0 and D1 are taken at the rising edge. D0 drives Q while SCLK is high and
 // D1 while it is low.
-module ODDRX1F (
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
   input  logic SCLK,
   input  logic RST,
   input  logic D0,

@@ -22,6 +22,10 @@ module tb_ft_host #(
   // Controls and results
   // ==========================================================================
   bit          accept = 1'b1;       // host reads from the card
+  bit          clock_run = 1'b1;    // CLK stops low when clear
+  int          read_on = 0;         // with read_off, reads in bursts of read_on cycles
+  int          read_off = 0;
+  bit          quiet = 1'b0;        // records go to the queues below, not to files
   string       folder = ".";
   int          errors = 0;
 
@@ -38,6 +42,29 @@ module tb_ft_host #(
   int          upstream_words = 0;
 
   int          f_cpl, f_ack, f_event, f_read, f_drain, f_lat;
+
+  // ==========================================================================
+  // Record and drain queues for long runs
+  // ==========================================================================
+  localparam int QUEUE = 1 << 16;
+
+  logic [255:0] record_queue [QUEUE];
+  realtime      record_time  [QUEUE];
+  int           record_head = 0;
+  int           record_tail = 0;
+
+  logic [26:0]  drain_pa    [QUEUE];
+  logic [31:0]  drain_value [QUEUE];
+  int           drain_head = 0;
+  int           drain_tail = 0;
+
+  // completions and events by sequence number, as the ring should hold them
+  logic [255:0] ring_copy [QUEUE];
+  bit           ring_seen [QUEUE];
+  int           records_upstream = 0;
+  int           last_sequence = -1;
+  longint       drain_bytes = 0;
+  int           queue_overflows = 0;
 
   initial begin
     for (int i = 0; i < 4; i++) completions[i] = 0;
@@ -72,7 +99,10 @@ module tb_ft_host #(
   // ==========================================================================
   initial begin
     ft_clk = 1'b0;
-    forever #(PERIOD / 2.0) ft_clk = ~ft_clk;
+    forever begin
+      #(PERIOD / 2.0);
+      if (clock_run || ft_clk) ft_clk = ~ft_clk;
+    end
   end
 
   // ==========================================================================
@@ -94,6 +124,29 @@ module tb_ft_host #(
   int          record_len = 0;
   int          record_need = 0;
 
+  function automatic logic [255:0] record_bits();
+    logic [255:0] bits;
+    for (int i = 0; i < 8; i++) bits[32*i +: 32] = record[i];
+    return bits;
+  endfunction
+
+  task automatic queue_record();
+    if (record_tail - record_head >= QUEUE) begin
+      queue_overflows++;
+      return;
+    end
+    record_queue[record_tail % QUEUE] = record_bits();
+    record_time[record_tail % QUEUE]  = $realtime;
+    record_tail++;
+  endtask
+
+  task automatic keep_ring_copy();
+    ring_copy[record[1] % QUEUE] = record_bits();
+    ring_seen[record[1] % QUEUE] = 1'b1;
+    records_upstream++;
+    last_sequence = int'(record[1]);
+  endtask
+
   task automatic take_word(input logic [31:0] word);
     upstream_words++;
     if (record_len == 0) begin
@@ -111,7 +164,13 @@ module tb_ft_host #(
     record[record_len++] = word;
     if (record_len == record_need) begin
       case (record[0][31:28])
-        4'h1: begin
+        4'h1: if (quiet) begin
+          queue_record();
+          keep_ring_copy();
+          completions[record[0][27:26]]++;
+          completions_all++;
+        end else begin
+          keep_ring_copy();
           $fwrite(f_cpl, "%08x %08x %08x %08x %08x %08x %08x %08x\n", record[0], record[1], record[2],
                   record[3], record[4], record[5], record[6], record[7]);
           $fwrite(f_lat, "%0d %04x %0t\n", record[0][27:26], record[0][15:0], $realtime);
@@ -119,6 +178,8 @@ module tb_ft_host #(
           completions_all++;
         end
         4'h2: begin
+          if (quiet) queue_record();
+          keep_ring_copy();
           $fwrite(f_event, "%08x %08x %08x %08x %08x %08x %08x %08x\n", record[0], record[1], record[2],
                   record[3], record[4], record[5], record[6], record[7]);
           events++;
@@ -133,8 +194,17 @@ module tb_ft_host #(
         end
         4'h4: begin
           for (int i = 2; i < record_len; i++) begin
-            $fwrite(f_drain, "%07x %08x\n", record[1][26:0] + 27'(4 * (i - 2)), record[i]);
+            if (!quiet)
+              $fwrite(f_drain, "%07x %08x\n", record[1][26:0] + 27'(4 * (i - 2)), record[i]);
+            else if (drain_tail - drain_head >= QUEUE)
+              queue_overflows++;
+            else begin
+              drain_pa[drain_tail % QUEUE]    = record[1][26:0] + 27'(4 * (i - 2));
+              drain_value[drain_tail % QUEUE] = record[i];
+              drain_tail++;
+            end
             drain_words++;
+            drain_bytes += 4;
           end
         end
         default: ;
@@ -159,7 +229,19 @@ module tb_ft_host #(
     end
     ft_rxf_n   <= #(T_CO) (h2c_head == h2c_tail);
     data_drive <= #(T_CO) h2c[h2c_head[15:0]];
-    ft_txe_n   <= #(T_CO) !accept;
+    ft_txe_n   <= #(T_CO) !(accept && read_phase());
   end
+
+  // ==========================================================================
+  // Read pattern, bursts of read_on cycles every read_on + read_off
+  // ==========================================================================
+  longint cycle = 0;
+
+  function automatic bit read_phase();
+    if (read_on == 0 || read_off == 0) return 1'b1;
+    return (cycle % longint'(read_on + read_off)) < longint'(read_on);
+  endfunction
+
+  always @(posedge ft_clk) cycle++;
 
 endmodule

@@ -40,6 +40,10 @@ module tb_sdram #(
   bit [31:0] mem     [1 << 24];
   bit        written [1 << 24];
 
+  // byte lanes written, and each word once in order of its first write
+  bit [3:0]    touched [1 << 24];
+  logic [23:0] touched_list [$];
+
   function automatic logic [31:0] word_addr(input logic [1:0] bank, input logic [12:0] row,
                                             input logic [8:0] col);
     return {8'h0, bank, row, col};
@@ -76,6 +80,25 @@ module tb_sdram #(
     for (int i = 0; i < 4; i++) if (!mask_n[i]) old[8*i +: 8] = value[8*i +: 8];
     mem[addr]     = old;
     written[addr] = 1'b1;
+    // a WRITE with every DQM bit high writes no byte and is not recorded
+    if (mask_n != 4'hF) begin
+      if (touched[addr] == 4'h0) touched_list.push_back(addr);
+      touched[addr] |= ~mask_n;
+    end
+  endtask
+
+  // ==========================================================================
+  // Record of written bytes for the whole-pool check
+  // ==========================================================================
+  // one line per 32-bit word: byte address, value, byte lanes written
+  task automatic dump_written(input int f);
+    logic [23:0] addr;
+    logic [26:0] pa;
+    foreach (touched_list[i]) begin
+      addr = touched_list[i];
+      pa   = pa_of(addr) | {24'd0, addr[0], 2'b00};
+      $fwrite(f, "%07x %08x %1x\n", pa, mem[addr], touched[addr]);
+    end
   endtask
 
   // ==========================================================================
@@ -110,6 +133,15 @@ module tb_sdram #(
       t_wr[b]  = -1.0e9;
     end
   end
+
+  // The controller's own domain was reset while the parts stayed powered and
+  // clocked, so the parts need a new precharge, refreshes and mode before any
+  // access, but not the 100 us power-up wait.
+  task automatic controller_reset();
+    init_done      = 1'b0;
+    precharged_all = 1'b0;
+    init_refreshes = 0;
+  endtask
 
   task automatic violation(input string what);
     errors++;

@@ -49,13 +49,19 @@ module tb_top;
 
   always #20.0 ref_clk = ~ref_clk;
 
+  // reference pins of PLL UL, UR and LL, each stopped low on its own
+  logic [2:0]  ref_run = 3'b111;
+  logic [2:0]  ref_pin = 3'b000;
+
+  always @(ref_clk) for (int i = 0; i < 3; i++) ref_pin[i] = ref_run[i] ? ref_clk : 1'b0;
+
   // ==========================================================================
   // Card
   // ==========================================================================
   atbara_top dut (
-    .ref_clk_ul     (ref_clk),
-    .ref_clk_ur     (ref_clk),
-    .ref_clk_ll     (ref_clk),
+    .ref_clk_ul     (ref_pin[0]),
+    .ref_clk_ur     (ref_pin[1]),
+    .ref_clk_ll     (ref_pin[2]),
     .rgmii0_txc     (txc[0]), .rgmii0_tx_ctl (tx_ctl[0]), .rgmii0_txd (txd[0]),
     .rgmii0_rxc     (rxc[0]), .rgmii0_rx_ctl (rx_ctl[0]), .rgmii0_rxd (rxd[0]),
     .rgmii1_txc     (txc[1]), .rgmii1_tx_ctl (tx_ctl[1]), .rgmii1_txd (txd[1]),
@@ -116,6 +122,7 @@ module tb_top;
                      .ft_rxf_n(ft_rxf_n), .ft_wr_n(ft_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n));
 
   tb_mdio u_mdio (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n), .interrupt());
+  tb_race_probe u_race ();
 
   // ==========================================================================
   // Script
@@ -179,6 +186,7 @@ module tb_top;
   task automatic finish();
     int f;
     dump_memory();
+    dump_pool();
     u_host.close_files();
     f = $fopen({folder, "/write_end.txt"}, "w");
     u_phy0.dump_ends(f);
@@ -186,6 +194,7 @@ module tb_top;
     u_phy2.dump_ends(f);
     u_phy3.dump_ends(f);
     $fclose(f);
+    controls_finish();
     failures += u_sdram0.errors + u_sdram1.errors + u_host.errors;
     failures += u_phy0.bad_tx_frames + u_phy1.bad_tx_frames + u_phy2.bad_tx_frames + u_phy3.bad_tx_frames;
     failures += u_mdio.errors;
@@ -201,6 +210,7 @@ module tb_top;
     $fwrite(f, "rnrs %0d %0d %0d %0d\n", u_phy0.rnrs_seen, u_phy1.rnrs_seen, u_phy2.rnrs_seen,
             u_phy3.rnrs_seen);
     $fwrite(f, "mdio_errors %0d, frames in PHY reset %0d\n", u_mdio.errors, u_mdio.frames_in_reset);
+    ecc_status(f);
     $fwrite(f, "end_time_ns %0t\n", $time);
     $fwrite(f, "failures %0d\n", failures);
     $fclose(f);
@@ -209,6 +219,10 @@ module tb_top;
     // $finish ends the run at the end of this time step, so hold the caller
     forever #1000;
   endtask
+
+  `include "tb_full.svh"
+  `include "tb_controls.svh"
+  `include "tb_ecc.svh"
 
   initial begin
     if (!$value$plusargs("case=%s", folder)) folder = ".";
@@ -261,6 +275,17 @@ module tb_top;
         end
         8'h07: begin
           while (u_host.reads < int'(script[pc][23:0])) @(posedge ft_clk);
+          pc++;
+        end
+        8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
+        8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F: controls_op();
+        8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27,
+        8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F: ecc_script_op();
+        8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37,
+        8'h38, 8'h39, 8'h3A, 8'h3B, 8'h3C, 8'h3D, 8'h3E, 8'h3F: full_op();
+        8'h40, 8'h41, 8'h42, 8'h43, 8'h44, 8'h45, 8'h46, 8'h47,
+        8'h48, 8'h49, 8'h4A, 8'h4B, 8'h4C, 8'h4D, 8'h4E, 8'h4F: begin
+          u_race.run(script[pc]);
           pc++;
         end
         default: begin

@@ -1,0 +1,371 @@
+// ============================================================================
+// tb_controls.svh : domain resets, PHY controls and reset-time checks
+// ============================================================================
+
+  // ==========================================================================
+  // Control log
+  // ==========================================================================
+  int f_controls = 0;
+  int reset_violations = 0;
+
+  task automatic control_log(input string kind, input int unit, input longint value);
+    if (f_controls == 0) f_controls = $fopen({folder, "/controls.txt"}, "w");
+    $fwrite(f_controls, "%0.1f %s %0d %0d\n", $realtime, kind, unit, value);
+  endtask
+
+  task automatic reset_violation(input string what);
+    reset_violations++;
+    if (reset_violations <= 20) $display("%0t tb_top: %s", $time, what);
+    control_log({"violation_", what}, 0, 0);
+  endtask
+
+  `define TB_ON_PHY(port, action) \
+    case (port) \
+      0: u_phy0.action; \
+      1: u_phy1.action; \
+      2: u_phy2.action; \
+      default: u_phy3.action; \
+    endcase
+
+  // ==========================================================================
+  // Domain resets as the card sees them
+  // ==========================================================================
+  // Domains 0 to 3 are the receive domains of ports 0 to 3, then tx, core,
+  // sdram and bridge.
+  logic [7:0] domain_resets;
+
+  assign domain_resets = {dut.bridge_rst, dut.sdram_rst, dut.core_rst, dut.tx_rst,
+                          dut.g_port[3].u_rx.rx_reset, dut.g_port[2].u_rx.rx_reset,
+                          dut.g_port[1].u_rx.rx_reset, dut.g_port[0].u_rx.rx_reset};
+
+  for (genvar d = 0; d < 8; d++) begin : g_domain_log
+    always @(domain_resets[d]) begin
+      if (board_reset_n === 1'b1) control_log("reset", d, domain_resets[d] === 1'b1 ? 1 : 0);
+    end
+  end
+
+  // ==========================================================================
+  // SDRAM models restart their initialization check
+  // ==========================================================================
+  always @(posedge dut.sdram_rst) begin
+    if (board_reset_n === 1'b1) begin
+      u_sdram0.controller_reset();
+      u_sdram1.controller_reset();
+    end
+  end
+
+  // ==========================================================================
+  // Cut answer frames are expected while tx_clk is held
+  // ==========================================================================
+  always @(dut.tx_rst) begin
+    if (dut.tx_rst === 1'b1) begin
+      u_phy0.tx_cut_allowed = 1'b1;
+      u_phy1.tx_cut_allowed = 1'b1;
+      u_phy2.tx_cut_allowed = 1'b1;
+      u_phy3.tx_cut_allowed = 1'b1;
+    end else begin
+      // the first answer after the release may still follow a cut one
+      #200;
+      u_phy0.tx_cut_allowed = 1'b0;
+      u_phy1.tx_cut_allowed = 1'b0;
+      u_phy2.tx_cut_allowed = 1'b0;
+      u_phy3.tx_cut_allowed = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // No frame admitted while the logic behind its port is in reset
+  // ==========================================================================
+  // A frame any byte of which arrived while the port was lost, or its
+  // receive domain or the core was held, must never be committed. Signals are sampled on the
+  // falling edge, away from the registers' updates.
+  for (genvar p = 0; p < 4; p++) begin : g_port_watch
+    bit was_valid = 1'b0;
+    bit tainted = 1'b0;
+    bit last_tainted = 1'b0;
+    always @(negedge dut.g_port[p].rx_clk) begin
+      if (dut.g_port[p].gmii_rx_dv && !was_valid) tainted = 1'b0;
+      if (dut.g_port[p].gmii_rx_dv && (dut.g_port[p].u_rx.rx_reset || dut.core_rst || !dut.port_up[p]))
+        tainted = 1'b1;
+      if (!dut.g_port[p].gmii_rx_dv && was_valid) last_tainted = tainted;
+      was_valid = dut.g_port[p].gmii_rx_dv;
+      if (dut.g_port[p].u_rx.desc_push === 1'b1 && last_tainted)
+        reset_violation($sformatf("port %0d committed a frame received in reset", p));
+    end
+  end
+
+  // ==========================================================================
+  // No bus cycle in bridge reset, no new command or record in core reset
+  // ==========================================================================
+  // The core-reset checks are armed once every domain has left its
+  // power-up reset, unless a case asks for them from the start.
+  int command_left = 0;
+  int record_left = 0;
+  bit core_checks = 1'b0;
+
+  initial begin
+    wait (board_reset_n === 1'b1 && domain_resets[7:4] === 4'b0000);
+    core_checks = 1'b1;
+  end
+
+  function automatic int command_words(input logic [7:0] opcode);
+    case (opcode)
+      8'h01, 8'h04: return 2;
+      8'h03:        return 3;
+      default:      return 1;
+    endcase
+  endfunction
+
+  function automatic int record_words(input logic [31:0] word);
+    case (word[31:28])
+      4'h1, 4'h2: return 8;
+      4'h4:       return 2 + int'(word[23:16]);
+      default:    return 2;
+    endcase
+  endfunction
+
+  always @(posedge ft_clk) begin
+    if (dut.bridge_rst === 1'b1) begin
+      if ((!ft_rd_n && !ft_rxf_n) || (!ft_wr_n && !ft_txe_n))
+        reset_violation("bridge moved a word in bridge reset");
+      command_left = 0;
+      record_left  = 0;
+    end else begin
+      if (!ft_rd_n && !ft_rxf_n) begin
+        if (command_left == 0) begin
+          if (dut.core_rst === 1'b1 && core_checks) reset_violation("bridge read a new command in core reset");
+          command_left = command_words(ft_data[31:24]);
+        end
+        command_left--;
+      end
+      if (!ft_wr_n && !ft_txe_n) begin
+        if (record_left == 0) begin
+          if (dut.core_rst === 1'b1 && core_checks) reset_violation("bridge began a record in core reset");
+          record_left = record_words(ft_data);
+        end
+        record_left--;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // No answer frame in transmit reset
+  // ==========================================================================
+  // The reset reaches the pins through a copy and the output registers, so
+  // four cycles are allowed.
+  int tx_held_cycles = 0;
+
+  always @(posedge dut.tx_clk) begin
+    if (dut.tx_rst === 1'b1) tx_held_cycles++;
+    else                     tx_held_cycles = 0;
+    if (tx_held_cycles > 4 && tx_ctl != 4'h0) reset_violation("answer frame sent in tx reset");
+  end
+
+  // ==========================================================================
+  // Records at the pins, for settling and timing
+  // ==========================================================================
+  logic [31:0] upstream [8];
+  int          upstream_count = 0;
+  int          upstream_need = 0;
+  realtime     port_activity [4];
+  bit          final_seen [4][int];
+
+  initial for (int p = 0; p < 4; p++) port_activity[p] = 0.0;
+
+  // sender state by port
+  function automatic int phy_writes(input int port);
+    case (port)
+      0: return u_phy0.n_writes;
+      1: return u_phy1.n_writes;
+      2: return u_phy2.n_writes;
+      default: return u_phy3.n_writes;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] phy_write_id(input int port, input int index);
+    case (port)
+      0: return u_phy0.id_of(index);
+      1: return u_phy1.id_of(index);
+      2: return u_phy2.id_of(index);
+      default: return u_phy3.id_of(index);
+    endcase
+  endfunction
+
+  function automatic int phy_restart_write(input int port);
+    case (port)
+      0: return u_phy0.restart_write;
+      1: return u_phy1.restart_write;
+      2: return u_phy2.restart_write;
+      default: return u_phy3.restart_write;
+    endcase
+  endfunction
+
+  function automatic bit phy_idle(input int port);
+    case (port)
+      0: return u_phy0.idle();
+      1: return u_phy1.idle();
+      2: return u_phy2.idle();
+      default: return u_phy3.idle();
+    endcase
+  endfunction
+
+  task automatic take_upstream(input logic [31:0] word);
+    int port;
+    if (upstream_count == 0) upstream_need = record_words(word);
+    if (upstream_count < 8) upstream[upstream_count] = word;
+    upstream_count++;
+    if (upstream_count < upstream_need) return;
+    upstream_count = 0;
+    port = int'(upstream[0][27:26]);
+    if (upstream[0][31:28] == 4'h1) begin
+      port_activity[port] = $realtime;
+      if (upstream[0][25:22] != 4'h6) final_seen[port][int'(upstream[0][15:0])] = 1'b1;
+    end else if (upstream[0][31:28] == 4'h2 && upstream[0][27:26] == 2'b00) begin
+      port_activity[int'(upstream[0][25:24])] = $realtime;
+    end
+  endtask
+
+  always @(posedge ft_clk) begin
+    if (dut.bridge_rst !== 1'b1 && !ft_wr_n && !ft_txe_n) take_upstream(ft_data);
+    else if (dut.bridge_rst === 1'b1) upstream_count = 0;
+  end
+
+  // A port has settled when its sender is idle, the last write it must
+  // complete has a completion other than an abort, and no record of the port
+  // has arrived for 20 us.
+  function automatic bit port_settled(input int port);
+    int last;
+    if (!phy_idle(port)) return 1'b0;
+    if ($realtime - port_activity[port] < 20000.0) return 1'b0;
+    last = phy_writes(port) - 1;
+    if (last < phy_restart_write(port)) return 1'b1;
+    return final_seen[port].exists(int'(phy_write_id(port, last)));
+  endfunction
+
+  // ==========================================================================
+  // Script operations 0x10 to 0x1F
+  // ==========================================================================
+  //   0x10 RXC port, w1 0 stop or 1 run
+  //   0x11 DRIFT port, w1 offset in ppm, signed
+  //   0x12 INBAND port, w1 in-band status byte (0xDD up at 1000 Mb/s)
+  //   0x13 PHY_INT port, w1 1 asserted
+  //   0x14 DROP_ACKS port, w1 ACK frames lost
+  //   0x15 REF clock (0 PLL UL, 1 PLL UR, 2 PLL LL, 3 bridge CLK), w1 0 stop or 1 run
+  //   0x16 WAIT_RESET domain, w1 level awaited
+  //   0x17 RESTART port, the sender restarts its stream with SYNC
+  //   0x18 TIMEOUT port, w1 sender retransmit time in ns
+  //   0x19 WAIT_SETTLED, every port settled
+  //   0x1A WAIT_NS n
+  //   0x1B PAUSE port, w1 1 holds new frames
+  //   0x1C POWER_UP_CHECKS, core-reset checks armed from time zero
+  task automatic controls_op();
+    logic [7:0] op;
+    int         unit;
+    int         value;
+    op    = script[pc][31:24];
+    unit  = int'(script[pc][23:0]);
+    value = int'(script[pc + 1]);
+    case (op)
+      8'h10: begin
+        if (value == 0) begin `TB_ON_PHY(unit, stop_clock()) end
+        else            begin `TB_ON_PHY(unit, clock_run = 1'b1) end
+        control_log("rxc", unit, value);
+        pc += 2;
+      end
+      8'h11: begin
+        `TB_ON_PHY(unit, ppm = real'(value))
+        control_log("drift_ppm", unit, value);
+        pc += 2;
+      end
+      8'h12: begin
+        `TB_ON_PHY(unit, inband_status = 8'(value))
+        control_log("inband", unit, value);
+        pc += 2;
+      end
+      8'h13: begin
+        phy_int_n[unit] = !value[0];
+        control_log("phy_int", unit, value);
+        pc += 2;
+      end
+      8'h14: begin
+        `TB_ON_PHY(unit, drop_acks = value)
+        control_log("drop_acks", unit, value);
+        pc += 2;
+      end
+      8'h15: begin
+        if (unit < 3) ref_run[unit] = value[0];
+        else          u_host.clock_run = value[0];
+        control_log("ref_clock", unit, value);
+        pc += 2;
+      end
+      8'h16: begin
+        wait (domain_resets[unit] === value[0]);
+        control_log("waited_reset", unit, value);
+        pc += 2;
+      end
+      8'h17: begin
+        `TB_ON_PHY(unit, restart())
+        control_log("restart", unit, phy_restart_write(unit));
+        pc += 1;
+      end
+      8'h18: begin
+        `TB_ON_PHY(unit, timeout_ns = value)
+        pc += 2;
+      end
+      8'h19: begin
+        while (!(port_settled(0) && port_settled(1) && port_settled(2) && port_settled(3))) #100;
+        control_log("settled", 0, 0);
+        pc += 1;
+      end
+      8'h1A: begin
+        #(real'(unit));
+        pc += 1;
+      end
+      8'h1B: begin
+        `TB_ON_PHY(unit, paused = value[0])
+        control_log("pause", unit, value);
+        pc += 2;
+      end
+      8'h1C: begin
+        core_checks = 1'b1;
+        pc += 1;
+      end
+      default: begin
+        $display("tb_top: script word %08x at %0d is not a control", script[pc], pc);
+        failures++;
+        finish();
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  // Restarts after a sender timeout are logged here as well, with the first
+  // write the sender sent again.
+  task automatic controls_finish();
+    int f;
+    f = $fopen({folder, "/restarts.txt"}, "w");
+    $fwrite(f, "%0d %0d %0d\n", 0, u_phy0.restarts, u_phy0.restart_write);
+    $fwrite(f, "%0d %0d %0d\n", 1, u_phy1.restarts, u_phy1.restart_write);
+    $fwrite(f, "%0d %0d %0d\n", 2, u_phy2.restarts, u_phy2.restart_write);
+    $fwrite(f, "%0d %0d %0d\n", 3, u_phy3.restarts, u_phy3.restart_write);
+    $fclose(f);
+    f = $fopen({folder, "/progress.txt"}, "w");
+    for (int i = 0; i < u_phy0.progress_count; i++)
+      $fwrite(f, "0 %0.1f %0d\n", u_phy0.progress_time[i], u_phy0.progress_open[i]);
+    for (int i = 0; i < u_phy1.progress_count; i++)
+      $fwrite(f, "1 %0.1f %0d\n", u_phy1.progress_time[i], u_phy1.progress_open[i]);
+    for (int i = 0; i < u_phy2.progress_count; i++)
+      $fwrite(f, "2 %0.1f %0d\n", u_phy2.progress_time[i], u_phy2.progress_open[i]);
+    for (int i = 0; i < u_phy3.progress_count; i++)
+      $fwrite(f, "3 %0.1f %0d\n", u_phy3.progress_time[i], u_phy3.progress_open[i]);
+    $fclose(f);
+    control_log("cut_tx_frames", 0, u_phy0.cut_tx_frames + u_phy1.cut_tx_frames +
+                u_phy2.cut_tx_frames + u_phy3.cut_tx_frames);
+    control_log("acks_dropped", 0, u_phy0.acks_dropped + u_phy1.acks_dropped +
+                u_phy2.acks_dropped + u_phy3.acks_dropped);
+    control_log("reset_violations", 0, reset_violations);
+    if (f_controls != 0) $fclose(f_controls);
+    failures += reset_violations;
+  endtask
