@@ -241,6 +241,14 @@ on top of these resets, in the domain that stays up, before the domain in
 reset is released. No interface accepts a transfer while the logic behind it
 is in reset.
 
+A port's descriptor FIFO and its count of first packets have a reset of their
+own. A port loss holds the receive domain at once, but this reset only after
+the placement engine has popped every descriptor and posted every completion
+of the port, because the FIFO holds the admitted writes that the engine must
+abort. The write side is reset by ``reset_sync`` in rx_clk[n] and the read
+side by its ``cdc_sync`` copy in core_clk, and the port comes up no earlier
+than one core cycle after the reset was requested.
+
 The bridge's RESET_N is never driven from the bridge domain, because ft_clk
 runs only while the bridge is out of reset (section 3.4).
 ``board_reset_n`` is asynchronous and enters every domain only through
@@ -263,6 +271,7 @@ rx_clk[n]   core_clk    frame descriptors, which also commit frame data     ``as
 rx_clk[n]   core_clk    frame data                                          dual-clock receive buffer EBR, read only
                                                                             behind a committed descriptor
 core_clk    rx_clk[n]   freed buffer words, frames done, writes closed      ``cdc_count``, one step per core cycle each
+rx_clk[n]   core_clk    first packets pushed to the descriptor FIFO         ``cdc_count``, one step per rx_clk cycle
 core_clk    rx_clk[n]   port enable                                         ``cdc_sync``, level
 core_clk    tx_clk      port enable                                         ``cdc_sync``, level
 core_clk    rx_clk[n]   backlog limit, walk limit                           ``cdc_handshake``

@@ -387,8 +387,9 @@ EV_ECC_DOUBLE     a descriptor or cache entry read by a lookup or a sweep has a 
                   error
 EV_DESC_REFUSED   a commit names an extent past 2^30 or a root outside the pool, in place
                   of its acknowledgement
-EV_PORT_LOST      a port is lost, before its aborted completions
-EV_PORT_UP        a lost port's clock and link return
+EV_PORT_LOST      a port is lost, before its aborted completions, with the cause bits and
+                  the number of ST_ABORTED completions that follow
+EV_PORT_UP        a lost port's clock and link return, after its last aborted completion
 EV_CORE_RESET     the core leaves reset, including at power-up, once per port
 EV_BAD_COMMAND    a command has an unknown opcode, an unmapped or read-only register, a
                   drain of zero length or past the pool, a consumer index out of range, or

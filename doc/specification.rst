@@ -108,6 +108,7 @@ core_clk     rx_clk[n]    port enable, backlog and walk limits    level and hand
 rx_clk[n]    tx_clk       ACK, NAK and RNR requests               LUT-RAM FIFO
 rx_clk[n]    core_clk     clock activity, in-band status,         toggle, level, snapshot handshake
                           counters
+rx_clk[n]    core_clk     first packets in the descriptor FIFO    Gray counter, one step per rx_clk cycle
 core_clk     sdram_clk    main queue and priority lane commands   FIFO per queue and channel, entries freed
                                                                   on retirement
 sdram_clk    core_clk     walker read data, fence                 FIFO per channel
@@ -755,14 +756,38 @@ A port is lost when any of the following occurs:
 
 The port's receive domain is then held in reset, and its placement engine
 stops at the next piece boundary. A walk for that port finishes and is
-discarded. The buffer and descriptor FIFO are flushed, and fences are sent
-for the pieces placed. The port's open writes (at most 32) then get
-ST_ABORTED completions with their bytes placed, after EV_PORT_LOST. The
-other ports are not stalled, because the aborted records go upstream only
-when no other record waits. When the clock and link return, the port leaves
-reset, posts EV_PORT_UP and waits for a SYNC packet. A SYNC packet that
+discarded. The write the engine holds is closed with ST_ABORTED and its
+bytes placed, and fences are sent for the pieces placed. The descriptor FIFO
+is not reset at the loss, because it holds the first packets of admitted
+writes that are not yet placed. Once the last descriptor pushed before the
+loss has crossed (the engine waits 9 core cycles in its abort state), the
+engine adds the first packets in the FIFO to the writes it has aborted so
+far. That sum is the count of EV_PORT_LOST. The engine then pops every
+descriptor, frees its buffer words and closes each write that a first packet
+opens with ST_ABORTED and zero bytes placed. The port's open writes (at most
+32) therefore all get completions, and those not already fenced with another
+status get ST_ABORTED.
+
+EV_PORT_LOST is posted once the engine has counted, and the host unit holds
+the port's ST_ABORTED completions until then, so the event precedes all of
+them. The other ports are not stalled, because the aborted records go
+upstream only when no other record waits. The descriptor FIFO is reset, and
+the port can come up again, only after the engine has popped every
+descriptor and posted every completion and the buffer words are freed, so
+no step of the old connection is counted against the new one. When the
+clock and link return after that, the port leaves reset, and EV_PORT_UP is
+posted after the last aborted completion of the port has left the
+completion queue. The port then waits for a SYNC packet. A SYNC packet that
 arrives while the port has open writes also closes them with ST_ABORTED
 before it is placed.
+
+The cause bits of EV_PORT_LOST are those of the conditions above that hold
+in the cycle the loss is detected. A stopped clock also clears the frequency
+check one cycle later, so it is reported as bit 0 alone. Word 2 counts the
+ST_ABORTED completions of the port that follow the event and precede its
+EV_PORT_UP. A write closed with ST_ABORTED by a SYNC packet just before the
+loss, whose completion has not yet been posted, is held behind the event as
+well but is not in the count.
 
 7.4 Resets
 ----------

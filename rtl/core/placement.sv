@@ -23,6 +23,10 @@ module placement
   output logic        write_closed,
   output logic        stray_packet,
   input  logic        port_lost,
+  input  logic [6:0]  firsts_waiting,
+  output logic        loss_valid,
+  output logic [7:0]  loss_count,
+  output logic        flushed,
 
   // region lookup
   output logic        rgn_req,
@@ -316,7 +320,7 @@ module placement
     case (state)
       S_IDLE:  desc_pop = !port_lost && desc_valid && !flush_busy;
       S_ABORT: begin
-        desc_pop   = port_lost && desc_valid;
+        desc_pop   = port_lost && loss_valid && desc_valid;
         flush_push = desc_pop;
       end
       S_DROP: begin
@@ -558,7 +562,7 @@ module placement
           if (!port_lost) begin
             wr_discard <= 1'b0;
             state      <= S_IDLE;
-          end else if (desc_valid) begin
+          end else if (loss_valid && desc_valid) begin
             if (op_is_first(desc.opcode)) begin
               wr_id      <= desc.write_id;
               wr_key     <= desc.key;
@@ -574,6 +578,39 @@ module placement
 
         default: state <= S_IDLE;
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Loss report
+  // ==========================================================================
+  // The count is taken before the first descriptor is flushed, so the loss
+  // event can be posted ahead of every aborted completion. The wait covers
+  // the crossing of the last descriptor pushed before the receive side was
+  // held. A core reset also passes here, and its report is not posted.
+  logic [3:0] settle;
+  logic [7:0] aborted_early;
+
+  always_ff @(posedge clk) begin
+    if (rst || !port_lost) begin
+      settle        <= '0;
+      aborted_early <= '0;
+      loss_valid    <= 1'b0;
+      flushed       <= 1'b0;
+    end else begin
+      if (list_alloc && cpl_status == ST_ABORTED && !loss_valid)
+        aborted_early <= aborted_early + 8'd1;
+
+      if (state == S_ABORT && !loss_valid) begin
+        settle <= settle + 4'd1;
+        if (settle == 4'd8) begin
+          loss_valid <= 1'b1;
+          loss_count <= aborted_early + 8'(firsts_waiting);
+        end
+      end
+
+      flushed <= loss_valid && state == S_ABORT && !desc_valid && !flush_busy
+                 && list_used == '0 && !cpl_valid;
     end
   end
 

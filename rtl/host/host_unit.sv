@@ -29,6 +29,8 @@ module host_unit
 
   // status
   input  logic [3:0]              port_up,
+  input  logic [3:0]              loss_valid,       // engine has counted its aborts
+  input  logic [3:0][11:0]        loss_info,        // {cause bits, writes aborted}
 
   // register bus to the targets outside the host unit
   output reg_req_t                bus_req,
@@ -575,11 +577,18 @@ module host_unit
   logic [1:0]  pick;
   logic        cq_accept;
 
+  logic [3:0] loss_unposted;
+  logic [3:0] aborted_waiting;
+  logic [3:0] ready_valid;
+
   for (genvar p = 0; p < 4; p++) begin : g_normal
-    assign normal[p] = cpl_valid[p] && cpl[p].status != ST_ABORTED;
+    assign normal[p]          = cpl_valid[p] && cpl[p].status != ST_ABORTED;
+    assign ready_valid[p]     = cpl_valid[p] && !(cpl[p].status == ST_ABORTED && loss_unposted[p]);
+    assign aborted_waiting[p] = (cpl_valid[p] && cpl[p].status == ST_ABORTED)
+                                || (cq_up && cq.port == 2'(p) && cq.status == ST_ABORTED);
   end
 
-  assign eligible  = (normal != 4'h0) ? normal : cpl_valid;
+  assign eligible  = (normal != 4'h0) ? normal : ready_valid;
   assign cq_accept = !cq_up && eligible != 4'h0;
 
   always_comb begin
@@ -616,6 +625,8 @@ module host_unit
   logic                ev_head_valid;
   logic [3:0]          port_known;
   logic [3:0]          port_change;
+  logic [3:0]          loss_seen;
+  logic [3:0]          loss_pending;
   logic [1:0]          port_pick;
   logic [3:0]          hello_pending;
   logic [1:0]          hello_pick;
@@ -624,7 +635,12 @@ module host_unit
   logic                consumer_pending;
   logic [31:0]         consumer_value;
 
-  assign port_change = port_up ^ port_known;
+  // A loss is posted once its engine has counted the writes it aborts, and
+  // the port's aborted completions wait until then. A port comes up only
+  // after its last aborted completion has left the queue.
+  assign loss_unposted = port_known & (~port_up | loss_valid | loss_pending);
+  assign port_change   = (port_known & loss_pending)
+                         | (~port_known & port_up & ~loss_valid & ~aborted_waiting);
 
   always_comb begin
     port_pick  = 2'd0;
@@ -674,7 +690,10 @@ module host_unit
         ev_entry = {EV_SRC_HOST, EV_BAD_COMMAND, 16'd5, {HC_REG_WRITE, 8'b0, R_RING_CONSUMER}, 32'b0};
       end else if (port_change != 4'h0) begin
         ev_push  = 1'b1;
-        ev_entry = {2'b00, port_pick, port_up[port_pick] ? EV_PORT_UP : EV_PORT_LOST, 16'b0, 64'b0};
+        ev_entry = port_known[port_pick]
+                   ? {2'b00, port_pick, EV_PORT_LOST, 12'b0, loss_info[port_pick][11:8],
+                      24'b0, loss_info[port_pick][7:0], 32'b0}
+                   : {2'b00, port_pick, EV_PORT_UP, 16'b0, 64'b0};
       end else if (hello_pending != 4'h0) begin
         ev_push  = 1'b1;
         ev_entry = {2'b00, hello_pick, EV_CORE_RESET, 16'b0, 64'b0};
@@ -686,9 +705,19 @@ module host_unit
     if (rst) begin
       port_known    <= 4'h0;
       hello_pending <= 4'hF;
-    end else if (ev_push && ev_valid == 2'b00 && !consumer_bad) begin
-      if (port_change != 4'h0) port_known[port_pick] <= port_up[port_pick];
-      else                     hello_pending[hello_pick] <= 1'b0;
+      loss_seen     <= 4'h0;
+      loss_pending  <= 4'h0;
+    end else begin
+      loss_seen    <= loss_valid;
+      loss_pending <= loss_pending | (loss_valid & ~loss_seen & port_known);
+      if (ev_push && ev_valid == 2'b00 && !consumer_bad) begin
+        if (port_change != 4'h0) begin
+          port_known[port_pick]   <= !port_known[port_pick];
+          loss_pending[port_pick] <= 1'b0;
+        end else begin
+          hello_pending[hello_pick] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -20,7 +20,9 @@ module link_monitor #(
 
   output logic port_up,
   output logic lost,                     // one core cycle
-  output logic rx_hold_reset
+  output logic [3:0] lost_cause,         // held from the loss to the next one
+  output logic rx_hold_reset,
+  output logic fifo_hold_reset
 );
 
   localparam int WINDOW = CORE_MHZ * WINDOW_US;
@@ -109,6 +111,9 @@ module link_monitor #(
   // ==========================================================================
   // Port state
   // ==========================================================================
+  // The receive side is held at once on a loss, but the descriptor FIFO only
+  // once the core has drained it, so no admitted write loses its descriptor.
+  // The port comes up at least one cycle after the FIFO hold was set.
   logic clock_ok;
   logic link_ok;
   logic fault;
@@ -119,18 +124,25 @@ module link_monitor #(
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      port_up       <= 1'b0;
-      lost          <= 1'b0;
-      rx_hold_reset <= 1'b1;
+      port_up         <= 1'b0;
+      lost            <= 1'b0;
+      lost_cause      <= '0;
+      rx_hold_reset   <= 1'b1;
+      fifo_hold_reset <= 1'b1;
     end else begin
       lost <= 1'b0;
       if (port_up && fault) begin
         port_up       <= 1'b0;
         lost          <= 1'b1;
+        lost_cause    <= {int_sync, !link_ok, !dead && !frequency_ok, dead};
         rx_hold_reset <= 1'b1;
-      end else if (!port_up && !fault && !hold_request) begin
-        port_up       <= 1'b1;
-        rx_hold_reset <= 1'b0;
+      end else if (!port_up && !hold_request) begin
+        fifo_hold_reset <= 1'b1;
+        if (!fault && fifo_hold_reset) begin
+          port_up         <= 1'b1;
+          rx_hold_reset   <= 1'b0;
+          fifo_hold_reset <= 1'b0;
+        end
       end
     end
   end

@@ -45,6 +45,8 @@ module port_rx
   input  logic                hold_request,
   output logic                port_up,
   output logic                port_lost,
+  output logic [3:0]          lost_cause,
+  output logic [6:0]          firsts_waiting,
   output logic                rx_running,
   output logic                need_sync,
   output logic [COUNTERS-1:0][31:0] counters
@@ -63,6 +65,10 @@ module port_rx
   logic rx_reset_core;
   logic rx_reset_tx;
   logic core_side_reset;
+  logic fifo_hold_reset;
+  logic fifo_reset;
+  logic fifo_reset_core;
+  logic fifo_read_reset;
 
   reset_sync u_rx_reset (.clk(rx_clk), .rst_in(rx_rst | core_rst | rx_hold_reset), .rst_out(rx_reset));
 
@@ -70,6 +76,13 @@ module port_rx
   cdc_sync u_rx_reset_tx   (.clk(tx_clk),   .d(rx_reset), .q(rx_reset_tx));
 
   assign core_side_reset = core_rst | rx_reset_core;
+
+  // descriptor FIFO, held only after the engine has drained it
+  reset_sync u_fifo_reset (.clk(rx_clk), .rst_in(rx_rst | core_rst | fifo_hold_reset), .rst_out(fifo_reset));
+
+  cdc_sync u_fifo_reset_core (.clk(core_clk), .d(fifo_reset), .q(fifo_reset_core));
+
+  assign fifo_read_reset = core_rst | fifo_reset_core;
   assign rx_running      = !core_side_reset;
 
   // ==========================================================================
@@ -126,8 +139,10 @@ module port_rx
     .phy_int_n     (phy_int_n),
     .hold_request  (hold_request),
     .port_up       (port_up),
-    .lost          (port_lost),
-    .rx_hold_reset (rx_hold_reset)
+    .lost            (port_lost),
+    .lost_cause      (lost_cause),
+    .rx_hold_reset   (rx_hold_reset),
+    .fifo_hold_reset (fifo_hold_reset)
   );
 
   // ==========================================================================
@@ -269,18 +284,37 @@ module port_rx
 
   async_fifo #(.WIDTH($bits(frame_desc_t)), .ADDR(6), .LUTRAM(1'b1)) u_desc_fifo (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_reset),
+    .wr_rst   (fifo_reset),
     .wr_en    (desc_push),
     .wr_data  (desc_wr),
     .wr_full  (desc_full),
     .wr_level (),
     .rd_clk   (core_clk),
-    .rd_rst   (core_side_reset),
+    .rd_rst   (fifo_read_reset),
     .rd_en    (desc_pop),
     .rd_data  (desc),
     .rd_valid (desc_valid),
     .rd_level ()
   );
+
+  // first packets in the descriptor FIFO, counted for the loss report
+  logic [6:0] firsts_pushed;
+  logic [6:0] firsts_popped;
+
+  cdc_count #(.WIDTH(7)) u_firsts (
+    .src_clk (rx_clk), .src_rst (fifo_reset), .src_step (desc_push && !desc_full && op_is_first(desc_wr.opcode)),
+    .src_count (), .dst_clk (core_clk), .dst_rst (fifo_read_reset), .dst_count (firsts_pushed)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (fifo_read_reset) begin
+      firsts_popped  <= '0;
+      firsts_waiting <= '0;
+    end else begin
+      if (desc_pop && desc_valid && op_is_first(desc.opcode)) firsts_popped <= firsts_popped + 7'd1;
+      firsts_waiting <= firsts_pushed - firsts_popped;
+    end
+  end
 
   async_fifo #(.WIDTH($bits(reply_t)), .ADDR(4)) u_reply_fifo (
     .wr_clk   (rx_clk),

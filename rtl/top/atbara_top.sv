@@ -200,6 +200,8 @@ module atbara_top
   logic                      sweep_busy;
   logic [11:0]               sweep_index;
   logic [3:0]                port_lost;
+  logic [3:0]                loss_valid, host_loss_valid;
+  logic [3:0][11:0]          loss_info, host_loss_info;
   logic [3:0]                quiesce_ack;
   logic                      quiesce_req;
 
@@ -210,14 +212,17 @@ module atbara_top
   // quasi-static values cross the die through one register each way.
   always_ff @(posedge core_clk) begin
     if (core_rst_glue) begin
-      port_enable   <= '0;
-      host_port_up  <= '0;
+      port_enable     <= '0;
+      host_port_up    <= '0;
+      host_loss_valid <= '0;
     end else begin
-      port_enable   <= host_port_enable;
-      host_port_up  <= port_up;
+      port_enable     <= host_port_enable;
+      host_port_up    <= port_up;
+      host_loss_valid <= loss_valid;
     end
     backlog_limit      <= host_backlog_limit;
     walk_limit         <= host_walk_limit;
+    host_loss_info     <= loss_info;
   end
 
   // ==========================================================================
@@ -266,6 +271,10 @@ module atbara_top
     logic [11:0] buf_addr;
     buf_word_t   buf_data;
     logic        word_freed, frame_done, write_closed, stray_packet, miss_stall;
+    logic [3:0]  lost_cause;
+    logic [6:0]  firsts_waiting;
+    logic [7:0]  loss_count;
+    logic        flushed;
 
     logic        reply_valid, reply_pop;
     port_pkg::reply_t reply;
@@ -308,9 +317,11 @@ module atbara_top
       .sweep_busy    (sweep_busy),
       .sweep_index   (sweep_index),
       .phy_int_n     (phy_int_n[p]),
-      .hold_request  (1'b0),
+      .hold_request  (!flushed),
       .port_up       (port_up[p]),
       .port_lost     (port_lost[p]),
+      .lost_cause    (lost_cause),
+      .firsts_waiting(firsts_waiting),
       .rx_running    (rx_running),
       .need_sync     (need_sync),
       .counters      (rx_counters)
@@ -353,6 +364,10 @@ module atbara_top
       .write_closed   (write_closed),
       .stray_packet   (stray_packet),
       .port_lost      (!port_up[p]),
+      .firsts_waiting (firsts_waiting),
+      .loss_valid     (loss_valid[p]),
+      .loss_count     (loss_count),
+      .flushed        (flushed),
       .rgn_req        (rgn_req[p]),
       .rgn_index      (rgn_index[p]),
       .rgn_gnt        (rgn_gnt[p]),
@@ -384,6 +399,8 @@ module atbara_top
       .quiesce_ack    (quiesce_ack[p]),
       .miss_stall     (miss_stall)
     );
+
+    assign loss_info[p] = {lost_cause, loss_count};
 
     // fence acknowledgements tagged for this engine
     for (genvar c = 0; c < 2; c++) begin : g_fence
@@ -747,6 +764,8 @@ module atbara_top
     .backlog_limit  (host_backlog_limit),
     .walk_limit     (host_walk_limit),
     .port_up        (host_port_up),
+    .loss_valid     (host_loss_valid),
+    .loss_info      (host_loss_info),
     .bus_req        (bus_req),
     .bus_resp       (bus_resp),
     .ev_valid       (ev_valid),

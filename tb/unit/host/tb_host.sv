@@ -54,6 +54,8 @@ module tb_host;
   logic [15:0]           backlog_limit;
   logic [3:0]            walk_limit;
   logic [3:0]            port_up = 4'h0;
+  logic [3:0]            loss_valid = 4'h0;
+  logic [3:0][11:0]      loss_info = '0;
   reg_req_t              bus_req;
   reg_resp_t             bus_resp;
   logic [1:0]            ev_valid = '0;
@@ -915,7 +917,13 @@ module tb_host;
     reg_read(R_STATUS);
     expect_read(R_STATUS, 32'h5);
     port_up <= 4'b0001;
-    expect_event(4'h2, EV_PORT_LOST, 16'h0, ev);
+    settle(10);
+    if (up_events.size() != 0) fail("EV_PORT_LOST posted before the engine's count");
+    loss_info[2]  <= {4'h4, 8'd3};
+    loss_valid[2] <= 1'b1;
+    expect_event(4'h2, EV_PORT_LOST, 16'h4, ev);
+    if (ev[191:160] != 32'd3) fail($sformatf("EV_PORT_LOST counts %0d writes, expected 3", ev[191:160]));
+    loss_valid[2] <= 1'b0;
 
     for (int p = 0; p < 4; p++)
       for (int k = 0; k < 13; k++) reg_read(R_PORT_BASE + 16'(32 * p + k));
