@@ -236,10 +236,26 @@ rx_clk[n]   board reset, port loss (no RXC edge in   RXC seen running and in ran
 asserted at once by the board reset or by the loss of lock, and released
 three edges of their own clock after lock. A PLL loses lock when its input
 stops, so a missing ft_clk holds the bridge domain in reset while the other
-domains run. The flush handshakes and the receive-domain conditions are added
-on top of these resets, in the domain that stays up, before the domain in
-reset is released. No interface accepts a transfer while the logic behind it
+domains run. No interface accepts a transfer while the logic behind it
 is in reset.
+
+The bridge carries each reset into the other domains of its crossings
+through ``reset_sync``, as listed in the following table. The copy asserts
+at once and holds its side of every crossing at zero, so that side is clear
+at its first edge, well before the three-edge release of the domain in
+reset.
+
+==============  ==========  ====================================================
+reset           copy in     holds
+==============  ==========  ====================================================
+core_rst        bridge_clk  command FIFO write side, consumer index source, record
+                            and ticket read sides once the bridge is between
+                            records, drain read counts, bridge chip reads
+bridge_rst      core_clk    command FIFO read side, consumer index destination,
+                            record and ticket write sides, drain read counts, the
+                            host unit's drain
+bridge_rst      sdram_clk   drain FIFO write sides
+==============  ==========  ====================================================
 
 The bridge's RESET_N is never driven from the bridge domain, because ft_clk
 runs only while the bridge is out of reset (section 3.4).

@@ -499,7 +499,8 @@ domain is held, and in the first cycle after its release, is given below.
    * - core_clk
      - All ports drop their frames without an answer.
      - The card reads no command and sends no record after the one in
-       progress. Commands stay in the bridge.
+       progress. Commands not yet read stay in the bridge chip, and commands
+       already read are discarded.
      - The first command is read once the tables are cleared (91 µs). Four
        EV_CORE_RESET events come first, the registers hold their reset
        values, and the ports accept only SYNC packets.
@@ -510,8 +511,9 @@ domain is held, and in the first cycle after its release, is given below.
        repeated.
    * - bridge_clk
      - Frames are admitted and placed. Completions go to the ring only.
-     - The card drives no bus cycle. Commands not yet executed and answers
-       not yet sent are lost.
+     - The card drives no bus cycle. Commands not yet executed, answers
+       not yet sent and the drain in progress are lost. The first record
+       after the release is whole.
      - The first command is accepted. The host recovers missed records from
        the ring and repeats unanswered commands, all of which can be
        repeated safely.

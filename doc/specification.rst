@@ -770,10 +770,11 @@ before it is placed.
 Each clock domain has a separate reset, asserted asynchronously and released
 synchronously after its PLL locks or its clock is seen running. The governing
 rule is that no port accepts a transfer while the logic behind it is in
-reset. Each crossing FIFO is flushed by a handshake driven from the side
-that stays up. Both pointers are cleared while both sides are held, and the
-reset domain is released only after the flush. The effect of resetting each
-domain alone is given below.
+reset. The reset of each domain is carried into the other domain of each of
+its crossings, where it holds that side's pointers at zero. The side that
+stays up clears at its first edge after the assertion, inside the three-edge
+release of the domain in reset, so both pointers are zero before either side
+moves again. The effect of resetting each domain alone is given below.
 
 .. list-table::
    :header-rows: 1
@@ -796,8 +797,9 @@ domain alone is given below.
    * - core_clk
      - All ports drop frames without an answer, and their buffers are
        flushed. The bridge reads no command and sends no record after the one in
-       progress. The SDRAM controllers discard their queues and keep
-       refreshing.
+       progress. Commands already read from the bridge chip are discarded,
+       including one whose words straddle the assertion. The SDRAM
+       controllers discard their queues and keep refreshing.
      - Registers return to their reset values. The region table and the
        cache are cleared in 8,192 core cycles (91 µs), during which the ports
        stay closed. EV_CORE_RESET is posted once per port, and each port
@@ -812,7 +814,9 @@ domain alone is given below.
    * - bridge_clk
      - The card drives no bus cycle. Commands not yet executed are
        discarded. Records, drain data and answers for the host are discarded,
-       and completions and events still go to the ring.
+       together with the drain in progress, and completions and events still
+       go to the ring. A record cut by the assertion is dropped up to its
+       last word.
      - The host reads R_RING_PRODUCER, recovers the records it missed from
        the ring by sequence number, and repeats the commands it got no
        answer for.
@@ -837,7 +841,18 @@ reset, which tells the host that all writes of that port without a
 completion were aborted. Each port accepts only a SYNC packet after a core
 reset, so the sender must restart its stream and cannot continue it on state
 the card no longer has. The ring is disabled by the reset, and the host must
-register its regions and set up the ring again.
+register its regions and set up the ring again. Sequence numbers restart at
+zero with the four EV_CORE_RESET events.
+
+Records waiting for the host are discarded by a bridge reset rather than
+kept for the host after the release. Completions and events are already in
+the ring, where the host finds them below R_RING_PRODUCER by sequence number.
+Read data and acknowledgements carry no sequence number, so a kept answer
+could not be told apart from the answer to the repeated command. Discarding
+also keeps the record path moving during a long bridge reset, because a
+kept backlog would fill the record FIFO and stop completions from reaching
+the ring. The bridge sends a record only when all of its words have crossed,
+so the stream after either reset starts on a record boundary.
 
 8 Budgets
 =========

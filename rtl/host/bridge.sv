@@ -40,6 +40,7 @@ module bridge
   input  logic [19:0]      ticket,
   output logic             ticket_full,
   output logic [1:0][15:0] drain_read,
+  output logic             bridge_held,
 
   // SDRAM side
   input  logic             sdram_clk,
@@ -83,6 +84,20 @@ module bridge
     oe_q    = 1'b1;
     drive_q = 1'b0;
   end
+
+  // ==========================================================================
+  // Crossing flushes
+  // ==========================================================================
+  // Each domain's reset is carried into the other domains of its crossings,
+  // where it holds that side's pointers at zero. The side that stays up
+  // clears at its first edge, well inside the three-edge release of the side
+  // in reset, so neither side ever runs against a stale pointer.
+  logic core_held;
+  logic bridge_held_sdram;
+
+  reset_sync u_core_held   (.clk(bridge_clk), .rst_in(core_rst),   .rst_out(core_held));
+  reset_sync u_bridge_core (.clk(core_clk),   .rst_in(bridge_rst), .rst_out(bridge_held));
+  reset_sync u_bridge_sdr  (.clk(sdram_clk),  .rst_in(bridge_rst), .rst_out(bridge_held_sdram));
 
   // static controls
   assign chip_reset_n = 1'b1;
@@ -159,8 +174,19 @@ module bridge
     endcase
   end
 
-  assign rx_pop   = rx_valid && !(final_word && !bypass && cmd_full);
-  assign cmd_push = rx_pop && final_word && !bypass;
+  // A command with any word taken while the core is held is dropped whole,
+  // so the words read after the release keep their framing.
+  logic cmd_taint;
+  logic cmd_tainted;
+
+  assign cmd_taint = core_held || (part != 2'd0 && cmd_tainted);
+  assign rx_pop    = rx_valid && !(final_word && !bypass && cmd_full);
+  assign cmd_push  = rx_pop && final_word && !bypass && !cmd_taint;
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) cmd_tainted <= 1'b0;
+    else            cmd_tainted <= cmd_taint;
+  end
 
   always_ff @(posedge bridge_clk) begin
     if (bridge_rst) begin
@@ -175,9 +201,9 @@ module bridge
   end
 
   async_fifo #(.WIDTH(97), .ADDR(4)) u_cmd (
-    .wr_clk(bridge_clk), .wr_rst(bridge_rst), .wr_en(cmd_push), .wr_data(entry),
+    .wr_clk(bridge_clk), .wr_rst(bridge_rst || core_held), .wr_en(cmd_push), .wr_data(entry),
     .wr_full(cmd_full), .wr_level(cmd_wr_unused),
-    .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(cmd_pop), .rd_data(cmd_data),
+    .rd_clk(core_clk), .rd_rst(core_rst || bridge_held), .rd_en(cmd_pop), .rd_data(cmd_data),
     .rd_valid(cmd_valid), .rd_level(cmd_rd_unused)
   );
 
@@ -191,10 +217,10 @@ module bridge
   logic        consumer_ready;
   logic        consumer_new;
 
-  assign consumer_new = rx_pop && final_word && bypass;
+  assign consumer_new = rx_pop && final_word && bypass && !cmd_taint;
 
   always_ff @(posedge bridge_clk) begin
-    if (bridge_rst) begin
+    if (bridge_rst || core_held) begin
       consumer_pending <= 1'b0;
     end else begin
       if (consumer_pending && consumer_ready) consumer_pending <= 1'b0;
@@ -204,9 +230,9 @@ module bridge
   end
 
   cdc_handshake #(.WIDTH(32)) u_consumer (
-    .src_clk(bridge_clk), .src_rst(bridge_rst),
+    .src_clk(bridge_clk), .src_rst(bridge_rst || core_held),
     .src_valid(consumer_pending), .src_data(consumer_hold), .src_ready(consumer_ready),
-    .dst_clk(core_clk), .dst_rst(core_rst),
+    .dst_clk(core_clk), .dst_rst(core_rst || bridge_held),
     .dst_valid(consumer_valid), .dst_data(consumer_index)
   );
 
@@ -217,14 +243,42 @@ module bridge
   logic [32:0] rec_head;
   logic        rec_pop;
   logic [9:0]  rec_wr_unused;
-  logic [9:0]  rec_rd_unused;
+  logic [9:0]  rec_rd_level;
+  logic        rec_open;
+  logic        rec_skip;
+  logic        rec_skip_q;
+  logic        rec_whole;
+  logic        upstream_flush;
+
+  // A record cut by a bridge reset is dropped up to its last word, so the
+  // stream after the release starts on a record boundary.
+  assign rec_skip = bridge_held || rec_skip_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      rec_open   <= 1'b0;
+      rec_skip_q <= 1'b0;
+    end else begin
+      if (rec_write) rec_open <= !rec_word[32];
+      rec_skip_q <= rec_skip && (rec_write ? !rec_word[32] : rec_open);
+    end
+  end
 
   async_fifo #(.WIDTH(33), .ADDR(9)) u_rec (
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(rec_write), .wr_data(rec_word),
+    .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(rec_write && !rec_skip), .wr_data(rec_word),
     .wr_full(rec_full), .wr_level(rec_wr_unused),
-    .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(rec_pop), .rd_data(rec_head),
-    .rd_valid(rec_valid), .rd_level(rec_rd_unused)
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(rec_pop), .rd_data(rec_head),
+    .rd_valid(rec_valid), .rd_level(rec_rd_level)
   );
+
+  // A record is begun only when all its words have crossed, so a core reset
+  // can cut a record in the FIFO but never one on the pins.
+  always_comb begin
+    case (rec_head[31:28])
+      REC_COMPLETION, REC_EVENT: rec_whole = rec_valid && rec_rd_level >= 10'd7;
+      default:                   rec_whole = rec_valid && rec_rd_level >= 10'd1;
+    endcase
+  end
 
   logic        ticket_valid;
   logic [19:0] ticket_head;
@@ -233,9 +287,9 @@ module bridge
   logic [5:0]  ticket_rd_unused;
 
   async_fifo #(.WIDTH(20), .ADDR(5)) u_ticket (
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(ticket_write), .wr_data(ticket),
+    .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(ticket_write), .wr_data(ticket),
     .wr_full(ticket_full), .wr_level(ticket_wr_unused),
-    .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(ticket_pop), .rd_data(ticket_head),
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(ticket_pop), .rd_data(ticket_head),
     .rd_valid(ticket_valid), .rd_level(ticket_rd_unused)
   );
 
@@ -251,7 +305,7 @@ module bridge
 
   for (genvar c = 0; c < 2; c++) begin : g_drain
     async_fifo #(.WIDTH(32), .ADDR(10)) u_fifo (
-      .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_en(drain_valid[c]), .wr_data(drain_data[c]),
+      .wr_clk(sdram_clk), .wr_rst(sdram_rst || bridge_held_sdram), .wr_en(drain_valid[c]), .wr_data(drain_data[c]),
       .wr_full(drain_full_unused[c]), .wr_level(drain_wr_unused[c]),
       .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(drain_pop[c]), .rd_data(drain_head[c]),
       .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c])
@@ -262,8 +316,8 @@ module bridge
     end
 
     cdc_count #(.WIDTH(16)) u_read_count (
-      .src_clk(bridge_clk), .src_rst(bridge_rst), .src_step(drain_pop[c]), .src_count(drain_count_unused[c]),
-      .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(drain_read[c])
+      .src_clk(bridge_clk), .src_rst(bridge_rst || core_held), .src_step(drain_pop[c]), .src_count(drain_count_unused[c]),
+      .dst_clk(core_clk), .dst_rst(core_rst || bridge_held), .dst_count(drain_read[c])
     );
   end
 
@@ -287,7 +341,7 @@ module bridge
   logic [31:0]  ring_word;
 
   assign ticket_channel = ticket_head[19];
-  assign drain_waiting  = ticket_valid && stripe_ready[ticket_channel] && settle == 2'd0;
+  assign drain_waiting  = ticket_valid && stripe_ready[ticket_channel] && settle == 2'd0 && !core_held;
 
   always_comb begin
     ring_push  = 1'b0;
@@ -324,20 +378,27 @@ module bridge
       stripe_count <= '0;
       starve       <= '0;
       settle       <= '0;
+      upstream_flush <= 1'b0;
     end else begin
+      upstream_flush <= core_held && frame_state == T_IDLE;
       if (settle != 2'd0) settle <= settle - 2'd1;
       case (frame_state)
         T_IDLE: begin
-          if (drain_waiting && (!rec_valid || starve >= 8'(STARVE))) begin
+          if (drain_waiting && (!rec_whole || starve >= 8'(STARVE))) begin
             frame_state <= T_HEAD0;
             starve      <= '0;
-          end else if (rec_valid) begin
+          end else if (rec_whole && !core_held) begin
             frame_state <= T_RECORD;
           end
         end
+
+        // Once the core is held, the record is finished from the words
+        // already seen. Only a write pointer cleared by the core reset can
+        // hide them, and the record is then left unfinished.
         T_RECORD: begin
           if (rec_pop && drain_waiting && starve != 8'hFF) starve <= starve + 8'd1;
           if (rec_pop && rec_head[32]) frame_state <= T_IDLE;
+          if (core_held && !rec_valid) frame_state <= T_IDLE;
         end
         T_HEAD0: if (ring_push) frame_state <= T_HEAD1;
         T_HEAD1: begin
@@ -421,7 +482,7 @@ module bridge
   logic        stop_read;
 
   assign want_write = (ring_send != ring_fill) && !txe_q;
-  assign want_read  = !rxf_q && rx_room;
+  assign want_read  = !rxf_q && rx_room && !core_held;
   // Records go ahead of host commands, which get a burst once per 512 words
   // sent or whenever nothing waits to go up. This bounds how long a command
   // burst can hold a completion record.

@@ -86,6 +86,7 @@ module host_block
   logic [19:0]      ticket;
   logic             ticket_full;
   logic [1:0][15:0] drain_read;
+  logic             bridge_held;
 
   bridge u_bridge (
     .bridge_clk, .bridge_rst,
@@ -93,14 +94,14 @@ module host_block
     .wr_n, .rd_n, .oe_n, .chip_reset_n, .siwu_n, .wakeup_n, .gpio, .tx_order_error,
     .core_clk, .core_rst,
     .cmd_valid, .cmd_data, .cmd_pop, .consumer_valid, .consumer_index,
-    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read,
+    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held,
     .sdram_clk, .sdram_rst, .drain_valid, .drain_data
   );
 
   host_unit u_host (
     .clk(core_clk), .rst(core_rst),
     .cmd_valid, .cmd_data, .cmd_pop, .consumer_valid, .consumer_index,
-    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read,
+    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held,
     .port_enable, .backlog_limit, .walk_limit,
     .port_up, .bus_req, .bus_resp,
     .ev_valid, .ev_code, .ev_info, .ev_detail, .ev_ready,

@@ -21,6 +21,7 @@ module host_unit
   output logic [19:0]             ticket,
   input  logic                    ticket_full,
   input  logic [1:0][15:0]        drain_read,
+  input  logic                    bridge_held,
 
   // settings
   output logic [3:0]              port_enable,
@@ -538,8 +539,10 @@ module host_unit
     drain_ready   <= drain_busy && drain_room[drain_chan] && !ticket_full;
   end
 
+  // A bridge reset discards the drain data and zeroes drain_read, so the
+  // drain in progress is dropped with its reservations.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || bridge_held) begin
       drain_busy   <= 1'b0;
       drain_issued <= '0;
       drain_settle <= '0;
@@ -726,7 +729,9 @@ module host_unit
   assign emit_word  = (emit_state == E_RECORD) ? record[emit_index]
                                                : (emit_index[0] ? resp_word1 : resp_word0);
   assign emit_last  = (emit_state == E_RECORD) ? emit_index == 3'd7 : emit_index[0];
-  assign rec_write  = emit_state != E_IDLE && !rec_full;
+  // Records wait out a bridge reset while the ring is off, because no copy
+  // exists to recover them from. With the ring on they are dropped.
+  assign rec_write  = emit_state != E_IDLE && !rec_full && !(bridge_held && !ring_enable);
   assign rec_word   = {emit_last, emit_word};
   assign resp_taken = rec_write && emit_last && emit_state == E_RESPONSE;
 

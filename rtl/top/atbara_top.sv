@@ -122,8 +122,12 @@ module atbara_top
   // ==========================================================================
   logic [PORTS-1:0] core_rst_port, core_rst_place, tx_rst_port;
   logic [1:0]       core_rst_chan, sdram_rst_chan;
-  logic             core_rst_regions, core_rst_cache, core_rst_wpath, core_rst_host;
+  logic             core_rst_regions, core_rst_cache, core_rst_wpath;
   logic             core_rst_glue, sdram_rst_host;
+  // the host copy also asserts the bridge's view of the core reset at once
+  /* verilator lint_off SYNCASYNCNET */
+  logic             core_rst_host;
+  /* verilator lint_on SYNCASYNCNET */
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_rst
     reset_copy u_core_port  (.clk(core_clk), .rst_in(core_rst), .rst_out(core_rst_port[p]));
