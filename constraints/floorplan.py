@@ -38,7 +38,6 @@ owners = [
     ("g_port[1].u_stats.", "ports_left"),
     ("g_port[2].u_stats.", "ports_right"),
     ("g_port[3].u_stats.", "ports_right"),
-    ("u_phy.", "ports_left"),
     ("g_chan[0].u_resp_reg.", "sdram_a"),
     ("g_chan[1].u_resp_reg.", "sdram_b"),
     ("u_host.", "host"),

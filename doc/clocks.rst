@@ -289,6 +289,8 @@ rx_clk[n]   core_clk    frame data                                          dual
 core_clk    rx_clk[n]   freed buffer words, frames done, writes closed      ``cdc_count``, one step per core cycle each
 rx_clk[n]   core_clk    first packets pushed to the descriptor FIFO         ``cdc_count``, one step per rx_clk cycle
 core_clk    rx_clk[n]   port enable                                         ``cdc_sync``, level
+core_clk    rx_clk[n]   cache sweep busy and its region index               ``cdc_sync``, level, the index held for the
+                                                                            whole sweep
 core_clk    tx_clk      port enable                                         ``cdc_sync``, level
 core_clk    rx_clk[n]   backlog limit, walk limit                           ``cdc_handshake``
 rx_clk[n]   tx_clk      ACK, NAK and receiver-not-ready requests            ``async_fifo``

@@ -428,6 +428,10 @@ module bridge
   // directions registered, a word is known taken two cycles after it left.
   logic [31:0] ring [8];
   logic [3:0]  ring_fill;
+  logic [3:0]  ring_written;
+  logic        write_pending;
+  logic [2:0]  write_slot;
+  logic [31:0] write_word;
   logic [3:0]  ring_send;
   logic [3:0]  ring_ack;
   logic        attempt_d;
@@ -440,13 +444,21 @@ module bridge
   assign confirm    = attempt_d && !txe_q && !ignore_q;
   assign reject     = attempt_d &&  txe_q && !ignore_q;
 
+  // The word is written a cycle after it is pushed, because the drain FIFO's
+  // block RAM output leaves too little of the cycle for the multiplexer and
+  // the distributed RAM write. Space is counted at the push, and the pin side
+  // sees the word one cycle later.
   always_ff @(posedge bridge_clk) begin
-    if (ring_push) ring[ring_fill[2:0]] <= ring_word;
+    write_slot <= ring_fill[2:0];
+    write_word <= ring_word;
+    if (write_pending) ring[write_slot] <= write_word;
   end
 
   always_ff @(posedge bridge_clk) begin
     if (bridge_rst) begin
       ring_fill      <= '0;
+      ring_written   <= '0;
+      write_pending  <= 1'b0;
       ring_send      <= '0;
       ring_ack       <= '0;
       attempt_d      <= 1'b0;
@@ -454,6 +466,8 @@ module bridge
       tx_order_error <= 1'b0;
     end else begin
       if (ring_push) ring_fill <= ring_fill + 4'd1;
+      write_pending <= ring_push;
+      ring_written  <= ring_fill;
       if (reject)    ring_send <= ring_ack;
       else if (send) ring_send <= ring_send + 4'd1;
       if (confirm)   ring_ack  <= ring_ack + 4'd1;
@@ -481,13 +495,13 @@ module bridge
   logic        stop_write;
   logic        stop_read;
 
-  assign want_write = (ring_send != ring_fill) && !txe_q;
+  assign want_write = (ring_send != ring_written) && !txe_q;
   assign want_read  = !rxf_q && rx_room && !core_held;
   // Records go ahead of host commands, which get a burst once per 512 words
   // sent or whenever nothing waits to go up. This bounds how long a command
   // burst can hold a completion record.
   assign may_read   = sent[9] || !want_write;
-  assign stop_write = (ring_send == ring_fill) || (want_read && (txe_q || (may_read && burst == 6'(BURST - 1))));
+  assign stop_write = (ring_send == ring_written) || (want_read && (txe_q || (may_read && burst == 6'(BURST - 1))));
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
 
