@@ -57,13 +57,37 @@ owners = [
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-placed = Counter()
+region_of = {}
 for cell_name, cell in ctx.cells:
     for prefix, region in owners:
         if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            placed[region] += 1
+            region_of[cell_name] = region
             break
+
+# A LUT is packed into the slice of the register it feeds, and takes its
+# name from its input net, which may belong to the unit on the other side of
+# a boundary. The pair must share one region or it cannot be placed, so the
+# register's region wins.
+moved = 0
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    net = cell.ports["DI"].net if "DI" in cell.ports else None
+    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        continue
+    comb = net.driver.cell.name
+    if cell_name in region_of:
+        if region_of.get(comb) != region_of[cell_name]:
+            region_of[comb] = region_of[cell_name]
+            moved += 1
+    elif comb in region_of:
+        region_of[cell_name] = region_of[comb]
+
+placed = Counter()
+for cell_name, region in region_of.items():
+    ctx.constrainCellToRegion(cell_name, region)
+    placed[region] += 1
 
 for region, count in sorted(placed.items()):
     print(f"floorplan: {region:12s} {count:7d} cells")
+print(f"floorplan: {moved} LUTs moved to the region of their register")

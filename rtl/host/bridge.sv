@@ -490,6 +490,7 @@ module bridge
   logic [5:0]  burst;
   logic [9:0]  sent;
   logic        may_read;
+  logic        upstream_idle;
   logic        want_write;
   logic        want_read;
   logic        stop_write;
@@ -500,7 +501,9 @@ module bridge
   // Records go ahead of host commands, which get a burst once per 512 words
   // sent or whenever nothing waits to go up. This bounds how long a command
   // burst can hold a completion record.
-  assign may_read   = sent[9] || !want_write;
+  assign upstream_idle = ring_send == ring_written && ring_written == ring_fill && !write_pending
+                         && frame_state == T_IDLE && !rec_valid && !drain_waiting;
+  assign may_read      = sent[9] || upstream_idle;
   assign stop_write = (ring_send == ring_written) || (want_read && (txe_q || (may_read && burst == 6'(BURST - 1))));
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
