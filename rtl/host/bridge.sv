@@ -521,7 +521,7 @@ module bridge
         if (want_write && !(want_read && may_read)) begin
           pin_next = P_WRITE;
           data_oe  = 1'b1;
-        end else if (want_read) begin
+        end else if (want_read && (may_read || txe_q)) begin
           pin_next = P_READ_OE;
           oe_n     = 1'b0;
         end
