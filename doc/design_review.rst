@@ -292,7 +292,8 @@ verification plan gives the content of every test.
      - The bridge turns toward the host at most once per 512 words sent,
        and F counts that turn, eleven events and 39 completions
        (section 8.4).
-     - Planned: the requirement 4 full-length run with the host sending
+     - ``tb/unit/host`` turn rule (faults ``turn`` and ``turn_starve``).
+       Planned: the requirement 4 full-length run with the host sending
        commands.
    * - DR-28
      - During a commit sweep every frame of the swept region walks, but
@@ -300,10 +301,10 @@ verification plan gives the content of every test.
        writes into the region being committed delay a hit on another region
        by 28.7 µs.
      - high
-     - Open. Counting each frame of a region under sweep as a page ahead, or
-       letting walks begun after the sweep start fill the cache, would bound
-       it.
-     - None yet.
+     - Each frame of a region under sweep counts as a page ahead, so the
+       walk limit answers RNR instead (section 6.1).
+     - ``tb/unit/port: tb_port`` sweep cases (faults ``sweep`` and
+       ``region``).
    * - DR-29
      - A register read of a lost port's counters could wait for that port's
        clock and stop the command stream.
@@ -311,7 +312,8 @@ verification plan gives the content of every test.
      - Counters are copied into the core domain continuously, so no read
        waits for a port clock. Their reset behaviour is stated (interface,
        section 5).
-     - ``tb/unit/regbus`` port counter target.
+     - ``tb/unit/regbus`` port counter target. The continuous copy of the
+       receive counters is not tested at unit level.
    * - DR-30
      - Port disable had three different outcomes in three documents.
      - medium

@@ -489,9 +489,11 @@ been parsed and all of the following hold:
 The pages ahead are counted over the frames waiting in the buffer. For each
 waiting frame, the 4 KB pages that its payload touches are counted when they
 differ from the page of the last byte of the frame before it, where a page is
-named by region index and VA[63:12]. Each counted page is a possible walk that
-stalls the engine before a newly admitted frame is placed. The two limits are
-derived in section 8.4.
+named by region index and VA[63:12]. While the translation cache sweeps a
+region (section 7.2), every frame of that region walks, because its lookups
+miss and fill nothing, so each such frame counts as a page of its own. Each
+counted page is a possible walk that stalls the engine before a newly
+admitted frame is placed. The two limits are derived in section 8.4.
 
 A frame that passes admission is written to the buffer and committed when its
 FCS is good. A frame with a bad FCS or header is dropped and counted, and its

@@ -4,6 +4,7 @@
 
 import json
 import os
+from collections import Counter
 from .formats import *
 from .ecc import EV_CORE_RESET, R_ECC_CORRECTED, R_ECC_DOUBLE
 
@@ -94,13 +95,19 @@ def check(folder, fail, out):
     cpl_path = os.path.join(folder, "cpl.txt")
     if os.path.exists(cpl_path):
         sequences += [w[1] for w in read_lines(cpl_path)]
+    # Numbering restarts at every core reset, so the numbers must form one
+    # run from zero per reset the card announced.
     resets = sum(1 for e in setup["events"] if e[1] == EV_CORE_RESET)
+    announced = sum(1 for w in got_events if (w[0] >> 16) & 0xFF == EV_CORE_RESET) // PORTS
     if resets == PORTS and setup["ring_unmatched"] is None:
-        if sorted(sequences) != list(range(len(sequences))):
-            missing = sorted(set(range(len(sequences))) - set(sequences))[:8]
-            bad(f"record sequence numbers are not 0 to {len(sequences) - 1}, missing {missing}")
+        runs = max(announced, 1)
+        counts = Counter(sequences)
+        top = max(counts) if counts else -1
+        broken = [v for v in range(top + 1) if counts[v] > runs or (v and counts[v] > counts[v - 1])]
+        if sequences and (counts[0] != runs or broken):
+            bad(f"record sequence numbers are not {runs} run(s) from 0, first faults at {broken[:8]}")
     else:
-        print("events: sequence numbers not compared, the case resets the core or the bridge", file=out)
+        print("events: sequence numbers not compared, the case resets the bridge", file=out)
 
     # register read data in command order
     path = os.path.join(folder, "reads.txt")

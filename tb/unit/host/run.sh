@@ -8,7 +8,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/host/tb
+out=${UNIT_BUILD:-build}/host/tb
 mkdir -p "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-MULTIDRIVEN --top-module tb_host \
   -Mdir "$out/obj" -o tb_host \
@@ -16,7 +16,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-MULTIDRIVEN --top-module tb_hos
   tb/unit/host/chip_model.sv tb/unit/host/tb_host.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "host tb: build failed"; exit 1; }
 
-faults=${*:-"reg dr6 quiesce early_fence drain_data overflow cpl aborted ring ring_full txe bus_data bus_write bus_wait bus_ro"}
+faults=${*:-"reg dr6 quiesce early_fence drain_data overflow cpl aborted ring ring_full txe bus_data bus_write bus_wait bus_ro turn turn_starve"}
 status=0
 
 "$out/obj/tb_host" > "$out/clean.log" 2>&1
@@ -27,12 +27,16 @@ else
   echo "clean: FAIL"; status=1
 fi
 
+# A fault counts as caught only by an error that the clean run did not show,
+# so a known miss in the clean run cannot hide a missed fault.
+grep -E 'ERROR|time-out' "$out/clean.log" > "$out/clean_errors.txt"
 for f in $faults; do
   "$out/obj/tb_host" +fault="$f" > "$out/fault_$f.log" 2>&1
-  if grep -q "^PASS tb_host" "$out/fault_$f.log"; then
+  first=$(grep -E 'ERROR|time-out' "$out/fault_$f.log" | grep -vxF -f "$out/clean_errors.txt" | head -1)
+  if grep -q "^PASS tb_host" "$out/fault_$f.log" || [ -z "$first" ]; then
     echo "fault $f: not caught"; status=1
   else
-    echo "fault $f: caught, $(grep -m1 -E 'ERROR|FAIL' "$out/fault_$f.log")"
+    echo "fault $f: caught, $first"
   fi
 done
 exit $status

@@ -126,6 +126,62 @@ module tb_host;
   end
 
   // ==========================================================================
+  // Bridge turns toward the host
+  // ==========================================================================
+  // A read burst begins when OE_N falls at the pins. It may begin only once
+  // 512 words have gone up since the previous one, or when the bridge held
+  // nothing for upstream in the cycle it decided (the cycle before the fall).
+  // The first burst after the check is armed is not judged, because words
+  // refused by TXE_N before it count as sent in the design but not here.
+  bit turn_check = 1'b0;
+  bit turn_first = 1'b1;
+  int turn_words = 512;
+  int turn_bursts = 0;
+  int turn_busy_bursts = 0;
+  int turn_busy_words_min = 100000;
+  int host_wait = 0;
+  int host_wait_max = 0;
+  bit oe_last = 1'b1;
+  bit upstream_now = 1'b0;
+  bit upstream_before = 1'b0;
+  string upstream_what = "";
+  string upstream_what_before = "";
+
+  always @(posedge bridge_clk) begin
+    upstream_before      = upstream_now;
+    upstream_what_before = upstream_what;
+    upstream_what = $sformatf("%0d words in the ring, records FIFO %s, stripe %s",
+                              4'(dut.u_bridge.ring_fill - dut.u_bridge.ring_send),
+                              dut.u_bridge.rec_valid ? "holding a word" : "empty",
+                              dut.u_bridge.ticket_valid && dut.u_bridge.stripe_ready[dut.u_bridge.ticket_channel]
+                                ? "ready" : "not ready");
+    upstream_now  = dut.u_bridge.ring_fill != dut.u_bridge.ring_send || dut.u_bridge.rec_valid
+                    || (dut.u_bridge.ticket_valid && dut.u_bridge.stripe_ready[dut.u_bridge.ticket_channel]);
+    if (!pin_wr_n && !pin_txe_n) turn_words++;
+
+    if (!pin_oe_n && oe_last) begin
+      if (turn_check && !turn_first) begin
+        turn_bursts++;
+        if (upstream_before) begin
+          turn_busy_bursts++;
+          if (turn_words < turn_busy_words_min) turn_busy_words_min = turn_words;
+          if (turn_words < 512)
+            fail($sformatf("read burst after %0d upstream words while words waited to go up (%s)", turn_words,
+                           upstream_what_before));
+        end
+      end
+      if (turn_check) turn_first = 1'b0;
+      turn_words = 0;
+    end
+    oe_last = pin_oe_n;
+
+    // cycles in which the host had a word and the bridge room for it, none read
+    if (!pin_rxf_n && dut.u_bridge.rx_room && !(!pin_rd_n && !pin_oe_n)) host_wait++;
+    else host_wait = 0;
+    if (turn_check && host_wait > host_wait_max) host_wait_max = host_wait;
+  end
+
+  // ==========================================================================
   // Register targets outside the host unit
   // ==========================================================================
   // One access at a time, answered after 0 to 20 cycles (or bus_hold cycles
@@ -541,7 +597,7 @@ module tb_host;
             if (faulty("ring") && ring_runs.size() == 3 && i == 2) r.data[i] ^= 64'h100;
             mem[mem_key(wr_chan, run_words[i].addr)] = r.data[i];
           end
-          if (r.data[0][63:60] == REC_COMPLETION) ring_runs.push_back(r);
+          if (r.data[0][31:28] == REC_COMPLETION) ring_runs.push_back(r);
           ring_writes++;
         end
         run_words.delete();
@@ -578,8 +634,9 @@ module tb_host;
             a.col = start.col + 8'(j / 2);
             word = mem_read(mem_key(1'(c), a));
             valid <= 1'b1;
-            data  <= (j % 2 == 0) ? word[63:32] : word[31:0];
-            if (faulty("drain_data") && c == 1 && stripes == 5 && j == 17) data <= word[31:0] ^ 32'h4;
+            // bits [31:0] sit in the even column, which a drain reads first
+            data  <= (j % 2 == 0) ? word[31:0] : word[63:32];
+            if (faulty("drain_data") && c == 1 && stripes == 5 && j == 17) data <= word[63:32] ^ 32'h4;
             @(posedge sdram_clk);
             valid <= 1'b0;
             if ($urandom_range(3) == 0) @(posedge sdram_clk);
@@ -639,6 +696,8 @@ module tb_host;
   logic [47:0]  up_reads [$];
   logic [63:0]  up_acks [$];
   logic [26:0]  up_drain_pa [$];
+  logic [31:0]  up_drain_words [$];
+  logic [255:0] record_by_sequence [int];
   longint       ack_cycle [$];
   logic [31:0]  record [$];
   int           record_need = 0;
@@ -680,6 +739,7 @@ module tb_host;
       if (record[1] != 32'(arrival_seq))
         fail($sformatf("record sequence %0d, expected %0d", record[1], arrival_seq));
       arrival_seq = int'(record[1]) + 1;
+      record_by_sequence[int'(record[1])] = pack8();
     end
     case (record[0][31:28])
       REC_COMPLETION: up_completions.push_back(pack8());
@@ -698,9 +758,10 @@ module tb_host;
           logic [63:0] word;
           logic [31:0] expect_word;
           word = mem_read(pa_key(pa + 27'(8 * (j / 2))));
-          expect_word = (j % 2 == 0) ? word[63:32] : word[31:0];
+          expect_word = (j % 2 == 0) ? word[31:0] : word[63:32];
           if (record[2 + j] != expect_word)
             fail($sformatf("drain PA %07x word %0d is %08x, expected %08x", pa, j, record[2 + j], expect_word));
+          up_drain_words.push_back(record[2 + j]);
           drained_words++;
         end
       end
@@ -829,10 +890,11 @@ module tb_host;
       slot = {ring_ppn, 12'b0} + {6'b0, rec[207:192], 5'b0};
       if (r.chan != pa_channel(slot) || r.addr != pa_sdram(slot))
         fail($sformatf("ring record %0d at the wrong place", rec[223:192]));
+      // pool order: record word 2k in bits [31:0], word 2k+1 in bits [63:32]
       for (int k = 0; k < 4; k++)
-        if (r.data[k] != rec[255 - 64 * k -: 64])
-          fail($sformatf("ring record %0d word %0d is %016x, upstream %016x",
-                         rec[223:192], k, r.data[k], rec[255 - 64 * k -: 64]));
+        if (r.data[k] != {rec[223 - 64 * k -: 32], rec[255 - 64 * k -: 32]})
+          fail($sformatf("ring record %0d SDRAM word %0d is %016x, expected %016x", rec[223:192], k, r.data[k],
+                         {rec[223 - 64 * k -: 32], rec[255 - 64 * k -: 32]}));
       ring_checked++;
     end
   endtask
@@ -861,6 +923,8 @@ module tb_host;
     void'($value$plusargs("fault=%s", fault));
     if (fault != "") $display("fault injected: %s", fault);
     if (faulty("bus_ro")) force dut.u_host.read_only = 1'b0;
+    if (faulty("turn")) force dut.u_bridge.may_read = 1'b1;
+    if (faulty("turn_starve")) force dut.u_bridge.sent = 10'd0;
     chip.jitter = 3;
     chip.short_txe = faulty("txe");
 
@@ -1251,6 +1315,41 @@ module tb_host;
     end
 
     // ------------------------------------------------------------------------
+    // Each drain queues some 30 stripes ahead of the commands behind it, so
+    // the register reads that follow meet a busy upstream side. A command
+    // word waits at most 512 upstream words, the end of a 64-word write burst
+    // and the turnaround, which is 600 bridge cycles.
+    $display("case: host commands without pause while drain data go up");
+    chip.jitter = 0;
+    settle(20);
+    drained_words = 0;
+    up_drain_pa.delete();
+    turn_check = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      drain(27'h010_0000 + 27'(n * 64 * 256), 32'd64 * 256);
+      for (int i = 0; i < 300; i++) reg_read(R_ID);
+    end
+    count = 0;
+    while ((up_drain_pa.size() < 192 || up_reads.size() < 900) && count < 200000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    turn_check = 1'b0;
+    if (up_drain_pa.size() != 192 || up_reads.size() != 900)
+      fail($sformatf("%0d stripes and %0d reads arrived, expected 192 and 900", up_drain_pa.size(), up_reads.size()));
+    for (int i = 0; i < 192 && up_drain_pa.size() != 0; i++)
+      if (up_drain_pa.pop_front() != 27'h010_0000 + 27'(256 * i)) fail($sformatf("stripe %0d out of order", i));
+    while (up_reads.size() != 0)
+      if (up_reads.pop_front() != {R_ID, 32'h4154_4252}) fail("register read under load returned a wrong word");
+    $display("  %0d read bursts judged, %0d with words waiting to go up, fewest upstream words before one of these %0d",
+             turn_bursts, turn_busy_bursts, turn_busy_words_min);
+    $display("  longest wait of a host word with room in the bridge: %0d cycles", host_wait_max);
+    if (turn_busy_bursts < 6) fail("fewer than 6 read bursts met a busy upstream side");
+    if (host_wait_max > 600)
+      fail($sformatf("a host word waited %0d cycles with room in the bridge, over 600", host_wait_max));
+    chip.jitter = 3;
+
+    // ------------------------------------------------------------------------
     $display("case: completions to the host and to the ring");
     for (int i = 0; i < 60; i++) begin
       int p;
@@ -1261,6 +1360,36 @@ module tb_host;
     settle(50);
     reg_read(R_RING_PRODUCER);
     expect_read(R_RING_PRODUCER, 32'(arrival_seq));
+
+    // The host reads ring copies back through a drain, so the stripe that
+    // holds eight of these records must return them word for word.
+    $display("case: ring copies drained back in pool order");
+    begin
+      int          first;
+      logic [26:0] stripe_pa;
+      first     = (arrival_seq / 8 - 1) * 8;
+      stripe_pa = {ring_ppn, 12'b0} + 27'(32 * first);
+      up_drain_words.delete();
+      drain(stripe_pa, 32'd256);
+      count = 0;
+      while (up_drain_pa.size() == 0 && count < 20000) begin
+        @(posedge core_clk);
+        count++;
+      end
+      if (up_drain_pa.size() != 1 || up_drain_pa[0] != stripe_pa || up_drain_words.size() != 64) begin
+        fail($sformatf("ring stripe at %07x not drained", stripe_pa));
+      end else begin
+        for (int j = 0; j < 64; j++) begin
+          logic [255:0] rec;
+          rec = record_by_sequence.exists(first + j / 8) ? record_by_sequence[first + j / 8] : '0;
+          if (up_drain_words[j] != rec[255 - 32 * (j % 8) -: 32])
+            fail($sformatf("ring slot %0d word %0d drained as %08x, record word %08x", first + j / 8, j % 8,
+                           up_drain_words[j], rec[255 - 32 * (j % 8) -: 32]));
+        end
+        $display("  ring slots %0d to %0d drained and equal to their records", first, first + 7);
+      end
+      up_drain_pa.delete();
+    end
 
     // ------------------------------------------------------------------------
     $display("case: full ring stalls posting, consumer bypass releases a queued revoke");

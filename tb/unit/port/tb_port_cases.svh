@@ -37,6 +37,15 @@
     end
   endtask
 
+  // the region index is key[23:12]
+  function automatic packet_t region_packet(input logic [7:0] opcode, input int psn, input int pay_len,
+                                            input logic [11:0] region, input logic [63:0] va);
+    packet_t p;
+    p = packet(opcode, psn, pay_len, va);
+    p.key[23:12] = region;
+    return p;
+  endfunction
+
   task automatic flush_replies();
     pause(12_000_000);
     while (replies.size() != 0) void'(replies.pop_front());
@@ -221,6 +230,63 @@
     core_stall = 1'b0;
     check_core("walk limit placed");
     psn += 3;
+
+    // ------------------------------------------------------------------------
+    // Walk limit 2, regions and a cache sweep
+    // ------------------------------------------------------------------------
+    // Without a sweep, three frames on one page of region 0x123 are one page
+    // ahead and all wait.
+    flush_replies();
+    walk_limit = 4'd2;
+    core_stall = 1'b1;
+    pause(1_000_000);
+    for (int i = 0; i < 3; i++)
+      accept_counted(region_packet(OP_MIDDLE, psn + i, 64, 12'h123, 64'h0060_0000 + 64'(i * 64)));
+    expect_after_acks("one page of region 0x123, no sweep, all admitted", OP_ACK, psn + 2, 12_000_000);
+    core_stall = 1'b0;
+    check_core("one page of region 0x123");
+    psn += 3;
+
+    // The same frames while region 0x123 is swept count a page each.
+    flush_replies();
+    sweep_index = 12'h123;
+    sweep_busy  = (broken != "sweep");
+    core_stall  = 1'b1;
+    pause(1_000_000);
+    for (int i = 0; i < 2; i++)
+      accept_counted(region_packet(OP_MIDDLE, psn + i, 64, 12'h123, 64'h0061_0000 + 64'(i * 64)));
+    send(region_packet(OP_MIDDLE, psn + 2, 64, 12'h123, 64'h0061_0080));
+    n_rnr++;
+    expect_after_acks("third frame of the swept region gives RNR", OP_RNR, psn + 2, 12_000_000);
+    core_stall = 1'b0;
+    check_core("swept region placed");
+    psn += 2;
+
+    // frames of another region during the sweep
+    flush_replies();
+    core_stall = 1'b1;
+    pause(1_000_000);
+    for (int i = 0; i < 3; i++)
+      accept_counted(region_packet(OP_MIDDLE, psn + i, 64, 12'h456, 64'h0061_0000 + 64'(i * 64)));
+    expect_after_acks("one page of region 0x456 during the sweep, all admitted", OP_ACK, psn + 2, 12_000_000);
+    core_stall = 1'b0;
+    check_core("other region during the sweep");
+    psn += 3;
+    sweep_busy  = 1'b0;
+    sweep_index = '0;
+
+    // one VA page, region index alternating: each frame is a page of its own
+    flush_replies();
+    core_stall = 1'b1;
+    pause(1_000_000);
+    accept_counted(region_packet(OP_MIDDLE, psn, 64, 12'h123, 64'h0062_0000));
+    accept_counted(region_packet(OP_MIDDLE, psn + 1, 64, broken == "region" ? 12'h123 : 12'h456, 64'h0062_0040));
+    send(region_packet(OP_MIDDLE, psn + 2, 64, 12'h123, 64'h0062_0080));
+    n_rnr++;
+    expect_after_acks("region change on one VA page gives RNR", OP_RNR, psn + 2, 12_000_000);
+    core_stall = 1'b0;
+    check_core("alternating regions placed");
+    psn += 2;
 
     // open writes: 32 FIRST packets open writes, the 33rd FIRST is refused
     flush_replies();

@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/regbus
+out=${UNIT_BUILD:-build}/regbus
 mkdir -p "$out"
 
 declare -A sources=(
@@ -17,9 +17,9 @@ declare -A sources=(
 )
 declare -A faults=(
   [tb_phy_regs]="reset write id held sequence status int address race probe core_reset"
-  [tb_stats]="counter pulse ecc other"
+  [tb_stats]="counter pulse ecc other unmapped"
   [tb_reg_hop]="mask valid reset"
-  [tb_host_edge]="order stall depth quiesce event"
+  [tb_host_edge]="order stall depth quiesce event merge take"
 )
 # extra clean runs, each a case of its own
 declare -A cases=(

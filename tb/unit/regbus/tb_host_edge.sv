@@ -213,103 +213,202 @@ module tb_host_edge;
   // ==========================================================================
   // ECC events
   // ==========================================================================
+  // Only one event per table waits, so every pulse between its capture and
+  // the cycle it is taken must show up in its merged count (word 2). A pulse
+  // in the cycle it is taken opens the next event.
   logic [15:0] event_sent [2][DEPTH];
   int          events_sent [2];
   int          events_taken [2];
-  int          events_lost [2];
+  int          events_merged [2];
+  int          events_saturated [2];   // pulses past a count of 0xFFFF
+  int          take_cycle_pulses [2];
   int          event_next [2];
   bit          event_hold [2];
   logic [15:0] event_held [2];
-  int          ready_percent = 50;
+  logic [15:0] merged_held [2];
+  int          ready_percent = 50;     // below zero, the sequence drives ev_ready
 
   initial for (int i = 0; i < 2; i++) begin
-    events_sent[i]  = 0;
-    events_taken[i] = 0;
-    events_lost[i]  = 0;
-    event_next[i]   = 0;
-    event_hold[i]   = 1'b0;
+    events_sent[i]       = 0;
+    events_taken[i]      = 0;
+    events_merged[i]     = 0;
+    events_saturated[i]  = 0;
+    take_cycle_pulses[i] = 0;
+    event_next[i]        = 0;
+    event_hold[i]        = 1'b0;
   end
 
+  always @(negedge clk)
+    if (ready_percent >= 0)
+      for (int i = 0; i < 2; i++) ev_ready[i] = $urandom_range(99) < ready_percent;
+
   always @(posedge clk) begin
+    logic [1:0]  pulse;
+    logic [15:0] index [2];
+    pulse    = {xl_event, rgn_event};
+    index[0] = {4'h0, rgn_event_index};
+    index[1] = {3'h0, xl_event_index};
+
     if (!rst) begin
-      if (rgn_event) begin
-        event_sent[0][events_sent[0] % DEPTH] = {4'h0, rgn_event_index};
-        events_sent[0]++;
-      end
-      if (xl_event) begin
-        event_sent[1][events_sent[1] % DEPTH] = {3'h0, xl_event_index};
-        events_sent[1]++;
-      end
       for (int i = 0; i < 2; i++) begin
+        logic [15:0] merged;
+        merged = ev_detail[i][47:32];
         if (ev_valid[i]) begin
-          if (ev_code[i] !== EV_ECC_DOUBLE || ev_detail[i] !== 64'h0)
+          if (ev_code[i] !== EV_ECC_DOUBLE || ev_detail[i][63:48] !== 16'h0 || ev_detail[i][31:0] !== 32'h0)
             fail($sformatf("event %0d code %02x detail %016x", i, ev_code[i], ev_detail[i]));
           if (event_hold[i] && ev_info[i] !== event_held[i]) fail($sformatf("event %0d changed while held", i));
+          if (event_hold[i] && merged < merged_held[i])
+            fail($sformatf("event %0d merged count fell from %0d to %0d", i, merged_held[i], merged));
           if (ev_ready[i]) begin
-            int skipped;
+            int covered;
             events_taken[i]++;
             event_hold[i] = 1'b0;
-            skipped = 0;
-            while (event_next[i] + skipped < events_sent[i] &&
-                   event_sent[i][(event_next[i] + skipped) % DEPTH] !== ev_info[i])
-              skipped++;
-            if (event_next[i] + skipped >= events_sent[i]) begin
-              fail($sformatf("event %0d info %04x matches no pulse", i, ev_info[i]));
+            covered = 1 + int'(merged);
+            if (event_next[i] >= events_sent[i] || event_sent[i][event_next[i] % DEPTH] !== ev_info[i]) begin
+              fail($sformatf("event %0d info %04x is not the oldest pulse not yet reported", i, ev_info[i]));
+            end else if (merged == 16'hFFFF && event_next[i] + covered <= events_sent[i]) begin
+              events_merged[i]    += int'(merged);
+              events_saturated[i] += events_sent[i] - event_next[i] - covered;
+            end else if (event_next[i] + covered != events_sent[i]) begin
+              fail($sformatf("event %0d info %04x merges %0d pulses, %0d arrived while it waited", i,
+                             ev_info[i], merged, events_sent[i] - event_next[i] - 1));
             end else begin
-              if (skipped != 0) begin
-                events_lost[i] += skipped;
-                fail($sformatf("event %0d: %0d pulses lost before the one with info %04x", i, skipped, ev_info[i]));
-              end
-              event_next[i] += skipped + 1;
+              events_merged[i] += int'(merged);
             end
+            event_next[i] = events_sent[i];
+            if (pulse[i]) take_cycle_pulses[i]++;
           end else begin
-            event_hold[i] = 1'b1;
-            event_held[i] = ev_info[i];
+            event_hold[i]  = 1'b1;
+            event_held[i]  = ev_info[i];
+            merged_held[i] = merged;
           end
         end else if (event_hold[i]) begin
           fail($sformatf("event %0d dropped before it was taken", i));
           event_hold[i] = 1'b0;
         end
       end
+
+      // pulses are recorded after the check, as the event taken now holds none of them
+      for (int i = 0; i < 2; i++)
+        if (pulse[i]) begin
+          event_sent[i][events_sent[i] % DEPTH] = index[i];
+          events_sent[i]++;
+        end
     end
-    ev_ready[0] <= $urandom_range(99) < ready_percent;
-    ev_ready[1] <= $urandom_range(99) < ready_percent;
   end
+
+  // every pulse reported, as an event or in a merged count, and merges seen
+  // exactly when the case should make them
+  task automatic expect_events(input string what, input bit merges);
+    repeat (4) @(negedge clk);
+    for (int i = 0; i < 2; i++) begin
+      int reported;
+      reported = events_taken[i] + events_merged[i] + events_saturated[i];
+      if (ev_valid[i] || reported != events_sent[i] || (merges ? events_merged[i] == 0 : events_merged[i] != 0))
+        fail($sformatf("%s, table %0d: %0d pulses, %0d events, %0d merged, %0d past saturation%s", what, i,
+                       events_sent[i], events_taken[i], events_merged[i], events_saturated[i],
+                       ev_valid[i] ? ", one still waiting" : ""));
+      else
+        $display("ok    %s, table %0d: %0d pulses, %0d events, %0d merged, %0d pulses in a take cycle", what, i,
+                 events_sent[i], events_taken[i], events_merged[i], take_cycle_pulses[i]);
+    end
+  endtask
+
+  // Pulses are driven at the falling edge, so the design and the monitor see
+  // each one at exactly one rising edge.
+  task automatic pulse_event(input int lane, input logic [12:0] index);
+    if (lane == 0) begin
+      rgn_event       = 1'b1;
+      rgn_event_index = index[11:0];
+    end else begin
+      xl_event        = 1'b1;
+      xl_event_index  = index;
+    end
+    @(negedge clk);
+    if (lane == 0) rgn_event = 1'b0;
+    else           xl_event  = 1'b0;
+  endtask
 
   // One event at a time. Each pulse waits until the previous event was taken
   // and one more cycle has passed.
   task automatic spaced_events(input int count);
+    @(negedge clk);
     for (int n = 0; n < count; n++) begin
       int lane;
       lane = $urandom_range(1);
-      while (ev_valid[lane] || (lane == 0 ? rgn_event : xl_event)) @(posedge clk);
-      @(posedge clk);
-      if (lane == 0) begin
-        rgn_event       <= 1'b1;
-        rgn_event_index <= 12'($urandom);
-      end else begin
-        xl_event        <= 1'b1;
-        xl_event_index  <= 13'($urandom);
-      end
-      @(posedge clk);
-      rgn_event <= 1'b0;
-      xl_event  <= 1'b0;
-      repeat ($urandom_range(4)) @(posedge clk);
+      while (ev_valid[lane]) @(negedge clk);
+      @(negedge clk);
+      pulse_event(lane, 13'($urandom));
+      repeat ($urandom_range(4)) @(negedge clk);
     end
   endtask
 
   // Pulses one to three cycles apart, whatever the latch holds.
   task automatic burst_events(input int count);
+    @(negedge clk);
     for (int n = 0; n < count; n++) begin
-      rgn_event       <= 1'b1;
-      rgn_event_index <= 12'($urandom);
-      xl_event        <= 1'($urandom_range(1));
-      xl_event_index  <= 13'($urandom);
-      @(posedge clk);
-      rgn_event <= 1'b0;
-      xl_event  <= 1'b0;
-      repeat ($urandom_range(2)) @(posedge clk);
+      rgn_event       = 1'b1;
+      rgn_event_index = 12'($urandom);
+      xl_event        = 1'($urandom_range(1));
+      xl_event_index  = 13'($urandom);
+      @(negedge clk);
+      rgn_event = 1'b0;
+      xl_event  = 1'b0;
+      repeat ($urandom_range(2)) @(negedge clk);
     end
+  endtask
+
+  // ready held low while pulses arrive, then a pulse in the take cycle
+  task automatic merged_events(input int lane);
+    ready_percent = -1;
+    @(negedge clk);
+    ev_ready[lane] = 1'b0;
+    while (ev_valid[lane]) @(negedge clk);
+    pulse_event(lane, 13'h0111);
+    pulse_event(lane, 13'h0222);
+    pulse_event(lane, 13'h0333);
+    repeat (3) @(negedge clk);
+    pulse_event(lane, 13'h0444);
+    repeat (2) @(negedge clk);
+    if (!ev_valid[lane] || ev_info[lane] !== 16'h0111 || ev_detail[lane] !== 64'h0000_0003_0000_0000)
+      fail($sformatf("table %0d: event %b info %04x detail %016x, expected info 0111 with 3 merged", lane,
+                     ev_valid[lane], ev_info[lane], ev_detail[lane]));
+
+    ev_ready[lane] = 1'b1;
+    pulse_event(lane, 13'h0555);
+    ev_ready[lane] = 1'b0;
+    @(negedge clk);
+    if (!ev_valid[lane] || ev_info[lane] !== 16'h0555 || ev_detail[lane] !== 64'h0)
+      fail($sformatf("table %0d: pulse in the take cycle gave event %b info %04x detail %016x", lane,
+                     ev_valid[lane], ev_info[lane], ev_detail[lane]));
+    ev_ready[lane] = 1'b1;
+    @(negedge clk);
+    ev_ready[lane] = 1'b0;
+    @(negedge clk);
+    if (ev_valid[lane]) fail($sformatf("table %0d: event left after the take", lane));
+    ready_percent = 50;
+  endtask
+
+  // 70,000 pulses on one waiting event
+  task automatic saturated_events(input int lane);
+    ready_percent = -1;
+    @(negedge clk);
+    ev_ready[lane] = 1'b0;
+    while (ev_valid[lane]) @(negedge clk);
+    pulse_event(lane, 13'h0ABC);
+    if (lane == 0) rgn_event = 1'b1;
+    else           xl_event  = 1'b1;
+    repeat (70_000) @(negedge clk);
+    if (lane == 0) rgn_event = 1'b0;
+    else           xl_event  = 1'b0;
+    @(negedge clk);
+    if (ev_info[lane] !== 16'h0ABC || ev_detail[lane] !== 64'h0000_FFFF_0000_0000)
+      fail($sformatf("table %0d: after 70,001 pulses info %04x detail %016x, expected 0abc and 0xFFFF merged",
+                     lane, ev_info[lane], ev_detail[lane]));
+    ev_ready[lane] = 1'b1;
+    @(negedge clk);
+    ev_ready[lane] = 1'b0;
+    ready_percent = 50;
   endtask
 
   // ==========================================================================
@@ -356,6 +455,9 @@ module tb_host_edge;
       "depth":   force dut.cpl_in_ready[2] = 1'b1;
       "quiesce": force dut.quiesce_ack_out = quiesce_ack_in;
       "event":   force dut.ev_info[0] = 16'h0FFF;
+      "merge":   force dut.ev_detail = '0;
+      "take":    force dut.event_in = {xl_event && !(dut.ev_valid[1] && ev_ready[1]),
+                                       rgn_event && !(dut.ev_valid[0] && ev_ready[0])};
       default: ;
     endcase
 
@@ -367,11 +469,10 @@ module tb_host_edge;
       $display("case: ECC events one to three cycles apart");
       ready_percent = 60;
       burst_events(400);
-      repeat (50) @(posedge clk);
+      ready_percent = 100;
+      expect_events("no pulse lost", 1'b1);
       for (int i = 0; i < 2; i++)
-        if (events_taken[i] != events_sent[i])
-          fail($sformatf("event lane %0d: %0d pulses, %0d events taken, %0d lost", i, events_sent[i],
-                         events_taken[i], events_lost[i]));
+        if (take_cycle_pulses[i] == 0) fail($sformatf("table %0d: no pulse in a take cycle", i));
     end else begin
       $display("case: random valid and ready on both sides");
       total = 2000;
@@ -435,12 +536,20 @@ module tb_host_edge;
 
       $display("case: ECC events held until taken");
       spaced_events(300);
-      repeat (50) @(posedge clk);
-      for (int i = 0; i < 2; i++)
-        if (events_taken[i] != events_sent[i])
-          fail($sformatf("event lane %0d: %0d pulses, %0d events taken", i, events_sent[i], events_taken[i]));
-        else
-          $display("ok    event lane %0d: %0d events, each held until taken", i, events_taken[i]);
+      ready_percent = 100;
+      expect_events("each event held until taken", 1'b0);
+
+      $display("case: ECC events merged while one waits");
+      ready_percent = 50;
+      merged_events(0);
+      merged_events(1);
+      expect_events("merged counts and take-cycle pulses", 1'b1);
+
+      $display("case: merged count saturates");
+      saturated_events(1);
+      expect_events("saturated count", 1'b1);
+      if (events_saturated[1] != 70_001 - 1 - 65_535)
+        fail($sformatf("table 1: %0d pulses past saturation, expected %0d", events_saturated[1], 70_001 - 1 - 65_535));
     end
 
     if (errors == 0) $display("PASS tb_host_edge");

@@ -235,17 +235,21 @@ module tb_stats;
 
     // Offsets 0x0C to 0x1F of a port block hold no register, so no target
     // may answer them.
-    if (case_name == "unmapped_offsets") begin
+    // The planted fault starts the sweep at 0x0B, which is mapped.
+    if (case_name == "unmapped_offsets" || faulty("unmapped")) begin
       int answered;
+      int reads;
       answered = 0;
+      reads    = 0;
       for (int p = 0; p < 4; p++)
-        for (int k = 12; k < 32; k++) begin
+        for (int k = faulty("unmapped") ? 11 : 12; k < 32; k++) begin
           logic [31:0] value;
           int          answers;
           access(port_addr(p, k), value, answers);
           answered += answers;
+          reads++;
         end
-      check($sformatf("80 reads of unmapped port offsets, %0d answers", answered), answered == 0);
+      check($sformatf("%0d reads of unmapped port offsets, %0d answers", reads, answered), answered == 0);
     end
 
     // ------------------------------------------------------------------------

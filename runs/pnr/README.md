@@ -215,3 +215,31 @@ spread into the core's routing, and the 1,536 status flops added at the top
 level without a region. The next run should keep the host region at the
 bottom edge as in run 2 and keep the new registers and stages, which remove
 the run 2 paths by construction.
+
+## Runs 4 and 5: register bus and host stages, stopped in legalisation (commits cbede7d and 03bd50f)
+
+Run 4 placed the netlist of commit cbede7d (register bus with registered
+hops, host boundary stages, responses registered beside each channel, host
+region back at the bottom edge) on seeds 1 and 2 with router1 and router2.
+Run 5 placed the netlist of commit 03bd50f on seeds 3 and 4 with the static
+placer and on seeds 1 and 2 with the heap placer. None reached routing. The
+static placer stayed in its final legalisation for more than 45 minutes
+(`Strict legalising 49765 cells...`, overlap COMB 14.7% against 10.6% in run
+2), and the heap placer stopped at once:
+
+    ERROR: Unable to find legal placement for cell
+    'g_port[3].u_place.miss_stall_LUT4_D' of type 'TRELLIS_COMB' after 10001
+    attempts, check constraints and utilisation.
+
+The cell is the LUT in front of the miss-stall register of `port_stats`,
+which sits in the port region. yosys names a LUT after its input net, so
+this LUT carried the placement engine's name and was constrained to the core
+region, while the packer puts a LUT and the register it feeds in one slice.
+The slice then had two regions and no legal location. A scan of the packed
+netlist found 167 such pairs, all at the new registered boundaries.
+
+Fix for run 6: `constraints/floorplan.py` gives each LUT that feeds a
+register's data input the register's region, and prints how many it moved.
+A check on the run 5 netlist left no pair in two regions. The PHY management
+registers are no longer constrained, because their pins are spread along
+the whole top edge.
