@@ -8,13 +8,13 @@ export TMPDIR := /tmp
 
 RTL = $(shell scripts/rtl_files.sh)
 
-.PHONY: ci lint lpf flow-check refmodel-test mutants-test unit unit-mutants top smoke synth pack mutants \
-        pnr ooc model icarus release clean
+.PHONY: ci lint lpf flow-check refmodel-test mutants-test unit unit-mutants top smoke short synth pack mutants \
+        pnr ooc model icarus coverage netlist full release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration, about 20 minutes
 # ----------------------------------------------------------------------------
-ci: lint lpf flow-check refmodel-test mutants-test unit smoke synth pack mutants
+ci: lint lpf flow-check refmodel-test mutants-test unit smoke short synth pack mutants
 
 # Waived lint classes: unused parameters and signals (package constants and
 # status outputs left open at the top), pins left empty on purpose, loop
@@ -35,7 +35,7 @@ flow-check:
 	$(PYTHON) scripts/check_flow.py
 
 mutants-test:
-	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py
+	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py tests/test_pnr_report.py tests/test_check_cdc.py
 
 refmodel-test:
 	cd refmodel && $(PYTHON) -m pytest -q tests
@@ -45,6 +45,14 @@ unit:
 
 smoke:
 	scripts/sim_top.sh -s verilator smoke tag_reuse walks_ahead
+
+# resets of each domain, drifting and lost clocks, bit errors
+SHORT_CASES = sdram_reset_replay reset_each_domain rx_clock_faults ecc_single_corrected \
+              ecc_double_translation four_links_down core_reset_sync ring_recovery \
+              pte_write_then_invalidate_then_miss quiesce_after_revoke
+
+short:
+	SIM_RUNS=build/short scripts/sim_top.sh -s verilator $(SHORT_CASES)
 
 synth:
 	scripts/synth.sh
@@ -63,11 +71,24 @@ TOP_CASES = $(filter-out common,$(notdir $(basename $(wildcard tests/cases/top/*
 top:
 	scripts/sim_top.sh -s verilator $(TOP_CASES)
 
+# the three fills of requirement 2 are the longest, so they start first
+FULL_ALL   = $(filter-out stream,$(notdir $(basename $(wildcard tests/cases/full/*.py))))
+FULL_CASES = $(filter req2_%,$(FULL_ALL)) $(filter-out req2_%,$(FULL_ALL))
+
+full:
+	scripts/sim_full.sh -j 4 $(FULL_CASES)
+
 unit-mutants:
 	$(PYTHON) tb/unit/placement/mutants.py
 
 icarus:
 	scripts/sim_top.sh -s icarus -x 300 smoke
+
+coverage:
+	scripts/coverage.sh
+
+netlist: synth
+	scripts/netlist_sim.sh smoke
 
 pnr: synth
 	scripts/pnr.sh
@@ -78,7 +99,7 @@ ooc:
 model:
 	$(MAKE) -C model model
 
-release: ci top icarus pnr ooc model unit-mutants
+release: ci top icarus coverage netlist full pnr ooc model unit-mutants
 
 clean:
 	rm -rf build/*

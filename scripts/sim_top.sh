@@ -33,7 +33,9 @@ key=$(scripts/key.sh $rtl $tb_files scripts/sim_top.sh)
 work=build/sim/$sim-$key
 mkdir -p "$work"
 
-# build
+# build, one at a time per key, because runs side by side share the folder
+exec 9> "$work/lock"
+flock 9
 if [ ! -f "$work/done" ]; then
   sources="$rtl $(ls tb/prim/*.sv) tb/top/tb_rgmii_port.sv tb/top/tb_sdram.sv tb/top/tb_ft_host.sv tb/top/tb_mdio.sv tb/top/tb_race_probe.sv tb/top/tb_top.sv"
   [ -z "${SIM_TB:-}" ] || sources=${sources//tb\/top\//$SIM_TB\/}
@@ -53,6 +55,7 @@ if [ ! -f "$work/done" ]; then
   esac
   touch "$work/done"
 fi
+flock -u 9
 
 # run
 passed=0; failed=0

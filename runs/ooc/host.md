@@ -67,3 +67,31 @@ register read mux (split into a counter stage and a final select).
 Run 4 missed sdram_clk on the linear Gray-to-binary chain, which run 5
 replaces with per-bit reductions. Only the committed seed was routed, and
 the bridge pins were not part of the run, so no I/O timing is covered.
+
+## Register bus, I/O-cell bridge outputs and reset flush (commit 294d02f)
+
+The host unit lost its 48-counter read multiplexer to the register bus, the
+bridge now drives its pins from I/O-cell registers, flushes every crossing
+at a reset of either side, writes its ring a cycle after the push and holds
+command bursts while records wait. The unit was rerun with the same script
+and targets.
+
+| run | bridge_clk | core_clk   | sdram_clk  | TRELLIS_COMB |
+|-----|------------|------------|------------|--------------|
+| 6   | 141.52 MHz | 126.92 MHz | 226.04 MHz | 4,253        |
+| 7   | 115.53 MHz | 129.65 MHz | 195.58 MHz | 4,434        |
+
+Run 6 is commit cbede7d (register bus only). Run 7 misses bridge_clk by 13%
+of the out-of-context margin: the record FIFO's block RAM output (4.26 ns
+clock to output) feeds the record-type decode and the whole-record level
+compare that the reset flush added in front of the framing state, 8.66 ns in
+all. At the 100 MHz of the device the path has 1.34 ns of slack, which the
+routed image must confirm (`runs/pnr/README.md`). Registering the block RAM
+output would remove it and is listed as open.
+
+The registered stages at the boundary (`host_edge`, placed in the host
+region) were timed alone as a unit of their own.
+
+| unit       | target  | Fmax       | TRELLIS_COMB | TRELLIS_FF |
+|------------|---------|------------|--------------|------------|
+| host_edge  | 120 MHz | 307.13 MHz | 189          | 977        |

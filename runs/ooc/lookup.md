@@ -48,3 +48,10 @@ The first region table run reported no figure although nextpnr passed. The stati
 ## 4. Not checked
 
 Only the default seed was routed. Paths from the input ports and to the output ports were not examined. The tag compare and the hash adders were not the critical path of either run, and their own slack was not recorded.
+
+## Tagged walker reads and sweep outputs (commit 294d02f)
+
+The walker tags each read with a sequence and checks the tag of each
+response, and the cache reports the region under sweep to the ports.
+`xlate_cache` rerun with the same script and target: 147.41 MHz against
+120 MHz, 3,238 TRELLIS_COMB and 2,734 TRELLIS_FF.

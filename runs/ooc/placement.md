@@ -46,3 +46,9 @@ Run 4 added the retry of a piece after a sweep, the quiesce answer and the miss-
 ## 3. Not checked
 
 Only the default seed was routed. The write path was not changed in run 4 and was not routed again. Paths from the input ports and to the output ports were not examined, so the engine's combinational outputs (`desc_pop`, `rgn_req`, `xl_req`) and the write path's `wr_ready` will be timed only in the full image. The four engines were not routed together with the write path.
+
+## Loss flush and completion count (commit 294d02f)
+
+The engine now drains its port's descriptor FIFO after a loss and reports
+the writes it aborts. Rerun with the same script and target: 140.71 MHz
+against 120 MHz, 3,428 TRELLIS_COMB and 1,789 TRELLIS_FF.

@@ -58,3 +58,19 @@ The shared `async_fifo` has a synchronous read, so yosys maps the 64 x 168-bit d
 ## 5. Not checked
 
 Only the default seed was routed, except for one second seed of the final `port_rx` netlist. Paths from input ports and to output ports, and the crossing paths between clocks, were not examined. `port_rx` was not run with the static placer to completion.
+
+## 6. Register targets and sweep admission (commit 294d02f)
+
+`transport_rx` now counts a new page when the region changes and for every
+frame of a region under sweep. The PHY management registers (`phy_regs`,
+which holds `phy_mgmt`) and the core-side port counters (`port_stats`) are
+new units on the register bus. The figures are listed below.
+
+| unit         | target  | Fmax       | TRELLIS_COMB | TRELLIS_FF |
+|--------------|---------|------------|--------------|------------|
+| transport_rx | 167 MHz | 186.81 MHz | 951          | 933        |
+| phy_regs     | 120 MHz | 173.19 MHz | 1,088        | 771        |
+| port_stats   | 120 MHz | 348.07 MHz | 554          | 132        |
+
+`port_rx` itself (receive buffer, descriptor FIFO with its new reset, the
+link monitor with its cause latch) was not rerun.
