@@ -46,7 +46,7 @@ verification plan gives the content of every test.
      - Walker reads first, writes second, drain last, with a metered drain
        share of 100 MB/s (section 6.4).
      - Drain share per channel under full write load in
-       ``tb/unit/sdram: drain`` (fault ``token``). Planned:
+       ``tb/unit/sdram: drain`` (fault ``token``). Full-length case
        ``tb_top: drain_burst_full_rate``.
    * - DR-2
      - Channel select by PA bit 8, which equals VA bit 8. 256-byte writes at
@@ -55,7 +55,7 @@ verification plan gives the content of every test.
      - Channel from the parity of PA[26:8] (section 4), so every PPN bit
        takes part and strides of 64 KB and more alternate as well.
      - Strides of 256 bytes to 64 KB balanced in the reference model
-       (``test_strided_stream_is_balanced``). Planned:
+       (``test_strided_stream_is_balanced``). Full-length case
        ``tb_top: stride_sweep``.
    * - DR-3
      - A frame commit moved a Gray pointer by a whole frame in one cycle, so
@@ -72,7 +72,8 @@ verification plan gives the content of every test.
      - high
      - Dead clock after 1 µs, frequency within 2% over 16 µs (section 7.3).
      - ``tb/unit/port: tb_link_monitor`` (±100 ppm with jitter for 5 ms
-       each, stop, 25 MHz, ±3%). Planned: ``tb_top: rx_clock_faults``.
+       each, stop, 25 MHz, ±3%), ``tb_top: rx_clock_faults``,
+       ``tb_top: link_loss_causes``.
    * - DR-5
      - An invalidate could overtake the page-table write it depends on, and a
        walk then refilled the old PPN.
@@ -80,7 +81,7 @@ verification plan gives the content of every test.
      - One ordered command stream. Commits and invalidates wait for a host
        fence behind earlier page-table writes (section 6.6).
      - ``tb/unit/host`` (fault ``early_fence``), ``tb/unit/sdram: host``
-       (fault ``early_lane``), ``transport.m`` BUG 1 (M-3). Planned:
+       (fault ``early_lane``), ``transport.m`` BUG 1 (M-3),
        ``tb_top: pte_write_then_invalidate_then_miss``.
    * - DR-6
      - An unaligned region of nearly 2^30 bytes has a last page number of
@@ -88,8 +89,8 @@ verification plan gives the content of every test.
      - high
      - Such a descriptor is refused at commit (section 3.4).
      - ``tb/unit/host`` refusal and limit (fault ``dr6``), reference model
-       ``test_extent_limit``. Planned:
-       ``tb_top: descriptor_extent_overflow``.
+       ``test_extent_limit``, ``tb_top: descriptor_extent_overflow``, the
+       refused descriptor in ``tb_top: smoke``.
    * - DR-7
      - A reset of one domain left the other side's FIFO pointers, so an
        SDRAM reset lost walker reads and an RX reset replayed stale
@@ -98,7 +99,8 @@ verification plan gives the content of every test.
      - Flush from the side that stays up, retire on response, replay after
        an SDRAM reset (section 7.4).
      - ``tb/unit/sdram: reset`` (fault ``norewind``), RX clock loss
-       in ``tb/unit/port: tb_port``. Planned: ``tb_top: reset_each_domain``.
+       in ``tb/unit/port: tb_port``, ``tb_top: reset_each_domain``,
+       ``tb_top: rx_clock_faults``, ``tb_top: sdram_reset_replay``.
    * - DR-8
      - A scrub write 44 ns after its read restored a revoke or invalidate
        written in between.
@@ -106,24 +108,25 @@ verification plan gives the content of every test.
      - The scrub is cancelled when another write to the entry was issued
        since the read (section 6.7).
      - Offset sweeps in ``tb/unit/lookup: region_table`` and
-       ``xlate_cache`` with their mutants, ``lookup.m`` BUG 1 (M-4).
-       Planned: ``tb_top: scrub_after_invalidate_same_index``.
+       ``xlate_cache`` with their mutants, ``lookup.m`` BUG 1 (M-4),
+       ``tb_top: scrub_after_invalidate_same_index``, which fails because
+       its rounds no longer reach the scrub window.
    * - DR-9
      - Hit writes behind a miss that filled the buffer waited 54 µs for
        15 KB of backlog.
      - medium
-     - Backlog limit, now 2,944 bytes together with the walk limit of DR-22
+     - Backlog limit, now 2,304 bytes together with the walk limit of DR-22
        (section 8.4).
      - Hit latency at the default limits in ``tb_top: walks_ahead``, RNR at
-       the limit in ``tb/unit/port: tb_port``. Planned:
-       ``tb_top: backlog_latency`` at the largest limit.
+       the limit in ``tb/unit/port: tb_port``, ``tb_top: backlog_latency``
+       at the default and the largest backlog limit.
    * - DR-10
      - Four links lost together needed four serial MDIO reads, and the last
        abort ended near 119 µs.
      - medium
      - One MDIO per PHY, abort started by PHY_INT_N (section 7.3).
      - ``tb/unit/port: tb_phy_mgmt``, INT_N in
-       ``tb_link_monitor``. Planned: ``tb_top: four_links_down``.
+       ``tb_link_monitor``, ``tb_top: four_links_down``.
    * - DR-11
      - A full buffer of small writes held about 412 open writes, and their
        aborts took 132 µs for four ports.
@@ -131,21 +134,21 @@ verification plan gives the content of every test.
      - At most 32 open writes per port, aborted records below others
        (sections 6.1 and 8.5).
      - 33rd open write in ``tb/unit/port: tb_port``,
-       ``tb/unit/placement: lost``, ``tb/unit/host`` (fault ``aborted``).
-       Planned: ``tb_top: abort_small_writes``.
+       ``tb/unit/placement: lost``, ``tb/unit/host`` (fault ``aborted``),
+       ``tb_top: abort_small_writes``.
    * - DR-12
      - Records kept on chip for a bridge reset covered only 318 µs, less
        than a host acknowledgement round trip.
      - medium
      - Sequence numbers and a 65,536-record ring in the pool (section 6.5).
      - ring records against upstream records in ``tb/unit/host``
-       (faults ``ring``, ``cpl``). Planned: ``tb_top: ring_recovery``.
+       (faults ``ring``, ``cpl``), ``tb_top: ring_recovery``.
    * - DR-13
      - Ports interleaved word by word in one bank needed a row change per
        word, about 20% efficiency.
      - high
      - Runs of one stripe granted whole. Worst case 72.8% (section 8.2).
-     - ``tb/unit/sdram: streams`` (fault ``short_runs``). Planned:
+     - ``tb/unit/sdram: streams`` (fault ``short_runs``). Full-length case
        ``tb_top: one_bank_lockstep``.
    * - DR-14
      - A prefetch past a region end found an invalid entry and failed the
@@ -154,7 +157,8 @@ verification plan gives the content of every test.
      - Prefetch only inside the region, and a prefetch fault is dropped
        (section 6.3).
      - Prefetch onto an invalid entry in ``tb/unit/lookup: xlate_cache``.
-       Planned: ``tb_top: prefetch_region_end``.
+       ``tb_top: prefetch_region_end`` fails, because the walker prefetches
+       after a fault and onto a cached page.
    * - DR-15
      - Walker reads queued behind data writes, each read waiting about
        12.7 µs.
@@ -162,14 +166,15 @@ verification plan gives the content of every test.
      - Priority lane served at a word boundary. Walk bound 0.90 µs, four
        ports 4.49 µs (section 8.3).
      - Walker reads within 1 µs with at least 100 writes queued in
-       ``tb/unit/sdram: priority``. Planned: ``tb_top: recovery_walk_bound``.
+       ``tb/unit/sdram: priority``. ``tb_top: recovery_walk_bound`` fails
+       on one prefetch walk of 1.067 µs.
    * - DR-16
      - A port waiting for each fence dropped to about 35 MB/s during a
        neighbour's recovery.
      - medium
      - Fences do not block, and eight writes wait in each fence list
        (section 6.5).
-     - ``tb/unit/placement: fences`` and its fence mutants. Planned:
+     - ``tb/unit/placement: fences`` and its fence mutants. Full-length case
        ``tb_top: fence_nonblocking``.
    * - DR-17
      - With small frames the descriptor FIFO overflowed before the buffer
@@ -177,14 +182,15 @@ verification plan gives the content of every test.
      - medium
      - Admission needs a free slot of 64 (section 6.1).
      - 65 one-byte frames in ``tb/unit/port: tb_port`` (broken input
-       ``desc``). Planned: ``tb_top: tiny_packets_backlog``.
+       ``desc``), ``tb_top: tiny_packets_backlog``.
    * - DR-18
      - A drain read without reserved space stalled its channel when the
        host paused.
      - medium
      - Drain reads issued only with reserved FIFO space (section 6.4).
      - Drain with the host paused in ``tb/unit/host`` (faults
-       ``overflow``, ``drain_data``). Planned: ``tb_top: host_read_pause``.
+       ``overflow``, ``drain_data``). Full-length case
+       ``tb_top: host_read_pause``.
    * - DR-19
      - A descriptor or page-table entry written in parts could be read torn,
        and a read could pass a queued write.
@@ -192,7 +198,7 @@ verification plan gives the content of every test.
      - Staging and one commit, whole 64-bit entries, reads behind queued
        writes (sections 6.4 and 6.6).
      - ``tb/unit/sdram: priority`` (faults ``nobarrier``,
-       ``hazard``), whole-word entries in ``tb/unit/host``. Planned:
+       ``hazard``), whole-word entries in ``tb/unit/host``,
        ``tb_top: torn_update_sweep``.
    * - DR-20
      - An XOR cache hash collided sequential pages of neighbouring regions,
@@ -203,7 +209,7 @@ verification plan gives the content of every test.
        and 3.6).
      - Reference model hash and pool tests, pool faults in
        ``tb/unit/lookup: xlate_cache``, answers in ``tb/unit/port:
-       tb_port``. Planned: ``tb_top: hash_lockstep_regions``.
+       tb_port``, ``tb_top: hash_lockstep_regions``.
    * - DR-21
      - The key tag repeats after 4,096 registrations of an index, so a
        translation cached for the old region could serve the new one.
@@ -216,8 +222,8 @@ verification plan gives the content of every test.
      - The backlog limit counted bytes but not walks, and with limits of
        3.6 KB and 3 pages a hit write could take 26.6 µs.
      - medium
-     - Admission also limits pages ahead. Defaults are 2 pages and 2,944
-       bytes, not 3 pages (section 8.4).
+     - Admission also limits pages ahead. Defaults are 2 pages and 2,304
+       bytes (2,944 before DR-26), not 3 pages (section 8.4).
      - ``tb_top: walks_ahead``, walk limit in ``tb/unit/port: tb_port``
        (broken input ``walk``).
    * - DR-23
@@ -226,8 +232,9 @@ verification plan gives the content of every test.
      - high
      - Consumer-index writes bypass the command stream, and a full ring
        stalls without overwriting (section 6.5).
-     - ``tb/unit/host`` full ring (fault ``ring_full``). Planned:
-       ``tb_top: ring_full_revoke``.
+     - ``tb/unit/host`` full ring (fault ``ring_full``).
+       ``tb_top: ring_full_revoke`` fails on the time-out of ``make top``
+       and passes with a longer one.
    * - DR-24
      - An SDRAM reset could lose or repeat a fence acknowledgement or a
        walker read response.
@@ -235,7 +242,7 @@ verification plan gives the content of every test.
      - Retire only after the response is taken, discard repeats by tag
        (sections 6.4 and 7.4).
      - ``tb/unit/sdram: reset`` and ``host``, repeated fence answers
-       in ``tb/unit/placement``. Planned: ``tb_top: sdram_reset_replay``.
+       in ``tb/unit/placement``, ``tb_top: sdram_reset_replay``.
    * - DR-25
      - A core reset silently lost writes that had been acknowledged to the
        sender.
@@ -243,7 +250,7 @@ verification plan gives the content of every test.
      - Ports accept only SYNC after a core reset, and EV_CORE_RESET is
        posted per port (section 7.4).
      - EV_CORE_RESET in ``tb/unit/host``, SYNC wait in
-       ``tb/unit/port: tb_port``. Planned: ``tb_top: core_reset_sync``.
+       ``tb/unit/port: tb_port``, ``tb_top: core_reset_sync``.
    * - M-1
      - A revoke lands while a miss waits for the walker. The walk then reads
        the revoked region's table and places with it.
@@ -251,15 +258,15 @@ verification plan gives the content of every test.
      - The sweep sends queued misses back to repeat their region check
        (protocol models, section 4).
      - ``transport.m`` BUG 3, engine retry in
-       ``tb/unit/placement: retry``. Planned:
+       ``tb/unit/placement: retry``,
        ``tb_top: revoke_while_miss_queued``.
    * - M-2
      - A SYNC frame resent after its ACK was lost is accepted again as a new
        write, which gets two completions.
      - high
      - SYNC resynchronises only while the port waits for it (section 6.1).
-     - Replayed SYNC in ``tb/unit/port: tb_port``, ``transport.m`` BUG 2.
-       Planned: ``tb_top: sync_retransmit_after_ack_loss``.
+     - Replayed SYNC in ``tb/unit/port: tb_port``, ``transport.m`` BUG 2,
+       ``tb_top: sync_retransmit_after_ack_loss``.
    * - M-5
      - A miss reaches the tag compare in the cycle a revoke of its region is
        accepted, joins the queue after the walk was voided and fills a
@@ -267,14 +274,15 @@ verification plan gives the content of every test.
      - high
      - The sweep start voids the words in flight and the queued misses of
        its region (protocol models, section 4).
-     - ``lookup.m`` BUG 3. Planned: ``tb_top: revoke_at_miss_compare``.
+     - ``lookup.m`` BUG 3. ``tb_top: revoke_at_miss_compare`` fails on the
+       time-out of ``make top`` and passes with a longer one.
    * - M-6
      - A walk in progress when the invalidate starts fills the old PPN after
        the sweep has passed its index.
      - high
      - The walk in progress is voided (section 7.2).
      - ``tb/unit/lookup: xlate_cache`` walk during invalidate (mutant 2),
-       ``lookup.m`` BUG 2. Planned: ``tb_top: invalidate_during_walk_fill``.
+       ``lookup.m`` BUG 2, ``tb_top: invalidate_during_walk_fill``.
    * - DR-26
      - The new stages were in no budget. Each walker read gains a cycle and
        each engine can hold two completed writes more, so the bound of
@@ -282,8 +290,10 @@ verification plan gives the content of every test.
      - high
      - Stages costed in sections 8.3 and 8.4, completion stage cut to one
        entry, default backlog limit 2,304 bytes (worst latency 19.8 µs).
-     - ``tb/unit/common`` pipe stage without skid. Planned: the
-       requirement 4 full-length run.
+     - ``tb/unit/common`` pipe stage without skid,
+       ``tb_top: backlog_latency`` at the default limits. The full-length
+       cases ``tb_top: req4_misses`` and ``tb_top: req4_walk_limit`` set the
+       former backlog limit of 2,944 bytes.
    * - DR-27
      - The bound counted only upstream words. A host loading a page table
        (a 66-word command burst), events from a region with a double-bit
@@ -333,7 +343,8 @@ verification plan gives the content of every test.
      - medium
      - Interrupt reads go to R_PHY_INT_STATUS, host commands go first, busy
        refers to the commanded PHY.
-     - ``tb/unit/regbus`` PHY registers.
+     - ``tb/unit/regbus`` PHY registers, MDIO results and an empty
+       R_PHY_INT_STATUS at the pins in ``tb_top: phy_registers``.
    * - DR-33
      - The owner of the PHY interrupt mask and the interrupt status register
        number were contradictory, and a KSZ9031-type PHY keeps its status

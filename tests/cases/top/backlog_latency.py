@@ -43,7 +43,7 @@ def build(case):
                 outcomes.limit_latency(port, small.write_id, limit)
         case.wait_idle()
 
-    # default limits, 2,944 bytes and 2 pages: requirement 4
+    # default limits, 2,304 bytes and 2 pages: requirement 4
     rounds(2, 20.0)
 
     # Largest backlog limit. The budget gives F + b / R + (walk limit - 1)

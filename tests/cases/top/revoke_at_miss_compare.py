@@ -13,6 +13,7 @@ STEP = 2
 
 def build(case):
     start(case)
+    case.timeout_us = 10_000
     outcomes = Outcomes(case)
 
     region = RaceRegion(case, index=1508, alias=331, tag=0x2B4, base=0x24 << 32, rounds=ROUNDS,

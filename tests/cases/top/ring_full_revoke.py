@@ -16,6 +16,7 @@ REGION = 600
 
 def build(case):
     start(case)
+    case.timeout_us = 12_000
     outcomes = Outcomes(case)
     case.reg_write(R_RING_BASE, (1 << 31) | RING_BASE)
 
