@@ -48,7 +48,8 @@ if [ ! -f "$work/done" ]; then
         || { tail -30 "$work/build.log"; echo "sim_top: verilator build failed"; exit 1; }
       ;;
     icarus)
-      iverilog -g2012 -o "$work/tb_top.vvp" -s tb_top -I${SIM_TB:-tb/top} -Itb/prim $sources > "$work/build.log" 2>&1 \
+      iverilog -g2012 -DFOUR_STATE_ONLY -o "$work/tb_top.vvp" -s tb_top -I${SIM_TB:-tb/top} -Itb/prim \
+        ${sources/tb\/top\/tb_race_probe.sv/} > "$work/build.log" 2>&1 \
         || { tail -30 "$work/build.log"; echo "sim_top: icarus build failed"; exit 1; }
       ;;
     *) echo "sim_top: unknown simulator $sim" >&2; exit 2 ;;

@@ -631,6 +631,7 @@ module host_unit
   logic [3:0]          loss_seen;
   logic [3:0]          loss_pending;
   logic [1:0]          port_pick;
+  logic [11:0]         loss_pick;
   logic [3:0]          hello_pending;
   logic [1:0]          hello_pick;
   logic [3:0]          ev_level_unused;
@@ -651,6 +652,8 @@ module host_unit
     for (int p = 3; p >= 0; p--) if (port_change[p])   port_pick  = 2'(p);
     for (int p = 3; p >= 0; p--) if (hello_pending[p]) hello_pick = 2'(p);
   end
+
+  assign loss_pick = loss_info[port_pick];
 
   // A consumer index must lie in [producer - 65,536, producer], else it is
   // ignored and reported.
@@ -694,8 +697,7 @@ module host_unit
       end else if (port_change != 4'h0) begin
         ev_push  = 1'b1;
         ev_entry = port_known[port_pick]
-                   ? {2'b00, port_pick, EV_PORT_LOST, 12'b0, loss_info[port_pick][11:8],
-                      24'b0, loss_info[port_pick][7:0], 32'b0}
+                   ? {2'b00, port_pick, EV_PORT_LOST, 12'b0, loss_pick[11:8], 24'b0, loss_pick[7:0], 32'b0}
                    : {2'b00, port_pick, EV_PORT_UP, 16'b0, 64'b0};
       end else if (hello_pending != 4'h0) begin
         ev_push  = 1'b1;

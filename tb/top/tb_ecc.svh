@@ -89,7 +89,7 @@ always @(negedge dut.core_clk) begin
       if (dut.u_cache.stage_sweep[7]) begin
         if (dut.u_cache.invalidate) sweep_compare = core_cycles;
       end else begin
-        if (dut.u_cache.act_single && core_cycles - sweep_compare inside {[1:5]})
+        if (dut.u_cache.act_single && core_cycles - sweep_compare >= 1 && core_cycles - sweep_compare <= 5)
           scrub_races++;
         if (dut.u_cache.act_hit && sweep_compare >= 0 && core_cycles - 4 >= sweep_compare + 3 &&
             !(fill_compare > sweep_compare && fill_compare + 3 <= core_cycles - 4)) begin

@@ -122,7 +122,9 @@ module tb_top;
                      .ft_rxf_n(ft_rxf_n), .ft_wr_n(ft_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n));
 
   tb_mdio u_mdio (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n), .interrupt());
+`ifndef FOUR_STATE_ONLY
   tb_race_probe u_race ();
+`endif
 
   // ==========================================================================
   // Script
@@ -186,7 +188,9 @@ module tb_top;
   task automatic finish();
     int f;
     dump_memory();
+`ifndef FOUR_STATE_ONLY
     dump_pool();
+`endif
     u_host.close_files();
     f = $fopen({folder, "/write_end.txt"}, "w");
     u_phy0.dump_ends(f);
@@ -194,7 +198,9 @@ module tb_top;
     u_phy2.dump_ends(f);
     u_phy3.dump_ends(f);
     $fclose(f);
+`ifndef FOUR_STATE_ONLY
     controls_finish();
+`endif
     failures += u_sdram0.errors + u_sdram1.errors + u_host.errors;
     failures += u_phy0.bad_tx_frames + u_phy1.bad_tx_frames + u_phy2.bad_tx_frames + u_phy3.bad_tx_frames;
     failures += u_mdio.errors;
@@ -210,7 +216,9 @@ module tb_top;
     $fwrite(f, "rnrs %0d %0d %0d %0d\n", u_phy0.rnrs_seen, u_phy1.rnrs_seen, u_phy2.rnrs_seen,
             u_phy3.rnrs_seen);
     $fwrite(f, "mdio_errors %0d, frames in PHY reset %0d\n", u_mdio.errors, u_mdio.frames_in_reset);
+`ifndef FOUR_STATE_ONLY
     ecc_status(f);
+`endif
     $fwrite(f, "end_time_ns %0t\n", $time);
     $fwrite(f, "failures %0d\n", failures);
     $fclose(f);
@@ -220,9 +228,13 @@ module tb_top;
     forever #1000;
   endtask
 
+  // The four-state run in Icarus needs none of the controls, bit errors or
+  // full-length streams, whose dynamic arrays Icarus cannot elaborate.
+`ifndef FOUR_STATE_ONLY
   `include "tb_full.svh"
   `include "tb_controls.svh"
   `include "tb_ecc.svh"
+`endif
 
   initial begin
     if (!$value$plusargs("case=%s", folder)) folder = ".";
@@ -277,6 +289,7 @@ module tb_top;
           while (u_host.reads < int'(script[pc][23:0])) @(posedge ft_clk);
           pc++;
         end
+`ifndef FOUR_STATE_ONLY
         8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
         8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F: controls_op();
         8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27,
@@ -288,6 +301,7 @@ module tb_top;
           u_race.run(script[pc]);
           pc++;
         end
+`endif
         default: begin
           $display("tb_top: bad script word %08x at %0d", script[pc], pc);
           failures++;

@@ -243,3 +243,39 @@ register's data input the register's region, and prints how many it moved.
 A check on the run 5 netlist left no pair in two regions. The PHY management
 registers are no longer constrained, because their pins are spread along
 the whole top edge.
+
+## Run 6: LUT and register pairs in one region (netlist of commit e6814eb)
+
+With the floorplan fix of runs 4 and 5, all four seeds placed. Seeds 1 and 3
+routed, and seeds 2 and 4 were stopped in routing once the first two showed
+the cause below. The routed figures are listed in the following table (MHz,
+hold as flagged by the tool).
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 | 76.16 fail | 91.73 fail | 142.80 | 163.32 / 151.54 / 148.65 / 159.41 | 180.34 | none flagged |
+| 3 | 68.67 fail | 88.18 fail | 139.96 | 126.34 / 140.75 / 134.37 / 141.46 | 191.57 | none flagged |
+
+Every clock crossing was within the clock plan's bound on both seeds. Both
+seeds failed core_clk on the same path, and bridge_clk on a new one:
+
+    core_clk   u_host.u_host.pte_chan -> (95,83) g_chan[1].u_prio_stage.in_data
+               LUTs -> (29,81) g_chan[0].u_prio_stage.in_data LUTs
+               -> prio_cmd (96,83) -> host command state (77,90)
+                                          1.84 ns logic, 11.30 ns routing
+    bridge_clk u_bridge.u_core_held (56,91) -> rx_room (105,92) -> pin
+               sequencer -> data_out mux (30,86) -> ft_data[16] I/O register
+               (0,92)                     1.58 ns logic, 9.33 ns routing
+
+The host unit's priority-lane merge takes its LUT names from the inputs of
+the lane stages, so the floorplan put that logic beside each channel, and a
+grant crossed the die twice. The bridge drives its pins from I/O-cell
+registers since commit 8d28d67, so the sequencer and the data multiplexer now
+reach pins at both ends of the bottom edge (the data bus is split between its
+left and right corners) inside one cycle, and the bridge logic had been
+placed at the right end.
+
+Fixes for run 7, in the floorplan only: the priority-lane stages go to the
+host region and the main-lane stages to the core region, each in the region
+of the unit that drives it, and a bridge region (36, 80) to (90, 94) holds the
+bridge in the middle of the bottom edge, between the two halves of its bus.
