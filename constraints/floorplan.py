@@ -6,7 +6,9 @@
 # row 22, the SDRAM channels beside their pins on the left and right edges,
 # the host logic along the bottom edge with row 82, and the core between
 # them with the region table and the cache in rows 46 and 70. Each registered
-# boundary stage sits in the region of the unit it serves.
+# boundary stage sits in the region of the unit that drives it, because the
+# logic in front of its registers takes the stage's name. The bridge sits in
+# the middle of the bottom edge, between its two halves of the data bus.
 
 from collections import Counter
 
@@ -16,6 +18,7 @@ regions = {
     "sdram_a":     (1, 8, 30, 84),
     "sdram_b":     (96, 8, 125, 84),
     "host":        (16, 74, 110, 94),
+    "bridge":      (36, 80, 90, 94),
     "core":        (22, 28, 104, 80),
 }
 
@@ -30,16 +33,18 @@ owners = [
     ("g_port[3].u_tx.", "ports_right"),
     ("g_chan[0].u_sdram.", "sdram_a"),
     ("g_chan[1].u_sdram.", "sdram_b"),
-    ("g_chan[0].u_main_stage.", "sdram_a"),
-    ("g_chan[0].u_prio_stage.", "sdram_a"),
-    ("g_chan[1].u_main_stage.", "sdram_b"),
-    ("g_chan[1].u_prio_stage.", "sdram_b"),
+    ("g_chan[0].u_main_stage.", "core"),
+    ("g_chan[0].u_prio_stage.", "host"),
+    ("g_chan[1].u_main_stage.", "core"),
+    ("g_chan[1].u_prio_stage.", "host"),
     ("g_port[0].u_stats.", "ports_left"),
     ("g_port[1].u_stats.", "ports_left"),
     ("g_port[2].u_stats.", "ports_right"),
     ("g_port[3].u_stats.", "ports_right"),
     ("g_chan[0].u_resp_reg.", "sdram_a"),
     ("g_chan[1].u_resp_reg.", "sdram_b"),
+    ("u_host.u_bridge.", "bridge"),
+    ("u_bridge_io.", "bridge"),
     ("u_host.", "host"),
     ("u_host_edge.", "host"),
     ("u_bus_core.", "core"),

@@ -32,15 +32,16 @@ ports_left      (2, 1) to (63, 30)  ports 0 and 1: receivers, buffers, transmitt
                                     port counters
 ports_right     (64, 1) to          ports 2 and 3: receivers, buffers, transmitters,
                 (124, 30)           port counters
-sdram_a         (1, 8) to (30, 84)  SDRAM channel A, its lane stages and its response
-                                    register
-sdram_b         (96, 8) to          SDRAM channel B, its lane stages and its response
-                (125, 84)           register
+sdram_a         (1, 8) to (30, 84)  SDRAM channel A and its response register
+sdram_b         (96, 8) to          SDRAM channel B and its response register
+                (125, 84)
 core            (22, 28) to         placement engines, region table, translation cache
-                (104, 80)           and walker, write path, register bus hops, ECC and
-                                    walk counters
-host            (16, 74) to         bridge, host unit, completion, walker-read, quiesce
-                (110, 94)           and event stages
+                (104, 80)           and walker, write path, main-lane stages of both
+                                    channels, register bus hops, ECC and walk counters
+host            (16, 74) to         host unit, completion, walker-read, quiesce and
+                (110, 94)           event stages, priority-lane stages of both channels
+bridge          (36, 80) to         bridge and its pin logic
+                (90, 94)
 ==============  ==================  ====================================================
 
 2 Reasons
@@ -61,10 +62,13 @@ region, one row of tiles below.
 
 Each channel sits beside its 3.3 V bank. The command and data registers are
 in the I/O cells, and the engine's 133 MHz paths stay inside the edge region.
-The main and priority lanes enter through registered stages placed in the
-channel's region, and the responses leave through a register there, so every
-path between a channel and the core starts or ends at a register beside the
-channel.
+The main and priority lanes enter through registered stages, and the
+responses leave through a register beside the channel, so every path between
+a channel and the rest of the core starts or ends at a register. A stage is
+placed in the region of the unit that drives it (the main lanes in the core,
+the priority lanes in the host region), because yosys names the logic in front
+of its registers after the stage, and a stage placed beside the channel drew
+the host unit's lane merge to both edges of the die (place-and-route run 6).
 
 2.3 Core
 --------
@@ -88,8 +92,11 @@ two output lanes cross to the channels through the stages of section 2.2.
 2.4 Host
 --------
 
-The bridge pins are on the bottom edge and the host unit's five block RAMs
-are in row 82. Every handshake between the host unit and the core crosses a
+The bridge pins are on the bottom edge, with the data bus split between its
+left and right corners, and the host unit's five block RAMs are in row 82.
+Since the bridge drives its pins from I/O-cell registers, its pin sequencer
+must reach both corners in one cycle, so the bridge has a region of its own
+in the middle of the edge. Every handshake between the host unit and the core crosses a
 registered stage placed in the host region: the completions of each engine,
 the walker's reads, the quiesce answers and the ECC events. The register bus
 leaves the host unit from a register and crosses the core through two
@@ -110,7 +117,7 @@ signal group                    from, to                  register
 completions                     core, host                engine's completion register, then
                                                           a one-entry stage in host
 walker reads                    core, host                two-entry stage in host
-priority and main lanes         host or core, channels    two-entry stages in the channels
+priority and main lanes         host or core, channels    two-entry stages in host and core
 channel responses               channels, all             register beside each channel
 register bus requests and       host, core, ports         host unit output register and one
 answers                                                   hop register in core for each

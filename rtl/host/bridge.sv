@@ -500,11 +500,18 @@ module bridge
   assign want_read  = !rxf_q && rx_room && !core_held;
   // Records go ahead of host commands, which get a burst once per 512 words
   // sent or whenever nothing waits to go up. This bounds how long a command
-  // burst can hold a completion record.
+  // burst can hold a completion record. A drain stripe that has just become
+  // ready is seen a cycle late, so it can wait one burst, which the bound of
+  // a record does not depend on. Inside a write burst the ring is not empty,
+  // so the 512-word count alone decides when the burst stops for a read.
+  logic drain_seen;
+
+  always_ff @(posedge bridge_clk) drain_seen <= !bridge_rst && drain_waiting;
+
   assign upstream_idle = ring_send == ring_written && ring_written == ring_fill && !write_pending
-                         && frame_state == T_IDLE && !rec_valid && !drain_waiting;
+                         && frame_state == T_IDLE && !rec_valid && !drain_seen;
   assign may_read      = sent[9] || upstream_idle;
-  assign stop_write = (ring_send == ring_written) || (want_read && (txe_q || (may_read && burst == 6'(BURST - 1))));
+  assign stop_write = (ring_send == ring_written) || (want_read && (txe_q || (sent[9] && burst == 6'(BURST - 1))));
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
 

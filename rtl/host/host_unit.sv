@@ -467,9 +467,13 @@ module host_unit
   // a fence per page-table write, counted until its channel acknowledges
   for (genvar c = 0; c < 2; c++) begin : g_fence
     logic opened;
+    logic opened_q;
     logic answered;
     logic closed;
 
+    // The count takes a fence a cycle after it leaves, because the lane grant
+    // and the counters sit far apart. The next command that reads the count
+    // is at least three cycles behind.
     assign opened   = cmd_state == C_PTE_FENCE && pte_ready && pte_chan == c;
     assign answered = resp_valid[c] && resp[c].kind == CMD_FENCE && resp[c].tag[7:5] == SRC_HOST;
 
@@ -480,12 +484,14 @@ module host_unit
 
     always_ff @(posedge clk) begin
       if (rst) begin
+        opened_q          <= 1'b0;
         fences_open[c]    <= '0;
         fence_sequence[c] <= '0;
         fence_expected[c] <= '0;
       end else begin
-        fences_open[c] <= fences_open[c] + {7'b0, opened} - {7'b0, closed};
-        if (opened) fence_sequence[c] <= fence_sequence[c] + 5'd1;
+        opened_q       <= opened;
+        fences_open[c] <= fences_open[c] + {7'b0, opened_q} - {7'b0, closed};
+        if (opened_q) fence_sequence[c] <= fence_sequence[c] + 5'd1;
         if (closed) fence_expected[c] <= fence_expected[c] + 5'd1;
       end
     end

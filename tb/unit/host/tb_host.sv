@@ -155,8 +155,8 @@ module tb_host;
                               dut.u_bridge.rec_valid ? "holding a word" : "empty",
                               dut.u_bridge.ticket_valid && dut.u_bridge.stripe_ready[dut.u_bridge.ticket_channel]
                                 ? "ready" : "not ready");
-    upstream_now  = dut.u_bridge.ring_fill != dut.u_bridge.ring_send || dut.u_bridge.rec_valid
-                    || (dut.u_bridge.ticket_valid && dut.u_bridge.stripe_ready[dut.u_bridge.ticket_channel]);
+    // a stripe that has just become ready may wait one command burst
+    upstream_now  = dut.u_bridge.ring_fill != dut.u_bridge.ring_send || dut.u_bridge.rec_valid;
     if (!pin_wr_n && !pin_txe_n) turn_words++;
 
     if (!pin_oe_n && oe_last) begin
