@@ -62,18 +62,16 @@ endfunction
 // Traffic phases, one list per port
 // ============================================================================
 int      phase_count = 0;
-int      ph_port   [FULL_PHASES];
-int      ph_id     [FULL_PHASES];
-longint  ph_start  [FULL_PHASES];
-longint  ph_span   [FULL_PHASES];
-int      ph_stride [FULL_PHASES];
-int      ph_seg    [FULL_PHASES];
-bit      ph_hit    [FULL_PHASES];
-int      ph_lengths [FULL_PHASES][8];
-int      ph_kinds  [FULL_PHASES];
-int      ph_cycle  [FULL_PHASES];
-int      ph_issued [FULL_PHASES];
-bit      ph_done   [FULL_PHASES];
+int      phase_id     [FULL_PHASES];
+longint  phase_start  [FULL_PHASES];
+longint  phase_span   [FULL_PHASES];
+int      phase_stride [FULL_PHASES];
+int      phase_payload    [FULL_PHASES];
+bit      phase_hit    [FULL_PHASES];
+int      phase_lengths [FULL_PHASES][8];
+int      phase_kinds  [FULL_PHASES];
+int      phase_cycle  [FULL_PHASES];
+int      phase_issued [FULL_PHASES];
 
 int      port_phases [4][FULL_PHASES];
 int      port_phase_count [4];
@@ -115,53 +113,52 @@ function automatic longint full_region_base(input int port);
 endfunction
 
 // write n of a phase as its region offset and length, length 0 past the end
-task automatic phase_write(input int ph, input int n, output longint offset, output int length);
+task automatic phase_write(input int phase, input int n, output longint offset, output int length);
   int k;
-  int rest;
-  if (ph_stride[ph] == 0) begin
-    k      = n % ph_kinds[ph];
-    offset = ph_start[ph] + longint'(n / ph_kinds[ph]) * ph_cycle[ph];
-    for (int j = 0; j < k; j++) offset += ph_lengths[ph][j];
-    length = ph_lengths[ph][k];
-    if (offset >= ph_start[ph] + ph_span[ph]) length = 0;
-    else if (offset + length > ph_start[ph] + ph_span[ph]) length = int'(ph_start[ph] + ph_span[ph] - offset);
+  if (phase_stride[phase] == 0) begin
+    k      = n % phase_kinds[phase];
+    offset = phase_start[phase] + longint'(n / phase_kinds[phase]) * phase_cycle[phase];
+    for (int j = 0; j < k; j++) offset += phase_lengths[phase][j];
+    length = phase_lengths[phase][k];
+    if (offset >= phase_start[phase] + phase_span[phase]) length = 0;
+    else if (offset + length > phase_start[phase] + phase_span[phase]) length = int'(phase_start[phase] + phase_span[phase] - offset);
   end else begin
-    offset = ph_start[ph] + longint'(n) * ph_stride[ph];
-    length = ph_lengths[ph][0];
-    if (offset + length > ph_start[ph] + ph_span[ph]) length = 0;
+    offset = phase_start[phase] + longint'(n) * phase_stride[phase];
+    length = phase_lengths[phase][0];
+    if (offset + length > phase_start[phase] + phase_span[phase]) length = 0;
   end
 endtask
 
 // payload byte at a region offset, or -1 where no issued write covers it
 function automatic int expected_byte(input int port, input longint offset);
-  longint rel;
-  longint r;
+  longint relative;
+  longint rest;
   int     n;
   int     inside_offset;
-  int     ph;
+  int     phase;
   for (int i = 0; i < port_phase_count[port]; i++) begin
-    ph = port_phases[port][i];
-    if (offset < ph_start[ph] || offset >= ph_start[ph] + ph_span[ph]) continue;
-    rel = offset - ph_start[ph];
-    if (ph_stride[ph] == 0) begin
-      n = int'(rel / ph_cycle[ph]) * ph_kinds[ph];
-      r = rel % ph_cycle[ph];
-      for (int j = 0; j < ph_kinds[ph]; j++) begin
-        if (r < ph_lengths[ph][j]) break;
-        r -= ph_lengths[ph][j];
+    phase = port_phases[port][i];
+    if (offset < phase_start[phase] || offset >= phase_start[phase] + phase_span[phase]) continue;
+    relative = offset - phase_start[phase];
+    if (phase_stride[phase] == 0) begin
+      n = int'(relative / phase_cycle[phase]) * phase_kinds[phase];
+      rest = relative % phase_cycle[phase];
+      for (int j = 0; j < phase_kinds[phase]; j++) begin
+        if (rest < phase_lengths[phase][j]) break;
+        rest -= phase_lengths[phase][j];
         n++;
       end
-      inside_offset = int'(r);
+      inside_offset = int'(rest);
     end else begin
-      n      = int'(rel / ph_stride[ph]);
-      inside_offset = int'(rel % ph_stride[ph]);
-      if (inside_offset >= ph_lengths[ph][0]) return -1;
+      n      = int'(relative / phase_stride[phase]);
+      inside_offset = int'(relative % phase_stride[phase]);
+      if (inside_offset >= phase_lengths[phase][0]) return -1;
     end
-    if (n >= ph_issued[ph]) return -1;
-    if (aborted_placed.exists(longint'(port) * (64'd1 << 32) + longint'(ph) * (1 << 24) + n) &&
-        inside_offset >= aborted_placed[longint'(port) * (64'd1 << 32) + longint'(ph) * (1 << 24) + n])
+    if (n >= phase_issued[phase]) return -1;
+    if (aborted_placed.exists(longint'(port) * (64'd1 << 32) + longint'(phase) * (1 << 24) + n) &&
+        inside_offset >= aborted_placed[longint'(port) * (64'd1 << 32) + longint'(phase) * (1 << 24) + n])
       return -1;
-    return int'(payload_byte(port, 16'(ph_id[ph] + n), 32'(inside_offset)));
+    return int'(payload_byte(port, 16'(phase_id[phase] + n), 32'(inside_offset)));
   end
   return -1;
 endfunction
@@ -229,33 +226,31 @@ endtask
 // Stream generator
 // ============================================================================
 bit      streams_on = 1'b0;
-realtime streams_ended = 0;
 
 task automatic stream_step(input int port);
-  int     ph;
+  int     phase;
   int     n;
   longint offset;
   int     length;
   if (port_phase_now[port] >= port_phase_count[port]) return;
   if (phy_unsent(port) >= 48 || phy_unacked(port) >= FULL_PACKETS / 2) return;
   if (pending_tail[port] - pending_head[port] >= FULL_PENDING / 2) return;
-  ph = port_phases[port][port_phase_now[port]];
-  n  = ph_issued[ph];
-  phase_write(ph, n, offset, length);
+  phase = port_phases[port][port_phase_now[port]];
+  n  = phase_issued[phase];
+  phase_write(phase, n, offset, length);
   if (length == 0) begin
-    ph_done[ph] = 1'b1;
     port_phase_now[port]++;
     return;
   end
-  phy_add(port, 16'(ph_id[ph] + n), 24'(((16 + port) << 12) | (12'h100 + port)),
-          64'(full_region_base(port) + offset), length, ph_seg[ph]);
-  pending_phase[port][pending_tail[port] % FULL_PENDING]  = ph;
+  phy_add(port, 16'(phase_id[phase] + n), 24'(((16 + port) << 12) | (12'h100 + port)),
+          64'(full_region_base(port) + offset), length, phase_payload[phase]);
+  pending_phase[port][pending_tail[port] % FULL_PENDING]  = phase;
   pending_write[port][pending_tail[port] % FULL_PENDING]  = n;
   pending_len[port][pending_tail[port] % FULL_PENDING]    = length;
   pending_va[port][pending_tail[port] % FULL_PENDING]     = full_region_base(port) + offset;
   pending_packet[port][pending_tail[port] % FULL_PENDING] = phy_packets(port) - 1;
   pending_tail[port]++;
-  ph_issued[ph]++;
+  phase_issued[phase]++;
 endtask
 
 function automatic bit streams_issued();
@@ -266,7 +261,6 @@ endfunction
 always @(posedge ft_clk) begin
   if (streams_on) begin
     for (int p = 0; p < 4; p++) stream_step(p);
-    if (streams_ended == 0 && streams_issued()) streams_ended = $realtime;
   end
 end
 
@@ -294,9 +288,9 @@ int      events_other = 0;
 // every completion's time and length, aborts and port events, for loss windows
 localparam int FULL_TIMES = 1 << 18;
 
-realtime cpl_time   [4][FULL_TIMES];
-int      cpl_length [4][FULL_TIMES];
-int      cpl_count  [4];
+realtime completion_time   [4][FULL_TIMES];
+int      completion_length [4][FULL_TIMES];
+int      completion_count  [4];
 realtime abort_time [4][1024];
 int      abort_count [4];
 realtime lost_time  [4][64];
@@ -321,18 +315,13 @@ real     segment_share [32][2];
 real     segment_efficiency [32][2];
 real     segment_rate [32][4];
 real     segment_line [32][4];
-longint  seg_bytes [4];
-int      seg_writes [4];
-int      seg_first_length [4];
-realtime seg_first [4];
-realtime seg_last [4];
-longint  seg_frames [4];
+longint  segment_bytes [4];
+int      segment_writes [4];
+int      segment_first_length [4];
+realtime segment_first [4];
+realtime segment_last [4];
+longint  segment_frames [4];
 
-// a mark window, for the other ports' progress across a port loss
-realtime mark_start = 0;
-realtime mark_end = 0;
-longint  mark_bytes [4];
-realtime mark_gap [4];
 
 initial begin
   for (int p = 0; p < 4; p++) begin
@@ -347,24 +336,22 @@ initial begin
     hit_latency_max[p] = 0.0;
     gap_max[p] = 0;
     aborted[p] = 0;
-    mark_bytes[p] = 0;
-    mark_gap[p] = 0;
     for (int c = 0; c < 16; c++) event_count[p][c] = 0;
-    cpl_count[p] = 0;
+    completion_count[p] = 0;
     abort_count[p] = 0;
     lost_count[p] = 0;
     up_count[p] = 0;
-    seg_bytes[p] = 0;
-    seg_writes[p] = 0;
-    seg_frames[p] = 0;
+    segment_bytes[p] = 0;
+    segment_writes[p] = 0;
+    segment_frames[p] = 0;
   end
 end
 
-task automatic take_completion(input logic [255:0] rec, input realtime at);
+task automatic take_completion(input logic [255:0] words, input realtime at);
   int          port;
   int          status;
   int          slot;
-  int          ph;
+  int          phase;
   int          length;
   int          placed;
   logic [15:0] id;
@@ -373,12 +360,12 @@ task automatic take_completion(input logic [255:0] rec, input realtime at);
   realtime     gap;
   int          index;
   longint      key;
-  port   = int'(rec[27:26]);
-  status = int'(rec[25:22]);
-  id     = rec[15:0];
-  va     = longint'({rec[32*3 +: 32], rec[32*4 +: 32]});
-  length = int'(rec[32*5 +: 32]);
-  placed = int'(rec[32*6 +: 32]);
+  port   = int'(words[27:26]);
+  status = int'(words[25:22]);
+  id     = words[15:0];
+  va     = longint'({words[32*3 +: 32], words[32*4 +: 32]});
+  length = int'(words[32*5 +: 32]);
+  placed = int'(words[32*6 +: 32]);
   if (full_plant == "completion" && port_writes[port] == 3) length++;
   if (pending_head[port] == pending_tail[port] && !abort_allowed[port]) begin
     full_error($sformatf("port %0d: completion of write %04x with none expected", port, id));
@@ -389,9 +376,9 @@ task automatic take_completion(input logic [255:0] rec, input realtime at);
   // so on such a port a completion may also match a write already seen.
   index = pending_head[port];
   if (abort_allowed[port] && (index == pending_tail[port] ||
-      id != 16'(ph_id[pending_phase[port][index % FULL_PENDING]] + pending_write[port][index % FULL_PENDING]))) begin
+      id != 16'(phase_id[pending_phase[port][index % FULL_PENDING]] + pending_write[port][index % FULL_PENDING]))) begin
     for (int j = pending_head[port] - 1; j >= 0 && j >= pending_head[port] - FULL_PENDING / 4; j--)
-      if (id == 16'(ph_id[pending_phase[port][j % FULL_PENDING]] + pending_write[port][j % FULL_PENDING])) begin
+      if (id == 16'(phase_id[pending_phase[port][j % FULL_PENDING]] + pending_write[port][j % FULL_PENDING])) begin
         index = j;
         break;
       end
@@ -402,14 +389,14 @@ task automatic take_completion(input logic [255:0] rec, input realtime at);
   end
   if (index < pending_most[port]) writes[port]++;
   slot = index % FULL_PENDING;
-  ph   = pending_phase[port][slot];
+  phase   = pending_phase[port][slot];
   pending_head[port] = index + 1;
   if (pending_head[port] > pending_most[port]) pending_most[port] = pending_head[port];
-  key = longint'(port) * (64'd1 << 32) + longint'(ph) * (1 << 24) + pending_write[port][slot];
-  if (id != 16'(ph_id[ph] + pending_write[port][slot]) || va != pending_va[port][slot] ||
-      length != pending_len[port][slot] || rec[32*2 +: 24] != 24'(((16 + port) << 12) | (12'h100 + port)))
+  key = longint'(port) * (64'd1 << 32) + longint'(phase) * (1 << 24) + pending_write[port][slot];
+  if (id != 16'(phase_id[phase] + pending_write[port][slot]) || va != pending_va[port][slot] ||
+      length != pending_len[port][slot] || words[32*2 +: 24] != 24'(((16 + port) << 12) | (12'h100 + port)))
     full_error($sformatf("port %0d: completion %04x va %016x length %0d, expected %04x va %016x length %0d",
-                         port, id, va, length, 16'(ph_id[ph] + pending_write[port][slot]),
+                         port, id, va, length, 16'(phase_id[phase] + pending_write[port][slot]),
                          pending_va[port][slot], pending_len[port][slot]));
 
   // an aborted write keeps its placed bytes, unless it was placed whole before
@@ -428,35 +415,32 @@ task automatic take_completion(input logic [255:0] rec, input realtime at);
   end
   if (abort_allowed[port]) placed_whole[key] = 1'b1;
   if (aborted_placed.exists(key)) aborted_placed.delete(key);
-  if (cpl_count[port] < FULL_TIMES) begin
-    cpl_time[port][cpl_count[port]]   = at;
-    cpl_length[port][cpl_count[port]] = length;
-    cpl_count[port]++;
+  if (completion_count[port] < FULL_TIMES) begin
+    completion_time[port][completion_count[port]]   = at;
+    completion_length[port][completion_count[port]] = length;
+    completion_count[port]++;
   end
-  if (seg_writes[port] == 0) begin
-    seg_first[port] = at;
-    seg_first_length[port] = length;
+  if (segment_writes[port] == 0) begin
+    segment_first[port] = at;
+    segment_first_length[port] = length;
   end else begin
-    seg_frames[port] += (length + ph_seg[ph] - 1) / ph_seg[ph];
+    segment_frames[port] += (length + phase_payload[phase] - 1) / phase_payload[phase];
   end
-  seg_writes[port]++;
-  seg_bytes[port] += length;
-  seg_last[port] = at;
+  segment_writes[port]++;
+  segment_bytes[port] += length;
+  segment_last[port] = at;
 
   // latency from the last FCS byte of the write's last frame
   latency = (at - phy_end(port, pending_packet[port][slot])) / 1000.0;
   if (latency > latency_max[port]) latency_max[port] = latency;
-  if (ph_hit[ph] && latency > hit_latency_max[port]) hit_latency_max[port] = latency;
+  if (phase_hit[phase] && latency > hit_latency_max[port]) hit_latency_max[port] = latency;
 
   // rates after the warm-up
   if (port_writes[port] == 0) port_first[port] = at;
   else begin
     gap = at - port_last[port];
     if (gap > gap_max[port]) gap_max[port] = gap;
-    if (mark_start != 0 && at > mark_start && (mark_end == 0 || port_last[port] < mark_end) && gap > mark_gap[port])
-      mark_gap[port] = gap;
   end
-  if (mark_start != 0 && at > mark_start && (mark_end == 0 || at <= mark_end)) mark_bytes[port] += length;
   port_writes[port]++;
   port_bytes[port] += length;
   port_last[port] = at;
@@ -464,29 +448,29 @@ task automatic take_completion(input logic [255:0] rec, input realtime at);
     if (window_start[port] == 0) window_start[port] = at;
     else begin
       window_bytes[port]  += length;
-      window_frames[port] += (length + ph_seg[ph] - 1) / ph_seg[ph];
+      window_frames[port] += (length + phase_payload[phase] - 1) / phase_payload[phase];
     end
   end
   if (va - full_region_base(port) + length > completed_end[port])
     completed_end[port] = va - full_region_base(port) + length;
 endtask
 
-task automatic take_record(input logic [255:0] rec, input realtime at);
+task automatic take_record(input logic [255:0] words, input realtime at);
   int number;
-  number = int'(rec[63:32]);
+  number = int'(words[63:32]);
   if (full_sequence >= 0 && number != full_sequence + 1)
     full_error($sformatf("record sequence %0d after %0d", number, full_sequence));
   full_sequence = number;
-  if (rec[31:28] == 4'h1 && ring_first < 0) ring_first = number;
-  if (rec[31:28] == 4'h1) take_completion(rec, at);
-  else if (rec[27:24] < 4) begin
-    event_count[rec[25:24]][rec[23:16] & 8'h0F]++;
-    if (rec[23:16] == 8'h03 && lost_count[rec[25:24]] < 64) begin
-      lost_info[rec[25:24]][lost_count[rec[25:24]]]   = int'(rec[15:0]);
-      lost_writes[rec[25:24]][lost_count[rec[25:24]]] = int'(rec[95:64]);
-      lost_time[rec[25:24]][lost_count[rec[25:24]]++] = at;
+  if (words[31:28] == 4'h1 && ring_first < 0) ring_first = number;
+  if (words[31:28] == 4'h1) take_completion(words, at);
+  else if (words[27:24] < 4) begin
+    event_count[words[25:24]][words[23:16] & 8'h0F]++;
+    if (words[23:16] == 8'h03 && lost_count[words[25:24]] < 64) begin
+      lost_info[words[25:24]][lost_count[words[25:24]]]   = int'(words[15:0]);
+      lost_writes[words[25:24]][lost_count[words[25:24]]] = int'(words[95:64]);
+      lost_time[words[25:24]][lost_count[words[25:24]]++] = at;
     end
-    if (rec[23:16] == 8'h04 && up_count[rec[25:24]] < 64) up_time[rec[25:24]][up_count[rec[25:24]]++] = at;
+    if (words[23:16] == 8'h04 && up_count[words[25:24]] < 64) up_time[words[25:24]][up_count[words[25:24]]++] = at;
   end
   else events_other++;
 endtask
@@ -723,8 +707,7 @@ task automatic scan_pool();
         // records posted before the ring was enabled are not in it
         if (u_host.ring_seen[ring_slot] && ring_first >= 0 &&
             int'(u_host.ring_copy[ring_slot][63:32]) >= ring_first) begin
-          // each 64-bit pool word holds two record words, the earlier in bits [63:32]
-          word = u_host.ring_copy[ring_slot][32 * ((w % 8) ^ 1) +: 32];
+          word = u_host.ring_copy[ring_slot][32 * (w % 8) +: 32];
           scan_ring++;
           if (!written) begin
             scan_missing++;
@@ -825,8 +808,6 @@ task automatic full_report();
     $fwrite(f, "port%0d_hit_latency_us %0.3f\n", p, hit_latency_max[p]);
     $fwrite(f, "port%0d_gap_us %0.3f\n", p, gap_max[p] / 1000.0);
     $fwrite(f, "port%0d_aborted %0d\n", p, aborted[p]);
-    $fwrite(f, "port%0d_mark_bytes %0d\n", p, mark_bytes[p]);
-    $fwrite(f, "port%0d_mark_gap_us %0.3f\n", p, mark_gap[p] / 1000.0);
     $fwrite(f, "port%0d_lost_events %0d\n", p, event_count[p][3]);
   end
   $fwrite(f, "rnr %0d %0d %0d %0d\n", u_phy0.rnrs_seen, u_phy1.rnrs_seen, u_phy2.rnrs_seen, u_phy3.rnrs_seen);
@@ -885,15 +866,13 @@ endtask
 //   0x36 CONSUMER n  consumer index written every n records
 //   0x37 WAIT        every phase issued and completed, then drains stop and return
 //   0x38 CHECK       whole-pool scan and report
-//   0x39 ABORTS mask ports whose writes may end in ST_ABORTED
-//   0x3A MARK        open (arg 1) or close (arg 0) the mark window
-//   0x3B LOSS port   w1 cause, loss time noted and aborts allowed on the port
-//   0x3C REJOIN port the sender restarts with SYNC
-//   0x3D SEGMENT     close the segment in progress and open the next
+//   0x39 LOSS port   w1 cause, loss time noted and aborts allowed on the port
+//   0x3A REJOIN port the sender restarts with SYNC
+//   0x3B SEGMENT     close the segment in progress and open the next
 task automatic full_op();
   int op;
   int arg;
-  int ph;
+  int phase;
   int port;
   op  = int'(script[pc][31:24]);
   arg = int'(script[pc][23:0]);
@@ -921,24 +900,22 @@ task automatic full_op();
       pc++;
     end
     8'h32: begin
-      ph = phase_count++;
-      ph_port[ph]   = arg;
-      ph_id[ph]     = int'(script[pc + 1]);
-      ph_start[ph]  = longint'(script[pc + 2]);
-      ph_span[ph]   = longint'(script[pc + 3]);
-      ph_stride[ph] = int'(script[pc + 4]);
-      ph_seg[ph]    = int'(script[pc + 5]);
-      ph_hit[ph]    = script[pc + 6][0];
-      ph_kinds[ph]  = int'(script[pc + 7]);
-      ph_cycle[ph]  = 0;
-      for (int j = 0; j < ph_kinds[ph]; j++) begin
-        ph_lengths[ph][j] = int'(script[pc + 8 + j]);
-        ph_cycle[ph] += ph_lengths[ph][j];
+      phase = phase_count++;
+      phase_id[phase]     = int'(script[pc + 1]);
+      phase_start[phase]  = longint'(script[pc + 2]);
+      phase_span[phase]   = longint'(script[pc + 3]);
+      phase_stride[phase] = int'(script[pc + 4]);
+      phase_payload[phase]    = int'(script[pc + 5]);
+      phase_hit[phase]    = script[pc + 6][0];
+      phase_kinds[phase]  = int'(script[pc + 7]);
+      phase_cycle[phase]  = 0;
+      for (int j = 0; j < phase_kinds[phase]; j++) begin
+        phase_lengths[phase][j] = int'(script[pc + 8 + j]);
+        phase_cycle[phase] += phase_lengths[phase][j];
       end
-      ph_issued[ph] = 0;
-      ph_done[ph]   = 1'b0;
-      port_phases[arg][port_phase_count[arg]++] = ph;
-      pc += 8 + ph_kinds[ph];
+      phase_issued[phase] = 0;
+      port_phases[arg][port_phase_count[arg]++] = phase;
+      pc += 8 + phase_kinds[phase];
     end
     8'h33: begin
       streams_on    = 1'b1;
@@ -978,15 +955,6 @@ task automatic full_op();
       pc++;
     end
     8'h39: begin
-      for (int p = 0; p < 4; p++) abort_allowed[p] = arg[p];
-      pc++;
-    end
-    8'h3A: begin
-      if (arg != 0) mark_start = $realtime;
-      else mark_end = $realtime;
-      pc++;
-    end
-    8'h3B: begin
       loss_port[loss_count]  = arg;
       loss_cause[loss_count] = int'(script[pc + 1]);
       loss_time[loss_count]  = $realtime;
@@ -994,11 +962,11 @@ task automatic full_op();
       abort_allowed[arg] = 1'b1;
       pc += 2;
     end
-    8'h3C: begin
+    8'h3A: begin
       rejoin(arg);
       pc++;
     end
-    8'h3D: begin
+    8'h3B: begin
       segment_next();
       pc++;
     end
@@ -1039,11 +1007,11 @@ task automatic segment_next();
                                   segment_writes_start[0] - segment_writes_start[1] + 1);
     end
     for (int p = 0; p < 4; p++) begin
-      bytes = real'(seg_bytes[p] - seg_first_length[p]);
-      ns    = seg_last[p] - seg_first[p];
-      segment_rate[k][p] = seg_writes[p] > 1 && ns > 0 ? bytes / ns * 1000.0 : 0.0;
-      segment_line[k][p] = seg_writes[p] > 1 ?
-                           125.0 / (1.0 + phy_ppm(p) * 1.0e-6) * bytes / (bytes + 98.0 * real'(seg_frames[p])) : 0.0;
+      bytes = real'(segment_bytes[p] - segment_first_length[p]);
+      ns    = segment_last[p] - segment_first[p];
+      segment_rate[k][p] = segment_writes[p] > 1 && ns > 0 ? bytes / ns * 1000.0 : 0.0;
+      segment_line[k][p] = segment_writes[p] > 1 ?
+                           125.0 / (1.0 + phy_ppm(p) * 1.0e-6) * bytes / (bytes + 98.0 * real'(segment_frames[p])) : 0.0;
     end
   end
   segment_start = $realtime;
@@ -1053,9 +1021,9 @@ task automatic segment_next();
     segment_busy_start[c]   = longint'(dut.sdram_stats[c][0]);
   end
   for (int p = 0; p < 4; p++) begin
-    seg_bytes[p]  = 0;
-    seg_writes[p] = 0;
-    seg_frames[p] = 0;
+    segment_bytes[p]  = 0;
+    segment_writes[p] = 0;
+    segment_frames[p] = 0;
   end
 endtask
 
@@ -1068,6 +1036,7 @@ task automatic loss_report(input int f);
   realtime t_next;
   realtime last_abort;
   realtime lost_event;
+  realtime up_event;
   int      lost_index;
   realtime gap;
   realtime previous;
@@ -1103,6 +1072,9 @@ task automatic loss_report(input int f);
     $fwrite(f, "loss%0d_abort_us %0.3f\n", i, aborts > 0 ? (last_abort - t0) / 1000.0 : -1.0);
     $fwrite(f, "loss%0d_event_us %0.3f\n", i, lost_event > 0 ? (lost_event - t0) / 1000.0 : -1.0);
     $fwrite(f, "loss%0d_event_cause %0d\n", i, lost_index >= 0 ? lost_info[p][lost_index] : -1);
+    up_event = 0;
+    for (int k = up_count[p] - 1; k >= 0; k--) if (up_time[p][k] > t0 && up_time[p][k] < t_next) up_event = up_time[p][k];
+    $fwrite(f, "loss%0d_up_us %0.3f\n", i, up_event > 0 ? (up_event - t0) / 1000.0 : -1.0);
     $fwrite(f, "loss%0d_event_writes_diff %0d\n", i, lost_index >= 0 ? lost_writes[p][lost_index] - aborts : -1);
 
     // the other ports over 200 us from the loss, or to 20 us after its last abort
@@ -1113,11 +1085,11 @@ task automatic loss_report(input int f);
       previous = t0;
       first = -1;
       last = -1;
-      for (int k = 0; k < cpl_count[q]; k++) begin
-        if (cpl_time[q][k] < t0) continue;
-        if (cpl_time[q][k] > window_end) break;
-        if (cpl_time[q][k] - previous > gap) gap = cpl_time[q][k] - previous;
-        previous = cpl_time[q][k];
+      for (int k = 0; k < completion_count[q]; k++) begin
+        if (completion_time[q][k] < t0) continue;
+        if (completion_time[q][k] > window_end) break;
+        if (completion_time[q][k] - previous > gap) gap = completion_time[q][k] - previous;
+        previous = completion_time[q][k];
         if (first < 0) first = k;
         last = k;
       end
@@ -1125,13 +1097,13 @@ task automatic loss_report(input int f);
       bytes  = 0.0;
       frames = 0;
       for (int k = first + 1; first >= 0 && k <= last; k++) begin
-        bytes += real'(cpl_length[q][k]);
-        frames += (cpl_length[q][k] + 1439) / 1440;
+        bytes += real'(completion_length[q][k]);
+        frames += (completion_length[q][k] + 1439) / 1440;
       end
       line = bytes > 0.0 ? 125.0 / (1.0 + phy_ppm(q) * 1.0e-6) * bytes / (bytes + 98.0 * real'(frames)) : 0.0;
       $fwrite(f, "loss%0d_port%0d_gap_us %0.3f\n", i, q, gap / 1000.0);
       $fwrite(f, "loss%0d_port%0d_rate_share %0.4f\n", i, q,
-              last > first && line > 0.0 ? bytes / (cpl_time[q][last] - cpl_time[q][first]) * 1000.0 / line : 0.0);
+              last > first && line > 0.0 ? bytes / (completion_time[q][last] - completion_time[q][first]) * 1000.0 / line : 0.0);
     end
   end
 endtask

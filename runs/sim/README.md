@@ -26,6 +26,15 @@ samples. A first version of the check, one `$isunknown` over a single
 concatenation of every output, reported 1,424 samples although every
 printed output was 0 or 1; the check now tests each output group on its own.
 
+## Icarus four-state run, commit c8816ef
+
+The Icarus build now leaves out the testbench's control, bit-error and
+full-length includes (`FOUR_STATE_ONLY`), whose dynamic arrays Icarus 13
+cannot elaborate, and the host unit no longer takes a part-select of a
+variably indexed array element, which Icarus rejected. The same command ran
+to 300 µs in 140 s and found no sample with an unknown control output. With
+`XCHECK_PLANT=1` it failed with 14,924 samples.
+
 ## Runs that decided something
 
 The first smoke runs failed, and each failure led to a fix:
