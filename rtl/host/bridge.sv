@@ -498,6 +498,14 @@ module bridge
 
   assign want_write = (ring_send != ring_written) && !txe_q;
   assign want_read  = !rxf_q && rx_room && !core_held;
+
+  // The choice of direction and the end of a write burst use the host's
+  // wish from the cycle before, so the pin inputs do not reach the data and
+  // enable registers at both corners of the bus in one cycle. Read strobes
+  // still follow the live flag, so no word is read that is not there.
+  logic want_read_q;
+
+  always_ff @(posedge bridge_clk) want_read_q <= !bridge_rst && want_read;
   // Records go ahead of host commands, which get a burst once per 512 words
   // sent or whenever nothing waits to go up. This bounds how long a command
   // burst can hold a completion record. A drain stripe that has just become
@@ -511,7 +519,7 @@ module bridge
   assign upstream_idle = ring_send == ring_written && ring_written == ring_fill && !write_pending
                          && frame_state == T_IDLE && !rec_valid && !drain_seen;
   assign may_read      = sent[9] || upstream_idle;
-  assign stop_write = (ring_send == ring_written) || (want_read && (txe_q || (sent[9] && burst == 6'(BURST - 1))));
+  assign stop_write = (ring_send == ring_written) || (want_read_q && (txe_q || (sent[9] && burst == 6'(BURST - 1))));
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
 
@@ -525,10 +533,10 @@ module bridge
 
     case (pin_state)
       P_IDLE: begin
-        if (want_write && !(want_read && may_read)) begin
+        if (want_write && !(want_read_q && may_read)) begin
           pin_next = P_WRITE;
           data_oe  = 1'b1;
-        end else if (want_read && (may_read || txe_q)) begin
+        end else if (want_read_q && (may_read || txe_q)) begin
           pin_next = P_READ_OE;
           oe_n     = 1'b0;
         end

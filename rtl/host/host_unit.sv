@@ -450,8 +450,17 @@ module host_unit
   // ==========================================================================
   // Page-table writes
   // ==========================================================================
-  assign pte_valid = (cmd_state == C_PTE_WRITE && fences_open[pte_chan] != 8'hFF)
-                     || cmd_state == C_PTE_FENCE;
+  // The room for another fence is registered, with two counts of margin for
+  // its own lag and the counter's, so the lane grant does not wait for the
+  // fence counters.
+  logic [1:0] fence_room;
+
+  always_ff @(posedge clk) begin
+    fence_room[0] <= fences_open[0] < 8'hFD;
+    fence_room[1] <= fences_open[1] < 8'hFD;
+  end
+
+  assign pte_valid = (cmd_state == C_PTE_WRITE && fence_room[pte_chan]) || cmd_state == C_PTE_FENCE;
 
   // settled during C_EXEC, before the first page-table state
   always_ff @(posedge clk) pte_chan <= pa_channel(cmd_pa);
