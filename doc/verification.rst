@@ -621,7 +621,11 @@ Every case of ``tests/cases/top/`` was run at commit 760e213 with ``make top``
 in Verilator 5.046, one case after another, with the default time-out of
 3,000 µs. Of the 32 cases, 26 passed and 6 failed, in 868 s of wall time. The
 results are listed in the following table, with the writes that each case
-expects and the 32-bit pool words that it compared.
+expects and the 32-bit pool words that it compared. The set was run again at
+commit 97dafe9, whose RTL is that of the last place-and-route run, in three
+streams side by side: 28 cases passed and the same four failed as below, and
+revoke_at_miss_compare and ring_full_revoke passed with time-outs of their
+own (6.59 ms in 92 s and 8.51 ms in 113 s).
 
 ===================================  ======  ===========  ==========  =========  =========
 case                                 result  writes       pool words  simulated  wall time
@@ -681,10 +685,11 @@ page 1. R_WALKS read 4, 12, 20, 32 and 36 after the five steps, against 4, 12,
 16, 28 and 28. Completions and pool bytes agree with the model.
 
 recovery_walk_bound fails on one walk of 317. A prefetch walk for port 0,
-while ports 0 to 2 streamed, took 1.067 µs against the walk bound of 0.90 µs
-(specification, section 8.3), because its leaf read was answered 0.667 µs
-after it entered the priority lane. The longest demand walk took 0.744 µs and
-the longest wait of a demand miss was 3.26 µs (bound 4.49 µs). The cause of
+while ports 0 to 2 streamed, took 1.067 µs against the case's walk bound of
+0.90 µs (0.92 µs in the specification, section 8.3, since the host stages),
+because its leaf read was answered 0.667 µs after it entered the priority
+lane. The longest demand walk took 0.744 µs and the longest wait of a demand
+miss was 3.26 µs (bound 4.60 µs). The cause of
 the slow read has not been analysed.
 
 scrub_after_invalidate_same_index reached the scrub window in none of its 12
@@ -694,8 +699,9 @@ completions, pool bytes and ECC counts agree with the model. The lead offsets
 of its rounds must be chosen again for the present timing of the command path.
 
 revoke_at_miss_compare and ring_full_revoke ran into the time-out of 3,000
-µs. They need more simulated time and set no time-out of their own, so every
-check after the stop fails on missing records. Run again with ``-t 20000`` at
+µs at commit 760e213. They need more simulated time and set no time-out of
+their own then, so every check after the stop failed on missing records.
+Both now set one. Run again with ``-t 20000`` at
 the same commit (with an uncommitted change to ``tb_full.svh`` that these
 cases do not use), both passed. revoke_at_miss_compare took 6.59 ms and 97 s,
 accepted a revoke in the compare cycle of a miss twice, and all 37 writes
@@ -1023,7 +1029,8 @@ M007  rtl          rtl/common/async_fifo.sv      invert_cond      make lint smok
 ===================
 
 The acceptance items of the requirements are marked in the following table.
-An item is covered only when a test that exists checks it.
+An item is covered only when a test that exists checks it, and the figures
+name the run that gave them.
 
 =================================================  =========  =================================================
 item                                               status     test
@@ -1031,31 +1038,38 @@ item                                               status     test
 write straddling one page                          covered    tb_top: smoke, tb/unit/placement: straddle
 write over several pages                           covered    tb_top: smoke (three pages),
                                                               tb/unit/placement: multi
-revoked key                                        covered    tb_top: smoke and tag_reuse
+revoked key                                        covered    tb_top: smoke, tag_reuse, revoke_while_miss_queued,
+                                                              revoke_at_miss_compare
 read-only region                                   covered    tb_top: smoke
-out-of-bounds length                               covered    tb_top: smoke (one byte past the end),
+out-of-bounds length                               covered    tb_top: smoke, descriptor_extent_overflow,
                                                               tb/unit/placement: errors
-double-bit error                                   open       unit only (lookup, placement: errors). The
-                                                              script cannot flip a stored bit, and the model
-                                                              has no ECC status.
-single-bit error corrected and counted             open       unit only (lookup)
-misses backing a port up to a full buffer          open       tb_top: walks_ahead backs ports up only to the
-                                                              default admission limits
-right bytes and right completion in every case     open       every tb_top case checks its completions and
-                                                              dumped pages, but walks_ahead dumps 6 of 50
-                                                              pages per port
-reset of each domain alone in mid-traffic, access  open       unit only (sdram: reset and host, RX clock loss
-in the first cycle after                                      in port: tb_port). The script has no reset
-                                                              control.
-requirement 2 on a full-length run                 open       no full-length case exists
-requirement 3 on a full-length run                 open       detection times in tb/unit/port:
-                                                              tb_link_monitor only
-requirement 4 on a full-length run                 open       checked on short runs in tb_top: walks_ahead
-90% line coverage                                  open       ``make coverage`` has no recipe
-smoke test on the synthesized netlist              open       ``make netlist`` has no recipe
-four-state run with no unknown control output      open       ``make icarus`` runs smoke in Icarus without an
-after reset                                                   output check. Unit level in placement and pin
-                                                              cells.
+double-bit error                                   covered    tb_top: ecc_double_descriptor,
+                                                              ecc_double_translation (ST_ECC, EV_ECC_DOUBLE,
+                                                              the next write walks again)
+single-bit error corrected and counted             covered    tb_top: ecc_single_corrected (R_ECC_CORRECTED
+                                                              against the model)
+misses backing a port up to a full buffer          open       tb_top: full_buffer_miss fails, because the pins
+                                                              offer no means to slow walks enough (section
+                                                              2.5). walks_ahead and tiny_packets_backlog back
+                                                              ports up to the admission limits only.
+right bytes and right completion in every case     covered    every case compares its completions, events,
+                                                              register reads and the whole pool with the
+                                                              model (section 1.3)
+reset of each domain alone in mid-traffic, access  covered    tb_top: reset_each_domain, sdram_reset_replay,
+in the first cycle after                                      core_reset_sync, ring_recovery,
+                                                              power_up_commands, rx_clock_faults
+requirement 2 on a full-length run                 covered    make full, req2_256, req2_1440, req2_mixed: all
+                                                              four ports at line rate until the pool filled,
+                                                              100.0 MB/s drained (``runs/sim/full.md``)
+requirement 3 on a full-length run                 covered    make full, link_loss: last abort 4.8 to 18.7 µs
+                                                              after each loss cause
+requirement 4 on a full-length run                 covered    make full: worst hit latency 15.8 µs on the
+                                                              fills, 6.4 µs with misses at the limits
+90% line coverage                                  covered    make coverage: 96.8% of 2,634 lines
+                                                              (``runs/sim/coverage.md``)
+smoke test on the synthesized netlist              NETLIST_STATUS
+four-state run with no unknown control output      covered    make icarus: 300 µs of smoke, no sample with an
+after reset                                                   unknown control output (commit c8816ef)
 =================================================  =========  =================================================
 
 8 Cases still planned
@@ -1085,23 +1099,23 @@ port counters                   DR-31   planned, the model has no receive counte
 9 Flow status
 =============
 
-The following table records the state of the verification targets as read
-from the repository.
+The following table records the state of the verification targets at the
+last runs of each.
 
 ========================  =============================================================
 target                    state
 ========================  =============================================================
-``make unit``             The pin cell bench no longer elaborates, because it reads
-                          ``u_bridge.g_bus[i].tri_q``, which the bridge I/O cells no
-                          longer have (72 errors in Icarus). The two SDRAM entries
-                          build into one folder at the same time, and the last run
-                          failed in that build. The register bus entry fails on its
-                          two known misses (section 3.7).
-``make top``              Includes ``tests/cases/top/common.py``, which has no
-                          ``build()``, so the run stops at that file.
-``make full``             ``tests/cases/full/`` does not exist, so the run fails with
-                          no case.
-``make coverage``         No recipe, so it succeeds without running anything.
-``make netlist``          No recipe, so it succeeds without running anything.
-``make ooc``              Calls ``scripts/ooc_all.sh``, which does not exist.
+``make ci``               Passes on a clean checkout of commit dd47aac with an empty
+                          HOME in 9 min 2 s.
+``make unit``             Every bench passes and catches each of its planted faults.
+``make top``              28 of 32 cases pass at commit 97dafe9. The four that fail
+                          are listed in section 2.5.
+``make full``             Every case passed in batches on commits 2a79aa2 and
+                          760e213 with uncommitted changes. It has not been run as
+                          one command from a clean checkout.
+``make coverage``         96.8% at commit 6df777f with uncommitted changes, with two
+                          cases cut short by their time-out, which fails the target.
+                          Both cases now set a time-out of their own.
+``make netlist``          NETLIST_FLOW
+``make icarus``           Passes at commit c8816ef.
 ========================  =============================================================

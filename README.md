@@ -17,6 +17,7 @@ nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
 | `doc/interface.rst` | behaviour at the pins and registers, outcomes of colliding requests |
 | `doc/pinout.rst` | pin and bank plan for board layout (generated tables) |
 | `doc/clocks.rst` | PLLs, reset sequencing, clock crossings, external timing budgets |
+| `doc/floorplan.rst` | unit regions of the device, the reasons for each and the registered boundaries between them |
 | `doc/models.rst` | protocol models and their findings |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/verification.rst` | verification plan and status |
@@ -39,21 +40,27 @@ nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
 
 The test command is `make ci`. `.ci/run` installs pytest and docutils,
 checks that the tools are present and runs the targets of `make ci` side by
-side, which took 8 min 17 s on a clean checkout of commit a3f74af with an
-empty HOME. The targets lint the whole design, check the LPF and the flow
-settings, run the reference model tests, every unit testbench with its
-planted faults and the top-level cases `smoke`, `tag_reuse` and
-`walks_ahead` against the model, synthesize the whole design, pack it for
-the device, and run the planted-bug check of `tests/mutants.tsv`.
+side. The targets lint the whole design, check the LPF and the flow
+settings, run the reference model tests and the place-and-route report and
+crossing parsers' tests, every unit testbench with its planted faults, the
+top-level cases `smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and
+ten short cases of resets of each domain, drifting and stopped receive
+clocks, lost links and bit errors (target `short`) against the model,
+synthesize the whole design, pack it for the device, and run the
+planted-bug check of `tests/mutants.tsv`. The run took 9 min 2 s on a clean
+checkout of commit dd47aac with an empty HOME.
 
 Runs outside CI:
 
 | target | what it runs |
 |---|---|
-| `make pnr` | place and route on the committed seed and three others, side by side |
+| `make pnr` | place and route on the committed seed and three others, side by side, with setup, hold and crossing reports per seed |
 | `make ooc` | each unit out of context at a third above its clock |
 | `make model` | both Murphi models and their planted faults (rumur) |
 | `make top` | every top-level case |
+| `make full` | the full-length runs of requirements 2 to 4 and of the long review cases |
+| `make coverage` | line coverage of the RTL over every top-level case (bar 90%) |
+| `make netlist` | the smoke case on the synthesized netlist |
 | `make icarus` | four-state run of the smoke case in Icarus to 300 µs |
 | `make unit-mutants` | the placement bench against its 40 planted faults |
 | `make release` | all of the above from a clean checkout |
@@ -63,53 +70,70 @@ inputs, so a stage whose inputs did not change is reused.
 
 ## Status
 
-Each figure below names the run record in `runs/` that holds it.
+Each figure below names the run record in `runs/` that holds it and the
+commit it was taken on.
 
 Met:
 - Both protocol models pass and each of their planted faults is caught
   (`runs/model/README.md`).
 - The LPF places all 226 signals with their I/O standards and passes the
   package-database check; nextpnr accepts it with every clock derived.
-- The whole design synthesizes and packs: 47,639 LUT cells (56%), 35,177
-  flip-flops, 109 EBRs, 4 PLLs (`runs/synth/README.md`, commit 4f58c77).
+- The whole design synthesizes and packs: SYNTH_FIGURES
 - Every unit closes out of context at a third above its clock
-  (`runs/ooc/`), except `port_rx` as listed below.
-- The top-level cases pass against the reference model on all four ports
-  with the receive clocks at up to 100 ppm and jitter: writes within a page,
-  straddling a page, over several pages, misses then hits, revoked key,
-  read-only region, out-of-bounds length, translation fault mid-write,
-  refused descriptors, a re-registered key tag, and hits queued behind walks
-  on every port, worst hit completion latency 3.60 µs (`runs/sim/README.md`,
-  commit eb70078).
-- No control output is unknown after reset in a 300 µs four-state Icarus run
-  (`runs/sim/README.md`).
-- Place and route run 2 met sdram_clk, all four receive clocks, tx_clk and
-  bridge_clk on all four seeds (`runs/pnr/README.md`).
+  (`runs/ooc/`), except the two listed below.
+- CI passes on a clean checkout with an empty HOME in 9 min 2 s (commit
+  dd47aac), with resets of each domain, drifting and stopped receive clocks,
+  lost links and bit errors among its top-level cases.
+- 28 of the 32 top-level cases pass against the model at commit 97dafe9,
+  each comparing its completions, events, register reads, ECC counters and
+  the whole SDRAM pool (`doc/verification.rst`, section 2.5): writes within,
+  across and over several pages, revoked keys, read-only regions, bounds,
+  double-bit errors in a descriptor and in a translation, corrected
+  single-bit errors, every review and model race, every domain reset with an
+  access in the first cycle after it, and every link-loss cause.
+- Requirement 2 on full-length runs: all four ports at line rate with
+  256-byte, 1,440-byte and mixed writes until the pool filled, 100.0 MB/s
+  drained, channel efficiency 91.3% to 93.2%, no RNR or NAK, every written
+  word checked (`runs/sim/full.md`, commit 2a79aa2 with uncommitted changes).
+- Requirement 3: every loss cause ended the lost port's open writes within
+  4.8 to 18.7 µs, with the other ports at line rate (`runs/sim/full.md`,
+  commit 760e213 with uncommitted changes).
+- Requirement 4: worst hit completion latency 15.8 µs on the fills and
+  6.4 µs with misses on the other ports at the limits (`runs/sim/full.md`).
+- Line coverage 96.8% of the RTL over the top-level cases
+  (`runs/sim/coverage.md`, commit 6df777f with uncommitted changes).
+- No control output is unknown in a 300 µs four-state Icarus run
+  (`runs/sim/README.md`, commit c8816ef).
+- On every routed seed of runs 6 to PNR_LAST the tool flagged no hold
+  violation, and every clock crossing was within the clock plan's bound
+  (`runs/pnr/README.md`).
 
 Open:
-- core_clk is not met on the full device (run 2: 62.9 to 69.8 MHz against
-  90 MHz). Run 3, with the fixes for run 2's paths, was stopped in a
-  congested routing and gave no routed figure (`runs/pnr/README.md`).
+- PNR_OPEN
+- NETLIST_OPEN
 - The items under known issues.
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| core_clk on the full device | long routes between the host unit, the channels and the ports; each run's cause and fix is in `runs/pnr/README.md` |
-| Double-bit ECC, full-buffer miss, per-domain reset, link-loss and SDRAM-reset cases at the top level | not written yet; the testbench has no stored-bit injection or per-domain reset control. ECC, abort and SDRAM replay are covered by unit benches only |
-| Requirements 2 to 4 on full-length runs | not run yet |
-| Line coverage and the netlist smoke test | not run yet |
-| Byte and violation counters for the first 256 regions | not built (a later step of the requirements) |
-| Walker read tag | the walker tags every read alike, so a read repeated after an SDRAM reset could be taken as the answer to its next read |
-| PHY management registers | `phy_mgmt` is built and unit-tested, but no host register reaches it, so the PHY interrupt mask is not set at start-up |
-| Clock-crossing check | no script yet checks that Gray sources change one bit per cycle or bounds the routed crossing delays |
+| core_clk on the full device | CORE_ISSUE |
+| bridge_clk on the full device | BRIDGE_ISSUE |
+| full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
+| Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
+| recovery_walk_bound | one prefetch walk of 317 took 1.067 µs, against 0.92 µs in the specification, because its leaf read waited 0.667 µs in the priority lane; the cause has not been analysed |
+| scrub_after_invalidate_same_index | no longer reaches the scrub window it was written for (0 of 12 rounds) after the command path gained its registered stages; its offsets need choosing again |
+| `host_block` out of context | bridge_clk 115.5 MHz against 133 MHz: the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
+| `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss and flush changes |
+| Byte and violation counters for the first 256 regions | not built (a later step of the requirements); the register bus takes targets with several cycles of latency for them |
 | SDRAM channel LUTs | 2,830 against the specification's 2,500 per channel |
-| Host unit LUTs | 5,212 LUT cells against 4,500 |
-| `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it |
-| Bridge outputs | leave from fabric registers, not I/O-cell registers; the bridge budget in `doc/clocks.rst` rests on assumed figures |
-| Quiesce answer | means the words were taken by the write path, not yet written to SDRAM |
-| External timing | nextpnr does not time I/O paths or hold; every interface budget uses assumed figures |
-| Top-level cases dump few pages | walks_ahead compares 6 of its 50 pages per port; the rest are checked by completion only |
-| ECC event register | holds one event, so a double-bit error reported while it is full, or in the cycle its event is taken, raises no EV_ECC_DOUBLE (`tb/unit/regbus` case event_burst fails) |
-| Port counter block offsets 0x0C to 0x1F | each `port_stats` answers them with zero; the host unit never sends them (`tb/unit/regbus` case unmapped_offsets fails) |
+| Host unit LUTs | 4,434 TRELLIS_COMB for the bridge and host unit and 189 for the boundary stages, against 4,500 |
+| External timing | nextpnr does not time I/O paths; every interface budget in `doc/clocks.rst` uses assumed figures, which are marked |
+| Hold | the tool analyses every global clock with zero skew, so its hold check cannot fail on this design; the margin left for the skew of the clock tree is 0.09 to 0.32 ns and has no tool figure |
+| Race cases | the offsets of the race cases are tuned to the present timing; a case whose race is no longer reached fails with that reason rather than passing |
+| Resets | a record cut at the pins by a core reset can be left unfinished, drain words in flight across a bridge or core reset can misalign the next drain, and a command cut by a bridge reset leaves its remaining words in the bridge chip; none is tested |
+| Port loss | a write closed by SYNC just before a loss is held behind EV_PORT_LOST but not counted in it; a loss report can be overwritten if the event queue stays full through a lost, up and lost cycle; a lost port answers quiesce at once, so a host must wait for that port's completions before reusing its pages |
+| PHY registers at the top level | the top-level case reads and writes PHY registers; the interrupt, reset request and MDIO address fields are tested only in the unit bench |
+| Receive counter copy | the continuous copy of the port counters into the core domain is not tested at unit level |
+| Full-length runs | `make full` has not been run as one command from a clean checkout; the runs were made in batches on the commits named in `runs/sim/full.md` |
+| DR-3, DR-27, DR-30, DR-31 | planned cases not yet written (`doc/verification.rst`, section 8) |

@@ -279,3 +279,64 @@ Fixes for run 7, in the floorplan only: the priority-lane stages go to the
 host region and the main-lane stages to the core region, each in the region
 of the unit that drives it, and a bridge region (36, 80) to (90, 94) holds the
 bridge in the middle of the bottom edge, between the two halves of its bus.
+
+## Run 7: lane stages and bridge placed by the floorplan (netlist of commit 294d02f)
+
+Run 7 used the netlist of the final RTL of that point (commit 294d02f) with
+the floorplan fixes of run 6. Seeds 3 and 4 routed. Seeds 1 and 2 were
+stopped in routing once seeds 3 and 4 had shown the next paths, with
+post-placement estimates of 42.5 and 52.7 MHz for core_clk.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 3 | 78.78 fail | 91.48 fail | 138.89 | 151.68 / 160.62 / 160.64 / 153.37 | 173.10 | none flagged |
+| 4 | 74.55 fail | 94.06 fail | 140.63 | 141.18 / 163.64 / 130.65 / 139.78 | 167.67 | none flagged |
+
+Every crossing was within its bound. core_clk improved from 76.16 to 78.78
+MHz at best, and its path is still the host unit's priority-lane grant, now
+inside the host region: the page-table channel select reaches the grant of
+both lanes and then the fence counter of channel B, which the placer had put
+60 tiles away beside that channel's responses.
+
+    core_clk   pte_chan (35,86) -> lane grant (78,85) -> (43,83) -> (32,81)
+               -> prio_cmd (41,84) -> fence counter carry chain (95,85)
+                                          1.84 ns logic, 10.8 ns routing
+    bridge_clk stripe_ready (49,91) -> drain waiting -> turn rule idle test
+               -> pin sequencer (86,93) -> data_out (41,80) -> ft_data[30]
+               I/O register (0,80)        1.9 ns logic, 8.9 ns routing
+
+Fixes for run 8 (commit dd47aac): the fence counters take a fence a cycle
+after it leaves, so the grant ends at a register beside the host unit; the
+write burst stops on the 512-word count alone, and a drain stripe that has
+just become ready is seen a cycle late, so the turn rule's idle test no
+longer feeds the data multiplexer.
+
+## Run 8: fence count and bridge idle test registered (netlist of commit dd47aac)
+
+Seeds 2, 3 and 4 routed. Seed 1, the committed seed, was still in the static
+placer's final legalisation after 35 minutes and was stopped when the other
+three had shown the next paths.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 2 | 74.64 fail | 98.37 fail | 148.94 | 148.61 / 155.06 / 136.44 / 155.93 | 183.32 | none flagged |
+| 3 | 75.52 fail | 92.96 fail | 132.96 fail | 153.96 / 154.27 / 131.84 / 158.30 | 179.95 | none flagged |
+| 4 | 73.54 fail | 99.99 fail | 141.68 | 144.74 / 152.74 / 148.04 / 129.67 | 166.69 | none flagged |
+
+Every crossing was within its bound. The lane grant remained the core_clk
+path, now through the page-table write's test for room in the fence counter
+of the selected channel, which still sat beside that channel's responses:
+
+    core_clk   pte_chan (37,86) -> fence room of channel 1 (93,86) -> lane
+               grant (52,83) -> prio stage input (85,75) -> walker-read stage
+               enable (33,75)             2.02 ns logic, 11.58 ns routing
+
+bridge_clk missed by 0.01 to 7 MHz on two paths: RXF_N from its input
+register through the direction choice to the data registers at the right
+corner (seed 2, 10.17 ns), and the record FIFO's block RAM output (4.26 ns
+clock to output) through the record-type test to the framing state (seed 4,
+10.00 ns). sdram_clk missed by 0.4 MHz on seed 3.
+
+Fixes for run 9 (commit a0a1465): the room for another fence is a register,
+and the direction choice and the end of a write burst use the host's read
+wish from the cycle before, while the read strobes keep the live flag.
