@@ -78,7 +78,9 @@ Met:
   (`runs/model/README.md`).
 - The LPF places all 226 signals with their I/O standards and passes the
   package-database check; nextpnr accepts it with every clock derived.
-- The whole design synthesizes and packs: SYNTH_FIGURES
+- The whole design synthesizes and packs: 27,036 LUT4, 4,923 carry cells,
+  1,769 distributed RAM cells, 38,733 flip-flops, 109 EBRs and 4 PLLs
+  (`runs/synth/README.md`, commit a0a1465).
 - Every unit closes out of context at a third above its clock
   (`runs/ooc/`), except the two listed below.
 - CI passes on a clean checkout with an empty HOME in 9 min 2 s (commit
@@ -104,21 +106,29 @@ Met:
   (`runs/sim/coverage.md`, commit 6df777f with uncommitted changes).
 - No control output is unknown in a 300 µs four-state Icarus run
   (`runs/sim/README.md`, commit c8816ef).
-- On every routed seed of runs 6 to PNR_LAST the tool flagged no hold
+- On every routed seed of runs 6 to 8 the tool flagged no hold
   violation, and every clock crossing was within the clock plan's bound
   (`runs/pnr/README.md`).
 
 Open:
-- PNR_OPEN
-- NETLIST_OPEN
+- core_clk and bridge_clk are not met on the full device. The best routed
+  core_clk figure is 78.78 MHz (run 7, seed 3, commit 294d02f); run 8 on
+  commit dd47aac gave 73.54 to 75.52 MHz and bridge_clk 92.96 to 99.99 MHz.
+  Every other clock met its constraint on every routed seed of runs 6 to 8
+  but sdram_clk on run 8 seed 3 (132.96 MHz). `runs/pnr/README.md` holds
+  each run's cause, fix and the change of architecture that the remaining
+  core_clk paths call for.
+- The smoke test on the synthesized netlist has not passed yet. Its one
+  complete run matched the model but failed on a testbench stand-in since
+  corrected (`runs/sim/coverage.md`).
 - The items under known issues.
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| core_clk on the full device | CORE_ISSUE |
-| bridge_clk on the full device | BRIDGE_ISSUE |
+| core_clk on the full device | best 78.78 MHz against 90 MHz (run 7); the host unit's merge of walker reads and page-table writes into the two priority lanes couples both channels' grants in one cycle and spreads across the host region, and the core's own paths are within about 10% of the period (`runs/pnr/README.md`) |
+| bridge_clk on the full device | 92.96 to 99.99 MHz against 100 MHz (run 8): the pin sequencer reaches the I/O-cell registers at both corners of the split data bus in one cycle, and the record FIFO's block RAM output feeds the framing state |
 | full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
 | recovery_walk_bound | one prefetch walk of 317 took 1.067 µs, against 0.92 µs in the specification, because its leaf read waited 0.667 µs in the priority lane; the cause has not been analysed |
