@@ -22,6 +22,26 @@ quotes the pack report.
 Synthesis alone gave 25,113 LUT4, 4,781 CCU2C, 1,769 TRELLIS_DPR16X4 and
 35,455 flip-flops.
 
+## Commit a0a1465
+
+The register bus, the boundary stages, the I/O-cell bridge outputs, the
+crossing flushes and the loss flush changed the netlist. Synthesis (key
+16d58afeba9d7121) gave the following cells.
+
+| cell | count |
+|---|---|
+| LUT4 | 27,036 |
+| CCU2C | 4,923 |
+| TRELLIS_DPR16X4 | 1,769 |
+| TRELLIS_FF | 38,733 |
+| DP16KD | 109 |
+| EHXPLLL | 4 |
+| TRELLIS_IO | 103 |
+
+The flip-flops grew by 3,278 over commit 4f58c77, most of them in the
+registered stages between the core and the host unit, the response
+registers and the bridge's I/O-cell registers.
+
 ## Earlier run
 
 The first synthesis (commit 65ca9cd) used 129 DP16KD. The descriptor FIFO of
