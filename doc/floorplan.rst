@@ -129,3 +129,12 @@ quiesce request and answers     host, core                host state register, a
 region writes and sweeps        host, core                host state register, ready
                                                           registers in the table and cache
 ==============================  ========================  ==================================
+
+4 Results
+=========
+
+The place-and-route runs of this floorplan, with the figures of every clock
+on every seed, the paths that set them and the changes that followed each
+run, are recorded in ``runs/pnr/README.md``. Every clock but core_clk and
+bridge_clk meets its constraint on the routed seeds, and every clock
+crossing stays within the bound of the clock plan.
