@@ -289,7 +289,7 @@ verification plan gives the content of every test.
        requirement 4 reaches 20.7 µs with the old defaults.
      - high
      - Stages costed in sections 8.3 and 8.4, completion stage cut to one
-       entry, default backlog limit 2,304 bytes (worst latency 19.8 µs).
+       entry, default backlog limit 2,304 bytes (worst latency 19.9 µs).
      - ``tb/unit/common`` pipe stage without skid,
        ``tb_top: backlog_latency`` at the default limits. The full-length
        cases ``tb_top: req4_misses`` and ``tb_top: req4_walk_limit`` set the

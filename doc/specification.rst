@@ -993,14 +993,14 @@ crossing to the channel                    2 core,     52.2 ns
                                            4 sdram
 response crossing                          1 sdram,    51.9 ns
                                            4 core
-walker step                                2 core      22.2 ns
-one read                                                426.4 ns
+walker step                                3 core      33.3 ns
+one read                                                437.5 ns
 =========================================  ==========  ========
 
 A walk is two reads plus three core cycles to detect the miss and three to
-fill and replay the lookup, 920 ns, so the bound is 0.92 µs. A demand walk
+fill and replay the lookup, 942 ns, so the bound is 0.94 µs. A demand walk
 waits at most for the walk in progress, which may be a prefetch, and for one
-demand walk of each other port, so it ends within 5 x 0.92 = 4.60 µs. This is
+demand walk of each other port, so it ends within 5 x 0.94 = 4.71 µs. This is
 the four-port walk time.
 
 The priority lane is served at a word boundary because a read that waited for
@@ -1008,7 +1008,7 @@ a whole run (71 cycles) would take 1.93 µs per walk and 9.66 µs for four
 ports, which leaves too little of the latency budget for the backlog
 (section 8.4). A prefetch waits only for demand walks. While the other ports
 stream sequentially on hits, as in requirement 2, no demand walk waits, and
-a prefetch finishes within 0.92 µs. A stream needs at least 11.4 µs to cross
+a prefetch finishes within 0.94 µs. A stream needs at least 11.4 µs to cross
 a 4 KB page, even at the 360 MB/s buffer read rate, so it meets no demand
 miss while the prefetch finds a valid entry.
 
@@ -1050,11 +1050,11 @@ words and 128 bytes of records are written at 746.7 - 100 = 646.7 MB/s in
 A hit write of L bytes admitted behind a backlog of b bytes and p pages ahead
 has a latency of at most
 
-   F + L / R + max(0, b / R + p x 4.60 µs - t_frame)
+   F + L / R + max(0, b / R + p x 4.71 µs - t_frame)
 
 where t_frame is the time from its header to its last byte, during which the
 backlog is placed. The worst case is the smallest write, for which L / R and
-t_frame vanish, so b / R + p x 4.60 µs must stay within 20 - 7.11 = 12.9 µs.
+t_frame vanish, so b / R + p x 4.71 µs must stay within 20 - 7.11 = 12.9 µs.
 Admission gives p <= R_WALK_LIMIT - 1 and b < R_BACKLOG_LIMIT. The choices are
 listed below.
 
@@ -1062,22 +1062,22 @@ listed below.
 walk limit   walks ahead  time left for the backlog  largest backlog limit
 ===========  ===========  =========================  ====================
 1            0 µs         12.89 µs                   3,676 bytes
-2            4.60 µs      8.29 µs                    2,364 bytes
-3            9.20 µs      3.69 µs                    1,052 bytes
+2            4.71 µs      8.18 µs                    2,333 bytes
+3            9.42 µs      3.47 µs                    990 bytes
 ===========  ===========  =========================  ====================
 
 A walk limit of 1 refuses each frame behind a waiting frame that enters a new
 page, which is about one frame in three of a 1,440-byte stream, so line rate
 would be lost to RNR replays. A walk limit of 3 allows a backlog of only
-1,052 bytes, less than one full frame. The defaults are therefore a walk
+990 bytes, less than one full frame. The defaults are therefore a walk
 limit of 2 and a backlog limit of 2,304 bytes. They give a worst latency of
-19.8 µs, and a stall of (2,304 - 1,440) / 117.0 MB/s = 7.4 µs at line rate
+19.9 µs, and a stall of (2,304 - 1,440) / 117.0 MB/s = 7.4 µs at line rate
 before an RNR, which covers one four-port walk and a half. The terms above
 are each a worst case, so no further margin is kept.
 
 The defaults were 2,944 bytes and 2 pages until the registered stages between
 the core and the host unit were added, which made the walk and completion
-paths a cycle longer and let each engine hold one completed write more, and
+paths longer and let each engine hold one completed write more, and
 until the bound counted the events and the host's command bursts that can go
 ahead of a completion record. With those terms the old defaults give 22.0 µs.
 

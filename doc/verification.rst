@@ -686,10 +686,10 @@ page 1. R_WALKS read 4, 12, 20, 32 and 36 after the five steps, against 4, 12,
 
 recovery_walk_bound fails on one walk of 317. A prefetch walk for port 0,
 while ports 0 to 2 streamed, took 1.067 µs against the case's walk bound of
-0.90 µs (0.92 µs in the specification, section 8.3, since the host stages),
+0.90 µs (0.94 µs in the specification, section 8.3, since the host stages),
 because its leaf read was answered 0.667 µs after it entered the priority
 lane. The longest demand walk took 0.744 µs and the longest wait of a demand
-miss was 3.26 µs (bound 4.60 µs). The cause of
+miss was 3.26 µs (bound 4.71 µs). The cause of
 the slow read has not been analysed.
 
 scrub_after_invalidate_same_index reached the scrub window in none of its 12

@@ -306,9 +306,21 @@ module walker
     end
   end
 
-  assign reply_valid = walk_resp_valid[read_channel] && walk_resp[read_channel].kind == CMD_READ &&
-                       walk_resp[read_channel].tag == read_tag;
-  assign reply_data  = walk_resp[read_channel].data;
+  // The responses are registered before the walk looks at them, because the
+  // channels' response registers sit at the edges of the die. The tag is
+  // compared after that register, with the read in flight at that cycle, so
+  // an answer repeated while the next read is issued is still dropped.
+  logic       [1:0] resp_valid_q;
+  chan_resp_t [1:0] resp_q;
+
+  always_ff @(posedge clk) begin
+    resp_valid_q <= rst ? 2'b00 : walk_resp_valid;
+    resp_q       <= walk_resp;
+  end
+
+  assign reply_valid = resp_valid_q[read_channel] && resp_q[read_channel].kind == CMD_READ &&
+                       resp_q[read_channel].tag == read_tag;
+  assign reply_data  = resp_q[read_channel].data;
 
   // ==========================================================================
   // Demand bookkeeping

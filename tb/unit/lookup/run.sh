@@ -30,7 +30,7 @@ declare -A mutants=(
 rtl/core/region_table.sv|s/ \&\& !(wr_en \&\& wr_index == scrub_index);/;/"
   [xlate_cache]="rtl/core/xlate_cache.sv|s/!stage_written\[ACT\] \&\& !write_hit\[ACT\];/1'b1;/
 rtl/core/walker.sv|s/        active_void <= 1'b1;/        active_void <= 1'b0;/
-rtl/core/walker.sv|s/walk_resp\[read_channel\].tag == read_tag/1'b1/"
+rtl/core/walker.sv|s/resp_q\[read_channel\].tag == read_tag/1'b1/"
 )
 
 benches=${*:-secded region_table xlate_cache}
