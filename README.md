@@ -131,7 +131,7 @@ Open:
 | bridge_clk on the full device | 92.96 to 99.99 MHz against 100 MHz (run 8): the pin sequencer reaches the I/O-cell registers at both corners of the split data bus in one cycle, and the record FIFO's block RAM output feeds the framing state |
 | full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
-| recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit WALKCOMMIT, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |
+| recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit 308609c, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |
 | scrub_after_invalidate_same_index | no longer reaches the scrub window it was written for (0 of 12 rounds) after the command path gained its registered stages; its offsets need choosing again |
 | `host_block` out of context | bridge_clk 115.5 MHz against 133 MHz: the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
 | `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss and flush changes |
