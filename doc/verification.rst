@@ -1067,9 +1067,8 @@ requirement 4 on a full-length run                 covered    make full: worst h
                                                               fills, 6.4 µs with misses at the limits
 90% line coverage                                  covered    make coverage: 96.8% of 2,634 lines
                                                               (``runs/sim/coverage.md``)
-smoke test on the synthesized netlist              open       make netlist: the one complete run matched the
-                                                              model but failed on a testbench stand-in since
-                                                              corrected (``runs/sim/coverage.md``)
+smoke test on the synthesized netlist              covered    make netlist: smoke passes on the netlist of
+                                                              commit dd47aac (``runs/sim/coverage.md``)
 four-state run with no unknown control output      covered    make icarus: 300 µs of smoke, no sample with an
 after reset                                                   unknown control output (commit c8816ef)
 =================================================  =========  =================================================
@@ -1118,7 +1117,7 @@ target                    state
 ``make coverage``         96.8% at commit 6df777f with uncommitted changes, with two
                           cases cut short by their time-out, which fails the target.
                           Both cases now set a time-out of their own.
-``make netlist``          Built and run once by hand on synthesis key 2ff346354839a70f;
-                          see section 7.
+``make netlist``          Passes on the netlist of commit dd47aac (about 50 minutes of
+                          build and 174 s of run).
 ``make icarus``           Passes at commit c8816ef.
 ========================  =============================================================

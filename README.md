@@ -104,6 +104,8 @@ Met:
   6.4 µs with misses on the other ports at the limits (`runs/sim/full.md`).
 - Line coverage 96.8% of the RTL over the top-level cases
   (`runs/sim/coverage.md`, commit 6df777f with uncommitted changes).
+- The smoke case passes on the synthesized netlist with the ECP5 cell
+  models (`runs/sim/coverage.md`, commit dd47aac).
 - No control output is unknown in a 300 µs four-state Icarus run
   (`runs/sim/README.md`, commit c8816ef).
 - On every routed seed of runs 6 to 8 the tool flagged no hold
@@ -118,9 +120,6 @@ Open:
   but sdram_clk on run 8 seed 3 (132.96 MHz). `runs/pnr/README.md` holds
   each run's cause, fix and the change of architecture that the remaining
   core_clk paths call for.
-- The smoke test on the synthesized netlist has not passed yet. Its one
-  complete run matched the model but failed on a testbench stand-in since
-  corrected (`runs/sim/coverage.md`).
 - The items under known issues.
 
 ## Known issues

@@ -340,3 +340,33 @@ clock to output) through the record-type test to the framing state (seed 4,
 Fixes for run 9 (commit a0a1465): the room for another fence is a register,
 and the direction choice and the end of a write burst use the host's read
 wish from the cycle before, while the read strobes keep the live flag.
+
+## Run 9: fence room and read wish registered (netlist of commit a0a1465)
+
+All four seeds routed. Utilisation: 109 of 208 EBRs, 4 of 4 PLLs, 226 I/O,
+148 IOLOGIC and 52 SIOLOGIC cells, 9 global clocks.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 | 88.87 fail | 100.41 | 139.51 | 158.08 / 166.78 / 137.76 / 144.47 | 169.55 | none flagged |
+| 2 | 85.14 fail | 102.04 | 131.34 fail | 160.18 / 158.43 / 153.99 / 142.23 | 175.59 | none flagged |
+| 3 | 87.84 fail | 97.76 fail | 143.08 | 127.71 / 160.00 / 152.63 / 137.89 | 157.23 | none flagged |
+| 4 | 85.53 fail | 102.16 | 136.80 | 138.99 / 154.56 / 153.56 / 151.17 | 182.88 | none flagged |
+
+Every crossing was within its bound on every seed. The lane grant no longer
+sets core_clk. On seeds 1, 2 and 4 the path runs from channel A's response
+register at the left edge into the walker's tag test, page-table entry check
+and fault state, and on seed 3 it is inside a placement engine (the fence
+list tail through the record kind to the owed-word count):
+
+    core_clk   g_chan[0].u_resp_reg (left edge) -> walker tag test and PTE
+               check -> walk_unit.fault      2.12 ns logic, 9.13 ns routing
+    core_clk   g_port[2].u_place.list_tail -> rec_kind -> reader -> owed
+               carry chain (seed 3)          11.38 ns
+    sdram_clk  channel A write queue: synchronized write pointer through a
+               linear Gray-to-binary chain (seed 2)
+    bridge_clk framing state -> drain_seen -> turn-rule idle test -> data
+               enables (seed 3)
+
+Fix for run 10 (commit 308609c): the walker registers both channels'
+responses and tests the tag after that register.

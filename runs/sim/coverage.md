@@ -154,3 +154,17 @@ so it checks the mapped logic and the cell models, not timing.
   rebuilds the netlist testbench (about 50 minutes).
 - A case that needs a probe below the pins reads zero there on the netlist
   and may fail or pass for that reason alone. Only smoke is run.
+
+### Passing run, commit dd47aac
+
+`make netlist` was run again, whole, on the netlist of commit dd47aac
+(synthesis key ca6d950e27224457) with the corrected stand-in. It built in
+about 50 minutes and passed:
+
+```
+PASS smoke (174 s) build/covnet/netlist/runs/verilator/smoke: 44 completions,
+24576 dumped and 13472 written words compared, latency max 9.50 us, 0 errors
+```
+
+The two later RTL commits (a0a1465 and 308609c, a register each in the host
+unit, the bridge and the walker) have not been run on the netlist.
