@@ -108,26 +108,25 @@ Met:
   models (`runs/sim/coverage.md`, commit dd47aac).
 - No control output is unknown in a 300 µs four-state Icarus run
   (`runs/sim/README.md`, commit c8816ef).
-- On every routed seed of runs 6 to 8 the tool flagged no hold
+- On every routed seed of runs 6 to 9 the tool flagged no hold
   violation, and every clock crossing was within the clock plan's bound
   (`runs/pnr/README.md`).
 
 Open:
-- core_clk and bridge_clk are not met on the full device. The best routed
-  core_clk figure is 78.78 MHz (run 7, seed 3, commit 294d02f); run 8 on
-  commit dd47aac gave 73.54 to 75.52 MHz and bridge_clk 92.96 to 99.99 MHz.
-  Every other clock met its constraint on every routed seed of runs 6 to 8
-  but sdram_clk on run 8 seed 3 (132.96 MHz). `runs/pnr/README.md` holds
-  each run's cause, fix and the change of architecture that the remaining
-  core_clk paths call for.
+- core_clk is not met on the full device: run 9 (commit a0a1465, all four
+  seeds routed) gave 88.87 MHz on the committed seed and 85.14 to 87.84 MHz
+  on the others, against 90 MHz. bridge_clk and sdram_clk met their
+  constraints on three of its four seeds each (97.76 and 131.34 MHz on the
+  others), and every other clock on every seed. `runs/pnr/README.md` holds
+  each run's cause, fix and the paths that remain.
 - The items under known issues.
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| core_clk on the full device | best 78.78 MHz against 90 MHz (run 7); the host unit's merge of walker reads and page-table writes into the two priority lanes couples both channels' grants in one cycle and spreads across the host region, and the core's own paths are within about 10% of the period (`runs/pnr/README.md`) |
-| bridge_clk on the full device | 92.96 to 99.99 MHz against 100 MHz (run 8): the pin sequencer reaches the I/O-cell registers at both corners of the split data bus in one cycle, and the record FIFO's block RAM output feeds the framing state |
+| core_clk on the full device | 85.14 to 88.87 MHz against 90 MHz (run 9); the remaining paths run from a channel's response register at the die edge into the walker, and inside a placement engine (`runs/pnr/README.md`) |
+| bridge_clk and sdram_clk on one seed each | run 9 seed 3 bridge_clk 97.76 MHz (the turn rule's idle test feeds the data enables at both corners of the split bus) and seed 2 sdram_clk 131.34 MHz (a write queue's linear Gray-to-binary chain) |
 | full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
 | recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit 308609c, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |

@@ -353,8 +353,10 @@ All four seeds routed. Utilisation: 109 of 208 EBRs, 4 of 4 PLLs, 226 I/O,
 | 3 | 87.84 fail | 97.76 fail | 143.08 | 127.71 / 160.00 / 152.63 / 137.89 | 157.23 | none flagged |
 | 4 | 85.53 fail | 102.16 | 136.80 | 138.99 / 154.56 / 153.56 / 151.17 | 182.88 | none flagged |
 
-Every crossing was within its bound on every seed. The lane grant no longer
-sets core_clk. On seeds 1, 2 and 4 the path runs from channel A's response
+`placement.png` shows the placement of seed 1 (ports at the top, channels
+at the left and right edges, host and bridge at the bottom, the core and its
+block RAM rows in the middle). Every crossing was within its bound on every
+seed. The lane grant no longer sets core_clk. On seeds 1, 2 and 4 the path runs from channel A's response
 register at the left edge into the walker's tag test, page-table entry check
 and fault state, and on seed 3 it is inside a placement engine (the fence
 list tail through the record kind to the owed-word count):
