@@ -1106,8 +1106,8 @@ last runs of each.
 ========================  =============================================================
 target                    state
 ========================  =============================================================
-``make ci``               Passes on a clean checkout of commit 607e587 with an empty
-                          HOME in 8 min 50 s.
+``make ci``               Passes on a clean checkout of commit 48de7c9 with an empty
+                          HOME in 9 min 4 s.
 ``make unit``             Every bench passes and catches each of its planted faults.
 ``make top``              28 of 32 cases pass at commit 97dafe9. The four that fail
                           are listed in section 2.5.
