@@ -353,9 +353,7 @@ All four seeds routed. Utilisation: 109 of 208 EBRs, 4 of 4 PLLs, 226 I/O,
 | 3 | 87.84 fail | 97.76 fail | 143.08 | 127.71 / 160.00 / 152.63 / 137.89 | 157.23 | none flagged |
 | 4 | 85.53 fail | 102.16 | 136.80 | 138.99 / 154.56 / 153.56 / 151.17 | 182.88 | none flagged |
 
-`placement.png` shows the placement of seed 1 (ports at the top, channels
-at the left and right edges, host and bridge at the bottom, the core and its
-block RAM rows in the middle). Every crossing was within its bound on every
+Every crossing was within its bound on every
 seed. The lane grant no longer sets core_clk. On seeds 1, 2 and 4 the path runs from channel A's response
 register at the left edge into the walker's tag test, page-table entry check
 and fault state, and on seed 3 it is inside a placement engine (the fence
@@ -372,3 +370,56 @@ list tail through the record kind to the owed-word count):
 
 Fix for run 10 (commit 308609c): the walker registers both channels'
 responses and tests the tag after that register.
+
+## Run 10: walker responses registered (netlist of commit 308609c, the last RTL)
+
+All four seeds routed, with the committed LPF, seed list and static placer,
+and no allow-fail option. `placement.png` shows the placement of seed 2
+(ports at the top, channels at the left and right edges, host and bridge at
+the bottom, the core and its block RAM rows in the middle).
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 88.54 fail | 92.17 fail | 144.18 | 139.88 / 141.76 / 146.03 / 154.39 | 187.58 | none flagged |
+| 2 | 90.96 | 93.65 fail | 140.49 | 141.32 / 151.84 / 148.19 / 148.21 | 188.39 | none flagged |
+| 3 | 88.85 fail | 99.84 fail | 147.82 | 134.34 / 145.16 / 151.22 / 152.39 | 188.93 | none flagged |
+| 4 | 83.20 fail | 100.69 | 141.64 | 147.38 / 143.12 / 151.38 / 149.84 | 186.74 | none flagged |
+
+Every crossing was within its bound on every seed, and the tool flagged no
+hold violation. core_clk met its constraint on seed 2 and bridge_clk on seed
+4, but no seed met every clock, so the bar of the committed seed and one
+other is not met. The walker no longer sets core_clk. The paths that remain
+are listed below.
+
+    core_clk   g_port[3].u_rx.u_desc_fifo.rd_data (port region) -> engine 3
+               packet decode -> wr_placed enable (seeds 1, 3)   11.26 to 11.29 ns
+    core_clk   u_host_edge.g_cpl[2] stage output -> completion queue pick
+               over four stages -> cq register (seed 4)         12.02 ns
+    bridge_clk ring pointers -> turn-rule idle test -> pin sequencer ->
+               tristate registers of the data pins at the far corner
+               (seeds 1, 2, 3)                                   up to 10.85 ns
+
+## Where the image stands and what would close it
+
+Ten runs were made. Runs 2, 3 and 6 to 10 each removed the path that the run
+before had shown, and core_clk went from 62.9 to 69.8 MHz (run 2) to 83.2 to
+91.0 MHz (run 10). The best figures are those of run 10, on the last RTL. The
+remaining paths are each one unit's logic stretched across a region
+boundary or a wide region, with 9 to 10 ns of routing, not deep logic. They
+call for three more changes of the same kind, which were not made for lack
+of time:
+
+- The placement engine takes its descriptor from the port's FIFO through a
+  registered stage on its own side of the boundary, so its packet decode
+  starts from a register in the core.
+- The completion queue picks among the four completion stages in two steps,
+  a registered round-robin choice and then the load of the chosen record, so
+  the 174-bit multiplexer does not follow the choice in the same cycle.
+- The bridge registers its turn-rule idle test and drives the tristate
+  enables of each half of the data bus from a register of its own beside
+  that half, and the record FIFO's block RAM output register is switched on.
+
+Each adds one cycle in a path whose latency is counted in the specification
+(section 8.4), where the bound of requirement 4 has 0.1 µs left at the
+default limits, so the default backlog limit would fall by about 64 bytes
+for each cycle added in front of a completion.
