@@ -625,7 +625,10 @@ expects and the 32-bit pool words that it compared. The set was run again at
 commit 97dafe9, whose RTL is that of the last place-and-route run, in three
 streams side by side: 28 cases passed and the same four failed as below, and
 revoke_at_miss_compare and ring_full_revoke passed with time-outs of their
-own (6.59 ms in 92 s and 8.51 ms in 113 s).
+own (6.59 ms in 92 s and 8.51 ms in 113 s). At commit 48de7c9, the last RTL,
+29 cases passed. full_buffer_miss, prefetch_region_end and
+recovery_walk_bound failed as below, and scrub_after_invalidate_same_index
+reached its scrub window and passed.
 
 ===================================  ======  ===========  ==========  =========  =========
 case                                 result  writes       pool words  simulated  wall time
@@ -1109,7 +1112,7 @@ target                    state
 ``make ci``               Passes on a clean checkout of commit 48de7c9 with an empty
                           HOME in 9 min 4 s.
 ``make unit``             Every bench passes and catches each of its planted faults.
-``make top``              28 of 32 cases pass at commit 97dafe9. The four that fail
+``make top``              29 of 32 cases pass at commit 48de7c9. The three that fail
                           are listed in section 2.5.
 ``make full``             Every case passed in batches on commits 2a79aa2 and
                           760e213 with uncommitted changes. It has not been run as
