@@ -132,11 +132,11 @@ Open:
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
 | recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit 308609c, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |
 | scrub_after_invalidate_same_index | reaches its scrub window only with some RTL timings: it failed at commit 97dafe9 (0 of 12 rounds) and passes at commit 48de7c9; its offsets are tuned to the present timing |
-| `host_block` out of context | bridge_clk 115.5 MHz against 133 MHz: the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
+| `host_block` out of context | bridge_clk 118.5 MHz against 133 MHz (commit 5ff4b83): the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
 | `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss and flush changes |
 | Byte and violation counters for the first 256 regions | not built (a later step of the requirements); the register bus takes targets with several cycles of latency for them |
 | SDRAM channel LUTs | 2,830 against the specification's 2,500 per channel |
-| Host unit LUTs | 4,434 TRELLIS_COMB for the bridge and host unit and 189 for the boundary stages, against 4,500 |
+| Host unit LUTs | 4,470 TRELLIS_COMB for the bridge and host unit and 189 for the boundary stages, against 4,500 |
 | External timing | nextpnr does not time I/O paths; every interface budget in `doc/clocks.rst` uses assumed figures, which are marked |
 | Hold | the tool analyses every global clock with zero skew, so its hold check cannot fail on this design; the margin left for the skew of the clock tree is 0.09 to 0.32 ns and has no tool figure |
 | Race cases | the offsets of the race cases are tuned to the present timing; a case whose race is no longer reached fails with that reason rather than passing |

@@ -55,3 +55,6 @@ The walker tags each read with a sequence and checks the tag of each
 response, and the cache reports the region under sweep to the ports.
 `xlate_cache` rerun with the same script and target: 147.41 MHz against
 120 MHz, 3,238 TRELLIS_COMB and 2,734 TRELLIS_FF.
+
+With the walker's responses registered (commit 5ff4b83) the unit reached
+155.26 MHz against 120 MHz.
