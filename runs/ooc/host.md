@@ -82,9 +82,9 @@ and targets.
 | 7   | 115.53 MHz | 129.65 MHz | 195.58 MHz | 4,434        |
 | 8   | 118.50 MHz | 127.96 MHz | 226.50 MHz | 4,470        |
 
-Run 6 is commit cbede7d (register bus only), run 7 commit 294d02f and run 8
-commit 5ff4b83, the last RTL (fence room and read wish registered). Run 7 misses bridge_clk by 13%
-of the out-of-context margin: the record FIFO's block RAM output (4.26 ns
+Run 6 is commit cbede7d (register bus only), run 7 commit 294d02f and
+run 8 commit 5ff4b83, the last RTL. Run 7 misses bridge_clk by 13% of the
+out-of-context margin: the record FIFO's block RAM output (4.26 ns
 clock to output) feeds the record-type decode and the whole-record level
 compare that the reset flush added in front of the framing state, 8.66 ns in
 all. At the 100 MHz of the device the path has 1.34 ns of slack, which the
