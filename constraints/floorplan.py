@@ -23,6 +23,10 @@ regions = {
 }
 
 owners = [
+    ("g_port[0].u_rx.u_desc_stage.", "core"),
+    ("g_port[1].u_rx.u_desc_stage.", "core"),
+    ("g_port[2].u_rx.u_desc_stage.", "core"),
+    ("g_port[3].u_rx.u_desc_stage.", "core"),
     ("g_port[0].u_rx.", "ports_left"),
     ("g_port[0].u_tx.", "ports_left"),
     ("g_port[1].u_rx.", "ports_left"),

@@ -855,7 +855,7 @@ tb_port          port up and waiting for SYNC after reset, frame before SYNC    
                  checksum, UDP port and RX_ER, duplicates and a replayed SYNC    desc, loss, start, data, txfcs
                  frame, gap NAK and re-arm, RNR on a nearly full buffer, a
                  3,600-byte backlog, 3 pages ahead, the 33rd open write and a
-                 full descriptor FIFO (65 one-byte frames), port disable, loss
+                 full descriptor FIFO (66 one-byte frames), port disable, loss
                  of RX clock mid-frame within 1.1 µs and SYNC after return
 tb_link_monitor  no loss at ±100 ppm with 40 ps jitter for 5 ms each or at       ppm, stop, slow, fast, link, int
                  +1.5%, loss on a stopped clock (1.1 µs), 25 MHz and ±3%

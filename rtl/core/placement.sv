@@ -15,6 +15,7 @@ module placement
   input  logic        desc_valid,
   input  frame_desc_t desc,
   output logic        desc_pop,
+  input  logic        desc_pending,
   output logic        buf_rd,
   output logic [11:0] buf_addr,
   input  buf_word_t   buf_data,
@@ -609,7 +610,7 @@ module placement
         end
       end
 
-      flushed <= loss_valid && state == S_ABORT && !desc_valid && !flush_busy
+      flushed <= loss_valid && state == S_ABORT && !desc_valid && !desc_pending && !flush_busy
                  && list_used == '0 && !cpl_valid;
     end
   end

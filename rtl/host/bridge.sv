@@ -441,6 +441,16 @@ module bridge
   logic        send;
 
   assign ring_space = (ring_fill - ring_ack) != 4'd8;
+
+  // Words written and not yet sent, taken from the next values of both
+  // pointers, so the test that gates each word onto the pins starts at a
+  // register.
+  logic       ring_more;
+  logic [3:0] send_next;
+
+  assign send_next = reject ? ring_ack : send ? ring_send + 4'd1 : ring_send;
+
+  always_ff @(posedge bridge_clk) ring_more <= !bridge_rst && send_next != ring_fill;
   assign confirm    = attempt_d && !txe_q && !ignore_q;
   assign reject     = attempt_d &&  txe_q && !ignore_q;
 
@@ -483,7 +493,7 @@ module bridge
   // ==========================================================================
   // Pin sequencer
   // ==========================================================================
-  typedef enum logic [2:0] {P_IDLE, P_WRITE, P_WRITE_END, P_READ_OE, P_READ, P_READ_END} pin_state_t;
+  typedef enum logic [2:0] {P_IDLE, P_DRIVE, P_WRITE, P_WRITE_END, P_READ_OE, P_READ, P_READ_END} pin_state_t;
 
   pin_state_t  pin_state;
   pin_state_t  pin_next;
@@ -496,7 +506,7 @@ module bridge
   logic        stop_write;
   logic        stop_read;
 
-  assign want_write = (ring_send != ring_written) && !txe_q;
+  assign want_write = ring_more && !txe_q;
   assign want_read  = !rxf_q && rx_room && !core_held;
 
   // The choice of direction and the end of a write burst use the host's
@@ -506,24 +516,28 @@ module bridge
   logic want_read_q;
 
   always_ff @(posedge bridge_clk) want_read_q <= !bridge_rst && want_read;
+
   // Records go ahead of host commands, which get a burst once per 512 words
   // sent or whenever nothing waits to go up. This bounds how long a command
-  // burst can hold a completion record. A drain stripe that has just become
-  // ready is seen a cycle late, so it can wait one burst, which the bound of
-  // a record does not depend on. Inside a write burst the ring is not empty,
-  // so the 512-word count alone decides when the burst stops for a read.
-  logic drain_seen;
+  // burst can hold a completion record. The idle test is registered, so a
+  // record or stripe that has just arrived can wait one burst, which the
+  // bound of a record already counts. Inside a write burst the ring is not
+  // empty, so the 512-word count alone decides when the burst stops for a
+  // read.
+  always_ff @(posedge bridge_clk) begin
+    upstream_idle <= !bridge_rst && ring_send == ring_written && ring_written == ring_fill
+                     && !write_pending && frame_state == T_IDLE && !rec_valid && !drain_waiting;
+  end
 
-  always_ff @(posedge bridge_clk) drain_seen <= !bridge_rst && drain_waiting;
-
-  assign upstream_idle = ring_send == ring_written && ring_written == ring_fill && !write_pending
-                         && frame_state == T_IDLE && !rec_valid && !drain_seen;
-  assign may_read      = sent[9] || upstream_idle;
-  assign stop_write = (ring_send == ring_written) || (want_read_q && (txe_q || (sent[9] && burst == 6'(BURST - 1))));
+  assign may_read = sent[9] || upstream_idle;
+  assign stop_write = !ring_more || (want_read_q && (txe_q || (sent[9] && burst == 6'(BURST - 1))));
   assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
   assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
 
   // next state and pin values
+  // The bus is driven from a state of its own, a cycle ahead of the first
+  // word, so the tristate enables at both corners of the bus follow the
+  // state register alone.
   always_comb begin
     pin_next = pin_state;
     data_oe  = drive_q;
@@ -534,12 +548,16 @@ module bridge
     case (pin_state)
       P_IDLE: begin
         if (want_write && !(want_read_q && may_read)) begin
-          pin_next = P_WRITE;
-          data_oe  = 1'b1;
+          pin_next = P_DRIVE;
         end else if (want_read_q && (may_read || txe_q)) begin
           pin_next = P_READ_OE;
           oe_n     = 1'b0;
         end
+      end
+
+      P_DRIVE: begin
+        pin_next = P_WRITE;
+        data_oe  = 1'b1;
       end
 
       P_WRITE: if (stop_write) pin_next = P_WRITE_END;
@@ -595,7 +613,7 @@ module bridge
     wr_q      <= wr_n;
     rd_q      <= rd_n;
     oe_q      <= oe_n;
-    burst     <= (pin_state == P_IDLE) ? 6'd0 : burst + 6'd1;
+    burst     <= (pin_state == P_IDLE || pin_state == P_DRIVE) ? 6'd0 : burst + 6'd1;
 
     if (bridge_rst) begin
       rd_d       <= 1'b0;

@@ -585,7 +585,10 @@ module host_unit
   // Completion queue
   // ==========================================================================
   // Aborted completions are taken only when no other engine has a normal
-  // one waiting.
+  // one waiting. An engine is chosen in one cycle and its record loaded in
+  // the next, so the round-robin choice does not steer the record
+  // multiplexer in the same cycle. The choice is checked again at the load,
+  // and dropped if the record is no longer eligible.
   completion_t cq;
   logic [31:0] cq_time;
   logic        cq_up;
@@ -593,6 +596,8 @@ module host_unit
   logic [3:0]  normal;
   logic [3:0]  eligible;
   logic [1:0]  pick;
+  logic        chosen;
+  logic [1:0]  choice;
   logic        cq_accept;
 
   logic [3:0] loss_unposted;
@@ -607,7 +612,7 @@ module host_unit
   end
 
   assign eligible  = (normal != 4'h0) ? normal : ready_valid;
-  assign cq_accept = !cq_up && eligible != 4'h0;
+  assign cq_accept = chosen && !cq_up && eligible[choice];
 
   always_comb begin
     pick = cq_last;
@@ -618,14 +623,21 @@ module host_unit
 
   always_comb begin
     cpl_ready = 4'h0;
-    if (cq_accept) cpl_ready[pick] = 1'b1;
+    if (cq_accept) cpl_ready[choice] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) cq_last <= 2'd3;
-    else if (cq_accept) cq_last <= pick;
-    if (cq_accept) begin
-      cq      <= cpl[pick];
+    if (rst) begin
+      chosen  <= 1'b0;
+      cq_last <= 2'd3;
+    end else begin
+      if (!chosen)     chosen <= eligible != 4'h0;
+      else if (!cq_up) chosen <= 1'b0;
+      if (cq_accept) cq_last <= choice;
+    end
+    if (!chosen) choice <= pick;
+    if (chosen && !cq_up) begin
+      cq      <= cpl[choice];
       cq_time <= now;
     end
   end

@@ -30,6 +30,7 @@ module port_rx
   output logic                desc_valid,
   output frame_desc_t         desc,
   input  logic                desc_pop,
+  output logic                desc_pending,
   input  logic                buf_rd,
   input  logic [11:0]         buf_addr,
   output buf_word_t           buf_data,
@@ -282,6 +283,10 @@ module port_rx
     .rd_data (buf_data)
   );
 
+  logic        fifo_desc_valid;
+  logic        fifo_desc_pop;
+  frame_desc_t fifo_desc;
+
   async_fifo #(.WIDTH($bits(frame_desc_t)), .ADDR(6), .LUTRAM(1'b1)) u_desc_fifo (
     .wr_clk   (rx_clk),
     .wr_rst   (fifo_reset),
@@ -291,11 +296,27 @@ module port_rx
     .wr_level (),
     .rd_clk   (core_clk),
     .rd_rst   (fifo_read_reset),
-    .rd_en    (desc_pop),
-    .rd_data  (desc),
-    .rd_valid (desc_valid),
+    .rd_en    (fifo_desc_pop),
+    .rd_data  (fifo_desc),
+    .rd_valid (fifo_desc_valid),
     .rd_level ()
   );
+
+  // The engine sits in the core, away from this FIFO, so it takes each
+  // descriptor from a register on its own side. The stage is placed with
+  // the engine.
+  pipe_stage #(.WIDTH($bits(frame_desc_t)), .SKID(1'b0)) u_desc_stage (
+    .clk       (core_clk),
+    .rst       (fifo_read_reset),
+    .in_valid  (fifo_desc_valid),
+    .in_data   (fifo_desc),
+    .in_ready  (fifo_desc_pop),
+    .out_valid (desc_valid),
+    .out_data  (desc),
+    .out_ready (desc_pop)
+  );
+
+  always_ff @(posedge core_clk) desc_pending <= !fifo_read_reset && fifo_desc_valid;
 
   // first packets in the descriptor FIFO, counted for the loss report
   logic [6:0] firsts_pushed;

@@ -42,10 +42,10 @@ module sdram_queue #(
     return b ^ (b >> 1);
   endfunction
 
+  // each bit as its own reduction, so no bit waits on the one above
   function automatic logic [PW-1:0] gray2bin(input logic [PW-1:0] g);
     logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < PW; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 

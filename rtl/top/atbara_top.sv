@@ -269,7 +269,7 @@ module atbara_top
     logic        gmii_tx_en, gmii_tx_er;
     logic [7:0]  gmii_txd;
 
-    logic        desc_valid, desc_pop;
+    logic        desc_valid, desc_pop, desc_pending;
     frame_desc_t desc;
     logic        buf_rd;
     logic [11:0] buf_addr;
@@ -309,6 +309,7 @@ module atbara_top
       .desc_valid    (desc_valid),
       .desc          (desc),
       .desc_pop      (desc_pop),
+      .desc_pending  (desc_pending),
       .buf_rd        (buf_rd),
       .buf_addr      (buf_addr),
       .buf_data      (buf_data),
@@ -360,6 +361,7 @@ module atbara_top
       .desc_valid     (desc_valid),
       .desc           (desc),
       .desc_pop       (desc_pop),
+      .desc_pending   (desc_pending),
       .buf_rd         (buf_rd),
       .buf_addr       (buf_addr),
       .buf_data       (buf_data),

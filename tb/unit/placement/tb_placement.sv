@@ -99,6 +99,7 @@ module tb_placement;
       .desc_valid     (desc_valid[p]),
       .desc           (desc[p]),
       .desc_pop       (desc_pop[p]),
+      .desc_pending   (1'b0),
       .buf_rd         (buf_rd[p]),
       .buf_addr       (buf_addr[p]),
       .buf_data       (buf_data[p]),

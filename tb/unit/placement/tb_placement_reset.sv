@@ -46,6 +46,7 @@ module tb_placement_reset;
     .desc_valid     (1'b0),
     .desc           (desc),
     .desc_pop       (desc_pop),
+    .desc_pending   (1'b0),
     .buf_rd         (buf_rd),
     .buf_addr       (buf_addr),
     .buf_data       (buf_data),

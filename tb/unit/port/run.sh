@@ -13,7 +13,7 @@ rtl=$root/rtl
 tb=$root/tb/unit/port
 
 common="$rtl/pkg/atb_pkg.sv $rtl/port/port_pkg.sv $rtl/common/cdc_sync.sv $rtl/common/reset_sync.sv
-        $rtl/common/cdc_count.sv $rtl/common/cdc_handshake.sv $rtl/common/async_fifo.sv"
+        $rtl/common/cdc_count.sv $rtl/common/cdc_handshake.sv $rtl/common/async_fifo.sv $rtl/common/pipe_stage.sv"
 port="$rtl/port/mac_rx.sv $rtl/port/transport_rx.sv $rtl/port/rx_buffer.sv $rtl/port/link_monitor.sv
       $rtl/port/port_rx.sv $rtl/port/port_tx.sv"
 

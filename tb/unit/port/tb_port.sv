@@ -77,7 +77,7 @@ module tb_port;
     .tx_clk (tx_clk), .tx_rst (tx_rst),
     .reply_valid (reply_valid), .reply (reply), .reply_pop (reply_pop),
     .core_clk (core_clk), .core_rst (core_rst),
-    .desc_valid (desc_valid), .desc (desc), .desc_pop (desc_pop),
+    .desc_valid (desc_valid), .desc (desc), .desc_pop (desc_pop), .desc_pending (),
     .buf_rd (buf_rd), .buf_addr (buf_addr), .buf_data (buf_data),
     .word_freed (word_freed), .frame_done (frame_done), .write_closed (write_closed),
     .port_enable (port_enable), .backlog_limit (backlog_limit), .walk_limit (walk_limit),

@@ -312,18 +312,19 @@
     psn += 32;
     check_core("writes closed");
 
-    // descriptor FIFO with one-byte packets: 65 frames fit (64 entries and the output register)
+    // descriptor FIFO with one-byte packets: 66 frames fit (64 entries, the output register and
+    // the engine-side stage)
     flush_replies();
     core_stall = (broken != "desc");
     pause(1_000_000);
-    for (int i = 0; i < 65; i++) accept_counted(packet(OP_MIDDLE, psn + i, 1, 64'h0050_0000 + 64'(i)));
-    send(packet(OP_MIDDLE, psn + 65, 1, 64'h0050_0041));
+    for (int i = 0; i < 66; i++) accept_counted(packet(OP_MIDDLE, psn + i, 1, 64'h0050_0000 + 64'(i)));
+    send(packet(OP_MIDDLE, psn + 66, 1, 64'h0050_0042));
     n_rnr++;
-    expect_after_acks("descriptor FIFO full gives RNR", OP_RNR, psn + 65, 12_000_000);
+    expect_after_acks("descriptor FIFO full gives RNR", OP_RNR, psn + 66, 12_000_000);
     core_stall = 1'b0;
-    check_core("65 one-byte frames in order");
-    accept_counted(packet(OP_MIDDLE, psn + 65, 1, 64'h0050_0041));
-    psn += 66;
+    check_core("66 one-byte frames in order");
+    accept_counted(packet(OP_MIDDLE, psn + 66, 1, 64'h0050_0042));
+    psn += 67;
     expect_after_acks("ACK after descriptor refusal", OP_ACK, psn - 1, 12_000_000);
     check_core("frame after descriptor refusal");
     check_counters("admission");
