@@ -5,7 +5,8 @@
 # and 82. Ports sit under their pins on the top edge with their buffers in
 # row 22, the SDRAM channels beside their pins on the left and right edges,
 # the host logic along the bottom edge with row 82, and the core between
-# them with the region table and the cache in rows 46 and 70. Each registered
+# them with the region table and the cache in rows 46 and 70. A unit's reset
+# copy is placed with the unit when the unit sits in one region. Each registered
 # boundary stage sits in the region of the unit that drives it, because the
 # logic in front of its registers takes the stage's name. The bridge sits in
 # the middle of the bottom edge, between its two halves of the data bus.
@@ -35,6 +36,22 @@ owners = [
     ("g_port[2].u_tx.", "ports_right"),
     ("g_port[3].u_rx.", "ports_right"),
     ("g_port[3].u_tx.", "ports_right"),
+    ("g_port_rst[0].u_core_port.", "ports_left"),
+    ("g_port_rst[0].u_tx_port.", "ports_left"),
+    ("g_port_rst[1].u_core_port.", "ports_left"),
+    ("g_port_rst[1].u_tx_port.", "ports_left"),
+    ("g_port_rst[2].u_core_port.", "ports_right"),
+    ("g_port_rst[2].u_tx_port.", "ports_right"),
+    ("g_port_rst[3].u_core_port.", "ports_right"),
+    ("g_port_rst[3].u_tx_port.", "ports_right"),
+    ("g_port_rst[", "core"),
+    ("g_chan_rst[0].u_sdram_chan.", "sdram_a"),
+    ("g_chan_rst[1].u_sdram_chan.", "sdram_b"),
+    ("u_core_regions.", "core"),
+    ("u_core_cache.", "core"),
+    ("u_core_wpath.", "core"),
+    ("u_core_host.", "host"),
+    ("u_sdram_host.", "host"),
     ("g_chan[0].u_sdram.", "sdram_a"),
     ("g_chan[1].u_sdram.", "sdram_b"),
     ("g_chan[0].u_main_stage.", "core"),

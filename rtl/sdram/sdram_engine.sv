@@ -253,8 +253,7 @@ module sdram_engine
   // A flag is cleared for the cycle after its head is popped, so every
   // decision sees the head it acts on.
   logic          p_ok, w_ok, d_ok;
-  logic          p_hit, w_hit, d_hit;
-  logic          p_shut, w_shut, d_shut;
+  state_t        p_go, w_go, d_go;
   logic [PW-1:0] p_write_gap, d_write_gap, d_prio_gap;
   logic [RW-1:0] resp_level;
   logic [RW-1:0] resp_used;
@@ -267,7 +266,14 @@ module sdram_engine
   assign resp_level  = resp_count - resp_taken;
 
   logic ref_due_next, token_ok_next;
-  logic take_ref, take_p, take_w, take_d, take_hit, take_shut;
+  logic take_ref, take_p, take_w, take_d;
+
+  // first state of an operation, by the state of its bank
+  function automatic state_t row_step(input logic bank_open, input logic row_match);
+    if (bank_open && row_match) return ST_COL;
+    if (!bank_open)             return ST_ACT;
+    return ST_PRE;
+  endfunction
 
   always_ff @(posedge clk) begin
     resp_used  <= resp_level + RW'(hp_waiting);
@@ -278,12 +284,9 @@ module sdram_engine
               && (p_cmd.kind == CMD_WRITE || (p_cmd.kind == CMD_READ && read_room));
     w_ok   <= w_valid && !w_pop && w_cmd.kind == CMD_WRITE;
     d_ok   <= d_valid && !d_pop && !d_write_gap[PW-1] && !d_prio_gap[PW-1];
-    p_hit  <= open[p_cmd.addr.bank] && open_row[p_cmd.addr.bank] == p_cmd.addr.row;
-    w_hit  <= open[w_cmd.addr.bank] && open_row[w_cmd.addr.bank] == w_cmd.addr.row;
-    d_hit  <= open[d_addr.bank]     && open_row[d_addr.bank]     == d_addr.row;
-    p_shut <= !open[p_cmd.addr.bank];
-    w_shut <= !open[w_cmd.addr.bank];
-    d_shut <= !open[d_addr.bank];
+    p_go   <= row_step(open[p_cmd.addr.bank], open_row[p_cmd.addr.bank] == p_cmd.addr.row);
+    w_go   <= row_step(open[w_cmd.addr.bank], open_row[w_cmd.addr.bank] == w_cmd.addr.row);
+    d_go   <= row_step(open[d_addr.bank],     open_row[d_addr.bank]     == d_addr.row);
   end
 
   // walker lane, drain within its share, writes, then drain in spare time
@@ -304,8 +307,6 @@ module sdram_engine
     take_p    = !ref_due && p_ok;
     take_d    = !ref_due && !p_ok && d_ok && (token_ok || !w_ok);
     take_w    = !ref_due && !p_ok && w_ok && !(d_ok && token_ok);
-    take_hit  = take_p ? p_hit  : take_w ? w_hit  : d_hit;
-    take_shut = take_p ? p_shut : take_w ? w_shut : d_shut;
   end
 
   // ==========================================================================
@@ -342,7 +343,7 @@ module sdram_engine
   assign fence_pop = w_fence && !hw_full && !w_busy;
   assign w_pop     = (decide && take_w) || fence_pop;
 
-  assign read_done = state == ST_COL && col_go && col_last && cur_src == SRC_P && !cur_write;
+  assign read_done = state == ST_COL && rcd_ok && col_last && cur_src == SRC_P && !cur_write;
 
   // ==========================================================================
   // Host fence in the priority lane
@@ -556,12 +557,10 @@ module sdram_engine
       if (decide) begin
         col_index <= '0;
         col_last  <= 1'b0;
-        if (take_ref)                 state <= ST_REF_PRE;
-        else if (take_p || take_w || take_d) begin
-          if (take_hit)               state <= ST_COL;
-          else if (take_shut)         state <= ST_ACT;
-          else                        state <= ST_PRE;
-        end
+        if (take_ref)    state <= ST_REF_PRE;
+        else if (take_p) state <= p_go;
+        else if (take_w) state <= w_go;
+        else if (take_d) state <= d_go;
       end
     end
   end

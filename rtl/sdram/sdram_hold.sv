@@ -104,7 +104,7 @@ module sdram_hold #(
 
   always_ff @(posedge clk) begin
     if (rst) full <= 1'b0;
-    else     full <= used + (IW+1)'(push) >= (IW+1)'(DEPTH - 2);
+    else     full <= used >= (IW+1)'(DEPTH - 2) || (push && used >= (IW+1)'(DEPTH - 3));
   end
 
   always_ff @(posedge clk) begin
