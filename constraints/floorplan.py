@@ -5,7 +5,8 @@
 # and 82. Ports sit under their pins on the top edge with their buffers in
 # row 22, the SDRAM channels beside their pins on the left and right edges,
 # the host logic along the bottom edge with row 82, and the core between
-# them with the region table and the cache in rows 46 and 70. A unit's reset
+# them with the region table and the cache in rows 46 and 70. Each placement
+# engine keeps to the half of the core on its port's side. A unit's reset
 # copy is placed with the unit when the unit sits in one region. Each registered
 # boundary stage sits in the region of the unit that drives it, because the
 # logic in front of its registers takes the stage's name. The bridge sits in
@@ -21,13 +22,15 @@ regions = {
     "host":        (16, 74, 110, 94),
     "bridge":      (36, 80, 90, 94),
     "core":        (22, 28, 104, 80),
+    "core_left":   (22, 28, 66, 80),
+    "core_right":  (60, 28, 104, 80),
 }
 
 owners = [
-    ("g_port[0].u_rx.u_desc_stage.", "core"),
-    ("g_port[1].u_rx.u_desc_stage.", "core"),
-    ("g_port[2].u_rx.u_desc_stage.", "core"),
-    ("g_port[3].u_rx.u_desc_stage.", "core"),
+    ("g_port[0].u_rx.u_desc_stage.", "core_left"),
+    ("g_port[1].u_rx.u_desc_stage.", "core_left"),
+    ("g_port[2].u_rx.u_desc_stage.", "core_right"),
+    ("g_port[3].u_rx.u_desc_stage.", "core_right"),
     ("g_port[0].u_rx.", "ports_left"),
     ("g_port[0].u_tx.", "ports_left"),
     ("g_port[1].u_rx.", "ports_left"),
@@ -44,7 +47,10 @@ owners = [
     ("g_port_rst[2].u_tx_port.", "ports_right"),
     ("g_port_rst[3].u_core_port.", "ports_right"),
     ("g_port_rst[3].u_tx_port.", "ports_right"),
-    ("g_port_rst[", "core"),
+    ("g_port_rst[0].", "core_left"),
+    ("g_port_rst[1].", "core_left"),
+    ("g_port_rst[2].", "core_right"),
+    ("g_port_rst[3].", "core_right"),
     ("g_chan_rst[0].u_sdram_chan.", "sdram_a"),
     ("g_chan_rst[1].u_sdram_chan.", "sdram_b"),
     ("u_core_regions.", "core"),
@@ -71,10 +77,10 @@ owners = [
     ("u_bus_core.", "core"),
     ("u_bus_ports.", "core"),
     ("u_core_stats.", "core"),
-    ("g_port[0].u_place.", "core"),
-    ("g_port[1].u_place.", "core"),
-    ("g_port[2].u_place.", "core"),
-    ("g_port[3].u_place.", "core"),
+    ("g_port[0].u_place.", "core_left"),
+    ("g_port[1].u_place.", "core_left"),
+    ("g_port[2].u_place.", "core_right"),
+    ("g_port[3].u_place.", "core_right"),
     ("u_regions.", "core"),
     ("u_cache.", "core"),
     ("u_wpath.", "core"),

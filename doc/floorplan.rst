@@ -17,10 +17,11 @@ and the bridge on the bottom edge. The floorplan follows the pins: each unit
 is placed in a rectangular region beside the pins or the block RAM row it
 uses, and the core fills the middle of the die. ``constraints/floorplan.py``
 creates the regions and assigns every cell by its instance name before
-placement. A cell that no rule names is placed freely, which applies only to
-the reset copies, to a few quasi-static setting registers of the top level
-and to the PHY management registers, whose pins are spread along the whole
-top edge.
+placement. A unit's reset copy is placed in the unit's region. A cell that no
+rule names is placed freely, which applies only to the reset copies that
+serve units in several regions, to a few quasi-static setting registers of
+the top level and to the PHY management registers, whose pins are spread
+along the whole top edge.
 
 The regions are listed in the following table, with corners given as
 (x0, y0) to (x1, y1) in tiles.
@@ -35,9 +36,13 @@ ports_right     (64, 1) to          ports 2 and 3: receivers, buffers, transmitt
 sdram_a         (1, 8) to (30, 84)  SDRAM channel A and its response register
 sdram_b         (96, 8) to          SDRAM channel B and its response register
                 (125, 84)
-core            (22, 28) to         placement engines, region table, translation cache
-                (104, 80)           and walker, write path, main-lane stages of both
-                                    channels, register bus hops, ECC and walk counters
+core            (22, 28) to         region table, translation cache and walker, write
+                (104, 80)           path, main-lane stages of both channels, register
+                                    bus hops, ECC and walk counters
+core_left       (22, 28) to         placement engines 0 and 1 with their descriptor
+                (66, 80)            stages, inside the core region
+core_right      (60, 28) to         placement engines 2 and 3 with their descriptor
+                (104, 80)           stages, inside the core region
 host            (16, 74) to         host unit, completion, walker-read, quiesce and
                 (110, 94)           event stages, priority-lane stages of both channels
 bridge          (36, 80) to         bridge and its pin logic
@@ -86,6 +91,13 @@ design.
   cache, and the decode is registered before the check, so the check and the
   rotator start from registers in the same region.
 
+Each placement engine is confined to the half of the core on the side of its
+port. With the whole core open to them, the static placer spread an engine's
+logic over up to 75 tiles, and its record-kind decode ran across the die and
+back within one cycle (place-and-route runs 10 to 12). The halves overlap by
+seven columns in the middle, where the cache and region table take the
+engines' requests.
+
 The write path sits in the core because its five requesters are there. Its
 two output lanes cross to the channels through the stages of section 2.2.
 
@@ -114,6 +126,8 @@ one side. The crossings are listed in the following table.
 ==============================  ========================  ==================================
 signal group                    from, to                  register
 ==============================  ========================  ==================================
+frame descriptors               ports, core               descriptor FIFO output register,
+                                                          then a one-entry stage in core
 completions                     core, host                engine's completion register, then
                                                           a one-entry stage in host
 walker reads                    core, host                two-entry stage in host

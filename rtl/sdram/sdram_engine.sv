@@ -374,6 +374,22 @@ module sdram_engine
   // ==========================================================================
   // Each timer has a done flag, registered one cycle ahead like the column
   // gates, so no counter compare sits in front of the command register.
+  // The power-up count is compared a cycle ahead, on its next value.
+  logic count_zero;
+  logic count_warm;
+  logic powerup_done;
+
+  assign powerup_done = count_zero || (warm && count_warm);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_zero <= 15'(POWERUP) == 15'd0;
+      count_warm <= 15'(POWERUP) <= 15'(POWERUP - 8);
+    end else if (state == ST_POWERUP && !powerup_done) begin
+      count_zero <= wait_count - 15'd1 == 15'd0;
+      count_warm <= wait_count - 15'd1 <= 15'(POWERUP - 8);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -443,8 +459,8 @@ module sdram_engine
           c_cke <= 1'b1;
           c_cmd <= C_NOP;
           c_dqm <= 4'hF;
-          if (wait_count == 0 || (warm && wait_count <= 15'(POWERUP - 8))) state <= ST_INIT_PRE;
-          else                                                             wait_count <= wait_count - 1'b1;
+          if (powerup_done) state      <= ST_INIT_PRE;
+          else              wait_count <= wait_count - 1'b1;
         end
         ST_INIT_PRE: begin
           c_cmd     <= C_PRE;

@@ -399,6 +399,50 @@ are listed below.
                tristate registers of the data pins at the far corner
                (seeds 1, 2, 3)                                   up to 10.85 ns
 
+## Run 11: descriptor stage, completion choice, bridge drive state (netlist of commit c3251bf)
+
+The three changes proposed after run 10 were made, each costed in section
+8.4 of the specification (F rises from 7.11 to 7.14 µs, and the default
+limits keep their values): each engine takes its descriptor from a one-entry
+stage in the core, the completion queue registers its round-robin choice
+and loads the record a cycle later, and the bridge drives the data bus from
+a state of its own, so the tristate enables at both corners follow the state
+register alone. The bridge's idle test and the count of words waiting in
+the ring are registered too, and the SDRAM FIFOs decode their Gray
+pointers bit by bit. Utilisation is 50,089 LUT cells (60%), 39,211
+flip-flops, 109 of 208 EBRs and 226 I/O.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 93.48 | 104.72 | 129.07 fail | 143.78 / 147.30 / 137.42 / 155.21 | 186.25 | none flagged |
+| 2 | 91.89 | 102.67 | 139.10 | 150.85 / 155.64 / 149.25 / 154.97 | 179.79 | none flagged |
+| 3 | 97.01 | 107.56 | 133.55 | 150.47 / 133.19 / 153.26 / 143.74 | 179.31 | none flagged |
+| 4 | 91.79 | 106.15 | 132.68 fail | 148.92 / 159.90 / 132.56 / 153.75 | 183.62 | none flagged |
+
+core_clk and bridge_clk met their constraints on every seed, and seeds 2
+and 3 met every clock. The committed seed missed sdram_clk, so the bar was
+not met. Every crossing was within its bound. The sdram_clk paths were
+these:
+
+    seed 1     channel A ref_due -> candidate flags -> hit and shut tests
+               in series -> engine state          2.02 ns logic, 5.73 ns routing
+    seeds 2, 4 channel B reset copy, placed at (40,85) -> engine state at
+               (118,59)                           4.42 ns of routing in one net
+    seed 3     channel A cur_write -> write turn gate -> read done -> read
+               hold full flag                     7.49 ns
+
+The core_clk paths that remain are inside one unit spread over a wide
+region, with about 1.5 to 7 % to spare: an engine's fence list tail
+through its record kind to its owed-word count, from x = 26 to x = 101
+(seed 1), and the host unit's command state through the priority-lane
+valid of channel B and back (seed 2).
+
+Fixes for run 12 (commit ed5cda4): the SDRAM engine registers each
+candidate's first state (column, activate or precharge) with its row flags,
+so a decision selects a registered value; a read completes without the
+write turn gate, and the read hold takes the push at its last LUT; the
+floorplan puts each unit's reset copy in the unit's region.
+
 ## Where the image stands and what would close it
 
 Ten runs were made. Runs 2, 3 and 6 to 10 each removed the path that the run
