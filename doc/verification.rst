@@ -625,10 +625,12 @@ expects and the 32-bit pool words that it compared. The set was run again at
 commit 97dafe9, whose RTL is that of the last place-and-route run, in three
 streams side by side: 28 cases passed and the same four failed as below, and
 revoke_at_miss_compare and ring_full_revoke passed with time-outs of their
-own (6.59 ms in 92 s and 8.51 ms in 113 s). At commit 48de7c9, the last RTL,
-29 cases passed. full_buffer_miss, prefetch_region_end and
-recovery_walk_bound failed as below, and scrub_after_invalidate_same_index
-reached its scrub window and passed.
+own (6.59 ms in 92 s and 8.51 ms in 113 s). At commit 48de7c9, 29 cases
+passed. full_buffer_miss, prefetch_region_end and recovery_walk_bound failed
+as below, and scrub_after_invalidate_same_index reached its scrub window and
+passed. The same 29 cases passed and the same three failed, with the same
+messages, at commits c3251bf, ed5cda4 and 7390a98, which added the timing
+stages of place-and-route runs 11 to 13 (six streams side by side).
 
 ===================================  ======  ===========  ==========  =========  =========
 case                                 result  writes       pool words  simulated  wall time

@@ -34,13 +34,17 @@ out=build/pnr/$key
 mkdir -p "$out"
 ln -sfn "$key" build/pnr/current
 
+# Some seeds never leave the static placer's final legalisation, so each
+# seed has a time limit and a seed stopped by it fails.
+limit=${PNR_LIMIT:-4800}
+
 run_seed() {
   local seed=$1 dir=$out/seed$1
   mkdir -p "$dir"
   [ -f "$dir/done" ] && return 0
   local status=0
   PLACEMENT_OUT=$dir/placement.txt \
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
+  timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
     --lpf constraints/atbara.lpf --pre-place constraints/floorplan.py \
     --post-route scripts/dump_placement.py \
     --placer static --router "$router" --seed "$seed" \

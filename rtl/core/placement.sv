@@ -624,6 +624,9 @@ module placement
   // completions are not waited for.
   logic [9:0]  piece_words;
   logic [11:0] owed;
+  logic [11:0] owed_now;
+  logic [9:0]  owed_add;
+  logic        owed_sub;
   logic        word_taken;
   logic        pieces_done;
   logic        quiesce_seen;
@@ -636,23 +639,30 @@ module placement
 
   always_ff @(posedge clk) piece_words <= 10'((13'(piece_off[2:0]) + piece_len + 13'd7) >> 3);
 
+  // The count takes each cycle's change a cycle late, so the piece decision
+  // does not reach its adder. owed_now is the count up to date.
+  assign owed_now = owed + 12'(owed_add) - 12'(owed_sub);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       owed         <= '0;
+      owed_add     <= '0;
+      owed_sub     <= 1'b0;
       quiesce_seen <= 1'b0;
       quiesce_wait <= 1'b0;
       quiesce_left <= '0;
       quiesce_ack  <= 1'b0;
     end else begin
-      owed <= owed + ((rec_push && rec_kind == PIECE_PLACE) ? 12'(piece_words) : 12'd0)
-                   - 12'(word_taken);
+      owed     <= owed_now;
+      owed_add <= (rec_push && rec_kind == PIECE_PLACE) ? piece_words : 10'd0;
+      owed_sub <= word_taken;
 
       quiesce_seen <= quiesce_req;
       if (!quiesce_req) begin
         quiesce_wait <= 1'b0;
       end else if (!quiesce_seen || quiesce_wait) begin
         quiesce_wait <= !pieces_done;
-        quiesce_left <= owed - 12'(word_taken);
+        quiesce_left <= owed_now - 12'(word_taken);
       end else if (word_taken && quiesce_left != '0) begin
         quiesce_left <= quiesce_left - 12'd1;
       end

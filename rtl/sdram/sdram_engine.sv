@@ -253,7 +253,8 @@ module sdram_engine
   // A flag is cleared for the cycle after its head is popped, so every
   // decision sees the head it acts on.
   logic          p_ok, w_ok, d_ok;
-  state_t        p_go, w_go, d_go;
+  logic          p_hit, w_hit, d_hit;
+  logic          p_shut, w_shut, d_shut;
   logic [PW-1:0] p_write_gap, d_write_gap, d_prio_gap;
   logic [RW-1:0] resp_level;
   logic [RW-1:0] resp_used;
@@ -268,13 +269,6 @@ module sdram_engine
   logic ref_due_next, token_ok_next;
   logic take_ref, take_p, take_w, take_d;
 
-  // first state of an operation, by the state of its bank
-  function automatic state_t row_step(input logic bank_open, input logic row_match);
-    if (bank_open && row_match) return ST_COL;
-    if (!bank_open)             return ST_ACT;
-    return ST_PRE;
-  endfunction
-
   always_ff @(posedge clk) begin
     resp_used  <= resp_level + RW'(hp_waiting);
     read_room  <= (resp_used + RW'(6)) < RW'(RESP_DEPTH) && !hp_full;
@@ -284,9 +278,12 @@ module sdram_engine
               && (p_cmd.kind == CMD_WRITE || (p_cmd.kind == CMD_READ && read_room));
     w_ok   <= w_valid && !w_pop && w_cmd.kind == CMD_WRITE;
     d_ok   <= d_valid && !d_pop && !d_write_gap[PW-1] && !d_prio_gap[PW-1];
-    p_go   <= row_step(open[p_cmd.addr.bank], open_row[p_cmd.addr.bank] == p_cmd.addr.row);
-    w_go   <= row_step(open[w_cmd.addr.bank], open_row[w_cmd.addr.bank] == w_cmd.addr.row);
-    d_go   <= row_step(open[d_addr.bank],     open_row[d_addr.bank]     == d_addr.row);
+    p_hit  <= open[p_cmd.addr.bank] && open_row[p_cmd.addr.bank] == p_cmd.addr.row;
+    w_hit  <= open[w_cmd.addr.bank] && open_row[w_cmd.addr.bank] == w_cmd.addr.row;
+    d_hit  <= open[d_addr.bank]     && open_row[d_addr.bank]     == d_addr.row;
+    p_shut <= !open[p_cmd.addr.bank];
+    w_shut <= !open[w_cmd.addr.bank];
+    d_shut <= !open[d_addr.bank];
   end
 
   // walker lane, drain within its share, writes, then drain in spare time
@@ -573,10 +570,13 @@ module sdram_engine
       if (decide) begin
         col_index <= '0;
         col_last  <= 1'b0;
+        // Only constants are loaded into the state, so synthesis still
+        // recodes it as a state machine (one-hot), which the decision and
+        // column paths depend on.
         if (take_ref)    state <= ST_REF_PRE;
-        else if (take_p) state <= p_go;
-        else if (take_w) state <= w_go;
-        else if (take_d) state <= d_go;
+        else if (take_p) state <= p_hit ? ST_COL : p_shut ? ST_ACT : ST_PRE;
+        else if (take_w) state <= w_hit ? ST_COL : w_shut ? ST_ACT : ST_PRE;
+        else if (take_d) state <= d_hit ? ST_COL : d_shut ? ST_ACT : ST_PRE;
       end
     end
   end

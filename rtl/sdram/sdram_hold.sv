@@ -102,9 +102,16 @@ module sdram_hold #(
     if (respond) seq[answer[IW-1:0]] <= respond_seq;
   end
 
+  // Both levels are kept as nets, so the push enters at the last LUT.
+  (* keep *) logic full_now;
+  (* keep *) logic full_pushed;
+
+  assign full_now    = used >= (IW+1)'(DEPTH - 2);
+  assign full_pushed = used >= (IW+1)'(DEPTH - 3);
+
   always_ff @(posedge clk) begin
     if (rst) full <= 1'b0;
-    else     full <= used >= (IW+1)'(DEPTH - 2) || (push && used >= (IW+1)'(DEPTH - 3));
+    else     full <= full_now || (push && full_pushed);
   end
 
   always_ff @(posedge clk) begin

@@ -121,7 +121,7 @@ MUTANTS = [
      "quiesce_ack <= quiesce_req && (quiesce_ack || port_lost",
      "quiesce_ack <= quiesce_req && (1'b1 || port_lost", "quiesce"),
     ("quiesce_no_drain", "rtl/core/placement.sv",
-     "quiesce_left <= owed - 12'(word_taken);",
+     "quiesce_left <= owed_now - 12'(word_taken);",
      "quiesce_left <= '0;", "quiesce"),
     ("quiesce_idle_busy", "rtl/core/placement.sv",
      "assign pieces_done = state == S_IDLE || state == S_ABORT",

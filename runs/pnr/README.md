@@ -443,6 +443,46 @@ so a decision selects a registered value; a read completes without the
 write turn gate, and the read hold takes the push at its last LUT; the
 floorplan puts each unit's reset copy in the unit's region.
 
+## Run 12: SDRAM decision and reset copies, with and without engine halves (netlist of commit ed5cda4)
+
+The netlist of commit ed5cda4 was placed twice side by side: with the
+floorplan of that commit (12a), and with each placement engine confined to
+the half of the core on its port's side (12b, engines 0 and 1 in columns 22
+to 66, engines 2 and 3 in columns 60 to 104). Seed 1 of 12a and seed 3 of
+12b did not leave the static placer's final legalisation. Their global
+placement ran 3,028 and 1,834 iterations with the LUT overlap held at 12 to
+13 %, where the other seeds stopped after about 650 iterations, and each
+was stopped after 17 and 27 minutes in legalisation.
+
+| run, seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 12a, 1 | stopped in legalisation | | | | | |
+| 12a, 2 | 88.19 fail | 97.69 fail | 151.26 | 142.57 / 148.94 / 154.06 / 153.52 | 167.81 | none flagged |
+| 12a, 3 | 88.55 fail | 99.41 fail | 155.06 | 152.25 / 142.23 / 149.50 / 146.58 | 166.72 | none flagged |
+| 12a, 4 | 72.87 fail | 104.94 | 136.33 | 152.77 / 156.94 / 134.43 / 147.12 | 166.89 | none flagged |
+| 12b, 1 | 100.15 | 103.34 | 145.96 | 150.44 / 151.81 / 137.19 / 150.97 | 193.61 | none flagged |
+| 12b, 2 | 98.91 | 105.16 | 147.30 | 142.03 / 132.36 / 137.51 / 152.60 | 190.44 | none flagged |
+| 12b, 3 | stopped in legalisation | | | | | |
+| 12b, 4 | 94.38 | 106.42 | 144.49 | 144.03 / 141.42 / 144.59 / 142.71 | 185.67 | none flagged |
+
+sdram_clk met its constraint on every routed seed of both runs. Without the
+halves, core_clk failed on every seed on the same kind of path as in runs
+10 and 11, an engine's logic spread across the core:
+
+    12a seed 4  engine 3 record FIFO pointer (50,53) -> reader (60,53)
+                -> record kind (98,69) -> reader (72,53) -> owed-word
+                count (103,74)                 2.56 ns logic, 11.16 ns routing
+
+With the halves, every routed seed met every clock, with core_clk 4.9 to
+11.3 % above its constraint. The bridge paths of 12a run from the write
+burst count through the test that stops a burst to the data pins at the
+far corner (10.06 and 10.24 ns).
+
+Changes for run 13 (commit 7390a98): the floorplan keeps the engine halves,
+and the SDRAM engine compares its power-up count on the count's next value,
+which the out-of-context report of the channel showed in front of the
+engine state.
+
 ## Where the image stands and what would close it
 
 Ten runs were made. Runs 2, 3 and 6 to 10 each removed the path that the run
