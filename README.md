@@ -86,7 +86,8 @@ Met:
 - CI passes on a clean checkout with an empty HOME in 9 min 4 s (commit
   48de7c9), with resets of each domain, drifting and stopped receive clocks,
   lost links and bit errors among its top-level cases.
-- 29 of the 32 top-level cases pass against the model at commit 48de7c9,
+- 29 of the 32 top-level cases pass against the model at commit 0e985dc,
+  the last RTL, as at commit 48de7c9,
   each comparing its completions, events, register reads, ECC counters and
   the whole SDRAM pool (`doc/verification.rst`, section 2.5): writes within,
   across and over several pages, revoked keys, read-only regions, bounds,
@@ -108,31 +109,29 @@ Met:
   models (`runs/sim/coverage.md`, commit dd47aac).
 - No control output is unknown in a 300 µs four-state Icarus run
   (`runs/sim/README.md`, commit c8816ef).
-- On every routed seed of runs 6 to 10 the tool flagged no hold
-  violation, and every clock crossing was within the clock plan's bound
-  (`runs/pnr/README.md`).
+- Place and route of the whole image (run 15, netlist of commit 0e985dc,
+  the last RTL): every clock meets its constraint, setup and hold, on the
+  committed seed and on all three other seeds, with no allow-fail option.
+  core_clk reaches 95.17 to 102.12 MHz against 90 MHz, bridge_clk 100.09 to
+  104.34 MHz against 100 MHz and sdram_clk 165.07 to 171.67 MHz against
+  133.33 MHz. The tool flagged no hold violation, and every clock crossing
+  was within the clock plan's bound (`runs/pnr/README.md`).
 
 Open:
-- No seed meets every clock on the full device. Run 10 (commit 308609c,
-  the last RTL, all four seeds routed) gave core_clk 88.54, 90.96, 88.85 and
-  83.20 MHz against 90 MHz and bridge_clk 92.17, 93.65, 99.84 and 100.69 MHz
-  against 100 MHz; the committed seed misses both. Every other clock met its
-  constraint on every seed. `runs/pnr/README.md` holds each run's cause and
-  fix, the paths that remain and the registered stages that would remove
-  them.
-- The items under known issues.
+- The items under known issues. `runs/pnr/README.md` (run 15) gives the
+  latest place-and-route figures.
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| core_clk on the full device | 83.20 to 90.96 MHz against 90 MHz (run 10), met on one seed of four; the remaining paths run from a port's descriptor FIFO into its placement engine and through the completion queue's choice among four stages (`runs/pnr/README.md`) |
-| bridge_clk on the full device | 92.17 to 100.69 MHz against 100 MHz (run 10), met on one seed of four: the turn rule's idle test feeds the tristate enables of the data pins at both corners of the split bus in one cycle |
+| bridge_clk margin on the full device | 100.09 to 104.34 MHz against 100 MHz (run 15); the record FIFO's block RAM output feeding the framing state sets it on two seeds, and the TXE_N input through the send decision to the data pins on the other two |
+| Static placer legalisation | some seeds never leave the static placer's final legalisation (runs 12 and 14, one seed of four each); `pnr.sh` stops a seed after 80 minutes and fails it |
 | full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
 | recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit 308609c, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |
 | scrub_after_invalidate_same_index | reaches its scrub window only with some RTL timings: it failed at commit 97dafe9 (0 of 12 rounds) and passes at commit 48de7c9; its offsets are tuned to the present timing |
-| `host_block` out of context | bridge_clk 118.5 MHz against 133 MHz (commit 5ff4b83): the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
+| `host_block` out of context | bridge_clk 118.34 MHz against 133 MHz (commit 0e985dc): the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
 | `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss and flush changes |
 | Byte and violation counters for the first 256 regions | not built (a later step of the requirements); the register bus takes targets with several cycles of latency for them |
 | SDRAM channel LUTs | 2,830 against the specification's 2,500 per channel |

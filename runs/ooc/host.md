@@ -97,3 +97,20 @@ region) were timed alone as a unit of their own.
 | unit       | target  | Fmax       | TRELLIS_COMB | TRELLIS_FF |
 |------------|---------|------------|--------------|------------|
 | host_edge  | 120 MHz | 307.13 MHz | 189          | 977        |
+
+## Timing closure changes of the full device (commit 0e985dc)
+
+The completion queue registers its choice before it loads a record, and the
+bridge drives the data bus from a state of its own, registers its idle test
+and keeps a registered count of words waiting in the ring. The unit was
+rerun with `scripts/ooc_all.sh host_block`.
+
+| run | bridge_clk | core_clk   | sdram_clk  | TRELLIS_COMB |
+|-----|------------|------------|------------|--------------|
+| 9   | 118.34 MHz | 121.61 MHz | 187.06 MHz | 4,446        |
+
+bridge_clk still misses its out-of-context target on the same path as run 8,
+the record FIFO's block RAM output (4.26 ns clock to output) through the
+record-type and level test into the framing state (8.45 ns). On the full
+device, where the clock is 100 MHz, bridge_clk met its constraint on every
+routed seed of runs 11, 12b and 13 (`runs/pnr/README.md`).

@@ -52,3 +52,11 @@ Only the default seed was routed. The write path was not changed in run 4 and wa
 The engine now drains its port's descriptor FIFO after a loss and reports
 the writes it aborts. Rerun with the same script and target: 140.71 MHz
 against 120 MHz, 3,428 TRELLIS_COMB and 1,789 TRELLIS_FF.
+
+## 3. Timing closure changes of the full device (commit 0e985dc)
+
+The owed-word count of the quiesce answer now takes each cycle's change a
+cycle late, and the loss flush waits for the port's descriptor FIFO as well
+as its stage. The engine was rerun with `scripts/ooc_all.sh placement`
+(default seed): 152.23 MHz against 120 MHz, 3,443 TRELLIS_COMB, 1,800
+TRELLIS_FF and 149 TRELLIS_RAMW.

@@ -120,3 +120,20 @@ oldest unanswered fence position read into a register in the same way as the
 oldest held entry. Hold time was not checked separately, the full device was
 not routed with these sources, and the LUT count is still above the
 specification's figure.
+
+## 5. Timing closure changes of the full device (commit 0e985dc)
+
+The engine's state, its read hold and its FIFOs were changed for the
+place-and-route runs 11 to 15 of the whole image, and the channel was rerun
+with `scripts/ooc_all.sh sdram_channel` (the same script and targets,
+default seed). The figures are listed below.
+
+| sources | change | sdram_clk | core_clk | TRELLIS_COMB |
+|---|---|---|---|---|
+| 0e985dc | Gray pointers decoded bit by bit, power-up count compared on its next value, read done without the write turn gate, hold full flag with the push at its last LUT | 190.69 MHz | 162.73 MHz | 2,860 |
+| 7390a98 | as above, with each candidate's first state registered and loaded into the state | 156.49 MHz | 163.45 MHz | |
+
+With a register loaded into the state, synthesis did not take the state for
+a state machine and kept it binary, so every state test became a 4-bit
+compare. The decision now loads only constants, and the state is recoded
+one-hot again.

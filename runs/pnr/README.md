@@ -10,7 +10,8 @@ given, and the router is part of the run key. For every seed,
 crossing and the synchronizer check on the netlist). A seed passes only when
 routing finished, every clock meets its setup constraint and the tool flags no
 hold violation. A log without the routed timing report, or with a line the
-parser does not know, fails the seed.
+parser does not know, fails the seed. Since run 14 each seed is stopped
+after 80 minutes (`PNR_LIMIT`), and a stopped seed fails.
 
 ## Hold analysis of nextpnr-ecp5 0.11.1
 
@@ -483,27 +484,109 @@ and the SDRAM engine compares its power-up count on the count's next value,
 which the out-of-context report of the channel showed in front of the
 engine state.
 
-## Where the image stands and what would close it
+## Run 13: engine halves kept (netlist of commit 7390a98)
 
-Ten runs were made. Runs 2, 3 and 6 to 10 each removed the path that the run
-before had shown, and core_clk went from 62.9 to 69.8 MHz (run 2) to 83.2 to
-91.0 MHz (run 10). The best figures are those of run 10, on the last RTL. The
-remaining paths are each one unit's logic stretched across a region
-boundary or a wide region, with 9 to 10 ns of routing, not deep logic. They
-call for three more changes of the same kind, which were not made for lack
-of time:
+All four seeds routed. The summary lines of `pnr.sh` were lost because the
+script was edited while the run read it, so the table below is taken from
+each seed's `figures.txt`.
 
-- The placement engine takes its descriptor from the port's FIFO through a
-  registered stage on its own side of the boundary, so its packet decode
-  starts from a register in the core.
-- The completion queue picks among the four completion stages in two steps,
-  a registered round-robin choice and then the load of the chosen record, so
-  the 174-bit multiplexer does not follow the choice in the same cycle.
-- The bridge registers its turn-rule idle test and drives the tristate
-  enables of each half of the data bus from a register of its own beside
-  that half, and the record FIFO's block RAM output register is switched on.
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 87.60 fail | 103.32 | 144.13 | 131.67 / 146.86 / 151.29 / 139.92 | 182.25 | none flagged |
+| 2 | 88.17 fail | 108.86 | 156.08 | 141.58 / 127.67 / 149.19 / 152.16 | 191.35 | none flagged |
+| 3 | 96.64 | 102.79 | 147.02 | 130.96 / 152.32 / 141.40 / 152.28 | 184.91 | none flagged |
+| 4 | 92.85 | 108.61 | 140.79 | 137.04 / 159.24 / 146.07 / 145.10 | 185.39 | none flagged |
 
-Each adds one cycle in a path whose latency is counted in the specification
-(section 8.4), where the bound of requirement 4 has 0.1 µs left at the
-default limits, so the default backlog limit would fall by about 64 bytes
-for each cycle added in front of a completion.
+Every crossing was within its bound. Seeds 3 and 4 met every clock; the
+committed seed did not. Both misses end in the same place, an engine's
+owed-word count, which quiesce uses:
+
+    seed 1  engine 1 record FIFO pointer -> reader -> list_alloc (47,77)
+            -> record kind (47,52) -> (28,75) -> owed carry chain
+                                           2.51 ns logic, 8.91 ns routing
+    seed 2  engine 3 piece_remain -> page_left -> record kind -> record FIFO
+            write -> owed carry chain      11.34 ns
+
+The SDRAM engine with registered first states met sdram_clk on every seed,
+but out of context the channel fell from 183.55 to 156.49 MHz against
+178 MHz, because synthesis no longer took its state for a state machine
+(a register, not a constant, was loaded into it) and kept it binary.
+
+Fixes for run 15 (commit 0e985dc): the owed-word count adds each cycle's
+change a cycle later, and quiesce reads it brought up to date, so its value
+is unchanged; the SDRAM engine loads only constants into its state again
+(out of context 190.69 MHz), and the read hold's full flag keeps both of
+its levels as nets so the push enters at the last LUT. Run 14 placed the
+SDRAM change alone, side by side with run 15.
+
+## Run 14: SDRAM state machine kept (netlist of commit 7390a98 with the SDRAM sources of 0e985dc)
+
+Run 14 placed the SDRAM change of commit 0e985dc alone, without the
+owed-word change, side by side with run 15. Seed 2 did not leave the final
+legalisation (1,644 global iterations) and was stopped after 20 minutes in
+it, so it is reported as failed.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 94.29 | 100.65 | 162.18 | 155.47 / 150.97 / 159.46 / 143.29 | 194.33 | none flagged |
+| 2 | stopped in legalisation | | | | | |
+| 3 | 87.63 fail | 107.39 | 159.82 | 141.80 / 153.09 / 132.15 / 150.78 | 182.48 | none flagged |
+| 4 | 94.81 | 104.56 | 167.87 | 149.03 / 140.57 / 155.79 / 149.72 | 181.85 | none flagged |
+
+With the state recoded one-hot, sdram_clk rose to 159.8 to 167.9 MHz, from
+140.8 to 156.1 MHz in run 13. Seed 3 missed core_clk on the owed-word count
+of engine 1, as in run 13 (11.41 ns, 8.85 ns of it routing).
+
+## Run 15: owed-word count registered (netlist of commit 0e985dc, the last RTL)
+
+All four seeds routed and met every clock, with the committed LPF, seed
+list and static placer, and no allow-fail option. `placement.png` shows the
+placement of the committed seed 1: ports at the top, channels at the left
+and right edges, the four engines in the two halves of the core, and the
+host and bridge at the bottom. Utilisation is 50,106 LUT cells (60 %),
+39,259 flip-flops, 1,769 distributed RAM cells, 109 of 208 EBRs, 4 of 4
+PLLs, 9 global clocks, 226 I/O, 148 IOLOGIC and 52 SIOLOGIC cells.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 97.34 | 102.39 | 168.12 | 133.82 / 140.10 / 139.65 / 141.30 | 191.35 | none flagged |
+| 2 | 102.12 | 103.42 | 165.86 | 143.53 / 147.15 / 141.90 / 141.80 | 181.49 | none flagged |
+| 3 | 95.17 | 104.34 | 171.67 | 157.11 / 137.85 / 146.84 / 149.70 | 186.43 | none flagged |
+| 4 | 99.83 | 100.09 | 165.07 | 136.87 / 145.99 / 151.98 / 137.85 | 196.39 | none flagged |
+
+The tool flagged no hold violation on any seed. The earliest arrival at a
+register on each clock leaves 0.09 to 0.32 ns above the largest hold time
+for the skew of the clock tree, as in the earlier runs. Every clock crossing
+was within the clock plan's bound (largest on the committed seed: core_clk
+to rgmii3_rxc, 3.89 ns against 8.00 ns), and the netlist check found every
+register input launched by another clock inside a synchronizer or FIFO of
+the library. The paths that set each clock are listed below.
+
+    core_clk    seed 1  engine 2 record FIFO pointer -> reader -> owed-word
+                        increment register (10.27 ns)
+                seed 2  completion stage 0 -> event queue write data (9.79 ns)
+                seed 3  completion stage 0 -> loss-pending flag (10.51 ns)
+                seed 4  engine 2 flush word count -> packet-last enable (10.02 ns)
+    bridge_clk  seeds 1, 4  record FIFO block RAM output (4.26 ns) -> record
+                        test -> framing state (9.77 and 9.99 ns)
+                seeds 2, 3  TXE_N input register -> send -> data pins (9.67
+                        and 9.58 ns)
+
+## Where the image stands
+
+Fifteen runs were made. core_clk went from 62.9 to 69.8 MHz (run 2) to
+95.2 to 102.1 MHz (run 15), and run 15 meets every clock, setup and hold,
+on all four seeds. The changes that decided it were registered stages at
+every region boundary (runs 2 to 11), the engine halves of the core
+region (run 12), and registered decisions inside the engines, the completion
+queue, the bridge and the SDRAM engine where a routed path showed a deep
+cone (runs 9 to 15). Each stage added in front of a completion is costed in
+section 8.4 of the specification.
+
+The margins are small in two places. bridge_clk has 0.09 % to 4.3 % to
+spare, set by the record FIFO's block RAM output feeding the framing state,
+which also fails the host unit's out-of-context target; the block RAM's
+output register would remove it. core_clk has 5.7 % or more, set by deep
+cones inside an engine and by the completion stages' fan-out into the
+host unit. Some seeds never leave the static placer's final legalisation
+(runs 12 and 14), so `pnr.sh` limits each seed to 80 minutes.
