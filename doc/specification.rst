@@ -1027,11 +1027,11 @@ check and translation                         0.18 µs    16 core_clk cycles
 channel behind drain reads and a refresh      1.19 µs    two stripe reads of 71 cycles, one refresh
 last run and fences                           0.13 µs    crossings, tWR, posting
 completion stage                              0.03 µs    the registered stage and the queue's choice
-bridge                                        5.49 µs    crossing, one 66-word drain record, 39
-                                                         completions, 11 events and its own 8 words
-                                                         (474 words), and one turn of 69 cycles
-                                                         toward the host
-fixed total F                                 7.14 µs
+bridge                                        5.50 µs    crossing and head stage, one 66-word drain
+                                                         record, 39 completions, 11 events and its
+                                                         own 8 words (474 words), and one turn of
+                                                         69 cycles toward the host
+fixed total F                                 7.15 µs
 ============================================  =========  ===============================================
 
 Two drain reads are counted because one may have started in idle time and the
@@ -1054,22 +1054,22 @@ has a latency of at most
 
 where t_frame is the time from its header to its last byte, during which the
 backlog is placed. The worst case is the smallest write, for which L / R and
-t_frame vanish, so b / R + p x 4.71 µs must stay within 20 - 7.14 = 12.9 µs.
+t_frame vanish, so b / R + p x 4.71 µs must stay within 20 - 7.15 = 12.9 µs.
 Admission gives p <= R_WALK_LIMIT - 1 and b < R_BACKLOG_LIMIT. The choices are
 listed below.
 
 ===========  ===========  =========================  ====================
 walk limit   walks ahead  time left for the backlog  largest backlog limit
 ===========  ===========  =========================  ====================
-1            0 µs         12.86 µs                   3,667 bytes
-2            4.71 µs      8.15 µs                    2,324 bytes
-3            9.42 µs      3.44 µs                    981 bytes
+1            0 µs         12.85 µs                   3,664 bytes
+2            4.71 µs      8.14 µs                    2,321 bytes
+3            9.42 µs      3.43 µs                    978 bytes
 ===========  ===========  =========================  ====================
 
 A walk limit of 1 refuses each frame behind a waiting frame that enters a new
 page, which is about one frame in three of a 1,440-byte stream, so line rate
 would be lost to RNR replays. A walk limit of 3 allows a backlog of only
-981 bytes, less than one full frame. The defaults are therefore a walk
+978 bytes, less than one full frame. The defaults are therefore a walk
 limit of 2 and a backlog limit of 2,304 bytes. They give a worst latency of
 19.9 µs, and a stall of (2,304 - 1,440) / 117.0 MB/s = 7.4 µs at line rate
 before an RNR, which covers one four-port walk and a half. The terms above

@@ -19,7 +19,8 @@ module async_fifo #(
   input  logic             rd_en,      // pop rd_data when rd_valid
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
-  output logic [ADDR:0]    rd_level    // entries not yet read from the RAM
+  output logic [ADDR:0]    rd_level,   // entries not yet read from the RAM
+  output logic [ADDR:0]    rd_written  // entries written, as seen from the read side
 );
 
   localparam int DEPTH = 1 << ADDR;
@@ -102,7 +103,8 @@ module async_fifo #(
     else        wptr_r <= gray2bin(wptr_gray_r);
   end
 
-  assign rd_level = wptr_r - rptr;
+  assign rd_level   = wptr_r - rptr;
+  assign rd_written = wptr_r;
   assign fetch    = (wptr_r != rptr) && (!rd_valid || rd_en);
 
   always_ff @(posedge rd_clk) begin

@@ -204,7 +204,7 @@ module bridge
     .wr_clk(bridge_clk), .wr_rst(bridge_rst || core_held), .wr_en(cmd_push), .wr_data(entry),
     .wr_full(cmd_full), .wr_level(cmd_wr_unused),
     .rd_clk(core_clk), .rd_rst(core_rst || bridge_held), .rd_en(cmd_pop), .rd_data(cmd_data),
-    .rd_valid(cmd_valid), .rd_level(cmd_rd_unused)
+    .rd_valid(cmd_valid), .rd_level(cmd_rd_unused), .rd_written()
   );
 
   // ==========================================================================
@@ -243,11 +243,16 @@ module bridge
   logic [32:0] rec_head;
   logic        rec_pop;
   logic [9:0]  rec_wr_unused;
-  logic [9:0]  rec_rd_level;
+  logic [9:0]  rec_rd_unused;
+  logic [9:0]  rec_written;
   logic        rec_open;
   logic        rec_skip;
   logic        rec_skip_q;
   logic        rec_whole;
+  logic        rec_seen;
+  logic        fifo_rec_valid;
+  logic [32:0] fifo_rec_head;
+  logic        fifo_rec_pop;
   logic        upstream_flush;
 
   // A record cut by a bridge reset is dropped up to its last word, so the
@@ -267,16 +272,58 @@ module bridge
   async_fifo #(.WIDTH(33), .ADDR(9)) u_rec (
     .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(rec_write && !rec_skip), .wr_data(rec_word),
     .wr_full(rec_full), .wr_level(rec_wr_unused),
-    .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(rec_pop), .rd_data(rec_head),
-    .rd_valid(rec_valid), .rd_level(rec_rd_level)
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(fifo_rec_pop), .rd_data(fifo_rec_head),
+    .rd_valid(fifo_rec_valid), .rd_level(rec_rd_unused), .rd_written(rec_written)
   );
+
+  // The block RAM's clock-to-output leaves too little of the cycle for the
+  // record test and the framing state, so the head is taken from a stage.
+  pipe_stage #(.WIDTH(33)) u_rec_stage (
+    .clk       (bridge_clk),
+    .rst       (bridge_rst || upstream_flush),
+    .in_valid  (fifo_rec_valid),
+    .in_data   (fifo_rec_head),
+    .in_ready  (fifo_rec_pop),
+    .out_valid (rec_valid),
+    .out_data  (rec_head),
+    .out_ready (rec_pop)
+  );
+
+  // The words held, head included, are those written less those taken from
+  // the stage. The test is registered on the written count of the cycle
+  // before, so it can lag an arrival by a cycle but never counts a word
+  // that is not there. Both outcomes of a pop are compared ahead and kept
+  // as nets, so the pop enters at the last LUT.
+  logic [9:0] rec_taken;
+  logic [9:0] rec_held;
+  logic       rec_long_whole;
+  logic       rec_short_whole;
+  (* keep *) logic [1:0] rec_long_next;
+  (* keep *) logic [1:0] rec_short_next;
+
+  assign rec_seen       = rec_valid || fifo_rec_valid;
+  assign rec_held       = rec_written - rec_taken;
+  assign rec_long_next  = {rec_held >= 10'd9, rec_held >= 10'd8};
+  assign rec_short_next = {rec_held >= 10'd3, rec_held >= 10'd2};
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst || upstream_flush) begin
+      rec_taken       <= '0;
+      rec_long_whole  <= 1'b0;
+      rec_short_whole <= 1'b0;
+    end else begin
+      rec_taken       <= rec_taken + 10'(rec_pop);
+      rec_long_whole  <= rec_long_next[rec_pop];
+      rec_short_whole <= rec_short_next[rec_pop];
+    end
+  end
 
   // A record is begun only when all its words have crossed, so a core reset
   // can cut a record in the FIFO but never one on the pins.
   always_comb begin
     case (rec_head[31:28])
-      REC_COMPLETION, REC_EVENT: rec_whole = rec_valid && rec_rd_level >= 10'd7;
-      default:                   rec_whole = rec_valid && rec_rd_level >= 10'd1;
+      REC_COMPLETION, REC_EVENT: rec_whole = rec_valid && rec_long_whole;
+      default:                   rec_whole = rec_valid && rec_short_whole;
     endcase
   end
 
@@ -290,7 +337,7 @@ module bridge
     .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(ticket_write), .wr_data(ticket),
     .wr_full(ticket_full), .wr_level(ticket_wr_unused),
     .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(ticket_pop), .rd_data(ticket_head),
-    .rd_valid(ticket_valid), .rd_level(ticket_rd_unused)
+    .rd_valid(ticket_valid), .rd_level(ticket_rd_unused), .rd_written()
   );
 
   // drain data, one FIFO per channel
@@ -308,7 +355,7 @@ module bridge
       .wr_clk(sdram_clk), .wr_rst(sdram_rst || bridge_held_sdram), .wr_en(drain_valid[c]), .wr_data(drain_data[c]),
       .wr_full(drain_full_unused[c]), .wr_level(drain_wr_unused[c]),
       .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(drain_pop[c]), .rd_data(drain_head[c]),
-      .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c])
+      .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c]), .rd_written()
     );
 
     always_ff @(posedge bridge_clk) begin
@@ -398,7 +445,7 @@ module bridge
         T_RECORD: begin
           if (rec_pop && drain_waiting && starve != 8'hFF) starve <= starve + 8'd1;
           if (rec_pop && rec_head[32]) frame_state <= T_IDLE;
-          if (core_held && !rec_valid) frame_state <= T_IDLE;
+          if (core_held && !rec_seen) frame_state <= T_IDLE;
         end
         T_HEAD0: if (ring_push) frame_state <= T_HEAD1;
         T_HEAD1: begin
@@ -526,7 +573,7 @@ module bridge
   // read.
   always_ff @(posedge bridge_clk) begin
     upstream_idle <= !bridge_rst && ring_send == ring_written && ring_written == ring_fill
-                     && !write_pending && frame_state == T_IDLE && !rec_valid && !drain_waiting;
+                     && !write_pending && frame_state == T_IDLE && !rec_seen && !drain_waiting;
   end
 
   assign may_read = sent[9] || upstream_idle;

@@ -299,7 +299,8 @@ module port_rx
     .rd_en    (fifo_desc_pop),
     .rd_data  (fifo_desc),
     .rd_valid (fifo_desc_valid),
-    .rd_level ()
+    .rd_level (),
+    .rd_written ()
   );
 
   // The engine sits in the core, away from this FIFO, so it takes each
@@ -349,7 +350,8 @@ module port_rx
     .rd_en    (reply_pop),
     .rd_data  (reply),
     .rd_valid (reply_valid),
-    .rd_level ()
+    .rd_level (),
+    .rd_written ()
   );
 
   // ==========================================================================
