@@ -149,6 +149,7 @@ region writes and sweeps        host, core                host state register, r
 
 The place-and-route runs of this floorplan, with the figures of every clock
 on every seed, the paths that set them and the changes that followed each
-run, are recorded in ``runs/pnr/README.md``. With the engine halves and the
-RTL of commit 0e985dc (run 15), every clock meets its constraint on all four
-seeds, and every clock crossing stays within the bound of the clock plan.
+run, are recorded in ``runs/pnr/README.md``. With the engine halves, every
+clock meets its constraint on all four seeds on the RTL of commit 0e985dc
+(run 15), and on three of four seeds on the last RTL (run 17), and every
+clock crossing stays within the bound of the clock plan.

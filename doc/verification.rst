@@ -629,8 +629,9 @@ own (6.59 ms in 92 s and 8.51 ms in 113 s). At commit 48de7c9, 29 cases
 passed. full_buffer_miss, prefetch_region_end and recovery_walk_bound failed
 as below, and scrub_after_invalidate_same_index reached its scrub window and
 passed. The same 29 cases passed and the same three failed, with the same
-messages, at commits c3251bf, ed5cda4 and 7390a98, which added the timing
-stages of place-and-route runs 11 to 13 (six streams side by side).
+messages, at commits c3251bf, ed5cda4, 7390a98, 0e985dc and bcf97be, which
+added the timing stages of place-and-route runs 11 to 17 (six streams side
+by side).
 
 ===================================  ======  ===========  ==========  =========  =========
 case                                 result  writes       pool words  simulated  wall time

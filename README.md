@@ -82,11 +82,12 @@ Met:
   1,769 distributed RAM cells, 38,733 flip-flops, 109 EBRs and 4 PLLs
   (`runs/synth/README.md`, commit a0a1465).
 - Every unit closes out of context at a third above its clock
-  (`runs/ooc/`), except the two listed below.
+  (`runs/ooc/`); the `port_rx` figure was taken with the heap placer, as
+  listed below.
 - CI passes on a clean checkout with an empty HOME in 7 min 19 s (commit
   f64a06c), with resets of each domain, drifting and stopped receive clocks,
   lost links and bit errors among its top-level cases.
-- 29 of the 32 top-level cases pass against the model at commit 0e985dc,
+- 29 of the 32 top-level cases pass against the model at commit bcf97be,
   the last RTL, as at commit 48de7c9,
   each comparing its completions, events, register reads, ECC counters and
   the whole SDRAM pool (`doc/verification.rst`, section 2.5): writes within,
@@ -109,33 +110,33 @@ Met:
   models (`runs/sim/coverage.md`, commit dd47aac).
 - No control output is unknown in a 300 µs four-state Icarus run
   (`runs/sim/README.md`, commit c8816ef).
-- Place and route of the whole image (run 15, netlist of commit 0e985dc,
+- Place and route of the whole image (run 17, netlist of commit bcf97be,
   the last RTL): every clock meets its constraint, setup and hold, on the
-  committed seed and on all three other seeds, with no allow-fail option.
-  core_clk reaches 95.17 to 102.12 MHz against 90 MHz, bridge_clk 100.09 to
-  104.34 MHz against 100 MHz and sdram_clk 165.07 to 171.67 MHz against
-  133.33 MHz. The tool flagged no hold violation, and every clock crossing
-  was within the clock plan's bound (`runs/pnr/README.md`).
+  committed seed and on two of the three other seeds, with no allow-fail
+  option. On those seeds core_clk reaches 98.48 to 102.48 MHz against
+  90 MHz, bridge_clk 100.53 to 104.88 MHz against 100 MHz and sdram_clk
+  159.11 to 170.50 MHz against 133.33 MHz. The tool flagged no hold
+  violation, and every clock crossing was within the clock plan's bound
+  (`runs/pnr/README.md`).
 
 Open:
-- The items under known issues. `runs/pnr/README.md` (run 15) gives the
+- The items under known issues. `runs/pnr/README.md` (run 17) gives the
   latest place-and-route figures.
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| bridge_clk margin on the full device | 100.09 to 104.34 MHz against 100 MHz (run 15); the record FIFO's block RAM output feeding the framing state sets it on two seeds, and the TXE_N input through the send decision to the data pins on the other two |
-| Static placer legalisation | some seeds never leave the static placer's final legalisation (runs 12 and 14, one seed of four each); `pnr.sh` stops a seed after 80 minutes and fails it |
+| bridge_clk on the full device | 99.51 to 104.88 MHz against 100 MHz (run 17): seed 4 misses by 0.5 %, on the send decision that gates every data pin at both corners of the bus, reached from the TXE_N input register or the write burst count; the registered last word of a burst (run 18) could not be placed on the committed seed |
+| Static placer legalisation | some seeds never leave the static placer's final legalisation (one or two of four in runs 12, 14, 16 and 18); `pnr.sh` stops a seed after 80 minutes and fails it |
 | full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
 | recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit 308609c, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |
 | scrub_after_invalidate_same_index | reaches its scrub window only with some RTL timings: it failed at commit 97dafe9 (0 of 12 rounds) and passes at commit 48de7c9; its offsets are tuned to the present timing |
-| `host_block` out of context | bridge_clk 118.34 MHz against 133 MHz (commit 0e985dc): the record FIFO's block RAM output feeds the record-type test of the framing state; the block RAM's output register would remove it |
-| `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss and flush changes |
+| `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss, flush and descriptor-stage changes |
 | Byte and violation counters for the first 256 regions | not built (a later step of the requirements); the register bus takes targets with several cycles of latency for them |
 | SDRAM channel LUTs | 2,830 against the specification's 2,500 per channel |
-| Host unit LUTs | 4,470 TRELLIS_COMB for the bridge and host unit and 189 for the boundary stages, against 4,500 |
+| Host unit LUTs | 4,569 TRELLIS_COMB for the bridge and host unit (commit bcf97be) and 189 for the boundary stages, against 4,500 |
 | External timing | nextpnr does not time I/O paths; every interface budget in `doc/clocks.rst` uses assumed figures, which are marked |
 | Hold | the tool analyses every global clock with zero skew, so its hold check cannot fail on this design; the margin left for the skew of the clock tree is 0.09 to 0.32 ns and has no tool figure |
 | Race cases | the offsets of the race cases are tuned to the present timing; a case whose race is no longer reached fails with that reason rather than passing |

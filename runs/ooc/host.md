@@ -111,6 +111,24 @@ rerun with `scripts/ooc_all.sh host_block`.
 
 bridge_clk still misses its out-of-context target on the same path as run 8,
 the record FIFO's block RAM output (4.26 ns clock to output) through the
-record-type and level test into the framing state (8.45 ns). On the full
-device, where the clock is 100 MHz, bridge_clk met its constraint on every
-routed seed of runs 11, 12b and 13 (`runs/pnr/README.md`).
+record-type and level test into the framing state (8.45 ns).
+
+## Record head stage (place-and-route runs 16 to 18)
+
+The bridge now takes the record head from a two-entry stage, and the test
+that a whole record has crossed uses a registered count of the words held.
+Each form was rerun with `scripts/ooc.sh host_block` and the same targets.
+
+| run | form of the whole-record test | bridge_clk | core_clk | sdram_clk |
+|-----|-------------------------------|------------|----------|-----------|
+| 10  | skid entry, FIFO output and RAM level added | 128.19 MHz | 131.80 MHz | 215.80 MHz |
+| 11  | RAM level against three thresholds | 131.35 MHz | 126.10 MHz | 211.86 MHz |
+| 12  | count of words held, pop inside its adder | 119.10 MHz | 130.19 MHz | 207.94 MHz |
+| 13  | count of words held, both outcomes of a pop compared ahead | 139.39 MHz | 132.98 MHz | 216.83 MHz |
+| 14  | run 13 with the last word of a write burst registered | 144.89 MHz | 126.89 MHz | 226.60 MHz |
+
+Runs 13 and 14 meet every target. Run 13 is the committed form (commit
+bcf97be), with 4,569 TRELLIS_COMB and 2,418 TRELLIS_FF. Run 14, the sources
+of place-and-route run 18, was not kept. Run 10 ended on the level subtract
+and the sum, run 12 on the ring's room through the pop into the count's
+adder.

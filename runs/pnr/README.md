@@ -537,13 +537,10 @@ With the state recoded one-hot, sdram_clk rose to 159.8 to 167.9 MHz, from
 140.8 to 156.1 MHz in run 13. Seed 3 missed core_clk on the owed-word count
 of engine 1, as in run 13 (11.41 ns, 8.85 ns of it routing).
 
-## Run 15: owed-word count registered (netlist of commit 0e985dc, the last RTL)
+## Run 15: owed-word count registered (netlist of commit 0e985dc)
 
 All four seeds routed and met every clock, with the committed LPF, seed
-list and static placer, and no allow-fail option. `placement.png` shows the
-placement of the committed seed 1: ports at the top, channels at the left
-and right edges, the four engines in the two halves of the core, and the
-host and bridge at the bottom. Utilisation is 50,106 LUT cells (60 %),
+list and static placer, and no allow-fail option. Utilisation is 50,106 LUT cells (60 %),
 39,259 flip-flops, 1,769 distributed RAM cells, 109 of 208 EBRs, 4 of 4
 PLLs, 9 global clocks, 226 I/O, 148 IOLOGIC and 52 SIOLOGIC cells.
 
@@ -572,21 +569,92 @@ the library. The paths that set each clock are listed below.
                 seeds 2, 3  TXE_N input register -> send -> data pins (9.67
                         and 9.58 ns)
 
+## Run 16: record head stage in the bridge (netlist of commit 917e82f with a first form of the bridge change)
+
+The bridge takes the head of its record FIFO from a two-entry stage, so the
+block RAM's 4.26 ns clock-to-output no longer reaches the framing state, and
+section 8.4 of the specification counts the stage (F 7.15 µs, walk limit 2
+allows 2,321 bytes). In this first form the whole-record test added the
+stage's skid entry, the FIFO output and the RAM level. Seed 3 did not leave
+the final legalisation (1,472 global iterations) and was stopped after 20
+minutes in it.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 95.28 | 102.72 | 163.37 | 148.54 / 142.45 / 146.16 / 150.51 | 184.50 | none flagged |
+| 2 | 95.57 | 106.16 | 162.79 | 148.21 / 143.45 / 149.43 / 142.49 | 183.76 | none flagged |
+| 3 | stopped in legalisation | | | | | |
+| 4 | 91.42 | 107.74 | 162.89 | 154.13 / 159.69 / 148.24 / 130.38 | 188.82 | none flagged |
+
+The record path left bridge_clk, which is now set on every routed seed by
+TXE_N through the send decision to the data pins (9.28 to 9.73 ns). Out of
+context the host block reached 128.19 MHz against 133 MHz, on the level
+subtract and the sum of the three counts. The form of run 17 compares a
+count of the words held, the words written less the words taken from the
+stage, registered on the written count of the cycle before, with both
+outcomes of a pop compared ahead; the host block then reaches 139.39 MHz.
+Two forms in between were timed out of context only: thresholds on the RAM
+level (131.35 MHz) and the pop inside the count's adder (119.10 MHz).
+
+## Run 17: whole-record test on a registered count (netlist of commit bcf97be, the last RTL)
+
+The bridge keeps the head stage of run 16, and tests that a whole record has
+crossed on a registered count of the words held, as described under run 16.
+Utilisation is 50,155 LUT cells (60 %), 39,339 flip-flops, 1,769
+distributed RAM cells, 109 of 208 EBRs, 4 of 4 PLLs, 9 global clocks and
+226 I/O. The tool flagged no hold violation on any seed, the earliest
+arrivals leave 0.09 to 0.32 ns above the largest hold time, and the netlist
+check found every register input launched by another clock inside a
+synchronizer or FIFO of the library (rerun on this netlist after the run).
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 100.35 | 101.65 | 159.11 | 139.14 / 149.05 / 152.18 / 139.72 | 181.36 | none flagged |
+| 2 | 102.48 | 104.88 | 170.50 | 144.68 / 155.55 / 154.97 / 144.80 | 185.56 | none flagged |
+| 3 | 98.48 | 100.53 | 168.55 | 142.63 / 145.52 / 147.73 / 144.32 | 181.85 | none flagged |
+| 4 | 100.41 | 99.51 fail | 151.35 | 127.24 / 149.12 / 152.95 / 145.24 | 195.08 | none flagged |
+
+Seeds 1 to 3 met every clock, and every crossing was within its bound.
+bridge_clk missed by 0.5 % on seed 4, on the write burst count: its test
+for the last word of a burst (two LUT levels) feeds the decision to stop the
+burst and send, which gates every data pin at both corners.
+
+    bridge_clk  seeds 1, 2  TXE_N input register -> send -> data pins
+                        (9.84 and 9.53 ns)
+                seeds 3, 4  burst count -> last-word test -> stop and send
+                        -> data pins (9.95 and 10.05 ns)
+
+Fix for run 18: the last word of a burst is a register of its own.
+
+## Run 18: last word of a burst registered (netlist of commit bcf97be with that change)
+
+Seeds 1 and 2 did not leave the final legalisation (1,313 and 654 global
+iterations) and were stopped after 7 and 12 minutes in it, so run 18 cannot
+meet the bar on the committed seed and its change was not kept. Seeds 3 and
+4 were left to finish for their figures, which are not part of the result.
+
 ## Where the image stands
 
-Fifteen runs were made. core_clk went from 62.9 to 69.8 MHz (run 2) to
-95.2 to 102.1 MHz (run 15), and run 15 meets every clock, setup and hold,
-on all four seeds. The changes that decided it were registered stages at
-every region boundary (runs 2 to 11), the engine halves of the core
-region (run 12), and registered decisions inside the engines, the completion
-queue, the bridge and the SDRAM engine where a routed path showed a deep
-cone (runs 9 to 15). Each stage added in front of a completion is costed in
-section 8.4 of the specification.
+Eighteen runs were made. core_clk went from 62.9 to 69.8 MHz (run 2) to
+98.5 to 102.5 MHz (run 17). Run 17, on the netlist of the last RTL (commit
+bcf97be), meets every clock, setup and hold, on the committed seed 1 and on
+seeds 2 and 3, with no allow-fail option; seed 4 misses bridge_clk by 0.5 %.
+`placement.png` shows the placement of its committed seed: ports at the
+top, channels at the left and right edges, the four engines in the two
+halves of the core, and the host and bridge at the bottom. Run 15, on the
+RTL before the bridge's record stage, met every clock on all four seeds.
 
-The margins are small in two places. bridge_clk has 0.09 % to 4.3 % to
-spare, set by the record FIFO's block RAM output feeding the framing state,
-which also fails the host unit's out-of-context target; the block RAM's
-output register would remove it. core_clk has 5.7 % or more, set by deep
-cones inside an engine and by the completion stages' fan-out into the
-host unit. Some seeds never leave the static placer's final legalisation
-(runs 12 and 14), so `pnr.sh` limits each seed to 80 minutes.
+The changes that decided it were registered stages at every region boundary
+(runs 2 to 11), the engine halves of the core region (run 12), and
+registered decisions inside the engines, the completion queue, the bridge
+and the SDRAM engine where a routed path showed a deep cone (runs 9 to 17).
+Each stage added in front of a completion is costed in section 8.4 of the
+specification.
+
+bridge_clk has the smallest margin, 0.5 % to 4.9 % on seeds 1 to 3 of run
+17, and seed 4 misses it by 0.5 %. It is set by the send decision that gates every data pin at both
+corners of the bus, reached from the TXE_N input register or from the
+write burst count. Registering the burst's last word (run 18) was not
+placed to the end on the committed seed. Some seeds never leave the static
+placer's final legalisation (one or two of four in runs 12, 14, 16 and 18),
+so `pnr.sh` limits each seed to 80 minutes.
