@@ -47,8 +47,8 @@ top-level cases `smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and
 ten short cases of resets of each domain, drifting and stopped receive
 clocks, lost links and bit errors (target `short`) against the model,
 synthesize the whole design, pack it for the device, and run the
-planted-bug check of `tests/mutants.tsv`. The run took 7 min 19 s on a clean
-checkout of commit f64a06c with an empty HOME.
+planted-bug check of `tests/mutants.tsv`. The run took 8 min 16 s on a clean
+checkout of commit 929bd31 with an empty HOME.
 
 Runs outside CI:
 
@@ -84,8 +84,8 @@ Met:
 - Every unit closes out of context at a third above its clock
   (`runs/ooc/`); the `port_rx` figure was taken with the heap placer, as
   listed below.
-- CI passes on a clean checkout with an empty HOME in 7 min 19 s (commit
-  f64a06c), with resets of each domain, drifting and stopped receive clocks,
+- CI passes on a clean checkout with an empty HOME in 8 min 16 s (commit
+  929bd31), with resets of each domain, drifting and stopped receive clocks,
   lost links and bit errors among its top-level cases.
 - 29 of the 32 top-level cases pass against the model at commit bcf97be,
   the last RTL, as at commit 48de7c9,
