@@ -127,7 +127,7 @@ Open:
 
 | item | reason |
 |---|---|
-| bridge_clk on the full device | 99.51 to 104.88 MHz against 100 MHz (run 17): seed 4 misses by 0.5 %, on the send decision that gates every data pin at both corners of the bus, reached from the TXE_N input register or the write burst count; the registered last word of a burst (run 18) could not be placed on the committed seed |
+| bridge_clk on the full device | 99.51 to 104.88 MHz against 100 MHz (run 17): seed 4 misses by 0.5 %, on the send decision that gates every data pin at both corners of the bus, reached from the TXE_N input register or the write burst count; the registered last word of a burst gave 108.93 and 113.16 MHz on the two seeds of run 18 that placed, but its committed seed never left legalisation, so it was not kept |
 | Static placer legalisation | some seeds never leave the static placer's final legalisation (one or two of four in runs 12, 14, 16 and 18); `pnr.sh` stops a seed after 80 minutes and fails it |
 | full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
 | Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |

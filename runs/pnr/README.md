@@ -633,6 +633,16 @@ iterations) and were stopped after 7 and 12 minutes in it, so run 18 cannot
 meet the bar on the committed seed and its change was not kept. Seeds 3 and
 4 were left to finish for their figures, which are not part of the result.
 
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
+|---|---|---|---|---|---|---|
+| 1 (committed) | stopped in legalisation | | | | | |
+| 2 | stopped in legalisation | | | | | |
+| 3 | 94.94 | 108.93 | 156.52 | 135.96 / 144.91 / 161.50 / 143.72 | 188.93 | none flagged |
+| 4 | 98.54 | 113.16 | 154.06 | 127.44 / 134.88 / 148.37 / 144.80 | 195.89 | none flagged |
+
+On both seeds that placed, bridge_clk had 8.9 % and 13.2 % to spare, so the
+registered burst end is the next change for the bridge margin.
+
 ## Where the image stands
 
 Eighteen runs were made. core_clk went from 62.9 to 69.8 MHz (run 2) to
