@@ -576,10 +576,29 @@ module bridge
                      && !write_pending && frame_state == T_IDLE && !rec_seen && !drain_waiting;
   end
 
+  // last word of a burst, registered
+  logic burst_last;
+
+  always_ff @(posedge bridge_clk) begin
+    burst_last <= !bridge_rst && !(pin_state == P_IDLE || pin_state == P_DRIVE)
+                  && burst == 6'(BURST - 2);
+  end
+
+  // Send decision without the pin flag, one copy per half of the bus. A word
+  // goes when the copy is set and TXE_N is low, and a reject needs TXE_N
+  // high, so the flag meets each data register through a single LUT.
+  (* keep *) logic send_go_low;
+  (* keep *) logic send_go_high;
+  logic            send_go;
+
+  assign send_go      = pin_state == P_WRITE && ring_more && !(want_read_q && sent[9] && burst_last);
+  assign send_go_low  = send_go;
+  assign send_go_high = send_go;
+
   assign may_read = sent[9] || upstream_idle;
-  assign stop_write = !ring_more || (want_read_q && (txe_q || (sent[9] && burst == 6'(BURST - 1))));
-  assign stop_read  = !want_read || (want_write && burst == 6'(BURST - 1));
-  assign send       = pin_state == P_WRITE && !stop_write && !txe_q && !reject;
+  assign stop_write = !ring_more || (want_read_q && (txe_q || (sent[9] && burst_last)));
+  assign stop_read  = !want_read || (want_write && burst_last);
+  assign send       = send_go && !txe_q;
 
   // next state and pin values
   // The bus is driven from a state of its own, a cycle ahead of the first
@@ -650,7 +669,11 @@ module bridge
   end
 
   // DATA keeps the last word sent, and BE is always 0xF
-  assign data_out = send ? ring[ring_send[2:0]] : data_q;
+  logic [31:0] ring_word_out;
+
+  assign ring_word_out   = ring[ring_send[2:0]];
+  assign data_out[15:0]  = (send_go_low  && !txe_q) ? ring_word_out[15:0]  : data_q[15:0];
+  assign data_out[31:16] = (send_go_high && !txe_q) ? ring_word_out[31:16] : data_q[31:16];
   assign be_out   = 4'hF;
 
   always_ff @(posedge bridge_clk) begin
