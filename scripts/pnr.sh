@@ -34,6 +34,11 @@ out=build/pnr/$key
 mkdir -p "$out"
 ln -sfn "$key" build/pnr/current
 
+# the run keeps its own netlist, so a later synthesis cannot change what
+# the crossing check reads
+cp "$json" "$out/atbara_top.json"
+json=$out/atbara_top.json
+
 # Some seeds never leave the static placer's final legalisation, so each
 # seed has a time limit and a seed stopped by it fails.
 limit=${PNR_LIMIT:-4800}
@@ -49,7 +54,7 @@ run_seed() {
     --post-route scripts/dump_placement.py \
     --placer static --router "$router" --seed "$seed" \
     --report "$dir/report.json" --detailed-timing-report \
-    --textcfg "$dir/atbara.config" -l "$dir/pnr.log" -q > /dev/null 2>&1 || status=$?
+    --textcfg "$dir/atbara.config" --write "$dir/routed.json" -l "$dir/pnr.log" -q > /dev/null 2>&1 || status=$?
   echo "$status" > "$dir/status"
   touch "$dir/done"
 }
