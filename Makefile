@@ -35,7 +35,8 @@ flow-check:
 	$(PYTHON) scripts/check_flow.py
 
 mutants-test:
-	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py tests/test_pnr_report.py tests/test_check_cdc.py
+	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py tests/test_pnr_report.py tests/test_check_cdc.py \
+	  tests/test_release_record.py
 
 refmodel-test:
 	cd refmodel && $(PYTHON) -m pytest -q tests
@@ -99,7 +100,11 @@ ooc:
 model:
 	$(MAKE) -C model model
 
-release: ci top icarus coverage netlist full pnr ooc model unit-mutants
+# every sign-off stage from a clean checkout, with one record under runs/release
+VERSION ?= 1.0
+
+release:
+	bash scripts/release.sh $(VERSION)
 
 clean:
 	rm -rf build/*

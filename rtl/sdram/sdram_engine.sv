@@ -573,10 +573,21 @@ module sdram_engine
         // Only constants are loaded into the state, so synthesis still
         // recodes it as a state machine (one-hot), which the decision and
         // column paths depend on.
-        if (take_ref)    state <= ST_REF_PRE;
-        else if (take_p) state <= p_hit ? ST_COL : p_shut ? ST_ACT : ST_PRE;
-        else if (take_w) state <= w_hit ? ST_COL : w_shut ? ST_ACT : ST_PRE;
-        else if (take_d) state <= d_hit ? ST_COL : d_shut ? ST_ACT : ST_PRE;
+        if (take_ref) begin
+          state <= ST_REF_PRE;
+        end else if (take_p) begin
+          if (p_hit)       state <= ST_COL;
+          else if (p_shut) state <= ST_ACT;
+          else             state <= ST_PRE;
+        end else if (take_w) begin
+          if (w_hit)       state <= ST_COL;
+          else if (w_shut) state <= ST_ACT;
+          else             state <= ST_PRE;
+        end else if (take_d) begin
+          if (d_hit)       state <= ST_COL;
+          else if (d_shut) state <= ST_ACT;
+          else             state <= ST_PRE;
+        end
       end
     end
   end

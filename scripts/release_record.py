@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+# ============================================================================
+# release_record.py : release record from the stage logs
+# ============================================================================
+"""Writes the release record from build/release. Exits nonzero when a stage
+has no status or log, when a log has no line that its stage must print, or
+when any stage misses its bar. The record is written in every case."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+STAGES = ["ci", "top", "full", "coverage", "netlist", "icarus", "model",
+          "unit-mutants", "ooc", "pnr", "bitstream"]
+
+BARS = {
+    "ci": "every CI group passes",
+    "top": "every top-level case passes against the model",
+    "full": "every full-length case passes its bars",
+    "coverage": "90% of the RTL's lines",
+    "netlist": "smoke passes on the synthesized netlist",
+    "icarus": "no unknown control output after reset (300 µs)",
+    "model": "both models pass and every planted fault is caught",
+    "unit-mutants": "every planted fault of the placement bench is caught",
+    "ooc": "every unit a third above its clock",
+    "pnr": "every clock, setup and hold, on the committed seed and two of the three others",
+    "bitstream": "the committed seed's routed design packs",
+}
+
+
+# ============================================================================
+# Log readers
+# ============================================================================
+def counts(text):
+    found = re.findall(r"^(\d+) passed, (\d+) failed", text, re.M)
+    if not found:
+        return None
+    passed, failed = found[-1]
+    return int(passed), int(failed)
+
+
+def lines_of(text, pattern):
+    return [line.rstrip() for line in text.splitlines() if re.search(pattern, line)]
+
+
+def read_pnr(text, committed):
+    seeds = {}
+    seed = None
+    for line in text.splitlines():
+        match = re.match(r"seed (\d+): nextpnr exit (\d+)", line)
+        if match:
+            seed = match.group(1)
+            seeds[seed] = {"exit": int(match.group(2)), "lines": [], "result": None}
+            continue
+        if seed is None:
+            continue
+        if re.match(r"\s+(bridge_clk|core_clk|sdram_clk|tx_clk|rgmii\d_rxc)\s", line):
+            seeds[seed]["lines"].append(line.strip())
+        match = re.match(r"\s+result: (\w+)", line)
+        if match and seeds[seed]["result"] is None:
+            seeds[seed]["result"] = match.group(1)
+        match = re.match(r"\s+crossings: (\w+)", line)
+        if match:
+            seeds[seed]["crossings"] = match.group(1)
+    keys = re.search(r"pnr: synth (\w+), pnr (\w+)", text)
+    others = [s for s in seeds if s != committed and seeds[s]["result"] == "pass"]
+    met = seeds.get(committed, {}).get("result") == "pass" and len(others) >= 2
+    return seeds, keys, met
+
+
+# ============================================================================
+# Record
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("record")
+    args = parser.parse_args()
+    folder = pathlib.Path(args.folder)
+
+    errors = []
+    results = {}
+    for name in STAGES:
+        status = folder / f"{name}.status"
+        log = folder / f"{name}.log"
+        if not status.is_file() or not log.is_file():
+            errors.append(f"{name}: no status or log")
+            results[name] = {"status": None, "wall": 0, "text": ""}
+            continue
+        code, start, end = (int(x) for x in status.read_text().split())
+        results[name] = {"status": code, "wall": end - start,
+                         "text": log.read_text(errors="replace")}
+
+    commit = (folder / "commit.txt").read_text().strip()
+    version = (folder / "version.txt").read_text().strip()
+    committed = pathlib.Path("constraints/seed").read_text().strip()
+    out = []
+    misses = []
+
+    # stage summaries
+    rows = []
+    for name in STAGES:
+        result = results[name]
+        text = result["text"]
+        figure = ""
+        met = result["status"] == 0
+        if name in ("ci", "top", "full", "ooc", "netlist", "icarus"):
+            found = counts(text)
+            if found is None:
+                errors.append(f"{name}: no pass count in its log")
+                met = False
+            else:
+                figure = f"{found[0]} passed, {found[1]} failed"
+                met = met and found[1] == 0
+        elif name == "coverage":
+            total = re.findall(r"^total\s+\d+\s+\d+\s+([\d.]+)%", text, re.M)
+            if not total:
+                errors.append("coverage: no total line")
+                met = False
+            else:
+                figure = f"{total[-1]}% of lines"
+                met = met and float(total[-1]) >= 90.0
+        elif name == "model":
+            verdicts = lines_of(text, r"PASS|FAIL|caught|missed")
+            figure = f"{len(verdicts)} verdict lines"
+            if not verdicts:
+                errors.append("model: no verdict lines")
+                met = False
+        elif name == "unit-mutants":
+            caught = re.findall(r"(\d+) of (\d+) (?:planted faults )?caught", text)
+            figure = f"{caught[-1][0]} of {caught[-1][1]} caught" if caught else "exit status only"
+        elif name == "pnr":
+            seeds, keys, pnr_met = read_pnr(text, committed)
+            if not seeds or keys is None:
+                errors.append("pnr: no seed figures or keys")
+                met = False
+            else:
+                passing = [s for s in seeds if seeds[s]["result"] == "pass"]
+                figure = f"{len(passing)} of {len(seeds)} seeds meet every clock"
+                met = pnr_met
+        elif name == "bitstream":
+            digest = re.findall(r"^([0-9a-f]{64})\s", text, re.M)
+            if not digest:
+                errors.append("bitstream: no SHA-256")
+                met = False
+            else:
+                figure = f"SHA-256 {digest[-1]}"
+        if not met:
+            misses.append(name)
+        minutes = result["wall"] / 60
+        rows.append(f"| {name} | {BARS[name]} | {'met' if met else 'MISS'} | {figure} | {minutes:.1f} min |")
+
+    out.append(f"# Release {version}")
+    out.append("")
+    out.append(f"Generated by `scripts/release_record.py` from the logs of `scripts/release.sh`, "
+               f"run on a clean checkout of commit {commit[:12]} with an empty build folder, "
+               f"from {(folder / 'start.txt').read_text().strip()} to {(folder / 'end.txt').read_text().strip()}.")
+    out.append("")
+    out.append("## Stages")
+    out.append("")
+    out.append("Each stage is listed with its bar, its result and its wall time.")
+    out.append("")
+    out.append("| stage | bar | result | figure | wall |")
+    out.append("|---|---|---|---|---|")
+    out.extend(rows)
+    out.append("")
+
+    # per-case lines
+    for name, pattern in (("top", r"^(PASS|FAIL) "), ("full", r"^(PASS|FAIL) "),
+                          ("ooc", r"^(PASS|FAIL) |Max frequency|ooc:"), ("ci", r"^(PASS|FAIL) "),
+                          ("model", r"PASS|FAIL|caught|missed")):
+        picked = lines_of(results[name]["text"], pattern)
+        if picked:
+            out.append(f"## {name}")
+            out.append("")
+            out.append("```")
+            out.extend(line[:160] for line in picked)
+            out.append("```")
+            out.append("")
+
+    # place and route
+    seeds, keys, _ = read_pnr(results["pnr"]["text"], committed)
+    out.append("## Place and route")
+    out.append("")
+    if keys:
+        out.append(f"Synthesis key {keys.group(1)}, place-and-route key {keys.group(2)}, "
+                   f"committed seed {committed}.")
+        out.append("")
+    for seed, data in seeds.items():
+        out.append(f"Seed {seed}: nextpnr exit {data['exit']}, result {data['result']}, "
+                   f"crossings {data.get('crossings', 'not reported')}.")
+        out.append("")
+        out.append("```")
+        out.extend(data["lines"])
+        out.append("```")
+        out.append("")
+
+    out.append("## Misses")
+    out.append("")
+    if misses or errors:
+        out.append("The stages below missed their bar or could not be read.")
+        out.append("")
+        out.extend(f"- {name}" for name in misses)
+        out.extend(f"- {error}" for error in errors)
+    else:
+        out.append("Every stage met its bar.")
+    out.append("")
+
+    record = pathlib.Path(args.record)
+    record.parent.mkdir(parents=True, exist_ok=True)
+    record.write_text("\n".join(out))
+    print(f"release_record: {record}, {len(misses)} stages missed, {len(errors)} unread")
+    return 1 if misses or errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,103 @@
+# ============================================================================
+# test_release_record.py : release record on good and bad stage logs
+# ============================================================================
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "release_record.py"
+
+PNR = """seed 1: nextpnr exit 0
+  bridge_clk     100.00   108.93   pass  0 flagged
+  result: pass
+  crossings: pass
+seed 2: nextpnr exit 0
+  result: pass
+seed 3: nextpnr exit 0
+  result: pass
+seed 4: nextpnr exit 1
+  result: FAIL
+pnr: synth 0123456789abcdef, pnr fedcba9876543210, router1
+pnr: passed
+"""
+
+LOGS = {
+    "ci": "PASS lint (3 s)\n11 passed, 0 failed\n",
+    "top": "PASS smoke (20 s)\n1 passed, 0 failed\n",
+    "full": "PASS req2_256 (60 s)\n1 passed, 0 failed\n",
+    "coverage": "total                               100       95   95.0%\n",
+    "netlist": "PASS smoke (90 s)\n1 passed, 0 failed\n",
+    "icarus": "PASS smoke (300 s)\n1 passed, 0 failed\n",
+    "model": "transport: PASS\nlookup_bug1: caught\n",
+    "unit-mutants": "40 of 40 caught\n",
+    "ooc": "PASS placement\n  Info: Max frequency for clock 'clk': 150.00 MHz\n1 passed, 0 failed\n",
+    "pnr": PNR,
+    "bitstream": "0" * 64 + "  build/release/atbara.bit\n",
+}
+
+
+def make(tmp, logs, statuses=None):
+    folder = tmp / "release"
+    folder.mkdir()
+    for name, text in logs.items():
+        (folder / f"{name}.log").write_text(text)
+        status = (statuses or {}).get(name, 0)
+        (folder / f"{name}.status").write_text(f"{status} 100 160\n")
+    (folder / "commit.txt").write_text("abcdef0123456789\n")
+    (folder / "version.txt").write_text("1.0\n")
+    (folder / "start.txt").write_text("start\n")
+    (folder / "end.txt").write_text("end\n")
+    return folder
+
+
+def run(folder, tmp):
+    record = tmp / "record.md"
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder), str(record)],
+                            cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, record.read_text()
+
+
+def test_all_met(tmp_path):
+    code, text = run(make(tmp_path, LOGS), tmp_path)
+    assert code == 0, text
+    assert "Every stage met its bar." in text
+    assert "fedcba9876543210" in text
+
+
+def test_missing_stage_fails(tmp_path):
+    logs = dict(LOGS)
+    del logs["coverage"]
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "coverage: no status or log" in text
+
+
+def test_failed_case_is_a_miss(tmp_path):
+    logs = dict(LOGS, top="PASS smoke (20 s)\nFAIL race (30 s)\n1 passed, 1 failed\n")
+    code, text = run(make(tmp_path, logs, {"top": 1}), tmp_path)
+    assert code == 1
+    assert "| top |" in text and "MISS" in text
+
+
+def test_pnr_needs_two_other_seeds(tmp_path):
+    logs = dict(LOGS, pnr=PNR.replace("seed 3: nextpnr exit 0\n  result: pass",
+                                      "seed 3: nextpnr exit 1\n  result: FAIL"))
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "- pnr" in text
+
+
+def test_low_coverage_is_a_miss(tmp_path):
+    logs = dict(LOGS, coverage="total                               100       80   80.0%\n")
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "- coverage" in text
+
+
+def test_unparsed_log_fails(tmp_path):
+    logs = dict(LOGS, top="nothing useful here\n")
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "top: no pass count" in text
