@@ -36,7 +36,7 @@ flow-check:
 
 mutants-test:
 	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py tests/test_pnr_report.py tests/test_check_cdc.py \
-	  tests/test_release_record.py
+	  tests/test_release_record.py tests/test_check_hold_skew.py
 
 refmodel-test:
 	cd refmodel && $(PYTHON) -m pytest -q tests
@@ -47,13 +47,16 @@ unit:
 smoke:
 	scripts/sim_top.sh -s verilator smoke tag_reuse walks_ahead
 
-# resets of each domain, drifting and lost clocks, bit errors
+# resets of each domain, drifting and lost clocks, bit errors, a full buffer,
+# the host stream across resets, a disabled port and the receive counters
 SHORT_CASES = sdram_reset_replay reset_each_domain rx_clock_faults ecc_single_corrected \
               ecc_double_translation four_links_down core_reset_sync ring_recovery \
-              pte_write_then_invalidate_then_miss quiesce_after_revoke
+              pte_write_then_invalidate_then_miss quiesce_after_revoke full_buffer_miss \
+              record_cut_core_reset drain_across_reset command_cut_bridge_reset \
+              port_disabled_write_open receive_counters
 
 short:
-	SIM_RUNS=build/short scripts/sim_top.sh -s verilator $(SHORT_CASES)
+	SIM_RUNS=build/short SIM_PARALLEL=4 scripts/sim_top.sh -s verilator $(SHORT_CASES)
 
 synth:
 	scripts/synth.sh
@@ -69,8 +72,10 @@ mutants:
 # ----------------------------------------------------------------------------
 TOP_CASES = $(filter-out common,$(notdir $(basename $(wildcard tests/cases/top/*.py))))
 
+TOP_PARALLEL ?= 6
+
 top:
-	scripts/sim_top.sh -s verilator $(TOP_CASES)
+	SIM_PARALLEL=$(TOP_PARALLEL) scripts/sim_top.sh -s verilator $(TOP_CASES)
 
 # the three fills of requirement 2 are the longest, so they start first
 FULL_ALL   = $(filter-out stream,$(notdir $(basename $(wildcard tests/cases/full/*.py))))

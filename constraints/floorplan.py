@@ -15,8 +15,8 @@
 from collections import Counter
 
 regions = {
-    "ports_left":  (2, 1, 63, 30),
-    "ports_right": (64, 1, 124, 30),
+    "ports_left":  (2, 1, 63, 40),
+    "ports_right": (64, 1, 124, 40),
     "sdram_a":     (1, 8, 30, 84),
     "sdram_b":     (96, 8, 125, 84),
     "host":        (16, 74, 110, 94),

@@ -5,16 +5,15 @@ Clock and reset plan
 1 Clocks
 ========
 
-The card runs nine clocks. Five are made by the device's four PLLs and four
-arrive from the PHYs. A 25 MHz reference feeds three of the PLLs. tx_clk and
-tx_clk_90 come from one PLL, and every other pair of clocks is asynchronous.
+The card runs eight clocks. Four are made by the device's four PLLs and four
+arrive from the PHYs. A 25 MHz reference feeds three of the PLLs, and every
+pair of clocks is asynchronous.
 The clocks are listed in the following table.
 
 ==========  ===========  ==================================  ===========================================
 clock       frequency    source                              users
 ==========  ===========  ==================================  ===========================================
-tx_clk      125 MHz      PLL UL, CLKOP, from ref_clk_ul      MAC transmitters, ACK and NAK frames
-tx_clk_90   125 MHz      PLL UL, CLKOS, 2.0 ns after tx_clk  TXC forwarding only
+tx_clk      125 MHz      PLL UL, CLKOP, from ref_clk_ul      MAC transmitters, ACK and NAK frames, TXC
 rx_clk[n]   125 MHz      RGMII RXC on a PCLK ball            MAC and transport receivers, buffer writes
 core_clk    90 MHz       PLL UR, from ref_clk_ur             placement, tables, walker, register bus
 sdram_clk   133.33 MHz   PLL LL, from ref_clk_ll             SDRAM controllers and pins
@@ -25,13 +24,98 @@ The receive clocks are within 100 ppm of 125 MHz. The LPF constrains them at
 125.0125 MHz, the top of that tolerance, and constrains the four PLL inputs at
 their nominal frequencies (``FREQUENCY PORT``). nextpnr derives the PLL
 outputs from the divider settings. Each receive clock enters on a top PCLK
-ball and drives its own primary clock net, so the design uses nine of the
-device's 16 primary clocks.
+ball and drives its own primary clock net, so the design uses eight of the
+device's 16 primary clocks. nextpnr routes at most eight clocks that drive
+logic or block RAM onto the global network and leaves a ninth unrouted
+without a message (section 1.1), so eight is also the design's limit.
+``scripts/pnr_report.py`` fails a seed on which a promoted clock was not
+routed onto the global network.
 
 No two of 125, 90 and 133.33 MHz share a VCO frequency between 400 and
 800 MHz (the multiples in range are 500, 625 and 750 MHz for 125 MHz, 450,
 540, 630 and 720 MHz for 90 MHz, and 400, 533.3, 666.7 and 800 MHz for
 133.33 MHz), so each of them has its own PLL.
+
+1.1 Hold with the clock tree's skew
+-----------------------------------
+
+nextpnr times a global clock net with zero delay, so its hold check sees no
+skew between two registers of one clock. ``scripts/check_hold_skew.py``
+adds that skew from the routed design (``--write``), the log and the
+detailed report (``--detailed-timing-report``) of each seed. It follows each
+clock net from its root (a PLL output or a clock pin) through the DCC, the
+centre switches, the quadrant row, the spine, the tap and the branch to every
+register clock pin. Every switch that the Trellis database classes gets its
+speed 8 delay from the file ``ECP5/timing/speed_8/interconnect.json``, and
+the spine and tap of each tile come from ``ECP5/LFE5U-85F/globals.json``.
+For every register input the check takes the tool's earliest data arrival,
+the early delay of the launch route and the late delay of the capture route,
+credits the part of the tree that the two routes share, and takes off the
+resulting skew and the input's hold time (``ECP5/timing/speed_8/cells.json``).
+A path through logic is paired with the register of its fan-in that gives the
+largest skew. On the check's own test design its switch classes agree with
+the tool on all 941 bound switches. The 800 that the database covers get the
+tool's delay to within 7 ps once the tool's 10 % margin is taken out, and the
+tool gives the other 141 its 50 ps placeholder. Note that the tool's earliest
+arrival uses the largest delay of every switch on the data route, so it
+overstates the earliest arrival, and the check takes it as it is.
+
+The database has no delay for the DCC, for any part of the global network or
+for the switches that feed a tile's clock multiplexers. Each such stage is
+taken as anywhere between zero and the allowance in the following table, so
+two registers whose routes part at a stage can differ by the allowances of
+every stage below it. All allowances are assumed.
+
+==========================================  ==========
+stage without a database figure             allowance
+==========================================  ==========
+DCC, CLKI to CLKO                           0.10 ns
+switch in the clock centre                  0.05 ns
+quadrant row from the centre to a spine     0.10 ns
+spine from its row to the tap row           0.10 ns
+branch from the tap to the tile             0.05 ns
+any other switch                            0.03 ns
+==========================================  ==========
+
+With these allowances two slice registers can differ by up to 0.04 ns in one
+tile, 0.12 ns on one branch and 0.43 ns in different quadrants. The check
+fails a seed when a line of the log or a clock route cannot be read, a
+report section is missing, a promoted clock is not routed, a clock has no
+register path, or a slack is below zero.
+
+Run 19 (netlist of commit dfa8b69 with uncommitted changes) gave the worst
+slack per clock in the following table, in ns. Seed 2 was stopped by the
+80-minute limit in global placement and has no figure.
+
+===========  ======  ======  ======  ===========================================
+clock        seed 1  seed 3  seed 4  worst path, seed 1
+===========  ======  ======  ======  ===========================================
+bridge_clk   0.090   0.090   0.062   TXE_N input register to the bridge data
+                                     register, skew 0.451
+rgmii0_rxc   0.138   0.087   0.101   write pointer to the descriptor FIFO RAM
+rgmii1_rxc   0.087   0.087   0.147   commit pointer to a descriptor register
+rgmii2_rxc   0.101   0.094   0.098   receive counter to its hold register
+rgmii3_rxc   0.037   0.044   0.044   receive counter to its hold register,
+                                     data 0.698, hold 0.232, skew 0.429
+sdram_clk    0.162   0.162   0.162   reset copy to the engine state
+tx_clk       0.087   0.283   0.098   reply FIFO output to the frame register
+tx_clk_90    none    none    none    no register path within the clock
+core_clk     none    none    none    not routed
+===========  ======  ======  ======  ===========================================
+
+Every routed clock holds under the allowances, with 0.037 ns to spare at
+worst. core_clk has no figure because it was never routed. nextpnr-ecp5
+0.11.1 reserves globals 0 to 7 for clocks that it counts as driving logic,
+counts a block RAM clock pin as logic, and gives even a clock without such a
+load the lowest free global. With nine clocks the eight low globals run out,
+and core_clk, which comes last in the tool's order, is skipped without a
+message. The general router leaves it unrouted as well, so the core has no
+clock. In the packed image of seed 3, 5,239 of the 5,612 tiles with a
+core_clk load have no clock connection at all, and each of the other 373
+also holds loads of another clock. Every log since run 1 names eight
+routed globals, so every image so far has this fault. The design must use no
+more than eight global clocks, for example by dropping tx_clk_90 in favour of
+the PHY's own transmit delay.
 
 2 PLL settings
 ==============
@@ -51,7 +135,7 @@ following table.
 =======  =========  ========  =========  ========  =========  ==========  ===========  =========
 PLL      input      CLKI_DIV  CLKFB_DIV  PFD       CLKOP_DIV  VCO         CLKOP        CLKOS
 =======  =========  ========  =========  ========  =========  ==========  ===========  =========
-UL       25 MHz     1         5          25 MHz    5          625 MHz     125 MHz      125 MHz
+UL       25 MHz     1         5          25 MHz    5          625 MHz     125 MHz
 UR       25 MHz     5         18         5 MHz     7          630 MHz     90 MHz
 LL       25 MHz     3         16         8.33 MHz  5          666.67 MHz  133.33 MHz
 LR       100 MHz    1         1          100 MHz   6          600 MHz     100 MHz
@@ -59,18 +143,16 @@ LR       100 MHz    1         1          100 MHz   6          600 MHz     100 MH
 
 Output phases are set in VCO periods. CPHASE counts whole periods and FPHASE
 eighths of a period, and a CPHASE equal to the divider minus one gives zero
-phase. CLKOP_CPHASE is therefore 4, 6, 4 and 5 with CLKOP_FPHASE 0. On PLL UL,
-CLKOS uses CLKOS_DIV 5, CLKOS_CPHASE 5 and CLKOS_FPHASE 2, which places it
-1.25 VCO periods (2.0 ns, 90 degrees) after CLKOP. The analog settings are
+phase. CLKOP_CPHASE is therefore 4, 6, 4 and 5 with CLKOP_FPHASE 0. No PLL
+uses a secondary output. The analog settings are
 ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2
 on every PLL.
 
 ``ecppll`` (Project Trellis 1.4-12) gives the same dividers for every PLL. It
 writes CPHASE as (divider - 1) / 2 for zero phase, so its CLKOP_CPHASE
-values differ from the table, but its CLKOS phase for UL (CPHASE 3 against
-CLKOP 2, FPHASE 2) is the same 1.25 periods. nextpnr places each PLL at the
-site of its input ball (UL, UR, LL and LR) and derives 125, 125, 90, 133.3
-and 100 MHz for tx_clk, tx_clk_90, core_clk, sdram_clk and bridge_clk.
+values differ from the table. nextpnr places each PLL at the site of its
+input ball (UL, UR, LL and LR) and derives 125, 90, 133.3 and 100 MHz for
+tx_clk, core_clk, sdram_clk and bridge_clk.
 
 Each PLL is held in reset while the board reset is asserted
 (``PLLRST_ENA = "ENABLED"``).
@@ -80,10 +162,11 @@ Each PLL is held in reset while the board reset is asserted
 
 Three clocks leave or enter the card with a fixed relation to their data.
 
-TXC is driven by an ODDRX1F on tx_clk_90 with the constant pattern 1 then 0,
-so each TXC edge falls 2.0 ns into its data nibble. TX_CTL and TXD leave
-through ODDRX1F cells on tx_clk. The PHYs must therefore have their own
-transmit delay switched off.
+TXC is driven by an ODDRX1F on tx_clk with the constant pattern 1 then 0,
+and TX_CTL and TXD leave through ODDRX1F cells on the same clock, so each
+TXC edge leaves with its data nibble. The PHYs must therefore have their own
+transmit clock delay switched on (RGMII with internal delay). A 90 degree
+PLL output for TXC would be a ninth global clock (section 1).
 
 The SDRAM clock is driven by an ODDRX1F on sdram_clk with the constant
 pattern 0 then 1. It rises half a period (3.75 ns) after the edge that
@@ -91,12 +174,47 @@ launches each command and write word from the I/O registers, so the SDRAM
 samples them in the middle of their valid window. Read data returns with the
 same offset, and section 3.3 gives the edge at which it is captured.
 
-ft_clk drives PLL LR, whose feedback through the global net cancels the
-clock-tree delay, so bridge_clk reaches the bridge I/O registers in phase with
-ft_clk at its ball.
+ft_clk drives PLL LR, which cancels the delay of its feedback route and
+nothing else. nextpnr leaves the CLKFB input on the PLL output net ahead of
+the DCC that it inserts, so on every PLL the feedback runs from CLKOP through
+general routing (0.30 to 0.56 ns in run 19, up to 0.15 ns of it assumed) and
+not through the global net. bridge_clk therefore reaches the bridge I/O
+registers later than ft_clk at its ball, by the offset derived in section
+3.4.
 
 nextpnr does not analyse I/O timing, so each interface has the budget below.
-Figures marked (a) are assumed and must be replaced by part and board data.
+The FPGA's own figures are the speed 8 cell data of the Trellis database (file
+``ECP5/timing/speed_8/cells.json``) and are marked (db). Figures marked (a)
+are assumed and must be replaced by part and board data. The database gives
+one buffer delay per I/O standard, with no drive strength, slew rate or load,
+and has no figure for DELAYG, the DCC, the PLL or the global clock network,
+so those stay assumed. Where a budget needs the skew of one clock between two
+of its I/O cells, it takes the largest skew under the allowances of section
+1.1, 0.42 ns in run 19 for every clock that leaves the card. These clock
+figures of run 19 are printed by ``scripts/check_hold_skew.py --io``. The
+database figures used are listed in the following table, from the smallest
+to the largest of its three corners.
+
+==============================================  ==================
+cell and arc                                    delay
+==============================================  ==================
+IOLOGIC OREG, CLK to IOLDO                      1.018 ns
+IOLOGIC TSREG, CLK to IOLTO                     0.763 ns
+IOLOGIC ODDRX1F, CLK to IOLDO                   0.739 to 0.743 ns
+IOLOGIC IREG, DI setup and hold                 0.317 ns, 0.258 ns
+IOLOGIC IDDRX1F, DI setup and hold              0.305 ns, 0.197 ns
+PIO LVCMOS25, PADDO to PAD                      1.736 to 1.766 ns
+PIO LVCMOS25, PAD to PADDI                      0.826 to 0.876 ns
+PIO LVCMOS33, PADDO to PAD                      1.819 to 2.193 ns
+PIO LVCMOS33, PADDT to PAD                      2.113 to 2.542 ns
+PIO LVCMOS33, PAD to PADDI                      0.921 to 0.970 ns
+==============================================  ==================
+
+An LVCMOS33 output register therefore drives its ball 2.837 to 3.211 ns after
+its clock edge, a tristate register enables or releases it 2.876 to 3.305 ns
+after, and an ODDRX1F drives it 2.558 to 2.936 ns after (2.475 to 2.509 ns
+at LVCMOS25). An LVCMOS33 input register needs its data stable at the ball
+from 1.287 ns before its clock edge until 0.663 ns before it.
 
 3.1 RGMII receive
 -----------------
@@ -104,49 +222,90 @@ Figures marked (a) are assumed and must be replaced by part and board data.
 The PHY adds its receive clock delay, so data is centred on RXC at the balls.
 Each data and control input passes a DELAYG in ``SCLK_ZEROHOLD`` mode, which
 delays it to match the RXC clock-tree delay, so that the IDDRX1F needs no
-hold time at the balls.
+hold time at the balls. The database has no DELAYG figure, so the zero-hold
+delay is assumed to put the hold time at the balls at exactly 0 ns. The
+IDDRX1F's setup and hold window (0.502 ns) then lies wholly before the RXC
+edge, widened by the 0.05 ns spread of the LVCMOS25 input buffers. The
+budget is given in the following table.
 
-=============================================  ==========
+=============================================  ==================
 item                                           value
-=============================================  ==========
+=============================================  ==================
 data valid before each RXC edge at the balls   1.2 ns (a)
 data valid after each RXC edge at the balls    1.2 ns (a)
-hold required at the balls, zero-hold delay    0 ns
-setup required at the balls, zero-hold delay   below 1.2 ns, from the part data (a)
-=============================================  ==========
+IDDRX1F setup and hold at the cell             0.305 ns, 0.197 ns (db)
+LVCMOS25 input buffer spread                   0.050 ns (db)
+hold required at the balls, zero-hold delay    0 ns (a)
+setup required at the balls                    0.552 ns
+setup margin                                   0.65 ns
+hold margin                                    1.2 ns
+=============================================  ==================
+
+The zero-hold delay matches the dedicated path from a PCLK ball to its DCC.
+In run 19, on every routed seed, the RXC of port 2 (ball E13, PCLKT1_1) reached its
+DCC through general routing instead, 0.487 to 0.634 ns of database delay,
+chosen by nextpnr. Its clock therefore arrives late against its data, which
+moves the window of port 2 by that much. Its setup margin rises to 1.14 ns
+and its hold margin falls to 0.57 ns.
 
 3.2 RGMII transmit
 ------------------
 
-=============================================  ==========
+Data and TXC leave through ODDRX1F cells on tx_clk at LVCMOS25, whose clock
+to ball figures differ by at most 0.034 ns in the database. The skew of
+tx_clk between the I/O cells and the board's skew have no database figure
+and stay assumed. A PHY with its transmit clock delay on accepts TXC within
+0.5 ns of its data, the RGMII limit for a transmitter without delay (a). The
+budget is given in the following table.
+
+=============================================  ==================
 item                                           value
-=============================================  ==========
-TXC edge after data change, nominal            2.0 ns
-skew between TXC and data balls                0.3 ns (a)
-setup at the PHY                               1.7 ns
-hold at the PHY                                1.7 ns
-PHY requirement, setup and hold                1.0 ns (a)
-=============================================  ==========
+=============================================  ==================
+TXC edge after data change, nominal            0 ns
+TXC to data skew of the I/O cells              0.034 ns (db)
+clock and board skew between TXC and data      0.3 ns (a)
+skew at the PHY, worst                         0.334 ns
+PHY limit on TXC to data skew                  0.5 ns (a)
+skew margin                                    0.17 ns
+=============================================  ==================
 
 3.3 SDRAM
 ---------
 
-Let x be the output delay of the I/O registers plus the flight time to the
-SDRAM and back, assumed between 3.0 and 5.0 ns (a) with 0.5 ns of flight each
-way (a). A command launched at sdram_clk edge 0 reaches the SDRAM at 0.5 ns
-plus the output delay, and the SDRAM clock edge that samples it comes 3.75 ns
-later. The parts are assumed to need 1.5 ns setup and 0.8 ns hold (a), so
-command and write data have 3.75 ns less the clock-to-data skew on each side.
+Commands and write data leave output registers and the SDRAM clock leaves an
+ODDRX1F, all on sdram_clk at LVCMOS33, with 0.5 ns of flight each way (a).
+A command launched at sdram_clk edge 0 reaches the SDRAM 3.337 to 3.711 ns
+later. The SDRAM clock edge that samples it leaves its ODDRX1F half a period
+later and reaches the SDRAM 6.808 to 7.186 ns after edge 0. The 0.42 ns (a)
+skew of sdram_clk between the channel's I/O cells is taken off every margin.
+The parts are assumed to need 1.5 ns setup and 0.8 ns hold (a).
 
-With CAS latency 3 and an SDRAM output window from 5.4 ns after one clock
-edge (tAC) to 2.7 ns after the next (tOH) (a), read data is valid at the
-balls from 31.65 ns + x to 36.45 ns + x after the edge that launched the READ
-command. The input registers capture it at edge 5 (37.5 ns), which leaves
-5.85 ns - x for setup and x - 1.05 ns for hold before the register's own
-setup and hold are taken off. For x between 3.0 and 5.0 ns both margins are
-at least 0.85 ns. The controller must therefore find the read word in
-``dq_in`` after the fifth sdram_clk edge that follows the edge registering the
-READ command in the I/O cells (CAS latency plus two).
+With CAS latency 3 the SDRAM drives a read word tAC (5.4 ns (a)) after the
+second clock edge that follows its READ command and holds it tOH (2.7 ns (a))
+after the third, which is also how the top-level testbench's SDRAM model
+behaves. The word is therefore valid at the FPGA balls from 28.086 to
+32.508 ns after edge 0. The margins are listed in the following table.
+
+=================================================  ==================
+item                                               value
+=================================================  ==================
+command and write data at the SDRAM after edge 0   3.337 to 3.711 ns
+SDRAM clock edge at the SDRAM after edge 0         6.808 to 7.186 ns
+sdram_clk skew between the channel's I/O cells     0.42 ns (a)
+setup margin at the SDRAM                          1.18 ns
+hold margin at the SDRAM                           2.43 ns
+read word at the FPGA balls after edge 0           28.086 to 32.508 ns
+read setup margin, capture at edge 4 (30.0 ns)     0.21 ns
+read hold margin, capture at edge 4                2.75 ns
+read hold margin, capture at edge 5 (37.5 ns)      -4.75 ns, a miss
+=================================================  ==================
+
+The input registers must capture the read word at the fourth sdram_clk edge
+that follows the edge registering the READ command in the I/O cells (CAS
+latency plus one). The earlier form of this budget started the window at tAC
+after the third SDRAM edge and required the fifth edge, which misses by
+4.75 ns. The edge at which the SDRAM engine takes ``dq_in`` was not checked
+against this budget.
 
 3.4 Bridge
 ----------
@@ -157,43 +316,53 @@ not on fabric routing. DATA and BE use an output, a tristate and an input
 register in one cell, WR_N, RD_N, OE_N and SIWU_N an output register, and
 TXE_N and RXF_N an input register. The bridge logic presents each output one
 cycle ahead, at the D input of its register. The budget is taken from the
-bridge's CLK pin, and the FPGA's edge follows it by the clock flight time,
-because PLL LR puts bridge_clk in phase with ft_clk at the FPGA ball. The
-figures and the margins derived from them are listed in the following table.
+bridge's CLK pin. The FPGA's edge reaches its I/O cells c after ft_clk reaches
+the FPGA ball, where c is the LVCMOS33 input buffer of ft_clk (0.921 to
+0.970 ns, db) plus the route to the PLL, less the feedback route, plus the
+DCC and the global tree to the I/O cells. In run 19 the feedback route was
+0.30 to 0.52 ns, and the rest has no database figure (up to 0.15 ns to the
+PLL and up to 0.70 ns for the DCC and the tree under the allowances of
+section 1.1), so c lies between 0.40 and 1.52 ns (a). The figures and the
+margins derived from them are listed in the following table.
 
-=======================================================  ===============
+=======================================================  ==================
 item                                                     value
-=======================================================  ===============
+=======================================================  ==================
 bridge output valid after CLK, min to max                1.0 to 7.0 ns (a)
 bridge output disable after CLK, max                     7.0 ns (a)
 bridge setup and hold requirement                        1.0 ns, 0 ns (a)
 flight time of CLK and of each signal                    0.3 ns (a)
-I/O output and tristate register, clock to ball          2.5 to 4.5 ns (a)
-FPGA input setup margin, before the cell's setup         3.0 ns
-FPGA input hold margin, before the cell's hold           1.0 ns
-setup margin at the bridge                               3.9 ns
-hold margin at the bridge                                3.1 ns
-turnaround, FPGA release to bridge drive                 8.0 ns
-turnaround, bridge release to FPGA drive                 5.5 ns
-=======================================================  ===============
+bridge_clk at the I/O cells after ft_clk at the ball, c  0.40 to 1.52 ns (a)
+output register, clock to ball                           2.837 to 3.211 ns (db)
+tristate register, clock to ball                         2.876 to 3.305 ns (db)
+input register, data stable at the ball before its edge  1.287 to 0.663 ns (db)
+FPGA input setup margin                                  2.12 ns
+FPGA input hold margin                                   0.14 ns
+setup margin at the bridge                               3.67 ns
+hold margin at the bridge                                3.84 ns
+turnaround, FPGA release to bridge drive                 9.53 ns
+turnaround, bridge release to FPGA drive                 6.28 ns
+=======================================================  ==================
 
 Input data launched at a CLK edge reach the FPGA ball 1.3 to 7.3 ns later,
-and the capturing edge comes one period after the FPGA's edge, at 10.3 ns.
-An output launched at the FPGA's edge (0.3 ns) reaches the bridge 3.1 to
-5.1 ns after the CLK edge, which leaves 10 - 5.1 - 1.0 = 3.9 ns of setup and
-3.1 ns of hold. The input register's own setup and hold with the
-PLL-compensated clock come from the part data (a). If its hold exceeds 1.0 ns,
-a DELAYG on the inputs moves margin from setup to hold.
+and the capturing edge reaches the input registers one period after the
+FPGA's edge, at 10.3 ns + c. That leaves 10.3 + c - 7.3 - 1.287 = 1.713 + c
+of setup and 1.3 - (0.3 + c - 0.663) = 1.663 - c of hold. An output launched
+at the FPGA's edge reaches the bridge 3.437 + c to 3.811 + c after the CLK
+edge, which leaves 10 - 3.811 - c - 1.0 = 5.189 - c of setup and 3.437 + c of
+hold. The input hold margin is the smallest, 0.14 ns at the largest c. A
+DELAYG on the inputs would move margin from setup to hold.
 
 The bus changes direction with a cycle to spare each way, and each gap is
 taken at the ball of the new driver. The tristate register releases DATA at
-one edge, and the FPGA's drivers are off at the bridge 5.1 ns after that CLK
-edge. OE_N falls from the next edge and reaches the bridge 13.1 ns after the
-first CLK edge at the earliest, so even a bridge that drives as soon as OE_N
-falls leaves a gap of 8.0 ns. After a read, OE_N rises at one edge, and the
-bridge samples it at the next and has released DATA at the FPGA ball 7.3 ns
-after that CLK edge. The tristate register drives again from the following
-edge, 12.8 ns after the same CLK edge at the earliest, a gap of 5.5 ns.
+one edge, and the FPGA's drivers are off at the bridge 3.905 ns + c after that
+CLK edge at the latest. OE_N falls from the next edge and reaches the bridge
+13.437 ns + c after the first CLK edge at the earliest, so even a bridge that
+drives as soon as OE_N falls leaves a gap of 9.53 ns. After a read, OE_N
+rises at one edge, and the bridge samples it at the next and has released
+DATA at the FPGA ball 7.3 ns after that CLK edge. The tristate register
+drives again from the following edge, 13.176 ns + c after the same CLK edge
+at the earliest, a gap of at least 6.28 ns.
 
 Every bridge I/O register is set or cleared by bridge_rst as soon as it is
 asserted, so the strobes go high and DATA is released even while bridge_clk
@@ -305,6 +474,8 @@ sdram_clk   core_clk    walker read data, fence acknowledgements            ``sd
 sdram_clk   bridge_clk  drain data                                          ``async_fifo`` in EBR, one per channel
 bridge_clk  core_clk    host commands in order                              ``async_fifo``
 bridge_clk  core_clk    completion ring consumer index                      ``cdc_handshake``, bypasses the command order
+bridge_clk  core_clk    bridge reset number                                 ``cdc_sync``, level, changes only while the
+                                                                            bridge is held
 core_clk    bridge_clk  completion, event, read-data and acknowledgement    ``async_fifo`` in EBR
                         records
 PLL LOCK    each PLL    lock-qualified reset                                ``reset_sync``

@@ -18,8 +18,17 @@ The registered stages between the core and the host unit and the register
 bus, added to close the core clock on the full device, were reviewed in the
 same way, and nine faults were found (DR-26 to DR-34).
 
-The protocol models found four further faults that no review row already
-holds (M-1, M-2, M-5 and M-6 of the protocol models, section 5). They are
+After the change that lets a host recover from a reset of any one clock
+domain, the host stream recovery rules were reviewed in the same way by a
+reviewer given only the requirements and the interface specification with
+the specification sections it cites. Twenty-one faults were found (HR-1 to
+HR-21, eight high, nine medium and four low). Four were fixed in the logic,
+eleven by host rules or wording in the documents, and three were already
+handled by the design and only misstated. Three were not fixed, each for
+the reason given in its row.
+
+The protocol models found five further faults that no review row already
+holds (M-1, M-2, M-5, M-6 and M-7 of the protocol models, section 5). They are
 listed after the review rows. M-3 is the fault of DR-5 and M-4 the fault of
 DR-8, so their planted forms are named in those rows.
 
@@ -64,8 +73,12 @@ verification plan gives the content of every test.
      - Frames commit as one descriptor, and freed space returns one word per
        cycle (section 2.3).
      - Descriptors and buffer words across the crossing in
-       ``tb/unit/port: tb_port``. Planned: ``tb_top: cdc_random_delay`` and
-       a CDC check of Gray sources.
+       ``tb/unit/port: tb_port``. CI's top-level cases and the full-length
+       cases ``short_check`` and ``link_loss`` built with a random extra
+       cycle per synchronized bit change (``sim_top.sh -j``, seeds 1 to 3).
+       ``tb/unit/crossing: tb_counter_copy`` with jitter (fault ``binary``).
+       The top-level cases pass on copies with binary crossings, so only the
+       unit bench shows Gray coding.
    * - DR-4
      - A 1% check over 1 µs cannot be resolved by counting edges, so healthy
        ports were declared lost.
@@ -109,8 +122,8 @@ verification plan gives the content of every test.
        since the read (section 6.7).
      - Offset sweeps in ``tb/unit/lookup: region_table`` and
        ``xlate_cache`` with their mutants, ``lookup.m`` BUG 1 (M-4),
-       ``tb_top: scrub_after_invalidate_same_index``, which fails because
-       its rounds no longer reach the scrub window.
+       ``tb_top: scrub_after_invalidate_same_index``, whose invalidate is
+       triggered from the port lookups of the stuck entry.
    * - DR-9
      - Hit writes behind a miss that filled the buffer waited 54 µs for
        15 KB of backlog.
@@ -233,8 +246,8 @@ verification plan gives the content of every test.
      - Consumer-index writes bypass the command stream, and a full ring
        stalls without overwriting (section 6.5).
      - ``tb/unit/host`` full ring (fault ``ring_full``).
-       ``tb_top: ring_full_revoke`` fails on the time-out of ``make top``
-       and passes with a longer one.
+       ``tb_top: ring_full_revoke``, whose consumer write is triggered from
+       the revoke's sweep and must land while the revoke is in progress.
    * - DR-24
      - An SDRAM reset could lose or repeat a fence acknowledgement or a
        walker read response.
@@ -274,8 +287,8 @@ verification plan gives the content of every test.
      - high
      - The sweep start voids the words in flight and the queued misses of
        its region (protocol models, section 4).
-     - ``lookup.m`` BUG 3. ``tb_top: revoke_at_miss_compare`` fails on the
-       time-out of ``make top`` and passes with a longer one.
+     - ``lookup.m`` BUG 3. ``tb_top: revoke_at_miss_compare``, whose revoke
+       is triggered from the frame header to land in the compare cycle.
    * - M-6
      - A walk in progress when the invalidate starts fills the old PPN after
        the sweep has passed its index.
@@ -283,6 +296,15 @@ verification plan gives the content of every test.
      - The walk in progress is voided (section 7.2).
      - ``tb/unit/lookup: xlate_cache`` walk during invalidate (mutant 2),
        ``lookup.m`` BUG 2, ``tb_top: invalidate_during_walk_fill``.
+   * - M-7
+     - A lookup whose region check read the old descriptor just before a
+       commit's table write reaches the cache after the sweep has started,
+       misses and fills a revoked translation.
+     - high
+     - A lookup carries the sweep epoch of its region check and is voided at
+       its grant when the sweep of its region began since (section 7.2).
+     - ``lookup.m`` BUG 4, ``tb/unit/lookup: xlate_cache`` (fault
+       ``epoch``, mutant 6), ``tb_top: commit_at_region_check``.
    * - DR-26
      - The new stages were in no budget. Each walker read gains a cycle and
        each engine can hold two completed writes more, so the bound of
@@ -303,8 +325,8 @@ verification plan gives the content of every test.
        and F counts that turn, eleven events and 39 completions
        (section 8.4).
      - ``tb/unit/host`` turn rule (faults ``turn`` and ``turn_starve``).
-       Planned: the requirement 4 full-length run with the host sending
-       commands.
+       Full-length case ``tb_top: req4_host_commands`` (page-table bursts
+       and register reads every 15 µs, bar 20 µs on every hit write).
    * - DR-28
      - During a commit sweep every frame of the swept region walks, but
        admission counts only page changes. Four ports streaming 64-byte
@@ -322,20 +344,21 @@ verification plan gives the content of every test.
      - Counters are copied into the core domain continuously, so no read
        waits for a port clock. Their reset behaviour is stated (interface,
        section 5).
-     - ``tb/unit/regbus`` port counter target. The continuous copy of the
-       receive counters is not tested at unit level.
+     - ``tb/unit/regbus`` port counter target,
+       ``tb/unit/crossing: tb_counter_copy`` (faults ``stall``, ``late``
+       and ``binary``), ``tb_top: receive_counters``.
    * - DR-30
      - Port disable had three different outcomes in three documents.
      - medium
      - The documents follow the design: frames are dropped unanswered and
        counted in RP_SYNC_DROPS, and SYNC is needed after the port is
        enabled again.
-     - Planned: a top-level case disabling a port with a write open.
+     - ``tb_top: port_disabled_write_open``.
    * - DR-31
      - RP_SYNC_DROPS and RP_REPLY_DROPS matched no row of the answer table.
      - medium
      - Each answer row names its counter (interface, section 2.3).
-     - Planned: top-level counter reads against the model.
+     - ``tb_top: receive_counters``.
    * - DR-32
      - An interrupt status read and a host MDIO result shared one register,
        so one could overwrite the other, and the hold of a command had no
@@ -344,7 +367,8 @@ verification plan gives the content of every test.
      - Interrupt reads go to R_PHY_INT_STATUS, host commands go first, busy
        refers to the commanded PHY.
      - ``tb/unit/regbus`` PHY registers, MDIO results and an empty
-       R_PHY_INT_STATUS at the pins in ``tb_top: phy_registers``.
+       R_PHY_INT_STATUS at the pins in ``tb_top: phy_registers``, interrupt
+       status reads in ``tb_top: phy_fields``.
    * - DR-33
      - The owner of the PHY interrupt mask and the interrupt status register
        number were contradictory, and a KSZ9031-type PHY keeps its status
@@ -352,11 +376,225 @@ verification plan gives the content of every test.
      - medium
      - The host writes the mask, and the status register number is set in
        R_PHY_CONTROL.
-     - ``tb/unit/port: tb_phy_mgmt`` status reads.
+     - ``tb/unit/port: tb_phy_mgmt`` status reads, ``tb_top: phy_fields``.
    * - DR-34
      - The MDIO address sent was unstated, so a PHY strapped elsewhere reads
        as valid 0xFFFF.
      - low
      - The address is set in R_PHY_CONTROL (0 after reset), and a read that
        no PHY answered is marked absent.
-     - ``tb/unit/regbus`` PHY registers.
+     - ``tb/unit/regbus`` PHY registers, ``tb_top: phy_fields``.
+   * - HR-1
+     - Two bridge resets whose marker runs reach the host with nothing
+       between them look like one run. The host sends one set of sync
+       commands, the first hunt has already taken it, and the second hunt
+       waits for ever.
+     - high
+     - A filler carrying a bridge reset number follows every marker run,
+       sync commands carry that number, and a hunt ends only on sync
+       commands with the number of its own reset. The host answers each new
+       number once, and EV_BRIDGE_RESET names its reset in word 2
+       (specification, sections 3.8 and 3.9, interface, section 3.6).
+     - ``tb/unit/host: two bridge resets, the first notice lost`` (fault
+       ``notice_number``) and ``stale sync commands after a bridge reset``
+       (fault ``number``). Word 2 of every EV_BRIDGE_RESET is compared in
+       ``tb_top: command_cut_bridge_reset``, ``drain_across_reset`` and
+       ``ring_recovery``. Two runs merged at the host are not simulated.
+   * - HR-2
+     - The hunt after a bridge reset ends on an older set of sync commands
+       still in the bridge chip. The commands behind it run, the host's new
+       sync commands then restart the count, and commands are repeated or
+       skipped.
+     - high
+     - The numbered sync commands of HR-1, so a hunt discards sets sent for
+       an earlier reset or after a core reset. A sync command executed
+       outside a hunt still restarts the count, because it fixes the host's
+       numbering after a core reset. When a bridge reset discards those
+       sync commands, the host ignores the count by the core procedure of
+       the interface specification, section 3.6.
+     - ``tb/unit/host: stale sync commands after a bridge reset`` (fault
+       ``number``). None for the core variant, because the testbench host
+       model does not follow the core procedure.
+   * - HR-3
+     - A record whose last word has the marker value is held until the next
+       word, and none need come, for example read data of a counter at
+       0xF35AC3A5, or EV_BRIDGE_RESET stamped with that value while the host
+       waits for it.
+     - high
+     - The bridge sends a filler after every record and drain record whose
+       last word has the marker value (specification, section 3.9).
+     - ``tb/unit/host: records ending in the marker value`` (faults
+       ``filler`` and ``stripe_filler``).
+   * - HR-4
+     - A commit, invalidate or barrier taken before a bridge reset is
+       answered after EV_BRIDGE_RESET. The host has sent it again, and the
+       spare acknowledgement with the same tag is matched to a later command.
+     - high
+     - EV_BRIDGE_RESET is queued only once the host unit has finished every
+       command taken before the reset, so each such answer precedes the
+       event or was lost with the reset (specification, section 3.9).
+     - ``tb/unit/host: answer of a command taken before a bridge reset``
+       (fault ``notice_wait``). A commit held by a lost port across a bridge
+       reset is not simulated.
+   * - HR-5
+     - With the ring full, page-table writes sent behind a waiting commit
+       fill the card's command buffer, and the R_RING_CONSUMER write behind
+       them is never read.
+     - high
+     - Host rule with the buffer depth stated. The card holds 16 commands
+       read and not yet taken (specification, section 3.8), and a host whose
+       ring can fill sends at most 16 commands behind an unacknowledged
+       commit, invalidate or barrier (interface, section 3.5). No logic was
+       changed.
+     - ``tb_top: ring_full_revoke`` and ``tb/unit/host`` full ring (fault
+       ``ring_full``) show the bypass within the limit. A host past the
+       limit is not simulated.
+   * - HR-6
+     - A host that consumes a record only after draining the data it reports
+       cannot free a full ring while a commit waits, because its drains wait
+       behind the commit.
+     - high
+     - Host rule. R_RING_CONSUMER is written for each record taken, without
+       waiting for any other command, and the documents state that only
+       completions and events wait for ring space (interface, section 3.5,
+       specification, section 6.5).
+     - None, because the rule binds the host. The bypass itself is tested
+       as for HR-5.
+   * - HR-7
+     - A reset that holds both pointers of every crossing at zero would
+       empty the drain FIFO at an SDRAM reset and the record FIFO at a core
+       reset, losing retired stripes and posted records.
+     - high
+     - No logic change, because the design already keeps them. Both FIFOs
+       drop only the record or stripe being written at a core or SDRAM
+       reset, and only a bridge reset clears their pointers. The pointer
+       rule of the specification, section 7.4, now states this exception.
+     - ``tb/unit/host`` faults ``rec_drop`` and ``sdram_drop``,
+       ``tb_top: record_cut_core_reset`` and ``sdram_reset_replay``.
+   * - HR-8
+     - After a bridge reset the host cannot tell that its ring is full,
+       because the reset lost records and perhaps its last consumer write.
+       EV_BRIDGE_RESET waits for ring space while the host waits for it.
+     - high
+     - Host rule. With the ring enabled the host always writes
+       R_RING_CONSUMER after its sync commands (interface, section 3.6,
+       step 1).
+     - None. The testbench host model writes no consumer index in its
+       recovery, and no case fills the ring across a bridge reset.
+   * - HR-9
+     - sdram_clk held longer than the parts' retention corrupts the pool,
+       its page tables and the ring, and no record tells the host.
+     - medium
+     - Not fixed. An event would need a hold timer in the core domain and a
+       new event code. The interface specification, section 3.6, now states
+       the limit where the host looks for it.
+     - None.
+   * - HR-10
+     - A loss that aborted no write and whose cause bits were already set,
+       counted between the read and the write-back of RP_LOSS_STATE,
+       leaves no trace in the register.
+     - medium
+     - Not fixed. A loss count field would add logic to each port's
+       statistics target and change the register format. Every loss still
+       has its own EV_PORT_LOST, which the ring keeps across a bridge reset,
+       and the documents no longer say that such a loss stays in the
+       register (interface, section 5, specification, section 7.3).
+     - ``tb/unit/regbus`` loss state, for a loss with aborted writes between
+       the read and the write. The case of the finding is not tested.
+   * - HR-11
+     - An ST_ABORTED completion closed by SYNC waits in the host unit when
+       the loss is seen. Read as written, the hold keeps it back while the
+       event waits for it, and the port stays down.
+     - medium
+     - No logic change. The host unit marks such a completion, lets it pass
+       and makes EV_PORT_LOST wait for it, and it waits the same way for one
+       already in the completion queue. The specification, section 7.3, now
+       says that it is not held back.
+     - ``tb/unit/host`` fault ``early_abort``,
+       ``tb_top: loss_sync_closed_write``.
+   * - HR-12
+     - EV_BRIDGE_RESET reports its count modulo 65,536, so a host with more
+       unexecuted commands has two candidates for n.
+     - medium
+     - Host rule. The host keeps fewer than 65,536 commands sent after the
+       last one it knows to have been executed (interface, section 3.6,
+       step 2), and the count keeps its 16 bits.
+     - None, because the rule binds the host.
+   * - HR-13
+     - After power-up or a board reset the marker run is followed by
+       EV_CORE_RESET and no EV_BRIDGE_RESET, and the order of the two events
+       is open when a core reset falls in a hunt.
+     - medium
+     - An EV_CORE_RESET during the bridge procedure ends it, and the core
+       procedure follows. A core reset before the notice is queued cancels
+       it (interface, section 3.6, specification, section 3.9).
+     - In every ``tb_top`` case the power-up run is followed by
+       EV_CORE_RESET and no EV_BRIDGE_RESET, which the testbench host model
+       would report. A core reset in a hunt is not simulated.
+   * - HR-14
+     - Section 8 lost only the drain in progress at a bridge reset, so a
+       drain queued behind it could send stripes after the marker run.
+     - medium
+     - No logic change. The host unit ends the drain in progress and the
+       drain command waiting for it at a bridge reset, and section 8 now
+       says that every drain taken before the reset is lost.
+     - ``tb/unit/host: bridge reset in a drain``,
+       ``tb_top: drain_across_reset``.
+   * - HR-15
+     - With the ring disabled, completions and events in the bridge at a
+       bridge reset are lost without recovery, and the documents disagreed
+       on whether posting stalls during the hold.
+     - medium
+     - Documents follow the design. Records in the bridge at the assertion
+       are lost, and those posted during the hold wait in the host unit
+       (specification, section 7.4, interface, section 3.6). Recovery needs
+       the ring, which is enabled before the ports (interface, section 9.3).
+     - ``tb/unit/host: bridge reset cuts a record and a command``, run with
+       the ring disabled.
+   * - HR-16
+     - After a core reset the host cannot tell which of the commands it sent
+       before it learned of the reset were executed, and their answers are
+       taken for those of later commands.
+     - medium
+     - Host rule. The core procedure sends the sync commands and a barrier
+       with a fresh tag, ignores answers before its acknowledgement and
+       commits again every region index named before (interface, section
+       3.6). A hunt after a core reset was not chosen, because it would need
+       a reset number of its own to keep out stale sync commands.
+     - None. ``tb_top: core_reset_sync`` and ``record_cut_core_reset`` run
+       core resets, but the testbench host model sends no barrier.
+   * - HR-17
+     - A host that opens a card already running gets no marker run, so it
+       cannot find a record boundary or frame its first command.
+     - medium
+     - Not fixed. A reset requested by the host would be a new reset source
+       in the clock and reset plan. The interface specification, section
+       9.1, now says that a host opens the card only at a marker run.
+     - None.
+   * - HR-18
+     - The rule for commits sent again named "the four staging writes that
+       went before it" with a reason that fits only commits below n.
+     - low
+     - Each commit sent again is preceded by the last write to each staging
+       register before it (interface, section 3.6, step 4).
+     - None, wording only.
+   * - HR-19
+     - The rest of a command whose first words were read before a core reset
+       could be read as a new command.
+     - low
+     - Interface, section 8, now says that the rest is read and dropped, as
+       the bridge does.
+     - None. No test cuts a command at a core reset.
+   * - HR-20
+     - A read of RP_LOSS_STATE sent after EV_PORT_LOST misses the loss when
+       a core reset falls between them.
+     - low
+     - The rule names the core reset (interface, section 5, specification,
+       section 7.3).
+     - None, wording only.
+   * - HR-21
+     - No document said when RESET_N to the bridge chip is low.
+     - low
+     - RESET_N is held high, as the bridge drives it, so the words in the
+       bridge chip survive every reset of the card (interface, section 3.1).
+     - None, a constant output.

@@ -161,8 +161,9 @@ A port is lost when its RX clock stops for 1 µs, when the clock is more than
 down or a speed other than 1000 Mb/s, or when PHY_INT_N asserts while the port
 is up. A lost port stops answering, and its open writes are aborted as given
 in the specification, section 7.3. R_STATUS bit n is clear while port n is
-not up. When its clock and link return, the port posts EV_PORT_UP and waits
-for a SYNC packet.
+not up. The port stays down until its EV_PORT_LOST has been queued and its
+last aborted completion has been posted. When its clock and link return
+after that, the port posts EV_PORT_UP and waits for a SYNC packet.
 
 MDC runs at 2.25 MHz and carries IEEE 802.3 clause 22 frames. The host sets
 each PHY's interrupt mask by an MDIO write (section 5) so that only link
@@ -185,7 +186,9 @@ the bus turns around. It writes a word in each cycle in which it holds WR_N
 low and TXE_N is low, and drives BE to 0xF with each word. The bus changes
 direction only between whole commands and whole records. When both
 directions have words waiting, each keeps the bus for at most 66 words.
-SIWU_N is held high.
+SIWU_N is held high. RESET_N is held high as well, so the bridge chip is
+reset only by its own power-on reset, and the words it holds in both
+directions survive every reset of the card.
 
 3.2 Commands and answers
 ------------------------
@@ -204,6 +207,7 @@ drain              drain data records covering the range, in address order, each
                    within one 256-byte stripe
 barrier            one acknowledgement, after all earlier commands have taken effect
                    and their answers have been sent
+sync               none
 bad command        EV_BAD_COMMAND, and the command has no other effect
 =================  ====================================================================
 
@@ -276,13 +280,127 @@ the old state                  the write's bytes are in the SDRAM array, and rep
 
 Each outcome rests on the order within one channel, because every byte
 belongs to one channel, and survives an SDRAM reset, which replays each queue
-in its original order. The outcomes do not hold for a port
-that is lost while the command waits. The acknowledgement does not wait for
-such a port, and words of its placements under the old state can enter the
-write path after the acknowledgement, behind words of a new region. A host
-that reuses or drains the pages of a region after such a loss must first
-receive the completions of that port's writes under the old key, each of
-which follows the write's last byte into the SDRAM array.
+in its original order. The outcomes hold for a port that is lost while the
+command waits as well. A port lost before it has answered the command
+answers only after every write it aborted has had both fences acknowledged,
+so each word it placed is in the SDRAM array before the acknowledgement.
+The acknowledgement also follows that port's EV_PORT_LOST and every
+ST_ABORTED completion of the loss, so the host has the whole report of the
+loss when the acknowledgement arrives. A port lost after it has answered had
+already finished its placements under the old state.
+
+The acknowledgement waits while completions and events cannot be posted,
+which is the case while the ring is full, or while the bridge is held in
+reset with the ring disabled. Later commands wait with it. A write to
+R_RING_CONSUMER still takes effect (section 3.2), so a host frees a full
+ring and the command completes. Two host rules keep that write within
+reach:
+
+1. The host writes R_RING_CONSUMER for the records it has taken, from the
+   stream or from the ring, without waiting for the answer of any other
+   command. A host that consumes a record only once it has drained the data
+   that the record reports can fill the ring while its drains wait behind
+   the command.
+2. While its ring can be full, the host sends at most 16 commands, writes to
+   R_RING_CONSUMER not counted, after a commit, invalidate or barrier whose
+   acknowledgement it has not received. The card holds 16 commands that it
+   has read and not yet taken, and reads nothing behind a 17th
+   (specification, section 3.8), so a consumer write further back would not
+   be read.
+
+3.6 Recovery after a reset
+--------------------------
+
+Only a bridge reset cuts a record, a drain stripe or a command at the pins
+(specification, section 7.4). After a reset of any one domain the host
+finds the next whole record and the next whole drain record as given
+below, without reloading the card.
+
+==============  ============================================================================
+domain          host
+==============  ============================================================================
+rx_clk[n]       Nothing to recover. EV_PORT_LOST and EV_PORT_UP report the loss.
+tx_clk          Nothing to recover.
+sdram_clk       Nothing to recover. Drains resume after the release, and no drain word is
+                lost or repeated. No record reports the reset, and refresh stops while
+                sdram_clk is held, so a hold longer than the parts' retention (64 ms) can
+                corrupt the pool and its page tables unseen.
+core_clk        The stream stays whole. Records posted before the reset arrive first, then
+                four EV_CORE_RESET events. A drain record on the pins at the reset is
+                finished, and the rest of every drain issued before it is never sent.
+                Commands read before the reset are discarded, and those that the host sent
+                before it learned of the reset can be executed on the reset card. The host
+                follows the core procedure below.
+bridge_clk      The marker run and the filler after it show the reset. The host applies
+                the rule of the specification, section 3.9, to the record it was receiving,
+                and then follows the bridge procedure below.
+==============  ============================================================================
+
+After a core reset the host proceeds as follows.
+
+1. On the first EV_CORE_RESET it sends three sync commands with the last
+   bridge reset number it has seen, then a barrier with a tag that none of
+   its unanswered commands carries, and nothing else until the barrier is
+   acknowledged. It ignores every register read data and acknowledgement
+   record that arrives before that acknowledgement, because they can answer
+   commands sent before the host learned of the reset.
+2. It sets the card up again by sections 9.3 to 9.5 and sends again the
+   drains whose records it lacks. It commits again, or revokes, every region index named
+   by a commit that it sent before its sync commands, because such a commit
+   can have been executed with staging registers at their reset values.
+
+If a bridge reset falls before the barrier is acknowledged, the host
+ignores the count of that EV_BRIDGE_RESET, because its sync commands may
+not have been executed, and after the bridge procedure starts the core
+procedure again.
+
+After a bridge reset the host proceeds as follows.
+
+1. On a filler whose reset number it has not answered yet, it sends three
+   sync commands with that number (specification, section 3.8). With the
+   ring enabled it then writes R_RING_CONSUMER with the sequence number of
+   the oldest record it has not taken, even when it believes the ring has
+   room, because the reset can have lost records and an earlier consumer
+   write. It sends no other command until step 2. The card takes the
+   consumer write once it has read the sync commands, and EV_BRIDGE_RESET
+   waits for ring space like any other event.
+2. It waits for the EV_BRIDGE_RESET whose word 2 holds that number, and
+   ignores one with another number, which belongs to an earlier reset. Its
+   count n says that the host's commands up to number n - 1 were executed.
+   The host numbers its commands from zero after the sync commands that it
+   sent when it opened the card or after a core reset, modulo 65,536, and
+   leaves out writes to R_RING_CONSUMER. The sync commands sent after a
+   bridge reset are not executed, so the numbering goes on through them. The
+   host keeps fewer than 65,536 commands sent after the last one that it
+   knows to have been executed, for example from its answer or from a later
+   barrier's acknowledgement, so that n names exactly one command. An
+   EV_CORE_RESET that arrives during this step ends the procedure, and the
+   core procedure follows instead, because the core reset discarded every
+   command. After power-up and a board reset this is always the case, and
+   no EV_BRIDGE_RESET is posted.
+3. With the ring enabled, it reads R_RING_PRODUCER and drains the ring slots
+   of the completions and events that it lacks by sequence number.
+4. It sends again, in their original order, every command from number n on
+   and every earlier command whose answer it has not received in full, and
+   no command that was answered. The answer of a drain is every drain record
+   of its range. Every answer of a command taken before the reset arrives
+   ahead of EV_BRIDGE_RESET or is lost, so a command sent again is answered
+   once. Each descriptor commit that is sent again, whatever its number, is
+   preceded by the last write to each of R_DESC_STAGE0 to R_DESC_STAGE3
+   before it, because later staging writes may have been executed. Every
+   other command can be sent again as it was, because a repeated write
+   stores the same value and a repeated read or drain only returns data
+   again.
+
+Drain records that arrived before the marker run are whole and carry their
+PA. After the marker run every drain record belongs to a drain sent after
+the sync commands, because a bridge reset ends every drain taken before it
+and the card discards the stripes of older drains.
+
+With the ring disabled, completions and events that were in the bridge at
+the assertion are lost, and the host can learn of them only from the gap in
+sequence numbers. Those posted during the hold wait in the card until the
+release. A record that the marker rule voids is lost in the same way.
 
 4 SDRAM channels
 ================
@@ -307,7 +425,7 @@ value and the effect of an access are listed below.
 address          name              access  reset         effect
 ===============  ================  ======  ============  ==========================================
 0x0000           R_ID              RO      0x41544252    none
-0x0001           R_VERSION         RO      0x00000001    none
+0x0001           R_VERSION         RO      0x00010000    release 1.0, [31:16] major, [15:0] minor
 0x0002           R_CONTROL         RW      0x00000000    a disabled port drops every frame
                                                          without an answer and, once enabled
                                                          again, accepts only a SYNC packet
@@ -339,6 +457,10 @@ address          name              access  reset         effect
                  n                                       PHY n
 0x0100 + 0x20 n  RP_* of port n    RO      0x00000000    offsets 0x00 to 0x0B, 32-bit counts that
                                                          wrap
+0x010C + 0x20 n  RP_LOSS_STATE n   RW      0x00000000    losses of port n not yet acknowledged, a
+                                                         write clears the cause bits written as
+                                                         one and subtracts the written count
+                                                         down to zero
 ===============  ================  ======  ============  ==========================================
 
 An MDIO write frame sends the command's data to the register, and a read
@@ -364,8 +486,21 @@ from configuration and survive port and core resets. They are copied into
 the core domain continuously, so a read never waits for a port's clock. While
 a port's RX clock is stopped the copy keeps its last value, and after a core
 reset it reads zero until the next copy, within 1 µs of the reset if the
-port's clock runs. RP_COMPLETIONS, RP_LOSSES and RP_MISS_STALLS are held in
-the core domain and cleared by a core reset.
+port's clock runs. RP_COMPLETIONS, RP_LOSSES, RP_MISS_STALLS and
+RP_LOSS_STATE are held in the core domain and cleared by a core reset.
+
+RP_LOSS_STATE collects the losses of its port from the time each is counted
+(specification, section 7.3). Bits [19:16] are the OR of their cause bits,
+and bits [15:0] the sum of their counts, which stops at 0xFFFF. The cause
+bits and counts are those that their EV_PORT_LOST events carry, and a loss
+is in the register before its event is queued. A read sent after the host
+has received an EV_PORT_LOST therefore includes that loss, unless the host
+or a core reset has cleared it since. A host acknowledges the losses it has
+seen by writing back the value it read. A loss counted between the read and
+the write, or in the cycle of the write, keeps its count in the register and
+every cause bit that the written value did not hold. A loss with no writes
+aborted and only cause bits that were already set therefore leaves no trace
+in the register, and only its EV_PORT_LOST reports it.
 
 A read of an unmapped address returns zero. A read or write of an unmapped
 address also raises EV_BAD_COMMAND with reason 2, and a write to a read-only
@@ -388,12 +523,16 @@ EV_ECC_DOUBLE     a descriptor or cache entry read by a lookup or a sweep has a 
 EV_DESC_REFUSED   a commit names an extent past 2^30 or a root outside the pool, in place
                   of its acknowledgement
 EV_PORT_LOST      a port is lost, before its aborted completions, with the cause bits and
-                  the number of ST_ABORTED completions that follow
-EV_PORT_UP        a lost port's clock and link return, after its last aborted completion
+                  the number of ST_ABORTED completions that follow it and precede the
+                  port's next EV_PORT_UP
+EV_PORT_UP        a port comes up, after the last aborted completion of its previous loss
 EV_CORE_RESET     the core leaves reset, including at power-up, once per port
 EV_BAD_COMMAND    a command has an unknown opcode, an unmapped or read-only register, a
                   drain of zero length or past the pool, a consumer index out of range, or
                   a word with byte enables other than 0xF
+EV_BRIDGE_RESET   the bridge leaves a reset that began while the core was out of reset, once
+                  every command taken before the reset has answered, with the number of host
+                  commands executed and the reset number
 ================  ============================================================================
 
 7 Requests that meet
@@ -409,19 +548,21 @@ below. Where the order is free, each outcome listed can occur.
    * - requests
      - outcome
    * - commit on region index i and a packet check on index i
-     - The packet uses the old or the new descriptor, never a mix. Its
-       lookup either precedes the table write of the commit or follows it.
-       The acknowledgement follows the entry of the last word of every
-       placement that used the old descriptor into the write path (section
-       3.5). The next packet of the same write is checked again.
+     - Each piece uses the old or the new descriptor. A piece whose check
+       preceded the table write and whose lookup meets the sweep is retried
+       and checked again, so a packet can place its first pieces under the
+       old descriptor and the rest under the new one. The acknowledgement
+       follows the entry of the last word of every placement that used the
+       old descriptor into the write path (section 3.5). The next packet of
+       the same write is checked again.
    * - commit or invalidate on index i and a walk for index i
      - A walk in progress is void. Its result serves only the engine that
-       asked and is not cached. Until the acknowledgement, a lookup for index
-       i that misses fills nothing, and an entry of index i that the sweep
-       has not reached yet can still hit, which is allowed because every
-       placement that used the old state finishes before the
-       acknowledgement. After it, the cached translations of index i come
-       from a walk that began after the command.
+       asked and is not cached. A lookup for index i whose region check
+       preceded the command is retried. Until the acknowledgement, an entry
+       of index i that the sweep has not reached yet can still hit, which is
+       allowed because every placement that used the old state finishes
+       before the acknowledgement. After it, the cached translations of
+       index i come from a walk that began after the command.
    * - page-table write and a walk reading the same entry
      - A walk whose read enters the channel after the write reads the new
        entry, and an earlier one reads the old entry. Cached translations
@@ -448,6 +589,26 @@ below. Where the order is free, each outcome listed can occur.
    * - two commits or invalidates
      - They take effect in command order. The second waits for the sweep of
        the first, and commands behind it wait too.
+   * - commit or invalidate and a port loss while it waits
+     - A port lost before it answers does so once every write it aborted has
+       had both fences acknowledged. The acknowledgement follows that port's
+       EV_PORT_LOST and every ST_ABORTED completion of the loss (section
+       3.5). While records cannot be posted, the acknowledgement and later
+       commands wait.
+   * - SYNC packet that closes a write, and a port loss
+     - The ST_ABORTED completion of the closed write is posted either before
+       EV_PORT_LOST, and then not counted in it, or after it and counted.
+       The count always equals the ST_ABORTED completions between the event
+       and the port's next EV_PORT_UP.
+   * - port loss and a full event queue
+     - The lost port stays down and its ST_ABORTED completions wait until
+       its EV_PORT_LOST is queued. A loss that follows a port's coming up
+       before its EV_PORT_UP is queued is reported after that EV_PORT_UP.
+       Every loss gets one EV_PORT_LOST with its own cause bits and count,
+       and RP_LOSS_STATE holds it from the time it is counted.
+   * - RP_LOSS_STATE write and a loss
+     - A loss counted in the cycle of the write is added after the written
+       bits are cleared, so it stays in the register.
    * - staging register writes and a commit
      - The commit uses the staging values written before it in command
        order.
@@ -488,7 +649,8 @@ domain is held, and in the first cycle after its release, is given below.
      - after release
    * - rx_clk[n]
      - Port n sends no answer to its frames. EV_PORT_LOST and its aborted
-       completions are posted. Other ports are not affected.
+       completions are posted, and the domain is not released before they
+       are. Other ports are not affected.
      - Commands and records continue.
      - Port n accepts only a SYNC packet and drops other data packets
        without an answer.
@@ -499,22 +661,346 @@ domain is held, and in the first cycle after its release, is given below.
        open gap.
    * - core_clk
      - All ports drop their frames without an answer.
-     - The card reads no command and sends no record after the one in
-       progress. Commands not yet read stay in the bridge chip, and commands
-       already read are discarded.
-     - The first command is read once the tables are cleared (91 µs). Four
-       EV_CORE_RESET events come first, the registers hold their reset
+     - The card reads no command. The bridge begins no record or drain
+       stripe once the reset reaches it, a core cycle and a bridge cycle
+       after the assertion, and finishes the one it has begun, whose first
+       word can reach the pins later because the bridge holds up to eight
+       words for the pins. Commands not yet read stay in the bridge chip,
+       and commands already read are discarded. The rest of a command whose
+       first words were read before the assertion is read and dropped after
+       the release, so the next command is framed correctly.
+     - Commands are read at once, and a commit or invalidate waits until the
+       tables are cleared (91 µs). Records posted before the reset come
+       first, then four EV_CORE_RESET events. The registers hold their reset
        values, and the ports accept only SYNC packets.
    * - sdram_clk
      - Ports answer with RNR once their limits are reached.
-     - Commands execute until one needs memory, then wait. Drain data stop.
+     - Commands execute until one needs memory, then wait. Drain data stop
+       at a stripe boundary.
      - Waiting commands, drains and completions resume. No answer is lost or
        repeated.
    * - bridge_clk
      - Frames are admitted and placed. Completions go to the ring only.
      - The card drives no bus cycle. Commands not yet executed, answers
-       not yet sent and the drain in progress are lost. The first record
-       after the release is whole.
-     - The first command is accepted. The host recovers missed records from
-       the ring and repeats unanswered commands, all of which can be
-       repeated safely.
+       not yet sent and every drain taken before the reset are lost.
+     - The first words sent are 128 markers and a filler with the reset
+       number, and the words read are discarded up to three sync commands
+       with that number. EV_BRIDGE_RESET follows. The host recovers as given
+       in section 3.6.
+
+9 Bring-up and programming
+==========================
+
+The card configures its clocks and its SDRAM by itself. The host opens the
+command stream, sets up the completion ring, registers its regions and
+enables the ports, and it can do the first three while the links are still
+down. Commands are executed in the order sent (section 3.2), so the host
+need not wait between steps unless a table names a condition.
+
+9.1 Power-up and opening the card
+---------------------------------
+
+The board reset holds every PLL and every clock domain in reset. Each domain
+leaves reset three edges of its clock after its PLL locks (clock and reset
+plan, section 4). No register reports PLL lock. The host sees the bridge
+domain leave reset as the marker run and the core domain as the four
+EV_CORE_RESET events. A missing ft_clk holds only the bridge domain. PLL UL
+and PLL LL have no indication of their own (section 9.2). The host opens
+the card in the steps of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - none
+     - A run of 128 markers (0xF35AC3A5) and a filler (0xE00000nn), which the
+       card sends after every bridge reset (specification, section 3.9).
+   * - 2
+     - Three sync commands (0x06A5C3nn) with the number nn from the filler.
+       The card discards every word before them (specification, section
+       3.8). The host numbers its later commands from zero for
+       EV_BRIDGE_RESET (section 3.6).
+     - No answer.
+   * - 3
+     - none
+     - Four EV_CORE_RESET events with sources 0 to 3 and sequence numbers
+       0 to 3. With the ring disabled they wait until the bridge is out of
+       reset, so they follow the marker run.
+   * - 4
+     - Register reads of R_ID (0x0000) and R_VERSION (0x0001).
+     - Read data 0x41544252 and 0x00010000 (release 1.0).
+   * - 5
+     - Register read of R_STATUS (0x0003).
+     - Bits [3:0] give the ports that are up. They stay clear until the
+       PHYs leave reset and their links come up (section 9.5).
+
+A host can open the card only at a marker run. A host that finds the card
+running without one cannot find a record boundary in the words left in the
+bridge chip, nor frame its first command behind a command left half sent,
+and the card has no reset that the host can request, so the board must be
+reset first.
+
+The region table and the translation cache are cleared after the core
+leaves reset, and a commit or invalidate waits until they are (91 µs,
+section 8). No drain stripe is read for 182 µs after the core or the bridge
+leaves reset (specification, section 7.4), and a drain sent meanwhile waits.
+
+9.2 SDRAM initialisation
+------------------------
+
+Each channel initialises its parts without a host command. It holds CKE
+high with NOP commands for 100 µs, then issues PRECHARGE ALL, eight AUTO
+REFRESH commands and LOAD MODE REGISTER (section 4). With tRP of 3 cycles
+and tRFC of 9 cycles of 7.5 ns (specification, section 8.2), the sequence
+ends about 100.6 µs after the SDRAM domain leaves reset. The same sequence
+runs after every SDRAM reset.
+
+No register reports the end of initialisation, and the documents do not say
+how a command that needs memory behaves while it runs. A commit is
+acknowledged only after every earlier page-table write has been retired
+(specification, section 6.6, step 1), so the first acknowledgement of
+section 9.4 also shows that both channels are running.
+
+9.3 Completion ring
+-------------------
+
+The ring takes 512 pages (2 MB) of the pool from a first page p, which must
+not exceed 32,256. The host keeps these pages out of every region and every
+page table, because the pool has no reserved area (specification,
+section 4). The ring is enabled before the ports, because the recovery
+after a bridge reset reads lost completions from it (section 3.6), and
+because with the ring disabled posting stalls for as long as the bridge is
+held in reset. The ring is set up and served in the steps of the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - Register write of R_RING_BASE (0x0006) with bit 31 set and p in
+       bits [14:0].
+     - No answer. Every completion and event posted after it is also
+       written to p x 4,096 + 32 x (sequence mod 65,536).
+   * - 2
+     - Register read of R_RING_PRODUCER (0x0008), then a drain of the ring
+       slots below the value read.
+     - Drain data records. They hold every record below the value read
+       (section 3.4).
+   * - 3
+     - Register write of R_RING_CONSUMER (0x0007) with the sequence number
+       of the oldest record not yet consumed.
+     - No answer. The write takes effect at once, ahead of waiting
+       commands. A value outside [producer - 65,536, producer] is ignored
+       and raises EV_BAD_COMMAND with reason 5.
+
+Steps 2 and 3 repeat for as long as the card runs. A host that reads
+records from the bridge can skip step 2, but it must still return the
+consumer index, because posting stalls while R_RING_PRODUCER -
+R_RING_CONSUMER equals 65,536.
+
+9.4 Page tables and regions
+---------------------------
+
+The documents define no content of the pool after power-up. The host
+therefore writes every directory and leaf entry that the extent of a region
+reaches, with the valid bit clear for each page that it does not map, before
+the region is committed. The entry format and addresses are given in the
+specification, section 3.5. A region is registered in the steps of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - Page-table writes (0x03) of the leaf entries at {directory PPN,
+       rpn[8:0], 3'b000} and of the directory entries at {root, rpn[17:9],
+       3'b000}.
+     - No answer.
+   * - 2
+     - Register writes of R_DESC_STAGE0 to R_DESC_STAGE3 (0x0010 to 0x0013)
+       with base[31:0], base[63:32], the length, and {valid, writable, tag,
+       root}.
+     - No answer.
+   * - 3
+     - Register write of R_DESC_COMMIT (0x0014) with the acknowledgement
+       tag in bits [31:16] and the region index in bits [11:0].
+     - An acknowledgement record with opcode 0x01 and the tag, about
+       91.1 µs later plus the host fence (specification, section 8.6). A
+       refused descriptor gives EV_DESC_REFUSED with the tag in w2 and the
+       reason in w3 instead. Later commands wait, apart from writes to
+       R_RING_CONSUMER.
+   * - 4
+     - The sender is given the key {region index, tag} and the region's base
+       and length.
+     - none
+
+A region is revoked by a commit with valid clear, and the host must not
+reuse its pages before the acknowledgement (specification, section 7.2). A
+host that changes or clears a valid page-table entry writes it and then
+writes R_INVALIDATE (0x0015) in the format of R_DESC_COMMIT, and waits for
+its acknowledgement. Page-table writes made while the ports carry traffic
+can hold walks beyond the walk time of the specification, section 8.3.
+
+9.5 PHYs and ports
+------------------
+
+Each PHY leaves its power-up reset 10 ms after configuration (section 5).
+The register numbers of the interrupt mask and of any PHY setting depend on
+the PHY part, which the documents do not name, so step 2 of the following
+table gives no numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - Register write of R_PHY_CONTROL (0x0020) with the MDIO address in
+       [20:16], the PHY's interrupt status register in [12:8] and the reset
+       requests [3:0] clear. The reset value 0x00001300 (status register
+       19, MDIO address 0) needs no write.
+     - No answer.
+   * - 2
+     - MDIO writes through R_MDIO_COMMAND (0x0021) that set each PHY's
+       interrupt mask to link changes (section 2.5), and any other PHY
+       setting.
+     - R_MDIO_RESULT n (0x0024 + n) with a new result sequence. A frame
+       takes up to 29 µs. A read result with the absent bit set means that
+       the PHY is still in reset or did not answer.
+   * - 3
+     - Register writes of R_BACKLOG_LIMIT (0x0004) and R_WALK_LIMIT
+       (0x0005), only where the defaults of 2,304 bytes and 2 pages are not
+       wanted (specification, section 8.4).
+     - The new values reach the ports within 1 µs.
+   * - 4
+     - Register write of R_CONTROL (0x0002) with bit n set for each port
+       to enable.
+     - The enable reaches the ports within 1 µs.
+   * - 5
+     - none
+     - R_STATUS bit n set and EV_PORT_UP from port n. The port then waits
+       for the sender's SYNC packet, which starts the stream (section 2.3).
+
+9.6 Completions, drains and events
+----------------------------------
+
+A completion record is sent only once every byte of its write is in the
+SDRAM array (section 3.3). The host finds the pages from the completion's
+key, VA and bytes placed through its own page table, and reads them in the
+steps of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - Drain (0x04) with PA[26:3] in w0 and the length in bytes in w1.
+     - Drain data records in address order, each within one 256-byte
+       stripe. They can follow the answers of later commands. A zero length
+       or a range past the pool raises EV_BAD_COMMAND with reason 4.
+   * - 2
+     - Barrier (0x05) with a tag, where the host needs the drain ahead of
+       later answers.
+     - An acknowledgement record with opcode 0x05 and the tag.
+
+The card holds four drains at a time, and a fifth waits in the command
+stream (specification, section 6.6). The host answers each event as listed
+in the following table.
+
+================  ==========================================================================
+event             host action
+================  ==========================================================================
+EV_ECC_DOUBLE     From source 4, commit the region of the entry index again, because the
+                  descriptor fails its lookups until then (specification, section 6.7). From
+                  source 5 nothing, because the cache entry is already invalidated.
+EV_DESC_REFUSED   Correct the descriptor and commit it again. No acknowledgement follows.
+EV_PORT_LOST      Section 9.7.
+EV_PORT_UP        None. The port waits for a SYNC packet.
+EV_CORE_RESET     Section 9.8.
+EV_BAD_COMMAND    Correct the command named in w2. It had no other effect.
+EV_BRIDGE_RESET   Section 3.6.
+================  ==========================================================================
+
+9.7 Port loss and recovery
+--------------------------
+
+A lost port is reported and recovers without host action. The host's part
+is to take note of the aborted writes and to clear RP_LOSS_STATE, which it
+can also poll in place of the events. A loss runs through the steps of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - none
+     - EV_PORT_LOST from port n with the cause bits in its info field and
+       the number of aborted writes in w2. R_STATUS bit n is clear.
+   * - 2
+     - none
+     - That number of ST_ABORTED completions of port n, each with the bytes
+       placed. The last one arrives within 52.4 µs of the first indication
+       at the pins, while the ring has room (specification, section 8.5).
+   * - 3
+     - Register read of RP_LOSS_STATE n (0x010C + 0x20 n), then a write of
+       the value read.
+     - No answer. A loss counted between the read and the write stays in
+       the register (section 5).
+   * - 4
+     - With cause bit 3, a register read of R_PHY_INT_STATUS n
+       (0x0028 + n). A PHY taken through reset by R_PHY_CONTROL bit n gets
+       its interrupt mask again, as in step 2 of section 9.5.
+     - The read data, which hold the PHY status read after PHY_INT_N.
+   * - 5
+     - none
+     - EV_PORT_UP from port n and R_STATUS bit n set, once its clock and
+       link return. The sender restarts with a SYNC packet.
+
+9.8 Resets
+----------
+
+The host can request no reset of a clock domain. The board reset, a PLL
+out of lock and a port loss are the causes (clock and reset plan,
+section 4). Only the PHYs can be reset by the host, through R_PHY_CONTROL.
+What each domain's reset does at the pins is given in section 8, and the
+recovery of the host stream in section 3.6. The host's steps after each are
+listed in the following table.
+
+==============  =================================  ==============================================
+domain          seen by the host                   host steps
+==============  =================================  ==============================================
+rx_clk[n]       EV_PORT_LOST                       Section 9.7.
+tx_clk          nothing                            None.
+sdram_clk       nothing                            None. Refresh stops while sdram_clk is held,
+                                                   and no record reports the reset, so a long
+                                                   hold can lose pool data unseen.
+core_clk        four EV_CORE_RESET events, with    The core procedure of section 3.6, which
+                sequence numbers again from zero   sets the card up again by sections 9.3 to
+                                                   9.5. The page tables stay in the pool and
+                                                   the PHYs keep their settings (section 5),
+                                                   so the page-table writes and the MDIO
+                                                   frames are not repeated. Drains whose
+                                                   records are missing are sent again.
+bridge_clk      the marker run and its filler      The bridge procedure of section 3.6.
+==============  =================================  ==============================================

@@ -130,9 +130,13 @@ Two ports and the invalidate sweep share one round-robin arbiter. A granted
 request registers its address, and the RAM word appears one cycle later. The
 ECC stage registers the corrected word and its flag, and the tag compare in
 the next cycle answers the port, sends a miss to the walker's queue, and issues
-any sweep or scrub write. The region table is read in the same cycle as the
-cache, with its own write port, so the region check and the translation come
-from one lookup.
+any sweep or scrub write. A port takes its region check when it requests,
+and its lookup is granted one or more cycles later, so a revoke can fall
+between the two. The check records the descriptor's valid bit and the sweep
+epoch, which toggles at each sweep start. The region table word is read again
+with the cache, with its own write port, for the ECC and scrub steps only.
+The host's next command waits until no port holds a check from before the
+last sweep, as the acknowledgement waits for the engines.
 
 The cache has one write port. The sweep's invalidate write goes first, a walker
 fill second and a scrub last. A scrub that loses the port is dropped. The
@@ -169,8 +173,8 @@ property                   check
 =========================  ===================================================
 no stale hit               A lookup never returns a translation whose index
                            the sweep had already passed when it was granted.
-no revoked region          A lookup granted after a revoke's region write
-                           never passes the region check.
+no revoked region          A lookup whose region check came after a revoke's
+                           region write never passes it.
 no restored entry          No swept index ever holds an invalidated
                            translation again, and a revoked descriptor stays
                            invalid. A scrub is the only write that could
@@ -187,7 +191,11 @@ deadlock and progress      A cycle whose every choice leaves the state
 ------------
 
 The model has two of the four ports, no prefetch, and no translation fault, all
-of which the message model covers. A double-bit error and its invalidate write
+of which the message model covers. The gap between a region check and its
+grant comes only from the arbitration and the retries, one cycle or a few.
+In the RTL it is 14 to 17 cycles for a packet's first piece, and a whole walk
+longer for a second piece. The epoch rule does not depend on its length. A prefetch offer pending across a sweep start is outside the model,
+as is every other prefetch step. A double-bit error and its invalidate write
 are not modelled. The walk is one read of unbounded length instead of two
 reads through the priority lane. The page-table write that comes before an
 invalidate is applied at once, because the message model shows that the
@@ -231,6 +239,9 @@ Translation cache and walker:
 * At the start of a sweep, the walk in progress, the walker's queued misses and
   the words in flight of that region are voided. A voided miss or walk answers
   the port with a retry status, which needs a fourth value of ``xl_status``.
+* A lookup carries the sweep epoch of its region check. One granted after the
+  sweep of its region has started, with an older epoch, is voided at its
+  grant.
 * A fill is checked against the void flag in the cycle that it would be
   written, including a fill that waits for the write port.
 * No bypass is needed. A word that read its index before a fill landed misses
@@ -270,13 +281,20 @@ M-5    lookup       A miss of region 1 reaches the tag compare in the cycle     
 M-6    lookup       A walk of region 0 is in progress when the invalidate of    An invalidate or revoke voids    ``invalidate_during_walk_fill``
                     region 0 starts, and its fill of the old PPN lands after    the walk in progress.
                     the sweep has passed the index.
+M-7    lookup       Both ports take their region checks. The revoke of region   A lookup carries the epoch of    ``commit_at_region_check``
+                    1 starts its sweep in the cycle that port 0 is granted,     its region check and is voided
+                    so port 1 is granted a cycle later with its old check. It   at its grant when the sweep of
+                    misses, walks and fills a revoked translation.              its region began since.
 =====  ===========  ==========================================================  ===============================  ================================
 
 M-1 was found by the first complete run of the message model. M-2 follows the
 literal rule that a SYNC frame is accepted at any PSN, and M-5 was found when
 the voiding of queued and in-flight misses was removed from the pipeline model.
 M-3, M-4 and M-6 are the faults that the fixes in the design review remove,
-kept so that the check is seen to catch them.
+kept so that the check is seen to catch them. M-7 was found after
+``commit_at_region_check`` failed on the RTL. The model read the region table
+and the cache in one slot until then, so it could not reach the gap, and it
+found the fault once the check was taken at the request.
 
 The planted faults are selected by the constant ``BUG`` in each model, as the
 following table shows.
@@ -291,6 +309,7 @@ lookup.m        1      scrub not cancelled                              a revoke
                                                                         translation in a swept index
 lookup.m        2      walk in progress not voided                      walker fills a translation invalidated during the walk
 lookup.m        3      queued and in-flight misses not voided           walker fills a translation invalidated during the walk
+lookup.m        4      lookup checked before the sweep not voided       walker fills a translation invalidated during the walk
 ==============  =====  ===============================================  ==========================================================
 
 6. Running
@@ -304,22 +323,24 @@ expected violation. A time-out, a missing summary or a violation found by
 another property fails the target. Outputs go to ``build/model/``, and the
 verdicts are collected in ``build/model/summary.txt``.
 
-The last run gave the figures in the following table. The planted-fault runs
-stop at their first violation, so their counts vary from run to run with the
-thread schedule.
+The last run gave the figures in the following table. It was made on commit
+f04d9f3 with uncommitted changes, which include the check taken at the request
+and the fourth planted fault. The planted-fault runs stop at their first
+violation, so their counts vary from run to run with the thread schedule.
 
 ================  ========  ===========  ============  ========  =====================================================
 run               expects   states       rules fired   time      result
 ================  ========  ===========  ============  ========  =====================================================
-transport         pass      5,262,949    34,557,682    51 s      no error, every cover hit
-transport_bug1    fail      2,432        7,403         0 s       placement uses an invalidated translation from a walk
-transport_bug2    fail      51,900       186,836       0 s       completion out of write order
-transport_bug3    fail      2,047        5,580         0 s       placement uses an invalidated translation from a walk
-lookup            pass      190,168      1,183,704     65 s      no error, every cover hit, liveness proved
-lookup_bug1       fail      1,269        4,675         0 s       no invalidated translation stays in a swept index
-lookup_bug2       fail      12,613       54,884        0 s       walker fills a translation invalidated during the walk
-lookup_bug3       fail      24,307       106,768       1 s       walker fills a translation invalidated during the walk
+transport         pass      5,262,949    34,557,682    44 s      no error, every cover hit
+transport_bug1    fail      3,076        9,373         0 s       placement uses an invalidated translation from a walk
+transport_bug2    fail      31,127       109,171       0 s       completion out of write order
+transport_bug3    fail      21,290       74,863        0 s       placement uses an invalidated translation from a walk
+lookup            pass      212,127      1,270,488     77 s      no error, every cover hit, liveness proved
+lookup_bug1       fail      1,180        4,251         0 s       no invalidated translation stays in a swept index
+lookup_bug2       fail      6,371        22,152        0 s       walker fills a translation invalidated during the walk
+lookup_bug3       fail      2,845        9,502         0 s       walker fills a translation invalidated during the walk
+lookup_bug4       fail      21,225       85,150        2 s       walker fills a translation invalidated during the walk
 ================  ========  ===========  ============  ========  =====================================================
 
-The whole target took 3 min 6 s of wall time. Most of the pipeline model's
+The whole target took 3 min 26 s of wall time. Most of the pipeline model's
 time goes to the liveness proof, which follows the search.

@@ -104,8 +104,8 @@ The shared MDC is on C13, near the middle of the top edge. Bank 0 has room
 only for the RGMII groups of ports 0 and 1 and their MDIO and INT_N balls, so
 all four PHY resets are placed together in bank 1.
 
-The PHYs must be strapped with their receive clock delay on and their
-transmit clock delay off, because the card shifts TXC itself (clock and reset
+The PHYs must be strapped with both their receive and their transmit clock
+delay on, because the card drives TXC in line with its data (clock and reset
 plan, section 3). MDIO and INT_N are open drain and need board pull-ups. The
 internal pull-ups only keep the nets defined. PHY_RESET_N has an internal
 pull-down and needs a board pull-down as well, so that the PHYs stay in reset
@@ -166,7 +166,7 @@ module       balls                     cells                                    
 ===========  ========================  ===========================================  ==========
 rgmii_rx_io  RX_CTL, RXD[3:0]          DELAYG, IDDRX1F                              rx_clk[n]
 rgmii_tx_io  TX_CTL, TXD[3:0]          ODDRX1F                                      tx_clk
-rgmii_tx_io  TXC                       ODDRX1F with constant 1, 0                   tx_clk_90
+rgmii_tx_io  TXC                       ODDRX1F with constant 1, 0                   tx_clk   
 sdram_io     CKE, A, BA, DQM           OFS1P3DX                                     sdram_clk
 sdram_io     CS_N, RAS_N, CAS_N, WE_N  OFS1P3BX                                     sdram_clk
 sdram_io     DQ                        OFS1P3DX, OFS1P3BX (tristate), IFS1P3DX, BB  sdram_clk
@@ -231,7 +231,7 @@ nextpnr-ecp5 was run on a pin-level top level that instantiates
 ``clock_gen``, both ``sdram_io``, ``bridge_io`` and four pairs of RGMII cells,
 with the committed LPF and no option that allows unconstrained I/O. It printed
 no warning. It placed the four PLLs at the sites of their input balls,
-derived tx_clk, tx_clk_90, core_clk, sdram_clk and bridge_clk from the input
+derived tx_clk, core_clk, sdram_clk and bridge_clk from the input
 constraints, and used 148 IOLOGIC and 51 SIOLOGIC cells and nine global
 clocks. nextpnr ignores BANK statements, and it silently drops a LOCATE or
 IOBUF statement that names no cell, which is why the checker rejects such
@@ -584,3 +584,165 @@ N5    sda_a[5]    out    LVCMOS33  8      FAST  NONE  PCLKC7_0
 Bank 8 carries the SPI configuration flash. None of its balls is assigned.
 
 .. END GENERATED PIN TABLES
+
+10 Board design hand-off
+========================
+
+10.1 Banks and supplies
+-----------------------
+
+Banks 0 and 1 on the top edge run at VCCIO 2.5 V for the RGMII ports and
+PHY management. Banks 2, 3, 4, 6 and 7 run at 3.3 V for the SDRAM channels
+and the bridge, and bank 8 runs at 3.3 V for the configuration flash
+(``CONFIG_IOVOLTAGE=3.3`` in the LPF). Section 9 gives every ball with its
+signal, standard, drive, slew and pull, and marks the 12 spare balls and the
+21 reserved ones. The LPF records the same voltages in BANK statements, but
+nextpnr ignores them, so only the board sets VCCIO. The LPF checker fails an
+I/O standard that does not match its bank's voltage (section 8).
+
+10.2 Clock sources
+------------------
+
+The clocks come from three kinds of source, as listed in the following
+table.
+
+========================  ================  =========  =========  ==================  =====  ========================
+signals                   source            frequency  tolerance  balls               level  destination
+========================  ================  =========  =========  ==================  =====  ========================
+ref_clk_ul, ref_clk_ur    board oscillator  25 MHz     not given  A2, A24             2.5 V  PLL UL, PLL UR
+ref_clk_ll                board oscillator  25 MHz     not given  W2                  3.3 V  PLL LL
+ft_clk                    bridge CLK        100 MHz    not given  W25                 3.3 V  PLL LR
+rgmii0_rxc to rgmii3_rxc  PHY RXC           125 MHz    100 ppm    E11, A12, E13, D13  2.5 V  one primary clock net each
+========================  ================  =========  =========  ==================  =====  ========================
+
+One oscillator feeds A2, A24 and W2 through a fan-out buffer with outputs at
+both levels (section 3). PLL UL multiplies ref_clk_ul by five for tx_clk
+(clock and reset plan, section 2), so TXC carries the oscillator's frequency
+error to the PHYs. The LPF constrains each receive clock at 125.0125 MHz,
+the top of its tolerance. Every clock is single ended, and the complement
+ball of each clock input (section 3) must stay unconnected so that the
+clock can be made differential later.
+
+10.3 Configuration and reset
+----------------------------
+
+The image is loaded from an SPI flash on bank 8 in master SPI mode. The LPF
+sets ``MASTER_SPI_PORT=ENABLE``, ``SLAVE_SPI_PORT=DISABLE``,
+``SLAVE_PARALLEL_PORT=DISABLE``, ``COMPRESS_CONFIG=ON`` and
+``MCCLK_FREQ=62`` (MHz), so the flash must support reads at that clock. No
+user signal is placed in bank 8, and the LPF checker rejects one. No
+document covers the JTAG port or the configuration mode and status pins.
+
+``board_reset_n`` (AA23) is asynchronous and active low, with an internal
+pull-up. While it is low every PLL and every clock domain is held in reset
+(clock and reset plan, sections 2 and 4) and PHY_RESET_N is low. Each PHY
+leaves its power-up reset 10 ms after configuration (interface
+specification, section 5). The bridge's RESET_N is driven high by a
+constant once the image runs, so the card never resets the bridge chip.
+The states of the other outputs after configuration are given in section 7.
+
+10.4 External parts and straps
+------------------------------
+
+The board parts that the plan assumes are listed in the following table.
+
+===========================  =====  ===============================================
+part                         count  requirement of the plan
+===========================  =====  ===============================================
+gigabit PHY, RGMII at 2.5 V  4      receive clock delay on, transmit clock delay
+                                    off, MDIO address 0, in-band status between
+                                    frames, interrupt on link changes
+SDR SDRAM, 256 Mb x16        4      133 MHz, CAS latency 3, two per channel with
+                                    CLK, command and address shared
+USB bridge                   1      245 synchronous FIFO mode, 32-bit bus, 100 MHz
+                                    CLK output
+25 MHz oscillator            1      fan-out buffer to A2 and A24 at 2.5 V and to
+                                    W2 at 3.3 V
+===========================  =====  ===============================================
+
+The PHY delay straps are those of section 4, and the MDIO address follows
+from R_PHY_CONTROL (interface specification, section 5). The
+SDRAM timing is the assumed grade of the specification, section 8.2. MDIO
+and PHY_INT_N need board pull-ups and PHY_RESET_N a board pull-down
+(section 4). MDC is one net to all four PHYs at 2.25 MHz.
+
+10.5 Electrical settings and termination
+----------------------------------------
+
+The standards, drive, slew and pulls are set as in section 6. The 2.5 V
+outputs keep the default LVCMOS25 drive, because Trellis cannot program
+DRIVE at 2.5 V. The 3.3 V outputs use 8 mA and FAST slew on the timed nets,
+12 mA on SD_CLK, and 4 mA and SLOW slew on the bridge's RESET_N, SIWU_N,
+WAKEUP_N and GPIO pins. SD_CLK, CKE, the command strobes, BA and A each
+drive two SDRAM loads.
+
+The LPF sets no on-die termination, and no timing budget includes a series
+resistor. The database behind every budget gives one buffer delay per I/O
+standard with no load, drive or slew (clock and reset plan, section 3), so
+the delays of section 10.6 hold only for nets that the board keeps short and
+lightly loaded. Series termination of SD_CLK, the SDRAM address and command
+nets, TXC and the bridge bus is not decided.
+
+10.6 Trace delays and matching
+------------------------------
+
+The interface budgets of the clock and reset plan, section 3, rest on the
+board figures in the following table, all of them assumed. Each margin is
+the smallest of its budget.
+
+=========  =============================  =========================================  ==========================
+interface  nets                           board figure assumed                       smallest margin
+=========  =============================  =========================================  ==========================
+RGMII RX   RXC with RX_CTL, RXD[3:0]      data valid 1.2 ns before and after each    setup 0.65 ns
+                                          RXC edge at the FPGA balls
+RGMII TX   TXC with TX_CTL, TXD[3:0]      0.3 ns of skew between TXC and data,       skew 0.17 ns
+                                          clock tree and board together
+SDRAM      SD_CLK, CKE, commands, BA, A,  0.5 ns of flight on every net              read setup 0.21 ns
+           DQM, DQ
+bridge     CLK, DATA, BE, strobes, flags  0.3 ns of flight on every net              FPGA input hold 0.14 ns
+=========  =============================  =========================================  ==========================
+
+The receive window is taken at the FPGA balls, so the PHY's output skew and
+the board's skew between RXC and its data must together leave 1.2 ns on
+each side of the edge. Port 2 has less hold margin (0.57 ns), because its
+RXC reaches its clock net through general routing (clock and reset plan,
+section 3.1).
+
+A read word reaches the FPGA after the flight of SD_CLK to the part and the
+flight of DQ back, 1.0 ns in the budget. The read setup margin of 0.21 ns is
+what remains, so the two flights of each part must add up to no more than
+1.21 ns. For commands and write data a longer SD_CLK net moves margin from
+hold (2.43 ns) to setup (1.18 ns) at the SDRAM.
+
+The bridge budget assumes the same flight on CLK and on every data and flag
+net. A data net shorter in delay than CLK takes that difference from the
+0.14 ns of input hold margin, and a longer one takes it from the 2.12 ns of
+input setup margin. CLK enters at W25 on the right corner of the bottom
+edge, while DATA[31:16] and BE[3:2] sit at the left corner (section 2),
+so those nets must be matched to CLK across the width of the package.
+
+The documents give no propagation delay per unit length, so the board
+stack-up must turn these delays into lengths.
+
+10.7 Open points
+----------------
+
+The following figures and choices are not given by any document, and the
+board needs them.
+
+1. The tolerance and jitter of the 25 MHz oscillator, which TXC inherits,
+   and of the bridge's 100 MHz CLK.
+2. The part numbers of the PHYs, the SDRAMs and the bridge, and their timing.
+   Every part figure in the budgets is assumed.
+3. The PHY's register numbers for its interrupt mask and status and for
+   in-band status, and the PHY's transmit clock delay, which the transmit
+   budget assumes is switched on.
+4. Series termination and the values of the board pull-ups and pull-downs.
+5. The JTAG port, the configuration mode and status pins, and the flash part
+   and size.
+6. The core, auxiliary and PLL supplies, their sequencing and decoupling.
+7. The state of the spare and reserved balls after configuration, and of
+   every ball during configuration, including the bridge's RESET_N.
+8. The source of ``board_reset_n`` and its shortest pulse.
+9. I/O buffer delays with the real loads and the delay per unit length of
+   the board, which replace the assumed figures of section 10.6.

@@ -116,13 +116,18 @@ sdram_clk    core_clk     walker read data, fence                 FIFO per chann
 sdram_clk    bridge_clk   drain data                              EBR FIFO per channel
 bridge_clk   core_clk     host commands in order                  FIFO, read data returned as records
 bridge_clk   core_clk     ring consumer index                     handshake, outside the command FIFO
+bridge_clk   core_clk     bridge reset number                     level, changes only while the bridge is
+                                                                  held
 core_clk     bridge_clk   completion, event, read-data and        EBR FIFO
                           acknowledgement records
 ===========  ===========  ======================================  ==========================================
 
 A Gray-coded pointer moves by at most one step per source cycle. A frame is
 therefore committed as one descriptor, and freed space returns one word per
-cycle.
+cycle. While both clocks run and neither side is in reset, the core copy of the
+port counters trails the counters by at most one handshake round trip and its
+register, 9 core_clk and 4 rx_clk cycles (132 ns) with one cycle of
+resolution in each synchronizer.
 
 3 Formats
 =========
@@ -306,11 +311,37 @@ code   command              words                                     answer
                             w2 data[63:32]
 0x04   drain                w0 {0x04, PA[26:3]}, w1 length in bytes   drain data records
 0x05   barrier              w0 {0x05, 8'b0, tag[15:0]}                acknowledgement
+0x06   sync                 w0 {0x06, 0xA5C3, number[7:0]}            none
 =====  ===================  ========================================  ==================================
 
 A page-table write stores one whole 64-bit word at an 8-byte aligned pool
 address. A drain returns the whole 32-bit words that cover [PA, PA + length)
-in address order.
+in address order. A sync command carries the number of the last bridge reset
+that the host has seen, taken from the filler after its marker run (section
+3.9). Outside a hunt it only restarts the count of commands that
+EV_BRIDGE_RESET reports, whatever its number. A word with code 0x06 and bits
+[23:8] other than 0xA5C3 is an unknown command.
+
+After every bridge reset, the one at power-up included, the card hunts. It
+reads words from the host and discards them until it has read three sync
+commands in a row that carry the number of this reset, each with byte
+enables 0xF. The first word after them that is not such a sync command
+begins the next command, and no sync command of that run is executed. A
+command cut by the reset is therefore discarded with the words that the
+host sent before its sync commands. Sync commands with another number are
+discarded like any other word, so a set that the host sent for an earlier
+bridge reset, or after a core reset, cannot end the hunt. No command has
+more than two words after its first, and every first word has a defined
+code, so three equal words with the sync value occur in a stream of whole
+commands only where the host sent a sync command, and any data words among
+them come before it. The host sends three sync commands when it opens the
+card, after each core reset, and once for each new bridge reset number that
+it receives.
+
+The card holds up to 16 commands that it has read and not yet taken for
+execution. While they wait it reads no further command, so a write to
+R_RING_CONSUMER that is more than 16 commands behind a waiting command is
+not read until one of them is taken.
 
 3.9 Upstream records
 --------------------
@@ -331,6 +362,8 @@ type   record               words   layout
 0x4    drain data           2 + n   w0 {0x4, 4'b0, n[7:0], 16'b0}, w1 {5'b0, PA[26:0]},
                                     then n data words, n from 1 to 64
 0x5    acknowledgement      2       w0 {0x5, 4'b0, opcode[7:0], 16'b0}, w1 tag
+0xE    filler               1       w0 {0xE, 20'b0, number[7:0]}
+0xF    marker               1       w0 0xF35AC3A5
 =====  ===================  ======  ==============================================================
 
 The VA of a completion is that of the write's first byte. The timestamp is the
@@ -340,6 +373,28 @@ starts at zero after a core reset and grows by one per record. An
 acknowledgement carries opcode 0x01 and the tag from bits [31:16] of the
 written value for a commit or an invalidate, and opcode 0x05 and the
 command's tag for a barrier.
+
+The host finds each record from the length that the type of its first word
+gives, and markers and fillers are records of one word. The card sends a
+record or a drain stripe only when all its words are in the bridge, so only
+a bridge reset can cut one on the pins. After every bridge reset, the one at
+power-up included, the card sends a run of 128 markers and then a filler
+before any other record. The longest record has 66 words, so a record cut by
+the reset is completed by at most 65 markers, and at least 63 markers follow
+at a record boundary. The filler carries the bridge reset number, which
+steps by one at the start of every bridge reset, modulo 256, and is not
+cleared by any reset. Power-up counts as the first reset, so its number is 1
+after configuration. Two resets whose runs reach the host with no record
+between them show as one longer run, and the filler names the later one.
+
+A record whose last word has the marker value is void when the word after
+it is a marker. The host therefore holds such a record until the next word
+arrives, and takes it only when that word is not a marker. The card sends a
+filler after every record and drain record whose last word has the marker
+value, so that word always follows. A record whose last word has the marker
+value, and which a bridge reset follows before its filler, is void as well.
+The host recovers it like any record that the reset lost (interface
+specification, section 3.6).
 
 The completion status codes are listed below.
 
@@ -372,6 +427,7 @@ code    name              source   info                  w2 to w6
 0x04    EV_PORT_UP        port     zero                  zero
 0x05    EV_CORE_RESET     port     zero                  zero
 0x06    EV_BAD_COMMAND    6        reason                w2 first word of the command
+0x07    EV_BRIDGE_RESET   6        commands executed     w2 bridge reset number
 ======  ================  =======  ====================  ==========================================
 
 The cause bits of EV_PORT_LOST are bit 0 for a stopped clock, bit 1 for a
@@ -381,6 +437,18 @@ are 1 for an unknown opcode, 2 for an unmapped register, 3 for a write to a
 read-only register, 4 for a drain of zero length or past the pool, 5 for a
 consumer index out of range and 6 for a word with byte enables other than
 0xF. Words w2 to w6 that are not listed are zero.
+
+EV_BRIDGE_RESET is posted once after each bridge reset that begins while
+the core is out of reset, unless a core reset follows before it is queued.
+Its info field holds the number of commands that the host unit has taken
+for execution, modulo 65,536, counted from the later of the core leaving
+reset and the last sync command executed. Writes to R_RING_CONSUMER are not
+counted, because the bridge handles them itself. Commands are taken in
+order, so the count tells the host which of its commands were executed
+before the reset. Word 2 holds the number of the reset. The event is queued
+only once every command taken before the reset has posted its answer, so no
+answer of such a command follows it. An event of an earlier reset can still
+follow the marker run of a later one, and the number tells them apart.
 
 4 Physical address map
 ======================
@@ -423,7 +491,7 @@ specification, section 5. The map is shown below.
 address                   name              contents
 ========================  ================  ====================================================
 0x0000                    R_ID              0x41544252
-0x0001                    R_VERSION         design release
+0x0001                    R_VERSION         0x00010000, [31:16] major 1, [15:0] minor 0
 0x0002                    R_CONTROL         [3:0] port enable, bit n for port n
 0x0003                    R_STATUS          [3:0] port up
 0x0004                    R_BACKLOG_LIMIT   [15:0] backlog limit in bytes
@@ -462,6 +530,8 @@ address                   name              contents
 0x0100 + 0x20 n + 0x09    RP_MISS_STALLS    translations waited on for 20 or more core cycles
 0x0100 + 0x20 n + 0x0A    RP_SYNC_DROPS     frames dropped while waiting for SYNC or disabled
 0x0100 + 0x20 n + 0x0B    RP_REPLY_DROPS    answers dropped with the answer FIFO full
+0x0100 + 0x20 n + 0x0C    RP_LOSS_STATE     [19:16] cause bits of the losses not yet cleared,
+                                            [15:0] writes those losses aborted
 ========================  ================  ====================================================
 
 6 Operation
@@ -508,6 +578,23 @@ PSN. Once synchronised, a frame with the SYNC flag follows the ordinary PSN
 rules, so a SYNC frame resent after a lost ACK is dropped as a duplicate and
 never placed twice.
 
+The buffer is full when it holds more than 3,736 words. Fewer than 360
+words are then free, so rule 2 refuses every frame, whatever its length.
+With both limits at their largest, the backlog limit (65,535 bytes) never
+applies, because the whole buffer holds 16,384 bytes. The walk limit admits
+a frame with at most 14 pages ahead, and the frame adds at most two, so the
+frames waiting span at most 16 counted pages. Small writes that each start
+a new page are therefore refused once 15 frames wait, which is 960 words for
+256-byte writes. To pass 3,736 words, the frames waiting must carry
+3,737 x 4 / 16 = 934 bytes per counted page on average. At line rate such a
+page takes at least (934 + 98) x 8 ns = 8.3 µs on the wire, where 98 bytes
+are the preamble, headers, FCS and gap of one frame. Its demand walk ends
+within the four-port walk time of 4.71 µs (section 8.3), and placing 934
+bytes at the buffer read rate of 360 MB/s takes 2.6 µs, 7.3 µs in all.
+Misses whose walks stay within that bound therefore do not fill the buffer.
+It fills when the engine stops for longer, for example while sdram_clk is
+held (section 7.4).
+
 6.2 Check and split
 -------------------
 
@@ -535,11 +622,21 @@ therefore its channel. A full stripe or the end of a piece releases the run.
 The four engines share the translation cache through round-robin arbitration,
 and hits are answered in a pipeline. A miss goes to the walker, which performs
 one walk at a time. Demand walks are served in arrival order ahead of
-prefetches. Each engine has at most one demand walk outstanding, so the walker
-holds four demand requests and one prefetch. When a lookup for a piece hits or
-fills and the next page lies inside the region, the walker prefetches the
-translation of rpn + 1 unless it is cached. A demand miss on the page being prefetched waits for
-that prefetch.
+prefetches. Each engine has at most one demand walk outstanding, and the
+walker holds one demand request and one prefetch candidate per engine.
+
+A piece whose lookup hits, or whose demand walk fills the cache, offers rpn + 1
+for prefetch when the next page lies inside the region. A demand miss that
+joins a prefetch of its own page counts as a fill. The walker looks the
+offered page up in the cache, in a pipeline cycle that no engine uses, and
+walks it only when that lookup misses. A fill of the page before its walk
+starts drops the candidate. A walk that faults offers nothing, and neither
+does the fill of a prefetch, so prefetches do not run ahead of the stream. An
+offer equal to the engine's previous one is dropped, so the pieces of one page
+offer the next page once. The lookup of a candidate only reads, and an ECC
+error that it meets is neither corrected nor counted but left to the lookup
+of the piece. A demand miss on the page being prefetched waits for that
+prefetch.
 
 A walk reads the directory entry and then the leaf entry through the priority
 lane of the channel that holds each entry. A valid leaf is written to the
@@ -572,9 +669,14 @@ The drain token bucket fills at 50 MB/s per channel up to 256 bytes, and each
 drain stripe read takes 256 tokens whatever its length, down to zero. Drain
 reads therefore have a guaranteed 100 MB/s in total and use spare bandwidth
 beyond it, but cannot take more than that from placement. A drain stripe read
-is not served before an earlier write to any of its bytes. Consecutive
-writes to an open row are issued without a new activation. Refresh issues
-8,192 auto refreshes per 64 ms, one every 7.8125 µs.
+is not served before an earlier write to any of its bytes. A page-table write
+is not served before an earlier write of the main queue to the same bank and
+row hash (1,024 hashes), so it follows every queued write to its bytes, and a
+hash collision only delays it. Walker reads are not held by this rule. Page
+tables are written through the priority lane, so a walk needs no order against
+the main queue, and a collision would hold the walk behind the whole queue.
+Consecutive writes to an open row are issued without a new activation.
+Refresh issues 8,192 auto refreshes per 64 ms, one every 7.8125 µs.
 
 A write is retired when its data is in the array, with tWR met. A fence is
 acknowledged when all earlier writes of its queue are retired. A fence or read
@@ -611,7 +713,10 @@ write has entered its channel queue, so a drain of the ring issued after
 reading R_RING_PRODUCER returns all records below it.
 
 The ring is full when R_RING_PRODUCER minus R_RING_CONSUMER equals 65,536.
-A full ring stalls posting, and no record is overwritten. The engines
+A full ring stalls the posting of completions and events, and no record is
+overwritten. Read data, acknowledgements and drain data do not wait for ring
+space, but a commit, invalidate or barrier can wait for a completion or
+event that does. The engines
 then stop when their fence lists are full, and the ports back up and answer
 with RNR. The host returns its consumer index by writing R_RING_CONSUMER.
 That write bypasses the ordered command stream and reaches the completion
@@ -654,10 +759,26 @@ finished when the write path has taken its last word. Its words need not be
 in the SDRAM array yet, and its fences and completion are not waited for.
 Each engine answers the quiesce request of step 5 once the packet it holds
 has passed its last placed piece and the words it owed at that moment have
-been taken. A lost port answers at once. Commands after a commit or
-invalidate, other than writes to R_RING_CONSUMER, are executed only after its
-acknowledgement has been posted. A barrier is acknowledged after all earlier
-commands have taken effect and their answers have been posted.
+been taken. The engine of a lost port answers once it has counted the loss
+and every write it aborted has left it with both fences acknowledged
+(section 7.3), so all the words that port placed are in the SDRAM array. An
+engine whose port is lost after it has answered withdraws its answer until
+then. The host unit leaves step 5 when every engine has answered and, for each port
+that is down, EV_PORT_LOST has been queued and the last aborted completion
+has been posted. The acknowledgement therefore follows the EV_PORT_LOST and
+every aborted completion of a port lost while the command waits, and one
+rule holds for every port.
+
+Posting stalls while the ring is full or, with the ring disabled, while the
+bridge is held in reset. The aborted completions of a lost port, and the
+EV_PORT_LOST ahead of them, then wait, and so do the command and every later
+command. No deadlock follows, because a write to R_RING_CONSUMER still takes
+effect, and the end of a bridge reset does not depend on the card.
+
+Commands after a commit or invalidate, other than writes to R_RING_CONSUMER,
+are executed only after its acknowledgement has been posted. A barrier is
+acknowledged after all earlier commands have taken effect and their answers
+have been posted.
 
 Registers held outside the host unit (the ECC and walk counters, the PHY
 registers and the port counters) are reached over a register bus with two
@@ -716,9 +837,20 @@ a packet of the new one. Each commit and invalidate therefore sweeps all
 8,192 cache entries and clears the translations of that region index,
 one entry per core cycle. When the sweep starts, every request of that index
 already in the translation path is void: the walk in progress, the misses
-queued for the walker and the lookups in the pipeline. A void walk fills
-nothing, and each engine whose request was void is answered with retry, so
-it looks up the descriptor again and repeats the translation of that piece.
+queued for the walker and the lookups in the pipeline. A lookup whose
+region check was granted before the sweep started is void as well, wherever
+it waits, because it may carry the old root. The cache toggles a one-bit
+sweep epoch when it accepts a commit or invalidate. Each engine takes the
+epoch at the grant of its region check and sends it with every lookup up to
+its next check, and the arbiter voids a lookup of the swept index whose
+epoch differs from the current one. The table write of a commit comes no
+later than its sweep start, so a check that read the old descriptor always
+carries the old epoch. One bit is enough, because the acknowledgement waits
+for the packet that holds the check, and no later sweep can start before its
+last lookup. A prefetch offer still pending from a fill is dropped at the
+sweep start. A void walk fills nothing, and each engine whose request was
+void is answered with retry, so it looks up the descriptor again and repeats
+the translation of that piece.
 A hit already in the pipeline is returned and counts as a placement that
 used the old state. The acknowledgement follows the sweep
 and the end of every placement that used the old state (section 6.6). After
@@ -733,10 +865,10 @@ reports the bytes placed before the revoke took effect. After the
 acknowledgement every word placed under the old state is in the write path
 or a channel queue, and each channel keeps it ahead of every later write and
 drain read of the same bytes. A new region on the same pages therefore
-overwrites the old bytes, and a drain of them returns the placed bytes. The
-exception is a port lost while the revoke waits, whose late words are covered
-only by the completions of its writes. The interface specification, section
-3.5, lists what a host may rely on.
+overwrites the old bytes, and a drain of them returns the placed bytes. This
+holds as well for a port lost while the revoke waits, whose words are all in
+the SDRAM array before it answers (section 6.6). The interface
+specification, section 3.5, lists what a host may rely on.
 
 A host that changes or clears a valid page-table entry must then invalidate
 the region. The invalidate is applied only after the page-table write is
@@ -763,33 +895,58 @@ bytes placed, and fences are sent for the pieces placed. The descriptor FIFO
 is not reset at the loss, because it holds the first packets of admitted
 writes that are not yet placed. Once the last descriptor pushed before the
 loss has crossed (the engine waits 9 core cycles in its abort state), the
-engine adds the first packets in the FIFO to the writes it has aborted so
-far. That sum is the count of EV_PORT_LOST. The engine then pops every
-descriptor, frees its buffer words and closes each write that a first packet
-opens with ST_ABORTED and zero bytes placed. The port's open writes (at most
-32) therefore all get completions, and those not already fenced with another
-status get ST_ABORTED.
+engine counts the loss. The count is the sum of three terms: the ST_ABORTED
+writes in its fence list and completion register in the cycle it sees the
+loss, the writes it has closed with ST_ABORTED since, and the first packets
+in the FIFO. The engine then pops every descriptor, frees its buffer words
+and closes each write that a first packet opens with ST_ABORTED and zero
+bytes placed. The port's open writes (at most 32) therefore all get
+completions, and those not already fenced with another status get
+ST_ABORTED.
 
-EV_PORT_LOST is posted once the engine has counted, and the host unit holds
-the port's ST_ABORTED completions until then, so the event precedes all of
-them. The other ports are not stalled, because the aborted records go
-upstream only when no other record waits. The descriptor FIFO is reset, and
-the port can come up again, only after the engine has popped every
-descriptor and posted every completion and the buffer words are freed, so
-no step of the old connection is counted against the new one. When the
-clock and link return after that, the port leaves reset, and EV_PORT_UP is
-posted after the last aborted completion of the port has left the
-completion queue. The port then waits for a SYNC packet. A SYNC packet that
-arrives while the port has open writes also closes them with ST_ABORTED
-before it is placed.
+EV_PORT_LOST carries the count in word 2 and is queued once the engine has
+counted. From the cycle the host unit sees the loss until the event is
+queued, the host unit holds back the port's ST_ABORTED completions, so the
+event precedes every completion that the count includes. An ST_ABORTED
+completion that had already left the engine when the loss was seen can only
+be that of a write closed by a SYNC packet. It is not held back but posted
+before the event, and the event waits for it. Word 2 therefore equals the number of
+ST_ABORTED completions of the port that follow the event and precede its
+next EV_PORT_UP. The other ports are not stalled, because the aborted
+records go upstream only when no other record waits.
+
+The descriptor FIFO is reset, and the port can come up again, only after
+the engine has popped every descriptor and handed over every completion,
+the buffer words are freed, EV_PORT_LOST has been queued and the last
+aborted completion has left the completion queue. No step of the old
+connection is therefore counted against the new one. When the clock and
+link return after that, the port leaves reset and EV_PORT_UP is queued. The
+port then waits for a SYNC packet. A SYNC packet that arrives while the port
+has open writes also closes them with ST_ABORTED before it is placed.
+
+The event queue holds eight events and fills only while posting stalls. A
+report is never merged or overwritten while it is full. A lost port stays
+down until its EV_PORT_LOST has been queued. Once a port has come up, its
+EV_PORT_UP stays due until it is queued, a loss that follows meanwhile is
+reported after it, and the port's ST_ABORTED completions wait for it. Each
+loss therefore has its own EV_PORT_LOST between two EV_PORT_UP events.
 
 The cause bits of EV_PORT_LOST are those of the conditions above that hold
 in the cycle the loss is detected. A stopped clock also clears the frequency
-check one cycle later, so it is reported as bit 0 alone. Word 2 counts the
-ST_ABORTED completions of the port that follow the event and precede its
-EV_PORT_UP. A write closed with ST_ABORTED by a SYNC packet just before the
-loss, whose completion has not yet been posted, is held behind the event as
-well but is not in the count.
+check one cycle later, so it is reported as bit 0 alone.
+
+RP_LOSS_STATE of the port collects each loss when the engine counts it, so a
+host that polls it, or that lost records to a bridge reset, still learns of
+the loss. The cause bits are ORed into bits [19:16], and the count is added
+to bits [15:0], which stop at 0xFFFF. A write clears the cause bits written
+as one and subtracts the written count, stopping at zero. A host
+acknowledges the losses it has seen by writing back the value it read. A
+loss counted between the read and the write keeps its count in the register
+and any cause bit that the written value did not hold, so a loss with no
+writes aborted and only cause bits that were already set leaves no trace
+there, and only its event reports it. The register is updated before the
+host unit can queue the loss, so it includes every loss whose EV_PORT_LOST
+has been posted, unless a write or a core reset has cleared it since.
 
 7.4 Resets
 ----------
@@ -801,7 +958,11 @@ reset. The reset of each domain is carried into the other domain of each of
 its crossings, where it holds that side's pointers at zero. The side that
 stays up clears at its first edge after the assertion, inside the three-edge
 release of the domain in reset, so both pointers are zero before either side
-moves again. The effect of resetting each domain alone is given below.
+moves again. The record FIFO and the drain FIFOs are the exception. A core
+reset does not clear the record FIFO, and an SDRAM reset does not clear a
+drain FIFO. Each drops only the record or stripe being written, so the
+records posted before a core reset and the stripes retired before an SDRAM
+reset are sent. A bridge reset clears both sides of all of them. The effect of resetting each domain alone is given below.
 
 .. list-table::
    :header-rows: 1
@@ -823,30 +984,38 @@ moves again. The effect of resetting each domain alone is given below.
        recovers by its retransmit timeout.
    * - core_clk
      - All ports drop frames without an answer, and their buffers are
-       flushed. The bridge reads no command and sends no record after the one in
-       progress. Commands already read from the bridge chip are discarded,
-       including one whose words straddle the assertion. The SDRAM
-       controllers discard their queues and keep refreshing.
+       flushed. The bridge reads no command, begins no record or drain
+       stripe, and finishes the one it has begun. Commands already read from
+       the bridge chip are discarded, including one whose words straddle the
+       assertion. Drain stripe reads issued before the assertion are void.
+       The SDRAM controllers keep serving their queues and keep refreshing.
      - Registers return to their reset values. The region table and the
        cache are cleared in 8,192 core cycles (91 µs), during which the ports
-       stay closed. EV_CORE_RESET is posted once per port, and each port
-       accepts only a SYNC packet.
+       stay closed. Records posted before the assertion are sent first, then
+       EV_CORE_RESET once per port. Each port accepts only a SYNC packet. No
+       drain stripe read is issued for 16,384 core cycles (182 µs).
    * - sdram_clk
      - The core holds new memory requests. The ports back up and answer with
        RNR. Walks, completions, drains and page-table writes wait, and host
-       commands stop at the first one that needs memory.
+       commands stop at the first one that needs memory. The words of a
+       drain stripe cut by the reset are dropped in the bridge.
      - The controller initializes the parts, issues eight refreshes, and
-       replays each queue from its oldest unretired entry. Repeated responses
-       are discarded.
+       replays each queue from its oldest unretired entry, which reads a cut
+       stripe again whole. Repeated responses are discarded.
    * - bridge_clk
      - The card drives no bus cycle. Commands not yet executed are
-       discarded. Records, drain data and answers for the host are discarded,
-       together with the drain in progress, and completions and events still
-       go to the ring. A record cut by the assertion is dropped up to its
-       last word.
-     - The host reads R_RING_PRODUCER, recovers the records it missed from
-       the ring by sequence number, and repeats the commands it got no
-       answer for.
+       discarded. Records, drain data and answers for the host that are in
+       the bridge are discarded, together with every drain taken before the
+       assertion. With the ring enabled, records posted during the hold are
+       discarded too, and completions and events still go to the ring. With
+       the ring disabled they wait in the host unit until the release. A
+       record cut by the assertion is dropped up to its last word.
+     - The card sends 128 markers and a filler with the reset number
+       (section 3.9), and discards the words from the host until three sync
+       commands with that number (section 3.8). It posts EV_BRIDGE_RESET once
+       every command taken before the assertion has answered, and no drain
+       stripe read is issued for 16,384 core cycles (182 µs). The host
+       recovers as given in the interface specification, section 3.6.
 
 An SDRAM reset must neither lose nor repeat a fence acknowledgement or walker
 read data. A fence or read is retired only after the core has taken its
@@ -858,18 +1027,21 @@ controller needs to learn of them, fewer than the eight slots of a fence list
 or the 32 values of a read sequence, so a repeated tag cannot be the expected
 one. Writes are replayed in their original order, and a repeated write leaves
 the same data. A drain stripe is retired only when all its words are in the
-drain FIFO, and an incomplete stripe is discarded and read again. Refresh stops while sdram_clk is held, so pool data survive only
-as long as the parts' retention allows.
+drain FIFO, and an incomplete stripe is discarded and read again. Refresh
+stops while sdram_clk is held, so pool data survive only as long as the
+parts' retention allows.
 
 A core reset loses frames that were already acknowledged to the sender and
 writes that were partly placed, and their completions can no longer be
 produced. The card therefore posts EV_CORE_RESET for each port after the
 reset, which tells the host that all writes of that port without a
-completion were aborted. Each port accepts only a SYNC packet after a core
+completion were aborted. Completions posted before the reset are not lost.
+Each port accepts only a SYNC packet after a core
 reset, so the sender must restart its stream and cannot continue it on state
 the card no longer has. The ring is disabled by the reset, and the host must
 register its regions and set up the ring again. Sequence numbers restart at
-zero with the four EV_CORE_RESET events.
+zero with the four EV_CORE_RESET events, and records posted before the reset
+arrive ahead of them with their old numbers.
 
 Records waiting for the host are discarded by a bridge reset rather than
 kept for the host after the release. Completions and events are already in
@@ -878,8 +1050,29 @@ Read data and acknowledgements carry no sequence number, so a kept answer
 could not be told apart from the answer to the repeated command. Discarding
 also keeps the record path moving during a long bridge reset, because a
 kept backlog would fill the record FIFO and stop completions from reaching
-the ring. The bridge sends a record only when all of its words have crossed,
-so the stream after either reset starts on a record boundary.
+the ring.
+
+The record FIFO and each channel's drain FIFO make a record, or a stripe of
+64 words, visible to the bridge only once its last word has been written,
+and the bridge begins one only when all its words are visible. A core reset
+drops a record that the host unit was writing, and an SDRAM reset drops the
+words of a stripe in progress, which the replay reads again. After a bridge
+reset a drain FIFO takes words only from the first word of a stripe. A reset
+of the core or SDRAM clock therefore leaves no record or stripe unfinished on
+the pins, and only a bridge reset can cut one there.
+
+Each stripe is paired with the request that the host unit passed to the
+bridge when it issued the stripe read. A core or bridge reset discards these
+requests, but stripe reads already in a channel queue are still served. The
+bridge therefore discards every stripe that arrives after a bridge reset, or
+after the assertion of a core reset, until the first request issued after
+the release reaches it. The host unit issues no stripe read for 16,384 core
+cycles (182 µs) after the release, so every older stripe has arrived by
+then. Each channel queue holds at most 16 stripe reads, the whole
+reservation of the drain FIFO. A stripe read waits for at most the 512
+writes queued ahead of it, 38 µs at one row activation each, and the drain
+token bucket serves 16 stripes in 16 x 5.12 µs = 82 µs, so the last older
+stripe arrives within 120 µs.
 
 8 Budgets
 =========
@@ -980,7 +1173,8 @@ The efficiency is the share of busy cycles that carry data. Its worst case is
 
 A walker read waits for the word in progress, a refresh that has fallen due
 and at most one page-table write, because the host unit writes only into an
-empty priority lane (section 6.4). The bound for one read is built up below.
+empty priority lane (section 6.4). It is not held behind writes of the main
+queue. The bound for one read is built up below.
 
 =========================================  ==========  ========
 step                                       cycles      time
@@ -1003,14 +1197,25 @@ waits at most for the walk in progress, which may be a prefetch, and for one
 demand walk of each other port, so it ends within 5 x 0.94 = 4.71 µs. This is
 the four-port walk time.
 
+The 9 cycles of the page-table write assume that the write is not held by the
+order rule of section 6.4. When a write of the main queue shares its row hash,
+the page-table write waits until that write is issued, and the walker read
+behind it waits too. The bound therefore holds only while the host writes no
+page-table entry during traffic.
+
 The priority lane is served at a word boundary because a read that waited for
 a whole run (71 cycles) would take 1.93 µs per walk and 9.66 µs for four
 ports, which leaves too little of the latency budget for the backlog
-(section 8.4). A prefetch waits only for demand walks. While the other ports
-stream sequentially on hits, as in requirement 2, no demand walk waits, and
-a prefetch finishes within 0.94 µs. A stream needs at least 11.4 µs to cross
-a 4 KB page, even at the 360 MB/s buffer read rate, so it meets no demand
-miss while the prefetch finds a valid entry.
+(section 8.4). A prefetch waits only for demand walks and for the cache
+lookup of its candidate. The lookups are made one at a time, and each takes at
+most 14 core cycles. It needs a pipeline cycle without an engine request, and
+one comes within five cycles, because an engine has one lookup outstanding and
+asks again at least ten cycles after its last. While the other ports stream
+sequentially on hits, as in requirement 2, no demand walk waits, and a
+prefetch finishes within 4 x 14 core cycles + 0.94 µs = 1.56 µs of its offer.
+A stream needs at least 11.4 µs to cross a 4 KB page, even at the 360 MB/s
+buffer read rate, so it meets no demand miss while the prefetch finds a valid
+entry.
 
 8.4 Completion latency and admission limits
 -------------------------------------------

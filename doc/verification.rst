@@ -39,9 +39,12 @@ PHY and sender (4)    tb_rgmii_port.sv    Drives RXC at 125 MHz with data centre
                                           or when the script restarts it, the sender goes
                                           back to the first packet of the oldest write not
                                           acknowledged whole and sends it with SYNC. The
-                                          script can also hold new frames and have ACK frames
-                                          lost. Frames from the card are checked for
-                                          preamble, FCS and opcode.
+                                          script can also hold new frames, have ACK frames
+                                          lost, or have the sender ignore RNR, so that it
+                                          keeps its window in flight and goes back only on
+                                          the NAK of the first gap or its retransmit time.
+                                          Frames from the card are checked for preamble, FCS
+                                          and opcode.
 SDRAM channel (2)     tb_sdram.sv         A 32-bit SDR channel of two 256 Mb x16 parts. It
                                           checks tRCD, tRP, tRAS (minimum and maximum), tRC,
                                           tRRD, tWR, tRFC and tMRD, the initialization
@@ -58,27 +61,47 @@ Bridge and host       tb_ft_host.sv       A 245 synchronous FIFO at 100 MHz with
                                           script, parses every upstream record and flags a
                                           partial word or an unknown record. Each completion is
                                           logged with its arrival time. The host can stop
-                                          reading, read in bursts and stop its clock.
+                                          reading, read in bursts and stop its clock. It holds
+                                          the script's words until the power-up marker run,
+                                          sends three sync commands with the number of the
+                                          filler after it and again for the EV_CORE_RESET
+                                          events of a core reset, and applies the marker rule
+                                          of the specification, section 3.9. After each later
+                                          marker run it holds the script's words, sends three
+                                          sync commands with the new number, and on the
+                                          EV_BRIDGE_RESET naming that number sends again the
+                                          commands that the interface specification, section
+                                          3.6, names. It ignores a notice with another number.
+                                          It fails a run whose marker run and absorbed markers
+                                          do not add up to 128 or do not end in a filler, and
+                                          logs runs, voided records, repeated commands and
+                                          ignored notices in stream.txt.
 PHY management (4)    tb_mdio.sv          Answers clause 22 frames at PHY address 0 on each
                                           MDIO line and drives read data 100 ns after the MDC
                                           rising edge. Each PHY holds 32 registers, among them
                                           fixed identifiers in registers 2 (0x0193) and 3
                                           (0xDC40 ORed with the PHY number), an interrupt mask
                                           in register 18 and an interrupt status in register
-                                          19 that clears when read. A unit bench can change a
-                                          PHY's address and status register. A PHY ignores
-                                          frames while its PHY_RESET_N is low or when they
-                                          carry another address. Contention on MDIO, a
-                                          malformed frame or unknown write data counts as a
-                                          testbench failure.
+                                          19 that clears when read. A unit bench or the
+                                          script can change a PHY's address and status
+                                          register and raise interrupt causes. A cause that
+                                          the mask lets through pulls PHY_INT_N low, as the
+                                          script can also do. A PHY ignores frames while its
+                                          PHY_RESET_N is low or when they carry another
+                                          address. Contention on MDIO, a malformed frame or
+                                          unknown write data counts as a testbench failure.
 Race probe            tb_race_probe.sv    Observes the translation cache at the falling core
                                           clock edge and drives no pin. It logs sweep starts
                                           with the queued misses, walks and words in flight
                                           that they void, a revoke accepted in the cycle of a
                                           miss compare, walks with their reads and answers,
                                           page-table writes taken by the host unit, RNR
-                                          arrivals at the senders and the peak occupancy of
-                                          each receive buffer.
+                                          arrivals at the senders, each frame a port refuses
+                                          with the buffer level at the refusal, and the peak
+                                          occupancy of each receive buffer over the run and
+                                          since the last mark. It also holds the script at a
+                                          race trigger until the racing command is due
+                                          (section 1.6).
 ====================  ==================  ====================================================
 
 The board delay of 4.0 ns lies inside the 3.0 to 5.0 ns assumed in the clock
@@ -89,11 +112,20 @@ bytes where the card must have placed them.
 The testbench also watches the card around its resets, and each of the
 following counts as a failure. A port commits a frame any byte of which
 arrived while the port was lost or its receive domain or the core was held.
-The bridge moves a word in bridge reset, or reads a new command or begins a
-record in core reset. An answer frame leaves more than four tx_clk cycles into
+The bridge moves a word in bridge reset, reads a new command in core reset,
+or begins a record or drain stripe in its framing more than 40 ns into a core
+reset (interface specification, section 8). An answer frame leaves more than four tx_clk cycles into
 a transmit reset. The core-reset checks are armed once every domain has left
 its power-up reset, or from time zero when the script asks for it. The SDRAM
 models restart their initialization check at every SDRAM reset.
+
+A case can open a pin log (``pins.txt``) of the bridge. It holds every whole
+record with the times of its first and last word, every marker run, each core
+and bridge reset edge with the words of the record then on the pins that were
+sent and that are still owed, each record cut by a bridge reset, and the first
+word read after each release. The word count follows the record lengths of the
+specification, section 3.9, and a marker at a record boundary counts as a
+record of one word.
 
 1.2 Case scripts
 ----------------
@@ -102,7 +134,7 @@ A case file in ``tests/cases/top/`` defines ``build(case)``, and
 ``refmodel/gen.py`` runs it on the builder of ``refmodel/atbara_ref/case.py``
 and writes the script and the expectations into the run folder. The script is
 a list of 32-bit words, each operation being ``{op[7:0], arg[23:0]}`` followed
-by its operands (w1, w2 and so on). The operations 0x40 to 0x43 carry a port
+by its operands (w1, w2 and so on). The operations 0x40 to 0x47 carry a port
 in bits [23:20] and a value in bits [19:0] instead. The operations are listed
 in the following table.
 
@@ -118,6 +150,9 @@ op    name             operands and effect
 0x05  DELAY n          n bridge clock cycles
 0x06  DUMP ppn         page added to the end-of-run dump
 0x07  READS n          n register read records received in all
+0x08  PHY_MODEL phy    w1 {8'h00, kind[7:0], value[15:0]}: kind 0 raises the interrupt
+                       causes in value, 1 sets the PHY's address straps and 2 its
+                       interrupt status register
 0x10  RXC port         w1 0 stops the receive clock, 1 runs it
 0x11  DRIFT port       w1 is the clock offset in ppm, signed
 0x12  INBAND port      w1 is the in-band status byte. The sender starts frames only at
@@ -136,6 +171,12 @@ op    name             operands and effect
 0x1A  WAIT_NS n        n nanoseconds
 0x1B  PAUSE port       w1 1 holds new frames, 0 releases them
 0x1C  POWER_UP_CHECKS  core-reset checks armed from time zero
+0x1D  RNR_MODE port    w1 1 has the sender ignore RNR, 0 restores go-back-N with the hold
+0x1E  PINS type        the pin log is opened, and for a type other than 0 the script waits
+                       until a record of that type begins at the pins
+0x1F  BRIDGE_CUT       the host holds back its last command from word w1 on, and the
+                       bridge clock stops once the card has read the words before. The
+                       words held back wait in the bridge chip from the bridge reset on.
 0x20  FLIP             one or two bits of a stored descriptor or cached translation are
                        inverted. The word holds the table in bits [23:20] and the entry
                        in bits [12:0], w1 holds two bit numbers and a flag for the second.
@@ -162,12 +203,22 @@ op    name             operands and effect
 0x3D  SEGMENT          the segment in progress closes and the next opens
 0x40  WAIT_RNR port n  wait until the port's sender has received n RNR frames
 0x41  HOST_READING     value bit 0 clear stops the host reading records, set resumes it
-0x42  MARK n           mark n in the probe log with its time
+0x42  MARK n           mark n in the probe log with its time and the buffer peaks since
+                       the previous mark
 0x43  PROBE mask       probe log classes: sweeps and voids (bit 0), compare misses (1),
-                       walks and their reads (2), page-table writes (3), RNR arrivals (4)
+                       walks and their reads (2), page-table writes (3), RNR arrivals (4),
+                       refused frames (5), trigger events (6)
+0x44  WHEN port        trigger event (section 1.6): value bits [19:16] the event, bits
+                       [15:0] the index (0xFFFF any), port 15 any port. Its count
+                       restarts.
+0x45  TARGET n         target event, n-th after the trigger event on its port, value as
+                       WHEN (event 0 none)
+0x46  EFFECT           effect event of the racing command, value as WHEN (event 0 none)
+0x47  FIRE             wait for occurrence value[19:12] of the trigger event and until the
+                       release time, value[11:0] the signed offset in core cycles
 ====  ===============  ===================================================================
 
-An unassigned code from 0x44 to 0x4F is counted as a failure and the run goes
+An unassigned code from 0x48 to 0x4F is counted as a failure and the run goes
 on. Any other unassigned code ends the run as a failure.
 
 The builder offers register writes, page-table writes, two-level page tables,
@@ -192,17 +243,30 @@ builder)                           must see, event sources and pages left out of
 ``aborts.py``                      the controls 0x10 to 0x1C, the port events expected at
                                    each loss and core reset, and the bytes each write can
                                    touch, for the abort checks
-``outcomes.py``                    the probe operations, completions the model cannot decide
+``outcomes.py``                    the probe operations and triggers, completions the model
+                                   cannot decide
                                    (another status, or a prefix of whole packets), probe
                                    totals, register reads judged against each other, and the
                                    bounds of section 1.3
-``races.py``                       rounds of four-port writes timed against a page move and
-                                   invalidate, a commit, or a revoke and new registration. An
-                                   alias region writes each round's bytes beforehand, so
+``races.py``                       rounds of four-port writes raced by a page move and
+                                   invalidate, a commit, or a revoke and new registration,
+                                   sent by a trigger or after a delay. An alias region writes
+                                   each round's bytes beforehand, so
                                    memory is the same whether a racing write is placed or
                                    refused.
 ``tests/cases/full/stream.py``     the layout, traffic and drain operations 0x30 to 0x3D of
                                    the full-length cases
+``counters.py``                    the port counters (RP_FRAMES_OK to RP_REPLY_DROPS) that
+                                   follow from the case's writes, with the frames it resends,
+                                   drops or cuts, its losses and the translations that must
+                                   wait, and the clearing of the core-domain counters at a
+                                   core reset
+``loss_checks.py``                 RP_LOSS_STATE reads named by the losses they must hold,
+                                   R_TIMESTAMP reads around a commit or invalidate that meets
+                                   a loss, and writes closed by a SYNC packet before a loss
+``host_stream.py``                 the pin log, read bursts, drains of whole stripes with
+                                   the model's words at the time of the drain, core resets
+                                   and bridge cuts, and the needs of section 1.3
 =================================  ==========================================================
 
 The card has no error-injection register, so FLIP and STUCK deposit the error
@@ -220,8 +284,9 @@ ranges.
 A case passes when the testbench reports no failure and every check of the
 checker (``refmodel/atbara_ref/check.py`` and the modules it calls) passes.
 The checks are listed in the following table. The checks of
-``outcome_check.py`` and ``abort_check.py`` apply to the cases that use
-``outcomes.py`` and ``aborts.py``.
+``outcome_check.py``, ``abort_check.py``, ``loss_checks.py`` and
+``stream_check.py`` apply to the cases that use ``outcomes.py``,
+``aborts.py``, ``loss_checks.py`` and ``host_stream.py``.
 
 ==================  =====================  =====================================================
 check               module                 fails when
@@ -267,13 +332,17 @@ outcomes            ``outcome_check.py``   a probe total fails its bound, a labe
                                            read fails its relation to another, a chosen write
                                            exceeds its latency limit, a walk or a demand miss's
                                            wait exceeds its bound, a port places less than its
-                                           rate in the mark window, a receive buffer peaks below
-                                           3,736 words, a walk read returns a page-table entry
-                                           other than the one in effect at its issue, no walk
-                                           read falls within 1 µs on each side of a host write
-                                           of its entry, a write succeeds after an earlier one
-                                           of its port failed, drained bytes differ from those
-                                           the completion reports, or a write whose miss a
+                                           rate in the mark window, a receive buffer never holds
+                                           more than 3,736 words, a refusal count or buffer peak
+                                           between two marks fails its bound, a port's receive
+                                           counters do not count every frame of its sender once
+                                           or differ from the probe's refusals and the RNR
+                                           frames received, a walk read returns a page-table
+                                           entry other than the one in effect at its issue, no
+                                           walk read falls within 1 µs on each side of a host
+                                           write of its entry, a write succeeds after an earlier
+                                           one of its port failed, drained bytes differ from
+                                           those the completion reports, or a write whose miss a
                                            revoke caught completes with ST_OK
 aborts              ``abort_check.py``     an accepted write ends neither in its final
                                            completion nor in aborts, or is aborted after its
@@ -286,10 +355,39 @@ aborts              ``abort_check.py``     an accepted write ends neither in its
                                            than the aborts after it, the last abort comes more
                                            than 100 µs after the loss, or another port makes
                                            no progress for more than 20 µs during it
+losses              ``loss_checks.py``     an RP_LOSS_STATE read differs from the OR of the cause
+                                           bits and the sum of the counts of the EV_PORT_LOST
+                                           events it must hold, less what the host cleared, an
+                                           R_TIMESTAMP read sent behind a commit or invalidate is
+                                           not later than the EV_PORT_LOST and every ST_ABORTED
+                                           completion of the loss it met, fewer rounds than the
+                                           case asks had aborts outlast the acknowledgement time
+                                           of a round with no loss, or a write closed by SYNC
+                                           reports other bytes placed or its close falls on
+                                           either side of EV_PORT_LOST fewer times than the case
+                                           asks
+host stream         ``stream_check.py``    a pin-log record has no record type, the resets seen
+                                           differ from the case's, fewer resets than the case
+                                           asks fall inside a record of its type, no word is
+                                           read within 2 µs of a release, a completion or event
+                                           at the pins does not carry the next sequence number
+                                           (a gap may follow a bridge reset, and a core reset
+                                           must be followed by the rest of the old run and
+                                           then four EV_CORE_RESET numbered 0 to 3), the host
+                                           takes a record that is not whole at the pins or
+                                           misses more than it voided, the drain records
+                                           between two resets are not the stripes of the drains
+                                           sent in that interval in order (a prefix before a
+                                           reset, all of them after the last), the drains sent
+                                           again after a bridge reset are not exactly the
+                                           unanswered ones, a drained word differs from the
+                                           model, EV_BRIDGE_RESET counts other than the
+                                           commands executed before the cut, or a write the
+                                           case names has no final completion upstream
 ==================  =====================  =====================================================
 
-The 3,736 words of the buffer check are the 4,096-word receive buffer less the
-360 words of the largest payload. The SDRAM models record every byte lane
+A buffer is full above 3,736 words, the 4,096-word receive buffer less the
+360 words of the largest payload (specification, section 6.1). The SDRAM models record every byte lane
 written by a WRITE with its DQM bit low, so the pool check covers the whole
 128 MB and not only dumped pages. A case can name pages whose bytes it cannot
 predict, and the check lists them. Each check of the pool, events and register
@@ -335,6 +433,174 @@ target              CI     runs
 ``make netlist``    no     smoke on the synthesized netlist with the ECP5 cell models
                            (``scripts/netlist_sim.sh``)
 ==================  =====  ================================================================
+
+``scripts/sim_top.sh -j SEED`` builds the testbench with the synchronizer
+jitter of section 1.5 into a folder of its own
+(``build/sim/verilator-jitter-<key>``), so the default build is kept, and
+passes the seed to every run. A case in this build also fails when the run
+reports no bit change taken late.
+
+1.5 Synchronizer jitter
+-----------------------
+
+Built with the macro ``ATB_SYNC_JITTER``, every ``cdc_sync`` takes a bit
+change one destination cycle late at random, as a metastable first flop
+would, and every ``reset_sync`` takes its release late in the same way. Each
+bit draws on its own, so a value that changes in several bits at once can
+arrive torn for one cycle. Only the bits of the last change before an edge
+can be late. A bit that changed earlier in the same destination cycle had a
+source period to settle and is always taken, because holding it back would
+show the first flop a value that the source never held. Each instance draws
+from its own stream, seeded by ``+sync_seed`` and its path, and the run
+prints the number of bit changes taken late. The model runs in Verilator
+only, because Icarus cannot assign a package variable from a module.
+
+Synthesis and the default build read none of this code. With the macro
+undefined, ``make lint`` passes, and yosys (``read_slang``, ``proc``,
+``opt_clean``, source attributes removed) gives an RTLIL of the whole design
+identical to that of the unchanged primitives. A copy with one changed line
+in ``cdc_sync`` gave a different RTLIL, which shows that the comparison can
+fail.
+
+The runs with the jitter were made at commit f04d9f3 with uncommitted
+changes (the jitter model and the testbench changes of sections 2.1 and 3.8
+only), and again with the same results at commit dfa8b69. They are listed in
+the following table. A full-length run needs a jitter build of the
+full-length testbench, which ``scripts/sim_full.sh`` does not offer, so it
+was built with that script's command and the macro and run with
+``+sync_seed=1``. No make target runs the jitter.
+
+===============================  ======  ======  ===============================
+run                              seeds   result  bit changes taken late, seed 1
+===============================  ======  ======  ===============================
+smoke, tag_reuse, walks_ahead    1 to 3  pass    576,388, 406,180 and 256,399
+the ten cases of ``make short``  1 to 3  pass    231,274 to 488,038 per case
+short_check (full length)        1       pass    1,325,658 of 2,651,255
+link_loss (full length)          1       pass    8,969,887 of 17,935,669
+phy_fields                       1       pass    3,569,857 of 7,139,570
+===============================  ======  ======  ===============================
+
+Every check of these runs passed. link_loss aborted the open write 6.57,
+18.73, 10.55 and 4.72 µs after the stopped clock, the clock 3% off, in-band
+link down and PHY_INT_N (6.54, 18.69, 10.17 and 4.79 µs in the full-length
+record without the jitter), and no other port waited more than 13.74 µs. No
+crossing of the design failed.
+
+Two planted faults made a crossing binary in a copy of the design at commit
+dfa8b69: the pointers of every ``async_fifo``, and the count of every
+``cdc_count``. Both copies passed smoke and four_links_down with the jitter
+as well as without it. Under this model a torn value lasts one cycle, and a
+FIFO's reader takes one entry per cycle, so a binary pointer that moves one
+step per source cycle still never lets the reader pass the writer. A torn
+count moves an admission decision for one cycle, which matters only at a
+full buffer, and these cases reach none at a tear. The top-level cases
+therefore cannot show that a crossing is Gray-coded. The torn values
+themselves are shown by the counter copy bench (section 3.8), whose plain
+synchronizer of the counters fails only with the jitter.
+
+1.6 Race triggers
+-----------------
+
+A race case sends its racing host command at an event of the card, not a
+fixed number of cycles after it queued the writes. The race probe holds the
+script at a trigger until the command is due, and the script then pushes the
+command at once. The events are listed in the following table. Each carries
+the port and the index given there, and a trigger can require both.
+
+====  =======  ===================================================  ====  =====================
+code  event    occurs when                                          port  index
+====  =======  ===================================================  ====  =====================
+1     FRAME    byte 12 of a transport header arrives, completing    yes   region of the key
+               the key (sampled in the receive clock)
+2     REGION   the region table grants a region check               yes   region
+3     LOOKUP   the cache grants a translation lookup                yes   region
+4     MISS     a lookup misses at the tag compare                   yes   region
+5     COMPARE  a port lookup reaches the tag compare                yes   cache entry
+6     ACCEPT   the cache accepts an invalidate or commit, a cycle   no    region
+               before its sweep starts
+7     SWEEP    the sweep reaches the tag compare                    no    cache entry
+8     WALK     a walk begins                                        yes   region
+9     READ     a walk read enters the priority lane                 yes   region
+10    PTE      the host unit takes a page-table write               no    entry PA bits [18:3]
+11    DESC     the region table takes a descriptor write            no    region
+12    QUIESCE  the host unit starts to wait for the engines         no    region of the command
+13    RNR      an RNR frame reaches the sender                      yes   none
+14    RELEASE  the host unit stops waiting for the engines          no    region of the command
+====  =======  ===================================================  ====  =====================
+
+A trigger names a trigger event E, a target event T, an effect event F, the
+occurrence k of E to wait for, the occurrence n of T after it and an offset d
+in core cycles. The probe releases the script at the time::
+
+    t_E(k) + lag(E, T, n) + d * T_core - path(F)
+
+Here lag is the time from an E to the n-th following T on the same port, and
+path is the time from the previous release to the next F, the host path of
+the racing command. Both are measured in the same run, each the last time it
+occurred, and a term without a target or an effect is zero. A trigger without
+either therefore releases at the k-th E. A stage added between E and T, or on
+the host path, moves the release by the same amount, so the command still
+takes effect d cycles from T. The margin is the lead of E over T less the
+host path. A release whose time has already passed is sent at once and
+counted as late.
+
+A measurement serves only a trigger with the same events and indexes, so a
+plain wait between two aimed releases keeps both. The first release of a
+trigger has no measurement and is sent at the k-th E, which is why the first
+round of a race case only calibrates. When E does not occur within 1 ms the
+script goes on and the probe counts a trigger time-out. Every case that sets
+a trigger requires that none occurred.
+
+Upstream records share the bridge bus with host commands. In a scrub run with
+the host reading records, the invalidate's host path varied from 311 to
+811 ns between rounds, which no offset can follow. The scrub case therefore
+stops the host reading from before its invalidate until the invalidate is
+accepted. The host paths and leads measured in the race cases at commit
+f04d9f3, with the changes of this section uncommitted, are listed in the
+following table.
+
+======================================  =============================  ===============
+command or lead                         measured from and to           time
+======================================  =============================  ===============
+revoke or commit, ten words             push to ACCEPT                 322 to 333 ns
+commit, ten words                       push to DESC                   311 to 322 ns
+invalidate behind four page-table       push to ACCEPT, with the host  744 to 800 ns
+writes                                  fence
+page-table write                        push to PTE                    178 to 389 ns
+invalidate, host not reading            push to SWEEP of the entry     300 to 322 ns
+FRAME of a 256-byte write               to its MISS                    2.60 to 2.64 µs
+FRAME of a 256-byte write               to its REGION                  2.36 µs
+COMPARE, writes of 4 to 16 bytes        to the fourth next COMPARE     3.26 to 3.66 µs
+                                        on the port
+======================================  =============================  ===============
+
+The probe totals that the race cases bound are listed in the following table.
+scrub_races is counted by the bit-error monitor (``tb_ecc.svh``).
+
+====================  ======================================================================
+total                 counts
+====================  ======================================================================
+compare_at_accept     revokes accepted in the cycle of a miss compare of their region
+void_queued           demand misses of the swept region voided in the walker's queue
+void_walk             walks of the swept region in progress at the sweep start
+desc_read_at_write    region reads of an index within four cycles of a host write of it
+consumer_in_command   R_RING_CONSUMER writes taken while a command is in progress
+loss_in_quiesce       ports seen down by the host unit while it waits for the engines
+loss_before_answer    those losses whose engine had not yet answered the quiesce request
+before_effect         trigger events from the trigger to the effect of the last release
+after_effect          trigger events after that effect
+trigger_timeouts      triggers whose event did not occur within 1 ms
+fires, late_fires     releases, and releases sent after their time
+====================  ======================================================================
+
+Two macros show that the cases do not rest on the present timing.
+``TB_HOST_DELAY`` holds every word that the host pushes for the given number
+of bridge cycles before the bridge chip offers it, as a deeper host path
+would. ``TB_RACE_TRIGGER_OFF`` makes every trigger release at once. Both are
+set through ``SIM_FLAGS``, for example
+``SIM_FLAGS=+define+TB_HOST_DELAY=200 scripts/sim_top.sh revoke_at_miss_compare``,
+and the plusargs ``+host_delay=N`` and ``+race_trigger_off`` do the same in a
+run of an existing build.
 
 2 Top-level cases
 =================
@@ -387,9 +653,14 @@ The cases of the write path and the walker are listed in the following table.
    * - recovery_walk_bound
      - Ports 0 to 2 stream 12 writes of 14,400 bytes while port 3 misses 24
        times two pages apart, then all four ports miss 24 times together.
-       Every walk must end within 0.90 µs and every demand miss be answered
-       within 4.49 µs.
+       Every walk must end within 0.94 µs and every demand miss be answered
+       within 4.71 µs, the bounds of the specification.
      - DR-15, specification 8.3
+   * - walk_bound_during_drain
+     - All four ports miss 24 times two pages apart while the host drains 200
+       pages that no write touches, so walker reads meet drain stripe reads.
+       The walk and demand-miss bounds are those of recovery_walk_bound.
+     - specification 6.4 and 8.3
    * - tiny_packets_backlog
      - The host stops reading records. Ports 1 to 3 send 30 one-byte writes
        each, and port 0 sends 20 and then one write of 200 one-byte packets,
@@ -418,14 +689,23 @@ The cases of the write path and the walker are listed in the following table.
        byte (no prefetch past the end), by 8 for a fill of page 2 before the
        hole, by 4 for the fault on page 3 (nothing prefetched), by 12 for
        fills of pages 0 and 1, and not at all for a hit on page 0 with page 1
-       cached.
+       cached, which the cache lookup of the candidate finds.
      - DR-14, specification 6.3
    * - full_buffer_miss
-     - Port 0 sends 40 writes of 1,440 bytes two pages apart while ports 1 to
-       3 send 120 missing writes of 256 bytes each, with both admission
-       limits at their largest. Port 0's buffer must reach 3,736 words and
-       answer RNR, while ports 1 to 3 place at least 10 MB/s each over 100 µs.
-     - acceptance: misses that back a port up to a full buffer
+     - Both admission limits are at their largest, and every write lies three
+       pages after the last on a page that misses, with the next page mapped
+       invalid so that no prefetch caches it. Each port first sends 60 writes
+       of 256 bytes while the host writes 3,000 page-table entries, which slow
+       the walks. The walk limit must refuse frames on every port with no
+       buffer above 960 words. Each port then sends 24 writes of 1,440
+       bytes, and the PLL LL reference stops twice for 90 µs, 3 µs apart, so
+       that the walks are held. Every buffer must pass 3,736 words and refuse
+       frames above that level. The senders of ports 0 and 2 ignore RNR and
+       time out after 20 µs. Each port's receive counters must count every
+       frame sent once, and RP_RNR_NAKS must equal the refusals seen by the
+       probe.
+     - acceptance: misses that back a port up to a full buffer,
+       specification 6.1
    * - phy_registers
      - After the PHYs' 10 ms power-up reset, four rounds of MDIO frames on all
        four PHYs through R_MDIO_COMMAND: the interrupt mask written to link
@@ -435,6 +715,31 @@ The cases of the write path and the walker are listed in the following table.
        R_MDIO_COMMAND and R_PHY_CONTROL. It runs 10.6 ms of simulated time,
        so it is left out of the CI targets.
      - interface 2.5, DR-32 and DR-34 at the pins
+   * - phy_fields
+     - A read of PHY 0 during the PHYs' power-up reset must be absent with
+       0xFFFF. After one write per port the masks are set to link changes.
+       PHY 1 then raises a link change while port 1 is up and idle, which
+       must give EV_PORT_LOST with cause bit 3 and no write aborted, a read
+       of status register 19 in R_PHY_INT_STATUS 1, EV_PORT_UP and a write
+       placed after SYNC. Port 2 is first lost to in-band link down, and the
+       interrupt of PHY 2 is then read but gives no second loss (R_STATUS
+       0xB before and after). With status register 26 set in R_PHY_CONTROL,
+       PHY 3's interrupt is read from register 26. With MDIO address 5, a
+       read is absent until PHY 0 is strapped to 5. PHY 2 held by reset
+       request bit 2 does not answer and returns with its mask cleared, so
+       the host writes it again. RP_LOSSES reads 0, 1, 1 and 1. The case
+       runs 11.75 ms of simulated time and is left out of the CI targets.
+     - interface 2.5 and 5, specification 7.3, DR-32 to DR-34 at the pins
+   * - port_disabled_write_open
+     - Port 0 sends one write, then a write of eight 1,440-byte packets. The
+       sender is held after three packets, R_CONTROL disables the port, and
+       the other five packets arrive at the disabled port. The counters are
+       read while the port is disabled, and RP_COMPLETIONS must show the
+       write still open. The port is enabled and the sender restarts with
+       SYNC, which must close the write with ST_ABORTED and 4,320 bytes
+       placed before it is placed whole. RP_SYNC_DROPS must count the five
+       dropped frames, and every frame sent must be counted once.
+     - DR-30, interface 7 (port disable)
 
 2.2 Bit errors
 --------------
@@ -472,21 +777,25 @@ The cases that deposit bit errors are listed in the following table.
        invalidated, so the same write repeated walks and is placed.
      - requirement 5 (double-bit), acceptance
    * - scrub_after_invalidate_same_index
-     - A bit of one cache entry is stuck at one, so every read of it is
+     - A bit of cache entry 2 is stuck at one, so every read of it is
        corrected and scrubbed. In 12 rounds the entry's page is moved and the
        region invalidated while all four ports hit the entry with writes of
-       4 to 16 bytes, the lead growing by 6 bridge cycles a round. Racing
-       bytes may lie on the old or the new page, the write after the
-       acknowledgement only on the new one. The scrub window must be reached
-       at least once with no stale hit.
+       4 to 16 bytes. The sweep reads the entry 2 to 4 cycles before a port's
+       lookup does (section 1.6), and the host stops reading records around
+       the invalidate. Racing bytes may lie on the old or the new page, the
+       write after the acknowledgement only on the new one. The scrub window
+       must be reached at least once with no stale hit.
      - DR-8, M-4
 
 2.3 Host commands racing writes
 -------------------------------
 
 The cases that time a host command against port writes are listed in the
-following table. Each steps the host's offset from round to round, and the
-race probe must see the coincidence that the case aims at.
+following table. Each sends its racing command from a trigger (section 1.6),
+aimed at the event named in the table, and the race probe must see the
+coincidence that the case aims at. The first round of each case calibrates
+the trigger. The loss and reset cases of section 2.4 also wait fixed times,
+but only to place a fault in mid-traffic, which lasts tens of microseconds.
 
 .. list-table::
    :header-rows: 1
@@ -497,50 +806,70 @@ race probe must see the coincidence that the case aims at.
      - covers
    * - pte_write_then_invalidate_then_miss
      - Ten rounds in which four ports miss while the host moves their leaf
-       entries and invalidates the region, the offset growing by 60 bridge
-       cycles a round, and four writes that must find the new pages. A walk
-       read within 1 µs on either side of the host write of its entry must
-       return the entry in effect at its issue. At least 10 sweeps.
+       entries and invalidates the region, and four writes that must find the
+       new pages. The first page-table write takes effect 0 to 270 core
+       cycles after the round's first miss, in steps of 30. A walk read
+       within 1 µs on either side of the host write of its entry must return
+       the entry in effect at its issue, and such reads must occur on both
+       sides. At least 10 sweeps.
      - DR-5, M-3
    * - invalidate_during_walk_fill
      - Six rounds of a leaf move and invalidate, then six rounds of a commit
-       of the same index and tag on a table that swaps old and new pages,
-       offsets from 300 bridge cycles in steps of 25. At least two walks must
-       be voided by a sweep.
+       of the same index and tag on a table that swaps old and new pages.
+       Each sweep starts 20 to 40 core cycles after the round's first miss,
+       inside its walk. At least two walks must be voided by a sweep.
      - M-6
    * - revoke_while_miss_queued
      - Eight rounds of a revoke and a new registration of the same index and
-       tag on the other table while all four ports miss, offsets in steps of
-       60 bridge cycles. A write whose miss was queued or walking at the sweep
-       start must not complete with ST_OK. At least one queued miss voided.
+       tag on the other table while all four ports miss. Each sweep starts 4
+       core cycles after the miss of the second, third or fourth frame,
+       while the misses behind the first walk wait in the queue. A write
+       whose miss was queued or walking at the sweep start must not complete
+       with ST_OK. At least one queued miss voided.
      - M-1
    * - revoke_at_miss_compare
-     - As revoke_while_miss_queued in 30 rounds, with offsets stepping by 2
-       bridge cycles through the window in which the four misses reach the tag
-       compare. At least one revoke must be accepted in the cycle of a miss
+     - As revoke_while_miss_queued in 12 rounds, each revoke accepted in the
+       compare cycle of the first to fourth frame's miss, offset by -1, 0 or
+       +1 cycle. At least one revoke must be accepted in the cycle of a miss
        compare.
      - M-5
    * - torn_update_sweep
      - Forty rounds in which each port misses on an invalid leaf entry while
-       the host writes it valid, offsets from 330 bridge cycles in steps of
-       4. A walk must read the whole old word (a fault) or the whole new one.
-       Then six rounds in which writes past a region's end race a commit
-       that extends it, each refused whole with ST_BOUNDS or placed whole.
+       the host writes it valid, the first write taking effect from 20
+       cycles before to 253 cycles after the round's first miss. A walk must
+       read the whole old word (a fault) or the whole new one. Then six
+       rounds in which writes past a region's end race a commit that extends
+       it, its descriptor written in the cycle of one frame's region check.
+       Each write is refused whole with ST_BOUNDS or placed whole, and at
+       least one region read must fall within four cycles of the descriptor
+       write.
      - DR-19
+   * - commit_at_region_check
+     - Six rounds of a commit of the same index and tag on a table that
+       swaps old and new pages, its descriptor written 2 to 4 cycles after
+       one frame's region check. A check that read the old root sends its
+       lookup after the sweep has started, and no translation of the old
+       table may survive the sweep, so the writes after the acknowledgement
+       must find the new pages. At least one region read within four cycles
+       of the descriptor write.
+     - specification 7.2, M-7
    * - quiesce_after_revoke
-     - One write of 8 packets per port over three pages, cut by a revoke
-       4,000 bridge cycles in, so it may report any whole number of packets
-       with ST_BAD_KEY. Every page is drained after the acknowledgement, and
-       again after a new region has written the last two packets. The drains
-       must hold exactly the bytes that each completion reports.
+     - One write of 8 packets per port over three pages, cut by a revoke sent
+       when the twelfth old packet arrives, so it may report any whole number
+       of packets with ST_BAD_KEY. Old packets must arrive both before and
+       after the revoke's sweep starts. Every page is drained after the
+       acknowledgement, and again after a new region has written the last two
+       packets. The drains must hold exactly the bytes that each completion
+       reports.
      - interface 3.5
    * - ring_full_revoke
      - The 65,536-record ring is filled with EV_BAD_COMMAND records from
        writes to R_ID, and every port sends 40 writes and answers RNR behind
-       the full ring. A revoke of port 0's region is then sent ahead of the
-       consumer index write that frees the ring. The consumer write must
-       pass the waiting revoke, and no write of port 0 may succeed after one
-       has been refused.
+       the full ring. A revoke of port 0's region is then sent, and the
+       consumer index write that frees the ring follows once the revoke's
+       sweep has started. The consumer write must be taken while the revoke
+       is in progress, and no write of port 0 may succeed after one has been
+       refused.
      - DR-23
 
 2.4 Link losses and resets
@@ -613,6 +942,141 @@ stalled for more than 20 µs).
        armed, so no command may be read while the core is held at power-up.
        One write per port follows.
      - specification 7.4
+   * - loss_event_queue_full
+     - The ring is filled to its last slot, so posting stalls. Ports 1 to 3
+       are lost and come back, and port 3 is lost again, which queues seven
+       events. Port 0, with nothing open, is lost, comes up with its
+       EV_PORT_UP still due, opens a write and is lost again by PHY_INT_N.
+       RP_LOSS_STATE of every port is read during the stall and must hold
+       both losses of port 0, and three write-backs must clear cause bits and
+       subtract counts by the rule of interface section 5. After the consumer
+       index frees the ring, each loss must have its own EV_PORT_LOST with its
+       cause bit and count. The loss bar is 2,000 µs, because the aborts wait
+       for the ring.
+     - specification 7.3, interface 5 and 7
+   * - loss_sync_closed_write
+     - In 41 rounds port 0 leaves a write of four 256-byte packets open by a
+       disable after two packets, is enabled and restarts with SYNC, which
+       closes the write, and is lost by PHY_INT_N 1.0 to 6.0 µs after the
+       restart in steps of 125 ns. The close must report 512 bytes placed,
+       and its ST_ABORTED completion must fall after EV_PORT_LOST in at
+       least one round and before it in another.
+     - specification 7.3, interface 7
+   * - quiesce_lost_port
+     - Twelve rounds of 64-byte writes, every page a miss, with both limits
+       at their largest. In each a commit or an invalidate of port 0's
+       region is sent between two R_TIMESTAMP reads. Rounds without a loss
+       alternate with rounds in which port 0 is lost by PHY_INT_N. The
+       trigger waits for QUIESCE and aims at the RELEASE measured in the
+       round before, 15 to 210 cycles ahead of it. All six losses must fall
+       inside the quiesce wait, and three of them before port 0's engine
+       answered. The second read must follow the EV_PORT_LOST and every
+       ST_ABORTED completion of the loss. In at least one round the aborts
+       must outlast the acknowledgement time of the first round.
+     - interface 3.5 and 7, specification 6.6
+   * - receive_counters
+     - Writes of one to three packets, one at a time on every port, with three
+       demand misses each. Port 0 has a frame cut by a restart, port 1 loses
+       the ACK of three frames, port 2 is lost with nothing open and port 3
+       receives two frames while disabled. All twelve counters of every port
+       are read against the model, then again after a core reset, which must
+       clear only RP_COMPLETIONS, RP_LOSSES, RP_MISS_STALLS and
+       RP_LOSS_STATE. After the reset port 1 sends three frames without SYNC,
+       and every frame sent must be counted once at the end.
+     - DR-31, interface 2.3 and 5
+   * - record_cut_core_reset
+     - Ten rounds on one region shared by the four ports, the host reading
+       records in bursts of 8 of every 16 cycles. Each port queues three
+       writes of 2,000 bytes, the host drains a page and reads two registers,
+       and PLL UR loses its reference 0 to 270 ns (in steps of 30 ns) after a
+       completion record begins at the pins. A read waits in the bridge chip
+       and a SYNC frame arrives in the first cycle after each release. The
+       host then sets the card up again and drains the page again. At least
+       one reset must be asserted inside a completion record at the pins,
+       the rest of the old run must precede the four EV_CORE_RESET numbered 0
+       to 3, and the host must take only records that were whole at the
+       pins.
+     - specification 7.4, interface 3.6 and 8
+   * - drain_across_reset
+     - Every port writes 40,000 bytes while the host drains four pages, and
+       the bridge clock stops as a drain record begins at the pins. Then,
+       under new writes and drains, PLL UR stops as a drain record begins.
+       The drain records between resets must be whole stripes of the drains
+       sent in that interval, in order, and every drained word must equal
+       the model. The host must send again exactly the drains left
+       unanswered by the bridge reset. Those cut by the core reset are sent
+       again by the script. Every write must complete upstream before the
+       core reset, because no completion falls due during the bridge reset.
+     - interface 3.6 and 8, specification 7.4
+   * - command_cut_bridge_reset
+     - Three rounds under four-port writes, a drain and register reads, in
+       which the host stops inside a command and the bridge clock stops: a
+       page-table write after its first word (the rest reads as a read of
+       R_ID and the sync value), a write of R_DESC_STAGE0 after its first
+       word (the data reads as a write of R_CONTROL), and a page-table write
+       that moves a page after its second word. The words held back wait in
+       the bridge chip at the release and must be discarded by the hunt for
+       three sync commands. EV_BRIDGE_RESET must count exactly the commands
+       before the cut, and the commands sent again must leave R_CONTROL,
+       R_DESC_STAGE0 and both page-table entries as intended. A write through
+       the moved page and a drain of the ring follow.
+     - specification 3.8 and 3.9, interface 3.6
+
+The last three cases were run at commit f04d9f3 with uncommitted changes to
+the RTL, testbench and model, in Verilator 5.046, one after another. Their
+results are listed in the following table, with the resets asserted inside a
+record at the pins.
+
+========================  ======  ===============================  =========  =========
+case                      result  resets inside a record           simulated  wall time
+========================  ======  ===============================  =========  =========
+record_cut_core_reset     pass    7 of 10, all in a completion     3.02 ms    74 s
+drain_across_reset        pass    2 of 2, both in a drain record   1.93 ms    46 s
+command_cut_bridge_reset  pass    3 of 3, all in a drain record    1.36 ms    28 s
+========================  ======  ===============================  =========  =========
+
+In record_cut_core_reset the record on the pins had 2 to 7 of its 8 words
+sent at the assertion and was finished in every round. One record, two in
+the last round, then began at the pins while the core was held, because the
+bridge had begun it before the reset reached it, and EV_CORE_RESET came
+only after the release. An earlier version of this case ran under the
+wording that the bridge begins no record at the pins in core reset, and it
+failed in all ten rounds with a completion that began at the pins 15 to
+255 ns after the assertion. A first version also read records in bursts of 3 of every 12
+cycles. The card then took up to 80 µs to send the last words of a record,
+because it needs four cycles from TXE_N low to its first WR_N and a word sent
+after TXE_N has risen is sent again. The interface specification, section
+3.1, sets no shortest time for TXE_N low.
+
+In drain_across_reset the bridge reset cut a drain record after one word and
+the core reset fell 13 words into one, 18 of 64 and 67 of 112 stripes had
+arrived, and the host sent the three unanswered drains again. In
+command_cut_bridge_reset each cut also fell inside a drain record at the
+pins, so the host voided three records. EV_BRIDGE_RESET counted 164, 172 and
+182 commands, equal to the host's numbers of the cut commands, and the first
+count equals the script's own count. The first word read after each release
+was the held-back word, 50 ns after the release. No completion fell due
+during a bridge reset in either case, so the ring drain recovered none.
+
+Each case was seen to fail with one of the changes in the following table.
+
+========================  ==========================================  ==========================================
+case                      change                                      failure
+========================  ==========================================  ==========================================
+record_cut_core_reset     copy of ``bridge.sv`` whose replay ring is  the host saw unknown record words
+                          emptied when a core reset reaches the       (000007d0 at 395,605 ns), pin-log records
+                          bridge, so the record on the pins is cut    had no record type, completions differed
+record_cut_core_reset     ``CHECK_PLANT=stream_window``, 1,001        core reset inside a record of type 1 7
+                          resets asked inside a completion            times, the case needs 1001
+drain_across_reset        copy of ``tb_ft_host.sv`` that sends no     after bridge reset 0 the host sent again
+                          drain again after a bridge reset            no drain, three were unanswered
+drain_across_reset        ``CHECK_PLANT=stream_word``, one expected   drained word 0x100e000 is 942e14fb, the
+                          word changed                                model holds 942e14fa
+command_cut_bridge_reset  copy of ``bridge.sv`` that does not hunt    EV_BRIDGE_RESET counted 8 where 172 were
+                          after a bridge reset                        executed, writes lost, time-out
+command_cut_bridge_reset  ``CHECK_PLANT=stream_count``, script count  the host model numbers 164 commands, the
+                          raised by one                               script 165
+========================  ==========================================  ==========================================
 
 2.5 Results
 -----------
@@ -633,6 +1097,14 @@ messages, at commits c3251bf, ed5cda4, 7390a98, 0e985dc and bcf97be, which
 added the timing stages of place-and-route runs 11 to 17 (six streams side
 by side).
 
+The prefetch rule of the specification (section 6.3) and walker reads that no
+longer wait for the main queue (section 6.4) were run at commit dfa8b69 with
+uncommitted changes to the walker, the translation cache and the SDRAM
+channel only, in four streams side by side. Of the 33 cases, 31 passed.
+full_buffer_miss, in its form of that commit, failed as before, and the new
+walk_bound_during_drain failed. The rows of prefetch_region_end,
+recovery_walk_bound and walk_bound_during_drain give these runs.
+
 ===================================  ======  ===========  ==========  =========  =========
 case                                 result  writes       pool words  simulated  wall time
 ===================================  ======  ===========  ==========  =========  =========
@@ -640,12 +1112,12 @@ smoke                                pass    44           13,472      1.83 ms   
 tag_reuse                            pass    16           1,584       1.33 ms    21 s
 walks_ahead                          pass    196          10,392      0.76 ms    11 s
 backlog_latency                      pass    580          40,936      2.15 ms    33 s
-recovery_walk_bound                  fail    156          138,312     2.24 ms    41 s
+recovery_walk_bound                  pass    156          138,312     2.24 ms    68 s
 tiny_packets_backlog                 pass    111          184         0.81 ms    14 s
 hash_lockstep_regions                pass    132          46,224      1.01 ms    17 s
 descriptor_extent_overflow           pass    36           4,555       1.05 ms    16 s
-prefetch_region_end                  fail    24           1,384       1.04 ms    17 s
-full_buffer_miss                     fail    400          29,832      1.14 ms    19 s
+prefetch_region_end                  pass    24           1,384       1.04 ms    33 s
+full_buffer_miss                     pass    336          57,272      1.44 ms    24 s
 phy_registers                        pass    0            0           10.65 ms   167 s
 ecc_single_corrected                 pass    28           3,528       0.86 ms    13 s
 ecc_double_descriptor                pass    20           3,808       1.20 ms    19 s
@@ -668,41 +1140,161 @@ sdram_reset_replay                   pass    65           32,439      0.92 ms   
 core_reset_sync                      pass    36           36,200      1.20 ms    20 s
 ring_recovery                        pass    32           32,496      0.90 ms    21 s
 power_up_commands                    pass    4            316         0.60 ms    9 s
+walk_bound_during_drain              fail    96           7,176       2.84 ms    70 s
 ===================================  ======  ===========  ==========  =========  =========
 
-The 13 cases of ``make smoke`` and ``make short`` all passed. The failing
-cases stay in the set, for the reasons below.
+The 13 cases of ``make smoke`` and ``make short`` all passed.
 
-full_buffer_miss fails because the pins offer no way to make walks slow
-enough to fill a 4,096-word buffer. Port 0's buffer peaked at 360 words and
-it never answered RNR, while ports 1 to 3 placed 84.5 to 87.0 MB/s in the
-window. A 1,440-byte packet on a new page needs about 3.3 µs of walk and
-4.0 µs of placement against 12.3 µs between packets at line rate, so port 0's
-engine never falls a whole packet behind. A full buffer needs a stall of at
-least 8.9 µs per packet, which only a hold of the SDRAM domain would give, and
-that stops the other three ports as well. The acceptance item of misses that
-back a port up to a full buffer is therefore not met at the top level.
+full_buffer_miss was rewritten after these runs, and its row gives the new
+case at commit dfa8b69 with uncommitted testbench changes, on the RTL of that
+commit. The earlier case failed because walks within their bound cannot fill
+the buffer (specification, section 6.1). Its results are listed below.
 
-prefetch_region_end fails on the walker. The specification (section 6.3)
-prefetches rpn + 1 only after a lookup that hits or fills, and only when that
-page is not cached. The walker takes a prefetch from every lookup, so the
-fault on page 3 prefetches page 4 and the hit on page 0 prefetches the cached
-page 1. R_WALKS read 4, 12, 20, 32 and 36 after the five steps, against 4, 12,
-16, 28 and 28. Completions and pool bytes agree with the model.
+=====  ===========  ==========  ===========  =========  ===========  ==========
+port   peak, small  walk-limit  peak, held   refused    frames sent  RNR frames
+       writes       refusals    walks        when full               received
+=====  ===========  ==========  ===========  =========  ===========  ==========
+0      949          11          3,747        2          132          13
+1      949          11          3,755        3          123          15
+2      949          11          3,819        2          132          13
+3      949          11          3,821        4          123          15
+=====  ===========  ==========  ===========  =========  ===========  ==========
 
-recovery_walk_bound fails on one walk of 317. A prefetch walk for port 0,
-while ports 0 to 2 streamed, took 1.067 µs against the case's walk bound of
-0.90 µs (0.94 µs in the specification, section 8.3, since the host stages),
-because its leaf read was answered 0.667 µs after it entered the priority
-lane. The longest demand walk took 0.744 µs and the longest wait of a demand
-miss was 3.26 µs (bound 4.71 µs). The cause of
-the slow read has not been analysed.
+Peaks are in words. Each port admitted its 84 frames once and counted every
+other frame as refused, out of sequence or duplicate. RP_RNR_NAKS equalled
+the RNR frames received, and no answer was dropped. Ports 0 and 2, whose
+senders ignore RNR, dropped 24 frames each out of sequence, against 12 on
+ports 1 and 3.
 
-scrub_after_invalidate_same_index reached the scrub window in none of its 12
-rounds, where it needs one, so the case no longer shows the race it was
-written for. No lookup returned an invalidated translation, and the
-completions, pool bytes and ECC counts agree with the model. The lead offsets
-of its rounds must be chosen again for the present timing of the command path.
+The failing cases stay in the set, for the reasons below.
+
+walk_bound_during_drain fails because the channel does not interrupt a drain
+stripe read for the priority lane, which the specification requires
+(section 6.4). 65 of its 128 walks took longer than 0.94 µs, the longest
+1.489 µs, and the longest wait of a demand miss was 4.589 µs against 4.71 µs.
+In the longest walk the leaf read was ready in the lane for 0.38 µs while a
+stripe read of 64 columns ran to its end. Completions and pool bytes agree
+with the model.
+
+The channel now takes the priority lane at the next word boundary of a drain
+stripe read. It holds the stripe's bank, row and next column, and resumes the
+stripe once the lane is served, with a new activation where the lane's access
+closed the row. Because the stripe's words reach the drain FIFO in column
+order, the stripe is still retired by its last word. The case passed on
+commit f04d9f3 with uncommitted changes, run through ``scripts/sim_top.sh -s
+verilator`` with recovery_walk_bound, sdram_reset_replay, smoke and
+drain_across_reset, which all passed. The walk figures of both walk cases are
+compared in the following table.
+
+========================  ==================  ======================  ==========
+case                      figure              before                  after
+========================  ==================  ======================  ==========
+walk_bound_during_drain   walks over 0.94 µs  65 of 128               0 of 134
+walk_bound_during_drain   longest walk        1.489 µs                0.778 µs
+walk_bound_during_drain   longest demand      4.589 µs                3.278 µs
+                          miss wait
+recovery_walk_bound       longest walk        0.789 µs                0.778 µs
+recovery_walk_bound       longest demand      3.200 µs                3.178 µs
+                          miss wait
+========================  ==================  ======================  ==========
+
+The "before" figures are those of the runs above. The full-length
+one_bank_lockstep passed in the same tree with channel efficiencies of 0.7979
+and 0.7915, against 0.798 and 0.791 before the change (``runs/sim/full.md``).
+The full-length drain_burst_full_rate failed in that tree both with and
+without the change to the channel. In both runs every write of ports 0 and 1
+ended with ST_XLATE_FAULT and no page was drained, so the cause lies outside
+the channel and has not been found.
+
+prefetch_region_end failed until the walker followed the specification,
+because it took a prefetch from every lookup. R_WALKS then read 4, 12, 20, 32
+and 36 after the five steps, and now read 4, 12, 16, 28 and 28 as required.
+
+recovery_walk_bound failed on a prefetch walk of 1.100 µs (commit dfa8b69),
+whose leaf read waited 0.667 µs in the priority lane. A trace of the channel
+showed the cause. The read's row (bank 1, row 8,000) and the row of a queued
+placement write (bank 1, row 95) share one of the 1,024 row hashes of the
+channel's order rule, so the read waited until the channel had issued the 24
+writes queued up to that one (0.375 µs). The order rule now holds page-table
+writes only. The longest walk is 0.789 µs and the longest wait of a demand
+miss 3.200 µs, against the specification's bounds of 0.94 µs and 4.71 µs,
+which the case now uses in place of 0.90 µs and 4.49 µs. The walker change
+alone left the walk at 1.111 µs, and the channel change alone gave 0.789 µs.
+
+The race cases of section 2.3 and scrub_after_invalidate_same_index now send
+their racing commands from triggers (section 1.6). They were run with smoke,
+tag_reuse and walks_ahead on an export of commit f04d9f3 with the trigger
+changes added and no other uncommitted work, and again on the working tree of
+that day, which held other uncommitted RTL and testbench changes. The results
+are listed in the following table, with the window figure of the first run
+and the rounds whose trigger was calibrated. The runs with a deeper host path
+and with the triggers off are recorded in ``runs/sim/races.md``.
+
+===================================  =======  =====  ======================================  ==========
+case                                 f04d9f3  tree   window figure at f04d9f3                calibrated
+===================================  =======  =====  ======================================  ==========
+pte_write_then_invalidate_then_miss  pass     pass   12 walk reads within 1 µs before a      9 of 10
+                                                     host write of their entry, 6 after
+invalidate_during_walk_fill          pass     pass   10 walks voided                         10 of 12
+revoke_while_miss_queued             pass     pass   21 queued misses voided                 7 of 8
+revoke_at_miss_compare               pass     pass   9 revokes accepted in a compare cycle   11 of 12
+torn_update_sweep                    pass     pass   46 and 44 reads within 1 µs before and  44 of 46
+                                                     after a write, 20 region reads at a
+                                                     descriptor write
+commit_at_region_check               fail     fail   20 region reads at a descriptor write   5 of 6
+quiesce_after_revoke                 pass     pass   12 old packets before the revoke took   not aimed
+                                                     effect, 32 after
+ring_full_revoke                     pass     pass   consumer write taken in the sweep       not aimed
+scrub_after_invalidate_same_index    pass     pass   scrub window reached 10 times           11 of 12
+smoke, tag_reuse, walks_ahead        pass     pass
+===================================  =======  =====  ======================================  ==========
+
+commit_at_region_check failed on its pool check in both runs (2,150 words
+written against 3,366). Its descriptor write came up to four cycles after the
+region checks of the frames, which therefore read the old root. Their lookups
+were picked by the cache arbiter 6 to 12 cycles after the sweep start, so
+nothing voided them, and their walks of the old table filled translations
+behind the sweep. 19 of the 20 writes after the acknowledgement were then
+placed on old pages with ST_OK, against the specification, section 7.2. The
+twentieth region read fell in the cycle of the table write and was given the
+new root. With the triggers off the commit came before the frames, and the
+pool agreed with the model.
+
+Each lookup now carries the sweep epoch of its region check, and the arbiter
+voids a lookup of the swept index whose epoch is older (specification,
+section 7.2). The pipeline model found the same fault once its region check
+was taken at the request (protocol models, M-7). The cases were run again in
+Verilator 5.046 on the working tree at commit f04d9f3 with uncommitted
+changes, which held this fix and other RTL and testbench work, in two streams
+side by side. Their results are listed in the following table.
+
+===================================  ======  ======================================  =========
+case                                 result  window figure                           wall time
+===================================  ======  ======================================  =========
+commit_at_region_check               pass    19 region reads at a descriptor write,  24 s
+                                             20 lookups voided at the compare
+torn_update_sweep                    pass    44 and 42 reads within 1 µs before and  33 s
+                                             after a write, 20 region reads at a
+                                             descriptor write
+revoke_at_miss_compare               pass    7 revokes accepted in a compare cycle   55 s
+revoke_while_miss_queued             pass    21 queued misses voided                 40 s
+invalidate_during_walk_fill          pass    10 walks voided                         36 s
+pte_write_then_invalidate_then_miss  pass    11 walk reads within 1 µs before a      30 s
+                                             host write of their entry, 7 after
+scrub_after_invalidate_same_index    pass    scrub window reached 11 times           35 s
+quiesce_after_revoke                 pass    12 old packets before the revoke took   16 s
+                                             effect, 32 after
+smoke, tag_reuse, walks_ahead        pass                                            31, 30, 18 s
+===================================  ======  ======================================  =========
+
+commit_at_region_check now writes all 3,366 words. The voided lookups were
+counted in a run with a cycle trace added to a copy of the race probe. In
+each aimed round the four lookups of the frames were voided at the compare
+14 to 22 cycles after the sweep start, checked the region again and walked
+the new table. Each retry reached the compare again 24 cycles after its
+void. One lookup had read the new root in the cycle of the table write, and
+its void was not needed but is harmless. A prefetch offer pending across a
+sweep start is now dropped as well, and no case aims at that window.
 
 revoke_at_miss_compare and ring_full_revoke ran into the time-out of 3,000
 µs at commit 760e213. They need more simulated time and set no time-out of
@@ -714,6 +1306,167 @@ accepted a revoke in the compare cycle of a miss twice, and all 37 writes
 whose miss the revoke caught were refused. ring_full_revoke took 8.51 ms and
 138 s, and all 524,288 ring words equalled the host's copies of their records,
 so the ring word order is now right.
+
+phy_fields was added after these runs. At commit f04d9f3 with uncommitted
+changes it passed in 199 s for 11.75 ms of simulated time, with 29 register
+reads compared. Port 1 was back up 20.4 µs after its loss. Each of the
+planted faults in the following table made the case fail at commit dfa8b69.
+
+=========  ======================================  ==========================================
+fault      change                                  failure
+=========  ======================================  ==========================================
+address    MDIO address of ``phy_mgmt`` tied to 0  R_MDIO_RESULT 0 read 0x86020193 where the
+                                                   absent 0x8702FFFF was expected
+interrupt  PHY_INT_N left out of the link          no loss of port 1, time-out waiting for
+           monitor's fault                         its receive reset
+reset      reset request of ``phy_mgmt`` tied to   R_MDIO_RESULT 2 read the mask (0x84120400)
+           0                                       from the PHY that must be held
+cause      the case expects cause bit 2 on port 1  EV_PORT_LOST cause bits 0x8, expected
+                                                   within 0x4
+=========  ======================================  ==========================================
+
+The loss, port disable and counter cases were added later and run at commit
+f04d9f3 with uncommitted changes to the RTL, testbench and model, in
+Verilator 5.046, one after another. All five passed, with the results in
+the following table.
+
+========================  ======  ======  ==========  =========  =========
+case                      result  writes  pool words  simulated  wall time
+========================  ======  ======  ==========  =========  =========
+loss_event_queue_full     pass    1       524,554     7.87 ms    158 s
+loss_sync_closed_write    pass    41      10,522      2.96 ms    54 s
+quiesce_lost_port         pass    5,700   102,744     3.67 ms    70 s
+port_disabled_write_open  pass    3       2,962       0.56 ms    11 s
+receive_counters          pass    23      6,680       1.32 ms    29 s
+========================  ======  ======  ==========  =========  =========
+
+In loss_event_queue_full port 0 reported EV_PORT_LOST with cause 0x4 and
+count 0, EV_PORT_UP, EV_PORT_LOST with cause 0x8 and count 1 and EV_PORT_UP,
+all posted after the ring was freed. During the stall RP_LOSS_STATE of port
+0 read 0x000C0001, and the three write-backs left 0x00080001, 0x00080000 and
+zero. A first version lost port 0 a second time with 30 writes sent into
+the stall, so that its engine held a finished write with its fence list
+full. The engine then closed that write, and counted the loss, only after
+the ring was freed, so
+RP_LOSS_STATE read 0x00040000 during the stall and 0x00080009 after the
+host had cleared it. The specification gives that order (section 7.3) but
+no bound on it, so a host that polls RP_LOSS_STATE during a ring-full stall
+does not learn of such a loss. The case now loses the port with room in the
+list.
+
+In loss_sync_closed_write the loss came before the SYNC packet in 15 rounds.
+In 3 rounds the closed write's ST_ABORTED completion followed EV_PORT_LOST
+and was counted in it, and in 23 it came before the event and was not
+counted. Every count equalled the ST_ABORTED completions between the event
+and the next EV_PORT_UP.
+
+In quiesce_lost_port the read behind the command came 97.5 to 100.0 µs after
+the command, and 98.7 µs in the round without a loss. In the last round
+EV_PORT_LOST was posted at 98.0 µs and the last of 9 aborts at 99.6 µs, and
+the acknowledgement followed them. That loss lies 0.7 µs before the
+acknowledgement time of the round without a loss, so a change of command
+timing can move it after the acknowledgement, which fails the case.
+
+A later change of command timing did so. The last loss then came at
+98.91 µs, after the acknowledgement at 98.69 µs. The command waits about
+95 µs for its sweep and then 2.1 to 2.8 µs for the engines, so a fixed time
+from the command cannot hold a loss inside the quiesce wait. Each round with
+a loss now follows a round without one, in which the probe measures the wait
+from QUIESCE to RELEASE. The loss is sent that long after the round's own
+QUIESCE, less its lead of 15 to 210 core cycles.
+
+The case was run in Verilator 5.046 on the working tree at commit f04d9f3
+with uncommitted changes to the RTL, testbench and model, together with
+quiesce_after_revoke and smoke, which passed. quiesce_lost_port fails after
+4.73 ms of simulated time and 104 s. Every loss fell inside the wait, with
+no late release, and the read after the command followed every abort in five
+of the six rounds. The results are listed in the following table, with times
+from the command and 98.51 µs for the read in the first round.
+
+====  ======  ===============  ============  ==========  ==========  ======
+loss  lead    port 0 engine    EV_PORT_LOST  last abort  read after  result
+====  ======  ===============  ============  ==========  ==========  ======
+0     15      answered         98.97 µs      100.47 µs   99.21 µs    fail
+1     50      not answered     98.24 µs      100.03 µs   100.51 µs   pass
+2     90      not answered     98.28 µs      100.09 µs   100.47 µs   pass
+3     130     not answered     98.19 µs      99.68 µs    100.10 µs   pass
+4     170     not answered     98.18 µs      99.48 µs    99.76 µs    pass
+5     210     not answered     95.93 µs      97.71 µs    98.11 µs    pass
+====  ======  ===============  ============  ==========  ==========  ======
+
+In loss 0 port 0 went down 2.50 µs into the wait, after its engine had
+answered, while the host unit still waited for the other engines. The host
+unit holds the wait for a lost port only while its EV_PORT_LOST is unqueued
+or an aborted completion is at its input (``loss_hold``). In a first run,
+with a lead of 90 cycles and the same failure of loss 0, the probe watched
+that signal. It fell once EV_PORT_LOST was queued and rose again 2.06 µs
+later, after the wait had ended, so the wait most likely ended in a gap
+between two aborted completions. This has not been traced cycle by cycle.
+The specification (section 6.6) then promised the order only for a port
+lost before its engine answers, while the interface description (section
+3.5) promised it for every port lost while the command waits.
+
+An engine now withdraws its answer when its port is lost after it answered,
+until it has flushed, and the specification states the rule of the
+interface description. On that RTL (commit f04d9f3 with uncommitted
+changes) the case passes in Verilator 5.046 in 150 s, with the placement
+bench, quiesce_after_revoke, loss_event_queue_full, loss_sync_closed_write,
+four_links_down, link_loss_causes and commit_at_region_check.
+
+With ``TB_RACE_TRIGGER_OFF`` every loss came 0.40 to 0.60 µs after the
+command, long before the wait, and the case failed. That run had no need on
+loss_before_answer yet, so its checks were run again on its output with the
+final expectations, which gave the following messages::
+
+    probe loss_in_quiesce: 0, needs >= 6
+    probe loss_before_answer: 0, needs >= 3
+    0 rounds had aborts posted after the acknowledgement time with no loss, needs 1
+
+In port_disabled_write_open the open write completed with ST_ABORTED and
+4,320 bytes placed, then with ST_OK, RP_SYNC_DROPS read 5 and RP_COMPLETIONS
+stayed at 1 while the port was disabled. In receive_counters all 146 reads
+of the port counters and RP_LOSS_STATE equalled the model, including
+RP_MISS_STALLS, and the receive counters of each port added up to the frames
+its sender sent (13, 19, 8 and 12).
+
+Each check was seen to fail once. The case or its expectations were changed
+as listed in the following table, and each change failed the case with the
+message given.
+
+========================  ========================================  ==========================================
+case                      change                                    failure
+========================  ========================================  ==========================================
+loss_event_queue_full     second loss of port 0 expected with       EV_PORT_LOST cause bits 0x8, expected
+                          cause bit 2                               within 0x4
+loss_event_queue_full     first read expected to hold the first     RP_LOSS_STATE read 0x000C0001, expected
+                          loss only                                 0x00040000
+loss_event_queue_full     count written back left out               read 0x00080000, expected 0x00080001
+loss_sync_closed_write    SYNC restart before the loss removed      0 closes after EV_PORT_LOST and 0 before
+                          (a run)                                   it, needs 1 and 1
+loss_sync_closed_write    closed write expected with 768 bytes      closed by SYNC with 512 bytes placed
+loss_sync_closed_write    one EV_PORT_LOST count lowered by one     reports 1 writes aborted, 2 followed it
+                          in the record file
+quiesce_lost_port         read before the command taken as the      acknowledged before its EV_PORT_LOST, in
+                          read after it                             every round
+quiesce_lost_port         two late rounds asked for                 1 round had aborts after the
+                                                                    acknowledgement time, needs 2
+port_disabled_write_open  disable write replaced by an enable       the write completed ST_OK at once,
+                          (a run)                                   RP_SYNC_DROPS 0, expected 5
+port_disabled_write_open  closed write expected with 5,760 bytes    placed 0x10e0, expected 0x1680
+receive_counters          RP_MISS_STALLS of port 0 expected as 5    read 0x4, expected 0x5
+receive_counters          RP_DUPLICATES of port 1 expected as 2     read 0x3, needs 0x2
+========================  ========================================  ==========================================
+
+The full-length case req4_host_commands (DR-27) passed at the same commit
+in 221 s for 13.07 ms of simulated time. Port 0 sent 3,200 hit writes of
+256 bytes while ports 1 to 3 missed on 1,440-byte writes three pages apart,
+at the default limits of 2,304 bytes and 2 pages. Every 15 µs through the
+streams the host rewrote 22 leaf entries with the values they held (a
+66-word burst) and read four registers, 666 bursts in all. The worst hit
+latency was 8.56 µs against the bar of 20 µs, with no RNR, all four ports
+at line rate and 99.7 MB/s drained. With the bar lowered to 8.0 µs in the
+expectations, the check failed on it.
+
 3 Unit testbenches
 ==================
 
@@ -741,8 +1494,9 @@ following table.
 case                                 checks
 ===================================  ================================================================
 reset notice and register access     EV_CORE_RESET once per port, register reset values, writes and
-                                     read-back, port counters, bad-command events, ECC event words,
-                                     barrier acknowledgement
+                                     read-back, port counters and RP_LOSS_STATE, bad-command events,
+                                     ECC event words, barrier acknowledgement, the port hold from a
+                                     loss until its EV_PORT_LOST is queued
 registers outside the host unit      PHY register reads and writes reach the bus with their address
                                      and data, unmapped and read-only accesses give EV_BAD_COMMAND
                                      reasons 2 and 3 and never reach the bus
@@ -762,10 +1516,48 @@ completions and ring                 60 completions upstream and in the ring, eq
                                      producer index
 full ring and consumer bypass        posting stops once the 16 free slots are used, a revoke waits for
                                      the engines, the consumer write releases it
+port losses while posting stalls     with the ring and the event queue full: a lost port held down
+                                     until its EV_PORT_LOST is queued, an aborted record that left
+                                     the engine before the loss posted ahead of the event and the
+                                     counted ones after it, a loss before a due EV_PORT_UP reported
+                                     after that event, a commit held at its quiesce step until the
+                                     lost port's EV_PORT_LOST and aborted record are posted
+sync commands                        a sync command has no effect, another word with code 0x06
+                                     gives EV_BAD_COMMAND reason 1
+records ending in the marker value   a register read returning 0xF35AC3A5 and a stripe whose last
+                                     word has that value, each taken at once from the filler behind
+                                     it, with nothing else sent
+core reset with a record on the      the host unit stopped inside a record by a full record FIFO,
+pins and another half written        part of a completion at the host: the completion is finished,
+                                     the completions that had crossed follow in order, the half
+                                     written one is dropped, then four EV_CORE_RESET, no markers
+bridge reset cuts a record and a     a completion partly at the host and the first word of a
+command                              register write read: the marker run, the cut record voided,
+                                     EV_BRIDGE_RESET counting 5 commands, the second word (a
+                                     register read) not executed, R_CONTROL unchanged, the
+                                     completions upstream in accepted order, EV_BRIDGE_RESET naming
+                                     the number of the filler
+stale sync commands after a bridge   sync commands with the previous number and a register read in
+reset                                the chip at the release: a new number in the filler, the read
+                                     discarded by the hunt
+two bridge resets, the first notice  the second reset after the hunt of the first has read its sync
+lost                                 commands, with the host paused: one EV_BRIDGE_RESET, naming the
+                                     second reset
+answer of a command taken before a   a register read held 3,000 cycles on the register bus across
+bridge reset                         the reset: its read data ahead of EV_BRIDGE_RESET
+SDRAM reset cuts a stripe            a stripe cut in both channels and read again, 16 stripes whole
+                                     and in address order
+bridge reset in a drain              with each stripe 600 SDRAM cycles apart and the release inside a
+                                     stripe, the stripes of the lost drain discarded and a new
+                                     drain's 8 stripes correct
+core reset in a drain                the drain record on the pins finished, no further stripe of
+                                     that drain, a new drain's 8 stripes correct
 ===================================  ================================================================
 
-The run also requires that TXE_N refused at least one word. The planted faults
-are given in the following table.
+Every marker run must hold 128 markers with those that a voided record
+absorbed, the power-up run included, and end in a filler. A filler must
+follow every record ending in the marker value and no other record. The run
+also requires that TXE_N refused at least one word. The planted faults are given in the following table.
 
 ==============  ===============================================================
 fault           change
@@ -785,6 +1577,26 @@ bus_data        the target model returns one R_MDIO_RESULT with bit 0 flipped
 bus_write       the target model stores written data with bit 8 flipped
 bus_wait        a spurious answer follows each access held for 400 cycles
 bus_ro          the host unit's read-only decode is forced low
+loss_hold       the host unit's port hold is forced low
+up_pending      the host unit's due up events are forced clear
+early_abort     the host unit's marks of aborted records that left an engine
+                before the loss are forced clear
+hunt            the bridge never hunts for sync commands
+marker          the marker run ends after one marker
+rec_drop        a core reset does not drop the record being written
+sdram_drop      an SDRAM reset does not drop the words of a cut stripe
+skip            after a bridge reset the drain FIFOs take words from inside a
+                stripe (the first-word test is forced, because with Verilator a
+                force on the skip flag changes the clean run as well)
+purge           stripes without a ticket are never discarded
+guard           the host unit issues stripe reads at once after a reset
+notice          EV_BRIDGE_RESET reports a count of zero
+filler          no filler follows a record whose last word has the marker value
+stripe_filler   no filler follows a stripe whose last word has the marker value
+number          the bridge reset number is forced to 1
+notice_number   EV_BRIDGE_RESET names reset 0
+notice_wait     EV_BRIDGE_RESET does not wait for the commands taken before the
+                reset
 ==============  ===============================================================
 
 3.2 Lookup
@@ -804,12 +1616,15 @@ region_table  64 descriptors, four ports colliding (800 lookups      data, ecc, 
               and scrubbed, double-bit errors counted with one                                               colliding host write
               event, a revoke raced against a corrected lookup at
               17 cycle offsets
-xlate_cache   clear after reset, miss, fill and hit, tag change,     hit, walk, fault, prefetch, void,       scrub not cancelled, walk in progress
-              directory crossing, five walk faults, prefetch and     sweep, scrub, double, race, order,      not voided
-              joined miss, prefetch onto an invalid entry, four      count
-              ports colliding, sweeps, a walk voided by an
-              invalidate and retried, ECC, the sweep raced against
-              a corrected lookup at 21 cycle offsets
+xlate_cache   clear after reset, miss, fill and hit, tag change,     hit, walk, fault, prefetch, rule,       scrub not cancelled, walk in progress
+              directory crossing, five walk faults, prefetch and     void, epoch, sweep, scrub, double,      not voided, prefetch offered by every
+              joined miss, prefetch onto an invalid entry, no        race, order, count                      lookup, candidate lookup taken as a
+              prefetch after a faulting walk or onto a cached                                                miss, lookup checked before a sweep
+              page, four ports colliding, sweeps, a walk voided by                                           not voided
+              an invalidate and retried, lookups checked before a
+              sweep and granted after its start (voided in the
+              swept region only), ECC, the sweep raced against a
+              corrected lookup at 21 cycle offsets
 ============  =====================================================  ======================================  ======================================
 
 3.3 Placement
@@ -821,26 +1636,35 @@ runs with seeds 1 and 2. The channel model answers 5% of fences twice, so the
 engines must discard repeated acknowledgements in every case. The cases are
 listed below.
 
-========  =================================================================
-case      stimulus
-========  =================================================================
-page      writes inside one page, random offsets and lengths
-straddle  writes across one page boundary
-multi     writes of 4,000 to 18,000 bytes in packets of 256 to 1,440 bytes
-sweep     every length from 1 to 1,440 bytes at each byte offset in a word
-miss      slow translations on the first or second page, short writes behind
-errors    bad key, tag, read-only, bounds below and above, exact fit, region
-          ECC, 65-bit extents at the top of the VA space, faults and ECC on
-          later pages, protocol errors, SYNC inside an open write
-fences    slow fence acknowledgements with full fence lists
-lost      a port lost while stalled on a slow walk, then resumed
-retry     retry answers from the cache, and revokes reported by them
-quiesce   quiesce requests while packets wait on slow misses
-random    mixed lengths, packet sizes and misses
-========  =================================================================
+=========  ================================================================
+case       stimulus
+=========  ================================================================
+page       writes inside one page, random offsets and lengths
+straddle   writes across one page boundary
+multi      writes of 4,000 to 18,000 bytes in packets of 256 to 1,440 bytes
+sweep      every length from 1 to 1,440 bytes at each byte offset in a word
+miss       slow translations on the first or second page, short writes behind
+errors     bad key, tag, read-only, bounds below and above, exact fit, region
+           ECC, 65-bit extents at the top of the VA space, faults and ECC on
+           later pages, protocol errors, SYNC inside an open write
+fences     slow fence acknowledgements with full fence lists
+lost       a port lost while stalled on a slow walk, then resumed
+lost_sync  as lost, with a write closed by a SYNC packet before the loss whose
+           fences are answered only after it
+retry      retry answers from the cache, and revokes reported by them
+quiesce    quiesce requests while packets wait on slow misses
+random     mixed lengths, packet sizes and misses
+=========  ================================================================
+
+In the two loss cases the port comes back only after the engine has flushed,
+as the link monitor allows. The loss count must equal the ST_ABORTED
+completions taken from the cycle the engine sees the loss until the port
+comes back. The lost port must answer a quiesce request only once all its
+completions before the return have been taken, and within 4 cycles of its
+flush. In lost_sync the write closed by SYNC must be among those completions.
 
 An Icarus run (``tb_placement_reset.sv``) checks that no control output is
-unknown after reset. ``tb/unit/placement/mutants.py`` holds 40 RTL mutants,
+unknown after reset. ``tb/unit/placement/mutants.py`` holds 44 RTL mutants,
 each with the case that must catch it, and ``make unit-mutants`` runs them
 outside CI.
 
@@ -879,8 +1703,9 @@ test      checks
 ========  ===================================================================
 random    masked writes, page-table writes and walker reads, read back
 fence     150 fences, each acknowledged once and only after its writes
-priority  walker reads within 1 µs with at least 100 writes queued, and a read
-          behind a queued write to its word
+priority  walker reads of words that queued writes will change, each within
+          1 µs with at least 100 writes queued, and a page-table write behind
+          a queued write to its word, which must end with the page-table value
 drain     drain share of 49 to 52.5 MB/s under full write load, at least
           300 MB/s alone
 refresh   refresh rate under load
@@ -889,14 +1714,23 @@ reset     SDRAM reset in mid-traffic, every fence and walker read answered,
           array compared with the reference memory
 inject    commands slipped onto the pins, for the part model's own checks
 host      host fences in the priority lane in order, then an SDRAM reset
+stripe    40 walker reads sent while drain stripe reads run back to back,
+          half of them to the stripes' bank, each answered within 404 ns
+          (the one-read bound of 437.5 ns in specification, section 8.3,
+          less the 33.3 ns walker step), with every stripe delivered whole
+          and in order
 ========  ===================================================================
 
 The fault runs rebuild the controller with short tRCD, tRP, tRAS, tWR or tRFC,
 a long refresh interval or a high drain token rate, force an early fence, an
-early lane answer, no read barrier or no rewind after reset, send reads onto
-queued writes, shorten runs to one word, and slip a read to a closed bank, an
-activate to an open bank and a flipped bit into the part model. Each of the 16
-runs must fail.
+early lane answer, no page-table write barrier, no stripe word boundary for
+the priority lane or no rewind after reset, hold
+walker reads by that barrier (a copy of the channel), shorten runs to one
+word, and slip a read to a closed bank, an
+activate to an open bank and a flipped bit into the part model. Each of the 17
+runs must fail. A walker read must return the word as new as the last
+page-table write to it, or newer, and at least as new as the array held when
+the read entered the channel. It may overtake writes still in the main queue.
 
 3.6 Pin cells
 -------------
@@ -935,11 +1769,16 @@ tb_phy_regs   phy_regs with the four PHY models of tb_mdio.sv and a         rese
               answer for 13 other addresses, a core reset that restores
               R_PHY_CONTROL and clears the results without pulsing
               PHY_RESET_N, and an access in its first cycle after
-tb_stats      four port_stats and core_stats on one bus: every counter      counter, pulse, ecc, other
-              address answered by one target, random pulses counted,
-              reads during counting within the values held, no answer for
-              11 other addresses, counters cleared by reset and a read in
-              the first cycle after it
+tb_stats      four port_stats and core_stats on one bus: every counter      counter, pulse, ecc, other,
+              address answered by one target, random pulses counted,        unmapped, loss_or,
+              reads during counting within the values held, no answer for   loss_ack, loss_race,
+              11 other addresses, counters cleared by reset and a read in   loss_saturate
+              the first cycle after it. RP_LOSS_STATE: causes ORed and
+              counts added per loss, a write-back that keeps a loss
+              counted after the read, a write and a loss in one cycle
+              (the write taken off first), the count stopping at 0xFFFF
+              and cleared by a larger write, writes to the other 31
+              offsets not answered
 tb_reg_hop    20,000 cycles of random requests and answers from three       mask, valid, reset
               targets: request and answer one cycle late, answers ORed,
               data of idle targets ignored, nothing passed in reset
@@ -956,14 +1795,93 @@ tb_host_edge  five lanes (four completion stages and the walker stage)      orde
 The planted faults change one stimulus or expected value, skip one expected
 item, or force one signal of the design (the hop's answer mask, answer valid
 or reset, a stage's ready or skid entry, the MDIO response valid or status
-flag). Two further clean cases fail on the present design and stay in the
-run. ``unmapped_offsets`` of tb_stats reads offsets 0x0C to 0x1F of every
-port block, and each port_stats answers them with zero. The host unit never
-sends those addresses, so the card's behaviour is not affected.
+flag). Two further clean cases stay in the run. ``unmapped_offsets`` of
+tb_stats reads offsets 0x0D to 0x1F of every port block, which no target may
+answer. The host unit never sends those addresses.
 ``event_burst`` of tb_host_edge sends ECC event pulses one to three cycles
 apart. The event register holds one event, and a pulse that arrives while it
 is full or in the cycle its event is taken is lost, whereas section 6.7 of
 the specification raises EV_ECC_DOUBLE for each double-bit error.
+
+3.8 Clock crossings
+-------------------
+
+``tb/unit/crossing`` runs ``port_rx`` in Verilator, once as built and once
+with the synchronizer jitter of section 1.5, and checks the core copy of the
+port counters. The counters reach the core through ``cdc_handshake``, whose
+source takes a new snapshot as soon as the previous one is acknowledged. The
+counter register is forced to values that the bench steps at the receive
+clock edge: one frame, one random counter, every counter, or a carry through
+31 bits. At every core edge the copy must equal a value that the counter
+held, no older than the last one seen, and the counter must have held it
+within the bound of the specification, section 2.3. Without the jitter no
+synchronizer takes a cycle more, so that build is held to 7 core_clk and
+3 rx_clk cycles instead of 9 and 4. After a core reset the copy must read
+zero until the next copy, which must follow the release within 1 µs
+(interface, section 5).
+
+The link monitor is held off in the main run, because most of its clock
+ratios would count as a lost port. The cases are listed in the following
+table.
+
+==============  ===================================================================
+case            stimulus and check
+==============  ===================================================================
+nominal         125 and 90 MHz for 40 µs
+random ratios   60 segments of 15 µs, the RX clock period drawn from 6 to 40 ns and
+                the core clock period from 8 to 16 ns, a new count in half or all of
+                the receive cycles
+aligned         equal periods of 10 ns with the receive edges in the time step of
+                the core edges, then ratios of 2:1 and 1:2
+stopped clock   RXC stopped for 10 µs, the copy a held value throughout and within
+                the bound again one bound after the restart
+core reset      core resets of 20 cycles and of 1 cycle
+receive reset   rx_rst for 2 µs with the clock running, the bound taken from the
+                release
+monitor         a run of its own at 125 and 90 MHz with the link monitor in charge,
+                and a core reset of 20 cycles once the port is up
+==============  ===================================================================
+
+The planted faults are listed in the following table. The binary fault
+passes without the jitter, as expected, and is run there for the record
+only.
+
+=======  ======================================================  =============
+fault    change                                                  must fail in
+=======  ======================================================  =============
+stall    the handshake's destination valid held low for 5 µs     both builds
+late     the core register two core cycles later                 both builds
+binary   the copy taken through a plain two-flop synchronizer    jitter build
+         of the counter register
+=======  ======================================================  =============
+
+The bench was run at commit f04d9f3 with uncommitted changes, with seeds 1
+to 3. The results are listed in the following table, with the worst lag as
+a share of the bound in force.
+
+======  ====  ===================  =========  ==============================
+build   seed  core cycles checked  worst lag  first copy after a core reset
+======  ====  ===================  =========  ==============================
+plain   1     100,817              0.900      83.3 ns
+plain   2     93,178               0.900      83.3 ns
+plain   3     96,599               0.900      83.3 ns
+jitter  1     95,534               0.955      94.5 ns
+jitter  2     94,470               0.925      94.5 ns
+jitter  3     94,301               0.955      105.6 ns
+======  ====  ===================  =========  ==============================
+
+Every planted fault failed where it must. The binary fault failed in the
+jitter build on its first torn copy and passed without the jitter.
+
+The monitor case fails in both builds, and it stays in the run. The first
+copy came 16.1 µs after the release of the core reset, and as long after
+configuration, against the 1 µs of the interface description, section 5.
+The source side of the handshake is reset by the receive domain reset, which
+the link monitor holds after a core reset until a whole 16 µs frequency
+window has passed. The same hold follows every port loss, so a count that
+lands as the port is lost reaches the core copy only after the port comes up
+again. Either the handshake's source reset or the interface text must
+change.
 
 4 Reference model tests
 =======================
@@ -996,7 +1914,8 @@ test_translation     11      walk, invalid and out-of-pool entries, reserved bit
 
 ``make model`` checks the message model (``model/transport.m``) and the
 pipeline model (``model/lookup.m``) with rumur, outside CI. Each model also
-runs with three planted faults selected by its constant ``BUG``, and the target
+runs with planted faults selected by its constant ``BUG`` (three in the message
+model, four in the pipeline model), and the target
 fails unless each planted fault gives its expected violation. The protocol
 models document gives their contents, what they leave out and the last run.
 Each counterexample is kept as a planted fault and has a top-level case
@@ -1054,10 +1973,10 @@ double-bit error                                   covered    tb_top: ecc_double
                                                               the next write walks again)
 single-bit error corrected and counted             covered    tb_top: ecc_single_corrected (R_ECC_CORRECTED
                                                               against the model)
-misses backing a port up to a full buffer          open       tb_top: full_buffer_miss fails, because the pins
-                                                              offer no means to slow walks enough (section
-                                                              2.5). walks_ahead and tiny_packets_backlog back
-                                                              ports up to the admission limits only.
+misses backing a port up to a full buffer          covered    tb_top: full_buffer_miss, with walks held by an
+                                                              SDRAM clock stop, because walks within their
+                                                              bound cannot fill the buffer (specification,
+                                                              section 6.1)
 right bytes and right completion in every case     covered    every case compares its completions, events,
                                                               register reads and the whole pool with the
                                                               model (section 1.3)
@@ -1094,13 +2013,7 @@ stride_sweep                    DR-2    full-length case
 one_bank_lockstep               DR-13   full-length case
 fence_nonblocking               DR-16   full-length case
 host_read_pause                 DR-18   full-length case
-cdc_random_delay                DR-3    planned, needs random synchronizer delays in
-                                        simulation
-requirement 4 with host         DR-27   planned, a full-length run in which the host loads
-commands                                a page table and reads registers
-port disable with a write open  DR-30   planned
-port counters                   DR-31   planned, the model has no receive counters to
-                                        compare with
+req4_host_commands              DR-27   full-length case
 ==============================  ======  =====================================================
 
 9 Flow status
@@ -1114,7 +2027,10 @@ target                    state
 ========================  =============================================================
 ``make ci``               Passes on a clean checkout of commit 48de7c9 with an empty
                           HOME in 9 min 4 s.
-``make unit``             Every bench passes and catches each of its planted faults.
+``make unit``             Every bench passes and catches each of its planted faults,
+                          except the monitor case of the clock crossing bench, which
+                          fails on the design at commit f04d9f3 (section 3.8), so the
+                          target fails.
 ``make top``              29 of 32 cases pass at commit 48de7c9. The three that fail
                           are listed in section 2.5.
 ``make full``             Every case passed in batches on commits 2a79aa2 and

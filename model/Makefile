@@ -13,7 +13,7 @@ TRANSPORT_FLAGS := --deadlock-detection stuck
 LOOKUP_FLAGS    := --deadlock-detection stuttering
 
 RUNS := transport transport_bug1 transport_bug2 transport_bug3 \
-        lookup lookup_bug1 lookup_bug2 lookup_bug3
+        lookup lookup_bug1 lookup_bug2 lookup_bug3 lookup_bug4
 
 .PHONY: model clean
 .SECONDARY:
@@ -76,7 +76,8 @@ $(BUILD)/transport_bug3.verdict: $(BUILD)/%.verdict: $(BUILD)/%.log
 $(BUILD)/lookup_bug1.verdict: $(BUILD)/%.verdict: $(BUILD)/%.log
 	$(VERDICT) --expect fail --message "revoked descriptor stays revoked|stays in a swept index" $< > $@ || true
 
-$(BUILD)/lookup_bug2.verdict $(BUILD)/lookup_bug3.verdict: $(BUILD)/%.verdict: $(BUILD)/%.log
+$(BUILD)/lookup_bug2.verdict $(BUILD)/lookup_bug3.verdict $(BUILD)/lookup_bug4.verdict: \
+    $(BUILD)/%.verdict: $(BUILD)/%.log
 	$(VERDICT) --expect fail --message "invalidated during the walk" $< > $@ || true
 
 clean:

@@ -14,6 +14,7 @@ const
   --   1  a scrub write is not cancelled by a later write to its index
   --   2  an invalidate or revoke does not void the walk in progress
   --   3  an invalidate or revoke leaves queued misses and words in flight alone
+  --   4  a lookup whose region check came before the sweep start is not voided
   BUG      : 0;
 
 type
@@ -45,18 +46,24 @@ type
     index        : index_t;
     entry        : entry_t;        -- cache word as read
     descriptor   : descriptor_t;   -- region table word as read
+    passes       : boolean;        -- region check result of the port
     cache_written: boolean;        -- a cache write to this index since the read
     region_written: boolean;
     stale        : array [ppn_t] of boolean;   -- translation invalidated before entry
-    revoked      : boolean;                    -- region revoked before entry
+    revoked      : boolean;                    -- region revoked before the check
     voided       : boolean;                    -- sweep of its region started since entry
   end;
 
   port_state_t : enum { PortIdle, PortRequest, PortPipe, PortWalk, PortDone };
+  -- The region check is read when the port requests, and the lookup is
+  -- granted one or more cycles later.
   port_rec_t : record
-    state     : port_state_t;
-    page      : page_t;
-    remaining : 0..LOOKUPS;
+    state           : port_state_t;
+    page            : page_t;
+    remaining       : 0..LOOKUPS;
+    checked_valid   : boolean;
+    checked_revoked : boolean;
+    checked_epoch   : boolean;
   end;
 
   walk_state_t : enum { WalkIdle, WalkRead, WalkFill };
@@ -79,6 +86,8 @@ var
   sweep_region : region_t;
   sweep_issued : 0..INDEXES;
   sweep_done   : 0..INDEXES;
+  epoch        : boolean;               -- toggled at each sweep start
+  last_region  : region_t;              -- region of the last sweep
 
   walk         : walk_state_t;
   walk_port    : port_t;
@@ -123,6 +132,7 @@ begin
   undefine s.index;
   undefine s.entry;
   undefine s.descriptor;
+  undefine s.passes;
   undefine s.cache_written;
   undefine s.region_written;
   undefine s.stale;
@@ -137,6 +147,30 @@ begin
   undefine e.page;
   undefine e.ppn;
   e.flip := false;
+end;
+
+procedure forget_check(pt: port_t);
+begin
+  undefine ports[pt].checked_valid;
+  undefine ports[pt].checked_revoked;
+  undefine ports[pt].checked_epoch;
+end;
+
+-- written: the region's descriptor is written at the end of this cycle
+procedure check_region(pt: port_t; written: boolean);
+begin
+  ports[pt].state := PortRequest;
+  ports[pt].checked_valid := descriptors[port_region(pt)].valid;
+  ports[pt].checked_revoked := revoked[port_region(pt)] & !written;
+  ports[pt].checked_epoch := epoch;
+end;
+
+-- the acknowledgement of a command waits for every lookup checked before it
+function quiet(): boolean;
+begin
+  return forall pt: port_t do
+    ports[pt].state = PortIdle | ports[pt].state = PortDone | ports[pt].checked_epoch = epoch
+  end;
 end;
 
 procedure reset_all();
@@ -165,6 +199,7 @@ begin
     ports[pt].state := PortIdle;
     undefine ports[pt].page;
     ports[pt].remaining := LOOKUPS;
+    forget_check(pt);
   end;
   rr_next := 0;
   clear_slot(stage1);
@@ -174,6 +209,8 @@ begin
   undefine sweep_region;
   sweep_issued := 0;
   sweep_done := 0;
+  epoch := false;
+  last_region := 0;
 
   walk := WalkIdle;
   undefine walk_port;
@@ -217,7 +254,7 @@ rule "cycle"
   !finished()
   & (request0 = 0 | (ports[0].state = PortIdle & ports[0].remaining > 0))
   & (request1 = 0 | (ports[1].state = PortIdle & ports[1].remaining > 0))
-  & (!host_go | (host != HostDone & (host = HostRemap | !sweep_active)))
+  & (!host_go | (host != HostDone & (host = HostRemap | (!sweep_active & quiet()))))
   & (inject = 0 | injected < INJECTS)
   & (!read_done | walk = WalkRead)
 ==>
@@ -306,7 +343,7 @@ begin
     for k := 0 to PORTS-1 do
       if k < walk_count then
         if BUG != 3 & port_region(walk_queue[k]) = sweep_target then
-          ports[walk_queue[k]].state := PortRequest;
+          check_region(walk_queue[k], region_write & region_windex = sweep_target);
         else
           walk_queue[kept] := walk_queue[k];
           kept := kept + 1;
@@ -353,14 +390,15 @@ begin
       sweep_done := sweep_done + 1;
     else
       hit := stage2.entry.valid & stage2.entry.region = r & stage2.entry.page = p;
-      if !stage2.descriptor.valid then
+      if !stage2.passes then
         ports[stage2.port].remaining := ports[stage2.port].remaining - 1;
         ports[stage2.port].state := PortIdle;
         undefine ports[stage2.port].page;
+        forget_check(stage2.port);
         cover "bad key after revoke" true;
       else
         if stage2.revoked then
-          error "lookup passes the region check of a region revoked before it entered";
+          error "lookup passes the region check of a region revoked before the check";
         endif;
         if hit then
           if stage2.stale[stage2.entry.ppn] then
@@ -371,9 +409,10 @@ begin
           ports[stage2.port].remaining := ports[stage2.port].remaining - 1;
           ports[stage2.port].state := PortIdle;
           undefine ports[stage2.port].page;
+          forget_check(stage2.port);
         elsif stage2.voided then
           cover "miss in flight voided" true;
-          ports[stage2.port].state := PortRequest;
+          check_region(stage2.port, region_write & region_windex = r);
         else
           -- miss joins the walker's queue
           walk_queue[walk_count] := stage2.port;
@@ -390,7 +429,7 @@ begin
     p := ports[walk_port].page;
     if walk_void then
       -- the port repeats its region check and lookup
-      ports[walk_port].state := PortRequest;
+      check_region(walk_port, region_write & region_windex = r);
     else
       if dead[r][p][walk_ppn] then
         error "walker fills a translation invalidated during the walk";
@@ -406,6 +445,7 @@ begin
       ports[walk_port].remaining := ports[walk_port].remaining - 1;
       ports[walk_port].state := PortIdle;
       undefine ports[walk_port].page;
+      forget_check(walk_port);
     endif;
     walk := WalkIdle;
     undefine walk_port;
@@ -492,8 +532,18 @@ begin
     for v: ppn_t do
       next1.stale[v] := gone_before[next1.region][next1.page][v];
     end;
-    next1.revoked := revoked[next1.region] & !(region_write & region_windex = next1.region);
     next1.voided := BUG != 3 & sweep_start & next1.kind = SlotPort & next1.region = sweep_target;
+    if next1.kind = SlotPort then
+      next1.passes := ports[grant].checked_valid;
+      next1.revoked := ports[grant].checked_revoked;
+      -- a check older than the last sweep of its region is void
+      if BUG != 4 & ports[grant].checked_epoch != epoch & last_region = next1.region then
+        cover "lookup checked before the sweep voided at its grant" true;
+        next1.voided := true;
+      endif;
+    else
+      next1.revoked := false;
+    endif;
     if cache_write & cache_windex = next1.index then
       next1.cache_written := true;
       if collide then
@@ -539,6 +589,8 @@ begin
   if sweep_start then
     sweep_active := true;
     sweep_region := sweep_target;
+    last_region := sweep_target;
+    epoch := !epoch;
     sweep_issued := 0;
     sweep_done := 0;
   endif;
@@ -555,7 +607,7 @@ begin
   -- new requests
   for pt: port_t do
     if request[pt] != 0 then
-      ports[pt].state := PortRequest;
+      check_region(pt, false);
       ports[pt].page := request[pt] - 1;
     endif;
   end;

@@ -36,6 +36,7 @@ export SIM_RUNS=$out/runs
 export SIM_FLAGS="--coverage-line"
 export SIM_DESIGN="scripts/coverage.vlt $design"
 export SIM_JOBS=${SIM_JOBS:-4}
+export SIM_PARALLEL=${SIM_PARALLEL:-6}
 start=$(date +%s)
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 [ -z "$(git status --porcelain rtl tb 2>/dev/null)" ] || commit="$commit with uncommitted changes"

@@ -5,8 +5,9 @@
 # usage: scripts/pnr.sh [--router router1|router2] [SEED...]
 # Seeds default to the committed seed and three others, and the router to
 # PNR_ROUTER or router1. Every seed runs side by side, each on one core. A
-# seed passes when routing ends, every clock meets setup and the tool flags
-# no hold violation; the run fails unless the committed seed and at least
+# seed passes when routing ends, every clock is on the global network and
+# meets setup, the tool flags no hold violation and hold holds with the
+# clock tree's skew; the run fails unless the committed seed and at least
 # one other seed pass.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -71,10 +72,17 @@ for seed in $seeds; do
   report=()
   [ -f "$dir/report.json" ] && report=(--report "$dir/report.json")
   [ -f "$dir/placement.txt" ] && scripts/placement_png.py "$dir/placement.txt" "$dir/placement.png"
-  if scripts/pnr_report.py "$dir/pnr.log" --status "$status" "${report[@]}" > "$dir/figures.txt"; then
+  seed_ok=1
+  scripts/pnr_report.py "$dir/pnr.log" --status "$status" "${report[@]}" > "$dir/figures.txt" || seed_ok=0
+  cat "$dir/figures.txt"
+
+  # hold with the clock tree's skew, from the routed design
+  scripts/check_hold_skew.py "$dir/routed.json" --log "$dir/pnr.log" --report "$dir/report.json" --io \
+    > "$dir/hold_skew.txt" 2>&1 || seed_ok=0
+  sed -n -e 's/^  fail: /  hold skew fault: /p' -e 's/^  result: /  hold skew: /p' "$dir/hold_skew.txt"
+  if [ $seed_ok -eq 1 ]; then
     if [ "$seed" = "$committed_seed" ]; then pass_committed=1; else pass_other=1; fi
   fi
-  cat "$dir/figures.txt"
   scripts/check_cdc.py "$dir/pnr.log" --netlist "$json" > "$dir/crossings.txt" || true
   sed -n -e 's/^  fail: /  crossing fault: /p' -e 's/^  result: /  crossings: /p' "$dir/crossings.txt"
 done

@@ -17,6 +17,7 @@ LARGEST_HOLD_NS = 0.323
 
 ROUTED = "Info: Routing complete."
 PROMOTED = re.compile(r"^Info:\s+promoting clock net (\S+) to global network$")
+GLOBAL_ROUTE = re.compile(r"^Info:\s+routing clock net (\S+) using global (\d+)$")
 CLOCK_LINE = re.compile(
     r"^(Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': "
     r"(-?[0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
@@ -54,6 +55,7 @@ class CrossPath:
 @dataclass
 class RoutedLog:
     promoted: list = field(default_factory=list)
+    on_global: dict = field(default_factory=dict)
     clocks: dict = field(default_factory=dict)
     idle: set = field(default_factory=set)
     related: list = field(default_factory=list)
@@ -98,6 +100,9 @@ def parse_log(text):
         promoted = PROMOTED.match(line)
         if promoted:
             result.promoted.append("$glbnet$" + promoted.group(1))
+        routed = GLOBAL_ROUTE.match(line)
+        if routed:
+            result.on_global[routed.group(1)] = int(routed.group(2))
 
     # routed timing section
     marks = [i for i, line in enumerate(lines) if line == ROUTED]
@@ -197,6 +202,11 @@ def hold_arrivals(report):
 def judge(log, report=None, exit_status=0):
     failures = []
 
+    # The tool routes at most eight clocks that drive logic onto the global
+    # network and skips the next one silently, which leaves it unrouted.
+    for clock in log.promoted:
+        if clock not in log.on_global:
+            failures.append(f"{short_name(clock)} is promoted but not routed on the global network")
     for clock in log.promoted:
         if clock not in log.clocks and clock not in log.idle:
             failures.append(f"no figure after routing for clock {short_name(clock)}")

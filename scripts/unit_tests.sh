@@ -9,16 +9,17 @@ cd "$(dirname "$0")/.."
 mkdir -p build/unit
 
 benches="common:tb/unit/common/run.sh prim:tb/prim/run.sh lookup:tb/unit/lookup/run.sh placement:tb/unit/placement/run.sh
-port:tb/unit/port/run.sh sdram:tb/unit/sdram/run.sh host:tb/unit/host/run.sh regbus:tb/unit/regbus/run.sh"
+port:tb/unit/port/run.sh sdram:tb/unit/sdram/run.sh host:tb/unit/host/run.sh regbus:tb/unit/regbus/run.sh
+crossing:tb/unit/crossing/run.sh"
 
 for entry in $benches; do
   name=${entry%%:*}; cmd=${entry#*:}; cmd=${cmd/\#/ }
   ( start=$(date +%s)
     # the SDRAM bench's fault runs share its build folder, so they follow it
     if [ "$name" = sdram ]; then
-      timeout 900 bash $cmd > build/unit/$name.log 2>&1 && timeout 900 bash $cmd faults >> build/unit/$name.log 2>&1
+      timeout 1500 bash $cmd > build/unit/$name.log 2>&1 && timeout 1500 bash $cmd faults >> build/unit/$name.log 2>&1
     else
-      timeout 900 bash $cmd > build/unit/$name.log 2>&1
+      timeout 1500 bash $cmd > build/unit/$name.log 2>&1
     fi
     echo "$? $(( $(date +%s) - start ))" > build/unit/$name.status ) &
 done

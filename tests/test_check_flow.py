@@ -52,7 +52,7 @@ def test_tree_passes(tree):
     ("constraints/atbara.lpf", '"rgmii2_rxc" 125.0125 MHZ', '"rgmii2_rxc" 125 MHZ', "needs 125.0125 MHz"),
     ("constraints/atbara.lpf", 'FREQUENCY PORT "ref_clk_ll" 25 MHZ;', "", "no FREQUENCY for 'ref_clk_ll'"),
     ("rtl/io/clock_gen.sv", ".CLKFB_DIV       (18)", ".CLKFB_DIV       (19)", "core_clk 95.000 MHz"),
-    ("rtl/io/clock_gen.sv", ".CLKOS_DIV       (5)", ".CLKOS_DIV       (4)", "tx_clk_90 156.250 MHz"),
+    ("rtl/io/clock_gen.sv", ".CLKFB_DIV       (5)", ".CLKFB_DIV       (4)", "tx_clk 100.000 MHz"),
     ("rtl/io/clock_gen.sv", ".CLKOP_DIV       (6)", ".CLKOP_DIV       (9)", "VCO at 900.00 MHz"),
 ])
 def test_bad_copy_fails(tree, name, old, new, fragment):

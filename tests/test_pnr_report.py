@@ -46,7 +46,8 @@ def test_run2_fails_on_core_clock(tmp_path):
     assert status == 1, out
     assert "core_clk fails setup, 62.89 MHz against 90.00 MHz" in out
     assert "tx_clk_90" in out and "no paths within the clock" in out
-    assert out.count("fail:") == 1
+    assert "core_clk is promoted but not routed on the global network" in out
+    assert out.count("fail:") == 2
 
 
 def test_run1_reports_every_failing_clock(tmp_path):
@@ -138,3 +139,16 @@ def test_unreadable_report_fails(tmp_path):
     status, out = report(tmp_path, "shift_register.txt", extra=["--report", str(broken)])
     assert status == 1, out
     assert "unreadable" in out
+
+
+def test_clock_left_off_the_global_network_fails(tmp_path):
+    status, out = report(tmp_path, "shift_register.txt",
+                         "Info:     routing clock net $glbnet$clk$TRELLIS_IO_IN using global 0\n", "")
+    assert status == 1, out
+    assert "clk is promoted but not routed on the global network" in out
+
+
+def test_nine_clock_run_names_the_skipped_clock(tmp_path):
+    status, out = report(tmp_path, "run1_seed3.txt", extra=["--status", "1"])
+    assert status == 1, out
+    assert "core_clk is promoted but not routed on the global network" in out

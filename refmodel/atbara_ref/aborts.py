@@ -6,6 +6,7 @@ import json
 import os
 from .formats import *
 from .case_checks import host_commands
+from .ecc import SOURCE_HOST
 
 EV_PORT_LOST, EV_PORT_UP, EV_CORE_RESET = 0x03, 0x04, 0x05
 PORT_EVENTS = (EV_PORT_LOST, EV_PORT_UP, EV_CORE_RESET)
@@ -25,6 +26,7 @@ INBAND_100 = 0xDB            # link up at 100 Mb/s
 
 OP_RXC, OP_DRIFT, OP_INBAND, OP_PHY_INT, OP_DROP_ACKS, OP_REF, OP_WAIT_RESET, OP_RESTART, \
     OP_TIMEOUT, OP_WAIT_SETTLED, OP_WAIT_NS, OP_PAUSE, OP_POWER_UP_CHECKS = range(0x10, 0x1D)
+OP_RNR_MODE = 0x1D           # w1 1 the sender ignores RNR
 
 R_ID = 0x0000
 R_RING_PRODUCER = 0x0008
@@ -113,7 +115,13 @@ class Aborts:
         self._op(OP_DROP_ACKS, port, count)
 
     def ref_clock(self, which, run):
+        """a stopped bridge clock resets the bridge, which then posts EV_BRIDGE_RESET with
+        the reset number and the number of commands executed, which is not compared here"""
         self._op(OP_REF, which, int(run))
+        if which == REF_BRIDGE and not run:
+            # word 2 names the reset, counted from the power-up reset as 1
+            self.case.bridge_resets += 1
+            self.case.expect_event(SOURCE_HOST, EV_BRIDGE_RESET, None, ((self.case.bridge_resets + 1) & 0xFF,))
 
     def wait_reset(self, domain, level):
         self._op(OP_WAIT_RESET, domain, int(level))

@@ -27,9 +27,9 @@ R_DESC_STAGE3 = 0x0013
 R_WALKS = 0x001A
 
 # host command lengths in words, an unknown opcode is skipped as one word
-COMMAND_WORDS = {HC_REG_WRITE: 2, HC_REG_READ: 1, HC_PTE_WRITE: 3, HC_DRAIN: 2, HC_BARRIER: 1}
+COMMAND_WORDS = {HC_REG_WRITE: 2, HC_REG_READ: 1, HC_PTE_WRITE: 3, HC_DRAIN: 2, HC_BARRIER: 1, HC_SYNC: 1}
 
-RESET_VALUES = {R_ID: 0x41544252, R_VERSION: 0x00000001, R_CONTROL: 0, R_BACKLOG_LIMIT: 0x0900,
+RESET_VALUES = {R_ID: 0x41544252, R_VERSION: 0x00010000, R_CONTROL: 0, R_BACKLOG_LIMIT: 0x0900,
                 R_WALK_LIMIT: 2, R_RING_BASE: 0, R_DESC_STAGE0: 0, R_DESC_STAGE0 + 1: 0,
                 R_DESC_STAGE0 + 2: 0, R_DESC_STAGE3: 0, R_DESC_COMMIT: 0, R_INVALIDATE: 0,
                 R_PHY_CONTROL: 0x00001300}
@@ -39,7 +39,8 @@ WRITABLE = {R_CONTROL: 0xF, R_BACKLOG_LIMIT: 0xFFFF, R_WALK_LIMIT: 0xF, R_RING_B
 TIMING_DEPENDENT = {R_STATUS, R_RING_CONSUMER, R_RING_PRODUCER, R_TIMESTAMP, R_WALKS, R_MDIO_COMMAND}
 TIMING_DEPENDENT |= {R_MDIO_RESULT + phy for phy in range(4)} | {R_PHY_INT_STATUS + phy for phy in range(4)}
 MAPPED = set(RESET_VALUES) | TIMING_DEPENDENT | {R_ECC_CORRECTED, R_ECC_DOUBLE}
-PORT_COUNTERS = {0x0100 + 0x20 * port + k for port in range(4) for k in range(12)}
+# port counters at offsets 0x00 to 0x0B and RP_LOSS_STATE at 0x0C, which reads zero until a loss
+PORT_COUNTERS = {0x0100 + 0x20 * port + k for port in range(4) for k in range(13)}
 MAPPED |= PORT_COUNTERS
 
 
@@ -78,6 +79,7 @@ class CaseChecks:
         self.ecc_expect = {}             # end-of-run ECC register -> [low, high]
         self.scrub_races_min = None
         self.ring_unmatched = None       # reason ring records may lack a host copy
+        self.bridge_resets = 0           # bridge resets the script causes
         self.end_reads = True
 
     # ------------------------------------------------------------------------
@@ -154,6 +156,7 @@ class CaseChecks:
     # events and pool
     # ------------------------------------------------------------------------
     def expect_event(self, source, code, info=0, words=()):
+        """an event in order within its source, info None when any value will do"""
         self.card.records.append(Event(source, code, info, words))
 
     def free_events(self, source, reason):
@@ -205,6 +208,7 @@ class CaseChecks:
             "ring_bases": ring_bases,
             "ring_unmatched": self.ring_unmatched,
             "scrub_races_min": self.scrub_races_min,
+            "bridge_resets": self.bridge_resets,
             "free_pages": {str(k): v for k, v in self.free_pages.items()},
         }
         with open(os.path.join(folder, "expect_records.json"), "w") as f:

@@ -6,8 +6,9 @@ import os
 import sys
 from .formats import *
 from . import outcome_check
-from . import abort_check
+from . import abort_check, loss_checks
 from . import pool_check, records_check
+from . import stream_check
 
 
 def read_records(path):
@@ -173,6 +174,8 @@ def check(folder, out=sys.stdout):
     pool_words = pool_check.check(folder, fail, out)
     records_check.check(folder, fail, out)
     abort_check.check(folder, fail, got_mem, out)
+    loss_checks.check(folder, fail, out)
+    stream_check.check(folder, fail, out)
 
     for message in errors:
         print("FAIL " + message, file=out)

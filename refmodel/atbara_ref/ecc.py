@@ -38,7 +38,7 @@ class Event:
     def __init__(self, source, code, info=0, words=(0, 0, 0, 0, 0)):
         self.source = source
         self.code = code
-        self.info = info & 0xFFFF
+        self.info = None if info is None else info & 0xFFFF
         self.words = tuple(list(words) + [0] * (5 - len(words)))
 
     def fields(self):

@@ -22,11 +22,21 @@ ST_ECC = 0x5
 ST_ABORTED = 0x6
 ST_PROTOCOL = 0x7
 
-# upstream record types
+# upstream record types, the marker sent in a run after a bridge reset, and
+# the filler that follows each run and each record ending in the marker value
 REC_COMPLETION, REC_EVENT, REC_READ_DATA, REC_DRAIN, REC_CMD_ACK = 1, 2, 3, 4, 5
+REC_FILLER = 0xE
+REC_MARKER = 0xF
+STREAM_MARKER = 0xF35AC3A5
+MARKER_RUN = 128
 
 # host commands
-HC_REG_WRITE, HC_REG_READ, HC_PTE_WRITE, HC_DRAIN, HC_BARRIER = 1, 2, 3, 4, 5
+HC_REG_WRITE, HC_REG_READ, HC_PTE_WRITE, HC_DRAIN, HC_BARRIER, HC_SYNC = 1, 2, 3, 4, 5, 6
+# A sync command carries the bridge reset number in bits [7:0]. SYNC_COMMAND
+# is the one of reset number 0x5A, which cases use as a data value.
+SYNC_PREFIX = 0x06A5C3
+SYNC_COMMAND = (SYNC_PREFIX << 8) | 0x5A
+EV_BRIDGE_RESET = 0x07
 
 # registers
 R_CONTROL = 0x0002

@@ -5,14 +5,17 @@
 import json
 import os
 from .formats import payload_byte, background_word
+from .outcomes import PORT_COUNTERS
 
 BUFFER_WORDS = 4096
 LARGEST_PAYLOAD_WORDS = 360
+FULL_WORDS = BUFFER_WORDS - LARGEST_PAYLOAD_WORDS    # a buffer above this refuses every frame
 
 
 DEFAULTS = {"alternatives": [], "needs": [], "read_labels": [], "read_needs": [], "latency": [],
             "walk_bound_us": None, "demand_wait_us": None, "rates": None, "drains": [],
-            "buffer_full": [], "entries": [], "entry_window_ns": 1000, "ring": None,
+            "buffer_full": [], "window_needs": [], "accounts": [], "entries": [],
+            "entry_window_ns": 1000, "ring": None,
             "status_order": [], "revoked_misses": None}
 
 
@@ -171,13 +174,70 @@ def check(folder, fail, out):
                 if rate < rates["min_mb_s"]:
                     fail(f"port {port} placed {rate:.1f} MB/s in the window, needs {rates['min_mb_s']}")
 
-    # receive buffers backed up to the admission threshold
+    # receive buffers full, fewer free words than the largest payload
     for port in data["buffer_full"]:
         peak = totals.get(f"buffer_peak{port}", 0)
         print(f"figure buffer_peak{port} {peak} words", file=out)
-        if peak < BUFFER_WORDS - LARGEST_PAYLOAD_WORDS:
-            fail(f"port {port} buffer peaked at {peak} words, never reached "
-                 f"{BUFFER_WORDS - LARGEST_PAYLOAD_WORDS}")
+        if peak <= FULL_WORDS:
+            fail(f"port {port} buffer peaked at {peak} words, never above {FULL_WORDS}")
+
+    # bounds on the windows between marks
+    mark_times = {}
+    for v in events:
+        if v[1] == "mark":
+            mark_times.setdefault(int(v[2]), float(v[0]))
+    for mark, name, relation, value in data["window_needs"]:
+        if mark not in mark_times:
+            fail(f"window {name}: mark {mark} not reached")
+            continue
+        stop = mark_times[mark]
+        start = max([t for t in mark_times.values() if t < stop], default=0.0)
+        inside = [v for v in events if start < float(v[0]) <= stop]
+        if name.startswith("window_peak"):
+            got = next((int(v[3]) for v in inside if v[1] == "window_peak" and float(v[0]) == stop
+                        and v[2] == name[len("window_peak"):]), None)
+        elif name.startswith("refused_full"):
+            got = sum(1 for v in inside if v[1] == "refuse" and v[2] == name[len("refused_full"):]
+                      and int(v[3]) > FULL_WORDS)
+        elif name.startswith("refused"):
+            got = sum(1 for v in inside if v[1] == "refuse" and v[2] == name[len("refused"):])
+        else:
+            got = sum(1 for v in inside if v[1] == name)
+        print(f"figure mark{mark} {name} {got}", file=out)
+        if got is None or not relation_holds(got, relation, value):
+            fail(f"window to mark {mark}: {name} {got}, needs {relation} {value}")
+
+    # every frame a sender sent is counted exactly once at its port
+    if data["accounts"]:
+        sent = {}
+        with open(os.path.join(folder, "tb_status.txt")) as f:
+            for line in f:
+                v = line.split()
+                if v and v[0] in ("frames_sent", "rnrs", "naks"):
+                    sent[v[0]] = [int(x) for x in v[1:5]]
+        counters = {label: reads[ordinal] for label, ordinal in labels.items() if ordinal < len(reads)}
+        for port, packets, payload in data["accounts"]:
+            c = {name: counters.get(f"port{port}_{name}") for name in PORT_COUNTERS}
+            if None in c.values() or "frames_sent" not in sent:
+                fail(f"port {port} frame accounting: counter reads or sender totals missing")
+                continue
+            counted = sum(c[name] for name in PORT_COUNTERS if name not in ("bytes", "reply_drops"))
+            frames = sent["frames_sent"][port]
+            rnrs = sent["rnrs"][port]
+            print(f"figure port{port} frames_sent {frames} admitted {c['frames_ok']} "
+                  f"rnr_naks {c['rnr_naks']} seq_naks {c['seq_naks']} duplicates {c['duplicates']} "
+                  f"reply_drops {c['reply_drops']} rnr_seen {rnrs}", file=out)
+            if counted != frames:
+                fail(f"port {port}: {frames} frames sent, {counted} counted by the port")
+            if c["frames_ok"] != packets or c["bytes"] != payload:
+                fail(f"port {port}: {c['frames_ok']} frames and {c['bytes']} bytes admitted, "
+                     f"{packets} and {payload} sent")
+            if not rnrs <= c["rnr_naks"] <= rnrs + c["reply_drops"]:
+                fail(f"port {port}: {c['rnr_naks']} frames refused, {rnrs} RNR answers received "
+                     f"and {c['reply_drops']} answers dropped")
+            if totals.get(f"refused{port}") != c["rnr_naks"]:
+                fail(f"port {port}: the probe saw {totals.get(f'refused{port}')} refusals, "
+                     f"RP_RNR_NAKS reads {c['rnr_naks']}")
 
     # walk reads against host writes of the same page-table entry
     if data["entries"]:

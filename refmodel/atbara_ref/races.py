@@ -92,7 +92,7 @@ class RaceRegion:
         case = self.case
         for port in range(PORTS):
             self.write(port, self.key(), k, 256)
-        case.delay(delay)
+        self.start(delay)
         for port in range(PORTS):
             case.pte_write(self.leaf_entry(k, port), pte(self.new[self.slot(k, port)]))
             if outcomes is not None:
@@ -110,7 +110,7 @@ class RaceRegion:
         case = self.case
         for port in range(PORTS):
             self.write(port, self.key(), k, 256)
-        case.delay(delay)
+        self.start(delay)
         case.region(self.index, self.base, self.length, self.tag,
                     self.new_root if k % 2 == 0 else self.root)
         for port in range(PORTS):
@@ -125,13 +125,20 @@ class RaceRegion:
         for port in range(PORTS):
             self.write(port, self.key(), k, 256)
             outcomes.allow(port, outcomes.last_index(port), ST_BAD_KEY, 0)
-        case.delay(delay)
+        self.start(delay)
         case.revoke(self.index)
         case.region(self.index, self.base, self.length, self.tag,
                     self.new_root if k % 2 == 0 else self.root)
         for port in range(PORTS):
             self.write(port, self.key(), k, 256)
         case.wait_idle()
+
+    def start(self, delay):
+        """a number of bridge cycles, or a function that adds a trigger"""
+        if callable(delay):
+            delay()
+        else:
+            self.case.delay(delay)
 
     def register(self, root=None):
         self.case.region(self.index, self.base, self.length, self.tag, root or self.root)

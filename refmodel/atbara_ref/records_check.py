@@ -9,7 +9,7 @@ from .formats import *
 from .ecc import EV_CORE_RESET, R_ECC_CORRECTED, R_ECC_DOUBLE
 
 EVENT_NAMES = {0x01: "EV_ECC_DOUBLE", 0x02: "EV_DESC_REFUSED", 0x03: "EV_PORT_LOST", 0x04: "EV_PORT_UP",
-               0x05: "EV_CORE_RESET", 0x06: "EV_BAD_COMMAND"}
+               0x05: "EV_CORE_RESET", 0x06: "EV_BAD_COMMAND", 0x07: "EV_BRIDGE_RESET"}
 FIELD_NAMES = ("source", "code", "info", "w2", "w3", "w4", "w5", "w6")
 
 
@@ -26,7 +26,13 @@ def event_fields(words):
 def describe(fields):
     name = EVENT_NAMES.get(fields[1], f"code {fields[1]:#x}")
     words = " ".join(f"{w:x}" for w in fields[3:])
-    return f"{name} source {fields[0]} info {fields[2]:#x} words {words}"
+    info = "any" if fields[2] is None else f"{fields[2]:#x}"
+    return f"{name} source {fields[0]} info {info} words {words}"
+
+
+def same_event(got, expected):
+    """fields equal, where an expected None takes any value"""
+    return all(e is None or g == e for g, e in zip(got, expected))
 
 
 def plant(setup):
@@ -39,6 +45,8 @@ def plant(setup):
             if isinstance(read[2], int):
                 read[2] ^= 1
                 break
+    elif name == "stream_reset":
+        setup["bridge_resets"] = setup.get("bridge_resets", 0) + 1
     elif name == "ecc_count":
         for read in reversed(setup["reads"]):
             if read[1] == R_ECC_DOUBLE and isinstance(read[2], int):
@@ -85,8 +93,9 @@ def check(folder, fail, out):
                 bad(f"event missing: {describe(expected[i])}")
             elif i >= len(expected):
                 bad(f"unexpected event: {describe(got[i])}")
-            elif got[i] != expected[i]:
-                diff = [f"{n} {a:#x}!={b:#x}" for n, a, b in zip(FIELD_NAMES, got[i], expected[i]) if a != b]
+            elif not same_event(got[i], expected[i]):
+                diff = [f"{n} {a:#x}!={b:#x}" for n, a, b in zip(FIELD_NAMES, got[i], expected[i])
+                        if b is not None and a != b]
                 bad(f"event {i} of source {source} ({describe(expected[i])}): " + ", ".join(diff))
             compared += 1
 
@@ -146,6 +155,26 @@ def check(folder, fail, out):
                 bad(f"scrub race window reached {races} times, the case needs {setup['scrub_races_min']}")
             if stale != 0:
                 bad(f"lookups returned an invalidated translation: {stale}")
+
+    # host stream: the power-up marker run, one run and one recovery per
+    # bridge reset, and no stream error at the host
+    path = os.path.join(folder, "stream.txt")
+    summary = None
+    if os.path.exists(path):
+        with open(path) as f:
+            for line in f:
+                if line.startswith("summary "):
+                    words = line.split()[1:]
+                    summary = {k: int(v) for k, v in zip(words[::2], words[1::2])}
+    if summary is None:
+        bad("no host stream summary from the testbench")
+    else:
+        resets = setup.get("bridge_resets", 0)
+        if summary["marker_runs"] != resets + 1 or summary["bridge_resets"] != resets:
+            bad(f"host stream: {summary['marker_runs']} marker runs and {summary['bridge_resets']} recoveries "
+                f"for {resets} bridge resets")
+        print(f"stream: {summary['marker_runs']} marker runs, {summary['voided']} records voided, "
+              f"{summary['resent']} commands sent again, {summary.get('stale', 0)} stale notices ignored", file=out)
 
     ecc_text = " ".join(f"{'corrected' if a == R_ECC_CORRECTED else 'double'} {v:#010x}"
                         for a, v in sorted(ecc.items()))

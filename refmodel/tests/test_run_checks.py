@@ -65,6 +65,9 @@ def fake_run(folder, case, racing_page):
     with open(os.path.join(folder, "reads.txt"), "w") as f:
         for ordinal, addr, expect in setup["reads"]:
             f.write(f"{addr:04x} {expect[0] if isinstance(expect, list) else expect:08x}\n")
+    with open(os.path.join(folder, "stream.txt"), "w") as f:
+        f.write("2585.0 marker_run 128 absorbed 0\n")
+        f.write("summary marker_runs 1 voided 0 bridge_resets 0 core_resets 1 resent 0\n")
 
 
 def run_checks(folder):
@@ -90,7 +93,7 @@ def test_model_counts_the_double_bit_read(tmp_path):
 
 
 @pytest.mark.parametrize("plant", ["pool_value", "pool_missing", "pool_stray", "event_missing",
-                                   "read_value", "ecc_count"])
+                                   "read_value", "ecc_count", "stream_reset"])
 def test_planted_fault_fails(tmp_path, plant, monkeypatch):
     case = build(tmp_path)
     fake_run(tmp_path, case, 0)

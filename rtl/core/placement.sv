@@ -44,6 +44,8 @@ module placement
   output logic [17:0] xl_rpn,
   output logic [15:0] xl_root,
   output logic        xl_next_inside,
+  output logic        xl_epoch,
+  input  logic        sweep_epoch,
   input  logic        xl_gnt,
   input  logic        xl_valid,
   input  logic [1:0]  xl_status,
@@ -169,6 +171,7 @@ module placement
   // Region check, registered right after the table's ECC decode
   // ==========================================================================
   logic [1:0]  region_ecc;
+  logic        region_epoch;
   logic [64:0] region_end;
   logic        lower_ok;
   logic        upper_ok;
@@ -356,6 +359,7 @@ module placement
   assign xl_rpn         = piece_rpn;
   assign xl_root        = region.root;
   assign xl_next_inside = piece_next;
+  assign xl_epoch       = region_epoch;
 
   always_ff @(posedge clk) begin
     stray_packet <= 1'b0;
@@ -438,8 +442,12 @@ module placement
 
         S_DROP: if (!pkt_full) state <= S_IDLE;
 
-        // region lookup
-        S_RGN_REQ: if (rgn_gnt) state <= S_RGN_WAIT;
+        // The sweep epoch is taken at the grant, which comes no later than the
+        // table read, so a check that read an old descriptor carries an old epoch.
+        S_RGN_REQ: if (rgn_gnt) begin
+          region_epoch <= sweep_epoch;
+          state        <= S_RGN_WAIT;
+        end
 
         S_RGN_WAIT: begin
           if (rgn_valid) begin
@@ -589,24 +597,41 @@ module placement
   // event can be posted ahead of every aborted completion. The wait covers
   // the crossing of the last descriptor pushed before the receive side was
   // held. A core reset also passes here, and its report is not posted.
+  //
+  // While the port is up, aborted_early follows the ST_ABORTED writes still
+  // in the list or the completion register, which a SYNC packet can leave
+  // there just before a loss. From the loss on, releases are not taken off,
+  // because the host unit holds those records behind the loss event.
   logic [3:0] settle;
   logic [7:0] aborted_early;
+  logic       abort_listed;
+  logic       abort_left;
+
+  assign abort_listed = list_alloc && cpl_status == ST_ABORTED;
+  assign abort_left   = cpl_valid && cpl_ready && cpl.status == ST_ABORTED;
 
   always_ff @(posedge clk) begin
-    if (rst || !port_lost) begin
+    if (rst) begin
       settle        <= '0;
       aborted_early <= '0;
       loss_valid    <= 1'b0;
       flushed       <= 1'b0;
+    end else if (!port_lost) begin
+      settle        <= '0;
+      aborted_early <= aborted_early + 8'(abort_listed) - 8'(abort_left);
+      loss_valid    <= 1'b0;
+      flushed       <= 1'b0;
     end else begin
-      if (list_alloc && cpl_status == ST_ABORTED && !loss_valid)
-        aborted_early <= aborted_early + 8'd1;
+      if (abort_listed && !loss_valid) aborted_early <= aborted_early + 8'd1;
 
+      // The port returns only after every counted record has left, so the
+      // count of records inside the engine restarts from zero.
       if (state == S_ABORT && !loss_valid) begin
         settle <= settle + 4'd1;
         if (settle == 4'd8) begin
-          loss_valid <= 1'b1;
-          loss_count <= aborted_early + 8'(firsts_waiting);
+          loss_valid    <= 1'b1;
+          loss_count    <= aborted_early + 8'(firsts_waiting);
+          aborted_early <= '0;
         end
       end
 
@@ -621,7 +646,9 @@ module placement
   // Words of placed pieces not yet taken by the write path are counted. The
   // answer waits until the packet held at the request has pushed its last
   // placed piece, and then for the words owed at that moment. Fences and
-  // completions are not waited for.
+  // completions are not waited for, except on a lost port, which answers
+  // only once flushed, so its late words are in the array before the
+  // acknowledgement.
   logic [9:0]  piece_words;
   logic [11:0] owed;
   logic [11:0] owed_now;
@@ -667,8 +694,10 @@ module placement
         quiesce_left <= quiesce_left - 12'd1;
       end
 
-      quiesce_ack <= quiesce_req && (quiesce_ack || port_lost
-                                     || (quiesce_seen && !quiesce_wait && quiesce_left == '0));
+      // A port lost after it answered takes its answer back until it has
+      // flushed, so the command also waits for the writes the loss aborts.
+      quiesce_ack <= quiesce_req && (port_lost ? flushed
+                                     : quiesce_ack || (quiesce_seen && !quiesce_wait && quiesce_left == '0));
     end
   end
 

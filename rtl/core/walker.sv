@@ -8,15 +8,26 @@ module walker
   input  logic                 clk,
   input  logic                 rst,
 
-  // misses and prefetch candidates from the compare stage
+  // misses and hits from the compare stage
   input  logic                 miss_valid,
-  input  logic                 prefetch_valid,
+  input  logic                 hit_valid,
   input  logic [1:0]           miss_port,
   input  logic [11:0]          miss_index,
   input  logic [11:0]          miss_tag,
   input  logic [17:0]          miss_rpn,
   input  logic [15:0]          miss_root,
   input  logic [12:0]          miss_cidx,
+  input  logic                 miss_next_inside,
+
+  // cache lookup of a prefetch candidate
+  output logic                 probe_valid,
+  input  logic                 probe_grant,
+  output logic [11:0]          probe_index,
+  output logic [11:0]          probe_tag,
+  output logic [17:0]          probe_rpn,
+  input  logic                 probe_done,
+  input  logic                 probe_miss,
+  input  logic                 probe_retry,
 
   // sweep start
   input  logic                 sweep_start,
@@ -63,6 +74,12 @@ module walker
     return pte[63] && pte[62:16] == '0 && pte[15:0] < 16'(POOL_PAGES);
   endfunction
 
+  // The root and the cache index follow from index, tag and rpn while a
+  // registration lasts, and a new registration sweeps its index.
+  function automatic logic page_equal(input walk_t a, input walk_t b);
+    return a.index == b.index && a.tag == b.tag && a.rpn == b.rpn;
+  endfunction
+
   function automatic logic region_hit(input logic [11:0] index, input logic all,
                                       input logic [11:0] region);
     return all || index == region;
@@ -76,6 +93,7 @@ module walker
   // ==========================================================================
   logic  [PORTS-1:0]            demand_valid;
   walk_t [PORTS-1:0]            demand;
+  logic  [PORTS-1:0]            demand_next_inside;
   logic  [PORTS-1:0]            older [PORTS];  // [p][q]: p arrived before q
   logic  [PORTS-1:0]            oldest;
   logic  [PORTS-1:0]            same_page;      // registered compare with the walk
@@ -94,69 +112,60 @@ module walker
   end
 
   // ==========================================================================
-  // Prefetch candidates, one slot per port
+  // Prefetch slots, one per port
   // ==========================================================================
-  // A candidate equal to the port's previous one is dropped, so a stream
-  // walks each next page once however many pieces it places on this page.
-  logic                         candidate_valid;
-  logic [1:0]                   candidate_port;
-  walk_t                        candidate;
-  logic  [PORTS-1:0]            prefetch_ready;
+  localparam logic [1:0] SLOT_EMPTY = 2'd0;
+  localparam logic [1:0] SLOT_WAIT  = 2'd1;    // to be looked up
+  localparam logic [1:0] SLOT_PROBE = 2'd2;    // lookup in the pipeline
+  localparam logic [1:0] SLOT_READY = 2'd3;    // missed, to be walked
+
+  logic                         offer_valid;
+  logic [1:0]                   offer_port;
+  walk_t                        offer;
+  logic                         fill_pending;
+  logic [1:0]                   fill_port;
+  walk_t                        fill_offer;
+  logic                         hit_offer;
+  logic  [PORTS-1:0][1:0]       slot_state;
   walk_t [PORTS-1:0]            prefetch;
+  logic  [PORTS-1:0]            prefetch_ready;
   logic  [PORTS-1:0]            recent_valid;
   walk_t [PORTS-1:0]            recent;
+  logic  [PORTS-1:0]            accept;
+  logic  [PORTS-1:0]            slot_same;      // registered compare with the walk
   logic  [PORTS-1:0]            prefetch_take;
   logic  [1:0]                  prefetch_pointer;
   logic  [PORTS-1:0]            prefetch_pick;
+  logic  [PORTS-1:0]            probe_wait;
+  logic  [PORTS-1:0]            probe_pick;
+  logic  [1:0]                  probe_pointer;
+  logic                         probe_busy;
+  logic  [1:0]                  probe_port;
+  walk_t                        probe_entry;
+  logic                         probe_load;
+  logic                         fill_done;
+  logic  [PORTS-1:0]            slot_void;
 
-  always_ff @(posedge clk) begin
-    if (rst) candidate_valid <= 1'b0;
-    else     candidate_valid <= prefetch_valid && miss_rpn != '1;
-    candidate_port <= miss_port;
-    candidate      <= {miss_index, miss_tag, miss_rpn + 18'd1, miss_root, miss_cidx + 13'd1};
-  end
-
-  function automatic logic [PORTS-1:0] prefetch_void_mask();
-    logic [PORTS-1:0] mask;
-    for (int p = 0; p < PORTS; p++)
-      mask[p] = region_hit(prefetch[p].index, sweep_all, sweep_region);
-    return mask;
+  function automatic logic [PORTS-1:0] rotate_pick(input logic [PORTS-1:0] ready,
+                                                   input logic [1:0] pointer);
+    logic [PORTS-1:0] pick;
+    pick = '0;
+    for (int k = PORTS - 1; k >= 0; k--)
+      if (ready[2'(pointer + 2'(k))]) begin
+        pick = '0;
+        pick[2'(pointer + 2'(k))] = 1'b1;
+      end
+    return pick;
   endfunction
 
   always_comb begin
-    prefetch_pick = '0;
-    for (int k = PORTS - 1; k >= 0; k--)
-      if (prefetch_ready[2'(prefetch_pointer + 2'(k))]) begin
-        prefetch_pick = '0;
-        prefetch_pick[2'(prefetch_pointer + 2'(k))] = 1'b1;
-      end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prefetch_ready <= '0;
-      recent_valid   <= '0;
-    end else if (sweep_start) begin
-      prefetch_ready <= prefetch_ready & ~prefetch_void_mask();
-      recent_valid   <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (candidate_valid && candidate_port == 2'(p) &&
-            !(recent_valid[p] && recent[p] == candidate)) begin
-          prefetch_ready[p] <= 1'b1;
-          recent_valid[p]   <= 1'b1;
-        end else if (prefetch_take[p]) begin
-          prefetch_ready[p] <= 1'b0;
-        end
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      prefetch_ready[p] = slot_state[p] == SLOT_READY;
+      probe_wait[p]     = slot_state[p] == SLOT_WAIT;
+      slot_void[p]      = sweep_start && region_hit(prefetch[p].index, sweep_all, sweep_region);
     end
-    for (int p = 0; p < PORTS; p++)
-      if (candidate_valid && candidate_port == 2'(p)) begin
-        prefetch[p] <= candidate;
-        recent[p]   <= candidate;
-      end
-    if (rst)                     prefetch_pointer <= '0;
-    else if (prefetch_take != 0) prefetch_pointer <= prefetch_pointer + 2'd1;
+    prefetch_pick = rotate_pick(prefetch_ready, prefetch_pointer);
+    probe_pick    = rotate_pick(probe_wait, probe_pointer);
   end
 
   // ==========================================================================
@@ -169,6 +178,7 @@ module walker
   state_t      state;
   walk_t       active;
   logic        active_prefetch;
+  logic        active_next_inside;
   logic [1:0]  active_port;
   logic        active_void;
   logic        fault;
@@ -258,7 +268,8 @@ module walker
   // walk registers
   always_ff @(posedge clk) begin
     if (start) begin
-      active_prefetch <= !use_demand;
+      active_prefetch    <= !use_demand;
+      active_next_inside <= use_demand && demand_next_inside[demand_next];
       if (use_demand) begin
         active      <= demand[demand_next];
         active_port <= demand_next;
@@ -290,6 +301,130 @@ module walker
   assign walk_cmd.mask      = 8'hFF;
   assign walk_cmd.data      = '0;
   assign walk_cmd.tag       = {SRC_WALK, read_sequence};
+
+  // ==========================================================================
+  // Prefetch offers
+  // ==========================================================================
+  // A hit offers rpn + 1 of its port. A fill offers it for the demand that
+  // the walk served, joined onto a prefetch or not, and never for a prefetch
+  // alone, so prefetches do not chain. A fill's offer waits for a cycle
+  // without a hit, which comes within five cycles. A sweep start drops it,
+  // because its walk may have read the table that the sweep retires.
+  logic [PORTS-1:0] join_inside;
+
+  assign fill_done   = fill_request && fill_grant;
+  assign join_inside = demand_join & demand_next_inside;
+  assign hit_offer   = hit_valid && miss_rpn != '1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_pending <= 1'b0;
+      offer_valid  <= 1'b0;
+    end else begin
+      if (fill_done && active.rpn != '1 &&
+          (active_prefetch ? join_inside != '0 : active_next_inside))
+        fill_pending <= 1'b1;
+      else if (!hit_offer || sweep_start)
+        fill_pending <= 1'b0;
+      offer_valid <= hit_offer || (fill_pending && !sweep_start);
+    end
+    if (fill_done) begin
+      fill_port  <= active_prefetch ? onehot_port(join_inside) : active_port;
+      fill_offer <= {active.index, active.tag, active.rpn + 18'd1, active.root,
+                     active.cidx + 13'd1};
+    end
+    if (hit_offer) begin
+      offer_port <= miss_port;
+      offer      <= {miss_index, miss_tag, miss_rpn + 18'd1, miss_root, miss_cidx + 13'd1};
+    end else begin
+      offer_port <= fill_port;
+      offer      <= fill_offer;
+    end
+  end
+
+  // An offer equal to the port's previous one is dropped, so a stream offers
+  // each next page once however many pieces it places on this page. Offers
+  // in a sweep's first cycle are dropped.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++)
+      accept[p] = offer_valid && offer_port == 2'(p) && !sweep_start &&
+                  !(recent_valid[p] && page_equal(recent[p], offer));
+  end
+
+  // ==========================================================================
+  // Probe, one lookup at a time
+  // ==========================================================================
+  assign probe_load  = !probe_valid && !probe_busy && probe_wait != '0 && !sweep_start;
+  assign probe_index = probe_entry.index;
+  assign probe_tag   = probe_entry.tag;
+  assign probe_rpn   = probe_entry.rpn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_valid   <= 1'b0;
+      probe_busy    <= 1'b0;
+      probe_pointer <= '0;
+    end else begin
+      if (probe_load) begin
+        probe_valid   <= 1'b1;
+        probe_pointer <= probe_pointer + 2'd1;
+      end else if (probe_valid && probe_grant) begin
+        probe_valid <= 1'b0;
+        probe_busy  <= 1'b1;
+      end else if (probe_valid && sweep_start &&
+                   region_hit(probe_entry.index, sweep_all, sweep_region)) begin
+        probe_valid <= 1'b0;
+      end
+      if (probe_done) probe_busy <= 1'b0;
+    end
+    if (probe_load) begin
+      probe_port  <= onehot_port(probe_pick);
+      probe_entry <= prefetch[onehot_port(probe_pick)];
+    end
+  end
+
+  // ==========================================================================
+  // Prefetch slot update
+  // ==========================================================================
+  // A fill clears every slot that holds the same page, because that page is
+  // now cached. The compare is registered during the walk and dropped for a
+  // slot loaded in that cycle.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++)
+      slot_same[p] <= state != IDLE && !accept[p] && page_equal(prefetch[p], active);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_state   <= '0;
+      recent_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (slot_void[p]) begin
+          slot_state[p] <= SLOT_EMPTY;
+        end else if (accept[p]) begin
+          slot_state[p]   <= SLOT_WAIT;
+          recent_valid[p] <= 1'b1;
+        end else if (fill_done && slot_same[p]) begin
+          slot_state[p] <= SLOT_EMPTY;
+        end else if (probe_load && probe_pick[p]) begin
+          slot_state[p] <= SLOT_PROBE;
+        end else if (probe_done && probe_port == 2'(p) && slot_state[p] == SLOT_PROBE) begin
+          slot_state[p] <= probe_miss ? SLOT_READY : probe_retry ? SLOT_WAIT : SLOT_EMPTY;
+        end else if (prefetch_take[p]) begin
+          slot_state[p] <= SLOT_EMPTY;
+        end
+      end
+      if (sweep_start) recent_valid <= '0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (accept[p]) begin
+        prefetch[p] <= offer;
+        recent[p]   <= offer;
+      end
+    if (rst)                     prefetch_pointer <= '0;
+    else if (prefetch_take != 0) prefetch_pointer <= prefetch_pointer + 2'd1;
+  end
 
   // ==========================================================================
   // Read sequence
@@ -336,7 +471,8 @@ module walker
     end
     for (int p = 0; p < PORTS; p++) begin
       if (miss_valid && miss_port == 2'(p)) begin
-        demand[p] <= request;
+        demand[p]             <= request;
+        demand_next_inside[p] <= miss_next_inside;
         for (int q = 0; q < PORTS; q++) begin
           older[p][q] <= 1'b0;
           older[q][p] <= 1'b1;

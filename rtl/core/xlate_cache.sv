@@ -15,6 +15,7 @@ module xlate_cache
   input  logic [PORTS-1:0][17:0]    xl_rpn,
   input  logic [PORTS-1:0][15:0]    xl_root,
   input  logic [PORTS-1:0]          xl_next_inside,
+  input  logic [PORTS-1:0]          xl_epoch,
   output logic [PORTS-1:0]          xl_gnt,
   output logic [PORTS-1:0]          xl_valid,
   output logic [PORTS-1:0][1:0]     xl_status,    // 0 ok, 1 fault, 2 ecc, 3 retry
@@ -36,6 +37,7 @@ module xlate_cache
   output logic                      inv_done,
   output logic                      sweep_busy,       // region sweep for admission
   output logic [11:0]               sweep_index,
+  output logic                      sweep_epoch,
 
   // counters and events
   output logic [15:0]               ecc_corrected,
@@ -80,6 +82,7 @@ module xlate_cache
 
   logic [STAGES-1:0]            stage_valid;
   logic [STAGES-1:0]            stage_sweep;
+  logic [STAGES-1:0]            stage_probe;
   logic [STAGES-1:0][1:0]       stage_port;
   request_t [STAGES-1:0]        stage_request;
   logic [STAGES-1:0][12:0]      stage_cidx;
@@ -123,6 +126,7 @@ module xlate_cache
       sweep_issue  <= '0;
       sweep_issued <= 1'b0;
       sweep_finish <= '0;
+      sweep_epoch  <= 1'b0;
       inv_ready    <= 1'b0;
       inv_done     <= 1'b0;
     end else begin
@@ -135,6 +139,7 @@ module xlate_cache
         sweep_issue  <= '0;
         sweep_issued <= 1'b0;
         sweep_finish <= '0;
+        sweep_epoch  <= !sweep_epoch;
         inv_ready    <= 1'b0;
       end else if (sweep_last) begin
         sweep_active <= 1'b0;
@@ -157,14 +162,28 @@ module xlate_cache
   logic [PORTS-1:0]          slot_full;
   request_t [PORTS-1:0]      slot;
   logic [PORTS-1:0]          slot_void;
+  logic [PORTS-1:0]          slot_epoch;
+  logic [PORTS-1:0]          slot_stale;
   logic [REQUESTERS-1:0]     want;
   logic [REQUESTERS-1:0]     mask;             // requesters after the last grant
   logic [REQUESTERS-1:0]     candidates;
   logic [REQUESTERS-1:0]     pick;
   logic [1:0]                pick_port;
   logic [PORTS-1:0]          answer;
+  logic                      probe_valid;
+  logic                      probe_grant;
+  logic [11:0]               probe_index;
+  logic [11:0]               probe_tag;
+  logic [17:0]               probe_rpn;
+  request_t                  probe_request;
+  logic                      probe_void;
 
-  assign want       = {sweep_active && !sweep_issued, slot_full};
+  assign probe_request = {probe_index, probe_tag, probe_rpn, 16'd0, 1'b0};
+
+  // A prefetch probe takes the pipeline only in a cycle without a port
+  // request, so it never delays a lookup. It may delay the sweep by a cycle.
+  assign probe_grant = probe_valid && slot_full == '0;
+  assign want        = {sweep_active && !sweep_issued && !probe_grant, slot_full};
   assign candidates = (want & mask) != '0 ? want & mask : want;
 
   always_comb begin
@@ -177,8 +196,11 @@ module xlate_cache
         pick_port = 2'(r);
       end
     end
-    for (int p = 0; p < PORTS; p++)
-      slot_void[p] = sweep_all || slot[p].index == sweep_region;
+    for (int p = 0; p < PORTS; p++) begin
+      slot_void[p]  = sweep_all || slot[p].index == sweep_region;
+      slot_stale[p] = slot_void[p] && (sweep_start || slot_epoch[p] != sweep_epoch);
+    end
+    probe_void = sweep_all || probe_request.index == sweep_region;
   end
 
   assign sweep_grant = pick[SWEEP];
@@ -203,8 +225,10 @@ module xlate_cache
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++)
-      if (xl_req[p] && xl_gnt[p])
-        slot[p] <= {xl_index[p], xl_tag[p], xl_rpn[p], xl_root[p], xl_next_inside[p]};
+      if (xl_req[p] && xl_gnt[p]) begin
+        slot[p]       <= {xl_index[p], xl_tag[p], xl_rpn[p], xl_root[p], xl_next_inside[p]};
+        slot_epoch[p] <= xl_epoch[p];
+      end
   end
 
   // ==========================================================================
@@ -225,19 +249,25 @@ module xlate_cache
 
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
-    else     stage_valid <= {stage_valid[STAGES-2:0], want != '0};
+    else     stage_valid <= {stage_valid[STAGES-2:0], want != '0 || probe_grant};
 
     // request
     stage_sweep[0]    <= pick[SWEEP];
+    stage_probe[0]    <= probe_grant;
     stage_port[0]     <= pick_port;
-    stage_request[0]  <= slot[pick_port];
+    stage_request[0]  <= probe_grant ? probe_request : slot[pick_port];
     stage_cidx[0]     <= sweep_issue;
-    stage_voided[0]   <= sweep_start && !pick[SWEEP] && slot_void[pick_port];
+    // A port request whose region check was granted before the last sweep of
+    // its index started carries the old epoch and may hold the old root, so
+    // it is voided here however long it waited since the check.
+    stage_voided[0]   <= !pick[SWEEP] &&
+                         (probe_grant ? sweep_start && probe_void : slot_stale[pick_port]);
     stage_written[0]  <= 1'b0;
     stage_collided[0] <= 1'b0;
 
     for (int s = 1; s < STAGES; s++) begin
       stage_sweep[s]    <= stage_sweep[s-1];
+      stage_probe[s]    <= stage_probe[s-1];
       stage_port[s]     <= stage_port[s-1];
       stage_request[s]  <= stage_request[s-1];
       stage_cidx[s]     <= stage_cidx[s-1];
@@ -341,6 +371,7 @@ module xlate_cache
   // Actions of the compare cycle
   // ==========================================================================
   logic        act_port;
+  logic        act_read;
   logic        act_voided;
   logic        act_miss;
   logic        invalidate;
@@ -352,16 +383,19 @@ module xlate_cache
   request_t    act_request;
 
   assign act_valid   = stage_valid[ACT];
-  assign act_port    = act_valid && !stage_sweep[ACT];
+  assign act_port    = act_valid && !stage_sweep[ACT] && !stage_probe[ACT];
+  assign act_read    = act_valid && !stage_probe[ACT];
   assign act_request = stage_request[ACT];
   assign act_voided  = stage_voided[ACT] || void_hit[ACT];
   assign act_miss    = act_port && !act_hit && !act_double && !act_voided;
 
   // Sweep kills ignore the sweep's own region compare on a collided or
   // uncorrectable word and write it invalid anyway, which is always safe.
-  assign invalidate  = act_valid && (stage_sweep[ACT] ? act_kill : act_double);
+  // A probe only reads, so its ECC errors are left to the lookup that
+  // follows it and are neither written back nor counted.
+  assign invalidate  = act_read && (stage_sweep[ACT] ? act_kill : act_double);
   assign fill_grant  = !invalidate;
-  assign scrub       = act_valid && act_single && !invalidate && !fill_request &&
+  assign scrub       = act_read && act_single && !invalidate && !fill_request &&
                        !stage_written[ACT] && !write_hit[ACT];
 
   always_ff @(posedge clk) begin
@@ -400,7 +434,16 @@ module xlate_cache
     .miss_rpn        (act_request.rpn),
     .miss_root       (act_request.root),
     .miss_cidx       (stage_cidx[ACT]),
-    .prefetch_valid  (act_port && !act_double && !act_voided && act_request.next_inside),
+    .miss_next_inside(act_request.next_inside),
+    .hit_valid       (act_port && act_hit && !act_voided && act_request.next_inside),
+    .probe_valid     (probe_valid),
+    .probe_grant     (probe_grant),
+    .probe_index     (probe_index),
+    .probe_tag       (probe_tag),
+    .probe_rpn       (probe_rpn),
+    .probe_done      (act_valid && stage_probe[ACT]),
+    .probe_miss      (!act_hit && !act_double && !act_voided && !stage_collided[ACT]),
+    .probe_retry     (stage_collided[ACT] && !act_voided),
     .sweep_start     (sweep_start),
     .sweep_all       (sweep_all),
     .sweep_region    (sweep_region),
@@ -455,9 +498,9 @@ module xlate_cache
       ecc_double    <= '0;
       ecc_event     <= 1'b0;
     end else begin
-      if (act_valid && act_single && ecc_corrected != '1) ecc_corrected <= ecc_corrected + 16'd1;
-      if (act_valid && act_double && ecc_double != '1)    ecc_double    <= ecc_double + 16'd1;
-      ecc_event <= act_valid && act_double;
+      if (act_read && act_single && ecc_corrected != '1) ecc_corrected <= ecc_corrected + 16'd1;
+      if (act_read && act_double && ecc_double != '1)    ecc_double    <= ecc_double + 16'd1;
+      ecc_event <= act_read && act_double;
     end
     ecc_event_index <= stage_cidx[ACT];
   end

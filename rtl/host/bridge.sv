@@ -41,6 +41,7 @@ module bridge
   output logic             ticket_full,
   output logic [1:0][15:0] drain_read,
   output logic             bridge_held,
+  output logic [7:0]       reset_number,
 
   // SDRAM side
   input  logic             sdram_clk,
@@ -88,16 +89,38 @@ module bridge
   // ==========================================================================
   // Crossing flushes
   // ==========================================================================
-  // Each domain's reset is carried into the other domains of its crossings,
-  // where it holds that side's pointers at zero. The side that stays up
-  // clears at its first edge, well inside the three-edge release of the side
-  // in reset, so neither side ever runs against a stale pointer.
+  // A bridge reset is carried into the other domains of its crossings, where
+  // it holds that side's pointers at zero, and a core reset does the same to
+  // the command and ticket crossings. The side that stays up clears at its
+  // first edge, well inside the three-edge release of the side in reset, so
+  // neither side ever runs against a stale pointer. The record and drain
+  // FIFOs keep their pointers through a core or SDRAM reset and drop only
+  // the frame being written.
   logic core_held;
   logic bridge_held_sdram;
 
   reset_sync u_core_held   (.clk(bridge_clk), .rst_in(core_rst),   .rst_out(core_held));
   reset_sync u_bridge_core (.clk(core_clk),   .rst_in(bridge_rst), .rst_out(bridge_held));
   reset_sync u_bridge_sdr  (.clk(sdram_clk),  .rst_in(bridge_rst), .rst_out(bridge_held_sdram));
+
+  // ==========================================================================
+  // Bridge reset number
+  // ==========================================================================
+  // The number steps once at the start of every bridge reset and is never
+  // reset, so it starts from its configuration value. The host echoes it in
+  // its sync commands, so a hunt cannot end on sync commands sent for an
+  // earlier reset.
+  logic number_stepped;
+
+  initial begin
+    reset_number   = '0;
+    number_stepped = 1'b0;
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    number_stepped <= bridge_rst;
+    if (bridge_rst && !number_stepped) reset_number <= reset_number + 8'd1;
+  end
 
   // static controls
   assign chip_reset_n = 1'b1;
@@ -114,6 +137,8 @@ module bridge
   logic        rx_pop;
   logic [31:0] rx_word;
   logic        rx_whole;
+  logic        sync_in;
+  logic        rx_sync;
   logic        rx_valid;
   logic [4:0]  rx_level;
   logic        rx_room;
@@ -129,10 +154,15 @@ module bridge
     else            rx_room <= rx_level <= 5'd11;
   end
 
-  sync_fifo #(.WIDTH(33), .ADDR(4)) u_rx (
+  // The sync test against the reset number is made as each word is stored,
+  // because on the FIFO output it lengthened the path to the command FIFO
+  // write past the bridge clock.
+  assign sync_in = din_q == {SYNC_PREFIX, reset_number} && whole_q;
+
+  sync_fifo #(.WIDTH(34), .ADDR(4)) u_rx (
     .clk(bridge_clk), .rst(bridge_rst),
-    .wr_en(rx_take), .wr_data({whole_q, din_q}), .full(rx_full_unused),
-    .rd_en(rx_pop), .rd_data({rx_whole, rx_word}), .rd_valid(rx_valid), .level(rx_level)
+    .wr_en(rx_take), .wr_data({sync_in, whole_q, din_q}), .full(rx_full_unused),
+    .rd_en(rx_pop), .rd_data({rx_sync, rx_whole, rx_word}), .rd_valid(rx_valid), .level(rx_level)
   );
 
   // ==========================================================================
@@ -166,6 +196,29 @@ module bridge
   assign final_word = (part + 2'd1 == length);
   assign bypass     = opcode == HC_REG_WRITE && word0[15:0] == R_RING_CONSUMER && !partial && rx_whole;
 
+  // After a bridge reset every word is discarded up to a run of at least
+  // three sync commands with this reset's number, so the rest of a cut
+  // command is never taken as a command. The first word after the run
+  // begins a command.
+  logic       hunting;
+  logic       hunt_drop;
+  logic [1:0] sync_run;
+  logic       sync_word;
+
+  assign sync_word = rx_sync;
+  assign hunt_drop = hunting && (sync_run != 2'd3 || sync_word);
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      hunting  <= 1'b1;
+      sync_run <= 2'd0;
+    end else if (rx_pop && hunting) begin
+      if (!sync_word)              sync_run <= 2'd0;
+      else if (sync_run != 2'd3)   sync_run <= sync_run + 2'd1;
+      if (!hunt_drop)              hunting  <= 1'b0;
+    end
+  end
+
   always_comb begin
     case (length)
       2'd1:    entry = {!rx_whole, rx_word, 64'b0};
@@ -181,7 +234,7 @@ module bridge
 
   assign cmd_taint = core_held || (part != 2'd0 && cmd_tainted);
   assign rx_pop    = rx_valid && !(final_word && !bypass && cmd_full);
-  assign cmd_push  = rx_pop && final_word && !bypass && !cmd_taint;
+  assign cmd_push  = rx_pop && final_word && !bypass && !cmd_taint && !hunt_drop;
 
   always_ff @(posedge bridge_clk) begin
     if (bridge_rst) cmd_tainted <= 1'b0;
@@ -191,7 +244,7 @@ module bridge
   always_ff @(posedge bridge_clk) begin
     if (bridge_rst) begin
       part <= 2'd0;
-    end else if (rx_pop) begin
+    end else if (rx_pop && !hunt_drop) begin
       part <= final_word ? 2'd0 : part + 2'd1;
     end
     if (rx_pop && part == 2'd0) word0   <= rx_word;
@@ -217,7 +270,7 @@ module bridge
   logic        consumer_ready;
   logic        consumer_new;
 
-  assign consumer_new = rx_pop && final_word && bypass && !cmd_taint;
+  assign consumer_new = rx_pop && final_word && bypass && !cmd_taint && !hunt_drop;
 
   always_ff @(posedge bridge_clk) begin
     if (bridge_rst || core_held) begin
@@ -242,8 +295,6 @@ module bridge
   logic        rec_valid;
   logic [32:0] rec_head;
   logic        rec_pop;
-  logic [9:0]  rec_wr_unused;
-  logic [9:0]  rec_rd_unused;
   logic [9:0]  rec_written;
   logic        rec_open;
   logic        rec_skip;
@@ -253,7 +304,6 @@ module bridge
   logic        fifo_rec_valid;
   logic [32:0] fifo_rec_head;
   logic        fifo_rec_pop;
-  logic        upstream_flush;
 
   // A record cut by a bridge reset is dropped up to its last word, so the
   // stream after the release starts on a record boundary.
@@ -269,18 +319,21 @@ module bridge
     end
   end
 
-  async_fifo #(.WIDTH(33), .ADDR(9)) u_rec (
-    .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(rec_write && !rec_skip), .wr_data(rec_word),
-    .wr_full(rec_full), .wr_level(rec_wr_unused),
-    .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(fifo_rec_pop), .rd_data(fifo_rec_head),
-    .rd_valid(fifo_rec_valid), .rd_level(rec_rd_unused), .rd_written(rec_written)
+  // Records are shown to the bridge only once their last word is written,
+  // and a core reset drops the record being written. The pointers are not
+  // cleared by a core reset, so a record already on the pins is finished.
+  frame_fifo #(.WIDTH(33), .ADDR(9)) u_rec (
+    .wr_clk(core_clk), .wr_rst(bridge_held), .wr_drop(core_rst), .wr_en(rec_write && !rec_skip),
+    .wr_end(rec_word[32]), .wr_data(rec_word), .wr_full(rec_full),
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(fifo_rec_pop), .rd_data(fifo_rec_head),
+    .rd_valid(fifo_rec_valid), .rd_level(), .rd_written(rec_written), .rd_fetched()
   );
 
   // The block RAM's clock-to-output leaves too little of the cycle for the
   // record test and the framing state, so the head is taken from a stage.
   pipe_stage #(.WIDTH(33)) u_rec_stage (
     .clk       (bridge_clk),
-    .rst       (bridge_rst || upstream_flush),
+    .rst       (bridge_rst),
     .in_valid  (fifo_rec_valid),
     .in_data   (fifo_rec_head),
     .in_ready  (fifo_rec_pop),
@@ -307,7 +360,7 @@ module bridge
   assign rec_short_next = {rec_held >= 10'd3, rec_held >= 10'd2};
 
   always_ff @(posedge bridge_clk) begin
-    if (bridge_rst || upstream_flush) begin
+    if (bridge_rst) begin
       rec_taken       <= '0;
       rec_long_whole  <= 1'b0;
       rec_short_whole <= 1'b0;
@@ -318,8 +371,7 @@ module bridge
     end
   end
 
-  // A record is begun only when all its words have crossed, so a core reset
-  // can cut a record in the FIFO but never one on the pins.
+  // a record is begun only when all its words have crossed
   always_comb begin
     case (rec_head[31:28])
       REC_COMPLETION, REC_EVENT: rec_whole = rec_valid && rec_long_whole;
@@ -336,26 +388,53 @@ module bridge
   async_fifo #(.WIDTH(20), .ADDR(5)) u_ticket (
     .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(ticket_write), .wr_data(ticket),
     .wr_full(ticket_full), .wr_level(ticket_wr_unused),
-    .rd_clk(bridge_clk), .rd_rst(bridge_rst || upstream_flush), .rd_en(ticket_pop), .rd_data(ticket_head),
+    .rd_clk(bridge_clk), .rd_rst(bridge_rst || core_held), .rd_en(ticket_pop), .rd_data(ticket_head),
     .rd_valid(ticket_valid), .rd_level(ticket_rd_unused), .rd_written()
   );
 
   // drain data, one FIFO per channel
   logic [1:0]       drain_pop;
+  logic [1:0]       stream_pop;
   logic [1:0][31:0] drain_head;
   logic [1:0]       drain_head_valid;
   logic [1:0][10:0] drain_level;
+  logic [1:0][10:0] drain_shown;
+  logic [1:0][10:0] drain_fetched;
   logic [1:0]       stripe_ready;
   logic [1:0]       drain_full_unused;
-  logic [1:0][10:0] drain_wr_unused;
   logic [1:0][15:0] drain_count_unused;
+  logic [1:0][5:0]  drain_phase;
+  logic [1:0]       drain_skip;
+  logic [1:0]       drain_first;
+  logic [1:0]       drain_take;
+
+  // The channel sends whole stripes of 64 words and starts again at a
+  // stripe's first word after an SDRAM reset, so the word count finds the
+  // stripe boundaries without a flag from the channel. After a bridge reset
+  // words are taken from the first word of a stripe only.
+  always_ff @(posedge sdram_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (sdram_rst)           drain_phase[c] <= '0;
+      else if (drain_valid[c]) drain_phase[c] <= drain_phase[c] + 6'd1;
+    end
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    if (bridge_held_sdram) drain_skip <= 2'b11;
+    else                   drain_skip <= drain_skip & ~(drain_valid & drain_first);
+  end
+
+  assign drain_first = {drain_phase[1] == '0, drain_phase[0] == '0};
+  assign drain_take  = drain_valid & (~drain_skip | drain_first);
 
   for (genvar c = 0; c < 2; c++) begin : g_drain
-    async_fifo #(.WIDTH(32), .ADDR(10)) u_fifo (
-      .wr_clk(sdram_clk), .wr_rst(sdram_rst || bridge_held_sdram), .wr_en(drain_valid[c]), .wr_data(drain_data[c]),
-      .wr_full(drain_full_unused[c]), .wr_level(drain_wr_unused[c]),
+
+    frame_fifo #(.WIDTH(32), .ADDR(10), .FRAME(6)) u_fifo (
+      .wr_clk(sdram_clk), .wr_rst(bridge_held_sdram), .wr_drop(sdram_rst), .wr_en(drain_take[c]),
+      .wr_end(drain_phase[c] == 6'd63), .wr_data(drain_data[c]), .wr_full(drain_full_unused[c]),
       .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(drain_pop[c]), .rd_data(drain_head[c]),
-      .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c]), .rd_written()
+      .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c]), .rd_written(drain_shown[c]),
+      .rd_fetched(drain_fetched[c])
     );
 
     always_ff @(posedge bridge_clk) begin
@@ -363,7 +442,7 @@ module bridge
     end
 
     cdc_count #(.WIDTH(16)) u_read_count (
-      .src_clk(bridge_clk), .src_rst(bridge_rst || core_held), .src_step(drain_pop[c]), .src_count(drain_count_unused[c]),
+      .src_clk(bridge_clk), .src_rst(bridge_rst || core_held), .src_step(stream_pop[c]), .src_count(drain_count_unused[c]),
       .dst_clk(core_clk), .dst_rst(core_rst || bridge_held), .dst_count(drain_read[c])
     );
   end
@@ -374,28 +453,96 @@ module bridge
   // Records go first. A waiting stripe is sent after at most STARVE record
   // words, and a record or stripe is never interrupted. The stripe levels
   // are registered, so the next ticket is not judged until two cycles after
-  // a stripe ends.
-  typedef enum logic [2:0] {T_IDLE, T_RECORD, T_HEAD0, T_HEAD1, T_STRIPE} frame_state_t;
+  // a stripe ends. A bridge reset starts the stream with the marker run.
+  typedef enum logic [2:0] {T_IDLE, T_RECORD, T_HEAD0, T_HEAD1, T_STRIPE, T_MARK, T_PURGE, T_FILL} frame_state_t;
 
   frame_state_t frame_state;
   logic         ticket_channel;
+  logic         stripe_start;
+  logic         stripe_channel;
+  logic [18:0]  stripe_pa;
+  logic         stripe_void;
   logic [5:0]   stripe_count;
+  logic [6:0]   mark_count;
+  logic         fill_look;
+  logic         fill_want;
+  logic [31:0]  write_word;
+  logic         record_marker_end;
+  logic         stripe_marker_end;
   logic [7:0]   starve;
   logic [1:0]   settle;
   logic         drain_waiting;
+  logic         purging;
+  logic [1:0]   purge_due;
+  logic [1:0]   purge_next;
+  logic [1:0]   marking;
+  logic [1:0]   mark_reached;
+  logic [1:0][4:0] purge_mark;
+  logic         purge_waiting;
+  logic         purge_channel;
   logic         ring_space;
   logic         ring_push;
   logic [31:0]  ring_word;
 
+  // Stripes read for requests lost to a core or bridge reset arrive without
+  // a ticket. They are discarded while no ticket has come since the reset,
+  // and when the first ticket comes, so is every stripe shown by then, whose
+  // count is marked. The host unit holds its stripe reads long enough for
+  // all of them to arrive first, and a new stripe cannot arrive before its
+  // ticket. The purge test is registered, and the settling after each
+  // stripe covers its lag. Between stripes at most the first word of the
+  // next one has been fetched, so the fetched count gives the stripes taken.
+  for (genvar c = 0; c < 2; c++) begin : g_purge
+    assign mark_reached[c] = drain_fetched[c][10:6] == purge_mark[c];
+    assign purge_next[c]   = (purging && stripe_ready[c]) || (marking[c] && !mark_reached[c]);
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    if (bridge_rst) begin
+      purging   <= 1'b1;
+      marking   <= 2'b00;
+      purge_due <= 2'b00;
+    end else if (core_held) begin
+      purging <= 1'b1;
+    end else if (purging && ticket_valid) begin
+      purging    <= 1'b0;
+      marking    <= 2'b11;
+      purge_mark <= {drain_shown[1][10:6], drain_shown[0][10:6]};
+    end else if (frame_state == T_IDLE) begin
+      marking <= marking & ~mark_reached;
+    end
+    if (!bridge_rst) purge_due <= purge_next;
+  end
+
   assign ticket_channel = ticket_head[19];
-  assign drain_waiting  = ticket_valid && stripe_ready[ticket_channel] && settle == 2'd0 && !core_held;
+  assign drain_waiting  = ticket_valid && stripe_ready[ticket_channel] && settle == 2'd0 && !core_held
+                          && !purging && marking == 2'b00;
+  assign purge_waiting  = settle == 2'd0 && purge_due != 2'b00;
+  assign stripe_start   = frame_state == T_IDLE && drain_waiting && (!rec_whole || starve >= 8'(STARVE));
+
+  // The stripe's ticket is taken as it starts, so a core reset that flushes
+  // the tickets leaves the stripe on the pins whole. Its words then belong
+  // to no reservation and are not counted back to the host unit.
+  always_ff @(posedge bridge_clk) begin
+    if (stripe_start) begin
+      stripe_channel <= ticket_channel;
+      stripe_pa      <= ticket_head[18:0];
+    end
+    if (bridge_rst || frame_state == T_IDLE) stripe_void <= 1'b0;
+    else if (core_held)                      stripe_void <= 1'b1;
+  end
+
+  assign ticket_pop = stripe_start;
+
+  assign record_marker_end = rec_head[31:0] == STREAM_MARKER;
+  assign stripe_marker_end = write_word == STREAM_MARKER;
 
   always_comb begin
     ring_push  = 1'b0;
     ring_word  = rec_head[31:0];
     rec_pop    = 1'b0;
     drain_pop  = 2'b00;
-    ticket_pop = 1'b0;
+    stream_pop = 2'b00;
     case (frame_state)
       T_RECORD: begin
         ring_push = ring_space && rec_valid;
@@ -407,45 +554,62 @@ module bridge
       end
       T_HEAD1: begin
         ring_push = ring_space;
-        ring_word = {5'b0, ticket_head[18:0], 8'b0};
+        ring_word = {5'b0, stripe_pa, 8'b0};
       end
       T_STRIPE: begin
-        ring_push = ring_space && drain_head_valid[ticket_channel];
-        ring_word = drain_head[ticket_channel];
-        drain_pop[ticket_channel] = ring_push;
-        ticket_pop = ring_push && stripe_count == 6'd63;
+        ring_push = ring_space && drain_head_valid[stripe_channel];
+        ring_word = drain_head[stripe_channel];
+        drain_pop[stripe_channel]  = ring_push;
+        stream_pop[stripe_channel] = ring_push && !stripe_void;
       end
+      T_MARK: begin
+        ring_push = ring_space;
+        ring_word = STREAM_MARKER;
+      end
+      T_FILL: begin
+        ring_push = ring_space && fill_want && !fill_look;
+        ring_word = {REC_FILLER, 20'b0, reset_number};
+      end
+      T_PURGE: drain_pop[purge_channel] = drain_head_valid[purge_channel];
       default: ;
     endcase
   end
 
   always_ff @(posedge bridge_clk) begin
     if (bridge_rst) begin
-      frame_state  <= T_IDLE;
+      frame_state  <= T_MARK;
       stripe_count <= '0;
+      mark_count   <= '0;
       starve       <= '0;
       settle       <= '0;
-      upstream_flush <= 1'b0;
     end else begin
-      upstream_flush <= core_held && frame_state == T_IDLE;
       if (settle != 2'd0) settle <= settle - 2'd1;
       case (frame_state)
         T_IDLE: begin
-          if (drain_waiting && (!rec_whole || starve >= 8'(STARVE))) begin
+          if (stripe_start) begin
             frame_state <= T_HEAD0;
             starve      <= '0;
           end else if (rec_whole && !core_held) begin
             frame_state <= T_RECORD;
+          end else if (purge_waiting) begin
+            frame_state   <= T_PURGE;
+            purge_channel <= !purge_due[0];
+            stripe_count  <= '0;
           end
         end
 
-        // Once the core is held, the record is finished from the words
-        // already seen. Only a write pointer cleared by the core reset can
-        // hide them, and the record is then left unfinished.
+        // A filler follows every marker run and every record or stripe whose
+        // last word has the marker value, so a host never waits for the word
+        // that decides whether such a record is void. A stripe's last word is
+        // tested a cycle later from the ring write register, because the
+        // drain FIFO output is too late in the cycle.
         T_RECORD: begin
           if (rec_pop && drain_waiting && starve != 8'hFF) starve <= starve + 8'd1;
-          if (rec_pop && rec_head[32]) frame_state <= T_IDLE;
-          if (core_held && !rec_seen) frame_state <= T_IDLE;
+          if (rec_pop && rec_head[32]) begin
+            frame_state <= record_marker_end ? T_FILL : T_IDLE;
+            fill_look   <= 1'b0;
+            fill_want   <= 1'b1;
+          end
         end
         T_HEAD0: if (ring_push) frame_state <= T_HEAD1;
         T_HEAD1: begin
@@ -456,6 +620,34 @@ module bridge
         end
         T_STRIPE: begin
           if (ring_push) begin
+            stripe_count <= stripe_count + 6'd1;
+            if (stripe_count == 6'd63) begin
+              frame_state <= T_FILL;
+              fill_look   <= 1'b1;
+              settle      <= 2'd2;
+            end
+          end
+        end
+        T_MARK: begin
+          if (ring_push) begin
+            mark_count <= mark_count + 7'd1;
+            if (mark_count == 7'(MARKER_RUN - 1)) begin
+              frame_state <= T_FILL;
+              fill_look   <= 1'b0;
+              fill_want   <= 1'b1;
+            end
+          end
+        end
+        T_FILL: begin
+          if (fill_look) begin
+            fill_look <= 1'b0;
+            fill_want <= stripe_marker_end;
+          end else if (!fill_want || ring_push) begin
+            frame_state <= T_IDLE;
+          end
+        end
+        T_PURGE: begin
+          if (drain_head_valid[purge_channel]) begin
             stripe_count <= stripe_count + 6'd1;
             if (stripe_count == 6'd63) begin
               frame_state <= T_IDLE;
@@ -478,7 +670,6 @@ module bridge
   logic [3:0]  ring_written;
   logic        write_pending;
   logic [2:0]  write_slot;
-  logic [31:0] write_word;
   logic [3:0]  ring_send;
   logic [3:0]  ring_ack;
   logic        attempt_d;
@@ -573,7 +764,8 @@ module bridge
   // read.
   always_ff @(posedge bridge_clk) begin
     upstream_idle <= !bridge_rst && ring_send == ring_written && ring_written == ring_fill
-                     && !write_pending && frame_state == T_IDLE && !rec_seen && !drain_waiting;
+                     && !write_pending && (frame_state == T_IDLE || frame_state == T_PURGE)
+                     && !rec_seen && !drain_waiting;
   end
 
   // last word of a burst, registered
@@ -695,6 +887,175 @@ module bridge
       oe_d <= !oe_q;
       if (pin_state == P_IDLE && pin_next == P_READ_OE) sent <= '0;
       else if (send && !sent[9])                        sent <= sent + 10'd1;
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Frame FIFO
+// ============================================================================
+// A dual-clock FIFO whose reader sees only whole frames. Frames of one
+// fixed length (2**FRAME words) are shown a frame at a time. Frames of any
+// length (FRAME = 0) are shown by a pointer that follows the end of the last
+// whole frame one word per write clock, so its Gray code never changes in
+// more than one bit. A dropped frame is never shown.
+
+module frame_fifo #(
+  parameter int WIDTH = 32,
+  parameter int ADDR  = 4,             // depth 2**ADDR
+  parameter int FRAME = 0
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_drop,    // forget the frame being written
+  input  logic             wr_en,
+  input  logic             wr_end,     // this word ends a frame
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,      // pop rd_data when rd_valid
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_valid,
+  output logic [ADDR:0]    rd_level,   // words shown and not yet read from the RAM
+  output logic [ADDR:0]    rd_written, // words shown
+  output logic [ADDR:0]    rd_fetched  // words read from the RAM
+);
+
+  localparam int DEPTH = 1 << ADDR;
+  localparam int SHOWN = ADDR + 1 - FRAME;
+
+  function automatic logic [SHOWN-1:0] bin2gray(input logic [SHOWN-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [SHOWN-1:0] gray2bin(input logic [SHOWN-1:0] g);
+    logic [SHOWN-1:0] b;
+    for (int i = 0; i < SHOWN; i++) b[i] = ^(g >> i);
+    return b;
+  endfunction
+
+  function automatic logic [ADDR:0] word_gray(input logic [ADDR:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [ADDR:0] word_bin(input logic [ADDR:0] g);
+    logic [ADDR:0] b;
+    for (int i = 0; i <= ADDR; i++) b[i] = ^(g >> i);
+    return b;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic [WIDTH-1:0] mem_read;
+  logic [ADDR:0]    wptr;
+  logic [ADDR:0]    frame_end;
+  logic [SHOWN-1:0] shown;
+  logic [SHOWN-1:0] shown_gray;
+  logic [ADDR:0]    rptr;
+  logic [ADDR:0]    rptr_gray;
+  logic [ADDR:0]    rptr_gray_w;
+  logic [ADDR:0]    rptr_w;
+  logic [SHOWN-1:0] shown_gray_r;
+  logic [SHOWN-1:0] shown_r;
+  logic [ADDR:0]    shown_words;
+  logic             fetch;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+  cdc_sync #(.WIDTH(ADDR+1)) u_rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) rptr_w <= '0;
+    else        rptr_w <= word_bin(rptr_gray_w);
+  end
+
+  assign wr_full = wptr == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wptr      <= '0;
+      frame_end <= '0;
+    end else if (wr_drop) begin
+      wptr <= frame_end;
+    end else if (wr_en && !wr_full) begin
+      wptr <= wptr + 1'b1;
+      if (wr_end) frame_end <= wptr + 1'b1;
+    end
+  end
+
+  if (FRAME == 0) begin : g_step
+    always_ff @(posedge wr_clk) begin
+      if (wr_rst) begin
+        shown      <= '0;
+        shown_gray <= '0;
+      end else if (shown != frame_end) begin
+        shown      <= shown + 1'b1;
+        shown_gray <= bin2gray(shown + 1'b1);
+      end
+    end
+
+    assign shown_words = shown_r;
+  end else begin : g_whole
+    // A whole frame is shown a cycle after its last word, so the full test
+    // does not reach the enables of the shown count.
+    logic frame_done;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_rst) begin
+        frame_done <= 1'b0;
+        shown      <= '0;
+        shown_gray <= '0;
+      end else begin
+        frame_done <= !wr_drop && wr_en && !wr_full && wr_end;
+        if (frame_done) begin
+          shown      <= shown + 1'b1;
+          shown_gray <= bin2gray(shown + 1'b1);
+        end
+      end
+    end
+
+    assign shown_words = {shown_r, {FRAME{1'b0}}};
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+  cdc_sync #(.WIDTH(SHOWN)) u_shown_sync (.clk(rd_clk), .d(shown_gray), .q(shown_gray_r));
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) shown_r <= '0;
+    else        shown_r <= gray2bin(shown_gray_r);
+  end
+
+  assign mem_read    = mem[rptr[ADDR-1:0]];
+  assign rd_level    = shown_words - rptr;
+  assign rd_written  = shown_words;
+  assign rd_fetched  = rptr;
+  assign fetch       = (shown_words != rptr) && (!rd_valid || rd_en);
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem_read;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rptr      <= '0;
+      rptr_gray <= '0;
+      rd_valid  <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rptr      <= rptr + 1'b1;
+        rptr_gray <= word_gray(rptr + 1'b1);
+      end
+      if (fetch)      rd_valid <= 1'b1;
+      else if (rd_en) rd_valid <= 1'b0;
     end
   end
 

@@ -39,6 +39,7 @@ module host_block
   input  logic [3:0]              port_up,
   input  logic [3:0]              loss_valid,
   input  logic [3:0][11:0]        loss_info,
+  output logic [3:0]              loss_hold,
   output reg_req_t                bus_req,
   input  reg_resp_t               bus_resp,
   input  logic [1:0]              ev_valid,
@@ -89,6 +90,7 @@ module host_block
   logic             ticket_full;
   logic [1:0][15:0] drain_read;
   logic             bridge_held;
+  logic [7:0]       reset_number;
 
   bridge u_bridge (
     .bridge_clk, .bridge_rst,
@@ -96,16 +98,16 @@ module host_block
     .wr_n, .rd_n, .oe_n, .chip_reset_n, .siwu_n, .wakeup_n, .gpio, .tx_order_error,
     .core_clk, .core_rst,
     .cmd_valid, .cmd_data, .cmd_pop, .consumer_valid, .consumer_index,
-    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held,
+    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held, .reset_number,
     .sdram_clk, .sdram_rst, .drain_valid, .drain_data
   );
 
   host_unit u_host (
     .clk(core_clk), .rst(core_rst),
     .cmd_valid, .cmd_data, .cmd_pop, .consumer_valid, .consumer_index,
-    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held,
+    .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held, .reset_number,
     .port_enable, .backlog_limit, .walk_limit,
-    .port_up, .loss_valid, .loss_info, .bus_req, .bus_resp,
+    .port_up, .loss_valid, .loss_info, .loss_hold, .bus_req, .bus_resp,
     .ev_valid, .ev_code, .ev_info, .ev_detail, .ev_ready,
     .hw_valid, .hw_index, .hw_data, .hw_ready,
     .inv_valid, .inv_all, .inv_index, .inv_ready, .inv_done,

@@ -22,6 +22,7 @@ module host_unit
   input  logic                    ticket_full,
   input  logic [1:0][15:0]        drain_read,
   input  logic                    bridge_held,
+  input  logic [7:0]              reset_number,     // bridge domain, steps only in bridge reset
 
   // settings
   output logic [3:0]              port_enable,
@@ -32,6 +33,7 @@ module host_unit
   input  logic [3:0]              port_up,
   input  logic [3:0]              loss_valid,       // engine has counted its aborts
   input  logic [3:0][11:0]        loss_info,        // {cause bits, writes aborted}
+  output logic [3:0]              loss_hold,        // lost port kept down until its report is out
 
   // register bus to the targets outside the host unit
   output reg_req_t                bus_req,
@@ -88,7 +90,7 @@ module host_unit
 );
 
   localparam logic [31:0] CARD_ID         = 32'h4154_4252;
-  localparam logic [31:0] CARD_VERSION    = 32'h0000_0001;
+  localparam logic [31:0] CARD_VERSION    = 32'h0001_0000;
   localparam logic [3:0]  EV_SRC_TABLE    = 4'h4;       // translation cache is 5
   localparam logic [3:0]  EV_SRC_HOST     = 4'h6;
   localparam logic [15:0] DRAIN_LIMIT     = 16'd960;    // 1,024 words less one stripe
@@ -193,7 +195,7 @@ module host_unit
   assign read_only   = cmd_addr <= R_VERSION || cmd_addr == R_STATUS || cmd_addr == R_RING_PRODUCER
                        || cmd_addr == R_TIMESTAMP || (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS)
                        || cmd_addr[15:2] == R_MDIO_RESULT[15:2] || cmd_addr[15:2] == R_PHY_INT_STATUS[15:2]
-                       || cmd_addr >= R_PORT_BASE;
+                       || (cmd_addr >= R_PORT_BASE && cmd_addr[4:0] != RP_LOSS_STATE);
   assign external    = (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS) || cmd_addr == R_PHY_CONTROL
                        || cmd_addr == R_MDIO_COMMAND || cmd_addr[15:2] == R_MDIO_RESULT[15:2]
                        || cmd_addr[15:2] == R_PHY_INT_STATUS[15:2] || cmd_addr[15:7] == R_PORT_BASE[15:7];
@@ -300,6 +302,10 @@ module host_unit
               else           cmd_state <= C_DRAIN;
             end
             HC_BARRIER:   cmd_state <= C_BARRIER;
+            HC_SYNC: begin
+              bad_reason <= 3'd1;
+              if (cmd_field[23:8] != SYNC_PREFIX[15:0]) cmd_state <= C_EVENT;
+            end
             default: begin
               bad_reason <= 3'd1;
               cmd_state  <= C_EVENT;
@@ -335,7 +341,7 @@ module host_unit
         C_REGION:     if (hw_ready)  cmd_state <= C_INVALIDATE;
         C_INVALIDATE: if (inv_ready) cmd_state <= C_SWEEP;
         C_SWEEP:      if (sweep_done) cmd_state <= C_QUIESCE;
-        C_QUIESCE:    if (&quiesce_ack) cmd_state <= C_RELEASE;
+        C_QUIESCE:    if (&quiesce_ack && loss_hold == 4'h0) cmd_state <= C_RELEASE;
         C_RELEASE:    if (quiesce_ack == 4'h0) cmd_state <= C_RESPOND;
 
         // an unmapped read answers zero and then raises the event
@@ -369,7 +375,7 @@ module host_unit
   always_ff @(posedge clk) read_value <= register_value(cmd_addr);
 
   function automatic logic register_mapped(input logic [15:0] addr);
-    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd12;
+    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] <= RP_LOSS_STATE;
     return addr <= R_TIMESTAMP || (addr >= R_DESC_STAGE0 && addr <= R_INVALIDATE)
            || (addr >= R_ECC_CORRECTED && addr <= R_WALKS) || addr == R_PHY_CONTROL
            || addr == R_MDIO_COMMAND || addr[15:2] == R_MDIO_RESULT[15:2]
@@ -543,9 +549,19 @@ module host_unit
   logic             drain_request;
   logic             drain_issue;
 
+  // No stripe read for DRAIN_GUARD cycles after a core or bridge reset, so
+  // the stripes of reads queued before it reach the bridge, which discards
+  // them, ahead of any new read.
+  logic [$clog2(DRAIN_GUARD):0] drain_guard;
+
+  always_ff @(posedge clk) begin
+    if (rst || bridge_held)                     drain_guard <= '0;
+    else if (!drain_guard[$clog2(DRAIN_GUARD)]) drain_guard <= drain_guard + 1'b1;
+  end
+
   // The channel, the room and the request are registered in turn, so a new
   // stripe is not judged until two cycles after the previous one left.
-  assign drain_request = drain_ready && drain_settle == 2'd0;
+  assign drain_request = drain_ready && drain_settle == 2'd0 && drain_guard[$clog2(DRAIN_GUARD)];
   assign ticket_write  = drain_issue;
   assign ticket        = {drain_chan, drain_stripe};
 
@@ -601,14 +617,31 @@ module host_unit
   logic        cq_accept;
 
   logic [3:0] loss_unposted;
+  logic [3:0] aborted_held;
   logic [3:0] aborted_waiting;
+  logic [3:0] cq_aborted;
+  logic [3:0] early_abort;
+  logic [3:0] up_pending;
   logic [3:0] ready_valid;
 
   for (genvar p = 0; p < 4; p++) begin : g_normal
     assign normal[p]          = cpl_valid[p] && cpl[p].status != ST_ABORTED;
-    assign ready_valid[p]     = cpl_valid[p] && !(cpl[p].status == ST_ABORTED && loss_unposted[p]);
-    assign aborted_waiting[p] = (cpl_valid[p] && cpl[p].status == ST_ABORTED)
-                                || (cq_up && cq.port == 2'(p) && cq.status == ST_ABORTED);
+    assign ready_valid[p]     = cpl_valid[p] && !(cpl[p].status == ST_ABORTED && aborted_held[p]);
+    assign cq_aborted[p]      = cq_up && cq.port == 2'(p) && cq.status == ST_ABORTED;
+    assign aborted_waiting[p] = (cpl_valid[p] && cpl[p].status == ST_ABORTED) || cq_aborted[p];
+  end
+
+  // An aborted record that had left its engine when the host unit saw the
+  // loss is not in the engine's count. It is let through, and the loss event
+  // waits until it has gone out. The mark is exact only because the host
+  // unit sees port_up one cycle after the engines and the completion stage
+  // between them holds one record.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rst)               early_abort[p] <= 1'b0;
+      else if (port_up[p])   early_abort[p] <= cpl_valid[p] && cpl[p].status == ST_ABORTED && !cpl_ready[p];
+      else if (cpl_ready[p]) early_abort[p] <= 1'b0;
+    end
   end
 
   assign eligible  = (normal != 4'h0) ? normal : ready_valid;
@@ -667,11 +700,16 @@ module host_unit
   logic [31:0]         consumer_value;
 
   // A loss is posted once its engine has counted the writes it aborts, and
-  // the port's aborted completions wait until then. A port comes up only
-  // after its last aborted completion has left the queue.
+  // the port's aborted completions wait until then. An up event stays due
+  // from the cycle the port is seen up until it is queued, so a loss before
+  // then is reported after it.
   assign loss_unposted = port_known & (~port_up | loss_valid | loss_pending);
-  assign port_change   = (port_known & loss_pending)
-                         | (~port_known & port_up & ~loss_valid & ~aborted_waiting);
+  assign aborted_held  = up_pending | (loss_unposted & ~early_abort);
+  assign port_change   = (port_known & loss_pending & ~early_abort & ~cq_aborted) | up_pending;
+
+  // A lost port stays down until its loss is queued and its aborted records
+  // are out, so a full queue cannot merge two losses.
+  assign loss_hold = ~port_up & (port_known | up_pending | aborted_waiting);
 
   always_comb begin
     port_pick  = 2'd0;
@@ -702,6 +740,54 @@ module host_unit
     end
   end
 
+  // Commands taken for execution are counted from the last sync command,
+  // and the count goes out with the notice of a bridge reset so that the
+  // host knows which commands to send again. Only a bridge reset that began
+  // while the core ran is reported, so power-up brings no notice.
+  logic [15:0] cmd_count;
+  logic [15:0] notice_count;
+  logic [7:0]  number_core;
+  logic [7:0]  notice_number;
+  logic        commands_done;
+  logic        bridge_seen;
+  logic        bridge_cut;
+  logic        bridge_notice;
+  logic        notice_taken;
+
+  assign notice_taken = ev_push && ev_valid == 2'b00 && !consumer_bad && port_change == 4'h0
+                        && hello_pending == 4'h0;
+
+  // The notice waits until every command taken before the reset has posted
+  // its answer, so that no answer of an old command can follow it.
+  assign commands_done = cmd_state == C_IDLE;
+
+  // The reset number changes only while the bridge is held, and it has
+  // settled long before bridge_held falls here.
+  cdc_sync #(.WIDTH(8)) u_number_sync (.clk(clk), .d(reset_number), .q(number_core));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_count     <= '0;
+      bridge_seen   <= 1'b1;
+      bridge_cut    <= 1'b0;
+      bridge_notice <= 1'b0;
+    end else begin
+      if (cmd_pop) cmd_count <= cmd_count + 16'd1;
+      if (cmd_state == C_EXEC && cmd_op == HC_SYNC && cmd_field[23:8] == SYNC_PREFIX[15:0] && !bad_enables)
+        cmd_count <= '0;
+      bridge_seen <= bridge_held;
+      if (bridge_held && !bridge_seen) bridge_cut <= 1'b1;
+      if (!bridge_held && bridge_seen && bridge_cut) begin
+        bridge_cut    <= 1'b0;
+        bridge_notice <= 1'b1;
+        notice_count  <= cmd_count;
+        notice_number <= number_core;
+      end else if (notice_taken) begin
+        bridge_notice <= 1'b0;
+      end
+    end
+  end
+
   // One push per cycle: region table, cache, consumer index, ports, reset
   // notices. Host command events skip the queue and are sent from the
   // command registers.
@@ -729,6 +815,9 @@ module host_unit
       end else if (hello_pending != 4'h0) begin
         ev_push  = 1'b1;
         ev_entry = {2'b00, hello_pick, EV_CORE_RESET, 16'b0, 64'b0};
+      end else if (bridge_notice && commands_done) begin
+        ev_push  = 1'b1;
+        ev_entry = {EV_SRC_HOST, EV_BRIDGE_RESET, notice_count, 24'b0, notice_number, 32'b0};
       end
     end
   end
@@ -739,13 +828,16 @@ module host_unit
       hello_pending <= 4'hF;
       loss_seen     <= 4'h0;
       loss_pending  <= 4'h0;
+      up_pending    <= 4'h0;
     end else begin
       loss_seen    <= loss_valid;
-      loss_pending <= loss_pending | (loss_valid & ~loss_seen & port_known);
+      loss_pending <= loss_pending | (loss_valid & ~loss_seen & (port_known | up_pending));
+      up_pending   <= up_pending | (~port_known & port_up);
       if (ev_push && ev_valid == 2'b00 && !consumer_bad) begin
         if (port_change != 4'h0) begin
-          port_known[port_pick]   <= !port_known[port_pick];
-          loss_pending[port_pick] <= 1'b0;
+          port_known[port_pick] <= !port_known[port_pick];
+          if (port_known[port_pick]) loss_pending[port_pick] <= 1'b0;
+          else                       up_pending[port_pick]   <= 1'b0;
         end else begin
           hello_pending[hello_pick] <= 1'b0;
         end

@@ -10,7 +10,6 @@ module clock_gen (
   input  logic board_rst,       // active high, asynchronous
 
   output logic tx_clk,          // 125 MHz
-  output logic tx_clk_90,       // 125 MHz, 2 ns after tx_clk
   output logic core_clk,        // 90 MHz
   output logic sdram_clk,       // 133.33 MHz
   output logic bridge_clk,      // 100 MHz, deskewed to ft_clk
@@ -26,15 +25,15 @@ module clock_gen (
   output logic bridge_pll_rst
 );
 
-  logic [4:0] unused_tx;
+  logic [5:0] unused_tx;
   logic [5:0] unused_core;
   logic [5:0] unused_sdram;
   logic [5:0] unused_bridge;
 
   // ==========================================================================
-  // PLL UL: tx_clk and the 90 degree transmit clock
+  // PLL UL: tx_clk
   // ==========================================================================
-  // VCO 625 MHz. CLKOS is 1.25 VCO periods (2.0 ns) after CLKOP.
+  // VCO 625 MHz.
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA      ("ENABLED"),
@@ -47,11 +46,7 @@ module clock_gen (
     .CLKOP_ENABLE    ("ENABLED"),
     .CLKOP_DIV       (5),
     .CLKOP_CPHASE    (4),
-    .CLKOP_FPHASE    (0),
-    .CLKOS_ENABLE    ("ENABLED"),
-    .CLKOS_DIV       (5),
-    .CLKOS_CPHASE    (5),
-    .CLKOS_FPHASE    (2)
+    .CLKOP_FPHASE    (0)
   ) u_pll_tx (
     .CLKI         (ref_clk_ul),
     .CLKFB        (tx_clk),
@@ -68,13 +63,13 @@ module clock_gen (
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (tx_clk),
-    .CLKOS        (tx_clk_90),
-    .CLKOS2       (unused_tx[0]),
-    .CLKOS3       (unused_tx[1]),
+    .CLKOS        (unused_tx[0]),
+    .CLKOS2       (unused_tx[1]),
+    .CLKOS3       (unused_tx[2]),
     .LOCK         (tx_lock),
-    .INTLOCK      (unused_tx[2]),
-    .REFCLK       (unused_tx[3]),
-    .CLKINTFB     (unused_tx[4])
+    .INTLOCK      (unused_tx[3]),
+    .REFCLK       (unused_tx[4]),
+    .CLKINTFB     (unused_tx[5])
   );
 
   // ==========================================================================

@@ -4,7 +4,6 @@
 
 module rgmii_tx_io (
   input  logic       tx_clk,
-  input  logic       tx_clk_90,
   input  logic       gmii_tx_en,
   input  logic       gmii_tx_er,
   input  logic [7:0] gmii_txd,
@@ -38,11 +37,12 @@ module rgmii_tx_io (
   // ==========================================================================
   // Forwarded clock
   // ==========================================================================
-  // TXC is driven by a constant 1/0 pattern from the 90 degree PLL output,
-  // so its edges sit 2 ns into each data bit and the PHY must have its own
-  // transmit delay switched off.
+  // TXC is driven by a constant 1/0 pattern on tx_clk, so its edges line up
+  // with the data and the PHY must have its own transmit delay switched on.
+  // A shifted PLL output for TXC would need a ninth global clock, and
+  // nextpnr then leaves one clock off the global network without a warning.
   ODDRX1F u_txc (
-    .SCLK (tx_clk_90),
+    .SCLK (tx_clk),
     .RST  (1'b0),
     .D0   (1'b1),
     .D1   (1'b0),

@@ -222,11 +222,21 @@ package atb_pkg;
   //     w0 {4'h4, 4'b0, nwords[7:0] (1..64), 16'b0}  w1 {5'b0, PA[26:0]}
   //   command acknowledgement, 2 words
   //     w0 {4'h5, 4'b0, opcode[7:0], 16'b0}  w1 command tag
+  //   marker, 1 word, sent in a run after every bridge reset
+  //   filler, 1 word {4'hE, 20'b0, bridge reset number[7:0]}
   localparam logic [3:0] REC_COMPLETION = 4'h1;
   localparam logic [3:0] REC_EVENT      = 4'h2;
   localparam logic [3:0] REC_READ_DATA  = 4'h3;
   localparam logic [3:0] REC_DRAIN      = 4'h4;
   localparam logic [3:0] REC_CMD_ACK    = 4'h5;
+  localparam logic [3:0] REC_FILLER     = 4'hE;
+  localparam logic [3:0] REC_MARKER     = 4'hF;
+
+  // A run longer than the 66 words of a drain record, so a record cut by a
+  // bridge reset is completed inside the run and markers follow at a
+  // record boundary.
+  localparam logic [31:0] STREAM_MARKER = 32'hF35A_C3A5;
+  localparam int          MARKER_RUN    = 128;
 
   // event codes
   localparam logic [7:0] EV_ECC_DOUBLE    = 8'h01;
@@ -235,6 +245,7 @@ package atb_pkg;
   localparam logic [7:0] EV_PORT_UP       = 8'h04;
   localparam logic [7:0] EV_CORE_RESET    = 8'h05;
   localparam logic [7:0] EV_BAD_COMMAND   = 8'h06;
+  localparam logic [7:0] EV_BRIDGE_RESET  = 8'h07;
 
   // ==========================================================================
   // Host commands, host to card, 32-bit words
@@ -244,6 +255,7 @@ package atb_pkg;
   //   PTE write        w0 {8'h03, PA[26:3]}  w1 data[31:0]  w2 data[63:32]
   //   drain            w0 {8'h04, PA[26:3]}  w1 length in bytes
   //   barrier          w0 {8'h05, 8'b0, tag[15:0]}
+  //   sync             w0 {8'h06, 16'hA5C3, bridge reset number[7:0]}
   // Descriptor commit and invalidate are register writes and are answered
   // by a command acknowledgement once no placement uses the old state.
   localparam logic [7:0] HC_REG_WRITE = 8'h01;
@@ -251,6 +263,16 @@ package atb_pkg;
   localparam logic [7:0] HC_PTE_WRITE = 8'h03;
   localparam logic [7:0] HC_DRAIN     = 8'h04;
   localparam logic [7:0] HC_BARRIER   = 8'h05;
+  localparam logic [7:0] HC_SYNC      = 8'h06;
+
+  // After a bridge reset the bridge discards host words up to three sync
+  // commands in a row that carry the number of that reset. Other words with
+  // code 0x06 and bits [23:8] other than 0xA5C3 are unknown commands.
+  localparam logic [23:0] SYNC_PREFIX  = 24'h06A5_C3;
+
+  // No stripe read for this many core cycles after a core or bridge reset,
+  // so every stripe read queued before the reset has reached the bridge.
+  localparam int DRAIN_GUARD = 16384;
 
   // ==========================================================================
   // Register map, 32-bit registers, word addresses
@@ -292,6 +314,7 @@ package atb_pkg;
   localparam logic [4:0]  RP_MISS_STALLS  = 5'h09;
   localparam logic [4:0]  RP_SYNC_DROPS   = 5'h0A;
   localparam logic [4:0]  RP_REPLY_DROPS  = 5'h0B;
+  localparam logic [4:0]  RP_LOSS_STATE   = 5'h0C;  // [19:16] causes, [15:0] writes aborted
 
   // ==========================================================================
   // Register bus, host unit to the register targets

@@ -70,6 +70,7 @@ module port_rx
   logic fifo_reset;
   logic fifo_reset_core;
   logic fifo_read_reset;
+  logic count_reset;
 
   reset_sync u_rx_reset (.clk(rx_clk), .rst_in(rx_rst | core_rst | rx_hold_reset), .rst_out(rx_reset));
 
@@ -77,6 +78,10 @@ module port_rx
   cdc_sync u_rx_reset_tx   (.clk(tx_clk),   .d(rx_reset), .q(rx_reset_tx));
 
   assign core_side_reset = core_rst | rx_reset_core;
+
+  // The counter copy is not held while the link is lost, so a count taken
+  // as the port goes down, or after a core reset, still reaches the core.
+  reset_sync u_count_reset (.clk(rx_clk), .rst_in(rx_rst | core_rst), .rst_out(count_reset));
 
   // descriptor FIFO, held only after the engine has drained it
   reset_sync u_fifo_reset (.clk(rx_clk), .rst_in(rx_rst | core_rst | fifo_hold_reset), .rst_out(fifo_reset));
@@ -380,7 +385,7 @@ module port_rx
 
   cdc_handshake #(.WIDTH(COUNTERS * 32)) u_counters (
     .src_clk   (rx_clk),
-    .src_rst   (rx_reset),
+    .src_rst   (count_reset),
     .src_valid (1'b1),
     .src_data  (count_rx),
     .src_ready (),

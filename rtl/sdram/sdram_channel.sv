@@ -153,10 +153,12 @@ module sdram_channel
   // ==========================================================================
   // Write position per row bucket
   // ==========================================================================
-  // A priority entry must follow every queued write to the same bytes. The
+  // A page-table write must follow every queued write to the same bytes. The
   // table keeps the queue position of the last write to each bank and row
-  // hash. An entry whose bucket holds an unretired write waits until the
-  // engine has issued that position, so a hash collision only delays it.
+  // hash. A page-table write whose bucket holds an unretired write waits until
+  // the engine has issued that position, so a hash collision only delays it.
+  // Walker reads never wait here. A collision would hold a walk behind the
+  // whole write queue, and a walk needs no order against placement writes.
   logic [PW-1:0] bucket [1024];
   logic [PW-1:0] bucket_last;
 
@@ -217,7 +219,8 @@ module sdram_channel
     end
   end
 
-  assign check_pending = (check_last - write_retired) < (write_ptr - write_retired);
+  assign check_pending = check_cmd.kind == CMD_WRITE
+                         && (check_last - write_retired) < (write_ptr - write_retired);
   assign prio_bar      = check_last + 1'b1;
   assign prio_count    = prio_ptr + PW'(stage_valid) + PW'(check_valid);
 

@@ -183,6 +183,14 @@ module sdram_engine
   logic [7:0]    cur_tag;
   logic [PW-1:0] cur_pos;
 
+  // drain stripe held for the priority lane
+  logic          word_break;
+  logic          stripe_held;
+  logic [1:0]    stripe_bank;
+  logic [12:0]   stripe_row;
+  logic [2:0]    stripe_col;
+  logic [5:0]    stripe_next;
+
   logic [PW-1:0] issued_write, issued_prio;
   logic [PW-1:0] settled_write [SETTLE];
   logic [PW-1:0] settled_prio  [SETTLE];
@@ -250,9 +258,10 @@ module sdram_engine
   // ==========================================================================
   // Candidate flags, one cycle behind the heads
   // ==========================================================================
-  // A flag is cleared for the cycle after its head is popped, so every
-  // decision sees the head it acts on.
-  logic          p_ok, w_ok, d_ok;
+  // The flags may lag a pop by one cycle. No decision is made in the cycle
+  // after a pop, the same rule the late head fields rely on.
+  logic          p_ok;
+  logic          d_pick, w_pick;
   logic          p_hit, w_hit, d_hit;
   logic          p_shut, w_shut, d_shut;
   logic [PW-1:0] p_write_gap, d_write_gap, d_prio_gap;
@@ -260,50 +269,56 @@ module sdram_engine
   logic [RW-1:0] resp_used;
   logic          read_room;
   logic          fence_room;
+  logic          d_ready, w_ready, d_share;
+  logic [1:0]    d_bank;
+  logic [12:0]   d_row;
 
   assign p_write_gap = issued_write - p_bar;
   assign d_write_gap = issued_write - d_write_bar;
   assign d_prio_gap  = issued_prio - d_prio_bar;
   assign resp_level  = resp_count - resp_taken;
 
-  logic ref_due_next, token_ok_next;
+  assign d_ready = d_valid && !d_write_gap[PW-1] && !d_prio_gap[PW-1];
+  assign w_ready = w_valid && w_cmd.kind == CMD_WRITE;
+  assign d_share = tokens >= 13'(TOKEN_COST);
+  assign d_bank  = stripe_held ? stripe_bank : d_addr.bank;
+  assign d_row   = stripe_held ? stripe_row  : d_addr.row;
+
+  logic ref_due_next;
   logic take_ref, take_p, take_w, take_d;
 
+  // drain within its share, writes, then drain in spare time
   always_ff @(posedge clk) begin
     resp_used  <= resp_level + RW'(hp_waiting);
     read_room  <= (resp_used + RW'(6)) < RW'(RESP_DEPTH) && !hp_full;
     fence_room <= (resp_used + RW'(4)) < RW'(RESP_DEPTH);
 
-    p_ok   <= p_valid && !p_pop && !lane_wait && (!p_bar_valid || !p_write_gap[PW-1])
+    p_ok   <= p_valid && !lane_wait && (!p_bar_valid || !p_write_gap[PW-1])
               && (p_cmd.kind == CMD_WRITE || (p_cmd.kind == CMD_READ && read_room));
-    w_ok   <= w_valid && !w_pop && w_cmd.kind == CMD_WRITE;
-    d_ok   <= d_valid && !d_pop && !d_write_gap[PW-1] && !d_prio_gap[PW-1];
+    d_pick <= stripe_held || (d_ready && (d_share || !w_ready));
+    w_pick <= !stripe_held && w_ready && !(d_ready && d_share);
     p_hit  <= open[p_cmd.addr.bank] && open_row[p_cmd.addr.bank] == p_cmd.addr.row;
     w_hit  <= open[w_cmd.addr.bank] && open_row[w_cmd.addr.bank] == w_cmd.addr.row;
-    d_hit  <= open[d_addr.bank]     && open_row[d_addr.bank]     == d_addr.row;
+    d_hit  <= open[d_bank] && open_row[d_bank] == d_row;
     p_shut <= !open[p_cmd.addr.bank];
     w_shut <= !open[w_cmd.addr.bank];
-    d_shut <= !open[d_addr.bank];
+    d_shut <= !open[d_bank];
   end
 
-  // walker lane, drain within its share, writes, then drain in spare time
-  logic ref_due, token_ok;
+  logic ref_due;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_due  <= 1'b0;
-      token_ok <= 1'b0;
-    end else begin
-      ref_due  <= ref_due_next;
-      token_ok <= token_ok_next;
-    end
+    if (rst) ref_due <= 1'b0;
+    else     ref_due <= ref_due_next;
   end
 
+  // A refresh waits for a run boundary, and the lane also takes the word
+  // boundaries of a drain stripe.
   always_comb begin
-    take_ref  = ref_due;
-    take_p    = !ref_due && p_ok;
-    take_d    = !ref_due && !p_ok && d_ok && (token_ok || !w_ok);
-    take_w    = !ref_due && !p_ok && w_ok && !(d_ok && token_ok);
+    take_ref  = ref_due && !word_break;
+    take_p    = p_ok && (!ref_due || word_break);
+    take_d    = !word_break && !ref_due && !p_ok && d_pick;
+    take_w    = !word_break && !ref_due && !p_ok && w_pick;
   end
 
   // ==========================================================================
@@ -320,10 +335,11 @@ module sdram_engine
   // The last column always has its gate open, because the first column met
   // tRCD and the read-to-write turn. PRECHARGE and ACTIVE are never followed
   // by a decision in the next cycle, so the row flags have caught up by then.
-  assign decide   = state == ST_IDLE || (state == ST_COL && col_last);
+  // The odd column at a stripe word boundary is past tRCD in the same way.
+  assign decide   = state == ST_IDLE || (state == ST_COL && col_last) || (word_break && p_ok);
 
   assign p_pop = (decide && take_p) || lane_pop;
-  assign d_pop = decide && take_d;
+  assign d_pop = decide && take_d && !stripe_held;
 
   // A fence leaves the queue only while no earlier write is half issued.
   always_ff @(posedge clk) begin
@@ -412,6 +428,8 @@ module sdram_engine
       ras_done    <= 4'hF;
       col_index   <= '0;
       col_last    <= 1'b0;
+      word_break  <= 1'b0;
+      stripe_held <= 1'b0;
       ref_timer   <= 11'(REFI - 1);
       ref_pending <= '0;
       c_cmd       <= C_INHIBIT;
@@ -424,6 +442,7 @@ module sdram_engine
       c_cmd      <= C_NOP;
       c_oe       <= 1'b0;
       c_dqm      <= 4'h0;
+      word_break <= 1'b0;
 
       // timers, with the column gates one cycle ahead
       rcd_ok   <= t_rcd <= 3'd1;
@@ -528,8 +547,9 @@ module sdram_engine
             c_cmd     <= cur_write ? C_WRITE : C_READ;
             c_ba      <= cur_bank;
             c_a       <= {4'b0000, cur_col | {3'b000, col_index}};
-            col_index <= col_index + 1'b1;
-            col_last  <= col_index + 1'b1 == cur_last;
+            col_index  <= col_index + 1'b1;
+            col_last   <= col_index + 1'b1 == cur_last;
+            word_break <= cur_src == SRC_D && !col_index[0] && col_index + 1'b1 != cur_last;
             if (cur_write) begin
               c_oe  <= 1'b1;
               c_dq  <= col_index[0] ? cur_data[63:32] : cur_data[31:0];
@@ -566,10 +586,13 @@ module sdram_engine
         default: state <= ST_IDLE;
       endcase
 
-      // next operation, taken in idle or with the last column
+      // next operation, at a run boundary or a stripe word boundary
       if (decide) begin
-        col_index <= '0;
-        col_last  <= 1'b0;
+        col_index  <= (stripe_held && !p_ok) ? stripe_next : '0;
+        col_last   <= 1'b0;
+        word_break <= 1'b0;
+        if (word_break) stripe_held <= 1'b1;
+        else if (take_d) stripe_held <= 1'b0;
         // Only constants are loaded into the state, so synthesis still
         // recodes it as a state machine (one-hot), which the decision and
         // column paths depend on.
@@ -579,14 +602,10 @@ module sdram_engine
           if (p_hit)       state <= ST_COL;
           else if (p_shut) state <= ST_ACT;
           else             state <= ST_PRE;
-        end else if (take_w) begin
-          if (w_hit)       state <= ST_COL;
-          else if (w_shut) state <= ST_ACT;
-          else             state <= ST_PRE;
-        end else if (take_d) begin
-          if (d_hit)       state <= ST_COL;
-          else if (d_shut) state <= ST_ACT;
-          else             state <= ST_PRE;
+        end else if (take_w || take_d) begin
+          if (w_pick ? w_hit : d_hit)         state <= ST_COL;
+          else if (w_pick ? w_shut : d_shut)  state <= ST_ACT;
+          else                                state <= ST_PRE;
         end
       end
     end
@@ -597,15 +616,25 @@ module sdram_engine
     if (decide) begin
       cur_src   <= take_p ? SRC_P : take_w ? SRC_W : SRC_D;
       cur_write <= take_p ? p_cmd.kind == CMD_WRITE : take_w;
-      cur_bank  <= take_p ? p_cmd.addr.bank : take_w ? w_cmd.addr.bank : d_addr.bank;
-      cur_row   <= take_p ? p_cmd.addr.row  : take_w ? w_cmd.addr.row  : d_addr.row;
+      cur_bank  <= take_p ? p_cmd.addr.bank : take_w ? w_cmd.addr.bank : d_bank;
+      cur_row   <= take_p ? p_cmd.addr.row  : take_w ? w_cmd.addr.row  : d_row;
       cur_col   <= take_p ? {p_cmd.addr.col, 1'b0} : take_w ? {w_cmd.addr.col, 1'b0}
-                                                     : {d_addr.col[7:5], 6'b000000};
+                 : stripe_held ? {stripe_col, 6'b000000} : {d_addr.col[7:5], 6'b000000};
       cur_last  <= (take_p || take_w) ? 6'd1 : 6'd63;
       cur_data  <= take_p ? p_cmd.data : w_cmd.data;
       cur_mask  <= take_p ? p_cmd.mask : w_cmd.mask;
       cur_tag   <= take_p ? p_cmd.tag  : w_cmd.tag;
       cur_pos   <= take_p ? p_pos      : w_pos;
+    end
+  end
+
+  // place of the stripe that the lane interrupts
+  always_ff @(posedge clk) begin
+    if (word_break && p_ok) begin
+      stripe_bank <= cur_bank;
+      stripe_row  <= cur_row;
+      stripe_col  <= cur_col[8:6];
+      stripe_next <= col_index + 1'b1;
     end
   end
 
@@ -650,7 +679,6 @@ module sdram_engine
   // ==========================================================================
   logic [13:0] tokens_up;
 
-  assign token_ok_next = tokens >= 13'(TOKEN_COST) && !d_pop;
   assign tokens_up = {1'b0, tokens} + 14'(TOKEN_RATE);
 
   always_ff @(posedge clk) begin

@@ -85,7 +85,7 @@ module atbara_top
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  logic tx_clk, tx_clk_90, core_clk, sdram_clk, bridge_clk;
+  logic tx_clk, core_clk, sdram_clk, bridge_clk;
   logic tx_lock, core_lock, sdram_lock, bridge_lock;
   logic tx_rst, core_rst, sdram_rst;
   // bridge_rst also clears the bridge I/O registers asynchronously
@@ -103,7 +103,6 @@ module atbara_top
     .ft_clk         (ft_clk),
     .board_rst      (board_rst),
     .tx_clk         (tx_clk),
-    .tx_clk_90      (tx_clk_90),
     .core_clk       (core_clk),
     .sdram_clk      (sdram_clk),
     .bridge_clk     (bridge_clk),
@@ -170,7 +169,8 @@ module atbara_top
   logic    [PORTS-1:0][1:0]  rgn_ecc;
 
   // translations
-  logic [PORTS-1:0]          xl_req, xl_next_inside, xl_gnt, xl_valid;
+  logic [PORTS-1:0]          xl_req, xl_next_inside, xl_epoch, xl_gnt, xl_valid;
+  logic                      sweep_epoch;
   logic [PORTS-1:0][11:0]    xl_index, xl_tag;
   logic [PORTS-1:0][17:0]    xl_rpn;
   logic [PORTS-1:0][15:0]    xl_root, xl_ppn;
@@ -206,6 +206,7 @@ module atbara_top
   logic [3:0]                port_lost;
   logic [3:0]                loss_valid, host_loss_valid;
   logic [3:0][11:0]          loss_info, host_loss_info;
+  logic [3:0]                loss_hold, host_loss_hold;
   logic [3:0]                quiesce_ack;
   logic                      quiesce_req;
 
@@ -219,10 +220,12 @@ module atbara_top
       port_enable     <= '0;
       host_port_up    <= '0;
       host_loss_valid <= '0;
+      loss_hold       <= '0;
     end else begin
       port_enable     <= host_port_enable;
       host_port_up    <= port_up;
       host_loss_valid <= loss_valid;
+      loss_hold       <= host_loss_hold;
     end
     backlog_limit      <= host_backlog_limit;
     walk_limit         <= host_walk_limit;
@@ -322,7 +325,7 @@ module atbara_top
       .sweep_busy    (sweep_busy),
       .sweep_index   (sweep_index),
       .phy_int_n     (phy_int_n[p]),
-      .hold_request  (!flushed),
+      .hold_request  (!flushed || loss_hold[p]),
       .port_up       (port_up[p]),
       .port_lost     (port_lost[p]),
       .lost_cause    (lost_cause),
@@ -346,7 +349,6 @@ module atbara_top
 
     rgmii_tx_io u_tx_io (
       .tx_clk       (tx_clk),
-      .tx_clk_90    (tx_clk_90),
       .gmii_tx_en   (gmii_tx_en),
       .gmii_tx_er   (gmii_tx_er),
       .gmii_txd     (gmii_txd),
@@ -386,6 +388,8 @@ module atbara_top
       .xl_rpn         (xl_rpn[p]),
       .xl_root        (xl_root[p]),
       .xl_next_inside (xl_next_inside[p]),
+      .xl_epoch       (xl_epoch[p]),
+      .sweep_epoch    (sweep_epoch),
       .xl_gnt         (xl_gnt[p]),
       .xl_valid       (xl_valid[p]),
       .xl_status      (xl_status[p]),
@@ -421,6 +425,8 @@ module atbara_top
       .port_lost    (port_lost[p]),
       .miss_stall   (miss_stall),
       .rx_counters  (rx_counters),
+      .loss_valid   (loss_valid[p]),
+      .loss_info    (loss_info[p]),
       .req          (bus_port_req),
       .resp         (port_stats_resp[p])
     );
@@ -470,6 +476,7 @@ module atbara_top
     .xl_rpn          (xl_rpn),
     .xl_root         (xl_root),
     .xl_next_inside  (xl_next_inside),
+    .xl_epoch        (xl_epoch),
     .xl_gnt          (xl_gnt),
     .xl_valid        (xl_valid),
     .xl_status       (xl_status),
@@ -487,6 +494,7 @@ module atbara_top
     .inv_done        (inv_done),
     .sweep_busy      (sweep_busy),
     .sweep_index     (sweep_index),
+    .sweep_epoch     (sweep_epoch),
     .ecc_corrected   (xl_corrected),
     .ecc_double      (xl_double),
     .walks           (walk_count),
@@ -772,6 +780,7 @@ module atbara_top
     .port_up        (host_port_up),
     .loss_valid     (host_loss_valid),
     .loss_info      (host_loss_info),
+    .loss_hold      (host_loss_hold),
     .bus_req        (bus_req),
     .bus_resp       (bus_resp),
     .ev_valid       (ev_valid),

@@ -14,6 +14,8 @@ module port_stats
   input  logic                     port_lost,
   input  logic                     miss_stall,
   input  logic [8:0][31:0]         rx_counters,
+  input  logic                     loss_valid,
+  input  logic [11:0]              loss_info,      // {cause bits, writes aborted}
 
   input  reg_req_t                 req,
   output reg_resp_t                resp
@@ -46,15 +48,57 @@ module port_stats
     end
   end
 
-  // register target
+  // ==========================================================================
+  // Loss state
+  // ==========================================================================
+  // The host acknowledges by writing back what it read. The written count is
+  // taken off before a loss of the same cycle is added, so that loss stays.
+  logic        loss_q;
+  logic        loss_seen;
+  logic [11:0] loss_info_q;
+  logic        loss_add;
+  logic        loss_write;
+  logic [3:0]  loss_cause;
+  logic [15:0] loss_aborted;
+  logic [15:0] aborted_left;
+  logic [16:0] aborted_sum;
+
+  always_ff @(posedge clk) begin
+    loss_q      <= !rst && loss_valid;
+    loss_seen   <= loss_q;
+    loss_info_q <= loss_info;
+  end
+
+  assign loss_add     = loss_q && !loss_seen;
+  assign loss_write   = req.valid && req.write && req.addr[15:7] == R_PORT_BASE[15:7] && req.addr[6:5] == PORT
+                        && req.addr[4:0] == RP_LOSS_STATE;
+  assign aborted_left = (loss_write && req.data[15:0] >= loss_aborted) ? 16'd0
+                        : loss_aborted - (loss_write ? req.data[15:0] : 16'd0);
+  assign aborted_sum  = {1'b0, aborted_left} + 17'(loss_add ? loss_info_q[7:0] : 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loss_cause   <= '0;
+      loss_aborted <= '0;
+    end else begin
+      loss_cause   <= (loss_cause & ~(loss_write ? req.data[19:16] : 4'h0))
+                      | (loss_add ? loss_info_q[11:8] : 4'h0);
+      loss_aborted <= aborted_sum[16] ? 16'hFFFF : aborted_sum[15:0];
+    end
+  end
+
+  // ==========================================================================
+  // Register target
+  // ==========================================================================
   logic [31:0] value;
   logic        hit;
 
-  assign hit = req.valid && !req.write && req.addr[15:7] == R_PORT_BASE[15:7] && req.addr[6:5] == PORT
-               && req.addr[4:0] < 5'd12;
+  assign hit = (req.valid && !req.write && req.addr[15:7] == R_PORT_BASE[15:7] && req.addr[6:5] == PORT
+                && req.addr[4:0] <= RP_LOSS_STATE) || loss_write;
 
   always_comb begin
     case (req.addr[4:0])
+      RP_LOSS_STATE:  value = {12'b0, loss_cause, loss_aborted};
       RP_COMPLETIONS: value = completions;
       RP_LOSSES:      value = losses;
       RP_MISS_STALLS: value = miss_stalls;

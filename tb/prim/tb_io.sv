@@ -34,7 +34,8 @@ module tb_io;
   always #20.0 ref_clk = !ref_clk;
   always #5.0  ft_clk  = ft_run && !ft_clk;
 
-  logic tx_clk, tx_clk_90, core_clk, sdram_clk, bridge_clk;
+  logic tx_clk, core_clk, sdram_clk, bridge_clk;
+  logic rgmii_txc, rgmii_txc_late;
   logic tx_lock, core_lock, sdram_lock, bridge_lock;
   logic tx_rst, core_rst, sdram_rst, bridge_rst;
 
@@ -45,7 +46,6 @@ module tb_io;
     .ft_clk         (ft_clk),
     .board_rst      (board_rst),
     .tx_clk         (tx_clk),
-    .tx_clk_90      (tx_clk_90),
     .core_clk       (core_clk),
     .sdram_clk      (sdram_clk),
     .bridge_clk     (bridge_clk),
@@ -81,14 +81,14 @@ module tb_io;
   endtask
 
   always @(posedge tx_clk)     mark(0);
-  always @(posedge tx_clk_90)  mark(1);
+  always @(posedge rgmii_txc)  mark(1);
   always @(posedge core_clk)   mark(2);
   always @(posedge sdram_clk)  mark(3);
   always @(posedge bridge_clk) mark(4);
 
   always @(posedge tx_clk) tx_rise = $realtime;
 
-  always @(posedge tx_clk_90)
+  always @(posedge rgmii_txc)
     if (measuring) begin
       if ($realtime - tx_rise < shift_min) shift_min = $realtime - tx_rise;
       if ($realtime - tx_rise > shift_max) shift_max = $realtime - tx_rise;
@@ -105,7 +105,8 @@ module tb_io;
   // ==========================================================================
   // RGMII loopback
   // ==========================================================================
-  // The transmit pins feed the receive cell directly, with TXC as RXC.
+  // The transmit pins feed the receive cell, with TXC delayed by 2 ns as
+  // RXC, which stands for the PHY's own delay on both paths.
   localparam int WORDS = 4096;
 
   logic       tx_en, tx_er;
@@ -116,7 +117,7 @@ module tb_io;
   int         sent_count;
   int         seen_count;
 
-  logic       rgmii_txc, rgmii_ctl;
+  logic       rgmii_ctl;
   logic [3:0] rgmii_d;
   logic       rx_clk, rx_dv, rx_er;
   logic [7:0] rx_data;
@@ -141,7 +142,6 @@ module tb_io;
 
   rgmii_tx_io u_rgmii_tx (
     .tx_clk       (tx_clk),
-    .tx_clk_90    (tx_clk_90),
     .gmii_tx_en   (tx_en),
     .gmii_tx_er   (tx_er),
     .gmii_txd     (tx_data),
@@ -150,8 +150,10 @@ module tb_io;
     .rgmii_txd    (rgmii_d)
   );
 
+  assign #2.0 rgmii_txc_late = rgmii_txc;
+
   rgmii_rx_io u_rgmii_rx (
-    .rgmii_rxc    (rgmii_txc),
+    .rgmii_rxc    (rgmii_txc_late),
     .rgmii_rx_ctl (rgmii_ctl),
     .rgmii_rxd    (rgmii_d),
     .rx_clk       (rx_clk),
@@ -417,12 +419,12 @@ module tb_io;
     #2000.0;
     measuring = 1'b0;
     check_period(0, "tx_clk",     8.0);
-    check_period(1, "tx_clk_90",  8.0);
+    check_period(1, "TXC",        8.0);
     check_period(2, "core_clk",   1000.0 / 90.0);
     check_period(3, "sdram_clk",  7.5);
     check_period(4, "bridge_clk", 10.0);
-    $display("  tx_clk_90  %6.3f to %6.3f ns after tx_clk, expected 2.000 ns", shift_min, shift_max);
-    check(shift_min > 1.99 && shift_max < 2.01, "tx_clk_90 is not 2 ns after tx_clk");
+    $display("  TXC        %6.3f to %6.3f ns after tx_clk, expected 0.000 ns", shift_min, shift_max);
+    check(shift_min > -0.01 && shift_max < 0.01, "TXC is not aligned with tx_clk");
 
     check_sdram();
     check_bridge();

@@ -100,7 +100,6 @@
   // The core-reset checks are armed once every domain has left its
   // power-up reset, unless a case asks for them from the start.
   int command_left = 0;
-  int record_left = 0;
   bit core_checks = 1'b0;
 
   initial begin
@@ -120,6 +119,7 @@
     case (word[31:28])
       4'h1, 4'h2: return 8;
       4'h4:       return 2 + int'(word[23:16]);
+      4'hE:       return 1;
       default:    return 2;
     endcase
   endfunction
@@ -129,7 +129,6 @@
       if ((!ft_rd_n && !ft_rxf_n) || (!ft_wr_n && !ft_txe_n))
         reset_violation("bridge moved a word in bridge reset");
       command_left = 0;
-      record_left  = 0;
     end else begin
       if (!ft_rd_n && !ft_rxf_n) begin
         if (command_left == 0) begin
@@ -138,14 +137,26 @@
         end
         command_left--;
       end
-      if (!ft_wr_n && !ft_txe_n) begin
-        if (record_left == 0) begin
-          if (dut.core_rst === 1'b1 && core_checks) reset_violation("bridge began a record in core reset");
-          record_left = record_words(ft_data);
-        end
-        record_left--;
-      end
     end
+  end
+
+  // A record or drain stripe begins when the bridge's framing leaves its
+  // idle state for it. Its first word can reach the pins later, because the
+  // replay ring holds up to eight words. The bridge sees a core reset one
+  // core cycle after the assertion and acts at its next edge, and a start is
+  // seen here an edge late, so starts in the first 40 ns are allowed.
+  realtime core_rst_rise = 0.0;
+  int      frame_last = 0;
+
+  always @(posedge dut.core_rst) core_rst_rise = $realtime;
+
+  always @(posedge dut.bridge_clk) begin
+    int frame_now;
+    frame_now = int'(dut.u_host.u_bridge.frame_state);
+    if (core_checks && dut.core_rst === 1'b1 && $realtime - core_rst_rise > 40.0 && frame_last == 0
+        && (frame_now == 1 || frame_now == 2))
+      reset_violation("bridge began a record in core reset");
+    frame_last = frame_now;
   end
 
   // ==========================================================================
@@ -211,6 +222,7 @@
 
   task automatic take_upstream(input logic [31:0] word);
     int port;
+    if (upstream_count == 0 && word == atb_pkg::STREAM_MARKER) return;
     if (upstream_count == 0) upstream_need = record_words(word);
     if (upstream_count < 8) upstream[upstream_count] = word;
     upstream_count++;
@@ -243,6 +255,88 @@
   endfunction
 
   // ==========================================================================
+  // Record boundaries at the bridge pins
+  // ==========================================================================
+  // Once PINS has opened pins.txt, it holds every whole record with the times
+  // of its first and last word, every marker run, every core and bridge reset
+  // edge with the words sent and owed of the record then on the pins, and the
+  // first word read after each release.
+  int          f_pins = 0;
+  int          pin_begun [16];
+  int          pin_sent = 0;
+  int          pin_left = 0;
+  logic [31:0] pin_first = '0;
+  logic [31:0] pin_second = '0;
+  realtime     pin_start = 0.0;
+  int          pin_markers = 0;
+  realtime     pin_marker_start = 0.0;
+  bit          pin_released = 1'b0;
+
+  initial for (int t = 0; t < 16; t++) pin_begun[t] = 0;
+
+  task automatic pin_run_end();
+    if (pin_markers != 0 && f_pins != 0) $fwrite(f_pins, "markers %0.1f %0d\n", pin_marker_start, pin_markers);
+    pin_markers = 0;
+  endtask
+
+  task automatic pin_reset(input int domain, input logic level);
+    if (f_pins != 0)
+      $fwrite(f_pins, "reset %0.1f %0d %0d %08x %0d %0d\n", $realtime, domain, level, pin_first, pin_sent, pin_left);
+  endtask
+
+  always @(dut.core_rst) begin
+    if (board_reset_n === 1'b1) begin
+      pin_reset(5, dut.core_rst);
+      if (dut.core_rst === 1'b0) pin_released = 1'b1;
+    end
+  end
+
+  always @(dut.bridge_rst) begin
+    if (board_reset_n === 1'b1) begin
+      pin_reset(7, dut.bridge_rst);
+      if (dut.bridge_rst === 1'b1) begin
+        pin_run_end();
+        if (pin_left != 0 && f_pins != 0)
+          $fwrite(f_pins, "cut %0.1f %08x %08x %0d %0d\n", $realtime, pin_first, pin_second, pin_sent,
+                  pin_sent + pin_left);
+        pin_left = 0;
+      end else begin
+        pin_released = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge ft_clk) begin
+    if (dut.bridge_rst !== 1'b1) begin
+      if (!ft_rd_n && !ft_rxf_n && pin_released) begin
+        if (f_pins != 0) $fwrite(f_pins, "first_read %0.1f %08x\n", $realtime, ft_data);
+        pin_released = 1'b0;
+      end
+      if (!ft_wr_n && !ft_txe_n) begin
+        if (pin_left == 0 && ft_data == atb_pkg::STREAM_MARKER) begin
+          if (pin_markers == 0) pin_marker_start = $realtime;
+          pin_markers++;
+        end else begin
+          if (pin_left == 0) begin
+            pin_run_end();
+            pin_first = ft_data;
+            pin_start = $realtime;
+            pin_sent  = 0;
+            pin_left  = record_words(ft_data);
+            pin_begun[ft_data[31:28]]++;
+          end
+          if (pin_sent == 1) pin_second = ft_data;
+          pin_sent++;
+          pin_left--;
+          if (pin_left == 0 && f_pins != 0)
+            $fwrite(f_pins, "record %0.1f %0.1f %08x %08x %0d\n", pin_start, $realtime, pin_first, pin_second,
+                    pin_sent);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Script operations 0x10 to 0x1F
   // ==========================================================================
   //   0x10 RXC port, w1 0 stop or 1 run
@@ -258,10 +352,15 @@
   //   0x1A WAIT_NS n
   //   0x1B PAUSE port, w1 1 holds new frames
   //   0x1C POWER_UP_CHECKS, core-reset checks armed from time zero
+  //   0x1D RNR_MODE port, w1 1 the sender ignores RNR, 0 rewinds and holds
+  //   0x1E PINS type, pin log opened, then a wait for a record of the type
+  //   0x1F BRIDGE_CUT, w1 words of the host's last command read, then CLK stops
   task automatic controls_op();
     logic [7:0] op;
     int         unit;
     int         value;
+    int         seen;
+    int         count;
     op    = script[pc][31:24];
     unit  = int'(script[pc][23:0]);
     value = int'(script[pc + 1]);
@@ -330,6 +429,34 @@
         core_checks = 1'b1;
         pc += 1;
       end
+      8'h1D: begin
+        `TB_ON_PHY(unit, rnr_ignore = value[0])
+        control_log("rnr_ignore", unit, value);
+        pc += 2;
+      end
+      8'h1E: begin
+        if (f_pins == 0) f_pins = $fopen({folder, "/pins.txt"}, "w");
+        if (unit != 0) begin
+          seen = pin_begun[unit % 16];
+          wait (pin_begun[unit % 16] != seen);
+        end
+        pc += 1;
+      end
+      8'h1F: begin
+        if (u_host.recovering) begin
+          $display("tb_top: BRIDGE_CUT while the host recovers");
+          failures++;
+        end
+        count = u_host.hold_last(value);
+        wait (u_host.h2c_head == u_host.h2c_gate);
+        u_host.clock_run = 1'b0;
+        control_log("bridge_cut", count, value);
+
+        // the rest of the command waits in the chip for the release
+        wait (dut.bridge_rst === 1'b1);
+        u_host.h2c_gate = u_host.h2c_tail;
+        pc += 2;
+      end
       default: begin
         $display("tb_top: script word %08x at %0d is not a control", script[pc], pc);
         failures++;
@@ -367,5 +494,6 @@
                 u_phy2.acks_dropped + u_phy3.acks_dropped);
     control_log("reset_violations", 0, reset_violations);
     if (f_controls != 0) $fclose(f_controls);
+    if (f_pins != 0) $fclose(f_pins);
     failures += reset_violations;
   endtask

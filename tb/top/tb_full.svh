@@ -1114,7 +1114,8 @@ task automatic map_entry(input int table_ppn, input int index, input int ppn);
   logic [63:0] value;
   pa    = {15'(table_ppn), 12'(index * 8)};
   value = full_pte(ppn);
-  while (u_host.h2c_tail - u_host.h2c_head > 60000) @(posedge ft_clk);
+  // words held until the card opens count against the same room
+  while (u_host.h2c_tail - u_host.h2c_head + u_host.hold_count > 60000) @(posedge ft_clk);
   u_host.push({8'h03, 24'(pa >> 3)});
   u_host.push(value[31:0]);
   u_host.push(value[63:32]);

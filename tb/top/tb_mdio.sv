@@ -59,6 +59,19 @@ module tb_mdio #(
     int_state[phy] = int_state[phy] | cause;
   endfunction
 
+  // top-level script control, word {8'h00, kind[7:0], value[15:0]}
+  function automatic void script_op(input int phy, input logic [31:0] word);
+    case (word[23:16])
+      8'h00:   raise(phy, word[15:0]);
+      8'h01:   address[phy] = word[4:0];
+      8'h02:   status_address[phy] = word[4:0];
+      default: begin
+        errors++;
+        $display("%0t tb_mdio: unknown script control %08x for PHY %0d", $time, word, phy);
+      end
+    endcase
+  endfunction
+
   initial begin
     for (int p = 0; p < PHYS; p++) begin
       load_defaults(p);
@@ -87,7 +100,7 @@ module tb_mdio #(
 
   for (genvar p = 0; p < PHYS; p++) begin : g_phy
     assign mdio[p]      = drive[p] ? drive_bit[p] : 1'bz;
-    assign interrupt[p] = reset_n[p] && (int_state[p] & regs[p][REG_INT_MASK]) != 16'h0;
+    assign interrupt[p] = reset_n[p] === 1'b1 && (int_state[p] & regs[p][REG_INT_MASK]) != 16'h0;
 
     always @(negedge reset_n[p]) load_defaults(p);
 

@@ -27,8 +27,9 @@ module tb_rgmii_port #(
   real    jitter_ns    = 0.0;       // peak, uniform per edge
   bit     clock_run    = 1'b1;
   real    period_scale = 1.0;       // 1.0 is 125 MHz
-  real    tx_sample_ns = 0.0;       // PHY sampling delay after TXC edges
+  real    tx_sample_ns = 2.0;       // PHY's own transmit delay after TXC edges
   int     rnr_backoff_ns = 2000;
+  bit     rnr_ignore   = 1'b0;      // keep the window going on RNR
   int     timeout_ns   = 200000;
   bit     inband_link  = 1'b1;      // in-band status during inter-frame
   logic [7:0] inband_status = 8'hDD;  // link up, 1000 Mb/s, full duplex
@@ -378,7 +379,9 @@ module tb_rgmii_port #(
       end
       8'h13: begin                              // receiver not ready
         rnrs_seen++;
-        if (index >= acked && index < n_packets) begin
+        // A sender that ignores RNR keeps its packets in flight and is
+        // brought back only by the NAK of the first gap or by its timer.
+        if (!rnr_ignore && index >= acked && index < n_packets) begin
           acked = index;
           send_ptr = index;
           hold_until = $realtime + realtime'(rnr_backoff_ns);

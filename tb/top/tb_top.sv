@@ -22,6 +22,7 @@ module tb_top;
   wire  [3:0]  phy_mdio;
   wire  [3:0]  phy_reset_n;
   logic [3:0]  phy_int_n;
+  wire  [3:0]  phy_interrupt;
 
   wire  [31:0] sda_dq, sdb_dq;
   wire  [12:0] sd_a     [2];
@@ -73,7 +74,7 @@ module tb_top;
     .phy_mdc        (phy_mdc),
     .phy_mdio       (phy_mdio),
     .phy_reset_n    (phy_reset_n),
-    .phy_int_n      (phy_int_n),
+    .phy_int_n      (phy_int_n & ~phy_interrupt),
     .sda_dq (sda_dq), .sda_a (sd_a[0]), .sda_ba (sd_ba[0]), .sda_dqm (sd_dqm[0]),
     .sda_cs_n (sd_cs_n[0]), .sda_ras_n (sd_ras_n[0]), .sda_cas_n (sd_cas_n[0]),
     .sda_we_n (sd_we_n[0]), .sda_cke (sd_cke[0]), .sda_clk (sd_clk[0]),
@@ -121,7 +122,7 @@ module tb_top;
   tb_ft_host u_host (.ft_clk(ft_clk), .ft_data(ft_data), .ft_be(ft_be), .ft_txe_n(ft_txe_n),
                      .ft_rxf_n(ft_rxf_n), .ft_wr_n(ft_wr_n), .ft_rd_n(ft_rd_n), .ft_oe_n(ft_oe_n));
 
-  tb_mdio u_mdio (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n), .interrupt());
+  tb_mdio u_mdio (.mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n), .interrupt(phy_interrupt));
 `ifndef FOUR_STATE_ONLY
   tb_race_probe u_race ();
 `endif
@@ -288,6 +289,10 @@ module tb_top;
         8'h07: begin
           while (u_host.reads < int'(script[pc][23:0])) @(posedge ft_clk);
           pc++;
+        end
+        8'h08: begin
+          u_mdio.script_op(int'(script[pc][3:0]), script[pc + 1]);
+          pc += 2;
         end
 `ifndef FOUR_STATE_ONLY
         8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,

@@ -56,6 +56,7 @@ module tb_host;
   logic [3:0]            port_up = 4'h0;
   logic [3:0]            loss_valid = 4'h0;
   logic [3:0][11:0]      loss_info = '0;
+  logic [3:0]            loss_hold;
   reg_req_t              bus_req;
   reg_resp_t             bus_resp;
   logic [1:0]            ev_valid = '0;
@@ -214,7 +215,7 @@ module tb_host;
   endfunction
 
   function automatic bit target_readable(input logic [15:0] addr);
-    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] < 5'd12;
+    if (addr[15:7] == R_PORT_BASE[15:7]) return addr[4:0] <= RP_LOSS_STATE;
     return (addr >= R_ECC_CORRECTED && addr <= R_WALKS) || addr == R_PHY_CONTROL || addr == R_MDIO_COMMAND
            || (addr >= R_MDIO_RESULT && addr <= R_MDIO_RESULT + 16'd3)
            || (addr >= R_PHY_INT_STATUS && addr <= R_PHY_INT_STATUS + 16'd3);
@@ -265,7 +266,8 @@ module tb_host;
       if (bus_busy) fail($sformatf("register request for %04x while one is outstanding", bus_req.addr));
       if (!target_readable(bus_req.addr))
         fail($sformatf("request for %04x, which no target holds, reached the bus", bus_req.addr));
-      else if (bus_req.write && bus_req.addr != R_PHY_CONTROL && bus_req.addr != R_MDIO_COMMAND)
+      else if (bus_req.write && bus_req.addr != R_PHY_CONTROL && bus_req.addr != R_MDIO_COMMAND
+               && !(bus_req.addr[15:7] == R_PORT_BASE[15:7] && bus_req.addr[4:0] == RP_LOSS_STATE))
         fail($sformatf("write to read-only register %04x reached the bus", bus_req.addr));
 
       a.write = bus_req.write;
@@ -609,7 +611,13 @@ module tb_host;
   // SDRAM drain output, no back-pressure
   // ==========================================================================
   int drain_overflows = 0;
+  int drain_gap = 0;                   // extra SDRAM cycles ahead of each stripe
+  int drain_word [2];                  // word being sent, -1 between stripes
+  int stripes_cut = 0;
 
+  // Like the channel, an SDRAM reset cuts the stripe in progress, which is
+  // read again whole after the release. Core and bridge resets do not stop
+  // the stripes already queued.
   for (genvar c = 0; c < 2; c++) begin : g_sdram
     logic        valid = 1'b0;
     logic [31:0] data  = '0;
@@ -622,26 +630,40 @@ module tb_host;
       logic [63:0] word;
       int          count;
       int          stripes = 0;
+      bit          cut;
+      drain_word[c] = -1;
       forever begin
         @(posedge sdram_clk);
-        if (drain_jobs[c].size() != 0) begin
-          start = drain_jobs[c].pop_front();
-          repeat ($urandom_range(4, 30)) @(posedge sdram_clk);
+        if (drain_jobs[c].size() != 0 && !sdram_rst) begin
+          start = drain_jobs[c][0];
+          repeat ($urandom_range(4, 30) + drain_gap) @(posedge sdram_clk);
           count = faulty("overflow") ? 66 : 64;
-          for (int j = 0; j < count; j++) begin
+          cut   = 1'b0;
+          for (int j = 0; j < count && !cut; j++) begin
             sd_addr_t a;
-            a = start;
-            a.col = start.col + 8'(j / 2);
-            word = mem_read(mem_key(1'(c), a));
-            valid <= 1'b1;
-            // bits [31:0] sit in the even column, which a drain reads first
-            data  <= (j % 2 == 0) ? word[31:0] : word[63:32];
-            if (faulty("drain_data") && c == 1 && stripes == 5 && j == 17) data <= word[63:32] ^ 32'h4;
-            @(posedge sdram_clk);
-            valid <= 1'b0;
-            if ($urandom_range(3) == 0) @(posedge sdram_clk);
+            cut = sdram_rst;
+            if (!cut) begin
+              drain_word[c] = j;
+              a = start;
+              a.col = start.col + 8'(j / 2);
+              word = mem_read(mem_key(1'(c), a));
+              valid <= 1'b1;
+              // bits [31:0] sit in the even column, which a drain reads first
+              data  <= (j % 2 == 0) ? word[31:0] : word[63:32];
+              if (faulty("drain_data") && c == 1 && stripes == 5 && j == 17) data <= word[63:32] ^ 32'h4;
+              @(posedge sdram_clk);
+              valid <= 1'b0;
+              if ($urandom_range(3) == 0) @(posedge sdram_clk);
+            end
           end
-          stripes++;
+          drain_word[c] = -1;
+          if (cut) begin
+            stripes_cut++;
+            wait (!sdram_rst);
+          end else begin
+            void'(drain_jobs[c].pop_front());
+            stripes++;
+          end
         end
       end
     end
@@ -659,6 +681,13 @@ module tb_host;
   // ==========================================================================
   task automatic send(input logic [31:0] word);
     chip.h2c.push_back({4'hF, word});
+  endtask
+
+  // sync commands carry the number of the last bridge reset the host has seen
+  logic [7:0] bridge_number = '0;
+
+  task automatic sync3();
+    repeat (3) send({SYNC_PREFIX, bridge_number});
   endtask
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] value);
@@ -699,31 +728,93 @@ module tb_host;
   logic [31:0]  up_drain_words [$];
   logic [255:0] record_by_sequence [int];
   longint       ack_cycle [$];
+  int           ack_after_seq [$];   // sequence number expected next when each acknowledgement arrived
   logic [31:0]  record [$];
+  logic [31:0]  held [$];
   int           record_need = 0;
   int           drained_words = 0;
 
-  always @(posedge bridge_clk) begin
-    while (chip.c2h.size() != 0) begin
-      logic [31:0] w;
-      w = chip.c2h.pop_front();
-      if (record.size() == 0) begin
-        case (w[31:28])
-          REC_COMPLETION, REC_EVENT: record_need = 8;
-          REC_READ_DATA, REC_CMD_ACK: record_need = 2;
-          REC_DRAIN: record_need = 2 + int'(w[23:16]);
-          default: begin
-            fail($sformatf("unknown upstream word %08x", w));
-            record_need = 1;
-          end
-        endcase
-      end
-      record.push_back(w);
-      if (record.size() == record_need) begin
+  // Markers at record boundaries are counted in runs. A record whose last
+  // word has the marker value waits for the next word, and is void when that
+  // word is a marker too.
+  int           marker_run = 0;
+  int           marker_runs [$];
+  int           absorbed [$];
+  int           voided = 0;
+  int           fillers = 0;
+  bit           holding = 1'b0;
+
+  function automatic int trailing_markers(input logic [31:0] words [$]);
+    int n;
+    n = 0;
+    for (int i = words.size() - 1; i >= 0 && words[i] == STREAM_MARKER; i--) n++;
+    return n;
+  endfunction
+
+  task automatic take_word(input logic [31:0] w);
+    bit after_hold;
+    bit after_run;
+    after_hold = 1'b0;
+    after_run  = 1'b0;
+    if (holding) begin
+      holding = 1'b0;
+      if (w == STREAM_MARKER) begin
+        voided++;
+        absorbed.push_back(trailing_markers(held));
+      end else begin
+        if (w[31:28] != REC_FILLER) fail($sformatf("record ending in the marker value followed by %08x", w));
+        after_hold = 1'b1;
+        record = held;
         take_record();
         record.delete();
       end
     end
+    if (record.size() == 0) begin
+      if (w == STREAM_MARKER) begin
+        marker_run++;
+        return;
+      end
+      if (marker_run != 0 && w[31:28] != REC_FILLER) fail($sformatf("marker run ended by %08x", w));
+      if (marker_run != 0) begin
+        int cut;
+        cut = (absorbed.size() > marker_runs.size()) ? absorbed[absorbed.size() - 1] : 0;
+        if (marker_run + cut != MARKER_RUN)
+          fail($sformatf("marker run of %0d after %0d absorbed, expected %0d in all", marker_run, cut, MARKER_RUN));
+        while (absorbed.size() <= marker_runs.size()) absorbed.push_back(0);
+        marker_runs.push_back(marker_run);
+      end
+      after_run  = marker_run != 0;
+      marker_run = 0;
+      if (w[31:28] == REC_FILLER) begin
+        if (!after_hold && !after_run) fail("filler after an ordinary record");
+        fillers++;
+        bridge_number = w[7:0];
+        return;
+      end
+      case (w[31:28])
+        REC_COMPLETION, REC_EVENT: record_need = 8;
+        REC_READ_DATA, REC_CMD_ACK: record_need = 2;
+        REC_DRAIN: record_need = 2 + int'(w[23:16]);
+        default: begin
+          fail($sformatf("unknown upstream word %08x", w));
+          return;
+        end
+      endcase
+    end
+    record.push_back(w);
+    if (record.size() == record_need) begin
+      if (w == STREAM_MARKER) begin
+        held    = record;
+        holding = 1'b1;
+      end else begin
+        take_record();
+      end
+      record.delete();
+    end
+  endtask
+
+  always @(posedge bridge_clk) begin
+    while (chip.c2h.size() != 0) take_word(chip.c2h.pop_front());
   end
 
   function automatic logic [255:0] pack8();
@@ -733,11 +824,18 @@ module tb_host;
   endfunction
 
   int arrival_seq = 0;
+  bit sequence_restart = 1'b0;   // a core reset starts the numbers again at zero
+  bit sequence_gap = 1'b0;       // a bridge reset may lose records
 
   task automatic take_record();
     if (record[0][31:28] == REC_COMPLETION || record[0][31:28] == REC_EVENT) begin
-      if (record[1] != 32'(arrival_seq))
+      if (sequence_restart && record[1] == 32'd0) begin
+        sequence_restart = 1'b0;
+      end else if (sequence_gap && record[1] > 32'(arrival_seq)) begin
+        sequence_gap = 1'b0;
+      end else if (record[1] != 32'(arrival_seq)) begin
         fail($sformatf("record sequence %0d, expected %0d", record[1], arrival_seq));
+      end
       arrival_seq = int'(record[1]) + 1;
       record_by_sequence[int'(record[1])] = pack8();
     end
@@ -748,6 +846,7 @@ module tb_host;
       REC_CMD_ACK: begin
         up_acks.push_back({record[0], record[1]});
         ack_cycle.push_back(core_cycle);
+        ack_after_seq.push_back(arrival_seq);
       end
       REC_DRAIN: begin
         logic [26:0] pa;
@@ -774,6 +873,64 @@ module tb_host;
   // ==========================================================================
   task automatic settle(input int cycles);
     repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Ring space is set through the consumer index, which bypasses the
+  // commands. The producer is read only before a stall, because a read
+  // queued behind a waiting commit would not be answered.
+  logic [31:0] stall_producer = '0;
+
+  task automatic read_producer();
+    reg_read(R_RING_PRODUCER);
+    while (up_reads.size() == 0) @(posedge core_clk);
+    stall_producer = up_reads[0][31:0];
+    expect_read(R_RING_PRODUCER, stall_producer);
+  endtask
+
+  task automatic stall_posting();
+    read_producer();
+    reg_write(R_RING_CONSUMER, stall_producer - 32'd65536);
+    settle(100);
+  endtask
+
+  task automatic resume_posting();
+    reg_write(R_RING_CONSUMER, stall_producer);
+    settle(100);
+  endtask
+
+  // table events until the event queue is full, nine with its output register
+  int queue_fill = 0;
+
+  task automatic fill_event_queue();
+    queue_fill = 0;
+    for (int i = 0; i < 12 && !dut.u_host.ev_full; i++) begin
+      int t;
+      ev_valid[0]  <= 1'b1;
+      ev_code[0]   <= EV_ECC_DOUBLE;
+      ev_info[0]   <= 16'(i);
+      ev_detail[0] <= '0;
+      @(posedge core_clk);
+      t = 0;
+      while (ev_valid[0] && t < 1000) begin
+        @(posedge core_clk);
+        t++;
+      end
+      if (ev_valid[0]) fail("table event not taken into the event queue");
+      queue_fill++;
+      settle(2);
+    end
+    if (!dut.u_host.ev_full) fail($sformatf("event queue not full after %0d events", queue_fill));
+  endtask
+
+  task automatic wait_completions(input int count);
+    int t;
+    t = 0;
+    while (up_completions.size() < count && t < 20000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    if (up_completions.size() < count)
+      fail($sformatf("%0d completions upstream, expected %0d", up_completions.size(), count));
   endtask
 
   task automatic expect_read(input logic [15:0] addr, input logic [31:0] value);
@@ -911,6 +1068,74 @@ module tb_host;
     return c;
   endfunction
 
+
+  // ==========================================================================
+  // Stream recovery helpers
+  // ==========================================================================
+  `define WAIT_FOR(what, limit, cond) \
+    begin \
+      int t; \
+      t = 0; \
+      while (!(cond) && t < (limit)) begin @(posedge core_clk); t++; end \
+      if (!(cond)) fail({"time-out waiting for ", what}); \
+    end
+
+  function automatic bit same_completion(input logic [255:0] rec, input completion_t c);
+    return rec[255:224] == {REC_COMPLETION, c.port, c.status, 6'b0, c.write_id} && rec[191:160] == {8'b0, c.key}
+           && rec[159:96] == c.va && rec[95:64] == c.length && rec[63:32] == c.placed;
+  endfunction
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk) core_rst <= 1'b1;
+    sequence_restart = 1'b1;
+    repeat (20) @(posedge core_clk);
+    core_rst <= 1'b0;
+  endtask
+
+  // four EV_CORE_RESET events in port order, port events of the bench's
+  // port_up setting allowed in between
+  task automatic expect_core_notices();
+    int seen;
+    int t;
+    seen = 0;
+    t    = 0;
+    while (seen < 4 && t < 40000) begin
+      if (up_events.size() != 0) begin
+        logic [255:0] rec;
+        rec = up_events.pop_front();
+        if (rec[247:240] == EV_CORE_RESET) begin
+          if (rec[251:248] != 4'(seen)) fail($sformatf("EV_CORE_RESET of port %0d out of order", rec[251:248]));
+          seen++;
+        end else if (rec[247:240] != EV_PORT_UP && rec[247:240] != EV_PORT_LOST) begin
+          fail($sformatf("event %08x after a core reset", rec[255:224]));
+        end
+      end else begin
+        @(posedge core_clk);
+        t++;
+      end
+    end
+    if (seen != 4) fail($sformatf("%0d EV_CORE_RESET events after a core reset", seen));
+  endtask
+
+  task automatic expect_bridge_notice();
+    `WAIT_FOR("EV_BRIDGE_RESET", 40000, up_events.size() != 0)
+    if (up_events.size() != 0) begin
+      logic [255:0] rec;
+      rec = up_events.pop_front();
+      if (rec[255:240] != {REC_EVENT, 4'h6, EV_BRIDGE_RESET})
+        fail($sformatf("event %08x, expected EV_BRIDGE_RESET", rec[255:224]));
+      else if (rec[191:160] != {24'b0, bridge_number})
+        fail($sformatf("EV_BRIDGE_RESET names reset %0d, the last filler %0d", rec[191:160], bridge_number));
+    end
+  endtask
+
+  task automatic check_stripes(input logic [26:0] base, input int count);
+    if (up_drain_pa.size() != count) fail($sformatf("%0d stripes drained, expected %0d", up_drain_pa.size(), count));
+    for (int i = 0; i < up_drain_pa.size() && i < count; i++)
+      if (up_drain_pa[i] != base + 27'(256 * i))
+        fail($sformatf("stripe %0d at %07x, expected %07x", i, up_drain_pa[i], base + 27'(256 * i)));
+  endtask
+
   // ==========================================================================
   // Test sequence
   // ==========================================================================
@@ -925,6 +1150,24 @@ module tb_host;
     if (faulty("bus_ro")) force dut.u_host.read_only = 1'b0;
     if (faulty("turn")) force dut.u_bridge.may_read = 1'b1;
     if (faulty("turn_starve")) force dut.u_bridge.sent = 10'd0;
+    if (faulty("hunt")) force dut.u_bridge.hunting = 1'b0;
+    if (faulty("marker")) force dut.u_bridge.mark_count = 7'(MARKER_RUN - 1);
+    if (faulty("rec_drop")) force dut.u_bridge.u_rec.wr_drop = 1'b0;
+    if (faulty("sdram_drop")) begin
+      force dut.u_bridge.g_drain[0].u_fifo.wr_drop = 1'b0;
+      force dut.u_bridge.g_drain[1].u_fifo.wr_drop = 1'b0;
+    end
+    // A force on the skip flag changes the clean run as well under this
+    // simulator, so the skip fault forces the first-word test instead.
+    if (faulty("skip")) force dut.u_bridge.drain_first = 2'b11;
+    if (faulty("purge")) force dut.u_bridge.purging = 1'b0;
+    if (faulty("guard")) force dut.u_host.drain_guard = '1;
+    if (faulty("notice")) force dut.u_host.notice_count = 16'd0;
+    if (faulty("filler")) force dut.u_bridge.record_marker_end = 1'b0;
+    if (faulty("stripe_filler")) force dut.u_bridge.stripe_marker_end = 1'b0;
+    if (faulty("number")) force dut.u_bridge.reset_number = 8'd1;
+    if (faulty("notice_number")) force dut.u_host.notice_number = 8'd0;
+    if (faulty("notice_wait")) force dut.u_host.commands_done = 1'b1;
     chip.jitter = 3;
     chip.short_txe = faulty("txe");
 
@@ -934,6 +1177,8 @@ module tb_host;
     @(posedge sdram_clk)  sdram_rst  <= 1'b0;
     settle(20);
     chip.armed = 1'b1;
+    `WAIT_FOR("the power-up marker run", 40000, fillers != 0);
+    sync3();
 
     // ------------------------------------------------------------------------
     $display("case: reset notice and register access");
@@ -945,7 +1190,7 @@ module tb_host;
     reg_read(R_WALK_LIMIT);
     reg_read(R_RING_BASE);
     expect_read(R_ID, 32'h4154_4252);
-    expect_read(R_VERSION, 32'h0000_0001);
+    expect_read(R_VERSION, 32'h0001_0000);
     expect_read(R_CONTROL, 32'h0);
     expect_read(R_BACKLOG_LIMIT, {16'b0, DEFAULT_BACKLOG});
     expect_read(R_WALK_LIMIT, {28'b0, DEFAULT_WALK_LIMIT});
@@ -983,17 +1228,19 @@ module tb_host;
     port_up <= 4'b0001;
     settle(10);
     if (up_events.size() != 0) fail("EV_PORT_LOST posted before the engine's count");
+    if (loss_hold != 4'b0100) fail($sformatf("port hold %b before the loss of port 2 is queued", loss_hold));
     loss_info[2]  <= {4'h4, 8'd3};
     loss_valid[2] <= 1'b1;
     expect_event(4'h2, EV_PORT_LOST, 16'h4, ev);
     if (ev[191:160] != 32'd3) fail($sformatf("EV_PORT_LOST counts %0d writes, expected 3", ev[191:160]));
     loss_valid[2] <= 1'b0;
+    if (loss_hold != 4'h0) fail($sformatf("port hold %b once the loss of port 2 is out", loss_hold));
 
     for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 13; k++) reg_read(R_PORT_BASE + 16'(32 * p + k));
+      for (int k = 0; k < 14; k++) reg_read(R_PORT_BASE + 16'(32 * p + k));
     for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 13; k++)
-        expect_read(R_PORT_BASE + 16'(32 * p + k), k < 12 ? counter_value(p, k) : 32'h0);
+      for (int k = 0; k < 14; k++)
+        expect_read(R_PORT_BASE + 16'(32 * p + k), k <= 12 ? counter_value(p, k) : 32'h0);
     for (int p = 0; p < 4; p++) expect_event(4'h6, EV_BAD_COMMAND, 16'd2, ev);
     reg_read(R_ECC_CORRECTED);
     reg_read(R_ECC_DOUBLE);
@@ -1426,6 +1673,434 @@ module tb_host;
       engine_drain_first[1] = 1'b0;
       region_writes.delete();
       sweep_index.delete();
+    end
+
+    // ------------------------------------------------------------------------
+    // Posting stalls on a full ring. A lost port stays held down until its
+    // EV_PORT_LOST is queued, an up event stays due until queued, and an
+    // aborted record that had left the engine before the loss goes out
+    // ahead of the loss event.
+    $display("case: port losses while posting stalls");
+    begin
+      logic [31:0] seq_lost;
+      logic [31:0] seq_up;
+      logic [31:0] seq_of [int];
+
+      read_producer();
+      resume_posting();
+      port_up <= 4'b1011;
+      expect_event(4'h1, EV_PORT_UP, 16'h0, ev);
+      expect_event(4'h3, EV_PORT_UP, 16'h0, ev);
+      if (faulty("loss_hold")) force dut.u_host.loss_hold = 4'h0;
+      if (faulty("up_pending")) force dut.u_host.up_pending = 4'h0;
+      if (faulty("early_abort")) force dut.u_host.early_abort = 4'h0;
+
+      // port 3: an aborted record at the engine output when the loss comes
+      stall_posting();
+      engine_queue[0].push_back(make_completion(0, 310, ST_OK));
+      settle(20);
+      engine_queue[3].push_back(make_completion(3, 311, ST_ABORTED));
+      fill_event_queue();
+      port_up[3] <= 1'b0;
+      settle(5);
+      loss_info[3]  <= {4'h2, 8'd2};
+      loss_valid[3] <= 1'b1;
+      engine_queue[3].push_back(make_completion(3, 312, ST_ABORTED));
+      engine_queue[3].push_back(make_completion(3, 313, ST_ABORTED));
+      settle(300);
+      if (loss_hold != 4'b1000) fail($sformatf("port hold %b while the loss of port 3 waits, expected 1000", loss_hold));
+      if (up_events.size() != 0 || up_completions.size() != 0) fail("records posted into a full ring");
+      resume_posting();
+      for (int i = 0; i < queue_fill; i++) expect_event(4'h4, EV_ECC_DOUBLE, 16'(i), ev);
+      expect_event(4'h3, EV_PORT_LOST, 16'h2, ev);
+      seq_lost = ev[223:192];
+      if (ev[191:160] != 32'd2) fail($sformatf("EV_PORT_LOST of port 3 counts %0d writes, expected 2", ev[191:160]));
+      wait_completions(4);
+      for (int i = 0; i < up_completions.size(); i++)
+        seq_of[int'(up_completions[i][239:224])] = up_completions[i][223:192];
+      if (!seq_of.exists(311) || !seq_of.exists(312) || seq_of[311] > seq_lost || seq_of[312] < seq_lost)
+        fail("the aborted record that left the engine before the loss is not the one ahead of EV_PORT_LOST");
+      check_completions(4, 20000);
+      settle(20);
+      if (loss_hold != 4'h0) fail("port 3 still held once its loss and aborted records are out");
+      port_up[3]    <= 1'b1;
+      loss_valid[3] <= 1'b0;
+      expect_event(4'h3, EV_PORT_UP, 16'h0, ev);
+
+      // port 1: lost with the queue full, up again, and lost again before
+      // its up event is queued
+      stall_posting();
+      fill_event_queue();
+      port_up[1] <= 1'b0;
+      settle(5);
+      loss_info[1]  <= {4'h1, 8'd0};
+      loss_valid[1] <= 1'b1;
+      settle(300);
+      if (loss_hold != 4'b0010) fail($sformatf("port hold %b while the loss of port 1 waits, expected 0010", loss_hold));
+      resume_posting();
+      for (int i = 0; i < queue_fill; i++) expect_event(4'h4, EV_ECC_DOUBLE, 16'(i), ev);
+      expect_event(4'h1, EV_PORT_LOST, 16'h1, ev);
+      if (ev[191:160] != 32'd0) fail("EV_PORT_LOST of port 1 counts a write, expected none");
+      settle(20);
+      if (loss_hold != 4'h0) fail("port 1 still held once its loss is out");
+
+      stall_posting();
+      fill_event_queue();
+      port_up[1]    <= 1'b1;
+      loss_valid[1] <= 1'b0;
+      settle(5);
+      engine_queue[1].push_back(make_completion(1, 320, ST_ABORTED));
+      settle(100);
+      port_up[1] <= 1'b0;
+      settle(5);
+      loss_info[1]  <= {4'h4, 8'd1};
+      loss_valid[1] <= 1'b1;
+      engine_queue[1].push_back(make_completion(1, 321, ST_ABORTED));
+      settle(300);
+      if (accepted.size() != 0) fail("aborted record of port 1 taken before its EV_PORT_UP was queued");
+      resume_posting();
+      for (int i = 0; i < queue_fill; i++) expect_event(4'h4, EV_ECC_DOUBLE, 16'(i), ev);
+      expect_event(4'h1, EV_PORT_UP, 16'h0, ev);
+      seq_up = ev[223:192];
+      expect_event(4'h1, EV_PORT_LOST, 16'h4, ev);
+      seq_lost = ev[223:192];
+      if (ev[191:160] != 32'd1) fail($sformatf("EV_PORT_LOST of port 1 counts %0d writes, expected 1", ev[191:160]));
+      wait_completions(2);
+      seq_of.delete();
+      for (int i = 0; i < up_completions.size(); i++)
+        seq_of[int'(up_completions[i][239:224])] = up_completions[i][223:192];
+      if (!seq_of.exists(320) || !seq_of.exists(321) || seq_of[320] < seq_up || seq_of[320] > seq_lost
+          || seq_of[321] < seq_lost)
+        fail("port 1 records out of order around its up and lost events");
+      check_completions(2, 20000);
+      port_up[1]    <= 1'b1;
+      loss_valid[1] <= 1'b0;
+      expect_event(4'h1, EV_PORT_UP, 16'h0, ev);
+
+      // A commit waits at its quiesce step for the loss of port 3 and its
+      // aborted record, which wait for ring space.
+      stall_posting();
+      ack_after_seq.delete();
+      port_up[3] <= 1'b0;
+      settle(5);
+      loss_info[3]  <= {4'h8, 8'd1};
+      loss_valid[3] <= 1'b1;
+      engine_queue[3].push_back(make_completion(3, 330, ST_ABORTED));
+      region.valid = 1'b1;
+      stage(region);
+      reg_write(R_DESC_COMMIT, {16'h0777, 4'b0, 12'h00A});
+      settle(3000);
+      if (!quiesce_req || quiesce_ack != 4'hF) fail("commit not waiting at its quiesce step with every engine answered");
+      if (up_acks.size() != 0) fail("commit acknowledged while the loss of port 3 waits");
+      resume_posting();
+      expect_event(4'h3, EV_PORT_LOST, 16'h8, ev);
+      seq_lost = ev[223:192];
+      expect_ack(HC_REG_WRITE, {R_DESC_COMMIT, 16'h0777}, 40000);
+      wait_completions(1);
+      if (up_completions.size() != 0 && up_completions[0][223:192] < seq_lost)
+        fail("aborted record of port 3 ahead of its EV_PORT_LOST");
+      if (ack_after_seq.size() != 1 || ack_after_seq[0] <= up_completions[0][223:192])
+        fail("commit acknowledged before the aborted record of the lost port");
+      check_completions(1, 20000);
+      region_writes.delete();
+      sweep_index.delete();
+      port_up[3]    <= 1'b1;
+      loss_valid[3] <= 1'b0;
+      expect_event(4'h3, EV_PORT_UP, 16'h0, ev);
+
+      // ports 1 and 3 down again with nothing aborted, as before the case
+      release dut.u_host.loss_hold;
+      release dut.u_host.up_pending;
+      release dut.u_host.early_abort;
+      port_up <= 4'b0001;
+      settle(5);
+      loss_info[1]  <= '0;
+      loss_info[3]  <= '0;
+      loss_valid[1] <= 1'b1;
+      loss_valid[3] <= 1'b1;
+      expect_event(4'h1, EV_PORT_LOST, 16'h0, ev);
+      expect_event(4'h3, EV_PORT_LOST, 16'h0, ev);
+      loss_valid <= 4'h0;
+    end
+
+
+    // ------------------------------------------------------------------------
+    // Stream recovery. The ring is off from here, so records wait out a
+    // bridge reset in the host unit and none goes to the ring.
+    $display("case: sync commands");
+    reg_write(R_RING_BASE, 32'h0);
+    send({SYNC_PREFIX, 8'h77});
+    send({HC_SYNC, 24'h123456});
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd1, ev);
+    if (ev[191:160] != {HC_SYNC, 24'h123456}) fail("a code 0x06 word other than the sync command not reported");
+    expect_no_upstream(500);
+    accepted.delete();
+    accept_cycle.delete();
+    up_completions.delete();
+
+    // ------------------------------------------------------------------------
+    // Nothing else is sent, so the host gets the held record only from the
+    // filler behind it.
+    $display("case: records ending in the marker value");
+    begin
+      int fillers_before;
+      fillers_before = fillers;
+      reg_write(R_DESC_STAGE0, STREAM_MARKER);
+      reg_read(R_DESC_STAGE0);
+      expect_read(R_DESC_STAGE0, STREAM_MARKER);
+      mem[pa_key(27'h070_0000 + 27'd248)] = {STREAM_MARKER, 32'h0000_1234};
+      up_drain_pa.delete();
+      up_drain_words.delete();
+      drain(27'h070_0000, 32'd256);
+      `WAIT_FOR("a stripe ending in the marker value", 40000, up_drain_pa.size() != 0);
+      if (up_drain_words.size() != 0 && up_drain_words[up_drain_words.size() - 1] != STREAM_MARKER)
+        fail("the stripe does not end in the marker value");
+      if (fillers != fillers_before + 2)
+        fail($sformatf("%0d fillers for two records ending in the marker value", fillers - fillers_before));
+      up_drain_pa.delete();
+      up_drain_words.delete();
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: core reset with a record on the pins and another half written");
+    begin
+      int sent_before;
+      int partial;
+      int runs;
+      chip.jitter = 0;
+      chip.pause  = 1'b1;
+      runs        = marker_runs.size();
+      for (int i = 0; i < 100; i++) engine_queue[i % 4].push_back(make_completion(i % 4, 200 + i, ST_OK));
+      `WAIT_FOR("a full record FIFO", 40000, dut.u_bridge.rec_full);
+      chip.pause = 1'b0;
+      `WAIT_FOR("a completion partly at the host", 40000, record.size() >= 3 && record[0][31:28] == REC_COMPLETION);
+      chip.pause = 1'b1;
+      `WAIT_FOR("the host unit stopped inside a record", 40000, dut.u_bridge.rec_full && dut.u_host.emit_index != 3'd0);
+      partial = record.size();
+      sent_before = up_completions.size();
+      $display("  %0d words of a completion at the host, %0d completions before it", partial, sent_before);
+      core_reset_pulse();
+      for (int p = 0; p < 4; p++) engine_queue[p].delete();
+      chip.pause = 1'b0;
+      settle(20000);
+      if (record.size() != 0) fail($sformatf("a record left unfinished at the host with %0d words", record.size()));
+      if (up_completions.size() <= sent_before + 1)
+        fail("no completion that had crossed before the core reset was sent after it");
+      if (up_completions.size() > accepted.size())
+        fail($sformatf("%0d completions upstream, %0d accepted", up_completions.size(), accepted.size()));
+      for (int i = 0; i < up_completions.size() && i < accepted.size(); i++)
+        if (!same_completion(up_completions[i], accepted[i]))
+          fail($sformatf("completion %0d after the core reset is not the one accepted in its place", i));
+      $display("  %0d of %0d accepted completions sent, the rest lost with the core reset",
+               up_completions.size(), accepted.size());
+      expect_core_notices();
+      if (marker_runs.size() != runs || marker_run != 0) fail("markers sent after a core reset");
+      settle(2000);
+      up_events.delete();
+      up_completions.delete();
+      accepted.delete();
+      accept_cycle.delete();
+      chip.jitter = 3;
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: bridge reset cuts a record and a command");
+    begin
+      int runs;
+      int void_before;
+      bit cut;
+      int from;
+      sync3();
+      for (int i = 0; i < 5; i++) reg_read(R_ID);
+      for (int i = 0; i < 5; i++) expect_read(R_ID, 32'h4154_4252);
+      runs        = marker_runs.size();
+      void_before = voided;
+      for (int i = 0; i < 60; i++) engine_queue[i % 4].push_back(make_completion(i % 4, 400 + i, ST_OK));
+
+      // the first word of a register write is read, the second waits in the chip
+      send({HC_REG_WRITE, 8'h00, R_CONTROL});
+      `WAIT_FOR("the card to read the first word", 20000, chip.h2c.size() == 0);
+      settle(10);
+      `WAIT_FOR("a completion partly at the host", 40000, record.size() >= 2 && record[0][31:28] == REC_COMPLETION);
+      cut = record.size() != 0;
+      bridge_rst   <= 1'b1;
+      sequence_gap  = 1'b1;
+      send({HC_REG_READ, 8'h00, R_ID});
+      repeat (50) @(posedge bridge_clk);
+      bridge_rst <= 1'b0;
+      `WAIT_FOR("the marker run", 40000, marker_runs.size() > runs);
+      sync3();
+      expect_event(4'h6, EV_BRIDGE_RESET, 16'd5, ev);
+      if (ev[191:160] != {24'b0, bridge_number})
+        fail($sformatf("EV_BRIDGE_RESET names reset %0d, the last filler %0d", ev[191:160], bridge_number));
+      if (voided != void_before + (cut ? 1 : 0))
+        fail($sformatf("%0d records voided after a reset that %s a record", voided - void_before, cut ? "cut" : "did not cut"));
+      settle(2000);
+      if (up_reads.size() != 0) fail("the rest of a cut command was executed as a command");
+      reg_read(R_CONTROL);
+      expect_read(R_CONTROL, 32'h0);
+      `WAIT_FOR("every completion", 40000, engine_queue[0].size() + engine_queue[1].size()
+                                          + engine_queue[2].size() + engine_queue[3].size() == 0);
+      settle(5000);
+      from = 0;
+      for (int i = 0; i < up_completions.size(); i++) begin
+        while (from < accepted.size() && !same_completion(up_completions[i], accepted[from])) from++;
+        if (from == accepted.size()) fail($sformatf("completion %0d upstream was never accepted or out of order", i));
+        from++;
+      end
+      $display("  %0d record cut by the reset, %0d of %0d completions upstream", cut,
+               up_completions.size(), accepted.size());
+      up_completions.delete();
+      accepted.delete();
+      accept_cycle.delete();
+      sequence_gap = 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Sync commands and a read sent for the previous reset are still in the
+    // chip at the release, as from a host that had not yet seen the run.
+    $display("case: stale sync commands after a bridge reset");
+    begin
+      int runs;
+      logic [7:0] old;
+      runs = marker_runs.size();
+      old  = bridge_number;
+      up_reads.delete();
+      bridge_rst <= 1'b1;
+      repeat (50) @(posedge bridge_clk);
+      sync3();
+      reg_read(R_ID);
+      bridge_rst <= 1'b0;
+      `WAIT_FOR("the marker run", 40000, marker_runs.size() > runs);
+      if (bridge_number == old) fail("the filler after the run names the previous reset");
+      settle(500);
+      sync3();
+      expect_bridge_notice();
+      settle(2000);
+      if (up_reads.size() != 0) fail("a command behind sync commands of the previous reset was executed");
+      up_reads.delete();
+    end
+
+    // ------------------------------------------------------------------------
+    // The second reset falls after the hunt of the first has ended, while
+    // its EV_BRIDGE_RESET cannot leave. The host sees one filler per reset
+    // that reached it and answers each.
+    $display("case: two bridge resets, the first notice lost");
+    begin
+      int runs;
+      runs = marker_runs.size();
+      bridge_rst <= 1'b1;
+      repeat (50) @(posedge bridge_clk);
+      bridge_rst <= 1'b0;
+      `WAIT_FOR("the first marker run", 40000, marker_runs.size() > runs);
+      chip.pause = 1'b1;
+      sync3();
+      `WAIT_FOR("the sync commands of the first reset", 40000, dut.u_bridge.sync_run == 2'd3);
+      settle(200);
+      runs = marker_runs.size();
+      bridge_rst   <= 1'b1;
+      sequence_gap  = 1'b1;
+      repeat (50) @(posedge bridge_clk);
+      bridge_rst <= 1'b0;
+      chip.pause = 1'b0;
+      `WAIT_FOR("the second marker run", 40000, marker_runs.size() > runs);
+      sync3();
+      expect_bridge_notice();
+      settle(2000);
+      if (up_events.size() != 0) fail($sformatf("%0d events after the notice of the second reset", up_events.size()));
+      up_events.delete();
+      sequence_gap = 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: answer of a command taken before a bridge reset");
+    begin
+      int runs;
+      runs     = marker_runs.size();
+      bus_hold = 3000;
+      up_reads.delete();
+      reg_read(R_ECC_CORRECTED);
+      `WAIT_FOR("the read on the register bus", 20000, bus_req.valid);
+      bridge_rst <= 1'b1;
+      repeat (50) @(posedge bridge_clk);
+      bridge_rst <= 1'b0;
+      `WAIT_FOR("the marker run", 40000, marker_runs.size() > runs);
+      sync3();
+      `WAIT_FOR("EV_BRIDGE_RESET", 40000, up_events.size() != 0);
+      if (up_reads.size() == 0) fail("EV_BRIDGE_RESET ahead of the answer of a command taken before the reset");
+      expect_bridge_notice();
+      bus_hold = -1;
+      up_reads.delete();
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: SDRAM reset cuts a stripe");
+    begin
+      int cut_before;
+      cut_before = stripes_cut;
+      up_drain_pa.delete();
+      drain(27'h020_0000, 32'd16 * 256);
+      `WAIT_FOR("a stripe under way", 40000, drain_word[0] >= 10 || drain_word[1] >= 10);
+      @(posedge sdram_clk) sdram_rst <= 1'b1;
+      repeat (20) @(posedge sdram_clk);
+      sdram_rst <= 1'b0;
+      `WAIT_FOR("16 stripes", 100000, up_drain_pa.size() >= 16);
+      if (stripes_cut == cut_before) fail("no stripe was cut by the SDRAM reset");
+      check_stripes(27'h020_0000, 16);
+    end
+
+    // ------------------------------------------------------------------------
+    // The channels are slowed so that stripes of the lost drain keep arriving
+    // well after the release, and the release falls inside a stripe.
+    $display("case: bridge reset in a drain");
+    begin
+      int runs;
+      drain_gap = 600;
+      up_drain_pa.delete();
+      runs = marker_runs.size();
+      drain(27'h030_0000, 32'd32 * 256);
+      `WAIT_FOR("two stripes", 100000, up_drain_pa.size() >= 2);
+      bridge_rst   <= 1'b1;
+      sequence_gap  = 1'b1;
+      repeat (30) @(posedge bridge_clk);
+      `WAIT_FOR("a stripe under way", 100000, (drain_word[0] >= 10 && drain_word[0] < 50)
+                                             || (drain_word[1] >= 10 && drain_word[1] < 50));
+      bridge_rst <= 1'b0;
+      `WAIT_FOR("the marker run", 40000, marker_runs.size() > runs);
+      sync3();
+      expect_bridge_notice();
+      sequence_gap = 1'b0;
+      up_drain_pa.delete();
+      drain(27'h040_0000, 32'd8 * 256);
+      `WAIT_FOR("8 stripes", 200000, up_drain_pa.size() >= 8);
+      settle(2000);
+      check_stripes(27'h040_0000, 8);
+      drain_gap = 0;
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: core reset in a drain");
+    begin
+      int runs;
+      drain_gap = 600;
+      up_drain_pa.delete();
+      runs = marker_runs.size();
+      drain(27'h050_0000, 32'd32 * 256);
+      `WAIT_FOR("a drain record partly at the host", 200000, up_drain_pa.size() >= 2 && record.size() >= 20
+                                                           && record[0][31:28] == REC_DRAIN);
+      core_reset_pulse();
+      `WAIT_FOR("the drain record on the pins", 20000, record.size() == 0);
+      expect_core_notices();
+      settle(30000);
+      if (up_drain_pa.size() > 3) fail($sformatf("%0d stripes of a drain cut by a core reset arrived", up_drain_pa.size()));
+      up_drain_pa.delete();
+      drain(27'h060_0000, 32'd8 * 256);
+      `WAIT_FOR("8 stripes", 200000, up_drain_pa.size() >= 8);
+      settle(2000);
+      check_stripes(27'h060_0000, 8);
+      if (marker_runs.size() != runs) fail("markers sent after a core reset");
+      drain_gap = 0;
+      up_events.delete();
     end
 
     // ------------------------------------------------------------------------

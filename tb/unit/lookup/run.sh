@@ -21,7 +21,7 @@ declare -A sources=(
 declare -A plants=(
   [secded]="plant_single plant_double"
   [region_table]="plant=data plant=ecc plant=rate plant=scrub plant=count plant=event plant=race"
-  [xlate_cache]="plant=hit plant=walk plant=fault plant=prefetch plant=void plant=sweep plant=scrub plant=double plant=race plant=order plant=count"
+  [xlate_cache]="plant=hit plant=walk plant=fault plant=prefetch plant=rule plant=void plant=epoch plant=sweep plant=scrub plant=double plant=race plant=order plant=count"
 )
 
 # Each mutant is a sed expression on one file, and the bench must fail on it.
@@ -30,7 +30,10 @@ declare -A mutants=(
 rtl/core/region_table.sv|s/ \&\& !(wr_en \&\& wr_index == scrub_index);/;/"
   [xlate_cache]="rtl/core/xlate_cache.sv|s/!stage_written\[ACT\] \&\& !write_hit\[ACT\];/1'b1;/
 rtl/core/walker.sv|s/        active_void <= 1'b1;/        active_void <= 1'b0;/
-rtl/core/walker.sv|s/resp_q\[read_channel\].tag == read_tag/1'b1/"
+rtl/core/walker.sv|s/resp_q\[read_channel\].tag == read_tag/1'b1/
+rtl/core/xlate_cache.sv|s/(act_port \&\& act_hit \&\& !act_voided/(act_port \&\& !act_double \&\& !act_voided/
+rtl/core/xlate_cache.sv|s/(!act_hit \&\& !act_double \&\& !act_voided \&\& !stage_collided\[ACT\])/(1'b1)/
+rtl/core/xlate_cache.sv|s/(sweep_start || slot_epoch\[p\] != sweep_epoch)/sweep_start/"
 )
 
 benches=${*:-secded region_table xlate_cache}
@@ -75,6 +78,7 @@ for bench in $benches; do
 
   # mutants
   n=0
+  launched=()
   while IFS='|' read -r file expr; do
     [ -z "$file" ] && continue
     n=$((n + 1))
@@ -87,11 +91,20 @@ for bench in $benches; do
       continue
     fi
     mutated=${files/$file/$copy/$(basename "$file")}
-    iverilog -g2012 -o "$copy/sim.vvp" $mutated >"$copy/build.log" 2>&1 \
-      || { echo "run: $bench mutant $n does not build"; fail=1; continue; }
-    vvp -n "$copy/sim.vvp" >"$copy/sim.log" 2>&1
-    verdict "$copy/sim.log" FAIL "$bench mutant $n"
+    rm -f "$copy/built" "$copy/sim.log"
+    # mutants run side by side, since each is a long Icarus run
+    ( iverilog -g2012 -o "$copy/sim.vvp" $mutated >"$copy/build.log" 2>&1 && touch "$copy/built" \
+        && vvp -n "$copy/sim.vvp" >"$copy/sim.log" 2>&1 ) &
+    launched+=("$n")
   done <<<"${mutants[$bench]:-}"
+  wait
+  for k in "${launched[@]}"; do
+    copy=$out/$bench.mutant$k
+    if [ ! -f "$copy/built" ]; then
+      echo "run: $bench mutant $k does not build"; fail=1; continue
+    fi
+    verdict "$copy/sim.log" FAIL "$bench mutant $k"
+  done
 done
 
 exit $fail

@@ -17,6 +17,7 @@ module xlate_cache_tb;
   logic [PORTS-1:0][17:0] xl_rpn = '0;
   logic [PORTS-1:0][15:0] xl_root = '0;
   logic [PORTS-1:0]       xl_next_inside = '0;
+  logic [PORTS-1:0]       xl_epoch = '0;
   logic [PORTS-1:0]       xl_gnt;
   logic [PORTS-1:0]       xl_valid;
   logic [PORTS-1:0][1:0]  xl_status;
@@ -42,6 +43,7 @@ module xlate_cache_tb;
 
   logic                   sweep_busy;
   logic [11:0]            sweep_index;
+  logic                   sweep_epoch;
 
   xlate_cache dut (.*);
 
@@ -207,6 +209,7 @@ module xlate_cache_tb;
   // Port driver
   // ==========================================================================
   int gnt_while_busy = 0;
+  bit hold_epoch [PORTS] = '{0, 0, 0, 0};
   int response_count [PORTS];
   int request_count  [PORTS];
 
@@ -228,6 +231,7 @@ module xlate_cache_tb;
     xl_rpn[port]         = 18'(rpn);
     xl_root[port]        = 16'(root);
     xl_next_inside[port] = next_inside;
+    if (!hold_epoch[port]) xl_epoch[port] = sweep_epoch;
     do @(posedge clk); while (!xl_gnt[port]);
     @(negedge clk);
     xl_req[port] = 1'b0;
@@ -396,6 +400,18 @@ module xlate_cache_tb;
     check(walks == count_before + 2, "prefetch past the end not walked");
     check(!valid_at(cache_index(12'(REGION_C), 18'd4)), "invalid prefetch filled");
 
+    // prefetch rule: a faulting walk offers nothing, and a hit whose next
+    // page is cached walks nothing
+    count_before = walks;
+    expect_translation(3, REGION_C, 1, 10, ROOT_C, 1, "rule_fault");
+    repeat (3 * latency + 20) @(posedge clk);
+    check(walks == count_before + 1, $sformatf("fault offered a prefetch, %0d walks",
+                                               walks - count_before));
+    expect_translation(2, REGION_B, 1, 20, ROOT_B, 1, "rule_cached");
+    repeat (3 * latency + 20) @(posedge clk);
+    check(walks == count_before + 1 + (spoil("rule") ? 1 : 0),
+          $sformatf("cached next page walked, %0d walks", walks - count_before));
+
     // a demand miss on the page being prefetched waits for that walk
     latency = 200;
     count_before = walks;
@@ -475,6 +491,30 @@ module xlate_cache_tb;
     check(peek(cache_index(12'(REGION_A), 18'd30)) != entry_word(REGION_A, 1, 30, 1030),
           "old translation filled by the voided walk");
     expect_translation(2, REGION_A, 1, 30, ROOT_A, 0, "void");
+
+    // ------------------------------------------------------------------------
+    // commit_at_region_check: lookups checked before a sweep and granted
+    // after its start are voided in the swept region only
+    // ------------------------------------------------------------------------
+    count_before = walks;
+    hold_epoch[1] = 1;
+    hold_epoch[3] = 1;
+    xl_epoch[1]   = sweep_epoch;
+    xl_epoch[3]   = sweep_epoch;
+    invalidate(0, REGION_A);
+    fork
+      translate(1, REGION_A, 1, 33, ROOT_A, 1, status, ppn);
+      expect_translation(3, REGION_B, 1, 33, ROOT_B, 0, "epoch_other");
+    join
+    hold_epoch[1] = 0;
+    hold_epoch[3] = 0;
+    check(status == 2'd3 && !spoil("epoch"), $sformatf("lookup checked before the sweep answered %0d", status));
+    wait_sweep();
+    settle();
+    check(walks == count_before + 1, $sformatf("%0d walks around the voided lookup", walks - count_before));
+    check(!valid_at(cache_index(12'(REGION_A), 18'd33)) && !valid_at(cache_index(12'(REGION_A), 18'd34)),
+          "voided lookup filled the cache");
+    expect_translation(1, REGION_A, 1, 33, ROOT_A, 0, "epoch_retry");
 
     // ------------------------------------------------------------------------
     // single-bit error: corrected, counted and scrubbed

@@ -80,6 +80,11 @@ module tb_placement;
   logic                   quiesce_req = 1'b0;
   logic                   quiesce_ack [NP];
   logic                   miss_stall [NP];
+  logic [6:0]             firsts_waiting [NP];
+  logic                   desc_pending [NP];
+  logic                   loss_valid [NP];
+  logic [7:0]             loss_count [NP];
+  logic                   flushed [NP];
 
   localparam int MISS_CYCLES = 20;
 
@@ -99,7 +104,7 @@ module tb_placement;
       .desc_valid     (desc_valid[p]),
       .desc           (desc[p]),
       .desc_pop       (desc_pop[p]),
-      .desc_pending   (1'b0),
+      .desc_pending   (desc_pending[p]),
       .buf_rd         (buf_rd[p]),
       .buf_addr       (buf_addr[p]),
       .buf_data       (buf_data[p]),
@@ -108,6 +113,10 @@ module tb_placement;
       .write_closed   (write_closed[p]),
       .stray_packet   (stray_packet[p]),
       .port_lost      (port_lost[p]),
+      .firsts_waiting (firsts_waiting[p]),
+      .loss_valid     (loss_valid[p]),
+      .loss_count     (loss_count[p]),
+      .flushed        (flushed[p]),
       .rgn_req        (rgn_req[p]),
       .rgn_index      (rgn_index[p]),
       .rgn_gnt        (rgn_gnt[p]),
@@ -471,7 +480,10 @@ module tb_placement;
         q           = requests[p].pop_front();
         if (q.op == MARK_LOST || q.op == MARK_RESUME) begin
           model_lost(p, '{opcode: q.op, default: '0}, 1'b1);
-          if (q.op == MARK_RESUME) hold_at[p] = stim_desc[p].size();
+          if (q.op == MARK_RESUME) begin
+            hold_at[p]     = stim_desc[p].size();
+            resume_cpls[p] = exp_cpl[p].size();
+          end
           continue;
         end
         base        = pay_total[p];
@@ -537,6 +549,18 @@ module tb_placement;
   int          hold_at [NP];       // descriptors loaded before the port comes back
   int          loaded [NP];
   bit          resumed [NP];
+  int          resume_cpls [NP];   // completions due before the port comes back
+  bit          lost_done = 1'b0;
+  int          flushed_for = 0;
+  longint      ack_hold = 0;       // fences of the lost port answered from this cycle on
+  bit          loss_on = 1'b0;
+  bit          loss_was_valid = 1'b0;
+  int          loss_aborts = 0;
+  int          loss_reported = -1;
+  int          loss_reports = 0;
+  int          losses_checked = 0;
+  int          sync_id = -1;       // write closed by SYNC just before the loss
+  bit          sync_in_loss = 1'b0;
   longint      lost_from = -1;
   longint      lost_until = -1;
   int          lost_port = 1;
@@ -586,6 +610,8 @@ module tb_placement;
   bit       q_answered     [NP];
   bit       q_late         [NP];
   bit       q_lost_at_rise [NP];
+  int       q_lost_wait    [NP];
+  int       q_lost_answers = 0;
   bit       q_lost_seen    [NP];
   bit       q_busy         [NP];
   int       q_need         [NP];
@@ -644,6 +670,35 @@ module tb_placement;
 
     cycle++;
     if (!rst) begin
+      // ---------------------------------------------------------- loss report
+      // The engine counts from the edge at which it first sees the loss, and
+      // every ST_ABORTED completion taken from then until the port comes
+      // back must be in its count.
+      if (lost_from >= 0) begin
+        if (port_lost[lost_port] && !loss_on) begin
+          loss_on     = 1'b1;
+          loss_aborts = 0;
+        end
+        if (loss_valid[lost_port] && !loss_was_valid) begin
+          loss_reports++;
+          loss_reported = int'(loss_count[lost_port]);
+          if (!loss_on) fail("loss reported while the port is up");
+        end
+        loss_was_valid = loss_valid[lost_port];
+        if (flushed[lost_port] && (cpl_count[lost_port] < resume_cpls[lost_port] || dq[lost_port].size() != 0))
+          fail($sformatf("port %0d flushed with %0d completions and %0d descriptors outstanding", lost_port,
+                         resume_cpls[lost_port] - cpl_count[lost_port], dq[lost_port].size()));
+        if (loss_on && !port_lost[lost_port]) begin
+          loss_on = 1'b0;
+          losses_checked++;
+          $display("loss of port %0d: %0d writes reported aborted, %0d aborted completions followed",
+                   lost_port, loss_reported, loss_aborts);
+          if (loss_aborts != loss_reported)
+            fail($sformatf("port %0d reports %0d writes aborted, %0d aborted completions followed the loss",
+                           lost_port, loss_reported, loss_aborts));
+        end
+      end
+
       // -------------------------------------------------------------- quiesce
       // The engines see a request first at the edge after it is driven, so
       // the packets held then are those popped before that edge.
@@ -685,12 +740,22 @@ module tb_placement;
                                  p, q_need[p] - words_taken[p]));
                 if (q_busy[p] && !q_lost_seen[p]) q_busy_waits++;
                 if (q_final || p == idle_port) q_idle_answers++;
+                if (port_lost[p]) q_lost_answers++;
+                if (port_lost[p] && cpl_count[p] < resume_cpls[p])
+                  fail($sformatf("lost port %0d answers the quiesce request with %0d of its completions not taken",
+                                 p, resume_cpls[p] - cpl_count[p]));
               end
-              if (!q_answered[p] && !q_late[p] && cycle - q_rise > 4
-                  && (q_lost_at_rise[p] || q_final || p == idle_port)) begin
+              if (!q_answered[p] && !q_late[p] && cycle - q_rise > 4 && !port_lost[p]
+                  && (q_final || p == idle_port)) begin
                 q_late[p] = 1'b1;
-                fail($sformatf("port %0d, %s, does not answer the quiesce request within 4 cycles",
-                               p, q_lost_at_rise[p] ? "lost" : "idle"));
+                fail($sformatf("port %0d, idle, does not answer the quiesce request within 4 cycles", p));
+              end
+
+              // a lost port answers once it has flushed
+              q_lost_wait[p] = (!q_answered[p] && port_lost[p] && flushed[p]) ? q_lost_wait[p] + 1 : 0;
+              if (!q_answered[p] && !q_late[p] && q_lost_wait[p] > 4) begin
+                q_late[p] = 1'b1;
+                fail($sformatf("lost port %0d does not answer the quiesce request within 4 cycles of its flush", p));
               end
               all_answered &= q_answered[p];
             end
@@ -766,6 +831,18 @@ module tb_placement;
         end
         desc_valid[p] <= dq[p].size() != 0;
         if (dq[p].size() != 0) desc[p] <= dq[p][0];
+
+        // first packets the engine flushes after a loss: those in the FIFO,
+        // and those still to be committed before the port comes back
+        begin
+          automatic int firsts = 0;
+          foreach (dq[p][i]) firsts += int'(op_is_first(dq[p][i].opcode));
+          if (hold_at[p] >= 0 && !resumed[p])
+            for (int i = 0; i < stim_desc[p].size() && loaded[p] + i < hold_at[p]; i++)
+              firsts += int'(op_is_first(stim_desc[p][i].opcode));
+          firsts_waiting[p] <= 7'(firsts);
+          desc_pending[p]   <= hold_at[p] >= 0 && !resumed[p] && loaded[p] < hold_at[p];
+        end
 
         // ------------------------------------------------------- region table
         if (rgn_req[p] && rgn_gnt[p]) begin
@@ -875,6 +952,10 @@ module tb_placement;
         if (cpl_valid[p] && cpl_ready[p]) begin
           last_progress = cycle;
           cpl_count[p]++;
+          if (loss_on && p == lost_port && cpl[p].status == ST_ABORTED) begin
+            loss_aborts++;
+            if (int'(cpl[p].write_id) == sync_id) sync_in_loss = 1'b1;
+          end
           if (exp_cpl[p].size() == 0) begin
             fail($sformatf("port %0d posts an unexpected completion", p));
           end else begin
@@ -912,8 +993,12 @@ module tb_placement;
 
       // ------------------------------------------------------------ port lost
       if (lost_from >= 0) begin
-        port_lost[lost_port] <= cycle >= lost_from && cycle < lost_until;
-        if (cycle >= lost_until && dq[lost_port].size() == 0) resumed[lost_port] = 1'b1;
+        // The port comes back only once the engine has flushed, as the link
+        // monitor lets it, and some cycles later, as the hold crosses to it.
+        flushed_for = flushed[lost_port] ? flushed_for + 1 : 0;
+        if (cycle >= lost_until && flushed_for >= 8) lost_done = 1'b1;
+        port_lost[lost_port] <= cycle >= lost_from && !lost_done;
+        if (lost_done && dq[lost_port].size() == 0) resumed[lost_port] = 1'b1;
       end
 
       for (int i = 0; i < NP; i++) begin
@@ -964,6 +1049,7 @@ module tb_placement;
           if (c.kind == CMD_FENCE) begin
             ack_t a;
             a.due = cycle + longint'($urandom_range(ack_max, 1));
+            if (c.tag[7:5] == 3'(lost_port) && a.due < ack_hold) a.due = ack_hold;
             if (a.due <= last_due[ch]) a.due = last_due[ch] + 1;
             last_due[ch] = a.due;
             a.tag = c.tag;
@@ -1203,6 +1289,48 @@ module tb_placement;
     end
   endtask
 
+  // A write of the lost port is closed by a SYNC packet before the loss and
+  // its fences are answered only after it, so its completion is still in
+  // the engine when the loss comes and must be counted.
+  task automatic case_lost_sync();
+    logic [63:0] v;
+    regions_basic();
+    miss_lat   = 3000;
+    lost_from  = 1500;
+    lost_until = 1500 + 3000 + 2000;
+    ack_hold   = lost_from + 40;
+    q_next     = lost_from + 100;
+    for (int p = 0; p < NP; p++) begin
+      if (p == lost_port) begin
+        v = fresh_va(16 + p, 0, 3000);
+        add_packet(p, OP_FIRST, 600, key(16 + p), v, 3000, 1200);
+        sync_id      = 600;
+        next_sync[p] = 1'b1;
+        add_write(p, key(16 + p), fresh_va(16 + p, 2, 300), 300, 1440);
+
+        // a write that waits on a slow walk when the loss comes
+        v = fresh_va(16 + p, 0, 5000);
+        v = ((v + 64'd4095) & ~64'd4095) + 64'h800;
+        va_next[16 + p] = v + 64'd5064;
+        pmiss[page_key(16 + p, int'(18'(v[29:12] - rtab[16 + p].base[29:12])))] = 1'b1;
+        add_packet(p, OP_FIRST, 601, key(16 + p), v, 5000, 1440);
+        add_packet(p, MARK_LOST, 0, 0, 0, 0, 0);
+        for (int k = 1; k * 1440 < 5000; k++)
+          add_packet(p, (k + 1) * 1440 >= 5000 ? OP_LAST : OP_MIDDLE, 601, key(16 + p),
+                     v + 64'(k * 1440), 5000, (k + 1) * 1440 >= 5000 ? 5000 - k * 1440 : 1440);
+        for (int i = 0; i < 4; i++) begin
+          int len = 1 + int'($urandom % 2000);
+          add_write(p, key(16 + p), fresh_va(16 + p, int'($urandom % 8), len), len, 1440);
+        end
+        add_packet(p, MARK_RESUME, 0, 0, 0, 0, 0);
+      end
+      for (int i = 0; i < 8; i++) begin
+        int len = 1 + int'($urandom % 3000);
+        add_write(p, key(16 + p), fresh_va(16 + p, int'($urandom % 8), len), len, 1440);
+      end
+    end
+  endtask
+
   // retries from the pipeline and from voided walks, and revokes that they report
   task automatic case_retry();
     logic [63:0] v;
@@ -1297,6 +1425,8 @@ module tb_placement;
       hold_at[p]    = -1;
       port_lost[p]  = 1'b0;
       desc_valid[p] = 1'b0;
+      desc_pending[p] = 1'b0;
+      firsts_waiting[p] = '0;
       rgn_valid[p]  = 1'b0;
       xl_valid[p]   = 1'b0;
       rgn_gnt[p]    = 1'b0;
@@ -1322,6 +1452,7 @@ module tb_placement;
       "lost":     case_lost();
       "retry":    case_retry();
       "quiesce":  case_quiesce();
+      "lost_sync": case_lost_sync();
       default: begin
         $display("ERROR: unknown case %s", case_name);
         $finish;
@@ -1375,6 +1506,12 @@ module tb_placement;
       fail($sformatf("only %0d quiesce answers waited for a held packet", q_busy_waits));
     if (case_name == "quiesce" && q_idle_answers < 3)
       fail($sformatf("only %0d quiesce answers from an idle engine", q_idle_answers));
+    if (lost_from >= 0 && (losses_checked != 1 || loss_reports != 1))
+      fail($sformatf("%0d losses ended and %0d reported, expected one", losses_checked, loss_reports));
+    if (lost_from >= 0 && q_lost_answers == 0)
+      fail("no quiesce request was answered by the lost port");
+    if (case_name == "lost_sync" && !sync_in_loss)
+      fail($sformatf("write %0d, closed by SYNC, left the engine before the loss", sync_id));
     if (case_name == "retry" && (retries < 4 * NP || revokes != NP))
       fail($sformatf("%0d retries and %0d revokes answered", retries, revokes));
     for (int ch = 0; ch < 2; ch++)
@@ -1382,8 +1519,8 @@ module tb_placement;
 
     $display("case %s: %0d cycles, %0d channel words, %0d cycles with a full completion list, fences acknowledged first by channel 0 %0d and channel 1 %0d times",
              case_name, cycle, words_seen, list_full_cycles, ack_first[0], ack_first[1]);
-    $display("case %s: %0d quiesce requests, %0d answers after a held packet, %0d idle answers, longest %0d cycles, %0d retries, %0d revokes, miss stalls %0d %0d %0d %0d",
-             case_name, q_requests, q_busy_waits, q_idle_answers, q_longest, retries, revokes,
+    $display("case %s: %0d quiesce requests, %0d answers after a held packet, %0d idle answers, %0d from a lost port, longest %0d cycles, %0d retries, %0d revokes, miss stalls %0d %0d %0d %0d",
+             case_name, q_requests, q_busy_waits, q_idle_answers, q_lost_answers, q_longest, retries, revokes,
              stalls_seen[0], stalls_seen[1], stalls_seen[2], stalls_seen[3]);
     if (errors == 0) $display("PASS %s", case_name);
     else             $display("FAIL %s (%0d errors)", case_name, errors);

@@ -39,6 +39,8 @@ module tb_stats;
   logic [3:0]       port_lost = '0;
   logic [3:0]       miss_stall = '0;
   logic [3:0][8:0][31:0] rx_counters;
+  logic [3:0]       loss_valid = '0;
+  logic [3:0][11:0] loss_info = '0;
   logic [15:0]      rgn_corrected, rgn_double, xl_corrected, xl_double;
   logic [31:0]      walk_count;
 
@@ -50,6 +52,8 @@ module tb_stats;
       .port_lost    (port_lost[p]),
       .miss_stall   (miss_stall[p]),
       .rx_counters  (rx_counters[p]),
+      .loss_valid   (loss_valid[p]),
+      .loss_info    (loss_info[p]),
       .req          (req),
       .resp         (resp[p])
     );
@@ -93,9 +97,14 @@ module tb_stats;
     end
   end
 
+  // loss state as the bench expects it
+  logic [3:0] m_cause [4];
+  int         m_aborted [4];
+
   // counter k of port p as the bench expects it, from rx_counters or its own counts
   function automatic logic [31:0] expected(input int p, input int k);
     case (k)
+      12:      return {12'b0, m_cause[p], 16'(m_aborted[p])};
       7:       return completions[p];
       8:       return losses[p];
       9:       return miss_stalls[p] + (faulty("pulse") && p == 3 ? 32'd1 : 32'd0);
@@ -145,6 +154,49 @@ module tb_stats;
   endfunction
 
   // ==========================================================================
+  // Loss state
+  // ==========================================================================
+  function automatic void model_loss(input int p, input logic [3:0] cause, input int count);
+    m_cause[p]   = faulty("loss_or") && p == 1 ? cause : m_cause[p] | cause;
+    m_aborted[p] = m_aborted[p] + count;
+    if (m_aborted[p] > 65535) m_aborted[p] = faulty("loss_saturate") ? m_aborted[p] - 65536 : 65535;
+  endfunction
+
+  function automatic void model_clear(input int p, input logic [31:0] value);
+    if (faulty("loss_ack")) return;
+    m_cause[p]   = m_cause[p] & ~value[19:16];
+    m_aborted[p] = m_aborted[p] > int'(value[15:0]) ? m_aborted[p] - int'(value[15:0]) : 0;
+  endfunction
+
+  // loss_valid rises for one loss and falls again, as the engine's does
+  task automatic lose(input int p, input logic [3:0] cause, input int count);
+    @(negedge clk);
+    loss_info[p]  = {cause, 8'(count)};
+    loss_valid[p] = 1'b1;
+    repeat ($urandom_range(6, 2)) @(negedge clk);
+    loss_valid[p] = 1'b0;
+    loss_info[p]  = 12'($urandom);
+    repeat (2) @(negedge clk);
+    model_loss(p, cause, count);
+  endtask
+
+  task automatic write_loss_state(input int p, input logic [31:0] value);
+    int seen;
+    @(negedge clk);
+    seen = answers_seen;
+    req  = '{valid: 1'b1, write: 1'b1, addr: port_addr(p, 12), data: value};
+    @(negedge clk);
+    req = '{valid: 1'b0, write: 1'($urandom), addr: 16'($urandom), data: $urandom};
+    repeat (4) @(negedge clk);
+    if (answers_seen != seen + 1) fail($sformatf("write of port %0d loss state: %0d answers", p, answers_seen - seen));
+    model_clear(p, value);
+  endtask
+
+  task automatic check_loss_states();
+    for (int p = 0; p < 4; p++) expect_read(port_addr(p, 12), expected(p, 12));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -155,6 +207,8 @@ module tb_stats;
       completions[p] = '0;
       losses[p]      = '0;
       miss_stalls[p] = '0;
+      m_cause[p]     = '0;
+      m_aborted[p]   = 0;
       for (int d = 0; d < 4; d++) completions_before[p][d] = '0;
       for (int k = 0; k < 9; k++) rx_counters[p][k] = $urandom;
     end
@@ -175,7 +229,7 @@ module tb_stats;
     $display("case: every counter address answers its counter");
     for (int p = 0; p < 4; p++) begin
       for (int k = 7; k < 10; k++) expect_read(port_addr(p, k), 32'h0);
-      for (int k = 0; k < 12; k++) expect_read(port_addr(p, k), expected(p, k));
+      for (int k = 0; k < 13; k++) expect_read(port_addr(p, k), expected(p, k));
     end
     if (faulty("ecc")) rgn_corrected = 16'h1356;
     expect_read(R_ECC_CORRECTED, 32'h8ACE_1357);
@@ -213,7 +267,7 @@ module tb_stats;
     pulsing = 1'b0;
     repeat (4) @(posedge clk);
     for (int k = 0; k < 9; k++) rx_counters[1][k] = $urandom;
-    for (int k = 0; k < 12; k++) expect_read(port_addr(1, k), expected(1, k));
+    for (int k = 0; k < 13; k++) expect_read(port_addr(1, k), expected(1, k));
 
     // ------------------------------------------------------------------------
     $display("case: no answer for other addresses");
@@ -233,16 +287,16 @@ module tb_stats;
       check($sformatf("%0d reads of other addresses, %0d answers", others.size(), answered), answered == 0);
     end
 
-    // Offsets 0x0C to 0x1F of a port block hold no register, so no target
+    // Offsets 0x0D to 0x1F of a port block hold no register, so no target
     // may answer them.
-    // The planted fault starts the sweep at 0x0B, which is mapped.
+    // The planted fault starts the sweep at 0x0C, which is mapped.
     if (case_name == "unmapped_offsets" || faulty("unmapped")) begin
       int answered;
       int reads;
       answered = 0;
       reads    = 0;
       for (int p = 0; p < 4; p++)
-        for (int k = faulty("unmapped") ? 11 : 12; k < 32; k++) begin
+        for (int k = faulty("unmapped") ? 12 : 13; k < 32; k++) begin
           logic [31:0] value;
           int          answers;
           access(port_addr(p, k), value, answers);
@@ -250,6 +304,78 @@ module tb_stats;
           reads++;
         end
       check($sformatf("%0d reads of unmapped port offsets, %0d answers", reads, answered), answered == 0);
+    end
+
+    // ------------------------------------------------------------------------
+    $display("case: loss state collects losses and is acknowledged by writing back");
+    check_loss_states();
+    lose(1, 4'h4, 3);
+    lose(2, 4'h1, 0);
+    lose(1, 4'h8, 33);
+    lose(3, 4'h2, 255);
+    check_loss_states();
+    begin
+      logic [31:0] value;
+      int          answers;
+
+      // a loss between the read and the write stays
+      access(port_addr(1, 12), value, answers);
+      lose(1, 4'h1, 7);
+      write_loss_state(1, value);
+      check("port 1 keeps the loss counted after its read", expected(1, 12) == {12'b0, 4'h1, 16'd7});
+      check_loss_states();
+      access(port_addr(3, 12), value, answers);
+      write_loss_state(3, value);
+      check("port 3 reads zero once acknowledged", expected(3, 12) == 32'h0);
+    end
+
+    // A loss added in the cycle of a write that takes off more than the
+    // count held. Taking off first leaves the new loss whole.
+    begin
+      bit both;
+      lose(0, 4'h2, 2);
+      @(negedge clk);
+      loss_info[0]  = {4'h4, 8'd3};
+      loss_valid[0] = 1'b1;
+      @(negedge clk);
+      req = '{valid: 1'b1, write: 1'b1, addr: port_addr(0, 12), data: {12'b0, 4'h6, 16'd5}};
+      #1 both = g_port[0].u_stats.loss_add && g_port[0].u_stats.loss_write;
+      @(negedge clk);
+      req = '0;
+      loss_valid[0] = 1'b0;
+      repeat (4) @(negedge clk);
+      check("write and loss met in one cycle", both);
+      if (faulty("loss_race")) begin
+        model_loss(0, 4'h4, 3);
+        model_clear(0, {12'b0, 4'h6, 16'd5});
+      end else begin
+        model_clear(0, {12'b0, 4'h6, 16'd5});
+        model_loss(0, 4'h4, 3);
+      end
+      check_loss_states();
+    end
+
+    // the count stops at 0xFFFF, and a larger write clears it
+    for (int n = 0; n < 258; n++) lose(2, 4'h0, 255);
+    check_loss_states();
+    check("port 2 loss count stopped at 0xFFFF", m_aborted[2] == 65535 || faulty("loss_saturate"));
+    write_loss_state(2, {12'b0, 4'hF, 16'hFFFF});
+    lose(2, 4'h8, 1);
+    check_loss_states();
+
+    // writes to the counters are not answered
+    begin
+      int seen;
+      seen = answers_seen;
+      for (int k = 0; k < 32; k++) begin
+        if (k == 12) continue;
+        @(negedge clk);
+        req = '{valid: 1'b1, write: 1'b1, addr: port_addr(1, k), data: $urandom};
+        @(negedge clk);
+        req = '0;
+        repeat (3) @(negedge clk);
+      end
+      check($sformatf("31 writes to other port offsets, %0d answers", answers_seen - seen), answers_seen == seen);
     end
 
     // ------------------------------------------------------------------------
@@ -264,6 +390,8 @@ module tb_stats;
       completions[p] = '0;
       losses[p]      = '0;
       miss_stalls[p] = '0;
+      m_cause[p]     = '0;
+      m_aborted[p]   = 0;
     end
 
     // the first read is sampled in the first cycle out of reset
@@ -281,6 +409,7 @@ module tb_stats;
     repeat (4) @(posedge clk);
     for (int p = 0; p < 4; p++)
       for (int k = 7; k < 10; k++) expect_read(port_addr(p, k), expected(p, k));
+    check_loss_states();
 
     if (errors == 0) $display("PASS tb_stats");
     else             $display("FAIL tb_stats: %0d errors", errors);

@@ -39,7 +39,7 @@ run() {
   "$out/$1/sim" "${@:2}" > "$log" 2>&1
   local verdict
   verdict=$(grep -E "^(PASS|FAIL)" "$log" | tail -1)
-  grep -E "^(random|fence|priority|drain|refresh|streams|reset|host|verified):" "$log" | sed "s/^/  /"
+  grep -E "^(random|fence|priority|drain|refresh|streams|reset|host|stripe|verified):" "$log" | sed "s/^/  /"
   if [ "$expect" = good ] && [[ "$verdict" == PASS* ]]; then echo "ok    $name: $verdict"; return 0; fi
   if [ "$expect" = bad ] && [[ "$verdict" == FAIL* ]]; then
     echo "ok    $name: caught ($(grep -m1 -E "ERROR" "$log" | sed 's/^[0-9]* //' | cut -c1-90))"; return 0
@@ -63,14 +63,26 @@ if [ "${1:-}" = faults ]; then
   run nobarrier   bad main +test=priority +inject=nobarrier || status=1
   run early_fence bad main +test=fence +inject=early_fence || status=1
   run early_lane  bad main +test=host +inject=early_lane || status=1
-  run hazard      bad main +test=priority +inject=hazard || status=1
+  run nobreak     bad main +test=stripe +inject=nobreak || status=1
+  # walker reads held by the order rule of page-table writes, as before
+  mkdir -p "$out/hazard.src"
+  sed "s/check_pending = check_cmd.kind == CMD_WRITE/check_pending = 1'b1/" \
+    "$root/rtl/sdram/sdram_channel.sv" > "$out/hazard.src/sdram_channel.sv"
+  if cmp -s "$root/rtl/sdram/sdram_channel.sv" "$out/hazard.src/sdram_channel.sv"; then
+    echo "WRONG hazard: the change to the channel matched nothing"; status=1
+  else
+    kept=("${sources[@]}")
+    sources=("${sources[@]/#$root\/rtl\/sdram\/sdram_channel.sv/$out/hazard.src/sdram_channel.sv}")
+    build hazard && run hazard bad hazard +test=priority || status=1
+    sources=("${kept[@]}")
+  fi
   run short_runs  bad main +test=streams +run_words=1 || status=1
   run norewind    bad main +test=reset +inject=norewind || status=1
   exit $status
 fi
 
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(random fence priority drain refresh streams reset inject host)
+[ ${#tests[@]} -eq 0 ] && tests=(random fence priority drain refresh streams reset inject host stripe)
 build main || exit 1
 for t in "${tests[@]}"; do
   run "$t" good main +test="$t" +seed=1 || status=1

@@ -207,6 +207,7 @@ module tb_sdram_channel;
     int       version;
   } lane_write_t;
   lane_write_t lane_writes [$];
+  int          lane_version [waddr_t];    // version after the last lane write
   lane_write_t host_fence_writes [int][$];
   logic [7:0]  lane_order [$];
   bit          lane_check = 1'b0;
@@ -248,6 +249,7 @@ module tb_sdram_channel;
         lw.addr    = c.addr;
         lw.version = version(waddr(c.addr));
         lane_writes.push_back(lw);
+        lane_version[waddr(c.addr)] = lw.version;
       end else if (c.kind == CMD_FENCE) begin
         host_fence_writes[c.tag] = lane_writes;
         lane_writes.delete();
@@ -256,9 +258,12 @@ module tb_sdram_channel;
         fence_sent[c.tag] = $realtime;
         lane_order.push_back(c.tag);
       end else begin
+        // A walker read sees every earlier lane write and every write in the
+        // array, but may overtake writes still in the main queue.
         read_t r;
         r.w     = waddr(c.addr);
-        r.first = version(r.w);
+        r.first = array_version(c.addr);
+        if (lane_version.exists(r.w) && lane_version[r.w] > r.first) r.first = lane_version[r.w];
         r.sent  = $realtime;
         reads[c.tag] = r;
         read_done[c.tag] = 0;
@@ -389,6 +394,8 @@ module tb_sdram_channel;
   always @(posedge sdram_clk) begin
     if (dut.u_engine.state == 4'd8 && dut.u_engine.col_last)
       check(dut.u_engine.col_go, "last column waiting on its gate");
+    if (dut.u_engine.word_break)
+      check(dut.u_engine.state == 4'd8 && dut.u_engine.col_go, "stripe word boundary without its column");
   end
 
   always @(posedge sdram_clk) begin
@@ -562,6 +569,7 @@ module tb_sdram_channel;
       "reset":    test_reset();
       "inject":   test_inject();
       "host":     test_host();
+      "stripe":   test_stripe();
       default:    check(0, {"unknown test ", test});
     endcase
     core_cycles(200);

@@ -35,8 +35,10 @@
       end else begin
         prio_q.push_back(read_cmd(table_words[$urandom % table_words.size()]));
       end
+      // Fences and reads share 8-bit tags, so the channel's queue is kept
+      // short enough that no tag comes round while its command is queued.
       if ($urandom % 4 == 0) core_cycles($urandom % 8);
-      while (main_q.size() > 48 || prio_q.size() > 6) core_cycles(1);
+      while (main_q.size() > 48 || prio_q.size() > 6 || dut.write_level > 200) core_cycles(1);
     end
     wait_idle(2ms);
     fence_and_wait(100us);
@@ -88,12 +90,13 @@
   endtask
 
   // ==========================================================================
-  // Walker reads overtake a long write queue, and wait for a write to their word
+  // Walker reads overtake a long write queue, page-table writes follow it
   // ==========================================================================
   task automatic test_priority();
-    realtime worst;
-    int      level_min;
+    realtime   worst;
+    int        level_min;
     chan_cmd_t w;
+    sd_addr_t  pt;
 
     if (inject == "nobarrier") force dut.check_pending = 1'b0;
 
@@ -105,35 +108,30 @@
       main_q.push_back(write_cmd(make_addr(0, (i % 64) * 7 + 1, i % 256), random64(), 8'hFF));
     while (dut.write_level < 400) core_cycles(1);
 
+    // each read is of a word that a queued write will change
     worst = 0.0;
     level_min = 1000;
     for (int i = 0; i < 20; i++) begin
-      sd_addr_t a;
       int seen_count;
-      a = (inject == "hazard") ? make_addr(0, ((300 + i * 7) % 64) * 7 + 1, (300 + i * 7) % 256)
-                               : make_addr(1, 50, i);
       seen_count = read_latency.size();
-      read_and_wait(a, 100us);
+      read_and_wait(make_addr(0, ((300 + i * 7) % 64) * 7 + 1, (300 + i * 7) % 256), 100us);
       if (read_latency.size() > seen_count && read_latency[seen_count] > worst) worst = read_latency[seen_count];
       if (int'(dut.write_level) < level_min) level_min = int'(dut.write_level);
     end
     $display("priority: worst walker read latency %0.0f ns with at least %0d writes queued", worst, level_min);
     check(worst <= 1000.0, $sformatf("walker read latency %0.0f ns over 1000 ns", worst));
-    check(level_min >= 100, "write queue emptied seen_count the walker reads finished");
+    check(level_min >= 100, "write queue emptied before the walker reads finished");
 
-    // a write behind the queue, then a walker read of the same word
-    w = write_cmd(make_addr(1, 50, 5), 64'h0123_4567_89AB_CDEF, 8'hFF);
+    // a write behind the queue, then a page-table write of the same word
+    pt = make_addr(1, 50, 5);
+    w = write_cmd(pt, 64'h0123_4567_89AB_CDEF, 8'hFF);
     main_q.push_back(w);
     while (main_q.size() != 0 || main_valid) core_cycles(1);
-    begin
-      int seen_count;
-      seen_count = read_latency.size();
-      read_and_wait(make_addr(1, 50, 5), 200us);
-      check(latest(waddr(make_addr(1, 50, 5))) == 64'h0123_4567_89AB_CDEF, "reference lost the write");
-      if (read_latency.size() > seen_count)
-        $display("priority: read behind a queued write to its word took %0.0f ns", read_latency[seen_count]);
-    end
+    check(int'(dut.write_level) >= 100, "write queue emptied before the page-table write");
+    prio_q.push_back(write_cmd(pt, 64'hFEDC_BA98_7654_3210, 8'hFF));
     wait_idle(1ms);
+    check(array_word(pt) == 64'hFEDC_BA98_7654_3210,
+          $sformatf("page-table write overtaken by a queued write, word holds %h", array_word(pt)));
     verify_all();
   endtask
 
@@ -215,6 +213,57 @@
     check(alone_rate >= 300.0, $sformatf("drain alone %0.1f MB/s under 300", alone_rate));
     drainer_on = 0;
     wait_idle(1ms);
+  endtask
+
+  // ==========================================================================
+  // Walker reads interrupt drain stripes at a word boundary
+  // ==========================================================================
+  int stripe_breaks = 0;
+
+  always @(posedge sdram_clk) if (dut.u_engine.word_break && dut.u_engine.p_ok) stripe_breaks++;
+
+  task automatic test_stripe();
+    realtime  worst;
+    int       during;
+    int       stripes0;
+    sd_addr_t targets [$];
+
+    if (inject == "nobreak") force dut.u_engine.word_break = 1'b0;
+
+    // half the reads share the bank of the stripes, so a stripe resumes with a new activation
+    for (int i = 0; i < 40; i++) targets.push_back(make_addr(i % 2 ? 2 : 1, 400 + i, (i * 5) % 256));
+    foreach (targets[i]) main_q.push_back(write_cmd(targets[i], random64(), 8'hFF));
+    for (int s = 0; s < 16; s++)
+      for (int w = 0; w < 32; w++)
+        main_q.push_back(write_cmd(make_addr(2, 300 + s / 8, (s % 8) * 32 + w), random64(), 8'hFF));
+    fence_and_wait(200us);
+
+    drainer_on = 1;
+    fork
+      drainer();
+    join_none
+    #10us;
+
+    worst = 0.0;
+    during = 0;
+    stripes0 = stripes_done;
+    foreach (targets[i]) begin
+      int seen_count;
+      repeat (7 + (i * 11) % 60) @(posedge sdram_clk);
+      if (dut.u_engine.state == 4'd8 && dut.u_engine.cur_src == 2'd2) during++;
+      seen_count = read_latency.size();
+      read_and_wait(targets[i], 100us);
+      if (read_latency.size() > seen_count && read_latency[seen_count] > worst) worst = read_latency[seen_count];
+    end
+    drainer_on = 0;
+    wait_idle(1ms);
+
+    $display("stripe: worst walker read latency %0.0f ns, %0d of %0d reads sent in a stripe, %0d interrupts, %0d stripes",
+             worst, during, targets.size(), stripe_breaks, stripes_done - stripes0);
+    check(during >= targets.size() / 2, $sformatf("only %0d reads sent in a stripe", during));
+    // one-read bound of the walk time (437.5 ns) less the walker step (33.3 ns), which lies outside the channel
+    check(worst <= 404.0, $sformatf("walker read latency %0.0f ns during stripes over 404 ns", worst));
+    verify_all();
   endtask
 
   // ==========================================================================

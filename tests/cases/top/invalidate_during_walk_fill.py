@@ -7,8 +7,14 @@ from atbara_ref.outcomes import *
 from atbara_ref.races import RaceRegion
 
 ROUNDS = 6
-FIRST = 300                   # bridge cycles, host offset of the first round
-STEP = 25
+
+
+# The sweep is aimed 20 to 40 core cycles past the first miss, inside the
+# first walk of the round.
+def aim(outcomes, region, k):
+    return lambda: outcomes.fire(EV_FRAME, index=region.index, target=EV_MISS,
+                                 target_index=region.index, effect=EV_ACCEPT,
+                                 effect_index=region.index, offset=20 + 10 * (k % 3))
 
 
 def build(case):
@@ -25,7 +31,7 @@ def build(case):
     moved.register_alias()
     moved.prewrite(256)
     for k in range(ROUNDS):
-        moved.round_invalidate(k, FIRST + STEP * k)
+        moved.round_invalidate(k, aim(outcomes, moved, k))
 
     # A commit of the same index and tag on another table sweeps the same
     # way, but the old table stays valid, so a walk running at the sweep
@@ -39,7 +45,7 @@ def build(case):
     swapped.register_alias()
     swapped.prewrite(256)
     for k in range(ROUNDS):
-        swapped.round_commit(k, FIRST + STEP * k)
+        swapped.round_commit(k, aim(outcomes, swapped, k))
 
     outcomes.need("void_walk", ">=", 2)
     moved.dump()

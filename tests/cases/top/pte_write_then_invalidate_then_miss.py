@@ -7,7 +7,7 @@ from atbara_ref.outcomes import *
 from atbara_ref.races import RaceRegion
 
 ROUNDS = 10
-STEP = 60                     # bridge cycles added to the host offset per round
+STEP = 30                     # core cycles added to the aim per round
 
 
 def build(case):
@@ -22,10 +22,14 @@ def build(case):
     region.prewrite(256)
     outcomes.probe(LOG_SWEEPS | LOG_WALKS | LOG_PTE)
 
-    # The walk reads of the racing misses land on both sides of the host's
-    # write of their leaf entry as the offset grows.
+    # The first page-table write is aimed 0 to 270 core cycles past the
+    # first miss of the round, so the walk reads of the four misses land on
+    # both sides of the host's writes of their leaf entries.
     for k in range(ROUNDS):
-        region.round_invalidate(k, STEP * k, outcomes)
+        def aim(k=k):
+            outcomes.fire(EV_FRAME, index=region.index, target=EV_MISS, target_index=region.index,
+                          effect=EV_PTE, offset=STEP * k)
+        region.round_invalidate(k, aim, outcomes)
 
     outcomes.need("sweeps", ">=", ROUNDS)
     region.dump()

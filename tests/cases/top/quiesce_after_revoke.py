@@ -11,7 +11,7 @@ NEW = 701
 PAGES = 3                     # per port
 PACKETS = 8
 KEPT = 6                      # packets whose bytes the new region leaves alone
-CUT = 4000                    # bridge cycles from the old writes to the revoke
+CUT = 12                      # old packets received before the revoke
 
 
 def build(case):
@@ -44,11 +44,14 @@ def build(case):
         for ppn in pages[port]:
             case.free_page(ppn, "holds a write cut by a revoke, judged by the drains")
 
-    # After the acknowledgement every placed byte is in the pool and no old
-    # placement follows, so a drain returns exactly the bytes each completion
-    # reports.
-    case.delay(CUT)
+    # The revoke is sent when the twelfth old packet arrives, and old
+    # packets must arrive on both sides of its sweep start. After the
+    # acknowledgement every placed byte is in the pool and no old placement
+    # follows, so a drain returns exactly the bytes each completion reports.
+    outcomes.fire(EV_FRAME, index=OLD, count=CUT, effect=EV_ACCEPT, effect_index=OLD)
     case.revoke(OLD)
+    outcomes.need("before_effect", ">=", 1)
+    outcomes.need("after_effect", ">=", 1)
     for ppn in every:
         case.host([(HC_DRAIN << 24) | (ppn << 9), PAGE])
 

@@ -38,9 +38,10 @@ def build(case):
             case.write(port, key[port], base[port] + (SECOND + 2 * n) * PAGE + 0x300, 256)
     case.wait_idle()
 
-    # one walk, and a demand miss behind the other three ports' walks
-    outcomes.walk_bound_us = 0.90
-    outcomes.demand_wait_us = 4.49
+    # one walk, and a demand miss behind the other three ports' walks, as
+    # bounded in the specification, section 8.3
+    outcomes.walk_bound_us = 0.94
+    outcomes.demand_wait_us = 4.71
     for port in range(PORTS):
         for ppn in data_pages(port, 4):
             case.dump_page(ppn)

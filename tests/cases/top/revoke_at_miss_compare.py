@@ -6,9 +6,8 @@ from common import *
 from atbara_ref.outcomes import *
 from atbara_ref.races import RaceRegion
 
-ROUNDS = 30
-FIRST = 240                   # bridge cycles, host offset of the first round
-STEP = 2
+ROUNDS = 12
+OFFSETS = (0, -1, 1)          # core cycles from the aimed compare
 
 
 def build(case):
@@ -24,12 +23,17 @@ def build(case):
     region.prewrite(256)
     outcomes.probe(LOG_SWEEPS)
 
-    # The four misses of a round reach the tag compare within about 60 bridge
-    # cycles of each other, and the host offset steps through that window by
-    # two cycles a round, so some round accepts the revoke in the cycle of a
-    # compare.
+    # Each round aims the revoke's acceptance at the tag compare of the first
+    # to fourth frame's miss. The frame's header leads its compare by about
+    # 2.6 us, far more than the revoke's host path, and both are measured in
+    # the run, so the aim holds when either path gains stages. The first
+    # round has no measurement yet and cannot be expected to hit.
     for k in range(ROUNDS):
-        region.round_revoke(k, FIRST + STEP * k, outcomes)
+        def aim(k=k):
+            outcomes.fire(EV_FRAME, index=region.index, count=k % 4 + 1, target=EV_MISS,
+                          target_index=region.index, effect=EV_ACCEPT, effect_index=region.index,
+                          offset=OFFSETS[k // 4 % 3])
+        region.round_revoke(k, aim, outcomes)
 
     outcomes.need("compare_at_accept", ">=", 1)
     region.dump()

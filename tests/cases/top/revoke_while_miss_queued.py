@@ -7,8 +7,6 @@ from atbara_ref.outcomes import *
 from atbara_ref.races import RaceRegion
 
 ROUNDS = 8
-FIRST = 0                     # bridge cycles, host offset of the first round
-STEP = 60
 
 
 def build(case):
@@ -23,13 +21,18 @@ def build(case):
     region.prewrite(256)
     outcomes.probe(LOG_SWEEPS)
 
-    # Four ports miss together, so three of them wait in the walker's queue
-    # when the revoke's sweep starts. Each racing write is placed whole or
-    # refused with ST_BAD_KEY. The index comes back with the same tag on the
-    # other table, and a walk that ran after the revoke would have left a
-    # translation that the writes after it would hit.
+    # Four ports miss together, and the sweep is aimed just past the miss of
+    # the second, third or fourth frame, so the misses behind the first walk
+    # wait in the walker's queue when it starts. Each racing write is placed
+    # whole or refused with ST_BAD_KEY. The index comes back with the same
+    # tag on the other table, and a walk that ran after the revoke would have
+    # left a translation that the writes after it would hit.
     for k in range(ROUNDS):
-        region.round_revoke(k, FIRST + STEP * k, outcomes)
+        def aim(k=k):
+            outcomes.fire(EV_FRAME, index=region.index, count=4 - k % 3, target=EV_MISS,
+                          target_index=region.index, effect=EV_ACCEPT, effect_index=region.index,
+                          offset=4)
+        region.round_revoke(k, aim, outcomes)
 
     outcomes.need("void_queued", ">=", 1)
     region.dump()

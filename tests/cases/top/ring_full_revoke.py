@@ -64,14 +64,18 @@ def build(case):
         outcomes.wait_rnr(port, 1)
     outcomes.mark(1)
 
-    # revoke of port 0's region, then the consumer index behind it
+    # Revoke of port 0's region, then the consumer index once the revoke's
+    # sweep has started, so that the consumer write passes a revoke in
+    # progress.
     case.revoke(REGION, wait=False)
+    outcomes.fire(EV_ACCEPT, index=REGION)
     case.reg_write(R_RING_CONSUMER, RING_RECORDS)
     case.wait_acks()
     outcomes.mark(2)
     case.wait_idle()
     outcomes.status_order = [0]
     outcomes.need("sweeps", ">=", 1)
+    outcomes.need("consumer_in_command", ">=", 1)
 
     for port in range(PORTS):
         for ppn in data_pages(port, 3):

@@ -668,3 +668,58 @@ write burst count. Registering the burst's last word (run 18) was not
 placed to the end on the committed seed. Some seeds never leave the static
 placer's final legalisation (one or two of four in runs 12, 14, 16 and 18),
 so `pnr.sh` limits each seed to 80 minutes.
+
+## Hold with the clock tree's skew (run 19, netlist of commit dfa8b69 with uncommitted changes)
+
+Run 19 is the first run that writes the routed design of each seed, so
+`scripts/check_hold_skew.py` could add the skew of the global clock tree to
+the tool's hold figures. Its method and assumed allowances are in section 1.1
+of the clock plan. Seeds 1, 3 and 4 routed. Seed 2 was stopped by the
+80-minute limit in global placement (7,464 iterations). The worst slack per
+clock on seed 1, with the tool's own margin beside it, is listed below (ns).
+
+| clock | tool margin, no skew | worst slack with skew | skew of that path |
+|---|---|---|---|
+| bridge_clk | 0.316 | 0.090 | 0.451 |
+| rgmii0_rxc | 0.277 | 0.138 | 0.349 |
+| rgmii1_rxc | 0.277 | 0.087 | 0.379 |
+| rgmii2_rxc | 0.090 | 0.101 | 0.379 |
+| rgmii3_rxc | 0.277 | 0.037 | 0.429 |
+| sdram_clk | 0.306 | 0.162 | 0.379 |
+| tx_clk | 0.316 | 0.087 | 0.379 |
+| core_clk | 0.090 | not routed | |
+
+Seeds 3 and 4 give 0.044 to 0.283 ns, with rgmii3_rxc again the smallest.
+Every routed clock holds. The tool's margin is taken against the largest
+hold time of the device, while the check takes each input's own hold time,
+so the two columns do not differ by the skew alone.
+
+The check fails every seed, because core_clk was never routed:
+
+    Info:     promoting clock net core_clk to global network
+    ...
+    Info:     routing clock net $glbnet$sdram_clk using global 7
+    fail: clock core_clk was promoted to a global but the tool never routed it onto the global network
+    fail: clock core_clk has no routing in the routed design, so its registers have no clock (63375 endpoints not checked)
+
+nextpnr-ecp5 0.11.1 routes a clock with a block RAM clock pin only on
+globals 0 to 7, and it gives the other clocks the lowest free global as well.
+With nine clocks the eight ran out, and core_clk, last in the tool's order,
+was skipped with no warning. Its registers have no clock connection in the
+packed image, while `pnr_report.py` passes the seed, because the tool times a
+global net with zero delay whether it is routed or not. All 63 logs in the build folder that
+reached routing, back to run 1, list eight routed globals and never core_clk.
+The fix is to bring the design down to eight global clocks (section 1.1 of
+the clock plan). It has not been made or run.
+
+The check was first seen to fail on a small design of its own (the test
+inputs `holdskew_*` of `tests/cases/pnr`), where a register's capture clock
+passes four LUTs and a second DCC. The tool passes it:
+
+    Info: Clock to clock delay posedge rx_clk          -> posedge late_clk       : 0.72 ns
+
+and flags no hold violation, while the check reports a slack of -3.421 ns
+(data 0.852 ns, skew 4.041 ns). Not checked: paths between two edges of one
+clock (none in this design), the tool's earliest data arrival, which uses
+the maximum switch delays of each route, and every stage that the database
+does not cover, which rests on the assumed allowances.

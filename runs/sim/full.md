@@ -220,3 +220,75 @@ each failed on its own fault alone.
 - Every run used one set of receive clock offsets and one seed. The
   whole-pool file of the short cases (`pool.txt`, up to 600 MB here) is
   removed after each full-length run, since the scan above replaces it.
+
+## 6 Prefetch rule and walker reads (commit dfa8b69 with uncommitted changes)
+
+The walker took a prefetch from every lookup, where the specification
+(section 6.3) prefetches the next page only after a hit or a fill and only
+when that page is not cached. It now offers rpn + 1 after a hit or a demand
+fill, looks the page up in the cache and walks it only on a miss. In the same
+change the SDRAM channel stopped holding walker reads behind queued writes
+that share their row hash, which had made one walk of `recovery_walk_bound`
+take 1.100 µs (`doc/verification.rst`, section 2.5). Both cases were rerun
+here because the extra walks spend the walk budget that they depend on.
+
+Each case ran through `scripts/sim_full.sh -j 2 stride_sweep req4_walk_limit`
+on two exported trees, commit dfa8b69 as committed ("before") and the same
+commit with the uncommitted changes to `walker.sv`, `xlate_cache.sv` and
+`sdram_channel.sv` ("after"). Every check and bar passed in all four runs.
+The previous figures of section 2 were taken on commit 760e213, and most of
+their difference from "before" comes from the commits in between.
+
+```
+build/full/runs/stride_sweep: 58 bars, 12288 model words, 0 errors
+build/full/runs/req4_walk_limit: 7 bars, 12288 model words, 0 errors
+req4_walk_limit  port0_rate_share 1.00000  rnr 0 37 201 132  hit_latency_max_us 6.243
+```
+
+The figures of `req4_walk_limit` are listed below.
+
+| figure | 760e213 | dfa8b69, before | dfa8b69, after |
+|---|---|---|---|
+| port rate share, ports 0 to 3 | 1.000, 0.980, 0.824, 0.887 | 1.000, 0.967, 0.822, 0.883 | 1.000, 0.962, 0.816, 0.874 |
+| RNR, ports 0 to 3 | 0, 18, 191, 117 | 0, 32, 194, 122 | 0, 37, 201, 132 |
+| hit latency of port 0 | 5.89 µs | 6.46 µs | 6.24 µs |
+| channel efficiency | 0.826, 0.780 | 0.827, 0.783 | 0.825, 0.783 |
+| longest walk | not logged | 1.967 µs | 1.744 µs |
+
+The segments of `stride_sweep` are listed below, with the channel
+efficiencies and the port rate shares of each tree. The write share of
+channel 0 was 0.499 to 0.501 in every segment of both trees.
+
+| stride | efficiency, before | efficiency, after | rate share, before | rate share, after |
+|---|---|---|---|---|
+| 256 B | 0.924, 0.919 | 0.924, 0.918 | 0.999 to 1.004 | 0.999 to 1.004 |
+| 512 B | 0.918, 0.904 | 0.918, 0.904 | 1.000 to 1.001 | 1.000 to 1.001 |
+| 1 KB | 0.900, 0.877 | 0.898, 0.878 | 0.999 to 1.000 | 0.999 to 1.000 |
+| 2 KB | 0.865, 0.823 | 0.863, 0.822 | 1.001 | 1.001 |
+| 4 KB | 0.827, 0.782 | 0.822, 0.777 | 0.843 to 0.987 | 0.826 to 0.988 |
+| 8 KB | 0.825, 0.777 | 0.825, 0.773 | 0.645 to 0.920 | 0.645 to 0.822 |
+| 16 KB | 0.819, 0.775 | 0.821, 0.775 | 0.640 to 0.869 | 0.651 to 0.858 |
+| 32 KB | 0.827, 0.778 | 0.824, 0.772 | 0.630 to 0.871 | 0.640 to 0.843 |
+| 64 KB | 0.821, 0.780 | 0.820, 0.781 | 0.630 to 0.898 | 0.635 to 0.869 |
+
+Before the change the sweep answered 198, 41, 144 and 92 RNRs with a worst
+hit latency of 8.31 µs, and after it 195, 58, 145 and 83 with 9.26 µs (bar
+20 µs). The longest walk was 1.711 µs before and 1.667 µs after.
+
+Below 4 KB, where the bars apply, nothing moved by more than 0.002. From 8 KB
+on, the best port of each segment lost up to 0.10 of line rate and the worst
+gained about 0.01. Each write at those strides misses, and its fill now offers
+a next page that the stream skips. A likely cause is that these prefetches
+are now walked more often, where a candidate taken at the miss could be
+replaced by the next miss before its walk. The walk counts of these runs are
+not recorded, so this was not measured. In
+`req4_walk_limit` ports 1 to 3 lost up to 0.009 of line rate and answered 5
+to 10 more RNRs, while the hit latency of port 0 fell by 0.2 µs.
+
+The longest walks of both cases, 1.67 µs to 1.97 µs in all four runs, exceed
+the 0.94 µs of the specification (section 8.3). Both cases drain 100 MB/s,
+and the channel serves the priority lane only after a drain stripe read has
+ended instead of at the next word boundary (specification, section 6.4). The
+top-level case `walk_bound_during_drain` shows the same, and it fails. Only
+the two cases named above were rerun, and the other full-length cases were
+not.
