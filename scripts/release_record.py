@@ -28,6 +28,8 @@ BARS = {
     "bitstream": "the committed seed's routed design packs",
 }
 
+MODEL_LINE = r"^(\w+)\s+(pass|fail)\s+(\w+)\s+\d+ states"
+
 
 # ============================================================================
 # Log readers
@@ -122,14 +124,22 @@ def main():
                 figure = f"{total[-1]}% of lines"
                 met = met and float(total[-1]) >= 90.0
         elif name == "model":
-            verdicts = lines_of(text, r"PASS|FAIL|caught|missed")
-            figure = f"{len(verdicts)} verdict lines"
+            verdicts = re.findall(MODEL_LINE, text, re.M)
             if not verdicts:
                 errors.append("model: no verdict lines")
                 met = False
+            else:
+                wrong = [run for run, _, verdict in verdicts if verdict != "ok"]
+                figure = f"{len(verdicts)} runs, {len(wrong)} not as expected"
+                met = met and not wrong
         elif name == "unit-mutants":
-            caught = re.findall(r"(\d+) of (\d+) (?:planted faults )?caught", text)
-            figure = f"{caught[-1][0]} of {caught[-1][1]} caught" if caught else "exit status only"
+            caught = re.findall(r"(\d+) of (\d+) (?:mutants |planted faults )?caught", text)
+            if not caught:
+                errors.append("unit-mutants: no count of caught mutants")
+                met = False
+            else:
+                figure = f"{caught[-1][0]} of {caught[-1][1]} caught"
+                met = met and caught[-1][0] == caught[-1][1]
         elif name == "pnr":
             seeds, keys, pnr_met = read_pnr(text, committed)
             if not seeds or keys is None:
@@ -169,7 +179,7 @@ def main():
     # per-case lines
     for name, pattern in (("top", r"^(PASS|FAIL) "), ("full", r"^(PASS|FAIL) "),
                           ("ooc", r"^(PASS|FAIL) |Max frequency|ooc:"), ("ci", r"^(PASS|FAIL) "),
-                          ("model", r"PASS|FAIL|caught|missed")):
+                          ("model", MODEL_LINE)):
         picked = lines_of(results[name]["text"], pattern)
         if picked:
             out.append(f"## {name}")

@@ -30,8 +30,9 @@ LOGS = {
     "coverage": "total                               100       95   95.0%\n",
     "netlist": "PASS smoke (90 s)\n1 passed, 0 failed\n",
     "icarus": "PASS smoke (300 s)\n1 passed, 0 failed\n",
-    "model": "transport: PASS\nlookup_bug1: caught\n",
-    "unit-mutants": "40 of 40 caught\n",
+    "model": ("transport        pass  ok       5262949 states    34557682 rules    61s  no error\n"
+              "lookup_bug1      fail  ok          3587 states       11639 rules     0s  invariant failed\n"),
+    "unit-mutants": "44 of 44 mutants caught\n",
     "ooc": "PASS placement\n  Info: Max frequency for clock 'clk': 150.00 MHz\n1 passed, 0 failed\n",
     "pnr": PNR,
     "bitstream": "0" * 64 + "  build/release/atbara.bit\n",
@@ -101,3 +102,17 @@ def test_unparsed_log_fails(tmp_path):
     code, text = run(make(tmp_path, logs), tmp_path)
     assert code == 1
     assert "top: no pass count" in text
+
+
+def test_model_run_not_as_expected_is_a_miss(tmp_path):
+    logs = dict(LOGS, model=LOGS["model"].replace("fail  ok ", "fail  WRONG "))
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "- model" in text
+
+
+def test_uncaught_mutant_is_a_miss(tmp_path):
+    logs = dict(LOGS, **{"unit-mutants": "43 of 44 mutants caught\n"})
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "- unit-mutants" in text

@@ -606,7 +606,8 @@ module bridge
         T_RECORD: begin
           if (rec_pop && drain_waiting && starve != 8'hFF) starve <= starve + 8'd1;
           if (rec_pop && rec_head[32]) begin
-            frame_state <= record_marker_end ? T_FILL : T_IDLE;
+            if (record_marker_end) frame_state <= T_FILL;
+            else                   frame_state <= T_IDLE;
             fill_look   <= 1'b0;
             fill_want   <= 1'b1;
           end

@@ -723,3 +723,127 @@ and flags no hold violation, while the check reports a slack of -3.421 ns
 clock (none in this design), the tool's earliest data arrival, which uses
 the maximum switch delays of each route, and every stage that the database
 does not cover, which rests on the assumed allowances.
+
+## Run 20: eight global clocks (netlist of commit f04d9f3 with the transmit clock change)
+
+The 90 degree transmit clock was removed (TXC now leaves on tx_clk and the
+PHY's own transmit delay is used), so the design has eight global clocks.
+Every seed that placed routed all eight, core_clk among them:
+
+    Info:     routing clock net $glbnet$sdram_clk using global 6
+    Info:     routing clock net $glbnet$core_clk using global 7
+
+`pnr_report.py` now fails a seed on which a promoted clock has no such line;
+its saved logs of runs 1 and 2 fail on core_clk. With the core clock on the
+network core_clk reached only 82.12, 83.32 and 86.33 MHz on seeds 2 to 4,
+while bridge_clk reached 112.87 to 120.93 MHz with the registered burst end
+and the per-half send decision. Seed 1 stayed in the static placer's strict
+legalisation until it was stopped. The worst core paths ran through the host
+unit across the width of the host region, from the port-up registers
+through the event entry to the event queue, and from a page-table command
+through the channel 0 priority stage back to the command state. Hold with
+the clock tree's skew passed on every seed (worst 0.037 ns, core_clk).
+
+## Run 21: port regions to row 40 (trial on the netlist of the working tree at about 08:50)
+
+The port regions ended at row 30, one row above the core. Trials of the
+region fill showed the hanging seeds to be tied to the crowded port regions
+(floorplan, section 5), and extending both port regions to row 40
+let the seeds of runs 17 and 18 that had hung place. The same change was
+tried on the newest netlist, once alone (A) and once with the host unit in a
+region of its own (B), each on seeds 1 to 3 side by side with other work.
+
+| variant | seed | core_clk | bridge_clk | sdram_clk | result |
+|---|---|---|---|---|---|
+| A | 1 | 90.97 | 117.12 | 150.06 | pass |
+| A | 2 | 98.08 | 119.67 | 148.46 | pass |
+| B | 2 | 94.35 | 125.58 | 130.41 | FAIL, sdram_clk |
+
+Seed 1 of variant A left legalisation, where it had hung in runs 18 and 20.
+The other trials were stopped to free the machine for the release run, so
+A3, B1 and B3 have no figure. Variant A is the committed floorplan.
+
+## Seeds stopped in legalisation: cause and region trials (netlists of runs 14 to 19)
+
+Seeds 1 and 2 of run 18 were placed again in `build/legal` with the same
+netlist (synthesis key f8647db14e8c8d1b), floorplan and arguments. Both
+repeated run 18 to the iteration and stopped in the same place, where the
+log ends with no further line:
+
+    Info: iter=653 steplen=2.062863 a=328.945404 penalty=[202.33, 202.33, 202.33, 202.33]
+    Info: overlap: COMB=15.6%, FF=4.1%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 51175 cells...
+
+The cells left unplaced were read from the running tool through its Python
+interpreter, and the set did not change over several minutes. On seed 2,
+10 flip-flops of port 2's received byte count (clock rgmii2_rxc, LSR from
+the transport's frame check) had no legal tile, because every one of the
+1,647 tiles of ports_right already held flip-flops of another clock or LSR.
+On seed 1, 11 distributed RAMs of ports_right had no tile with slices A to C
+free (0 of 1,647). Seeds 6 and 8 of the run 17 netlist stopped the same way
+in trials (18 distributed RAMs, and the same byte count). The port regions
+were the only regions above the static placer's 70 % density target (70.6
+and 71.5 % of their LUTs), and the legaliser never gives up on a cell
+(floorplan, section 5). The fill table comes from the new
+`scripts/region_fill.py`, which was seen to fail on a missing netlist, a
+truncated netlist, a floorplan without a regions table, a missing tile grid,
+a prefix that matches no cell, and with `--limit 60` on the old corners
+(`LUT fill above 60 %: ports_left 70.6 %, ports_right 71.5 %`).
+
+In six of the seven earlier stops the global placement had first stalled
+with the block RAM overlap at 15.6 % for 700 to 3,000 iterations, and seed 2
+of run 19 never left that stall:
+
+    Info: iter=7464 steplen=2.206130 a=3734.989746 penalty=[7013.59, 7013.59, 7013.59, 7013.59]
+    Info: overlap: COMB=10.7%, FF=0.9%, RAM=15.6%, MUL=0.0%
+
+The port regions now reach row 40 (commit a26bc19). Every trial with that
+floorplan placed, and those listed below as placed took less than 30 s in
+the final legalisation where it was measured. A new corner changes the
+placer's path from the first iteration, so a seed is not the same placement
+before and after, and the table compares outcomes rather than pairs.
+
+| netlist (synthesis key) | seed | ports to row 30 | ports to row 40 |
+|---|---|---|---|
+| run 14 (cf8b6e3adda28175) | 2 | stopped in legalisation (run 14) | placed, 591 iterations |
+| run 16 (f7e00d87ed260dc8) | 3 | stopped in legalisation (run 16) | placed, 615 iterations |
+| run 18 (f8647db14e8c8d1b) | 1 | stopped in legalisation (run 18 and trial) | placed, 733 iterations |
+| run 18 | 2 | stopped in legalisation (run 18 and trial) | placed, 718 iterations |
+| run 19 (e2084c3e056e4b61) | 2 | stalled in global placement, 7,464 iterations (run 19) | placed, 605 iterations |
+| run 17 (2c4926e1635dbe41) | 1 to 4 | placed (run 17) | placed and routed, 629 to 685 iterations |
+| run 17 | 5 | placed, 677 iterations, 55 s in legalisation | placed, 781 iterations |
+| run 17 | 6 | stalled to iteration 1,247, then stopped in legalisation | placed, 658 iterations |
+| run 17 | 7 | stalled, still at 15.6 % after 1,300 iterations | placed, 621 iterations |
+| run 17 | 8 | stopped in legalisation (653 iterations) | stalled to iteration 1,721, then placed |
+
+The routed figures of the run 17 netlist are compared below (MHz). The
+worst core_clk path moved from an engine's descriptor stage (seeds 1 and 2)
+into the translation cache and walker on every new seed (10.14 to 10.65 ns):
+the walker's channel response to its fault state, across the core at
+y = 77, on seeds 1, 3 and 4, and the cache's hit test to the translation
+result on seed 2. The worst arrival at an engine register changed little
+(9.71 to 10.51 ns against 9.71 to 9.97 ns), while the cache and walker and
+the host unit arrived 0.15 to 1.09 ns later on every seed, because the port
+regions now share the top rows of the core region.
+
+| seed | core_clk, row 30 | core_clk, row 40 | bridge_clk, row 30 | bridge_clk, row 40 | sdram_clk, row 40 |
+|---|---|---|---|---|---|
+| 1 | 100.35 | 94.29 | 101.65 | 102.50 | 157.60 |
+| 2 | 102.48 | 93.90 | 104.88 | 106.60 | 163.35 |
+| 3 | 98.48 | 97.95 | 100.53 | 103.49 | 165.62 |
+| 4 | 100.41 | 98.63 | 99.51 fail | 104.12 | 166.44 |
+
+Two other forms were tried and not kept. Port regions of two rectangles
+each (rows 31 to 57 in the outer columns added, so the core is left alone)
+passed legalisation in 5 to 15 s, but the tool's annealing refinement made
+no progress past its first iteration in 35 minutes. Fixing every block RAM at its site on seed 4 of
+run 19 removed the stall in global placement on all six trial seeds, but
+core_clk fell to 91.89, 90.33, 91.21 and 99.11 MHz on seeds 1 to 4.
+
+Not checked: the trials ran with up to ten nextpnr processes on the
+machine, so their times are not comparable with the runs. Hold, clock
+crossings and the clock tree's skew were not checked on the trials, and
+`pnr_report.py` fails them all because this netlist leaves core_clk off the
+global network (run 19). The stall of global placement is not removed, only
+outlived on the seeds tried, and the walker path is the core_clk limit on
+every new seed.

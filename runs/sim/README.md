@@ -35,6 +35,20 @@ variably indexed array element, which Icarus rejected. The same command ran
 to 300 µs in 140 s and found no sample with an unknown control output. With
 `XCHECK_PLANT=1` it failed with 14,924 samples.
 
+## Icarus four-state run, release 1.0
+
+The release run at commit a26bc19 could not build the testbench in Icarus:
+
+    rtl/host/bridge.sv:609: error: This assignment requires an explicit cast.
+
+The bridge assigned one of two enumeration constants through a conditional
+operator, which Icarus 13 rejects and Verilator and yosys accept. The line
+was rewritten as an if and else with the same meaning. On that RTL (commit
+a26bc19 with the rewrite, uncommitted at the time) the same command ran to
+300 µs in 202 s with no sample of an unknown control output:
+
+    PASS smoke (202 s) tb_top: four-state check to 300 us, 0 samples with unknown outputs
+
 ## Runs that decided something
 
 The first smoke runs failed, and each failure led to a fix:

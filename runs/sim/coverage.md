@@ -1,5 +1,22 @@
 # Line coverage and gate-level smoke runs
 
+## Release 1.0, commit a26bc19
+
+The release run (`make release` on a clean checkout of commit a26bc19) ran
+`make coverage` over all 43 top-level cases in 609 s, six cases at a time,
+beside the other release stages:
+
+```
+total                                2943     2881   97.9%
+coverage: commit a26bc19
+coverage: 43 cases, 1 failed their checks, 0 did not run, 609 s
+```
+
+Every case ran to its end. prefetch_region_end failed its check in this
+coverage build (R_WALKS 0x1b where 0x1c was expected at its "second" step)
+and passed in the plain build of the same release run; it is counted in the
+figure and listed in the README's known issues. The earlier runs follow.
+
 ## 1 Line coverage, commit 6df777f with uncommitted changes
 
 `make coverage` builds the top-level testbench in Verilator 5.046 with
