@@ -53,11 +53,17 @@ module port_stats
   // ==========================================================================
   // The host acknowledges by writing back what it read. The written count is
   // taken off before a loss of the same cycle is added, so that loss stays.
+  // The write and a loss of the same cycle are applied a cycle later, in
+  // that order, because the request arrives from the far side of the core.
   logic        loss_q;
   logic        loss_seen;
   logic [11:0] loss_info_q;
   logic        loss_add;
   logic        loss_write;
+  logic        write_q;
+  logic [19:0] write_data;
+  logic        add_q;
+  logic [11:0] add_info;
   logic [3:0]  loss_cause;
   logic [15:0] loss_aborted;
   logic [15:0] aborted_left;
@@ -72,17 +78,24 @@ module port_stats
   assign loss_add     = loss_q && !loss_seen;
   assign loss_write   = req.valid && req.write && req.addr[15:7] == R_PORT_BASE[15:7] && req.addr[6:5] == PORT
                         && req.addr[4:0] == RP_LOSS_STATE;
-  assign aborted_left = (loss_write && req.data[15:0] >= loss_aborted) ? 16'd0
-                        : loss_aborted - (loss_write ? req.data[15:0] : 16'd0);
-  assign aborted_sum  = {1'b0, aborted_left} + 17'(loss_add ? loss_info_q[7:0] : 8'd0);
+  always_ff @(posedge clk) begin
+    write_q    <= !rst && loss_write;
+    write_data <= req.data[19:0];
+    add_q      <= !rst && loss_add;
+    add_info   <= loss_info_q;
+  end
+
+  assign aborted_left = (write_q && write_data[15:0] >= loss_aborted) ? 16'd0
+                        : loss_aborted - (write_q ? write_data[15:0] : 16'd0);
+  assign aborted_sum  = {1'b0, aborted_left} + 17'(add_q ? add_info[7:0] : 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       loss_cause   <= '0;
       loss_aborted <= '0;
     end else begin
-      loss_cause   <= (loss_cause & ~(loss_write ? req.data[19:16] : 4'h0))
-                      | (loss_add ? loss_info_q[11:8] : 4'h0);
+      loss_cause   <= (loss_cause & ~(write_q ? write_data[19:16] : 4'h0))
+                      | (add_q ? add_info[11:8] : 4'h0);
       loss_aborted <= aborted_sum[16] ? 16'hFFFF : aborted_sum[15:0];
     end
   end
