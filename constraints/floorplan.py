@@ -14,6 +14,9 @@
 
 from collections import Counter
 
+# The port regions reach down to y = 40, into the top of the core. Ending at
+# y = 30 they were 71 % full, and the static placer's legaliser then found no
+# tile left for some flip-flops and distributed RAMs and never finished.
 regions = {
     "ports_left":  (2, 1, 63, 40),
     "ports_right": (64, 1, 124, 40),

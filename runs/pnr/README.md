@@ -813,18 +813,19 @@ before and after, and the table compares outcomes rather than pairs.
 | run 17 (2c4926e1635dbe41) | 1 to 4 | placed (run 17) | placed and routed, 629 to 685 iterations |
 | run 17 | 5 | placed, 677 iterations, 55 s in legalisation | placed, 781 iterations |
 | run 17 | 6 | stalled to iteration 1,247, then stopped in legalisation | placed, 658 iterations |
-| run 17 | 7 | stalled, still at 15.6 % after 1,300 iterations | placed, 621 iterations |
+| run 17 | 7 | stalled to iteration 1,428, then stopped in legalisation | placed, 621 iterations |
 | run 17 | 8 | stopped in legalisation (653 iterations) | stalled to iteration 1,721, then placed |
 
-The routed figures of the run 17 netlist are compared below (MHz). The
+The routed figures of the run 17 netlist are compared below (MHz). Every
+clock met its constraint on the six new seeds by the tool's figures. The
 worst core_clk path moved from an engine's descriptor stage (seeds 1 and 2)
-into the translation cache and walker on every new seed (10.14 to 10.65 ns):
+into the translation cache and walker on seeds 1 to 4 (10.14 to 10.65 ns):
 the walker's channel response to its fault state, across the core at
 y = 77, on seeds 1, 3 and 4, and the cache's hit test to the translation
 result on seed 2. The worst arrival at an engine register changed little
 (9.71 to 10.51 ns against 9.71 to 9.97 ns), while the cache and walker and
-the host unit arrived 0.15 to 1.09 ns later on every seed, because the port
-regions now share the top rows of the core region.
+the host unit arrived 0.15 to 1.09 ns later on every seed. On seeds 5 and 6
+the host unit and the walker set core_clk (10.61 and 10.36 ns).
 
 | seed | core_clk, row 30 | core_clk, row 40 | bridge_clk, row 30 | bridge_clk, row 40 | sdram_clk, row 40 |
 |---|---|---|---|---|---|
@@ -832,12 +833,18 @@ regions now share the top rows of the core region.
 | 2 | 102.48 | 93.90 | 104.88 | 106.60 | 163.35 |
 | 3 | 98.48 | 97.95 | 100.53 | 103.49 | 165.62 |
 | 4 | 100.41 | 98.63 | 99.51 fail | 104.12 | 166.44 |
+| 5 | placed, not routed | 94.25 | | 105.02 | 162.63 |
+| 6 | stopped in legalisation | 96.53 | | 105.69 | 159.31 |
 
-Two other forms were tried and not kept. Port regions of two rectangles
-each (rows 31 to 57 in the outer columns added, so the core is left alone)
-passed legalisation in 5 to 15 s, but the tool's annealing refinement made
-no progress past its first iteration in 35 minutes. Fixing every block RAM at its site on seed 4 of
-run 19 removed the stall in global placement on all six trial seeds, but
+Port regions to row 36 (59.6 and 60.4 % of their LUTs, less overlap with
+the core) placed seeds 1 to 4 and gave core_clk 93.44, 93.74, 99.94 and
+92.75 MHz, so a smaller overlap with the core did not bring core_clk back,
+and the cause of the loss is not settled. Two other forms were tried and not
+kept. Port regions of two rectangles each (rows 31 to 57 in the outer
+columns added, so the core is left alone) passed legalisation in 5 to 15 s,
+but the tool's annealing refinement made no progress past its first
+iteration in 35 minutes. Fixing every block RAM at its site on seed 4 of run
+19 removed the stall in global placement on all six trial seeds, but
 core_clk fell to 91.89, 90.33, 91.21 and 99.11 MHz on seeds 1 to 4.
 
 Not checked: the trials ran with up to ten nextpnr processes on the
@@ -845,5 +852,6 @@ machine, so their times are not comparable with the runs. Hold, clock
 crossings and the clock tree's skew were not checked on the trials, and
 `pnr_report.py` fails them all because this netlist leaves core_clk off the
 global network (run 19). The stall of global placement is not removed, only
-outlived on the seeds tried, and the walker path is the core_clk limit on
-every new seed.
+outlived on the seeds tried. core_clk lost 0.5 to 8.6 MHz against run 17 on
+seeds 1 to 4 and is set by the cache and walker or the host unit on every
+new seed.
