@@ -1880,8 +1880,13 @@ The source side of the handshake is reset by the receive domain reset, which
 the link monitor holds after a core reset until a whole 16 µs frequency
 window has passed. The same hold follows every port loss, so a count that
 lands as the port is lost reaches the core copy only after the port comes up
-again. Either the handshake's source reset or the interface text must
-change.
+again.
+
+The handshake's source is now reset only by the receive clock's own reset
+and the core reset, not by the link monitor's hold. On that RTL (commit
+f04d9f3 with uncommitted changes) the monitor case passes in both builds,
+with the first copy 83.3 ns (plain) and 94.5 ns (jitter) after the release
+of the core reset, and every planted fault is still caught.
 
 4 Reference model tests
 =======================
@@ -2025,21 +2030,19 @@ last runs of each.
 ========================  =============================================================
 target                    state
 ========================  =============================================================
-``make ci``               Passes on a clean checkout of commit 48de7c9 with an empty
-                          HOME in 9 min 4 s.
-``make unit``             Every bench passes and catches each of its planted faults,
-                          except the monitor case of the clock crossing bench, which
-                          fails on the design at commit f04d9f3 (section 3.8), so the
-                          target fails.
-``make top``              29 of 32 cases pass at commit 48de7c9. The three that fail
-                          are listed in section 2.5.
-``make full``             Every case passed in batches on commits 2a79aa2 and
-                          760e213 with uncommitted changes. It has not been run as
-                          one command from a clean checkout.
-``make coverage``         96.8% at commit 6df777f with uncommitted changes, with two
-                          cases cut short by their time-out, which fails the target.
-                          Both cases now set a time-out of their own.
-``make netlist``          Passes on the netlist of commit dd47aac (about 50 minutes of
-                          build and 174 s of run).
-``make icarus``           Passes at commit c8816ef.
+``make ci``               Passes in the first release run on a clean checkout of
+                          commit a26bc19 (22 min beside the other release stages).
+``make unit``             Every bench passes and catches each of its planted faults
+                          in that run's CI.
+``make top``              43 of 43 cases pass in the first release run (a26bc19).
+``make full``             Run as one command in the first release run (commit
+                          a26bc19), which was cut off: every case that finished
+                          passed, req2_256 did not finish.
+``make coverage``         97.9% of 2,943 lines in the first release run (a26bc19);
+                          prefetch_region_end failed its check in that build only.
+``make netlist``          Not reached before the first release run was cut off;
+                          last passed on the netlist of commit dd47aac.
+``make icarus``           Did not build at commit a26bc19; passes at commit 036382a.
+``make unit-mutants``     39 of 44 at commit a26bc19, because five mutants named
+                          rewritten text; all five are caught at commit 124fb57.
 ========================  =============================================================

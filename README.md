@@ -41,108 +41,95 @@ nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
 The test command is `make ci`. `.ci/run` installs pytest and docutils,
 checks that the tools are present and runs the targets of `make ci` side by
 side. The targets lint the whole design, check the LPF and the flow
-settings, run the reference model tests and the place-and-route report and
-crossing parsers' tests, every unit testbench with its planted faults, the
-top-level cases `smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and
-ten short cases of resets of each domain, drifting and stopped receive
-clocks, lost links and bit errors (target `short`) against the model,
+settings, run the reference model tests and the tests of the flow scripts
+(place-and-route report, crossing check, hold with clock-tree skew, release
+record), every unit testbench with its planted faults, the top-level cases
+`smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and sixteen short
+cases of resets of each domain, drifting and stopped receive clocks, lost
+links, bit errors, a full receive buffer, the host stream across resets, a
+disabled port and the receive counters (target `short`) against the model,
 synthesize the whole design, pack it for the device, and run the
-planted-bug check of `tests/mutants.tsv`. The run took 8 min 16 s on a clean
-checkout of commit 929bd31 with an empty HOME.
+planted-bug check of `tests/mutants.tsv`. In the release run CI took
+22 min on a clean checkout of commit a26bc19, with the rest of the release
+running beside it.
 
 Runs outside CI:
 
 | target | what it runs |
 |---|---|
-| `make pnr` | place and route on the committed seed and three others, side by side, with setup, hold and crossing reports per seed |
+| `make pnr` | place and route on the committed seed and three others, side by side, with setup, hold, global-clock, clock-skew hold and crossing reports per seed |
 | `make ooc` | each unit out of context at a third above its clock |
 | `make model` | both Murphi models and their planted faults (rumur) |
-| `make top` | every top-level case |
+| `make top` | every top-level case, six at a time |
 | `make full` | the full-length runs of requirements 2 to 4 and of the long review cases |
 | `make coverage` | line coverage of the RTL over every top-level case (bar 90%) |
 | `make netlist` | the smoke case on the synthesized netlist |
 | `make icarus` | four-state run of the smoke case in Icarus to 300 µs |
-| `make unit-mutants` | the placement bench against its 40 planted faults |
-| `make release` | all of the above from a clean checkout |
+| `make unit-mutants` | the placement bench against its 44 planted faults |
+| `make release` | all of the above from a clean checkout with an empty build folder, with one record under `runs/release/` |
 
 `build/` holds every output and is keyed on the content of each stage's
 inputs, so a stage whose inputs did not change is reused.
 
-## Status
+## Release 1.0
 
-Each figure below names the run record in `runs/` that holds it and the
-commit it was taken on.
+Release 1.0 (R_VERSION 0x00010000) is made by `make release` on a clean
+checkout of its commit with an empty build folder, and its record goes to
+`runs/release/release-1.0.md`, written by `scripts/release_record.py` with
+each stage's bar, result and wall time, the synthesis and place-and-route
+keys and the bitstream's SHA-256.
 
-Met:
-- Both protocol models pass and each of their planted faults is caught
-  (`runs/model/README.md`).
-- The LPF places all 226 signals with their I/O standards and passes the
-  package-database check; nextpnr accepts it with every clock derived.
-- The whole design synthesizes and packs: 27,036 LUT4, 4,923 carry cells,
-  1,769 distributed RAM cells, 38,733 flip-flops, 109 EBRs and 4 PLLs
-  (`runs/synth/README.md`, commit a0a1465).
-- Every unit closes out of context at a third above its clock
-  (`runs/ooc/`); the `port_rx` figure was taken with the heap placer, as
-  listed below.
-- CI passes on a clean checkout with an empty HOME in 8 min 16 s (commit
-  929bd31), with resets of each domain, drifting and stopped receive clocks,
-  lost links and bit errors among its top-level cases.
-- 29 of the 32 top-level cases pass against the model at commit bcf97be,
-  the last RTL, as at commit 48de7c9,
-  each comparing its completions, events, register reads, ECC counters and
-  the whole SDRAM pool (`doc/verification.rst`, section 2.5): writes within,
-  across and over several pages, revoked keys, read-only regions, bounds,
-  double-bit errors in a descriptor and in a translation, corrected
-  single-bit errors, every review and model race, every domain reset with an
-  access in the first cycle after it, and every link-loss cause.
-- Requirement 2 on full-length runs: all four ports at line rate with
-  256-byte, 1,440-byte and mixed writes until the pool filled, 100.0 MB/s
-  drained, channel efficiency 91.3% to 93.2%, no RNR or NAK, every written
-  word checked (`runs/sim/full.md`, commit 2a79aa2 with uncommitted changes).
-- Requirement 3: every loss cause ended the lost port's open writes within
-  4.8 to 18.7 µs, with the other ports at line rate (`runs/sim/full.md`,
-  commit 760e213 with uncommitted changes).
-- Requirement 4: worst hit completion latency 15.8 µs on the fills and
-  6.4 µs with misses on the other ports at the limits (`runs/sim/full.md`).
-- Line coverage 96.8% of the RTL over the top-level cases
-  (`runs/sim/coverage.md`, commit 6df777f with uncommitted changes).
-- The smoke case passes on the synthesized netlist with the ECP5 cell
-  models (`runs/sim/coverage.md`, commit dd47aac).
-- No control output is unknown in a 300 µs four-state Icarus run
-  (`runs/sim/README.md`, commit c8816ef).
-- Place and route of the whole image (run 17, netlist of commit bcf97be,
-  the last RTL): every clock meets its constraint, setup and hold, on the
-  committed seed and on two of the three other seeds, with no allow-fail
-  option. On those seeds core_clk reaches 98.48 to 102.48 MHz against
-  90 MHz, bridge_clk 100.53 to 104.88 MHz against 100 MHz and sdram_clk
-  159.11 to 170.50 MHz against 133.33 MHz. The tool flagged no hold
-  violation, and every clock crossing was within the clock plan's bound
-  (`runs/pnr/README.md`).
+A first release run, on a clean checkout of commit a26bc19 on 2026-12-21,
+was cut off after about two hours when its machine stopped, before its
+full-length, out-of-context, netlist and bitstream stages had finished, so
+it wrote no record. What it had finished:
+- CI, 10 of 10 groups (22 min beside the other stages).
+- Every top-level case, 43 of 43 against the model (17 min, six at a time).
+- Line coverage 97.9% of 2,943 lines over the 43 cases (bar 90%);
+  prefetch_region_end failed in the coverage build only.
+- Both protocol models and all seven planted faults as expected (nine runs).
+- `make icarus` failed: Icarus rejects a conditional assignment of two
+  enumeration constants in the bridge; rewritten as an if and else with the
+  same meaning in commit 036382a.
+- `make unit-mutants` caught 39 of 44 mutants; five named rewritten text of
+  the engine and were updated in commit 124fb57.
+- Place and route on four seeds: seeds 2 and 3 met every clock, seeds 1
+  (committed) and 4 missed core_clk at 87.88 and 86.51 MHz on the register
+  bus write of RP_LOSS_STATE (`runs/pnr/README.md`).
+- Full-length runs: req2_1440 and req2_mixed passed (shares 1.000, drain
+  99.995 MB/s, channel efficiency 93.1% and 92.5%), link_loss ended every
+  lost port's open writes 4.77 to 18.65 µs after each loss cause, and
+  req4_misses, req4_walk_limit and req4_host_commands gave worst hit
+  latencies of 6.44, 7.28 and 8.60 µs; req2_256 had not finished.
 
-Open:
-- The items under known issues. `runs/pnr/README.md` (run 17) gives the
-  latest place-and-route figures.
+After it, the statistics register the loss-state write (commit 5799654);
+run 22 on that netlist met every clock on the committed seed and seed 3 and
+missed rgmii1_rxc on seed 2 and core_clk on seed 4 (`runs/pnr/README.md`).
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| bridge_clk on the full device | 99.51 to 104.88 MHz against 100 MHz (run 17): seed 4 misses by 0.5 %, on the send decision that gates every data pin at both corners of the bus, reached from the TXE_N input register or the write burst count; the registered last word of a burst gave 108.93 and 113.16 MHz on the two seeds of run 18 that placed, but its committed seed never left legalisation, so it was not kept |
-| Static placer legalisation | some seeds never leave the static placer's final legalisation (one or two of four in runs 12, 14, 16 and 18); `pnr.sh` stops a seed after 80 minutes and fails it |
-| full_buffer_miss | the pins offer no means to make walks slow enough to fill a 4,096-word buffer; port 0 peaked at 360 words, so the acceptance item of misses backing a port up to a full buffer is not met at the top level |
-| Prefetch policy | the walker takes a prefetch from every lookup, where the specification (section 6.3) prefetches only after a hit or fill and only when the next page is not cached; prefetch_region_end fails on the extra walks (R_WALKS 20, 32, 36 against 16, 28, 28) |
-| recovery_walk_bound | one prefetch walk took 1.067 µs at commit 97dafe9 and 1.100 µs at commit 308609c, against 0.94 µs in the specification, because its leaf read waited in the priority lane; the cause has not been analysed |
-| scrub_after_invalidate_same_index | reaches its scrub window only with some RTL timings: it failed at commit 97dafe9 (0 of 12 rounds) and passes at commit 48de7c9; its offsets are tuned to the present timing |
-| `port_rx` out-of-context figure | taken with the heap placer; the static placer did not finish on it, and the unit was not rerun after its loss, flush and descriptor-stage changes |
-| Byte and violation counters for the first 256 regions | not built (a later step of the requirements); the register bus takes targets with several cycles of latency for them |
-| SDRAM channel LUTs | 2,830 against the specification's 2,500 per channel |
-| Host unit LUTs | 4,569 TRELLIS_COMB for the bridge and host unit (commit bcf97be) and 189 for the boundary stages, against 4,500 |
-| External timing | nextpnr does not time I/O paths; every interface budget in `doc/clocks.rst` uses assumed figures, which are marked |
-| Hold | the tool analyses every global clock with zero skew, so its hold check cannot fail on this design; the margin left for the skew of the clock tree is 0.09 to 0.32 ns and has no tool figure |
-| Race cases | the offsets of the race cases are tuned to the present timing; a case whose race is no longer reached fails with that reason rather than passing |
-| Resets | a record cut at the pins by a core reset can be left unfinished, drain words in flight across a bridge or core reset can misalign the next drain, and a command cut by a bridge reset leaves its remaining words in the bridge chip; none is tested |
-| Port loss | a write closed by SYNC just before a loss is held behind EV_PORT_LOST but not counted in it; a loss report can be overwritten if the event queue stays full through a lost, up and lost cycle; a lost port answers quiesce at once, so a host must wait for that port's completions before reusing its pages |
-| PHY registers at the top level | the top-level case reads and writes PHY registers; the interrupt, reset request and MDIO address fields are tested only in the unit bench |
-| Receive counter copy | the continuous copy of the port counters into the core domain is not tested at unit level |
-| Full-length runs | `make full` has not been run as one command from a clean checkout; the runs were made in batches on the commits named in `runs/sim/full.md` |
-| DR-3, DR-27, DR-30, DR-31 | planned cases not yet written (`doc/verification.rst`, section 8) |
+| core_clk on the full device | the release run at commit a26bc19 met every clock on seeds 2 and 3 (core_clk 90.75 and 92.55 MHz) and missed core_clk on the committed seed 1 (87.88 MHz) and on seed 4 (86.51 MHz), so the bar of a release (committed seed and two others) is not met at commit a26bc19; the worst path of both seeds ran from the register bus request across the core into the RP_LOSS_STATE subtract of a port's statistics; with that write registered (commit 5799654, run 22) the committed seed and seed 3 meet every clock (core_clk 90.90 and 94.47 MHz), seed 4 misses core_clk at 86.64 MHz on a path from the walker's response register to the reset chain of port 0's descriptor FIFO, and seed 2 misses rgmii1_rxc at 120.98 MHz |
+| Global placement stall | with the port regions at y = 40 every seed placed in the release run and in every trial, but global placement can still stall on a block RAM overlap of 15.6 % (seed 2 of run 19 never left it), so `pnr.sh` keeps its 80-minute limit per seed; the engine halves end placement with only 3 to 4 % of their tiles free for a distributed RAM |
+| prefetch_region_end in the coverage build | passed in the plain build and failed in the coverage build of the release run at commit a26bc19: R_WALKS read 0x1b where 0x1c was expected, so one of the twelve prefetches of its "second" step was not taken; the cause has not been traced |
+| full_buffer_miss | the buffer reaches its full level (3,747 to 3,821 words) only with the walks held by an SDRAM clock stop; with walks within their bound the walk limit answers RNR first for any traffic (specification, section 6.1), so the acceptance item is shown with held walks |
+| Walk bound and page-table writes | the walk bound of specification section 8.3 holds only while the host writes no page-table entry during traffic; a page-table write ahead of a walker read can wait on its bucket, and streams of page-table writes gave walks of 1.82 µs on average |
+| Misses outside the walk limit | a frame on the same page as the one before it is not counted as a page ahead, yet it misses when another region's page has evicted its entry; section 8.4 does not bound this, and it was not measured |
+| Prefetch details | a page evicted after it was found cached is offered again only when the stream moves on; no case aims at the dropped pending offer at a sweep start, which rests on reasoning |
+| Loss counted late behind a full fence list | a port lost while its engine holds a finished write with a full fence list counts its loss only after posting resumes, so RP_LOSS_STATE misses it during a ring-full stall; a write finished but not yet fenced at a loss completed ST_OK after EV_PORT_LOST, which was not checked against the specification |
+| Lost port during a stall | a lost port stays down while posting stalls, so its sender retries until the ring is freed or the bridge reset ends |
+| Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
+| Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |
+| Bridge writes in short read bursts | with TXE_N low for only a few cycles at a time the card needs four cycles to its first WR_N and resends words, so a record can take about 80 µs; the interface sets no shortest TXE_N-low time |
+| Byte and violation counters for the first 256 regions | not built (a later step of the requirements) |
+| SDRAM channel LUTs | 2,898 TRELLIS_COMB per channel out of context against 2,500 |
+| Host unit LUTs | 4,898 TRELLIS_COMB for the bridge and host unit out of context against 4,500 |
+| Port statistics LUTs | RP_LOSS_STATE added about 86 LUTs per port |
+| Hold with skew | the clock-tree allowances of the check are assumed, port 2's receive clock reaches its DCC through general routing and every PLL's feedback runs through general routing (clock plan, sections 1.1 and 3) |
+| SDRAM read capture edge | the clock plan takes the read word at edge 4 after the READ command; the engine's own comment says CL + 2, and the two were not compared |
+| External timing | nextpnr does not time I/O paths; the FPGA's own figures in the interface budgets come from the device database, the bridge, SDRAM, PHY and board figures are assumed, and the tightest margins are the bridge input hold (0.14 ns) and the SDRAM read setup (0.21 ns) |
+| Gray coding at the top level | the top-level cases pass on copies with binary crossings even under synchronizer jitter, so only the counter-copy unit bench shows Gray coding; the jitter build has no make target and the full-length jitter runs were made by hand |
+| Race case margins | the self-triggered race cases absorb about 2.3 µs more host path; the first round of each case calibrates and aims at nothing |
+| SDRAM bench tags | the channel bench keeps at most 200 writes queued, because 8-bit tags were reused in flight above that |
+| Stride sweep above 8 KB | the best port per segment lost up to 0.10 of line rate after the prefetch change; those strides have no bar, and the cause was not measured |

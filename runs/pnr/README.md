@@ -855,3 +855,43 @@ global network (run 19). The stall of global placement is not removed, only
 outlived on the seeds tried. core_clk lost 0.5 to 8.6 MHz against run 17 on
 seeds 1 to 4 and is set by the cache and walker or the host unit on every
 new seed.
+
+## First release run (netlist of commit a26bc19)
+
+The first release run, which was cut off before it wrote its record,
+placed and routed its netlist (synthesis
+59a8a70298b9279c, place and route bc4bc8610bdca1ed) on seeds 1 to 4 side by
+side with the other release stages. Every seed left legalisation and routed.
+Every crossing was within its bound and hold with the clock tree's skew
+passed on every seed.
+
+| seed | core_clk | bridge_clk | sdram_clk | lowest rx clock | result |
+|---|---|---|---|---|---|
+| 1 (committed) | 87.88 | 121.04 | 147.15 | above 135 | FAIL, core_clk |
+| 2 | 90.75 | 125.33 | 140.06 | above 135 | pass |
+| 3 | 92.55 | 122.71 | 136.91 | above 135 | pass |
+| 4 | 86.51 | 113.62 | 149.54 | above 135 | FAIL, core_clk |
+
+Seed 1's worst core path started at the register bus request register in
+the core (67,71), passed an address decode at (63,47) and ended in the
+RP_LOSS_STATE subtract and saturation of port 0's statistics at (58,9), a
+path of 2.6 ns of routing in one hop. Seed 4's worst path was the same kind,
+into a port statistics block of the right port region. The statistics now register the write
+and a loss of the same cycle and apply both a cycle later (commit 5799654).
+
+## Run 22: registered loss-state write (netlist of commit 5799654)
+
+| seed | core_clk | bridge_clk | sdram_clk | lowest rx clock | result |
+|---|---|---|---|---|---|
+| 1 (committed) | 90.90 | 123.82 | 140.83 | above 125.02 | pass |
+| 2 | 92.71 | 123.84 | 145.96 | rgmii1_rxc 120.98 | FAIL, rgmii1_rxc |
+| 3 | 94.47 | 125.19 | 147.02 | above 125.02 | pass |
+| 4 | 86.64 | 120.21 | 134.03 | above 125.02 | FAIL, core_clk |
+
+Synthesis 35f09b63b7278d86, place and route a628f815b1e65ad4. The committed
+seed and seed 3 meet every clock, setup and hold, so `pnr.sh` passes (the
+requirements' bar of the committed seed and one other), while the release
+bar of two others is missed by seeds 2 and 4. Hold with the clock tree's
+skew and every crossing passed on all four seeds. The core margin is thin
+on every seed (0.8 % on the committed one), so the next change to the core
+or host logic needs a run of its own.
