@@ -170,8 +170,9 @@ verification plan gives the content of every test.
      - Prefetch only inside the region, and a prefetch fault is dropped
        (section 6.3).
      - Prefetch onto an invalid entry in ``tb/unit/lookup: xlate_cache``.
-       ``tb_top: prefetch_region_end`` fails, because the walker prefetches
-       after a fault and onto a cached page.
+       ``tb_top: prefetch_region_end``, which passes in the release run at
+       commit 7ec8424 and fails only in the line-coverage build, a simulator
+       fault listed in the README's known issues.
    * - DR-15
      - Walker reads queued behind data writes, each read waiting about
        12.7 µs.
@@ -179,8 +180,9 @@ verification plan gives the content of every test.
      - Priority lane served at a word boundary. Walk bound 0.90 µs, four
        ports 4.49 µs (section 8.3).
      - Walker reads within 1 µs with at least 100 writes queued in
-       ``tb/unit/sdram: priority``. ``tb_top: recovery_walk_bound`` fails
-       on one prefetch walk of 1.067 µs.
+       ``tb/unit/sdram: priority``. ``tb_top: recovery_walk_bound``, which
+       passes in the release run at commit 7ec8424 (longest walk 0.789 µs
+       at commit f04d9f3, verification plan section 2.5).
    * - DR-16
      - A port waiting for each fence dropped to about 35 MB/s during a
        neighbour's recovery.

@@ -1990,17 +1990,22 @@ in the first cycle after                                      core_reset_sync, r
                                                               power_up_commands, rx_clock_faults
 requirement 2 on a full-length run                 covered    make full, req2_256, req2_1440, req2_mixed: all
                                                               four ports at line rate until the pool filled,
-                                                              100.0 MB/s drained (``runs/sim/full.md``)
-requirement 3 on a full-length run                 covered    make full, link_loss: last abort 4.8 to 18.7 µs
-                                                              after each loss cause
-requirement 4 on a full-length run                 covered    make full: worst hit latency 15.8 µs on the
-                                                              fills, 6.4 µs with misses at the limits
-90% line coverage                                  covered    make coverage: 96.8% of 2,634 lines
-                                                              (``runs/sim/coverage.md``)
+                                                              99.995 MB/s or more drained (release run,
+                                                              commit 7ec8424, ``runs/sim/full.md``)
+requirement 3 on a full-length run                 covered    make full, link_loss: last abort 4.77 to
+                                                              18.65 µs after each loss cause (release run,
+                                                              commit 7ec8424)
+requirement 4 on a full-length run                 covered    make full: worst hit latency 15.83 µs on the
+                                                              fills, 6.44, 7.28 and 8.60 µs with misses, walks
+                                                              at the limit and host commands (release run,
+                                                              commit 7ec8424)
+90% line coverage                                  covered    make coverage: 97.9% of 2,949 lines (release
+                                                              run, commit 7ec8424, ``runs/sim/coverage.md``)
 smoke test on the synthesized netlist              covered    make netlist: smoke passes on the netlist of
-                                                              commit dd47aac (``runs/sim/coverage.md``)
+                                                              commit 7ec8424 (release run)
 four-state run with no unknown control output      covered    make icarus: 300 µs of smoke, no sample with an
-after reset                                                   unknown control output (commit c8816ef)
+after reset                                                   unknown control output (release run, commit
+                                                              7ec8424)
 =================================================  =========  =================================================
 
 8 Cases still planned
@@ -2024,25 +2029,31 @@ req4_host_commands              DR-27   full-length case
 9 Flow status
 =============
 
-The following table records the state of the verification targets at the
-last runs of each.
+The following table records the state of the verification targets in the
+release run, ``make release`` on a clean checkout of commit 7ec8424 with an
+empty build folder (record ``runs/release/release-1.0.md``).
 
 ========================  =============================================================
 target                    state
 ========================  =============================================================
-``make ci``               Passes in the first release run on a clean checkout of
-                          commit a26bc19 (22 min beside the other release stages).
+``make ci``               Passes, 10 of 10 groups (11.6 min beside the other stages).
 ``make unit``             Every bench passes and catches each of its planted faults
                           in that run's CI.
-``make top``              43 of 43 cases pass in the first release run (a26bc19).
-``make full``             Run as one command in the first release run (commit
-                          a26bc19), which was cut off: every case that finished
-                          passed, req2_256 did not finish.
-``make coverage``         97.9% of 2,943 lines in the first release run (a26bc19);
-                          prefetch_region_end failed its check in that build only.
-``make netlist``          Not reached before the first release run was cut off;
-                          last passed on the netlist of commit dd47aac.
-``make icarus``           Did not build at commit a26bc19; passes at commit 036382a.
-``make unit-mutants``     39 of 44 at commit a26bc19, because five mutants named
-                          rewritten text; all five are caught at commit 124fb57.
+``make top``              43 of 43 cases pass (8.3 min).
+``make full``             13 of 13 cases pass every bar (93.6 min, four at a time).
+``make coverage``         97.9% of 2,949 lines; prefetch_region_end fails its check
+                          in the coverage build only, where the simulator loads a
+                          lookup from the wrong prefetch slot (README, known issues).
+``make netlist``          Smoke passes on the release netlist (50.9 min).
+``make icarus``           No unknown control output in 300 µs of smoke.
+``make model``            Both models pass and all seven planted faults are caught.
+``make unit-mutants``     44 of 44 caught.
+``make ooc``              12 of 13 units meet their targets; ``port_rx`` stayed in the
+                          static placer's global placement for 58 minutes and was
+                          stopped. Since then it is placed with the heap placer and
+                          passes (rx_clk 176.71 MHz against 167, RTL of commit
+                          7ec8424).
+``make pnr``              The committed seed and seed 3 meet every clock; seed 2
+                          misses rgmii1_rxc (120.98 MHz) and seed 4 core_clk
+                          (86.64 MHz), so the release bar of two other seeds is missed.
 ========================  =============================================================

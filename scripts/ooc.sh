@@ -4,8 +4,12 @@
 # ============================================================================
 # usage: scripts/ooc.sh TOP OUTDIR CLOCKS FILE...
 #   CLOCKS  space-separated net=MHz pairs, e.g. "clk=120" or "core_clk=120 sdram_clk=178"
-# Exits nonzero when synthesis or routing fails, when a clock has no reported
-# figure, or when a clock misses its target.
+#   OOC_PLACER  nextpnr placer, static unless given
+#   OOC_LIMIT_S time limit of place and route in seconds, 1200 unless given;
+#               every unit routes in about two minutes, so a run that reaches
+#               the limit has stalled in placement and fails
+# Exits nonzero when synthesis or routing fails or is stopped at the limit,
+# when a clock has no reported figure, or when a clock misses its target.
 set -euo pipefail
 
 top=$1; out=$2; clocks=$3; shift 3
@@ -23,9 +27,12 @@ yosys -q -l "$out/synth.log" -p "read_slang --top $top $*; synth_ecp5 -nowidelut
 } > "$out/clocks.py"
 
 # place and route
+placer=${OOC_PLACER:-static}
+limit=${OOC_LIMIT_S:-1200}
+echo "ooc: $top, placer $placer, limit $limit s"
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-  --placer static --json "$out/$top.json" --pre-pack "$out/clocks.py" \
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+  --placer "$placer" --json "$out/$top.json" --pre-pack "$out/clocks.py" \
   --report "$out/report.json" -l "$out/pnr.log" -q || status=$?
 
 # figures
@@ -41,5 +48,10 @@ for pair in $clocks; do
   got=$(sed -E 's/.*: ([0-9.]+) MHz.*/\1/' <<<"$line")
   awk -v g="$got" -v w="$want" 'BEGIN { exit !(g >= w) }' || { echo "ooc: $net at $got MHz misses $want MHz"; fail=1; }
 done
-if [ $status -ne 0 ] && [ $fail -eq 0 ]; then echo "ooc: nextpnr exited $status"; fail=1; fi
+if [ $status -eq 124 ]; then
+  echo "ooc: nextpnr stopped at the limit of $limit s, $(grep -a -c '^Info: iter=' "$out/pnr.log") global placement iterations"
+  fail=1
+elif [ $status -ne 0 ] && [ $fail -eq 0 ]; then
+  echo "ooc: nextpnr exited $status"; fail=1
+fi
 exit $fail

@@ -50,7 +50,7 @@ links, bit errors, a full receive buffer, the host stream across resets, a
 disabled port and the receive counters (target `short`) against the model,
 synthesize the whole design, pack it for the device, and run the
 planted-bug check of `tests/mutants.tsv`. In the release run CI took
-22 min on a clean checkout of commit a26bc19, with the rest of the release
+11.6 min on a clean checkout of commit 7ec8424, with the rest of the release
 running beside it.
 
 Runs outside CI:
@@ -58,7 +58,7 @@ Runs outside CI:
 | target | what it runs |
 |---|---|
 | `make pnr` | place and route on the committed seed and three others, side by side, with setup, hold, global-clock, clock-skew hold and crossing reports per seed |
-| `make ooc` | each unit out of context at a third above its clock |
+| `make ooc` | each unit out of context at a third above its clock, with the static placer (heap for `port_rx`) and a 20-minute limit per unit |
 | `make model` | both Murphi models and their planted faults (rumur) |
 | `make top` | every top-level case, six at a time |
 | `make full` | the full-length runs of requirements 2 to 4 and of the long review cases |
@@ -73,46 +73,70 @@ inputs, so a stage whose inputs did not change is reused.
 
 ## Release 1.0
 
-Release 1.0 (R_VERSION 0x00010000) is made by `make release` on a clean
-checkout of its commit with an empty build folder, and its record goes to
-`runs/release/release-1.0.md`, written by `scripts/release_record.py` with
-each stage's bar, result and wall time, the synthesis and place-and-route
-keys and the bitstream's SHA-256.
+Release 1.0 (R_VERSION 0x00010000) is commit 7ec8424. `make release` ran on
+a clean checkout of it with an empty build folder from 12:27 to 14:28 UTC on
+2026-12-21, and its record is `runs/release/release-1.0.md`, written by
+`scripts/release_record.py` with each stage's bar, result and wall time, the
+synthesis key 35f09b63b7278d86, the place-and-route key c928aa2233ea045c and
+the committed seed's bitstream SHA-256 (3cc2794a...97efbb). Every figure in
+this section is from that run.
 
-A first release run, on a clean checkout of commit a26bc19 on 2026-12-21,
-was cut off after about two hours when its machine stopped, before its
-full-length, out-of-context, netlist and bitstream stages had finished, so
-it wrote no record. What it had finished:
-- CI, 10 of 10 groups (22 min beside the other stages).
-- Every top-level case, 43 of 43 against the model (17 min, six at a time).
-- Line coverage 97.9% of 2,943 lines over the 43 cases (bar 90%);
-  prefetch_region_end failed in the coverage build only.
-- Both protocol models and all seven planted faults as expected (nine runs).
-- `make icarus` failed: Icarus rejects a conditional assignment of two
-  enumeration constants in the bridge; rewritten as an if and else with the
-  same meaning in commit 036382a.
-- `make unit-mutants` caught 39 of 44 mutants; five named rewritten text of
-  the engine and were updated in commit 124fb57.
-- Place and route on four seeds: seeds 2 and 3 met every clock, seeds 1
-  (committed) and 4 missed core_clk at 87.88 and 86.51 MHz on the register
-  bus write of RP_LOSS_STATE (`runs/pnr/README.md`).
-- Full-length runs: req2_1440 and req2_mixed passed (shares 1.000, drain
-  99.995 MB/s, channel efficiency 93.1% and 92.5%), link_loss ended every
-  lost port's open writes 4.77 to 18.65 µs after each loss cause, and
-  req4_misses, req4_walk_limit and req4_host_commands gave worst hit
-  latencies of 6.44, 7.28 and 8.60 µs; req2_256 had not finished.
+Met:
+- CI, 10 of 10 groups (11.6 min).
+- Every top-level case, 43 of 43 against the model (8.3 min).
+- Every full-length case, 13 of 13 (93.6 min): requirement 2 with rate share
+  1.000 on every port for 256-byte, 1,440-byte and mixed writes until the
+  pool filled, 99.995 to 99.999 MB/s drained and channel efficiency 91.3 to
+  93.2%; requirement 3 with every lost port's open write ended 4.77 to
+  18.65 µs after its loss cause; requirement 4 with worst hit latencies of
+  6.44, 7.28 and 8.60 µs in req4_misses, req4_walk_limit and
+  req4_host_commands (bar 20 µs).
+- Line coverage 97.9% of 2,949 lines (bar 90%).
+- The smoke case on the synthesized netlist, the four-state run to 300 µs,
+  both protocol models with all seven planted faults, and 44 of 44 mutants
+  of the placement bench.
+- Place and route: the committed seed 1 and seed 3 meet every clock, setup
+  and hold (core_clk 90.90 and 94.47 MHz against 90, bridge_clk 123.82 and
+  125.19 MHz against 100), which is the requirements' bar; hold with the
+  clock tree's skew and every crossing pass on all four seeds; the
+  committed seed's routed design packs.
 
-After it, the statistics register the loss-state write (commit 5799654);
-run 22 on that netlist met every clock on the committed seed and seed 3 and
-missed rgmii1_rxc on seed 2 and core_clk on seed 4 (`runs/pnr/README.md`).
+Open:
+- The release bar of place and route (committed seed and two of the other
+  three) is missed: seed 4 misses core_clk at 86.64 MHz (bar 90) and seed 2
+  misses rgmii1_rxc at 120.98 MHz (bar 125.02). What limits each is a
+  placement of a few LUTs far from the registers they join: seed 4's path
+  runs from the walker's channel response through its fault decode to the
+  fault register, with 9.42 ns of its 11.54 ns in routing and two hops across
+  the device; seed 2's runs from port 1's descriptor FIFO pointer through
+  the walk admission to the FIFO's write enable, with 6.70 of 8.27 ns in
+  routing (`runs/pnr/README.md`). Three attempts were made for this bar (the
+  port regions reaching row 40, a region of the host unit's own, the
+  registered loss-state write); the known issues list them. The walker's
+  response to fault path already set core_clk on three seeds of run 17
+  (`runs/pnr/README.md`), so registering the fault decode is the next step.
+- The out-of-context stage missed its bar: `port_rx` did not leave the
+  static placer's global placement in 58 minutes and was stopped, so it has
+  no figure; the other twelve units met their targets. After the release
+  `port_rx` is placed with the heap placer (rx_clk 176.71 MHz against 167,
+  RTL of commit 7ec8424) and each unit has a 20-minute limit
+  (`runs/ooc/port.md`).
+- prefetch_region_end fails in the line-coverage build only, a fault of that
+  simulator build (known issues).
+
+A first release run, on a clean checkout of commit a26bc19, was cut off
+before it wrote its record. It missed core_clk on the committed seed, which
+commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
+124fb57 (`runs/pnr/README.md`, verification plan section 9).
 
 ## Known issues
 
 | item | reason |
 |---|---|
-| core_clk on the full device | the release run at commit a26bc19 met every clock on seeds 2 and 3 (core_clk 90.75 and 92.55 MHz) and missed core_clk on the committed seed 1 (87.88 MHz) and on seed 4 (86.51 MHz), so the bar of a release (committed seed and two others) is not met at commit a26bc19; the worst path of both seeds ran from the register bus request across the core into the RP_LOSS_STATE subtract of a port's statistics; with that write registered (commit 5799654, run 22) the committed seed and seed 3 meet every clock (core_clk 90.90 and 94.47 MHz), seed 4 misses core_clk at 86.64 MHz on a path from the walker's response register to the reset chain of port 0's descriptor FIFO, and seed 2 misses rgmii1_rxc at 120.98 MHz |
+| Release bar of place and route | the release run at commit 7ec8424 met every clock on the committed seed 1 and seed 3 (core_clk 90.90 and 94.47 MHz) and missed core_clk on seed 4 (86.64 MHz, the walker's response through its fault decode to its fault register, 9.42 ns of 11.54 ns in routing) and rgmii1_rxc on seed 2 (120.98 MHz, port 1's descriptor FIFO pointer through the walk admission to the FIFO's write enable, 6.70 of 8.27 ns in routing); three attempts were made: port regions reaching row 40 (commit a26bc19), the host unit in a region of its own (run 21, not kept, because seed 2 then missed sdram_clk), and the registered loss-state write (commit 5799654), which fixed the committed seed's core_clk miss of the first release run (87.88 MHz); the core_clk margin of the committed seed is 1.0 %, so any change to the core needs a run of its own |
+| port_rx out of context | the static placer does not converge on `port_rx` alone (RAM overlap 50.0 % for 58 minutes in the release run), so it is placed with the heap placer, unlike the other units; the cause of the stall was not found |
 | Global placement stall | with the port regions at y = 40 every seed placed in the release run and in every trial, but global placement can still stall on a block RAM overlap of 15.6 % (seed 2 of run 19 never left it), so `pnr.sh` keeps its 80-minute limit per seed; the engine halves end placement with only 3 to 4 % of their tiles free for a distributed RAM |
-| prefetch_region_end in the coverage build | passed in the plain build and failed in the coverage build of the release run at commit a26bc19: R_WALKS read 0x1b where 0x1c was expected, so one of the twelve prefetches of its "second" step was not taken; the cause has not been traced |
+| prefetch_region_end in the coverage build | passes in the plain build and fails in the line-coverage build (R_WALKS 0x1b where 0x1c is expected), at commit a26bc19 and at commit 7ec8424; a walker monitor run in both builds (not committed) showed the same prefetch slots at the loading edge and a different lookup entry after it, so the coverage build of Verilator 5.046 loads a lookup from the wrong slot; taken as a simulator fault, not reduced to a small example; Icarus builds the testbench for the four-state check only, and a plain Icarus run of this case and of smoke completed no write in 3 ms, so no third simulator was compared |
 | full_buffer_miss | the buffer reaches its full level (3,747 to 3,821 words) only with the walks held by an SDRAM clock stop; with walks within their bound the walk limit answers RNR first for any traffic (specification, section 6.1), so the acceptance item is shown with held walks |
 | Walk bound and page-table writes | the walk bound of specification section 8.3 holds only while the host writes no page-table entry during traffic; a page-table write ahead of a walker read can wait on its bucket, and streams of page-table writes gave walks of 1.82 µs on average |
 | Misses outside the walk limit | a frame on the same page as the one before it is not counted as a page ahead, yet it misses when another region's page has evicted its entry; section 8.4 does not bound this, and it was not measured |

@@ -74,3 +74,34 @@ new units on the register bus. The figures are listed below.
 
 `port_rx` itself (receive buffer, descriptor FIFO with its new reset, the
 link monitor with its cause latch) was not rerun.
+
+## 7. Release run (commit 7ec8424) and the heap placer for `port_rx`
+
+In the release run `make ooc` placed every unit with the static placer.
+Twelve units met their targets within about two minutes (the figures are in
+the release record, `runs/release/release-1.0.md`). `port_rx` stayed in the
+static placer's global placement at `RAM=50.0%` overlap (4 of its 8 DP16KD)
+for 58,051 iterations and was stopped by hand after 58 minutes, so the
+stage has no figure for it and misses its bar in the record. This is the
+stall of section 3, now with the descriptor FIFO in distributed RAM.
+
+`scripts/ooc.sh` now stops place and route at a limit (20 minutes unless
+`OOC_LIMIT_S` is given) and fails with the count of global-placement
+iterations, and `scripts/ooc_all.sh` places `port_rx` with the heap placer.
+The limit was seen to fail: `OOC_LIMIT_S=120` on `port_rx` with the static
+placer stopped after 1,771 iterations with "nextpnr stopped at the limit of
+120 s" and exit 1. `scripts/ooc_all.sh port_rx` with the heap placer, on the
+RTL of commit 7ec8424, passed:
+
+```
+PASS port_rx
+  ooc: port_rx, placer heap, limit 1200 s
+  Info: Max frequency for clock   'rx_clk': 176.71 MHz (PASS at 167.00 MHz)
+  Info: Max frequency for clock   'tx_clk': 261.23 MHz (PASS at 167.00 MHz)
+  Info: Max frequency for clock 'core_clk': 180.18 MHz (PASS at 120.00 MHz)
+```
+
+It used 4,005 TRELLIS_COMB, 3,611 TRELLIS_FF, 235 TRELLIS_RAMW and 8 DP16KD.
+The heap placer is still not the flow of the other units, and the cause of
+the static placer's stall on this unit alone was not found; on the full
+device the same logic places with the static placer in every seed.

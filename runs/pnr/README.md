@@ -895,3 +895,43 @@ bar of two others is missed by seeds 2 and 4. Hold with the clock tree's
 skew and every crossing passed on all four seeds. The core margin is thin
 on every seed (0.8 % on the committed one), so the next change to the core
 or host logic needs a run of its own.
+
+## Release run (netlist of commit 7ec8424)
+
+The release run placed and routed the release netlist (synthesis
+35f09b63b7278d86, the netlist of run 22; place and route c928aa2233ea045c)
+on seeds 1 to 4 side by side in 26.7 min. Every seed left legalisation and
+routed, and the figures are those of run 22 to the last digit:
+
+| seed | core_clk | bridge_clk | sdram_clk | lowest rx clock | result |
+|---|---|---|---|---|---|
+| 1 (committed) | 90.90 | 123.82 | 140.83 | rgmii1_rxc 126.89 | pass |
+| 2 | 92.71 | 123.84 | 145.96 | rgmii1_rxc 120.98 | FAIL, rgmii1_rxc |
+| 3 | 94.47 | 125.19 | 147.02 | rgmii1_rxc 139.84 | pass |
+| 4 | 86.64 | 120.21 | 134.03 | rgmii1_rxc 143.45 | FAIL, core_clk |
+
+Hold with the clock tree's skew and every crossing passed on all four seeds;
+the tool's same-clock hold margins were 0.090 to 0.316 ns. The bitstream of
+the committed seed has SHA-256
+3cc2794ab1494d214538c7d667b1c065d2227b7f1656ad0d9fb1373b4d97efbb. The
+release bar (committed seed and two others) is missed; the requirements' bar
+(committed seed and one other) is met. The placement picture is that of
+seed 1 of this run.
+
+The two failing paths, from the release run's reports:
+
+- Seed 4, core_clk, 11.54 ns against 11.11 ns: from the walker's registered
+  channel response (`resp_q`, at (29,78)) through its fault decode to the
+  set/reset input of the walker's fault register at (24,79). Five LUT levels
+  give 2.12 ns; the routing gives 9.42 ns, of which two hops cross the
+  device, (32,78) to (101,78) and (95,79) to (24,80), 6.2 ns together.
+- Seed 2, rgmii1_rxc, 8.27 ns against 8.00 ns: from port 1's descriptor FIFO
+  read pointer copy (`rptr_w`, at (10,39)) through the transport's walk
+  admission (`walk_ok`) to the write enable of the FIFO's distributed RAM at
+  (16,35). Two of its LUTs were placed at (37,33) and (51,31), inside the
+  left port region that ports 0 and 1 share but 21 to 35 columns from the
+  FIFO, and the routing gives 6.70 ns of the 8.27 ns.
+
+Both are placements of a few LUTs far from the registers they join, with
+short logic; the three attempts made for this bar are listed in the README's
+known issues.

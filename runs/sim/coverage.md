@@ -1,21 +1,31 @@
 # Line coverage and gate-level smoke runs
 
-## Release 1.0, commit a26bc19
+## Release 1.0, commit 7ec8424
 
-The release run (`make release` on a clean checkout of commit a26bc19) ran
-`make coverage` over all 43 top-level cases in 609 s, six cases at a time,
+The release run (`make release` on a clean checkout of commit 7ec8424) ran
+`make coverage` over all 43 top-level cases in 418 s, six cases at a time,
 beside the other release stages:
 
 ```
-total                                2943     2881   97.9%
-coverage: commit a26bc19
-coverage: 43 cases, 1 failed their checks, 0 did not run, 609 s
+total                                2949     2886   97.9%
+coverage: 97.9% of 2949 design lines, bar 90.0% met
+coverage: commit 7ec8424
+coverage: 43 cases, 1 failed their checks, 0 did not run, 418 s
 ```
 
 Every case ran to its end. prefetch_region_end failed its check in this
 coverage build (R_WALKS 0x1b where 0x1c was expected at its "second" step)
-and passed in the plain build of the same release run; it is counted in the
-figure and listed in the README's known issues. The earlier runs follow.
+and passed in the plain build of the same release run, as in the first
+release run at commit a26bc19 (97.9% of 2,943 lines). A monitor bound into
+the walker for a rerun of this case in both builds (not committed) showed the
+same four prefetch slots in both builds at the edge that loads a lookup, and
+a different lookup entry after it: the coverage build loaded slot 1's lookup
+from the packed slot array seven bits off, and the lookups of slots 2 and 3
+from the slot below them. The two builds differ only in Verilator 5.046's
+`--coverage-line` instrumentation, so this is taken as a fault of that
+build, not of the design; it was not reduced to a small example. The case is
+counted in the figure and listed in the README's known issues. The earlier
+runs follow.
 
 ## 1 Line coverage, commit 6df777f with uncommitted changes
 
