@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 RTL = $(shell scripts/rtl_files.sh)
 
 .PHONY: ci lint lpf flow-check refmodel-test mutants-test unit unit-mutants top smoke short synth pack mutants \
-        pnr ooc model icarus coverage netlist full release clean
+        pnr ooc model icarus coverage netlist full jitter growth release clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration, about 20 minutes
@@ -36,7 +36,7 @@ flow-check:
 
 mutants-test:
 	$(PYTHON) -m pytest -q tests/test_mutants.py tests/test_check_flow.py tests/test_pnr_report.py tests/test_check_cdc.py \
-	  tests/test_release_record.py tests/test_check_hold_skew.py
+	  tests/test_release_record.py tests/test_check_hold_skew.py tests/test_growth_table.py
 
 refmodel-test:
 	cd refmodel && $(PYTHON) -m pytest -q tests
@@ -87,6 +87,14 @@ full:
 unit-mutants:
 	$(PYTHON) tb/unit/placement/mutants.py
 
+# synchronizers taking bit changes a cycle late: the short set and a link loss
+JITTER_SEED ?= 1
+
+jitter:
+	SIM_RUNS=build/jitter SIM_PARALLEL=4 scripts/sim_top.sh -s verilator -j $(JITTER_SEED) \
+	  smoke tag_reuse walks_ahead $(SHORT_CASES)
+	FULL_RUNS=build/full/jitter scripts/sim_full.sh -s $(JITTER_SEED) link_loss
+
 icarus:
 	scripts/sim_top.sh -s icarus -x 300 smoke
 
@@ -101,6 +109,10 @@ pnr: synth
 
 ooc:
 	bash scripts/ooc_all.sh
+
+# region table and host units against release 1.0, for the counters' budget
+growth:
+	bash scripts/ooc_growth.sh
 
 model:
 	$(MAKE) -C model model

@@ -6,9 +6,9 @@
 # Seeds default to the committed seed and three others, and the router to
 # PNR_ROUTER or router1. Every seed runs side by side, each on one core. A
 # seed passes when routing ends, every clock is on the global network and
-# meets setup, the tool flags no hold violation and hold holds with the
-# clock tree's skew; the run fails unless the committed seed and at least
-# one other seed pass.
+# meets setup, the tool flags no hold violation, hold holds with the clock
+# tree's skew and the crossing check passes. The run fails unless the
+# committed seed and at least one other seed pass.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -80,11 +80,14 @@ for seed in $seeds; do
   scripts/check_hold_skew.py "$dir/routed.json" --log "$dir/pnr.log" --report "$dir/report.json" --io \
     > "$dir/hold_skew.txt" 2>&1 || seed_ok=0
   sed -n -e 's/^  fail: /  hold skew fault: /p' -e 's/^  result: /  hold skew: /p' "$dir/hold_skew.txt"
+
+  # every crossing listed in the clock plan, synchronized and bounded
+  scripts/check_cdc.py "$dir/pnr.log" --netlist "$json" > "$dir/crossings.txt" 2>&1 || seed_ok=0
+  sed -n -e 's/^  fail: /  crossing fault: /p' -e 's/^  result: /  crossings: /p' "$dir/crossings.txt"
   if [ $seed_ok -eq 1 ]; then
     if [ "$seed" = "$committed_seed" ]; then pass_committed=1; else pass_other=1; fi
   fi
-  scripts/check_cdc.py "$dir/pnr.log" --netlist "$json" > "$dir/crossings.txt" || true
-  sed -n -e 's/^  fail: /  crossing fault: /p' -e 's/^  result: /  crossings: /p' "$dir/crossings.txt"
+  echo "  verdict: $([ $seed_ok -eq 1 ] && echo pass || echo FAIL)"
 done
 
 echo "pnr: synth $synth_key, pnr $key, $router"

@@ -40,6 +40,7 @@ stage() {
 # the full-length runs take longest, so they start first
 lane_full() {
   stage full make full
+  stage jitter make jitter
 }
 
 lane_device() {
@@ -61,6 +62,7 @@ lane_checks() {
   stage model make model
   stage unit-mutants make unit-mutants
   stage ooc make ooc
+  stage growth make growth
 }
 
 lane_full &

@@ -11,19 +11,21 @@ import pathlib
 import re
 import sys
 
-STAGES = ["ci", "top", "full", "coverage", "netlist", "icarus", "model",
-          "unit-mutants", "ooc", "pnr", "bitstream"]
+STAGES = ["ci", "top", "full", "jitter", "coverage", "netlist", "icarus", "model",
+          "unit-mutants", "ooc", "growth", "pnr", "bitstream"]
 
 BARS = {
     "ci": "every CI group passes",
     "top": "every top-level case passes against the model",
     "full": "every full-length case passes its bars",
+    "jitter": "the short set and link_loss pass with synchronizer jitter",
     "coverage": "90% of the RTL's lines",
     "netlist": "smoke passes on the synthesized netlist",
     "icarus": "no unknown control output after reset (300 µs)",
     "model": "both models pass and every planted fault is caught",
     "unit-mutants": "every planted fault of the placement bench is caught",
     "ooc": "every unit a third above its clock",
+    "growth": "region table at most 200 LUTs and 3 EBRs, host unit 450 LUTs and no EBR above release 1.0",
     "pnr": "every clock, setup and hold, on the committed seed and two of the three others",
     "bitstream": "the committed seed's routed design packs",
 }
@@ -59,8 +61,8 @@ def read_pnr(text, committed):
             continue
         if re.match(r"\s+(bridge_clk|core_clk|sdram_clk|tx_clk|rgmii\d_rxc)\s", line):
             seeds[seed]["lines"].append(line.strip())
-        match = re.match(r"\s+result: (\w+)", line)
-        if match and seeds[seed]["result"] is None:
+        match = re.match(r"\s+verdict: (\w+)", line)
+        if match:
             seeds[seed]["result"] = match.group(1)
         match = re.match(r"\s+crossings: (\w+)", line)
         if match:
@@ -115,6 +117,25 @@ def main():
             else:
                 figure = f"{found[0]} passed, {found[1]} failed"
                 met = met and found[1] == 0
+        elif name == "jitter":
+            found = re.findall(r"^(\d+) passed, (\d+) failed", text, re.M)
+            if len(found) != 2:
+                errors.append("jitter: expected a pass count from the short set and from link_loss")
+                met = False
+            else:
+                passed = sum(int(p) for p, _ in found)
+                failed = sum(int(f) for _, f in found)
+                figure = f"{passed} passed, {failed} failed"
+                met = met and failed == 0
+        elif name == "growth":
+            verdict = re.findall(r"^growth: (pass|FAIL)$", text, re.M)
+            units = lines_of(text, r"^(region_table|host_block) ")
+            if not verdict or len(units) != 2:
+                errors.append("growth: no verdict or unit rows")
+                met = False
+            else:
+                figure = "; ".join(f"{u.split()[0]} {u.split()[3]} LUTs, {u.split()[7]} EBR" for u in units)
+                met = met and verdict[-1] == "pass"
         elif name == "coverage":
             total = re.findall(r"^total\s+\d+\s+\d+\s+([\d.]+)%", text, re.M)
             if not total:
@@ -147,8 +168,11 @@ def main():
                 met = False
             else:
                 passing = [s for s in seeds if seeds[s]["result"] == "pass"]
-                figure = f"{len(passing)} of {len(seeds)} seeds meet every clock"
+                figure = f"{len(passing)} of {len(seeds)} seeds pass timing, hold skew and crossings"
                 met = pnr_met
+                for seed in [s for s in seeds if seeds[s]["result"] is None]:
+                    errors.append(f"pnr: seed {seed} has no verdict")
+                    met = False
         elif name == "bitstream":
             digest = re.findall(r"^([0-9a-f]{64})\s", text, re.M)
             if not digest:
@@ -179,7 +203,8 @@ def main():
     # per-case lines
     for name, pattern in (("top", r"^(PASS|FAIL) "), ("full", r"^(PASS|FAIL) "),
                           ("ooc", r"^(PASS|FAIL) |Max frequency|ooc:"), ("ci", r"^(PASS|FAIL) "),
-                          ("model", MODEL_LINE)):
+                          ("model", MODEL_LINE), ("jitter", r"^(PASS|FAIL) |taken late"),
+                          ("growth", r"^(unit|region_table|host_block|  before|  after|growth)")):
         picked = lines_of(results[name]["text"], pattern)
         if picked:
             out.append(f"## {name}")

@@ -13,12 +13,16 @@ PNR = """seed 1: nextpnr exit 0
   bridge_clk     100.00   108.93   pass  0 flagged
   result: pass
   crossings: pass
+  verdict: pass
 seed 2: nextpnr exit 0
   result: pass
+  verdict: pass
 seed 3: nextpnr exit 0
   result: pass
+  verdict: pass
 seed 4: nextpnr exit 1
   result: FAIL
+  verdict: FAIL
 pnr: synth 0123456789abcdef, pnr fedcba9876543210, router1
 pnr: passed
 """
@@ -27,6 +31,11 @@ LOGS = {
     "ci": "PASS lint (3 s)\n11 passed, 0 failed\n",
     "top": "PASS smoke (20 s)\n1 passed, 0 failed\n",
     "full": "PASS req2_256 (60 s)\n1 passed, 0 failed\n",
+    "jitter": "PASS smoke (40 s)\n1 passed, 0 failed\nPASS link_loss (300 s)\n1 passed, 0 failed\n",
+    "growth": ("unit             LUTs  after  growth  budget  EBR  after  growth  budget  result\n"
+               "region_table     1371   1500    +129     200   32     34      +2       3  pass\n"
+               "host_block       4912   5300    +388     450    5      5      +0       0  pass\n"
+               "growth: pass\n"),
     "coverage": "total                               100       95   95.0%\n",
     "netlist": "PASS smoke (90 s)\n1 passed, 0 failed\n",
     "icarus": "PASS smoke (300 s)\n1 passed, 0 failed\n",
@@ -83,11 +92,41 @@ def test_failed_case_is_a_miss(tmp_path):
 
 
 def test_pnr_needs_two_other_seeds(tmp_path):
-    logs = dict(LOGS, pnr=PNR.replace("seed 3: nextpnr exit 0\n  result: pass",
-                                      "seed 3: nextpnr exit 1\n  result: FAIL"))
+    logs = dict(LOGS, pnr=PNR.replace("seed 3: nextpnr exit 0\n  result: pass\n  verdict: pass",
+                                      "seed 3: nextpnr exit 1\n  result: FAIL\n  verdict: FAIL"))
     code, text = run(make(tmp_path, logs), tmp_path)
     assert code == 1
     assert "- pnr" in text
+
+
+def test_crossing_fault_fails_the_seed(tmp_path):
+    logs = dict(LOGS, pnr=PNR.replace("  crossings: pass\n  verdict: pass",
+                                      "  crossing fault: core_clk -> tx_clk\n  crossings: FAIL\n  verdict: FAIL"))
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "- pnr" in text
+
+
+def test_seed_without_verdict_fails(tmp_path):
+    logs = dict(LOGS, pnr=PNR.replace("seed 2: nextpnr exit 0\n  result: pass\n  verdict: pass",
+                                      "seed 2: nextpnr exit 0\n  result: pass"))
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "seed 2 has no verdict" in text
+
+
+def test_growth_over_budget_is_a_miss(tmp_path):
+    logs = dict(LOGS, growth=LOGS["growth"].replace("growth: pass", "growth: FAIL"))
+    code, text = run(make(tmp_path, logs, {"growth": 1}), tmp_path)
+    assert code == 1
+    assert "- growth" in text
+
+
+def test_jitter_needs_both_runs(tmp_path):
+    logs = dict(LOGS, jitter="PASS smoke (40 s)\n1 passed, 0 failed\n")
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "jitter: expected a pass count" in text
 
 
 def test_low_coverage_is_a_miss(tmp_path):
