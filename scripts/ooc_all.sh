@@ -12,7 +12,7 @@ common="rtl/common/pipe_stage.sv rtl/common/pipe_reg.sv rtl/common/cdc_sync.sv r
 port="rtl/port/port_pkg.sv"
 
 declare -A files clocks placers
-files[region_table]="$pkg rtl/core/secded_pkg.sv rtl/core/secded.sv rtl/core/region_table.sv"
+files[region_table]="$pkg rtl/core/secded_pkg.sv rtl/core/secded.sv rtl/core/region_counters.sv rtl/core/region_table.sv"
 clocks[region_table]="clk=120"
 files[xlate_cache]="$pkg rtl/core/secded_pkg.sv rtl/core/secded.sv rtl/core/walker.sv rtl/core/xlate_cache.sv"
 clocks[xlate_cache]="clk=120"

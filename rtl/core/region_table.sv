@@ -26,7 +26,18 @@ module region_table
   output logic    [15:0]                ecc_corrected,
   output logic    [15:0]                ecc_double,
   output logic                          ecc_event,
-  output logic    [11:0]                ecc_event_index
+  output logic    [11:0]                ecc_event_index,
+
+  // region counters, from and to the host unit
+  input  logic                          cnt_req_valid,
+  input  logic    [2:0]                 cnt_req_op,
+  input  logic    [7:0]                 cnt_req_index,
+  input  logic    [11:0]                cnt_req_tag,
+  input  logic    [31:0]                cnt_req_bytes,
+  input  logic                          cnt_req_violation,
+  output logic                          cnt_ans_valid,
+  output logic    [47:0]                cnt_ans_bytes,
+  output logic    [31:0]                cnt_ans_violations
 );
 
   import secded_pkg::*;
@@ -278,5 +289,50 @@ module region_table
       if (resp_double && ecc_double != '1)    ecc_double    <= ecc_double + 16'd1;
     end
   end
+
+  // ==========================================================================
+  // Region counters
+  // ==========================================================================
+  logic        count_valid;
+  logic [2:0]  count_op;
+  logic [7:0]  count_index;
+  logic [11:0] count_tag;
+  logic [31:0] count_bytes;
+  logic        count_violation;
+  logic        answer_valid;
+  logic [47:0] answer_bytes;
+  logic [31:0] answer_violations;
+
+  // link registers at both ends of the block
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_valid   <= 1'b0;
+      cnt_ans_valid <= 1'b0;
+    end else begin
+      count_valid   <= cnt_req_valid;
+      cnt_ans_valid <= answer_valid;
+    end
+    count_op           <= cnt_req_op;
+    count_index        <= cnt_req_index;
+    count_tag          <= cnt_req_tag;
+    count_bytes        <= cnt_req_bytes;
+    count_violation    <= cnt_req_violation;
+    cnt_ans_bytes      <= answer_bytes;
+    cnt_ans_violations <= answer_violations;
+  end
+
+  region_counters u_counters (
+    .clk            (clk),
+    .rst            (rst),
+    .req_valid      (count_valid),
+    .req_op         (count_op),
+    .req_index      (count_index),
+    .req_tag        (count_tag),
+    .req_bytes      (count_bytes),
+    .req_violation  (count_violation),
+    .ans_valid      (answer_valid),
+    .ans_bytes      (answer_bytes),
+    .ans_violations (answer_violations)
+  );
 
 endmodule

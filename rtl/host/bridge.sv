@@ -42,6 +42,7 @@ module bridge
   output logic [1:0][15:0] drain_read,
   output logic             bridge_held,
   output logic [7:0]       reset_number,
+  output logic [7:0]       core_reset_number,
 
   // SDRAM side
   input  logic             sdram_clk,
@@ -120,6 +121,24 @@ module bridge
   always_ff @(posedge bridge_clk) begin
     number_stepped <= bridge_rst;
     if (bridge_rst && !number_stepped) reset_number <= reset_number + 8'd1;
+  end
+
+  // ==========================================================================
+  // Core reset number
+  // ==========================================================================
+  // Steps at the start of every core reset, the one at power-up included,
+  // and keeps counting through bridge resets. A snapshot of the region
+  // counters carries it, so the host can tell a core reset from a wrap.
+  logic core_stepped;
+
+  initial begin
+    core_reset_number = '0;
+    core_stepped      = 1'b0;
+  end
+
+  always_ff @(posedge bridge_clk) begin
+    core_stepped <= core_held;
+    if (core_held && !core_stepped) core_reset_number <= core_reset_number + 8'd1;
   end
 
   // static controls

@@ -74,7 +74,16 @@ module host_block
   input  logic                    wr_ready,
   input  logic [3:0]              cpl_valid,
   input  completion_t [3:0]       cpl,
-  output logic [3:0]              cpl_ready
+  output logic [3:0]              cpl_ready,
+  output logic                    cnt_req_valid,
+  output logic [2:0]              cnt_req_op,
+  output logic [7:0]              cnt_req_index,
+  output logic [11:0]             cnt_req_tag,
+  output logic [31:0]             cnt_req_bytes,
+  output logic                    cnt_req_violation,
+  input  logic                    cnt_ans_valid,
+  input  logic [47:0]             cnt_ans_bytes,
+  input  logic [31:0]             cnt_ans_violations
 );
 
   logic             cmd_valid;
@@ -91,6 +100,7 @@ module host_block
   logic [1:0][15:0] drain_read;
   logic             bridge_held;
   logic [7:0]       reset_number;
+  logic [7:0]       core_reset_number;
 
   bridge u_bridge (
     .bridge_clk, .bridge_rst,
@@ -99,6 +109,7 @@ module host_block
     .core_clk, .core_rst,
     .cmd_valid, .cmd_data, .cmd_pop, .consumer_valid, .consumer_index,
     .rec_write, .rec_word, .rec_full, .ticket_write, .ticket, .ticket_full, .drain_read, .bridge_held, .reset_number,
+    .core_reset_number,
     .sdram_clk, .sdram_rst, .drain_valid, .drain_data
   );
 
@@ -115,7 +126,10 @@ module host_block
     .walk_valid, .walk_chan, .walk_cmd, .walk_ready,
     .prio_valid, .prio_cmd, .prio_ready, .resp_valid, .resp,
     .wr_valid, .wr_chan, .wr_cmd, .wr_last, .wr_ready,
-    .cpl_valid, .cpl, .cpl_ready
+    .cpl_valid, .cpl, .cpl_ready,
+    .core_reset_number,
+    .cnt_req_valid, .cnt_req_op, .cnt_req_index, .cnt_req_tag, .cnt_req_bytes, .cnt_req_violation,
+    .cnt_ans_valid, .cnt_ans_bytes, .cnt_ans_violations
   );
 
 endmodule

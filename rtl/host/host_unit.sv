@@ -22,7 +22,8 @@ module host_unit
   input  logic                    ticket_full,
   input  logic [1:0][15:0]        drain_read,
   input  logic                    bridge_held,
-  input  logic [7:0]              reset_number,     // bridge domain, steps only in bridge reset
+  input  logic [7:0]              reset_number,       // bridge domain, steps only in bridge reset
+  input  logic [7:0]              core_reset_number,  // bridge domain, steps at each core reset
 
   // settings
   output logic [3:0]              port_enable,
@@ -86,11 +87,22 @@ module host_unit
   // completions from the placement engines
   input  logic [3:0]              cpl_valid,
   input  completion_t [3:0]       cpl,
-  output logic [3:0]              cpl_ready
+  output logic [3:0]              cpl_ready,
+
+  // region counters, registered link to the region table unit
+  output logic                    cnt_req_valid,
+  output logic [2:0]              cnt_req_op,
+  output logic [7:0]              cnt_req_index,
+  output logic [11:0]             cnt_req_tag,
+  output logic [31:0]             cnt_req_bytes,
+  output logic                    cnt_req_violation,
+  input  logic                    cnt_ans_valid,
+  input  logic [47:0]             cnt_ans_bytes,
+  input  logic [31:0]             cnt_ans_violations
 );
 
   localparam logic [31:0] CARD_ID         = 32'h4154_4252;
-  localparam logic [31:0] CARD_VERSION    = 32'h0001_0000;
+  localparam logic [31:0] CARD_VERSION    = 32'h0001_0001;
   localparam logic [3:0]  EV_SRC_TABLE    = 4'h4;       // translation cache is 5
   localparam logic [3:0]  EV_SRC_HOST     = 4'h6;
   localparam logic [15:0] DRAIN_LIMIT     = 16'd960;    // 1,024 words less one stripe
@@ -136,7 +148,7 @@ module host_unit
   typedef enum logic [4:0] {
     C_IDLE, C_DECODE, C_EXEC, C_READ, C_BUS, C_PTE_WRITE, C_PTE_FENCE, C_DRAIN, C_BARRIER,
     C_FENCE_WAIT, C_REGION, C_INVALIDATE, C_SWEEP, C_QUIESCE, C_RELEASE,
-    C_RESPOND, C_EVENT
+    C_RESPOND, C_EVENT, C_COUNT, C_COUNT_WAIT
   } cmd_state_t;
 
   cmd_state_t  cmd_state;
@@ -166,6 +178,25 @@ module host_unit
   logic        drain_bad_q;
   logic [32:0] drain_end;
   logic [30:0] region_end;
+  logic        counted_read;
+  logic        counter_q;
+  logic        bus_word_q;
+  logic        snapshot_q;
+  logic        commit_counted_q;
+  logic [2:0]  count_op_q;
+  logic [7:0]  count_index_q;
+  logic        count_send;
+  logic        answer_valid;
+  logic [47:0] answer_bytes;
+  logic [31:0] answer_violations;
+
+  logic [47:0] snap_bytes;
+  logic [31:0] snap_violations;
+  logic [31:0] snap_sequence;
+  logic        snap_taken;
+  logic        snap_cleared;
+  logic [7:0]  snap_number;
+  logic [7:0]  snap_index;
 
   logic [31:0] resp_word0;
   logic [31:0] resp_word1;
@@ -195,7 +226,9 @@ module host_unit
   assign read_only   = cmd_addr <= R_VERSION || cmd_addr == R_STATUS || cmd_addr == R_RING_PRODUCER
                        || cmd_addr == R_TIMESTAMP || (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS)
                        || cmd_addr[15:2] == R_MDIO_RESULT[15:2] || cmd_addr[15:2] == R_PHY_INT_STATUS[15:2]
-                       || (cmd_addr >= R_PORT_BASE && cmd_addr[4:0] != RP_LOSS_STATE);
+                       || (cmd_addr >= R_PORT_BASE && cmd_addr[4:0] != RP_LOSS_STATE)
+                       || (cmd_addr >= R_SNAP_BYTES_LO && cmd_addr <= R_STALE_KEYS) || counted_read;
+  assign counted_read = cmd_addr[15:9] == R_COUNT_BASE[15:9];
   assign external    = (cmd_addr >= R_ECC_CORRECTED && cmd_addr <= R_WALKS) || cmd_addr == R_PHY_CONTROL
                        || cmd_addr == R_MDIO_COMMAND || cmd_addr[15:2] == R_MDIO_RESULT[15:2]
                        || cmd_addr[15:2] == R_PHY_INT_STATUS[15:2] || cmd_addr[15:7] == R_PORT_BASE[15:7];
@@ -250,6 +283,9 @@ module host_unit
           external_q  <= external && !unmapped;
           refuse_q    <= refuse;
           drain_bad_q <= drain_bad;
+          counter_q   <= counted_read || cmd_addr == R_STALE_KEYS;
+          bus_word_q  <= (external || counted_read || cmd_addr == R_STALE_KEYS) && !unmapped;
+          snapshot_q  <= counted_read;
           cmd_state   <= C_EXEC;
         end
 
@@ -292,8 +328,9 @@ module host_unit
             end
             HC_REG_READ: begin
               bus_valid <= external_q;
-              if (external_q) cmd_state <= C_BUS;
-              else            cmd_state <= C_READ;
+              if (external_q)     cmd_state <= C_BUS;
+              else if (counter_q) cmd_state <= C_COUNT;
+              else                cmd_state <= C_READ;
             end
             HC_PTE_WRITE: cmd_state <= C_PTE_WRITE;
             HC_DRAIN: begin
@@ -321,6 +358,16 @@ module host_unit
             bus_data  <= bus_resp.data;
             if (cmd_op == HC_REG_READ) cmd_state <= C_RESPOND;
             else                       cmd_state <= C_IDLE;
+          end
+        end
+
+        // counter reads go through the counter block, in order with updates
+        C_COUNT: if (count_send) cmd_state <= C_COUNT_WAIT;
+
+        C_COUNT_WAIT: begin
+          if (answer_valid) begin
+            bus_data  <= answer_bytes[31:0];
+            cmd_state <= C_RESPOND;
           end
         end
 
@@ -379,7 +426,8 @@ module host_unit
     return addr <= R_TIMESTAMP || (addr >= R_DESC_STAGE0 && addr <= R_INVALIDATE)
            || (addr >= R_ECC_CORRECTED && addr <= R_WALKS) || addr == R_PHY_CONTROL
            || addr == R_MDIO_COMMAND || addr[15:2] == R_MDIO_RESULT[15:2]
-           || addr[15:2] == R_PHY_INT_STATUS[15:2];
+           || addr[15:2] == R_PHY_INT_STATUS[15:2] || (addr >= R_SNAP_BYTES_LO && addr <= R_STALE_KEYS)
+           || addr[15:9] == R_COUNT_BASE[15:9];
   endfunction
 
   function automatic logic [31:0] register_value(input logic [15:0] addr);
@@ -400,6 +448,11 @@ module host_unit
       R_DESC_STAGE1:   value = stage1;
       R_DESC_STAGE2:   value = stage2;
       R_DESC_STAGE3:   value = stage3;
+      R_SNAP_BYTES_LO:   value = snap_bytes[31:0];
+      R_SNAP_BYTES_HI:   value = {16'b0, snap_bytes[47:32]};
+      R_SNAP_VIOLATIONS: value = snap_violations;
+      R_SNAP_SEQUENCE:   value = snap_sequence;
+      R_SNAP_STAMP:      value = {snap_taken, 6'b0, snap_cleared, snap_number, 8'b0, snap_index};
       default: ;
     endcase
     return value;
@@ -409,7 +462,7 @@ module host_unit
   always_comb begin
     if (cmd_op == HC_REG_READ) begin
       resp_word0 = {REC_READ_DATA, 12'b0, cmd_addr};
-      resp_word1 = external_q ? bus_data : read_value;
+      resp_word1 = bus_word_q ? bus_data : read_value;
     end else if (cmd_op == HC_BARRIER) begin
       resp_word0 = {REC_CMD_ACK, 4'b0, HC_BARRIER, 16'b0};
       resp_word1 = {16'b0, cmd_field[15:0]};
@@ -607,6 +660,8 @@ module host_unit
   // and dropped if the record is no longer eligible.
   completion_t cq;
   logic [31:0] cq_time;
+  logic        cq_counted;
+  logic        cq_violation;
   logic        cq_up;
   logic [1:0]  cq_last;
   logic [3:0]  normal;
@@ -670,8 +725,10 @@ module host_unit
     end
     if (!chosen) choice <= pick;
     if (chosen && !cq_up) begin
-      cq      <= cpl[choice];
-      cq_time <= now;
+      cq           <= cpl[choice];
+      cq_time      <= now;
+      cq_counted   <= cpl[choice].key[23:20] == 4'h0;
+      cq_violation <= cpl[choice].status >= ST_BAD_KEY && cpl[choice].status <= ST_XLATE_FAULT;
     end
   end
 
@@ -889,17 +946,20 @@ module host_unit
   logic start_event;
   logic start_completion;
   logic start_response;
+  logic count_busy;
 
+  // A counted completion and a counted commit's acknowledgement each send a
+  // counter request as they start, so both wait for the link to be free.
   always_comb begin
     start_host       = 1'b0;
     start_event      = 1'b0;
     start_completion = 1'b0;
     start_response   = 1'b0;
     if (emit_state == E_IDLE) begin
-      if (may_post && cmd_state == C_EVENT) start_host = 1'b1;
-      else if (may_post && ev_head_valid)   start_event = 1'b1;
-      else if (may_post && cq_up)           start_completion = 1'b1;
-      else if (respond)                     start_response = 1'b1;
+      if (may_post && cmd_state == C_EVENT)                      start_host = 1'b1;
+      else if (may_post && ev_head_valid)                        start_event = 1'b1;
+      else if (may_post && cq_up && !(cq_counted && count_busy)) start_completion = 1'b1;
+      else if (respond && !(commit_counted_q && count_busy))     start_response = 1'b1;
     end
   end
 
@@ -954,6 +1014,94 @@ module host_unit
       record[4] <= cq.va[31:0];
       record[5] <= cq.length;
       record[6] <= cq.placed;
+    end
+  end
+
+  // ==========================================================================
+  // Region counters
+  // ==========================================================================
+  // One request is in flight at a time. A counter read is sent in a cycle in
+  // which no completion starts, so next_seq of that cycle bounds exactly the
+  // completions in its snapshot.
+  logic        send_update;
+  logic        send_commit;
+  logic [7:0]  core_number;
+  logic [31:0] count_sequence;
+
+  // request fields of a counter read or a commit, settled in C_DECODE
+  always_ff @(posedge clk) begin
+    if (cmd_state == C_DECODE) begin
+      commit_counted_q <= cmd_op == HC_REG_WRITE && cmd_addr == R_DESC_COMMIT && cmd_arg[11:8] == 4'h0;
+      count_index_q    <= (cmd_op == HC_REG_WRITE) ? cmd_arg[7:0] : cmd_addr[8:1];
+      if (cmd_op == HC_REG_WRITE) count_op_q <= CNT_COMMIT;
+      else if (!counted_read)     count_op_q <= CNT_STALE;
+      else if (cmd_addr[0])       count_op_q <= CNT_READ_CLEAR;
+      else                        count_op_q <= CNT_READ;
+    end
+  end
+
+  assign send_update = start_completion && cq_counted;
+  assign send_commit = start_response && commit_counted_q;
+  assign count_send  = cmd_state == C_COUNT && !count_busy && !start_completion;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_req_valid <= 1'b0;
+      count_busy    <= 1'b0;
+      answer_valid  <= 1'b0;
+    end else begin
+      cnt_req_valid <= send_update || send_commit || count_send;
+      if (send_update || send_commit || count_send) count_busy <= 1'b1;
+      else if (answer_valid)                        count_busy <= 1'b0;
+      answer_valid  <= cnt_ans_valid;
+    end
+    if (send_update) begin
+      cnt_req_op    <= CNT_UPDATE;
+      cnt_req_index <= cq.key[19:12];
+      cnt_req_tag   <= cq.key[11:0];
+    end else begin
+      cnt_req_op    <= count_op_q;
+      cnt_req_index <= count_index_q;
+      cnt_req_tag   <= stage3[27:16];
+    end
+    if (send_update) begin
+      cnt_req_bytes     <= cq.placed;
+      cnt_req_violation <= cq_violation;
+    end
+    answer_bytes      <= cnt_ans_bytes;
+    answer_violations <= cnt_ans_violations;
+  end
+
+  // The number changes at the start of a core reset, which also resets this
+  // unit, and has settled long before the first snapshot after it.
+  cdc_sync #(.WIDTH(8)) u_core_number_sync (.clk(clk), .d(core_reset_number), .q(core_number));
+
+  // The request leaves in the last cycle of C_COUNT, so the copy taken in
+  // every cycle of that state ends as next_seq of the send cycle.
+  always_ff @(posedge clk) begin
+    if (cmd_state == C_COUNT) count_sequence <= next_seq;
+  end
+
+  // snapshot holding registers, kept through a bridge reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_bytes      <= '0;
+      snap_violations <= '0;
+      snap_sequence   <= '0;
+      snap_taken      <= 1'b0;
+      snap_cleared    <= 1'b0;
+      snap_number     <= '0;
+      snap_index      <= '0;
+    end else begin
+      if (cmd_state == C_COUNT_WAIT && answer_valid && snapshot_q) begin
+        snap_bytes      <= answer_bytes;
+        snap_violations <= answer_violations;
+        snap_sequence   <= count_sequence;
+        snap_taken      <= 1'b1;
+        snap_cleared    <= count_op_q == CNT_READ_CLEAR;
+        snap_number     <= core_number;
+        snap_index      <= count_index_q;
+      end
     end
   end
 

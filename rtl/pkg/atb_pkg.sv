@@ -300,6 +300,12 @@ package atb_pkg;
   localparam logic [15:0] R_MDIO_COMMAND  = 16'h0021;  // {write, busy, 4'b0, phy[1:0], 3'b0, reg[4:0], data[15:0]}
   localparam logic [15:0] R_MDIO_RESULT   = 16'h0024;  // PHY n at 0x0024 + n, host frames
   localparam logic [15:0] R_PHY_INT_STATUS = 16'h0028; // PHY n at 0x0028 + n, interrupt reads
+  localparam logic [15:0] R_SNAP_BYTES_LO   = 16'h0030;  // last snapshot, bytes[31:0]
+  localparam logic [15:0] R_SNAP_BYTES_HI   = 16'h0031;  // [15:0] bytes[47:32]
+  localparam logic [15:0] R_SNAP_VIOLATIONS = 16'h0032;
+  localparam logic [15:0] R_SNAP_SEQUENCE   = 16'h0033;  // next record's sequence number
+  localparam logic [15:0] R_SNAP_STAMP      = 16'h0034;  // {taken, 6'b0, cleared, core resets[7:0], 8'b0, region[7:0]}
+  localparam logic [15:0] R_STALE_KEYS      = 16'h0035;
   localparam logic [15:0] R_PORT_BASE     = 16'h0100;  // port n at 0x0100 + 0x20 n
   // port registers, offsets from the port base
   localparam logic [4:0]  RP_FRAMES_OK    = 5'h00;
@@ -315,6 +321,18 @@ package atb_pkg;
   localparam logic [4:0]  RP_SYNC_DROPS   = 5'h0A;
   localparam logic [4:0]  RP_REPLY_DROPS  = 5'h0B;
   localparam logic [4:0]  RP_LOSS_STATE   = 5'h0C;  // [19:16] causes, [15:0] writes aborted
+  // region counters, region r at 0x0400 + 2r: snapshot, and snapshot with clear
+  localparam logic [15:0] R_COUNT_BASE    = 16'h0400;
+  localparam int          COUNTED_REGIONS = 256;
+
+  // ==========================================================================
+  // Counter requests, host unit to the region counters
+  // ==========================================================================
+  localparam logic [2:0] CNT_UPDATE     = 3'd1;
+  localparam logic [2:0] CNT_READ       = 3'd2;
+  localparam logic [2:0] CNT_READ_CLEAR = 3'd3;
+  localparam logic [2:0] CNT_COMMIT     = 3'd4;
+  localparam logic [2:0] CNT_STALE      = 3'd5;
 
   // ==========================================================================
   // Register bus, host unit to the register targets

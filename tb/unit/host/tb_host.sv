@@ -89,8 +89,24 @@ module tb_host;
   logic [3:0]            cpl_valid = '0;
   completion_t [3:0]     cpl       = '0;
   logic [3:0]            cpl_ready;
+  logic                  cnt_req_valid, cnt_req_violation;
+  logic [2:0]            cnt_req_op;
+  logic [7:0]            cnt_req_index;
+  logic [11:0]           cnt_req_tag;
+  logic [31:0]           cnt_req_bytes;
+  logic                  cnt_ans_valid = 1'b0;
+  logic [47:0]           cnt_ans_bytes = '0;
+  logic [31:0]           cnt_ans_violations = '0;
 
   host_block dut (.*);
+
+  // region counters answer every request two cycles later
+  logic cnt_req_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    cnt_req_seen  <= cnt_req_valid;
+    cnt_ans_valid <= cnt_req_seen;
+  end
 
   // ==========================================================================
   // Bridge chip
@@ -1190,7 +1206,7 @@ module tb_host;
     reg_read(R_WALK_LIMIT);
     reg_read(R_RING_BASE);
     expect_read(R_ID, 32'h4154_4252);
-    expect_read(R_VERSION, 32'h0001_0000);
+    expect_read(R_VERSION, 32'h0001_0001);
     expect_read(R_CONTROL, 32'h0);
     expect_read(R_BACKLOG_LIMIT, {16'b0, DEFAULT_BACKLOG});
     expect_read(R_WALK_LIMIT, {28'b0, DEFAULT_WALK_LIMIT});

@@ -25,6 +25,15 @@ module region_table_tb;
   logic    [15:0]            ecc_double;
   logic                      ecc_event;
   logic    [11:0]            ecc_event_index;
+  logic                      cnt_req_valid = 1'b0;
+  logic    [2:0]             cnt_req_op = '0;
+  logic    [7:0]             cnt_req_index = '0;
+  logic    [11:0]            cnt_req_tag = '0;
+  logic    [31:0]            cnt_req_bytes = '0;
+  logic                      cnt_req_violation = 1'b0;
+  logic                      cnt_ans_valid;
+  logic    [47:0]            cnt_ans_bytes;
+  logic    [31:0]            cnt_ans_violations;
 
   always #5 clk = !clk;
 
