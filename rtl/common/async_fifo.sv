@@ -3,9 +3,10 @@
 // ============================================================================
 
 module async_fifo #(
-  parameter int WIDTH = 32,
-  parameter int ADDR  = 4,             // depth 2**ADDR
-  parameter bit LUTRAM = 1'b0          // keep the storage out of block RAM
+  parameter int WIDTH           = 32,
+  parameter int ADDR            = 4,     // depth 2**ADDR
+  parameter bit LUTRAM          = 1'b0,  // keep the storage out of block RAM
+  parameter bit FULL_REGISTERED = 1'b0   // full flag from a register
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -46,6 +47,7 @@ module async_fifo #(
   logic [ADDR:0] rptr_gray;
   logic [ADDR:0] wptr_gray_r;
   logic [ADDR:0] wptr_r;
+  logic          push;
   logic          fetch;
 
   // ==========================================================================
@@ -62,13 +64,32 @@ module async_fifo #(
   end
 
   assign wr_level = wptr - rptr_w;
-  assign wr_full  = wptr == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
+  assign push     = wr_en && !wr_full;
+
+  // The registered flag is computed from the write pointer after this cycle's
+  // push, so it never misses a write, and it sees a read one cycle late,
+  // which can only hold off a write. The write enable then starts at registers.
+  if (FULL_REGISTERED) begin : g_full_reg
+    logic [ADDR:0] wptr_next;
+    logic          full_q;
+
+    assign wptr_next = push ? wptr + 1'b1 : wptr;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_rst) full_q <= 1'b0;
+      else        full_q <= wptr_next == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
+    end
+
+    assign wr_full = full_q;
+  end else begin : g_full
+    assign wr_full = wptr == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
+  end
 
   if (LUTRAM) begin : g_lutram
     (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge wr_clk) begin
-      if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+      if (push) mem[wptr[ADDR-1:0]] <= wr_data;
     end
 
     assign mem_read = mem[rptr[ADDR-1:0]];
@@ -76,7 +97,7 @@ module async_fifo #(
     logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge wr_clk) begin
-      if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
+      if (push) mem[wptr[ADDR-1:0]] <= wr_data;
     end
 
     assign mem_read = mem[rptr[ADDR-1:0]];
@@ -86,7 +107,7 @@ module async_fifo #(
     if (wr_rst) begin
       wptr      <= '0;
       wptr_gray <= '0;
-    end else if (wr_en && !wr_full) begin
+    end else if (push) begin
       wptr      <= wptr + 1'b1;
       wptr_gray <= bin2gray(wptr + 1'b1);
     end

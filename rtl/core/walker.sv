@@ -141,6 +141,7 @@ module walker
   logic  [1:0]                  probe_pointer;
   logic                         probe_busy;
   logic  [1:0]                  probe_port;
+  logic  [1:0]                  probe_slot;
   walk_t                        probe_entry;
   logic                         probe_load;
   logic                         fill_done;
@@ -193,6 +194,7 @@ module walker
   logic [7:0]  read_tag;
   logic        read_channel;
   logic        reply_valid;
+  logic        reply_good;
   logic [63:0] reply_data;
   logic        use_demand;
   logic        use_prefetch;
@@ -233,11 +235,13 @@ module walker
         active_void <= 1'b1;
 
       case (state)
-        IDLE: if (start) begin
-          active_void <= 1'b0;
-          walks       <= walks + 32'd1;
-          fault       <= 1'b0;
-          state       <= DIR_READ;
+        IDLE: begin
+          fault <= 1'b0;
+          if (start) begin
+            active_void <= 1'b0;
+            walks       <= walks + 32'd1;
+            state       <= DIR_READ;
+          end
         end
         DIR_READ: if (root_bad) begin
           fault <= 1'b1;
@@ -246,7 +250,7 @@ module walker
           state <= DIR_WAIT;
         end
         DIR_WAIT:  if (reply_valid) begin
-          if (!pte_good(reply_data)) begin
+          if (!reply_good) begin
             fault <= 1'b1;
             state <= FINISH;
           end else begin
@@ -255,7 +259,7 @@ module walker
         end
         LEAF_READ: if (walk_ready) state <= LEAF_WAIT;
         LEAF_WAIT: if (reply_valid) begin
-          fault <= !pte_good(reply_data);
+          fault <= !reply_good;
           state <= ENCODE;
         end
         ENCODE:    state <= FINISH;
@@ -378,10 +382,15 @@ module walker
       if (probe_done) probe_busy <= 1'b0;
     end
     if (probe_load) begin
-      probe_port  <= onehot_port(probe_pick);
-      probe_entry <= prefetch[onehot_port(probe_pick)];
+      probe_port  <= probe_slot;
+      probe_entry <= prefetch[probe_slot];
     end
   end
+
+  // The slot number is formed in a signal of its own, because Verilator
+  // 5.046 with line coverage takes the previous load's offset for a wide
+  // select whose index is a function call (tests/cases/sim/coverage_order).
+  assign probe_slot = onehot_port(probe_pick);
 
   // ==========================================================================
   // Prefetch slot update
@@ -442,20 +451,30 @@ module walker
   end
 
   // The responses are registered before the walk looks at them, because the
-  // channels' response registers sit at the edges of the die. The tag is
-  // compared after that register, with the read in flight at that cycle, so
-  // an answer repeated while the next read is issued is still dropped.
-  logic       [1:0] resp_valid_q;
-  chan_resp_t [1:0] resp_q;
+  // channels' response registers sit at the edges of the die. The tag test
+  // and the entry check are made per channel in front of that register, so
+  // the walk steps on registered flags alone. A test made in a read state
+  // is dropped, because a read issued in that cycle has a new tag, and an
+  // answer repeated while the next read is issued must not be taken for it.
+  logic             reading;
+  logic       [1:0] resp_match;
+  logic       [1:0] resp_good;
+  logic [1:0][63:0] resp_data;
+
+  assign reading = state == DIR_READ || state == LEAF_READ;
 
   always_ff @(posedge clk) begin
-    resp_valid_q <= rst ? 2'b00 : walk_resp_valid;
-    resp_q       <= walk_resp;
+    for (int c = 0; c < 2; c++) begin
+      resp_match[c] <= !rst && !reading && walk_resp_valid[c] && walk_resp[c].kind == CMD_READ &&
+                       walk_resp[c].tag == read_tag;
+      resp_good[c]  <= pte_good(walk_resp[c].data);
+      resp_data[c]  <= walk_resp[c].data;
+    end
   end
 
-  assign reply_valid = resp_valid_q[read_channel] && resp_q[read_channel].kind == CMD_READ &&
-                       resp_q[read_channel].tag == read_tag;
-  assign reply_data  = resp_q[read_channel].data;
+  assign reply_valid = resp_match[read_channel];
+  assign reply_good  = resp_good[read_channel];
+  assign reply_data  = resp_data[read_channel];
 
   // ==========================================================================
   // Demand bookkeeping

@@ -292,7 +292,10 @@ module port_rx
   logic        fifo_desc_pop;
   frame_desc_t fifo_desc;
 
-  async_fifo #(.WIDTH($bits(frame_desc_t)), .ADDR(6), .LUTRAM(1'b1)) u_desc_fifo (
+  // Both FIFOs have a registered full flag, so their write enables do not
+  // wait on the read pointer's compare. A slot freed by the reader is seen
+  // one cycle later, by admission and by the answers.
+  async_fifo #(.WIDTH($bits(frame_desc_t)), .ADDR(6), .LUTRAM(1'b1), .FULL_REGISTERED(1'b1)) u_desc_fifo (
     .wr_clk   (rx_clk),
     .wr_rst   (fifo_reset),
     .wr_en    (desc_push),
@@ -343,7 +346,7 @@ module port_rx
     end
   end
 
-  async_fifo #(.WIDTH($bits(reply_t)), .ADDR(4)) u_reply_fifo (
+  async_fifo #(.WIDTH($bits(reply_t)), .ADDR(4), .FULL_REGISTERED(1'b1)) u_reply_fifo (
     .wr_clk   (rx_clk),
     .wr_rst   (rx_reset),
     .wr_en    (reply_push),

@@ -17,4 +17,29 @@ for skid in 1 0; do
   grep -q "^FAIL tb_pipe_stage" "$out/plant_$skid.log" && echo "skid $skid planted: caught" \
     || { echo "skid $skid planted: MISSED"; status=1; }
 done
+
+# async_fifo in both full modes, and copies with a full flag that is late
+# to see a write or not used at all, which must fail
+mutants=("s/full_q <= wptr_next ==/full_q <= wptr ==/" "s/assign push     = wr_en \&\& !wr_full;/assign push = wr_en;/")
+for registered in 0 1; do
+  iverilog -g2012 -Ptb_async_fifo.FULL_REGISTERED=$registered -o "$out/tb_async_fifo_$registered.vvp" \
+    rtl/common/cdc_sync.sv rtl/common/async_fifo.sv tb/unit/common/tb_async_fifo.sv || exit 1
+  vvp -n "$out/tb_async_fifo_$registered.vvp" > "$out/fifo_clean_$registered.log" 2>&1
+  grep -q "^PASS tb_async_fifo" "$out/fifo_clean_$registered.log" \
+    && echo "fifo registered $registered clean: PASS $(grep -m1 'sent,' "$out/fifo_clean_$registered.log")" \
+    || { echo "fifo registered $registered clean: FAIL"; status=1; }
+  for m in 0 1; do
+    [ $registered = 0 ] && [ $m = 0 ] && continue
+    sed "${mutants[$m]}" rtl/common/async_fifo.sv > "$out/async_fifo_mutant$m.sv"
+    if cmp -s rtl/common/async_fifo.sv "$out/async_fifo_mutant$m.sv"; then
+      echo "fifo mutant $m changed nothing"; status=1; continue
+    fi
+    iverilog -g2012 -Ptb_async_fifo.FULL_REGISTERED=$registered -o "$out/tb_async_fifo_m$m.vvp" \
+      rtl/common/cdc_sync.sv "$out/async_fifo_mutant$m.sv" tb/unit/common/tb_async_fifo.sv || exit 1
+    vvp -n "$out/tb_async_fifo_m$m.vvp" > "$out/fifo_mutant${m}_$registered.log" 2>&1
+    grep -q "^FAIL tb_async_fifo" "$out/fifo_mutant${m}_$registered.log" \
+      && echo "fifo registered $registered mutant $m: caught" \
+      || { echo "fifo registered $registered mutant $m: MISSED"; status=1; }
+  done
+done
 exit $status

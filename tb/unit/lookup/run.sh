@@ -32,7 +32,8 @@ declare -A mutants=(
 rtl/core/region_table.sv|s/ \&\& !(wr_en \&\& wr_index == scrub_index);/;/"
   [xlate_cache]="rtl/core/xlate_cache.sv|s/!stage_written\[ACT\] \&\& !write_hit\[ACT\];/1'b1;/
 rtl/core/walker.sv|s/        active_void <= 1'b1;/        active_void <= 1'b0;/
-rtl/core/walker.sv|s/resp_q\[read_channel\].tag == read_tag/1'b1/
+rtl/core/walker.sv|s/walk_resp\[c\].tag == read_tag/1'b1/
+rtl/core/walker.sv|s/!rst \&\& !reading \&\& /!rst \&\& /
 rtl/core/xlate_cache.sv|s/(act_port \&\& act_hit \&\& !act_voided/(act_port \&\& !act_double \&\& !act_voided/
 rtl/core/xlate_cache.sv|s/(!act_hit \&\& !act_double \&\& !act_voided \&\& !stage_collided\[ACT\])/(1'b1)/
 rtl/core/xlate_cache.sv|s/(sweep_start || slot_epoch\[p\] != sweep_epoch)/sweep_start/"

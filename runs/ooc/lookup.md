@@ -58,3 +58,9 @@ response, and the cache reports the region under sweep to the ports.
 
 With the walker's responses registered (commit 5ff4b83) the unit reached
 155.26 MHz against 120 MHz.
+
+With the walker's tag test and entry check made per channel in front of its
+response registers, the unit reached 132.63 MHz against 120 MHz, with 3,647
+TRELLIS_COMB and 2,921 TRELLIS_FF (134.37 MHz, 3,560 and 3,035 with the RTL
+of commit 7ec8424 in the same script). Both runs end on the lookup
+arbitration, from a slot's full flag to a stage request.

@@ -105,3 +105,42 @@ It used 4,005 TRELLIS_COMB, 3,611 TRELLIS_FF, 235 TRELLIS_RAMW and 8 DP16KD.
 The heap placer is still not the flow of the other units, and the cause of
 the static placer's stall on this unit alone was not found; on the full
 device the same logic places with the static placer in every seed.
+
+## 8. Registered full flags of the port FIFOs
+
+Both FIFOs of `port_rx` now have a registered full flag, so neither write
+enable waits on the compare of the crossed read pointer. With the RTL of
+commit 7ec8424 the rx_clk path of `port_rx` was the descriptor FIFO's full
+compare, from the write pointer through five LUTs to the write enable of its
+distributed RAM. The figures of `scripts/ooc_all.sh xlate_cache port_rx
+transport_rx` before and after the change are listed below (heap placer for
+`port_rx`, seed 1).
+
+| unit         | clock    | target  | before     | after      |
+|--------------|----------|---------|------------|------------|
+| port_rx      | rx_clk   | 167 MHz | 176.71 MHz | 183.62 MHz |
+| port_rx      | tx_clk   | 167 MHz | 261.23 MHz | 205.13 MHz |
+| port_rx      | core_clk | 120 MHz | 180.18 MHz | 159.01 MHz |
+| transport_rx | clk      | 167 MHz | 186.81 MHz | 186.81 MHz |
+| xlate_cache  | clk      | 120 MHz | 134.37 MHz | 132.63 MHz |
+
+`port_rx` used 4,012 TRELLIS_COMB and 3,615 TRELLIS_FF after the change.
+With only the descriptor FIFO's flag registered, the answer FIFO's own full
+compare set rx_clk at 143.72 MHz (6.02 ns of routing in 6.96 ns), so it has
+the flag as well. After the change the rx_clk path runs from the transport's
+byte count to its header registers.
+
+The heap placer's result on this unit moves with the seed by more than the
+margin. The same netlists were placed with seeds 2 and 3 by hand (same
+arguments, `--seed` added), as listed below.
+
+| netlist          | seed 1                | seed 2                | seed 3                |
+|------------------|-----------------------|-----------------------|-----------------------|
+| commit 7ec8424   | rx 176.71             | rx 163.96 fail        | rx 166.14 fail        |
+| final            | rx 183.62, tx 205.13  | rx 168.27, tx 243.66  | rx 172.86, tx 163.13 fail |
+
+Every rx_clk miss of the old netlist was the descriptor FIFO's write enable,
+and no run of the new one has that path. The tx_clk miss of seed 3 is the
+answer FIFO's read side, from its read pointer through the fetch test
+against the crossed write pointer to the enable of its output register.
+`scripts/ooc_all.sh` keeps seed 1.

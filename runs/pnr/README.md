@@ -935,3 +935,71 @@ The two failing paths, from the release run's reports:
 Both are placements of a few LUTs far from the registers they join, with
 short logic; the three attempts made for this bar are listed in the README's
 known issues.
+
+## Run 23: walker checks and FIFO full flags registered (working tree after commit 7ec8424)
+
+The logs of the release run were no longer in the build folder, so the two
+missed paths were traced in the release netlist (synthesis
+35f09b63b7278d86) instead.
+
+- core_clk, seed 4. The walker chose between its two registered channel
+  responses (`resp_q`) by the channel of the read in flight, and then made
+  the tag test and the entry check on the chosen word. The fault register's
+  set/reset and enable were up to seven LUT levels from `resp_q`. Each
+  response register sits at the side of the core nearest its channel, so
+  the choice and the 49-bit entry check were spread between the two sides.
+  The walker now makes the tag test and the entry check per channel in front
+  of its response registers (`resp_match`, `resp_good`), and the state and
+  fault registers read the registered flags through one 2:1 choice, at most
+  four LUT levels from registers. A test made in a read state is dropped, so
+  a repeated answer is still never taken for a read issued in that cycle. A
+  walk takes the same number of cycles as before, so the walk bound of
+  section 8.3 of the specification is unchanged.
+- rgmii1_rxc, seed 2. The LUTs named after `walk_ok` were not admission
+  logic. yosys named the descriptor FIFO's full compare (`rptr_w` against
+  the write pointer) after the admission LUT that it also feeds, and the
+  compare enabled the FIFO's 168 distributed RAMs in the same cycle, five
+  LUT levels from `rptr_w`. The same path set `port_rx` out of context. The
+  FIFO now has a registered full flag, taken from the write pointer after
+  the cycle's push, so its write enable is two LUTs from registers and
+  admission reads a register (specification, section 6.1). The answer FIFO
+  has the same flag, because its own full compare then set rx_clk out of
+  context (`runs/ooc/port.md`, section 8).
+
+All four seeds routed and met every clock, and `pnr.sh` passed (synthesis
+49d4068aeb218fd3, place and route 4136272494d5134d, router1). The figures
+are listed in the following table (MHz), with those of the release run in
+brackets.
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | result |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 96.92 (90.90) | 119.47 (123.82) | 140.57 (140.83) | 144.74 / 178.95 / 151.08 / 152.74 | 189.90 | pass (pass) |
+| 2 | 95.20 (92.71) | 121.64 (123.84) | 137.34 (145.96) | 157.28 / 149.08 / 162.07 / 156.27 | 192.05 | pass (FAIL, rgmii1 120.98) |
+| 3 | 98.44 (94.47) | 120.57 (125.19) | 148.63 (147.02) | 139.12 / 155.62 / 152.88 / 153.07 | 189.14 | pass (pass) |
+| 4 | 95.98 (86.64) | 117.54 (120.21) | 145.84 (134.03) | 149.43 / 141.26 / 164.83 / 146.22 | 191.42 | pass (FAIL, core_clk) |
+
+The tool flagged no hold violation, hold with the clock tree's skew passed
+on every seed (worst slack 0.037 ns, core_clk, seeds 1 and 4), and every
+crossing was within its bound. No walker register and no FIFO write enable
+ends a critical path. The core paths now run through the placement engines,
+with 5.8 to 9.4 % to spare:
+
+    core_clk   seeds 1-3  engine's fence list head or tail, or wr_placed
+                          -> completion load -> aborted_early carry chain
+                                          2.29-2.41 ns logic, 7.74-8.09 ns routing
+    core_clk   seed 4     port 0 descriptor stage (23,33) -> packet decode
+                          (46,44) -> (56,59) -> wr_placed enable (43,76)
+                                          2.02 ns logic, 8.40 ns routing
+    sdram_clk  seed 2     channel A drain head -> d_hit   1.84 ns logic, 5.45 ns routing
+    bridge_clk seeds 1-4  word registers, command FIFO write enable, read
+                          wish to a data pin, TXE_N to ring_more   8.22 to 8.51 ns
+
+The receive clocks end on the freed-word count copy, the transport's
+header compares (PSN and first page) and, on seed 1 of rgmii1, the new full
+flag (5.58 ns).
+
+Not checked: the walker's own worst arrival is not printed by the tool,
+because only the worst path of each clock is reported. An estimate from
+the routed nets (0.18 ns per LUT, the router's net delays), which reads
+about 0.8 to 1.0 ns above the tool on the endpoints that the tool reports,
+puts the fault register at 6.5 to 7.1 ns on the four seeds.
