@@ -274,17 +274,25 @@ skew margin                                    0.17 ns
 
 Commands and write data leave output registers and the SDRAM clock leaves an
 ODDRX1F, all on sdram_clk at LVCMOS33, with 0.5 ns of flight each way (a).
-A command launched at sdram_clk edge 0 reaches the SDRAM 3.337 to 3.711 ns
-later. The SDRAM clock edge that samples it leaves its ODDRX1F half a period
-later and reaches the SDRAM 6.808 to 7.186 ns after edge 0. The 0.42 ns (a)
+A command launched at sdram_clk edge 0 reaches the SDRAM 2.837 + 0.5 =
+3.337 ns to 3.211 + 0.5 = 3.711 ns later. The SDRAM clock edge that samples it
+leaves its ODDRX1F half a period later and reaches the SDRAM 3.75 + 2.558 +
+0.5 = 6.808 ns to 3.75 + 2.936 + 0.5 = 7.186 ns after edge 0. The 0.42 ns (a)
 skew of sdram_clk between the channel's I/O cells is taken off every margin.
-The parts are assumed to need 1.5 ns setup and 0.8 ns hold (a).
+The parts are assumed to need 1.5 ns setup and 0.8 ns hold (a), which leaves
+6.808 - 3.711 - 1.5 - 0.42 = 1.18 ns of setup and 7.5 + 3.337 - 7.186 - 0.8 -
+0.42 = 2.43 ns of hold at the SDRAM.
 
 With CAS latency 3 the SDRAM drives a read word tAC (5.4 ns (a)) after the
 second clock edge that follows its READ command and holds it tOH (2.7 ns (a))
-after the third, which is also how the top-level testbench's SDRAM model
-behaves. The word is therefore valid at the FPGA balls from 28.086 to
-32.508 ns after edge 0. The margins are listed in the following table.
+after the third. The word is therefore valid at the FPGA balls from 7.186 +
+15.0 + 5.4 + 0.5 = 28.086 ns to 6.808 + 22.5 + 2.7 + 0.5 = 32.508 ns after
+edge 0. An input register needs its data from 1.287 ns before its edge until
+0.663 ns before it, so edge 4 (30.0 ns) is the only edge inside the window.
+It leaves 30.0 - 1.287 - 28.086 - 0.42 = 0.21 ns of setup and 32.508 - 30.0 +
+0.663 - 0.42 = 2.75 ns of hold. Edge 3 (22.5 ns) misses setup by 7.29 ns and
+edge 5 (37.5 ns) misses hold by 4.75 ns. The margins are listed in the
+following table.
 
 =================================================  ==================
 item                                               value
@@ -297,15 +305,46 @@ hold margin at the SDRAM                           2.43 ns
 read word at the FPGA balls after edge 0           28.086 to 32.508 ns
 read setup margin, capture at edge 4 (30.0 ns)     0.21 ns
 read hold margin, capture at edge 4                2.75 ns
+read setup margin, capture at edge 3 (22.5 ns)     -7.29 ns, a miss
 read hold margin, capture at edge 5 (37.5 ns)      -4.75 ns, a miss
 =================================================  ==================
 
-The input registers must capture the read word at the fourth sdram_clk edge
-that follows the edge registering the READ command in the I/O cells (CAS
-latency plus one). The earlier form of this budget started the window at tAC
-after the third SDRAM edge and required the fifth edge, which misses by
-4.75 ns. The edge at which the SDRAM engine takes ``dq_in`` was not checked
-against this budget.
+The input registers must therefore capture the read word at the fourth
+sdram_clk edge after the edge that registers READ in the I/O cells, CAS
+latency plus one. The read path of the RTL meets this, as given in the
+following table. Its edges are counted from the sdram_clk edge that loads
+READ into the engine's command register, and the budget's edge 0 is edge 2.
+
+====  ======  ========================================  ===================================
+edge  budget  register                                  content after the edge
+====  ======  ========================================  ===================================
+0             ``c_cmd`` in ``sdram_engine``             READ, and its mark in ``marks[0]``
+1             ``sd_cs_n`` to ``sd_we_n`` in             READ
+              ``sdram_engine``
+2     0       ``u_cs_n`` to ``u_we_n`` in ``sdram_io``  READ, launched to the balls
+              (OFS1P3BX)
+6     4       ``g_dq[i].u_in`` in ``sdram_io``          read word, in ``dq_in``
+              (IFS1P3DX)
+7     5       ``read_low``, ``resp_data`` and           read word, taken while ``marks[6]``
+              ``drain_data`` in ``sdram_engine``        holds the mark
+====  ======  ========================================  ===================================
+
+The part samples READ 6.808 to 7.186 ns after edge 2, and its CAS latency is
+the value CAS (3) that the engine loads into the mode register at
+initialization. The engine counts the same path with READ_DELAY, which is
+CAS + 2 = 5 from its pin register at edge 1 to the edge at which ``dq_in``
+holds the word. That is one edge for the I/O output register and CAS latency
+plus one for the budget above. Its mark pipeline has READ_DELAY + 2 = 7
+stages, one more for the pin register and one for the capture register, so
+the engine takes ``dq_in`` at edge 7, one edge after the input registers. The
+value of READ_DELAY rests on the clock and board figures of this section, so
+a change to either needs the count again.
+
+The top-level testbench's SDRAM model runs on the forwarded clock and adds
+4.0 ns of board delay to tAC and tOH. Its word is at the balls from 3.75 +
+15.0 + 9.4 = 28.15 ns to 3.75 + 22.5 + 6.7 = 32.95 ns after edge 0, so edge 4
+is again the only edge inside. The channel's unit testbench drives the word
+at edge 4 alone (verification plan, section 3.5).
 
 3.4 Bridge
 ----------
@@ -476,6 +515,8 @@ bridge_clk  core_clk    host commands in order                              ``as
 bridge_clk  core_clk    completion ring consumer index                      ``cdc_handshake``, bypasses the command order
 bridge_clk  core_clk    bridge reset number                                 ``cdc_sync``, level, changes only while the
                                                                             bridge is held
+bridge_clk  core_clk    core reset number                                   ``cdc_sync``, level, changes only while the
+                                                                            core is held
 core_clk    bridge_clk  completion, event, read-data and acknowledgement    ``async_fifo`` in EBR
                         records
 PLL LOCK    each PLL    lock-qualified reset                                ``reset_sync``

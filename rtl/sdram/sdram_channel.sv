@@ -23,10 +23,11 @@ module sdram_channel
   //                       leaves every interval under 7.8125 us
   //   power-up            200 us of NOP, precharge all, two refreshes, mode
   //   later resets        the same without the 200 us wait
-  //   I/O (assumed)       command at the pins one cycle after the command
-  //                       register, read data in sd_dq_in CL + 2 cycles after
-  //                       the pins (input register plus one cycle for the
-  //                       clock output and input delays)
+  //   I/O                 READ leaves the I/O cells two edges after the
+  //                       command register, and the I/O input register takes
+  //                       the word CL + 1 edges later (clock plan, section
+  //                       3.3), so sd_dq_in holds it CL + 2 edges after the
+  //                       engine's pin register
   parameter int POWERUP    = 26667,
   parameter int CAS        = 3,
   parameter int T_RCD      = 3,

@@ -20,6 +20,8 @@ sources=(
   "$root/rtl/sdram/sdram_hold.sv"
   "$root/rtl/sdram/sdram_engine.sv"
   "$root/rtl/sdram/sdram_channel.sv"
+  "$root/rtl/io/sdram_io.sv"
+  "$root/tb/prim/ecp5_prims.sv"
   "$root/tb/unit/sdram/sdram_model_x16.sv"
   "$root/tb/unit/sdram/tb_sdram_channel.sv"
 )
@@ -47,6 +49,22 @@ run() {
   echo "WRONG $name: ${verdict:-no verdict}, see $log"; return 1
 }
 
+# build and run against a copy of one RTL file changed by sed, which must match
+planted() {
+  local name=$1 file=$2 change=$3; shift 3
+  local copy=$out/$name.src/${file##*/}
+  mkdir -p "$out/$name.src"
+  sed "$change" "$root/$file" > "$copy"
+  if cmp -s "$root/$file" "$copy"; then
+    echo "WRONG $name: the change to ${file##*/} matched nothing"; return 1
+  fi
+  local kept=("${sources[@]}") i rc=1
+  for i in "${!sources[@]}"; do [ "${sources[$i]}" = "$root/$file" ] && sources[$i]=$copy; done
+  build "$name" && run "$name" bad "$name" "$@" && rc=0
+  sources=("${kept[@]}")
+  return $rc
+}
+
 status=0
 if [ "${1:-}" = faults ]; then
   build main || exit 1
@@ -65,17 +83,14 @@ if [ "${1:-}" = faults ]; then
   run early_lane  bad main +test=host +inject=early_lane || status=1
   run nobreak     bad main +test=stripe +inject=nobreak || status=1
   # walker reads held by the order rule of page-table writes, as before
-  mkdir -p "$out/hazard.src"
-  sed "s/check_pending = check_cmd.kind == CMD_WRITE/check_pending = 1'b1/" \
-    "$root/rtl/sdram/sdram_channel.sv" > "$out/hazard.src/sdram_channel.sv"
-  if cmp -s "$root/rtl/sdram/sdram_channel.sv" "$out/hazard.src/sdram_channel.sv"; then
-    echo "WRONG hazard: the change to the channel matched nothing"; status=1
-  else
-    kept=("${sources[@]}")
-    sources=("${sources[@]/#$root\/rtl\/sdram\/sdram_channel.sv/$out/hazard.src/sdram_channel.sv}")
-    build hazard && run hazard bad hazard +test=priority || status=1
-    sources=("${kept[@]}")
-  fi
+  planted hazard rtl/sdram/sdram_channel.sv \
+    "s/check_pending = check_cmd.kind == CMD_WRITE/check_pending = 1'b1/" +test=priority || status=1
+  # read word taken one edge early and one edge late
+  planted capture_early rtl/sdram/sdram_engine.sv \
+    "s/MARKS = READ_DELAY + 2;/MARKS = READ_DELAY + 1;/" +test=random +seed=3 || status=1
+  planted capture_late rtl/sdram/sdram_engine.sv \
+    "s/MARKS = READ_DELAY + 2;/MARKS = READ_DELAY + 3;/" +test=random +seed=3 || status=1
+  build window -GT_AC=8.0 && run window bad window +test=inject || status=1
   run short_runs  bad main +test=streams +run_words=1 || status=1
   run norewind    bad main +test=reset +inject=norewind || status=1
   exit $status

@@ -18,7 +18,13 @@ module sdram_model_x16 #(
   parameter real   T_RFC      = 66.0,
   parameter int    T_MRD_CK   = 2,
   parameter real   T_REFI_MAX = 7812.5,
-  parameter real   T_POWERUP  = 200000.0
+  parameter real   T_POWERUP  = 200000.0,
+  parameter real   T_AC       = 5.4,
+  parameter real   T_OH       = 2.7,
+  // board, from the launching sdram_clk edge of the I/O cells
+  parameter real   CLOCK_MIN  = 6.808,     // clock edge at the part
+  parameter real   CLOCK_MAX  = 7.186,
+  parameter real   FLIGHT     = 0.5        // part to FPGA ball
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -36,6 +42,20 @@ module sdram_model_x16 #(
 );
 
   localparam real SLACK = 0.01;
+
+  // ==========================================================================
+  // Read window
+  // ==========================================================================
+  // Commands are sampled at the sdram_clk edge after the one that launched
+  // them from the I/O cells, and the part's own clock edge lies between the
+  // two. The word is valid at the FPGA balls from tAC after edge CL - 1 of
+  // the part to tOH after edge CL, and the input registers see it only at
+  // the whole sdram_clk edges inside that span, counted from the launch.
+  localparam real FIRST_NS = CLOCK_MAX + (CL - 1) * T_CK + T_AC + FLIGHT;
+  localparam real LAST_NS  = CLOCK_MIN + CL * T_CK + T_OH + FLIGHT;
+  localparam int  FIRST    = int'($ceil(FIRST_NS / T_CK - 1.0e-6));
+  localparam int  LAST     = int'($floor(LAST_NS / T_CK + 1.0e-6));
+  localparam int  DEPTH    = LAST > CL ? LAST : CL;
 
   // ==========================================================================
   // Array and state
@@ -71,7 +91,7 @@ module sdram_model_x16 #(
     logic [15:0] data;
     logic [1:0]  mask;
   } pipe_t;
-  pipe_t pipe [CL];
+  pipe_t pipe [DEPTH];
 
   initial begin
     errors     = 0;
@@ -95,9 +115,15 @@ module sdram_model_x16 #(
       t_pre[b]   = -1.0e9;
       t_write[b] = -1.0e9;
     end
-    for (int i = 0; i < CL; i++) pipe[i].valid = 0;
+    for (int i = 0; i < DEPTH; i++) pipe[i].valid = 0;
     dq_part       = '0;
     dq_part_drive = 0;
+  end
+
+  initial begin
+    $display("%s: read word at the balls %0.3f to %0.3f ns after its launch, taken at edges %0d to %0d",
+             NAME, FIRST_NS, LAST_NS, FIRST, LAST);
+    if (FIRST < 2 || FIRST > LAST) fail("no sdram_clk edge inside the read window");
   end
 
   function automatic int unsigned key(input logic [1:0] bank, input int row, input logic [8:0] col);
@@ -269,12 +295,26 @@ module sdram_model_x16 #(
 
     // read pipeline, DQM masks the output two cycles after it is sampled
     if (CL >= 2 && pipe[CL-2].valid) pipe[CL-2].mask = dqm;
-    dq_part_drive <= pipe[CL-1].valid;
-    if (pipe[CL-1].valid) begin
-      dq_part[7:0]  <= pipe[CL-1].mask[0] ? 8'hxx : pipe[CL-1].data[7:0];
-      dq_part[15:8] <= pipe[CL-1].mask[1] ? 8'hxx : pipe[CL-1].data[15:8];
+
+    // The word is set one edge ahead of each capture edge of its window, and
+    // the bus floats at every other edge.
+    begin
+      bit          drive;
+      logic [15:0] word;
+      drive = 0;
+      word  = '0;
+      for (int i = LAST - 2; i >= FIRST - 2; i--) begin
+        if (i >= 0 && pipe[i].valid) begin
+          drive      = 1;
+          word[7:0]  = pipe[i].mask[0] ? 8'hxx : pipe[i].data[7:0];
+          word[15:8] = pipe[i].mask[1] ? 8'hxx : pipe[i].data[15:8];
+        end
+      end
+      dq_part_drive <= drive;
+      if (drive) dq_part <= word;
     end
-    for (int i = CL - 1; i > 0; i--) pipe[i] = pipe[i-1];
+
+    for (int i = DEPTH - 1; i > 0; i--) pipe[i] = pipe[i-1];
     pipe[0].valid = 0;
   end
 

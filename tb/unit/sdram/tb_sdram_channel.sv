@@ -15,6 +15,8 @@ module tb_sdram_channel;
   parameter int REFI       = 950;
   parameter int SETTLE     = 2 + T_WR;
   parameter int TOKEN_RATE = 3;
+  parameter real T_AC      = 5.4;
+  parameter real T_OH      = 2.7;
 
   localparam real CORE_HALF  = 5.5556;
   localparam real SDRAM_HALF = 3.75;
@@ -77,8 +79,21 @@ module tb_sdram_channel;
     .stat_refreshes(stat_refreshes), .stat_drain_words(stat_drain_words));
 
   // ==========================================================================
-  // Board: two x16 parts, command injection, input registers
+  // Board: I/O cells, two x16 parts, command injection
   // ==========================================================================
+  logic        io_clk, io_cke, io_cs_n, io_ras_n, io_cas_n, io_we_n;
+  logic [1:0]  io_ba;
+  logic [12:0] io_a;
+  logic [3:0]  io_dqm;
+  wire  [31:0] io_dq;
+
+  sdram_io u_io (
+    .sdram_clk(sdram_clk),
+    .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
+    .ba(sd_ba), .addr(sd_a), .dqm(sd_dqm), .dq_out(sd_dq_out), .dq_oe(sd_dq_oe), .dq_in(sd_dq_in),
+    .sd_clk(io_clk), .sd_cke(io_cke), .sd_cs_n(io_cs_n), .sd_ras_n(io_ras_n), .sd_cas_n(io_cas_n),
+    .sd_we_n(io_we_n), .sd_ba(io_ba), .sd_a(io_a), .sd_dqm(io_dqm), .sd_dq(io_dq));
+
   logic [3:0]  inj_cmd;
   logic [1:0]  inj_ba;
   logic [12:0] inj_a;
@@ -88,28 +103,29 @@ module tb_sdram_channel;
   logic [12:0] pin_a;
   logic [15:0] lo_dq, hi_dq;
   logic        lo_drive, hi_drive;
-  logic [31:0] capture, capture_late;
+  logic        host_drive;
 
-  assign pin_cmd = inj_on ? inj_cmd : {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n};
-  assign pin_ba  = inj_on ? inj_ba  : sd_ba;
-  assign pin_a   = inj_on ? inj_a   : sd_a;
+  assign pin_cmd = inj_on ? inj_cmd : {io_cs_n, io_ras_n, io_cas_n, io_we_n};
+  assign pin_ba  = inj_on ? inj_ba  : io_ba;
+  assign pin_a   = inj_on ? inj_a   : io_a;
 
-  sdram_model_x16 #(.NAME("part_lo")) part_lo (
-    .clk(sdram_clk), .cke(sd_cke), .cs_n(pin_cmd[3]), .ras_n(pin_cmd[2]), .cas_n(pin_cmd[1]),
-    .we_n(pin_cmd[0]), .ba(pin_ba), .a(pin_a), .dqm(sd_dqm[1:0]),
-    .dq_host(sd_dq_out[15:0]), .dq_host_drive(sd_dq_oe), .dq_part(lo_dq), .dq_part_drive(lo_drive));
+  // The parts are clocked by sdram_clk itself and sample each command one
+  // edge after the I/O cells launch it.
+  sdram_model_x16 #(.NAME("part_lo"), .T_AC(T_AC), .T_OH(T_OH)) part_lo (
+    .clk(sdram_clk), .cke(io_cke), .cs_n(pin_cmd[3]), .ras_n(pin_cmd[2]), .cas_n(pin_cmd[1]),
+    .we_n(pin_cmd[0]), .ba(pin_ba), .a(pin_a), .dqm(io_dqm[1:0]),
+    .dq_host(io_dq[15:0]), .dq_host_drive(host_drive), .dq_part(lo_dq), .dq_part_drive(lo_drive));
 
-  sdram_model_x16 #(.NAME("part_hi")) part_hi (
-    .clk(sdram_clk), .cke(sd_cke), .cs_n(pin_cmd[3]), .ras_n(pin_cmd[2]), .cas_n(pin_cmd[1]),
-    .we_n(pin_cmd[0]), .ba(pin_ba), .a(pin_a), .dqm(sd_dqm[3:2]),
-    .dq_host(sd_dq_out[31:16]), .dq_host_drive(sd_dq_oe), .dq_part(hi_dq), .dq_part_drive(hi_drive));
+  sdram_model_x16 #(.NAME("part_hi"), .T_AC(T_AC), .T_OH(T_OH)) part_hi (
+    .clk(sdram_clk), .cke(io_cke), .cs_n(pin_cmd[3]), .ras_n(pin_cmd[2]), .cas_n(pin_cmd[1]),
+    .we_n(pin_cmd[0]), .ba(pin_ba), .a(pin_a), .dqm(io_dqm[3:2]),
+    .dq_host(io_dq[31:16]), .dq_host_drive(host_drive), .dq_part(hi_dq), .dq_part_drive(hi_drive));
 
-  // input register, then one cycle standing for the board and I/O delays
-  always @(posedge sdram_clk) begin
-    capture      <= {hi_drive ? hi_dq : 16'hdead, lo_drive ? lo_dq : 16'hbeef};
-    capture_late <= capture;
-  end
-  assign sd_dq_in = capture_late;
+  // A floating bus reads as a poison pattern, so a word taken at an edge
+  // outside its window is never mistaken for data.
+  assign host_drive    = !u_io.g_dq[0].tri_q;
+  assign io_dq[15:0]   = lo_drive ? lo_dq : host_drive ? 16'hzzzz : 16'hbeef;
+  assign io_dq[31:16]  = hi_drive ? hi_dq : host_drive ? 16'hzzzz : 16'hdead;
 
   // ==========================================================================
   // Reference memory, one history of 64-bit values per word
