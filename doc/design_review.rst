@@ -27,6 +27,12 @@ eleven by host rules or wording in the documents, and three were already
 handled by the design and only misstated. Three were not fixed, each for
 the reason given in its row.
 
+The per-region counters of release 1.1 were reviewed in the same way by a
+reviewer given only the requirements and the plan. Five faults were found
+(CR-1 to CR-5, three medium and two low), and each is fixed in the
+specification. Their tests are planned in the verification plan, section
+2.6, and have no results yet.
+
 The protocol models found five further faults that no review row already
 holds (M-1, M-2, M-5, M-6 and M-7 of the protocol models, section 5). They are
 listed after the review rows. M-3 is the fault of DR-5 and M-4 the fault of
@@ -600,3 +606,59 @@ verification plan gives the content of every test.
      - RESET_N is held high, as the bridge drives it, so the words in the
        bridge chip survive every reset of the card (interface, section 3.1).
      - None, a constant output.
+   * - CR-1
+     - Region 5 is revoked and given to a new sender while a write of the
+       old sender with 2,880 bytes placed is open. The replayed packet
+       fails with ST_BAD_KEY after the commit and adds 2,880 bytes and a
+       violation to the new registration, and old-key writes still waiting
+       for their fences are counted after a clear.
+     - medium
+     - Each region counts for one tag, set by the commit, and completions
+       with another tag go to one stale-key counter (section 6.8).
+     - ``tb_top: counters_index_reuse``.
+   * - CR-2
+     - A read followed by a separate clear loses the completions that leave
+       the queue between the two, about 35 writes of 256 bytes in 100 µs,
+       and a clear whose answer a bridge reset loses leaves the host unsure
+       whether it was done.
+     - medium
+     - Read-and-clear in one read-modify-write, and a snapshot stamped with
+       the next sequence number that stays readable until the next one
+       (section 6.8, interface, section 3.6).
+     - ``tb_top: counters_read_meets_update``,
+       ``tb_top: counters_bridge_reset_reread``.
+   * - CR-3
+     - Register read data returned by a handshake while the ordering rule
+       assumed the record stream, so a counter answer could overtake a
+       completion that it counts.
+     - low
+     - Read data return as records through the completion queue in command
+       order, and the snapshot names the sequence number that it counts up
+       to (sections 2.3 and 6.8).
+     - ``tb_top: counters_read_meets_update``, which checks each snapshot
+       against the completions below its sequence number.
+   * - CR-4
+     - The growth limit was taken from measured figures (490 LUTs for the
+       host unit) instead of a tenth of the requirements' 4,500. The region
+       table side had no LUT limit, although its adders alone take about 72
+       of 200 LUTs, and a bypass for one update per cycle cannot work on a
+       pseudo-dual-port block RAM that holds a region in two rows.
+     - medium
+     - Limits of a tenth of the requirements' figures, 200 LUTs and 3 EBRs
+       for the region table unit and 450 LUTs and no EBR for the host unit
+       (section 8.7). No bypass, because counted completions wait while a
+       counter request is outstanding (section 8.8). The holding registers
+       are in the host unit.
+     - Out-of-context LUT and EBR figures of both units before and after
+       (``runs/ooc/counters.md``) and the release record.
+   * - CR-5
+     - The worst rate was taken as 1.41 M completions per second (256-byte
+       writes), but one-byte writes on four ports give 5.05 M, which wraps
+       a 24-bit violation counter in 3.3 s. A core reset that clears the
+       counters looks like a wrap to the host.
+     - low
+     - A 32-bit violation counter (850 s at the worst rate), the update
+       rate derived at 5.05 M per second, and the core reset number in each
+       snapshot (section 8.8, interface, section 3.6).
+     - ``tb_top: counters_core_reset``, and the derivation of the update
+       rate and the longest read interval in section 8.8.

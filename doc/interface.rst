@@ -185,10 +185,52 @@ RD_N low and RXF_N is low, and it asserts OE_N one cycle before RD_N so that
 the bus turns around. It writes a word in each cycle in which it holds WR_N
 low and TXE_N is low, and drives BE to 0xF with each word. The bus changes
 direction only between whole commands and whole records. When both
-directions have words waiting, each keeps the bus for at most 66 words.
+directions have words waiting, the card turns to read a burst of up to 64
+words once per 512 words that it sends, and whenever TXE_N is high.
 SIWU_N is held high. RESET_N is held high as well, so the bridge chip is
 reset only by its own power-on reset, and the words it holds in both
 directions survive every reset of the card.
+
+The card decides each word from TXE_N as registered at the edge before, so
+two words can be on their way to the bridge when TXE_N rises. A word that
+meets TXE_N high is sent again, and so is the word behind it. TXE_N must
+therefore stay high for at least two cycles each time it rises, because a
+bridge that took the second word would receive it twice. The first word of
+a write burst is taken at the fourth edge after the first edge with TXE_N
+low, and a burst that has only waited for TXE_N resumes at the second edge.
+A read burst that began while TXE_N was high, and still has words to read,
+ends only at a 64-cycle boundary of the burst, so the first word after it
+can follow the fall of TXE_N by up to 69 cycles.
+
+The bound of requirement 4 (specification, section 8.4) assumes that TXE_N
+stays low throughout the latency, from the last FCS byte of a write to the
+last word of its completion record. When TXE_N rises in that time, the time
+it stays high is added to the latency, and each fall costs up to 4 cycles,
+or 69 cycles when host commands wait. How short a TXE_N-low window can be
+depends on the bridge chip, which the documents do not name. The figures
+marked (a) below assume a chip that raises TXE_N only when its transmit
+buffer is full and lowers it once it has passed at least one USB packet of L
+words to the host, so every window lasts until the card has written L words.
+The 474 words of the bridge term then meet at most ceil(473 / L) falls of
+TXE_N. The worst latency of 19.94 µs (7.15 µs + 4.71 µs + 2,304 bytes at
+285.2 MB/s) grows as listed below, without the time during which TXE_N is
+high.
+
+========================================  =====  ================  ================
+shortest window L                         falls  no command waits  commands waiting
+========================================  =====  ================  ================
+128 words, a 512-byte packet (a)          4      20.10 µs          22.70 µs
+256 words, a 1,024-byte packet (a)        2      20.02 µs          21.32 µs
+1,024 words, a 4 KB buffer (a)            1      19.98 µs          20.63 µs
+========================================  =====  ================  ================
+
+Requirement 4 is therefore met only while TXE_N stays low through the
+latency, or falls once with no command waiting. A host that relies on the
+bound reads the bridge fast enough that the chip's transmit buffer never
+fills. A window that closes before the card has written a word is outside
+the assumption, and a record can then take tens of microseconds. The
+top-level testbench saw about 80 µs with TXE_N low for 3 cycles in every 12
+(verification plan, section 2.4).
 
 3.2 Commands and answers
 ------------------------
@@ -387,10 +429,12 @@ After a bridge reset the host proceeds as follows.
    ahead of EV_BRIDGE_RESET or is lost, so a command sent again is answered
    once. Each descriptor commit that is sent again, whatever its number, is
    preceded by the last write to each of R_DESC_STAGE0 to R_DESC_STAGE3
-   before it, because later staging writes may have been executed. Every
-   other command can be sent again as it was, because a repeated write
-   stores the same value and a repeated read or drain only returns data
-   again.
+   before it, because later staging writes may have been executed. A read
+   of R_COUNT_CLEAR below number n is not sent again, because it would
+   clear the counters a second time, and its snapshot is read back as given
+   below. Every other command can be sent again as it was, because a
+   repeated write stores the same value and a repeated read or drain only
+   returns data again.
 
 Drain records that arrived before the marker run are whole and carry their
 PA. After the marker run every drain record belongs to a drain sent after
@@ -401,6 +445,29 @@ With the ring disabled, completions and events that were in the bridge at
 the assertion are lost, and the host can learn of them only from the gap in
 sequence numbers. Those posted during the hold wait in the card until the
 release. A record that the marker rule voids is lost in the same way.
+
+The holding registers of the region counters keep the last snapshot through
+a bridge reset. A host that uses read-and-clear sends no other snapshot
+command (a read of 0x0400 to 0x05FF) while a read of R_COUNT_CLEAR is
+unanswered. When a bridge reset loses that answer and the read's number is
+below n, the host reads R_SNAP_BYTES_LO, R_SNAP_BYTES_HI, R_SNAP_VIOLATIONS,
+R_SNAP_SEQUENCE and R_SNAP_STAMP before it sends any snapshot command again.
+They hold the lost snapshot, and R_SNAP_STAMP names its region with bit 24
+set. These reads change nothing, so they can be repeated after a further
+reset. A read of R_COUNT_CLEAR from number n on was not executed and is sent
+again.
+
+A core reset clears the counters, and a wrap also makes a counter smaller,
+so the host tells the two apart by the core reset number in R_SNAP_STAMP
+bits [23:16]. When two snapshots of a region carry the same number, and no
+commit or read-and-clear of the region came between them, the growth
+between them is their difference modulo 2^48 for bytes and 2^32 for
+violations, provided that the host reads within the intervals of the
+specification, section 8.8. When the numbers differ, the counters were
+cleared in between, the later snapshot holds the growth since that reset,
+and what grew before it is lost. The number wraps after 256 core resets.
+Bit 31 of R_SNAP_STAMP is clear when no snapshot has been taken since the
+last core reset, and the holding registers then read zero.
 
 4 SDRAM channels
 ================
@@ -421,47 +488,57 @@ Registers are read and written by bridge commands at 16-bit word addresses.
 Their bit fields are given in the specification, section 5. Access, reset
 value and the effect of an access are listed below.
 
-===============  ================  ======  ============  ==========================================
-address          name              access  reset         effect
-===============  ================  ======  ============  ==========================================
-0x0000           R_ID              RO      0x41544252    none
-0x0001           R_VERSION         RO      0x00010000    release 1.0, [31:16] major, [15:0] minor
-0x0002           R_CONTROL         RW      0x00000000    a disabled port drops every frame
-                                                         without an answer and, once enabled
-                                                         again, accepts only a SYNC packet
-0x0003           R_STATUS          RO      0x00000000    live port state
-0x0004           R_BACKLOG_LIMIT   RW      0x00000900    2,304 bytes, values above 16,384 act as
-                                                         16,384, zero refuses all frames
-0x0005           R_WALK_LIMIT      RW      0x00000002    zero refuses all frames
-0x0006           R_RING_BASE       RW      0x00000000    bit 31 enables the ring copy and the
-                                                         ring-full stall
-0x0007           R_RING_CONSUMER   RW      0x00000000    bypasses command order, a value outside
-                                                         [producer - 65,536, producer] is ignored
-                                                         with EV_BAD_COMMAND
-0x0008           R_RING_PRODUCER   RO      0x00000000    none
-0x0009           R_TIMESTAMP       RO      0x00000000    counts core cycles, wraps after 47.7 s
-0x0010-0x0013    R_DESC_STAGE0-3   RW      0x00000000    staging only
-0x0014           R_DESC_COMMIT     WO      reads 0       commits the staged descriptor
-0x0015           R_INVALIDATE      WO      reads 0       invalidates the region's translations
-0x0018           R_ECC_CORRECTED   RO      0x00000000    halves saturate at 0xFFFF
-0x0019           R_ECC_DOUBLE      RO      0x00000000    halves saturate at 0xFFFF
-0x001A           R_WALKS           RO      0x00000000    wraps
-0x0020           R_PHY_CONTROL     RW      0x00001300    bit n set holds PHY n in reset, status
-                                                         register 19 and MDIO address 0
-0x0021           R_MDIO_COMMAND    RW      0x00000000    a write starts an MDIO frame and is
-                                                         executed once the PHY's MDIO engine is
-                                                         free, so it holds later commands for up
-                                                         to one frame (29 µs)
-0x0024 + n       R_MDIO_RESULT n   RO      0x00000000    last host frame finished on PHY n
-0x0028 + n       R_PHY_INT_STATUS  RO      0x00000000    last status read after PHY_INT_N of
-                 n                                       PHY n
-0x0100 + 0x20 n  RP_* of port n    RO      0x00000000    offsets 0x00 to 0x0B, 32-bit counts that
-                                                         wrap
-0x010C + 0x20 n  RP_LOSS_STATE n   RW      0x00000000    losses of port n not yet acknowledged, a
-                                                         write clears the cause bits written as
-                                                         one and subtracts the written count
-                                                         down to zero
-===============  ================  ======  ============  ==========================================
+===============  =================  ======  ============  ==========================================
+address          name               access  reset         effect
+===============  =================  ======  ============  ==========================================
+0x0000           R_ID               RO      0x41544252    none
+0x0001           R_VERSION          RO      0x00010001    release 1.1, [31:16] major, [15:0] minor
+0x0002           R_CONTROL          RW      0x00000000    a disabled port drops every frame
+                                                          without an answer and, once enabled
+                                                          again, accepts only a SYNC packet
+0x0003           R_STATUS           RO      0x00000000    live port state
+0x0004           R_BACKLOG_LIMIT    RW      0x00000900    2,304 bytes, values above 16,384 act as
+                                                          16,384, zero refuses all frames
+0x0005           R_WALK_LIMIT       RW      0x00000002    zero refuses all frames
+0x0006           R_RING_BASE        RW      0x00000000    bit 31 enables the ring copy and the
+                                                          ring-full stall
+0x0007           R_RING_CONSUMER    RW      0x00000000    bypasses command order, a value outside
+                                                          [producer - 65,536, producer] is ignored
+                                                          with EV_BAD_COMMAND
+0x0008           R_RING_PRODUCER    RO      0x00000000    none
+0x0009           R_TIMESTAMP        RO      0x00000000    counts core cycles, wraps after 47.7 s
+0x0010-0x0013    R_DESC_STAGE0-3    RW      0x00000000    staging only
+0x0014           R_DESC_COMMIT      WO      reads 0       commits the staged descriptor, and for
+                                                          an index below 256 sets the counted tag
+                                                          and clears the region's counters
+0x0015           R_INVALIDATE       WO      reads 0       invalidates the region's translations
+0x0018           R_ECC_CORRECTED    RO      0x00000000    halves saturate at 0xFFFF
+0x0019           R_ECC_DOUBLE       RO      0x00000000    halves saturate at 0xFFFF
+0x001A           R_WALKS            RO      0x00000000    wraps
+0x0020           R_PHY_CONTROL      RW      0x00001300    bit n set holds PHY n in reset, status
+                                                          register 19 and MDIO address 0
+0x0021           R_MDIO_COMMAND     RW      0x00000000    a write starts an MDIO frame and is
+                                                          executed once the PHY's MDIO engine is
+                                                          free, so it holds later commands for up
+                                                          to one frame (29 µs)
+0x0024 + n       R_MDIO_RESULT n    RO      0x00000000    last host frame finished on PHY n
+0x0028 + n       R_PHY_INT_STATUS   RO      0x00000000    last status read after PHY_INT_N of
+                 n                                        PHY n
+0x0030-0x0034    R_SNAP_BYTES_LO    RO      0x00000000    the last snapshot, kept through a bridge
+                 to R_SNAP_STAMP                          reset
+0x0035           R_STALE_KEYS       RO      0x00000000    wraps, read through the counter block
+0x0100 + 0x20 n  RP_* of port n     RO      0x00000000    offsets 0x00 to 0x0B, 32-bit counts that
+                                                          wrap
+0x010C + 0x20 n  RP_LOSS_STATE n    RW      0x00000000    losses of port n not yet acknowledged, a
+                                                          write clears the cause bits written as
+                                                          one and subtracts the written count
+                                                          down to zero
+0x0400 + 2 r     R_COUNT_READ r     RO      0x00000000    a read copies the counters of region r
+                                                          into the holding registers and returns
+                                                          bytes[31:0]
+0x0401 + 2 r     R_COUNT_CLEAR r    RO      0x00000000    as R_COUNT_READ r, and clears both
+                                                          counters of region r in the same access
+===============  =================  ======  ============  ==========================================
 
 An MDIO write frame sends the command's data to the register, and a read
 frame returns the register's value in R_MDIO_RESULT of that PHY. A PHY
@@ -501,6 +578,22 @@ the write, or in the cycle of the write, keeps its count in the register and
 every cause bit that the written value did not hold. A loss with no writes
 aborted and only cause bits that were already set therefore leaves no trace
 in the register, and only its EV_PORT_LOST reports it.
+
+The region counters are described in the specification, section 6.8. A
+snapshot of region r, taken by a read of R_COUNT_READ r or R_COUNT_CLEAR r,
+holds exactly the bytes placed and the violations of the completions with
+key index r and the counted tag whose sequence numbers are below
+R_SNAP_SEQUENCE, counted from the last clear of the region by a commit, a
+read-and-clear or a core reset. Completions and events share one sequence,
+so the rule holds wherever the host reads the completions, from the stream
+or from the ring. The snapshot's R_SNAP_STAMP holds the region index in bits
+[7:0], the core reset number in bits [23:16], bit 24 set for a
+read-and-clear and bit 31 set. The holding registers keep the snapshot until
+the next read of 0x0400 to 0x05FF, and a core reset returns them to zero. A
+read of R_STALE_KEYS counts the completions of regions 0 to 255 whose key
+tag differed from the counted tag, since the last core reset. A write to
+0x0030 to 0x0035 or 0x0400 to 0x05FF is a write to a read-only register, and
+0x0036 to 0x003F are unmapped.
 
 A read of an unmapped address returns zero. A read or write of an unmapped
 address also raises EV_BAD_COMMAND with reason 2, and a write to a read-only
@@ -631,6 +724,34 @@ below. Where the order is free, each outcome listed can occur.
    * - limit change and frames in flight
      - Frames whose header is parsed after the new value reaches the port
        are judged by it.
+   * - snapshot of region r (a read of R_COUNT_READ r or R_COUNT_CLEAR r)
+       and a completion of region r in the same cycle
+     - The order is free. The snapshot includes the completion exactly
+       when its sequence number is below R_SNAP_SEQUENCE. Otherwise the
+       completion is counted after the snapshot, and after the clear of a
+       read-and-clear, so a run of read-and-clears loses and repeats no
+       count.
+   * - R_STALE_KEYS read and a completion with a stale key in the same
+       cycle
+     - The order is free. The completion is in the count that the read
+       returns or in that of the next read.
+   * - commit on an index r below 256 and a completion of region r
+     - The record stream gives the order, because no completion starts in
+       the cycle in which the commit takes effect. A completion ahead of
+       the acknowledgement is counted under the old tag and then cleared.
+       One behind it is counted under the new tag, or as a stale key when
+       its tag differs.
+   * - core reset and completions of regions 0 to 255
+     - Every counter and counted tag is cleared. The completions ahead of
+       the four EV_CORE_RESET events were counted before the reset, and
+       their counts are lost. A snapshot command read before the reset is
+       discarded with the other commands, and one read after it waits
+       until the counter block has cleared its rows.
+   * - bridge reset and a snapshot command
+     - A snapshot command executed before the reset leaves its snapshot
+       in the holding registers even when the reset loses its answer, and
+       the count of EV_BRIDGE_RESET tells whether it was executed (section
+       3.6). One not yet executed is discarded.
 
 8 Resets
 ========
@@ -732,7 +853,7 @@ the card in the steps of the following table.
        reset, so they follow the marker run.
    * - 4
      - Register reads of R_ID (0x0000) and R_VERSION (0x0001).
-     - Read data 0x41544252 and 0x00010000 (release 1.0).
+     - Read data 0x41544252 and 0x00010001 (release 1.1).
    * - 5
      - Register read of R_STATUS (0x0003).
      - Bits [3:0] give the ports that are up. They stay clear until the
@@ -1004,3 +1125,41 @@ core_clk        four EV_CORE_RESET events, with    The core procedure of section
                                                    records are missing are sent again.
 bridge_clk      the marker run and its filler      The bridge procedure of section 3.6.
 ==============  =================================  ==============================================
+
+9.9 Region counters
+-------------------
+
+Each registration of an index below 256 starts with zero counters and the
+tag of its commit (section 9.4). The host reads a region in the steps of the
+following table. The commands can be sent back to back, because the holding
+registers change only at the next snapshot command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - step
+     - command or register
+     - wait for
+   * - 1
+     - Register read of R_COUNT_CLEAR r (0x0401 + 2 r), or of
+       R_COUNT_READ r (0x0400 + 2 r) to leave the counters running.
+     - Read data with bytes[31:0] of the snapshot.
+   * - 2
+     - Register reads of R_SNAP_BYTES_HI (0x0031), R_SNAP_VIOLATIONS
+       (0x0032), R_SNAP_SEQUENCE (0x0033) and R_SNAP_STAMP (0x0034).
+     - Read data. R_SNAP_STAMP names region r, has bit 24 set after a
+       read-and-clear and holds the core reset number in bits [23:16].
+   * - 3
+     - Register read of R_STALE_KEYS (0x0035), where the host follows
+       completions of keys that are no longer registered.
+     - Read data.
+
+A host that reads with read-and-clear adds each snapshot to its totals, and
+one that leaves the counters running takes differences as given in section
+3.6, which also limits the snapshot commands behind a read-and-clear. Every
+region in use and R_STALE_KEYS must be read at least once per 850 s
+(specification, section 8.8). A host that reuses an index gives the new
+registration another tag, so that the late completions of the old one go to
+R_STALE_KEYS. A revoke clears the counters, so the host reads them before
+it.

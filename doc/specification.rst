@@ -118,6 +118,8 @@ bridge_clk   core_clk     host commands in order                  FIFO, read dat
 bridge_clk   core_clk     ring consumer index                     handshake, outside the command FIFO
 bridge_clk   core_clk     bridge reset number                     level, changes only while the bridge is
                                                                   held
+bridge_clk   core_clk     core reset number                       level, changes only while the core is
+                                                                  held
 core_clk     bridge_clk   completion, event, read-data and        EBR FIFO
                           acknowledgement records
 ===========  ===========  ======================================  ==========================================
@@ -487,52 +489,65 @@ Registers are 32 bits wide at 16-bit word addresses. Access types, reset
 values and the effect of each access are given in the interface
 specification, section 5. The map is shown below.
 
-========================  ================  ====================================================
-address                   name              contents
-========================  ================  ====================================================
-0x0000                    R_ID              0x41544252
-0x0001                    R_VERSION         0x00010000, [31:16] major 1, [15:0] minor 0
-0x0002                    R_CONTROL         [3:0] port enable, bit n for port n
-0x0003                    R_STATUS          [3:0] port up
-0x0004                    R_BACKLOG_LIMIT   [15:0] backlog limit in bytes
-0x0005                    R_WALK_LIMIT      [3:0] walk limit in pages
-0x0006                    R_RING_BASE       [31] ring enable, [14:0] first PPN of the ring
-0x0007                    R_RING_CONSUMER   sequence number of the oldest record not yet
-                                            consumed
-0x0008                    R_RING_PRODUCER   sequence number of the next record
-0x0009                    R_TIMESTAMP       core-cycle counter
-0x0010                    R_DESC_STAGE0     base[31:0]
-0x0011                    R_DESC_STAGE1     base[63:32]
-0x0012                    R_DESC_STAGE2     {2'b0, length[29:0]}
-0x0013                    R_DESC_STAGE3     {valid, writable, 2'b0, tag[11:0], root[15:0]}
-0x0014                    R_DESC_COMMIT     {ack tag[15:0], 4'b0, region index[11:0]}
-0x0015                    R_INVALIDATE      {ack tag[15:0], 4'b0, region index[11:0]}
-0x0018                    R_ECC_CORRECTED   [15:0] region table, [31:16] translation cache
-0x0019                    R_ECC_DOUBLE      [15:0] region table, [31:16] translation cache
-0x001A                    R_WALKS           walks finished, demand and prefetch
-0x0020                    R_PHY_CONTROL     [20:16] MDIO address, [12:8] interrupt status register,
-                                            [3:0] PHY reset request, bit n for PHY n
-0x0021                    R_MDIO_COMMAND    [31] write, [30] busy (read only), [25:24] PHY,
-                                            [20:16] register, [15:0] write data
-0x0024 + n                R_MDIO_RESULT     [31] valid, [29] write, [28:25] result sequence,
-                                            [24] absent, [20:16] register, [15:0] read data
-0x0028 + n                R_PHY_INT_STATUS  [31] valid, [28:25] result sequence, [24] absent,
-                                            [20:16] register, [15:0] read data
-0x0100 + 0x20 n + 0x00    RP_FRAMES_OK      frames admitted on port n
-0x0100 + 0x20 n + 0x01    RP_FCS_ERRORS     frames dropped for a bad FCS
-0x0100 + 0x20 n + 0x02    RP_HDR_ERRORS     frames dropped for a header error
-0x0100 + 0x20 n + 0x03    RP_DUPLICATES     duplicate frames dropped
-0x0100 + 0x20 n + 0x04    RP_SEQ_NAKS       frames dropped out of sequence
-0x0100 + 0x20 n + 0x05    RP_RNR_NAKS       frames not admitted
-0x0100 + 0x20 n + 0x06    RP_BYTES          payload bytes admitted
-0x0100 + 0x20 n + 0x07    RP_COMPLETIONS    completions posted
-0x0100 + 0x20 n + 0x08    RP_LOSSES         port losses
-0x0100 + 0x20 n + 0x09    RP_MISS_STALLS    translations waited on for 20 or more core cycles
-0x0100 + 0x20 n + 0x0A    RP_SYNC_DROPS     frames dropped while waiting for SYNC or disabled
-0x0100 + 0x20 n + 0x0B    RP_REPLY_DROPS    answers dropped with the answer FIFO full
-0x0100 + 0x20 n + 0x0C    RP_LOSS_STATE     [19:16] cause bits of the losses not yet cleared,
-                                            [15:0] writes those losses aborted
-========================  ================  ====================================================
+========================  =================  ====================================================
+address                   name               contents
+========================  =================  ====================================================
+0x0000                    R_ID               0x41544252
+0x0001                    R_VERSION          0x00010001, [31:16] major 1, [15:0] minor 1
+0x0002                    R_CONTROL          [3:0] port enable, bit n for port n
+0x0003                    R_STATUS           [3:0] port up
+0x0004                    R_BACKLOG_LIMIT    [15:0] backlog limit in bytes
+0x0005                    R_WALK_LIMIT       [3:0] walk limit in pages
+0x0006                    R_RING_BASE        [31] ring enable, [14:0] first PPN of the ring
+0x0007                    R_RING_CONSUMER    sequence number of the oldest record not yet
+                                             consumed
+0x0008                    R_RING_PRODUCER    sequence number of the next record
+0x0009                    R_TIMESTAMP        core-cycle counter
+0x0010                    R_DESC_STAGE0      base[31:0]
+0x0011                    R_DESC_STAGE1      base[63:32]
+0x0012                    R_DESC_STAGE2      {2'b0, length[29:0]}
+0x0013                    R_DESC_STAGE3      {valid, writable, 2'b0, tag[11:0], root[15:0]}
+0x0014                    R_DESC_COMMIT      {ack tag[15:0], 4'b0, region index[11:0]}
+0x0015                    R_INVALIDATE       {ack tag[15:0], 4'b0, region index[11:0]}
+0x0018                    R_ECC_CORRECTED    [15:0] region table, [31:16] translation cache
+0x0019                    R_ECC_DOUBLE       [15:0] region table, [31:16] translation cache
+0x001A                    R_WALKS            walks finished, demand and prefetch
+0x0020                    R_PHY_CONTROL      [20:16] MDIO address, [12:8] interrupt status register,
+                                             [3:0] PHY reset request, bit n for PHY n
+0x0021                    R_MDIO_COMMAND     [31] write, [30] busy (read only), [25:24] PHY,
+                                             [20:16] register, [15:0] write data
+0x0024 + n                R_MDIO_RESULT      [31] valid, [29] write, [28:25] result sequence,
+                                             [24] absent, [20:16] register, [15:0] read data
+0x0028 + n                R_PHY_INT_STATUS   [31] valid, [28:25] result sequence, [24] absent,
+                                             [20:16] register, [15:0] read data
+0x0030                    R_SNAP_BYTES_LO    bytes[31:0] of the last snapshot
+0x0031                    R_SNAP_BYTES_HI    [15:0] bytes[47:32] of the last snapshot
+0x0032                    R_SNAP_VIOLATIONS  violations of the last snapshot
+0x0033                    R_SNAP_SEQUENCE    sequence number of the next record when the
+                                             snapshot was taken
+0x0034                    R_SNAP_STAMP       [31] taken since the core reset, [24] cleared,
+                                             [23:16] core reset number, [7:0] region index
+0x0035                    R_STALE_KEYS       completions of regions 0 to 255 whose key tag
+                                             differs from the counted tag
+0x0100 + 0x20 n + 0x00    RP_FRAMES_OK       frames admitted on port n
+0x0100 + 0x20 n + 0x01    RP_FCS_ERRORS      frames dropped for a bad FCS
+0x0100 + 0x20 n + 0x02    RP_HDR_ERRORS      frames dropped for a header error
+0x0100 + 0x20 n + 0x03    RP_DUPLICATES      duplicate frames dropped
+0x0100 + 0x20 n + 0x04    RP_SEQ_NAKS        frames dropped out of sequence
+0x0100 + 0x20 n + 0x05    RP_RNR_NAKS        frames not admitted
+0x0100 + 0x20 n + 0x06    RP_BYTES           payload bytes admitted
+0x0100 + 0x20 n + 0x07    RP_COMPLETIONS     completions posted
+0x0100 + 0x20 n + 0x08    RP_LOSSES          port losses
+0x0100 + 0x20 n + 0x09    RP_MISS_STALLS     translations waited on for 20 or more core cycles
+0x0100 + 0x20 n + 0x0A    RP_SYNC_DROPS      frames dropped while waiting for SYNC or disabled
+0x0100 + 0x20 n + 0x0B    RP_REPLY_DROPS     answers dropped with the answer FIFO full
+0x0100 + 0x20 n + 0x0C    RP_LOSS_STATE      [19:16] cause bits of the losses not yet cleared,
+                                             [15:0] writes those losses aborted
+0x0400 + 2 r              R_COUNT_READ       region r (0 to 255), a read takes a snapshot and
+                                             returns bytes[31:0]
+0x0401 + 2 r              R_COUNT_CLEAR      region r (0 to 255), a read takes a snapshot,
+                                             clears the counters and returns bytes[31:0]
+========================  =================  ====================================================
 
 6 Operation
 ===========
@@ -564,6 +579,13 @@ region (section 7.2), every frame of that region walks, because its lookups
 miss and fill nothing, so each such frame counts as a page of its own. Each
 counted page is a possible walk that stalls the engine before a newly
 admitted frame is placed. The two limits are derived in section 8.4.
+
+Rule 6 is judged on a registered full flag of the descriptor FIFO in the
+receive domain. A slot freed in the core reaches the flag through two
+synchronizer flops and the pointer's binary conversion, so admission sees the
+slot at most six rx_clk cycles (48 ns) after it is freed, one cycle of
+synchronizer resolution included. A frame can therefore be refused for a slot
+freed within that time, but no frame is admitted without a slot.
 
 A frame that passes admission is written to the buffer and committed when its
 FCS is good. A frame with a bad FCS or header is dropped and counted, and its
@@ -815,6 +837,74 @@ the events ahead of a completion stay bounded. The completion of the failed
 write carries its key and port. A cache entry with a
 double-bit error is invalidated. A descriptor with one stays in the table and
 fails its lookups until the host commits it again.
+
+6.8 Region counters
+-------------------
+
+Regions 0 to 255 each have a 48-bit byte counter, a 32-bit violation
+counter and a 12-bit counted tag, which names the registration that the
+counters belong to. The card also has one 32-bit stale-key counter. The
+counters are updated at the completion queue, at the point where a
+completion takes its sequence number. A completion whose key names a region
+index below 256 changes the counters as listed below.
+
+=============================  ======================  ======================  =================
+completion                     byte counter            violation counter       stale-key counter
+=============================  ======================  ======================  =================
+key tag equal to counted tag   adds the bytes placed   adds 1 for status 0x1   unchanged
+                               (word 6)                to 0x4
+key tag not equal              unchanged               unchanged               adds 1
+=============================  ======================  ======================  =================
+
+Bytes are counted whatever the status. ST_BAD_KEY, ST_READ_ONLY, ST_BOUNDS
+and ST_XLATE_FAULT are violations because the sender's request caused them.
+ST_ECC, ST_ABORTED and ST_PROTOCOL report faults of the card or the link, so
+they are not violations, and neither is ST_OK. Completions of indices 256 and
+above, events and answers change no counter. The byte counter wraps modulo
+2^48 and the other two modulo 2^32.
+
+A commit of an index below 256 that is not refused sets the counted tag to
+the tag of the committed descriptor and clears the region's two counters,
+also when the descriptor is not valid. It takes effect where its
+acknowledgement enters the record stream. A completion ahead of the
+acknowledgement is counted under the old tag before the clear, and one
+behind it under the new tag. Late completions of the old registration
+therefore go to the stale-key counter, unless the new descriptor has the
+same tag. A revoke is a commit, so it clears the counters as well, and a
+host that wants the last counts of a registration reads them first. A
+refused commit and an invalidate change no counter.
+
+The host reads a region as one snapshot. A read of R_COUNT_READ r copies the
+counters of region r into the holding registers R_SNAP_BYTES_LO to
+R_SNAP_STAMP, and a read of R_COUNT_CLEAR r does the same and clears both
+counters in the same read-modify-write, so no completion falls between the
+read and the clear. Both answer with bytes[31:0] of the snapshot. The
+snapshot counts exactly the completions of region r with the counted tag
+whose sequence numbers are below R_SNAP_SEQUENCE, since the last clear of the
+region by a commit, a read-and-clear or a core reset. This holds because the
+host unit sends the snapshot request in a cycle in which no completion
+starts, takes R_SNAP_SEQUENCE in that cycle, and starts no completion of
+regions 0 to 255 until the answer has arrived. A read of R_STALE_KEYS goes
+through the counter block in the same way. The holding registers keep the
+last snapshot until the next one, through a bridge reset as well, and read
+zero after a core reset until the first snapshot.
+
+R_SNAP_STAMP carries the core reset number, which steps by one at the start
+of every core reset, modulo 256. It is kept in the bridge domain and cleared
+only by configuration, so a host can tell a core reset from a wrap. A core
+reset clears every counter and sets every counted tag to zero. The counter
+block then clears its 512 rows at one per core cycle (5.7 µs), and requests
+wait until it has finished. No completion can be posted in that time,
+because the ports stay closed while the tables are cleared (section 7.4).
+
+The counters are kept in block RAM in the region table unit. The holding
+registers, the word selection and the request logic are in the host unit.
+The two are joined by a link that is registered at both ends in each
+direction, like every boundary between the host region and the core. The host unit sends one request at a time and
+waits for its answer before the next. A completion of regions 0 to 255 sends
+an update in the cycle it starts, and a commit sends its request in the cycle
+its acknowledgement starts, in which no completion starts. Section 8.8
+derives the update rate and the hold.
 
 7 Special cases
 ===============
@@ -1222,7 +1312,9 @@ entry.
 
 The latency of requirement 4 runs from the last FCS byte at the RGMII pins to
 the last word of the completion record at the bridge pins, while the bridge
-accepts data. Its fixed terms are listed below.
+accepts data, that is with TXE_N low throughout. The interface
+specification, section 3.1, gives the bound when TXE_N rises in that time.
+The fixed terms of the latency are listed below.
 
 ============================================  =========  ===============================================
 term                                          time       basis
@@ -1352,3 +1444,64 @@ total                                                     48,400   112
 The LUT and EBR figures are totals over the instances. The device has
 83,640 LUTs and 208 EBRs, so the design fills 57.9% of the LUTs and 53.8% of
 the EBRs.
+
+The region counters of section 6.8 may grow the region table unit by at most
+200 LUTs and 3 EBRs, and the host unit by at most 450 LUTs and no EBR, which
+is a tenth of the requirements' figures for those units. Each unit is
+measured out of context on the same flow before and after, and must still
+meet its out-of-context clocks.
+
+8.8 Region counter rates
+------------------------
+
+Updates are most frequent with one-byte writes, one frame each. Such a frame
+has 8 bytes of preamble and SFD, 14 of Ethernet header, 20 of IPv4, 8 of
+UDP, 32 of transport header, 1 of payload and 4 of FCS, 87 bytes in all.
+From destination address to FCS it has 79 bytes, so it needs no padding to
+the 64-byte minimum. With the 12-byte gap it takes 99 bytes of the wire, so a
+port carries 125 MB/s / 99 = 1.26 M frames per second, and four ports give
+5.05 M completions per second, each with one update.
+
+A host recovers the growth of a counter from two readings as their
+difference modulo the counter's size, which is exact while the counter grows
+by less than its size between the readings. The longest intervals are listed
+below. The byte counter cannot grow faster than the payload admitted, whose
+largest rate is that of 1,440-byte writes on four ports (section 8.1).
+
+=================  =====  ===========  ===================================
+counter            bits   worst rate   longest interval between readings
+=================  =====  ===========  ===================================
+violations         32     5.05 M/s     2^32 / 5.05 M/s = 850 s
+stale keys         32     5.05 M/s     850 s
+bytes              48     468.1 MB/s   2^48 / 468.1 MB/s = 601,000 s
+                                       (6.9 days)
+=================  =====  ===========  ===================================
+
+A request occupies the link for N = 9 core cycles. Its answer reaches the
+host unit 8 cycles after the send, through two link registers each way and
+four cycles of read-modify-write in the counter block, and the next request
+can be sent in the cycle after. The link therefore carries one update per 9
+cycles, 10 M per second at 90 MHz, which is 1.98 times the worst rate. The
+completion queue has the same limit, because a record takes a start cycle
+and eight word cycles.
+
+An update never delays a record. It is sent in the cycle its completion
+starts, and the next request can be sent in the cycle in which the next
+record can start. A snapshot, a read of R_STALE_KEYS or a commit holds the
+start of counted completions for at most N cycles. A commit sends its
+request as its acknowledgement starts, which happens only when no counted
+completion waits. A snapshot or stale-key read is sent only in a cycle in
+which no completion starts, and it finishes only when its answer record
+starts, which waits for the completions. While completions wait without a
+break, at most two holds therefore fall on them, that of a commit which
+began the wait and that of one snapshot or stale-key read. The answer of
+another register read (three cycles) can start inside the commit's hold. A
+completion is delayed by at most 2 x 9 + 3 = 21 core cycles (0.23 µs).
+
+The hold fits into the bridge term of section 8.4. That term allows 5.50 µs
+for the 39 completions, 11 events and drain record ahead of a completion and
+for the completion itself. The queue emits the 51 records in
+51 x 9 = 459 core cycles (5.10 µs). With the holds (0.23 µs), the crossing
+and head stage (0.07 µs) and the completion's eight words at the pins
+(0.08 µs), the record reaches the pins within 5.48 µs. The worst latency of
+19.9 µs, and with it requirement 4, is therefore unchanged.

@@ -1467,6 +1467,65 @@ latency was 8.56 µs against the bar of 20 µs, with no RNR, all four ports
 at line rate and 99.7 MB/s drained. With the bar lowered to 8.0 µs in the
 expectations, the check failed on it.
 
+2.6 Region counters
+-------------------
+
+The region counters of release 1.1 (specification, section 6.8) are checked
+by the cases in the following table. They are planned and have no results
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - case
+     - stimulus
+     - covers
+   * - counters_all_statuses
+     - Writes on regions below 256 that end with each of the eight
+       statuses, from one byte to several pages, and writes on regions 256
+       and above. The bytes placed must be counted for every status, the
+       violations only for statuses 0x1 to 0x4, and regions 256 and above
+       must change nothing. R_VERSION must read 0x00010001.
+     - specification 6.8, interface 5
+   * - counters_read_meets_update
+     - Four ports stream writes to one region while the host sends reads
+       and read-and-clears of it at every core-cycle offset against the
+       completions. Each snapshot must equal the model's count of the
+       completions below its R_SNAP_SEQUENCE since the last clear, and the
+       read-and-clear snapshots and a last read must add up to every
+       completion of the region.
+     - CR-2, CR-3, interface 7
+   * - counters_index_reuse
+     - A region is revoked and committed again with a new tag while writes
+       of the old key are open, and their packets are replayed after the
+       commit, so that some fail with ST_BAD_KEY. The new registration's
+       counters must hold only its own completions, and R_STALE_KEYS the
+       old ones behind the acknowledgement.
+     - CR-1
+   * - counters_bridge_reset_reread
+     - The bridge clock stops while the answer of a read-and-clear is on
+       its way, so that the reset loses it. The host must find the
+       snapshot in the holding registers, with its region and bit 24 in
+       R_SNAP_STAMP, and the next read-and-clear must hold only the
+       completions after it.
+     - CR-2, interface 3.6
+   * - counters_core_reset
+     - Snapshots before and after a stop of the PLL UR reference. The core
+       reset number in R_SNAP_STAMP must step by one, the holding
+       registers must read zero until the first snapshot after the reset,
+       and the counters must restart from zero.
+     - CR-5, interface 3.6
+
+Every top-level case that runs writes is to end with a counter check. The
+host model reads R_COUNT_READ of all 256 regions and R_STALE_KEYS once the
+last completion has arrived, and the checker compares each value with the
+reference model's counters. Two full-length cases read the counters as
+well. req2_mixed reads them throughout the run and checks them at the end,
+and req4_host_commands reads them among its command bursts and must still
+meet 20 µs on every hit write. These checks are planned and have no results
+yet.
+
 3 Unit testbenches
 ==================
 
@@ -1602,30 +1661,39 @@ notice_wait     EV_BRIDGE_RESET does not wait for the commands taken before the
 3.2 Lookup
 ----------
 
-``tb/unit/lookup`` holds three benches, each run in Verilator and Icarus. Their
+``tb/unit/lookup`` holds four benches, each run in Verilator and Icarus. Their
 planted faults spoil one expected value, which shows that the check can fail,
 and their mutants edit a copy of the RTL.
 
-============  =====================================================  ======================================  ======================================
-bench         cases                                                  planted faults                          mutants
-============  =====================================================  ======================================  ======================================
-secded        every single-bit error, every pair of one word and     plant_single, plant_double              none
-              random pairs of the others
-region_table  64 descriptors, four ports colliding (800 lookups      data, ecc, rate, scrub, count, event,   scrub not cancelled by a write in
-              in at most 824 cycles), single-bit errors corrected    race                                    flight, scrub not cancelled by a
-              and scrubbed, double-bit errors counted with one                                               colliding host write
-              event, a revoke raced against a corrected lookup at
-              17 cycle offsets
-xlate_cache   clear after reset, miss, fill and hit, tag change,     hit, walk, fault, prefetch, rule,       scrub not cancelled, walk in progress
-              directory crossing, five walk faults, prefetch and     void, epoch, sweep, scrub, double,      not voided, prefetch offered by every
-              joined miss, prefetch onto an invalid entry, no        race, order, count                      lookup, candidate lookup taken as a
-              prefetch after a faulting walk or onto a cached                                                miss, lookup checked before a sweep
-              page, four ports colliding, sweeps, a walk voided by                                           not voided
-              an invalidate and retried, lookups checked before a
-              sweep and granted after its start (voided in the
-              swept region only), ECC, the sweep raced against a
-              corrected lookup at 21 cycle offsets
-============  =====================================================  ======================================  ======================================
+===============  =====================================================  ======================================  ======================================
+bench            cases                                                  planted faults                          mutants
+===============  =====================================================  ======================================  ======================================
+secded           every single-bit error, every pair of one word and     plant_single, plant_double              none
+                 random pairs of the others
+region_table     64 descriptors, four ports colliding (800 lookups      data, ecc, rate, scrub, count, event,   scrub not cancelled by a write in
+                 in at most 824 cycles), single-bit errors corrected    race                                    flight, scrub not cancelled by a
+                 and scrubbed, double-bit errors counted with one                                               colliding host write
+                 event, a revoke raced against a corrected lookup at
+                 17 cycle offsets
+region_counters  every request kind on every region against a model,    data, zero, stray, latency, sweep,      twelve one-line edits of the counter
+                 neighbouring regions and pairs of kinds back to        conserve, answer                        block, among them a violation rule, a
+                 back, read-and-clear against an update at every                                                carry, a commit tag and the sweep
+                 offset, stale keys, retag by commit, bytes past bit
+                 32 and a wrap at 2^48, a core reset at every offset
+                 of a request, requests during the sweep
+xlate_cache      clear after reset, miss, fill and hit, tag change,     hit, walk, fault, prefetch, rule,       scrub not cancelled, walk in progress
+                 directory crossing, five walk faults, prefetch and     void, epoch, sweep, scrub, double,      not voided, prefetch offered by every
+                 joined miss, prefetch onto an invalid entry, no        race, order, count                      lookup, candidate lookup taken as a
+                 prefetch after a faulting walk or onto a cached                                                miss, lookup checked before a sweep
+                 page, four ports colliding, sweeps, a walk voided by                                           not voided, walker answer tag not
+                 an invalidate and retried, lookups checked before a                                            compared, walker answer taken in the
+                 sweep and granted after its start (voided in the                                               cycle after a read state
+                 swept region only), ECC, the sweep raced against a
+                 corrected lookup at 21 cycle offsets
+===============  =====================================================  ======================================  ======================================
+
+The region_counters bench is part of release 1.1 and is planned, with no
+results yet.
 
 3.3 Placement
 -------------
@@ -1695,8 +1763,14 @@ tb_phy_mgmt      PHY reset timing and host reset request, MDIO write and read,  
 3.5 SDRAM channel
 -----------------
 
-``tb/unit/sdram`` runs one channel controller against a model of two x16
-parts. Its tests are listed below.
+``tb/unit/sdram`` runs one channel controller through its I/O cells
+(``sdram_io``) against a model of two x16 parts. The parts are clocked by
+sdram_clk and sample each command one edge after the I/O cells launch it.
+Each part computes the read window of the clock plan, section 3.3, from tAC,
+tOH, its clock edge and the flight time, and drives the word only ahead of
+the whole sdram_clk edges inside it (edge 4 after the launch). The data bus
+reads as a poison pattern at every other edge, so a word taken one edge early
+or late fails. Its tests are listed below.
 
 ========  ===================================================================
 test      checks
@@ -1725,10 +1799,12 @@ The fault runs rebuild the controller with short tRCD, tRP, tRAS, tWR or tRFC,
 a long refresh interval or a high drain token rate, force an early fence, an
 early lane answer, no page-table write barrier, no stripe word boundary for
 the priority lane or no rewind after reset, hold
-walker reads by that barrier (a copy of the channel), shorten runs to one
-word, and slip a read to a closed bank, an
-activate to an open bank and a flipped bit into the part model. Each of the 17
-runs must fail. A walker read must return the word as new as the last
+walker reads by that barrier (a copy of the channel), take the read word one
+edge early or one edge late (copies of the engine), give the part model a
+tAC of 8.0 ns, which leaves no edge inside the read window, shorten runs to
+one word, and slip a read to a closed bank, an
+activate to an open bank and a flipped bit into the part model. Each of the 20
+runs must fail, and so must a copy whose change matches nothing. A walker read must return the word as new as the last
 page-table write to it, or newer, and at least as new as the array held when
 the read entered the channel. It may overtake writes still in the main queue.
 
@@ -1888,6 +1964,16 @@ f04d9f3 with uncommitted changes) the monitor case passes in both builds,
 with the first copy 83.3 ns (plain) and 94.5 ns (jitter) after the release
 of the core reset, and every planted fault is still caught.
 
+``tb/unit/common`` sends a counting sequence through ``async_fifo`` (16
+entries, written at 125 MHz and read at 90 MHz) with the full flag of either
+kind. Phases of a fast writer and a slow reader alternate with the reverse,
+so the FIFO fills, takes writes back to back at its full edge and drains, and
+every word read must be the next of the sequence. Two copies of the FIFO must
+fail: a registered full flag that ignores the write of its own cycle, and a
+write that ignores the full flag. In both kinds of flag about 9,700 words
+passed, with the FIFO full in about 14,800 write cycles, and both copies
+failed on overwritten words.
+
 4 Reference model tests
 =======================
 
@@ -2006,6 +2092,9 @@ smoke test on the synthesized netlist              covered    make netlist: smok
 four-state run with no unknown control output      covered    make icarus: 300 µs of smoke, no sample with an
 after reset                                                   unknown control output (release run, commit
                                                               7ec8424)
+byte and violation counters for the first 256      planned    the cases of section 2.6, the counter check at
+regions, each unit growing by at most a tenth                 the end of every case, the region_counters bench
+                                                              and the growth check of section 9
 =================================================  =========  =================================================
 
 8 Cases still planned
@@ -2024,6 +2113,10 @@ one_bank_lockstep               DR-13   full-length case
 fence_nonblocking               DR-16   full-length case
 host_read_pause                 DR-18   full-length case
 req4_host_commands              DR-27   full-length case
+counters_read_meets_update      CR-2    top-level case, planned
+counters_index_reuse            CR-1    top-level case, planned
+counters_bridge_reset_reread    CR-2    top-level case, planned
+counters_core_reset             CR-5    top-level case, planned
 ==============================  ======  =====================================================
 
 9 Flow status
@@ -2057,3 +2150,21 @@ target                    state
                           misses rgmii1_rxc (120.98 MHz) and seed 4 core_clk
                           (86.64 MHz), so the release bar of two other seeds is missed.
 ========================  =============================================================
+
+Release 1.1 adds a growth check of the two units that carry the region
+counters, against the limits of the specification, section 8.7. Each unit is
+placed out of context with ``scripts/ooc.sh`` and the static placer, as for
+the figures before the change, which were taken on the RTL of commit 7ec8424
+with ``scripts/ooc.sh`` of commit 63d1d0b. The bars are listed in the
+following table. The check is planned and has no result yet.
+
+============  ===================  ===================  ========================================
+unit          before               bar                  clocks to meet
+============  ===================  ===================  ========================================
+region_table  1,371 LUTs, 32 EBRs  1,571 LUTs, 35 EBRs  clk 120 MHz
+host_block    4,912 LUTs, 5 EBRs   5,362 LUTs, 5 EBRs   bridge_clk 133.01 MHz, core_clk 120 MHz,
+                                                        sdram_clk 178.03 MHz
+============  ===================  ===================  ========================================
+
+LUTs are nextpnr's TRELLIS_COMB cells and EBRs its DP16KD cells. The
+host_block core_clk had 1.2% of margin before the change (121.49 MHz).
