@@ -66,6 +66,10 @@ class Aborts:
         card = self.case.card
         pieces = []
         old = bytearray()
+        # The descriptor checks below would count and report a stored bit
+        # error a second time, so the ECC model is put back afterwards.
+        ecc = card.ecc
+        saved = (dict(ecc.region_flips), list(ecc.corrected), list(ecc.double), len(card.records))
         status, region = card.check(key, va, length)
         offset = 0
         while status == ST_OK and offset < length:
@@ -88,6 +92,10 @@ class Aborts:
                 at += piece
                 left -= piece
             offset += size
+        ecc.region_flips = saved[0]
+        ecc.corrected[:] = saved[1]
+        ecc.double[:] = saved[2]
+        del card.records[saved[3]:]
         self.pieces[port].append(pieces)
         self.old[port].append(old.hex())
 
@@ -165,12 +173,15 @@ class Aborts:
         self.port_events[port].append([EV_PORT_UP, 0])
 
     def expect_core_reset(self):
+        self.case.core_reset_mark()
         for port in range(PORTS):
             self.port_events[port].append([EV_CORE_RESET, 0])
             self.port_events[port].append([EV_PORT_UP, 0])
 
     def recover_ring(self, ring_ppn, producer_read):
-        self.ring = (ring_ppn, producer_read)
+        # answers lost in a bridge reset are missing from the read file
+        lost = sum(1 for ordinal, _ in self.case.lost_reads if ordinal < producer_read)
+        self.ring = (ring_ppn, producer_read - lost)
 
     # ------------------------------------------------------------------------
     # output

@@ -39,6 +39,7 @@ class Case(CaseChecks):
         self.hits = []
         self.expected_reads = []
         self.timeout_us = None
+        self.commit_tags = {}         # acknowledgement tag -> [index, counted tag]
         self._checks_init()
 
     # ------------------------------------------------------------------------
@@ -64,6 +65,7 @@ class Case(CaseChecks):
                    (HC_REG_WRITE << 24) | (R_DESC_STAGE0 + 3), stage3,
                    (HC_REG_WRITE << 24) | R_DESC_COMMIT, (self.acks << 16) | index])
         if self.card.commit(index, region, self.acks):
+            self.commit_tags[self.acks & 0xFFFF] = [index, tag & 0xFFF]
             self.acks += 1
             if wait:
                 self.wait_acks()

@@ -8,6 +8,9 @@ from .formats import *
 from .ecc import (Event, REGION_BITS, CACHE_BITS, R_ECC_CORRECTED, R_ECC_DOUBLE, SOURCE_HOST,
                   EV_BAD_COMMAND)
 from .model import Completion
+from .region_counters import (COUNTED_REGIONS, COUNT_ADDRESSES, SNAP_REGISTERS, R_SNAP_BYTES_HI,
+                              R_SNAP_VIOLATIONS, R_SNAP_SEQUENCE, R_SNAP_STAMP, R_STALE_KEYS,
+                              count_address, count_target)
 
 # script operations of the bit-error deposits
 OP_FLIP = 0x20
@@ -29,7 +32,7 @@ R_WALKS = 0x001A
 # host command lengths in words, an unknown opcode is skipped as one word
 COMMAND_WORDS = {HC_REG_WRITE: 2, HC_REG_READ: 1, HC_PTE_WRITE: 3, HC_DRAIN: 2, HC_BARRIER: 1, HC_SYNC: 1}
 
-RESET_VALUES = {R_ID: 0x41544252, R_VERSION: 0x00010000, R_CONTROL: 0, R_BACKLOG_LIMIT: 0x0900,
+RESET_VALUES = {R_ID: 0x41544252, R_VERSION: 0x00010001, R_CONTROL: 0, R_BACKLOG_LIMIT: 0x0900,
                 R_WALK_LIMIT: 2, R_RING_BASE: 0, R_DESC_STAGE0: 0, R_DESC_STAGE0 + 1: 0,
                 R_DESC_STAGE0 + 2: 0, R_DESC_STAGE3: 0, R_DESC_COMMIT: 0, R_INVALIDATE: 0,
                 R_PHY_CONTROL: 0x00001300}
@@ -38,6 +41,9 @@ WRITABLE = {R_CONTROL: 0xF, R_BACKLOG_LIMIT: 0xFFFF, R_WALK_LIMIT: 0xF, R_RING_B
             R_DESC_STAGE3: 0xFFFFFFFF, R_PHY_CONTROL: 0x001F1F0F}
 TIMING_DEPENDENT = {R_STATUS, R_RING_CONSUMER, R_RING_PRODUCER, R_TIMESTAMP, R_WALKS, R_MDIO_COMMAND}
 TIMING_DEPENDENT |= {R_MDIO_RESULT + phy for phy in range(4)} | {R_PHY_INT_STATUS + phy for phy in range(4)}
+# region counters, judged by the counter check against the record stream
+COUNTER_REGISTERS = set(SNAP_REGISTERS) | {R_STALE_KEYS} | set(COUNT_ADDRESSES)
+TIMING_DEPENDENT |= COUNTER_REGISTERS
 MAPPED = set(RESET_VALUES) | TIMING_DEPENDENT | {R_ECC_CORRECTED, R_ECC_DOUBLE}
 # port counters at offsets 0x00 to 0x0B and RP_LOSS_STATE at 0x0C, which reads zero until a loss
 PORT_COUNTERS = {0x0100 + 0x20 * port + k for port in range(4) for k in range(13)}
@@ -81,6 +87,11 @@ class CaseChecks:
         self.ring_unmatched = None       # reason ring records may lack a host copy
         self.bridge_resets = 0           # bridge resets the script causes
         self.end_reads = True
+        self.counter_end = True          # every region read at the end of a case with writes
+        self.counter_resets = []         # [reads sent, acks] at each core reset
+        self.lost_reads = []             # [ordinal, address] of answers a bridge reset loses
+        self.counter_needs = []          # (figure, relation, value)
+        self.counter_active = False      # the case reads the region counters
 
     # ------------------------------------------------------------------------
     # bit errors
@@ -150,7 +161,45 @@ class CaseChecks:
                                            ((HC_REG_READ << 24) | addr,)))
         self.host([(HC_REG_READ << 24) | addr])
         if wait:
-            self.script.append((OP_READS << 24) | (ordinal + 1))
+            self.script.append((OP_READS << 24) | (ordinal + 1 - len(self.lost_reads)))
+
+    # ------------------------------------------------------------------------
+    # region counters
+    # ------------------------------------------------------------------------
+    def _reads_sent(self):
+        return sum(1 for c in host_commands(self.script) if c[0] >> 24 == HC_REG_READ)
+
+    def counter_reads(self, addresses, wait=False):
+        """reads sent back to back, judged by the counter check"""
+        ordinal = self._reads_sent()
+        for k in range(len(addresses)):
+            self.reg_expect[ordinal + k] = None
+        self.reads += len(addresses)
+        self.counter_active = True
+        self.host([(HC_REG_READ << 24) | addr for addr in addresses])
+        if wait:
+            self.wait_reads()
+
+    def count_read(self, region, clear=False, holding=(R_SNAP_SEQUENCE, R_SNAP_VIOLATIONS, R_SNAP_BYTES_HI,
+                                                         R_SNAP_STAMP), wait=False):
+        """a snapshot of one region, then holding registers of it"""
+        self.counter_reads([count_address(region, clear)] + list(holding), wait)
+
+    def lose_last_read(self):
+        """the answer of the last read is lost in a bridge reset and never sent again"""
+        ordinal = self._reads_sent() - 1
+        addr = next(c[0] & 0xFFFF for c in reversed(host_commands(self.script)) if c[0] >> 24 == HC_REG_READ)
+        assert count_target(addr) and count_target(addr)[1], "only a read-and-clear is left unanswered"
+        self.lost_reads.append([ordinal, addr])
+        self.reads -= 1
+        self.reg_expect.pop(ordinal, None)
+
+    def core_reset_mark(self):
+        """reads and acknowledgements sent from here on are answered after a core reset"""
+        self.counter_resets.append([self._reads_sent(), self.acks])
+
+    def need_counters(self, figure, relation, value):
+        self.counter_needs.append((figure, relation, value))
 
     # ------------------------------------------------------------------------
     # events and pool
@@ -191,7 +240,12 @@ class CaseChecks:
                     self.reg_read(addr, self.ecc_expect[addr], wait=False)
                 else:
                     self.reg_read(addr, wait=False)
-            total = sum(1 for c in host_commands(self.script) if c[0] >> 24 == HC_REG_READ)
+            if self.counter_end and any(self.expected.values()):
+                addresses = []
+                for region in range(COUNTED_REGIONS):
+                    addresses += [count_address(region), R_SNAP_VIOLATIONS]
+                self.counter_reads(addresses + [R_SNAP_BYTES_HI, R_SNAP_SEQUENCE, R_SNAP_STAMP, R_STALE_KEYS])
+            total = self._reads_sent() - len(self.lost_reads)
             self.script.append((OP_READS << 24) | total)
             self.end_reads = False
 
@@ -210,9 +264,20 @@ class CaseChecks:
             "scrub_races_min": self.scrub_races_min,
             "bridge_resets": self.bridge_resets,
             "free_pages": {str(k): v for k, v in self.free_pages.items()},
+            "lost_reads": [ordinal for ordinal, _ in self.lost_reads],
         }
         with open(os.path.join(folder, "expect_records.json"), "w") as f:
             json.dump(data, f)
+
+        counters = {
+            "active": self.counter_active,
+            "commits": {str(tag): value for tag, value in self.commit_tags.items()},
+            "core_resets": self.counter_resets,
+            "lost_reads": self.lost_reads,
+            "needs": self.counter_needs,
+        }
+        with open(os.path.join(folder, "expect_counters.json"), "w") as f:
+            json.dump(counters, f)
 
         # pool: model words, then the pages of racing writes
         with open(os.path.join(folder, "expect_pool.txt"), "w") as f:

@@ -9,6 +9,7 @@ from . import outcome_check
 from . import abort_check, loss_checks
 from . import pool_check, records_check
 from . import stream_check
+from . import counter_check
 
 
 def read_records(path):
@@ -176,6 +177,7 @@ def check(folder, out=sys.stdout):
     abort_check.check(folder, fail, got_mem, out)
     loss_checks.check(folder, fail, out)
     stream_check.check(folder, fail, out)
+    counter_check.check(folder, fail, out)
 
     for message in errors:
         print("FAIL " + message, file=out)

@@ -6,6 +6,8 @@ import operator
 import os
 import sys
 
+from . import counter_check
+
 OPS = {">=": operator.ge, "<=": operator.le, "==": operator.eq, ">": operator.gt, "<": operator.lt}
 
 
@@ -75,6 +77,9 @@ def check(folder, out=sys.stdout):
     print(f"model compare: {len(expected)} words, {len(wrong)} differ", file=out)
     if len(wrong) > 8:
         errors.append(f"model compare: {len(wrong)} words differ in all")
+
+    # region counters, when the case reads them
+    counter_check.check(folder, errors.append, out)
 
     for message in errors:
         print("FAIL " + message, file=out)

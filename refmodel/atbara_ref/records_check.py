@@ -124,7 +124,8 @@ def check(folder, fail, out):
     if got_reads is None:
         bad("no register read file from the testbench")
         got_reads = []
-    reads = setup["reads"]
+    lost = set(setup.get("lost_reads", []))
+    reads = [read for read in setup["reads"] if read[0] not in lost]
     if len(got_reads) != len(reads):
         bad(f"register reads: {len(got_reads)} answers for {len(reads)} reads")
     values_compared = 0

@@ -64,7 +64,8 @@ def fake_run(folder, case, racing_page):
                     f.write(" ".join(f"{w:08x}" for w in words) + "\n")
     with open(os.path.join(folder, "reads.txt"), "w") as f:
         for ordinal, addr, expect in setup["reads"]:
-            f.write(f"{addr:04x} {expect[0] if isinstance(expect, list) else expect:08x}\n")
+            value = expect[0] if isinstance(expect, list) else expect
+            f.write(f"{addr:04x} {value or 0:08x}\n")
     with open(os.path.join(folder, "stream.txt"), "w") as f:
         f.write("2585.0 marker_run 128 absorbed 0\n")
         f.write("summary marker_runs 1 voided 0 bridge_resets 0 core_resets 1 resent 0\n")

@@ -37,6 +37,7 @@ module tb_ft_host #(
   int          read_on = 0;         // with read_off, reads in bursts of read_on cycles
   int          read_off = 0;
   bit          quiet = 1'b0;        // records go to the queues below, not to files
+  bit          order_log = 1'b0;    // with quiet, records are still logged in upstream.txt
   string       folder = ".";
   int          errors = 0;
 
@@ -58,7 +59,7 @@ module tb_ft_host #(
   int          drain_words = 0;
   int          upstream_words = 0;
 
-  int          f_cpl, f_ack, f_event, f_read, f_drain, f_lat, f_stream;
+  int          f_cpl, f_ack, f_event, f_read, f_drain, f_lat, f_stream, f_order;
 
   // ==========================================================================
   // Record and drain queues for long runs
@@ -90,6 +91,7 @@ module tb_ft_host #(
   int           core_resets = 0;
   int           resent = 0;
   int           stale_notices = 0;
+  int           lost_clears = 0;
   bit           recovering = 1'b0;
   bit           opened = 1'b0;         // sync commands sent after the power-up run
   logic [7:0]   bridge_number = '0;    // from the filler after the last marker run
@@ -107,11 +109,12 @@ module tb_ft_host #(
     f_drain  = $fopen({dir, "/drain.txt"}, "w");
     f_lat    = $fopen({dir, "/cpl_time.txt"}, "w");
     f_stream = $fopen({dir, "/stream.txt"}, "w");
+    f_order  = $fopen({dir, "/upstream.txt"}, "w");
   endtask
 
   task automatic close_files();
-    $fwrite(f_stream, "summary marker_runs %0d voided %0d bridge_resets %0d core_resets %0d resent %0d stale %0d\n",
-            marker_runs, voided, bridge_resets, core_resets, resent, stale_notices);
+    $fwrite(f_stream, "summary marker_runs %0d voided %0d bridge_resets %0d core_resets %0d resent %0d stale %0d lost_clears %0d\n",
+            marker_runs, voided, bridge_resets, core_resets, resent, stale_notices, lost_clears);
     $fclose(f_cpl);
     $fclose(f_ack);
     $fclose(f_event);
@@ -119,6 +122,7 @@ module tb_ft_host #(
     $fclose(f_drain);
     $fclose(f_lat);
     $fclose(f_stream);
+    $fclose(f_order);
   endtask
 
   function automatic void host_error(input string what);
@@ -284,6 +288,14 @@ module tb_ft_host #(
   // answer is missing, a descriptor commit with its four staging writes.
   bit resend_mark [LOG];
 
+  // An executed read-and-clear is not sent again, because a second one would
+  // clear the counters again. The host reads the holding registers instead.
+  function automatic bit executed_clear(input int k);
+    logic [15:0] addr;
+    addr = log_word[0][k % LOG][15:0];
+    return log_kind[k % LOG] == K_READ && addr >= 16'h0400 && addr < 16'h0600 && addr[0];
+  endfunction
+
   task automatic resend(input logic [15:0] count);
     int first;
     int done;
@@ -294,6 +306,12 @@ module tb_ft_host #(
     for (int k = (last > LOG ? last - LOG : 0); k < last; k++) begin
       resend_mark[k % LOG] = 1'b0;
       if (log_resent[k % LOG] || log_kind[k % LOG] == K_SYNC) continue;
+      if (k < first && !log_answered[k % LOG] && executed_clear(k)) begin
+        log_answered[k % LOG] = 1'b1;
+        lost_clears++;
+        $fwrite(f_stream, "%0.1f lost_clear %04x\n", $realtime, log_word[0][k % LOG][15:0]);
+        continue;
+      end
       if (k >= first || !log_answered[k % LOG]) resend_mark[k % LOG] = 1'b1;
     end
     for (int k = (last > LOG ? last - LOG : 0); k < last; k++) begin
@@ -405,6 +423,9 @@ module tb_ft_host #(
   endtask
 
   task automatic take_record();
+    if (record[0][31:28] != 4'h4 && (!quiet || order_log))
+      for (int i = 0; i < record_len; i++)
+        $fwrite(f_order, "%08x%s", record[i], i == record_len - 1 ? "\n" : " ");
     case (record[0][31:28])
       4'h1: if (quiet) begin
         queue_record();

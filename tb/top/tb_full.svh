@@ -869,6 +869,8 @@ endtask
 //   0x39 LOSS port   w1 cause, loss time noted and aborts allowed on the port
 //   0x3A REJOIN port the sender restarts with SYNC
 //   0x3B SEGMENT     close the segment in progress and open the next
+//   0x3C ORDER       every record but drain data logged in order, for the
+//                    region counter check
 task automatic full_op();
   int op;
   int arg;
@@ -968,6 +970,10 @@ task automatic full_op();
     end
     8'h3B: begin
       segment_next();
+      pc++;
+    end
+    8'h3C: begin
+      u_host.order_log = 1'b1;
       pc++;
     end
     default: begin

@@ -10,7 +10,8 @@ module tb_race_probe;
   // Settings from the script and the command line
   // ==========================================================================
   // mask bit 0 sweeps and voids, 1 compare misses, 2 walks and their reads,
-  // 3 page-table writes, 4 RNR arrivals, 5 refused frames, 6 trigger events
+  // 3 page-table writes, 4 RNR arrivals, 5 refused frames, 6 trigger events,
+  // 7 counter reads taken by the host unit
   logic [7:0] mask = 8'h01;
   int         f = 0;
   int         window_peak [4] = '{0, 0, 0, 0};   // buffer peaks since the last mark
@@ -509,6 +510,25 @@ module tb_race_probe;
                        engine_ready[p] ? "answered" : "unanswered"));
       end
     port_up_before = port_up;
+  end
+
+  // ==========================================================================
+  // Counter reads against completion starts
+  // ==========================================================================
+  // A read of 0x0400 to 0x05FF is taken where the host unit pops it, and
+  // noted with the core cycles since the last completion started.
+  wire        command_pop  = tb_top.dut.u_host.u_host.cmd_pop;
+  wire [96:0] command_data = tb_top.dut.u_host.u_host.cmd_data;
+  wire        record_start = tb_top.dut.u_host.u_host.start_completion;
+
+  longint counter_cycle = 0;
+  longint last_start = -1000;
+
+  always @(negedge core_clk) begin
+    counter_cycle++;
+    if (record_start) last_start = counter_cycle;
+    if (mask[7] && command_pop && command_data[95:88] == 8'h02 && command_data[79:73] == 7'b0000010)
+      note($sformatf("count_arrival %0d %04x", int'(counter_cycle - last_start), command_data[79:64]));
   end
 
   // ==========================================================================
