@@ -108,8 +108,8 @@ module tb_top;
   tb_rgmii_port #(.PORT(3)) u_phy3 (.rxc(rxc[3]), .rx_ctl(rx_ctl[3]), .rxd(rxd[3]),
                                     .txc(txc[3]), .tx_ctl(tx_ctl[3]), .txd(txd[3]));
 
-  // Output delay and flight time to the SDRAM and back, within the 3.0 to
-  // 5.0 ns assumed in the clock plan, added to the parts' output window.
+  // Output delay and flight time to the SDRAM and back, about the 3.558 to
+  // 3.936 ns of the clock plan, added to the parts' output window.
   localparam real BOARD_NS = 4.0;
 
   tb_sdram #(.CHANNEL(0), .T_AC(5.4 + BOARD_NS), .T_OH(2.7 + BOARD_NS)) u_sdram0 (.clk(sd_clk[0]), .cke(sd_cke[0]), .cs_n(sd_cs_n[0]),

@@ -136,7 +136,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Release bar of place and route | the release run at commit 7ec8424 met every clock on the committed seed 1 and seed 3 (core_clk 90.90 and 94.47 MHz) and missed core_clk on seed 4 (86.64 MHz, the walker's response through its fault decode to its fault register, 9.42 ns of 11.54 ns in routing) and rgmii1_rxc on seed 2 (120.98 MHz, port 1's descriptor FIFO pointer through the walk admission to the FIFO's write enable, 6.70 of 8.27 ns in routing); three attempts were made: port regions reaching row 40 (commit a26bc19), the host unit in a region of its own (run 21, not kept, because seed 2 then missed sdram_clk), and the registered loss-state write (commit 5799654), which fixed the committed seed's core_clk miss of the first release run (87.88 MHz); the core_clk margin of the committed seed is 1.0 %, so any change to the core needs a run of its own |
 | port_rx out of context | the static placer does not converge on `port_rx` alone (RAM overlap 50.0 % for 58 minutes in the release run), so it is placed with the heap placer, unlike the other units; the cause of the stall was not found |
 | Global placement stall | with the port regions at y = 40 every seed placed in the release run and in every trial, but global placement can still stall on a block RAM overlap of 15.6 % (seed 2 of run 19 never left it), so `pnr.sh` keeps its 80-minute limit per seed; the engine halves end placement with only 3 to 4 % of their tiles free for a distributed RAM |
-| prefetch_region_end in the coverage build | passes in the plain build and fails in the line-coverage build (R_WALKS 0x1b where 0x1c is expected), at commit a26bc19 and at commit 7ec8424; a walker monitor run in both builds (not committed) showed the same prefetch slots at the loading edge and a different lookup entry after it, so the coverage build of Verilator 5.046 loads a lookup from the wrong slot; taken as a simulator fault, not reduced to a small example; Icarus builds the testbench for the four-state check only, and a plain Icarus run of this case and of smoke completed no write in 3 ms, so no third simulator was compared |
+| Verilator line coverage and wide selects | Verilator 5.046 with `--coverage-line` builds a wide select whose index is a function call so that each load takes the offset of the load before it; it made prefetch_region_end fail in the coverage build only (R_WALKS 0x1b where 0x1c is expected), and full traces of both builds agreed on every signal until the walker's prefetch lookup load at 961.36 µs; `tests/cases/sim/coverage_order/run.sh` shows the fault in a 45-line module and fails with 5.046 (Verilator 5.032 builds it correctly), so it is in no make target; the walker now forms that index in a signal of its own (commit a887ff5) and the case passes in both builds |
 | full_buffer_miss | the buffer reaches its full level (3,747 to 3,821 words) only with the walks held by an SDRAM clock stop; with walks within their bound the walk limit answers RNR first for any traffic (specification, section 6.1), so the acceptance item is shown with held walks |
 | Walk bound and page-table writes | the walk bound of specification section 8.3 holds only while the host writes no page-table entry during traffic; a page-table write ahead of a walker read can wait on its bucket, and streams of page-table writes gave walks of 1.82 µs on average |
 | Misses outside the walk limit | a frame on the same page as the one before it is not counted as a page ahead, yet it misses when another region's page has evicted its entry; section 8.4 does not bound this, and it was not measured |
@@ -145,15 +145,19 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Lost port during a stall | a lost port stays down while posting stalls, so its sender retries until the ring is freed or the bridge reset ends |
 | Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
 | Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |
-| Bridge writes in short read bursts | with TXE_N low for only a few cycles at a time the card needs four cycles to its first WR_N and resends words, so a record can take about 80 µs; the interface sets no shortest TXE_N-low time |
-| Byte and violation counters for the first 256 regions | not built (a later step of the requirements) |
+| Bridge writes in short read bursts | the interface specification (section 3.1) now states that requirement 4's bound assumes TXE_N low through a record, and derives the bound under TXE_N-low windows of L words, an assumed figure: 20.10, 20.02 and 19.98 µs for L of 128, 256 and 1,024 words with no host command waiting, and 22.70, 21.32 and 20.63 µs with commands waiting, so requirement 4 can be missed by up to 2.7 µs when the bridge chip gives short windows while the host sends commands; the shortest window of the chip is not known and nothing was measured |
 | SDRAM channel LUTs | 2,898 TRELLIS_COMB per channel out of context against 2,500 |
-| Host unit LUTs | 4,898 TRELLIS_COMB for the bridge and host unit out of context against 4,500 |
+| Host unit LUTs | 5,115 TRELLIS_COMB for the bridge and host unit out of context with the region counters (4,912 before them, RTL of commit 7ec8424) against the 4,500 of the requirements' table; the counters' own budget of 450 LUTs is met (`runs/ooc/counters.md`) |
 | Port statistics LUTs | RP_LOSS_STATE added about 86 LUTs per port |
 | Hold with skew | the clock-tree allowances of the check are assumed, port 2's receive clock reaches its DCC through general routing and every PLL's feedback runs through general routing (clock plan, sections 1.1 and 3) |
-| SDRAM read capture edge | the clock plan takes the read word at edge 4 after the READ command; the engine's own comment says CL + 2, and the two were not compared |
 | External timing | nextpnr does not time I/O paths; the FPGA's own figures in the interface budgets come from the device database, the bridge, SDRAM, PHY and board figures are assumed, and the tightest margins are the bridge input hold (0.14 ns) and the SDRAM read setup (0.21 ns) |
-| Gray coding at the top level | the top-level cases pass on copies with binary crossings even under synchronizer jitter, so only the counter-copy unit bench shows Gray coding; the jitter build has no make target and the full-length jitter runs were made by hand |
+| Gray coding at the top level | the top-level cases pass on copies with binary crossings even under synchronizer jitter, so only the counter-copy unit bench and the FIFO bench of `tb/unit/common` show Gray coding and the full flag; `make jitter` runs the short set and link_loss with the jitter, and the release runs it |
 | Race case margins | the self-triggered race cases absorb about 2.3 µs more host path; the first round of each case calibrates and aims at nothing |
 | SDRAM bench tags | the channel bench keeps at most 200 writes queued, because 8-bit tags were reused in flight above that |
 | Stride sweep above 8 KB | the best port per segment lost up to 0.10 of line rate after the prefetch change; those strides have no bar, and the cause was not measured |
+| Region counter tests | violations and the stale-key count are not driven to their 2^32 wrap in any bench (the unit bench reaches 65,538 violations and the 2^48 byte wrap); ST_PROTOCOL cannot be produced by the sender model, so no top-level case counts it; no case has an ST_OK old-key completion behind a clear, or a commit whose acknowledgement a bridge reset lost and that the host sends again |
+| Counter reads behind completions | a counter read or a counted commit's acknowledgement is sent only in a cycle in which no counted completion starts, so it waits while counted completions run back to back; the specification bounds the hold of a completion, not the wait of a read |
+| Core reset number at power-up | power-up counts as a core reset, so the first R_SNAP_STAMP after configuration carries 1; the number depends on bridge_clk running through the power-up reset, which the specification does not state |
+| host_block clock margins | out of context the host unit with the counters meets bridge_clk by 0.19 % (133.26 against 133.01 MHz), and three of four builds during the work each missed one clock on existing paths |
+| Random starting values | with `+verilator+rand+reset+2` the top-level bench fails in both Verilator builds (unknown upstream record words, SDRAM start-up order errors, time-outs in 5 of 10 seeds), so the bench or registers that no reset clears rely on Verilator starting every variable at zero; which one was not found |
+| Port limits before the first handshake | until the first limits handshake after its reset a port admits with 3,600 bytes and a walk limit of 3, not the specified 2,304 bytes and 2; whether a frame can be admitted in that window was not checked |
