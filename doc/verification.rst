@@ -465,10 +465,14 @@ fail.
 The runs with the jitter were made at commit f04d9f3 with uncommitted
 changes (the jitter model and the testbench changes of sections 2.1 and 3.8
 only), and again with the same results at commit dfa8b69. They are listed in
-the following table. A full-length run needs a jitter build of the
-full-length testbench, which ``scripts/sim_full.sh`` does not offer, so it
-was built with that script's command and the macro and run with
-``+sync_seed=1``. No make target runs the jitter.
+the following table. The full-length runs were built by hand with the
+macro and run with ``+sync_seed=1``. Since then ``scripts/sim_full.sh -s
+SEED`` builds the jitter testbench into a folder of its own, and ``make
+jitter`` runs smoke, tag_reuse, walks_ahead and the short set with ``-j 1``
+and link_loss at full length with ``-s 1``. The release runs it, and in the
+release 1.1 run (commit 24a98d8) all 24 top-level cases and the full-length link_loss passed, link_loss with
+8,850,637 of 17,698,432 bit changes taken a cycle late and its aborts ended
+6.66, 18.82, 10.65 and 4.81 µs after each loss cause.
 
 ===============================  ======  ======  ===============================
 run                              seeds   result  bit changes taken late, seed 1
@@ -1471,8 +1475,7 @@ expectations, the check failed on it.
 -------------------
 
 The region counters of release 1.1 (specification, section 6.8) are checked
-by the cases in the following table. They are planned and have no results
-yet.
+by the cases in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1482,11 +1485,14 @@ yet.
      - stimulus
      - covers
    * - counters_all_statuses
-     - Writes on regions below 256 that end with each of the eight
-       statuses, from one byte to several pages, and writes on regions 256
-       and above. The bytes placed must be counted for every status, the
-       violations only for statuses 0x1 to 0x4, and regions 256 and above
-       must change nothing. R_VERSION must read 0x00010001.
+     - Writes on regions below 256 that end with each status that the
+       sender model can cause (0x0 to 0x6; it cannot send a packet out of
+       sequence inside a write, so ST_PROTOCOL is not produced), from one
+       byte to several pages, and writes on regions 256 and above whose low
+       eight index bits are the same. The bytes placed must be counted for
+       every status, the violations only for statuses 0x1 to 0x4, and
+       regions 256 and above must change nothing. R_VERSION must read
+       0x00010001.
      - specification 6.8, interface 5
    * - counters_read_meets_update
      - Four ports stream writes to one region while the host sends reads
@@ -1517,14 +1523,47 @@ yet.
        and the counters must restart from zero.
      - CR-5, interface 3.6
 
-Every top-level case that runs writes is to end with a counter check. The
-host model reads R_COUNT_READ of all 256 regions and R_STALE_KEYS once the
-last completion has arrived, and the checker compares each value with the
-reference model's counters. Two full-length cases read the counters as
-well. req2_mixed reads them throughout the run and checks them at the end,
-and req4_host_commands reads them among its command bursts and must still
-meet 20 µs on every hit write. These checks are planned and have no results
-yet.
+Every top-level case that runs writes ends with a counter check. The host
+model sends 516 reads back to back once the last completion has arrived
+(R_COUNT_READ and R_SNAP_VIOLATIONS of all 256 regions, then
+R_SNAP_BYTES_HI, R_SNAP_SEQUENCE, R_SNAP_STAMP and R_STALE_KEYS), which adds
+62.98 µs of simulated time to each case. The checker derives the expected
+counters from the records that the host received, in stream order, with
+each commit at its acknowledgement, each snapshot cut at its
+R_SNAP_SEQUENCE and each core reset at its events, and compares every value
+read. Two full-length cases read the counters as well. req2_mixed reads
+them throughout the run and checks them at the end, and req4_host_commands
+reads them among its command bursts and must still meet 20 µs on every hit
+write.
+
+In the release run of commit 24a98d8 (record ``runs/release/release-1.1.md``)
+all five cases passed with every other top-level case. Their figures are
+given in the following table.
+
+============================  ==================================================================
+case                          figures
+============================  ==================================================================
+counters_all_statuses         statuses 0x0 to 0x6 seen on regions 30 to 33 and 0x11E to 0x121,
+                              260 snapshots, 1 stale completion
+counters_read_meets_update    read arrivals at all nine offsets 0 to 8 of the record period
+                              (377 reads, 90 read-and-clears); region 40 gave 19,566 bytes in
+                              read-and-clears and 24,514 after them, the 44,080 counted
+counters_index_reuse          5 old-key completions behind the new commit, 101 stale in all
+counters_bridge_reset_reread  2 read-and-clear answers lost and read back from the holding
+                              registers, one with counted completions on both sides of its cut
+counters_core_reset           the core reset number stepped by one, the reads waiting at the
+                              release answered zero, the first word read 71.7 ns after it
+============================  ==================================================================
+
+Each check was seen to fail once. The model fails its unit tests on nine
+planted faults (for example ECC counted as a violation, stale bytes added to
+the region, a commit that does not clear), and the top-level check, rerun
+with a planted fault on the results of smoke, tag_reuse, record_cut_core_reset,
+the five cases and both full-length cases, failed with a message naming the
+read, the region and the field. Two plants were not seen by the existing
+cases: ECC counted as a violation on ecc_double_descriptor, which commits
+its regions again and so clears them, and the snapshot fault on
+command_cut_bridge_reset, which takes no snapshot during traffic.
 
 3 Unit testbenches
 ==================
@@ -1675,7 +1714,7 @@ region_table     64 descriptors, four ports colliding (800 lookups      data, ec
                  and scrubbed, double-bit errors counted with one                                               colliding host write
                  event, a revoke raced against a corrected lookup at
                  17 cycle offsets
-region_counters  every request kind on every region against a model,    data, zero, stray, latency, sweep,      twelve one-line edits of the counter
+region_counters  every request kind on every region against a model,    data, zero, stray, latency, sweep,      thirteen one-line edits of the counter
                  neighbouring regions and pairs of kinds back to        conserve, answer                        block, among them a violation rule, a
                  back, read-and-clear against an update at every                                                carry, a commit tag and the sweep
                  offset, stale keys, retag by commit, bytes past bit
@@ -1692,8 +1731,17 @@ xlate_cache      clear after reset, miss, fill and hit, tag change,     hit, wal
                  corrected lookup at 21 cycle offsets
 ===============  =====================================================  ======================================  ======================================
 
-The region_counters bench is part of release 1.1 and is planned, with no
-results yet.
+The region_counters bench was written from the interface of the counter
+block alone. It drives one request at a time, as the host unit does, and
+made 336,271 checks in CI's run of the release (commit 24a98d8). Every
+request was answered 4 cycles after it arrived (6 allowed), and a request
+in the first cycle after a core reset was answered after 517 cycles, the
+513-cycle sweep and the read. The 65,538 updates of 2^32 - 1 bytes to one
+region take the byte count through its 2^48 wrap, but violations reach only
+65,538 and the stale-key count is not driven to its wrap, because that
+would tie the bench to the row layout. All seven bench-side faults and all
+thirteen planted edits of the block fail the bench, and an edit that no
+longer matches its line fails the run.
 
 3.3 Placement
 -------------
@@ -2077,24 +2125,25 @@ in the first cycle after                                      core_reset_sync, r
 requirement 2 on a full-length run                 covered    make full, req2_256, req2_1440, req2_mixed: all
                                                               four ports at line rate until the pool filled,
                                                               99.995 MB/s or more drained (release run,
-                                                              commit 7ec8424, ``runs/sim/full.md``)
+                                                              commit 24a98d8, ``runs/sim/full.md``)
 requirement 3 on a full-length run                 covered    make full, link_loss: last abort 4.77 to
                                                               18.65 µs after each loss cause (release run,
-                                                              commit 7ec8424)
+                                                              commit 24a98d8)
 requirement 4 on a full-length run                 covered    make full: worst hit latency 15.83 µs on the
                                                               fills, 6.44, 7.28 and 8.60 µs with misses, walks
-                                                              at the limit and host commands (release run,
-                                                              commit 7ec8424)
-90% line coverage                                  covered    make coverage: 97.9% of 2,949 lines (release
-                                                              run, commit 7ec8424, ``runs/sim/coverage.md``)
+                                                              at the limit and host commands with counter
+                                                              reads (release run, commit 24a98d8)
+90% line coverage                                  covered    make coverage: 98.0% of 3,097 lines (release
+                                                              run, commit 24a98d8, ``runs/sim/coverage.md``)
 smoke test on the synthesized netlist              covered    make netlist: smoke passes on the netlist of
-                                                              commit 7ec8424 (release run)
+                                                              commit 24a98d8 (release run)
 four-state run with no unknown control output      covered    make icarus: 300 µs of smoke, no sample with an
 after reset                                                   unknown control output (release run, commit
-                                                              7ec8424)
-byte and violation counters for the first 256      planned    the cases of section 2.6, the counter check at
-regions, each unit growing by at most a tenth                 the end of every case, the region_counters bench
-                                                              and the growth check of section 9
+                                                              24a98d8)
+byte and violation counters for the first 256      covered    the five cases of section 2.6 and the counter
+regions, each unit growing by at most a tenth                 check at the end of every case (release run,
+                                                              commit 24a98d8), the region_counters bench
+                                                              (section 3.2), and the growth check of section 9
 =================================================  =========  =================================================
 
 8 Cases still planned
@@ -2113,58 +2162,51 @@ one_bank_lockstep               DR-13   full-length case
 fence_nonblocking               DR-16   full-length case
 host_read_pause                 DR-18   full-length case
 req4_host_commands              DR-27   full-length case
-counters_read_meets_update      CR-2    top-level case, planned
-counters_index_reuse            CR-1    top-level case, planned
-counters_bridge_reset_reread    CR-2    top-level case, planned
-counters_core_reset             CR-5    top-level case, planned
 ==============================  ======  =====================================================
 
 9 Flow status
 =============
 
 The following table records the state of the verification targets in the
-release run, ``make release`` on a clean checkout of commit 7ec8424 with an
-empty build folder (record ``runs/release/release-1.0.md``).
+release run, ``make release`` on a clean checkout of commit 24a98d8 with an
+empty build folder (record ``runs/release/release-1.1.md``).
 
 ========================  =============================================================
 target                    state
 ========================  =============================================================
-``make ci``               Passes, 10 of 10 groups (11.6 min beside the other stages).
+``make ci``               Passes, 10 of 10 groups (16.7 min beside the other stages).
 ``make unit``             Every bench passes and catches each of its planted faults
                           in that run's CI.
-``make top``              43 of 43 cases pass (8.3 min).
-``make full``             13 of 13 cases pass every bar (93.6 min, four at a time).
-``make coverage``         97.9% of 2,949 lines; prefetch_region_end fails its check
-                          in the coverage build only, where the simulator loads a
-                          lookup from the wrong prefetch slot (README, known issues).
-``make netlist``          Smoke passes on the release netlist (50.9 min).
+``make top``              48 of 48 cases pass (10.3 min).
+``make full``             13 of 13 cases pass every bar (106.0 min, four at a time).
+``make jitter``           25 of 25 cases pass with the jitter, link_loss at full length
+                          among them (12.8 min).
+``make coverage``         98.0% of 3,097 lines, every case passing its checks.
+``make netlist``          Smoke passes on the release netlist (45.9 min).
 ``make icarus``           No unknown control output in 300 µs of smoke.
 ``make model``            Both models pass and all seven planted faults are caught.
 ``make unit-mutants``     44 of 44 caught.
-``make ooc``              12 of 13 units meet their targets; ``port_rx`` stayed in the
-                          static placer's global placement for 58 minutes and was
-                          stopped. Since then it is placed with the heap placer and
-                          passes (rx_clk 176.71 MHz against 167, RTL of commit
-                          7ec8424).
-``make pnr``              The committed seed and seed 3 meet every clock; seed 2
-                          misses rgmii1_rxc (120.98 MHz) and seed 4 core_clk
-                          (86.64 MHz), so the release bar of two other seeds is missed.
+``make ooc``              13 of 13 units meet their targets.
+``make growth``           Region table +180 LUTs and +2 EBRs, host unit +227 LUTs
+                          and no EBR, every unit clock met.
+``make pnr``              All four seeds meet every clock with hold skew and
+                          crossings (core_clk 90.57 to 97.54 MHz).
 ========================  =============================================================
 
-Release 1.1 adds a growth check of the two units that carry the region
-counters, against the limits of the specification, section 8.7. Each unit is
-placed out of context with ``scripts/ooc.sh`` and the static placer, as for
-the figures before the change, which were taken on the RTL of commit 7ec8424
-with ``scripts/ooc.sh`` of commit 63d1d0b. The bars are listed in the
-following table. The check is planned and has no result yet.
+The growth check places the two units that carry the region counters out of
+context with ``scripts/ooc.sh`` and the static placer, on the RTL of commit
+7ec8424 (release 1.0) and on the checkout, and judges the growth against the
+limits of the specification, section 8.7. Its figures are given in the
+following table (LUTs are nextpnr's TRELLIS_COMB cells and EBRs its DP16KD
+cells).
 
-============  ===================  ===================  ========================================
-unit          before               bar                  clocks to meet
-============  ===================  ===================  ========================================
-region_table  1,371 LUTs, 32 EBRs  1,571 LUTs, 35 EBRs  clk 120 MHz
-host_block    4,912 LUTs, 5 EBRs   5,362 LUTs, 5 EBRs   bridge_clk 133.01 MHz, core_clk 120 MHz,
-                                                        sdram_clk 178.03 MHz
-============  ===================  ===================  ========================================
+============  ===================  ===================  ===================  ========================================
+unit          before               after                bar                  clocks after (MHz)
+============  ===================  ===================  ===================  ========================================
+region_table  1,371 LUTs, 32 EBRs  1,551 LUTs, 34 EBRs  1,571 LUTs, 35 EBRs  clk 147.08 (120)
+host_block    4,912 LUTs, 5 EBRs   5,139 LUTs, 5 EBRs   5,362 LUTs, 5 EBRs   bridge_clk 139.65 (133.01), core_clk
+                                                                             130.41 (120), sdram_clk 215.56 (178.03)
+============  ===================  ===================  ===================  ========================================
 
-LUTs are nextpnr's TRELLIS_COMB cells and EBRs its DP16KD cells. The
-host_block core_clk had 1.2% of margin before the change (121.49 MHz).
+The host unit's figure after includes the registered full flag that commit
+a887ff5 added to ``async_fifo`` (24 LUTs, ``runs/ooc/counters.md``).

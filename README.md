@@ -44,14 +44,14 @@ side. The targets lint the whole design, check the LPF and the flow
 settings, run the reference model tests and the tests of the flow scripts
 (place-and-route report, crossing check, hold with clock-tree skew, release
 record), every unit testbench with its planted faults, the top-level cases
-`smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and sixteen short
+`smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and 21 short
 cases of resets of each domain, drifting and stopped receive clocks, lost
 links, bit errors, a full receive buffer, the host stream across resets, a
-disabled port and the receive counters (target `short`) against the model,
-synthesize the whole design, pack it for the device, and run the
-planted-bug check of `tests/mutants.tsv`. In the release run CI took
-11.6 min on a clean checkout of commit 7ec8424, with the rest of the release
-running beside it.
+disabled port, the receive counters and the region counters (target
+`short`) against the model, synthesize the whole design, pack it for the
+device, and run the planted-bug check of `tests/mutants.tsv`. In the release
+run CI took 16.7 min on a clean checkout of commit 24a98d8, with the rest of
+the release running beside it.
 
 Runs outside CI:
 
@@ -62,6 +62,8 @@ Runs outside CI:
 | `make model` | both Murphi models and their planted faults (rumur) |
 | `make top` | every top-level case, six at a time |
 | `make full` | the full-length runs of requirements 2 to 4 and of the long review cases |
+| `make jitter` | the short set and the full-length link_loss with synchronizers that take bit changes a cycle late at random |
+| `make growth` | the region table and host units out of context on the RTL of release 1.0 and on the checkout, against the counters' budget |
 | `make coverage` | line coverage of the RTL over every top-level case (bar 90%) |
 | `make netlist` | the smoke case on the synthesized netlist |
 | `make icarus` | four-state run of the smoke case in Icarus to 300 µs |
@@ -70,6 +72,65 @@ Runs outside CI:
 
 `build/` holds every output and is keyed on the content of each stage's
 inputs, so a stage whose inputs did not change is reused.
+
+## Release 1.1
+
+Release 1.1 (R_VERSION 0x00010001) is commit 24a98d8. It adds byte and
+violation counters for regions 0 to 255 (specification, section 6.8),
+the registered walker checks and FIFO full flags that closed the release
+bar of place and route, the SDRAM capture edge counted through the RTL and
+checked in the channel bench, and the jitter and growth stages of the
+release. `make release` ran on a clean checkout of it with an empty build
+folder from 20:41 to 22:40 UTC on 2026-12-21, and its record is
+`runs/release/release-1.1.md`, with each stage's bar, result and wall time,
+the synthesis key 90ac35c10632d2d4, the place-and-route key
+d2735faeb4ace0da and the committed seed's bitstream SHA-256 (b7f841d3...9aa41c). Every
+figure in this section is from that run.
+
+Met:
+- CI, 10 of 10 groups (16.7 min beside the other stages).
+- Every top-level case, 48 of 48 against the model, each ending with a
+  check of all 256 regions' counters and the stale-key count (10.3 min).
+- Every full-length case, 13 of 13 (106.0 min): requirement 2 with rate
+  share 1.000 on every port for 256-byte, 1,440-byte and mixed writes until
+  the pool filled, 99.995 to 99.999 MB/s drained and channel efficiency 91.3
+  to 93.2%; requirement 3 with every lost port's open write ended 4.77 to
+  18.65 µs after its loss cause; requirement 4 with worst hit latencies of
+  6.44, 7.28 and 8.60 µs in req4_misses, req4_walk_limit and
+  req4_host_commands (bar 20 µs), the last reading the counters throughout;
+  req2_mixed read 22,656 counter snapshots and matched the model.
+- The synchronizer-jitter stage, 25 of 25: smoke, tag_reuse, walks_ahead
+  and the 21 short cases, and the full-length link_loss (8,850,637 of
+  17,698,432 bit changes taken a cycle late, every abort within 18.82 µs).
+- Line coverage 98.0% of 3,097 lines, every case passing its checks in the
+  coverage build too (bar 90%).
+- The smoke case on the synthesized netlist, with the counter check at its
+  end (45.9 min).
+- The four-state run to 300 µs, both protocol models with all seven planted
+  faults, and 44 of 44 mutants of the placement bench.
+- Every unit out of context, 13 of 13, with the static placer (heap for
+  `port_rx`).
+- Growth of the counters: the region table unit +180 LUTs and +2 EBRs
+  (budget 200 and 3), the host unit +227 LUTs and no EBR (budget 450 and
+  none), both against the RTL of release 1.0 and with every unit clock met
+  (`runs/ooc/counters.md`).
+- Place and route: all four seeds meet every clock, setup and hold, hold
+  with the clock tree's skew and every crossing, which meets the release
+  bar of the committed seed and two others (core_clk 90.57, 95.46, 97.52
+  and 97.54 MHz against 90 on seeds 1 to 4, `runs/pnr/README.md`, run 24).
+- The committed seed's routed design packs.
+
+Open:
+- The committed seed keeps only 0.6% on core_clk (90.57 MHz), on port 2's
+  placement engine from its fence list to its `aborted_early` count, with
+  most of the delay in routing. Two trial changes after the release moved
+  placement enough to miss the committed seed (runs 25 and 26), so any
+  change to the core needs a run of its own.
+- The rule for a write finished but not yet fenced when its port is lost
+  is not decided (known issues).
+- Requirement 4's bound holds only while TXE_N stays low through a record;
+  with short TXE_N-low windows and host commands waiting it can reach
+  22.70 µs (interface specification, section 3.1, known issues).
 
 ## Release 1.0
 
@@ -133,7 +194,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 
 | item | reason |
 |---|---|
-| Release bar of place and route | the release run at commit 7ec8424 met every clock on the committed seed 1 and seed 3 (core_clk 90.90 and 94.47 MHz) and missed core_clk on seed 4 (86.64 MHz, the walker's response through its fault decode to its fault register, 9.42 ns of 11.54 ns in routing) and rgmii1_rxc on seed 2 (120.98 MHz, port 1's descriptor FIFO pointer through the walk admission to the FIFO's write enable, 6.70 of 8.27 ns in routing); three attempts were made: port regions reaching row 40 (commit a26bc19), the host unit in a region of its own (run 21, not kept, because seed 2 then missed sdram_clk), and the registered loss-state write (commit 5799654), which fixed the committed seed's core_clk miss of the first release run (87.88 MHz); the core_clk margin of the committed seed is 1.0 %, so any change to the core needs a run of its own |
+| Place-and-route margins | the release 1.1 run met every clock on all four seeds, but the committed seed 1 keeps only 0.6 % on core_clk (90.57 MHz, port 2's placement engine from its fence list tail through the completion load to the `aborted_early` count, 8.57 of 11.04 ns in routing) and 2.4 % on sdram_clk (136.50 MHz); two trial changes after the release missed the committed seed on paths they do not touch (runs 25 and 26), so any change to the core needs a place-and-route run of its own |
 | port_rx out of context | the static placer does not converge on `port_rx` alone (RAM overlap 50.0 % for 58 minutes in the release run), so it is placed with the heap placer, unlike the other units; the cause of the stall was not found |
 | Global placement stall | with the port regions at y = 40 every seed placed in the release run and in every trial, but global placement can still stall on a block RAM overlap of 15.6 % (seed 2 of run 19 never left it), so `pnr.sh` keeps its 80-minute limit per seed; the engine halves end placement with only 3 to 4 % of their tiles free for a distributed RAM |
 | Verilator line coverage and wide selects | Verilator 5.046 with `--coverage-line` builds a wide select whose index is a function call so that each load takes the offset of the load before it; it made prefetch_region_end fail in the coverage build only (R_WALKS 0x1b where 0x1c is expected), and full traces of both builds agreed on every signal until the walker's prefetch lookup load at 961.36 µs; `tests/cases/sim/coverage_order/run.sh` shows the fault in a 45-line module and fails with 5.046 (Verilator 5.032 builds it correctly), so it is in no make target; the walker now forms that index in a signal of its own (commit a887ff5) and the case passes in both builds |
@@ -141,7 +202,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Walk bound and page-table writes | the walk bound of specification section 8.3 holds only while the host writes no page-table entry during traffic; a page-table write ahead of a walker read can wait on its bucket, and streams of page-table writes gave walks of 1.82 µs on average |
 | Misses outside the walk limit | a frame on the same page as the one before it is not counted as a page ahead, yet it misses when another region's page has evicted its entry; section 8.4 does not bound this, and it was not measured |
 | Prefetch details | a page evicted after it was found cached is offered again only when the stream moves on; no case aims at the dropped pending offer at a sweep start, which rests on reasoning |
-| Loss counted late behind a full fence list | a port lost while its engine holds a finished write with a full fence list counts its loss only after posting resumes, so RP_LOSS_STATE misses it during a ring-full stall; a write finished but not yet fenced at a loss completed ST_OK after EV_PORT_LOST, which was not checked against the specification |
+| Finished writes after a loss | a write finished but not yet fenced when its port is lost completes ST_OK after EV_PORT_LOST, and the specification (section 7.3) does not decide whether that is allowed; a change that made every finished write leave its engine before the loss is counted passed its own top-level case and all 49 top-level cases, but missed closure on the committed seed in two runs (sdram_clk 130.24 MHz, then core_clk 89.86 MHz on a path it does not touch; `runs/pnr/README.md`, runs 25 and 26), so it is not kept; a port lost while its engine holds a finished write with a full fence list counts its loss only after posting resumes, so RP_LOSS_STATE misses it during a ring-full stall |
 | Lost port during a stall | a lost port stays down while posting stalls, so its sender retries until the ring is freed or the bridge reset ends |
 | Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
 | Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |

@@ -39,4 +39,14 @@ bridge_clk passes by 0.19 %, and it passed by 0.03 % before the change, so
 this unit's margins rest on placement.
 
 `make growth` (`scripts/ooc_growth.sh`) repeats both pairs of runs from a
-checkout and judges them, and the release record carries its table.
+checkout and judges them, and the release record carries its table. In the
+release 1.1 run (clean checkout of commit 24a98d8) it gave the figures
+below. The host unit's count there includes the registered full flag that
+commit a887ff5 added to `async_fifo`, which the bridge's FIFOs also
+instantiate. That is the only change to the unit's files between commits
+d8ea66d and 24a98d8, so the 24 LUTs between the two figures are its own.
+
+| unit | LUTs before | after | growth | budget | EBR before | after | growth | budget | clocks after (MHz) |
+|---|---|---|---|---|---|---|---|---|---|
+| region_table | 1,371 | 1,551 | +180 | 200 | 32 | 34 | +2 | 3 | clk 147.08 |
+| host_block | 4,912 | 5,139 | +227 | 450 | 5 | 5 | 0 | 0 | bridge 139.65, core 130.41, sdram 215.56 |

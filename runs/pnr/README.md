@@ -1003,3 +1003,78 @@ because only the worst path of each clock is reported. An estimate from
 the routed nets (0.18 ns per LUT, the router's net delays), which reads
 about 0.8 to 1.0 ns above the tool on the endpoints that the tool reports,
 puts the fault register at 6.5 to 7.1 ns on the four seeds.
+
+## Run 24: region counters with the run 23 changes (RTL of commit 24a98d8)
+
+The netlist holds the region counters and the run 23 changes, and it is the
+RTL of the release 1.1 commit (synthesis 90ac35c10632d2d4, place and route
+d2735faeb4ace0da, router1). All four seeds met every clock with hold skew and
+crossings, and `pnr.sh` passed. The figures are listed in the following table
+(MHz).
+
+| seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | verdict |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 90.57 | 124.25 | 136.50 | 151.31 / 153.61 / 163.43 / 155.59 | 195.77 | pass |
+| 2 | 95.46 | 120.90 | 139.90 | 162.73 / 143.86 / 155.57 / 152.65 | 194.25 | pass |
+| 3 | 97.52 | 113.13 | 139.47 | 158.03 / 162.21 / 157.51 / 160.46 | 190.51 | pass |
+| 4 | 97.54 | 118.75 | 147.75 | 133.78 / 154.75 / 152.14 / 151.17 | 194.55 | pass |
+
+The committed seed keeps only 0.6 % on core_clk. Its path and that of seed
+2 run through port 2's placement engine, from the fence list tail through
+the completion load and the list allocation to the `aborted_early` carry
+chain, with 8.57 of 11.04 ns in routing across four hops between (93,59),
+(102,76), (85,73) and (70,30). Seed 3 ends on port 0's run FIFO and read
+skid, and seed 4 on the cache's sweep index through the walker's slot state
+to a port's lookup answer. No counter register ends a critical path.
+
+## Planted crossing (netlist of commit 63d1d0b with one synchronizer removed)
+
+`pnr.sh` ran the crossing check with `|| true`, so a seed with a rejected
+crossing still passed. A seed now passes only when timing, hold with skew
+and the crossing check all pass, and it prints one verdict line that the
+release record reads. A copy of the design with the bridge reset number
+taken into the core without its `cdc_sync` was synthesized and placed on
+seeds 1 and 3. The check rejected the crossing on both seeds and the stage
+failed.
+
+    seed 1: nextpnr exit 1
+      crossing fault: bridge_clk -> core_clk: 8 inputs outside the synchronizer
+        library, u_host.u_host.notice_number_TRELLIS_FF_Q.DI, ...
+      crossings: FAIL
+      verdict: FAIL
+
+Both seeds of this copy also missed core_clk (87.57 and 80.68 MHz, on the
+walker's fault decode that run 23 later registered), so this run alone does
+not show a seed failed by the crossing check only. That case is shown by the
+release record's test, in which a seed whose timing passes and whose
+crossing check fails is not counted.
+
+## Runs 25 and 26: finished writes ahead of the loss event (trials after commit 24a98d8)
+
+A port lost while a write of it has finished but is not yet fenced posts
+that write's ST_OK completion after EV_PORT_LOST. A trial change made every
+finished write leave the placement engine before the engine counts its
+loss, in the engine's completion load and the host unit's loss hold. It
+passed its own top-level case, all 49 top-level cases, the host and
+placement benches and the full-length link_loss, but it did not close.
+
+Run 25 (synthesis 1b51bb7558711c1a) met every clock on seed 2 only. Seeds 1,
+3 and 4 missed sdram_clk (130.24, 132.64 and 124.98 MHz), on the drain word
+from channel 0's engine at (17,65) to the bridge's drain FIFO at (89,83),
+3.47 to 3.94 ns in one net, and seed 3 also missed core_clk at 89.29 MHz on
+port 1's descriptor stage to its `wr_placed` enable. Run 26 added a register
+for each channel's drain word at the bridge (synthesis a0e53396cecce617).
+sdram_clk then passed on every seed, but the committed seed missed core_clk
+at 89.86 MHz on the cache's sweep region through the walker's slot state to
+the cache answer, a path that the trial does not touch. Seeds 2, 3 and 4
+met every clock.
+
+| run | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 25 | FAIL, sdram_clk 130.24 | pass | FAIL, sdram_clk 132.64, core_clk 89.29 | FAIL, sdram_clk 124.98 |
+| 26 | FAIL, core_clk 89.86 | pass | pass | pass |
+
+Neither change is kept, because the committed seed must pass. Both moved
+placement across the whole core without touching the paths that failed,
+so the core and SDRAM paths of the release netlist have only 0.6 to 2.4 %
+of margin on the committed seed (run 24).

@@ -1,5 +1,16 @@
 # Line coverage and gate-level smoke runs
 
+## Release 1.1, commit 24a98d8
+
+The release run covered 98.0% of the 3,097 design lines over all 48
+top-level cases, and every case passed its checks in the coverage build,
+prefetch_region_end included. That case failed in the coverage build of
+release 1.0 because Verilator 5.046 with `--coverage-line` took each load
+of the walker's prefetch lookup at the offset of the load before it
+(`tests/cases/sim/coverage_order`). The walker now forms the slot number in
+a signal of its own. The smoke case passed on the synthesized netlist in
+45.9 min, with the counter check at its end.
+
 ## Release 1.0, commit 7ec8424
 
 The release run (`make release` on a clean checkout of commit 7ec8424) ran

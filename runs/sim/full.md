@@ -45,6 +45,36 @@ the writes of streams on cache hits only.
 
 ## 2 Results
 
+### Release 1.1, commit 24a98d8
+
+The release 1.1 run (`make release` on a clean checkout of commit 24a98d8)
+ran all 13 cases four at a time in 106.0 min beside the other release
+stages, and every case passed every check of section 1. req2_mixed and
+req4_host_commands now read the region counters throughout (22,656 and 922
+snapshots, 5,600 and 222 of them read-and-clears) and check them against
+the model at the end. Every rate, latency, efficiency and RNR figure is the
+same as in release 1.0 to the digits below, and only the wall times changed,
+because the machine was more loaded.
+
+| case | port rate share, lowest to highest | hit latency | channel efficiency | drain | RNR per port | wall |
+|---|---|---|---|---|---|---|
+| `req2_256` | 1.000 | 6.91 µs | 91.9%, 91.3% | 99.999 MB/s | 0 | 6,257 s |
+| `req2_1440` | 1.000 | 12.43 µs | 93.2%, 92.5% | 99.995 MB/s | 0 | 4,805 s |
+| `req2_mixed` | 1.000 | 15.83 µs | 93.1%, 92.5% | 99.997 MB/s | 0 | 4,889 s |
+| `link_loss` | 0.864 (port 0, lost four times) to 1.000 | 12.38 µs | 93.3%, 92.8% | 100.03 MB/s | 0 | 429 s |
+| `req4_misses` | 1.000 | 6.44 µs | 89.7%, 88.4% | 99.73 MB/s | 0 | 208 s |
+| `req4_walk_limit` | 0.940 to 1.000 | 7.28 µs | 81.6%, 77.5% | 99.91 MB/s | 0, 0, 56, 3 | 174 s |
+| `req4_host_commands` | 1.000 | 8.60 µs | 85.9%, 85.2% | 99.73 MB/s | 0 | 260 s |
+| `drain_burst_full_rate` | 1.001 | 31.04 µs (reads stopped) | 93.0%, 92.4% | 172.9 MB/s | 0 | 395 s |
+| `one_bank_lockstep` | 1.000 | 8.74 µs | 79.8%, 79.2% | 99.82 MB/s | 0 | 99 s |
+| `fence_nonblocking` | 1.000 | 6.40 µs | 92.5%, 91.8% | 99.82 MB/s | 0 | 319 s |
+| `host_read_pause` | 0.997 | 60.26 µs (reads stopped) | 93.5%, 92.8% | 99.89 MB/s | 0 | 201 s |
+| `stride_sweep` | 0.804 to 0.837 over the whole run; strides of 4 KB and more have no bar | 9.37 µs | 92.3% at 256 B to 81.2% at 64 KB (channel 0) | 102.4 MB/s | 166, 8, 94, 16 | 165 s |
+| `short_check` | check of the flow, no rate bar | 8.77 µs | not measured | none | 0 | 43 s |
+
+The four losses of `link_loss` ended their aborted writes 6.65, 18.65,
+10.65 and 4.77 µs after the control (bar 100 µs).
+
 ### Release 1.0, commit 7ec8424
 
 The release run (`make release` on a clean checkout of commit 7ec8424) ran
