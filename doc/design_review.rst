@@ -30,8 +30,8 @@ the reason given in its row.
 The per-region counters of release 1.1 were reviewed in the same way by a
 reviewer given only the requirements and the plan. Five faults were found
 (CR-1 to CR-5, three medium and two low), and each is fixed in the
-specification. Their tests are planned in the verification plan, section
-2.6, and have no results yet.
+specification and the logic. Their tests are in the verification plan,
+section 2.6, and passed in the release 1.1 run (commit 24a98d8).
 
 The protocol models found five further faults that no review row already
 holds (M-1, M-2, M-5, M-6 and M-7 of the protocol models, section 5). They are

@@ -416,11 +416,13 @@ wall time after the build.
 target              CI     runs
 ==================  =====  ================================================================
 ``make smoke``      yes    smoke, tag_reuse and walks_ahead in Verilator
-``make short``      yes    sdram_reset_replay, reset_each_domain, rx_clock_faults,
-                           ecc_single_corrected, ecc_double_translation, four_links_down,
-                           core_reset_sync, ring_recovery,
-                           pte_write_then_invalidate_then_miss and quiesce_after_revoke in
+``make short``      yes    the 21 cases of ``SHORT_CASES`` in the Makefile (resets of each
+                           domain, receive clock faults, bit errors, lost links, a full
+                           buffer, the host stream across resets, a disabled port, the
+                           receive counters and the five region counter cases) in
                            Verilator, into ``build/short/``
+``make jitter``     no     smoke, tag_reuse, walks_ahead and the short set with the
+                           synchronizer jitter of section 1.5, and link_loss at full length
 ``make top``        no     every case of ``tests/cases/top/`` in Verilator
 ``make full``       no     every case of ``tests/cases/full/``, four side by side through
                            ``scripts/sim_full.sh``, with a time-out of 2 s of simulated time
