@@ -51,7 +51,9 @@ disabled port, the receive counters and the region counters (target
 `short`) against the model, synthesize the whole design, pack it for the
 device, and run the planted-bug check of `tests/mutants.tsv`. In the release
 run CI took 16.7 min on a clean checkout of commit 24a98d8, with the rest of
-the release running beside it.
+the release running beside it, and alone it took 14.6 min on a clean
+checkout of commit 2a71782 with an empty HOME. The lookup and SDRAM benches
+with their planted faults are the longest groups (874 and 877 s).
 
 Runs outside CI:
 
