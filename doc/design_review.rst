@@ -449,11 +449,11 @@ verification plan gives the content of every test.
        fill the card's command buffer, and the R_RING_CONSUMER write behind
        them is never read.
      - high
-     - Host rule with the buffer depth stated. The card holds 16 commands
+     - Host rule with the buffer depth stated. The card holds 17 commands
        read and not yet taken (specification, section 3.8), and a host whose
        ring can fill sends at most 16 commands behind an unacknowledged
-       commit, invalidate or barrier (interface, section 3.5). No logic was
-       changed.
+       commit, invalidate or barrier, one less as a margin (interface,
+       section 3.5). No logic was changed.
      - ``tb_top: ring_full_revoke`` and ``tb/unit/host`` full ring (fault
        ``ring_full``) show the bypass within the limit. A host past the
        limit is not simulated.

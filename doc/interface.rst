@@ -86,7 +86,9 @@ end        FCS                 CRC-32 correct, directly after the payload
 The transport header layout is given in the specification, section 3.1. A
 frame fails its header when any check above fails, when it carries an answer
 or unknown opcode, or when it is longer than 1,518 bytes. Frames with a VLAN
-tag therefore fail as well.
+tag therefore fail as well. Frames received with RX_ER, cut short, or with
+bytes after the FCS count in RP_FCS_ERRORS, or in RP_HDR_ERRORS when a CRC
+over all their bytes is correct.
 
 2.3 Answers
 -----------
@@ -116,10 +118,12 @@ An answer that finds the port's answer FIFO full is dropped and counted in
 RP_REPLY_DROPS. The sender then recovers by its retransmit timeout.
 
 An episode starts with the first frame that is not admitted or is out of
-sequence and ends when the expected PSN is admitted. An ACK is sent after
+sequence and ends when the expected PSN is admitted. Frames with a bad FCS
+or a header error neither start nor end an episode. An ACK is sent after
 eight admitted frames, or 10 µs after the first frame that has not been
 acknowledged, whichever comes first. It carries the last admitted PSN and
-covers all frames up to it. The admission rules are given in the
+covers all frames up to it. Every answer acknowledges the PSNs before the
+one it carries, so it restarts the count of eight and the 10 µs. The admission rules are given in the
 specification, section 6.1, and the defaults of their limits in section 5
 below.
 
@@ -160,10 +164,14 @@ A port is lost when its RX clock stops for 1 µs, when the clock is more than
 2% away from 125 MHz over a 16 µs window, when in-band status reports link
 down or a speed other than 1000 Mb/s, or when PHY_INT_N asserts while the port
 is up. A lost port stops answering, and its open writes are aborted as given
-in the specification, section 7.3. R_STATUS bit n is clear while port n is
+in the specification, section 7.3. Frames that end after a loss cause begins
+are dropped without an answer, uncounted or counted in RP_RNR_NAKS, until
+the loss is detected, and before that they are answered as usual. R_STATUS bit n is clear while port n is
 not up. The port stays down until its EV_PORT_LOST has been queued and its
 last aborted completion has been posted. When its clock and link return
 after that, the port posts EV_PORT_UP and waits for a SYNC packet.
+EV_PORT_UP is posted when clock and link are up, also while the port is
+disabled, so it can precede the enable of section 9.5, step 4.
 
 MDC runs at 2.25 MHz and carries IEEE 802.3 clause 22 frames. The host sets
 each PHY's interrupt mask by an MDIO write (section 5) so that only link
@@ -183,8 +191,9 @@ All bridge signals are sampled and driven on the rising edge of BR_CLK. The
 card reads a word from the host in each cycle in which it holds OE_N and
 RD_N low and RXF_N is low, and it asserts OE_N one cycle before RD_N so that
 the bus turns around. It writes a word in each cycle in which it holds WR_N
-low and TXE_N is low, and drives BE to 0xF with each word. The bus changes
-direction only between whole commands and whole records. When both
+low and TXE_N is low, and drives BE to 0xF with each word. A read burst ends when RXF_N
+rises, also inside a command, and the read burst taken once per 512 words
+sent can begin inside a record. The host's streams stay whole. When both
 directions have words waiting, the card turns to read a burst of up to 64
 words once per 512 words that it sends, and whenever TXE_N is high.
 SIWU_N is held high. RESET_N is held high as well, so the bridge chip is
@@ -253,7 +262,8 @@ sync               none
 bad command        EV_BAD_COMMAND, and the command has no other effect
 =================  ====================================================================
 
-Commands are executed in the order received, except writes to
+A page-table write has taken effect for a barrier when its entry is in the
+SDRAM array. Commands are executed in the order received, except writes to
 R_RING_CONSUMER, which take effect at once. An unknown opcode makes the card
 skip that word and take the next word as a new command. Answers of register
 reads leave in execution order. Drain data can follow the answers of later
@@ -280,8 +290,9 @@ When R_RING_BASE bit 31 is set, completion and event records are also
 written to a ring of 65,536 records in the pool, at
 R_RING_BASE[14:0] x 4,096 + 32 x (sequence mod 65,536). R_RING_BASE[14:0]
 must not exceed 32,256, so that the ring fits in the pool. R_RING_PRODUCER
-holds the sequence number of the next record, and a drain of the ring issued
-after reading it returns all records below it. The host writes the sequence
+holds the sequence number of the next record, also with the ring disabled,
+and a drain of the ring issued after reading it returns all records below
+it. The host writes the sequence
 number of its oldest unconsumed record to R_RING_CONSUMER. When
 R_RING_PRODUCER - R_RING_CONSUMER equals 65,536, posting stalls until the
 host writes a new consumer index. No record is overwritten.
@@ -345,10 +356,10 @@ reach:
    the command.
 2. While its ring can be full, the host sends at most 16 commands, writes to
    R_RING_CONSUMER not counted, after a commit, invalidate or barrier whose
-   acknowledgement it has not received. The card holds 16 commands that it
-   has read and not yet taken, and reads nothing behind a 17th
-   (specification, section 3.8), so a consumer write further back would not
-   be read.
+   acknowledgement it has not received. The card holds 17 commands that it
+   has read and not yet taken, and reads a consumer write with 17 commands
+   between it and a waiting command but not one with 18 (specification,
+   section 3.8). The limit of 16 keeps one command as a margin.
 
 3.6 Recovery after a reset
 --------------------------
@@ -427,7 +438,9 @@ After a bridge reset the host proceeds as follows.
    no command that was answered. The answer of a drain is every drain record
    of its range. Every answer of a command taken before the reset arrives
    ahead of EV_BRIDGE_RESET or is lost, so a command sent again is answered
-   once. Each descriptor commit that is sent again, whatever its number, is
+   once. Commands sent again take the numbers from n on, because the card
+   counts only the commands it executed. Each descriptor commit that is
+   sent again, whatever its number, is
    preceded by the last write to each of R_DESC_STAGE0 to R_DESC_STAGE3
    before it, because later staging writes may have been executed. A read
    of R_COUNT_CLEAR below number n is not sent again, because it would
@@ -497,7 +510,9 @@ address          name               access  reset         effect
                                                           without an answer and, once enabled
                                                           again, accepts only a SYNC packet
 0x0003           R_STATUS           RO      0x00000000    live port state
-0x0004           R_BACKLOG_LIMIT    RW      0x00000900    2,304 bytes, values above 16,384 act as
+0x0004           R_BACKLOG_LIMIT    RW      0x00000900    2,304 bytes of buffer space, four for
+                                                          each 32-bit word of a committed
+                                                          payload, values above 16,384 act as
                                                           16,384, zero refuses all frames
 0x0005           R_WALK_LIMIT       RW      0x00000002    zero refuses all frames
 0x0006           R_RING_BASE        RW      0x00000000    bit 31 enables the ring copy and the
@@ -664,7 +679,9 @@ below. Where the order is free, each outcome listed can occur.
    * - drain read and a placement write to the same bytes
      - When the write's completion was sent before the drain command
        arrived, the drain returns the new bytes. Otherwise the order is free,
-       and each 8-byte aligned word returns its old or its new content.
+       and each 8-byte aligned word returns its content from before or after
+       each packet that writes into it, so a word that two packets of one
+       write share can show the first packet's bytes alone.
    * - two ports writing the same bytes
      - The order between ports is free, and each byte keeps the value of the
        write that reached the SDRAM last. The writes of one port reach the
@@ -774,7 +791,8 @@ domain is held, and in the first cycle after its release, is given below.
        are. Other ports are not affected.
      - Commands and records continue.
      - Port n accepts only a SYNC packet and drops other data packets
-       without an answer.
+       without an answer. A frame on the wire when the domain leaves reset
+       is dropped and counted in RP_FCS_ERRORS.
    * - tx_clk
      - No frame is sent. Frames are still admitted and counted.
      - Commands and records continue.
@@ -796,8 +814,10 @@ domain is held, and in the first cycle after its release, is given below.
        values, and the ports accept only SYNC packets.
    * - sdram_clk
      - Ports answer with RNR once their limits are reached.
-     - Commands execute until one needs memory, then wait. Drain data stop
-       at a stripe boundary.
+     - Host commands stop at the first drain, barrier, commit or
+       invalidate, or at a page-table write that finds no room toward its
+       channel. The first page-table write of a hold is taken. Drain data
+       stop at a stripe boundary.
      - Waiting commands, drains and completions resume. No answer is lost or
        repeated.
    * - bridge_clk
@@ -957,8 +977,9 @@ following table.
    * - 3
      - Register write of R_DESC_COMMIT (0x0014) with the acknowledgement
        tag in bits [31:16] and the region index in bits [11:0].
-     - An acknowledgement record with opcode 0x01 and the tag, about
-       91.1 µs later plus the host fence (specification, section 8.6). A
+     - An acknowledgement record with opcode 0x01 and the tag, on an idle
+       card 91.1 µs later plus the host fence, and amid traffic up to the
+       latency bound later still (specification, section 8.6). A
        refused descriptor gives EV_DESC_REFUSED with the tag in w2 and the
        reason in w3 instead. Later commands wait, apart from writes to
        R_RING_CONSUMER.
@@ -1013,8 +1034,9 @@ table gives no numbers.
      - The enable reaches the ports within 1 µs.
    * - 5
      - none
-     - R_STATUS bit n set and EV_PORT_UP from port n. The port then waits
-       for the sender's SYNC packet, which starts the stream (section 2.3).
+     - R_STATUS bit n set and EV_PORT_UP from port n, which can precede
+       step 4 (section 2.5). The port then waits for the sender's SYNC
+       packet, which starts the stream (section 2.3).
 
 9.6 Completions, drains and events
 ----------------------------------
@@ -1097,6 +1119,9 @@ following table.
      - none
      - EV_PORT_UP from port n and R_STATUS bit n set, once its clock and
        link return. The sender restarts with a SYNC packet.
+
+A write that completed before EV_PORT_LOST, and whose ACK the loss cut off,
+is sent again by its sender after EV_PORT_UP and completes a second time.
 
 9.8 Resets
 ----------

@@ -649,9 +649,9 @@ The board parts that the plan assumes are listed in the following table.
 ===========================  =====  ===============================================
 part                         count  requirement of the plan
 ===========================  =====  ===============================================
-gigabit PHY, RGMII at 2.5 V  4      receive clock delay on, transmit clock delay
-                                    off, MDIO address 0, in-band status between
-                                    frames, interrupt on link changes
+gigabit PHY, RGMII at 2.5 V  4      receive and transmit clock delay on, MDIO
+                                    address 0, in-band status between frames,
+                                    interrupt on link changes
 SDR SDRAM, 256 Mb x16        4      133 MHz, CAS latency 3, two per channel with
                                     CLK, command and address shared
 USB bridge                   1      245 synchronous FIFO mode, 32-bit bus, 100 MHz

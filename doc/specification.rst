@@ -340,10 +340,11 @@ them come before it. The host sends three sync commands when it opens the
 card, after each core reset, and once for each new bridge reset number that
 it receives.
 
-The card holds up to 16 commands that it has read and not yet taken for
-execution. While they wait it reads no further command, so a write to
-R_RING_CONSUMER that is more than 16 commands behind a waiting command is
-not read until one of them is taken.
+The card holds up to 17 commands that it has read and not yet taken for
+execution, 16 queued and one assembled. While they wait it reads no further
+command, so a write to R_RING_CONSUMER with 17 commands between it and a
+waiting command is read, and one with 18 is not read until one of them is
+taken.
 
 3.9 Upstream records
 --------------------
@@ -363,18 +364,21 @@ type   record               words   layout
 0x3    register read data   2       w0 {0x3, 12'b0, addr[15:0]}, w1 data
 0x4    drain data           2 + n   w0 {0x4, 4'b0, n[7:0], 16'b0}, w1 {5'b0, PA[26:0]},
                                     then n data words, n from 1 to 64
-0x5    acknowledgement      2       w0 {0x5, 4'b0, opcode[7:0], 16'b0}, w1 tag
+0x5    acknowledgement      2       w0 {0x5, 4'b0, opcode[7:0], 16'b0}, w1 {addr[15:0], tag[15:0]}
 0xE    filler               1       w0 {0xE, 20'b0, number[7:0]}
 0xF    marker               1       w0 0xF35AC3A5
 =====  ===================  ======  ==============================================================
 
-The VA of a completion is that of the write's first byte. The timestamp is the
-value of the free-running core-cycle counter (R_TIMESTAMP) when the record was
-posted. Completions and events share one 32-bit sequence number, which
+The VA of a completion is that of the write's first byte. The timestamp is a
+value of the free-running core-cycle counter (R_TIMESTAMP). A completion
+carries the value of the counter when the completion queue took it from its
+engine, and an event the value when it was posted, so after a posting stall
+a completion can carry an earlier time than the record before it. Completions and events share one 32-bit sequence number, which
 starts at zero after a core reset and grows by one per record. An
-acknowledgement carries opcode 0x01 and the tag from bits [31:16] of the
-written value for a commit or an invalidate, and opcode 0x05 and the
-command's tag for a barrier.
+acknowledgement carries opcode 0x01 for a commit or an invalidate, with w1
+holding the register address (0x0014 or 0x0015) in bits [31:16] and the tag
+from bits [31:16] of the written value in bits [15:0]. For a barrier it
+carries opcode 0x05 and w1 holds {16'b0, tag}.
 
 The host finds each record from the length that the type of its first word
 gives, and markers and fillers are records of one word. The card sends a
@@ -410,7 +414,8 @@ status  name            cause
 0x4     ST_XLATE_FAULT  page-table entry invalid, reserved bit set or PPN
                         outside the pool
 0x5     ST_ECC          double-bit error in the descriptor or translation
-0x6     ST_ABORTED      port lost, port reset or SYNC with the write open
+0x6     ST_ABORTED      port lost, port reset, or SYNC received while the
+                        port waits for SYNC with the write open
 0x7     ST_PROTOCOL     packet out of sequence within the write
 ======  ==============  ==================================================
 
@@ -424,7 +429,8 @@ code    name              source   info                  w2 to w6
 0x01    EV_ECC_DOUBLE     4, 5     entry index           w2 further errors of the same table
                                                          merged into this event, w3 zero
 0x02    EV_DESC_REFUSED   6        region index          w2 acknowledgement tag, w3 reason (1
-                                                         extent past 2^30, 2 root outside pool)
+                                                         extent past 2^30, 2 root outside pool,
+                                                         2 when both hold)
 0x03    EV_PORT_LOST      port     cause bits            w2 number of writes aborted
 0x04    EV_PORT_UP        port     zero                  zero
 0x05    EV_CORE_RESET     port     zero                  zero
@@ -563,8 +569,10 @@ been parsed and all of the following hold:
    the SYNC flag is set.
 2. The receive buffer has at least 360 free words, room for the largest
    payload.
-3. The backlog, which is the payload bytes committed and not yet freed by the
-   placement engine, is below R_BACKLOG_LIMIT (default 2,304 bytes).
+3. The backlog, which is the buffer space of the payloads committed and not
+   yet freed, four bytes for each 32-bit word, is below R_BACKLOG_LIMIT
+   (default 2,304 bytes). A 1-byte payload counts 4 bytes and a 38-byte one
+   40.
 4. The pages ahead are below R_WALK_LIMIT (default 2).
 5. For a FIRST or ONLY packet, the port has fewer than 32 open writes. A
    write is open from the admission of its first packet until its completion
@@ -596,9 +604,10 @@ or a missing ACK, after which it replays from the PSN it was given
 (go-back-N). After a reset of the port's receive domain or of the core, the
 port waits for a SYNC packet. It drops every other data frame without an
 answer and counts it, and it takes the PSN of the SYNC packet as the expected
-PSN. Once synchronised, a frame with the SYNC flag follows the ordinary PSN
-rules, so a SYNC frame resent after a lost ACK is dropped as a duplicate and
-never placed twice.
+PSN. A SYNC packet closes open writes only while the port waits for SYNC.
+Once synchronised, a frame with the SYNC flag follows the ordinary PSN rules
+and closes nothing, so a SYNC frame resent after a lost ACK is dropped as a
+duplicate and never placed twice.
 
 The buffer is full when it holds more than 3,736 words. Fewer than 360
 words are then free, so rule 2 refuses every frame, whatever its length.
@@ -628,7 +637,14 @@ compared with 65-bit arithmetic. A MIDDLE or LAST packet must continue where
 the write's previous packet ended, with the same write id, key and total
 length, and the region is looked up again for each packet, so a change of the
 descriptor takes effect at the next packet. A LAST packet must end at the
-write's last byte, and an ONLY packet must carry the whole write.
+write's last byte, and an ONLY packet must carry the whole write. A FIRST
+packet longer than the write's total length, or a MIDDLE packet that ends
+past it, fails the write with ST_PROTOCOL and places nothing.
+
+A FIRST or ONLY packet that arrives while a write is open closes that write
+with ST_PROTOCOL and the bytes of its placed packets, and starts its own
+write. A MIDDLE or LAST packet with no write open is admitted and
+acknowledged, places nothing and gets no completion.
 
 The payload is split into pieces at each 4 KB VA boundary, and each piece is
 translated with rpn = (VA >> 12) - (base >> 12). A translation miss stalls the
@@ -732,7 +748,8 @@ queue, so the record stream is in sequence order. Each completion and event
 record goes to the bridge and, when the ring is enabled, is written to the
 ring through the write path. R_RING_PRODUCER advances when the record's ring
 write has entered its channel queue, so a drain of the ring issued after
-reading R_RING_PRODUCER returns all records below it.
+reading R_RING_PRODUCER returns all records below it. With the ring
+disabled it still holds the sequence number of the next record.
 
 The ring is full when R_RING_PRODUCER minus R_RING_CONSUMER equals 65,536.
 A full ring stalls the posting of completions and events, and no record is
@@ -913,7 +930,8 @@ derives the update rate and the hold.
 -----------------
 
 A write whose packet fails a check gets a completion with that check's status
-and the bytes placed before the failing packet. The rest of its packets are
+and the bytes placed before the failing piece, which include the pieces of
+the failing packet placed before it. The rest of its packets are
 discarded, and their buffer words are freed. The completion is fenced and
 posted in order like any other.
 
@@ -992,7 +1010,9 @@ in the FIFO. The engine then pops every descriptor, frees its buffer words
 and closes each write that a first packet opens with ST_ABORTED and zero
 bytes placed. The port's open writes (at most 32) therefore all get
 completions, and those not already fenced with another status get
-ST_ABORTED.
+ST_ABORTED. A write whose last piece was placed before the loss was seen
+keeps its status, can complete after EV_PORT_LOST, and is not in the
+event's count.
 
 EV_PORT_LOST carries the count in word 2 and is queued once the engine has
 counted. From the cycle the host unit sees the loss until the event is
@@ -1086,8 +1106,10 @@ reset are sent. A bridge reset clears both sides of all of them. The effect of r
        drain stripe read is issued for 16,384 core cycles (182 µs).
    * - sdram_clk
      - The core holds new memory requests. The ports back up and answer with
-       RNR. Walks, completions, drains and page-table writes wait, and host
-       commands stop at the first one that needs memory. The words of a
+       RNR. Walks, completions, drains and page-table writes wait. Host
+       commands stop at the first drain, barrier, commit or invalidate, or
+       at a page-table write that finds no room toward its channel, and the
+       first page-table write of a hold is taken. The words of a
        drain stripe cut by the reset are dropped in the bridge.
      - The controller initializes the parts, issues eight refreshes, and
        replays each queue from its oldest unretired entry, which reads a cut
@@ -1413,11 +1435,12 @@ figures assume that the ring has room for the aborted records.
 ------------------------------
 
 The sweep visits 8,192 entries at one per core cycle, and its pipeline adds
-8 cycles, so it takes 8,200 cycles or 91.1 µs. The placements that used the
-old state finish within the latency bound of section 8.4, while the sweep
-runs. The acknowledgement of a commit or invalidate therefore follows its
-execution by 91.1 µs plus the host fence of step 1, and the card executes up
-to 10,975 commits and invalidates per second.
+8 cycles, so it takes 8,200 cycles or 91.1 µs. On an idle card the
+acknowledgement of a commit or invalidate follows its execution by 91.1 µs
+plus the host fence of step 1, and the card executes up to 10,975 commits
+and invalidates per second. Amid traffic the acknowledgement can wait
+further for the packet each engine holds (section 6.6), at most the latency
+bound of section 8.4.
 
 8.7 Resources
 -------------

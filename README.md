@@ -128,8 +128,6 @@ Open:
   most of the delay in routing. Two trial changes after the release moved
   placement enough to miss the committed seed (runs 25 and 26), so any
   change to the core needs a run of its own.
-- The rule for a write finished but not yet fenced when its port is lost
-  is not decided (known issues).
 - Requirement 4's bound holds only while TXE_N stays low through a record;
   with short TXE_N-low windows and host commands waiting it can reach
   22.70 µs (interface specification, section 3.1, known issues).
@@ -204,8 +202,8 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Walk bound and page-table writes | the walk bound of specification section 8.3 holds only while the host writes no page-table entry during traffic; a page-table write ahead of a walker read can wait on its bucket, and streams of page-table writes gave walks of 1.82 µs on average |
 | Misses outside the walk limit | a frame on the same page as the one before it is not counted as a page ahead, yet it misses when another region's page has evicted its entry; section 8.4 does not bound this, and it was not measured |
 | Prefetch details | a page evicted after it was found cached is offered again only when the stream moves on; no case aims at the dropped pending offer at a sweep start, which rests on reasoning |
-| Finished writes after a loss | a write finished but not yet fenced when its port is lost completes ST_OK after EV_PORT_LOST, and the specification (section 7.3) does not decide whether that is allowed; a change that made every finished write leave its engine before the loss is counted passed its own top-level case and all 49 top-level cases, but missed closure on the committed seed in two runs (sdram_clk 130.24 MHz, then core_clk 89.86 MHz on a path it does not touch; `runs/pnr/README.md`, runs 25 and 26), so it is not kept; a port lost while its engine holds a finished write with a full fence list counts its loss only after posting resumes, so RP_LOSS_STATE misses it during a ring-full stall |
-| Writes completed twice across a loss | a write whose acknowledgement a port loss cut off completes once before EV_PORT_LOST and, when the sender resends it after EV_PORT_UP, once more; the trial case of runs 25 and 26 saw this in 4 to 5 of its 12 rounds, and the interface specification does not yet tell the host to expect it |
+| Finished writes after a loss | a write whose last piece was placed before its port's loss was seen keeps its status, can complete after EV_PORT_LOST and is not in the event's count (specification, section 7.3); a port lost while its engine holds a finished write with a full fence list counts its loss only after posting resumes, so RP_LOSS_STATE misses it during a ring-full stall |
+| Writes completed twice across a loss | a write whose acknowledgement a port loss cut off completes once before EV_PORT_LOST and, when the sender resends it after EV_PORT_UP, once more, as the interface specification (section 9.7) tells the host to expect; the trial case of runs 25 and 26 saw this in 4 to 5 of its 12 rounds |
 | Lost port during a stall | a lost port stays down while posting stalls, so its sender retries until the ring is freed or the bridge reset ends |
 | Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
 | Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |
