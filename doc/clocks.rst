@@ -177,10 +177,9 @@ same offset, and section 3.3 gives the edge at which it is captured.
 ft_clk drives PLL LR, which cancels the delay of its feedback route and
 nothing else. nextpnr leaves the CLKFB input on the PLL output net ahead of
 the DCC that it inserts, so on every PLL the feedback runs from CLKOP through
-general routing (0.30 to 0.56 ns in run 19, up to 0.15 ns of it assumed) and
-not through the global net. bridge_clk therefore reaches the bridge I/O
-registers later than ft_clk at its ball, by the offset derived in section
-3.4.
+general routing and not through the global net. bridge_clk therefore
+reaches the bridge I/O registers later than ft_clk at its ball, by the offset
+derived in section 3.4.
 
 nextpnr does not analyse I/O timing, so each interface has the budget below.
 The FPGA's own figures are the speed 8 cell data of the Trellis database (file
@@ -188,12 +187,15 @@ The FPGA's own figures are the speed 8 cell data of the Trellis database (file
 are assumed and must be replaced by part and board data. The database gives
 one buffer delay per I/O standard, with no drive strength, slew rate or load,
 and has no figure for DELAYG, the DCC, the PLL or the global clock network,
-so those stay assumed. Where a budget needs the skew of one clock between two
-of its I/O cells, it takes the largest skew under the allowances of section
-1.1, 0.42 ns in run 19 for every clock that leaves the card. These clock
-figures of run 19 are printed by ``scripts/check_hold_skew.py --io``. The
-database figures used are listed in the following table, from the smallest
-to the largest of its three corners.
+so those stay assumed. Figures marked (r) depend on the routing and are taken
+from each seed's routed design by ``scripts/check_hold_skew.py --io``, with the
+allowances of section 1.1 for the stages that the database does not cover.
+Where a budget needs the skew of one clock between two of its I/O cells, it
+takes the largest such skew between the I/O cells of that interface. The
+check recomputes every margin of sections 3.1 to 3.4 from these figures and
+fails the seed when a margin is below zero. The database figures used are
+listed in the following table, from the smallest to the largest of its three
+corners.
 
 ==============================================  ==================
 cell and arc                                    delay
@@ -215,6 +217,27 @@ its clock edge, a tristate register enables or releases it 2.876 to 3.305 ns
 after, and an ODDRX1F drives it 2.558 to 2.936 ns after (2.475 to 2.509 ns
 at LVCMOS25). An LVCMOS33 input register needs its data stable at the ball
 from 1.287 ns before its clock edge until 0.663 ns before it.
+
+The routed figures of the committed seed of the release 1.1 netlist
+(synthesis 90ac35c10632d2d4, place and route d2735faeb4ace0da) are given in
+the following table. Each PLL's feedback route has 0.30 to 0.41 ns of
+database delay and five switches of up to 0.03 ns each without a figure, and
+each reference route has only stages without a figure (up to 0.15 ns).
+
+================================================  ==================
+figure (r)                                        committed seed
+================================================  ==================
+PLL UL feedback route                             0.306 to 0.557 ns
+PLL UR feedback route                             0.306 to 0.557 ns
+PLL LL feedback route                             0.374 to 0.560 ns
+PLL LR feedback route                             0.299 to 0.518 ns
+bridge clock offset c (section 3.4)               0.403 to 1.521 ns
+bridge_clk skew between the bridge I/O cells      0.420 ns
+sdram_clk skew between one channel's I/O cells    0.420 ns
+tx_clk skew between one port's I/O cells          0.140 ns on port 0,
+                                                  0.370 ns on ports 1 to 3
+port 2 RXC route to its DCC                       0.487 to 0.634 ns
+================================================  ==================
 
 3.1 RGMII receive
 -----------------
@@ -242,32 +265,44 @@ hold margin                                    1.2 ns
 =============================================  ==================
 
 The zero-hold delay matches the dedicated path from a PCLK ball to its DCC.
-In run 19, on every routed seed, the RXC of port 2 (ball E13, PCLKT1_1) reached its
-DCC through general routing instead, 0.487 to 0.634 ns of database delay,
-chosen by nextpnr. Its clock therefore arrives late against its data, which
-moves the window of port 2 by that much. Its setup margin rises to 1.14 ns
-and its hold margin falls to 0.57 ns.
+The RXC of port 2 (ball E13, PCLKT1_1) reaches its DCC through general
+routing instead, chosen by nextpnr, with 0.487 to 0.634 ns of database delay
+on the committed seed (r). Its clock therefore arrives late against its data,
+which moves the window of port 2 by that much. Its setup margin rises to
+1.14 ns and its hold margin falls to 0.57 ns. The routes of the other three
+receive clocks have no database stage.
 
 3.2 RGMII transmit
 ------------------
 
 Data and TXC leave through ODDRX1F cells on tx_clk at LVCMOS25, whose clock
 to ball figures differ by at most 0.034 ns in the database. The skew of
-tx_clk between the I/O cells and the board's skew have no database figure
-and stay assumed. A PHY with its transmit clock delay on accepts TXC within
-0.5 ns of its data, the RGMII limit for a transmitter without delay (a). The
-budget is given in the following table.
+The skew of tx_clk between a port's six I/O cells is taken from the
+routing. The board must match TXC and its data to within 0.05 ns, which is
+a requirement of the pin plan (section 10.6) and stays assumed until the
+board is laid out. A PHY with its transmit clock delay on accepts TXC
+within 0.5 ns of its data, the RGMII limit for a transmitter without delay
+(a). The budget of the committed seed is given in the following table.
 
-=============================================  ==================
-item                                           value
-=============================================  ==================
-TXC edge after data change, nominal            0 ns
-TXC to data skew of the I/O cells              0.034 ns (db)
-clock and board skew between TXC and data      0.3 ns (a)
-skew at the PHY, worst                         0.334 ns
-PHY limit on TXC to data skew                  0.5 ns (a)
-skew margin                                    0.17 ns
-=============================================  ==================
+=============================================  ==================  ==================
+item                                           port 0              ports 1 to 3
+=============================================  ==================  ==================
+TXC edge after data change, nominal            0 ns                0 ns
+TXC to data skew of the I/O cells              0.034 ns (db)       0.034 ns (db)
+tx_clk skew between the port's I/O cells       0.140 ns (r)        0.370 ns (r)
+board skew between TXC and data                0.05 ns (a)         0.05 ns (a)
+skew at the PHY, worst                         0.224 ns            0.454 ns
+PHY limit on TXC to data skew                  0.5 ns (a)          0.5 ns (a)
+skew margin                                    0.276 ns            0.046 ns
+=============================================  ==================  ==================
+
+The six cells of port 0 lie within five columns and take tx_clk from one
+tap. On ports 1 to 3 TXC and its data cells take tx_clk from different
+spines or taps, and the allowances of section 1.1 give them up to 0.37 ns
+of skew. That leaves 0.096 ns for the board, so the board match is set at
+0.05 ns. The margin of ports 1 to 3 rests on the assumed allowances of the
+clock tree, and it grows only if the tree's skew is known to be smaller or
+each port's six balls take tx_clk from one tap.
 
 3.3 SDRAM
 ---------
@@ -277,8 +312,9 @@ ODDRX1F, all on sdram_clk at LVCMOS33, with 0.5 ns of flight each way (a).
 A command launched at sdram_clk edge 0 reaches the SDRAM 2.837 + 0.5 =
 3.337 ns to 3.211 + 0.5 = 3.711 ns later. The SDRAM clock edge that samples it
 leaves its ODDRX1F half a period later and reaches the SDRAM 3.75 + 2.558 +
-0.5 = 6.808 ns to 3.75 + 2.936 + 0.5 = 7.186 ns after edge 0. The 0.42 ns (a)
-skew of sdram_clk between the channel's I/O cells is taken off every margin.
+0.5 = 6.808 ns to 3.75 + 2.936 + 0.5 = 7.186 ns after edge 0. The skew of
+sdram_clk between the channel's I/O cells (0.42 ns on the committed seed, (r))
+is taken off every margin.
 The parts are assumed to need 1.5 ns setup and 0.8 ns hold (a), which leaves
 6.808 - 3.711 - 1.5 - 0.42 = 1.18 ns of setup and 7.5 + 3.337 - 7.186 - 0.8 -
 0.42 = 2.43 ns of hold at the SDRAM.
@@ -299,7 +335,7 @@ item                                               value
 =================================================  ==================
 command and write data at the SDRAM after edge 0   3.337 to 3.711 ns
 SDRAM clock edge at the SDRAM after edge 0         6.808 to 7.186 ns
-sdram_clk skew between the channel's I/O cells     0.42 ns (a)
+sdram_clk skew between the channel's I/O cells     0.42 ns (r)
 setup margin at the SDRAM                          1.18 ns
 hold margin at the SDRAM                           2.43 ns
 read word at the FPGA balls after edge 0           28.086 to 32.508 ns
@@ -358,11 +394,13 @@ cycle ahead, at the D input of its register. The budget is taken from the
 bridge's CLK pin. The FPGA's edge reaches its I/O cells c after ft_clk reaches
 the FPGA ball, where c is the LVCMOS33 input buffer of ft_clk (0.921 to
 0.970 ns, db) plus the route to the PLL, less the feedback route, plus the
-DCC and the global tree to the I/O cells. In run 19 the feedback route was
-0.30 to 0.52 ns, and the rest has no database figure (up to 0.15 ns to the
-PLL and up to 0.70 ns for the DCC and the tree under the allowances of
-section 1.1), so c lies between 0.40 and 1.52 ns (a). The figures and the
-margins derived from them are listed in the following table.
+DCC and the global tree to the I/O cells. The part of the route that the
+feedback shares with the tree cancels. The feedback route of PLL LR is given
+in section 3, and the route to the PLL, the DCC and the tree have no
+database figure (up to 0.15 ns to the PLL and up to 0.70 ns for the DCC and
+the tree under the allowances of section 1.1). On the committed seed c lies
+between 0.403 and 1.521 ns (r). The figures and the margins derived from
+them are listed in the following table.
 
 =======================================================  ==================
 item                                                     value
@@ -371,7 +409,7 @@ bridge output valid after CLK, min to max                1.0 to 7.0 ns (a)
 bridge output disable after CLK, max                     7.0 ns (a)
 bridge setup and hold requirement                        1.0 ns, 0 ns (a)
 flight time of CLK and of each signal                    0.3 ns (a)
-bridge_clk at the I/O cells after ft_clk at the ball, c  0.40 to 1.52 ns (a)
+bridge_clk at the I/O cells after ft_clk at the ball, c  0.40 to 1.52 ns (r)
 output register, clock to ball                           2.837 to 3.211 ns (db)
 tristate register, clock to ball                         2.876 to 3.305 ns (db)
 input register, data stable at the ball before its edge  1.287 to 0.663 ns (db)
@@ -379,7 +417,7 @@ FPGA input setup margin                                  2.12 ns
 FPGA input hold margin                                   0.14 ns
 setup margin at the bridge                               3.67 ns
 hold margin at the bridge                                3.84 ns
-turnaround, FPGA release to bridge drive                 9.53 ns
+turnaround, FPGA release to bridge drive                 9.11 ns
 turnaround, bridge release to FPGA drive                 6.28 ns
 =======================================================  ==================
 
@@ -390,14 +428,18 @@ of setup and 1.3 - (0.3 + c - 0.663) = 1.663 - c of hold. An output launched
 at the FPGA's edge reaches the bridge 3.437 + c to 3.811 + c after the CLK
 edge, which leaves 10 - 3.811 - c - 1.0 = 5.189 - c of setup and 3.437 + c of
 hold. The input hold margin is the smallest, 0.14 ns at the largest c. A
-DELAYG on the inputs would move margin from setup to hold.
+shorter feedback route to PLL LR on another seed lowers it by as much, and
+the check fails a seed on which it falls below zero. A DELAYG on the inputs
+would move margin from setup to hold.
 
 The bus changes direction with a cycle to spare each way, and each gap is
 taken at the ball of the new driver. The tristate register releases DATA at
 one edge, and the FPGA's drivers are off at the bridge 3.905 ns + c after that
 CLK edge at the latest. OE_N falls from the next edge and reaches the bridge
-13.437 ns + c after the first CLK edge at the earliest, so even a bridge that
-drives as soon as OE_N falls leaves a gap of 9.53 ns. After a read, OE_N
+13.437 ns + c after the first CLK edge at the earliest. The two cells can see
+c differ by the skew of bridge_clk between them (0.42 ns, (r)), so even a
+bridge that drives as soon as OE_N falls leaves a gap of 9.53 - 0.42 =
+9.11 ns. After a read, OE_N
 rises at one edge, and the bridge samples it at the next and has released
 DATA at the FPGA ball 7.3 ns after that CLK edge. The tristate register
 drives again from the following edge, 13.176 ns + c after the same CLK edge
@@ -526,7 +568,92 @@ pins        bridge_clk  WAKEUP_N, GPIO inputs                               ``cd
 pins        all         board reset                                         ``reset_sync``
 ==========  ==========  ==================================================  =============================================
 
-nextpnr reports the routed delay of each path between two clocks but does not
-constrain it. The bound that each crossing needs (for a Gray pointer, less
-than one destination period of skew between its bits) must be read from the
-routed report until a constraint carries it.
+nextpnr reports the largest routed delay between each pair of clocks but
+does not constrain it, so ``scripts/check_cdc.py`` reads the routed log of
+every seed and fails a seed on which a listed crossing has no routed figure,
+reaches its bound, or a routed pair is not listed. A Gray pointer steps once
+per source cycle, and its bits must all arrive within one source period to
+avoid a value taken with two steps partly seen. The bits must also arrive
+within one destination period, so that the first flop never takes a change
+two edges late. Every crossing of a pair is therefore bounded by the shorter
+of the two periods, as given in the following table. Pin inputs and the PLL
+lock have no bound.
+
+=======================  =======================  =========
+clock                    other clock              bound
+=======================  =======================  =========
+rx_clk[n]                core_clk, tx_clk         8.00 ns
+tx_clk                   core_clk                 8.00 ns
+sdram_clk                core_clk, bridge_clk     7.50 ns
+bridge_clk               core_clk                 10.00 ns
+=======================  =======================  =========
+
+Each bound holds in both directions. The receive clocks are taken at
+125.0125 MHz (section 1), so their bound is 7.999 ns.
+
+5.1 Crossings ordered by signal
+-------------------------------
+
+The SDRAM channel's link state crosses between core_clk and sdram_clk through
+``cdc_sync`` in ``sdram_channel``, and some of it is a binary bus or a
+pointer that jumps. These crossings are safe only through the order in which
+the two sides change and sample them, so each has a bound of its own,
+derived from that order. They are listed in the following table, with
+T(core) = 11.11 ns and T(sdram) = 7.50 ns.
+
+=========  =========  =======================================  ==================================  ========
+from       to         synchronizer                             content                             bound
+=========  =========  =======================================  ==================================  ========
+core_clk   sdram_clk  ``u_sdram.u_rewind_sync``                write, priority and drain retire    48.61 ns
+                                                               counts and response read pointer,
+                                                               binary
+core_clk   sdram_clk  ``u_sdram.u_frozen_seen``                ``frozen``                          7.50 ns
+core_clk   sdram_clk  ``u_sdram.u_warm_seen``                  ``warm``                            7.50 ns
+sdram_clk  core_clk   ``u_sdram.u_live_seen``                  ``sd_live``                         3.89 ns
+sdram_clk  core_clk   ``u_sdram.u_rst_seen``                   channel SDRAM reset copy            29.72 ns
+sdram_clk  core_clk   ``u_sdram.u_init_seen``                  ``init_done``                       7.50 ns
+sdram_clk  core_clk   ``u_sdram.u_write_queue.u_ret_sync``,    retire counts and response write    41.67 ns
+                      ``u_sdram.u_prio_queue.u_ret_sync``,     pointer, Gray, which jump at a
+                      ``u_sdram.u_drain_queue.u_ret_sync``,    rewind
+                      ``u_sdram.u_resp_fifo.u_wptr_sync``
+=========  =========  =======================================  ==================================  ========
+
+The core moves the rewind bus only while it sees the link up, and it raises
+``frozen`` one core_clk edge after the last change. The SDRAM side counts
+from the sdram_clk edge at which its first flop takes ``frozen``, and the
+rewind pulse loads the queues with the bus as it stood five edges later.
+Every bit must therefore arrive within T(core) + 5 T(sdram) = 48.61 ns. The
+core moves the bus again only after it sees ``sd_live``, which rises twelve
+sdram_clk edges after that sample.
+
+``sd_live`` falls at the second sdram_clk edge of an SDRAM reset, two edges
+before the channel's reset copy releases. The core must see ``sd_live`` low
+no later than it sees the reset end, or the link would come up for a cycle
+and take the retire counts that the reset cleared. A synchronizer can take a
+change one edge late, so ``sd_live`` must arrive within 2 T(sdram) - T(core)
+= 3.89 ns, with the reset's own delay taken as zero.
+
+The queues clear their retire counts one sdram_clk edge after the reset copy
+asserts. The core stops taking them once it sees the reset, and a count
+reaches the core's copy five core_clk edges after its first flop, through the
+synchronizer and the three-stage lag of ``sdram_queue`` and
+``sdram_resp_fifo``. The reset must arrive within T(sdram) + 2 T(core) =
+29.72 ns of the cleared count. At a rewind the retire counts and the
+response write pointer jump to the rewound value ten sdram_clk edges before
+``sd_live`` rises. The core takes them only once it sees ``sd_live``, from
+the value its first flop held three core_clk edges earlier, so they must
+arrive within 10 T(sdram) - 3 T(core) = 41.67 ns.
+
+``frozen``, ``warm`` and ``init_done`` are single levels. ``frozen`` falls
+only after the core sees ``sd_live``, while the SDRAM side no longer reads
+it. ``warm`` rises once, after the first initialization, and is read only
+when a later SDRAM reset starts the power-up wait. ``init_done`` only lets
+the core set ``warm``. None of them needs more than its pair's bound.
+
+The routed log gives one delay per clock pair, and it covers these paths too,
+so every listed synchronizer is held to the smaller of its own bound and its
+pair's bound. ``scripts/check_cdc.py`` takes the arrival at the first flop
+of each listed synchronizer, in both channels, from the detailed timing
+report of the seed (``--detailed-timing-report``). A listed synchronizer
+with no routed arrival fails the seed, and with ``--netlist`` one that the
+netlist does not hold fails it as well.

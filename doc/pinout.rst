@@ -695,8 +695,8 @@ interface  nets                           board figure assumed                  
 =========  =============================  =========================================  ==========================
 RGMII RX   RXC with RX_CTL, RXD[3:0]      data valid 1.2 ns before and after each    setup 0.65 ns
                                           RXC edge at the FPGA balls
-RGMII TX   TXC with TX_CTL, TXD[3:0]      0.3 ns of skew between TXC and data,       skew 0.17 ns
-                                          clock tree and board together
+RGMII TX   TXC with TX_CTL, TXD[3:0]      0.05 ns of skew between TXC and data on    skew 0.046 ns
+                                          the board
 SDRAM      SD_CLK, CKE, commands, BA, A,  0.5 ns of flight on every net              read setup 0.21 ns
            DQM, DQ
 bridge     CLK, DATA, BE, strobes, flags  0.3 ns of flight on every net              FPGA input hold 0.14 ns

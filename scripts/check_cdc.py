@@ -7,6 +7,7 @@ import json
 import pathlib
 import re
 import sys
+from dataclasses import dataclass
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from pnr_report import LogError, parse_log, short_name  # noqa: E402
@@ -24,6 +25,15 @@ RETURNING = ("async_fifo", "cdc_handshake")
 
 class Unreadable(Exception):
     pass
+
+
+@dataclass
+class Signal:
+    source: str
+    destination: str
+    instance: str
+    content: str
+    bound: float
 
 
 # ============================================================================
@@ -70,6 +80,33 @@ def expand(name, clocks):
     raise Unreadable(f"clock plan: unknown clock '{name}' in the crossing table")
 
 
+def subsection(text, number, title):
+    match = re.search(rf"^{re.escape(number)} {title}\n-+\n(.*?)(?=^\d+(?:\.\d+)? \S.*\n[-=]+\n|\Z)",
+                      text, re.S | re.M)
+    if not match:
+        raise Unreadable(f"clock plan: section {number} {title} not found")
+    return match.group(1)
+
+
+def read_signals(text, periods):
+    """Crossings held to a bound of their own, by synchronizer instance."""
+    signals = []
+    for cells in simple_table(subsection(text, "5.1", "Crossings ordered by signal")):
+        if len(cells) != 5:
+            raise Unreadable(f"clock plan: signal row with {len(cells)} columns")
+        instances = re.findall(r"``([\w.]+)``", cells[2])
+        bound = re.fullmatch(r"([\d.]+) ns", cells[4])
+        if not instances or not bound:
+            raise Unreadable(f"clock plan: unparsed signal row '{cells[2]}', '{cells[4]}'")
+        for source in expand(cells[0], periods):
+            for destination in expand(cells[1], periods):
+                signals += [Signal(source, destination, instance, cells[3], float(bound.group(1)))
+                            for instance in instances]
+    if not signals:
+        raise Unreadable("clock plan: no row in the signal table")
+    return signals
+
+
 def read_plan(text):
     periods = {}
     for cells in simple_table(section(text, 1, "Clocks")):
@@ -90,7 +127,7 @@ def read_plan(text):
                 if structure[0] in RETURNING and source != "<async>":
                     crossings.setdefault((destination, source), []).append(
                         (f"return of {cells[2]}", structure[0]))
-    return periods, crossings
+    return periods, crossings, read_signals(text, periods)
 
 
 # ============================================================================
@@ -107,9 +144,11 @@ def check(log, periods, crossings):
     paths = {(clock_of(a), clock_of(b)): path for (a, b), path in log.cross_paths.items()}
     idle = {short_name(clock) for clock in log.idle}
 
+    # A Gray pointer steps once per source cycle, so its bits must land
+    # within the shorter of the two periods.
     for pair in sorted(crossings):
         source, destination = pair
-        bound = periods[destination]
+        bound = min(periods[destination], periods.get(source, periods[destination]))
         if pair not in routed:
             if destination in idle:
                 rows.append((source, destination, None, bound, "no paths in the clock"))
@@ -134,6 +173,41 @@ def check(log, periods, crossings):
         ending = f", ends at {path.sink}" if path else ""
         faults.append(f"{source} -> {destination}: routed path not in the clock plan{ending}")
         rows.append((source, destination, delay, None, "not in plan"))
+    return rows, faults
+
+
+def signal_pattern(signal):
+    return re.compile(rf"(^|\.){re.escape(signal.instance)}\.meta(_|\[|$)")
+
+
+def check_signals(report, signals, periods):
+    """Routed arrival at the first flop of each listed synchronizer instance."""
+    nets = report.get("detailed_net_timings")
+    if nets is None:
+        raise Unreadable("report has no detailed_net_timings (nextpnr needs --detailed-timing-report)")
+    rows = []
+    faults = []
+    for signal in signals:
+        pattern = signal_pattern(signal)
+        arrivals = []
+        for net in nets:
+            if clock_of(net.get("event", "").split(" ")[-1]) != signal.source:
+                continue
+            for endpoint in net.get("endpoints", []):
+                if clock_of(endpoint.get("event", "").split(" ")[-1]) != signal.destination:
+                    continue
+                if pattern.search(endpoint.get("cell", "")):
+                    arrivals.append(float(endpoint["delay"][-1]))
+        bound = min(signal.bound, periods[signal.source], periods[signal.destination])
+        name = f"{signal.source} -> {signal.destination} {signal.instance}"
+        if not arrivals:
+            faults.append(f"{name}: no routed path to the synchronizer")
+            rows.append((signal, 0, None, bound, "no report"))
+            continue
+        delay = max(arrivals)
+        if delay >= bound:
+            faults.append(f"{name}: {delay:.2f} ns, bound {bound:.2f} ns")
+        rows.append((signal, len(arrivals), delay, bound, "pass" if delay < bound else "FAIL"))
     return rows, faults
 
 
@@ -292,17 +366,23 @@ def netlist_crossings(netlist, clock_names, instances):
                 for launch in sources(bit):
                     if launch == capture:
                         continue
-                    entry = crossings.setdefault((launch, capture), {"synchronized": 0, "bare": []})
+                    entry = crossings.setdefault((launch, capture), {"synchronized": 0, "bare": [], "cells": set()})
                     if synchronized:
                         entry["synchronized"] += 1
+                        entry["cells"].add(cell_name)
                     else:
                         entry["bare"].append(f"{cell_name}.{port}")
     return crossings
 
 
-def check_netlist(crossings, planned):
+def check_netlist(crossings, planned, signals):
     rows = []
     faults = []
+    for signal in signals:
+        cells = crossings.get((signal.source, signal.destination), {}).get("cells", ())
+        if not any(signal_pattern(signal).search(cell) for cell in cells):
+            faults.append(f"{signal.source} -> {signal.destination}: listed synchronizer "
+                          f"{signal.instance} not found in the netlist")
     for pair in sorted(crossings):
         entry = crossings[pair]
         source, destination = pair
@@ -320,19 +400,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="routed nextpnr log")
     parser.add_argument("--root", default=str(ROOT))
+    parser.add_argument("--report", required=True, help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("--netlist", help="synthesized JSON netlist")
     arguments = parser.parse_args()
 
     try:
         plan = (pathlib.Path(arguments.root) / PLAN).read_text()
-        periods, crossings = read_plan(plan)
+        periods, crossings, signals = read_plan(plan)
         log = parse_log(pathlib.Path(arguments.log).read_text())
-    except (OSError, Unreadable, LogError) as error:
+        with open(arguments.report) as handle:
+            report = json.load(handle)
+        signal_rows, signal_faults = check_signals(report, signals, periods)
+    except (OSError, ValueError, KeyError, IndexError, TypeError, Unreadable, LogError) as error:
         print(f"  unreadable: {error}")
         print("  result: FAIL")
         return 1
 
     rows, faults = check(log, periods, crossings)
+    faults += signal_faults
     netlist_rows = []
     if arguments.netlist:
         try:
@@ -344,7 +429,7 @@ def main():
             print(f"  unreadable: {error}")
             print("  result: FAIL")
             return 1
-        netlist_rows, netlist_faults = check_netlist(found, crossings)
+        netlist_rows, netlist_faults = check_netlist(found, crossings, signals)
         faults += netlist_faults
 
     print(f"  {'from':12s} {'to':12s} {'delay ns':>9s} {'bound ns':>9s}  result")
@@ -352,6 +437,11 @@ def main():
         delay_text = f"{delay:9.2f}" if delay is not None else f"{'':9s}"
         bound_text = f"{bound:9.2f}" if bound is not None else f"{'':9s}"
         print(f"  {source:12s} {destination:12s} {delay_text} {bound_text}  {verdict}")
+    print(f"  {'from':12s} {'to':12s} {'delay ns':>9s} {'bound ns':>9s}  {'result':6s} {'inputs':>6s}  synchronizer")
+    for signal, count, delay, bound, verdict in signal_rows:
+        delay_text = f"{delay:9.2f}" if delay is not None else f"{'':9s}"
+        print(f"  {signal.source:12s} {signal.destination:12s} {delay_text} {bound:9.2f}  {verdict:6s} "
+              f"{count:6d}  {signal.instance}")
     if netlist_rows:
         print(f"  {'from':12s} {'to':12s} {'synchronized':>12s} {'other':>6s}  netlist inputs")
         for source, destination, synchronized, bare in netlist_rows:

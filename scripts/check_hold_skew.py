@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_hold_skew.py : hold slack with the routed clock tree skew
+# check_hold_skew.py : hold slack with clock tree skew, interface budgets
 # ============================================================================
 import argparse
 import json
@@ -103,6 +103,15 @@ class Device:
         if not lut or "SLOGICB" not in self.holds:
             raise CheckError("cells.json has no SLOGICB figures")
         self.lut = (min(lut) / 1000, max(lut) / 1000)
+
+        # input buffer, ball to fabric, per I/O standard
+        self.input_buffer = {}
+        for name, entries in cells.items():
+            match = re.fullmatch(r"PIO:IOTYPE=(\w+)", name)
+            for entry in entries if match else []:
+                if entry.get("type") == "IOPath" and entry.get("from_pin") == "PAD" and entry.get("to_pin") == "PADDI":
+                    delays = entry["rising"] + entry["falling"]
+                    self.input_buffer[match.group(1)] = (min(delays) / 1000, max(delays) / 1000)
 
     def quadrant(self, x, y):
         for name, box in self.quadrants.items():
@@ -679,13 +688,192 @@ def io_figures(design, device):
     return "\n".join(rows)
 
 
+# ----------------------------------------------------------------------------
+# Interface budgets of the clock plan, section 3
+# ----------------------------------------------------------------------------
+# Figures of the bridge, the SDRAM parts, the PHYs and the board are assumed.
+# The cell figures are the speed 8 data: an output register drives its ball
+# 2.837 to 3.211 ns after its edge (tristate 2.876 to 3.305 ns), and an input
+# register needs its data from 1.287 ns before its edge until 0.663 ns before.
+BRIDGE_PERIOD_NS    = 10.0
+BRIDGE_VALID_NS     = (1.0, 7.0)    # output valid after CLK (a)
+BRIDGE_DISABLE_NS   = 7.0           # output disable after CLK (a)
+BRIDGE_SETUP_NS     = 1.0           # (a)
+BRIDGE_HOLD_NS      = 0.0           # (a)
+BRIDGE_FLIGHT_NS    = 0.3           # CLK and each signal (a)
+BRIDGE_CLOCK_IOTYPE = "LVCMOS33"
+OUTPUT_NS           = (2.837, 3.211)
+TRISTATE_NS         = (2.876, 3.305)
+INPUT_SETUP_NS      = 1.287
+INPUT_RELEASE_NS    = 0.663
+
+SDRAM_SETUP_NS      = 1.597         # 6.808 - 3.711 - 1.5
+SDRAM_HOLD_NS       = 2.851         # 7.5 + 3.337 - 7.186 - 0.8
+SDRAM_READ_SETUP_NS = 0.627         # 30.0 - 1.287 - 28.086
+SDRAM_READ_HOLD_NS  = 3.171         # 32.508 - 30.0 + 0.663
+
+TX_SKEW_LIMIT_NS    = 0.5           # PHY limit on TXC to data skew (a)
+TX_CELL_SKEW_NS     = 0.034         # ODDRX1F and LVCMOS25 spread
+TX_BOARD_SKEW_NS    = 0.05          # board match of TXC and data (a)
+
+RX_SETUP_NS         = 0.648         # 1.2 - 0.552
+RX_HOLD_NS          = 1.2
+
+# I/O cells of each interface, by cell name
+IO_GROUPS = [
+    ("bridge",           re.compile(r"^(ft_|u_bridge_io\.)")),
+    ("SDRAM a",          re.compile(r"^(sda_|u_sda_io\.)")),
+    ("SDRAM b",          re.compile(r"^(sdb_|u_sdb_io\.)")),
+    ("RGMII 0 transmit", re.compile(r"^rgmii0_tx")),
+    ("RGMII 1 transmit", re.compile(r"^rgmii1_tx")),
+    ("RGMII 2 transmit", re.compile(r"^rgmii2_tx")),
+    ("RGMII 3 transmit", re.compile(r"^rgmii3_tx")),
+    ("RGMII receive",    re.compile(r"^rgmii\d_rx")),
+]
+
+
+def io_groups(design):
+    groups = defaultdict(list)
+    for cell_name, cell in sorted(design.cells.items()):
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        names = [name for name, pattern in IO_GROUPS if pattern.match(cell_name)]
+        if len(names) != 1:
+            raise CheckError(f"I/O cell {cell_name} is in {len(names)} interface groups")
+        groups[names[0]].append(cell_name)
+    for name, _ in IO_GROUPS:
+        if name not in groups:
+            raise CheckError(f"no I/O cell of the {name} interface")
+    return groups
+
+
+def largest_skew(tree, cells):
+    chains = [tree.arrival(cell_name, "CLK")[1] for cell_name in cells]
+    return max((skew(first, second)[3] for first in chains for second in chains if first is not second),
+               default=0.0)
+
+
+def bridge_offset(design, device, tree, cells):
+    """Range of c, bridge_clk at the I/O cells after ft_clk at its ball."""
+    clocks = {design.port_net(cell_name, "CLK") for cell_name in cells}
+    if len(clocks) != 1:
+        raise CheckError(f"bridge I/O cells on {len(clocks)} clocks")
+    clock = clocks.pop()
+    plls = [name for name, cell in design.cells.items()
+            if cell["type"] == "EHXPLLL" and "$glbnet$" + (design.port_net(name, "CLKOP") or "") == clock]
+    if len(plls) != 1:
+        raise CheckError(f"{len(plls)} PLLs drive the bridge clock {clock}")
+    if BRIDGE_CLOCK_IOTYPE not in device.input_buffer:
+        raise CheckError(f"cells.json has no {BRIDGE_CLOCK_IOTYPE} input buffer")
+    buffer = device.input_buffer[BRIDGE_CLOCK_IOTYPE]
+    reference = tree.arrival(plls[0], "CLKI")[1]
+    feedback = tree.arrival(plls[0], "CLKFB")[1]
+
+    # The PLL puts CLKFB in phase with CLKI, so the part of the tree that the
+    # feedback shares with an I/O cell's clock cancels.
+    low = high = None
+    for cell_name in cells:
+        chain = tree.arrival(cell_name, "CLK")[1]
+        common = 0
+        while common < min(len(chain), len(feedback)) and chain[common] == feedback[common]:
+            common += 1
+        early = buffer[0] + total(reference)[0] + total(chain[common:])[0] - total(feedback[common:])[1]
+        late = buffer[1] + total(reference)[1] + total(chain[common:])[1] - total(feedback[common:])[0]
+        low = early if low is None else min(low, early)
+        high = late if high is None else max(high, late)
+    return low, high, total(feedback)
+
+
+def receive_offsets(design, device, tree):
+    """Database delay from each receive clock ball to its DCC, zero on the dedicated path."""
+    offsets = {}
+    for name, cell in sorted(design.cells.items()):
+        net = design.port_net(name, "CLKI") if cell["type"] == "DCCA" else None
+        match = re.match(r"^(rgmii\d)_rxc", net or "")
+        if match:
+            stages = tree.arrival(name, "CLKI")[1]
+            offsets[match.group(1)] = total([stage for stage in stages if not stage.assumed])
+    return offsets
+
+
+def interface_figures(design, device):
+    """Clock figures of the interface budgets on this routing, in ns."""
+    tree = ClockTree(design, device)
+    groups = io_groups(design)
+    figures = {}
+    low, high, feedback = bridge_offset(design, device, tree, groups["bridge"])
+    figures["c"] = (low, high)
+    figures["feedback"] = feedback
+    for name, cells in groups.items():
+        if name != "RGMII receive":
+            figures[name] = largest_skew(tree, cells)
+    offsets = receive_offsets(design, device, tree)
+    for port in range(4):
+        if f"rgmii{port}" not in offsets:
+            raise CheckError(f"no DCC for the receive clock of port {port}")
+        figures[f"RGMII {port} receive"] = offsets[f"rgmii{port}"]
+    return figures
+
+
+def budgets(figures):
+    """Rows of interface, item, figure and margin; a margin below zero fails."""
+    rows = []
+    low, high = figures["c"]
+    skew_bridge = figures["bridge"]
+    rows.append(("bridge", "PLL feedback route", f"{figures['feedback'][0]:.3f} to {figures['feedback'][1]:.3f}", None))
+    rows.append(("bridge", "c, bridge_clk at the I/O cells after ft_clk", f"{low:.3f} to {high:.3f}", None))
+    rows.append(("bridge", "bridge_clk skew between the I/O cells", f"{skew_bridge:.3f}", None))
+    arrival = (BRIDGE_VALID_NS[0] + BRIDGE_FLIGHT_NS, BRIDGE_VALID_NS[1] + BRIDGE_FLIGHT_NS)
+    edge = (BRIDGE_FLIGHT_NS + low, BRIDGE_FLIGHT_NS + high)
+    rows.append(("bridge", "FPGA input setup", "", BRIDGE_PERIOD_NS + edge[0] - arrival[1] - INPUT_SETUP_NS))
+    rows.append(("bridge", "FPGA input hold", "", arrival[0] - (edge[1] - INPUT_RELEASE_NS)))
+    rows.append(("bridge", "setup at the bridge", "",
+                 BRIDGE_PERIOD_NS - (edge[1] + OUTPUT_NS[1] + BRIDGE_FLIGHT_NS) - BRIDGE_SETUP_NS))
+    rows.append(("bridge", "hold at the bridge", "", edge[0] + OUTPUT_NS[0] + BRIDGE_FLIGHT_NS - BRIDGE_HOLD_NS))
+    rows.append(("bridge", "turnaround, FPGA release to bridge drive", "",
+                 BRIDGE_PERIOD_NS + OUTPUT_NS[0] - TRISTATE_NS[1] - skew_bridge))
+    rows.append(("bridge", "turnaround, bridge release to FPGA drive", "",
+                 BRIDGE_PERIOD_NS + edge[0] + TRISTATE_NS[0] - (BRIDGE_DISABLE_NS + BRIDGE_FLIGHT_NS)))
+
+    for name in ("SDRAM a", "SDRAM b"):
+        spread = figures[name]
+        rows.append((name, "sdram_clk skew between the I/O cells", f"{spread:.3f}", None))
+        rows.append((name, "setup at the SDRAM", "", SDRAM_SETUP_NS - spread))
+        rows.append((name, "hold at the SDRAM", "", SDRAM_HOLD_NS - spread))
+        rows.append((name, "read setup, capture at edge 4", "", SDRAM_READ_SETUP_NS - spread))
+        rows.append((name, "read hold, capture at edge 4", "", SDRAM_READ_HOLD_NS - spread))
+
+    for port in range(4):
+        name = f"RGMII {port} transmit"
+        spread = figures[name]
+        rows.append((name, "tx_clk skew between the port's I/O cells", f"{spread:.3f}", None))
+        rows.append((name, "skew margin at the PHY", "",
+                     TX_SKEW_LIMIT_NS - TX_CELL_SKEW_NS - TX_BOARD_SKEW_NS - spread))
+
+    for port in range(4):
+        name = f"RGMII {port} receive"
+        early, late = figures[name]
+        rows.append((name, "RXC route to its DCC, database", f"{early:.3f} to {late:.3f}", None))
+        rows.append((name, "setup margin", "", RX_SETUP_NS + early))
+        rows.append((name, "hold margin", "", RX_HOLD_NS - late))
+    return rows
+
+
+def budget_table(rows):
+    lines = [f"  {'budget':18s} {'item':44s} {'figure ns':>16s} {'margin ns':>9s}"]
+    for interface, item, figure, margin in rows:
+        margin_text = f"{margin:9.3f}" if margin is not None else ""
+        lines.append(f"  {interface:18s} {item:44s} {figure:>16s} {margin_text}".rstrip())
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="nextpnr --write JSON")
     parser.add_argument("--log", required=True, help="nextpnr log")
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("--database", help="Trellis database folder")
-    parser.add_argument("--io", action="store_true", help="also print the clock figures of the I/O budgets")
+    parser.add_argument("--io", action="store_true", help="also judge the interface budgets on this routing")
     arguments = parser.parse_args()
 
     try:
@@ -701,15 +889,23 @@ def main():
         design = Design(arguments.routed)
         paths, unrelated, unrouted = analyse(design, device, report)
         extra = io_figures(design, device) if arguments.io else ""
+        margins = budgets(interface_figures(design, device)) if arguments.io else []
     except (OSError, ValueError, LogError, CheckError) as error:
         print(f"  unreadable: {error}")
         print("  result: FAIL")
         return 1
 
     failures = judge(log, paths, unrouted, promoted, global_routes)
+    failures += [f"budget {interface}, {item}: margin {margin:.3f} ns" for interface, item, _, margin in margins
+                 if margin is not None and margin < 0]
     print(table(paths, log, unrelated, unrouted, device))
     if extra:
         print(extra)
+    if margins:
+        print(budget_table(margins))
+        negative = [row for row in margins if row[3] is not None and row[3] < 0]
+        print(f"  budgets: {'FAIL' if negative else 'pass'}, smallest margin "
+              f"{min(row[3] for row in margins if row[3] is not None):.3f} ns")
     for failure in failures:
         print(f"  fail: {failure}")
     print(f"  result: {'FAIL' if failures else 'pass'}")

@@ -7,8 +7,9 @@
 # PNR_ROUTER or router1. Every seed runs side by side, each on one core. A
 # seed passes when routing ends, every clock is on the global network and
 # meets setup, the tool flags no hold violation, hold holds with the clock
-# tree's skew and the crossing check passes. The run fails unless the
-# committed seed and at least one other seed pass.
+# tree's skew, the crossing check passes and every interface budget of the
+# clock plan keeps its margin on the seed's own routing. The run fails unless
+# the committed seed and at least one other seed pass.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -76,13 +77,16 @@ for seed in $seeds; do
   scripts/pnr_report.py "$dir/pnr.log" --status "$status" "${report[@]}" > "$dir/figures.txt" || seed_ok=0
   cat "$dir/figures.txt"
 
-  # hold with the clock tree's skew, from the routed design
+  # hold with the clock tree's skew and the interface budgets, from the routed design
   scripts/check_hold_skew.py "$dir/routed.json" --log "$dir/pnr.log" --report "$dir/report.json" --io \
     > "$dir/hold_skew.txt" 2>&1 || seed_ok=0
-  sed -n -e 's/^  fail: /  hold skew fault: /p' -e 's/^  result: /  hold skew: /p' "$dir/hold_skew.txt"
+  sed -n -e 's/^  fail: budget /  budget fault: /p' -e 's/^  fail: /  hold skew fault: /p' \
+    -e 's/^  bridge  *c, bridge_clk at the I\/O cells after ft_clk  */  bridge clock offset c: /p' \
+    -e 's/^  budgets: /  I\/O budgets: /p' -e 's/^  result: /  hold skew and budgets: /p' "$dir/hold_skew.txt"
 
   # every crossing listed in the clock plan, synchronized and bounded
-  scripts/check_cdc.py "$dir/pnr.log" --netlist "$json" > "$dir/crossings.txt" 2>&1 || seed_ok=0
+  scripts/check_cdc.py "$dir/pnr.log" --report "$dir/report.json" --netlist "$json" \
+    > "$dir/crossings.txt" 2>&1 || seed_ok=0
   sed -n -e 's/^  fail: /  crossing fault: /p' -e 's/^  result: /  crossings: /p' "$dir/crossings.txt"
   if [ $seed_ok -eq 1 ]; then
     if [ "$seed" = "$committed_seed" ]; then pass_committed=1; else pass_other=1; fi

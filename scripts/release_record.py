@@ -67,6 +67,12 @@ def read_pnr(text, committed):
         match = re.match(r"\s+crossings: (\w+)", line)
         if match:
             seeds[seed]["crossings"] = match.group(1)
+        match = re.match(r"\s+I/O budgets: (\w+), smallest margin (-?[\d.]+) ns", line)
+        if match:
+            seeds[seed]["budgets"] = f"{match.group(1)}, smallest margin {match.group(2)} ns"
+        match = re.match(r"\s+(bridge clock offset c: .*|budget fault: .*)", line)
+        if match:
+            seeds[seed]["lines"].append(match.group(1))
     keys = re.search(r"pnr: synth (\w+), pnr (\w+)", text)
     others = [s for s in seeds if s != committed and seeds[s]["result"] == "pass"]
     met = seeds.get(committed, {}).get("result") == "pass" and len(others) >= 2
@@ -224,7 +230,8 @@ def main():
         out.append("")
     for seed, data in seeds.items():
         out.append(f"Seed {seed}: nextpnr exit {data['exit']}, result {data['result']}, "
-                   f"crossings {data.get('crossings', 'not reported')}.")
+                   f"crossings {data.get('crossings', 'not reported')}, "
+                   f"I/O budgets {data.get('budgets', 'not reported')}.")
         out.append("")
         out.append("```")
         out.extend(data["lines"])

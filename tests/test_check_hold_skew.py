@@ -1,5 +1,5 @@
 # ============================================================================
-# test_check_hold_skew.py : hold skew check against saved and altered runs
+# test_check_hold_skew.py : hold skew and budget checks on altered runs
 # ============================================================================
 
 import json
@@ -77,11 +77,67 @@ def test_allowances_are_printed_as_assumed(tmp_path):
     assert "interconnect.json" in out and "globals.json" in out
 
 
-def test_io_figures_are_printed(tmp_path):
+# The test design has none of the card's interfaces, so the budgets cannot
+# be judged on it and the check fails.
+def test_io_without_interfaces_fails(tmp_path):
     status, out = check(copy_case(tmp_path, "clean"), ["--io"])
-    assert status == 0, out
-    assert "u_pll: reference" in out and "feedback" in out
-    assert "late_clk: 2 I/O cells, largest skew" in out
+    assert status == 1, out
+    assert "I/O cell ddr_in$tr_io$IOL is in 0 interface groups" in out
+
+
+# interface budgets on the figures of the committed seed of the release netlist
+SEED_FIGURES = {
+    "c": (0.403, 1.521), "feedback": (0.299, 0.518), "bridge": 0.420,
+    "SDRAM a": 0.420, "SDRAM b": 0.420,
+    "RGMII 0 transmit": 0.140, "RGMII 1 transmit": 0.370, "RGMII 2 transmit": 0.370, "RGMII 3 transmit": 0.370,
+    "RGMII 0 receive": (0.0, 0.0), "RGMII 1 receive": (0.0, 0.0), "RGMII 2 receive": (0.487, 0.634),
+    "RGMII 3 receive": (0.0, 0.0),
+}
+
+
+@pytest.fixture
+def hold_skew():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import check_hold_skew
+    return check_hold_skew
+
+
+def margins(module, **changes):
+    return {(interface, item): margin for interface, item, _, margin in module.budgets(dict(SEED_FIGURES, **changes))
+            if margin is not None}
+
+
+def test_budgets_match_the_plan(hold_skew):
+    found = margins(hold_skew)
+    assert min(found.values()) >= 0
+    assert round(found[("bridge", "FPGA input hold")], 3) == 0.142
+    assert round(found[("bridge", "FPGA input setup")], 3) == 2.116
+    assert round(found[("SDRAM a", "read setup, capture at edge 4")], 3) == 0.207
+    assert round(found[("RGMII 2 receive", "hold margin")], 3) == 0.566
+    assert round(found[("RGMII 1 transmit", "skew margin at the PHY")], 3) == 0.046
+
+
+def test_late_bridge_clock_fails_input_hold(hold_skew):
+    found = margins(hold_skew, c=(0.403, 1.700))
+    assert round(found[("bridge", "FPGA input hold")], 3) == -0.037
+
+
+def test_wide_transmit_skew_fails(hold_skew):
+    found = margins(hold_skew, **{"RGMII 1 transmit": 0.450})
+    assert round(found[("RGMII 1 transmit", "skew margin at the PHY")], 3) == -0.034
+
+
+def test_negative_margin_fails_the_seed(tmp_path, hold_skew, monkeypatch, capsys):
+    files = copy_case(tmp_path, "clean")
+    monkeypatch.setattr(hold_skew, "interface_figures",
+                        lambda design, device: dict(SEED_FIGURES, c=(0.403, 1.700)))
+    monkeypatch.setattr(sys, "argv", ["check_hold_skew.py", str(files["routed.json"]), "--log", str(files["log"]),
+                                      "--report", str(files["report.json"]), "--io"])
+    status = hold_skew.main()
+    out = capsys.readouterr().out
+    assert status == 1, out
+    assert "fail: budget bridge, FPGA input hold: margin -0.037 ns" in out
+    assert "budgets: FAIL, smallest margin -0.037 ns" in out
 
 
 # altered inputs

@@ -12,6 +12,8 @@ SCRIPT = ROOT / "scripts" / "release_record.py"
 PNR = """seed 1: nextpnr exit 0
   bridge_clk     100.00   108.93   pass  0 flagged
   result: pass
+  bridge clock offset c: 0.403 to 1.521
+  I/O budgets: pass, smallest margin 0.142 ns
   crossings: pass
   verdict: pass
 seed 2: nextpnr exit 0
@@ -105,6 +107,25 @@ def test_crossing_fault_fails_the_seed(tmp_path):
     code, text = run(make(tmp_path, logs), tmp_path)
     assert code == 1
     assert "- pnr" in text
+
+
+def test_budget_figures_are_recorded(tmp_path):
+    code, text = run(make(tmp_path, LOGS), tmp_path)
+    assert code == 0, text
+    assert "I/O budgets pass, smallest margin 0.142 ns" in text
+    assert "bridge clock offset c: 0.403 to 1.521" in text
+
+
+def test_budget_fault_fails_the_seed(tmp_path):
+    logs = dict(LOGS, pnr=PNR.replace(
+        "  I/O budgets: pass, smallest margin 0.142 ns\n  crossings: pass\n  verdict: pass",
+        "  I/O budgets: FAIL, smallest margin -0.204 ns\n"
+        "  budget fault: RGMII 1 transmit, skew margin at the PHY: margin -0.204 ns\n"
+        "  crossings: pass\n  verdict: FAIL"))
+    code, text = run(make(tmp_path, logs), tmp_path)
+    assert code == 1
+    assert "- pnr" in text
+    assert "budget fault: RGMII 1 transmit" in text
 
 
 def test_seed_without_verdict_fails(tmp_path):
