@@ -10,6 +10,7 @@ from . import abort_check, loss_checks
 from . import pool_check, records_check
 from . import stream_check
 from . import counter_check
+from . import board
 
 
 def read_records(path):
@@ -178,6 +179,7 @@ def check(folder, out=sys.stdout):
     loss_checks.check(folder, fail, out)
     stream_check.check(folder, fail, out)
     counter_check.check(folder, fail, out)
+    board.check(folder, fail, out)
 
     for message in errors:
         print("FAIL " + message, file=out)

@@ -20,6 +20,18 @@ STRIPE_WORDS = STRIPE // 4
 RECORD_TYPES = (REC_COMPLETION, REC_EVENT, REC_READ_DATA, REC_DRAIN, REC_CMD_ACK, REC_FILLER)
 
 
+def drain_records(pa, length):
+    """(PA, words) of the drain records of a drain, one per stripe it touches"""
+    first = pa & ~3
+    end = (pa + length + 3) & ~3
+    records = []
+    while first < end:
+        last = min(end, (first & ~(STRIPE - 1)) + STRIPE)
+        records.append((first, (last - first) // 4))
+        first = last
+    return records
+
+
 # script operations that wait for an answer from the card
 WAITS = (0x03, 0x04, 0x07, 0x19)
 
@@ -73,17 +85,18 @@ class HostStream:
         return [self._word(stripe + 4 * k) for k in range(STRIPE_WORDS)]
 
     def drain(self, pa, length, ring=False):
-        """a drain of whole stripes, compared with the model unless it reads the ring
+        """a drain of [pa, pa + length), compared with the model unless it reads the ring
 
         Every write to the drained bytes must have completed before the drain
         is sent, and none may follow it.
         """
-        assert pa % STRIPE == 0 and length % STRIPE == 0 and length > 0
+        assert pa % 8 == 0 and length > 0 and pa + length <= POOL_PAGES * PAGE
         index = len(host_commands(self.case.script))
         self.case.host([(HC_DRAIN << 24) | (pa >> 3), length])
         self.drains.append([index, pa, length, ring])
         if not ring:
-            for stripe in range(pa, pa + length, STRIPE):
+            for first, _ in drain_records(pa, length):
+                stripe = first & ~(STRIPE - 1)
                 self.words[stripe] = self._stripe(stripe)
 
     def read_bursts(self, on, off):

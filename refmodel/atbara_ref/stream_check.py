@@ -7,7 +7,7 @@ import os
 from .formats import *
 from .case_checks import host_commands
 from .aborts import CORE, BRIDGE
-from .host_stream import STRIPE, STRIPE_WORDS, RECORD_TYPES
+from .host_stream import STRIPE, STRIPE_WORDS, RECORD_TYPES, drain_records
 
 EV_CORE_RESET = 0x05
 SHOWN = 8
@@ -40,6 +40,9 @@ def plant(setup):
         for reset in setup["resets"]:
             if reset[0] == BRIDGE and reset[2] is not None:
                 reset[2] += 1
+    elif name == "stream_partial":
+        for drain in setup["drains"]:
+            drain[2] += 4
 
 
 def check(folder, fail, out):
@@ -81,8 +84,9 @@ def check(folder, fail, out):
     for t0, _, w0, w1, words in records:
         if w0 >> 28 not in RECORD_TYPES:
             bad(f"record at {t0:.1f} ns begins with {w0:08x}, no record type")
-        elif w0 >> 28 == REC_DRAIN and not (1 <= (w0 >> 16) & 0xFF <= 64 and w1 % STRIPE == 0):
-            bad(f"drain record at {t0:.1f} ns with head {w0:08x} {w1:08x}")
+        elif w0 >> 28 == REC_DRAIN and not (1 <= (w0 >> 16) & 0xFF <= STRIPE_WORDS - (w1 % STRIPE) // 4
+                                             and w1 % 4 == 0):
+            bad(f"drain record at {t0:.1f} ns with head {w0:08x} {w1:08x} is not within one stripe")
 
     # resets of the script against those seen
     resets = setup["resets"]
@@ -218,12 +222,13 @@ def check(folder, fail, out):
     bridge_number = [sum(1 for r in resets[:k] if r[0] == BRIDGE) for k in range(len(resets))]
 
     def stripes(drain):
-        return [(pa, STRIPE_WORDS) for pa in range(drain[1], drain[1] + drain[2], STRIPE)]
+        return drain_records(drain[1], drain[2])
 
     bounds = [0] + [r[1] for r in resets] + [len(commands) + 1]
     limits = [float("-inf")] + times + [float("inf")]
     carried = []
     carried_open = []
+    segment_drains = []
     for s in range(len(resets) + 1):
         mine = [d for d in drains if bounds[s] <= d[0] < bounds[s + 1]]
         if s > 0 and resets[s - 1][0] == BRIDGE:
@@ -239,6 +244,7 @@ def check(folder, fail, out):
                     f"{[hex(d[1]) for d in again]}, the unanswered ones are {[hex(d[1]) for d in carried_open]}")
             mine = again + mine
         mine.sort(key=lambda d: d[0])
+        segment_drains.append(mine)
         expected = [x for d in mine for x in stripes(d)]
         observed = [(r[3], (r[2] >> 16) & 0xFF) for r in records
                     if r[2] >> 28 == REC_DRAIN and limits[s] <= r[0] < limits[s + 1]]
@@ -263,11 +269,41 @@ def check(folder, fail, out):
         if s < len(resets) and s in setup["drain_cut"] and not carried_open:
             bad(f"reset {s} left no drain unanswered, so no drain was in flight")
 
+    # ------------------------------------------------------------------------
+    # barriers behind drains
+    # ------------------------------------------------------------------------
+    # An acknowledgement names its barrier by tag. One cut by a bridge reset
+    # is answered in a later segment, and one sent before a core reset is
+    # never answered.
+    barriers = [(k, c[0] & 0xFFFF) for k, c in enumerate(commands) if c[0] >> 24 == HC_BARRIER]
+    answered = set()
+    acknowledged = 0
+    for t0, _, w0, w1, _ in records:
+        if w0 >> 28 != REC_CMD_ACK or (w0 >> 16) & 0xFF != HC_BARRIER:
+            continue
+        s = sum(1 for t in times if t < t0)
+        if s > 0 and resets[s - 1][0] == CORE:
+            answered |= {k for k, _ in barriers if k < bounds[s]}
+        index = next((k for k, tag in barriers if tag == w1 & 0xFFFF and k < bounds[s + 1] and k not in answered),
+                     None)
+        if index is None:
+            bad(f"barrier acknowledgement with tag {w1 & 0xFFFF:#06x} at {t0:.1f} ns answers no barrier")
+            continue
+        answered.add(index)
+        acknowledged += 1
+        owed = sum(len(stripes(d)) for d in segment_drains[s] if d[0] < index)
+        ahead = sum(1 for r in records if r[2] >> 28 == REC_DRAIN and limits[s] <= r[0] < t0)
+        if ahead < owed:
+            bad(f"barrier {w1 & 0xFFFF:#06x} acknowledged at {t0:.1f} ns after {ahead} of the "
+                f"{owed} drain records of the drains ahead of it")
+    print(f"figure barrier acknowledgements checked against earlier drains {acknowledged}", file=out)
+
     # drained words against the model
     words = {int(k): v for k, v in setup["words"].items()}
     ring = [(d[1], d[1] + d[2]) for d in drains if d[3]]
     compared = 0
     wrong = 0
+    differing = {}                   # stripe -> {word offset: value drained}
     for pa_text, value_text in drain_lines:
         pa, value = int(pa_text, 16), int(value_text, 16)
         stripe = pa & ~(STRIPE - 1)
@@ -276,12 +312,19 @@ def check(folder, fail, out):
             want = words[stripe][(pa % STRIPE) // 4]
             if value != want:
                 wrong += 1
+                differing.setdefault(stripe, {})[(pa % STRIPE) // 4] = value
                 if wrong <= 4:
                     bad(f"drained word {pa:#09x} is {value:08x}, the model holds {want:08x}")
         elif not any(a <= pa < b for a, b in ring):
             bad(f"drained word {pa:#09x} lies in no drain of the case")
     if wrong > 4:
         bad(f"{wrong} drained words differ from the model")
+
+    # a wrong stripe that holds the words of another drained stripe
+    for stripe, got in list(differing.items())[:4]:
+        other = next((o for o, v in words.items() if o != stripe and all(v[k] == x for k, x in got.items())), None)
+        if other is not None:
+            bad(f"the drain record of stripe {stripe:#09x} holds the words of stripe {other:#09x}")
     print(f"figure drained words compared {compared}", file=out)
 
     # ------------------------------------------------------------------------

@@ -47,10 +47,98 @@
   // ==========================================================================
   // SDRAM models restart their initialization check
   // ==========================================================================
+  // A command issued before the channel's registered reset copy rose still
+  // reaches the pins, through the pin and I/O registers, up to three edges on.
   always @(posedge dut.sdram_rst) begin
     if (board_reset_n === 1'b1) begin
+      repeat (3) @(posedge dut.sdram_clk);
       u_sdram0.controller_reset();
       u_sdram1.controller_reset();
+    end
+  end
+
+  // ==========================================================================
+  // Answers around a transmit reset
+  // ==========================================================================
+  // Every answer names the PSN the port expects next: an ACK of n names
+  // n + 1, a NAK or an RNR its own PSN. From a tx_clk assertion until the
+  // port's sender restarts, the port is lost or the core is reset, no answer
+  // may name a PSN behind one named before, because answers requested in the
+  // hold are discarded and the first after the release is the current one.
+  // A port that had answered before the hold must answer within 10 us of the
+  // release, the longest an ACK can be held back.
+  bit          answer_watch [4];
+  bit          answer_known [4];
+  logic [23:0] answer_next  [4];
+  int          answer_count [4];
+  int          answer_faults = 0;
+
+  initial for (int p = 0; p < 4; p++) begin
+    answer_watch[p] = 1'b0;
+    answer_known[p] = 1'b0;
+    answer_count[p] = 0;
+  end
+
+  task automatic take_answer(input int port, input logic [7:0] opcode, input logic [23:0] psn);
+    logic [23:0] named;
+    named = (opcode == 8'h11) ? psn + 24'd1 : psn;
+    answer_count[port]++;
+    if (answer_watch[port]) begin
+      control_log(opcode == 8'h11 ? "answer_ack" : opcode == 8'h12 ? "answer_nak" : "answer_rnr", port, psn);
+      if (answer_known[port] && $signed(named - answer_next[port]) < 0) begin
+        answer_faults++;
+        reset_violation($sformatf("port %0d %s of PSN %06x after an answer naming %06x", port,
+                                  opcode == 8'h11 ? "ACK" : opcode == 8'h12 ? "NAK" : "RNR", psn,
+                                  answer_next[port]));
+      end
+    end
+    if (!answer_known[port] || $signed(named - answer_next[port]) > 0) answer_next[port] = named;
+    answer_known[port] = 1'b1;
+  endtask
+
+  task automatic answer_forget(input int port);
+    answer_watch[port] = 1'b0;
+    answer_known[port] = 1'b0;
+  endtask
+
+  `define TB_ANSWER_WATCH(port, phy) \
+    always @(phy.acks_seen or phy.naks_seen or phy.rnrs_seen) begin \
+      int at; \
+      at = 0; \
+      while (at < 16 && phy.rx_frame[at] == 8'h55) at++; \
+      at++; \
+      take_answer(port, phy.rx_frame[at + 42], {phy.rx_frame[at + 47], phy.rx_frame[at + 48], \
+                                                phy.rx_frame[at + 49]}); \
+    end \
+    always @(phy.restarts) answer_forget(port); \
+    always @(posedge dut.g_port[port].u_rx.rx_reset) answer_forget(port);
+
+  `TB_ANSWER_WATCH(0, u_phy0)
+  `TB_ANSWER_WATCH(1, u_phy1)
+  `TB_ANSWER_WATCH(2, u_phy2)
+  `TB_ANSWER_WATCH(3, u_phy3)
+
+  always @(posedge dut.core_rst) for (int p = 0; p < 4; p++) answer_forget(p);
+
+  always @(posedge dut.tx_rst) begin
+    if (board_reset_n === 1'b1) for (int p = 0; p < 4; p++) answer_watch[p] = 1'b1;
+  end
+
+  always @(negedge dut.tx_rst) begin
+    bit awaited [4];
+    int counted [4];
+    if (board_reset_n === 1'b1) begin
+      for (int p = 0; p < 4; p++) begin
+        awaited[p] = answer_watch[p] && answer_known[p];
+        counted[p] = answer_count[p];
+      end
+      #10000;
+      for (int p = 0; p < 4; p++) begin
+        if (awaited[p] && answer_watch[p] && answer_count[p] == counted[p]) begin
+          answer_faults++;
+          reset_violation($sformatf("port %0d sent no answer within 10 us of the tx_clk release", p));
+        end
+      end
     end
   end
 
@@ -337,6 +425,81 @@
   end
 
   // ==========================================================================
+  // Board reset
+  // ==========================================================================
+  // The parts stay powered through a board reset, so the SDRAM models need a
+  // new initialization but no power-up wait. The host opens the card again
+  // at the next marker run, as at power-up, and drops the record it was
+  // receiving.
+  int board_resets = 0;
+
+  task automatic board_reset(input bit level);
+    if (!level) begin
+      // asserted away from the edge on which the host takes a word
+      @(negedge ft_clk);
+      board_resets++;
+      control_log("phy_reset_n_before", 0, phy_reset_n);
+      u_sdram0.controller_reset();
+      u_sdram1.controller_reset();
+      u_host.marker_runs  = 0;
+      u_host.opened       = 1'b0;
+      u_host.recovering   = 1'b0;
+      u_host.record_len   = 0;
+      u_host.holding      = 1'b0;
+      u_host.marker_count = 0;
+      u_host.absorbed     = 0;
+      core_checks = 1'b0;
+      pin_run_end();
+      pin_left = 0;
+      if (f_pins != 0) $fwrite(f_pins, "board %0.1f 0\n", $realtime);
+    end else begin
+      if (f_pins != 0) $fwrite(f_pins, "board %0.1f 1\n", $realtime);
+      // core-reset checks armed again as after power-up
+      fork
+        begin
+          wait (domain_resets[7:4] === 4'b0000);
+          core_checks = 1'b1;
+          control_log("core_checks", 0, 1);
+        end
+        begin
+          #1000;
+          control_log("phy_reset_n_after_release_ns", 1000, phy_reset_n);
+        end
+      join_none
+    end
+    board_reset_n = level;
+    control_log("board_reset_n", 0, level);
+  endtask
+
+  // PHY_RESET_N is sampled every 100 ns while BOARD_RESET_N is low, from
+  // 100 ns after the assertion, and logged just ahead of it, at a few fixed
+  // points and 1 us after the release.
+  realtime board_fall = 0.0;
+
+  always @(negedge board_reset_n) begin
+    if ($realtime > 1000.0) begin
+      board_fall = $realtime;
+      #100;
+      while (board_reset_n === 1'b0) begin
+        if (phy_reset_n !== 4'h0)
+          reset_violation($sformatf("PHY_RESET_N %h with BOARD_RESET_N low for %0.1f ns", phy_reset_n,
+                                    $realtime - board_fall));
+        #100;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_board_points
+    localparam real AT_NS = k == 0 ? 100.0 : k == 1 ? 1000.0 : k == 2 ? 3000.0 : k == 3 ? 10000.0 : 20000.0;
+    always @(negedge board_reset_n) begin
+      if ($realtime > 1000.0) begin
+        #(AT_NS);
+        if (board_reset_n === 1'b0) control_log("phy_reset_n_at_ns", int'(AT_NS), phy_reset_n);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Script operations 0x10 to 0x1F
   // ==========================================================================
   //   0x10 RXC port, w1 0 stop or 1 run
@@ -344,7 +507,7 @@
   //   0x12 INBAND port, w1 in-band status byte (0xDD up at 1000 Mb/s)
   //   0x13 PHY_INT port, w1 1 asserted
   //   0x14 DROP_ACKS port, w1 ACK frames lost
-  //   0x15 REF clock (0 PLL UL, 1 PLL UR, 2 PLL LL, 3 bridge CLK), w1 0 stop or 1 run
+  //   0x15 REF clock (0 PLL UL, 1 PLL UR, 2 PLL LL, 3 bridge CLK, 4 BOARD_RESET_N), w1 0 stop or 1 run
   //   0x16 WAIT_RESET domain, w1 level awaited
   //   0x17 RESTART port, the sender restarts its stream with SYNC
   //   0x18 TIMEOUT port, w1 sender retransmit time in ns
@@ -392,8 +555,9 @@
         pc += 2;
       end
       8'h15: begin
-        if (unit < 3) ref_run[unit] = value[0];
-        else          u_host.clock_run = value[0];
+        if (unit < 3)       ref_run[unit] = value[0];
+        else if (unit == 3) u_host.clock_run = value[0];
+        else                board_reset(value[0]);
         control_log("ref_clock", unit, value);
         pc += 2;
       end
@@ -492,6 +656,12 @@
                 u_phy2.cut_tx_frames + u_phy3.cut_tx_frames);
     control_log("acks_dropped", 0, u_phy0.acks_dropped + u_phy1.acks_dropped +
                 u_phy2.acks_dropped + u_phy3.acks_dropped);
+    f = $fopen({folder, "/sdram_init.txt"}, "w");
+    foreach (u_sdram0.init_counts[i]) $fwrite(f, "0 %0.1f %0d\n", u_sdram0.init_times[i], u_sdram0.init_counts[i]);
+    foreach (u_sdram1.init_counts[i]) $fwrite(f, "1 %0.1f %0d\n", u_sdram1.init_times[i], u_sdram1.init_counts[i]);
+    $fclose(f);
+    control_log("answer_faults", 0, answer_faults);
+    control_log("board_resets", 0, board_resets);
     control_log("reset_violations", 0, reset_violations);
     if (f_controls != 0) $fclose(f_controls);
     if (f_pins != 0) $fclose(f_pins);

@@ -193,8 +193,8 @@ module tb_ft_host #(
       8'h01: if (w0[15:0] == R_DESC_COMMIT || w0[15:0] == R_INVALIDATE) log_kind[k % LOG] = K_ACKED;
       8'h04: begin
         log_kind[k % LOG]    = K_DRAIN;
-        log_pa_next[k % LOG] = {w0[23:0], 3'b000} & ~27'hFF;
-        log_left[k % LOG]    = (int'(w1) + 255) / 256;
+        log_pa_next[k % LOG] = {w0[23:0], 3'b000};
+        log_left[k % LOG]    = int'(({w0[23:0], 3'b000} + 27'(w1) - 27'd1) >> 8) - int'(w0[23:5]) + 1;
       end
       default: ;
     endcase
@@ -263,14 +263,15 @@ module tb_ft_host #(
       oldest_open++;
   endtask
 
-  // Drains run one at a time in order. A record that does not continue the
-  // oldest open drain ends it, and the drain then waits to be sent again.
+  // Drains run one at a time in order, with one record per stripe. A record
+  // that does not continue the oldest open drain ends it, and the drain then
+  // waits to be sent again.
   task automatic drain_answer(input logic [26:0] pa);
     for (int k = oldest_open; k < ordinals; k++) begin
       if (log_kind[k % LOG] == K_DRAIN && !log_answered[k % LOG] && !log_resent[k % LOG]
           && log_left[k % LOG] > 0) begin
         if (log_pa_next[k % LOG] == pa) begin
-          log_pa_next[k % LOG] = pa + 27'd256;
+          log_pa_next[k % LOG] = {pa[26:8] + 19'd1, 8'h00};
           log_left[k % LOG]--;
           if (log_left[k % LOG] == 0) log_answered[k % LOG] = 1'b1;
           break;

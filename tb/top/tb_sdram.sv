@@ -18,7 +18,8 @@ module tb_sdram #(
   parameter real T_AC    = 5.4,
   parameter real T_OH    = 2.7,
   parameter real T_INIT  = 100000.0,
-  parameter real T_REFI  = 7812.5
+  parameter real T_REFI  = 7812.5,
+  parameter int  INIT_REFRESHES = 8
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -115,6 +116,10 @@ module tb_sdram #(
   bit          mode_set = 1'b0;
   logic [12:0] mode = '0;
   realtime     t_init_done;
+
+  // AUTO REFRESH commands between PRECHARGE ALL and LOAD MODE, by initialization
+  int          init_counts [$];
+  realtime     init_times  [$];
 
   bit          open   [4];
   logic [12:0] row_of [4];
@@ -291,7 +296,14 @@ module tb_sdram #(
         end
         3'b000: begin                                        // LOAD MODE
           for (int b = 0; b < 4; b++) if (open[b]) violation("LOAD MODE with a bank open");
-          if (!precharged_all || init_refreshes < 2) violation("LOAD MODE before precharge and two refreshes");
+          if (!init_done) begin
+            init_counts.push_back(init_refreshes);
+            init_times.push_back(now);
+          end
+          if (!precharged_all) violation("LOAD MODE before PRECHARGE ALL");
+          if (init_refreshes < INIT_REFRESHES)
+            violation($sformatf("LOAD MODE after %0d AUTO REFRESH commands, %0d required", init_refreshes,
+                                INIT_REFRESHES));
           if (now < T_INIT) violation("initialization wait too short");
           mode     = a;
           mode_set = 1'b1;
