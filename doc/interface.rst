@@ -486,10 +486,12 @@ last core reset, and the holding registers then read zero.
 ================
 
 Each channel drives two 256 Mb x16 parts as one 32-bit device at 133.33 MHz.
-After BOARD_RESET_N the controller holds CKE high with NOP commands for
-100 µs, then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE
+After configuration the controller holds CKE high with NOP commands for
+200 µs, then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE
 REGISTER with 0x0030 (burst length 1, sequential, CAS latency 3, write
-bursts as programmed). It issues one AUTO REFRESH every 7.8125 µs after a PRECHARGE ALL.
+bursts as programmed). After a board or SDRAM reset the parts have been
+initialized before, so the NOP wait is left out and PRECHARGE ALL follows
+the reset after about 11 cycles. It issues one AUTO REFRESH every 7.8125 µs after a PRECHARGE ALL.
 Reads and writes use single-bank PRECHARGE without auto precharge. DQM masks
 the bytes of a partial write and is low for reads. The SDRAM timing figures
 assumed are listed in the specification, section 8.2.
@@ -894,11 +896,17 @@ leaves reset (specification, section 7.4), and a drain sent meanwhile waits.
 ------------------------
 
 Each channel initialises its parts without a host command. It holds CKE
-high with NOP commands for 100 µs, then issues PRECHARGE ALL, eight AUTO
-REFRESH commands and LOAD MODE REGISTER (section 4). With tRP of 3 cycles
-and tRFC of 9 cycles of 7.5 ns (specification, section 8.2), the sequence
-ends about 100.6 µs after the SDRAM domain leaves reset. The same sequence
-runs after every SDRAM reset.
+high with NOP commands for 200 µs (26,667 cycles of 7.5 ns), then issues
+PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER (section
+4). With tRP of 3 cycles, tRFC of 9 cycles and tMRD of 2 cycles
+(specification, section 8.2), the commands from PRECHARGE ALL to the end
+of tMRD take 78 cycles (0.59 µs). After configuration the sequence
+therefore ends about 200.6 µs after the SDRAM domain leaves reset.
+
+The NOP wait is needed only once. After a board reset or an SDRAM reset
+the channel issues PRECHARGE ALL about 11 cycles after leaving reset, and
+the sequence ends about 0.67 µs after it. The wait is left out because a
+bank that the reset left open must be closed within tRAS max.
 
 No register reports the end of initialisation, and the documents do not say
 how a command that needs memory behaves while it runs. A commit is

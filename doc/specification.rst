@@ -676,6 +676,12 @@ error that it meets is neither corrected nor counted but left to the lookup
 of the piece. A demand miss on the page being prefetched waits for that
 prefetch.
 
+A lookup that misses is replayed from the engine's request slot, instead of
+going to the walker, when its cache word was written after the lookup read
+it or when a walk for that word has already read its leaf entry. The
+replay reads the word again, so a page that a walk fills while a lookup of
+it is in the pipeline is walked once.
+
 A walk reads the directory entry and then the leaf entry through the priority
 lane of the channel that holds each entry. A valid leaf is written to the
 cache and returned to the engine. A fault on a demand walk fails the write
@@ -1042,8 +1048,11 @@ reported after it, and the port's ST_ABORTED completions wait for it. Each
 loss therefore has its own EV_PORT_LOST between two EV_PORT_UP events.
 
 The cause bits of EV_PORT_LOST are those of the conditions above that hold
-in the cycle the loss is detected. A stopped clock also clears the frequency
-check one cycle later, so it is reported as bit 0 alone.
+in the cycle the loss is detected. A frequency window that closes out of
+range in a core cycle without an RX clock edge takes effect at the next
+edge, and is dropped if no edge comes before the clock is found stopped. A
+stopped clock clears the frequency check only one cycle after it is found
+stopped, wherever it stops in the window, so it is reported as bit 0 alone.
 
 RP_LOSS_STATE of the port collects each loss when the engine counts it, so a
 host that polls it, or that lost records to a bridge reset, still learns of
@@ -1111,9 +1120,11 @@ reset are sent. A bridge reset clears both sides of all of them. The effect of r
        at a page-table write that finds no room toward its channel, and the
        first page-table write of a hold is taken. The words of a
        drain stripe cut by the reset are dropped in the bridge.
-     - The controller initializes the parts, issues eight refreshes, and
-       replays each queue from its oldest unretired entry, which reads a cut
-       stripe again whole. Repeated responses are discarded.
+     - The controller initializes the parts again without the power-up
+       wait (PRECHARGE ALL, eight refreshes and the mode register, about
+       0.67 µs), and replays each queue from its oldest unretired entry,
+       which reads a cut stripe again whole. Repeated responses are
+       discarded.
    * - bridge_clk
      - The card drives no bus cycle. Commands not yet executed are
        discarded. Records, drain data and answers for the host that are in
@@ -1322,9 +1333,10 @@ ports, which leaves too little of the latency budget for the backlog
 lookup of its candidate. The lookups are made one at a time, and each takes at
 most 14 core cycles. It needs a pipeline cycle without an engine request, and
 one comes within five cycles, because an engine has one lookup outstanding and
-asks again at least ten cycles after its last. While the other ports stream
-sequentially on hits, as in requirement 2, no demand walk waits, and a
-prefetch finishes within 4 x 14 core cycles + 0.94 µs = 1.56 µs of its offer.
+asks again, or has it replayed, at least nine cycles after its last. While
+the other ports stream sequentially on hits, as in requirement 2, no demand
+walk waits, and a prefetch finishes within 4 x 14 core cycles + 0.94 µs =
+1.56 µs of its offer.
 A stream needs at least 11.4 µs to cross a 4 KB page, even at the 360 MB/s
 buffer read rate, so it meets no demand miss while the prefetch finds a valid
 entry.

@@ -39,6 +39,7 @@ module walker
   input  logic                 fill_grant,
   output logic [12:0]          fill_index,
   output logic [71:0]          fill_word,
+  output logic                 fill_coming,
 
   // answers, several ports at once share one status
   output logic [PORTS-1:0]     answer,
@@ -295,6 +296,11 @@ module walker
 
   assign fill_request = state == FINISH && !active_void && !fault && !sweep_start;
   assign fill_index   = active.cidx;
+
+  // A miss that arrives once the leaf entry is read can be too late to join
+  // the walk, so from then on the cache replays a lookup of the filled word.
+  assign fill_coming  = !active_void &&
+                        ((state == LEAF_WAIT && reply_valid) || state == ENCODE || state == FINISH);
 
   // page-table read command
   assign root_bad           = active.root >= 16'(POOL_PAGES);

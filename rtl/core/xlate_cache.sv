@@ -170,6 +170,7 @@ module xlate_cache
   logic [REQUESTERS-1:0]     pick;
   logic [1:0]                pick_port;
   logic [PORTS-1:0]          answer;
+  logic [PORTS-1:0]          replay;
   logic                      probe_valid;
   logic                      probe_grant;
   logic [11:0]               probe_index;
@@ -216,6 +217,7 @@ module xlate_cache
         if (xl_req[p] && xl_gnt[p]) outstanding[p] <= 1'b1;
         else if (answer[p])         outstanding[p] <= 1'b0;
         if (xl_req[p] && xl_gnt[p]) slot_full[p] <= 1'b1;
+        else if (replay[p])         slot_full[p] <= 1'b1;
         else if (pick[p])           slot_full[p] <= 1'b0;
       end
       if (want != '0)
@@ -373,6 +375,7 @@ module xlate_cache
   logic        act_port;
   logic        act_read;
   logic        act_voided;
+  logic        act_late;
   logic        act_miss;
   logic        invalidate;
   logic        scrub;
@@ -380,6 +383,8 @@ module xlate_cache
   logic        fill_grant;
   logic [12:0] fill_index;
   logic [71:0] fill_word;
+  logic        fill_coming;
+  logic        act_rewritten;
   request_t    act_request;
 
   assign act_valid   = stage_valid[ACT];
@@ -387,7 +392,22 @@ module xlate_cache
   assign act_read    = act_valid && !stage_probe[ACT];
   assign act_request = stage_request[ACT];
   assign act_voided  = stage_voided[ACT] || void_hit[ACT];
-  assign act_miss    = act_port && !act_hit && !act_double && !act_voided;
+  assign act_late    = act_port && !act_hit && !act_double && !act_voided && act_rewritten;
+  assign act_miss    = act_port && !act_hit && !act_double && !act_voided && !act_rewritten;
+
+  // A lookup that read its word before a write to it, or that meets the
+  // walker's fill of its word, is replayed from its port slot. Its page may
+  // have just been filled, and walking it again would hold the walker for a
+  // whole walk. The flag is formed a stage ahead, because the miss feeds the
+  // walker's demand registers in the same cycle.
+  always_comb begin
+    replay = '0;
+    if (act_late) replay[stage_port[ACT]] = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    act_rewritten <= stage_written[ACT-1] || write_hit[ACT-1] ||
+                     (fill_coming && fill_index == stage_cidx[ACT-1]);
 
   // Sweep kills ignore the sweep's own region compare on a collided or
   // uncorrectable word and write it invalid anyway, which is always safe.
@@ -451,6 +471,7 @@ module xlate_cache
     .fill_grant      (fill_grant),
     .fill_index      (fill_index),
     .fill_word       (fill_word),
+    .fill_coming     (fill_coming),
     .answer          (walker_answer),
     .answer_status   (walker_status),
     .answer_ppn      (walker_ppn),

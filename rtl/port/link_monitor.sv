@@ -74,14 +74,16 @@ module link_monitor #(
   logic [$clog2(4*EXPECT)-1:0] edges;
   logic                        dead;
   logic                        frequency_ok;
+  logic                        frequency_bad;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      quiet        <= '0;
-      dead         <= 1'b1;
-      window       <= '0;
-      edges        <= '0;
-      frequency_ok <= 1'b0;
+      quiet         <= '0;
+      dead          <= 1'b1;
+      window        <= '0;
+      edges         <= '0;
+      frequency_ok  <= 1'b0;
+      frequency_bad <= 1'b0;
     end else begin
       if (delta != '0) begin
         quiet <= '0;
@@ -92,18 +94,34 @@ module link_monitor #(
         quiet <= quiet + 1'b1;
       end
 
-      // a full window is needed again after a dead clock
+      // A full window is needed again after a dead clock. A window that
+      // closes out of range in a cycle without an edge may have been cut
+      // short by a clock that is stopping, so its verdict waits for the next
+      // edge and is dropped if the clock is found dead first.
       if (dead) begin
-        window       <= '0;
-        edges        <= '0;
-        frequency_ok <= 1'b0;
-      end else if (window == WINDOW[$bits(window)-1:0] - 1'b1) begin
-        window       <= '0;
-        edges        <= '0;
-        frequency_ok <= edges >= LOW[$bits(edges)-1:0] && edges <= HIGH[$bits(edges)-1:0];
+        window        <= '0;
+        edges         <= '0;
+        frequency_ok  <= 1'b0;
+        frequency_bad <= 1'b0;
       end else begin
-        window <= window + 1'b1;
-        if (!edges[$bits(edges)-1]) edges <= edges + $bits(edges)'(delta);
+        if (window == WINDOW[$bits(window)-1:0] - 1'b1) begin
+          window <= '0;
+          edges  <= '0;
+          if (edges >= LOW[$bits(edges)-1:0] && edges <= HIGH[$bits(edges)-1:0])
+            frequency_ok <= 1'b1;
+          else if (delta != '0)
+            frequency_ok <= 1'b0;
+          else
+            frequency_bad <= 1'b1;
+        end else begin
+          window <= window + 1'b1;
+          if (!edges[$bits(edges)-1]) edges <= edges + $bits(edges)'(delta);
+        end
+
+        if (frequency_bad && delta != '0) begin
+          frequency_ok  <= 1'b0;
+          frequency_bad <= 1'b0;
+        end
       end
     end
   end

@@ -111,6 +111,9 @@ module sdram_engine
   // burst length 1, sequential, CAS latency 3, burst write
   localparam logic [12:0] MODE = {6'b0, 3'(CAS), 1'b0, 3'b000};
 
+  // Some SDR parts need eight refreshes before the mode register is loaded.
+  localparam int INIT_REFS = 8;
+
   localparam logic [1:0] SRC_P = 2'd0;
   localparam logic [1:0] SRC_W = 2'd1;
   localparam logic [1:0] SRC_D = 2'd2;
@@ -161,7 +164,7 @@ module sdram_engine
   // ==========================================================================
   state_t        state;
   logic [14:0]   wait_count;
-  logic [1:0]    init_refs;
+  logic [3:0]    init_refs;
   logic [3:0]    open;
   logic [12:0]   open_row [4];
 
@@ -408,7 +411,7 @@ module sdram_engine
     if (rst) begin
       state       <= ST_POWERUP;
       wait_count  <= 15'(POWERUP);
-      init_refs   <= 2'd0;
+      init_refs   <= '0;
       init_done   <= 1'b0;
       open        <= 4'b0;
       t_rp        <= '0;
@@ -470,7 +473,7 @@ module sdram_engine
       if (!(init_done && ref_timer == 0) && state == ST_REF && rp_done && rfc_done) ref_pending <= ref_pending - 1'b1;
 
       case (state)
-        // power-up wait with NOP, then precharge all, two refreshes, mode
+        // power-up wait with NOP, then precharge all, eight refreshes, mode
         ST_POWERUP: begin
           c_cke <= 1'b1;
           c_cmd <= C_NOP;
@@ -484,7 +487,7 @@ module sdram_engine
           c_dqm     <= 4'hF;
           t_rp      <= 3'(T_RP - 1);
           rp_done   <= T_RP <= 1;
-          init_refs <= 2'd2;
+          init_refs <= 4'(INIT_REFS);
           state     <= ST_INIT_REF;
         end
         ST_INIT_REF: begin

@@ -23,7 +23,7 @@ declare -A plants=(
   [secded]="plant_single plant_double"
   [region_table]="plant=data plant=ecc plant=rate plant=scrub plant=count plant=event plant=race"
   [region_counters]="plant=data plant=zero plant=stray plant=latency plant=sweep plant=conserve plant=answer"
-  [xlate_cache]="plant=hit plant=walk plant=fault plant=prefetch plant=rule plant=void plant=epoch plant=sweep plant=scrub plant=double plant=race plant=order plant=count"
+  [xlate_cache]="plant=hit plant=walk plant=fault plant=prefetch plant=rule plant=late plant=void plant=epoch plant=sweep plant=scrub plant=double plant=race plant=order plant=count"
 )
 
 # Each mutant is a sed expression on one file, and the bench must fail on it.
@@ -36,7 +36,8 @@ rtl/core/walker.sv|s/walk_resp\[c\].tag == read_tag/1'b1/
 rtl/core/walker.sv|s/!rst \&\& !reading \&\& /!rst \&\& /
 rtl/core/xlate_cache.sv|s/(act_port \&\& act_hit \&\& !act_voided/(act_port \&\& !act_double \&\& !act_voided/
 rtl/core/xlate_cache.sv|s/(!act_hit \&\& !act_double \&\& !act_voided \&\& !stage_collided\[ACT\])/(1'b1)/
-rtl/core/xlate_cache.sv|s/(sweep_start || slot_epoch\[p\] != sweep_epoch)/sweep_start/"
+rtl/core/xlate_cache.sv|s/(sweep_start || slot_epoch\[p\] != sweep_epoch)/sweep_start/
+rtl/core/xlate_cache.sv|s/(fill_coming \&\& fill_index == stage_cidx\[ACT-1\])/1'b0/"
   [region_counters]="rtl/core/region_counters.sv|s/\(violation[[:space:]]*<=[[:space:]]*req_violation\);/\1 \&\& req_bytes != 32'd0;/
 rtl/core/region_counters.sv|s/sum_q[[:space:]]*<=[[:space:]]*sum\[48:1\];/sum_q <= {row[47:32], sum[32:1]};/
 rtl/core/region_counters.sv|s/\(if (is_read)[[:space:]]*ans_bytes[[:space:]]*<=[[:space:]]*\)row\[47:0\];/\1is_zero ? 48'd0 : row[47:0];/

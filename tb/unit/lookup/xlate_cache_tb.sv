@@ -300,6 +300,8 @@ module xlate_cache_tb;
   localparam int REGION_A = 5;
   localparam int REGION_B = 6;
   localparam int REGION_C = 7;
+  localparam int ROOT_D   = 4;
+  localparam int REGION_D = 8;
 
   initial begin
     logic [1:0]  status;
@@ -310,6 +312,10 @@ module xlate_cache_tb;
     int          cidx;
     logic [71:0] word;
     int          retries;
+    int          answer_delay;
+    int          walk_answer;
+    int          late_answer;
+    int          late_most;
 
     void'($value$plusargs("plant=%s", plant));
     for (int i = 0; i < TABLE_PAGES * 512; i++) memory[i] = '0;
@@ -328,6 +334,7 @@ module xlate_cache_tb;
       map_page(ROOT_B, n, pte(4000 + n));
     end
     for (int n = 0; n < 4; n++) map_page(ROOT_C, n, pte(5000 + n));
+    for (int n = 0; n < 64; n++) map_page(ROOT_D, n, pte(6000 + n));
     map_page(ROOT_C, 8, {1'b1, 46'b0, 1'b1, 16'd77});      // reserved bit set
     map_page(ROOT_C, 9, pte(POOL_PAGES));                   // beyond the pool
     map_page(ROOT_C, 10, pte(5010) & ~(64'd1 << 63));       // not valid
@@ -425,6 +432,35 @@ module xlate_cache_tb;
     check(walks == count_before + 2, $sformatf("joined miss walked again, %0d walks",
                                                walks - count_before));
     latency = 20;
+
+    // ------------------------------------------------------------------------
+    // late_lookup: a second port looks a page up at every cycle offset around
+    // the fill of its walk, and the page is walked once
+    // ------------------------------------------------------------------------
+    start = cycle;
+    expect_translation(0, REGION_D, 1, 63, ROOT_D, 0, "late");
+    answer_delay = cycle - start;
+    late_most = 0;
+    for (int offset = -24; offset <= 4; offset++) begin
+      count_before = walks;
+      fork
+        begin
+          expect_translation(0, REGION_D, 1, offset + 24, ROOT_D, 0, "late");
+          walk_answer = cycle;
+        end
+        begin
+          repeat (answer_delay + offset) @(posedge clk);
+          expect_translation(1, REGION_D, 1, offset + 24, ROOT_D, 0, "late");
+          late_answer = cycle;
+        end
+      join
+      if (late_answer - walk_answer > late_most) late_most = late_answer - walk_answer;
+      settle();
+      check(walks == count_before + 1 + (offset == 0 && spoil("late") ? 1 : 0),
+            $sformatf("lookup %0d cycles from the answer of its walk: %0d walks", offset,
+                      walks - count_before));
+    end
+    $display("late_lookup: second answer at most %0d cycles after the walk's", late_most);
 
     // ------------------------------------------------------------------------
     // four ports colliding on two regions, hits and misses

@@ -24,7 +24,7 @@ declare -A sources=(
 )
 declare -A broken=(
   [tb_port]="sync ack eight fcs ipsum udp rxer dup gap buffer backlog walk sweep region open desc loss start data txfcs"
-  [tb_link_monitor]="ppm stop slow fast link int"
+  [tb_link_monitor]="ppm stop window slow fast link int"
   [tb_phy_mgmt]="reset write int"
 )
 

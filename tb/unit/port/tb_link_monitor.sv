@@ -39,6 +39,7 @@ module tb_link_monitor;
   logic hold_req = 1'b0;
   logic port_up;
   logic lost;
+  logic [3:0] lost_cause;
   logic rx_hold_reset;
 
   link_monitor dut (
@@ -50,6 +51,7 @@ module tb_link_monitor;
     .hold_request  (hold_req),
     .port_up       (port_up),
     .lost          (lost),
+    .lost_cause    (lost_cause),
     .rx_hold_reset (rx_hold_reset)
   );
 
@@ -59,10 +61,12 @@ module tb_link_monitor;
   int  errors = 0;
   int  losses = 0;
   time last_loss;
+  logic [3:0] last_cause;
 
   always @(posedge core_clk) if (lost) begin
     losses++;
-    last_loss = $time;
+    last_loss  = $time;
+    last_cause = lost_cause;
   end
 
   always @(posedge core_clk) begin
@@ -85,7 +89,7 @@ module tb_link_monitor;
   endtask
 
   // fault applied by the caller, loss expected within limit
-  task automatic expect_loss(input string what, input time limit);
+  task automatic expect_loss(input string what, input time limit, input logic [3:0] cause);
     time start;
     int  previous;
     start  = $time;
@@ -97,8 +101,12 @@ module tb_link_monitor;
     end else if (port_up || !rx_hold_reset) begin
       $display("ERROR: %s: loss without hold", what);
       errors++;
+    end else if (last_cause != cause) begin
+      $display("ERROR: %s: cause 0x%h, 0x%h expected", what, last_cause, cause);
+      errors++;
     end else begin
-      $display("ok    %s: lost after %0.3f us", what, real'(last_loss - start) / 1.0e6);
+      $display("ok    %s: lost after %0.3f us, cause 0x%h", what, real'(last_loss - start) / 1.0e6,
+               last_cause);
     end
   endtask
 
@@ -150,30 +158,49 @@ module tb_link_monitor;
     set_rx(125.0, 0.0);
     pause(1_000_000);
     rx_running = (broken == "stop");
-    expect_loss("stopped clock", 1_100_000);
+    expect_loss("stopped clock", 1_100_000, 4'h1);
     pause(3_000_000);
     rx_running = 1'b1;
     expect_up("clock back", 40_000_000);
 
+    // Clock stopped at 32 points of the frequency window and at 8 more in
+    // its last microsecond. A stop between 1 us and 0.32 us before the
+    // window closes leaves too few edges in it before the clock is found
+    // dead.
+    for (int point = 0; point < 40; point++) begin
+      int offset;
+      offset = point < 32 ? point * 45 + 22 : 1350 + (point - 32) * 9;
+      do @(posedge core_clk); while (dut.window != '0);
+      repeat (offset) @(posedge core_clk);
+      if (broken == "window") set_rx(25.0, 0.0);
+      else                    rx_running = 1'b0;
+      expect_loss($sformatf("clock stopped at %0.2f us of the window", offset / 90.0),
+                  broken == "window" ? 32_000_000 : 1_100_000, 4'h1);
+      pause(2_000_000);
+      set_rx(125.0, 0.0);
+      rx_running = 1'b1;
+      expect_up("clock back", 40_000_000);
+    end
+
     // 25 MHz
     set_rx(broken == "slow" ? 125.0 : 25.0, 0.0);
-    expect_loss("25 MHz clock", 32_000_000);
+    expect_loss("25 MHz clock", 32_000_000, 4'h2);
     set_rx(125.0, 0.0);
     expect_up("125 MHz back", 40_000_000);
 
     // +3% and -3%
     set_rx(broken == "fast" ? 125.0 * 1.01 : 125.0 * 1.03, 40.0);
-    expect_loss("+3% clock", 32_000_000);
+    expect_loss("+3% clock", 32_000_000, 4'h2);
     set_rx(125.0, 0.0);
     expect_up("125 MHz back", 40_000_000);
     set_rx(125.0 * 0.97, 40.0);
-    expect_loss("-3% clock", 32_000_000);
+    expect_loss("-3% clock", 32_000_000, 4'h2);
     set_rx(125.0, 0.0);
     expect_up("125 MHz back", 40_000_000);
 
     // in-band link down
     link_ok = (broken == "link");
-    expect_loss("in-band link down", 1_100_000);
+    expect_loss("in-band link down", 1_100_000, 4'h4);
     pause(2_000_000);
     link_ok = 1'b1;
     expect_up("link back", 40_000_000);
@@ -181,7 +208,7 @@ module tb_link_monitor;
     // PHY interrupt, held until the core releases the port
     int_n    = (broken == "int");
     hold_req = 1'b1;
-    expect_loss("INT_N asserted", 1_100_000);
+    expect_loss("INT_N asserted", 1_100_000, 4'h8);
     pause(1_000_000);
     int_n = 1'b1;
     pause(20_000_000);

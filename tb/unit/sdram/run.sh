@@ -93,6 +93,9 @@ if [ "${1:-}" = faults ]; then
   build window -GT_AC=8.0 && run window bad window +test=inject || status=1
   run short_runs  bad main +test=streams +run_words=1 || status=1
   run norewind    bad main +test=reset +inject=norewind || status=1
+  # two refreshes before the mode register, as some parts do not accept
+  planted two_refreshes rtl/sdram/sdram_engine.sv \
+    "s/init_refs <= 4'(INIT_REFS);/init_refs <= 4'd2;/" +test=reset || status=1
   exit $status
 fi
 

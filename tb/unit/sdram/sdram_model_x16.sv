@@ -17,6 +17,7 @@ module sdram_model_x16 #(
   parameter real   T_WR       = 15.0,
   parameter real   T_RFC      = 66.0,
   parameter int    T_MRD_CK   = 2,
+  parameter int    INIT_REFS  = 8,
   parameter real   T_REFI_MAX = 7812.5,
   parameter real   T_POWERUP  = 200000.0,
   parameter real   T_AC       = 5.4,
@@ -71,6 +72,8 @@ module sdram_model_x16 #(
   typedef enum int { POWER, NEED_PRE, NEED_REF, NEED_MRS, READY } phase_t;
   phase_t  phase;
   realtime t_power;
+  realtime t_cke;
+  realtime t_init_pre;
   int      init_refs;
 
   bit      open     [4];
@@ -100,6 +103,8 @@ module sdram_model_x16 #(
     cycles     = 0;
     phase      = POWER;
     t_power    = -1.0;
+    t_cke      = 0.0;
+    t_init_pre = 0.0;
     init_refs  = 0;
     t_act_any  = -1.0e9;
     t_ref      = -1.0e9;
@@ -177,6 +182,7 @@ module sdram_model_x16 #(
       $display("%0t %s: controller restart", $realtime, NAME);
     end
     if (cke && t_power < 0.0) t_power = now;
+    if (cke && !cke_last) t_cke = now;
     cke_last = cke;
 
     if (dq_host_drive && dq_part_drive) fail("data bus driven by both sides");
@@ -254,8 +260,9 @@ module sdram_model_x16 #(
           end
           if (phase == NEED_PRE) begin
             need(a[10], "first command after power-up is not PRECHARGE ALL");
-            phase     = NEED_REF;
-            init_refs = 0;
+            phase      = NEED_REF;
+            init_refs  = 0;
+            t_init_pre = now;
           end
         end
         // AUTO REFRESH
@@ -268,7 +275,7 @@ module sdram_model_x16 #(
           need(phase != NEED_PRE, "REFRESH before PRECHARGE ALL");
           if (phase == NEED_REF) begin
             init_refs++;
-            if (init_refs == 2) phase = NEED_MRS;
+            if (init_refs == INIT_REFS) phase = NEED_MRS;
           end else begin
             refreshes++;
           end
@@ -278,13 +285,16 @@ module sdram_model_x16 #(
         // LOAD MODE REGISTER
         4'b0000: begin
           for (int i = 0; i < 4; i++) need(!open[i], "MODE with a bank open");
-          need(phase == NEED_MRS || phase == READY, "MODE before two refreshes");
+          need(phase == NEED_MRS || phase == READY, $sformatf("MODE after %0d of %0d refreshes", init_refs, INIT_REFS));
           need(now - t_ref >= T_RFC - SLACK, "tRFC before MODE");
           need(a[2:0] == 3'b000, "burst length other than 1");
           need(a[3] == 1'b0, "interleaved burst");
           need(int'(a[6:4]) == CL, "CAS latency differs from the model");
           need(a[8:7] == 2'b00, "reserved operating mode");
           need(ba == 2'b00, "extended mode register");
+          if (phase == NEED_MRS)
+            $display("%0t %s: initialization, PRECHARGE ALL %0.3f us and LOAD MODE %0.3f us after CKE rose, %0d refreshes",
+                     $realtime, NAME, (t_init_pre - t_cke) / 1000.0, (now - t_cke) / 1000.0, init_refs);
           mrs_cycle = cycles;
           t_mrs     = now;
           phase     = READY;
