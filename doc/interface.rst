@@ -1072,8 +1072,9 @@ steps of the following table.
      - An acknowledgement record with opcode 0x05 and the tag.
 
 The card holds four drains at a time, and a fifth waits in the command
-stream (specification, section 6.6). The host answers each event as listed
-in the following table.
+stream (specification, section 6.6). A stripe that a drain covers only in
+part is still read whole, so it takes the time and the drain share of a full
+stripe. The host answers each event as listed in the following table.
 
 ================  ==========================================================================
 event             host action

@@ -823,7 +823,9 @@ effect, and the end of a bridge reset does not depend on the card.
 Commands after a commit or invalidate, other than writes to R_RING_CONSUMER,
 are executed only after its acknowledgement has been posted. A barrier is
 acknowledged after all earlier commands have taken effect and their answers
-have been posted.
+have been posted. For a drain this means that the bridge has taken every
+word of every stripe reserved for it, so the acknowledgement follows the
+drain's last record.
 
 Registers held outside the host unit (the ECC and walk counters, the PHY
 registers and the port counters) are reached over a register bus with two
@@ -841,9 +843,13 @@ reads (two entries), the quiesce answers (one register) and the ECC events
 reach the engines, the walker and the host unit.
 
 A drain is split into stripe reads, each issued with its FIFO space reserved,
-and its data are returned as drain records of at most one stripe each. The
-drain engine holds up to four drain commands, and a fifth waits in the
-command stream.
+and its data are returned as drain records of at most one stripe each. Every
+stripe read covers the whole stripe. The request passed to the bridge with it
+names the first and last word that the drain covers, and the bridge sends
+those words as one record with the PA of the first and discards the rest. A
+drain that starts or ends inside a stripe therefore takes the tokens, the
+FIFO space and the bridge cycles of the whole stripe. The drain engine holds
+up to four drain commands, and a fifth waits in the command stream.
 
 6.7 ECC
 -------
@@ -1150,7 +1156,14 @@ controller needs to learn of them, fewer than the eight slots of a fence list
 or the 32 values of a read sequence, so a repeated tag cannot be the expected
 one. Writes are replayed in their original order, and a repeated write leaves
 the same data. A drain stripe is retired only when all its words are in the
-drain FIFO, and an incomplete stripe is discarded and read again. Refresh
+drain FIFO, and an incomplete stripe is discarded and read again. Drain
+stripes carry no tag, and the bridge pairs each stripe with the next request
+in order, so a stripe must not be read again once the drain FIFO has kept it.
+The core's copy of the retire count trails the controller by several cycles
+and is therefore not used for the drain queue. The controller counts the
+stripes that the drain FIFO keeps, stepping on the last word of a stripe
+unless the reset drops that word. Like the FIFO's write pointer, the count is
+not cleared by the SDRAM reset, and the drain queue is replayed from it. Refresh
 stops while sdram_clk is held, so pool data survive only as long as the
 parts' retention allows.
 

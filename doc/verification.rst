@@ -1612,6 +1612,10 @@ page-table write before invalidate   sweep held until both channels retired the 
                                      walk after the sweep reads the new entry
 drain with the host paused           bad drains refused, nothing upstream while paused, 48 stripes in
                                      address order, drain FIFO never written while full
+drains of any aligned PA and length  13 drains of 1 to 2,047 bytes at 8-byte aligned PAs, each
+                                     followed by a barrier: one record per stripe with the PA of its
+                                     first word and the words covering the range, the barrier's
+                                     acknowledgement after the drain's last record
 completions and ring                 60 completions upstream and in the ring, equal field by field,
                                      producer index
 full ring and consumer bypass        posting stops once the 16 free slots are used, a revoke waits for
@@ -1624,9 +1628,10 @@ port losses while posting stalls     with the ring and the event queue full: a l
                                      lost port's EV_PORT_LOST and aborted record are posted
 sync commands                        a sync command has no effect, another word with code 0x06
                                      gives EV_BAD_COMMAND reason 1
-records ending in the marker value   a register read returning 0xF35AC3A5 and a stripe whose last
-                                     word has that value, each taken at once from the filler behind
-                                     it, with nothing else sent
+records ending in the marker value   a register read returning 0xF35AC3A5, a stripe and a two-word
+                                     drain record whose last word has that value, each taken at once
+                                     from the filler behind it, with nothing else sent, and no filler
+                                     after a record that ends before such a word of its stripe
 core reset with a record on the      the host unit stopped inside a record by a full record FIFO,
 pins and another half written        part of a completion at the host: the completion is finished,
                                      the completions that had crossed follow in order, the half
@@ -1697,6 +1702,11 @@ number          the bridge reset number is forced to 1
 notice_number   EV_BRIDGE_RESET names reset 0
 notice_wait     EV_BRIDGE_RESET does not wait for the commands taken before the
                 reset
+barrier_drain   the host unit's test that the bridge has taken every reserved
+                drain word is forced true
+drain_keep      the bridge sends every word of a stripe
+kept_marker     the bridge's flag for a drain record ending in the marker value
+                inside its stripe is forced clear
 ==============  ===============================================================
 
 3.2 Lookup
@@ -1822,28 +1832,32 @@ the whole sdram_clk edges inside it (edge 4 after the launch). The data bus
 reads as a poison pattern at every other edge, so a word taken one edge early
 or late fails. Its tests are listed below.
 
-========  ===================================================================
-test      checks
-========  ===================================================================
-random    masked writes, page-table writes and walker reads, read back
-fence     150 fences, each acknowledged once and only after its writes
-priority  walker reads of words that queued writes will change, each within
-          1 µs with at least 100 writes queued, and a page-table write behind
-          a queued write to its word, which must end with the page-table value
-drain     drain share of 49 to 52.5 MB/s under full write load, at least
-          300 MB/s alone
-refresh   refresh rate under load
-streams   four streams in one bank on different rows at 70% efficiency or more
-reset     SDRAM reset in mid-traffic, every fence and walker read answered,
-          array compared with the reference memory
-inject    commands slipped onto the pins, for the part model's own checks
-host      host fences in the priority lane in order, then an SDRAM reset
-stripe    40 walker reads sent while drain stripe reads run back to back,
-          half of them to the stripes' bank, each answered within 404 ns
-          (the one-read bound of 437.5 ns in specification, section 8.3,
-          less the 33.3 ns walker step), with every stripe delivered whole
-          and in order
-========  ===================================================================
+===========  ===================================================================
+test         checks
+===========  ===================================================================
+random       masked writes, page-table writes and walker reads, read back
+fence        150 fences, each acknowledged once and only after its writes
+priority     walker reads of words that queued writes will change, each within
+             1 µs with at least 100 writes queued, and a page-table write behind
+             a queued write to its word, which must end with the page-table value
+drain        drain share of 49 to 52.5 MB/s under full write load, at least
+             300 MB/s alone
+refresh      refresh rate under load
+streams      four streams in one bank on different rows at 70% efficiency or more
+reset        SDRAM reset in mid-traffic, every fence and walker read answered,
+             array compared with the reference memory
+drain_reset  32 SDRAM resets placed 0 to 23 cycles after word 56 of a drain
+             stripe, eight of them followed by a second reset within 3 µs: every
+             stripe delivered once, whole and in order, with the words of a cut
+             stripe dropped as the drain FIFO drops them
+inject       commands slipped onto the pins, for the part model's own checks
+host         host fences in the priority lane in order, then an SDRAM reset
+stripe       40 walker reads sent while drain stripe reads run back to back,
+             half of them to the stripes' bank, each answered within 404 ns
+             (the one-read bound of 437.5 ns in specification, section 8.3,
+             less the 33.3 ns walker step), with every stripe delivered whole
+             and in order
+===========  ===================================================================
 
 The fault runs rebuild the controller with short tRCD, tRP, tRAS, tWR or tRFC,
 a long refresh interval or a high drain token rate, force an early fence, an
@@ -1852,8 +1866,10 @@ the priority lane or no rewind after reset, hold
 walker reads by that barrier (a copy of the channel), take the read word one
 edge early or one edge late (copies of the engine), give the part model a
 tAC of 8.0 ns, which leaves no edge inside the read window, shorten runs to
-one word, and slip a read to a closed bank, an
-activate to an open bank and a flipped bit into the part model. Each of the 20
+one word, rewind the drain queue to the core's copy of its retire count or
+count a stripe that the reset dropped as retired (copies of the channel and
+the queue), and slip a read to a closed bank, an
+activate to an open bank and a flipped bit into the part model. Each of the 22
 runs must fail, and so must a copy whose change matches nothing. A walker read must return the word as new as the last
 page-table write to it, or newer, and at least as new as the array held when
 the read entered the channel. It may overtake writes still in the main queue.

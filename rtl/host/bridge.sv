@@ -37,7 +37,7 @@ module bridge
   input  logic [32:0]      rec_word,
   output logic             rec_full,
   input  logic             ticket_write,
-  input  logic [19:0]      ticket,
+  input  logic [30:0]      ticket,
   output logic             ticket_full,
   output logic [1:0][15:0] drain_read,
   output logic             bridge_held,
@@ -51,7 +51,6 @@ module bridge
   input  logic [1:0][31:0] drain_data
 );
 
-  localparam logic [31:0] DRAIN_HEAD = {REC_DRAIN, 4'b0, 8'd64, 16'b0};
   localparam int          BURST      = 64;
   localparam int          STARVE     = 128;
 
@@ -399,12 +398,12 @@ module bridge
   end
 
   logic        ticket_valid;
-  logic [19:0] ticket_head;
+  logic [30:0] ticket_head;
   logic        ticket_pop;
   logic [5:0]  ticket_wr_unused;
   logic [5:0]  ticket_rd_unused;
 
-  async_fifo #(.WIDTH(20), .ADDR(5)) u_ticket (
+  async_fifo #(.WIDTH(31), .ADDR(5)) u_ticket (
     .wr_clk(core_clk), .wr_rst(core_rst || bridge_held), .wr_en(ticket_write), .wr_data(ticket),
     .wr_full(ticket_full), .wr_level(ticket_wr_unused),
     .rd_clk(bridge_clk), .rd_rst(bridge_rst || core_held), .rd_en(ticket_pop), .rd_data(ticket_head),
@@ -480,12 +479,18 @@ module bridge
   logic         stripe_start;
   logic         stripe_channel;
   logic [18:0]  stripe_pa;
+  logic [5:0]   stripe_first;
+  logic [5:0]   stripe_last;
+  logic [6:0]   stripe_words;
+  logic         stripe_keep;
+  logic         stripe_kept_marker;
   logic         stripe_void;
   logic [5:0]   stripe_count;
   logic [6:0]   mark_count;
   logic         fill_look;
   logic         fill_want;
   logic [31:0]  write_word;
+  logic         write_pending;
   logic         record_marker_end;
   logic         stripe_marker_end;
   logic [7:0]   starve;
@@ -533,7 +538,7 @@ module bridge
     if (!bridge_rst) purge_due <= purge_next;
   end
 
-  assign ticket_channel = ticket_head[19];
+  assign ticket_channel = ticket_head[30];
   assign drain_waiting  = ticket_valid && stripe_ready[ticket_channel] && settle == 2'd0 && !core_held
                           && !purging && marking == 2'b00;
   assign purge_waiting  = settle == 2'd0 && purge_due != 2'b00;
@@ -545,13 +550,22 @@ module bridge
   always_ff @(posedge bridge_clk) begin
     if (stripe_start) begin
       stripe_channel <= ticket_channel;
-      stripe_pa      <= ticket_head[18:0];
+      stripe_pa      <= ticket_head[29:11];
+      stripe_first   <= {ticket_head[10:6], 1'b0};
+      stripe_last    <= ticket_head[5:0];
+      stripe_words   <= 7'(ticket_head[5:0]) - 7'({ticket_head[10:6], 1'b0}) + 7'd1;
     end
     if (bridge_rst || frame_state == T_IDLE) stripe_void <= 1'b0;
     else if (core_held)                      stripe_void <= 1'b1;
   end
 
   assign ticket_pop = stripe_start;
+
+  // last word of a stripe that went to the ring, for a record that ends
+  // before the stripe does
+  always_ff @(posedge bridge_clk) begin
+    if (write_pending) stripe_kept_marker <= stripe_marker_end;
+  end
 
   assign record_marker_end = rec_head[31:0] == STREAM_MARKER;
   assign stripe_marker_end = write_word == STREAM_MARKER;
@@ -569,17 +583,17 @@ module bridge
       end
       T_HEAD0: begin
         ring_push = ring_space;
-        ring_word = DRAIN_HEAD;
+        ring_word = {REC_DRAIN, 4'b0, 1'b0, stripe_words, 16'b0};
       end
       T_HEAD1: begin
         ring_push = ring_space;
-        ring_word = {5'b0, stripe_pa, 8'b0};
+        ring_word = {5'b0, stripe_pa, stripe_first, 2'b00};
       end
       T_STRIPE: begin
-        ring_push = ring_space && drain_head_valid[stripe_channel];
+        ring_push = ring_space && stripe_keep && drain_head_valid[stripe_channel];
         ring_word = drain_head[stripe_channel];
-        drain_pop[stripe_channel]  = ring_push;
-        stream_pop[stripe_channel] = ring_push && !stripe_void;
+        drain_pop[stripe_channel]  = drain_head_valid[stripe_channel] && (ring_space || !stripe_keep);
+        stream_pop[stripe_channel] = drain_pop[stripe_channel] && !stripe_void;
       end
       T_MARK: begin
         ring_push = ring_space;
@@ -619,9 +633,9 @@ module bridge
 
         // A filler follows every marker run and every record or stripe whose
         // last word has the marker value, so a host never waits for the word
-        // that decides whether such a record is void. A stripe's last word is
-        // tested a cycle later from the ring write register, because the
-        // drain FIFO output is too late in the cycle.
+        // that decides whether such a record is void. A drain record's last
+        // word is tested a cycle later from the ring write register, because
+        // the drain FIFO output is too late in the cycle.
         T_RECORD: begin
           if (rec_pop && drain_waiting && starve != 8'hFF) starve <= starve + 8'd1;
           if (rec_pop && rec_head[32]) begin
@@ -636,11 +650,17 @@ module bridge
           if (ring_push) begin
             frame_state  <= T_STRIPE;
             stripe_count <= '0;
+            stripe_keep  <= stripe_first == 6'd0;
           end
         end
+
+        // Every word of the stripe is read from the drain FIFO, and only
+        // words stripe_first to stripe_last go to the ring.
         T_STRIPE: begin
-          if (ring_push) begin
+          if (drain_pop[stripe_channel]) begin
             stripe_count <= stripe_count + 6'd1;
+            stripe_keep  <= stripe_count + 6'd1 == stripe_first
+                            || (stripe_keep && stripe_count != stripe_last);
             if (stripe_count == 6'd63) begin
               frame_state <= T_FILL;
               fill_look   <= 1'b1;
@@ -661,7 +681,7 @@ module bridge
         T_FILL: begin
           if (fill_look) begin
             fill_look <= 1'b0;
-            fill_want <= stripe_marker_end;
+            fill_want <= write_pending ? stripe_marker_end : stripe_kept_marker;
           end else if (!fill_want || ring_push) begin
             frame_state <= T_IDLE;
           end
@@ -688,7 +708,6 @@ module bridge
   logic [31:0] ring [8];
   logic [3:0]  ring_fill;
   logic [3:0]  ring_written;
-  logic        write_pending;
   logic [2:0]  write_slot;
   logic [3:0]  ring_send;
   logic [3:0]  ring_ack;

@@ -95,7 +95,7 @@ module host_block
   logic [32:0]      rec_word;
   logic             rec_full;
   logic             ticket_write;
-  logic [19:0]      ticket;
+  logic [30:0]      ticket;
   logic             ticket_full;
   logic [1:0][15:0] drain_read;
   logic             bridge_held;

@@ -18,7 +18,7 @@ module host_unit
   output logic [32:0]             rec_word,
   input  logic                    rec_full,
   output logic                    ticket_write,
-  output logic [19:0]             ticket,
+  output logic [30:0]             ticket,
   input  logic                    ticket_full,
   input  logic [1:0][15:0]        drain_read,
   input  logic                    bridge_held,
@@ -177,6 +177,7 @@ module host_unit
   logic        refuse_q;
   logic        drain_bad_q;
   logic [32:0] drain_end;
+  logic [27:0] drain_end_q;
   logic [30:0] region_end;
   logic        counted_read;
   logic        counter_q;
@@ -217,6 +218,8 @@ module host_unit
 
   logic        drain_busy;
   logic        drain_start;
+  logic        drains_sent;
+  logic [1:0]  drain_settle;
   logic        ring_done;
   logic        sweep_done;
   logic [31:0] read_value;
@@ -241,10 +244,9 @@ module host_unit
   assign refuse_reason = {staged.root[15], region_end > 31'h4000_0000};
   assign refuse        = staged.valid && refuse_reason != 2'b00;
 
-  // drain requests are whole stripes inside the pool
+  // drain requests of one byte or more inside the pool
   assign drain_end = {6'b0, cmd_pa} + {1'b0, cmd_arg[31:0]};
-  assign drain_bad = cmd_pa[7:0] != 8'd0 || cmd_arg[7:0] != 8'd0 || cmd_arg[31:0] == 32'd0
-                     || drain_end > 33'h0800_0000;
+  assign drain_bad = cmd_arg[31:0] == 32'd0 || drain_end > 33'h0800_0000;
 
   assign drain_start = cmd_state == C_DRAIN && !drain_busy;
 
@@ -283,6 +285,7 @@ module host_unit
           external_q  <= external && !unmapped;
           refuse_q    <= refuse;
           drain_bad_q <= drain_bad;
+          drain_end_q <= drain_end[27:0];
           counter_q   <= counted_read || cmd_addr == R_STALE_KEYS;
           bus_word_q  <= (external || counted_read || cmd_addr == R_STALE_KEYS) && !unmapped;
           snapshot_q  <= counted_read;
@@ -377,7 +380,7 @@ module host_unit
 
         C_DRAIN: if (!drain_busy) cmd_state <= C_IDLE;
 
-        C_BARRIER: if (fences_idle && !drain_busy) cmd_state <= C_RESPOND;
+        C_BARRIER: if (fences_idle && !drain_busy && drain_settle == 2'd0 && drains_sent) cmd_state <= C_RESPOND;
 
         // every earlier page-table write retired before the change
         C_FENCE_WAIT: begin
@@ -593,11 +596,14 @@ module host_unit
   // Drain engine
   // ==========================================================================
   logic [18:0]      drain_stripe;      // PA[26:8]
-  logic [19:0]      drain_left;
+  logic [19:0]      drain_end_stripe;
+  logic             drain_end_edge;
+  logic [4:0]       drain_first_pair;
+  logic [5:0]       drain_last_word;
+  logic             drain_final;
   logic             drain_chan;
   logic [1:0][15:0] drain_issued;      // words reserved per channel
   logic [1:0]       drain_room;
-  logic [1:0]       drain_settle;
   logic             drain_ready;
   logic             drain_request;
   logic             drain_issue;
@@ -616,10 +622,11 @@ module host_unit
   // stripe is not judged until two cycles after the previous one left.
   assign drain_request = drain_ready && drain_settle == 2'd0 && drain_guard[$clog2(DRAIN_GUARD)];
   assign ticket_write  = drain_issue;
-  assign ticket        = {drain_chan, drain_stripe};
+  assign ticket        = {drain_chan, drain_stripe, drain_first_pair, drain_final ? drain_last_word : 6'd63};
 
   always_ff @(posedge clk) begin
     drain_chan    <= pa_channel({drain_stripe, 8'b0});
+    drain_final   <= {1'b0, drain_stripe} + 20'(drain_end_edge) == drain_end_stripe;
     drain_room[0] <= drain_issued[0] - drain_read[0] <= DRAIN_LIMIT;
     drain_room[1] <= drain_issued[1] - drain_read[1] <= DRAIN_LIMIT;
     drain_ready   <= drain_busy && drain_room[drain_chan] && !ticket_full;
@@ -635,19 +642,30 @@ module host_unit
     end else begin
       if (drain_settle != 2'd0) drain_settle <= drain_settle - 2'd1;
       if (drain_start) begin
-        drain_busy   <= 1'b1;
-        drain_settle <= 2'd3;
-        drain_stripe <= cmd_pa[26:8];
-        drain_left   <= cmd_arg[27:8];
+        drain_busy       <= 1'b1;
+        drain_settle     <= 2'd3;
+        drain_stripe     <= cmd_pa[26:8];
+        drain_first_pair <= cmd_pa[7:3];
+        drain_end_stripe <= drain_end_q[27:8];
+        drain_end_edge   <= drain_end_q[7:0] == 8'd0;
+        drain_last_word  <= drain_end_q[7:2] - 6'(drain_end_q[1:0] == 2'd0);
       end
       if (drain_issue) begin
         drain_issued[drain_chan] <= drain_issued[drain_chan] + 16'd64;
         drain_settle             <= 2'd3;
         drain_stripe             <= drain_stripe + 19'd1;
-        drain_left               <= drain_left - 20'd1;
-        if (drain_left == 20'd1) drain_busy <= 1'b0;
+        drain_first_pair         <= 5'd0;
+        if (drain_final) drain_busy <= 1'b0;
       end
     end
+  end
+
+  // A barrier is answered only once the bridge has taken every reserved word,
+  // because a drain leaves the host unit when its last stripe read is queued
+  // but its records reach the pins much later. The compare is registered, so
+  // the barrier also waits out the settling after a stripe read.
+  always_ff @(posedge clk) begin
+    drains_sent <= drain_issued[0] == drain_read[0] && drain_issued[1] == drain_read[1];
   end
 
   // ==========================================================================

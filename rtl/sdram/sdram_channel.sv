@@ -130,9 +130,9 @@ module sdram_channel
   // Main queue, split into writes with fences and drain stripe reads
   // ==========================================================================
   logic [PW-1:0] write_ptr, write_retired, write_level;
-  logic [PW-1:0] drain_retired, drain_level;
+  logic [PW-1:0] drain_level;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PW-1:0] drain_ptr, dq_pos, dq_retired;
+  logic [PW-1:0] drain_ptr, drain_retired, dq_pos, dq_retired;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PW-1:0] prio_ptr, prio_retired, prio_level;
   logic          write_room, drain_room, prio_room;
@@ -229,7 +229,7 @@ module sdram_channel
   // Queues
   // ==========================================================================
   logic                   rewind;
-  logic [PW-1:0]          rewind_write, rewind_prio, rewind_drain;
+  logic [PW-1:0]          rewind_write, rewind_prio;
   logic [RW-1:0]          rewind_resp;
   logic [RW-1:0]          resp_ptr;
 
@@ -252,11 +252,18 @@ module sdram_channel
     .rd_en(wq_take), .rd_valid(wq_valid), .rd_data(wq_cmd), .rd_pos(wq_pos),
     .rd_retire(wq_retire), .rd_retired(wq_retired));
 
-  sdram_queue #(.WIDTH(DRAIN_BITS), .ADDR(DRAIN_ADDR), .PW(PW)) u_drain_queue (
+  // The core's copy of the drain retire count trails the last stripes that
+  // reached the drain FIFO, and the bridge pairs stripes with its requests
+  // by order, so a stripe read twice would shift every later pairing. The
+  // drain queue therefore keeps its own retire count through the SDRAM
+  // reset, like the drain FIFO's write pointer, and rewinds to it. A stripe
+  // retires on its last word unless the reset drops that word, exactly when
+  // the drain FIFO keeps it.
+  sdram_queue #(.WIDTH(DRAIN_BITS), .ADDR(DRAIN_ADDR), .PW(PW), .KEEP(1)) u_drain_queue (
     .wr_clk(core_clk), .wr_en(drain_push), .wr_data({prio_count, write_ptr, main_cmd.addr}),
     .wr_track(link_up),
     .wr_ptr(drain_ptr), .wr_retired(drain_retired), .wr_level(drain_level),
-    .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_rewind(rewind), .rd_rewind_ptr(rewind_drain),
+    .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_rewind(rewind), .rd_rewind_ptr(PW'(0)),
     .rd_en(dq_take), .rd_valid(dq_valid), .rd_data(dq_data), .rd_pos(dq_pos),
     .rd_retire(dq_retire), .rd_retired(dq_retired));
 
@@ -278,17 +285,17 @@ module sdram_channel
   // Rewind after an SDRAM reset
   // ==========================================================================
   logic                   frozen_seen;
-  logic [3*PW+RW-1:0]     rewind_bus;
+  logic [2*PW+RW-1:0]     rewind_bus;
   logic [3:0]             rewind_count;
 
   logic                   warm_seen;
 
   cdc_sync u_frozen_seen (.clk(sdram_clk), .d(frozen), .q(frozen_seen));
   cdc_sync u_warm_seen   (.clk(sdram_clk), .d(warm),   .q(warm_seen));
-  cdc_sync #(.WIDTH(3*PW+RW)) u_rewind_sync (
-    .clk(sdram_clk), .d({write_retired, prio_retired, drain_retired, resp_ptr}), .q(rewind_bus));
+  cdc_sync #(.WIDTH(2*PW+RW)) u_rewind_sync (
+    .clk(sdram_clk), .d({write_retired, prio_retired, resp_ptr}), .q(rewind_bus));
 
-  assign {rewind_write, rewind_prio, rewind_drain, rewind_resp} = rewind_bus;
+  assign {rewind_write, rewind_prio, rewind_resp} = rewind_bus;
 
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin

@@ -10,7 +10,8 @@ module sdram_queue #(
   parameter int WIDTH = 8,
   parameter int ADDR  = 4,               // depth 2**ADDR
   parameter int PW    = 12,              // pointer width, at least ADDR + 1
-  parameter int LAG   = 3                // extra stages on the retire count
+  parameter int LAG   = 3,               // extra stages on the retire count
+  parameter bit KEEP  = 0                // keep the retire count through a reset and rewind to it
 ) (
   // core side
   input  logic             wr_clk,
@@ -95,7 +96,9 @@ module sdram_queue #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ADDR:0] written;
   logic [PW-1:0] rptr;
-  logic [PW-1:0] retp;
+  /* verilator lint_off PROCASSINIT */
+  logic [PW-1:0] retp = '0;
+  /* verilator lint_on PROCASSINIT */
   logic          live;
   logic          fetch;
   logic          stocked;
@@ -115,15 +118,15 @@ module sdram_queue #(
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       rptr     <= '0;
-      retp     <= '0;
+      if (!KEEP) retp <= '0;
       ret_gray <= '0;
       rd_valid <= 1'b0;
       live     <= 1'b0;
       stocked  <= 1'b0;
     end else if (rd_rewind) begin
-      rptr     <= rd_rewind_ptr;
-      retp     <= rd_rewind_ptr;
-      ret_gray <= bin2gray(rd_rewind_ptr);
+      rptr     <= KEEP ? retp : rd_rewind_ptr;
+      retp     <= KEEP ? retp : rd_rewind_ptr;
+      ret_gray <= bin2gray(KEEP ? retp : rd_rewind_ptr);
       rd_valid <= 1'b0;
       live     <= 1'b1;
       stocked  <= 1'b0;

@@ -741,6 +741,8 @@ module tb_host;
   logic [47:0]  up_reads [$];
   logic [63:0]  up_acks [$];
   logic [26:0]  up_drain_pa [$];
+  int           up_drain_n [$];
+  int           ack_after_drains [$]; // drain records received when each acknowledgement arrived
   logic [31:0]  up_drain_words [$];
   logic [255:0] record_by_sequence [int];
   longint       ack_cycle [$];
@@ -861,19 +863,26 @@ module tb_host;
       REC_READ_DATA:  up_reads.push_back({record[0][15:0], record[1]});
       REC_CMD_ACK: begin
         up_acks.push_back({record[0], record[1]});
+        ack_after_drains.push_back(up_drain_pa.size());
         ack_cycle.push_back(core_cycle);
         ack_after_seq.push_back(arrival_seq);
       end
       REC_DRAIN: begin
         logic [26:0] pa;
+        int          n;
         pa = record[1][26:0];
-        if (record[0][23:16] != 8'd64) fail("drain record not one stripe");
+        n  = int'(record[0][23:16]);
+        if (n < 1 || n > 64 || pa[1:0] != 2'b00 || int'(pa[7:2]) + n > 64)
+          fail($sformatf("drain record at PA %07x with %0d words leaves its stripe", pa, n));
         up_drain_pa.push_back(pa);
-        for (int j = 0; j < 64; j++) begin
+        up_drain_n.push_back(n);
+        for (int j = 0; j < n && j < 64; j++) begin
+          logic [26:0] word_pa;
           logic [63:0] word;
           logic [31:0] expect_word;
-          word = mem_read(pa_key(pa + 27'(8 * (j / 2))));
-          expect_word = (j % 2 == 0) ? word[31:0] : word[63:32];
+          word_pa     = pa + 27'(4 * j);
+          word        = mem_read(pa_key({word_pa[26:3], 3'b000}));
+          expect_word = word_pa[2] ? word[63:32] : word[31:0];
           if (record[2 + j] != expect_word)
             fail($sformatf("drain PA %07x word %0d is %08x, expected %08x", pa, j, record[2 + j], expect_word));
           up_drain_words.push_back(record[2 + j]);
@@ -1184,6 +1193,9 @@ module tb_host;
     if (faulty("number")) force dut.u_bridge.reset_number = 8'd1;
     if (faulty("notice_number")) force dut.u_host.notice_number = 8'd0;
     if (faulty("notice_wait")) force dut.u_host.commands_done = 1'b1;
+    if (faulty("barrier_drain")) force dut.u_host.drains_sent = 1'b1;
+    if (faulty("drain_keep")) force dut.u_bridge.stripe_keep = 1'b1;
+    if (faulty("kept_marker")) force dut.u_bridge.stripe_kept_marker = 1'b0;
     chip.jitter = 3;
     chip.short_txe = faulty("txe");
 
@@ -1538,11 +1550,11 @@ module tb_host;
 
     // ------------------------------------------------------------------------
     $display("case: drain across both channels with the host paused");
-    drain(27'h000_4080, 32'd100);
-    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
-    drain(27'h000_4040, 32'd256);
-    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
     drain(27'h7FF_FF00, 32'd512);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
+    drain(27'h000_4000, 32'd0);
+    expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
+    drain(27'h7FF_FFF8, 32'd9);
     expect_event(4'h6, EV_BAD_COMMAND, 16'd4, ev);
     send({8'h77, 24'h123456});
     expect_event(4'h6, EV_BAD_COMMAND, 16'd1, ev);
@@ -1575,6 +1587,52 @@ module tb_host;
       for (int i = 0; i < 48; i++) per_channel[pa_channel(27'h004_0000 + 27'(256 * i))]++;
       $display("  stripes per channel: %0d and %0d", per_channel[0], per_channel[1]);
       if (per_channel[0] <= 16 || per_channel[1] <= 16) fail("drain did not exceed one channel's reservation");
+    end
+
+    // ------------------------------------------------------------------------
+    // Each drain is followed by a barrier, whose acknowledgement must come
+    // after the drain's last record.
+    $display("case: drains of any 8-byte aligned PA and length, each with a barrier");
+    begin
+      logic [26:0] drain_pa [$];
+      int          drain_length [$];
+      drain_pa = '{27'h000_4080, 27'h000_4040, 27'h233_2008, 27'h233_2000, 27'h233_2100, 27'h233_2108,
+                   27'h233_27F8, 27'h233_2000, 27'h233_2FF8, 27'h233_2020, 27'h7F6_A070, 27'h7FF_FFF8,
+                   27'h233_3000};
+      drain_length = '{100, 256, 1, 4, 248, 256, 16, 257, 8, 100, 2047, 8, 1024};
+      for (int d = 0; d < drain_pa.size(); d++) begin
+        int first_word;
+        int last_word;
+        int records;
+        first_word = int'(drain_pa[d]) / 4;
+        last_word  = (int'(drain_pa[d]) + drain_length[d] - 1) / 4;
+        records    = last_word / 64 - first_word / 64 + 1;
+        up_drain_pa.delete();
+        up_drain_n.delete();
+        ack_after_drains.delete();
+        drain(drain_pa[d], 32'(drain_length[d]));
+        send({HC_BARRIER, 8'h00, 16'(16'h0100 + d)});
+        expect_ack(HC_BARRIER, 32'(16'h0100 + d), 40000);
+        if (ack_after_drains.size() != 1 || ack_after_drains[0] != records)
+          fail($sformatf("barrier after the drain of %0d bytes at %07x acknowledged after %0d of %0d records",
+                         drain_length[d], drain_pa[d], ack_after_drains.size() != 0 ? ack_after_drains[0] : -1, records));
+        `WAIT_FOR("the drain records", 40000, up_drain_pa.size() >= records);
+        if (up_drain_pa.size() != records)
+          fail($sformatf("%0d drain records for %0d bytes at %07x, expected %0d",
+                         up_drain_pa.size(), drain_length[d], drain_pa[d], records));
+        for (int r = 0; r < records && r < up_drain_pa.size(); r++) begin
+          int from;
+          int to;
+          from = (r == 0) ? first_word : (first_word / 64 + r) * 64;
+          to   = (r == records - 1) ? last_word : (first_word / 64 + r) * 64 + 63;
+          if (up_drain_pa[r] != 27'(4 * from) || up_drain_n[r] != to - from + 1)
+            fail($sformatf("drain record %0d at %07x with %0d words, expected %07x with %0d",
+                           r, up_drain_pa[r], up_drain_n[r], 4 * from, to - from + 1));
+        end
+      end
+      up_drain_pa.delete();
+      up_drain_n.delete();
+      up_drain_words.delete();
     end
 
     // ------------------------------------------------------------------------
@@ -1865,6 +1923,7 @@ module tb_host;
       reg_read(R_DESC_STAGE0);
       expect_read(R_DESC_STAGE0, STREAM_MARKER);
       mem[pa_key(27'h070_0000 + 27'd248)] = {STREAM_MARKER, 32'h0000_1234};
+      mem[pa_key(27'h070_0000 + 27'd16)]  = {STREAM_MARKER, 32'h0000_5678};
       up_drain_pa.delete();
       up_drain_words.delete();
       drain(27'h070_0000, 32'd256);
@@ -1873,6 +1932,20 @@ module tb_host;
         fail("the stripe does not end in the marker value");
       if (fillers != fillers_before + 2)
         fail($sformatf("%0d fillers for two records ending in the marker value", fillers - fillers_before));
+
+      // a record that ends in the marker value inside its stripe, then one
+      // that ends before the marker value at the stripe's end
+      up_drain_pa.delete();
+      up_drain_words.delete();
+      drain(27'h070_0010, 32'd8);
+      `WAIT_FOR("a short record ending in the marker value", 40000, up_drain_pa.size() != 0);
+      if (up_drain_words.size() != 2 || up_drain_words[1] != STREAM_MARKER)
+        fail("the short record does not end in the marker value");
+      drain(27'h070_00F0, 32'd8);
+      `WAIT_FOR("a short record before the marker value", 40000, up_drain_pa.size() == 2);
+      settle(200);
+      if (fillers != fillers_before + 3)
+        fail($sformatf("%0d fillers for three records ending in the marker value", fillers - fillers_before));
       up_drain_pa.delete();
       up_drain_words.delete();
     end

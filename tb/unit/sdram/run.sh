@@ -96,11 +96,19 @@ if [ "${1:-}" = faults ]; then
   # two refreshes before the mode register, as some parts do not accept
   planted two_refreshes rtl/sdram/sdram_engine.sv \
     "s/init_refs <= 4'(INIT_REFS);/init_refs <= 4'd2;/" +test=reset || status=1
+  # drain queue rewound to the core's delayed retire count, and a stripe
+  # dropped by the reset counted as kept
+  planted drain_lag rtl/sdram/sdram_channel.sv \
+    "s/.KEEP(1)) u_drain_queue/.KEEP(0)) u_drain_queue/; s/.rd_rewind_ptr(PW'(0))/.rd_rewind_ptr(drain_retired)/" \
+    +test=drain_reset || status=1
+  planted drain_cut rtl/sdram/sdram_queue.sv \
+    "s/if (!KEEP) retp <= '0;/if (!KEEP) retp <= '0; else if (rd_retire) retp <= retp + 1'b1;/" \
+    +test=drain_reset || status=1
   exit $status
 fi
 
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(random fence priority drain refresh streams reset inject host stripe)
+[ ${#tests[@]} -eq 0 ] && tests=(random fence priority drain refresh streams reset drain_reset inject host stripe)
 build main || exit 1
 for t in "${tests[@]}"; do
   run "$t" good main +test="$t" +seed=1 || status=1

@@ -414,8 +414,12 @@ module tb_sdram_channel;
       check(dut.u_engine.state == 4'd8 && dut.u_engine.col_go, "stripe word boundary without its column");
   end
 
+  // The bridge drops the words of a stripe cut by an SDRAM reset, so the
+  // replay must start it again whole and send every finished stripe once.
   always @(posedge sdram_clk) begin
-    if (drain_valid) begin
+    if (sdram_rst) begin
+      drain_index = 0;
+    end else if (drain_valid) begin
       if (stripes.size() == 0) begin
         check(0, "drain word without a stripe");
       end else begin
@@ -583,6 +587,7 @@ module tb_sdram_channel;
       "refresh":  test_refresh();
       "streams":  test_streams();
       "reset":    test_reset();
+      "drain_reset": test_drain_reset();
       "inject":   test_inject();
       "host":     test_host();
       "stripe":   test_stripe();

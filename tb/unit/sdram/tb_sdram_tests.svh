@@ -395,6 +395,62 @@
   endtask
 
   // ==========================================================================
+  // SDRAM resets around the end of a drain stripe
+  // ==========================================================================
+  // Each reset is placed k cycles after word 56 of a stripe, so the sweep
+  // puts the reset on the stripe's last word and on every cycle of the time
+  // the core needs to learn of its retirement. Every stripe holds its own
+  // data, so a stripe sent twice shows as a data error of the next one.
+  task automatic test_drain_reset();
+    int stripes_queued;
+    int resets;
+    stripes_queued = 0;
+    resets = 0;
+    for (int s = 0; s < 48; s++)
+      for (int c = 0; c < 32; c++)
+        main_q.push_back(write_cmd(make_addr(s % 4, 600 + s / 32, ((s / 4) % 8) * 32 + c), random64(), 8'hFF));
+    wait_idle(2ms);
+
+    drainer_on = 1;
+    fork
+      while (drainer_on) begin
+        int s;
+        s = stripes_queued % 48;
+        main_q.push_back(drain_cmd(make_addr(s % 4, 600 + s / 32, ((s / 4) % 8) * 32)));
+        stripes_queued++;
+        while (main_q.size() > 4) core_cycles(1);
+      end
+    join_none
+
+    for (int k = 0; k < 24; k++) begin
+      @(posedge sdram_clk);
+      while (drain_index != 56) @(posedge sdram_clk);
+      repeat (k) @(posedge sdram_clk);
+      sdram_rst_in = 1'b1;
+      #1us;
+      sdram_rst_in = 1'b0;
+      resets++;
+
+      // every third reset is followed by a second one soon after
+      if (k % 3 == 2) begin
+        #($urandom_range(0, 3000) * 1ns);
+        sdram_rst_in = 1'b1;
+        #500ns;
+        sdram_rst_in = 1'b0;
+        resets++;
+      end
+      wait (sdram_ready === 1'b1);
+      #($urandom_range(1000, 4000) * 1ns);
+    end
+
+    drainer_on = 0;
+    wait_idle(2ms);
+    check(stripes_done == stripes_queued,
+          $sformatf("%0d stripes sent for %0d drain reads", stripes_done, stripes_queued));
+    $display("drain: %0d stripes across %0d SDRAM resets, %0d words", stripes_done, resets, drain_words);
+  endtask
+
+  // ==========================================================================
   // Commands slipped onto the pins, for the model's own checks
   // ==========================================================================
   task automatic test_inject();
