@@ -604,9 +604,8 @@ T(core) = 11.11 ns and T(sdram) = 7.50 ns.
 =========  =========  =======================================  ==================================  ========
 from       to         synchronizer                             content                             bound
 =========  =========  =======================================  ==================================  ========
-core_clk   sdram_clk  ``u_sdram.u_rewind_sync``                write, priority and drain retire    48.61 ns
-                                                               counts and response read pointer,
-                                                               binary
+core_clk   sdram_clk  ``u_sdram.u_rewind_sync``                write and priority retire counts    48.61 ns
+                                                               and response read pointer, binary
 core_clk   sdram_clk  ``u_sdram.u_frozen_seen``                ``frozen``                          7.50 ns
 core_clk   sdram_clk  ``u_sdram.u_warm_seen``                  ``warm``                            7.50 ns
 sdram_clk  core_clk   ``u_sdram.u_live_seen``                  ``sd_live``                         3.89 ns
@@ -633,8 +632,8 @@ and take the retire counts that the reset cleared. A synchronizer can take a
 change one edge late, so ``sd_live`` must arrive within 2 T(sdram) - T(core)
 = 3.89 ns, with the reset's own delay taken as zero.
 
-The queues clear their retire counts one sdram_clk edge after the reset copy
-asserts. The core stops taking them once it sees the reset, and a count
+The write and priority queues clear their retire counts one sdram_clk edge
+after the reset copy asserts, and the drain queue keeps its own. The core stops taking them once it sees the reset, and a count
 reaches the core's copy five core_clk edges after its first flop, through the
 synchronizer and the three-stage lag of ``sdram_queue`` and
 ``sdram_resp_fifo``. The reset must arrive within T(sdram) + 2 T(core) =
