@@ -973,8 +973,9 @@ stalled for more than 20 µs).
        at their largest. In each a commit or an invalidate of port 0's
        region is sent between two R_TIMESTAMP reads. Rounds without a loss
        alternate with rounds in which port 0 is lost by PHY_INT_N. The
-       trigger waits for QUIESCE and aims at the RELEASE measured in the
-       round before, 15 to 210 cycles ahead of it. All six losses must fall
+       trigger waits for the round's own QUIESCE and sends the loss a fixed
+       number of cycles after QUIESCE or after the second or third walk
+       that starts behind it. All six losses must fall
        inside the quiesce wait, and three of them before port 0's engine
        answered. The second read must follow the EV_PORT_LOST and every
        ST_ABORTED completion of the loss. In at least one round the aborts
@@ -1376,10 +1377,12 @@ timing can move it after the acknowledgement, which fails the case.
 A later change of command timing did so. The last loss then came at
 98.91 µs, after the acknowledgement at 98.69 µs. The command waits about
 95 µs for its sweep and then 2.1 to 2.8 µs for the engines, so a fixed time
-from the command cannot hold a loss inside the quiesce wait. Each round with
-a loss now follows a round without one, in which the probe measures the wait
-from QUIESCE to RELEASE. The loss is sent that long after the round's own
-QUIESCE, less its lead of 15 to 210 core cycles.
+from the command cannot hold a loss inside the quiesce wait. The waits of
+rounds without a loss also spread by 56 cycles, so a loss aimed from the
+round before can fall after the release. The loss is therefore aimed from
+the round's own QUIESCE and walk starts. RELEASE comes 95 to 98 cycles
+after the start of the last walk that a waiting engine needs, which was the
+second or third after QUIESCE in every round seen.
 
 The case was run in Verilator 5.046 on the working tree at commit f04d9f3
 with uncommitted changes to the RTL, testbench and model, together with
@@ -1454,8 +1457,8 @@ loss_sync_closed_write    one EV_PORT_LOST count lowered by one     reports 1 wr
                           in the record file
 quiesce_lost_port         read before the command taken as the      acknowledged before its EV_PORT_LOST, in
                           read after it                             every round
-quiesce_lost_port         two late rounds asked for                 1 round had aborts after the
-                                                                    acknowledgement time, needs 2
+quiesce_lost_port         five late rounds asked for                4 rounds had aborts after the
+                                                                    acknowledgement time, needs 5
 port_disabled_write_open  disable write replaced by an enable       the write completed ST_OK at once,
                           (a run)                                   RP_SYNC_DROPS 0, expected 5
 port_disabled_write_open  closed write expected with 5,760 bytes    placed 0x10e0, expected 0x1680

@@ -5,13 +5,22 @@
 from common import *
 from atbara_ref.aborts import *
 from atbara_ref.loss_checks import LossChecks
-from atbara_ref.outcomes import Outcomes, OP_WHEN, OP_TARGET, OP_EFFECT, OP_FIRE, EV_QUIESCE
+from atbara_ref.outcomes import Outcomes, OP_WHEN, OP_TARGET, OP_EFFECT, OP_FIRE, EV_QUIESCE, EV_WALK, ANY
 
-EV_RELEASE = 14               # host unit ends its wait for the engines
 PAIRS = 6                     # a round without a loss, then one with
 PAGES = 80                    # written pages per port and round, every second page
 SIZE = 64
-LEAD = [15, 50, 90, 130, 170, 210]    # core cycles from the loss to the expected release
+
+# Each loss is sent a number of core cycles after the n-th walk to start
+# once the round's own QUIESCE is seen (n = 0 is the QUIESCE itself), and
+# reaches the host unit 4 cycles later. Walks run back to back about 65
+# cycles apart. RELEASE comes 95 to 98 cycles after the start of the last
+# walk that a waiting engine needed, which is the second or the third after
+# QUIESCE, and 31 cycles after the start of the walk behind it. Both late
+# aims therefore land inside the wait for either walker phase, 11 and 15
+# cycles ahead of its end when two walks were needed and about 75 cycles
+# ahead when three were.
+AIM = [(3, 16), (2, 76), (2, 30), (0, 16), (0, 8), (0, 0)]    # (walk, core cycles)
 
 
 def build(case):
@@ -46,11 +55,9 @@ def build(case):
                     case.write(port, keys[port], va, SIZE)
         aborts.wait_ns(20000)
 
-        # The probe times each quiesce wait from QUIESCE to RELEASE. A round
-        # with a loss fires that long after its own QUIESCE, less the lead,
-        # using the wait of the round before, which had no loss to stretch it.
+        # trigger on the round's own QUIESCE
         outcomes.op(OP_WHEN, 15, (EV_QUIESCE << 16) | 16)
-        outcomes.op(OP_TARGET, 1, (EV_RELEASE << 16) | 16)
+        outcomes.op(OP_TARGET, 0, 0)
         outcomes.op(OP_EFFECT, 0, 0)
 
         # The reads on either side bound the acknowledgement, because no
@@ -70,7 +77,11 @@ def build(case):
             continue
 
         # port 0 lost during the wait
-        outcomes.op(OP_FIRE, 0, (1 << 12) | (-LEAD[pair] & 0xFFF))
+        walk, delay = AIM[pair]
+        if walk:
+            outcomes.op(OP_FIRE, 0, 1 << 12)
+            outcomes.op(OP_WHEN, 15, (EV_WALK << 16) | ANY)
+        outcomes.op(OP_FIRE, 0, (max(walk, 1) << 12) | delay)
         aborts.phy_int(0, True)
         aborts.expect_loss(0, CAUSE_INTERRUPT)
         losses.ack_after_loss(0, pair, before, after)
