@@ -536,7 +536,8 @@ from        to          content                                             stru
 rx_clk[n]   core_clk    frame descriptors, which also commit frame data     ``async_fifo``, 64 entries, distributed RAM
 rx_clk[n]   core_clk    frame data                                          dual-clock receive buffer EBR, read only
                                                                             behind a committed descriptor
-core_clk    rx_clk[n]   freed buffer words, frames done, writes closed      ``cdc_count``, one step per core cycle each
+core_clk    rx_clk[n]   freed buffer words, frames done, first pages        ``cdc_count``, one step per core cycle each
+                        resolved, writes closed
 rx_clk[n]   core_clk    first packets pushed to the descriptor FIFO         ``cdc_count``, one step per rx_clk cycle
 core_clk    rx_clk[n]   port enable                                         ``cdc_sync``, level
 core_clk    rx_clk[n]   cache sweep busy and its region index               ``cdc_sync``, level, the index held for the

@@ -134,6 +134,7 @@ frame descriptors               ports, core               descriptor FIFO output
                                                           then a one-entry stage in core
 completions                     core, host                engine's completion register, then
                                                           a one-entry stage in host
+completions posted              host, core                registered in host
 walker reads                    core, host                two-entry stage in host
 priority and main lanes         host or core, channels    two-entry stages in host and core
 channel responses               channels, all             register beside each channel

@@ -693,8 +693,10 @@ below. Where the order is free, each outcome listed can occur.
        below the value read. Records above it may be old or new.
    * - completion records and a full ring or a host that stops reading
      - Posting stalls. The engines continue until each has ten completed
-       writes waiting, then stop, and the ports answer with RNR. No record is
-       dropped or overwritten.
+       writes waiting, counting those in the host unit's completion stage
+       and queue register, then stop, and the ports answer with RNR. Each
+       port admits no first packet while it has 32 writes whose completions
+       are not yet posted. No record is dropped or overwritten.
    * - R_RING_CONSUMER write and earlier commands
      - The write takes effect at once, even when earlier commands wait, so
        a full ring is always freed.
@@ -743,6 +745,11 @@ below. Where the order is free, each outcome listed can occur.
    * - limit change and frames in flight
      - Frames whose header is parsed after the new value reaches the port
        are judged by it.
+   * - frame header and the first lookup of a waiting frame
+     - The order is free. The waiting frame's first page is counted as a
+       page ahead until the answer of that lookup reaches the port, a few
+       cycles after it, so the frame behind can be admitted or answered
+       with RNR (specification, section 6.1).
    * - snapshot of region r (a read of R_COUNT_READ r or R_COUNT_CLEAR r)
        and a completion of region r in the same cycle
      - The order is free. The snapshot includes the completion exactly

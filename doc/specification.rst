@@ -102,8 +102,8 @@ from         to           content                                 structure
 rx_clk[n]    core_clk     frame payload                           receive buffer EBR, read only behind a
                                                                   committed descriptor
 rx_clk[n]    core_clk     frame descriptors, which commit frames  LUT-RAM FIFO, 64 entries
-core_clk     rx_clk[n]    freed buffer words, frames done,        Gray counters, one step per core cycle
-                          writes closed
+core_clk     rx_clk[n]    freed buffer words, frames done, first  Gray counters, one step per core cycle
+                          pages resolved, writes closed
 core_clk     rx_clk[n]    port enable, backlog and walk limits    level and handshake
 rx_clk[n]    tx_clk       ACK, NAK and RNR requests               LUT-RAM FIFO
 rx_clk[n]    core_clk     clock activity, in-band status,         toggle, level, snapshot handshake
@@ -588,12 +588,29 @@ miss and fill nothing, so each such frame counts as a page of its own. Each
 counted page is a possible walk that stalls the engine before a newly
 admitted frame is placed. The two limits are derived in section 8.4.
 
+A frame's first page stops being counted once the placement engine has
+obtained its translation, or has finished with the frame without one,
+because that page can no longer walk. The engine reports each such frame
+with a count that crosses to the receive domain in Gray code, like the
+count of frames done, so admission sees it a few cycles late and never
+early. A frame that enters a new page and crosses into the next therefore
+counts two pages until the lookup of its first piece has been answered, and
+one page from then until it is done.
+
+For rule 5 the host unit reports each posted completion back to its
+engine, and the port counts the write as closed only then. A completion that
+waits in the host region's completion stage or in the completion queue's
+register therefore keeps its write open.
+
 Rule 6 is judged on a registered full flag of the descriptor FIFO in the
 receive domain. A slot freed in the core reaches the flag through two
 synchronizer flops and the pointer's binary conversion, so admission sees the
 slot at most six rx_clk cycles (48 ns) after it is freed, one cycle of
 synchronizer resolution included. A frame can therefore be refused for a slot
 freed within that time, but no frame is admitted without a slot.
+A slot is freed when its descriptor moves to the FIFO's output register,
+and the engine takes each descriptor from a one-entry stage on its own side,
+so up to 66 admitted frames can wait in front of the engine.
 
 A frame that passes admission is written to the buffer and committed when its
 FCS is good. A frame with a bad FCS or header is dropped and counted, and its
@@ -761,9 +778,9 @@ The ring is full when R_RING_PRODUCER minus R_RING_CONSUMER equals 65,536.
 A full ring stalls the posting of completions and events, and no record is
 overwritten. Read data, acknowledgements and drain data do not wait for ring
 space, but a commit, invalidate or barrier can wait for a completion or
-event that does. The engines
-then stop when their fence lists are full, and the ports back up and answer
-with RNR. The host returns its consumer index by writing R_RING_CONSUMER.
+event that does. Each engine
+then stops once it holds ten completed writes (section 8.4), and the ports
+back up and answer with RNR. The host returns its consumer index by writing R_RING_CONSUMER.
 That write bypasses the ordered command stream and reaches the completion
 queue through a separate handshake. A ring-full stall therefore cannot deadlock
 with a command, such as a revoke that waits for placements, that is queued
@@ -1038,8 +1055,8 @@ next EV_PORT_UP. The other ports are not stalled, because the aborted
 records go upstream only when no other record waits.
 
 The descriptor FIFO is reset, and the port can come up again, only after
-the engine has popped every descriptor and handed over every completion,
-the buffer words are freed, EV_PORT_LOST has been queued and the last
+the engine has popped every descriptor and every completion of the port has
+been posted, the buffer words are freed, EV_PORT_LOST has been queued and the last
 aborted completion has left the completion queue. No step of the old
 connection is therefore counted against the new one. When the clock and
 link return after that, the port leaves reset and EV_PORT_UP is queued. The
@@ -1379,9 +1396,11 @@ fixed total F                                 7.15 µs
 ============================================  =========  ===============================================
 
 Two drain reads are counted because one may have started in idle time and the
-bucket may hold a second. Each engine can hold ten completed writes, eight in
-its fence list, one in its completion register and one in the stage before
-the queue, so 39 can be ahead of the last one. Events are posted ahead of
+bucket may hold a second. A completed write waits in its engine's fence list
+(eight entries) and completion register, in the host region's completion
+stage and in the completion queue's register. An engine counts its writes
+as held until their completions are posted, and it closes no further write
+while it holds ten, so 39 can be ahead of the last one. Events are posted ahead of
 completions, and at most eleven can wait (eight in the event queue, one from
 each table and one host event). The bridge turns toward the host at most once
 per 512 words sent, so a host that sends commands without pause delays the
@@ -1418,6 +1437,17 @@ limit of 2 and a backlog limit of 2,304 bytes. They give a worst latency of
 19.9 µs, and a stall of (2,304 - 1,440) / 117.0 MB/s = 7.4 µs at line rate
 before an RNR, which covers one four-port walk and a half. The terms above
 are each a worst case, so no further margin is kept.
+
+Writes of 1,440 bytes that do not follow each other in VA cross a page in
+about 35% of frames, and a frame that enters a new page and crosses into
+the next touches two pages. The next header is judged about 0.7 µs after
+such a frame ends, while it still waits with up to 1,440 bytes of backlog.
+Counted as two pages ahead, it would need walks of 9.42 µs and leave only
+978 bytes for the backlog, so no pair of limits would meet requirements 2
+and 4. The first page stops counting once its lookup has been answered
+(section 6.1), so on hits the frame behind it finds one page ahead and is
+admitted, and a frame whose first page still waits for a walk keeps both
+pages counted, which the bound above covers.
 
 The defaults were 2,944 bytes and 2 pages until the registered stages between
 the core and the host unit were added, which made the walk and completion

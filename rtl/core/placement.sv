@@ -21,6 +21,7 @@ module placement
   input  buf_word_t   buf_data,
   output logic        word_freed,
   output logic        frame_done,
+  output logic        first_resolved,
   output logic        write_closed,
   output logic        stray_packet,
   input  logic        port_lost,
@@ -67,6 +68,7 @@ module placement
   output logic        cpl_valid,
   output completion_t cpl,
   input  logic        cpl_ready,
+  input  logic        cpl_posted,
 
   // quiesce handshake with the host unit
   input  logic        quiesce_req,
@@ -211,8 +213,9 @@ module placement
   // ==========================================================================
   // Writes wait here in order for both channels' fence acknowledgements.
   // A write that placed nothing needs no fence and enters already acknowledged.
-  localparam int LIST = FENCE_LIST;
-  localparam int LW   = $clog2(LIST);
+  localparam int LIST        = FENCE_LIST;
+  localparam int LW          = $clog2(LIST);
+  localparam int HELD_WRITES = 10;
 
   completion_t list_rec [LIST];
   logic [LIST-1:0] acked0;
@@ -229,9 +232,9 @@ module placement
   logic            head_done;
   logic            cpl_load;
   completion_t     rec_new;
+  logic [3:0]      held;
 
   assign list_used = list_tail - list_head;
-  assign list_room = !list_used[LW];
   assign head_done = list_used != '0 && acked0[list_head[LW-1:0]] && acked1[list_head[LW-1:0]];
   assign cpl_load  = head_done && (!cpl_valid || cpl_ready);
 
@@ -294,7 +297,21 @@ module placement
     if (cpl_load) cpl <= list_rec[list_head[LW-1:0]];
   end
 
-  always_ff @(posedge clk) write_closed <= !rst && cpl_valid && cpl_ready;
+  // A completed write is held until it is posted, also while it waits in the
+  // host region's completion stage and in the queue's register. The room flag
+  // is registered and lags the counts by a cycle, which is safe because list
+  // entries are at least two cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held      <= '0;
+      list_room <= 1'b1;
+    end else begin
+      held      <= held + 4'(list_alloc) - 4'(cpl_posted);
+      list_room <= !list_used[LW] && held < 4'(HELD_WRITES);
+    end
+  end
+
+  always_ff @(posedge clk) write_closed <= !rst && cpl_posted;
 
   // ==========================================================================
   // Control
@@ -591,6 +608,31 @@ module placement
   end
 
   // ==========================================================================
+  // First pages resolved
+  // ==========================================================================
+  // One step per descriptor, once its first piece has a translation or the
+  // engine has left the packet without one, so admission stops counting that
+  // page as a possible walk. Descriptors flushed after a loss step at the pop.
+  // A packet left open at a loss steps on the first abort cycle, before the
+  // loss is counted, so two steps never fall in one cycle.
+  logic first_open;
+  logic first_done;
+
+  assign first_done = first_open && ((state == S_PUSH && xlate_status == XL_OK)
+                                     || state == S_IDLE || state == S_ABORT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_open     <= 1'b0;
+      first_resolved <= 1'b0;
+    end else begin
+      first_resolved <= first_done || (state == S_ABORT && desc_pop);
+      if (state == S_IDLE)  first_open <= desc_pop;
+      else if (first_done)  first_open <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Loss report
   // ==========================================================================
   // The count is taken before the first descriptor is flushed, so the loss
@@ -636,7 +678,7 @@ module placement
       end
 
       flushed <= loss_valid && state == S_ABORT && !desc_valid && !desc_pending && !flush_busy
-                 && list_used == '0 && !cpl_valid;
+                 && held == '0;
     end
   end
 

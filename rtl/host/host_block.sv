@@ -75,6 +75,8 @@ module host_block
   input  logic [3:0]              cpl_valid,
   input  completion_t [3:0]       cpl,
   output logic [3:0]              cpl_ready,
+  output logic                    cpl_posted,
+  output logic [1:0]              cpl_posted_port,
   output logic                    cnt_req_valid,
   output logic [2:0]              cnt_req_op,
   output logic [7:0]              cnt_req_index,
@@ -126,7 +128,7 @@ module host_block
     .walk_valid, .walk_chan, .walk_cmd, .walk_ready,
     .prio_valid, .prio_cmd, .prio_ready, .resp_valid, .resp,
     .wr_valid, .wr_chan, .wr_cmd, .wr_last, .wr_ready,
-    .cpl_valid, .cpl, .cpl_ready,
+    .cpl_valid, .cpl, .cpl_ready, .cpl_posted, .cpl_posted_port,
     .core_reset_number,
     .cnt_req_valid, .cnt_req_op, .cnt_req_index, .cnt_req_tag, .cnt_req_bytes, .cnt_req_violation,
     .cnt_ans_valid, .cnt_ans_bytes, .cnt_ans_violations

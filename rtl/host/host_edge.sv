@@ -18,6 +18,9 @@ module host_edge
   output logic [3:0]              cpl_out_valid,
   output completion_t [3:0]       cpl_out,
   input  logic [3:0]              cpl_out_ready,
+  input  logic                    cpl_posted_in,
+  input  logic [1:0]              cpl_posted_port,
+  output logic [3:0]              cpl_posted_out,
 
   // walker reads, cache to host unit
   input  logic                    walk_in_valid,
@@ -48,9 +51,9 @@ module host_edge
   // ==========================================================================
   // Completion stages
   // ==========================================================================
-  // One entry each, so an engine holds at most one completed write beyond its
-  // fence list, which the latency bound counts. The queue takes a record
-  // every nine cycles at most, so half rate is enough.
+  // One entry each. The queue takes a record every nine cycles at most, so
+  // half rate is enough. The posted pulses return to the engines, which
+  // count a write as held until then.
   for (genvar p = 0; p < 4; p++) begin : g_cpl
     pipe_stage #(.WIDTH($bits(completion_t)), .SKID(1'b0)) u_stage (
       .clk       (clk),
@@ -63,6 +66,8 @@ module host_edge
       .out_ready (cpl_out_ready[p])
     );
   end
+
+  always_ff @(posedge clk) cpl_posted_out <= (rst || !cpl_posted_in) ? 4'h0 : 4'b0001 << cpl_posted_port;
 
   // ==========================================================================
   // Walker read stage

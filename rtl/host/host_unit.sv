@@ -88,6 +88,8 @@ module host_unit
   input  logic [3:0]              cpl_valid,
   input  completion_t [3:0]       cpl,
   output logic [3:0]              cpl_ready,
+  output logic                    cpl_posted,
+  output logic [1:0]              cpl_posted_port,
 
   // region counters, registered link to the region table unit
   output logic                    cnt_req_valid,
@@ -981,6 +983,8 @@ module host_unit
     end
   end
 
+  assign cpl_posted      = start_completion;
+  assign cpl_posted_port = cq.port;
   assign host_ev_taken = start_host;
   assign ev_pop        = start_event;
 

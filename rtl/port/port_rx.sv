@@ -36,6 +36,7 @@ module port_rx
   output buf_word_t           buf_data,
   input  logic                word_freed,
   input  logic                frame_done,
+  input  logic                first_resolved,
   input  logic                write_closed,
   input  logic                port_enable,
   input  logic [15:0]         backlog_limit,
@@ -161,6 +162,7 @@ module port_rx
   logic [3:0]  walk_rx;
   logic [12:0] freed_rx;
   logic [7:0]  done_rx;
+  logic [7:0]  first_rx;
   logic [6:0]  closed_rx;
 
   // The index is stable for the whole sweep, so a skew between its bits and
@@ -203,6 +205,11 @@ module port_rx
     .src_count (), .dst_clk (rx_clk), .dst_rst (rx_reset), .dst_count (done_rx)
   );
 
+  cdc_count #(.WIDTH(8)) u_first (
+    .src_clk (core_clk), .src_rst (core_side_reset), .src_step (first_resolved && !core_side_reset),
+    .src_count (), .dst_clk (rx_clk), .dst_rst (rx_reset), .dst_count (first_rx)
+  );
+
   cdc_count #(.WIDTH(7)) u_closed (
     .src_clk (core_clk), .src_rst (core_side_reset), .src_step (write_closed && !core_side_reset),
     .src_count (), .dst_clk (rx_clk), .dst_rst (rx_reset), .dst_count (closed_rx)
@@ -240,6 +247,7 @@ module port_rx
     .sweep_index   (sweep_index_rx),
     .freed_words   (freed_rx),
     .frames_done   (done_rx),
+    .firsts_done   (first_rx),
     .writes_closed (closed_rx),
     .pkt_start     (pkt_start),
     .pkt_valid     (pkt_valid),

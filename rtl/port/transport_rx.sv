@@ -22,6 +22,7 @@ module transport_rx
   // returns from the core, event counts
   input  logic [12:0] freed_words,
   input  logic [7:0]  frames_done,
+  input  logic [7:0]  firsts_done,
   input  logic [6:0]  writes_closed,
 
   // receive stream
@@ -120,9 +121,13 @@ module transport_rx
   logic [6:0]  writes_opened;
   logic [7:0]  pages_total;
   logic [7:0]  pages_before [128];  // pages_total before each committed frame
+  logic [7:0]  pages_first [128];   // and after its first page
 
   logic [12:0] used_words;
   logic [7:0]  pages_done;
+  logic [7:0]  pages_first_done;
+  logic [7:0]  firsts_ahead;
+  logic        first_later;
   logic        waiting;
   logic [7:0]  pages_ahead;
   logic [6:0]  open_writes;
@@ -131,11 +136,18 @@ module transport_rx
   logic        walk_ok;
   logic        open_ok;
 
+  // The first page of a frame stops counting once the engine has resolved
+  // it, which it reports before the frame is done. The two counts cross
+  // apart, so the later of the two points is taken.
+  assign firsts_ahead = firsts_done - frames_done;
+
   always_ff @(posedge clk) begin
     used_words  <= commit_ptr - freed_words;
     pages_done  <= pages_before[frames_done[6:0]];
+    pages_first_done <= pages_first[7'(firsts_done[6:0] - 7'd1)];
+    first_later <= firsts_ahead != 8'd0 && !firsts_ahead[7];
     waiting     <= frames_committed != frames_done;
-    pages_ahead <= waiting ? pages_total - pages_done : 8'd0;
+    pages_ahead <= waiting ? pages_total - (first_later ? pages_first_done : pages_done) : 8'd0;
     open_writes <= writes_opened - writes_closed;
 
     space_ok    <= used_words <= 13'(BUF_WORDS - MAX_PAY_WORDS);
@@ -163,6 +175,7 @@ module transport_rx
   logic [51:0] last_page;
   logic        new_first_page;
   logic [1:0]  frame_pages;
+  logic        first_counted;
   logic        limits_ok;
   action_t     action;
   logic        decided;
@@ -192,6 +205,7 @@ module transport_rx
 
     if (pkt_valid && !pkt_start && count == 11'd28) begin
       frame_pages <= (pay_len == 16'd0) ? 2'd0 : {1'b0, new_first_page} + {1'b0, crosses};
+      first_counted <= pay_len != 16'd0 && new_first_page;
       if (!header_ok)                                  action <= A_NONE;
       else if (!enable || (need_sync && !sync_flag))   action <= A_SILENT;
       else if ((need_sync || psn_equal) && limits_ok)  action <= A_ACCEPT;
@@ -277,6 +291,7 @@ module transport_rx
     desc.pay_len   <= pay_len[10:0];
     desc.start     <= commit_ptr[11:0];
     if (done_action == A_ACCEPT) pages_before[frames_committed[6:0]] <= pages_total;
+    if (done_action == A_ACCEPT) pages_first[frames_committed[6:0]]  <= pages_total + {7'd0, first_counted};
   end
 
   always_ff @(posedge clk) begin

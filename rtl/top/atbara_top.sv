@@ -193,7 +193,7 @@ module atbara_top
   logic [PORTS-1:0][1:0]     fence_ack;
 
   // completions
-  logic        [PORTS-1:0]   cpl_valid, cpl_ready;
+  logic        [PORTS-1:0]   cpl_valid, cpl_ready, cpl_posted;
   completion_t [PORTS-1:0]   cpl;
 
   // settings and status
@@ -277,7 +277,7 @@ module atbara_top
     logic        buf_rd;
     logic [11:0] buf_addr;
     buf_word_t   buf_data;
-    logic        word_freed, frame_done, write_closed, stray_packet, miss_stall;
+    logic        word_freed, frame_done, first_resolved, write_closed, stray_packet, miss_stall;
     logic [3:0]  lost_cause;
     logic [6:0]  firsts_waiting;
     logic [7:0]  loss_count;
@@ -318,6 +318,7 @@ module atbara_top
       .buf_data      (buf_data),
       .word_freed    (word_freed),
       .frame_done    (frame_done),
+      .first_resolved (first_resolved),
       .write_closed  (write_closed),
       .port_enable   (port_enable[p]),
       .backlog_limit (backlog_limit),
@@ -369,6 +370,7 @@ module atbara_top
       .buf_data       (buf_data),
       .word_freed     (word_freed),
       .frame_done     (frame_done),
+      .first_resolved (first_resolved),
       .write_closed   (write_closed),
       .stray_packet   (stray_packet),
       .port_lost      (!port_up[p]),
@@ -405,6 +407,7 @@ module atbara_top
       .cpl_valid      (cpl_valid[p]),
       .cpl            (cpl[p]),
       .cpl_ready      (cpl_ready[p]),
+      .cpl_posted     (cpl_posted[p]),
       .quiesce_req    (quiesce_req),
       .quiesce_ack    (quiesce_ack[p]),
       .miss_stall     (miss_stall)
@@ -733,6 +736,8 @@ module atbara_top
   logic                    host_walk_valid, host_walk_chan, host_walk_ready;
   chan_cmd_t               host_walk_cmd;
   logic [PORTS-1:0]        host_cpl_valid, host_cpl_ready;
+  logic                    host_cpl_posted;
+  logic [1:0]              host_cpl_posted_port;
   completion_t [PORTS-1:0] host_cpl;
 
   host_edge u_host_edge (
@@ -744,6 +749,9 @@ module atbara_top
     .cpl_out_valid   (host_cpl_valid),
     .cpl_out         (host_cpl),
     .cpl_out_ready   (host_cpl_ready),
+    .cpl_posted_in   (host_cpl_posted),
+    .cpl_posted_port (host_cpl_posted_port),
+    .cpl_posted_out  (cpl_posted),
     .walk_in_valid   (walk_valid),
     .walk_in_chan    (walk_chan),
     .walk_in_cmd     (walk_cmd),
@@ -831,6 +839,8 @@ module atbara_top
     .cpl_valid          (host_cpl_valid),
     .cpl                (host_cpl),
     .cpl_ready          (host_cpl_ready),
+    .cpl_posted         (host_cpl_posted),
+    .cpl_posted_port    (host_cpl_posted_port),
     .cnt_req_valid      (cnt_req_valid),
     .cnt_req_op         (cnt_req_op),
     .cnt_req_index      (cnt_req_index),

@@ -55,7 +55,7 @@ module tb_counter_copy;
     .core_clk (core_clk), .core_rst (core_rst),
     .desc_valid (), .desc (), .desc_pop (1'b0), .desc_pending (),
     .buf_rd (1'b0), .buf_addr (12'd0), .buf_data (),
-    .word_freed (1'b0), .frame_done (1'b0), .write_closed (1'b0),
+    .word_freed (1'b0), .frame_done (1'b0), .first_resolved (1'b0), .write_closed (1'b0),
     .port_enable (1'b1), .backlog_limit (16'd3600), .walk_limit (4'd3),
     .sweep_busy (1'b0), .sweep_index (12'd0),
     .phy_int_n (1'b1), .hold_request (1'b0),

@@ -16,7 +16,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-MULTIDRIVEN --top-module tb_hos
   tb/unit/host/chip_model.sv tb/unit/host/tb_host.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "host tb: build failed"; exit 1; }
 
-faults=${*:-"reg dr6 quiesce early_fence drain_data overflow cpl aborted ring ring_full txe bus_data bus_write bus_wait bus_ro turn turn_starve hunt marker rec_drop sdram_drop skip purge guard notice loss_hold up_pending early_abort filler stripe_filler number notice_number notice_wait barrier_drain drain_keep kept_marker"}
+faults=${*:-"reg dr6 quiesce early_fence drain_data overflow cpl posted aborted ring ring_full txe bus_data bus_write bus_wait bus_ro turn turn_starve hunt marker rec_drop sdram_drop skip purge guard notice loss_hold up_pending early_abort filler stripe_filler number notice_number notice_wait barrier_drain drain_keep kept_marker"}
 status=0
 
 "$out/obj/tb_host" > "$out/clean.log" 2>&1

@@ -89,6 +89,8 @@ module tb_host;
   logic [3:0]            cpl_valid = '0;
   completion_t [3:0]     cpl       = '0;
   logic [3:0]            cpl_ready;
+  logic                  cpl_posted;
+  logic [1:0]            cpl_posted_port;
   logic                  cnt_req_valid, cnt_req_violation;
   logic [2:0]            cnt_req_op;
   logic [7:0]            cnt_req_index;
@@ -388,12 +390,29 @@ module tb_host;
   longint      engine_free_cycle [4];
   longint      quiesce_rise_cycle;
   completion_t accepted [$];
+  int          taken_count [4];
+  int          posted_count [4];
   longint      accept_cycle [$];
   bit          req_seen = 1'b0;
 
   initial for (int p = 0; p < 4; p++) begin
     engine_hold[p] = 0;
     engine_drain_first[p] = 1'b0;
+  end
+
+  // Each posted pulse names the port of a completion taken earlier, and a
+  // core reset voids the completions not yet posted.
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (core_rst) begin
+        taken_count[p]  = 0;
+        posted_count[p] = 0;
+      end else if ((cpl_posted && cpl_posted_port == 2'(p)) ^ (faulty("posted") && p == 2 && taken_count[p] == 3)) begin
+        posted_count[p]++;
+        if (posted_count[p] > taken_count[p])
+          fail($sformatf("port %0d: %0d completions posted, %0d taken", p, posted_count[p], taken_count[p]));
+      end
+    end
   end
 
   always @(posedge core_clk) begin
@@ -408,6 +427,7 @@ module tb_host;
               fail($sformatf("aborted completion of port %0d taken ahead of port %0d", p, q));
         accepted.push_back(engine_queue[p][0]);
         accept_cycle.push_back(core_cycle);
+        taken_count[p]++;
         void'(engine_queue[p].pop_front());
       end
     end
@@ -2198,6 +2218,9 @@ module tb_host;
     if (chip.errors != 0) fail($sformatf("%0d bus errors at the chip", chip.errors));
     if (up_completions.size() != 0 || up_events.size() != 0 || up_reads.size() != 0)
       fail("records left over");
+    for (int p = 0; p < 4; p++)
+      if (posted_count[p] != taken_count[p])
+        fail($sformatf("port %0d: %0d completions posted, %0d taken", p, posted_count[p], taken_count[p]));
     $display("write attempts refused by TXE_N: %0d", chip.refused);
     if (chip.refused == 0) fail("TXE_N never refused a word, replay not exercised");
     if (errors == 0) $display("PASS tb_host");

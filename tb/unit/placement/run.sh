@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/placement/vl}
 mkdir -p "$(dirname "$out")" "$out"
-cases=${CASES:-"page straddle multi miss errors fences lost lost_sync random sweep retry quiesce"}
+cases=${CASES:-"page straddle multi miss errors fences held lost lost_sync random sweep retry quiesce"}
 srcs=${SRCS:-"$root/rtl/pkg/atb_pkg.sv $root/rtl/common/sync_fifo.sv $root/rtl/core/placement_reader.sv $root/rtl/core/placement_stage.sv $root/rtl/core/placement.sv $root/rtl/core/write_path.sv"}
 
 verilator --binary --timing -O2 --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-UNOPTFLAT \

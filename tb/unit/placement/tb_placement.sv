@@ -24,6 +24,7 @@ module tb_placement;
   int    ready_pct   = 90;
   int    gnt_pct     = 80;
   int    cpl_pct     = 80;
+  int    post_pct    = 80;
   int    ring_pct    = 2;
   int    load_gap    = 0;
   int    dup_pct     = 5;
@@ -48,6 +49,7 @@ module tb_placement;
   buf_word_t              buf_data   [NP];
   logic                   word_freed [NP];
   logic                   frame_done [NP];
+  logic                   first_resolved [NP];
   logic                   write_closed [NP];
   logic                   stray_packet [NP];
   logic                   port_lost  [NP];
@@ -74,6 +76,7 @@ module tb_placement;
   logic                   cpl_valid  [NP];
   completion_t            cpl        [NP];
   logic                   cpl_ready  [NP];
+  logic                   cpl_posted [NP];
   logic [1:0]             fence_ack;
   logic [7:0]             fence_tag0;
   logic [7:0]             fence_tag1;
@@ -110,6 +113,7 @@ module tb_placement;
       .buf_data       (buf_data[p]),
       .word_freed     (word_freed[p]),
       .frame_done     (frame_done[p]),
+      .first_resolved (first_resolved[p]),
       .write_closed   (write_closed[p]),
       .stray_packet   (stray_packet[p]),
       .port_lost      (port_lost[p]),
@@ -144,6 +148,7 @@ module tb_placement;
       .cpl_valid      (cpl_valid[p]),
       .cpl            (cpl[p]),
       .cpl_ready      (cpl_ready[p]),
+      .cpl_posted     (cpl_posted[p]),
       .quiesce_req    (quiesce_req),
       .quiesce_ack    (quiesce_ack[p]),
       .miss_stall     (miss_stall[p])
@@ -565,6 +570,12 @@ module tb_placement;
   longint      lost_until = -1;
   int          lost_port = 1;
   int          list_full_cycles = 0;
+  longint      post_due [NP][$];   // earliest posting cycle of each taken completion
+  int          posted [NP];
+  int          fences_seen [NP];
+  int          held_most [NP];
+  longint      post_stop_from = -1;
+  longint      post_stop_until = -1;
   bit          quiet = 1'b0;
   int          ack_first [2];
 
@@ -620,6 +631,9 @@ module tb_placement;
   int       q_idle_answers = 0;
   longint   q_longest      = 0;
   int       pops           [NP];
+  int       resolved       [NP];   // first pages reported resolved
+  bit       ok_since_pop   [NP];
+  bit       resolved_bare  [NP];   // the held packet was reported resolved without a translation
   int       words_taken    [NP];
   int       idle_port      = -1;
 
@@ -785,8 +799,22 @@ module tb_placement;
           if (dq[p].size() == 0) fail($sformatf("port %0d pops an empty descriptor FIFO", p));
           else void'(dq[p].pop_front());
           pops[p]++;
+          ok_since_pop[p]  = 1'b0;
+          resolved_bare[p] = 1'b0;
           last_progress = cycle;
         end
+
+        // A first page is resolved once it has a translation, or for good
+        // when its packet ends without one, so no lookup may follow then.
+        if (xl_valid[p] && xl_status[p] == 2'd0) ok_since_pop[p] = 1'b1;
+        if (first_resolved[p]) begin
+          resolved[p]++;
+          if (resolved[p] > pops[p])
+            fail($sformatf("port %0d: %0d first pages resolved, %0d descriptors popped", p, resolved[p], pops[p]));
+          if (resolved[p] == pops[p] && !ok_since_pop[p]) resolved_bare[p] = 1'b1;
+        end
+        if (xl_req[p] && xl_gnt[p] && resolved_bare[p])
+          fail($sformatf("port %0d looks up a page of a packet reported resolved without a translation", p));
         if (buf_rd[p]) begin
           if (((int'(buf_addr[p]) - b_fptr[p]) & (BUF_WORDS - 1)) >= b_wptr[p] - b_fptr[p])
             fail($sformatf("port %0d reads word %0d outside the committed area", p, buf_addr[p]));
@@ -989,6 +1017,28 @@ module tb_placement;
           end
         end
         cpl_ready[p] <= ($urandom % 100) < cpl_pct;
+
+        // posting, two cycles after the take at the earliest, as through the
+        // host region's completion stage and the queue's register
+        if (cpl_valid[p] && cpl_ready[p]) post_due[p].push_back(cycle + 2);
+        begin
+          automatic bit posting = post_due[p].size() != 0 && post_due[p][0] <= cycle
+                                  && !(cycle >= post_stop_from && cycle < post_stop_until)
+                                  && ($urandom % 100) < post_pct;
+          if (posting) begin
+            void'(post_due[p].pop_front());
+            posted[p]++;
+          end
+          cpl_posted[p] <= posting;
+        end
+
+        // a write is open until its completion is posted, and an engine holds
+        // at most ten completed writes
+        if (closed[p] > posted[p])
+          fail($sformatf("port %0d: %0d writes closed, %0d completions posted", p, closed[p], posted[p]));
+        if (fences_seen[p] - posted[p] > 10)
+          fail($sformatf("port %0d holds %0d fenced writes not posted", p, fences_seen[p] - posted[p]));
+        if (fences_seen[p] - posted[p] > held_most[p]) held_most[p] = fences_seen[p] - posted[p];
       end
 
       // ------------------------------------------------------------ port lost
@@ -1048,6 +1098,7 @@ module tb_placement;
           else if (path_q[ch].pop_front() != c) fail($sformatf("channel %0d receives words out of order", ch));
           if (c.kind == CMD_FENCE) begin
             ack_t a;
+            if (ch == 0 && int'(c.tag[7:5]) < NP) fences_seen[c.tag[7:5]]++;
             a.due = cycle + longint'($urandom_range(ack_max, 1));
             if (c.tag[7:5] == 3'(lost_port) && a.due < ack_hold) a.due = ack_hold;
             if (a.due <= last_due[ch]) a.due = last_due[ch] + 1;
@@ -1257,6 +1308,19 @@ module tb_placement;
       end
   endtask
 
+  // Posting stalls while 40 small writes per port arrive, so each engine
+  // fills up to ten completed writes and waits.
+  task automatic case_held();
+    regions_basic();
+    post_stop_from  = 200;
+    post_stop_until = 15000;
+    for (int p = 0; p < NP; p++)
+      for (int i = 0; i < 40; i++) begin
+        int len = 1 + int'($urandom % 64);
+        add_write(p, key(16 + p), fresh_va(16 + p, int'($urandom % 8), len), len, 1440);
+      end
+  endtask
+
   task automatic case_lost();
     logic [63:0] v;
     regions_basic();
@@ -1410,6 +1474,7 @@ module tb_placement;
     void'($value$plusargs("ready_pct=%d", ready_pct));
     void'($value$plusargs("gnt_pct=%d", gnt_pct));
     void'($value$plusargs("cpl_pct=%d", cpl_pct));
+    void'($value$plusargs("post_pct=%d", post_pct));
     void'($value$plusargs("load_gap=%d", load_gap));
     void'($value$plusargs("dup_pct=%d", dup_pct));
     void'($value$plusargs("retry_on=%d", retry_on));
@@ -1432,6 +1497,7 @@ module tb_placement;
       rgn_gnt[p]    = 1'b0;
       xl_gnt[p]     = 1'b0;
       cpl_ready[p]  = 1'b0;
+      cpl_posted[p] = 1'b0;
     end
     ring_valid   = 1'b0;
     ring_chan    = 1'b0;
@@ -1453,6 +1519,7 @@ module tb_placement;
       "retry":    case_retry();
       "quiesce":  case_quiesce();
       "lost_sync": case_lost_sync();
+      "held":     case_held();
       default: begin
         $display("ERROR: unknown case %s", case_name);
         $finish;
@@ -1490,6 +1557,8 @@ module tb_placement;
       if (exp_words[p].size() != 0) fail($sformatf("port %0d: %0d words never issued", p, exp_words[p].size()));
       if (freed_words[p] != stim_words[p])
         fail($sformatf("port %0d: %0d words freed, %0d committed", p, freed_words[p], stim_words[p]));
+      if (resolved[p] != pops[p])
+        fail($sformatf("port %0d: %0d first pages resolved, %0d descriptors popped", p, resolved[p], pops[p]));
       if (frames_done[p] != stim_frames[p])
         fail($sformatf("port %0d: %0d frames done, %0d committed", p, frames_done[p], stim_frames[p]));
       if (closed[p] != cpl_count[p])
@@ -1510,6 +1579,10 @@ module tb_placement;
       fail($sformatf("%0d losses ended and %0d reported, expected one", losses_checked, loss_reports));
     if (lost_from >= 0 && q_lost_answers == 0)
       fail("no quiesce request was answered by the lost port");
+    if (case_name == "held")
+      for (int p = 0; p < NP; p++)
+        if (held_most[p] != 10)
+          fail($sformatf("port %0d held at most %0d completed writes while posting stalled, expected 10", p, held_most[p]));
     if (case_name == "lost_sync" && !sync_in_loss)
       fail($sformatf("write %0d, closed by SYNC, left the engine before the loss", sync_id));
     if (case_name == "retry" && (retries < 4 * NP || revokes != NP))

@@ -20,7 +20,7 @@ module tb_placement_reset;
   region_t     rgn_data  = '0;
   logic        cpl_ready = 1'b1;
 
-  logic        desc_pop, buf_rd, word_freed, frame_done, write_closed, stray_packet;
+  logic        desc_pop, buf_rd, word_freed, frame_done, first_resolved, write_closed, stray_packet;
   logic        rgn_req, xl_req, xl_next_inside, cpl_valid, quiesce_ack, miss_stall;
   logic [11:0] buf_addr, rgn_index, xl_index, xl_tag;
   logic [17:0] xl_rpn;
@@ -52,6 +52,7 @@ module tb_placement_reset;
     .buf_data       (buf_data),
     .word_freed     (word_freed),
     .frame_done     (frame_done),
+    .first_resolved (first_resolved),
     .write_closed   (write_closed),
     .stray_packet   (stray_packet),
     .port_lost      (1'b0),
@@ -82,6 +83,7 @@ module tb_placement_reset;
     .cpl_valid      (cpl_valid),
     .cpl            (cpl),
     .cpl_ready      (cpl_ready),
+    .cpl_posted     (1'b0),
     .quiesce_req    (1'b0),
     .quiesce_ack    (quiesce_ack),
     .miss_stall     (miss_stall)
@@ -101,7 +103,7 @@ module tb_placement_reset;
   );
 
   // control outputs, one bit each
-  wire [18:0] control = {desc_pop, buf_rd, word_freed, frame_done, write_closed, stray_packet,
+  wire [19:0] control = {desc_pop, buf_rd, word_freed, frame_done, first_resolved, write_closed, stray_packet,
                          rgn_req, xl_req, wr_valid[0], cpl_valid, wr_ready, main_valid,
                          quiesce_ack, miss_stall};
 

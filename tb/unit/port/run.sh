@@ -23,7 +23,7 @@ declare -A sources=(
   [tb_phy_mgmt]="$rtl/common/cdc_sync.sv $rtl/port/phy_mgmt.sv $tb/tb_phy_mgmt.sv"
 )
 declare -A broken=(
-  [tb_port]="sync ack eight fcs ipsum udp rxer dup gap buffer backlog walk sweep region open desc loss start data txfcs"
+  [tb_port]="sync ack eight fcs ipsum udp rxer dup gap buffer backlog walk sweep region first open desc loss start data txfcs"
   [tb_link_monitor]="ppm stop window slow fast link int"
   [tb_phy_mgmt]="reset write int"
 )

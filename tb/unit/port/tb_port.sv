@@ -54,6 +54,7 @@ module tb_port;
   buf_word_t   buf_data;
   logic        word_freed = 1'b0;
   logic        frame_done = 1'b0;
+  logic        first_resolved = 1'b0;
   logic        write_closed = 1'b0;
   logic        port_enable = 1'b1;
   logic [15:0] backlog_limit = 16'd3600;
@@ -79,7 +80,8 @@ module tb_port;
     .core_clk (core_clk), .core_rst (core_rst),
     .desc_valid (desc_valid), .desc (desc), .desc_pop (desc_pop), .desc_pending (),
     .buf_rd (buf_rd), .buf_addr (buf_addr), .buf_data (buf_data),
-    .word_freed (word_freed), .frame_done (frame_done), .write_closed (write_closed),
+    .word_freed (word_freed), .frame_done (frame_done), .first_resolved (first_resolved),
+    .write_closed (write_closed),
     .port_enable (port_enable), .backlog_limit (backlog_limit), .walk_limit (walk_limit),
     .sweep_busy (sweep_busy), .sweep_index (sweep_index),
     .phy_int_n (phy_int_n), .hold_request (hold_request),
@@ -233,6 +235,7 @@ module tb_port;
   packet_t expected_q[$];
   int      tb_commit = 0;          // expected start word of the next frame
   bit      core_stall = 1'b0;
+  bit      core_read_hold = 1'b0;   // a popped frame waits with its first page resolved
   int      frames_read = 0;
   logic [7:0] data_flip = 8'h00;
   int      desc_errors = 0;
@@ -258,9 +261,13 @@ module tb_port;
         int          n;
         d = desc;
         @(posedge core_clk);
-        desc_pop <= 1'b1;
+        desc_pop       <= 1'b1;
         @(posedge core_clk);
-        desc_pop <= 1'b0;
+        desc_pop       <= 1'b0;
+        first_resolved <= broken != "first";
+        @(posedge core_clk);
+        first_resolved <= 1'b0;
+        while (core_read_hold) @(posedge core_clk);
         if (expected_q.size() == 0) begin
           $display("ERROR: unexpected descriptor, opcode %h va %h", d.opcode, d.va);
           desc_errors++;

@@ -275,6 +275,19 @@
     sweep_busy  = 1'b0;
     sweep_index = '0;
 
+    // A frame that enters a new page and crosses into the next counts two
+    // pages until the engine resolves its first page, then one.
+    flush_replies();
+    core_read_hold = 1'b1;
+    pause(1_000_000);
+    accept_counted(packet(OP_MIDDLE, psn, 512, 64'h0063_0F00));
+    pause(2_000_000);
+    accept_counted(packet(OP_MIDDLE, psn + 1, 64, 64'h0065_0000));
+    expect_after_acks("frame behind a resolved first page admitted", OP_ACK, psn + 1, 12_000_000);
+    core_read_hold = 1'b0;
+    check_core("resolved first page placed");
+    psn += 2;
+
     // one VA page, region index alternating: each frame is a page of its own
     flush_replies();
     core_stall = 1'b1;

@@ -19,7 +19,7 @@ declare -A faults=(
   [tb_phy_regs]="reset write id held sequence status int address race probe core_reset"
   [tb_stats]="counter pulse ecc other unmapped loss_or loss_ack loss_race loss_saturate"
   [tb_reg_hop]="mask valid reset"
-  [tb_host_edge]="order stall depth quiesce event merge take"
+  [tb_host_edge]="order stall depth quiesce posted event merge take"
 )
 # extra clean runs, each a case of its own
 declare -A cases=(

@@ -45,6 +45,9 @@ module tb_host_edge;
   logic               walk_out_chan;
   chan_cmd_t          walk_out_cmd;
   logic               walk_out_ready = 1'b0;
+  logic               cpl_posted_in = 1'b0;
+  logic [1:0]         cpl_posted_port = '0;
+  logic [3:0]         cpl_posted_out;
   logic [3:0]         quiesce_ack_in = '0;
   logic [3:0]         quiesce_ack_out;
   logic               rgn_event = 1'b0;
@@ -124,11 +127,13 @@ module tb_host_edge;
     logic [LANES-1:0] ready_before, valid_before;
     logic [ITEM-1:0]  data_before [LANES];
     logic [3:0]       quiesce_before;
+    logic [3:0]       posted_before;
     logic [1:0]       ev_valid_before;
     ready_before    = in_ready;
     valid_before    = out_valid;
     data_before     = out_data;
     quiesce_before  = quiesce_ack_out;
+    posted_before   = cpl_posted_out;
     ev_valid_before = ev_valid;
 
     for (int i = 0; i < LANES; i++) begin
@@ -144,6 +149,8 @@ module tb_host_edge;
       out_ready[i] = $urandom_range(99) < sink_percent;
     end
     quiesce_ack_in = 4'($urandom);
+    cpl_posted_in   = 1'($urandom);
+    cpl_posted_port = 2'($urandom);
 
     #1;
     if (in_ready !== ready_before) fail("in_ready follows an input within the cycle");
@@ -151,6 +158,7 @@ module tb_host_edge;
     for (int i = 0; i < LANES; i++)
       if (out_data[i] !== data_before[i]) fail($sformatf("lane %0d data follows an input within the cycle", i));
     if (quiesce_ack_out !== quiesce_before) fail("quiesce answer follows its input within the cycle");
+    if (cpl_posted_out !== posted_before) fail("posted pulse follows its input within the cycle");
     if (ev_valid !== ev_valid_before) fail("event valid follows an input within the cycle");
   end
 
@@ -203,10 +211,15 @@ module tb_host_edge;
   logic [3:0] quiesce_last = '0;
   logic       rst_last = 1'b1;
 
+  logic [3:0] posted_last = '0;
+
   always @(posedge clk) begin
     if (quiesce_ack_out !== (rst_last ? 4'h0 : quiesce_last))
       fail($sformatf("quiesce answer %b, expected %b", quiesce_ack_out, rst_last ? 4'h0 : quiesce_last));
+    if (cpl_posted_out !== (rst_last ? 4'h0 : posted_last))
+      fail($sformatf("posted pulses %b, expected %b", cpl_posted_out, rst_last ? 4'h0 : posted_last));
     quiesce_last = quiesce_ack_in;
+    posted_last  = cpl_posted_in ? 4'b0001 << cpl_posted_port : 4'h0;
     rst_last     = rst;
   end
 
@@ -454,6 +467,7 @@ module tb_host_edge;
       "stall":   force dut.u_walk.skid_valid = 1'b0;
       "depth":   force dut.cpl_in_ready[2] = 1'b1;
       "quiesce": force dut.quiesce_ack_out = quiesce_ack_in;
+      "posted":  force dut.cpl_posted_out = {4{cpl_posted_in}};
       "event":   force dut.ev_info[0] = 16'h0FFF;
       "merge":   force dut.ev_detail = '0;
       "take":    force dut.event_in = {xl_event && !(dut.ev_valid[1] && ev_ready[1]),

@@ -9,7 +9,7 @@ RING_RECORDS = 65536
 START_RECORDS = 8             # EV_CORE_RESET and EV_PORT_UP of each port
 OPEN_WRITES = 32
 HELD_WRITES = 10              # completed writes an engine holds while posting stalls
-DESCRIPTOR_SLOTS = 64
+WAITING_FRAMES = 66           # 64 FIFO slots, its output register and the engine's stage
 STALL = 10000                 # bridge cycles for the port to back up
 FRAMES_OK = R_PORT_COUNTERS + PORT_COUNTERS["frames_ok"]
 
@@ -48,14 +48,14 @@ def build(case):
 
     # Fourteen one-byte writes and then one of 100 one-byte packets. The
     # engine stops with ten completed writes and one packet of its own, and
-    # the descriptor FIFO holds the next 64 frames.
+    # up to 66 frames wait in front of it.
     fill_ring(case, outcomes, "producer_second", START_RECORDS + writes)
     for n in range(14):
         case.write(0, key, (1 << 32) + 0x100 + n, 1)
     case.write(0, key, (1 << 32) + 0x200, 100, seg=1)
     case.delay(STALL)
     outcomes.reg_read(FRAMES_OK, "held_stall")
-    outcomes.need_read("held_stall", "<=", "open_end", HELD_WRITES + 1 + DESCRIPTOR_SLOTS)
+    outcomes.need_read("held_stall", "<=", "open_end", HELD_WRITES + 1 + WAITING_FRAMES)
     case.reg_write(R_RING_CONSUMER, START_RECORDS + writes)
     case.wait_idle()
 
