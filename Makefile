@@ -18,9 +18,10 @@ ci: lint lpf flow-check refmodel-test mutants-test unit smoke short synth pack m
 
 # Waived lint classes: unused parameters and signals (package constants and
 # status outputs left open at the top), pins left empty on purpose, loop
-# variables hiding outer ones, and file names that hold a package.
+# variables hiding outer ones, file names that hold a package, and resets
+# that clear crossing pointers asynchronously and other logic synchronously.
 LINT_WAIVERS = -Wno-DECLFILENAME -Wno-MULTITOP -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM \
-               -Wno-UNUSEDSIGNAL -Wno-VARHIDDEN
+               -Wno-UNUSEDSIGNAL -Wno-VARHIDDEN -Wno-SYNCASYNCNET
 
 lint:
 	verilator --lint-only -Wall $(LINT_WAIVERS) --timescale 1ns/1ps -Itb/prim \

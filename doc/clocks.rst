@@ -463,8 +463,11 @@ all times and carry no timed transfer, and their inputs pass through
 ========
 
 Every clock domain has its own active-high reset, asserted asynchronously and
-released synchronously by ``reset_sync`` (three flip-flops). Logic uses the
-released reset synchronously, except the bridge I/O registers (section 3.4). A domain leaves reset only when its clock is
+released synchronously by ``reset_sync`` (three flip-flops). Each unit takes
+it from a ``reset_copy`` beside the unit, which asserts at once and releases
+on the unit's clock. Logic uses the released reset synchronously, except the
+bridge I/O registers (section 3.4) and the pointers of the crossings, which
+are cleared asynchronously. A domain leaves reset only when its clock is
 known to run, as listed in the following table.
 
 ==========  =======================================  =================================================
@@ -486,8 +489,9 @@ rx_clk[n]   board reset, port loss (no RXC edge in   RXC seen running and in ran
 asserted at once by the board reset or by the loss of lock, and released
 three edges of their own clock after lock. A PLL loses lock when its input
 stops, so a missing ft_clk holds the bridge domain in reset while the other
-domains run. No interface accepts a transfer while the logic behind it
-is in reset.
+domains run. A board reset holds every PLL in reset, which stops tx_clk,
+core_clk, sdram_clk and bridge_clk until each PLL locks again, in any order.
+No interface accepts a transfer while the logic behind it is in reset.
 
 A port's descriptor FIFO and its count of first packets have a reset of their
 own. A port loss holds the receive domain at once, but this reset only after
@@ -497,11 +501,21 @@ abort. The write side is reset by ``reset_sync`` in rx_clk[n] and the read
 side by its ``cdc_sync`` copy in core_clk, and the port comes up no earlier
 than one core cycle after the reset was requested.
 
+Each port's reply FIFO is held on its write side by the receive reset and
+by a ``reset_sync`` copy of the transmit reset in rx_clk[n], and on its read
+side by the transmit reset and a ``cdc_sync`` copy of the receive reset. The
+answers requested while tx_clk is held are therefore discarded. After the
+release the port queues its current answer once (specification, section
+7.4).
+
 The bridge carries each reset into the other domains of its crossings
 through ``reset_sync``, as listed in the following table. The copy asserts
-at once and holds its side of every crossing at zero, so that side is clear
-at its first edge, well before the three-edge release of the domain in
-reset.
+at once and clears the pointers on its side of every crossing
+asynchronously, so that side is clear even while its clock is stopped. A
+board reset stops core_clk and sdram_clk while bridge_clk can already run
+again, and the bridge side would otherwise read the pointers left by the
+last writes. The synchronizers of a stopped side are refreshed by the three
+edges of its release.
 
 ==============  ==========  ====================================================
 reset           copy in     holds
@@ -518,7 +532,9 @@ bridge_rst      sdram_clk   drain FIFO write sides
 The bridge's RESET_N is never driven from the bridge domain, because ft_clk
 runs only while the bridge is out of reset (section 3.4).
 ``board_reset_n`` is asynchronous and enters every domain only through
-``reset_sync``.
+``reset_sync``. It also gates PHY_RESET_N directly, because core_clk, which
+clocks the PHY reset register, is stopped while the board reset is
+asserted.
 
 5 Clock crossings
 =================
@@ -610,7 +626,7 @@ core_clk   sdram_clk  ``u_sdram.u_rewind_sync``                write and priorit
 core_clk   sdram_clk  ``u_sdram.u_frozen_seen``                ``frozen``                          7.50 ns
 core_clk   sdram_clk  ``u_sdram.u_warm_seen``                  ``warm``                            7.50 ns
 sdram_clk  core_clk   ``u_sdram.u_live_seen``                  ``sd_live``                         3.89 ns
-sdram_clk  core_clk   ``u_sdram.u_rst_seen``                   channel SDRAM reset copy            29.72 ns
+sdram_clk  core_clk   ``u_sdram.u_rst_seen``                   channel SDRAM reset copy            22.22 ns
 sdram_clk  core_clk   ``u_sdram.u_init_seen``                  ``init_done``                       7.50 ns
 sdram_clk  core_clk   ``u_sdram.u_write_queue.u_ret_sync``,    retire counts and response write    41.67 ns
                       ``u_sdram.u_prio_queue.u_ret_sync``,     pointer, Gray, which jump at a
@@ -633,12 +649,13 @@ and take the retire counts that the reset cleared. A synchronizer can take a
 change one edge late, so ``sd_live`` must arrive within 2 T(sdram) - T(core)
 = 3.89 ns, with the reset's own delay taken as zero.
 
-The write and priority queues clear their retire counts one sdram_clk edge
-after the reset copy asserts, and the drain queue keeps its own. The core stops taking them once it sees the reset, and a count
-reaches the core's copy five core_clk edges after its first flop, through the
-synchronizer and the three-stage lag of ``sdram_queue`` and
-``sdram_resp_fifo``. The reset must arrive within T(sdram) + 2 T(core) =
-29.72 ns of the cleared count. At a rewind the retire counts and the
+The reset copy asserts without waiting for an sdram_clk edge, so the write
+and priority queues can clear their retire counts at the first edge after
+it, less than one sdram_clk period later. The drain queue keeps its own. The core stops taking them once it sees
+the reset, and a count reaches the core's copy five core_clk edges after
+its first flop, through the synchronizer and the three-stage lag of
+``sdram_queue`` and ``sdram_resp_fifo``. The reset must arrive within
+2 T(core) = 22.22 ns of the cleared count. At a rewind the retire counts and the
 response write pointer jump to the rewound value ten sdram_clk edges before
 ``sd_live`` rises. The core takes them only once it sees ``sd_live``, from
 the value its first flop held three core_clk edges earlier, so they must

@@ -803,10 +803,12 @@ domain is held, and in the first cycle after its release, is given below.
        without an answer. A frame on the wire when the domain leaves reset
        is dropped and counted in RP_FCS_ERRORS.
    * - tx_clk
-     - No frame is sent. Frames are still admitted and counted.
+     - No frame is sent, and the answers requested meanwhile are
+       discarded. Frames are still admitted and counted.
      - Commands and records continue.
-     - Each port sends an ACK of its last admitted PSN, or the NAK of an
-       open gap.
+     - Each port that has admitted a packet since its last receive reset
+       sends once an ACK of its last admitted PSN, or the NAK of an open
+       gap, ahead of any later answer.
    * - core_clk
      - All ports drop their frames without an answer.
      - The card reads no command. The bridge begins no record or drain

@@ -1097,14 +1097,24 @@ Each clock domain has a separate reset, asserted asynchronously and released
 synchronously after its PLL locks or its clock is seen running. The governing
 rule is that no port accepts a transfer while the logic behind it is in
 reset. The reset of each domain is carried into the other domain of each of
-its crossings, where it holds that side's pointers at zero. The side that
-stays up clears at its first edge after the assertion, inside the three-edge
-release of the domain in reset, so both pointers are zero before either side
-moves again. The record FIFO and the drain FIFOs are the exception. A core
-reset does not clear the record FIFO, and an SDRAM reset does not clear a
-drain FIFO. Each drops only the record or stripe being written, so the
-records posted before a core reset and the stripes retired before an SDRAM
-reset are sent. A bridge reset clears both sides of all of them. The effect of resetting each domain alone is given below.
+its crossings, where it holds that side's pointers at zero. A reset can stop
+the clock of either side, because a board reset stops the output of every
+PLL and the PLLs lock again in any order. The pointers of every dual-clock
+FIFO and every Gray count are therefore cleared asynchronously at the
+assertion, on each side by that side's reset, and every local copy of a
+reset asserts asynchronously too. A side whose clock is stopped still shows
+zero to the other side, so both pointers are zero before either side moves
+again, whichever clock starts first. The consumer index handshake is held
+on both sides by both resets. The port's limits and counter snapshots are
+sent again continuously, so a transfer repeated after a reset is harmless.
+The SDRAM command and response queues are cleared by neither reset. The
+core holds its side while the SDRAM side is in reset, and the SDRAM side
+rewinds to it after the release. The record FIFO and the drain FIFOs are
+the exception. A core reset does not clear the record FIFO, and an SDRAM
+reset does not clear a drain FIFO. Each drops only the record or stripe
+being written, so the records posted before a core reset and the stripes
+retired before an SDRAM reset are sent. A bridge reset clears both sides of
+all of them. The effect of resetting each domain alone is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1120,10 +1130,13 @@ reset are sent. A bridge reset clears both sides of all of them. The effect of r
        other data packets without an answer.
    * - tx_clk
      - No frame is sent on any port. The receivers keep admitting frames,
-       and answers requested meanwhile are discarded.
-     - Each port sends its current answer, which is an ACK of its last
-       accepted PSN or the NAK of an open gap. A sender whose RNR was lost
-       recovers by its retransmit timeout.
+       and answers requested meanwhile are discarded on both sides of the
+       reply FIFO.
+     - Each port that has accepted a packet since its last receive reset
+       sends its current answer once, ahead of any later answer. The
+       current answer is an ACK of its last accepted PSN or the NAK of an
+       open gap. A sender whose RNR was lost recovers by its retransmit
+       timeout.
    * - core_clk
      - All ports drop frames without an answer, and their buffers are
        flushed. The bridge reads no command, begins no record or drain

@@ -21,7 +21,7 @@ if [ ! -f "$out/done" ]; then
     read_verilog -lib +/ecp5/cells_sim.v;
     read_slang --top atbara_top $(yosys-config --datdir)/ecp5/cells_bb.v $(echo $files);
     proc;
-    setattr -set keep 1 w:*.rst_out %ci1 t:\$dff %i;
+    setattr -set keep 1 w:*.rst_out %ci1 t:\$dff t:\$aldff %u %i;
     setattr -set keep 1 w:*.meta %ci1 t:\$dff %i;
     setattr -set keep 1 w:*.sync %ci1 t:\$dff %i;
     synth_ecp5 -nowidelut -top atbara_top -json $out/atbara_top.json;

@@ -53,12 +53,15 @@ module async_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
+  // Each side clears its pointers asynchronously, because a reset can stop
+  // this side's clock while the other side runs on and reads the pointers.
+  // The synchronizers are refreshed by the three edges of the reset release.
 
   cdc_sync #(.WIDTH(ADDR+1)) u_rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
 
   // Gray to binary in its own stage, and full by equality, to keep the
   // write enable off the subtractor.
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) rptr_w <= '0;
     else        rptr_w <= gray2bin(rptr_gray_w);
   end
@@ -75,7 +78,7 @@ module async_fifo #(
 
     assign wptr_next = push ? wptr + 1'b1 : wptr;
 
-    always_ff @(posedge wr_clk) begin
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) full_q <= 1'b0;
       else        full_q <= wptr_next == {~rptr_w[ADDR], rptr_w[ADDR-1:0]};
     end
@@ -103,7 +106,7 @@ module async_fifo #(
     assign mem_read = mem[rptr[ADDR-1:0]];
   end
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wptr      <= '0;
       wptr_gray <= '0;
@@ -119,7 +122,7 @@ module async_fifo #(
 
   cdc_sync #(.WIDTH(ADDR+1)) u_wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_gray_r));
 
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) wptr_r <= '0;
     else        wptr_r <= gray2bin(wptr_gray_r);
   end
@@ -132,7 +135,7 @@ module async_fifo #(
     if (fetch) rd_data <= mem_read;
   end
 
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rptr      <= '0;
       rptr_gray <= '0;

@@ -4,7 +4,8 @@
 
 // The source counts at most one event per source cycle, so the Gray value
 // changes in at most one bit between samples and the destination never sees
-// a torn count.
+// a torn count. Both sides clear asynchronously, so a count whose clock is
+// stopped by the reset is still zero when the other side reads it.
 
 module cdc_count #(
   parameter int WIDTH = 12
@@ -25,7 +26,7 @@ module cdc_count #(
   logic [WIDTH-1:0] bin_dst;
 
   // source counter
-  always_ff @(posedge src_clk) begin
+  always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst) begin
       count_bin  <= '0;
       count_gray <= '0;
@@ -45,7 +46,7 @@ module cdc_count #(
     for (int i = WIDTH - 2; i >= 0; i--) bin_dst[i] = bin_dst[i+1] ^ gray_sync[i];
   end
 
-  always_ff @(posedge dst_clk) begin
+  always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst) dst_count <= '0;
     else         dst_count <= bin_dst;
   end

@@ -5,6 +5,8 @@
 // Each unit takes its reset from its own copy, placed beside the unit, so a
 // reset net never crosses the die inside one cycle of logic. Synthesis keeps
 // every copy (scripts/synth.sh), since copies of one reset are identical.
+// The copy asserts at once and releases on the clock, so it is asserted even
+// while its clock is stopped, as it is through a board reset.
 
 module reset_copy (
   input  logic clk,
@@ -14,6 +16,9 @@ module reset_copy (
 
   initial rst_out = 1'b1;
 
-  always_ff @(posedge clk) rst_out <= rst_in;
+  always_ff @(posedge clk or posedge rst_in) begin
+    if (rst_in) rst_out <= 1'b1;
+    else        rst_out <= 1'b0;
+  end
 
 endmodule

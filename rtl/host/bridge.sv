@@ -91,11 +91,12 @@ module bridge
   // ==========================================================================
   // A bridge reset is carried into the other domains of its crossings, where
   // it holds that side's pointers at zero, and a core reset does the same to
-  // the command and ticket crossings. The side that stays up clears at its
-  // first edge, well inside the three-edge release of the side in reset, so
-  // neither side ever runs against a stale pointer. The record and drain
-  // FIFOs keep their pointers through a core or SDRAM reset and drop only
-  // the frame being written.
+  // the command and ticket crossings. Every FIFO and count clears its
+  // pointers asynchronously, because a board reset stops core_clk and
+  // sdram_clk while bridge_clk can already run again, so neither side ever
+  // runs against a stale pointer. The record and drain FIFOs keep their
+  // pointers through a core or SDRAM reset and drop only the frame being
+  // written.
   logic core_held;
   logic bridge_held_sdram;
 
@@ -938,7 +939,9 @@ endmodule
 // fixed length (2**FRAME words) are shown a frame at a time. Frames of any
 // length (FRAME = 0) are shown by a pointer that follows the end of the last
 // whole frame one word per write clock, so its Gray code never changes in
-// more than one bit. A dropped frame is never shown.
+// more than one bit. A dropped frame is never shown. Both sides clear their
+// pointers asynchronously, because a board reset stops the write clock while
+// the reader may already run again.
 
 module frame_fifo #(
   parameter int WIDTH = 32,
@@ -1006,7 +1009,7 @@ module frame_fifo #(
   // ==========================================================================
   cdc_sync #(.WIDTH(ADDR+1)) u_rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) rptr_w <= '0;
     else        rptr_w <= word_bin(rptr_gray_w);
   end
@@ -1017,7 +1020,7 @@ module frame_fifo #(
     if (wr_en && !wr_full) mem[wptr[ADDR-1:0]] <= wr_data;
   end
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wptr      <= '0;
       frame_end <= '0;
@@ -1030,7 +1033,7 @@ module frame_fifo #(
   end
 
   if (FRAME == 0) begin : g_step
-    always_ff @(posedge wr_clk) begin
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) begin
         shown      <= '0;
         shown_gray <= '0;
@@ -1046,7 +1049,7 @@ module frame_fifo #(
     // does not reach the enables of the shown count.
     logic frame_done;
 
-    always_ff @(posedge wr_clk) begin
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) begin
         frame_done <= 1'b0;
         shown      <= '0;
@@ -1068,7 +1071,7 @@ module frame_fifo #(
   // ==========================================================================
   cdc_sync #(.WIDTH(SHOWN)) u_shown_sync (.clk(rd_clk), .d(shown_gray), .q(shown_gray_r));
 
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) shown_r <= '0;
     else        shown_r <= gray2bin(shown_gray_r);
   end
@@ -1083,7 +1086,7 @@ module frame_fifo #(
     if (fetch) rd_data <= mem_read;
   end
 
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rptr      <= '0;
       rptr_gray <= '0;

@@ -66,6 +66,8 @@ module port_rx
   logic rx_reset;
   logic rx_reset_core;
   logic rx_reset_tx;
+  logic tx_reset_rx;
+  logic reply_reset;
   logic core_side_reset;
   logic fifo_hold_reset;
   logic fifo_reset;
@@ -77,6 +79,12 @@ module port_rx
 
   cdc_sync u_rx_reset_core (.clk(core_clk), .d(rx_reset), .q(rx_reset_core));
   cdc_sync u_rx_reset_tx   (.clk(tx_clk),   .d(rx_reset), .q(rx_reset_tx));
+
+  // The reply FIFO's write side is held through a transmit reset too, so the
+  // answers requested while tx_clk is held are discarded on both sides.
+  reset_sync u_tx_reset_rx (.clk(rx_clk), .rst_in(tx_rst), .rst_out(tx_reset_rx));
+
+  assign reply_reset = rx_reset | tx_reset_rx;
 
   assign core_side_reset = core_rst | rx_reset_core;
 
@@ -354,11 +362,52 @@ module port_rx
     end
   end
 
+  // ==========================================================================
+  // Current answer after a transmit reset
+  // ==========================================================================
+  // The answer is the ACK of the last accepted PSN, which the transport's
+  // reply register holds whenever it shows an ACK, or the NAK of a gap that
+  // is still open. It is sent once, after the FIFO leaves reset.
+  logic        answer_known;
+  logic        answer_due;
+  logic        answer_push;
+  logic        gap_open;
+  logic [23:0] gap_psn;
+  reply_t      reply_entry;
+
+  assign answer_push = answer_due && !reply_reset && !reply_push && !reply_full
+                       && reply_wr.opcode == OP_ACK;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_reset) begin
+      answer_known <= 1'b0;
+      answer_due   <= 1'b0;
+      gap_open     <= 1'b0;
+    end else begin
+      if (desc_push) answer_known <= 1'b1;
+
+      if (desc_push)                                      gap_open <= 1'b0;
+      else if (reply_push && reply_wr.opcode == OP_NAK) gap_open <= 1'b1;
+
+      if (tx_reset_rx)      answer_due <= answer_known || desc_push;
+      else if (answer_push) answer_due <= 1'b0;
+    end
+    if (reply_push && reply_wr.opcode == OP_NAK) gap_psn <= reply_wr.psn;
+  end
+
+  always_comb begin
+    reply_entry = reply_wr;
+    if (answer_push && gap_open) begin
+      reply_entry.opcode = OP_NAK;
+      reply_entry.psn    = gap_psn;
+    end
+  end
+
   async_fifo #(.WIDTH($bits(reply_t)), .ADDR(4), .FULL_REGISTERED(1'b1)) u_reply_fifo (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_reset),
-    .wr_en    (reply_push),
-    .wr_data  (reply_wr),
+    .wr_rst   (reply_reset),
+    .wr_en    (reply_push || answer_push),
+    .wr_data  (reply_entry),
     .wr_full  (reply_full),
     .wr_level (),
     .rd_clk   (tx_clk),

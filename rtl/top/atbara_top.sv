@@ -856,19 +856,24 @@ module atbara_top
   // PHY management
   // ==========================================================================
   logic [3:0] mdio_o, mdio_oe, mdio_i;
+  logic [3:0] phy_reset_q;
 
   phy_regs u_phy (
     .clk         (core_clk),
     .rst         (core_rst_glue),
     .req         (bus_port_req),
     .resp        (phy_resp),
-    .phy_reset_n (phy_reset_n),
+    .phy_reset_n (phy_reset_q),
     .phy_int_n   (phy_int_n),
     .mdc         (phy_mdc),
     .mdio_o      (mdio_o),
     .mdio_oe     (mdio_oe),
     .mdio_i      (mdio_i)
   );
+
+  // The board reset stops core_clk, so it reaches the PHY resets through a
+  // gate rather than through the register.
+  assign phy_reset_n = phy_reset_q & {4{board_reset_n}};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_mdio
     assign phy_mdio[p] = mdio_oe[p] ? mdio_o[p] : 1'bz;

@@ -42,4 +42,34 @@ for registered in 0 1; do
       || { echo "fifo registered $registered mutant $m: MISSED"; status=1; }
   done
 done
+# Crossings whose write clock stops during a reset, and copies whose write
+# sides clear only on their own clock, which must fail.
+stop_rtl="rtl/pkg/atb_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/pipe_stage.sv
+          rtl/common/cdc_handshake.sv"
+mkdir -p "$out/stop_plant"
+sed 's/ or posedge wr_rst//' rtl/common/async_fifo.sv > "$out/stop_plant/async_fifo.sv"
+sed 's/ or posedge src_rst//' rtl/common/cdc_count.sv > "$out/stop_plant/cdc_count.sv"
+sed 's/ or posedge wr_rst//' rtl/host/bridge.sv > "$out/stop_plant/bridge.sv"
+sed 's/ or posedge rst_in//' rtl/common/reset_copy.sv > "$out/stop_plant/reset_copy.sv"
+for build in clean plant; do
+  if [ $build = clean ]; then
+    files="rtl/common/async_fifo.sv rtl/common/cdc_count.sv rtl/host/bridge.sv rtl/common/reset_copy.sv"
+  else
+    files="$out/stop_plant/async_fifo.sv $out/stop_plant/cdc_count.sv $out/stop_plant/bridge.sv
+           $out/stop_plant/reset_copy.sv"
+    cmp -s rtl/host/bridge.sv "$out/stop_plant/bridge.sv" && { echo "clock stop plant changed nothing"; status=1; }
+  fi
+  rm -rf "$out/stop_obj_$build"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_clock_stop \
+    -Mdir "$out/stop_obj_$build" -o sim $stop_rtl $files tb/unit/common/tb_clock_stop.sv > "$out/stop_$build.build.log" 2>&1 \
+    || { echo "clock stop $build: build failed"; status=1; continue; }
+  "$out/stop_obj_$build/sim" > "$out/stop_$build.log" 2>&1
+  if [ $build = clean ]; then
+    grep -q "^PASS tb_clock_stop" "$out/stop_$build.log" && echo "clock stop clean: PASS" \
+      || { echo "clock stop clean: FAIL"; status=1; }
+  else
+    grep -q "^FAIL tb_clock_stop" "$out/stop_$build.log" && echo "clock stop planted: caught" \
+      || { echo "clock stop planted: MISSED"; status=1; }
+  fi
+done
 exit $status
