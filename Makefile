@@ -49,15 +49,19 @@ smoke:
 	scripts/sim_top.sh -s verilator smoke tag_reuse walks_ahead
 
 # resets of each domain, drifting and lost clocks, bit errors, a full buffer,
-# the host stream across resets, a disabled port, the receive counters and
-# the region counters
+# the host stream across resets, a disabled port, the receive counters, the
+# region counters, board and transmit resets, partial and replayed drains,
+# barriers, admission at line rate, held writes and walks per page
 SHORT_CASES = sdram_reset_replay reset_each_domain rx_clock_faults ecc_single_corrected \
               ecc_double_translation four_links_down core_reset_sync ring_recovery \
               pte_write_then_invalidate_then_miss quiesce_after_revoke full_buffer_miss \
               record_cut_core_reset drain_across_reset command_cut_bridge_reset \
               port_disabled_write_open receive_counters counters_all_statuses \
               counters_read_meets_update counters_index_reuse counters_bridge_reset_reread \
-              counters_core_reset
+              counters_core_reset board_reset_records sdram_init_refreshes tx_reset_answers \
+              stopped_rxc_cause drain_sdram_reset_sweep drain_partial_stripes \
+              barrier_behind_drains line_rate_page_jumps open_writes_ring_full \
+              walks_once_per_page
 
 short:
 	SIM_RUNS=build/short SIM_PARALLEL=4 scripts/sim_top.sh -s verilator $(SHORT_CASES)

@@ -499,7 +499,7 @@ specification, section 5. The map is shown below.
 address                   name               contents
 ========================  =================  ====================================================
 0x0000                    R_ID               0x41544252
-0x0001                    R_VERSION          0x00010001, [31:16] major 1, [15:0] minor 1
+0x0001                    R_VERSION          0x00010002, [31:16] major 1, [15:0] minor 2
 0x0002                    R_CONTROL          [3:0] port enable, bit n for port n
 0x0003                    R_STATUS           [3:0] port up
 0x0004                    R_BACKLOG_LIMIT    [15:0] backlog limit in bytes

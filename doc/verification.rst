@@ -1497,7 +1497,7 @@ by the cases in the following table.
        eight index bits are the same. The bytes placed must be counted for
        every status, the violations only for statuses 0x1 to 0x4, and
        regions 256 and above must change nothing. R_VERSION must read
-       0x00010001.
+       0x00010002.
      - specification 6.8, interface 5
    * - counters_read_meets_update
      - Four ports stream writes to one region while the host sends reads

@@ -104,7 +104,7 @@ module host_unit
 );
 
   localparam logic [31:0] CARD_ID         = 32'h4154_4252;
-  localparam logic [31:0] CARD_VERSION    = 32'h0001_0001;
+  localparam logic [31:0] CARD_VERSION    = 32'h0001_0002;
   localparam logic [3:0]  EV_SRC_TABLE    = 4'h4;       // translation cache is 5
   localparam logic [3:0]  EV_SRC_HOST     = 4'h6;
   localparam logic [15:0] DRAIN_LIMIT     = 16'd960;    // 1,024 words less one stripe
