@@ -1570,6 +1570,86 @@ cases: ECC counted as a violation on ecc_double_descriptor, which commits
 its regions again and so clears them, and the snapshot fault on
 command_cut_bridge_reset, which takes no snapshot during traffic.
 
+2.7 Faults of release 1.1
+-------------------------
+
+The cases in the following table were written after release 1.1, from the
+specification and the interface specification, one for each fault that was
+then seen at the pins. Each fails on the RTL of release 1.1 with the fault
+it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - case
+     - stimulus and check
+     - covers
+   * - board_reset_records
+     - The card is opened, the ring enabled, and 100 unknown opcodes give
+       100 EV_BAD_COMMAND records, then a barrier and a drain of the ring.
+       BOARD_RESET_N is then low for 3 µs with ft_clk and the references
+       running. After the marker run and the filler the first records must
+       be the four EV_CORE_RESET events with sequence numbers 0 to 3, and
+       no word from before the reset may follow. A drain after the reset
+       must return each word once.
+     - specification 3.9 and 7.4, interface 9.1
+   * - board_reset_phy
+     - 10 ms after configuration BOARD_RESET_N is low for 20 µs.
+       PHY_RESET_N must be low at 0.1, 1, 3, 10 and 20 µs into the reset.
+     - interface 2.5, pin plan 10.3
+   * - sdram_init_refreshes
+     - The SDRAM model counts AUTO REFRESH commands between PRECHARGE ALL
+       and LOAD MODE REGISTER after configuration, after a board reset and
+       after an SDRAM reset. Each must count eight.
+     - interface 4 and 9.2
+   * - tx_reset_answers
+     - Four ports in traffic, and the PLL UL reference stopped for 20, 25
+       and 30 µs. From the assertion until the sender restarts, no answer
+       may name a PSN behind one named before, and a port that had answered
+       must answer again within 10 µs of the release.
+     - specification 7.4
+   * - stopped_rxc_cause
+     - A port's RXC held low at 32 points 500 ns apart, so that some stop
+       falls in the last microsecond of a frequency window. Every
+       EV_PORT_LOST must carry cause bit 0 alone, and RP_LOSS_STATE no
+       bit 17.
+     - specification 7.3
+   * - drain_sdram_reset_sweep
+     - 76 rounds of four whole-stripe drains 1 KB apart in one page, with
+       the PLL LL reference stopped 0 to 3 µs after the first in 40 ns steps
+       and held 1 to 4 µs, then 24 rounds with two holds 0 to 5.75 µs apart.
+       Every stripe must arrive once, under its own PA.
+     - interface 3.6, specification 7.4
+   * - drain_partial_stripes
+     - Drains that start or end inside a stripe, from one byte at a page
+       plus 8 to 3,000 bytes, the last 8 bytes of the pool among them. Each
+       must return the words covering its range, one record per stripe.
+     - specification 3.8
+   * - barrier_behind_drains
+     - Twelve pairs of a drain and a barrier on an idle card. Every
+       acknowledgement must follow the last record of each earlier drain.
+       The stream checker applies the same rule to every case.
+     - interface 3.2
+   * - line_rate_page_jumps
+     - Four ports, each sending 1,440-byte writes at line rate over 48
+       cached pages of its own, in runs that wrap to a base late in a page
+       and then in writes that do not follow each other in VA, while the
+       host drains 100 MB/s. RP_RNR_NAKS must not grow and R_WALKS must not
+       change.
+     - requirement 2, specification 6.1 and 8.4
+   * - open_writes_ring_full
+     - With the ring full, port 0 sends 40 one-byte writes, and exactly 32
+       must be admitted. Then 14 one-byte writes and a write of 100 one-byte
+       packets, of which at most 75 frames may be admitted.
+     - specification 6.1 rule 5, interface 7
+   * - walks_once_per_page
+     - Two passes over fresh 48-page regions on four ports, with the second
+       write of each round one byte longer, so that its lookup sweeps across
+       the prefetch fill of its page. R_WALKS must grow by one per page.
+     - specification 6.3
+
+
 3 Unit testbenches
 ==================
 
@@ -1677,6 +1757,7 @@ early_fence     the channel model retires page-table writes after later commands
 drain_data      one drained word is corrupted in the channel model
 overflow        the channel model sends 66 words for a 64-word stripe
 cpl             one completion's write id is altered
+posted          the expected posting report of one port 2 completion is inverted
 aborted         the order check treats every completion as aborted
 ring            one ring word is altered
 ring_full       the consumer write frees 7 slots instead of 8
@@ -1741,9 +1822,11 @@ xlate_cache      clear after reset, miss, fill and hit, tag change,     hit, wal
                  prefetch after a faulting walk or onto a cached                                                miss, lookup checked before a sweep
                  page, four ports colliding, sweeps, a walk voided by                                           not voided, walker answer tag not
                  an invalidate and retried, lookups checked before a                                            compared, walker answer taken in the
-                 sweep and granted after its start (voided in the                                               cycle after a read state
-                 swept region only), ECC, the sweep raced against a
-                 corrected lookup at 21 cycle offsets
+                 sweep and granted after its start (voided in the                                               cycle after a read state, fill_coming
+                 swept region only), ECC, the sweep raced against a                                             left out of the replay of a miss
+                 corrected lookup at 21 cycle offsets, a second port's
+                 lookup of a page at 29 offsets around its walk's
+                 answer with one walk each (late_lookup, plant late)
 ===============  =====================================================  ======================================  ======================================
 
 The region_counters bench was written from the interface of the counter
@@ -1779,6 +1862,9 @@ errors     bad key, tag, read-only, bounds below and above, exact fit, region
            ECC, 65-bit extents at the top of the VA space, faults and ECC on
            later pages, protocol errors, SYNC inside an open write
 fences     slow fence acknowledgements with full fence lists
+held       completions held by a stalled posting, with the engine stopping at
+           ten held writes and a write closed only when its completion is
+           posted
 lost       a port lost while stalled on a slow walk, then resumed
 lost_sync  as lost, with a write closed by a SYNC packet before the loss whose
            fences are answered only after it
@@ -1814,10 +1900,13 @@ tb_port          port up and waiting for SYNC after reset, frame before SYNC    
                  frame, gap NAK and re-arm, RNR on a nearly full buffer, a
                  3,600-byte backlog, 3 pages ahead, the 33rd open write and a
                  full descriptor FIFO (66 one-byte frames), port disable, loss
-                 of RX clock mid-frame within 1.1 µs and SYNC after return
-tb_link_monitor  no loss at ±100 ppm with 40 ps jitter for 5 ms each or at       ppm, stop, slow, fast, link, int
+                 of RX clock mid-frame within 1.1 µs and SYNC after return, a
+                 resolved first page no longer counted ahead (broken input first)
+tb_link_monitor  no loss at ±100 ppm with 40 ps jitter for 5 ms each or at       ppm, stop, window, slow, fast, link, int
                  +1.5%, loss on a stopped clock (1.1 µs), 25 MHz and ±3%
-                 (32 µs), in-band link down and PHY_INT_N
+                 (32 µs), in-band link down and PHY_INT_N, the cause bits of
+                 every loss, and a clock stopped at 40 points of the
+                 frequency window (8 in its last µs) reported as bit 0 alone
 tb_phy_mgmt      PHY reset timing and host reset request, MDIO write and read,   reset, write, int
                  status reads after PHY_INT_N, no contention, MDC at most
                  2.5 MHz
@@ -1869,10 +1958,11 @@ the priority lane or no rewind after reset, hold
 walker reads by that barrier (a copy of the channel), take the read word one
 edge early or one edge late (copies of the engine), give the part model a
 tAC of 8.0 ns, which leaves no edge inside the read window, shorten runs to
-one word, rewind the drain queue to the core's copy of its retire count or
+one word, issue two AUTO REFRESH commands in the initialization where eight
+are required, rewind the drain queue to the core's copy of its retire count or
 count a stripe that the reset dropped as retired (copies of the channel and
 the queue), and slip a read to a closed bank, an
-activate to an open bank and a flipped bit into the part model. Each of the 22
+activate to an open bank and a flipped bit into the part model. Each of the 23
 runs must fail, and so must a copy whose change matches nothing. A walker read must return the word as new as the last
 page-table write to it, or newer, and at least as new as the array held when
 the read entered the channel. It may overtake writes still in the main queue.
@@ -2042,6 +2132,13 @@ fail: a registered full flag that ignores the write of its own cycle, and a
 write that ignores the full flag. In both kinds of flag about 9,700 words
 passed, with the FIFO full in about 14,800 write cycles, and both copies
 failed on overwritten words.
+
+``tb_clock_stop`` in the same folder releases the read side of
+``async_fifo``, of ``frame_fifo`` in both forms and of ``cdc_count`` while
+the write clock is still stopped, as a board reset does, and checks that the
+reader sees no word or count from before the reset. ``reset_copy`` must
+assert with its clock stopped. A copy with the write sides and the reset copy
+of release 1.1 fails with 82 errors (the reader takes a stale word).
 
 4 Reference model tests
 =======================
