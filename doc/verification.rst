@@ -1881,7 +1881,7 @@ completions before the return have been taken, and within 4 cycles of its
 flush. In lost_sync the write closed by SYNC must be among those completions.
 
 An Icarus run (``tb_placement_reset.sv``) checks that no control output is
-unknown after reset. ``tb/unit/placement/mutants.py`` holds 44 RTL mutants,
+unknown after reset. ``tb/unit/placement/mutants.py`` holds 51 RTL mutants,
 each with the case that must catch it, and ``make unit-mutants`` runs them
 outside CI.
 

@@ -213,6 +213,12 @@ module placement
   // ==========================================================================
   // Writes wait here in order for both channels' fence acknowledgements.
   // A write that placed nothing needs no fence and enters already acknowledged.
+  // The slots of fenced writes are queued as well, and each channel reads the
+  // queue with its own pointer, so acknowledgements are taken back to back
+  // across any run of writes without fences. The queue follows the list a
+  // cycle late and reads only registers, to keep it off the allocation path.
+  // A fence leaves through the staging queue, so it is never answered that
+  // early.
   localparam int LIST        = FENCE_LIST;
   localparam int LW          = $clog2(LIST);
   localparam int HELD_WRITES = 10;
@@ -222,6 +228,9 @@ module placement
   logic [LIST-1:0] acked1;
   logic [LW:0]     list_head;
   logic [LW:0]     list_tail;
+  logic [LW-1:0]   fence_slot [LIST];
+  logic [LW:0]     fence_tail;
+  logic [LW:0]     fence_seen;
   logic [LW:0]     ack_next0;
   logic [LW:0]     ack_next1;
   logic            take_ack0;
@@ -239,12 +248,12 @@ module placement
   assign cpl_load  = head_done && (!cpl_valid || cpl_ready);
 
   // Each channel acknowledges this port's fences in issue order, so only the
-  // tag of the oldest unacknowledged entry is taken. A repeated answer after
+  // slot at its pointer in the fence queue is taken. A repeated answer after
   // an SDRAM reset carries an older slot and is dropped.
   assign take_ack0 = fence_ack[0] && fence_tag0[7:3] == {SOURCE, 2'd0}
-                     && ack_next0 != list_tail && fence_tag0[LW-1:0] == ack_next0[LW-1:0];
+                     && ack_next0 != fence_tail && fence_tag0[LW-1:0] == fence_slot[ack_next0[LW-1:0]];
   assign take_ack1 = fence_ack[1] && fence_tag1[7:3] == {SOURCE, 2'd0}
-                     && ack_next1 != list_tail && fence_tag1[LW-1:0] == ack_next1[LW-1:0];
+                     && ack_next1 != fence_tail && fence_tag1[LW-1:0] == fence_slot[ack_next1[LW-1:0]];
 
   always_comb begin
     rec_new          = '0;
@@ -259,30 +268,40 @@ module placement
 
   always_ff @(posedge clk) begin
     if (list_alloc) list_rec[list_tail[LW-1:0]] <= rec_new;
+    if (fence_seen != list_tail && !acked0[fence_seen[LW-1:0]])
+      fence_slot[fence_tail[LW-1:0]] <= fence_seen[LW-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_head <= '0;
-      list_tail <= '0;
-      ack_next0 <= '0;
-      ack_next1 <= '0;
-      acked0    <= '0;
-      acked1    <= '0;
-      cpl_valid <= 1'b0;
+      list_head  <= '0;
+      list_tail  <= '0;
+      fence_tail <= '0;
+      fence_seen <= '0;
+      ack_next0  <= '0;
+      ack_next1  <= '0;
+      acked0     <= '0;
+      acked1     <= '0;
+      cpl_valid  <= 1'b0;
     end else begin
-      // entries without fences are stepped over one per cycle
-      if (take_ack0) acked0[ack_next0[LW-1:0]] <= 1'b1;
-      if (take_ack1) acked1[ack_next1[LW-1:0]] <= 1'b1;
-      if (take_ack0 || (ack_next0 != list_tail && acked0[ack_next0[LW-1:0]]))
+      if (take_ack0) begin
+        acked0[fence_tag0[LW-1:0]] <= 1'b1;
         ack_next0 <= ack_next0 + 1'b1;
-      if (take_ack1 || (ack_next1 != list_tail && acked1[ack_next1[LW-1:0]]))
+      end
+      if (take_ack1) begin
+        acked1[fence_tag1[LW-1:0]] <= 1'b1;
         ack_next1 <= ack_next1 + 1'b1;
+      end
 
       if (list_alloc) begin
         acked0[list_tail[LW-1:0]] <= wr_placed == '0;
         acked1[list_tail[LW-1:0]] <= wr_placed == '0;
-        list_tail <= list_tail + 1'b1;
+        list_tail  <= list_tail + 1'b1;
+      end
+
+      if (fence_seen != list_tail) begin
+        fence_seen <= fence_seen + 1'b1;
+        if (!acked0[fence_seen[LW-1:0]]) fence_tail <= fence_tail + 1'b1;
       end
 
       if (cpl_ready) cpl_valid <= 1'b0;

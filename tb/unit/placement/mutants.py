@@ -2,9 +2,10 @@
 # ============================================================================
 # mutants.py : planted faults that the placement testbench must catch
 # ============================================================================
-"""Each mutant copies the RTL, replaces one exact text, rebuilds the
-testbench and runs one case. A mutant passes when the case fails. A mutant
-whose text is not found is an error, so the table cannot go stale silently."""
+"""Each mutant copies the RTL, replaces one exact text (or each text of a
+tuple), rebuilds the testbench and runs one case with seed 1 unless a seed
+is given. A mutant passes when the case fails. A mutant whose text is not
+found is an error, so the table cannot go stale silently."""
 
 import os
 import pathlib
@@ -24,7 +25,7 @@ RTL = [
     "rtl/core/write_path.sv",
 ]
 
-# name, file, original text, replacement, case
+# name, file, original text, replacement, case, optional seed
 MUTANTS = [
     ("rotator_lane", "rtl/core/placement_reader.sv",
      "mix_data[8*l +: 8] = carry[4 - int'(shift) + l];",
@@ -73,8 +74,30 @@ MUTANTS = [
      "assign take_ack0 = fence_ack[0] && fence_tag0[7:3] == {SOURCE, 2'd0}",
      "assign take_ack0 = fence_ack[0] && fence_tag0[4:3] == 2'd0", "fences"),
     ("ack_any_slot", "rtl/core/placement.sv",
-     "&& ack_next0 != list_tail && fence_tag0[LW-1:0] == ack_next0[LW-1:0];",
-     "&& ack_next0 != list_tail;", "fences"),
+     "&& ack_next0 != fence_tail && fence_tag0[LW-1:0] == fence_slot[ack_next0[LW-1:0]];",
+     "&& ack_next0 != fence_tail;", "fences"),
+    # Seed 2 of errors has a fenced write acknowledged in the cycle after
+    # the write ahead of it, with a write without fences between them.
+    ("fence_step", "rtl/core/placement.sv",
+     ("&& ack_next0 != fence_tail && fence_tag0[LW-1:0] == fence_slot[ack_next0[LW-1:0]];",
+      "&& ack_next1 != fence_tail && fence_tag1[LW-1:0] == fence_slot[ack_next1[LW-1:0]];",
+      "      if (take_ack0) begin\n"
+      "        acked0[fence_tag0[LW-1:0]] <= 1'b1;\n"
+      "        ack_next0 <= ack_next0 + 1'b1;\n"
+      "      end\n"
+      "      if (take_ack1) begin\n"
+      "        acked1[fence_tag1[LW-1:0]] <= 1'b1;\n"
+      "        ack_next1 <= ack_next1 + 1'b1;\n"
+      "      end\n"),
+     ("&& ack_next0 != list_tail && fence_tag0[LW-1:0] == ack_next0[LW-1:0];",
+      "&& ack_next1 != list_tail && fence_tag1[LW-1:0] == ack_next1[LW-1:0];",
+      "      if (take_ack0) acked0[ack_next0[LW-1:0]] <= 1'b1;\n"
+      "      if (take_ack1) acked1[ack_next1[LW-1:0]] <= 1'b1;\n"
+      "      if (take_ack0 || (ack_next0 != list_tail && acked0[ack_next0[LW-1:0]]))\n"
+      "        ack_next0 <= ack_next0 + 1'b1;\n"
+      "      if (take_ack1 || (ack_next1 != list_tail && acked1[ack_next1[LW-1:0]]))\n"
+      "        ack_next1 <= ack_next1 + 1'b1;\n"),
+     "errors", "2"),
     ("sync_ignored", "rtl/core/placement.sv",
      "if (pkt.sync && wr_open) begin",
      "if (1'b0) begin", "errors"),
@@ -181,20 +204,22 @@ MUTANTS = [
 
 
 def run(mutant):
-    name, rel, old, new, case = mutant
+    name, rel, old, new, case, *seed = mutant
+    edits = list(zip(old, new)) if isinstance(old, tuple) else [(old, new)]
     work = OUT / name
     (work / "rtl").mkdir(parents=True, exist_ok=True)
     srcs = []
     for path in RTL:
         text = (ROOT / path).read_text()
         if path == rel:
-            if text.count(old) != 1:
-                return name, case, "ERROR", f"text found {text.count(old)} times in {rel}"
-            text = text.replace(old, new)
+            for before, after in edits:
+                if text.count(before) != 1:
+                    return name, case, "ERROR", f"text found {text.count(before)} times in {rel}"
+                text = text.replace(before, after)
         dest = work / "rtl" / pathlib.Path(path).name
         dest.write_text(text)
         srcs.append(str(dest))
-    env = dict(os.environ, OUT=str(work / "vl"), CASES=case, SEEDS="1", SRCS=" ".join(srcs),
+    env = dict(os.environ, OUT=str(work / "vl"), CASES=case, SEEDS=seed[0] if seed else "1", SRCS=" ".join(srcs),
                VL_JOBS="1", SKIP_RESET="1")
     result = subprocess.run([str(ROOT / "tb/unit/placement/run.sh")], env=env,
                             capture_output=True, text=True)
