@@ -33,6 +33,13 @@ reviewer given only the requirements and the plan. Five faults were found
 specification and the logic. Their tests are in the verification plan,
 section 2.6, and passed in the release 1.1 run (commit 24a98d8).
 
+Twelve faults of release 1.1 were later shown at the pins of the top level
+with legal input, and two checks of the release bar were found weaker than
+the bar (RF-1 to RF-12). The placement bench, strengthened for RF-8, then
+found a thirteenth (RF-13). Each is fixed in release 1.2, and each top-level
+case named below fails on the RTL of release 1.1 (verification plan, section
+2.7).
+
 The protocol models found five further faults that no review row already
 holds (M-1, M-2, M-5, M-6 and M-7 of the protocol models, section 5). They are
 listed after the review rows. M-3 is the fault of DR-5 and M-4 the fault of
@@ -272,6 +279,112 @@ verification plan gives the content of every test.
        posted per port (section 7.4).
      - EV_CORE_RESET in ``tb/unit/host``, SYNC wait in
        ``tb/unit/port: tb_port``, ``tb_top: core_reset_sync``.
+   * - RF-1
+     - A board reset stops every PLL, so the write sides of the record and
+       drain FIFOs, cleared on their stopped clocks, kept their pointers. The
+       bridge side left reset first and sent words of records from before
+       the reset after the marker run.
+     - high
+     - Every reset copy asserts at once and releases on its clock, and the
+       crossing FIFOs and counts clear both sides at the assertion. Every
+       crossing was checked for the same assumption (clock and reset plan,
+       section 4, specification, section 7.4).
+     - ``tb_top: board_reset_records``, ``tb/unit/common: tb_clock_stop``.
+   * - RF-2
+     - After an SDRAM reset the drain queue rewound to the core's lagging
+       copy of its retire count, so a stripe already kept was read again
+       and sent under the next request's PA.
+     - high
+     - The SDRAM side keeps the drain queue's retire count through the
+       SDRAM reset and replays from it (specification, section 7.4).
+     - ``tb_top: drain_sdram_reset_sweep``, ``tb/unit/sdram: drain_reset``,
+       faults ``drain_lag`` and ``drain_cut``.
+   * - RF-3
+     - A drain that did not start and end on a stripe boundary was refused
+       with EV_BAD_COMMAND reason 4.
+     - medium
+     - Drains of any 8-byte aligned range return the words covering it, one
+       record per stripe (specification, sections 3.8 and 6.6).
+     - ``tb_top: drain_partial_stripes``, ``tb/unit/host`` partial drains.
+   * - RF-4
+     - A barrier was acknowledged once its drains' stripe reads had entered
+       the channel queues, ahead of the drain data.
+     - medium
+     - The barrier also waits until the bridge has taken every reserved
+       drain word (specification, section 6.6).
+     - ``tb_top: barrier_behind_drains`` and the stream checker's order rule
+       in every case, fault ``barrier_drain``.
+   * - RF-5
+     - 1,440-byte writes on cached pages drew RNR at line rate when a frame
+       entered a new page and crossed into the next, because every page a
+       waiting frame touched counted as a possible walk.
+     - high
+     - A frame's first page stops counting once the engine has its
+       translation (specification, sections 6.1 and 8.4).
+     - ``tb_top: line_rate_page_jumps``, ``tb/unit/port`` broken input
+       ``first``.
+   * - RF-6
+     - Each SDRAM initialization issued two AUTO REFRESH commands where eight
+       are specified.
+     - medium
+     - Eight, from a 4-bit count (interface, sections 4 and 9.2).
+     - ``tb_top: sdram_init_refreshes``, fault ``two_refreshes``.
+   * - RF-7
+     - After a transmit clock reset the ports sent the answers requested
+       during the hold, because the reply FIFO's write side was not reset
+       with its read side.
+     - medium
+     - The transmit reset holds the write side, and each port sends one
+       current answer after the release (specification, section 7.4).
+     - ``tb_top: tx_reset_answers``.
+   * - RF-8
+     - Completed writes waiting in the completion stage and the queue's
+       register were counted neither as open writes nor in the engine's stop
+       at ten, so 34 writes were admitted where 32 are allowed.
+     - medium
+     - The host unit reports each posted completion back to its engine,
+       which holds the write until then (specification, section 6.1).
+     - ``tb_top: open_writes_ring_full``, ``tb/unit/placement: held``.
+   * - RF-9
+     - A demand miss still in the lookup pipeline when a walk filled its page
+       walked the page again.
+     - low
+     - Such a miss is replayed from its request slot (specification,
+       section 6.3).
+     - ``tb_top: walks_once_per_page``, ``tb/unit/lookup: late_lookup``.
+   * - RF-10
+     - A receive clock stopped late in the frequency window was reported as a
+       frequency fault.
+     - low
+     - A window verdict taken without an RX edge waits for the next edge and
+       is dropped when the clock is found stopped (specification, section
+       7.3).
+     - ``tb_top: stopped_rxc_cause``, ``tb_link_monitor`` broken input
+       ``window``.
+   * - RF-11
+     - PHY_RESET_N stayed high during a board reset, because it came from a
+       core_clk register.
+     - medium
+     - PHY_RESET_N is gated by BOARD_RESET_N (interface, section 2.5).
+     - ``tb_top: board_reset_phy``.
+   * - RF-12
+     - The crossing check bounded each crossing by the destination period
+       and by clock pair only, and the I/O budgets took their clock figures
+       from an old run and were not judged per seed.
+     - medium
+     - Each pair is bounded by the shorter period, crossings ordered by
+       signal are listed with their own bounds, and every seed's budgets are
+       judged from its own routing (clock and reset plan, sections 3 and 5).
+     - ``tests/test_check_cdc.py``, ``tests/test_check_hold_skew.py``, and
+       each seed of ``make pnr``.
+   * - RF-13
+     - A fence acknowledgement that arrived while the engine's pointer
+       stepped over a write without fences was dropped, and the port's
+       completions stopped for good.
+     - high
+     - Each channel's pointer reads a queue of the fenced slots, so writes
+       without fences are never in its way.
+     - ``tb/unit/placement: errors`` seed 2, mutant ``fence_step``.
    * - M-1
      - A revoke lands while a miss waits for the walker. The walk then reads
        the revoked region's table and places with it.
