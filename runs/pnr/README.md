@@ -1078,3 +1078,53 @@ Neither change is kept, because the committed seed must pass. Both moved
 placement across the whole core without touching the paths that failed,
 so the core and SDRAM paths of the release netlist have only 0.6 to 2.4 %
 of margin on the committed seed (run 24).
+
+## Release 1.1 routing judged by the new crossing and budget checks (seed 1, synthesis 90ac35c10632d2d4)
+
+The crossing check now bounds each clock pair by the shorter of its two
+periods and holds the synchronizers of the SDRAM channel's link state to
+bounds of their own, and the I/O budgets are recomputed from each seed's
+routing. The committed seed of the release 1.1 netlist was routed again
+(place-and-route key d2735faeb4ace0da, every clock as in run 24) and judged
+by the new scripts. Timing, hold with skew and the 30 pairs and 10 listed
+synchronizers passed. The bridge clock offset c came out at 0.403 to
+1.521 ns and the bridge input hold margin at 0.142 ns, as the clock plan
+had assumed. The transmit budget failed on ports 1 to 3:
+
+    RGMII 1 transmit   tx_clk skew between the port's I/O cells    0.370
+    RGMII 1 transmit   skew margin at the PHY                     -0.204
+    budgets: FAIL, smallest margin -0.204 ns
+
+TXC and the data cells of ports 1 to 3 take tx_clk from different spines
+or taps, 0.37 ns apart under the clock-tree allowances, which the old
+0.3 ns for clock tree and board together did not cover. The old scripts had
+passed this routing. The pin plan now asks the board to match TXC and its
+data within 0.05 ns, which leaves 0.046 ns on ports 1 to 3 and 0.276 ns on
+port 0.
+
+Planted runs on the same outputs: rgmii0_rxc to core_clk at 9.00 ns fails
+against the new 8.00 ns bound (the old check passed it against 11.11 ns),
+and `u_live_seen` at 4.42 ns fails against its 3.89 ns bound.
+
+## Run 27: the mends of release 1.2 before the fence queue (synthesis 49558014899b63ea)
+
+The board-reset, drain, admission, walker, link-monitor and SDRAM
+initialization mends were placed together on the four seeds (place and
+route ac4924b4742c3c71). Every seed met every clock, hold with skew, the
+new crossing bounds and every I/O budget (smallest margin 0.046 ns, the
+transmit skew of ports 1 to 3).
+
+| seed | core_clk | sdram_clk | bridge_clk | slowest rx_clk | tx_clk |
+|---|---|---|---|---|---|
+| 1 | 101.81 | 133.60 | 117.69 | 134.30 | 190.77 |
+| 2 | 94.26 | 154.13 | 117.30 | 130.72 | 189.25 |
+| 3 | 95.34 | 145.96 | 111.84 | 132.96 | 186.36 |
+| 4 | 101.96 | 146.09 | 116.99 | 142.01 | 184.13 |
+
+The registered list-room flag took the fence list off the committed seed's
+worst core path, which now runs from the host unit's command field (2.33 ns
+logic, 7.50 ns routing). The committed seed's margin moved to sdram_clk,
+0.2 %, on channel 0's engine from `stripe_held` through the bank decode to
+`d_hit`, eight LUT levels with 5.65 of 7.49 ns in routing, logic that no
+mend touched. The fence queue of the placement engine and R_VERSION
+followed this run, so the release run places a netlist of its own.
