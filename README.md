@@ -69,7 +69,7 @@ Runs outside CI:
 | `make coverage` | line coverage of the RTL over every top-level case (bar 90%) |
 | `make netlist` | the smoke case on the synthesized netlist |
 | `make icarus` | four-state run of the smoke case in Icarus to 300 µs |
-| `make unit-mutants` | the placement bench against its 44 planted faults |
+| `make unit-mutants` | the placement bench against its 51 planted faults |
 | `make release` | all of the above from a clean checkout with an empty build folder, with one record under `runs/release/` |
 
 `build/` holds every output and is keyed on the content of each stage's
@@ -204,7 +204,17 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Prefetch details | a page evicted after it was found cached is offered again only when the stream moves on; no case aims at the dropped pending offer at a sweep start, which rests on reasoning |
 | Finished writes after a loss | a write whose last piece was placed before its port's loss was seen keeps its status, can complete after EV_PORT_LOST and is not in the event's count (specification, section 7.3); a port lost while its engine holds a finished write with a full fence list counts its loss only after posting resumes, so RP_LOSS_STATE misses it during a ring-full stall |
 | Writes completed twice across a loss | a write whose acknowledgement a port loss cut off completes once before EV_PORT_LOST and, when the sender resends it after EV_PORT_UP, once more, as the interface specification (section 9.7) tells the host to expect; the trial case of runs 25 and 26 saw this in 4 to 5 of its 12 rounds |
-| Lost port during a stall | a lost port stays down while posting stalls, so its sender retries until the ring is freed or the bridge reset ends |
+| Lost port during a stall | a lost port stays down while posting stalls, also while only its completed writes wait to be posted, so its sender retries until the ring is freed or the bridge reset ends |
+| Transmit budget of ports 1 to 3 | TXC and the data cells of ports 1 to 3 take tx_clk from different spines or taps, 0.37 ns apart under the assumed clock-tree allowances, so the budget holds only with the board matching TXC and data within 0.05 ns, which leaves 0.046 ns (clock and reset plan, section 3.2); it grows only if the tree's skew is known to be smaller or each port's balls share one tap |
+| Drain replay after an SDRAM reset | the drain queue's retire count is kept on the SDRAM side through the reset, which relies on those registers holding while the PLL is out of lock (simulation stops the clock cleanly and models no glitch) and on the channel's and the bridge's copies of the SDRAM reset staying cycle-identical, which nothing checks |
+| Partial drains | a drain that covers part of a stripe still reads the whole stripe and takes its tokens, drain FIFO space and bridge cycles (specification, section 6.6) |
+| Admission of a resolved first page | the engine's report that a frame's first page has its translation must reach admission within about 0.7 µs of the frame's end for 1,440-byte frames at line rate to see one page ahead; line_rate_page_jumps met it, but it was not measured under heavier lookup contention |
+| Lookup replay | a miss whose cache word a walk fills is replayed from its request slot, at most about 15 cycles after the walk's answer in the lookup bench, with no bound stated in the specification; a lookup of another page that shares the filled word is replayed once before it walks, and a replay can count in RP_MISS_STALLS |
+| Fence tags after an SDRAM reset | a repeated fence acknowledgement can still match if the seven writes after its own had no fences, its write has left the list and the write now in its slot is the next one expected, as in release 1.1; a generation bit in the spare tag bits would close it; only the random `errors` case on seed 2 of the placement bench hits the lost-acknowledgement fault of RF-13, and no directed case aims at it |
+| PHY reset pulse | PHY_RESET_N rises together with BOARD_RESET_N, so a board reset gives the PHYs a reset pulse only as long as its own, whose shortest length the documents leave open (pin plan, section 10.7) |
+| Reply drops during a transmit hold | answers requested while tx_clk is held are discarded by the reset of the reply FIFO's write side and no longer count in RP_REPLY_DROPS |
+| Crossings ordered by signal | the list of the clock plan, section 5.1, is kept by hand; the check confirms that each listed synchronizer exists and is bounded but cannot find a new binary bus through `cdc_sync`, and the sweep index and the two reset numbers are bounded by their clock pair only; the bounds ignore setup time and take the other signals' delay as zero, and c assumes no PLL phase error |
+| Testbench limits of the new cases | tx_reset_answers bounds the first answer after a release by 10 µs, a testbench choice, and does not judge the first hold; board_reset_records does not check host words left in the bridge chip across the reset; the held-writes check of the placement bench counts fenced writes only; the race probe records a refused frame's buffer words at its end, not at the admission decision; quiesce_lost_port does not catch a host unit that leaves the quiesce wait without its loss hold, and aims no loss closer than about 75 cycles to the release when three walks are needed |
 | Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
 | Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |
 | Bridge writes in short read bursts | the interface specification (section 3.1) now states that requirement 4's bound assumes TXE_N low through a record, and derives the bound under TXE_N-low windows of L words, an assumed figure: 20.10, 20.02 and 19.98 µs for L of 128, 256 and 1,024 words with no host command waiting, and 22.70, 21.32 and 20.63 µs with commands waiting, so requirement 4 can be missed by up to 2.7 µs when the bridge chip gives short windows while the host sends commands; the shortest window of the chip is not known and nothing was measured |
@@ -212,7 +222,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Host unit LUTs | 5,115 TRELLIS_COMB for the bridge and host unit out of context with the region counters (4,912 before them, RTL of commit 7ec8424) against the 4,500 of the requirements' table; the counters' own budget of 450 LUTs is met (`runs/ooc/counters.md`) |
 | Port statistics LUTs | RP_LOSS_STATE added about 86 LUTs per port |
 | Hold with skew | the clock-tree allowances of the check are assumed, port 2's receive clock reaches its DCC through general routing and every PLL's feedback runs through general routing (clock plan, sections 1.1 and 3) |
-| External timing | nextpnr does not time I/O paths; the FPGA's own figures in the interface budgets come from the device database, the bridge, SDRAM, PHY and board figures are assumed, and the tightest margins are the bridge input hold (0.14 ns) and the SDRAM read setup (0.21 ns) |
+| External timing | nextpnr does not time I/O paths; the budgets are judged on each seed from its own routing, the FPGA's own figures come from the device database, the bridge, SDRAM, PHY and board figures and the clock-tree allowances are assumed, and the tightest margins are the transmit skew of ports 1 to 3 (0.046 ns), the bridge input hold (0.142 ns) and the SDRAM read setup (0.207 ns) |
 | Gray coding at the top level | the top-level cases pass on copies with binary crossings even under synchronizer jitter, so only the counter-copy unit bench and the FIFO bench of `tb/unit/common` show Gray coding and the full flag; `make jitter` runs the short set and link_loss with the jitter, and the release runs it |
 | Race case margins | the self-triggered race cases absorb about 2.3 µs more host path; the first round of each case calibrates and aims at nothing |
 | SDRAM bench tags | the channel bench keeps at most 200 writes queued, because 8-bit tags were reused in flight above that |
