@@ -2195,17 +2195,25 @@ and those of the flow-settings check.
 
 The rows of the table are listed below.
 
-====  ===========  ============================  ===============  ===========================  =========
-id    kind         file                          operator         check                        status
-====  ===========  ============================  ===============  ===========================  =========
-M001  rtl          rtl/sdram/sdram_engine.sv     invert_cond      make lint smoke              line gone
-M002  rtl          rtl/core/region_table.sv      drop_term        make lint smoke              active
-M003  constraints  constraints/atbara.lpf        drop_locate      scripts/check_lpf.py         active
-M004  constraints  constraints/atbara.lpf        io_type_swap     scripts/check_lpf.py         active
-M005  flow         scripts/pack.sh               device_size      scripts/check_flow.py        active
-M006  flow         scripts/pnr.sh                drop_lpf         scripts/check_flow.py        active
-M007  rtl          rtl/common/async_fifo.sv      invert_cond      make lint smoke              active
-====  ===========  ============================  ===============  ===========================  =========
+====  ===========  ============================  ===============  ======================================  =========
+id    kind         file                          operator         check                                   status
+====  ===========  ============================  ===============  ======================================  =========
+M001  rtl          rtl/sdram/sdram_engine.sv     invert_cond      make lint smoke                         line gone
+M002  rtl          rtl/core/region_table.sv      drop_term        tb/unit/lookup/run.sh region_table      active
+M003  constraints  constraints/atbara.lpf        drop_locate      scripts/check_lpf.py                    active
+M004  constraints  constraints/atbara.lpf        io_type_swap     scripts/check_lpf.py                    active
+M005  flow         scripts/pack.sh               device_size      scripts/check_flow.py                   active
+M006  flow         scripts/pnr.sh                drop_lpf         scripts/check_flow.py                   active
+M007  rtl          rtl/common/async_fifo.sv      invert_cond      make lint smoke                         active
+M008  rtl          rtl/core/region_counters.sv   ternary_swap     make lint smoke                         active
+M009  rtl          rtl/core/region_counters.sv   invert_cond      make lint smoke                         active
+====  ===========  ============================  ===============  ======================================  =========
+
+M002 drops the offset from the region table's round-robin pick, so a picked
+port is not granted and its request is looked up again. Smoke caught it up
+to release 1.1 but passes with it on the RTL of release 1.2, whose checks do
+not depend on that timing, so its row names the region table bench, whose
+four-port collision case fails on it.
 
 7 Acceptance status
 ===================
