@@ -1895,13 +1895,13 @@ or expectation so that its check fails.
 bench            checks                                                          broken inputs
 ===============  ==============================================================  ==========================================
 tb_port          port up and waiting for SYNC after reset, frame before SYNC     sync, ack, eight, fcs, ipsum, udp, rxer,
-                 dropped, ACK coalescing by timer and by count, bad FCS, IP      dup, gap, buffer, backlog, walk, open,
-                 checksum, UDP port and RX_ER, duplicates and a replayed SYNC    desc, loss, start, data, txfcs
+                 dropped, ACK coalescing by timer and by count, bad FCS, IP      dup, gap, buffer, backlog, walk, first,
+                 checksum, UDP port and RX_ER, duplicates and a replayed SYNC    open, desc, loss, start, data, txfcs
                  frame, gap NAK and re-arm, RNR on a nearly full buffer, a
                  3,600-byte backlog, 3 pages ahead, the 33rd open write and a
                  full descriptor FIFO (66 one-byte frames), port disable, loss
                  of RX clock mid-frame within 1.1 µs and SYNC after return, a
-                 resolved first page no longer counted ahead (broken input first)
+                 resolved first page no longer counted ahead
 tb_link_monitor  no loss at ±100 ppm with 40 ps jitter for 5 ms each or at       ppm, stop, window, slow, fast, link, int
                  +1.5%, loss on a stopped clock (1.1 µs), 25 MHz and ±3%
                  (32 µs), in-band link down and PHY_INT_N, the cause bits of
