@@ -1128,3 +1128,40 @@ logic, 7.50 ns routing). The committed seed's margin moved to sdram_clk,
 `d_hit`, eight LUT levels with 5.65 of 7.49 ns in routing, logic that no
 mend touched. The fence queue of the placement engine and R_VERSION
 followed this run, so the release run places a netlist of its own.
+
+## Run 28: release 1.2 (clean checkout of 1467ad4, synthesis 862b345ac0c46311)
+
+The release run placed the netlist with the fence queue of the placement
+engine and R_VERSION 0x00010002 (place and route eaa6a191f3a0d205). Seeds 2
+and 4 met every clock, hold with skew, every crossing bound and every I/O
+budget. The committed seed 1 missed sdram_clk and seed 3 missed rgmii3_rxc,
+so neither the requirements' bar (the committed seed and one other) nor the
+release bar is met by this netlist.
+
+| seed | core_clk | sdram_clk | bridge_clk | slowest rx_clk | tx_clk | verdict |
+|---|---|---|---|---|---|---|
+| 1 | 102.66 | 132.24 FAIL | 123.87 | 125.58 (rgmii3) | 190.84 | FAIL |
+| 2 | 99.58 | 145.37 | 122.80 | 127.31 (rgmii2) | 181.29 | pass |
+| 3 | 97.68 | 134.95 | 121.83 | 124.77 FAIL (rgmii3) | 189.97 | FAIL |
+| 4 | 98.01 | 148.57 | 129.02 | 129.60 (rgmii3) | 188.82 | pass |
+
+Seed 1's sdram_clk path starts at channel 1's `drain_valid` at (116,63) and
+crosses to the bridge at (74,87) in one net of 3.17 ns, then runs through
+the drain FIFO's skip test and full compare to its write pointer enable,
+1.29 ns of logic and 6.27 ns of routing in all. The logic is that of
+release 1.1; the distance is this placement's. Seed 3's rgmii3_rxc path
+starts at port 3's `rx_reset` flop at (70,29), which drives the whole
+receive side, and reaches the port's answer logic at (117,13) in 3.10 ns,
+through the reply FIFO reset that now includes the transmit reset, the
+current-answer push and the FIFO's write pointer (1.48 ns of logic, 6.54 ns
+of routing). Both are paths where one long route meets five LUT levels. The
+fixes are to present the drain FIFO's enable as one gate of `drain_valid`
+with a precomputed term and to take the answer push from a local register of
+the reply reset; neither was made or placed, so no figure shows them.
+
+core_clk kept 8.5 to 14.1 % on every seed. The fence list is off its worst
+paths, which now run from a descriptor stage (seed 1), the host unit's
+command field (seeds 2 and 4) or a record FIFO pointer (seed 3), each with
+7.6 to 8.1 ns of routing. The I/O figures (c, the clock skews and the RXC
+route of port 2) were the same on all four seeds, with 0.046 ns the smallest
+budget margin.
