@@ -1649,6 +1649,20 @@ it names.
        the prefetch fill of its page. R_WALKS must grow by one per page.
      - specification 6.3
 
+The eleven cases were first run on the RTL of release 1.1 (commit 6847f7d
+with the testbench changes), where each failed with its fault, for example
+a stale EV_BAD_COMMAND header after the marker run, LOAD MODE REGISTER
+after 2 AUTO REFRESH commands, 34 writes admitted where 32 are allowed,
+R_WALKS 410 where 384 are expected, and RP_RNR_NAKS rising by 6 on every
+port. In the release 1.2 run (clean checkout of commit 1467ad4, record
+``runs/release/release-1.2.md``) all eleven passed with the other 48 cases.
+Ten of them are in the short set, and board_reset_phy, which simulates the
+10 ms power-up reset of the PHYs, runs in ``make top`` only. In that run's
+jitter stage board_reset_records failed, because the pool check compared
+the ring slots written before the board reset, which R_RING_BASE's reset
+leaves in place, with the records of the same sequence numbers after it.
+The check now accepts the record of either epoch for such a slot.
+
 
 3 Unit testbenches
 ==================

@@ -43,7 +43,7 @@ def read_expected(path):
 
 
 def ring_records(folder):
-    """host copies of completion and event records by sequence number, last one kept"""
+    """host copies of completion and event records by sequence number, in arrival order"""
     records = {}
     for name in ("cpl.txt", "events.txt"):
         path = os.path.join(folder, name)
@@ -52,7 +52,7 @@ def ring_records(folder):
                 for line in f:
                     words = [int(x, 16) for x in line.split()]
                     if len(words) == 8:
-                        records[words[1]] = words
+                        records.setdefault(words[1], []).append(words)
     return records
 
 
@@ -114,9 +114,12 @@ def check(folder, fail, out):
                 if setup["ring_unmatched"] is None:
                     report(f"ring slot {slot} written with no record at the host")
                 continue
-            expect = records[latest[slot]][index]
+            # A reset restarts the sequence numbers and clears R_RING_BASE, so
+            # a slot can hold the record of that number from before the reset.
+            candidates = records[latest[slot]]
+            expect = candidates[-1][index]
             ring_words += 1
-            if mask != 0xF or value != expect:
+            if mask != 0xF or all(value != record[index] for record in candidates):
                 report(f"ring slot {slot} word {index}: {value:08x} lanes {mask:x}, record has {expect:08x}")
 
     # racing writes, each on exactly one of its pages
