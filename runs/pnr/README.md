@@ -1165,3 +1165,16 @@ command field (seeds 2 and 4) or a record FIFO pointer (seed 3), each with
 7.6 to 8.1 ns of routing. The I/O figures (c, the clock skews and the RXC
 route of port 2) were the same on all four seeds, with 0.046 ns the smallest
 budget margin.
+
+## Run 29: trial after the release (synthesis b60101c0ec539db8), not kept
+
+A trial registered the drain FIFO's full flag from next-state compares and
+its first-word flag with the phase, so that `drain_valid` met one gate
+before the write enable, and took the current-answer push from a local copy
+of the reply reset. It passed the host, port and common benches and all 59
+top-level cases, but every seed missed sdram_clk (117.98 to 129.42 MHz) and
+seeds 1 and 4 also core_clk (87.59 and 89.00 MHz). Seed 1's sdram_clk path
+still starts at a channel's `drain_valid` and now ends in the skip flag's
+update, 1.84 ns of logic and 6.55 ns of routing. The trial is not in the
+tree; the drain path between the channels and the bridge stays the open
+closure item.
