@@ -44,16 +44,17 @@ side. The targets lint the whole design, check the LPF and the flow
 settings, run the reference model tests and the tests of the flow scripts
 (place-and-route report, crossing check, hold with clock-tree skew, release
 record), every unit testbench with its planted faults, the top-level cases
-`smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and 21 short
-cases of resets of each domain, drifting and stopped receive clocks, lost
-links, bit errors, a full receive buffer, the host stream across resets, a
-disabled port, the receive counters and the region counters (target
-`short`) against the model, synthesize the whole design, pack it for the
-device, and run the planted-bug check of `tests/mutants.tsv`. In the release
-run CI took 16.7 min on a clean checkout of commit 24a98d8, with the rest of
-the release running beside it, and alone it took 14.6 min on a clean
-checkout of commit 2a71782 with an empty HOME. The lookup and SDRAM benches
-with their planted faults are the longest groups (874 and 877 s).
+`smoke`, `tag_reuse` and `walks_ahead` (target `smoke`) and 31 short
+cases of resets of each domain (the board reset among them), drifting and
+stopped receive clocks, lost links, bit errors, a full receive buffer, the
+host stream across resets, a disabled port, the receive and region
+counters, partial and replayed drains, barriers, admission at line rate,
+held writes and walks per page (target `short`) against the model,
+synthesize the whole design, pack it for the device, and run the
+planted-bug check of `tests/mutants.tsv`. In the release 1.2 run CI took
+24.4 min on a clean checkout of commit 1467ad4 with the rest of the release
+running beside it; the SDRAM bench with its planted faults was the longest
+group (1,459 s of its 1,500 s limit), which is a risk of a loaded machine.
 
 Runs outside CI:
 
@@ -74,6 +75,61 @@ Runs outside CI:
 
 `build/` holds every output and is keyed on the content of each stage's
 inputs, so a stage whose inputs did not change is reused.
+
+## Release 1.2
+
+Release 1.2 (R_VERSION 0x00010002) is commit 1467ad4. It mends the faults
+of release 1.1 shown at the pins (design review RF-1 to RF-11), makes the
+crossing and I/O budget checks gating (RF-12), mends a lost fence
+acknowledgement found by the placement bench (RF-13), and corrects and
+completes the documents. No ECO was made, and the image was placed and
+routed anew. `make release` ran on a clean checkout of it with an empty
+build folder from 23:47 UTC on 2026-12-22 to 01:28 UTC on 2026-12-23. Its
+record is `runs/release/release-1.2.md`, with synthesis key
+862b345ac0c46311, place-and-route key eaa6a191f3a0d205 and the committed
+seed's bitstream SHA-256 (47ef52c9...06d2a1). Every figure in this section
+is from that run.
+
+Met:
+- Every top-level case, 59 of 59, among them the eleven cases of the
+  verification plan, section 2.7, each of which fails on release 1.1
+  (10.0 min).
+- Every full-length case, 13 of 13 (97.0 min): requirement 2 with rate
+  share 1.000 on every port for 256-byte, 1,440-byte and mixed writes,
+  99.996 to 99.999 MB/s drained and channel efficiency 91.3 to 93.2%;
+  requirement 3 with every lost port's open write ended 4.75 to 18.82 µs
+  after its loss cause; requirement 4 with worst hit latencies of 6.54,
+  7.52 and 8.58 µs in req4_misses, req4_walk_limit and req4_host_commands
+  (bar 20 µs).
+- Line coverage 98.1% of 3,175 lines (bar 90%), the smoke case on the
+  synthesized netlist, the four-state run to 300 µs, both protocol models
+  with all seven planted faults, and 51 of 51 mutants of the placement
+  bench.
+- Growth against release 1.0: the region table unit +180 LUTs and +2 EBRs,
+  the host unit +346 LUTs and no EBR (budget 200 and 3, 450 and none); the
+  host unit's figure now holds the mends of this release as well as the
+  counters.
+- On every seed the crossing bounds and every I/O budget pass (smallest
+  margin 0.046 ns, the transmit skew of ports 1 to 3), and the committed
+  seed's routed design packs.
+
+Missed:
+- Place and route: seeds 2 and 4 meet every clock, but the committed seed 1
+  misses sdram_clk (132.24 MHz against 133.33) on the drain path from a
+  channel to the bridge, and seed 3 misses rgmii3_rxc (124.77 against
+  125.02) on port 3's reply reset, so neither the requirements' bar nor the
+  release bar is met (`runs/pnr/README.md`, run 28). A trial that
+  registered those paths was worse on every seed and is not kept (run 29).
+  core_clk keeps 8.5 to 14.1% on every seed.
+- Out of context, 11 of 13 units: `sdram_channel` reaches 175.41 MHz on
+  sdram_clk and `port_rx` 166.06 MHz on rx_clk against 178 and 167, a third
+  above their clocks.
+- CI, 9 of 10 groups: planted fault M002 was no longer caught by smoke.
+  Commit 95f866f names the region table bench for it, which catches it, and
+  changes no RTL.
+- Jitter, 33 of 34: board_reset_records failed on a fault of the pool check
+  with a board reset, fixed in commit 199fb3e, after which the case passes
+  with jitter seed 1. The rest of the jitter stage was not run again.
 
 ## Release 1.1
 
@@ -194,7 +250,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 
 | item | reason |
 |---|---|
-| Place-and-route margins | the release 1.1 run met every clock on all four seeds, but the committed seed 1 keeps only 0.6 % on core_clk (90.57 MHz, port 2's placement engine from its fence list tail through the completion load to the `aborted_early` count, 8.57 of 11.04 ns in routing) and 2.4 % on sdram_clk (136.50 MHz); two trial changes after the release missed the committed seed on paths they do not touch (runs 25 and 26), so any change to the core needs a place-and-route run of its own |
+| Place-and-route margins | in the release 1.2 run seeds 2 and 4 met every clock, but the committed seed 1 missed sdram_clk at 132.24 MHz (channel 1's `drain_valid` at (116,63) to the bridge's drain FIFO enable at (74,87), 3.17 ns in one net) and seed 3 missed rgmii3_rxc at 124.77 MHz (port 3's `rx_reset` flop to its answer logic, 3.10 ns in one net); a trial that registered both paths missed sdram_clk on every seed (run 29), so this closure is open |
 | port_rx out of context | the static placer does not converge on `port_rx` alone (RAM overlap 50.0 % for 58 minutes in the release run), so it is placed with the heap placer, unlike the other units; the cause of the stall was not found |
 | Global placement stall | with the port regions at y = 40 every seed placed in the release run and in every trial, but global placement can still stall on a block RAM overlap of 15.6 % (seed 2 of run 19 never left it), so `pnr.sh` keeps its 80-minute limit per seed; the engine halves end placement with only 3 to 4 % of their tiles free for a distributed RAM |
 | Verilator line coverage and wide selects | Verilator 5.046 with `--coverage-line` builds a wide select whose index is a function call so that each load takes the offset of the load before it; it made prefetch_region_end fail in the coverage build only (R_WALKS 0x1b where 0x1c is expected), and full traces of both builds agreed on every signal until the walker's prefetch lookup load at 961.36 µs; `tests/cases/sim/coverage_order/run.sh` shows the fault in a 45-line module and fails with 5.046 (Verilator 5.032 builds it correctly), so it is in no make target; the walker now forms that index in a signal of its own (commit a887ff5) and the case passes in both builds |
@@ -218,7 +274,8 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
 | Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |
 | Bridge writes in short read bursts | the interface specification (section 3.1) now states that requirement 4's bound assumes TXE_N low through a record, and derives the bound under TXE_N-low windows of L words, an assumed figure: 20.10, 20.02 and 19.98 µs for L of 128, 256 and 1,024 words with no host command waiting, and 22.70, 21.32 and 20.63 µs with commands waiting, so requirement 4 can be missed by up to 2.7 µs when the bridge chip gives short windows while the host sends commands; the shortest window of the chip is not known and nothing was measured |
-| SDRAM channel LUTs | 2,898 TRELLIS_COMB per channel out of context against 2,500 |
+| SDRAM channel LUTs | 2,898 TRELLIS_COMB per channel out of context against 2,500 (release 1.1 figure; not measured again) |
+| Out-of-context misses | in the release 1.2 run `sdram_channel` reached 175.41 MHz on sdram_clk and `port_rx` 166.06 MHz on rx_clk, against the targets of a third above their clocks (178 and 167 MHz) |
 | Host unit LUTs | 5,115 TRELLIS_COMB for the bridge and host unit out of context with the region counters (4,912 before them, RTL of commit 7ec8424) against the 4,500 of the requirements' table; the counters' own budget of 450 LUTs is met (`runs/ooc/counters.md`) |
 | Port statistics LUTs | RP_LOSS_STATE added about 86 LUTs per port |
 | Hold with skew | the clock-tree allowances of the check are assumed, port 2's receive clock reaches its DCC through general routing and every PLL's feedback runs through general routing (clock plan, sections 1.1 and 3) |
