@@ -55,6 +55,9 @@ planted-bug check of `tests/mutants.tsv`. In the release 1.2 run CI took
 24.4 min on a clean checkout of commit 1467ad4 with the rest of the release
 running beside it; the SDRAM bench with its planted faults was the longest
 group (1,459 s of its 1,500 s limit), which is a risk of a loaded machine.
+Alone, on a clean checkout of commit 199fb3e with an empty HOME, CI passed
+10 of 10 groups in about 17 min, with the unit benches the longest group
+(1,030 s).
 
 Runs outside CI:
 
