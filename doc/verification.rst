@@ -115,7 +115,10 @@ arrived while the port was lost or its receive domain or the core was held.
 The bridge moves a word in bridge reset, reads a new command in core reset,
 or begins a record or drain stripe in its framing more than 40 ns into a core
 reset (interface specification, section 8). An answer frame leaves more than four tx_clk cycles into
-a transmit reset. The core-reset checks are armed once every domain has left
+a transmit reset. Outside a bridge reset, a channel's drain FIFO in the
+bridge keeps a stripe exactly one sdram_clk cycle after the channel retires
+it, so a stripe that an SDRAM reset cuts is neither kept nor counted. The
+core-reset checks are armed once every domain has left
 its power-up reset, or from time zero when the script asks for it. The SDRAM
 models restart their initialization check at every SDRAM reset.
 
@@ -1497,7 +1500,7 @@ by the cases in the following table.
        eight index bits are the same. The bytes placed must be counted for
        every status, the violations only for statuses 0x1 to 0x4, and
        regions 256 and above must change nothing. R_VERSION must read
-       0x00010002.
+       0x00010003.
      - specification 6.8, interface 5
    * - counters_read_meets_update
      - Four ports stream writes to one region while the host sends reads
@@ -1662,6 +1665,15 @@ jitter stage board_reset_records failed, because the pool check compared
 the ring slots written before the board reset, which R_RING_BASE's reset
 leaves in place, with the records of the same sequence numbers after it.
 The check now accepts the record of either epoch for such a slot.
+
+The drain monitor of section 1.1 was seen to fail once, on a copy of
+``bridge.sv`` whose drain FIFOs took the SDRAM reset directly instead of
+through their input stage, so that a stripe's last word could be dropped in
+a cycle other than the one in which the channel declines to count it. On
+that copy drain_sdram_reset_sweep failed with "channel 1: drain stripe
+retired and not kept by the bridge", and the stream checker also found drain
+records of the wrong stripes; sdram_reset_replay and drain_across_reset
+passed on it.
 
 
 3 Unit testbenches

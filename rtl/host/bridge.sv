@@ -427,30 +427,46 @@ module bridge
   logic [1:0]       drain_first;
   logic [1:0]       drain_take;
 
+  // The channels sit at the left and right edges, so their drain words
+  // enter through one register stage placed with the bridge. The SDRAM
+  // reset passes through the same stage: the FIFO takes every word and the
+  // reset in the order and spacing the channel made them, one cycle later,
+  // so the reset drops a stripe's last word exactly when the channel does
+  // not retire that stripe (SDRAM channel drain queue).
+  logic [1:0]       drain_in_valid;
+  logic [1:0][31:0] drain_in_data;
+  logic             drain_in_rst;
+
+  always_ff @(posedge sdram_clk) begin
+    drain_in_valid <= drain_valid;
+    drain_in_data  <= drain_data;
+    drain_in_rst   <= sdram_rst;
+  end
+
   // The channel sends whole stripes of 64 words and starts again at a
   // stripe's first word after an SDRAM reset, so the word count finds the
   // stripe boundaries without a flag from the channel. After a bridge reset
   // words are taken from the first word of a stripe only.
   always_ff @(posedge sdram_clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (sdram_rst)           drain_phase[c] <= '0;
-      else if (drain_valid[c]) drain_phase[c] <= drain_phase[c] + 6'd1;
+      if (drain_in_rst)           drain_phase[c] <= '0;
+      else if (drain_in_valid[c]) drain_phase[c] <= drain_phase[c] + 6'd1;
     end
   end
 
   always_ff @(posedge sdram_clk) begin
     if (bridge_held_sdram) drain_skip <= 2'b11;
-    else                   drain_skip <= drain_skip & ~(drain_valid & drain_first);
+    else                   drain_skip <= drain_skip & ~(drain_in_valid & drain_first);
   end
 
   assign drain_first = {drain_phase[1] == '0, drain_phase[0] == '0};
-  assign drain_take  = drain_valid & (~drain_skip | drain_first);
+  assign drain_take  = drain_in_valid & (~drain_skip | drain_first);
 
   for (genvar c = 0; c < 2; c++) begin : g_drain
 
     frame_fifo #(.WIDTH(32), .ADDR(10), .FRAME(6)) u_fifo (
-      .wr_clk(sdram_clk), .wr_rst(bridge_held_sdram), .wr_drop(sdram_rst), .wr_en(drain_take[c]),
-      .wr_end(drain_phase[c] == 6'd63), .wr_data(drain_data[c]), .wr_full(drain_full_unused[c]),
+      .wr_clk(sdram_clk), .wr_rst(bridge_held_sdram), .wr_drop(drain_in_rst), .wr_en(drain_take[c]),
+      .wr_end(drain_phase[c] == 6'd63), .wr_data(drain_in_data[c]), .wr_full(drain_full_unused[c]),
       .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(drain_pop[c]), .rd_data(drain_head[c]),
       .rd_valid(drain_head_valid[c]), .rd_level(drain_level[c]), .rd_written(drain_shown[c]),
       .rd_fetched(drain_fetched[c])

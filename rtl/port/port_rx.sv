@@ -367,7 +367,10 @@ module port_rx
   // ==========================================================================
   // The answer is the ACK of the last accepted PSN, which the transport's
   // reply register holds whenever it shows an ACK, or the NAK of a gap that
-  // is still open. It is sent once, after the FIFO leaves reset.
+  // is still open. It is sent once, after the FIFO leaves reset. The push
+  // leaves the reply reset out: that reset clears the FIFO's write side
+  // asynchronously and holds it, so a push while it is high is not taken,
+  // and answer_due stays set through the transmit reset.
   logic        answer_known;
   logic        answer_due;
   logic        answer_push;
@@ -375,8 +378,7 @@ module port_rx
   logic [23:0] gap_psn;
   reply_t      reply_entry;
 
-  assign answer_push = answer_due && !reply_reset && !reply_push && !reply_full
-                       && reply_wr.opcode == OP_ACK;
+  assign answer_push = answer_due && !reply_push && !reply_full && reply_wr.opcode == OP_ACK;
 
   always_ff @(posedge rx_clk) begin
     if (rx_reset) begin

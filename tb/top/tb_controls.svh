@@ -183,6 +183,36 @@
   end
 
   // ==========================================================================
+  // A drain stripe is kept by the bridge exactly when its channel retires it
+  // ==========================================================================
+  // A channel retires a stripe on its last word unless an SDRAM reset drops
+  // that word, and the bridge's drain FIFO, behind its input stage, keeps
+  // the stripe one cycle later under the same reset, delayed with it. Both
+  // are sampled at the clock edge, before the registers update. A bridge
+  // reset, and the stripe it cuts, are left out.
+  for (genvar c = 0; c < 2; c++) begin : g_drain_watch
+    bit retired_last = 1'b0;
+    bit held_last = 1'b1;
+    always @(posedge dut.sdram_clk) begin
+      bit kept, retired, held;
+      kept    = dut.u_host.u_bridge.g_drain[c].u_fifo.wr_en === 1'b1
+                && dut.u_host.u_bridge.g_drain[c].u_fifo.wr_full === 1'b0
+                && dut.u_host.u_bridge.g_drain[c].u_fifo.wr_end === 1'b1
+                && dut.u_host.u_bridge.g_drain[c].u_fifo.wr_drop === 1'b0;
+      retired = dut.g_chan[c].u_sdram.u_drain_queue.rd_retire === 1'b1
+                && dut.g_chan[c].u_sdram.u_drain_queue.rd_rst === 1'b0
+                && dut.g_chan[c].u_sdram.u_drain_queue.rd_rewind === 1'b0;
+      held    = dut.u_host.u_bridge.bridge_held_sdram !== 1'b0
+                || dut.u_host.u_bridge.drain_skip[c] !== 1'b0;
+      if (!held && !held_last && kept != retired_last)
+        reset_violation($sformatf("channel %0d: drain stripe %s", c,
+                                  kept ? "kept by the bridge and not retired" : "retired and not kept by the bridge"));
+      retired_last = retired;
+      held_last    = held;
+    end
+  end
+
+  // ==========================================================================
   // No bus cycle in bridge reset, no new command or record in core reset
   // ==========================================================================
   // The core-reset checks are armed once every domain has left its
