@@ -507,7 +507,7 @@ value and the effect of an access are listed below.
 address          name               access  reset         effect
 ===============  =================  ======  ============  ==========================================
 0x0000           R_ID               RO      0x41544252    none
-0x0001           R_VERSION          RO      0x00010002    release 1.2, [31:16] major, [15:0] minor
+0x0001           R_VERSION          RO      0x00010003    release 1.3, [31:16] major, [15:0] minor
 0x0002           R_CONTROL          RW      0x00000000    a disabled port drops every frame
                                                           without an answer and, once enabled
                                                           again, accepts only a SYNC packet
@@ -884,7 +884,7 @@ the card in the steps of the following table.
        reset, so they follow the marker run.
    * - 4
      - Register reads of R_ID (0x0000) and R_VERSION (0x0001).
-     - Read data 0x41544252 and 0x00010002 (release 1.2).
+     - Read data 0x41544252 and 0x00010003 (release 1.3).
    * - 5
      - Register read of R_STATUS (0x0003).
      - Bits [3:0] give the ports that are up. They stay clear until the

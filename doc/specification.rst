@@ -499,7 +499,7 @@ specification, section 5. The map is shown below.
 address                   name               contents
 ========================  =================  ====================================================
 0x0000                    R_ID               0x41544252
-0x0001                    R_VERSION          0x00010002, [31:16] major 1, [15:0] minor 2
+0x0001                    R_VERSION          0x00010003, [31:16] major 1, [15:0] minor 3
 0x0002                    R_CONTROL          [3:0] port enable, bit n for port n
 0x0003                    R_STATUS           [3:0] port up
 0x0004                    R_BACKLOG_LIMIT    [15:0] backlog limit in bytes
@@ -1192,7 +1192,10 @@ in order, so a stripe must not be read again once the drain FIFO has kept it.
 The core's copy of the retire count trails the controller by several cycles
 and is therefore not used for the drain queue. The controller counts the
 stripes that the drain FIFO keeps, stepping on the last word of a stripe
-unless the reset drops that word. Like the FIFO's write pointer, the count is
+unless the reset drops that word. The drain words and the SDRAM reset enter
+the bridge through one register stage together, so the drain FIFO drops a
+stripe's last word exactly when the controller does not count it, one cycle
+later. Like the FIFO's write pointer, the count is
 not cleared by the SDRAM reset, and the drain queue is replayed from it. Refresh
 stops while sdram_clk is held, so pool data survive only as long as the
 parts' retention allows.

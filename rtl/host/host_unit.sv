@@ -104,7 +104,7 @@ module host_unit
 );
 
   localparam logic [31:0] CARD_ID         = 32'h4154_4252;
-  localparam logic [31:0] CARD_VERSION    = 32'h0001_0002;
+  localparam logic [31:0] CARD_VERSION    = 32'h0001_0003;
   localparam logic [3:0]  EV_SRC_TABLE    = 4'h4;       // translation cache is 5
   localparam logic [3:0]  EV_SRC_HOST     = 4'h6;
   localparam logic [15:0] DRAIN_LIMIT     = 16'd960;    // 1,024 words less one stripe
@@ -155,6 +155,8 @@ module host_unit
 
   cmd_state_t  cmd_state;
   logic [7:0]  cmd_op;
+  logic        op_read;       // cmd_op == HC_REG_READ
+  logic        op_barrier;    // cmd_op == HC_BARRIER
   logic [23:0] cmd_field;
   logic [63:0] cmd_arg;
   logic [15:0] cmd_addr;
@@ -273,6 +275,8 @@ module host_unit
           if (cmd_valid) begin
             bad_enables <= cmd_data[96];
             cmd_op    <= cmd_data[95:88];
+            op_read    <= cmd_data[95:88] == HC_REG_READ;
+            op_barrier <= cmd_data[95:88] == HC_BARRIER;
             cmd_field <= cmd_data[87:64];
             cmd_arg   <= cmd_data[63:0];
             cmd_state <= C_DECODE;
@@ -465,10 +469,10 @@ module host_unit
 
   // responses
   always_comb begin
-    if (cmd_op == HC_REG_READ) begin
+    if (op_read) begin
       resp_word0 = {REC_READ_DATA, 12'b0, cmd_addr};
       resp_word1 = bus_word_q ? bus_data : read_value;
-    end else if (cmd_op == HC_BARRIER) begin
+    end else if (op_barrier) begin
       resp_word0 = {REC_CMD_ACK, 4'b0, HC_BARRIER, 16'b0};
       resp_word1 = {16'b0, cmd_field[15:0]};
     end else begin
@@ -683,6 +687,7 @@ module host_unit
   logic        cq_counted;
   logic        cq_violation;
   logic        cq_up;
+  logic [3:0]  cq_abort_port;  // one-hot port of cq when it holds an aborted record
   logic [1:0]  cq_last;
   logic [3:0]  normal;
   logic [3:0]  eligible;
@@ -702,7 +707,7 @@ module host_unit
   for (genvar p = 0; p < 4; p++) begin : g_normal
     assign normal[p]          = cpl_valid[p] && cpl[p].status != ST_ABORTED;
     assign ready_valid[p]     = cpl_valid[p] && !(cpl[p].status == ST_ABORTED && aborted_held[p]);
-    assign cq_aborted[p]      = cq_up && cq.port == 2'(p) && cq.status == ST_ABORTED;
+    assign cq_aborted[p]      = cq_up && cq_abort_port[p];
     assign aborted_waiting[p] = (cpl_valid[p] && cpl[p].status == ST_ABORTED) || cq_aborted[p];
   end
 
@@ -749,6 +754,8 @@ module host_unit
       cq_time      <= now;
       cq_counted   <= cpl[choice].key[23:20] == 4'h0;
       cq_violation <= cpl[choice].status >= ST_BAD_KEY && cpl[choice].status <= ST_XLATE_FAULT;
+      for (int p = 0; p < 4; p++)
+        cq_abort_port[p] <= cpl[choice].port == 2'(p) && cpl[choice].status == ST_ABORTED;
     end
   end
 

@@ -80,6 +80,9 @@ module transport_rx
   // ==========================================================================
   logic [10:0] count;
   logic [10:0] position;
+  logic [10:0] count_next;
+  logic        at_26, at_27, at_28;  // count == 26, 27, 28
+  logic        past_header;          // count >= 32
 
   logic [7:0]  opcode;
   logic        sync_flag;
@@ -90,10 +93,19 @@ module transport_rx
   logic [31:0] total_len;
   logic [15:0] pay_len;
 
-  assign position = pkt_start ? 11'd0 : count;
+  assign position   = pkt_start ? 11'd0 : count;
+  assign count_next = position + 1'b1;
 
+  // The decodes of count are registered with it, so the header stages and
+  // the payload test start from one flag each.
   always_ff @(posedge clk) begin
-    if (pkt_valid) count <= position + 1'b1;
+    if (pkt_valid) begin
+      count       <= count_next;
+      at_26       <= count_next == 11'd26;
+      at_27       <= count_next == 11'd27;
+      at_28       <= count_next == 11'd28;
+      past_header <= count_next[10:5] != 6'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +133,8 @@ module transport_rx
   logic [6:0]  writes_opened;
   logic [7:0]  pages_total;
   logic [7:0]  pages_before [128];  // pages_total before each committed frame
-  logic [7:0]  pages_first [128];   // and after its first page
+  logic [7:0]  pages_first [128];   // and after its first page, one slot on
+  logic [6:0]  first_slot;          // frames_committed + 1
 
   logic [12:0] used_words;
   logic [7:0]  pages_done;
@@ -138,13 +151,15 @@ module transport_rx
 
   // The first page of a frame stops counting once the engine has resolved
   // it, which it reports before the frame is done. The two counts cross
-  // apart, so the later of the two points is taken.
+  // apart, so the later of the two points is taken. Frame k's count after
+  // its first page is kept in slot k + 1, so the last resolved frame,
+  // firsts_done - 1, is read at firsts_done without a subtraction.
   assign firsts_ahead = firsts_done - frames_done;
 
   always_ff @(posedge clk) begin
     used_words  <= commit_ptr - freed_words;
     pages_done  <= pages_before[frames_done[6:0]];
-    pages_first_done <= pages_first[7'(firsts_done[6:0] - 7'd1)];
+    pages_first_done <= pages_first[firsts_done[6:0]];
     first_later <= firsts_ahead != 8'd0 && !firsts_ahead[7];
     waiting     <= frames_committed != frames_done;
     pages_ahead <= waiting ? pages_total - (first_later ? pages_first_done : pages_done) : 8'd0;
@@ -182,7 +197,7 @@ module transport_rx
   logic        admitted;
 
   always_ff @(posedge clk) begin
-    if (pkt_valid && !pkt_start && count == 11'd26) begin
+    if (pkt_valid && !pkt_start && at_26) begin
       header_ok  <= (opcode >= OP_ONLY) && (opcode <= OP_LAST)
                  && (pay_len <= 16'(MAX_PAYLOAD)) && (pay_len[10:0] + 11'd32 == pkt_len);
       psn_equal  <= psn == expected;
@@ -195,7 +210,7 @@ module transport_rx
                  && (!op_is_first(opcode) || open_ok);
     end
 
-    if (pkt_valid && !pkt_start && count == 11'd27) begin
+    if (pkt_valid && !pkt_start && at_27) begin
       last_page      <= va[63:12] + {51'd0, crosses};
       // A frame of a region under sweep walks even on the page before it,
       // so admission counts it as a page of its own.
@@ -203,7 +218,7 @@ module transport_rx
                         || (sweep_busy && key[23:12] == sweep_index);
     end
 
-    if (pkt_valid && !pkt_start && count == 11'd28) begin
+    if (pkt_valid && !pkt_start && at_28) begin
       frame_pages <= (pay_len == 16'd0) ? 2'd0 : {1'b0, new_first_page} + {1'b0, crosses};
       first_counted <= pay_len != 16'd0 && new_first_page;
       if (!header_ok)                                  action <= A_NONE;
@@ -219,7 +234,7 @@ module transport_rx
     if (rst || pkt_start) begin
       decided  <= 1'b0;
       admitted <= 1'b0;
-    end else if (pkt_valid && !pkt_start && count == 11'd28) begin
+    end else if (pkt_valid && !pkt_start && at_28) begin
       decided  <= 1'b1;
       admitted <= header_ok && enable && (need_sync ? sync_flag : psn_equal) && limits_ok;
     end
@@ -235,7 +250,7 @@ module transport_rx
   logic [31:0] word_next;
   logic [3:0]  lanes_next;
 
-  assign in_payload = pkt_valid && !pkt_start && count[10:5] != 6'd0;
+  assign in_payload = pkt_valid && !pkt_start && past_header;
 
   always_comb begin
     word_next = (count[1:0] == 2'd0) ? 32'd0 : word;
@@ -291,7 +306,7 @@ module transport_rx
     desc.pay_len   <= pay_len[10:0];
     desc.start     <= commit_ptr[11:0];
     if (done_action == A_ACCEPT) pages_before[frames_committed[6:0]] <= pages_total;
-    if (done_action == A_ACCEPT) pages_first[frames_committed[6:0]]  <= pages_total + {7'd0, first_counted};
+    if (done_action == A_ACCEPT) pages_first[first_slot]             <= pages_total + {7'd0, first_counted};
   end
 
   always_ff @(posedge clk) begin
@@ -299,6 +314,7 @@ module transport_rx
       desc_push        <= 1'b0;
       commit_ptr       <= '0;
       frames_committed <= '0;
+      first_slot       <= 7'd1;
       writes_opened    <= '0;
       pages_total      <= '0;
       expected         <= '0;
@@ -313,6 +329,7 @@ module transport_rx
         A_ACCEPT: begin
           commit_ptr       <= commit_ptr + {4'd0, pay_words};
           frames_committed <= frames_committed + 1'b1;
+          first_slot       <= first_slot + 1'b1;
           pages_total      <= pages_total + {6'd0, frame_pages};
           if (op_is_first(opcode)) writes_opened <= writes_opened + 1'b1;
           expected         <= psn + 1'b1;

@@ -275,6 +275,7 @@ module sdram_engine
   logic          d_ready, w_ready, d_share;
   logic [1:0]    d_bank;
   logic [12:0]   d_row;
+  logic [3:0]    row_held, row_head;
 
   assign p_write_gap = issued_write - p_bar;
   assign d_write_gap = issued_write - d_write_bar;
@@ -286,6 +287,16 @@ module sdram_engine
   assign d_share = tokens >= 13'(TOKEN_COST);
   assign d_bank  = stripe_held ? stripe_bank : d_addr.bank;
   assign d_row   = stripe_held ? stripe_row  : d_addr.row;
+
+  // The drain candidate is the held stripe or the drain head. Each bank's
+  // open row is compared with both rows, and the held flag only picks
+  // between the two results, so it meets the compares in the last gate.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      row_held[b] = open[b] && open_row[b] == stripe_row;
+      row_head[b] = open[b] && open_row[b] == d_addr.row;
+    end
+  end
 
   logic ref_due_next;
   logic take_ref, take_p, take_w, take_d;
@@ -302,10 +313,10 @@ module sdram_engine
     w_pick <= !stripe_held && w_ready && !(d_ready && d_share);
     p_hit  <= open[p_cmd.addr.bank] && open_row[p_cmd.addr.bank] == p_cmd.addr.row;
     w_hit  <= open[w_cmd.addr.bank] && open_row[w_cmd.addr.bank] == w_cmd.addr.row;
-    d_hit  <= open[d_bank] && open_row[d_bank] == d_row;
+    d_hit  <= stripe_held ? row_held[stripe_bank] : row_head[d_addr.bank];
     p_shut <= !open[p_cmd.addr.bank];
     w_shut <= !open[w_cmd.addr.bank];
-    d_shut <= !open[d_bank];
+    d_shut <= stripe_held ? !open[stripe_bank] : !open[d_addr.bank];
   end
 
   logic ref_due;
@@ -330,6 +341,7 @@ module sdram_engine
   logic col_go, col_last, decide;
   logic w_busy;
   logic w_fence;
+  logic w_popped;
 
   // column gate and last column kept as registers, off the decision path
   logic rcd_ok, rtw_ok;
@@ -341,23 +353,37 @@ module sdram_engine
   // The odd column at a stripe word boundary is past tRCD in the same way.
   assign decide   = state == ST_IDLE || (state == ST_COL && col_last) || (word_break && p_ok);
 
+  // The pops of the write and drain heads are decide && take_w and
+  // decide && take_d written out: both takes exclude a word break, so only
+  // the two decision states remain, and the priority lane's p_ok enters in
+  // the last gate in front of the heads' load enables.
+  logic at_state, w_go, d_go;
+
+  assign at_state = state == ST_IDLE || (state == ST_COL && col_last);
+  assign w_go     = at_state && !word_break && !ref_due && w_pick;
+  assign d_go     = at_state && !word_break && !ref_due && d_pick && !stripe_held;
+
   assign p_pop = (decide && take_p) || lane_pop;
-  assign d_pop = decide && take_d && !stripe_held;
+  assign d_pop = d_go && !p_ok;
 
   // A fence leaves the queue only while no earlier write is half issued.
+  // w_fence marks a fence head of the last cycle, and w_popped a pop in
+  // that cycle, after which the head is another entry.
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_busy  <= 1'b0;
-      w_fence <= 1'b0;
+      w_busy   <= 1'b0;
+      w_fence  <= 1'b0;
+      w_popped <= 1'b0;
     end else begin
       if (decide)                                               w_busy <= take_w;
       else if (state == ST_COL && col_go && col_last)           w_busy <= 1'b0;
-      w_fence <= w_valid && !w_pop && w_cmd.kind == CMD_FENCE;
+      w_fence  <= w_valid && w_cmd.kind == CMD_FENCE;
+      w_popped <= w_pop;
     end
   end
 
-  assign fence_pop = w_fence && !hw_full && !w_busy;
-  assign w_pop     = (decide && take_w) || fence_pop;
+  assign fence_pop = w_fence && !w_popped && !hw_full && !w_busy;
+  assign w_pop     = (w_go && !p_ok) || fence_pop;
 
   assign read_done = state == ST_COL && rcd_ok && col_last && cur_src == SRC_P && !cur_write;
 

@@ -1238,7 +1238,7 @@ module tb_host;
     reg_read(R_WALK_LIMIT);
     reg_read(R_RING_BASE);
     expect_read(R_ID, 32'h4154_4252);
-    expect_read(R_VERSION, 32'h0001_0002);
+    expect_read(R_VERSION, 32'h0001_0003);
     expect_read(R_CONTROL, 32'h0);
     expect_read(R_BACKLOG_LIMIT, {16'b0, DEFAULT_BACKLOG});
     expect_read(R_WALK_LIMIT, {28'b0, DEFAULT_WALK_LIMIT});

@@ -1178,3 +1178,54 @@ still starts at a channel's `drain_valid` and now ends in the skip flag's
 update, 1.84 ns of logic and 6.55 ns of routing. The trial is not in the
 tree; the drain path between the channels and the bridge stays the open
 closure item.
+
+## Run 30: drain input stage, answer push and first-slot register (working tree after commit 3b3b6a8, synthesis 5fce90df52e89511)
+
+The bridge took each channel's drain words and the SDRAM reset through one
+register stage, the current-answer push of the receive port lost its term
+of the reply reset (the FIFO's write side is held by its asynchronous reset),
+and the admission's first-page table was written and read at registered
+slot numbers instead of a subtraction. Place and route aad744badfb0404e.
+Every seed met every clock, hold with skew, every crossing bound and every
+I/O budget (smallest margin 0.046 ns, the transmit skew of ports 1 to 3).
+
+| seed | core_clk | sdram_clk | bridge_clk | slowest rx_clk | tx_clk |
+|---|---|---|---|---|---|
+| 1 | 94.14 | 147.95 | 113.13 | 140.39 | 185.32 |
+| 2 | 98.58 | 145.96 | 120.77 | 137.42 | (not noted) |
+| 3 | 98.27 | 144.40 | 120.73 | 133.60 | (not noted) |
+| 4 | 97.58 | 147.10 | 119.01 | 137.08 | (not noted) |
+
+The drain path between the channels and the bridge, which seed 1 of run 28
+missed, left the worst sdram_clk paths; the committed seed's worst sdram_clk
+path ran in channel 0's engine from `stripe_held` through the bank decode to
+`d_hit`. The same RTL out of context missed three units: sdram_channel
+(170.77 MHz on sdram_clk), port_rx (161.60 MHz on rx_clk) and host_block
+(114.47 MHz on core_clk). The tx_clk figures of seeds 2 to 4 were read in
+the run's reports and not noted down before the build folder was lost.
+
+## Runs 31 and 32: shorter unit paths for the out-of-context bars (synthesis d646c43998cce6e7)
+
+The SDRAM engine compared each bank's open row with both the held stripe
+and the drain head and picked the result last, and split the fence pop flag
+from its pop; the transport's header stages used registered position
+decodes; the host unit kept the abort flag of each port and the read and
+barrier flags of the command in registers; R_VERSION became 0x00010003.
+Run 31, on the same changes before R_VERSION, was stopped unfinished for
+that change and gave no figure. Run 32 (place and route a5759df820f7c6ad)
+finished seeds 1 and 3, which met every clock:
+
+| seed | core_clk | sdram_clk | bridge_clk | slowest rx_clk | tx_clk |
+|---|---|---|---|---|---|
+| 1 | 97.61 | 164.77 | 116.59 | 141.20 | 187.13 |
+| 3 | 95.17 | 149.14 | 122.01 | 145.62 | 180.80 |
+
+Seeds 2 and 4 were still in placement when the machine running them
+stopped, so the run's verdict (hold, crossings and I/O budgets included) was
+never reached, and a second start of the same run was stopped when the next
+change was made. Out of context on this RTL port_rx (177.40 MHz),
+host_block (126.89 MHz on core_clk) and transport_rx passed, and
+sdram_channel missed with 151.17 MHz on sdram_clk against 178 MHz. Its path
+ran from the priority lane's `p_ok` through the decision, the write head's
+pop and load to the spare register's clock enable, six LUT levels with
+5.14 ns of routing.
