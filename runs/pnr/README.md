@@ -375,8 +375,8 @@ responses and tests the tag after that register.
 ## Run 10: walker responses registered (netlist of commit 308609c, the last RTL)
 
 All four seeds routed, with the committed LPF, seed list and static placer,
-and no allow-fail option. `placement.png` shows the placement of seed 2
-(ports at the top, channels at the left and right edges, host and bridge at
+and no allow-fail option. The placement of seed 2 had the ports
+at the top, channels at the left and right edges, host and bridge at
 the bottom, the core and its block RAM rows in the middle).
 
 | seed | core_clk (90) | bridge_clk (100) | sdram_clk (133.33) | rx 0 / 1 / 2 / 3 (125.02) | tx_clk (125) | hold |
@@ -649,7 +649,7 @@ Eighteen runs were made. core_clk went from 62.9 to 69.8 MHz (run 2) to
 98.5 to 102.5 MHz (run 17). Run 17, on the netlist of the last RTL (commit
 bcf97be), meets every clock, setup and hold, on the committed seed 1 and on
 seeds 2 and 3, with no allow-fail option; seed 4 misses bridge_clk by 0.5 %.
-`placement.png` shows the placement of its committed seed: ports at the
+The placement of its committed seed had the ports at the
 top, channels at the left and right edges, the four engines in the two
 halves of the core, and the host and bridge at the bottom. Run 15, on the
 RTL before the bridge's record stage, met every clock on all four seeds.
@@ -1229,3 +1229,26 @@ sdram_channel missed with 151.17 MHz on sdram_clk against 178 MHz. Its path
 ran from the priority lane's `p_ok` through the decision, the write head's
 pop and load to the spare register's clock enable, six LUT levels with
 5.14 ns of routing.
+
+## Run 33: the head pops written out (RTL of commit 5debbbb, synthesis a01cc1b57c7f79c8)
+
+Place and route 0db056b47890053f, the first run of the RTL that release 1.3
+carries. Seeds 1, 2 and 3 met every clock, hold with skew, every crossing
+bound and every I/O budget, which is the release bar (the committed seed and
+two others). Seed 4 missed core_clk.
+
+| seed | core_clk | sdram_clk | bridge_clk | slowest rx_clk | tx_clk | verdict |
+|---|---|---|---|---|---|---|
+| 1 | 96.30 | 156.32 | 119.43 | 152.95 (rgmii1) | 189.75 | pass |
+| 2 | 99.03 | 146.37 | 121.68 | 145.29 (rgmii2) | 195.31 | pass |
+| 3 | 99.20 | 148.83 | 118.18 | 143.37 (rgmii2) | 173.52 | pass |
+| 4 | 85.46 FAIL | 154.20 | 123.62 | 144.80 (rgmii2) | 186.92 | FAIL |
+
+Seed 4's core_clk path lies in port 2's placement reader, from its skid
+buffer's read pointer through the fetch and skip logic to the packet FIFO's
+read pointer enable: 2.30 ns of logic and 9.40 ns of routing, with the
+cells spread over rows 43 to 71 of column 101. No change of this series
+touched that logic. The I/O figures were the same on all four seeds and the
+same as in runs 27 and 28: c 0.403 to 1.521 ns, the bridge input hold margin
+0.142 ns, and the smallest margin 0.046 ns (transmit skew of ports 1 to 3).
+Every clock's hold margin with the clock tree's skew was 0.037 ns or more.
