@@ -218,11 +218,11 @@ after, and an ODDRX1F drives it 2.558 to 2.936 ns after (2.475 to 2.509 ns
 at LVCMOS25). An LVCMOS33 input register needs its data stable at the ball
 from 1.287 ns before its clock edge until 0.663 ns before it.
 
-The routed figures of the release 1.2 run (synthesis 862b345ac0c46311,
-place and route eaa6a191f3a0d205, record ``runs/release/release-1.2.md``)
+The routed figures of the release 1.3 run (synthesis a01cc1b57c7f79c8,
+place and route 0db056b47890053f, record ``runs/release/release-1.3.md``)
 are given in the following table. They were the same on all four seeds of
-that run and on the committed seed of release 1.1, because the pins, the
-PLLs and their routes do not move. Each PLL's feedback route has 0.30 to 0.41 ns of
+that run and of the release 1.2 run, because the pins, the PLLs and their
+routes do not move. Each PLL's feedback route has 0.30 to 0.41 ns of
 database delay and five switches of up to 0.03 ns each without a figure, and
 each reference route has only stages without a figure (up to 0.15 ns).
 

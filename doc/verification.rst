@@ -1664,7 +1664,10 @@ Ten of them are in the short set, and board_reset_phy, which simulates the
 jitter stage board_reset_records failed, because the pool check compared
 the ring slots written before the board reset, which R_RING_BASE's reset
 leaves in place, with the records of the same sequence numbers after it.
-The check now accepts the record of either epoch for such a slot.
+The check now accepts the record of either epoch for such a slot. In the
+release 1.3 run (clean checkout of commit 5debbbb, record
+``runs/release/release-1.3.md``) all 59 cases passed, and the ten of the
+short set passed again in its jitter stage.
 
 The drain monitor of section 1.1 was seen to fail once, on a copy of
 ``bridge.sv`` whose drain FIFOs took the SDRAM reset directly instead of

@@ -51,13 +51,11 @@ host stream across resets, a disabled port, the receive and region
 counters, partial and replayed drains, barriers, admission at line rate,
 held writes and walks per page (target `short`) against the model,
 synthesize the whole design, pack it for the device, and run the
-planted-bug check of `tests/mutants.tsv`. In the release 1.2 run CI took
-24.4 min on a clean checkout of commit 1467ad4 with the rest of the release
-running beside it; the SDRAM bench with its planted faults was the longest
-group (1,459 s of its 1,500 s limit), which is a risk of a loaded machine.
-Alone, on a clean checkout of commit 199fb3e with an empty HOME, CI passed
-10 of 10 groups in about 17 min, with the unit benches the longest group
-(1,030 s).
+planted-bug check of `tests/mutants.tsv`. In the release 1.3 run CI passed
+10 of 10 groups in 21.1 min on a clean checkout of commit 5debbbb with the
+rest of the release running beside it; the unit benches were the longest
+group (1,265 s), with the SDRAM bench and its planted faults inside a
+1,500 s limit, which is a risk of a loaded machine.
 
 Runs outside CI:
 
@@ -78,6 +76,58 @@ Runs outside CI:
 
 `build/` holds every output and is keyed on the content of each stage's
 inputs, so a stage whose inputs did not change is reused.
+
+## Release 1.3
+
+Release 1.3 (R_VERSION 0x00010003) is commit 5debbbb. It carries the mends
+of release 1.2 and closes its layout: the drain words and the SDRAM reset
+enter the bridge through one register stage, the receive port's answer push
+no longer waits on the reply reset, and shorter paths in the SDRAM engine,
+the transport receiver and the host unit meet the out-of-context targets. A
+top-level monitor now checks that a drain FIFO keeps each stripe one cycle
+after its channel retires it. No ECO was made, and the image was placed and
+routed anew. `make release` ran on a clean checkout of it with an empty
+build folder from 05:27 to 07:16 UTC on 2026-12-23. Its record is
+`runs/release/release-1.3.md`, with synthesis key a01cc1b57c7f79c8,
+place-and-route key 0db056b47890053f and the committed seed's bitstream
+SHA-256 (f1c2cec9...c410b0). Every figure in this section is from that run,
+and every stage of the record met its bar.
+
+Met:
+- CI, 10 of 10 groups (21.1 min beside the other stages).
+- Every top-level case, 59 of 59 (9.3 min), and the synchronizer-jitter
+  stage, 35 of 35: smoke, tag_reuse, walks_ahead, the 31 short cases and
+  the full-length link_loss.
+- Every full-length case, 13 of 13 (97.1 min): requirement 2 with rate
+  share 1.000 on every port for 256-byte, 1,440-byte and mixed writes,
+  99.996 to 99.999 MB/s drained and channel efficiency 91.3 to 93.2%;
+  requirement 3 with every lost port's open write ended 4.75 to 18.82 µs
+  after its loss cause; requirement 4 with worst hit latencies of 6.55,
+  7.53 and 8.58 µs in req4_misses, req4_walk_limit and req4_host_commands
+  (bar 20 µs).
+- Line coverage 98.2% of 3,196 lines (bar 90%), the smoke case on the
+  synthesized netlist, the four-state run to 300 µs, both protocol models
+  with all seven planted faults, and 51 of 51 mutants of the placement
+  bench.
+- Every unit out of context, 13 of 13, among them `sdram_channel` at
+  186.32 MHz on sdram_clk, `port_rx` at 177.40 MHz on rx_clk and
+  `host_block` at 139.41 MHz on bridge_clk (targets 178, 167 and 133).
+- Growth against release 1.0: the region table unit +180 LUTs and +2 EBRs,
+  the host unit +372 LUTs and no EBR (budget 200 and 3, 450 and none).
+- Place and route (`runs/pnr/README.md`, run 33, the same keys): the
+  committed seed 1 and seeds 2 and 3 meet every clock, setup and hold,
+  hold with the clock tree's skew, every crossing bound and every I/O
+  budget, which is the release bar and the requirements' bar. The
+  committed seed reaches core_clk 96.30, sdram_clk 156.32, bridge_clk
+  119.43, rx_clk 152.95 and tx_clk 189.75 MHz (targets 90, 133.33, 100,
+  125.02 and 125). The smallest I/O margin is 0.046 ns, the transmit skew
+  of ports 1 to 3, and the committed seed's routed design packs.
+
+Open:
+- Seed 4 misses core_clk at 85.46 MHz on port 2's placement reader, with
+  9.40 of 11.70 ns in routing, logic that no change of this release
+  touched. The release bar needs two of the three other seeds, so it is
+  met, but the margin of a seed depends on placement.
 
 ## Release 1.2
 
@@ -253,7 +303,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 
 | item | reason |
 |---|---|
-| Place-and-route margins | in the release 1.2 run seeds 2 and 4 met every clock, but the committed seed 1 missed sdram_clk at 132.24 MHz (channel 1's `drain_valid` at (116,63) to the bridge's drain FIFO enable at (74,87), 3.17 ns in one net) and seed 3 missed rgmii3_rxc at 124.77 MHz (port 3's `rx_reset` flop to its answer logic, 3.10 ns in one net); a trial that registered both paths missed sdram_clk on every seed (run 29), so this closure is open |
+| Place-and-route margins | in the release 1.3 run the committed seed 1 and seeds 2 and 3 met every clock, and seed 4 missed core_clk at 85.46 MHz on port 2's placement reader (skid pointer to packet FIFO enable, 9.40 of 11.70 ns in routing); core_clk is the committed seed's tightest clock, 7.0 % above 90 MHz, and small RTL changes have moved single seeds across the bar in both directions (runs 25 to 33) |
 | port_rx out of context | the static placer does not converge on `port_rx` alone (RAM overlap 50.0 % for 58 minutes in the release run), so it is placed with the heap placer, unlike the other units; the cause of the stall was not found |
 | Global placement stall | with the port regions at y = 40 every seed placed in the release run and in every trial, but global placement can still stall on a block RAM overlap of 15.6 % (seed 2 of run 19 never left it), so `pnr.sh` keeps its 80-minute limit per seed; the engine halves end placement with only 3 to 4 % of their tiles free for a distributed RAM |
 | Verilator line coverage and wide selects | Verilator 5.046 with `--coverage-line` builds a wide select whose index is a function call so that each load takes the offset of the load before it; it made prefetch_region_end fail in the coverage build only (R_WALKS 0x1b where 0x1c is expected), and full traces of both builds agreed on every signal until the walker's prefetch lookup load at 961.36 µs; `tests/cases/sim/coverage_order/run.sh` shows the fault in a 45-line module and fails with 5.046 (Verilator 5.032 builds it correctly), so it is in no make target; the walker now forms that index in a signal of its own (commit a887ff5) and the case passes in both builds |
@@ -265,7 +315,7 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Writes completed twice across a loss | a write whose acknowledgement a port loss cut off completes once before EV_PORT_LOST and, when the sender resends it after EV_PORT_UP, once more, as the interface specification (section 9.7) tells the host to expect; the trial case of runs 25 and 26 saw this in 4 to 5 of its 12 rounds |
 | Lost port during a stall | a lost port stays down while posting stalls, also while only its completed writes wait to be posted, so its sender retries until the ring is freed or the bridge reset ends |
 | Transmit budget of ports 1 to 3 | TXC and the data cells of ports 1 to 3 take tx_clk from different spines or taps, 0.37 ns apart under the assumed clock-tree allowances, so the budget holds only with the board matching TXC and data within 0.05 ns, which leaves 0.046 ns (clock and reset plan, section 3.2); it grows only if the tree's skew is known to be smaller or each port's balls share one tap |
-| Drain replay after an SDRAM reset | the drain queue's retire count is kept on the SDRAM side through the reset, which relies on those registers holding while the PLL is out of lock (simulation stops the clock cleanly and models no glitch) and on the channel's and the bridge's copies of the SDRAM reset staying cycle-identical, which nothing checks |
+| Drain replay after an SDRAM reset | the drain queue's retire count is kept on the SDRAM side through the reset, which relies on those registers holding while the PLL is out of lock (simulation stops the clock cleanly and models no glitch) and on the bridge taking the SDRAM reset through the same register stage as the drain words; a top-level monitor fails a run in which a drain FIFO keeps a stripe in any cycle but the one after its channel retires it (verification plan, section 1.1), which only simulation checks |
 | Partial drains | a drain that covers part of a stripe still reads the whole stripe and takes its tokens, drain FIFO space and bridge cycles (specification, section 6.6) |
 | Admission of a resolved first page | the engine's report that a frame's first page has its translation must reach admission within about 0.7 µs of the frame's end for 1,440-byte frames at line rate to see one page ahead; line_rate_page_jumps met it, but it was not measured under heavier lookup contention |
 | Lookup replay | a miss whose cache word a walk fills is replayed from its request slot, at most about 15 cycles after the walk's answer in the lookup bench, with no bound stated in the specification; a lookup of another page that shares the filled word is replayed once before it walks, and a replay can count in RP_MISS_STALLS |
@@ -277,9 +327,9 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Loss count mark | exact only because the host unit sees port_up one cycle after the engines and the completion stage between them holds one record; no test crosses that boundary at the exact cycle |
 | Host stream rules | the drain guard holds new drains for 182 µs against a derived 120 µs worst case; a whole record that ends in the marker value and meets a bridge reset is voided and, with the ring off, lost; the three-sync argument assumes the host sends defined commands; the reset number is assumed to start at 1 from configuration; review findings HR-9, HR-10 and HR-17 are not fixed (design review); the merged marker runs of HR-1, the host rules and a core reset during a hunt are not tested at the top level |
 | Bridge writes in short read bursts | the interface specification (section 3.1) now states that requirement 4's bound assumes TXE_N low through a record, and derives the bound under TXE_N-low windows of L words, an assumed figure: 20.10, 20.02 and 19.98 µs for L of 128, 256 and 1,024 words with no host command waiting, and 22.70, 21.32 and 20.63 µs with commands waiting, so requirement 4 can be missed by up to 2.7 µs when the bridge chip gives short windows while the host sends commands; the shortest window of the chip is not known and nothing was measured |
-| SDRAM channel LUTs | 2,898 TRELLIS_COMB per channel out of context against 2,500 (release 1.1 figure; not measured again) |
-| Out-of-context misses | in the release 1.2 run `sdram_channel` reached 175.41 MHz on sdram_clk and `port_rx` 166.06 MHz on rx_clk, against the targets of a third above their clocks (178 and 167 MHz) |
-| Host unit LUTs | 5,115 TRELLIS_COMB for the bridge and host unit out of context with the region counters (4,912 before them, RTL of commit 7ec8424) against the 4,500 of the requirements' table; the counters' own budget of 450 LUTs is met (`runs/ooc/counters.md`) |
+| SDRAM channel LUTs | 2,972 TRELLIS_COMB per channel out of context against 2,500 (release 1.3 run) |
+| Out-of-context margins | every unit met its target in the release 1.3 run, but `sdram_channel` reached 151.17 MHz on sdram_clk on the netlist just before the last engine change and 186.32 MHz after it (target 178), and `port_rx` 177.40 MHz on rx_clk (target 167), so a small change to either can miss again |
+| Host unit LUTs | 5,284 TRELLIS_COMB for the bridge and host unit out of context in the release 1.3 run (4,912 on the RTL of release 1.0) against the 4,500 of the requirements' table; the growth budget of 450 LUTs is met with +372 |
 | Port statistics LUTs | RP_LOSS_STATE added about 86 LUTs per port |
 | Hold with skew | the clock-tree allowances of the check are assumed, port 2's receive clock reaches its DCC through general routing and every PLL's feedback runs through general routing (clock plan, sections 1.1 and 3) |
 | External timing | nextpnr does not time I/O paths; the budgets are judged on each seed from its own routing, the FPGA's own figures come from the device database, the bridge, SDRAM, PHY and board figures and the clock-tree allowances are assumed, and the tightest margins are the transmit skew of ports 1 to 3 (0.046 ns), the bridge input hold (0.142 ns) and the SDRAM read setup (0.207 ns) |
@@ -290,6 +340,6 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | Region counter tests | violations and the stale-key count are not driven to their 2^32 wrap in any bench (the unit bench reaches 65,538 violations and the 2^48 byte wrap); ST_PROTOCOL cannot be produced by the sender model, so no top-level case counts it; no case has an ST_OK old-key completion behind a clear, or a commit whose acknowledgement a bridge reset lost and that the host sends again |
 | Counter reads behind completions | a counter read or a counted commit's acknowledgement is sent only in a cycle in which no counted completion starts, so it waits while counted completions run back to back; the specification bounds the hold of a completion, not the wait of a read |
 | Core reset number at power-up | power-up counts as a core reset, so the first R_SNAP_STAMP after configuration carries 1; the number depends on bridge_clk running through the power-up reset, which the specification does not state |
-| host_block clock margins | out of context the host unit with the counters meets bridge_clk by 0.19 % (133.26 against 133.01 MHz), and three of four builds during the work each missed one clock on existing paths |
+| host_block clock margins | out of context in the release 1.3 run the host unit meets bridge_clk by 4.8 % (139.41 against 133.01 MHz) and sdram_clk by 4.4 % (185.80 against 178.03 MHz); earlier builds each missed one clock on existing paths |
 | Random starting values | with `+verilator+rand+reset+2` the top-level bench fails in both Verilator builds (unknown upstream record words, SDRAM start-up order errors, time-outs in 5 of 10 seeds), so the bench or registers that no reset clears rely on Verilator starting every variable at zero; which one was not found |
 | Port limits before the first handshake | until the first limits handshake after its reset a port admits with 3,600 bytes and a walk limit of 3, not the specified 2,304 bytes and 2; whether a frame can be admitted in that window was not checked |

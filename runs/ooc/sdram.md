@@ -137,3 +137,23 @@ With a register loaded into the state, synthesis did not take the state for
 a state machine and kept it binary, so every state test became a 4-bit
 compare. The decision now loads only constants, and the state is recoded
 one-hot again.
+
+## 6. Release 1.3 (commit 5debbbb)
+
+The channel was rerun with `scripts/ooc_all.sh sdram_channel` (default
+seed) on three netlists of the release 1.3 series; the last figure is also
+that of the release run.
+
+| sources | change | sdram_clk | core_clk | TRELLIS_COMB |
+|---|---|---|---|---|
+| run 30 RTL (commit 8be4db5 with the transport's first-slot register) | drain input stage in the bridge, no engine change | 170.77 MHz | (not noted) | |
+| run 32 RTL | row compares for the held stripe and the drain head, fence pop flag split | 151.17 MHz | 161.71 MHz | |
+| 5debbbb | write and drain head pops written as the decision states and takes, `p_ok` in the last gate | 186.32 MHz | 164.74 MHz | 2,972 |
+
+On the run 32 netlist the worst path ran from `p_ok` through the decision,
+the write head's pop and load to the spare register's clock enable, six LUT
+levels with 5.14 ns of routing. Both takes of the heads already exclude a
+word break, so the decision's `word_break && p_ok` term adds nothing to
+their pops; the rewrite drops it and leaves `p_ok` one gate before the
+load. yosys `equiv_simple` and `equiv_induct` proved the engine equal to
+the one before the rewrite.

@@ -11,7 +11,8 @@ crossing and the synchronizer check on the netlist). A seed passes only when
 routing finished, every clock meets its setup constraint and the tool flags no
 hold violation. A log without the routed timing report, or with a line the
 parser does not know, fails the seed. Since run 14 each seed is stopped
-after 80 minutes (`PNR_LIMIT`), and a stopped seed fails.
+after 80 minutes (`PNR_LIMIT`), and a stopped seed fails. `placement.png`
+shows the committed seed of the latest release run (run 34).
 
 ## Hold analysis of nextpnr-ecp5 0.11.1
 
@@ -1252,3 +1253,15 @@ touched that logic. The I/O figures were the same on all four seeds and the
 same as in runs 27 and 28: c 0.403 to 1.521 ns, the bridge input hold margin
 0.142 ns, and the smallest margin 0.046 ns (transmit skew of ports 1 to 3).
 Every clock's hold margin with the clock tree's skew was 0.037 ns or more.
+
+## Run 34: release 1.3 (clean checkout of 5debbbb, synthesis a01cc1b57c7f79c8)
+
+The release run synthesized and placed the RTL of run 33 from an empty
+build folder and reached the same keys (place and route
+0db056b47890053f). Every figure of its four seeds, clocks, hold with skew,
+crossings and I/O budgets, equals that of run 33: seeds 1, 2 and 3 pass and
+seed 4 misses core_clk at 85.46 MHz, so the release bar and the
+requirements' bar are met. `placement.png` shows the placement of this
+run's committed seed: the ports at the top, the channels at the left and
+right edges, the engines in the two halves of the core and the host and
+bridge at the bottom.
