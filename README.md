@@ -55,7 +55,9 @@ planted-bug check of `tests/mutants.tsv`. In the release 1.3 run CI passed
 10 of 10 groups in 21.1 min on a clean checkout of commit 5debbbb with the
 rest of the release running beside it; the unit benches were the longest
 group (1,265 s), with the SDRAM bench and its planted faults inside a
-1,500 s limit, which is a risk of a loaded machine.
+1,500 s limit, which is a risk of a loaded machine. Alone, on a clean
+checkout of commit 968afc0 with an empty HOME, CI passed 10 of 10 groups in
+18.1 min, with the unit benches the longest group (1,083 s).
 
 Runs outside CI:
 
