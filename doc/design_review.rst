@@ -339,8 +339,8 @@ verification plan gives the content of every test.
      - ``tb_top: tx_reset_answers``.
    * - RF-8
      - Completed writes waiting in the completion stage and the queue's
-       register were counted neither as open writes nor in the engine's stop
-       at ten, so 34 writes were admitted where 32 are allowed.
+       register were counted neither as open writes nor in the engine's limit
+       of ten, so 34 writes were admitted where 32 are allowed.
      - medium
      - The host unit reports each posted completion back to its engine,
        which holds the write until then (specification, section 6.1).

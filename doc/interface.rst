@@ -694,7 +694,8 @@ below. Where the order is free, each outcome listed can occur.
    * - completion records and a full ring or a host that stops reading
      - Posting stalls. The engines continue until each has ten completed
        writes waiting, counting those in the host unit's completion stage
-       and queue register, then stop, and the ports answer with RNR. Each
+       and queue register, then each places the packet it holds and closes
+       no further write, and the ports answer with RNR. Each
        port admits no first packet while it has 32 writes whose completions
        are not yet posted. No record is dropped or overwritten.
    * - R_RING_CONSUMER write and earlier commands

@@ -778,9 +778,10 @@ The ring is full when R_RING_PRODUCER minus R_RING_CONSUMER equals 65,536.
 A full ring stalls the posting of completions and events, and no record is
 overwritten. Read data, acknowledgements and drain data do not wait for ring
 space, but a commit, invalidate or barrier can wait for a completion or
-event that does. Each engine
-then stops once it holds ten completed writes (section 8.4), and the ports
-back up and answer with RNR. The host returns its consumer index by writing R_RING_CONSUMER.
+event that does. Each engine then closes no further write once it holds ten
+completed writes, though it places the packet it holds (section 8.4), and the
+ports back up and answer with RNR. The host returns its consumer index by
+writing R_RING_CONSUMER.
 That write bypasses the ordered command stream and reaches the completion
 queue through a separate handshake. A ring-full stall therefore cannot deadlock
 with a command, such as a revoke that waits for placements, that is queued

@@ -1891,9 +1891,9 @@ errors     bad key, tag, read-only, bounds below and above, exact fit, region
            ECC, 65-bit extents at the top of the VA space, faults and ECC on
            later pages, protocol errors, SYNC inside an open write
 fences     slow fence acknowledgements with full fence lists
-held       completions held by a stalled posting, with the engine stopping at
-           ten held writes and a write closed only when its completion is
-           posted
+held       completions held by a stalled posting, with the engine closing no
+           further write at ten held writes and a write closed only when its
+           completion is posted
 lost       a port lost while stalled on a slow walk, then resumed
 lost_sync  as lost, with a write closed by a SYNC packet before the loss whose
            fences are answered only after it
