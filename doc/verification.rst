@@ -2003,7 +2003,13 @@ the read entered the channel. It may overtake writes still in the main queue.
 checks the power-up state of the SDRAM and bridge pins,
 reset release after lock, every clock period and the 2.0 ns transmit clock
 shift, SDRAM and bridge pins driven, released and captured, RGMII loopback,
-loss of the bridge clock and a board reset in mid-run. It has no planted faults.
+loss of the bridge clock, reference pauses of PLL LL while it acquires lock
+and a board reset in mid-run. In the pause checks the reference stops for 2
+to 8 µs, returns for fewer than the model's 32 lock edges (31 or 12) and
+stops again, for 2 to 8 µs or for one missed edge. PLL LL must then lock on
+the 32nd edge after the reference returns, with sdram_clk at 7.5 ns, the
+SDRAM reset released and the other PLLs locked throughout. The bench has no
+planted faults.
 
 3.7 Register bus and host boundary
 ----------------------------------

@@ -17,8 +17,10 @@
 // EHXPLLL
 // ============================================================================
 // The model measures the CLKI period, checks the divider settings against
-// the device's PFD and VCO ranges and, after LOCK_CYCLES reference edges,
-// starts every enabled output. The feedback output is aligned to CLKI (the
+// the device's PFD and VCO ranges and, after LOCK_CYCLES reference edges at
+// a steady period, starts every enabled output. Before lock, an interval
+// that departs from the one before by more than an eighth (a pause, a
+// missed edge or a change of frequency) restarts the count at that edge. The feedback output is aligned to CLKI (the
 // feedback path removes the clock tree delay), and each other output is
 // offset by its CPHASE and FPHASE difference in VCO periods. RST (when
 // PLLRST_ENA is set) drops LOCK and stops the outputs. When CLKI stops for
@@ -101,6 +103,7 @@ module EHXPLLL #(
   int      edges;
   int      generation;
   realtime last_edge;
+  realtime interval;
   realtime ref_period;
   realtime vco_period;
   realtime epoch;
@@ -115,6 +118,7 @@ module EHXPLLL #(
     locked     = 1'b0;
     edges      = 0;
     last_edge  = 0.0;
+    interval   = 0.0;
     ref_period = 0.0;
     vco_period = 0.0;
     epoch      = 0.0;
@@ -128,7 +132,16 @@ module EHXPLLL #(
       locked = 1'b0;
       edges  = 0;
     end else begin
-      if (edges > 0) ref_period = $realtime - last_edge;
+      if (edges > 0) begin
+        interval = $realtime - last_edge;
+        if (!locked && ref_period > 0.0 &&
+            (interval > ref_period * 1.125 || interval < ref_period * 0.875)) begin
+          edges      = 0;
+          ref_period = 0.0;
+        end else begin
+          ref_period = interval;
+        end
+      end
       last_edge = $realtime;
       if (edges <= LOCK_CYCLES) edges = edges + 1;
       if (edges == LOCK_CYCLES && ref_period > 0.0) begin

@@ -24,7 +24,9 @@ module tb_io;
   logic ref_clk;
   logic ft_clk;
   logic ft_run    = 1'b1;
+  logic ll_run    = 1'b1;
   logic board_rst = 1'b0;
+  logic ref_ll;
 
   initial begin
     ref_clk = 1'b0;
@@ -34,6 +36,9 @@ module tb_io;
   always #20.0 ref_clk = !ref_clk;
   always #5.0  ft_clk  = ft_run && !ft_clk;
 
+  // PLL LL's reference, stopped low on its own
+  assign ref_ll = ref_clk && ll_run;
+
   logic tx_clk, core_clk, sdram_clk, bridge_clk;
   logic rgmii_txc, rgmii_txc_late;
   logic tx_lock, core_lock, sdram_lock, bridge_lock;
@@ -42,7 +47,7 @@ module tb_io;
   clock_gen u_clock_gen (
     .ref_clk_ul     (ref_clk),
     .ref_clk_ur     (ref_clk),
-    .ref_clk_ll     (ref_clk),
+    .ref_clk_ll     (ref_ll),
     .ft_clk         (ft_clk),
     .board_rst      (board_rst),
     .tx_clk         (tx_clk),
@@ -100,6 +105,64 @@ module tb_io;
     $display("  %-10s %8.4f ns over %0d edges, expected %8.4f ns", name, period, edge_count[index], want_ns);
     check(edge_count[index] > 10, {name, " is not running"});
     check(period > want_ns * 0.9995 && period < want_ns * 1.0005, {name, " period is off"});
+  endtask
+
+  // ==========================================================================
+  // Reference pauses while PLL LL acquires lock
+  // ==========================================================================
+  // The reference stops for PAUSE_NS, returns for EDGES rising edges, fewer
+  // than the model's 32 lock edges, and stops for SECOND_NS. The PLL must lock
+  // on the 32nd edge after the reference returns for good, with sdram_clk at
+  // its frequency and the other PLLs undisturbed. EDGES of 31 puts the lock
+  // edge of the first return right after the second pause.
+  localparam int LOCK_EDGES = 32;
+
+  realtime sdram_locked_at;
+
+  always @(posedge sdram_lock) sdram_locked_at = $realtime;
+
+  task automatic ll_pause_during_lock(input real pause_ns, input int edges, input real second_ns);
+    realtime back;
+    realtime lock_at;
+    $display("  PLL LL reference stopped %0.0f ns, %0d edges, stopped %0.0f ns", pause_ns, edges, second_ns);
+    @(negedge ref_clk);
+    ll_run = 1'b0;
+    #(pause_ns);
+    check(!sdram_lock, "PLL LL still locked with its reference stopped");
+    check(sdram_rst, "SDRAM reset not asserted with the PLL LL reference stopped");
+    @(negedge ref_clk);
+    ll_run = 1'b1;
+    repeat (edges) @(posedge ref_ll);
+    @(negedge ref_clk);
+    ll_run = 1'b0;
+    check(!sdram_lock, "PLL LL locked before its lock count");
+    #(second_ns);
+    @(negedge ref_clk);
+    ll_run = 1'b1;
+    back = $realtime;
+    lock_at = 0.0;
+    for (int i = 0; i < LOCK_EDGES * 40 + 400 && lock_at == 0.0; i++) begin
+      #1.0;
+      if (sdram_lock) lock_at = sdram_locked_at;
+    end
+    if (lock_at == 0.0) begin
+      check(1'b0, "PLL LL did not lock after its reference returned");
+    end else begin
+      // the 32nd rising edge comes 20 ns + 31 periods after the falling edge
+      $display("  PLL LL locked %0.1f ns after its reference returned, expected %0.1f ns",
+               lock_at - back, 20.0 + (LOCK_EDGES - 1) * 40.0);
+      check(lock_at - back > 20.0 + (LOCK_EDGES - 1) * 40.0 - 0.01 &&
+            lock_at - back < 20.0 + (LOCK_EDGES - 1) * 40.0 + 0.01,
+            "PLL LL did not lock on the 32nd reference edge after the reference returned");
+      repeat (5) @(posedge sdram_clk);
+      check(!sdram_rst, "SDRAM reset not released after PLL LL locked");
+      for (int i = 0; i < CLOCKS; i++) edge_count[i] = 0;
+      measuring = 1'b1;
+      #500.0;
+      measuring = 1'b0;
+      check_period(3, "sdram_clk", 7.5);
+    end
+    check(tx_lock && core_lock && bridge_lock, "other PLLs lost lock with the PLL LL reference stopped");
   endtask
 
   // ==========================================================================
@@ -443,6 +506,14 @@ module tb_io;
     repeat (5) @(posedge bridge_clk);
     check(!bridge_rst, "bridge reset not released after relock");
 
+    // reference pauses of PLL LL during lock acquisition: the second pause
+    // just before the 32nd edge, in the middle of the count and one missed
+    // edge (a two-period interval) just before the 32nd edge
+    ll_pause_during_lock(2000.0, LOCK_EDGES - 1, 2000.0);
+    ll_pause_during_lock(8000.0, LOCK_EDGES - 1, 5000.0);
+    ll_pause_during_lock(3000.0, 12, 8000.0);
+    ll_pause_during_lock(2000.0, LOCK_EDGES - 1, 20.0);
+
     // board reset in mid-run, with the bridge in the middle of a write
     @(negedge bridge_clk);
     br_oe   = 1'b1;
@@ -473,7 +544,7 @@ module tb_io;
   end
 
   initial begin
-    #100000.0;
+    #200000.0;
     $display("tb_io: FAIL, time-out");
     $fatal(1, "tb_io time-out");
   end
