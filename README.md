@@ -131,6 +131,12 @@ Open:
   touched. The release bar needs two of the three other seeds, so it is
   met, but the margin of a seed depends on placement.
 
+Main after release 1.3 changes documents and the testbench's PLL
+simulation model only, so the RTL, constraints, flow and every figure of
+this section are those of the release. The model now locks 32 steady
+reference edges after a reference that paused during lock acquisition
+returns (verification plan, section 3.6; `runs/sim/README.md`).
+
 ## Release 1.2
 
 Release 1.2 (R_VERSION 0x00010002) is commit 1467ad4. It mends the faults

@@ -236,3 +236,28 @@ out of tx reset (answers sent in reset), the bridge out of bridge reset
 a tx reset (ACTIVE before initialization). The checker failed on edited run
 files: a final completion removed, an aborted write's bytes left whole, an
 EV_PORT_UP removed, and the loss and stall bars lowered.
+
+## PLL model and reference pauses during lock, commit da9004a
+
+The EHXPLLL model took the reference period from its last pair of edges and
+checked loss of reference only while locked. A pause during lock
+acquisition that ended on the 32nd counted edge therefore became the
+measured period, and the PFD range check stopped the run (seen at the top
+level as "u_clocks.u_pll_sdram: PFD at 0.066 MHz is outside 3.125 to 400
+MHz" at 507.46 µs, with two SDRAM resets 0 to 5 µs apart). The model now
+restarts its count before lock on any interval that departs from the one
+before by more than an eighth.
+
+`tb/prim/run.sh` (Icarus 13 and Verilator 5.046) with four pause cases of
+PLL LL's reference: stop, then 31 or 12 edges, then a second stop of 2 to
+8 µs or of one missed edge.
+
+| model | Icarus | Verilator |
+|---|---|---|
+| before the change (commit 476ae75) | fail, 5 errors: the PFD error, then no lock in all four cases | stops at 39.98 µs on "PFD at 0.163 MHz is outside 3.125 to 400 MHz" |
+| restart only after a gap of more than three periods (a copy) | fail, 2 errors: the missed-edge case stops on "VCO at 333.333 MHz is outside 400 to 800 MHz" and never locks | not run |
+| commit da9004a | pass, lock 1,260.0 ns after each return (the 32nd edge) | pass, the same |
+
+`make top` with the model of commit da9004a: 59 of 59 cases passed in
+5.7 min, so the restart changes no case whose reference pauses only while
+the PLL is locked.
