@@ -242,9 +242,11 @@ EV_PORT_UP removed, and the loss and stall bars lowered.
 The EHXPLLL model took the reference period from its last pair of edges and
 checked loss of reference only while locked. A pause during lock
 acquisition that ended on the 32nd counted edge therefore became the
-measured period, and the PFD range check stopped the run (seen at the top
-level as "u_clocks.u_pll_sdram: PFD at 0.066 MHz is outside 3.125 to 400
-MHz" at 507.46 µs, with two SDRAM resets 0 to 5 µs apart). The model now
+measured period, and the PFD range check stopped the run. A top-level run
+at release 1.3 with two SDRAM resets 0 to 5 µs apart stopped so in about
+one run in 300 ("u_clocks.u_pll_sdram: PFD at 0.066 MHz is outside 3.125 to
+400 MHz" at 507.46 µs); that top-level case is not in the tree and was not
+repeated for this record. The model now
 restarts its count before lock on any interval that departs from the one
 before by more than an eighth.
 
