@@ -56,8 +56,8 @@ planted-bug check of `tests/mutants.tsv`. In the release 1.3 run CI passed
 rest of the release running beside it; the unit benches were the longest
 group (1,265 s), with the SDRAM bench and its planted faults inside a
 1,500 s limit, which is a risk of a loaded machine. Alone, on a clean
-checkout of commit 968afc0 with an empty HOME, CI passed 10 of 10 groups in
-18.1 min, with the unit benches the longest group (1,083 s).
+checkout of commit 7f5f7b2 with an empty HOME, CI passed 10 of 10 groups in
+17.5 min, with the unit benches the longest group (1,049 s).
 
 Runs outside CI:
 
