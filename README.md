@@ -351,3 +351,4 @@ commit 5799654 fixed, and found two flow faults fixed in commits 036382a and
 | host_block clock margins | out of context in the release 1.3 run the host unit meets bridge_clk by 4.8 % (139.41 against 133.01 MHz) and sdram_clk by 4.4 % (185.80 against 178.03 MHz); earlier builds each missed one clock on existing paths |
 | Random starting values | with `+verilator+rand+reset+2` the top-level bench fails in both Verilator builds (unknown upstream record words, SDRAM start-up order errors, time-outs in 5 of 10 seeds), so the bench or registers that no reset clears rely on Verilator starting every variable at zero; which one was not found |
 | Port limits before the first handshake | until the first limits handshake after its reset a port admits with 3,600 bytes and a walk limit of 3, not the specified 2,304 bytes and 2; whether a frame can be admitted in that window was not checked |
+| PLL simulation model | while locked, the model checks for a stopped reference once per reference period, so a stop of three to four periods can pass without a loss of lock; before lock it needs 32 edges each within an eighth of the interval before, a model choice and not a device figure; tb/prim/tb_io.sv pauses only PLL LL during lock acquisition |
